@@ -1,0 +1,61 @@
+{
+  "top": "nfu",
+  "files": [
+    "rtl/nfu_sync.sv",
+    "rtl/nfu_reset_sync.sv",
+    "rtl/nfu_icg.sv",
+    "rtl/nfu_ram_data.sv",
+    "rtl/nfu_ram_tag.sv",
+    "rtl/nfu_ram_park.sv",
+    "rtl/nfu_csr_counter.sv",
+    "rtl/nfu_csr_regs.sv",
+    "rtl/nfu_csr_core.sv",
+    "rtl/nfu_csr.sv",
+    "rtl/nfu_tag.sv",
+    "rtl/nfu_data.sv",
+    "rtl/nfu_mshr.sv",
+    "rtl/nfu_park.sv",
+    "rtl/nfu_ctrl.sv",
+    "rtl/nfu_dequant_lane.sv",
+    "rtl/nfu_dequant_axis.sv",
+    "rtl/nfu_dequant.sv",
+    "rtl/nfu_tri_gather.sv",
+    "rtl/nfu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "csr_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "csr_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "nfu_tb",
+    "files": ["tb/nfu_ref.sv", "tb/nfu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=hit_under_miss",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=dequant",
+      "+test=csr",
+      "+test=reset",
+      "+test=review",
+      "+test=cache"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/nfu_ref.sv",
+  "macros": ["fakeram_256x128", "fakeram7_64x28", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/nfu_func.sdc", "constraints/nfu_shift.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
