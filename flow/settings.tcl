@@ -1,0 +1,102 @@
+# Layout settings
+
+# Platform and libraries
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeram7_64x28 fakeregfile_64x64}
+set macro_lefs [lmap name $macro_masters { string cat $platform_dir/lef/$name.lef }]
+
+# Timing is closed at SS, so only the slow views are read. LVT is the base flavour and SLVT serves late paths.
+# Flops and clock gates stay LVT, so the SLVT sequential view is left out.
+set slow_libs [list $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+foreach vt {LVT SLVT} {
+  lappend slow_libs $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  lappend slow_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  lappend slow_libs $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  lappend slow_libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+foreach name $macro_masters { lappend slow_libs $lib_dir/$name.lib }
+
+set site asap7sc7p5t
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set top_module nfu
+
+# Floorplan
+# The outline follows from the netlist until the RTL is frozen. Then set frozen_core to {rows sites} to fix it.
+set target_utilization 0.46
+set aspect_ratio 1.3
+set core_margin_x 1.08
+set core_margin_y 1.35
+# Macro pins sit on M4, so a macro's origin must fall on the M4 track grid to line them up with tracks.
+set macro_grid_y 0.048
+set macro_halo 2.0
+set data_channel 20.0
+# Macro obstructions closer than the M4 spacing rule break it, so abutting macros keep a small gap.
+set data_back_gap 0.216
+set tag_gap 1.2
+set tag_offset_west 25.0
+set tag_center_y 0.42
+set park_origin {20.0 20.0}
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins, by edge, with the share of the edge that each group spreads over
+set pin_groups {
+  west  {sched_*}                       {M4 M6} {0.30 0.70}
+  east  {tri_* box_*}                   {M4 M6} {0.01 0.99}
+  north {axi_ar* axi_rvalid axi_rready axi_rid* axi_rresp* axi_rlast} {M5 M7} {0.01 0.13}
+  north {axi_rdata*}                    {M5 M7} {0.14 0.87}
+  south {csr_req csr_ack csr_write csr_addr* csr_wdata* csr_rdata* csr_rst_n} {M5} {0.04 0.46}
+  south {rst_n scan_en scan_in* scan_out*} {M5} {0.54 0.96}
+}
+set clock_pins {clk csr_clk}
+set clock_pin_layer M5
+set clock_pin_spacing 2.0
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Scan
+set scan_flop_pattern {^DFFHQNx([0-9]+)_ASAP7_75t_(L|SL)$}
+set scan_flop_master {SDFHx%s_ASAP7_75t_L}
+set scan_enable_port scan_en
+set scan_chains {
+  clk     {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+  csr_clk {16}
+}
+set scan_chain_limit 600
+set synchronizer_pattern {*sync_stage*}
+
+# Power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.256 21.6 2.0}
+set m8_strap {1.6 1.2 10.8 4.0}
+set m9_strap {1.6 1.2 10.8 4.0}
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
+set bump_pitch 50.0
+
+# Placement
+set place_density 0.62
+set clock_wire_layer M5
+set route_adjustment 0.25
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 60
+set hold_margin 10
+
+# Route
+# Each flavour has its own implant, so rows are filled with cells of both.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
