@@ -35,7 +35,11 @@ Clocks and resets
 
 Each reset is synchronized into its own domain by two flops, and all logic
 resets synchronously from the synchronizer. Keep a reset asserted for at
-least four cycles of its clock, with the clock running.
+least four cycles of its clock, with the clock running. At power-up, assert
+both resets, and release ``rst_n`` only after ``csr_rst_n`` has been asserted
+for four cycles of ``csr_clk``, so that the register side of the clock
+crossing is in a known state before the core starts. After power-up, each
+reset may be asserted alone at any time.
 
 Scheduler request port (west edge)
 ----------------------------------
@@ -81,10 +85,11 @@ tag that a response carries. The block does not check this.
 
 ``sched_ready`` is 0 while the core is in reset, while an invalidation is
 pending, and whenever accepting a request could overflow the park of waiting
-requests. Each request holds the pipeline for two cycles, so the block accepts
-at most one request every two cycles. With every request hitting and
-``sched_valid`` held at 1, it accepts one every two cycles, for nodes and
-triangle blocks alike.
+requests. A triangle block takes two lookup slots, and a node holds the
+dequantizer for ``ceil(6/CPC)`` cycles, so the block accepts at most one
+request every two cycles, and one node every ``ceil(6/CPC)`` cycles. With every
+request hitting and ``sched_valid`` held at 1, it accepts one triangle block
+every two cycles and one node every ``max(2, ceil(6/CPC))`` cycles.
 
 Box output port (east edge)
 ---------------------------
@@ -306,8 +311,10 @@ An access goes through four phases:
 An access to ``ID`` or a read of ``CONFIG`` completes within a few cycles of
 ``csr_clk``. An access that needs the core completes after a round trip
 through the clock crossing, a few cycles of each clock. While the core is in
-reset such an access completes with zero read data and no effect. A read of
-an unmapped address returns 0, and a write to it is ignored.
+reset such an access completes with zero read data and no effect, except a
+write of ``CONFIG``, which still reaches the core's copy. A read of an unmapped
+address or of ``CONTROL`` returns 0, and a write to an unmapped or read-only
+register is ignored.
 
 Registers
 ---------
@@ -337,7 +344,7 @@ Registers
      - ``CONTROL``
      - WO
      - 0
-     - yes
+     - write only
      - Writing 1 to bit 0 (``INVALIDATE``) starts an invalidation. Reads 0.
    * - 0x0C
      - ``STATUS``
@@ -384,9 +391,10 @@ Registers
      - R beats with no outstanding read
 
 ``CONFIG`` lives in the register domain. The core keeps a copy, which the
-crossing updates after each write, and which is reloaded when either reset
-ends. A write of ``CONFIG`` completes once the core holds the new value, or
-at once while the core is in reset.
+crossing updates after each write and sends again when the register reset
+ends. A core reset does not clear the copy, and the copy takes writes during a
+core reset, so the core holds the current value when its reset ends. A write
+of ``CONFIG`` completes once the core holds the new value.
 
 The counters are 32 bits wide, wrap, and are cleared by the core reset. Once
 the block is idle, ``REQUESTS`` equals ``HITS`` plus ``MISSES``. A counter
@@ -528,7 +536,8 @@ Performance
      - 8 cycles from the accepting edge to the edge at which the box tester
        takes the first beat (the bound is 9)
    * - Node throughput on hits
-     - One node every 2 cycles, ``CPC`` children a cycle
+     - One node every ``max(2, ceil(6/CPC))`` cycles. With CPC = 3 that is
+       one node every 2 cycles, three children a cycle.
    * - Triangle throughput on hits
      - One block every 2 cycles, four triangles a cycle
    * - Hit latency with 16 reads outstanding
@@ -542,15 +551,19 @@ While the core domain is in reset, ``sched_ready``, ``axi_arvalid``,
 cycles of ``rst_n`` falling, as the reset passes the synchronizer. A core
 reset drops every request in flight without a response, forgets every
 outstanding read, and empties the cache, the park and the counters.
-``CONFIG`` keeps its value, and the core reloads its copy when its reset ends.
+``CONFIG`` and the core's copy of it keep their values.
 A request that you present in the first cycle after the reset ends is
 accepted as soon as ``sched_ready`` rises.
 
 While the register domain is in reset, ``csr_ack`` is 0 and ``CONFIG`` returns
 to its reset value. The core keeps running and reloads its copy of
-``CONFIG`` when the register reset ends. An access in progress is abandoned,
-and you must repeat it once the reset has ended. An access that needs the core
-and is running when the core is reset completes with zero read data.
+``CONFIG`` when the register reset ends, before the first access is served.
+An access in progress is abandoned, and you must repeat it once the reset has
+ended. An access that needs the core and is running when the core is reset
+completes with zero read data. The register domain learns of a core reset
+through a two-stage synchronizer, so a core reset that begins less than about
+three ``csr_clk`` cycles before ``csr_ack`` rises may leave the value read
+before the reset.
 
 Scan
 ----

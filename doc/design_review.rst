@@ -1,0 +1,122 @@
+Arnica-NFU design review
+========================
+
+The plan of Arnica-NFU was reviewed before design work by reviewers who had
+no part in it and had only the requirements and the plan. Each finding below
+came with a failing case worked through the plan, and the plan was fixed
+where a fix was needed. The last column names the test or run of this
+repository written for the finding, or says that it is not yet written.
+Their results are kept with the runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Fill deadlock. Five misses to one set (addresses 4 KB apart) return
+       back to back. Fills outrank replays, so four fills pin all four ways
+       before any replay runs, and the fifth fill holds the slot with no
+       victim. The fill buffer fills, ``axi_rready`` stays low and the block
+       hangs.
+     - serious
+     - A fill asks for the slot only while its set has an unpinned way, and
+       replays run first otherwise. The pin and the pseudo-LRU update take
+       effect at the victim choice.
+     - ``test=review``, cases ``r1_set_conflict`` (six and eight misses
+       to one set, returned oldest and newest first) and
+       ``r1_set_conflict_blocks``. The Murphi pipeline model contains
+       the rule and a variant without it.
+   * - R2
+     - A triangle block that misses on both lines leaves twice. Each lookup
+       writes a park word, and after both fills the two words replay and
+       both hit.
+     - serious
+     - A request is parked once, on its first missing line. The second line
+       allocates or merges without a word, and the replay looks up both
+       lines. A replay keeps its word until it hits.
+     - ``test=review``, case ``r2_block_both_missing``, with the fills
+       returned in both orders
+   * - R3
+     - Requests waiting for a miss entry are never replayed. With 16 entries
+       busy, a 17th missing line parks with no entry, and no fill replays
+       it. Handing freed entries out directly would allocate one line twice.
+     - serious
+     - An ordered list of requests waiting for an entry. A freed entry is
+       held for the head of the list, which replays ahead of new requests
+       and merges if its line has meanwhile got an entry.
+     - ``test=review``, case ``r3_waiting_for_entries`` (25 missing lines
+       with the L1 stalled). The RTL assertion on the tag compare fails
+       if a line matches in two ways.
+   * - R4
+     - Park overflow from a triangle request. With 63 words used, a cold
+       triangle block needed two words.
+     - serious
+     - One word per request (R2). ``sched_ready`` is registered and high
+       only while the free words exceed the requests in flight by at least
+       one.
+     - ``test=review``, case ``r4_park_full`` (64 requests parked, one in
+       three a triangle block)
+   * - R5
+     - Triangle staging occupancy. If both lines must sit in the staging
+       before the first beat, the next block's first line overwrites the
+       staging during the second beat, and blocks leave every three cycles
+       (8/3 triangles a cycle).
+     - serious
+     - The first beat reads the odd line straight from the line register,
+       and the staging then holds both lines for the second beat. Blocks
+       leave every two cycles.
+     - ``test=workload``, which prints ``FIGURE tri_per_cycle``, held to
+       at least 4.0 by the locked limits
+   * - R6
+     - The node-level dequantizer stage was missing from the latency table.
+       As a registered stage at edge 5 it either overlaps the next node's
+       line at edge 6 or makes the latency 9 with no spare stage.
+     - serious
+     - The node stage is computed from the data macro outputs in the
+       data-read cycle and registered at edge 4 with the line. If it does
+       not fit, the latency becomes 9 with no spare.
+     - ``test=latency`` and ``test=hit_under_miss``, which print ``FIGURE
+       hit_latency``, held to at most 9 by the locked limits. Placed
+       timing of the data-read path is not yet run.
+   * - R7
+     - Core reset alone with reads outstanding. The L1 keeps running, so an
+       old R beat with ID 0 fills the new entry 0 with another line's data,
+       without ``err``.
+     - serious
+     - ``rst_n`` is also the reset of the AXI link, and the L1 end is reset
+       with the core, as AXI's shared reset requires. Stated in the
+       specification and the integration notes.
+     - ``test=reset``, cases ``r7_traffic_before_core_reset`` and
+       ``r7_core_reset``. The testbench clears its L1 model with the same
+       reset, and presents a request in the first cycle after it.
+   * - R8
+     - An invalidation waits forever under traffic, because misses keep
+       arriving and the outstanding count never reaches zero.
+     - serious
+     - An invalidation holds ``sched_ready`` low until the pipeline, the miss
+       entries and the park are empty, then clears the valid and poison
+       flops in one cycle.
+     - ``test=csr``, case ``r8_invalidate_under_traffic``
+   * - R9
+     - Port-register clock arrival. Sign-off holds the registers on port
+       paths within 5% of the period (44 ps) of the clock's mean arrival. An
+       80 ps skew budget alone lets the north fill registers sit 50 ps late.
+     - serious
+     - Port registers within 35 ps of the mean arrival at SS and FF, and
+       clock slew under 60 ps at TT.
+     - Not yet written: the project's clock report of port-register
+       offsets. Sign-off's clocks check, once the layout has a clock
+       tree.
+   * - R10
+     - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift`` was thought to
+       fail sign-off's rule against enables held at one value in every mode.
+     - none
+     - No change. The rule flags a value held in every mode, and ``scan_en``
+       takes a different value in each of the two modes.
+     - Sign-off's constrained check in ``func`` and ``shift``, once the
+       sign-off configuration is written
