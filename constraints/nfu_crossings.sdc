@@ -1,0 +1,24 @@
+# Arnica-NFU resets and clock crossings
+
+# Reset inputs
+# Both resets are asynchronous and enter two-flop synchronizers. Bound the wire to the first stage to one
+# core period and drop its hold check.
+set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_n csr_rst_n}]
+set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
+
+# Paths between the clocks
+# The clocks are asynchronous. Every path between them ends at a synchronizer or at data held by the
+# handshake, so it is bounded to one core period in place of a setup check.
+set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks csr_clk]
+set_max_delay -ignore_clock_latency 889 -from [get_clocks csr_clk] -to [get_clocks clk]
+
+# Synchronizer inputs
+# A first stage samples the other clock's signal at any phase, so no hold relation exists.
+set_false_path -hold -from [get_clocks csr_clk] -to [get_pins *.sync_stage1*/D]
+set_false_path -hold -from [get_clocks clk] -to [get_pins *.sync_stage1*/D]
+
+# Held data of the handshake
+# The command stays still from before the request rises until the acknowledge is seen, and the answer
+# from before the acknowledge rises until it is taken.
+set_false_path -hold -from [get_clocks csr_clk] -to [get_pins u_csr.u_core.command_*/D]
+set_false_path -hold -from [get_clocks clk] -to [get_pins u_csr.u_regs.csr_rdata*/D]

@@ -1,0 +1,42 @@
+# Arnica-NFU scan shift mode
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name csr_clk -period 10000 [get_ports csr_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk csr_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk csr_clk}]
+
+# Scan enable
+# The chains shift with the scan enable held high.
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates, drivers, loads and exceptions
+source [file join [file dirname [info script]] nfu_boundary.sdc]
+source [file join [file dirname [info script]] nfu_crossings.sdc]
+
+# Port budgets against the mean clock arrival
+# Read this file again after the clock tree is built, with clock_tree_built set to 1. Only then do the delays
+# take the register nearest the mean arrival as their reference, and before it they count from the clock port.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_port [at_mean_arrival csr_clk]
+
+# Core ports and chains 0 to 15
+set core_in [get_ports {sched_* axi_*} -filter "direction == input"]
+set core_out [get_ports {sched_* box_* tri_* axi_*} -filter "direction == output"]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_in [get_ports "scan_in\[$chain\]"]
+  lappend core_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 3000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 3000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# Register port and chain 16
+set register_in [get_ports {csr_req csr_write csr_addr* csr_wdata* scan_in[16]}]
+set register_out [get_ports {csr_ack csr_rdata* scan_out[16]}]
+set_input_delay {*}$register_port -max 3000 $register_in
+set_input_delay {*}$register_port -min 0 $register_in
+set_output_delay {*}$register_port -max 3000 $register_out
+set_output_delay {*}$register_port -min 0 $register_out
