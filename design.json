@@ -48,7 +48,8 @@
       "+test=csr",
       "+test=reset",
       "+test=review",
-      "+test=cache"
+      "+test=cache",
+      "+test=protocol"
     ]
   },
   "spec": "doc/spec.rst",

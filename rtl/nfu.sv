@@ -1,7 +1,7 @@
 // Arnica-NFU node fetch unit
 
 module nfu #(
-  parameter int CHILDREN_PER_CYCLE = 3
+  parameter int CHILDREN_PER_CYCLE = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

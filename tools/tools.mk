@@ -12,7 +12,7 @@ THREADS ?= 4
 
 # Design
 TOP ?= nfu
-CPC ?= 3
+CPC ?= 4
 DESIGN_JSON ?= design.json
 ifndef RTL_FILES
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')

@@ -1,0 +1,3256 @@
+// Arnica-NFU testbench
+
+`timescale 1ns/1ps
+
+module nfu_tb;
+  import nfu_ref::*;
+
+  localparam int CPC = 4;
+  localparam int NODE_BEATS = (6 + CPC - 1) / CPC;
+  localparam int NODE_CYCLES = 2;
+  localparam int HIT_LATENCY = 8;
+  localparam real CSR_PERIOD_NS = 4.0;
+
+  localparam logic [31:0] ID_VALUE = 32'h4E46_5531;
+  localparam logic [6:0] CONFIG_RESET = 7'h02;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONFIG = 8'h04;
+  localparam logic [7:0] REG_CONTROL = 8'h08;
+  localparam logic [7:0] REG_STATUS = 8'h0C;
+  localparam logic [7:0] REG_REQUESTS = 8'h10;
+  localparam logic [7:0] REG_HITS = 8'h14;
+  localparam logic [7:0] REG_MISSES = 8'h18;
+  localparam logic [7:0] REG_READS = 8'h1C;
+  localparam logic [7:0] REG_ERRORS = 8'h20;
+  localparam logic [7:0] REG_DROPS = 8'h24;
+  localparam logic [31:0] STATUS_FIELDS = 32'h007F_1F01;
+
+  // Bench bounds where the specification gives no number. Outputs fall three
+  // edges after a reset falls, as the synchronizer allows. A filled line is
+  // taken as present FILL_MARGIN cycles after its R beat; inside that window
+  // a request may hit or miss. The register domain sees a core reset only
+  // after CORE_RESET_SEEN cycles of csr_clk.
+  localparam int RESET_EDGES = 3;
+  localparam int FILL_MARGIN = 32;
+  localparam int CORE_RESET_SEEN = 4;
+  localparam int COUNT_LAG = 16;
+  localparam int CSR_LOCAL_LIMIT = 8;
+  localparam int CSR_CORE_LIMIT = 32;
+  localparam int CSR_RELEASE_LIMIT = 8;
+  localparam int READY_LIMIT = 32;
+  localparam int MAX_ERRORS = 20;
+
+  localparam int ORDER_FIFO = 0;
+  localparam int ORDER_LIFO = 1;
+  localparam int ORDER_RANDOM = 2;
+  localparam int ORDER_ASCENDING = 3;
+  localparam int ORDER_DESCENDING = 4;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic csr_clk;
+  logic csr_rst_n;
+  logic scan_en;
+  logic [16:0] scan_in;
+  logic [16:0] scan_out;
+  logic sched_valid;
+  logic sched_ready;
+  logic [11:0] sched_ray_id;
+  logic [39:0] sched_addr;
+  logic sched_is_tri;
+  logic box_valid;
+  logic [11:0] box_ray_id;
+  logic box_last;
+  logic box_err;
+  logic [CPC*32-1:0] box_lo_x;
+  logic [CPC*32-1:0] box_lo_y;
+  logic [CPC*32-1:0] box_lo_z;
+  logic [CPC*32-1:0] box_hi_x;
+  logic [CPC*32-1:0] box_hi_y;
+  logic [CPC*32-1:0] box_hi_z;
+  logic [CPC*8-1:0] box_meta;
+  logic [31:0] box_child_base;
+  logic tri_valid;
+  logic [11:0] tri_ray_id;
+  logic tri_last;
+  logic tri_err;
+  logic [3:0] tri_mask;
+  logic [11:0] tri_index;
+  logic [1151:0] tri_vertex;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [3:0] axi_arid;
+  logic [39:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic [3:0] axi_arcache;
+  logic [2:0] axi_arprot;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [3:0] axi_rid;
+  logic [511:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic csr_req;
+  logic csr_ack;
+  logic csr_write;
+  logic [7:0] csr_addr;
+  logic [31:0] csr_wdata;
+  logic [31:0] csr_rdata;
+
+  nfu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .csr_clk(csr_clk),
+    .csr_rst_n(csr_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .sched_valid(sched_valid),
+    .sched_ready(sched_ready),
+    .sched_ray_id(sched_ray_id),
+    .sched_addr(sched_addr),
+    .sched_is_tri(sched_is_tri),
+    .box_valid(box_valid),
+    .box_ray_id(box_ray_id),
+    .box_last(box_last),
+    .box_err(box_err),
+    .box_lo_x(box_lo_x),
+    .box_lo_y(box_lo_y),
+    .box_lo_z(box_lo_z),
+    .box_hi_x(box_hi_x),
+    .box_hi_y(box_hi_y),
+    .box_hi_z(box_hi_z),
+    .box_meta(box_meta),
+    .box_child_base(box_child_base),
+    .tri_valid(tri_valid),
+    .tri_ray_id(tri_ray_id),
+    .tri_last(tri_last),
+    .tri_err(tri_err),
+    .tri_mask(tri_mask),
+    .tri_index(tri_index),
+    .tri_vertex(tri_vertex),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .csr_req(csr_req),
+    .csr_ack(csr_ack),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_rdata(csr_rdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+
+  real period_ns;
+  int period_ps;
+  int high_ps;
+
+  // Split the period in whole picoseconds, so that every simulator makes the same clock
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #((period_ps - high_ps) * 1ps);
+      clk = 1'b1;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // Offset csr_clk from clk, since the two are asynchronous
+  initial begin
+    csr_clk = 1'b0;
+    #1.37;
+    forever begin
+      #(CSR_PERIOD_NS / 2.0);
+      csr_clk = ~csr_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Run state and reporting
+
+  string test_name;
+  int unsigned seed;
+  int errors;
+  bit finished;
+  int test_errors_at_start;
+  longint now;
+  longint csr_now;
+
+  // ---------------------------------------------------------------------------
+  // Random numbers (own generator, so that runs repeat on every simulator)
+
+  longint unsigned rng_state;
+
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[63:32];
+  endfunction
+
+  function automatic int urange(int lo, int hi);
+    if (hi <= lo)
+      return lo;
+    return lo + int'(rand32() % (hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (rand32() % 100) < percent;
+  endfunction
+
+  function automatic logic [511:0] rand512();
+    logic [511:0] value;
+    for (int w = 0; w < 16; w++)
+      value[32*w +: 32] = rand32();
+    return value;
+  endfunction
+
+  function automatic longint unsigned mix64(longint unsigned x);
+    x = x + 64'h9E37_79B9_7F4A_7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // L1 memory contents
+
+  line_t mem_override [logic [33:0]];
+  bit mem_bad [logic [33:0]];
+  int unsigned mem_version;
+
+  // Most lines get a node-like shape (moderate origins, exponents a few steps
+  // below them), so that the normal rounding paths see real work. The rest
+  // stay raw random bits, which reach NaN, infinity and overflow.
+  function automatic line_t mem_line(logic [33:0] line);
+    line_t data;
+    longint unsigned key;
+    longint unsigned shape;
+    int origin_exp;
+
+    if (mem_override.exists(line))
+      return mem_override[line];
+    key = mix64({30'd0, line} ^ (longint'(mem_version) << 40));
+    for (int w = 0; w < 8; w++)
+      data[64*w +: 64] = mix64(key + longint'(w));
+    shape = mix64(key ^ 64'h5A5A_0F0F_3C3C_9696);
+    if (shape[3:0] < 4'd11) begin
+      for (int a = 0; a < 3; a++) begin
+        origin_exp = 100 + int'(shape[8*a + 8 +: 6]);
+        data[32*a + 23 +: 8] = 8'(origin_exp);
+        data[8*(12 + a) +: 8] = 8'(origin_exp - int'(shape[8*a + 40 +: 4]));
+      end
+    end
+    return data;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard
+
+  typedef struct {
+    bit is_tri;
+    logic [39:0] addr;
+    logic [33:0] line0;
+    logic [33:0] line1;
+    longint accept_time;
+    int beats;
+    int outstanding_at_accept;
+    bit after_write;
+    bit after_flush;
+    bit err;
+    bit data_known;
+    line_t data0;
+    line_t data1;
+  } flight_t;
+
+  flight_t flight [4096];
+  bit in_flight [4096];
+  bit ray_reserved [4096];
+  int latency_of [4096];
+  int next_ray;
+  int inflight_count;
+  int answered;
+
+  int line_need [logic [33:0]];
+  line_t fill_data [logic [33:0]];
+  bit fill_err [logic [33:0]];
+  longint fill_time [logic [33:0]];
+  int set_lines [64];
+
+  // Event counts since the last core reset, as the block must count them
+  int unsigned cnt_requests;
+  int unsigned cnt_reads;
+  int unsigned cnt_errors;
+  int unsigned cnt_drops;
+  int unsigned cnt_must_hit;
+  int unsigned cnt_must_miss;
+  int unsigned cnt_either;
+  int unsigned total_requests;
+  int unsigned total_reads;
+  int unsigned total_error_beats;
+  int unsigned total_drops;
+
+  int unsigned hist_requests [64];
+  int unsigned hist_reads [64];
+  int unsigned hist_drops [64];
+
+  // Throughput window
+  bit measure;
+  longint box_first_time;
+  longint box_last_time;
+  int nodes_done;
+  longint tri_first_time;
+  longint tri_last_time;
+  int blocks_done;
+  int triangles_done;
+  int stream_max_latency;
+
+  // Dequantizer results seen, by kind
+  int seen_subnormal;
+  int seen_neg_zero;
+  int seen_pos_zero;
+  int seen_nan;
+  int seen_inf;
+  int seen_max_finite;
+  int seen_normal;
+
+  function automatic logic [33:0] node_line(logic [39:0] addr);
+    return addr[39:6];
+  endfunction
+
+  function automatic logic [33:0] block_even(logic [39:0] addr);
+    return {addr[39:7], 1'b0};
+  endfunction
+
+  function automatic void need_add(logic [33:0] line, int delta);
+    if (!line_need.exists(line))
+      line_need[line] = 0;
+    line_need[line] = line_need[line] + delta;
+    if (line_need[line] <= 0)
+      line_need.delete(line);
+  endfunction
+
+  // 0 absent, 1 present, 2 either
+  function automatic int line_state(logic [33:0] line);
+    if (!fill_data.exists(line))
+      return 0;
+    if (set_lines[line[5:0]] > 4)
+      return 2;
+    if (now - fill_time[line] > longint'(FILL_MARGIN))
+      return 1;
+    return 2;
+  endfunction
+
+  function automatic void clear_cache_view();
+    fill_data.delete();
+    fill_err.delete();
+    fill_time.delete();
+    for (int s = 0; s < 64; s++)
+      set_lines[s] = 0;
+  endfunction
+
+  function automatic int new_ray();
+    for (int i = 0; i < 4096; i++) begin
+      next_ray = (next_ray + 1) % 4096;
+      if (!ray_reserved[next_ray]) begin
+        ray_reserved[next_ray] = 1;
+        return next_ray;
+      end
+    end
+    fail("bench ran out of ray IDs");
+    return 0;
+  endfunction
+
+  function automatic void classify_value(logic [31:0] value);
+    if (value[30:23] == 8'hFF)
+      if (value[22:0] != 0)
+        seen_nan++;
+      else
+        seen_inf++;
+    else if (value == 32'h8000_0000)
+      seen_neg_zero++;
+    else if (value == 32'h0000_0000)
+      seen_pos_zero++;
+    else if (value[30:23] == 0)
+      seen_subnormal++;
+    else if (value[30:0] == LARGEST_FINITE[30:0])
+      seen_max_finite++;
+    else
+      seen_normal++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scheduler driver
+
+  typedef struct {
+    logic [39:0] addr;
+    bit is_tri;
+    int ray;
+  } sched_item_t;
+
+  sched_item_t sched_queue [$];
+  sched_item_t sched_current;
+  bit sched_active;
+  int sched_valid_pct;
+  int sched_change_pct;
+  bit sched_hold;
+  longint last_accept_time;
+
+  // L1 model
+  typedef struct {
+    bit busy;
+    logic [33:0] line;
+    longint due;
+  } read_t;
+
+  read_t reads [16];
+  int read_order [$];
+  int outstanding;
+  int max_outstanding;
+  bit l1_hold;
+  bit l1_ar_stall;
+  int release_ray;
+  int release_delay;
+  bit release_armed;
+  bit hold_one;
+  logic [33:0] hold_line;
+  int l1_lat_min;
+  int l1_lat_max;
+  int l1_order;
+  int l1_arready_pct;
+  int l1_gap_pct;
+  int l1_drop_pct;
+  int l1_exokay_pct;
+  logic [33:0] fill_log [$];
+
+  bit r_active;
+  bit r_drop;
+  bit drop_now;
+  logic [3:0] drop_id;
+  logic [3:0] r_id;
+  logic [511:0] r_data;
+  logic [1:0] r_resp;
+  bit ar_waiting;
+  logic [3:0] ar_prev_id;
+  logic [39:0] ar_prev_addr;
+  logic [7:0] ar_prev_len;
+  logic [2:0] ar_prev_size;
+  logic [1:0] ar_prev_burst;
+  logic [3:0] ar_prev_cache;
+  logic [2:0] ar_prev_prot;
+
+  // Expected CONFIG in the core: {ARPROT, ARCACHE}
+  logic [6:0] cfg_now;
+  logic [6:0] cfg_alt;
+  bit cfg_alt_on;
+
+  // Invalidation: 0 none, 1 write issued, 2 write done and waiting for the flush.
+  // Requests accepted while the write crosses may come before or after the
+  // flush, so they count as either a hit or a miss.
+  int inval_state;
+  int flushes;
+  longint inval_start_time;
+  longint flush_time;
+
+  // Core reset tracking
+  int core_reset_age;
+  bit core_judged;
+  bit box_open;
+  int box_open_ray;
+  bit tri_open;
+  int tri_open_ray;
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("summary: test=%s errors=%0d requests=%0d answered=%0d reads=%0d error_beats=%0d drops=%0d cycles=%0d",
+             test_name, errors, total_requests, answered, total_reads, total_error_beats, total_drops, now);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    if (finished)
+      return;
+    errors++;
+    $display("ERROR @%0d: %s", now, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("stopping after %0d errors", errors);
+      finish_run();
+    end
+  endfunction
+
+  function automatic void test_begin();
+    test_errors_at_start = errors;
+  endfunction
+
+  function automatic void test_end(string name, string detail);
+    if (errors == test_errors_at_start)
+      $display("test %s: %s ... ok", name, detail);
+    else
+      $display("test %s: %s ... FAILED (%0d errors)", name, detail, errors - test_errors_at_start);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core clock cycle: observe the outputs, then drive the inputs for the next edge
+
+  always @(negedge clk) begin
+    if (!finished) begin
+      now = now + 1;
+      core_cycle();
+    end
+  end
+
+  function automatic void core_cycle();
+    bit in_reset;
+    bit reset_held;
+
+    if (rst_n === 1'b0) begin
+      if (core_reset_age < 0) begin
+        core_reset_age = 0;
+        l1_clear();
+        sched_flush();
+      end else begin
+        core_reset_age++;
+      end
+      if (core_reset_age == RESET_EDGES) begin
+        scoreboard_clear();
+        core_judged = 1;
+      end
+    end else begin
+      core_reset_age = -1;
+    end
+    in_reset = (core_reset_age >= 0);
+    reset_held = (core_reset_age >= RESET_EDGES);
+
+    if (core_judged) begin
+      if (reset_held) begin
+        if (sched_ready !== 1'b0 || axi_arvalid !== 1'b0 || axi_rready !== 1'b0 || box_valid !== 1'b0 || tri_valid !== 1'b0)
+          fail($sformatf("core reset held, but sched_ready %b axi_arvalid %b axi_rready %b box_valid %b tri_valid %b",
+                         sched_ready, axi_arvalid, axi_rready, box_valid, tri_valid));
+      end else if ($isunknown({sched_ready, axi_arvalid, axi_rready, box_valid, tri_valid})) begin
+        fail($sformatf("unknown control output: sched_ready %b axi_arvalid %b axi_rready %b box_valid %b tri_valid %b",
+                       sched_ready, axi_arvalid, axi_rready, box_valid, tri_valid));
+      end
+      if (!reset_held) begin
+        beat_checker::box_monitor(in_reset);
+        beat_checker::tri_monitor(in_reset);
+      end
+      invalidation_watch();
+    end
+
+    r_channel(in_reset);
+    ar_channel(in_reset);
+    sched_channel(in_reset);
+
+    // let held R beats go a set number of cycles after a chosen request is accepted
+    if (release_armed) begin
+      if (release_delay == 0) begin
+        l1_hold = 0;
+        hold_one = 0;
+        release_armed = 0;
+      end else begin
+        release_delay--;
+      end
+    end
+
+    hist_requests[6'(now)] = cnt_requests;
+    hist_reads[6'(now)] = cnt_reads;
+    hist_drops[6'(now)] = cnt_drops;
+  endfunction
+
+  function automatic void scoreboard_clear();
+    for (int r = 0; r < 4096; r++)
+      if (in_flight[r]) begin
+        in_flight[r] = 0;
+        ray_reserved[r] = 0;
+      end
+    inflight_count = 0;
+    line_need.delete();
+    clear_cache_view();
+    box_open = 0;
+    tri_open = 0;
+    cnt_requests = 0;
+    cnt_reads = 0;
+    cnt_errors = 0;
+    cnt_drops = 0;
+    cnt_must_hit = 0;
+    cnt_must_miss = 0;
+    cnt_either = 0;
+    inval_state = 0;
+    for (int i = 0; i < 64; i++) begin
+      hist_requests[i] = 0;
+      hist_reads[i] = 0;
+      hist_drops[i] = 0;
+    end
+  endfunction
+
+  function automatic void retire(int ray);
+    in_flight[ray] = 0;
+    ray_reserved[ray] = 0;
+    inflight_count--;
+    answered++;
+    need_add(flight[ray].line0, -1);
+    if (flight[ray].is_tri)
+      need_add(flight[ray].line1, -1);
+  endfunction
+
+  // Output checks, in a class so that they compile once
+  class beat_checker;
+
+    // take the data that the last fill of each line brought
+    static function automatic void start_response(int ray);
+      flight_t f;
+      f = flight[ray];
+      f.data_known = 1;
+      f.err = 0;
+      if (!fill_data.exists(f.line0)) begin
+        fail($sformatf("ray %0d answered, but line %h has not been read since the last reset or invalidation",
+                       ray, f.line0));
+        f.data_known = 0;
+      end else begin
+        f.data0 = fill_data[f.line0];
+        f.err = fill_err[f.line0];
+      end
+      if (f.is_tri) begin
+        if (!fill_data.exists(f.line1)) begin
+          fail($sformatf("ray %0d answered, but line %h has not been read since the last reset or invalidation",
+                         ray, f.line1));
+          f.data_known = 0;
+        end else begin
+          f.data1 = fill_data[f.line1];
+          f.err = f.err | fill_err[f.line1];
+        end
+      end
+      if (f.after_flush && f.data_known)
+        if (fill_time[f.line0] < inval_start_time || (f.is_tri && fill_time[f.line1] < inval_start_time))
+          fail($sformatf("ray %0d, accepted after the invalidation, answered from a line filled before it", ray));
+      latency_of[ray] = int'(now - f.accept_time);
+      flight[ray] = f;
+    endfunction
+
+    static function automatic void compare32(int ray, int beat, string field, logic [31:0] seen, logic [31:0] expected);
+      if (seen !== expected)
+        fail($sformatf("ray %0d beat %0d %s: expected %h, seen %h", ray, beat, field, expected, seen));
+    endfunction
+
+    // Lane bounds of a box beat: a is the axis, upper selects hi over lo
+    static function automatic void compare_bound(int ray, int beat, int lane, int a, bit upper, logic [31:0] seen, logic [31:0] expected);
+      string axis_name [3];
+      if (seen !== expected) begin
+        axis_name = '{"x", "y", "z"};
+        fail($sformatf("ray %0d beat %0d lane %0d %s_%s: expected %h, seen %h", ray, beat, lane,
+                       upper ? "hi" : "lo", axis_name[a], expected, seen));
+      end
+    endfunction
+
+    // Box output port
+    static function automatic void box_monitor(bit in_reset);
+      int ray;
+      int beat;
+      int c;
+      child_t child;
+      line_t data;
+
+      if (box_valid !== 1'b1) begin
+        if (box_open && !in_reset)
+          fail($sformatf("node response to ray %0d stopped after beat %0d", box_open_ray, flight[box_open_ray].beats - 1));
+        box_open = 0;
+        return;
+      end
+      if ($isunknown(box_ray_id)) begin
+        fail("box beat with an unknown ray ID");
+        return;
+      end
+      ray = int'(box_ray_id);
+      if (box_open && ray != box_open_ray) begin
+        fail($sformatf("box beat of ray %0d inside the response to ray %0d", ray, box_open_ray));
+        box_open = 0;
+      end
+      if (!box_open) begin
+        if (!in_flight[ray]) begin
+          fail($sformatf("box beat for ray %0d, which has no request in flight", ray));
+          return;
+        end
+        if (flight[ray].is_tri) begin
+          fail($sformatf("box beat for ray %0d, which asked for a triangle block", ray));
+          return;
+        end
+        if (flight[ray].beats != 0) begin
+          fail($sformatf("box beat for ray %0d after its response ended", ray));
+          return;
+        end
+        start_response(ray);
+        box_open = 1;
+        box_open_ray = ray;
+        if (measure) begin
+          if (nodes_done == 0)
+            box_first_time = now;
+          if (latency_of[ray] > stream_max_latency)
+            stream_max_latency = latency_of[ray];
+        end
+      end
+
+      beat = flight[ray].beats;
+      data = flight[ray].data0;
+      if (box_last !== (beat == NODE_BEATS - 1))
+        fail($sformatf("ray %0d beat %0d: box_last %b", ray, beat, box_last));
+      if (box_err !== flight[ray].err)
+        fail($sformatf("ray %0d beat %0d: box_err %b, expected %b", ray, beat, box_err, flight[ray].err));
+      if (flight[ray].data_known && !flight[ray].err) begin
+        compare32(ray, beat, "child_base", box_child_base, node_child_base(data));
+        for (int l = 0; l < CPC; l++) begin
+          c = beat * CPC + l;
+          if (c <= 5) begin
+            child = node_child(data, c);
+            compare_bound(ray, beat, l, 0, 0, box_lo_x[32*l +: 32], child.lo[0]);
+            compare_bound(ray, beat, l, 1, 0, box_lo_y[32*l +: 32], child.lo[1]);
+            compare_bound(ray, beat, l, 2, 0, box_lo_z[32*l +: 32], child.lo[2]);
+            compare_bound(ray, beat, l, 0, 1, box_hi_x[32*l +: 32], child.hi[0]);
+            compare_bound(ray, beat, l, 1, 1, box_hi_y[32*l +: 32], child.hi[1]);
+            compare_bound(ray, beat, l, 2, 1, box_hi_z[32*l +: 32], child.hi[2]);
+            if (box_meta[8*l +: 8] !== child.meta)
+              fail($sformatf("ray %0d beat %0d lane %0d meta: expected %h, seen %h", ray, beat, l, child.meta, box_meta[8*l +: 8]));
+            for (int a = 0; a < 3; a++) begin
+              classify_value(child.lo[a]);
+              classify_value(child.hi[a]);
+            end
+          end
+        end
+      end
+
+      flight[ray].beats++;
+      if (beat == NODE_BEATS - 1) begin
+        box_open = 0;
+        if (measure) begin
+          nodes_done++;
+          box_last_time = now;
+        end
+        retire(ray);
+      end
+    endfunction
+
+    // Triangle output port
+    static function automatic void tri_monitor(bit in_reset);
+      int ray;
+      int beat;
+      logic [1151:0] vertex;
+      logic [11:0] index;
+      logic [3:0] mask;
+
+      if (tri_valid !== 1'b1) begin
+        if (tri_open && !in_reset)
+          fail($sformatf("triangle response to ray %0d stopped after beat 0", tri_open_ray));
+        tri_open = 0;
+        return;
+      end
+      if ($isunknown(tri_ray_id)) begin
+        fail("triangle beat with an unknown ray ID");
+        return;
+      end
+      ray = int'(tri_ray_id);
+      if (tri_open && ray != tri_open_ray) begin
+        fail($sformatf("triangle beat of ray %0d inside the response to ray %0d", ray, tri_open_ray));
+        tri_open = 0;
+      end
+      if (!tri_open) begin
+        if (!in_flight[ray]) begin
+          fail($sformatf("triangle beat for ray %0d, which has no request in flight", ray));
+          return;
+        end
+        if (!flight[ray].is_tri) begin
+          fail($sformatf("triangle beat for ray %0d, which asked for a node", ray));
+          return;
+        end
+        if (flight[ray].beats != 0) begin
+          fail($sformatf("triangle beat for ray %0d after its response ended", ray));
+          return;
+        end
+        start_response(ray);
+        tri_open = 1;
+        tri_open_ray = ray;
+        if (measure && blocks_done == 0)
+          tri_first_time = now;
+      end
+
+      beat = flight[ray].beats;
+      if (tri_last !== (beat == 1))
+        fail($sformatf("ray %0d triangle beat %0d: tri_last %b", ray, beat, tri_last));
+      if (tri_err !== flight[ray].err)
+        fail($sformatf("ray %0d triangle beat %0d: tri_err %b, expected %b", ray, beat, tri_err, flight[ray].err));
+      if (flight[ray].data_known) begin
+        tri_beat({flight[ray].data1, flight[ray].data0}, beat, vertex, index, mask);
+        if (flight[ray].err)
+          mask = 4'b0000;
+        if (tri_mask !== mask)
+          fail($sformatf("ray %0d triangle beat %0d tri_mask: expected %b, seen %b", ray, beat, mask, tri_mask));
+        if (tri_index !== index)
+          fail($sformatf("ray %0d triangle beat %0d tri_index: expected %h, seen %h", ray, beat, index, tri_index));
+        if (!flight[ray].err && tri_vertex !== vertex)
+          for (int s = 0; s < 4; s++)
+            for (int j = 0; j < 3; j++)
+              for (int a = 0; a < 3; a++)
+                if (tri_vertex[288*s + 96*j + 32*a +: 32] !== vertex[288*s + 96*j + 32*a +: 32])
+                  fail($sformatf("ray %0d triangle beat %0d slot %0d corner %0d axis %0d: expected %h, seen %h", ray, beat, s, j, a,
+                                 vertex[288*s + 96*j + 32*a +: 32], tri_vertex[288*s + 96*j + 32*a +: 32]));
+        if (measure)
+          for (int s = 0; s < 4; s++)
+            triangles_done += int'(tri_mask[s] === 1'b1);
+      end
+
+      flight[ray].beats++;
+      if (beat == 1) begin
+        tri_open = 0;
+        if (measure) begin
+          blocks_done++;
+          tri_last_time = now;
+        end
+        retire(ray);
+      end
+    endfunction
+
+  endclass
+
+  // The core may raise sched_ready after an invalidation only once it has drained
+  function automatic void invalidation_watch();
+    int older;
+    int newer;
+    logic [33:0] stale [$];
+
+    if (inval_state == 2 && sched_ready === 1'b1) begin
+      older = 0;
+      newer = 0;
+      for (int r = 0; r < 4096; r++)
+        if (in_flight[r]) begin
+          if (flight[r].after_write)
+            newer++;
+          else
+            older++;
+        end
+      if (older != 0 || (newer == 0 && outstanding != 0))
+        fail($sformatf("sched_ready high during a pending invalidation, with %0d requests in flight and %0d reads outstanding",
+                       older, outstanding));
+
+      // forget lines filled before the write, the only ones the flush surely removed
+      foreach (fill_time[line])
+        if (fill_time[line] < inval_start_time)
+          stale.push_back(line);
+      foreach (stale[i]) begin
+        fill_data.delete(stale[i]);
+        fill_err.delete(stale[i]);
+        fill_time.delete(stale[i]);
+      end
+      for (int set = 0; set < 64; set++)
+        set_lines[set] = 0;
+      foreach (fill_time[line])
+        set_lines[line[5:0]]++;
+      inval_state = 0;
+      flushes++;
+      flush_time = now;
+    end
+  endfunction
+
+  function automatic void invalidate_begin();
+    inval_state = 1;
+    inval_start_time = now;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // L1 model: AR and R channels
+
+  function automatic void l1_clear();
+    for (int i = 0; i < 16; i++)
+      reads[i].busy = 0;
+    read_order.delete();
+    outstanding = 0;
+    r_active = 0;
+    ar_waiting = 0;
+  endfunction
+
+  function automatic int pick_read();
+    int pick;
+    int due [$];
+
+    pick = -1;
+    foreach (read_order[i])
+      if (reads[read_order[i]].due <= now && !(hold_one && reads[read_order[i]].line == hold_line))
+        due.push_back(read_order[i]);
+    if (due.size() == 0)
+      return -1;
+    case (l1_order)
+      ORDER_FIFO: pick = (due[0] == read_order[0]) ? due[0] : -1;
+      ORDER_LIFO: pick = due[due.size() - 1];
+      ORDER_RANDOM: pick = due[urange(0, due.size() - 1)];
+      ORDER_ASCENDING: begin
+        pick = due[0];
+        foreach (due[i])
+          if (reads[due[i]].line < reads[pick].line)
+            pick = due[i];
+      end
+      default: begin
+        pick = due[0];
+        foreach (due[i])
+          if (reads[due[i]].line > reads[pick].line)
+            pick = due[i];
+      end
+    endcase
+    return pick;
+  endfunction
+
+  function automatic void r_channel(bit in_reset);
+    int pick;
+    logic [33:0] line;
+
+    if (in_reset) begin
+      r_active = 0;
+    end else if (!r_active) begin
+      pick = -1;
+      if (!l1_hold && !chance(l1_gap_pct))
+        pick = pick_read();
+      if (pick >= 0) begin
+        line = reads[pick].line;
+        r_active = 1;
+        r_drop = 0;
+        r_id = 4'(pick);
+        if (mem_bad.exists(line)) begin
+          r_resp = chance(50) ? 2'b10 : 2'b11;
+          r_data = rand512();
+        end else begin
+          r_resp = chance(l1_exokay_pct) ? 2'b01 : 2'b00;
+          r_data = mem_line(line);
+        end
+      end else if (l1_drop_pct > 0 && axi_rready === 1'b1 && chance(l1_drop_pct)) begin
+        // An unknown ID goes out only when it is taken at once, so that no read can claim it
+        pick = urange(0, 15);
+        for (int i = 0; i < 16 && reads[pick].busy; i++)
+          pick = (pick + 1) % 16;
+        if (!reads[pick].busy) begin
+          r_active = 1;
+          r_drop = 1;
+          r_id = 4'(pick);
+          r_resp = 2'(rand32());
+          r_data = rand512();
+        end
+      end
+    end
+
+    axi_rvalid = r_active;
+    axi_rlast = r_active ? 1'b1 : 1'(rand32());
+    axi_rid = r_active ? r_id : 4'(rand32());
+    axi_rresp = r_active ? r_resp : 2'(rand32());
+    axi_rdata = r_active ? r_data : rand512();
+
+    drop_now = 0;
+    if (r_active && axi_rready === 1'b1) begin
+      if (r_drop) begin
+        drop_now = 1;
+        drop_id = r_id;
+        cnt_drops++;
+        total_drops++;
+      end else begin
+        line = reads[r_id].line;
+        reads[r_id].busy = 0;
+        outstanding--;
+        foreach (read_order[i])
+          if (read_order[i] == int'(r_id)) begin
+            read_order.delete(i);
+            break;
+          end
+        if (r_resp[1]) begin
+          cnt_errors++;
+          total_error_beats++;
+        end
+        if (!fill_data.exists(line))
+          set_lines[line[5:0]]++;
+        fill_data[line] = r_data;
+        fill_err[line] = r_resp[1];
+        fill_time[line] = now;
+        fill_log.push_back(line);
+      end
+      r_active = 0;
+    end
+  endfunction
+
+  function automatic void ar_channel(bit in_reset);
+    bit ready;
+    logic [33:0] line;
+    logic [6:0] cfg_seen;
+    int id;
+
+    ready = 0;
+    if (!in_reset) begin
+      if (axi_arvalid === 1'b1) begin
+        if ($isunknown({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot}))
+          fail("AR payload unknown while axi_arvalid is high");
+        if (axi_araddr[5:0] !== 6'd0 || axi_arlen !== 8'd0 || axi_arsize !== 3'd6 || axi_arburst !== 2'd1)
+          fail($sformatf("AR payload: araddr %h arlen %0d arsize %0d arburst %0d", axi_araddr, axi_arlen, axi_arsize, axi_arburst));
+        if (ar_waiting && {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot} !==
+                          {ar_prev_id, ar_prev_addr, ar_prev_len, ar_prev_size, ar_prev_burst, ar_prev_cache, ar_prev_prot})
+          fail($sformatf("AR payload changed before axi_arready: id %h addr %h, was id %h addr %h",
+                         axi_arid, axi_araddr, ar_prev_id, ar_prev_addr));
+        ready = !l1_ar_stall && chance(l1_arready_pct);
+        if (drop_now && axi_arid == drop_id)
+          ready = 0;
+      end else begin
+        if (ar_waiting && core_judged)
+          fail("axi_arvalid fell before axi_arready");
+        ready = !l1_ar_stall && chance(l1_arready_pct);
+      end
+    end
+    axi_arready = ready;
+
+    if (ready && axi_arvalid === 1'b1) begin
+      id = int'(axi_arid);
+      line = axi_araddr[39:6];
+      if (reads[id].busy)
+        fail($sformatf("AR with ID %0d, which has a read outstanding", id));
+      for (int i = 0; i < 16; i++)
+        if (reads[i].busy && reads[i].line == line)
+          fail($sformatf("second read of line %h while ID %0d has it outstanding", line, i));
+      if (!line_need.exists(line))
+        fail($sformatf("read of line %h, which no request in flight needs", line));
+      cfg_seen = {axi_arprot, axi_arcache};
+      if (cfg_seen !== cfg_now && !(cfg_alt_on && cfg_seen === cfg_alt))
+        fail($sformatf("AR carries arprot %h arcache %h, CONFIG holds arprot %h arcache %h",
+                       axi_arprot, axi_arcache, cfg_now[6:4], cfg_now[3:0]));
+      if (!reads[id].busy) begin
+        reads[id].busy = 1;
+        reads[id].line = line;
+        reads[id].due = now + longint'(urange(l1_lat_min, l1_lat_max));
+        read_order.push_back(id);
+        outstanding++;
+        if (outstanding > max_outstanding)
+          max_outstanding = outstanding;
+      end
+      cnt_reads++;
+      total_reads++;
+    end
+
+    ar_waiting = !in_reset && axi_arvalid === 1'b1 && !ready;
+    ar_prev_id = axi_arid;
+    ar_prev_addr = axi_araddr;
+    ar_prev_len = axi_arlen;
+    ar_prev_size = axi_arsize;
+    ar_prev_burst = axi_arburst;
+    ar_prev_cache = axi_arcache;
+    ar_prev_prot = axi_arprot;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scheduler port
+
+  function automatic void sched_flush();
+    if (sched_active)
+      ray_reserved[sched_current.ray] = 0;
+    sched_active = 0;
+    foreach (sched_queue[i])
+      ray_reserved[sched_queue[i].ray] = 0;
+    sched_queue.delete();
+  endfunction
+
+  function automatic void sched_channel(bit in_reset);
+    int ray;
+    int state0;
+    int state1;
+    flight_t f;
+
+    // change the request while sched_ready is low
+    if (sched_active && sched_ready !== 1'b1 && sched_queue.size() > 0 && chance(sched_change_pct)) begin
+      sched_queue.push_back(sched_current);
+      sched_active = 0;
+    end
+    if (!sched_active && !sched_hold && sched_queue.size() > 0 && chance(sched_valid_pct)) begin
+      sched_current = sched_queue.pop_front();
+      sched_active = 1;
+    end
+
+    sched_valid = sched_active;
+    sched_ray_id = sched_active ? 12'(sched_current.ray) : 12'(rand32());
+    sched_addr = sched_active ? sched_current.addr : {8'(rand32()), rand32()};
+    sched_is_tri = sched_active ? sched_current.is_tri : 1'(rand32());
+
+    if (sched_active && sched_ready === 1'b1 && core_judged) begin
+      ray = sched_current.ray;
+      if (in_flight[ray])
+        fail($sformatf("bench presented ray %0d twice", ray));
+      f.is_tri = sched_current.is_tri;
+      f.addr = sched_current.addr;
+      f.line0 = f.is_tri ? block_even(f.addr) : node_line(f.addr);
+      f.line1 = f.line0 | 34'd1;
+      f.accept_time = now;
+      f.beats = 0;
+      f.outstanding_at_accept = outstanding;
+      f.after_write = (inval_state != 0);
+      f.after_flush = (inval_state == 2);
+      f.err = 0;
+      f.data_known = 0;
+      flight[ray] = f;
+      in_flight[ray] = 1;
+      inflight_count++;
+      cnt_requests++;
+      total_requests++;
+      latency_of[ray] = -1;
+      last_accept_time = now;
+      need_add(f.line0, 1);
+      state0 = line_state(f.line0);
+      state1 = f.is_tri ? line_state(f.line1) : 1;
+      if (inval_state != 0)
+        cnt_either++;
+      else if (state0 == 0 || state1 == 0)
+        cnt_must_miss++;
+      else if (state0 == 1 && state1 == 1)
+        cnt_must_hit++;
+      else
+        cnt_either++;
+      if (f.is_tri)
+        need_add(f.line1, 1);
+      if (ray == release_ray)
+        release_armed = 1;
+      sched_active = 0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Register port driver and monitor
+
+  bit csr_cmd_valid;
+  bit csr_cmd_done;
+  bit csr_cmd_write;
+  logic [7:0] csr_cmd_addr;
+  logic [31:0] csr_cmd_wdata;
+  logic [31:0] csr_result;
+  bit csr_abandoned;
+  bit csr_owner;
+  int csr_state;
+  int csr_wait;
+  int csr_hold;
+  int csr_limit;
+  bit csr_req_driven;
+  logic csr_ack_prev;
+  int csr_reset_age;
+  bit csr_judged;
+  int unsigned snap_lo_requests;
+  int unsigned snap_lo_reads;
+  int unsigned snap_lo_drops;
+  int unsigned snap_hi_requests;
+  int unsigned snap_hi_reads;
+  int unsigned snap_hi_drops;
+  int unsigned snap_hi_errors;
+
+  always @(negedge csr_clk) begin
+    if (!finished) begin
+      csr_now = csr_now + 1;
+      csr_cycle();
+    end
+  end
+
+  function automatic bit csr_local(logic [7:0] addr, bit write);
+    return (addr[7:2] == REG_ID[7:2]) || (addr[7:2] == REG_CONFIG[7:2] && !write);
+  endfunction
+
+  function automatic void csr_abandon();
+    csr_abandoned = 1;
+    csr_cmd_done = 1;
+    csr_state = 0;
+  endfunction
+
+  function automatic void csr_cycle();
+    bit in_reset;
+
+    if (csr_rst_n === 1'b0) begin
+      if (csr_reset_age < 0)
+        csr_reset_age = 0;
+      else
+        csr_reset_age++;
+      if (csr_reset_age == RESET_EDGES)
+        csr_judged = 1;
+    end else begin
+      csr_reset_age = -1;
+    end
+    in_reset = (csr_reset_age >= 0);
+
+    // four-phase rules
+    if (csr_judged) begin
+      if (csr_reset_age >= RESET_EDGES && csr_ack !== 1'b0)
+        fail($sformatf("csr_ack %b while the register reset is held", csr_ack));
+      if (!in_reset && $isunknown(csr_ack))
+        fail("csr_ack unknown");
+      if (!in_reset && csr_ack_prev === 1'b0 && csr_ack === 1'b1 && !csr_req_driven)
+        fail("csr_ack rose without csr_req");
+      if (!in_reset && csr_ack_prev === 1'b1 && csr_ack === 1'b0 && csr_req_driven)
+        fail("csr_ack fell while csr_req was held");
+    end
+
+    if (in_reset) begin
+      if (csr_state != 0)
+        csr_abandon();
+    end else begin
+      case (csr_state)
+        0: begin
+          if (csr_cmd_valid && !csr_cmd_done && csr_ack === 1'b0) begin
+            csr_state = 1;
+            csr_wait = 0;
+            csr_limit = csr_local(csr_cmd_addr, csr_cmd_write) ? CSR_LOCAL_LIMIT : CSR_CORE_LIMIT;
+            snap_lo_requests = hist_requests[6'(now - COUNT_LAG)];
+            snap_lo_reads = hist_reads[6'(now - COUNT_LAG)];
+            snap_lo_drops = hist_drops[6'(now - COUNT_LAG)];
+          end
+        end
+        1: begin
+          if (csr_ack === 1'b1) begin
+            csr_result = csr_rdata;
+            snap_hi_requests = cnt_requests;
+            snap_hi_reads = cnt_reads;
+            snap_hi_drops = cnt_drops;
+            snap_hi_errors = cnt_errors;
+            csr_hold = urange(0, 2);
+            csr_state = 2;
+          end else begin
+            csr_wait++;
+            if (csr_wait > csr_limit) begin
+              fail($sformatf("register access to %h (write %0d) not acknowledged within %0d csr_clk cycles",
+                             csr_cmd_addr, csr_cmd_write, csr_limit));
+              csr_abandon();
+            end
+          end
+        end
+        2: begin
+          if (csr_ack !== 1'b1)
+            fail("csr_ack fell while csr_req was held");
+          if (!csr_cmd_write && csr_rdata !== csr_result)
+            fail($sformatf("csr_rdata changed from %h to %h while csr_ack was high", csr_result, csr_rdata));
+          if (csr_hold == 0) begin
+            csr_state = 3;
+            csr_wait = 0;
+          end else begin
+            csr_hold--;
+          end
+        end
+        3: begin
+          if (csr_ack === 1'b0) begin
+            csr_abandoned = 0;
+            csr_cmd_done = 1;
+            csr_state = 0;
+          end else begin
+            if (!csr_cmd_write && csr_rdata !== csr_result)
+              fail($sformatf("csr_rdata changed from %h to %h while csr_ack was high", csr_result, csr_rdata));
+            csr_wait++;
+            if (csr_wait > CSR_RELEASE_LIMIT) begin
+              fail("csr_ack still high long after csr_req fell");
+              csr_abandon();
+            end
+          end
+        end
+        default: csr_state = 0;
+      endcase
+    end
+
+    csr_req_driven = (csr_state == 1 || csr_state == 2);
+    csr_req = csr_req_driven;
+    csr_write = csr_req_driven ? csr_cmd_write : 1'(rand32());
+    csr_addr = csr_req_driven ? csr_cmd_addr : 8'(rand32());
+    csr_wdata = csr_req_driven ? csr_cmd_wdata : rand32();
+    csr_ack_prev = csr_ack;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Test program
+
+  logic [27:0] fresh_tag;
+  logic [39:0] pool_node [$];
+  logic [39:0] pool_block [$];
+  bit background_csr;
+
+  // Origin and exponent of one axis, with the q planes of the fixed child table
+  typedef struct {
+    logic [31:0] origin;
+    logic [7:0] exponent;
+  } axis_case_t;
+
+  // The sequences sit in a class so that every call stays a call, which keeps
+  // the compiled bench small.
+  class test_program;
+
+    // ---------------------------------------------------------------------------
+    // Test helpers
+
+    static task automatic cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    static task automatic csr_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit ok);
+      while (csr_owner)
+        @(posedge csr_clk);
+      csr_owner = 1;
+      @(posedge csr_clk);
+      csr_cmd_write = write;
+      csr_cmd_addr = addr;
+      csr_cmd_wdata = wdata;
+      csr_cmd_done = 0;
+      csr_cmd_valid = 1;
+      do
+        @(posedge csr_clk);
+      while (!csr_cmd_done && !finished);
+      csr_cmd_valid = 0;
+      rdata = csr_result;
+      ok = !csr_abandoned;
+      csr_owner = 0;
+    endtask
+
+    static task automatic csr_read(input logic [7:0] addr, output logic [31:0] data);
+      bit ok;
+      csr_access(0, addr, 32'd0, data, ok);
+      if (!ok)
+        data = 32'hxxxx_xxxx;
+    endtask
+
+    static task automatic csr_write_reg(input logic [7:0] addr, input logic [31:0] data);
+      logic [31:0] unused;
+      bit ok;
+      csr_access(1, addr, data, unused, ok);
+    endtask
+
+    static task automatic csr_expect(input logic [7:0] addr, input logic [31:0] expected, input logic [31:0] mask, input string what);
+      logic [31:0] data;
+      csr_read(addr, data);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, addr, data, expected, mask));
+    endtask
+
+    // CONFIG writes cross to the core, so both values are taken until the write is done
+    static task automatic config_write(input logic [31:0] value);
+      cfg_alt = cfg_now;
+      cfg_alt_on = 1;
+      cfg_now = value[6:0];
+      csr_write_reg(REG_CONFIG, value);
+      cfg_alt_on = 0;
+    endtask
+
+    static task automatic send(input logic [39:0] addr, input bit is_tri);
+      sched_item_t item;
+      item.addr = addr;
+      item.is_tri = is_tri;
+      item.ray = new_ray();
+      sched_queue.push_back(item);
+    endtask
+
+    // send and return the ray ID
+    static task automatic send_ray(input logic [39:0] addr, input bit is_tri, output int ray);
+      send(addr, is_tri);
+      ray = sched_queue[sched_queue.size() - 1].ray;
+    endtask
+
+    static task automatic wait_idle(input string what, input int limit = 20000);
+      int waited;
+      waited = 0;
+      while (!finished && (sched_queue.size() > 0 || sched_active || inflight_count > 0 || outstanding > 0 || r_active)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: not idle after %0d cycles (%0d queued, %0d in flight, %0d reads outstanding, sched_ready %b, axi_rready %b)",
+                         what, limit, sched_queue.size() + int'(sched_active), inflight_count, outstanding, sched_ready, axi_rready));
+          report_stuck();
+          finish_run();
+        end
+      end
+      // once idle the block must take requests and R beats again
+      waited = 0;
+      while (!finished && inval_state == 0 && core_reset_age < 0 && (sched_ready !== 1'b1 || axi_rready !== 1'b1)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > READY_LIMIT) begin
+          fail($sformatf("%s: idle, but sched_ready %b axi_rready %b", what, sched_ready, axi_rready));
+          break;
+        end
+      end
+    endtask
+
+    static function automatic void report_stuck();
+      int shown;
+      shown = 0;
+      for (int r = 0; r < 4096 && shown < 8; r++)
+        if (in_flight[r]) begin
+          if (flight[r].is_tri)
+            $display("  in flight: ray %0d, block at %h, accepted @%0d", r, flight[r].addr, flight[r].accept_time);
+          else
+            $display("  in flight: ray %0d, node at %h, accepted @%0d", r, flight[r].addr, flight[r].accept_time);
+          shown++;
+        end
+      for (int i = 0; i < 16; i++)
+        if (reads[i].busy)
+          $display("  outstanding: ID %0d line %h", i, reads[i].line);
+    endfunction
+
+    static task automatic wait_until_accepted(input string what, input int limit = 2000);
+      int waited;
+      waited = 0;
+      while (!finished && (sched_queue.size() > 0 || sched_active)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: %0d requests not accepted after %0d cycles", what, sched_queue.size() + int'(sched_active), limit));
+          finish_run();
+        end
+      end
+    endtask
+
+    static task automatic wait_outstanding(input string what, input int count, input int limit = 2000);
+      int waited;
+      waited = 0;
+      while (!finished && outstanding < count) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: %0d reads outstanding after %0d cycles, expected %0d", what, outstanding, limit, count));
+          finish_run();
+        end
+      end
+    endtask
+
+    static task automatic wait_answered(input string what, input int ray, input int limit = 2000);
+      int waited;
+      waited = 0;
+      while (!finished && (ray_reserved[ray])) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: ray %0d not answered after %0d cycles", what, ray, limit));
+          finish_run();
+        end
+      end
+    endtask
+
+    // Invalidate with nothing in flight
+    static task automatic invalidate_idle();
+      sched_hold = 1;
+      invalidate_begin();
+      csr_write_reg(REG_CONTROL, 32'd1);
+      inval_state = 2;
+      cycles(40);
+      if (inval_state != 0)
+        fail("sched_ready still low 40 cycles after an invalidation of an idle block");
+      sched_hold = 0;
+    endtask
+
+    // Counters, once idle
+    static task automatic check_counters(input string what);
+      logic [31:0] requests;
+      logic [31:0] hits;
+      logic [31:0] misses;
+      int drop_pct;
+
+      // no unknown-ID beats while the counters are read
+      drop_pct = l1_drop_pct;
+      l1_drop_pct = 0;
+      cycles(2);
+      csr_read(REG_REQUESTS, requests);
+      csr_read(REG_HITS, hits);
+      csr_read(REG_MISSES, misses);
+      if (requests !== cnt_requests)
+        fail($sformatf("%s: REQUESTS reads %0d, %0d accepted", what, requests, cnt_requests));
+      if (hits + misses !== requests)
+        fail($sformatf("%s: HITS %0d + MISSES %0d is not REQUESTS %0d", what, hits, misses, requests));
+      if (hits < cnt_must_hit || hits > cnt_must_hit + cnt_either)
+        fail($sformatf("%s: HITS reads %0d, expected %0d to %0d", what, hits, cnt_must_hit, cnt_must_hit + cnt_either));
+      if (misses < cnt_must_miss || misses > cnt_must_miss + cnt_either)
+        fail($sformatf("%s: MISSES reads %0d, expected %0d to %0d", what, misses, cnt_must_miss, cnt_must_miss + cnt_either));
+      csr_expect(REG_READS, cnt_reads, 32'hFFFF_FFFF, {what, ": READS"});
+      csr_expect(REG_ERRORS, cnt_errors, 32'hFFFF_FFFF, {what, ": ERRORS"});
+      csr_expect(REG_DROPS, cnt_drops, 32'hFFFF_FFFF, {what, ": DROPS"});
+      csr_expect(REG_STATUS, 32'd0, STATUS_FIELDS, {what, ": STATUS when idle"});
+      l1_drop_pct = drop_pct;
+    endtask
+
+    // STATUS while the L1 holds its answers
+    static task automatic check_status(input string what, input int entries, input int parked);
+      csr_expect(REG_STATUS, (32'(parked) << 16) | (32'(entries) << 8), STATUS_FIELDS, what);
+    endtask
+
+    // With the L1 holding its answers and no new request for a while, every
+    // request in flight waits in the park and every busy entry has its read out.
+    static task automatic check_quiet_status(input string what);
+      logic [31:0] value;
+      sched_hold = 1;
+      cycles(60);
+      if (!r_active) begin
+        csr_read(REG_STATUS, value);
+        if (value[22:16] !== 7'(inflight_count) || value[12:8] !== 5'(outstanding) || value[0] !== 1'b0)
+          fail($sformatf("%s: STATUS %h, expected %0d park words and %0d entries in use", what, value, inflight_count, outstanding));
+      end
+      sched_hold = 0;
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Addresses
+
+
+    static function automatic logic [27:0] new_tag();
+      fresh_tag = fresh_tag + 28'd1;
+      return fresh_tag;
+    endfunction
+
+    static function automatic logic [39:0] node_addr(logic [27:0] tag, int set);
+      return {tag, 6'(set), 6'(rand32())};
+    endfunction
+
+    static function automatic logic [39:0] block_addr(logic [27:0] tag, int set);
+      return {tag, 5'(set >> 1), 7'(rand32())};
+    endfunction
+
+    static function automatic logic [39:0] rebase(logic [39:0] addr, bit is_tri);
+      return is_tri ? {addr[39:7], 7'(rand32())} : {addr[39:6], 6'(rand32())};
+    endfunction
+
+    // Give a block a full count, for the throughput runs
+    static function automatic void make_full_block(logic [39:0] addr);
+      logic [33:0] odd;
+      line_t data;
+      odd = block_even(addr) | 34'd1;
+      data = mem_line(odd);
+      data[8*41 +: 4] = 4'(urange(8, 15));
+      mem_override[odd] = data;
+    endfunction
+
+    static function automatic void l1_defaults();
+      l1_hold = 0;
+      l1_ar_stall = 0;
+      l1_lat_min = 4;
+      l1_lat_max = 12;
+      l1_order = ORDER_FIFO;
+      l1_arready_pct = 100;
+      l1_gap_pct = 0;
+      l1_drop_pct = 0;
+      l1_exokay_pct = 10;
+    endfunction
+
+    static function automatic void sched_defaults();
+      sched_valid_pct = 100;
+      sched_change_pct = 0;
+      sched_hold = 0;
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // Resets
+
+    static task automatic core_reset_pulse(input int length);
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b0;
+      repeat (length) @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Random traffic
+
+
+    // Lines in their own sets, two crowded sets that force evictions, and blocks.
+    // Some lines answer with an error response.
+    static task automatic build_pool(input int singles, input int crowded_sets, input int per_crowded, input int blocks, input int bad_pct);
+      int set;
+      logic [27:0] tag;
+      pool_node.delete();
+      pool_block.delete();
+      for (int i = 0; i < singles; i++)
+        pool_node.push_back(node_addr(new_tag(), urange(0, 63)));
+      for (int k = 0; k < crowded_sets; k++) begin
+        set = urange(0, 63);
+        for (int i = 0; i < per_crowded; i++)
+          pool_node.push_back(node_addr(new_tag(), set));
+      end
+      for (int i = 0; i < blocks; i++) begin
+        tag = new_tag();
+        set = urange(0, 31) * 2;
+        pool_block.push_back(block_addr(tag, set));
+        // a node on one line of the block, so that both formats share the line
+        if (chance(30))
+          pool_node.push_back(node_addr(tag, set + urange(0, 1)));
+      end
+      foreach (pool_node[i])
+        if (chance(bad_pct))
+          mem_bad[node_line(pool_node[i])] = 1;
+      foreach (pool_block[i])
+        if (chance(bad_pct / 2))
+          mem_bad[block_even(pool_block[i]) | 34'(urange(0, 1))] = 1;
+    endtask
+
+    static task automatic random_request(input int tri_pct);
+      if (pool_block.size() > 0 && chance(tri_pct))
+        send(rebase(pool_block[urange(0, pool_block.size() - 1)], 1), 1);
+      else
+        send(rebase(pool_node[urange(0, pool_node.size() - 1)], 0), 0);
+    endtask
+
+
+    // Counter reads during traffic land between the counts before and after the access
+    static task automatic csr_background();
+      logic [31:0] value;
+      int pick;
+      while (background_csr && !finished) begin
+        pick = urange(0, 6);
+        case (pick)
+          0: begin
+            csr_read(REG_REQUESTS, value);
+            if (value < snap_lo_requests || value > snap_hi_requests)
+              fail($sformatf("REQUESTS read %0d during traffic, outside %0d to %0d", value, snap_lo_requests, snap_hi_requests));
+          end
+          1: begin
+            csr_read(REG_READS, value);
+            if (value < snap_lo_reads || value > snap_hi_reads)
+              fail($sformatf("READS read %0d during traffic, outside %0d to %0d", value, snap_lo_reads, snap_hi_reads));
+          end
+          2: begin
+            csr_read(REG_DROPS, value);
+            if (value < snap_lo_drops || value > snap_hi_drops)
+              fail($sformatf("DROPS read %0d during traffic, outside %0d to %0d", value, snap_lo_drops, snap_hi_drops));
+          end
+          3: begin
+            csr_read(REG_ERRORS, value);
+            if (value > snap_hi_errors)
+              fail($sformatf("ERRORS read %0d during traffic, above %0d", value, snap_hi_errors));
+          end
+          4: begin
+            csr_read(REG_STATUS, value);
+            if (value[0] !== 1'b0 || value[12:8] > 16 || value[22:16] > 64)
+              fail($sformatf("STATUS read %h during traffic", value));
+          end
+          5: csr_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during traffic");
+          default: csr_expect(REG_CONFIG, 32'(cfg_now), 32'hFFFF_FFFF, "CONFIG during traffic");
+        endcase
+        repeat (urange(1, 6))
+          @(posedge csr_clk);
+      end
+    endtask
+
+    // Keeps a short queue of random requests, with stretches in which the L1
+    // holds every answer so that miss entries, the waiting list and the park fill.
+    static task automatic random_traffic(input int count, input int tri_pct, input int hold_every, input int hold_cycles);
+      int sent;
+      int until_hold;
+      sent = 0;
+      until_hold = hold_every;
+      while (sent < count && !finished) begin
+        if (sched_queue.size() < 3) begin
+          random_request(tri_pct);
+          sent++;
+        end
+        @(posedge clk);
+        if (hold_every > 0) begin
+          until_hold--;
+          if (until_hold == 0) begin
+            l1_hold = 1;
+            repeat (hold_cycles) begin
+              if (sched_queue.size() < 3 && sent < count) begin
+                random_request(tri_pct);
+                sent++;
+              end
+              @(posedge clk);
+            end
+            check_quiet_status("random traffic, L1 holding");
+            l1_hold = 0;
+            until_hold = urange(hold_every / 2, hold_every);
+          end
+        end
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Tests
+
+    static task automatic test_workload();
+      logic [39:0] nodes [$];
+      logic [39:0] blocks [$];
+      logic [27:0] tags [4];
+      int reads_before;
+      real node_cycles;
+      real tri_per_cycle;
+      longint span;
+      int count;
+
+      test_begin();
+      for (int t = 0; t < 4; t++)
+        tags[t] = new_tag();
+      for (int s = 0; s < 64; s++) begin
+        nodes.push_back(node_addr(tags[0], s));
+        nodes.push_back(node_addr(tags[1], s));
+      end
+      for (int s = 0; s < 64; s += 2) begin
+        blocks.push_back(block_addr(tags[2], s));
+        blocks.push_back(block_addr(tags[3], s));
+      end
+      foreach (blocks[i])
+        make_full_block(blocks[i]);
+      l1_lat_min = 4;
+      l1_lat_max = 30;
+      l1_order = ORDER_RANDOM;
+      foreach (nodes[i])
+        send(nodes[i], 0);
+      foreach (blocks[i])
+        send(blocks[i], 1);
+      wait_idle("warm");
+      check_counters("warm");
+      test_end("workload_warm", $sformatf("%0d node lines and %0d blocks filled, four lines in every set", nodes.size(), blocks.size()));
+
+      // node hits
+      test_begin();
+      reads_before = cnt_reads;
+      count = 1200;
+      nodes_done = 0;
+      stream_max_latency = 0;
+      measure = 1;
+      for (int i = 0; i < count; i++)
+        send(rebase(nodes[urange(0, nodes.size() - 1)], 0), 0);
+      wait_idle("node stream");
+      measure = 0;
+      span = box_last_time - box_first_time + 1;
+      node_cycles = real'(span) / real'(nodes_done);
+      if (nodes_done != count || span != longint'(NODE_CYCLES * count))
+        fail($sformatf("node stream: %0d nodes in %0d cycles, expected %0d in %0d", nodes_done, span, count, NODE_CYCLES * count));
+      test_end("workload_nodes", $sformatf("%0d node hits, sched_valid held, %0d cycles, %.2f cycles per node, latency up to %0d",
+                                           nodes_done, span, node_cycles, stream_max_latency));
+
+      // triangle hits
+      test_begin();
+      count = 1200;
+      blocks_done = 0;
+      triangles_done = 0;
+      measure = 1;
+      for (int i = 0; i < count; i++)
+        send(rebase(blocks[urange(0, blocks.size() - 1)], 1), 1);
+      wait_idle("triangle stream");
+      measure = 0;
+      span = tri_last_time - tri_first_time + 1;
+      tri_per_cycle = real'(triangles_done) / real'(span);
+      if (blocks_done != count || span != longint'(2 * count) || triangles_done != 8 * count)
+        fail($sformatf("triangle stream: %0d blocks, %0d triangles in %0d cycles, expected %0d, %0d in %0d",
+                       blocks_done, triangles_done, span, count, 8 * count, 2 * count));
+      test_end("workload_triangles", $sformatf("%0d block hits, %0d triangles in %0d cycles, %.2f triangles per cycle",
+                                               blocks_done, triangles_done, span, tri_per_cycle));
+
+      // mixed hits
+      test_begin();
+      for (int i = 0; i < 800; i++)
+        if (chance(50))
+          send(rebase(blocks[urange(0, blocks.size() - 1)], 1), 1);
+        else
+          send(rebase(nodes[urange(0, nodes.size() - 1)], 0), 0);
+      wait_idle("mixed stream");
+      if (cnt_reads != reads_before)
+        fail($sformatf("hit streams issued %0d reads", cnt_reads - reads_before));
+      check_counters("workload");
+      test_end("workload_mixed", "800 mixed hits, no reads, counters");
+
+      $display("FIGURE node_cycles %.2f", node_cycles);
+      $display("FIGURE tri_per_cycle %.2f", tri_per_cycle);
+      $display("FIGURE children_per_cycle %0d", CPC);
+    endtask
+
+    static task automatic test_latency();
+      logic [39:0] nodes [$];
+      logic [39:0] blocks [$];
+      int ray;
+      int worst;
+      int tri_worst;
+      int lat;
+
+      test_begin();
+      for (int i = 0; i < 8; i++)
+        nodes.push_back(node_addr(new_tag(), urange(0, 63)));
+      for (int i = 0; i < 3; i++)
+        blocks.push_back(block_addr(new_tag(), urange(0, 31) * 2));
+      foreach (nodes[i])
+        send(nodes[i], 0);
+      foreach (blocks[i])
+        send(blocks[i], 1);
+      wait_idle("warm");
+      worst = 0;
+      for (int i = 0; i < 48; i++) begin
+        cycles(urange(FILL_MARGIN, FILL_MARGIN + 12));
+        send_ray(rebase(nodes[i % nodes.size()], 0), 0, ray);
+        wait_idle("isolated hit");
+        lat = latency_of[ray];
+        if (lat != HIT_LATENCY)
+          fail($sformatf("isolated node hit, ray %0d: latency %0d cycles, expected %0d", ray, lat, HIT_LATENCY));
+        if (lat > worst)
+          worst = lat;
+      end
+      tri_worst = 0;
+      for (int i = 0; i < 8; i++) begin
+        cycles(20);
+        send_ray(rebase(blocks[i % blocks.size()], 1), 1, ray);
+        wait_idle("isolated block hit");
+        if (latency_of[ray] > tri_worst)
+          tri_worst = latency_of[ray];
+      end
+      check_counters("latency");
+      test_end("hit_latency", $sformatf("48 isolated node hits at %0d cycles (8 block hits up to %0d, not bounded)", worst, tri_worst));
+      $display("FIGURE hit_latency %0d", worst);
+    endtask
+
+    static task automatic test_hit_under_miss();
+      logic [39:0] hot;
+      logic [39:0] cold [$];
+      int ray;
+      int lat;
+      int lat_full;
+      int under;
+
+      test_begin();
+      hot = node_addr(new_tag(), 0);
+      send(hot, 0);
+      wait_idle("warm");
+      cycles(FILL_MARGIN + 4);
+      send_ray(rebase(hot, 0), 0, ray);
+      wait_idle("uncontended hit");
+      lat = latency_of[ray];
+      if (lat != HIT_LATENCY)
+        fail($sformatf("uncontended node hit: latency %0d, expected %0d", lat, HIT_LATENCY));
+      $display("FIGURE hit_latency %0d", lat);
+
+      l1_hold = 1;
+      for (int s = 1; s <= 16; s++) begin
+        cold.push_back(node_addr(new_tag(), s));
+        send(cold[cold.size() - 1], 0);
+      end
+      wait_until_accepted("sixteen misses");
+      wait_outstanding("sixteen misses", 16);
+      cycles(20);
+      check_status("STATUS with sixteen misses outstanding", 16, 16);
+      send_ray(rebase(hot, 0), 0, ray);
+      wait_answered("hit under sixteen misses", ray);
+      lat = latency_of[ray];
+      under = flight[ray].outstanding_at_accept;
+      if (outstanding < under)
+        under = outstanding;
+      if (lat != HIT_LATENCY)
+        fail($sformatf("node hit with %0d reads outstanding: latency %0d, expected %0d", under, lat, HIT_LATENCY));
+      if (under != 16)
+        fail($sformatf("hit under miss saw %0d reads outstanding, expected 16", under));
+      test_end("hit_under_16_misses", $sformatf("hit latency %0d with %0d reads outstanding", lat, under));
+
+      // with every entry busy further misses wait, and hits still pass
+      test_begin();
+      for (int s = 17; s <= 20; s++)
+        send(node_addr(new_tag(), s), 0);
+      wait_until_accepted("four more misses");
+      cycles(20);
+      if (outstanding != 16)
+        fail($sformatf("%0d reads outstanding with 20 missing lines, expected 16", outstanding));
+      check_status("STATUS with four misses waiting for an entry", 16, 20);
+      send_ray(rebase(hot, 0), 0, ray);
+      wait_answered("hit with misses waiting for an entry", ray);
+      lat_full = latency_of[ray];
+      if (lat_full != HIT_LATENCY)
+        fail($sformatf("node hit with misses waiting for an entry: latency %0d, expected %0d", lat_full, HIT_LATENCY));
+      l1_hold = 0;
+      wait_idle("release");
+      if (cnt_reads != 21)
+        fail($sformatf("%0d reads for 21 distinct lines", cnt_reads));
+      check_counters("hit under miss");
+      test_end("hit_under_waiting_misses", $sformatf("hit latency %0d with 16 reads outstanding and 4 misses waiting", lat_full));
+
+      $display("FIGURE hit_under_miss_latency %0d", lat);
+      $display("FIGURE hit_under_miss_outstanding %0d", under);
+    endtask
+
+    static task automatic test_random();
+      test_begin();
+      build_pool(28, 2, 7, 14, 8);
+      l1_lat_min = 2;
+      l1_lat_max = 40;
+      l1_order = ORDER_RANDOM;
+      l1_arready_pct = 70;
+      l1_gap_pct = 10;
+      l1_drop_pct = 2;
+      sched_valid_pct = 75;
+      sched_change_pct = 5;
+      background_csr = 1;
+      fork
+        csr_background();
+      join_none
+      random_traffic(2200, 40, 500, 160);
+      wait_idle("random traffic");
+      background_csr = 0;
+      while (csr_owner)
+        @(posedge clk);
+      check_counters("random");
+      test_end("random_traffic", $sformatf("%0d requests, %0d reads, %0d error beats, %0d unknown-ID beats, up to %0d reads outstanding",
+                                           cnt_requests, cnt_reads, cnt_errors, cnt_drops, max_outstanding));
+    endtask
+
+
+    static function automatic line_t special_node(axis_case_t x, axis_case_t y, axis_case_t z);
+      line_t data;
+      logic [7:0] q_pairs [6][2];
+      axis_case_t axes [3];
+
+      q_pairs = '{'{8'd0, 8'd0}, '{8'd255, 8'd255}, '{8'd1, 8'd254}, '{8'd128, 8'd127}, '{8'd0, 8'd255}, '{8'd2, 8'd1}};
+      axes = '{x, y, z};
+      data = rand512();
+      for (int a = 0; a < 3; a++) begin
+        data[32*a +: 32] = axes[a].origin;
+        data[8*(12 + a) +: 8] = axes[a].exponent;
+        for (int c = 0; c < 6; c++) begin
+          data[8*(26 + 6*c + a) +: 8] = q_pairs[(c + a) % 6][0];
+          data[8*(26 + 6*c + 3 + a) +: 8] = q_pairs[(c + a) % 6][1];
+        end
+      end
+      return data;
+    endfunction
+
+    // -q * 2^(exp - 127) as binary32, for a normal result
+    static function automatic logic [31:0] negative_scaled(logic [7:0] q, logic [7:0] exponent);
+      int msb;
+      msb = 0;
+      for (int b = 0; b < 8; b++)
+        if (q[b])
+          msb = b;
+      return {1'b1, 8'(msb + int'(exponent)), 23'((32'(q) << (23 - msb)) & 32'h007F_FFFF)};
+    endfunction
+
+    static function automatic line_t cancelling_node();
+      line_t data;
+      logic [7:0] q [3];
+      logic [7:0] exponent [3];
+      logic [31:0] origin;
+      int step;
+      data = rand512();
+      for (int a = 0; a < 3; a++) begin
+        q[a] = 8'(urange(1, 255));
+        exponent[a] = 8'(urange(1, 240));
+        origin = negative_scaled(q[a], exponent[a]);
+        step = urange(0, 22);
+        origin = origin + 32'(urange(-(1 << step), 1 << step));
+        origin[31] = 1'b1;
+        data[32*a +: 32] = origin;
+        data[8*(12 + a) +: 8] = exponent[a];
+        for (int c = 0; c < 6; c++) begin
+          data[8*(26 + 6*c + a) +: 8] = (c < 4) ? q[a] + 8'(c) - 8'd1 : 8'(rand32());
+          data[8*(26 + 6*c + 3 + a) +: 8] = (c < 4) ? q[a] - 8'(c) + 8'd1 : 8'(rand32());
+        end
+      end
+      return data;
+    endfunction
+
+    static task automatic test_dequant();
+      axis_case_t cases [$];
+      logic [39:0] addr;
+      logic [39:0] addrs [$];
+      int nodes;
+
+      test_begin();
+      // zeros, subnormals and the normal boundary
+      cases.push_back('{32'h0000_0000, 8'd0});
+      cases.push_back('{32'h8000_0000, 8'd0});
+      cases.push_back('{32'h8000_0000, 8'd127});
+      cases.push_back('{32'h0000_0001, 8'd0});
+      cases.push_back('{32'h8000_0001, 8'd0});
+      cases.push_back('{32'h8000_0001, 8'd1});
+      cases.push_back('{32'h007F_FFFF, 8'd0});
+      cases.push_back('{32'h807F_FFFF, 8'd1});
+      cases.push_back('{32'h0080_0000, 8'd0});
+      cases.push_back('{32'h8080_0000, 8'd0});
+      cases.push_back('{32'h8080_0000, 8'd1});
+      cases.push_back('{32'h8040_0000, 8'd0});
+      // exact cancellation to zero of both signs
+      cases.push_back('{32'hBF80_0000, 8'd127});
+      cases.push_back('{32'hBF80_0000, 8'd126});
+      cases.push_back('{32'hCB80_0000, 8'd151});
+      cases.push_back('{32'hC040_0000, 8'd128});
+      cases.push_back('{32'hC300_0000, 8'd127});
+      // sticky bits, carries into the next binade
+      cases.push_back('{32'h3F80_0000, 8'd0});
+      cases.push_back('{32'h3FFF_FFFF, 8'd0});
+      cases.push_back('{32'hBFFF_FFFF, 8'd0});
+      cases.push_back('{32'h4B80_0000, 8'd127});
+      cases.push_back('{32'h7149_F2CA, 8'd0});
+      cases.push_back('{32'hBF80_0001, 8'd103});
+      // overflow, exponents 0 and 255
+      cases.push_back('{32'h7F7F_FFFF, 8'd0});
+      cases.push_back('{32'h7F7F_FFFF, 8'd255});
+      cases.push_back('{32'h0000_0000, 8'd255});
+      cases.push_back('{32'hFF7F_FFFF, 8'd255});
+      cases.push_back('{32'h7F00_0000, 8'd254});
+      cases.push_back('{32'h8000_0000, 8'd255});
+      cases.push_back('{32'h7380_0000, 8'd254});
+      // infinities and NaNs
+      cases.push_back('{32'h7F80_0000, 8'd127});
+      cases.push_back('{32'hFF80_0000, 8'd255});
+      cases.push_back('{32'h7FC0_0000, 8'd0});
+      cases.push_back('{32'h7F80_0001, 8'd127});
+      cases.push_back('{32'hFFC0_0001, 8'd255});
+      cases.push_back('{32'h7FFF_FFFF, 8'd3});
+
+      nodes = 0;
+      for (int i = 0; i < cases.size(); i += 3) begin
+        addr = node_addr(new_tag(), urange(0, 63));
+        mem_override[node_line(addr)] = special_node(cases[i], cases[(i + 1) % cases.size()], cases[(i + 2) % cases.size()]);
+        addrs.push_back(addr);
+        nodes++;
+      end
+      // every case on every axis
+      for (int i = 0; i < cases.size(); i++) begin
+        addr = node_addr(new_tag(), urange(0, 63));
+        mem_override[node_line(addr)] = special_node(cases[(i + 1) % cases.size()], cases[i], cases[(i + 5) % cases.size()]);
+        addrs.push_back(addr);
+        nodes++;
+      end
+      l1_order = ORDER_RANDOM;
+      foreach (addrs[i])
+        send(addrs[i], 0);
+      wait_idle("special nodes, misses");
+      cycles(FILL_MARGIN + 4);
+      foreach (addrs[i])
+        send(rebase(addrs[i], 0), 0);
+      wait_idle("special nodes, hits");
+      test_end("dequant_specials", $sformatf("%0d origin and exponent cases on every axis, %0d nodes, miss then hit", cases.size(), nodes));
+
+      // origins a few steps from -q * 2^(exp - 127), so that the sum cancels to a
+      // few bits and normalization shifts far
+      test_begin();
+      addrs.delete();
+      for (int i = 0; i < 48; i++) begin
+        addr = node_addr(new_tag(), urange(0, 63));
+        mem_override[node_line(addr)] = cancelling_node();
+        addrs.push_back(addr);
+      end
+      foreach (addrs[i])
+        send(addrs[i], 0);
+      wait_idle("cancelling nodes");
+      test_end("dequant_cancellation", "48 nodes whose origins nearly cancel the scaled planes");
+
+      // random nodes and blocks: raw bits and node-shaped lines
+      test_begin();
+      addrs.delete();
+      for (int i = 0; i < 160; i++) begin
+        addr = node_addr(new_tag(), urange(0, 63));
+        if (chance(40))
+          mem_override[node_line(addr)] = rand512();
+        addrs.push_back(addr);
+      end
+      foreach (addrs[i])
+        send(addrs[i], 0);
+      for (int i = 0; i < 60; i++) begin
+        addr = block_addr(new_tag(), urange(0, 31) * 2);
+        send(addr, 1);
+        // one node on a line of the same block
+        if (i % 4 == 0)
+          send({addr[39:7], 1'(urange(0, 1)), 6'(rand32())}, 0);
+      end
+      wait_idle("random nodes and blocks");
+      check_counters("dequant");
+      test_end("dequant_random", "160 random nodes, 60 random blocks with every count value, shared lines");
+
+      $display("dequantizer results seen: %0d normal, %0d subnormal, %0d +0, %0d -0, %0d largest finite, %0d infinite, %0d NaN",
+               seen_normal, seen_subnormal, seen_pos_zero, seen_neg_zero, seen_max_finite, seen_inf, seen_nan);
+      if (seen_subnormal == 0 || seen_neg_zero == 0 || seen_pos_zero == 0 || seen_nan == 0 || seen_inf == 0 || seen_max_finite == 0)
+        fail("a special dequantizer result was never produced");
+
+      // poisoned node and block lines
+      test_begin();
+      addrs.delete();
+      for (int i = 0; i < 4; i++) begin
+        addr = node_addr(new_tag(), urange(0, 63));
+        mem_bad[node_line(addr)] = 1;
+        send(addr, 0);
+        addrs.push_back(addr);
+      end
+      for (int i = 0; i < 4; i++) begin
+        addr = block_addr(new_tag(), urange(0, 31) * 2);
+        mem_bad[block_even(addr) | 34'(i % 2)] = 1;
+        send(addr, 1);
+        addrs.push_back(addr);
+      end
+      wait_idle("poisoned lines, misses");
+      cycles(FILL_MARGIN + 4);
+      foreach (addrs[i])
+        send(rebase(addrs[i], i >= 4), i >= 4);
+      wait_idle("poisoned lines, hits");
+      check_counters("poison");
+      test_end("poison", "4 nodes and 4 blocks with an error response, err on every beat, miss and hit");
+    endtask
+
+    static task automatic test_csr();
+      logic [31:0] value;
+      logic [39:0] hot;
+      logic [39:0] addr;
+      int reads_before;
+      int flushes_before;
+      int ray;
+      logic [39:0] addrs [$];
+      logic [7:0] unmapped [6];
+
+      // ID and CONFIG
+      test_begin();
+      csr_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      csr_expect(8'h03, ID_VALUE, 32'hFFFF_FFFF, "ID with address bits 1:0 set");
+      csr_write_reg(REG_ID, 32'h0123_4567);
+      csr_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+      csr_expect(REG_CONFIG, 32'(CONFIG_RESET), 32'hFFFF_FFFF, "CONFIG reset value");
+      send(node_addr(new_tag(), 5), 0);
+      wait_idle("read with the reset CONFIG");
+      config_write(32'hFFFF_FFFF);
+      csr_expect(REG_CONFIG, 32'h7F, 32'hFFFF_FFFF, "CONFIG after writing all ones");
+      send(node_addr(new_tag(), 6), 0);
+      wait_idle("read with CONFIG 0x7F");
+      cfg_alt = cfg_now;
+      cfg_alt_on = 1;
+      cfg_now = 7'h35;
+      csr_write_reg(8'h06, 32'hFFFF_FF35);
+      cfg_alt_on = 0;
+      csr_expect(8'h05, 32'h35, 32'hFFFF_FFFF, "CONFIG written and read with address bits 1:0 set");
+      for (int i = 0; i < 6; i++) begin
+        send(node_addr(new_tag(), 7 + i), 0);
+        wait_idle("read with CONFIG 0x35");
+      end
+      config_write(32'h0000_012A);
+      csr_expect(REG_CONFIG, 32'h2A, 32'hFFFF_FFFF, "CONFIG upper bits read 0");
+      send(node_addr(new_tag(), 9), 0);
+      wait_idle("read with CONFIG 0x2A");
+      test_end("csr_id_config", "ID, CONFIG reset value, writes, reserved bits, axi_arcache and axi_arprot follow");
+
+      // unmapped addresses and read-only registers
+      test_begin();
+      unmapped = '{8'h28, 8'h2C, 8'h40, 8'h80, 8'hC4, 8'hFC};
+      foreach (unmapped[i]) begin
+        csr_expect(unmapped[i], 32'd0, 32'hFFFF_FFFF, "unmapped address");
+        csr_write_reg(unmapped[i], 32'hFFFF_FFFF);
+        csr_expect(unmapped[i], 32'd0, 32'hFFFF_FFFF, "unmapped address after a write");
+      end
+      csr_expect(REG_CONTROL, 32'd0, 32'hFFFF_FFFF, "CONTROL reads 0");
+      csr_write_reg(REG_REQUESTS, 32'hFFFF_0000);
+      csr_write_reg(REG_READS, 32'hFFFF_0000);
+      csr_write_reg(REG_STATUS, 32'hFFFF_FFFF);
+      csr_expect(REG_CONFIG, 32'h2A, 32'hFFFF_FFFF, "CONFIG after unmapped writes");
+      csr_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after unmapped writes");
+      check_counters("after unmapped writes");
+      test_end("csr_unmapped", "six unmapped addresses read 0 and ignore writes, counters ignore writes");
+
+      // CONTROL writes without bit 0, then coherence and invalidation when idle
+      test_begin();
+      hot = node_addr(new_tag(), 33);
+      send(hot, 0);
+      wait_idle("hot line");
+      cycles(FILL_MARGIN + 4);
+      reads_before = cnt_reads;
+      csr_write_reg(REG_CONTROL, 32'd0);
+      csr_write_reg(REG_CONTROL, 32'hFFFF_FFFE);
+      mem_version++;
+      send(rebase(hot, 0), 0);
+      wait_idle("hit after CONTROL writes without INVALIDATE");
+      if (cnt_reads != reads_before)
+        fail("a CONTROL write without bit 0 made the line miss");
+      invalidate_idle();
+      csr_expect(REG_STATUS, 32'd0, STATUS_FIELDS, "STATUS after the invalidation");
+      send(rebase(hot, 0), 0);
+      wait_idle("request after the invalidation");
+      if (cnt_reads != reads_before + 1)
+        fail("the line did not miss after the invalidation");
+      check_counters("invalidation");
+      test_end("csr_invalidate_idle", "CONTROL writes without INVALIDATE keep the line, memory changed, INVALIDATE makes it miss with new data");
+
+      // R8: invalidation during a random miss workload
+      test_begin();
+      build_pool(24, 1, 6, 10, 5);
+      l1_lat_min = 4;
+      l1_lat_max = 40;
+      l1_order = ORDER_RANDOM;
+      l1_arready_pct = 80;
+      l1_drop_pct = 1;
+      sched_valid_pct = 90;
+      random_traffic(300, 40, 0, 0);
+      // hold the answers so the flush waits for them while requests keep coming
+      l1_hold = 1;
+      flushes_before = flushes;
+      send(node_addr(new_tag(), 50), 0);
+      send(block_addr(new_tag(), 52), 1);
+      for (int i = 0; i < 4; i++)
+        random_request(40);
+      invalidate_begin();
+      csr_write_reg(REG_CONTROL, 32'd1);
+      inval_state = 2;
+      csr_read(REG_STATUS, value);
+      if (value[0] !== 1'b1)
+        fail($sformatf("STATUS %h during a pending invalidation, INVALIDATE_BUSY clear", value));
+      csr_write_reg(REG_CONTROL, 32'd1);
+      cycles(30);
+      if (sched_ready !== 1'b0)
+        fail("sched_ready high while an invalidation waits for held reads");
+      mem_version++;
+      l1_hold = 0;
+      random_traffic(300, 40, 0, 0);
+      wait_idle("traffic after the invalidation");
+      if (flushes - flushes_before != 1)
+        fail($sformatf("%0d flushes seen, expected 1", flushes - flushes_before));
+      check_counters("invalidation under traffic");
+      test_end("r8_invalidate_under_traffic", "INVALIDATE with reads held and requests waiting, second write while pending, flush after drain, new data after");
+
+      // invalidation with hits in every stage of the pipeline
+      test_begin();
+      addrs.delete();
+      for (int i = 0; i < 12; i++)
+        addrs.push_back(node_addr(new_tag(), 2 * i + 1));
+      for (int i = 0; i < 4; i++)
+        addrs.push_back(block_addr(new_tag(), 2 * i + 40));
+      foreach (addrs[i])
+        send(addrs[i], i >= 12);
+      wait_idle("lines for the hit stream");
+      cycles(FILL_MARGIN + 4);
+      flushes_before = flushes;
+      reads_before = cnt_reads;
+      sched_valid_pct = 100;
+      for (int i = 0; i < 300; i++) begin
+        ray = urange(0, addrs.size() - 1);
+        send(rebase(addrs[ray], ray >= 12), ray >= 12);
+      end
+      cycles(urange(40, 60));
+      invalidate_begin();
+      csr_write_reg(REG_CONTROL, 32'd1);
+      inval_state = 2;
+      for (int i = 0; i < 100; i++) begin
+        ray = urange(0, addrs.size() - 1);
+        send(rebase(addrs[ray], ray >= 12), ray >= 12);
+      end
+      wait_idle("hit stream across the invalidation");
+      foreach (addrs[i])
+        send(rebase(addrs[i], i >= 12), i >= 12);
+      wait_idle("every line after the invalidation");
+      if (flushes - flushes_before != 1)
+        fail($sformatf("%0d flushes seen, expected 1", flushes - flushes_before));
+      if (cnt_reads - reads_before != 20)
+        fail($sformatf("%0d reads after the invalidation of 20 lines in use, expected 20", cnt_reads - reads_before));
+      check_counters("invalidation of a hit stream");
+      test_end("csr_invalidate_hit_stream", "INVALIDATE while hits stream with sched_valid held, lines read again after it");
+
+      // four-phase timing under traffic
+      test_begin();
+      background_csr = 1;
+      fork
+        csr_background();
+      join_none
+      random_traffic(400, 40, 0, 0);
+      wait_idle("traffic with register reads");
+      background_csr = 0;
+      while (csr_owner)
+        @(posedge clk);
+      check_counters("register reads under traffic");
+      test_end("csr_under_traffic", "counter, STATUS, ID and CONFIG reads during traffic, within the counts around each access");
+    endtask
+
+    static task automatic test_reset();
+      logic [31:0] value;
+      logic [39:0] kept;
+      logic [39:0] first;
+      int ray;
+      int waited;
+
+      // R7: core reset alone, in the middle of traffic
+      test_begin();
+      config_write(32'h5B);
+      build_pool(20, 1, 6, 8, 5);
+      kept = pool_node[0];
+      send(kept, 0);
+      wait_idle("line cached before the reset");
+      l1_lat_min = 10;
+      l1_lat_max = 60;
+      l1_order = ORDER_RANDOM;
+      sched_valid_pct = 90;
+      random_traffic(200, 40, 0, 0);
+      l1_hold = 1;
+      send(node_addr(new_tag(), 20), 0);
+      send(block_addr(new_tag(), 22), 1);
+      random_traffic(10, 40, 0, 0);
+      wait_outstanding("reads held before the core reset", 2);
+      if (outstanding == 0 || inflight_count == 0)
+        fail($sformatf("reset test started with %0d reads outstanding and %0d requests in flight", outstanding, inflight_count));
+      test_end("r7_traffic_before_core_reset", $sformatf("%0d requests in flight, %0d reads outstanding", inflight_count, outstanding));
+
+      test_begin();
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b0;
+      l1_hold = 0;
+      repeat (CORE_RESET_SEEN) @(posedge csr_clk);
+      csr_expect(REG_STATUS, 32'd0, 32'hFFFF_FFFF, "STATUS while the core is in reset");
+      csr_expect(REG_REQUESTS, 32'd0, 32'hFFFF_FFFF, "REQUESTS while the core is in reset");
+      cfg_now = 7'h6C;
+      csr_write_reg(REG_CONFIG, 32'h6C);
+      csr_expect(REG_CONFIG, 32'h6C, 32'hFFFF_FFFF, "CONFIG written while the core is in reset");
+      csr_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID while the core is in reset");
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+      first = rebase(kept, 0);
+      send_ray(first, 0, ray);
+      waited = 0;
+      while (sched_active || sched_queue.size() > 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > READY_LIMIT) begin
+          fail($sformatf("request presented after the core reset not accepted within %0d cycles", READY_LIMIT));
+          break;
+        end
+      end
+      wait_idle("request after the core reset");
+      send(node_addr(new_tag(), 40), 0);
+      wait_idle("second request after the core reset");
+      if (cnt_requests != 2 || cnt_reads != 2)
+        fail($sformatf("after the core reset: %0d requests and %0d reads counted by the bench, expected 2 and 2", cnt_requests, cnt_reads));
+      check_counters("after the core reset");
+      csr_expect(REG_CONFIG, 32'h6C, 32'hFFFF_FFFF, "CONFIG after the core reset");
+      test_end("r7_core_reset", $sformatf("outputs low in reset, requests dropped, request in the first cycle accepted after %0d cycles, cached line missed, CONFIG written in reset", waited));
+
+      // core reset while a register access that needs the core is running
+      test_begin();
+      fork
+        begin
+          csr_read(REG_STATUS, value);
+        end
+        begin
+          repeat (2) @(posedge csr_clk);
+          @(posedge clk);
+          #(period_ns / 4.0);
+          rst_n = 1'b0;
+        end
+      join
+      repeat (CORE_RESET_SEEN) @(posedge csr_clk);
+      csr_expect(REG_HITS, 32'd0, 32'hFFFF_FFFF, "HITS while the core is in reset");
+      core_reset_pulse(0);
+      send(node_addr(new_tag(), 41), 0);
+      wait_idle("request after the second core reset");
+      check_counters("after the second core reset");
+      test_end("core_reset_during_access", "a STATUS read running at the reset completes, HITS reads 0 in reset");
+
+      // register reset alone, in the middle of traffic
+      test_begin();
+      config_write(32'h4D);
+      l1_lat_min = 4;
+      l1_lat_max = 30;
+      random_traffic(150, 40, 0, 0);
+      fork
+        begin
+          csr_read(REG_READS, value);
+        end
+        begin
+          @(posedge csr_clk);
+          while (csr_state != 1)
+            @(posedge csr_clk);
+          @(posedge csr_clk);
+          #1.0;
+          csr_rst_n = 1'b0;
+          cfg_alt = cfg_now;
+          cfg_alt_on = 1;
+          cfg_now = CONFIG_RESET;
+        end
+      join
+      if (!csr_abandoned)
+        fail("register access in progress was not abandoned by the register reset");
+      fork
+        random_traffic(100, 40, 0, 0);
+        begin
+          // queue the access in reset, so that csr_req rises in the first cycle after it
+          csr_owner = 1;
+          csr_cmd_write = 0;
+          csr_cmd_addr = REG_CONFIG;
+          csr_cmd_wdata = 32'd0;
+          csr_cmd_done = 0;
+          csr_cmd_valid = 1;
+          repeat (6) @(posedge csr_clk);
+          #1.0;
+          csr_rst_n = 1'b1;
+          while (!csr_cmd_done && !finished)
+            @(posedge csr_clk);
+          csr_cmd_valid = 0;
+          csr_owner = 0;
+          if (csr_abandoned || csr_result !== 32'(CONFIG_RESET))
+            fail($sformatf("first access after the register reset: CONFIG reads %h, expected %h", csr_result, CONFIG_RESET));
+          // the core holds the reset value before the first access is served
+          cfg_alt_on = 0;
+        end
+      join
+      random_traffic(100, 40, 0, 0);
+      for (int i = 0; i < 3; i++)
+        send(node_addr(new_tag(), 43 + i), 0);
+      wait_idle("traffic across the register reset");
+      check_counters("after the register reset");
+      test_end("register_reset", "csr_ack low in reset, access abandoned, CONFIG back to 0x02 in the core, core traffic and counters kept");
+
+      // register reset at each point of a running access that needs the core
+      test_begin();
+      config_write(32'h3E);
+      for (int delay = 0; delay < 10; delay++) begin
+        fork
+          csr_read(REG_READS, value);
+          begin
+            @(posedge csr_clk);
+            while (csr_state == 0)
+              @(posedge csr_clk);
+            repeat (delay) @(posedge csr_clk);
+            #1.0;
+            csr_rst_n = 1'b0;
+            cfg_alt = cfg_now;
+            cfg_alt_on = 1;
+            cfg_now = CONFIG_RESET;
+          end
+        join
+        repeat (5) @(posedge csr_clk);
+        #1.0;
+        csr_rst_n = 1'b1;
+        csr_expect(REG_READS, cnt_reads, 32'hFFFF_FFFF, "READS after a register reset during an access");
+        cfg_alt_on = 0;
+        csr_expect(REG_REQUESTS, cnt_requests, 32'hFFFF_FFFF, "REQUESTS after a register reset during an access");
+        csr_expect(REG_CONFIG, 32'(CONFIG_RESET), 32'hFFFF_FFFF, "CONFIG after a register reset during an access");
+        send(node_addr(new_tag(), 50 + delay), 0);
+        wait_idle("read after a register reset during an access");
+        config_write(32'h3E);
+      end
+      check_counters("after register resets during accesses");
+      test_end("register_reset_during_access", "register reset 0 to 9 csr_clk cycles into a READS read, then READS, REQUESTS, CONFIG and a read with the reset CONFIG");
+
+      // core reset ends while register reads of REQUESTS start 1 to 8 csr_clk cycles later
+      test_begin();
+      for (int delay = 1; delay <= 8; delay++) begin
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b0;
+        repeat (CORE_RESET_SEEN) @(posedge csr_clk);
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b1;
+        send(node_addr(new_tag(), delay), 0);
+        repeat (delay) @(posedge csr_clk);
+        csr_read(REG_REQUESTS, value);
+        if (value < snap_lo_requests || value > snap_hi_requests)
+          fail($sformatf("REQUESTS read %0d, %0d csr_clk cycles after a core reset, outside %0d to %0d",
+                         value, delay, snap_lo_requests, snap_hi_requests));
+        wait_idle("request after the core reset");
+        check_counters("after a short core reset");
+      end
+      test_end("core_reset_then_read", "REQUESTS read 1 to 8 csr_clk cycles after a core reset ends, with a request in its first cycle");
+    endtask
+
+    // Tree state per pairing: slot s of pair p holds line resident[h][2p+s].
+    // root names the pair that holds the victim, side[p] the slot in pair p.
+    static function automatic void plru_touch(ref int resident [3][4], ref bit root [3], ref bit side [3][2],
+                                              input int h, input int line);
+      for (int k = 0; k < 4; k++)
+        if (resident[h][k] == line) begin
+          root[h] = !k[1];
+          side[h][k / 2] = !k[0];
+        end
+    endfunction
+
+    // Six lines of one set used one at a time, checked against each pairing.
+    // Returns 1 when a pairing explains every read.
+    static task automatic plru_round(input int set, output bit ok);
+      logic [39:0] pool [6];
+      int resident [3][4];
+      bit root [3];
+      bit side [3][2];
+      bit alive [3];
+      int pick;
+      int victim;
+      int slot;
+      int reads_before;
+      bit present;
+      bit missed;
+
+      for (int i = 0; i < 6; i++)
+        pool[i] = node_addr(new_tag(), set);
+      // pairings {01,23}, {02,13}, {03,12}
+      resident = '{'{0, 1, 2, 3}, '{0, 2, 1, 3}, '{0, 3, 1, 2}};
+      for (int h = 0; h < 3; h++)
+        alive[h] = 1;
+      for (int i = 0; i < 4; i++) begin
+        send(pool[i], 0);
+        wait_idle("filling the set");
+        for (int h = 0; h < 3; h++)
+          plru_touch(resident, root, side, h, i);
+      end
+      cycles(FILL_MARGIN + 4);
+
+      for (int step = 0; step < 48; step++) begin
+        pick = urange(0, 5);
+        reads_before = cnt_reads;
+        send(rebase(pool[pick], 0), 0);
+        wait_idle("use");
+        cycles(4);
+        missed = (cnt_reads != reads_before);
+        for (int h = 0; h < 3; h++) begin
+          if (!alive[h])
+            continue;
+          present = 0;
+          for (int k = 0; k < 4; k++)
+            if (resident[h][k] == pick)
+              present = 1;
+          if (present == missed) begin
+            alive[h] = 0;
+            continue;
+          end
+          if (missed) begin
+            slot = 2 * int'(root[h]) + int'(side[h][root[h]]);
+            resident[h][slot] = pick;
+          end
+          plru_touch(resident, root, side, h, pick);
+        end
+        if (!alive[0] && !alive[1] && !alive[2]) begin
+          if (missed)
+            fail($sformatf("set %0d: use %0d of line %0d missed, which no tree pseudo-LRU pairing of the set explains", set, step, pick));
+          else
+            fail($sformatf("set %0d: use %0d of line %0d hit, which no tree pseudo-LRU pairing of the set explains", set, step, pick));
+          ok = 0;
+          return;
+        end
+      end
+      ok = 1;
+    endtask
+
+    // Replacement and contention within a set
+    static task automatic test_cache();
+      logic [39:0] lines [$];
+      logic [39:0] addr;
+      logic [27:0] tag;
+      int first;
+      int second;
+      int set;
+      int reads_before;
+      int kept;
+      bit pass;
+      int other;
+      logic [39:0] others [$];
+      string release_name [2];
+
+      // The two most recently used lines of a full set survive the next fill,
+      // because the victim is the pseudo-LRU way.
+      test_begin();
+      kept = 0;
+      for (int round = 0; round < 16; round++) begin
+        lines.delete();
+        set = (7 * round + 5) % 64;
+        invalidate_idle();
+        for (int i = 0; i < 5; i++)
+          lines.push_back(node_addr(new_tag(), set));
+        for (int i = 0; i < 4; i++) begin
+          send(lines[i], 0);
+          wait_idle("filling the set");
+        end
+        cycles(FILL_MARGIN + 4);
+        first = urange(0, 3);
+        second = (first + urange(1, 3)) % 4;
+        send(rebase(lines[first], 0), 0);
+        wait_idle("first use");
+        send(rebase(lines[second], 0), 0);
+        wait_idle("second use");
+        send(lines[4], 0);
+        wait_idle("fifth line");
+        cycles(FILL_MARGIN + 4);
+        reads_before = cnt_reads;
+        send(rebase(lines[second], 0), 0);
+        wait_idle("second use again");
+        send(rebase(lines[first], 0), 0);
+        wait_idle("first use again");
+        if (cnt_reads != reads_before)
+          fail($sformatf("set %0d: a fifth line evicted one of the two lines used last (lines %0d and %0d)", set, first, second));
+        else
+          kept++;
+      end
+      check_counters("replacement");
+      test_end("plru_recent_kept", $sformatf("%0d of 16 full sets kept their two most recently used lines after a fifth fill", kept));
+
+      // The same for every ordered pair of used lines, with the fifth line's R
+      // beat taken 1 to 4 cycles after the first or the second use is
+      // accepted, so that the use and the fill meet in the pipeline.
+      test_begin();
+      kept = 0;
+      for (int round = 0; round < 96; round++) begin
+        lines.delete();
+        set = (11 * round + 3) % 64;
+        invalidate_idle();
+        for (int i = 0; i < 5; i++)
+          lines.push_back(node_addr(new_tag(), set));
+        for (int i = 0; i < 4; i++) begin
+          send(lines[i], 0);
+          wait_idle("filling the set");
+        end
+        cycles(FILL_MARGIN + 4);
+        first = (round / 4) % 4;
+        second = (first + 1 + (round / 16) % 3) % 4;
+        release_delay = round % 4;
+        if (round < 48) begin
+          send(rebase(lines[first], 0), 0);
+          wait_idle("first use");
+          l1_hold = 1;
+          send(lines[4], 0);
+          wait_outstanding("fifth line", 1);
+          cycles(4);
+          send_ray(rebase(lines[second], 0), 0, release_ray);
+        end else begin
+          l1_hold = 1;
+          send(lines[4], 0);
+          wait_outstanding("fifth line", 1);
+          cycles(4);
+          send(rebase(lines[first], 0), 0);
+          send_ray(rebase(lines[second], 0), 0, release_ray);
+        end
+        wait_idle("uses with the fill");
+        release_ray = -1;
+        cycles(FILL_MARGIN + 4);
+        reads_before = cnt_reads;
+        send(rebase(lines[second], 0), 0);
+        wait_idle("second use again");
+        send(rebase(lines[first], 0), 0);
+        wait_idle("first use again");
+        if (cnt_reads != reads_before)
+          fail($sformatf("set %0d: a fifth line, filled %0d cycles after line %0d was used, evicted line %0d or %0d",
+                         set, round % 4 + 1, second, first, second));
+        else
+          kept++;
+      end
+      check_counters("replacement with the fill in the pipeline");
+      test_end("plru_recent_kept_timed", $sformatf("%0d of 96 full sets kept their two most recently used lines, fill 1 to 4 cycles after a use", kept));
+
+      // Two fifth lines filled back to back, in one set or in two. A fill is a
+      // use too, so the second fill keeps the first one and the use before it.
+      test_begin();
+      kept = 0;
+      for (int round = 0; round < 32; round++) begin
+        lines.delete();
+        others.delete();
+        set = (5 * round + 2) % 64;
+        other = (round % 2 == 1) ? set : (set + 1 + round % 7) % 64;
+        invalidate_idle();
+        for (int i = 0; i < 5; i++) begin
+          lines.push_back(node_addr(new_tag(), set));
+          others.push_back(node_addr(new_tag(), other));
+        end
+        for (int i = 0; i < 4; i++) begin
+          send(lines[i], 0);
+          wait_idle("filling the set");
+          if (other != set) begin
+            send(others[i], 0);
+            wait_idle("filling the other set");
+          end
+        end
+        cycles(FILL_MARGIN + 4);
+        first = (round / 2) % 4;
+        second = (first + 1 + (round / 8) % 3) % 4;
+        send(rebase(lines[first], 0), 0);
+        wait_idle("first use");
+        send(rebase(lines[second], 0), 0);
+        wait_idle("second use");
+        if (other != set) begin
+          send(rebase(others[first], 0), 0);
+          wait_idle("first use in the other set");
+          send(rebase(others[second], 0), 0);
+          wait_idle("second use in the other set");
+        end
+        fill_log.delete();
+        l1_hold = 1;
+        l1_lat_min = 0;
+        l1_lat_max = 0;
+        l1_order = (round % 4 < 2) ? ORDER_ASCENDING : ORDER_DESCENDING;
+        send(lines[4], 0);
+        send(others[4], 0);
+        wait_outstanding("two fifth lines", 2);
+        cycles(4);
+        l1_hold = 0;
+        wait_idle("two fills back to back");
+        cycles(FILL_MARGIN + 4);
+        reads_before = cnt_reads;
+        if (other != set) begin
+          send(rebase(lines[second], 0), 0);
+          wait_idle("check");
+          send(rebase(lines[first], 0), 0);
+          wait_idle("check");
+          send(rebase(others[second], 0), 0);
+          wait_idle("check");
+          send(rebase(others[first], 0), 0);
+          wait_idle("check");
+        end else begin
+          send(rebase(lines[second], 0), 0);
+          wait_idle("check");
+          send(fill_log[0] == node_line(lines[4]) ? rebase(lines[4], 0) : rebase(others[4], 0), 0);
+          wait_idle("check");
+        end
+        if (cnt_reads != reads_before)
+          fail($sformatf("round %0d: back-to-back fills into sets %0d and %0d evicted a line used just before", round, set, other));
+        else
+          kept++;
+      end
+      check_counters("back-to-back fills");
+      test_end("plru_fill_after_fill", $sformatf("%0d of 32 rounds kept the recent lines when two fills came back to back", kept));
+
+      // Tree pseudo-LRU replacement. The ways of the four lines filled into an
+      // empty set are unknown, so the test follows the three ways of pairing
+      // them and drops each pairing that a read (or its absence) contradicts.
+      test_begin();
+      kept = 0;
+      for (int round = 0; round < 6; round++) begin
+        set = 9 * round + 30;
+        invalidate_idle();
+        plru_round(set, pass);
+        if (pass)
+          kept++;
+      end
+      check_counters("tree pseudo-LRU");
+      test_end("plru_tree", $sformatf("%0d of 6 sets replaced as a tree pseudo-LRU under 48 random uses of six lines", kept));
+
+      // Many waiters on few lines of two sets, released back to back
+      release_name = '{"in random order", "newest first"};
+      for (int round = 0; round < 4; round++) begin
+        test_begin();
+        lines.delete();
+        set = 16 * round + 8;
+        for (int i = 0; i < 3; i++) begin
+          tag = new_tag();
+          lines.push_back(block_addr(tag, set));
+          lines.push_back(node_addr(tag, set + 1));
+          lines.push_back(node_addr(new_tag(), set));
+        end
+        l1_hold = 1;
+        l1_lat_min = 0;
+        l1_lat_max = 2;
+        l1_order = (round % 2 == 0) ? ORDER_RANDOM : ORDER_LIFO;
+        for (int i = 0; i < 70; i++) begin
+          first = urange(0, lines.size() - 1);
+          send(rebase(lines[first], first % 3 == 0), first % 3 == 0);
+        end
+        cycles(300);
+        check_quiet_status("contention, L1 holding");
+        l1_hold = 0;
+        for (int i = 0; i < 40; i++) begin
+          first = urange(0, lines.size() - 1);
+          send(rebase(lines[first], first % 3 == 0), first % 3 == 0);
+        end
+        wait_idle("contention");
+        check_counters("contention");
+        test_end("set_contention", $sformatf("110 requests on 3 blocks and 6 nodes of sets %0d and %0d, park full, released %s",
+                                             set, set + 1, release_name[round % 2]));
+      end
+    endtask
+
+    // Cases where requests, fills and entries meet, from the rules of the
+    // miss, fill and replay protocol
+    static task automatic test_protocol();
+      logic [39:0] addr;
+      logic [39:0] block;
+      logic [39:0] bad;
+      logic [39:0] others [$];
+      logic [27:0] tag;
+      int reads_before;
+      int ray;
+      int set;
+      string odd_case [2];
+
+      odd_case = '{"block parked on its even line, odd line poisoned and held, err on both beats",
+                   "block parked on its even line, odd line poisoned and evicted meanwhile, read again, err on both beats"};
+
+      // requests for one cold line in back-to-back slots take one read
+      for (int round = 0; round < 4; round++) begin
+        test_begin();
+        reads_before = cnt_reads;
+        tag = new_tag();
+        set = 2 * round + 20;
+        l1_lat_min = round;
+        l1_lat_max = round;
+        addr = node_addr(tag, set);
+        block = block_addr(tag, set);
+        send(addr, 0);
+        send(rebase(addr, 0), 0);
+        send(block, 1);
+        send({block[39:7], 1'b1, 6'(rand32())}, 0);
+        send(rebase(block, 1), 1);
+        send(rebase(addr, 0), 0);
+        wait_idle("back-to-back requests for one line");
+        if (cnt_reads - reads_before != 2)
+          fail($sformatf("%0d reads for two lines asked for in back-to-back slots", cnt_reads - reads_before));
+        test_end("protocol_same_line_back_to_back", $sformatf("two nodes, a block, a node on its odd line, the block and a node again in back-to-back slots, L1 latency %0d", round));
+      end
+
+      // a cold block that waits for an entry, with a node on its odd line
+      test_begin();
+      reads_before = cnt_reads;
+      l1_lat_min = 2;
+      l1_lat_max = 10;
+      l1_order = ORDER_RANDOM;
+      l1_hold = 1;
+      for (int i = 0; i < 16; i++)
+        send(node_addr(new_tag(), 2 * i + 1), 0);
+      block = block_addr(new_tag(), 40);
+      send(block, 1);
+      send({block[39:7], 1'b1, 6'(rand32())}, 0);
+      send(rebase(block, 1), 1);
+      wait_until_accepted("block behind sixteen misses");
+      wait_outstanding("block behind sixteen misses", 16);
+      check_quiet_status("block waiting for an entry");
+      l1_hold = 0;
+      wait_idle("block waiting for an entry");
+      if (cnt_reads - reads_before != 18)
+        fail($sformatf("%0d reads for 18 lines", cnt_reads - reads_before));
+      check_counters("block waiting for an entry");
+      test_end("protocol_block_waiting_for_entry", "cold block and a node on its odd line behind 16 busy entries, each answered once");
+
+      // the odd line of a parked block is poisoned, or poisoned and evicted meanwhile
+      for (int round = 0; round < 2; round++) begin
+        test_begin();
+        tag = new_tag();
+        set = 50 + 2 * round;
+        block = block_addr(tag, set);
+        bad = {block[39:7], 1'b1, 6'(rand32())};
+        mem_bad[node_line(bad)] = 1;
+        send(bad, 0);
+        wait_idle("poisoned odd line");
+        cycles(FILL_MARGIN + 4);
+        hold_line = block_even(block);
+        hold_one = 1;
+        send_ray(block, 1, ray);
+        cycles(30);
+        if (round == 1) begin
+          others.delete();
+          for (int i = 0; i < 5; i++) begin
+            others.push_back(node_addr(new_tag(), set + 1));
+            send_ray(others[i], 0, ray);
+            wait_answered("evicting the odd line", ray);
+            cycles(8);
+          end
+        end
+        reads_before = cnt_reads;
+        hold_one = 0;
+        wait_idle("parked block");
+        // the even line's read is already out, so only the odd line is read again
+        if (round == 1 && cnt_reads - reads_before != 1)
+          fail($sformatf("%0d reads to finish a block whose poisoned odd line was evicted, expected 1", cnt_reads - reads_before));
+        mem_bad.delete(node_line(bad));
+        test_end("protocol_poisoned_odd_line", odd_case[round]);
+      end
+
+      // a poisoned line that is evicted is read again on its next miss
+      test_begin();
+      bad = node_addr(new_tag(), 61);
+      mem_bad[node_line(bad)] = 1;
+      for (int round = 0; round < 3; round++) begin
+        reads_before = cnt_reads;
+        send(rebase(bad, 0), 0);
+        wait_idle("poisoned line");
+        if (cnt_reads - reads_before != 1)
+          fail($sformatf("round %0d: %0d reads of an evicted poisoned line, expected 1", round, cnt_reads - reads_before));
+        if (round == 1)
+          mem_bad.delete(node_line(bad));
+        for (int i = 0; i < 4; i++) begin
+          send(node_addr(new_tag(), 61), 0);
+          wait_idle("evicting the poisoned line");
+        end
+      end
+      check_counters("poison refetch");
+      test_end("protocol_poison_refetch", "poisoned line evicted and read again twice, err until a good fill");
+
+      // a new request for a line in the cycles around its fill
+      for (int offset = -3; offset <= 4; offset++) begin
+        test_begin();
+        reads_before = cnt_reads;
+        addr = node_addr(new_tag(), 12 + offset + 3);
+        hold_line = node_line(addr);
+        hold_one = 1;
+        send(addr, 0);
+        wait_outstanding("line held", 1);
+        cycles(6);
+        fill_log.delete();
+        if (offset >= 0) begin
+          release_delay = offset;
+          send_ray(rebase(addr, 0), 0, release_ray);
+        end else begin
+          hold_one = 0;
+          while (fill_log.size() == 0)
+            @(posedge clk);
+          cycles(-offset - 1);
+          send(rebase(addr, 0), 0);
+        end
+        wait_idle("request meeting its fill");
+        release_ray = -1;
+        if (cnt_reads - reads_before != 1)
+          fail($sformatf("offset %0d: %0d reads of one line, expected 1", offset, cnt_reads - reads_before));
+        if (offset < 0)
+          test_end("protocol_fill_meets_request", $sformatf("second request accepted %0d cycles after the R beat of its line", -offset));
+        else
+          test_end("protocol_fill_meets_request", $sformatf("R beat taken %0d cycles after the second request is accepted", offset + 1));
+      end
+      check_counters("protocol");
+    endtask
+
+    // R1 to R4
+    static task automatic test_review();
+      logic [39:0] lines [$];
+      logic [39:0] addr;
+      logic [27:0] tag;
+      int set;
+      int accepted;
+      int rays [$];
+      int ray;
+      int parked;
+      int reads_before;
+      string order_name [2];
+      string line_name [2];
+
+      order_name = '{"oldest first", "newest first"};
+      line_name = '{"even", "odd"};
+
+      // R1: more than four misses to one set, answered back to back
+      for (int round = 0; round < 2; round++) begin
+        test_begin();
+        lines.delete();
+        set = 3 + 20 * round;
+        for (int i = 0; i < 6 + round * 2; i++)
+          lines.push_back(node_addr(new_tag(), set));
+        l1_hold = 1;
+        l1_lat_min = 0;
+        l1_lat_max = 0;
+        l1_order = (round == 1) ? ORDER_LIFO : ORDER_FIFO;
+        foreach (lines[i]) begin
+          send(lines[i], 0);
+          send(rebase(lines[i], 0), 0);
+        end
+        wait_until_accepted("R1 misses");
+        wait_outstanding("R1 misses", lines.size());
+        cycles(10);
+        l1_hold = 0;
+        wait_idle("R1 set conflict");
+        check_counters("R1");
+        test_end("r1_set_conflict", $sformatf("%0d misses to set %0d (4 KB apart), two rays each, answered back to back %s",
+                                              lines.size(), set, order_name[round]));
+      end
+
+      // R1 with blocks and nodes in one pair of sets
+      test_begin();
+      lines.delete();
+      for (int i = 0; i < 5; i++) begin
+        tag = new_tag();
+        send(block_addr(tag, 44), 1);
+        send(node_addr(tag, 45), 0);
+        send(node_addr(new_tag(), 44), 0);
+      end
+      l1_hold = 1;
+      l1_order = ORDER_RANDOM;
+      wait_until_accepted("R1 blocks");
+      cycles(30);
+      l1_hold = 0;
+      wait_idle("R1 blocks");
+      check_counters("R1 blocks");
+      test_end("r1_set_conflict_blocks", "5 blocks and 10 nodes on sets 44 and 45, answered back to back");
+
+      // R2: a cold block with both lines missing, fills in both orders
+      for (int round = 0; round < 2; round++) begin
+        test_begin();
+        fill_log.delete();
+        reads_before = cnt_reads;
+        addr = block_addr(new_tag(), 10 + 2 * round);
+        l1_hold = 1;
+        l1_order = (round == 1) ? ORDER_DESCENDING : ORDER_ASCENDING;
+        send(addr, 1);
+        send(rebase(addr, 1), 1);
+        send({addr[39:7], 1'b1, 6'(rand32())}, 0);
+        wait_until_accepted("R2 block");
+        wait_outstanding("R2 block", 2);
+        cycles(10);
+        l1_hold = 0;
+        wait_idle("R2 block");
+        if (cnt_reads - reads_before != 2 || fill_log.size() != 2)
+          fail($sformatf("R2: %0d reads and %0d fills for a block of two lines", cnt_reads - reads_before, fill_log.size()));
+        else if ((fill_log[0] > fill_log[1]) != (round == 1))
+          fail("R2: the fills did not come in the order the test asked for");
+        check_counters("R2");
+        test_end("r2_block_both_missing", $sformatf("two rays on a cold block and a node on its odd line, %s line filled first",
+                                                    line_name[round]));
+      end
+
+      // R3: more than 16 missing lines with the L1 stalled
+      test_begin();
+      lines.delete();
+      reads_before = cnt_reads;
+      l1_hold = 1;
+      l1_order = ORDER_RANDOM;
+      l1_lat_min = 0;
+      l1_lat_max = 8;
+      for (int i = 0; i < 20; i++) begin
+        if (i % 4 == 3)
+          addr = block_addr(new_tag(), 2 * i);
+        else
+          addr = node_addr(new_tag(), 2 * i + 1);
+        lines.push_back(addr);
+        send(addr, i % 4 == 3);
+      end
+      send(rebase(lines[0], 0), 0);
+      send(rebase(lines[19], 0), 0);
+      wait_until_accepted("R3 misses");
+      wait_outstanding("R3 misses", 16);
+      cycles(30);
+      if (outstanding != 16)
+        fail($sformatf("R3: %0d reads outstanding, expected 16", outstanding));
+      check_status("R3: STATUS with 16 entries busy", 16, 22);
+      l1_hold = 0;
+      wait_idle("R3 release");
+      if (cnt_reads - reads_before != 25)
+        fail($sformatf("R3: %0d reads for 25 distinct lines", cnt_reads - reads_before));
+      check_counters("R3");
+      test_end("r3_waiting_for_entries", "25 missing lines (20 requests, 5 blocks) with the L1 stalled, then released");
+
+      // R4: park filled to 64 with nodes and blocks
+      test_begin();
+      lines.delete();
+      for (int i = 0; i < 24; i++) begin
+        if (i % 3 == 0)
+          lines.push_back(block_addr(new_tag(), (2 * i) % 64));
+        else
+          lines.push_back(node_addr(new_tag(), (2 * i + 1) % 64));
+      end
+      l1_hold = 1;
+      accepted = cnt_requests;
+      for (int i = 0; i < 70; i++)
+        send(rebase(lines[i % lines.size()], (i % lines.size()) % 3 == 0), (i % lines.size()) % 3 == 0);
+      cycles(400);
+      accepted = cnt_requests - accepted;
+      if (accepted != 64 || inflight_count != 64)
+        fail($sformatf("R4: %0d requests accepted and %0d in flight with the park full, expected 64", accepted, inflight_count));
+      parked = accepted;
+      if (sched_ready !== 1'b0)
+        fail("R4: sched_ready high with the park full");
+      check_status("R4: STATUS with the park full", 16, 64);
+      accepted = cnt_requests;
+      cycles(100);
+      if (cnt_requests != accepted || sched_queue.size() + int'(sched_active) != 6)
+        fail("R4: a request was taken while the park was full");
+
+      // keep the park full while the fills run
+      l1_lat_min = 0;
+      l1_lat_max = 6;
+      l1_order = ORDER_RANDOM;
+      for (int i = 0; i < 24; i++)
+        lines.push_back((i % 3 == 0) ? block_addr(new_tag(), (2 * i + 16) % 64) : node_addr(new_tag(), (2 * i + 17) % 64));
+      for (int i = 0; i < 150; i++) begin
+        ray = urange(0, lines.size() - 1);
+        send(rebase(lines[ray], ray % 3 == 0), ray % 3 == 0);
+      end
+      l1_hold = 0;
+      for (int i = 0; i < 6; i++) begin
+        cycles(40);
+        l1_hold = 1;
+        check_quiet_status("R4 refill, L1 holding");
+        l1_hold = 0;
+      end
+      wait_idle("R4 release");
+      check_counters("R4");
+      test_end("r4_park_full", $sformatf("%0d requests parked on 24 lines (one in three a block), six more held off by sched_ready, 150 more while the fills run",
+                                         parked));
+    endtask
+
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    // every bench variable is set here, so gate-level runs from random starts repeat
+    rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    sched_valid = 1'b0;
+    sched_ray_id = '0;
+    sched_addr = '0;
+    sched_is_tri = 1'b0;
+    axi_arready = 1'b0;
+    axi_rvalid = 1'b0;
+    axi_rid = '0;
+    axi_rdata = '0;
+    axi_rresp = '0;
+    axi_rlast = 1'b0;
+    csr_req = 1'b0;
+    csr_write = 1'b0;
+    csr_addr = '0;
+    csr_wdata = '0;
+    errors = 0;
+    finished = 0;
+    test_errors_at_start = 0;
+    now = 0;
+    csr_now = 0;
+    for (int r = 0; r < 4096; r++) begin
+      in_flight[r] = 0;
+      ray_reserved[r] = 0;
+      latency_of[r] = -1;
+    end
+    next_ray = 0;
+    inflight_count = 0;
+    answered = 0;
+    for (int s = 0; s < 64; s++)
+      set_lines[s] = 0;
+    for (int i = 0; i < 64; i++) begin
+      hist_requests[i] = 0;
+      hist_reads[i] = 0;
+      hist_drops[i] = 0;
+    end
+    cnt_requests = 0;
+    cnt_reads = 0;
+    cnt_errors = 0;
+    cnt_drops = 0;
+    cnt_must_hit = 0;
+    cnt_must_miss = 0;
+    cnt_either = 0;
+    total_requests = 0;
+    total_reads = 0;
+    total_error_beats = 0;
+    total_drops = 0;
+    measure = 0;
+    box_first_time = 0;
+    box_last_time = 0;
+    nodes_done = 0;
+    tri_first_time = 0;
+    tri_last_time = 0;
+    blocks_done = 0;
+    triangles_done = 0;
+    stream_max_latency = 0;
+    seen_subnormal = 0;
+    seen_neg_zero = 0;
+    seen_pos_zero = 0;
+    seen_nan = 0;
+    seen_inf = 0;
+    seen_max_finite = 0;
+    seen_normal = 0;
+    sched_active = 0;
+    last_accept_time = 0;
+    for (int i = 0; i < 16; i++) begin
+      reads[i].busy = 0;
+      reads[i].line = '0;
+      reads[i].due = 0;
+    end
+    outstanding = 0;
+    max_outstanding = 0;
+    release_ray = -1;
+    release_delay = 0;
+    release_armed = 0;
+    hold_one = 0;
+    hold_line = '0;
+    r_active = 0;
+    r_drop = 0;
+    drop_now = 0;
+    drop_id = '0;
+    r_id = '0;
+    r_data = '0;
+    r_resp = '0;
+    ar_waiting = 0;
+    cfg_now = CONFIG_RESET;
+    cfg_alt = CONFIG_RESET;
+    cfg_alt_on = 0;
+    inval_state = 0;
+    flushes = 0;
+    inval_start_time = 0;
+    flush_time = 0;
+    core_reset_age = -1;
+    core_judged = 0;
+    box_open = 0;
+    box_open_ray = 0;
+    tri_open = 0;
+    tri_open_ray = 0;
+    csr_cmd_valid = 0;
+    csr_cmd_done = 0;
+    csr_cmd_write = 0;
+    csr_cmd_addr = '0;
+    csr_cmd_wdata = '0;
+    csr_result = '0;
+    csr_abandoned = 0;
+    csr_owner = 0;
+    csr_state = 0;
+    csr_wait = 0;
+    csr_hold = 0;
+    csr_limit = CSR_CORE_LIMIT;
+    csr_req_driven = 0;
+    csr_ack_prev = 1'b0;
+    csr_reset_age = -1;
+    csr_judged = 0;
+    snap_lo_requests = 0;
+    snap_lo_reads = 0;
+    snap_lo_drops = 0;
+    snap_hi_requests = 0;
+    snap_hi_reads = 0;
+    snap_hi_drops = 0;
+    snap_hi_errors = 0;
+    mem_version = 0;
+    background_csr = 0;
+    test_program::l1_defaults();
+    test_program::sched_defaults();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng_state = mix64(64'(seed) ^ 64'h0123_4567_89AB_CDEF);
+    fresh_tag = 28'h010_0000 + 28'(seed << 12);
+    $display("nfu_tb: test=%s seed=%0d clk period %.3f ns, csr_clk period %.1f ns, %0d children per beat",
+             test_name, seed, period_ns, CSR_PERIOD_NS, CPC);
+
+    // reset both domains, four cycles of each clock and more
+    repeat (10) @(posedge csr_clk);
+    #1.0;
+    csr_rst_n = 1'b1;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    test_program::cycles(READY_LIMIT);
+    if (sched_ready !== 1'b1 || axi_rready !== 1'b1)
+      fail($sformatf("after reset: sched_ready %b axi_rready %b", sched_ready, axi_rready));
+
+    case (test_name)
+      "workload": test_program::test_workload();
+      "latency": test_program::test_latency();
+      "hit_under_miss": test_program::test_hit_under_miss();
+      "random": test_program::test_random();
+      "dequant": test_program::test_dequant();
+      "csr": test_program::test_csr();
+      "reset": test_program::test_reset();
+      "review": test_program::test_review();
+      "cache": test_program::test_cache();
+      "protocol": test_program::test_protocol();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    test_program::cycles(10);
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #400us;
+    fail("watchdog: run longer than 400 us");
+    finish_run();
+  end
+
+endmodule
