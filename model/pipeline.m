@@ -1,0 +1,964 @@
+-- Lookup pipeline, cycle by cycle
+
+const
+  RAYS : 4;
+  WORDS : 3;
+  ENTRIES : 3;
+  SETS : 1;
+  WAYS : 2;
+  LINES : 4;
+  BLOCKS : 2;
+  BUFFER : 2;
+  REQUESTS : LINES + BLOCKS;
+  ERROR_RESPONSES : 1;
+  INVALIDATION : 0;
+
+  -- Zero is the protocol as specified. Every other value breaks one rule
+  -- on purpose, and model.mk expects the named failure.
+  MUTANT : 0;
+
+type
+  ray_t : scalarset(RAYS);
+  word_t : scalarset(WORDS);
+  entry_t : scalarset(ENTRIES);
+  way_t : 0..WAYS-1;
+  set_t : 0..SETS-1;
+  line_t : 0..LINES-1;
+  request_index_t : 0..REQUESTS-1;
+  version_t : 0..1;
+  word_count_t : 0..WORDS;
+  queue_index_t : 0..WORDS-1;
+  buffer_index_t : 0..BUFFER-1;
+  buffer_count_t : 0..BUFFER;
+
+  request_r : record
+    triangle : boolean;
+    line : line_t;
+  end;
+
+  ray_state_t : enum { ray_idle, ray_busy, ray_done };
+  ray_r : record
+    state : ray_state_t;
+    request : request_r;
+    late : boolean;
+  end;
+
+  tag_r : record
+    valid : boolean;
+    line : line_t;
+    poison : boolean;
+    pin : boolean;
+  end;
+
+  data_r : record
+    line : line_t;
+    version : version_t;
+  end;
+
+  entry_state_t : enum { entry_free, entry_outstanding, entry_returned, entry_filling, entry_filled };
+  entry_r : record
+    state : entry_state_t;
+    line : line_t;
+    way : way_t;
+    version : version_t;
+  end;
+
+  word_state_t : enum { word_free, word_listed, word_waiting, word_replaying };
+  word_r : record
+    state : word_state_t;
+    ray : ray_t;
+    entry : entry_t;
+  end;
+
+  beat_r : record
+    entry : entry_t;
+    version : version_t;
+    poisoned : boolean;
+  end;
+
+  op_kind_t : enum { op_none, op_lookup, op_fill };
+  op_r : record
+    kind : op_kind_t;
+    ray : ray_t;
+    odd : boolean;
+    has_word : boolean;
+    word : word_t;
+    head : boolean;
+    hit : boolean;
+    way : way_t;
+    poison : boolean;
+    cam_hit : boolean;
+    cam_entry : entry_t;
+    even_hit : boolean;
+    even_good : boolean;
+    entry : entry_t;
+    line : line_t;
+    version : version_t;
+    poisoned : boolean;
+  end;
+
+  slot_t : enum { slot_odd, slot_scheduler, slot_fill, slot_replay, slot_stall, slot_empty };
+  invalidation_t : enum { inv_unused, inv_pending, inv_done };
+
+var
+  rays : array[ray_t] of ray_r;
+  tags : array[set_t] of array[way_t] of tag_r;
+  data : array[set_t] of array[way_t] of data_r;
+  entries : array[entry_t] of entry_r;
+  words : array[word_t] of word_r;
+  waiting : array[queue_index_t] of word_t;
+  waiting_count : word_count_t;
+  head_busy : boolean;
+  buffer : array[buffer_index_t] of beat_r;
+  buffer_count : buffer_count_t;
+  stage0 : op_r;
+  stage1 : op_r;
+  stage2 : op_r;
+  sched_ready : boolean;
+  slot_owner : slot_t;
+  invalidation : invalidation_t;
+  memory_version : version_t;
+
+  -- rule inputs, undefined between steps
+  in_ray : ray_t;
+  in_word : word_t;
+  in_beat_entry : entry_t;
+
+-- Address helpers
+
+function SetOf(line : line_t) : set_t;
+begin
+  return line % SETS;
+end;
+
+function RequestOf(index : request_index_t) : request_r;
+var request : request_r;
+begin
+  if index < LINES then
+    request.triangle := false;
+    request.line := index;
+  else
+    request.triangle := true;
+    request.line := 2 * (index - LINES);
+  end;
+  return request;
+end;
+
+function LineOf(op : op_r) : line_t;
+begin
+  if op.odd then
+    return rays[op.ray].request.line + 1;
+  end;
+  return rays[op.ray].request.line;
+end;
+
+function IsTriangle(op : op_r) : boolean;
+begin
+  return rays[op.ray].request.triangle;
+end;
+
+function EmptyOp() : op_r;
+var op : op_r;
+begin
+  undefine op;
+  op.kind := op_none;
+  return op;
+end;
+
+-- Table queries
+
+function CamHit(line : line_t) : boolean;
+begin
+  return exists e : entry_t do entries[e].state != entry_free & entries[e].line = line end;
+end;
+
+function CamEntry(line : line_t) : entry_t;
+begin
+  for e : entry_t do
+    if entries[e].state != entry_free & entries[e].line = line then
+      return e;
+    end;
+  end;
+  error "CAM entry asked for without a hit";
+end;
+
+function FreeEntryExists() : boolean;
+begin
+  return exists e : entry_t do entries[e].state = entry_free end;
+end;
+
+function ListEmpty(e : entry_t) : boolean;
+begin
+  return forall w : word_t do !(words[w].state = word_listed & words[w].entry = e) end;
+end;
+
+function FreeWords() : word_count_t;
+var count : word_count_t;
+begin
+  count := 0;
+  for w : word_t do
+    if words[w].state = word_free then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function NeedsWordIn0(op : op_r) : boolean;
+begin
+  return op.kind = op_lookup & !op.has_word & !op.odd;
+end;
+
+function NeedsWordIn1(op : op_r) : boolean;
+begin
+  return op.kind = op_lookup & !op.has_word;
+end;
+
+-- New requests accepted and not yet decided, one per ray
+function InFlight() : word_count_t;
+var count : word_count_t;
+begin
+  count := 0;
+  if NeedsWordIn0(stage0) then
+    count := count + 1;
+  end;
+  if NeedsWordIn1(stage1) then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+function UnpinnedWay(s : set_t) : boolean;
+begin
+  return exists w : way_t do !tags[s][w].pin end;
+end;
+
+function FillWants() : boolean;
+begin
+  if buffer_count = 0 then
+    return false;
+  end;
+  if MUTANT = 1 then
+    return true;
+  end;
+  return UnpinnedWay(SetOf(entries[buffer[0].entry].line));
+end;
+
+function WordReady(w : word_t) : boolean;
+begin
+  return words[w].state = word_listed & entries[words[w].entry].state = entry_filled;
+end;
+
+function HeadReady() : boolean;
+begin
+  return waiting_count > 0 & !head_busy & FreeEntryExists();
+end;
+
+function ReplayReady() : boolean;
+begin
+  return HeadReady() | exists w : word_t do WordReady(w) end;
+end;
+
+function OddPending() : boolean;
+begin
+  return stage0.kind = op_lookup & !stage0.odd & IsTriangle(stage0);
+end;
+
+-- Owner of the slot at the coming edge
+function SlotOwner() : slot_t;
+begin
+  if OddPending() then
+    return slot_odd;
+  end;
+  if sched_ready then
+    return slot_scheduler;
+  end;
+  if FillWants() then
+    if UnpinnedWay(SetOf(entries[buffer[0].entry].line)) then
+      return slot_fill;
+    end;
+    return slot_stall;
+  end;
+  if ReplayReady() then
+    return slot_replay;
+  end;
+  return slot_empty;
+end;
+
+function LookupsIn01() : word_count_t;
+begin
+  return (stage0.kind = op_lookup ? 1 : 0) + (stage1.kind = op_lookup ? 1 : 0);
+end;
+
+function ReadyNext() : boolean;
+var free : word_count_t;
+var needed : word_count_t;
+begin
+  free := FreeWords();
+  needed := InFlight();
+  if OddPending() | FillWants() | ReplayReady() | invalidation = inv_pending then
+    return false;
+  end;
+  if MUTANT = 2 then
+    return free >= LookupsIn01() + 2;
+  end;
+  if MUTANT = 3 then
+    return free >= needed;
+  end;
+  return free > needed;
+end;
+
+-- Answer with a data check
+
+procedure Answer(r : ray_t; good : boolean);
+begin
+  assert rays[r].state = ray_busy "request answered twice";
+  assert forall w : word_t do words[w].state = word_free | words[w].ray != r end
+    "request answered while it holds another park word";
+  assert good "answer carries another line or stale data";
+  rays[r].state := ray_done;
+  undefine rays[r].request;
+  undefine rays[r].late;
+end;
+
+function DataGood(r : ray_t; line : line_t; way : way_t) : boolean;
+var d : data_r;
+begin
+  d := data[SetOf(line)][way];
+  if isundefined(d.line) then
+    return false;
+  end;
+  return d.line = line & (!rays[r].late | d.version = 1);
+end;
+
+-- Park words
+
+procedure FreeWord(w : word_t);
+begin
+  undefine words[w];
+  words[w].state := word_free;
+end;
+
+procedure PopHead();
+begin
+  for i : queue_index_t do
+    if i + 1 < waiting_count then
+      waiting[i] := waiting[i + 1];
+    end;
+  end;
+  waiting_count := waiting_count - 1;
+  undefine waiting[waiting_count];
+end;
+
+procedure PushWaiting(w : word_t);
+begin
+  assert waiting_count < WORDS "waiting list overflow";
+  waiting[waiting_count] := w;
+  waiting_count := waiting_count + 1;
+  undefine words[w].entry;
+  words[w].state := word_waiting;
+end;
+
+procedure ListOn(w : word_t; e : entry_t);
+begin
+  words[w].state := word_listed;
+  words[w].entry := e;
+end;
+
+procedure Allocate(e : entry_t; line : line_t);
+begin
+  entries[e].state := entry_outstanding;
+  entries[e].line := line;
+  entries[e].version := memory_version;
+  undefine entries[e].way;
+end;
+
+function AnyFreeEntry() : entry_t;
+begin
+  for e : entry_t do
+    if entries[e].state = entry_free then
+      return e;
+    end;
+  end;
+  error "no free entry";
+end;
+
+procedure FreeEntry(e : entry_t);
+var s : set_t;
+begin
+  assert entries[e].state != entry_free "entry freed twice";
+  s := SetOf(entries[e].line);
+  if entries[e].state = entry_filled | entries[e].state = entry_filling then
+    tags[s][entries[e].way].pin := false;
+  end;
+  undefine entries[e];
+  entries[e].state := entry_free;
+end;
+
+-- Park word for a new request
+function NewWord() : word_t;
+begin
+  for w : word_t do
+    if words[w].state = word_free then
+      return w;
+    end;
+  end;
+  error "park overflow";
+end;
+
+-- Miss decision at edge 2 for the first missing line of a lookup
+procedure Place(var op : op_r; line : line_t);
+var w : word_t;
+var e : entry_t;
+var merge : boolean;
+begin
+  if op.has_word then
+    w := op.word;
+  else
+    w := NewWord();
+    words[w].ray := op.ray;
+    words[w].state := word_replaying;
+    op.has_word := true;
+    op.word := w;
+  end;
+
+  -- pick merge, allocate or wait
+  if MUTANT = 4 then
+    merge := op.cam_hit & entries[op.cam_entry].state != entry_free;
+    if merge then
+      e := op.cam_entry;
+    end;
+  elsif MUTANT = 6 & op.head then
+    merge := false;
+  else
+    merge := CamHit(line);
+    if merge then
+      e := CamEntry(line);
+    end;
+  end;
+
+  if merge then
+    ListOn(w, e);
+  elsif (waiting_count = 0 | op.head) & FreeEntryExists() then
+    e := AnyFreeEntry();
+    Allocate(e, line);
+    ListOn(w, e);
+  else
+    assert !op.head "waiting-list head found no entry";
+    PushWaiting(w);
+  end;
+
+  if op.head then
+    PopHead();
+    head_busy := false;
+    op.head := false;
+  end;
+end;
+
+-- Miss decision for the second missing line of a triangle
+procedure PlaceSecond(line : line_t);
+var e : entry_t;
+begin
+  if !CamHit(line) & waiting_count = 0 & FreeEntryExists() then
+    e := AnyFreeEntry();
+    Allocate(e, line);
+  end;
+end;
+
+-- Lookup decision at edge 2
+procedure Decide(var op : op_r);
+var line : line_t;
+var first_missing : boolean;
+var leaves : boolean;
+begin
+  line := LineOf(op);
+
+  if op.hit then
+    leaves := !IsTriangle(op) | (op.odd & op.even_hit);
+    if leaves & op.has_word then
+      FreeWord(op.word);
+      op.has_word := false;
+      undefine op.word;
+    end;
+    if leaves & op.head then
+      PopHead();
+      head_busy := false;
+      op.head := false;
+    end;
+    return;
+  end;
+
+  first_missing := !op.odd | op.even_hit;
+  if MUTANT = 2 & op.odd & !op.even_hit then
+    op.has_word := false;
+    undefine op.word;
+    first_missing := true;
+  end;
+  if first_missing then
+    Place(op, line);
+  else
+    PlaceSecond(line);
+  end;
+end;
+
+-- Hand the word of an even line to its odd line
+procedure TakeWord(var odd : op_r; even : op_r);
+begin
+  odd.has_word := even.has_word;
+  odd.head := even.head;
+  if even.has_word then
+    odd.word := even.word;
+  else
+    undefine odd.word;
+  end;
+end;
+
+-- One clock edge
+procedure Clock(owner : slot_t; accept : boolean; request : request_index_t;
+                victim : way_t; beat : boolean; beat_error : boolean;
+                start_invalidation : boolean);
+var old0 : op_r;
+var old1 : op_r;
+var old2 : op_r;
+var next0 : op_r;
+var next1 : op_r;
+var next2 : op_r;
+var line : line_t;
+var s : set_t;
+var e : entry_t;
+var good : boolean;
+var drained : boolean;
+var beat_taken : boolean;
+var early_cam_hit : boolean;
+var early_cam_entry : entry_t;
+begin
+  old0 := stage0;
+  old1 := stage1;
+  old2 := stage2;
+  next0 := EmptyOp();
+  next1 := EmptyOp();
+  next2 := EmptyOp();
+
+  beat_taken := beat & (entries[in_beat_entry].state = entry_outstanding
+                        | (MUTANT = 8 & entries[in_beat_entry].state != entry_free));
+
+  if MUTANT = 4 & old0.kind = op_lookup then
+    early_cam_hit := CamHit(LineOf(old0));
+    if early_cam_hit then
+      early_cam_entry := CamEntry(LineOf(old0));
+    end;
+  end;
+
+  drained := old0.kind = op_none & old1.kind = op_none & old2.kind = op_none
+             & buffer_count = 0 & FreeWords() = WORDS
+             & forall x : entry_t do entries[x].state = entry_free end;
+
+  -- edge 3: data read or write
+  if old2.kind = op_fill then
+    line := old2.line;
+    data[SetOf(line)][old2.way].line := line;
+    data[SetOf(line)][old2.way].version := old2.version;
+  elsif old2.kind = op_lookup & old2.hit then
+    line := LineOf(old2);
+    good := DataGood(old2.ray, line, old2.way);
+    if !IsTriangle(old2) then
+      Answer(old2.ray, good);
+    elsif !old2.odd then
+      -- the odd line is deciding at this edge and takes the result
+      old1.even_good := good;
+    elsif old2.even_hit then
+      Answer(old2.ray, good & old2.even_good);
+    end;
+  end;
+
+  -- edge 2: decision
+  if old1.kind = op_lookup then
+    if old1.odd then
+      assert old2.kind = op_lookup & old2.ray = old1.ray & !old2.odd "odd line without its even line";
+      old1.even_hit := old2.hit;
+      TakeWord(old1, old2);
+      if !old2.hit then
+        old1.even_good := false;
+      end;
+    end;
+    Decide(old1);
+    next2 := old1;
+  elsif old1.kind = op_fill then
+    e := old1.entry;
+    if ListEmpty(e) then
+      FreeEntry(e);
+    end;
+    next2 := old1;
+  end;
+
+  -- edge 1: tag read or write
+  if old0.kind = op_lookup then
+    next1 := old0;
+    if next1.odd then
+      TakeWord(next1, old1);
+    end;
+    line := LineOf(old0);
+    s := SetOf(line);
+    next1.hit := false;
+    for w : way_t do
+      if tags[s][w].valid & tags[s][w].line = line then
+        next1.hit := true;
+        next1.way := w;
+        next1.poison := tags[s][w].poison;
+      end;
+    end;
+    if MUTANT = 4 then
+      next1.cam_hit := early_cam_hit;
+      if early_cam_hit then
+        next1.cam_entry := early_cam_entry;
+      end;
+    end;
+  elsif old0.kind = op_fill then
+    next1 := old0;
+    e := old0.entry;
+    line := old0.line;
+    s := SetOf(line);
+    tags[s][old0.way].valid := true;
+    tags[s][old0.way].line := line;
+    tags[s][old0.way].poison := old0.poisoned;
+    if entries[e].state = entry_filling then
+      entries[e].state := entry_filled;
+    end;
+  end;
+
+  -- edge 0: slot
+  switch owner
+  case slot_odd:
+    next0 := old0;
+    next0.odd := true;
+    undefine next0.hit;
+    undefine next0.way;
+    undefine next0.poison;
+  case slot_scheduler:
+    if accept then
+      rays[in_ray].state := ray_busy;
+      rays[in_ray].request := RequestOf(request);
+      rays[in_ray].late := invalidation = inv_done;
+      next0.kind := op_lookup;
+      next0.ray := in_ray;
+      next0.odd := false;
+      next0.has_word := false;
+      next0.head := false;
+    end;
+  case slot_fill:
+    e := buffer[0].entry;
+    s := SetOf(entries[e].line);
+    assert !tags[s][victim].pin "victim is pinned";
+    tags[s][victim].pin := true;
+    if MUTANT = 5 then
+      entries[e].state := entry_filled;
+    else
+      entries[e].state := entry_filling;
+    end;
+    entries[e].way := victim;
+    next0.kind := op_fill;
+    next0.entry := e;
+    next0.line := entries[e].line;
+    next0.way := victim;
+    next0.version := buffer[0].version;
+    next0.poisoned := buffer[0].poisoned;
+    for i : buffer_index_t do
+      if i + 1 < buffer_count then
+        buffer[i] := buffer[i + 1];
+      end;
+    end;
+    buffer_count := buffer_count - 1;
+    undefine buffer[buffer_count];
+  case slot_replay:
+    next0.kind := op_lookup;
+    next0.ray := words[in_word].ray;
+    next0.odd := false;
+    next0.has_word := true;
+    next0.word := in_word;
+    if words[in_word].state = word_waiting then
+      next0.head := true;
+      head_busy := true;
+    else
+      next0.head := false;
+      e := words[in_word].entry;
+      words[in_word].state := word_replaying;
+      undefine words[in_word].entry;
+      if ListEmpty(e) then
+        FreeEntry(e);
+      end;
+    end;
+  case slot_stall:
+  case slot_empty:
+  end;
+
+  -- R channel
+  if beat then
+    assert buffer_count < BUFFER "beat taken with axi_rready low";
+    e := in_beat_entry;
+    if beat_taken then
+      buffer[buffer_count].entry := e;
+      buffer[buffer_count].version := entries[e].version;
+      buffer[buffer_count].poisoned := beat_error;
+      buffer_count := buffer_count + 1;
+      entries[e].state := entry_returned;
+    end;
+  end;
+
+  -- invalidation
+  if invalidation = inv_pending
+     & (drained | (MUTANT = 7 & old0.kind = op_none & old1.kind = op_none & old2.kind = op_none)) then
+    for x : set_t do
+      for w : way_t do
+        tags[x][w].valid := false;
+        tags[x][w].poison := false;
+        undefine tags[x][w].line;
+        undefine data[x][w];
+      end;
+    end;
+    invalidation := inv_done;
+  end;
+  if start_invalidation then
+    invalidation := inv_pending;
+    memory_version := 1;
+  end;
+
+  stage0 := next0;
+  stage1 := next1;
+  stage2 := next2;
+  sched_ready := ReadyNext();
+  slot_owner := SlotOwner();
+end;
+
+-- Rule guards
+
+function VictimOk(owner : slot_t; victim : way_t) : boolean;
+begin
+  if owner = slot_fill then
+    return !tags[SetOf(entries[buffer[0].entry].line)][victim].pin;
+  end;
+  return victim = 0;
+end;
+
+-- Idle rays are alike, so only the first one is offered
+function FirstIdle(r : ray_t) : boolean;
+begin
+  for x : ray_t do
+    if rays[x].state = ray_idle then
+      return x = r;
+    end;
+  end;
+  return false;
+end;
+
+-- A beat for an ID without an outstanding read is offered only with OKAY
+function BeatOk(e : entry_t; beat_error : boolean) : boolean;
+begin
+  return buffer_count < BUFFER & (entries[e].state = entry_outstanding | !beat_error)
+         & (ERROR_RESPONSES = 1 | !beat_error);
+end;
+
+function InvOk(start : boolean) : boolean;
+begin
+  return !start | (INVALIDATION = 1 & invalidation = inv_unused);
+end;
+
+procedure Reset();
+begin
+  for r : ray_t do
+    undefine rays[r];
+    rays[r].state := ray_idle;
+  end;
+  for s : set_t do
+    for w : way_t do
+      undefine tags[s][w];
+      tags[s][w].valid := false;
+      tags[s][w].poison := false;
+      tags[s][w].pin := false;
+      undefine data[s][w];
+    end;
+  end;
+  for e : entry_t do
+    undefine entries[e];
+    entries[e].state := entry_free;
+  end;
+  for w : word_t do
+    undefine words[w];
+    words[w].state := word_free;
+  end;
+  undefine waiting;
+  waiting_count := 0;
+  head_busy := false;
+  undefine buffer;
+  buffer_count := 0;
+  stage0 := EmptyOp();
+  stage1 := EmptyOp();
+  stage2 := EmptyOp();
+  sched_ready := true;
+  slot_owner := slot_scheduler;
+  invalidation := inv_unused;
+  memory_version := 0;
+  undefine in_ray;
+  undefine in_word;
+  undefine in_beat_entry;
+end;
+
+startstate
+begin
+  Reset();
+end;
+
+-- Start again once every ray is answered and the unit is idle
+rule "restart"
+  forall r : ray_t do rays[r].state = ray_done end
+  & stage0.kind = op_none & stage1.kind = op_none & stage2.kind = op_none
+  & buffer_count = 0 & invalidation != inv_pending
+  & forall e : entry_t do entries[e].state = entry_free end
+==>
+  Reset();
+end;
+
+-- Steps without an R beat
+ruleset start : boolean do
+
+  ruleset victim : way_t do
+    rule "cycle"
+      slot_owner != slot_replay & VictimOk(slot_owner, victim) & InvOk(start)
+    ==>
+      Clock(slot_owner, false, 0, victim, false, false, start);
+    end;
+  end;
+
+  ruleset r : ray_t; request : request_index_t do
+    rule "accept"
+      slot_owner = slot_scheduler & FirstIdle(r) & InvOk(start)
+    ==>
+      in_ray := r;
+      Clock(slot_scheduler, true, request, 0, false, false, start);
+      undefine in_ray;
+    end;
+  end;
+
+  ruleset w : word_t do
+    rule "replay"
+      slot_owner = slot_replay & (WordReady(w) | (HeadReady() & waiting[0] = w)) & InvOk(start)
+    ==>
+      in_word := w;
+      Clock(slot_replay, false, 0, 0, false, false, start);
+      undefine in_word;
+    end;
+  end;
+
+end;
+
+-- Steps with an R beat
+ruleset start : boolean; beat_entry : entry_t; beat_error : boolean do
+
+  ruleset victim : way_t do
+    rule "cycle, beat"
+      slot_owner != slot_replay & VictimOk(slot_owner, victim) & InvOk(start) & BeatOk(beat_entry, beat_error)
+    ==>
+      in_beat_entry := beat_entry;
+      Clock(slot_owner, false, 0, victim, true, beat_error, start);
+      undefine in_beat_entry;
+    end;
+  end;
+
+  ruleset r : ray_t; request : request_index_t do
+    rule "accept, beat"
+      slot_owner = slot_scheduler & FirstIdle(r) & InvOk(start) & BeatOk(beat_entry, beat_error)
+    ==>
+      in_ray := r;
+      in_beat_entry := beat_entry;
+      Clock(slot_scheduler, true, request, 0, true, beat_error, start);
+      undefine in_ray;
+      undefine in_beat_entry;
+    end;
+  end;
+
+  ruleset w : word_t do
+    rule "replay, beat"
+      slot_owner = slot_replay & (WordReady(w) | (HeadReady() & waiting[0] = w)) & InvOk(start)
+      & BeatOk(beat_entry, beat_error)
+    ==>
+      in_word := w;
+      in_beat_entry := beat_entry;
+      Clock(slot_replay, false, 0, 0, true, beat_error, start);
+      undefine in_word;
+      undefine in_beat_entry;
+    end;
+  end;
+
+end;
+
+-- Properties
+
+invariant "line in two ways"
+  forall s : set_t do forall a : way_t do forall b : way_t do
+    a = b | !tags[s][a].valid | !tags[s][b].valid | tags[s][a].line != tags[s][b].line
+  end end end;
+
+invariant "line in two entries"
+  forall a : entry_t do forall b : entry_t do
+    a = b | entries[a].state = entry_free | entries[b].state = entry_free
+    | entries[a].line != entries[b].line
+  end end;
+
+invariant "waiter on a free entry"
+  forall w : word_t do
+    words[w].state != word_listed | entries[words[w].entry].state != entry_free
+  end;
+
+invariant "pin without its entry"
+  forall s : set_t do forall w : way_t do
+    tags[s][w].pin = exists e : entry_t do
+      (entries[e].state = entry_filling | entries[e].state = entry_filled)
+      & SetOf(entries[e].line) = s & entries[e].way = w
+    end
+  end end;
+
+invariant "waiting list out of step with the park"
+  forall w : word_t do
+    (words[w].state = word_waiting) = exists i : queue_index_t do i < waiting_count & waiting[i] = w end
+  end;
+
+invariant "park word of an idle ray"
+  forall w : word_t do
+    words[w].state = word_free | rays[words[w].ray].state = ray_busy
+  end;
+
+invariant "park credit"
+  FreeWords() >= InFlight();
+
+invariant "fill buffer out of step with the entries"
+  forall i : buffer_index_t do
+    i >= buffer_count | entries[buffer[i].entry].state = entry_returned
+  end;
+
+-- Scenarios that every run must reach; a cover that a configuration cannot
+-- reach is written to hold there trivially
+
+cover "fill waits for an unpinned way"
+  ENTRIES <= WAYS
+  | buffer_count > 0 & !UnpinnedWay(SetOf(entries[buffer[0].entry].line));
+
+cover "park full"
+  FreeWords() = 0;
+
+cover "request on the waiting list"
+  LINES <= ENTRIES | waiting_count > 0;
+
+cover "waiting-list head replays into an existing entry"
+  LINES <= ENTRIES | WORDS < 3
+  | stage1.kind = op_lookup & stage1.head & !stage1.hit & CamHit(LineOf(stage1));
+
+cover "lookup one slot ahead of the fill of its line"
+  stage1.kind = op_lookup & !stage1.hit & stage0.kind = op_fill & stage0.line = LineOf(stage1);
+
+cover "triangle parks on its odd line"
+  stage2.kind = op_lookup & stage2.odd & stage2.even_hit & !stage2.hit;
+
+cover "poisoned hit"
+  ERROR_RESPONSES = 0 | stage2.kind = op_lookup & stage2.hit & stage2.poison;
+
+cover "request accepted after an invalidation"
+  INVALIDATION = 0 | exists r : ray_t do rays[r].state = ray_busy & rays[r].late end;
