@@ -38,7 +38,18 @@ module nfu_tb;
   localparam int CSR_LOCAL_LIMIT = 8;
   localparam int CSR_CORE_LIMIT = 32;
   localparam int CSR_RELEASE_LIMIT = 8;
+
+  // A core reset that begins less than about three csr_clk cycles before
+  // csr_ack rises may leave the value read before it. The bench takes half a
+  // cycle more, and demands zero read data for a reset that begins earlier.
+  localparam real CORE_RESET_WINDOW_NS = 3.5 * CSR_PERIOD_NS;
   localparam int READY_LIMIT = 32;
+  localparam int RREADY_LOW_LIMIT = 64;
+
+  // An invalidation of an idle block sets its pending flag at one edge and
+  // clears the lines at the next, and sched_ready follows one edge later, so
+  // sched_ready is low for exactly two cycles.
+  localparam int INVALIDATE_IDLE_LOW = 2;
   localparam int MAX_ERRORS = 20;
 
   localparam int ORDER_FIFO = 0;
@@ -436,6 +447,7 @@ module nfu_tb;
   int release_delay;
   bit release_armed;
   bit hold_one;
+  bit hold_one_kept;
   logic [33:0] hold_line;
   int l1_lat_min;
   int l1_lat_max;
@@ -445,6 +457,11 @@ module nfu_tb;
   int l1_drop_pct;
   int l1_exokay_pct;
   logic [33:0] fill_log [$];
+  logic [3:0] fill_id_log [$];
+  logic [33:0] ar_log [$];
+  logic [3:0] inject_ids [$];
+  int rready_low;
+  int rready_low_max;
 
   bit r_active;
   bit r_drop;
@@ -472,6 +489,10 @@ module nfu_tb;
   // flush, so they count as either a hit or a miss.
   int inval_state;
   int flushes;
+  int idle_pulses;
+  int idle_low;
+  bit idle_low_open;
+  bit ready_before;
   longint inval_start_time;
   longint flush_time;
 
@@ -567,18 +588,31 @@ module nfu_tb;
         beat_checker::tri_monitor(in_reset);
       end
       invalidation_watch();
+      idle_invalidation_watch();
     end
 
     r_channel(in_reset);
     ar_channel(in_reset);
     sched_channel(in_reset);
 
+    // longest stretch of axi_rready low outside reset
+    if (!in_reset && axi_rready !== 1'b1)
+      rready_low++;
+    else
+      rready_low = 0;
+    if (rready_low > rready_low_max)
+      rready_low_max = rready_low;
+
     // let held R beats go a set number of cycles after a chosen request is accepted
+    // A delay of -1 drives the beat now, so that the edge that accepts the request also takes the beat.
     if (release_armed) begin
-      if (release_delay == 0) begin
+      if (release_delay <= 0) begin
         l1_hold = 0;
-        hold_one = 0;
+        if (!hold_one_kept)
+          hold_one = 0;
         release_armed = 0;
+        if (release_delay < 0 && axi_rvalid !== 1'b1)
+          r_channel(in_reset);
       end else begin
         release_delay--;
       end
@@ -880,6 +914,29 @@ module nfu_tb;
     end
   endfunction
 
+  // Time the drop of sched_ready while an invalidation of an idle block is written
+  function automatic void idle_invalidation_watch();
+    bit quiet;
+
+    quiet = inflight_count == 0 && outstanding == 0 && (!r_active || r_drop) && !sched_active && sched_queue.size() == 0;
+    if (inval_state != 1 || !quiet) begin
+      idle_low_open = 0;
+    end else if (sched_ready === 1'b0) begin
+      if (ready_before === 1'b1) begin
+        idle_low_open = 1;
+        idle_low = 0;
+      end
+      if (idle_low_open)
+        idle_low++;
+    end else if (idle_low_open) begin
+      if (idle_low != INVALIDATE_IDLE_LOW)
+        fail($sformatf("invalidation of an idle block held sched_ready low for %0d cycles, expected %0d", idle_low, INVALIDATE_IDLE_LOW));
+      idle_pulses++;
+      idle_low_open = 0;
+    end
+    ready_before = sched_ready;
+  endfunction
+
   function automatic void invalidate_begin();
     inval_state = 1;
     inval_start_time = now;
@@ -949,6 +1006,17 @@ module nfu_tb;
           r_resp = chance(l1_exokay_pct) ? 2'b01 : 2'b00;
           r_data = mem_line(line);
         end
+      end else if (inject_ids.size() > 0 && axi_rready === 1'b1) begin
+        // a beat for an ID chosen by the test, taken only while no read owns it
+        r_id = inject_ids.pop_front();
+        if (reads[r_id].busy) begin
+          fail($sformatf("bench asked for a beat with ID %0d, which has a read outstanding", r_id));
+        end else begin
+          r_active = 1;
+          r_drop = 1;
+          r_resp = 2'b00;
+          r_data = rand512();
+        end
       end else if (l1_drop_pct > 0 && axi_rready === 1'b1 && chance(l1_drop_pct)) begin
         // An unknown ID goes out only when it is taken at once, so that no read can claim it
         pick = urange(0, 15);
@@ -996,6 +1064,7 @@ module nfu_tb;
         fill_err[line] = r_resp[1];
         fill_time[line] = now;
         fill_log.push_back(line);
+        fill_id_log.push_back(r_id);
       end
       r_active = 0;
     end
@@ -1054,6 +1123,7 @@ module nfu_tb;
       end
       cnt_reads++;
       total_reads++;
+      ar_log.push_back(line);
     end
 
     ar_waiting = !in_reset && axi_arvalid === 1'b1 && !ready;
@@ -1166,6 +1236,11 @@ module nfu_tb;
   int unsigned snap_hi_reads;
   int unsigned snap_hi_drops;
   int unsigned snap_hi_errors;
+
+  real csr_ack_rise_ns;
+
+  always @(posedge csr_ack)
+    csr_ack_rise_ns = $realtime;
 
   always @(negedge csr_clk) begin
     if (!finished) begin
@@ -1290,6 +1365,16 @@ module nfu_tb;
   logic [39:0] pool_node [$];
   logic [39:0] pool_block [$];
   bit background_csr;
+
+  // Tree pseudo-LRU state of one set under each way of pairing its lines:
+  // slot s of pair p holds line resident[h][2p+s], root names the pair that
+  // holds the victim and side[p] the slot in pair p.
+  typedef struct {
+    int resident [3][4];
+    bit root [3];
+    bit side [3][2];
+    bit alive [3];
+  } plru_view_t;
 
   // Origin and exponent of one axis, with the q planes of the fixed child table
   typedef struct {
@@ -1453,9 +1538,13 @@ module nfu_tb;
 
     // Invalidate with nothing in flight
     static task automatic invalidate_idle();
+      int pulses_before;
       sched_hold = 1;
+      pulses_before = idle_pulses;
       invalidate_begin();
       csr_write_reg(REG_CONTROL, 32'd1);
+      if (idle_pulses != pulses_before + 1)
+        fail("sched_ready did not drop and rise while the INVALIDATE write to an idle block crossed");
       inval_state = 2;
       cycles(40);
       if (inval_state != 0)
@@ -1501,8 +1590,16 @@ module nfu_tb;
     // request in flight waits in the park and every busy entry has its read out.
     static task automatic check_quiet_status(input string what);
       logic [31:0] value;
+      int unsigned reads_seen;
       sched_hold = 1;
       cycles(60);
+      // The specification sets no time for the replays to settle, so wait until no read has gone out for 100 cycles
+      for (int tries = 0; tries < 40; tries++) begin
+        reads_seen = cnt_reads;
+        cycles(100);
+        if (cnt_reads == reads_seen)
+          break;
+      end
       if (!r_active) begin
         csr_read(REG_STATUS, value);
         if (value[22:16] !== 7'(inflight_count) || value[12:8] !== 5'(outstanding) || value[0] !== 1'b0)
@@ -2275,6 +2372,28 @@ module nfu_tb;
       logic [39:0] first;
       int ray;
       int waited;
+      int unsigned counted;
+      int stale;
+      int zeroed;
+      int late;
+      real fall_ns;
+      real gap_ns;
+      real stale_ns;
+
+      // Power-up with the core released first: reads carry CONFIG's reset value
+      test_begin();
+      for (int i = 0; i < 6; i++)
+        send(node_addr(new_tag(), 2 * i + 1), 0);
+      send(block_addr(new_tag(), 20), 1);
+      wait_idle("misses with the register domain still in reset");
+      if (cnt_reads != 8)
+        fail($sformatf("%0d reads for 8 lines with the register domain in reset", cnt_reads));
+      @(posedge csr_clk);
+      #1.0;
+      csr_rst_n = 1'b1;
+      csr_expect(REG_CONFIG, 32'(CONFIG_RESET), 32'hFFFF_FFFF, "CONFIG after the register reset ends");
+      check_counters("after the register reset ends");
+      test_end("power_up_core_first", "core released while the register domain stays in reset, 8 reads with ARCACHE 2 and ARPROT 0");
 
       // R7: core reset alone, in the middle of traffic
       test_begin();
@@ -2459,82 +2578,145 @@ module nfu_tb;
         check_counters("after a short core reset");
       end
       test_end("core_reset_then_read", "REQUESTS read 1 to 8 csr_clk cycles after a core reset ends, with a request in its first cycle");
+
+      // core reset at every point of a REQUESTS read, 0.15 ns apart, from
+      // varied phases of the two clocks
+      test_begin();
+      stale = 0;
+      zeroed = 0;
+      late = 0;
+      stale_ns = 0.0;
+      for (int step = 0; step < 180; step++) begin
+        send(node_addr(new_tag(), step % 64), 0);
+        wait_idle("request before the core reset");
+        cycles(urange(0, 4));
+        counted = cnt_requests;
+        fork
+          csr_read(REG_REQUESTS, value);
+          begin
+            @(posedge csr_req);
+            #(0.15 * step);
+            rst_n = 1'b0;
+            fall_ns = $realtime;
+          end
+        join
+        gap_ns = csr_ack_rise_ns - fall_ns;
+        if (gap_ns <= 0.0) begin
+          late++;
+          if (value !== counted)
+            fail($sformatf("REQUESTS read %0d, %0d requests accepted, with a core reset after csr_ack rose", value, counted));
+        end else if (value === 32'd0) begin
+          zeroed++;
+        end else if (value !== counted) begin
+          fail($sformatf("REQUESTS read %0d with a core reset %.2f ns before csr_ack, expected 0 or %0d", value, gap_ns, counted));
+        end else begin
+          stale++;
+          if (gap_ns > stale_ns)
+            stale_ns = gap_ns;
+          if (gap_ns >= CORE_RESET_WINDOW_NS)
+            fail($sformatf("REQUESTS read %0d with a core reset %.2f ns before csr_ack rose, expected 0", value, gap_ns));
+        end
+        repeat (5) @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b1;
+      end
+      wait_idle("core reset sweep");
+      check_counters("after the core reset sweep");
+      test_end("core_reset_during_read", $sformatf("core reset 0 to 27 ns into a REQUESTS read: %0d zero, %0d old value (reset at most %.2f ns before csr_ack), %0d after csr_ack",
+                                                   zeroed, stale, stale_ns, late));
     endtask
 
-    // Tree state per pairing: slot s of pair p holds line resident[h][2p+s].
-    // root names the pair that holds the victim, side[p] the slot in pair p.
-    static function automatic void plru_touch(ref int resident [3][4], ref bit root [3], ref bit side [3][2],
-                                              input int h, input int line);
-      for (int k = 0; k < 4; k++)
-        if (resident[h][k] == line) begin
-          root[h] = !k[1];
-          side[h][k / 2] = !k[0];
-        end
+    // Move the tree of every pairing away from a line that was used
+    static function automatic plru_view_t plru_touch(plru_view_t view, int line);
+      for (int h = 0; h < 3; h++)
+        for (int k = 0; k < 4; k++)
+          if (view.resident[h][k] == line) begin
+            view.root[h] = !k[1];
+            view.side[h][k / 2] = !k[0];
+          end
+      return view;
     endfunction
 
-    // Six lines of one set used one at a time, checked against each pairing.
-    // Returns 1 when a pairing explains every read.
-    static task automatic plru_round(input int set, output bit ok);
-      logic [39:0] pool [6];
-      int resident [3][4];
-      bit root [3];
-      bit side [3][2];
-      bit alive [3];
-      int pick;
-      int victim;
-      int slot;
-      int reads_before;
+    // Follow one use and whether it missed, and drop the pairings that it contradicts
+    static function automatic plru_view_t plru_use(plru_view_t view, int line, bit missed);
       bit present;
+      int slot;
+
+      for (int h = 0; h < 3; h++) begin
+        if (!view.alive[h])
+          continue;
+        present = 0;
+        for (int k = 0; k < 4; k++)
+          if (view.resident[h][k] == line)
+            present = 1;
+        if (present == missed) begin
+          view.alive[h] = 0;
+        end else if (missed) begin
+          slot = 2 * int'(view.root[h]) + int'(view.side[h][view.root[h]]);
+          view.resident[h][slot] = line;
+        end
+      end
+      return plru_touch(view, line);
+    endfunction
+
+    // Six lines in every set, four filled into the empty set one at a time
+    // and then used at random, one use per set at a time. Each set is checked
+    // against the three ways of pairing its first four lines.
+    static task automatic plru_all_sets(input int steps, output int explained);
+      logic [39:0] pool [64][6];
+      plru_view_t view [64];
+      bit broken [64];
+      int pick [64];
       bit missed;
 
-      for (int i = 0; i < 6; i++)
-        pool[i] = node_addr(new_tag(), set);
-      // pairings {01,23}, {02,13}, {03,12}
-      resident = '{'{0, 1, 2, 3}, '{0, 2, 1, 3}, '{0, 3, 1, 2}};
-      for (int h = 0; h < 3; h++)
-        alive[h] = 1;
+      invalidate_idle();
+      for (int set = 0; set < 64; set++) begin
+        for (int i = 0; i < 6; i++)
+          pool[set][i] = node_addr(new_tag(), set);
+        // pairings {01,23}, {02,13}, {03,12}
+        view[set].resident = '{'{0, 1, 2, 3}, '{0, 2, 1, 3}, '{0, 3, 1, 2}};
+        view[set].alive = '{1, 1, 1};
+        view[set].root = '{0, 0, 0};
+        view[set].side = '{'{0, 0}, '{0, 0}, '{0, 0}};
+        broken[set] = 0;
+      end
+
+      // fill four lines of every set, one line of each set at a time
       for (int i = 0; i < 4; i++) begin
-        send(pool[i], 0);
-        wait_idle("filling the set");
-        for (int h = 0; h < 3; h++)
-          plru_touch(resident, root, side, h, i);
+        for (int set = 0; set < 64; set++)
+          send(pool[set][i], 0);
+        wait_idle("filling every set");
+        for (int set = 0; set < 64; set++)
+          view[set] = plru_touch(view[set], i);
       end
       cycles(FILL_MARGIN + 4);
 
-      for (int step = 0; step < 48; step++) begin
-        pick = urange(0, 5);
-        reads_before = cnt_reads;
-        send(rebase(pool[pick], 0), 0);
-        wait_idle("use");
-        cycles(4);
-        missed = (cnt_reads != reads_before);
-        for (int h = 0; h < 3; h++) begin
-          if (!alive[h])
-            continue;
-          present = 0;
-          for (int k = 0; k < 4; k++)
-            if (resident[h][k] == pick)
-              present = 1;
-          if (present == missed) begin
-            alive[h] = 0;
-            continue;
-          end
-          if (missed) begin
-            slot = 2 * int'(root[h]) + int'(side[h][root[h]]);
-            resident[h][slot] = pick;
-          end
-          plru_touch(resident, root, side, h, pick);
+      for (int step = 0; step < steps; step++) begin
+        fill_log.delete();
+        for (int set = 0; set < 64; set++) begin
+          pick[set] = urange(0, 5);
+          send(rebase(pool[set][pick[set]], 0), 0);
         end
-        if (!alive[0] && !alive[1] && !alive[2]) begin
-          if (missed)
-            fail($sformatf("set %0d: use %0d of line %0d missed, which no tree pseudo-LRU pairing of the set explains", set, step, pick));
-          else
-            fail($sformatf("set %0d: use %0d of line %0d hit, which no tree pseudo-LRU pairing of the set explains", set, step, pick));
-          ok = 0;
-          return;
+        wait_idle("one use in every set");
+        for (int set = 0; set < 64; set++) begin
+          if (broken[set])
+            continue;
+          missed = 0;
+          foreach (fill_log[i])
+            if (fill_log[i] == node_line(pool[set][pick[set]]))
+              missed = 1;
+          view[set] = plru_use(view[set], pick[set], missed);
+          if (!view[set].alive[0] && !view[set].alive[1] && !view[set].alive[2]) begin
+            fail($sformatf("set %0d: use %0d of line %0d %s, which no tree pseudo-LRU pairing of the set explains",
+                           set, step, pick[set], missed ? "missed" : "hit"));
+            broken[set] = 1;
+          end
         end
       end
-      ok = 1;
+
+      explained = 0;
+      for (int set = 0; set < 64; set++)
+        explained += int'(!broken[set]);
     endtask
 
     // Replacement and contention within a set
@@ -2547,8 +2729,8 @@ module nfu_tb;
       int set;
       int reads_before;
       int kept;
-      bit pass;
       int other;
+      int ray;
       logic [39:0] others [$];
       string release_name [2];
 
@@ -2712,20 +2894,102 @@ module nfu_tb;
       check_counters("back-to-back fills");
       test_end("plru_fill_after_fill", $sformatf("%0d of 32 rounds kept the recent lines when two fills came back to back", kept));
 
-      // Tree pseudo-LRU replacement. The ways of the four lines filled into an
-      // empty set are unknown, so the test follows the three ways of pairing
-      // them and drops each pairing that a read (or its absence) contradicts.
+      // Tree pseudo-LRU replacement in every set
+      test_begin();
+      plru_all_sets(200, kept);
+      check_counters("tree pseudo-LRU");
+      test_end("plru_tree", $sformatf("%0d of 64 sets replaced as a tree pseudo-LRU under 200 random uses of six lines, every set at once", kept));
+
+      // A hit and a fill of one set that meet in the pipeline are both uses,
+      // so the next fill keeps the hit line and the filled line. The hit line
+      // is the most recent one before the fill, so the pseudo-LRU state
+      // points at the filled way until the fill or its waiter marks it.
       test_begin();
       kept = 0;
-      for (int round = 0; round < 6; round++) begin
-        set = 9 * round + 30;
-        invalidate_idle();
-        plru_round(set, pass);
-        if (pass)
+      for (int round = 0; round < 256; round++) begin
+        set = round % 64;
+        release_delay = round / 64;
+        lines.delete();
+        for (int i = 0; i < 3; i++)
+          lines.push_back(node_addr(new_tag(), set));
+        send(lines[0], 0);
+        wait_idle("hit line");
+        l1_hold = 1;
+        send(lines[1], 0);
+        wait_outstanding("filled line", 1);
+        cycles(4);
+        send_ray(rebase(lines[0], 0), 0, release_ray);
+        wait_idle("hit with the fill");
+        release_ray = -1;
+        send(lines[2], 0);
+        wait_idle("next fill");
+        reads_before = cnt_reads;
+        send(rebase(lines[1], 0), 0);
+        wait_idle("filled line again");
+        send(rebase(lines[0], 0), 0);
+        wait_idle("hit line again");
+        if (cnt_reads != reads_before)
+          fail($sformatf("set %0d: the fill after a hit and a fill that met, R beat %0d cycles after the hit, evicted one of them",
+                         set, release_delay + 1));
+        else
           kept++;
       end
-      check_counters("tree pseudo-LRU");
-      test_end("plru_tree", $sformatf("%0d of 6 sets replaced as a tree pseudo-LRU under 48 random uses of six lines", kept));
+      check_counters("hit meeting a fill");
+      test_end("plru_hit_meets_fill", $sformatf("%0d of 256 rounds (every set, R beat 1 to 4 cycles after a hit) kept the hit line and the filled line at the next fill", kept));
+
+      // The same with a block hit. Its even and odd lines take two slots in a
+      // row, so a fill can take its victim at the edge at which either line's
+      // hit is decided. In an odd set the filled line is the odd line of a
+      // cold block whose even line is held, so no waiter replays it and only
+      // the fill itself marks it as recent before the next fill.
+      test_begin();
+      kept = 0;
+      for (int round = 0; round < 128; round++) begin
+        set = round % 64;
+        release_delay = round / 64 - 1;
+        lines.delete();
+        lines.push_back(block_addr(new_tag(), set));
+        if (set % 2 == 1)
+          lines.push_back(block_addr(new_tag(), set));
+        else
+          lines.push_back(node_addr(new_tag(), set));
+        lines.push_back(node_addr(new_tag(), set));
+        send(lines[0], 1);
+        wait_idle("hit block");
+        ar_log.delete();
+        l1_hold = 1;
+        if (set % 2 == 1) begin
+          hold_line = block_even(lines[1]);
+          hold_one = 1;
+          hold_one_kept = 1;
+          send(lines[1], 1);
+          wait_outstanding("cold block", 2);
+        end else begin
+          send(lines[1], 0);
+          wait_outstanding("filled line", 1);
+        end
+        cycles(4);
+        send_ray(rebase(lines[0], 1), 1, release_ray);
+        wait_answered("block hit with the fill", release_ray);
+        release_ray = -1;
+        cycles(8);
+        send_ray(lines[2], 0, ray);
+        wait_answered("next fill", ray);
+        hold_one_kept = 0;
+        hold_one = 0;
+        wait_idle("filled line's block");
+        send(rebase(lines[1], set % 2 == 1), set % 2 == 1);
+        wait_idle("filled line again");
+        send(rebase(lines[0], 1), 1);
+        wait_idle("block again");
+        if (ar_log.size() != 2 + (set % 2))
+          fail($sformatf("set %0d: the fill after a block hit and a fill that met, R beat %0d cycles after the hit, evicted one of them (%0d reads, expected %0d)",
+                         set, release_delay + 1, ar_log.size(), 2 + (set % 2)));
+        else
+          kept++;
+      end
+      check_counters("block hit meeting a fill");
+      test_end("plru_block_meets_fill", $sformatf("%0d of 128 rounds (every set, R beat 0 or 1 cycle after a block hit) kept the block and the filled line at the next fill, in odd sets a line with no waiter", kept));
 
       // Many waiters on few lines of two sets, released back to back
       release_name = '{"in random order", "newest first"};
@@ -2761,6 +3025,273 @@ module nfu_tb;
       end
     endtask
 
+    // Reads of one line since the AR log was last cleared
+    static function automatic int reads_of(logic [33:0] line);
+      int count;
+      count = 0;
+      foreach (ar_log[i])
+        if (ar_log[i] == line)
+          count++;
+      return count;
+    endfunction
+
+    // Directed cases from the counterexample table of the miss, fill and replay protocol
+    static task automatic protocol_counterexamples();
+      logic [39:0] addr;
+      logic [39:0] block;
+      logic [39:0] odd;
+      logic [39:0] lines [$];
+      logic [31:0] value;
+      logic [3:0] id;
+      int reads_before;
+      int drops_before;
+      int flushes_before;
+      int accepted;
+      int ray;
+      int set;
+      int waited;
+      string order_name [2];
+
+      order_name = '{"even line first", "odd line first"};
+
+      // unknown IDs, first in the run so that only one ID has been issued
+      test_begin();
+      drops_before = cnt_drops;
+      l1_lat_min = 0;
+      l1_lat_max = 0;
+      addr = node_addr(new_tag(), 3);
+      fill_log.delete();
+      fill_id_log.delete();
+      send_ray(addr, 0, ray);
+      while (fill_log.size() == 0 && !finished)
+        @(posedge clk);
+      id = fill_id_log[0];
+      inject_ids.push_back(id);
+      wait_answered("line with a second beat", ray);
+      inject_ids.push_back(id + 4'd9);
+      wait_idle("unknown IDs");
+      cycles(4);
+      if (cnt_drops - drops_before != 2)
+        fail($sformatf("%0d beats dropped, expected 2", cnt_drops - drops_before));
+      send(rebase(addr, 0), 0);
+      wait_idle("line after the unknown IDs");
+      check_counters("unknown IDs");
+      test_end("cx_unknown_ids", $sformatf("second beat for ID %0d one cycle after its line returned, beat for ID %0d never issued, both dropped and counted",
+                                            id, id + 4'd9));
+
+      // fill with a full set pinned
+      for (int round = 0; round < 2; round++) begin
+        test_begin();
+        lines.delete();
+        ar_log.delete();
+        set = 33 + 2 * round;
+        l1_hold = 1;
+        l1_lat_min = 0;
+        l1_lat_max = 0;
+        l1_order = ORDER_FIFO;
+        // Six requests on each line keep every filled way pinned while the
+        // next fills arrive.
+        for (int i = 0; i < 5 - round; i++) begin
+          lines.push_back(node_addr(new_tag(), set));
+          for (int k = 0; k < 6; k++)
+            send(rebase(lines[i], 0), 0);
+        end
+        // the block's odd line is in the set and its even line in the set below
+        if (round == 1) begin
+          block = block_addr(new_tag(), set - 1);
+          for (int k = 0; k < 6; k++)
+            send(rebase(block, 1), 1);
+        end
+        wait_until_accepted("misses to one set");
+        wait_outstanding("misses to one set", 5 + round);
+        cycles(10);
+        rready_low_max = 0;
+        l1_hold = 0;
+        wait_idle("fills of a pinned set");
+        if (ar_log.size() != 5 + round)
+          fail($sformatf("%0d reads for %0d lines", ar_log.size(), 5 + round));
+        if (rready_low_max > RREADY_LOW_LIMIT)
+          fail($sformatf("axi_rready low for %0d cycles in a row", rready_low_max));
+        check_counters("full set pinned");
+        if (round == 0)
+          test_end("cx_fill_full_set_pinned", $sformatf("five node misses to one set, six requests each, returned back to back, axi_rready low for at most %0d cycles", rready_low_max));
+        else
+          test_end("cx_fill_full_set_pinned", $sformatf("four node misses and a cold block's odd line in one set, six requests each, returned back to back, axi_rready low for at most %0d cycles",
+                                                        rready_low_max));
+      end
+
+      // one line, two requests
+      test_begin();
+      ar_log.delete();
+      l1_lat_min = 2;
+      l1_lat_max = 6;
+      addr = node_addr(new_tag(), 41);
+      send(addr, 0);
+      send(rebase(addr, 0), 0);
+      block = block_addr(new_tag(), 42);
+      odd = {block[39:7], 1'b1, 6'(rand32())};
+      send(odd, 0);
+      send(block, 1);
+      wait_idle("one line, two requests");
+      block = block_addr(new_tag(), 44);
+      odd = {block[39:7], 1'b1, 6'(rand32())};
+      send(block, 1);
+      send(odd, 0);
+      wait_idle("one line, two requests");
+      if (ar_log.size() != 5)
+        fail($sformatf("%0d reads for 5 lines, each asked for twice in back-to-back slots", ar_log.size()));
+      foreach (ar_log[i])
+        if (reads_of(ar_log[i]) != 1)
+          fail($sformatf("line %h read %0d times", ar_log[i], reads_of(ar_log[i])));
+      check_counters("one line, two requests");
+      test_end("cx_one_line_two_requests", "two nodes on a cold line, a node then a block on its odd line, a block then a node on its odd line, one read each");
+
+      // cold triangle, with its odd line already outstanding for a node
+      for (int round = 0; round < 2; round++) begin
+        test_begin();
+        ar_log.delete();
+        block = block_addr(new_tag(), 46 + 2 * round);
+        odd = {block[39:7], 1'b1, 6'(rand32())};
+        l1_hold = 1;
+        l1_order = (round == 1) ? ORDER_DESCENDING : ORDER_ASCENDING;
+        send(odd, 0);
+        wait_outstanding("odd line for a node", 1);
+        send(block, 1);
+        wait_until_accepted("cold triangle");
+        wait_outstanding("cold triangle", 2);
+        cycles(10);
+        l1_hold = 0;
+        wait_idle("cold triangle");
+        if (ar_log.size() != 2)
+          fail($sformatf("%0d reads for a block and a node on its odd line", ar_log.size()));
+        check_counters("cold triangle");
+        test_end("cx_cold_triangle_odd_outstanding", $sformatf("block behind a node on its odd line, %s", order_name[round]));
+      end
+
+      // park at its limit
+      test_begin();
+      lines.delete();
+      l1_hold = 1;
+      l1_order = ORDER_RANDOM;
+      for (int i = 0; i < 21; i++)
+        lines.push_back(node_addr(new_tag(), (3 * i + 1) % 64));
+      accepted = cnt_requests;
+      for (int i = 0; i < 63; i++)
+        send(rebase(lines[i % 21], 0), 0);
+      wait_until_accepted("63 parked requests");
+      cycles(40);
+      if (inflight_count != 63 || sched_ready !== 1'b1)
+        fail($sformatf("%0d requests in flight and sched_ready %b with 63 parked", inflight_count, sched_ready));
+      accepted = cnt_requests;
+      for (int i = 0; i < 8; i++)
+        if (i % 2 == 0)
+          send(block_addr(new_tag(), 2 * i), 1);
+        else
+          send(node_addr(new_tag(), 2 * i + 17), 0);
+      cycles(200);
+      if (cnt_requests - accepted != 1 || sched_ready !== 1'b0)
+        fail($sformatf("%0d of 8 misses offered back to back taken with 63 words parked, sched_ready %b, expected 1 and 0",
+                       cnt_requests - accepted, sched_ready));
+      l1_hold = 0;
+      wait_idle("park at its limit");
+      check_counters("park at its limit");
+      test_end("cx_park_at_limit", "63 parked on 21 lines, then 8 misses back to back (blocks and nodes): one taken, the rest held off until words free");
+
+      // waiting list sharing a line
+      for (int round = 0; round < 2; round++) begin
+        test_begin();
+        ar_log.delete();
+        l1_hold = 1;
+        l1_order = ORDER_RANDOM;
+        for (int i = 0; i < 16; i++)
+          send(node_addr(new_tag(), (4 * i + 2 + round) % 64), 0);
+        wait_until_accepted("sixteen misses");
+        wait_outstanding("sixteen misses", 16);
+        block = block_addr(new_tag(), 58);
+        odd = {block[39:7], 1'b1, 6'(rand32())};
+        if (round == 0) begin
+          send(odd, 0);
+          send(block, 1);
+        end else begin
+          send(block, 1);
+          send(odd, 0);
+        end
+        wait_until_accepted("misses on the waiting list");
+        cycles(30);
+        if (outstanding != 16)
+          fail($sformatf("%0d reads outstanding with the waiting list in use, expected 16", outstanding));
+        l1_hold = 0;
+        wait_idle("waiting list sharing a line");
+        if (reads_of(node_line(odd)) != 1 || reads_of(block_even(block)) != 1 || ar_log.size() != 18)
+          fail($sformatf("%0d reads of the shared odd line, %0d of the even line, %0d in all, expected 1, 1 and 18",
+                         reads_of(node_line(odd)), reads_of(block_even(block)), ar_log.size()));
+        check_counters("waiting list sharing a line");
+        test_end("cx_waiting_list_shared_line", $sformatf("16 entries busy, %s on the waiting list, one read of each line",
+                 round == 0 ? "a node and then a block on its odd line" : "a block and then a node on its odd line"));
+      end
+
+      // invalidation with a read outstanding
+      test_begin();
+      addr = node_addr(new_tag(), 27);
+      hold_line = node_line(addr);
+      hold_one = 1;
+      send_ray(addr, 0, ray);
+      wait_outstanding("read held for the invalidation", 1);
+      cycles(6);
+      mem_version++;
+      flushes_before = flushes;
+      invalidate_begin();
+      csr_write_reg(REG_CONTROL, 32'd1);
+      inval_state = 2;
+      csr_read(REG_STATUS, value);
+      if (value[0] !== 1'b1 || sched_ready !== 1'b0)
+        fail($sformatf("invalidation waiting for a held read: STATUS %h, sched_ready %b", value, sched_ready));
+      hold_one = 0;
+      wait_answered("request on the held read", ray);
+      waited = 0;
+      while (flushes == flushes_before && !finished) begin
+        @(posedge clk);
+        waited++;
+        if (waited > READY_LIMIT) begin
+          fail("sched_ready still low after the held read's waiter left");
+          break;
+        end
+      end
+      csr_expect(REG_STATUS, 32'd0, STATUS_FIELDS, "STATUS after the invalidation");
+      reads_before = cnt_reads;
+      send(rebase(addr, 0), 0);
+      wait_idle("request after the invalidation");
+      if (cnt_reads != reads_before + 1)
+        fail("the line was not read again after the invalidation");
+      check_counters("invalidation with a read outstanding");
+      test_end("cx_invalidate_read_outstanding", $sformatf("line changed in the L1 while its read was held, INVALIDATE, beat, acknowledge %0d cycles after the waiter left, line read again",
+               waited));
+
+      // core reset with a read outstanding
+      test_begin();
+      addr = node_addr(new_tag(), 29);
+      hold_line = node_line(addr);
+      hold_one = 1;
+      send(addr, 0);
+      wait_outstanding("read held for the core reset", 1);
+      cycles(6);
+      @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b0;
+      repeat (5) @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+      hold_one = 0;
+      ar_log.delete();
+      addr = node_addr(new_tag(), 30);
+      send_ray(addr, 0, ray);
+      wait_idle("request after the core reset");
+      if (ar_log.size() != 1 || ar_log[0] != node_line(addr))
+        fail($sformatf("%0d reads after the core reset, expected 1 of the new line", ar_log.size()));
+      check_counters("core reset with a read outstanding");
+      test_end("cx_core_reset_read_outstanding", "read held, core reset with the L1 cleared, request for another line in the first cycle after it");
+    endtask
+
     // Cases where requests, fills and entries meet, from the rules of the
     // miss, fill and replay protocol
     static task automatic test_protocol();
@@ -2773,9 +3304,15 @@ module nfu_tb;
       int ray;
       int set;
       string odd_case [2];
+      logic [33:0] line;
+      bit reached [9];
+      int offset;
 
       odd_case = '{"block parked on its even line, odd line poisoned and held, err on both beats",
                    "block parked on its even line, odd line poisoned and evicted meanwhile, read again, err on both beats"};
+
+      protocol_counterexamples();
+      l1_defaults();
 
       // requests for one cold line in back-to-back slots take one read
       for (int round = 0; round < 4; round++) begin
@@ -2876,36 +3413,54 @@ module nfu_tb;
       check_counters("poison refetch");
       test_end("protocol_poison_refetch", "poisoned line evicted and read again twice, err until a good fill");
 
-      // a new request for a line in the cycles around its fill
-      for (int offset = -3; offset <= 4; offset++) begin
+      // request in the merge window: a request for a line whose read has a
+      // parked waiter, accepted from four cycles before to four after the R beat
+      for (int offset = -4; offset <= 4; offset++)
+        reached[offset + 4] = 0;
+      l1_lat_min = 0;
+      l1_lat_max = 0;
+      for (int variant = 0; variant < 9; variant++) begin
         test_begin();
         reads_before = cnt_reads;
-        addr = node_addr(new_tag(), 12 + offset + 3);
-        hold_line = node_line(addr);
+        addr = node_addr(new_tag(), 12 + variant);
+        line = node_line(addr);
+        hold_line = line;
         hold_one = 1;
         send(addr, 0);
         wait_outstanding("line held", 1);
         cycles(6);
         fill_log.delete();
-        if (offset >= 0) begin
-          release_delay = offset;
+        if (variant < 5) begin
+          release_delay = 3 - variant;
           send_ray(rebase(addr, 0), 0, release_ray);
         end else begin
           hold_one = 0;
           while (fill_log.size() == 0)
             @(posedge clk);
-          cycles(-offset - 1);
-          send(rebase(addr, 0), 0);
+          cycles(variant - 5);
+          send_ray(rebase(addr, 0), 0, ray);
         end
+        if (variant < 5)
+          ray = release_ray;
         wait_idle("request meeting its fill");
         release_ray = -1;
+        offset = int'(flight[ray].accept_time - fill_time[line]);
+        if (offset >= -4 && offset <= 4)
+          reached[offset + 4] = 1;
         if (cnt_reads - reads_before != 1)
-          fail($sformatf("offset %0d: %0d reads of one line, expected 1", offset, cnt_reads - reads_before));
+          fail($sformatf("request %0d cycles from the R beat: %0d reads of one line, expected 1", offset, cnt_reads - reads_before));
         if (offset < 0)
-          test_end("protocol_fill_meets_request", $sformatf("second request accepted %0d cycles after the R beat of its line", -offset));
+          test_end("cx_request_in_merge_window", $sformatf("request accepted %0d cycles before the R beat of its line", -offset));
+        else if (offset == 0)
+          test_end("cx_request_in_merge_window", "request accepted at the edge that takes the R beat of its line");
         else
-          test_end("protocol_fill_meets_request", $sformatf("R beat taken %0d cycles after the second request is accepted", offset + 1));
+          test_end("cx_request_in_merge_window", $sformatf("request accepted %0d cycles after the R beat of its line", offset));
       end
+      // Two cycles after the beat cannot occur: the fill became ready while
+      // sched_ready was high, so sched_ready is low for that cycle.
+      for (int offset = -3; offset <= 3; offset++)
+        if (!reached[offset + 4] && offset != 2)
+          fail($sformatf("no request was accepted %0d cycles from the R beat of its line", offset));
       check_counters("protocol");
     endtask
 
@@ -3159,7 +3714,10 @@ module nfu_tb;
     release_delay = 0;
     release_armed = 0;
     hold_one = 0;
+    hold_one_kept = 0;
     hold_line = '0;
+    rready_low = 0;
+    rready_low_max = 0;
     r_active = 0;
     r_drop = 0;
     drop_now = 0;
@@ -3173,6 +3731,10 @@ module nfu_tb;
     cfg_alt_on = 0;
     inval_state = 0;
     flushes = 0;
+    idle_pulses = 0;
+    idle_low = 0;
+    idle_low_open = 0;
+    ready_before = 1'b0;
     inval_start_time = 0;
     flush_time = 0;
     core_reset_age = -1;
@@ -3219,9 +3781,13 @@ module nfu_tb;
              test_name, seed, period_ns, CSR_PERIOD_NS, CPC);
 
     // reset both domains, four cycles of each clock and more
+    // The reset run releases the core first and keeps the register domain in
+    // reset, so that the core starts with the copy of CONFIG that both resets set.
     repeat (10) @(posedge csr_clk);
-    #1.0;
-    csr_rst_n = 1'b1;
+    if (test_name != "reset") begin
+      #1.0;
+      csr_rst_n = 1'b1;
+    end
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
