@@ -52,6 +52,17 @@ SYN_MODES ?= constraints/nfu_func.sdc constraints/nfu_shift.sdc
 SYN_SETTINGS = $(TOP) CHILDREN_PER_CYCLE=$(CPC) $(SYN_EFFORT) gating=$(SYN_CLOCK_GATING) leak=$(SYN_LEAK_PRICE) $(RTL_FILES) $(RTL_INCLUDE)
 SYN_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(SYN_DIR)/settings.txt
 
+# Simulation of the project's own checks
+# $(call simulate,FILE_LIST,TOP,SEED) runs a testbench in four states, and simulate_netlist runs one on a
+# netlist with the kit's cell models, without their specify blocks. The scan shift of the placed netlist, before
+# the clock tree, ran fastest on one thread (2.2 minutes, against 2.5 on two and 3.1 on four). That of the routed
+# netlist takes about 10 s.
+SIM_THREADS ?= 1
+SIM_TIMEOUT_S ?= 900
+simulate = timeout $(SIM_TIMEOUT_S) $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) \
+  -f $(1) --top $(2) --seed $(3)
+simulate_netlist = $(call simulate,$(1),$(2),$(3),-nospecify)
+
 # Equivalence
 EQ_NETLIST ?= $(SYN_DIR)/synth.v
 EQ_DIR ?= $(dir $(EQ_NETLIST))eqcheck
