@@ -1,0 +1,67 @@
+# Project checks beyond sign-off
+
+CHECKS ?= build/checks
+CHAIN_LIST ?= $(BUILD)/4_place.chains
+FINAL_NETLIST ?= $(BUILD)/final.v
+FINAL_DEF ?= $(BUILD)/final.def
+XPROP_NETLIST ?= $(SYN_DIR)/synth.v
+SCAN_SEED ?= 1
+XPROP_SEED ?= 1
+CLOCK_SPEF ?=
+CLOCK_CORNERS = SS FF
+LATENCY_TABLE ?= $(CHECKS)/nfu_clock_latency.csv
+
+.PHONY: checks scan-sim xprop-sim clock-report vt-mix
+
+# Every check runs, and the target fails if any of them failed
+checks:
+	@status=0; \
+	for check in scan-sim xprop-sim clock-report vt-mix; do \
+	  $(MAKE) --no-print-directory $$check || { echo "checks: $$check failed"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "checks: PASS"; else echo "checks: FAIL"; fi; \
+	exit $$status
+
+# Scan shift through every chain of the final netlist
+scan-sim:
+	@mkdir -p $(CHECKS)/scan
+	$(PYTHON) scripts/scan_shift_sim.py prepare --netlist $(FINAL_NETLIST) --chains $(CHAIN_LIST) --out $(CHECKS)/scan
+	$(call simulate_netlist,$(CHECKS)/scan/files.f,nfu_scan_tb,$(SCAN_SEED)) +seed=$(SCAN_SEED) 2>&1 \
+	  | tee $(CHECKS)/scan/sim.log
+	$(PYTHON) scripts/scan_shift_sim.py check --out $(CHECKS)/scan --log $(CHECKS)/scan/sim.log
+
+# Outputs after both resets, on the RTL and on the synthesized netlist
+xprop-sim:
+	@mkdir -p $(CHECKS)/xprop/rtl $(CHECKS)/xprop/netlist
+	$(PYTHON) scripts/xprop_sim.py prepare --cpc $(CPC) --out $(CHECKS)/xprop/rtl
+	$(call simulate,$(CHECKS)/xprop/rtl/files.f,nfu_xprop_tb,$(XPROP_SEED)) 2>&1 | tee $(CHECKS)/xprop/rtl/sim.log
+	$(PYTHON) scripts/xprop_sim.py check --out $(CHECKS)/xprop/rtl --log $(CHECKS)/xprop/rtl/sim.log
+	$(PYTHON) scripts/xprop_sim.py prepare --netlist $(XPROP_NETLIST) --out $(CHECKS)/xprop/netlist
+	$(call simulate_netlist,$(CHECKS)/xprop/netlist/files.f,nfu_xprop_tb,$(XPROP_SEED)) 2>&1 \
+	  | tee $(CHECKS)/xprop/netlist/sim.log
+	$(PYTHON) scripts/xprop_sim.py check --out $(CHECKS)/xprop/netlist --log $(CHECKS)/xprop/netlist/sim.log
+
+# Clock arrival at every flop and macro, one corner a session, and the latency table of the hand-off
+# The parasitics are extracted again when the layout's content changes, unless CLOCK_SPEF names a file.
+$(CHECKS)/clock/layout.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FINAL_DEF) | cmp -s - $@ || sha256sum $(FINAL_DEF) > $@
+
+$(CHECKS)/clock/nfu.spef: $(CHECKS)/clock/layout.hash
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$@ EXTRACT_ONLY=1 \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS) scripts/clock_report.tcl 2>&1 | tee $(@D)/extract.log
+
+clock-report: $(or $(CLOCK_SPEF),$(CHECKS)/clock/nfu.spef)
+	@rm -f $(CHECKS)/clock/clock_latency_*.csv $(LATENCY_TABLE)
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  table=; [ $$corner != $(lastword $(CLOCK_CORNERS)) ] || table=LATENCY_TABLE=$(LATENCY_TABLE); \
+	  env CLOCK_CORNER=$$corner CLOCK_CORNERS="$(CLOCK_CORNERS)" $$table LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$< \
+	    SDC=constraints/nfu_func.sdc CHECKS_DIR=$(CHECKS)/clock $(PNR) scripts/clock_report.tcl 2>&1 \
+	    | tee $(CHECKS)/clock/report_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Share of SLVT cells in the final netlist
+vt-mix:
+	$(PYTHON) scripts/vt_mix.py $(FINAL_NETLIST)
