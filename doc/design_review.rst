@@ -5,12 +5,19 @@ The plan of Arnica-NFU was reviewed before design work by reviewers who had
 no part in it and had only the requirements and the plan. Each finding below
 came with a failing case worked through the plan, and the plan was fixed
 where a fix was needed. The last column names the test or run of this
-repository written for the finding, or says that it is not yet written.
-Their results are kept with the runs, not here.
+repository that covers the finding, and says so where none exists.
+
+Every testbench case named below passes in sign-off's design and testbench
+checks on the committed testbench. The Murphi runs are those of
+``make model``. Each of them breaks the rule of the fix on purpose and must
+fail, and their results are given in "Miss, fill and replay protocol",
+section "Model check". The clock and timing figures come from the layout of
+the first whole sign-off, which is kept as a record in ``runs/`` under that
+title.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 5 27 8 27 33
 
    * - No.
      - Failing case
@@ -27,10 +34,11 @@ Their results are kept with the runs, not here.
      - A fill asks for the slot only while its set has an unpinned way, and
        replays run first otherwise. The pin and the pseudo-LRU update take
        effect at the victim choice.
-     - ``test=review``, cases ``r1_set_conflict`` (six and eight misses
-       to one set, returned oldest and newest first) and
-       ``r1_set_conflict_blocks``. The Murphi pipeline model contains
-       the rule and a variant without it.
+     - ``test=review``, cases ``r1_set_conflict`` (six and eight misses to
+       one set, returned oldest and newest first) and
+       ``r1_set_conflict_blocks``. ``test=protocol``, case
+       ``cx_fill_full_set_pinned``. Murphi run
+       ``pipeline_fill_without_victim``, which must deadlock.
    * - R2
      - A triangle block that misses on both lines leaves twice. Each lookup
        writes a park word, and after both fills the two words replay and
@@ -40,7 +48,9 @@ Their results are kept with the runs, not here.
        allocates or merges without a word, and the replay looks up both
        lines. A replay keeps its word until it hits.
      - ``test=review``, case ``r2_block_both_missing``, with the fills
-       returned in both orders
+       returned in both orders. ``test=protocol``, case
+       ``cx_cold_triangle_odd_outstanding``. Murphi runs
+       ``pipeline_second_park_word`` and ``messages_second_park_word``.
    * - R3
      - Requests waiting for a miss entry are never replayed. With 16 entries
        busy, a 17th missing line parks with no entry, and no fill replays
@@ -50,8 +60,11 @@ Their results are kept with the runs, not here.
        held for the head of the list, which replays ahead of new requests
        and merges if its line has meanwhile got an entry.
      - ``test=review``, case ``r3_waiting_for_entries`` (25 missing lines
-       with the L1 stalled). The RTL assertion on the tag compare fails
-       if a line matches in two ways.
+       with the L1 stalled). ``test=protocol``, cases
+       ``cx_waiting_list_shared_line`` and
+       ``protocol_block_waiting_for_entry``. The RTL assertion on the tag
+       compare fails if a line matches in two ways. Murphi runs
+       ``pipeline_head_without_cam`` and ``messages_no_waiting_list``.
    * - R4
      - Park overflow from a triangle request. With 63 words used, a cold
        triangle block needed two words.
@@ -60,7 +73,8 @@ Their results are kept with the runs, not here.
        only while the free words exceed the requests in flight by at least
        one.
      - ``test=review``, case ``r4_park_full`` (64 requests parked, one in
-       three a triangle block)
+       three a triangle block, six more held off). ``test=protocol``, case
+       ``cx_park_at_limit``. Murphi run ``pipeline_credit_without_spare``.
    * - R5
      - Triangle staging occupancy. If both lines must sit in the staging
        before the first beat, the next block's first line overwrites the
@@ -70,8 +84,9 @@ Their results are kept with the runs, not here.
      - The first beat reads the odd line straight from the line register,
        and the staging then holds both lines for the second beat. Blocks
        leave every two cycles.
-     - ``test=workload``, which prints ``FIGURE tri_per_cycle``, held to
-       at least 4.0 by the locked limits
+     - ``test=workload``, case ``workload_triangles``, which prints
+       ``FIGURE tri_per_cycle 4.00``. The locked limits hold it to at least
+       4.0.
    * - R6
      - The node-level dequantizer stage was missing from the latency table.
        As a registered stage at edge 5 it either overlaps the next node's
@@ -81,8 +96,10 @@ Their results are kept with the runs, not here.
        data-read cycle and registered at edge 4 with the line. If it does
        not fit, the latency becomes 9 with no spare.
      - ``test=latency`` and ``test=hit_under_miss``, which print ``FIGURE
-       hit_latency``, held to at most 9 by the locked limits. Placed
-       timing of the data-read path is not yet run.
+       hit_latency 8``. The locked limits hold it to at most 9. No report of
+       the data-read path alone exists. Sign-off's setup check covers it
+       with every other path, +46.6 ps at SS in the first whole sign-off,
+       an estimate because the memories have typical views only.
    * - R7
      - Core reset alone with reads outstanding. The L1 keeps running, so an
        old R beat with ID 0 fills the new entry 0 with another line's data,
@@ -90,10 +107,12 @@ Their results are kept with the runs, not here.
      - serious
      - ``rst_n`` is also the reset of the AXI link, and the L1 end is reset
        with the core, as AXI's shared reset requires. Stated in the
-       specification and the integration notes.
+       specification, the interface and the integration notes.
      - ``test=reset``, cases ``r7_traffic_before_core_reset`` and
-       ``r7_core_reset``. The testbench clears its L1 model with the same
-       reset, and presents a request in the first cycle after it.
+       ``r7_core_reset``. ``test=protocol``, case
+       ``cx_core_reset_read_outstanding``. The testbench clears its L1
+       model with the same reset, and presents a request in the first cycle
+       after it. Murphi run ``messages_link_not_reset``.
    * - R8
      - An invalidation waits forever under traffic, because misses keep
        arriving and the outstanding count never reaches zero.
@@ -101,7 +120,10 @@ Their results are kept with the runs, not here.
      - An invalidation holds ``sched_ready`` low until the pipeline, the miss
        entries and the park are empty, then clears the valid and poison
        flops in one cycle.
-     - ``test=csr``, case ``r8_invalidate_under_traffic``
+     - ``test=csr``, cases ``r8_invalidate_under_traffic`` and
+       ``csr_invalidate_hit_stream``. ``test=protocol``, case
+       ``cx_invalidate_read_outstanding``. Murphi runs
+       ``pipeline_invalidate_early`` and ``messages_invalidate_early``.
    * - R9
      - Port-register clock arrival. Sign-off holds the registers on port
        paths within 5% of the period (44 ps) of the clock's mean arrival. An
@@ -109,14 +131,18 @@ Their results are kept with the runs, not here.
      - serious
      - Port registers within 35 ps of the mean arrival at SS and FF, and
        clock slew under 60 ps at TT.
-     - Not yet written: the project's clock report of port-register
-       offsets. Sign-off's clocks check, once the layout has a clock
-       tree.
+     - ``make clock-report``, which passes with the worst of 3,359 port
+       registers 10.6 ps from the mean at SS and 7.9 ps at FF. Sign-off's
+       clocks check, which passes with 11.6 ps at SS, 9.8 ps at TT and
+       8.5 ps at FF, and a clock slew of 27.6 ps at TT. The clock report
+       does not measure slew.
    * - R10
      - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift`` was thought to
        fail sign-off's rule against enables held at one value in every mode.
      - none
      - No change. The rule flags a value held in every mode, and ``scan_en``
        takes a different value in each of the two modes.
-     - Sign-off's constrained check in ``func`` and ``shift``, once the
-       sign-off configuration is written
+     - Sign-off's constrained check in ``func`` and ``shift``, which passes
+       in the first whole sign-off. Its item on held values finds no reset
+       or inserted enable that keeps one value in every mode, and no
+       endpoint is unconstrained in either mode.

@@ -6,37 +6,82 @@ Arnica-NFU is delivered as one flat ASAP7 hard macro, closed at 889 ps at SS,
 scheduler (west), the box and triangle testers (east) and the L1 (north).
 Its ports and registers are specified in "Arnica-NFU interface", and its
 structure and margins in "Arnica-NFU specification". These notes list what
-you must do at the top level to use it.
+you get from the block's build and what you must do at the top level to use
+it.
+
+The block is not signed off yet. Unless they name another run, the figures
+below come from the layout of the first whole sign-off, which is kept as a
+record in ``runs/`` under that title. The outline is to be fixed at RTL
+freeze.
 
 Hand-off views
 --------------
+
+``make signoff`` builds every view below that the Makefile knows, from a
+checkout of the repository. The layout views go to ``build/nfu`` (set by
+``BUILD``) and those of the project's checks to ``build/checks`` (set by
+``CHECKS``). Each target rebuilds the stages before it when their inputs
+change.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
+     - Target
      - Use
    * - GDS
+     - ``build/nfu/final.gds``
+     - ``make gds``
      - Merge into the top-level layout
+   * - Routed netlist
+     - ``build/nfu/final.v``, and ``final.pwr.v`` with supply pins
+     - ``make finish``
+     - Top-level simulation, equivalence and flat timing
+   * - DEF
+     - ``build/nfu/final.def``
+     - ``make finish``
+     - Flat timing and the checks of the top level
+   * - SPEF
+     - ``build/checks/clock/nfu.spef``
+     - ``make clock-report``
+     - Parasitics of the routed block, extracted with the kit's rules
+   * - SDC, ``func`` and ``shift``
+     - ``constraints/nfu_func.sdc``, ``constraints/nfu_shift.sdc``
+     - none, source files
+     - The block's constraints, with the port budgets below
+   * - Clock latency of every clock pin
+     - ``build/checks/nfu_clock_latency.csv``
+     - ``make clock-report``
+     - Balancing of the top-level tree against the block's registers
    * - LEF
+     - not built yet
+     -
      - Outline, pins and obstructions for placement and routing
    * - Liberty, SS and FF
+     - not built yet
+     -
      - Top-level timing at the slow and fast corners
-   * - Routed netlist
-     - Top-level simulation, equivalence and flat timing
-   * - SPEF
-     - Parasitics of the routed block for flat timing
-   * - SDC, ``func`` and ``shift``
-     - The block's constraints, with the port budgets below
-   * - Clock latencies per pin
-     - Balancing of the top-level tree against the block's registers
 
-The Makefile will build all views from a checkout of the repository. Each
-Liberty view will be written in a session with its corner alone, from an SDC
-without a driving cell on the clock port, so that the fast view carries the
-fast clock-to-output. The kit's SRAM models are typical-only, and timing
-through the macros is an estimate in all views. The core is about
-154 x 200 um, and the outline is to be fixed at RTL freeze.
+The GDS holds the routed block with the kit's cell layouts. The kit gives
+the nine memories as abstracts only, so they stay empty cells named after
+their masters, and you must place their layouts at the top level. The ECO
+stage also writes ``build/nfu/8_eco.spef``, which the flow times on. The
+router's extraction estimates the wire resistance from the wire sizes, so
+the clock report extracts the layout again with the kit's rules in an open
+tool. Use that extraction for flat timing.
+
+The SDC files read the port budget procedures of the sign-off installation,
+and each reads its two neighbours in ``constraints/``, so you need all four
+files and that installation to read them. The LEF and the Liberty views are
+not built by the Makefile yet. Each Liberty view must be written in a
+session with its corner alone, from an SDC without a driving cell on the
+clock port, so that the fast view carries the fast clock-to-output. The
+kit's SRAM models are typical-only, and every timing of a path through the
+macros is an estimate in all views.
+
+The die is 152.334 x 197.910 um in the first whole sign-off's layout. It
+follows the netlist until RTL freeze.
 
 Clocks
 ------
@@ -44,12 +89,55 @@ Clocks
 ``clk`` and ``csr_clk`` enter at the centre of the south edge. ``clk`` joins
 the GPU's shared clock spine. The block's tree has an insertion delay of at
 most 350 ps to every flop and macro clock pin, which matches its neighbours
-on the spine, with at most 80 ps of skew. The per-pin latencies in the
-hand-off give the actual arrivals at SS and FF.
+on the spine, with at most 80 ps of skew.
+
+``make clock-report`` times the routed layout at SS and FF on parasitics
+extracted with the kit's rules, checks these bounds, and writes the latency
+table of the hand-off. The table has one row for each clock pin of a flop or
+memory (columns ``pin``, ``clock``, ``ss_latency_ps`` and ``ff_latency_ps``).
+Its latency is the midpoint of the early and the late arrival from the
+clock port, which takes the derates out, as the port budgets do. The late
+arrival is up to 284.0 ps at SS. On the first whole sign-off's layout the
+table holds 8,957 pins:
+
+.. list-table:: Clock latency, midpoint (ps)
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - SS, least to most
+     - SS, mean
+     - FF, least to most
+     - FF, mean
+   * - ``clk``, flops and memories
+     - 8,889
+     - 223.7 to 265.2
+     - 254.2
+     - 129.3 to 153.0
+     - 145.1
+   * - ``clk``, memory clock pins only
+     - 9
+     - 223.7 to 238.4
+     -
+     - 129.3 to 138.3
+     -
+   * - ``clk``, registers on port paths
+     - 3,359
+     - 244.1 to 264.8
+     - 253.9
+     - 139.7 to 153.0
+     - 145.8
+   * - ``csr_clk``
+     - 68
+     - 81.5 to 82.2
+     - 81.8
+     - 46.4 to 47.3
+     - 46.8
 
 The port budgets count from the mean clock arrival at the block's port
-registers, which are held within 35 ps of that mean. Balance the registers
-on the other side of each interface to the same mean.
+registers, which are held within 35 ps of that mean (at most 10.6 ps on this
+layout). Balance the registers on the other side of each interface to the
+same mean.
 
 ``csr_clk`` runs at 250 MHz and is asynchronous to ``clk``. If you derive it
 by division, give the block the divided clock itself on ``csr_clk``, because
@@ -94,12 +182,20 @@ register, setup included, for outputs. Every minimum delay is 0.
      - both at 10 ns
      - 3.0 ns
 
+The constraints assume a ``BUFx4`` driver on every input and a load of
+10 fF on every output. Placement gives every port that meets other logic a
+buffer of its own. The layout of the first whole sign-off predates this
+rule and still had 65 ports without one.
+
 Resets
 ------
 
 ``rst_n`` and ``csr_rst_n`` are asynchronous and active low, and each is
 synchronized inside the block. Hold each low for at least four cycles of its
-clock with the clock running. The two resets may be applied separately.
+clock with the clock running. At power-up, assert both resets, and release
+``rst_n`` only after ``csr_rst_n`` has been low for as long as "Arnica-NFU
+interface", section "Clocks and resets", requires. After that the two
+resets may be applied separately.
 
 ``rst_n`` is also the reset of the AXI read link. You must reset the L1 end
 of this block's link with the same reset, as AXI's shared reset requires.
@@ -115,7 +211,9 @@ The ray IDs of requests in flight must be distinct, because a response
 carries the ray ID as its only tag. The block does not check this. A request
 is in flight from the edge that accepts it until its last beat has left. The
 box and triangle ports have no ready. The testers must take a beat in each
-cycle in which ``box_valid`` or ``tri_valid`` is 1.
+cycle in which ``box_valid`` or ``tri_valid`` is 1. At CPC = 4 a node leaves
+as two beats of four lanes, and lanes 2 and 3 of the second beat carry no
+child.
 
 Register port
 -------------
@@ -127,6 +225,11 @@ are in "Arnica-NFU interface", sections "Register port (south edge)" and
 "Registers". After you change node or triangle memory, write
 ``INVALIDATE``, because the cache is not coherent with the L1.
 
+A core reset keeps the core's copy of ``CONFIG``. A read that needs the core
+and meets a core reset in its last few ``csr_clk`` cycles may return the
+value from before the reset. The exact window is given in "Arnica-NFU
+interface", section "Resets".
+
 Scan
 ----
 
@@ -135,33 +238,49 @@ Scan
 
    * - Ports
      - Connection
+     - Flops
+     - Polarity
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 16 chains on ``clk``
+     - 555 each
+     - inverting
    * - ``scan_in[16]``, ``scan_out[16]``
      - 1 chain on ``csr_clk``
+     - 68
+     - non-inverting
    * - ``scan_en``
      - 1 to shift, 0 in functional operation
+     -
+     -
 
-Each chain holds at most 600 flops. In shift, run both clocks at 10 ns
-(100 MHz) and hold ``scan_en`` at 1. The scan flops have an inverting
-output, so a chain may invert what it shifts. The chain table that will be
-delivered with the layout reports gives each chain's length and polarity.
+The lengths and polarities are those of the first whole sign-off's final
+netlist. Each chain holds at most 600 flops. In shift, run both clocks at
+10 ns (100 MHz) and hold ``scan_en`` at 1. The scan flops have an inverting
+output, so a chain may invert what it shifts. ``make place`` writes the
+order of every chain to ``build/nfu/4_place.chains``, and ``make scan-sim``
+shifts a pattern through each chain of the final netlist and reports its
+length and polarity.
 
 Supplies and bumps
 ------------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its
-grid runs from M1 and M2 rails through M5 and M6 straps to an M8 and M9
-mesh, and it is fed from bumps on M9, 50 um apart for each rail. Place the
-bumps over the block on that pitch, and give the block's drop run the bump
-pad size, because M9 is thin and a bump feeds the mesh over its width.
+grid runs from M1 and M2 rails through M5, M6 and M7 straps to an M8 and M9
+mesh, and it is fed from bumps on M9, 50 um apart for each rail, 12 a rail
+over the present outline. ``make bumps`` writes the feed points of the
+block's drop run from the grid. Place the bumps over the block on that
+pitch, and give the block's drop run the bump pad size, because M9 is thin
+and a bump feeds the mesh over its width.
 
 The static drop of the block is held within 2% of the supply on each rail
 (12.6 mV), assuming 4 mW for each of the four data macros and 1 mW for each
 of the other five macros. The drops of the two levels add at each cell in
 the block. Of sign-off's 5% for a level, the block takes 2% from its bumps
 down to the cell rails, and the top level has 3% for the package and the
-bumps.
+bumps. The first whole sign-off measured 5.62% on ``VDD`` with an earlier,
+sparser grid. With the present grid, sign-off's drop check on a routed
+layout reads 1.61% on ``VDD`` and 1.19% on ``VSS`` (see "Arnica-NFU
+specification", section "Power grid and IR drop").
 
 Pins and layers
 ---------------
@@ -172,7 +291,7 @@ Pins and layers
    * - Edge
      - Ports
      - Layers
-     - Pins at CPC = 3
+     - Pins at CPC = 4
    * - West
      - ``sched_*``
      - M4, M6
@@ -180,16 +299,17 @@ Pins and layers
    * - East
      - ``box_*``, ``tri_*``
      - M4, M6
-     - 1,830
+     - 2,030
    * - North
      - ``axi_*``
      - M5, M7
      - 587
    * - South
-     - ``csr_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``csr_*``, ``clk``, ``csr_clk``, ``rst_n``, ``csr_rst_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``
      - M5
      - 114
 
-The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh.
+The block routes signals on M2 to M7 and uses M8 and M9 for its power mesh.
 Route no top-level signal over it. The pin order along each edge is to be
 fixed at RTL freeze.

@@ -131,8 +131,9 @@ beat in every cycle where ``box_valid`` is 1, so the port has no ready.
 
 A node leaves as ``ceil(6/CPC)`` beats in consecutive cycles. Beat ``b``,
 lane ``l`` carries child ``c = b*CPC + l``. Lanes with ``c`` above 5 (only
-when CPC does not divide 6) carry undefined bounds and meta. With CPC = 3 a
-node leaves as two beats, children 0 to 2 and then children 3 to 5.
+when CPC does not divide 6) carry undefined bounds and meta. The block is
+built with CPC = 4, so a node leaves as two beats: children 0 to 3, and then
+children 4 and 5 in lanes 0 and 1 with lanes 2 and 3 undefined.
 
 Triangle output port (east edge)
 --------------------------------
@@ -536,8 +537,8 @@ Performance
      - 8 cycles from the accepting edge to the edge at which the box tester
        takes the first beat (the bound is 9)
    * - Node throughput on hits
-     - One node every ``max(2, ceil(6/CPC))`` cycles. With CPC = 3 that is
-       one node every 2 cycles, three children a cycle.
+     - One node every ``max(2, ceil(6/CPC))`` cycles. With CPC = 4 that is
+       one node every 2 cycles, three children a cycle on average.
    * - Triangle throughput on hits
      - One block every 2 cycles, four triangles a cycle
    * - Hit latency with 16 reads outstanding
@@ -587,5 +588,6 @@ Scan
 
 Every flop is a scan flop. In scan shift both clocks run at 10 ns with
 ``scan_en`` at 1. A chain holds at most 600 flops. The kit's scan flop has an
-inverting output, so a chain may invert the data it shifts: the chain table
-in the layout reports gives each chain's length and polarity.
+inverting output, so each stage of a chain inverts the data it shifts. The
+layout writes the order of every chain, from which the scan shift simulation
+derives the expected output.

@@ -17,33 +17,53 @@ OCV. What you see at the ports and registers is specified in "Arnica-NFU
 interface". This document gives the structure behind it and derives the
 sizes and margins of the implementation.
 
+CPC below stands for the parameter ``CHILDREN_PER_CYCLE``, the number of
+children that the dequantizer expands in one cycle. It is 4, chosen by trial
+synthesis (see `Sizing parameter`_).
+
 .. list-table:: Main figures
    :header-rows: 1
 
    * - Figure
-     - Planned
      - Bound
-   * - Core clock period at SS
-     - 889 ps
-     - 889 ps
+     - Planned
+     - Measured
+     - Run
+   * - Setup slack at SS, 889 ps
+     - at least 0
+     -
+     - +46.6 ps
+     - First whole sign-off
    * - Node hit latency, request accepted to first child boxes taken
+     - at most 9 cycles
      - 8 cycles
-     - at most 9
-   * - Node rate on hits, CPC = 3
+     - 8 cycles
+     - ``test=latency``
+   * - Node rate on hits
+     - ceil(6 / CPC), 2 cycles a node
      - one node every 2 cycles
-     - ceil(6 / CPC) cycles
+     - 2.00 cycles a node
+     - ``test=workload``
    * - Triangle rate on hits
-     - 4 triangles a cycle
-     - at least 4
-   * - Misses outstanding while hits are still served
-     - 16
-     - at least 16
+     - at least 4 a cycle
+     - 4 a cycle
+     - 4.00 a cycle
+     - ``test=workload``
+   * - Hit latency with misses outstanding
+     - at most 9 cycles with at least 16 misses
+     - 8 cycles with 16 misses
+     - 8 cycles with 16 misses
+     - ``test=hit_under_miss``
    * - Requests parked on misses
      - 64
-     -
+     - 64
+     - 64
+     - ``test=review``, case ``r4_park_full``
 
-CPC stands for the parameter ``CHILDREN_PER_CYCLE``, which sets how many
-children the dequantizer expands in one cycle (see `Sizing parameter`_).
+The testbench figures come from sign-off's design and testbench checks
+(``signoff run signoff/nfu.toml --only design,bench``) on the committed
+testbench, in which all eleven runs pass. The slack comes from the first
+whole sign-off, which is kept as a record in ``runs/`` under that title.
 
 Units and pipeline
 ------------------
@@ -77,7 +97,7 @@ Units and pipeline
 
 Every request passes one lookup slot for each line it needs. The table below
 follows a node that hits, in edges of ``clk`` after the edge that accepts it
-(edge 0), with CPC = 3.
+(edge 0).
 
 .. list-table:: Node hit timeline
    :header-rows: 1
@@ -89,8 +109,8 @@ follows a node that hits, in edges of ``clk`` after the edge that accepts it
    * - 1
      - Tag macros and valid flops read at the request's set
    * - 2
-     - Hit, way and merge decision registered, after the tag and MSHR CAM
-       compares in the cycle before
+     - Hit, way and merge decision registered, after the tag compare in
+       the cycle before
    * - 3
      - Data macros read at {way, set}
    * - 4
@@ -104,7 +124,8 @@ follows a node that hits, in edges of ``clk`` after the edge that accepts it
      - Lane stage 3 (normalize and round) registered in the box output
        register
    * - 8
-     - Box tester takes children 0 to 2. Children 3 to 5 follow at edge 9.
+     - Box tester takes children 0 to 3. Children 4 and 5 follow at edge 9
+       in lanes 0 and 1, and lanes 2 and 3 of that beat are undefined.
 
 The hit latency is therefore 8 cycles against the bound of 9. The bound
 comes from the scheduler's ray-slot timing, and everything after the lookup
@@ -115,14 +136,17 @@ line register, three stages are left for the binary32 adds.
 
 The node stage has no edge of its own. It is computed from the data macro
 outputs in the data-read cycle and registered at edge 4 together with the
-line. If placed timing shows that it does not fit that cycle, it becomes a
-registered stage at edge 5. The latency is then 9, with no stage to spare,
-and the node rate is unchanged.
+line. The routed block of the first whole sign-off meets setup at SS with
+the node stage in that cycle, by an estimate, because the data macros have
+a typical view only. Should it ever not fit, it becomes a registered stage
+at edge 5. The latency is then 9, with no stage to spare, and the node rate
+is unchanged.
 
 The line register and the node stage hold a node for ceil(6 / CPC) cycles
-while the lanes take CPC children a cycle. This sets the node rate. At
-CPC = 3 the next node's line is loaded at edge 6, which gives one node every
-two cycles (562.5 million nodes a second).
+while the lanes take CPC children a cycle. At CPC = 4 that is two cycles, so
+the next node's line is loaded at edge 6, which gives one node every two
+cycles (562.5 million nodes a second). This is the same rate as at CPC = 3,
+because the scheduler port accepts at most one request every two cycles.
 
 A triangle block takes two lookup slots in a row, even line first, and two
 data reads. Its first beat takes the even line from the staging and the odd
@@ -168,8 +192,8 @@ macro.
 
 The kit gives the macros a typical view only. Their 218 ps clock-to-output
 and 50 ps setup and hold therefore carry a 10% derate in timing (240 ps and
-55 ps), and the figures below that depend on a macro are estimates. The
-macros need their hold time at all corners, and their inputs get hold
+55 ps), and every timing figure of a path through a macro is an estimate.
+The macros need their hold time at all corners, and their inputs get hold
 buffers in the channel beside the pins.
 
 Misses, fills and replays
@@ -193,7 +217,7 @@ entry is held for the head of the waiting list. ``sched_ready`` is a
 register and is high only while the free park words exceed the requests in
 flight by at least one. The park therefore cannot overflow, and hits are
 still accepted with 16 misses outstanding. A line is never held in two ways,
-and an RTL assertion checks it.
+and an RTL assertion in the tag compare checks it.
 
 The rules cycle by cycle, including slot arbitration, pins, error responses
 and invalidation, are given in "Miss, fill and replay protocol", sections
@@ -207,7 +231,7 @@ A child bound is ``origin + q * 2^(e - 127)``, computed exactly and rounded
 once, toward minus infinity for lower planes and toward plus infinity for
 upper planes (see "Arnica-NFU interface", section "Dequantization"). The
 dequantizer has a node stage and CPC x 6 lanes, one lane for each plane of
-each child in the beat (18 lanes at CPC = 3).
+each child in the beat, which is 24 lanes at CPC = 4.
 
 The node-level logic works once per node and once per axis. It unpacks the
 origin into sign, significand with its hidden bit, exponent and class (zero,
@@ -217,16 +241,16 @@ byte. From the distance it places the origin in the lanes' sum window, with
 the bits that fall off jammed into a sticky bit, and it works out the shift
 that places any addend in the same window, the exponent at the window's top,
 and the result for NaN, infinity and q = 0. These per-axis values are
-broadcast to the 2 x CPC lanes of that axis and held for the node.
+broadcast to the 2 x CPC lanes of that axis (8 lanes) and held for the node.
 
 This follows the operand broadcast of "Vector Unit Architecture for Emotion
 Synthesis", sections "VU architecture" and "Examples", where one field of a
 register is broadcast to four parallel multiply-add units. Here the
 broadcast operands are the origin and exponent of an axis, and each lane
 brings only its own 8-bit plane. The shifter for the origin, the exponent
-arithmetic and the special cases are built three times instead of 6 x CPC
-times. A lane is left with the shift of its 8-bit plane, an add or subtract,
-and the normalization and rounding.
+arithmetic and the special cases are built three times instead of 24 times.
+A lane is left with the shift of its 8-bit plane, an add or subtract, and
+the normalization and rounding.
 
 .. list-table:: Lane stages
    :header-rows: 1
@@ -247,6 +271,12 @@ and the normalization and rounding.
      - Normalize down to the subnormal exponent, round in the lane's
        direction, handle overflow, select the special result, load the box
        output register
+
+The broadcast sets the worst paths of the block. In the routed layout of
+the first whole sign-off, the flow's own timing report at SS
+(``7_route.timing.rpt``) puts the worst setup path from a node-stage
+register of axis 0 (``exponent_limit``) through its buffer tree to a lane's
+bound register, with 39.1 ps of slack.
 
 Subnormal origins and results are kept. The reference model (``nfu_ref``)
 computes each bound from an exact integer sum rounded once, and the
@@ -312,12 +342,49 @@ path, and the skew bound alone would allow more. This is why the port
 registers have their own window. Note that the fill buffer near the north
 edge is the port register group farthest from the clock entry.
 
-The clock wires on the longest branch run about 280 um, from the south
-centre to a north corner. The platform's clock-wire estimate (51 ohm/um) is
-well above the resistance of M5 (19 ohm/um). The tree is estimated and built
-with M5 wires and LVT buffers to keep inside 350 ps. Each clock gate's
-output net is part of the tree build, which gives the gated branches their
-buffers and keeps them within the slew bar.
+The clock wires on the longest branch run about 275 um, from the south
+centre to a north corner of the 152 x 198 um die. The platform's clock-wire
+estimate (51 ohm/um) is well above the resistance of M5 (19 ohm/um). The
+tree is therefore estimated with M5 wires and built on M4 to M7 with LVT
+buffers (``BUFx4`` to ``BUFx12``), to a skew bound of 50 ps that leaves room
+for routing. Each clock gate's output net is part of the tree build, which
+gives the gated branches their buffers and keeps them within the slew bar.
+
+The tree of the first whole sign-off's layout was measured twice, by the
+project's clock report (``make clock-report``, on parasitics extracted with
+the kit's rules) and by sign-off's clocks check. Both pass every target.
+
+.. list-table:: Measured clock tree
+   :header-rows: 1
+
+   * - Quantity
+     - Clock report, SS
+     - Clock report, FF
+     - Sign-off clocks check
+   * - ``clk`` latest arrival
+     - 284.0 ps
+     - 163.1 ps
+     - mean 260 ps at SS, 151 ps at FF
+   * - ``clk`` skew over flops and macros
+     - 41.5 ps
+     - 23.7 ps
+     - 22 ps
+   * - Worst of the 3,359 ``clk`` port registers from the mean
+     - +10.6 ps
+     - +7.9 ps
+     - 11.6 ps at SS, 8.5 ps at FF
+   * - ``csr_clk`` latest arrival and skew
+     - 88.0 ps, 0.7 ps
+     - 50.4 ps, 0.9 ps
+     -
+   * - Clock slew at TT
+     - not measured
+     - not measured
+     - 27.6 ps
+
+The clock report takes the midpoint of early and late arrival for skew and
+offsets, which removes the derates as the port budgets do, and the late
+arrival for the insertion delay.
 
 Resets and clock crossings
 --------------------------
@@ -340,12 +407,17 @@ No clock group or full false path is set between the clocks, because that
 would remove the bound that sign-off checks. Synchronizer stages stay
 adjacent in a scan chain, and no chain ends on a first stage.
 
-Each reset can be applied alone. What the ports do then, and what the core
-does with its copy of ``CONFIG``, is given in "Arnica-NFU interface",
-sections "Resets" and "Registers". ``rst_n`` is also the reset of the AXI
-link, and the L1 end of the link is reset with the core. This keeps a read
-issued before a core reset from being answered after it, when its ID may
-belong to a new miss entry.
+Each reset can be applied alone. A core reset keeps the core's copy of
+``CONFIG``. The register domain learns of a core reset through a two-flop
+synchronizer, so a core reset that begins in the last few ``csr_clk``
+cycles of a register access may leave the value from before the reset. At
+power-up both resets are asserted, and ``rst_n`` is released only once
+``csr_rst_n`` has put the register side of the crossing in a known state.
+The exact rules are in "Arnica-NFU interface", sections "Clocks and
+resets", "Registers" and "Resets". ``rst_n`` is also the reset
+of the AXI link, and the L1 end of the link is reset with the core. This
+keeps a read issued before a core reset from being answered after it, when
+its ID may belong to a new miss entry.
 
 No multicycle path is planned. A multicycle or false path inside one clock
 must come with a proof or a testbench assertion.
@@ -355,36 +427,46 @@ Design for test
 
 The block has full scan. Every flop is an ``SDFHx1`` scan flop (or a larger
 drive) on a chain of one clock domain. This cell has only an inverting
-output. A chain may therefore invert the data it shifts, and its polarity is
-reported with its length. Synthesis maps all flops to ``DFFHQN``, which has
-a scan twin. The layout swaps the flops for ``SDFH`` after the floorplan,
-and the chains are to be stitched by location after a first placement.
+output, so a chain may invert the data it shifts. Synthesis maps all flops
+to ``DFFHQN``, which has a scan twin. The layout swaps the flops for
+``SDFH`` after the floorplan and stitches the chains by location after the
+first placement. Each chain runs up the west half of its area and back down
+the east half, so that both of its ends stay near the south edge.
 
-.. list-table::
+.. list-table:: Scan chains of the first whole sign-off's layout
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - Chains on ``clk``
-     - 16 (``scan_in[15:0]``, ``scan_out[15:0]``)
-   * - Chains on ``csr_clk``
-     - 1 (``scan_in[16]``, ``scan_out[16]``)
-   * - Flops per chain
-     - at most 600
-   * - Shift mode
-     - both clocks at 10 ns (100 MHz), ``scan_en`` held at 1
-   * - Clock gates
-     - ``ICGx1`` behind ``nfu_icg``, test enable (``SE``) tied to ``scan_en``
+   * - Chains
+     - Ports
+     - Clock
+     - Flops each
+     - Polarity
+   * - 0 to 15
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 555
+     - inverting
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``csr_clk``
+     - 68
+     - non-inverting
 
-Sixteen chains of 600 flops hold at most 9,600 flops on ``clk``. The flop
-count comes from the trial synthesis (see `Sizing parameter`_). If it is
-higher, the number of chains must grow, which changes the scan port widths
-in "Arnica-NFU interface", section "Scan".
+The lengths come from the placement report (``4_place.rpt``) and the
+polarity from the scan shift simulation of the final netlist
+(``make scan-sim``). The 8,948 flops are those of the synthesized netlist,
+and the chains hold all of them, with the seven synchronizers kept whole. A
+chain may hold at most 600 flops, so the 8,880 flops on ``clk`` leave room
+for 720 more before a seventeenth ``clk`` chain, and a wider scan port, is
+needed.
 
-The shift paths are direct connections from one flop to the next and need
-hold buffers where neighbours in a chain sit on different branches of the
-tree. Stitching by location keeps that number small. ``scan_en`` reaches
-every flop and clock gate, and gets a buffer tree of its own.
+In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` held at 1.
+The 37 clock gates are ``ICGx1`` cells behind ``nfu_icg``, with the test
+enable (``SE``) tied to ``scan_en``. The shift paths are direct connections
+from one flop to the next and need hold buffers where neighbours in a chain
+sit on different branches of the tree. In the final netlist the chains carry
+2 to 317 buffers each. ``scan_en`` reaches every flop and clock gate and gets
+a buffer tree of its own.
 
 Port timing budgets
 -------------------
@@ -448,7 +530,9 @@ The AXI inputs leave the least. The R channel therefore goes straight into
 the fill buffer near the north edge, with no logic ahead of it but the write
 enable, and ``axi_rready`` is driven from a flop. All outputs of the block
 are driven from flops, and the output budgets hold only the register's
-clock-to-output, the wire to the pin and a buffer.
+clock-to-output, the wire to the pin and a buffer. Every port that meets
+anything but a buffer, an inverter or a tie gets a buffer of its own during
+placement, because sign-off counts a port as buffered only then.
 
 The derates take a further share. Cells and nets are derated by 5% early and
 late, which takes about 43 ps from a path that fills an 889 ps cycle, and
@@ -458,14 +542,20 @@ stage. With an input delay of 0 at FF, each input path needs at least the
 flop's hold time plus 8 ps plus its register's lateness against the mean
 arrival, which hold buffers near the port registers provide.
 
+The first whole sign-off met setup with +46.6 ps at SS and hold with +6.9 ps
+at FF in the functional mode, with every path through a macro an estimate.
+
 Floorplan
 ---------
 
 The outline is a rectangle 1.3 times as tall as wide, at 46% starting
 utilization. Utilization is standard-cell area plus macro area over core
-area, measured on the scan-inserted netlist before placement. The figures
-below rest on an estimate of the cell area. The outline and the positions
-derived from it are to be fixed at RTL freeze, from the measured netlist.
+area, measured on the scan-inserted netlist before placement. The floorplan
+stage (``flow/floorplan.tcl``) measures the synthesized netlist, adds the
+area that the scan flops will add, and sizes the core from it. The figures
+below are from its report (``1_floorplan.rpt``) in the first whole
+sign-off's layout. The outline is to be fixed at RTL freeze (see
+`RTL freeze`_).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -474,21 +564,34 @@ derived from it are to be fixed at RTL freeze, from the measured netlist.
      - Value
      - Derivation
    * - Macro area
-     - 6,203 um²
+     - 6,203.1 um²
      - 4 x 1,404.5 (data) + 4 x 87.8 (tag) + 234.1 (park)
-   * - Cell area, estimate
-     - 8,000 um²
-     - About 50,000 cells at 0.16 um² on average, between a two-input NAND
-       (0.058 um²) and a scan flop (0.365 um²) of the LVT library
-   * - Core area
-     - 30,900 um²
-     - (8,000 + 6,203) / 0.46
-   * - Core width x height
-     - 154 x 200 um
-     - width = sqrt(30,876 / 1.3)
-   * - Macros, cells
-     - 20%, 26% of the core
-     -
+   * - Cell area, scan-inserted
+     - 7,289.0 um²
+     - 6,636.7 um² synthesized at CPC = 4, plus 652.3 um² for the swap of
+       8,948 flops to scan flops
+   * - Core area wanted
+     - 29,331 um²
+     - (7,289.0 + 6,203.1) / 0.46
+   * - Core height
+     - 195.210 um
+     - sqrt(29,331 x 1.3) = 195.27 um, rounded to 723 rows of 0.27 um
+   * - Core width
+     - 150.174 um
+     - 195.210 / 1.3, rounded to 2,781 sites of 0.054 um
+   * - Die
+     - 152.334 x 197.910 um
+     - Core plus margins of 1.08 um east and west and 1.35 um north and
+       south
+   * - Utilization
+     - 46.02%
+     - (7,289.0 + 6,203.1) / 29,315.5
+
+The row count is the one nearest the ideal that puts the top of the core on
+the 48 nm M4 track grid, because the data macros sit flush with it and their
+pins are on M4. After placement, the clock tree, repair and routing the
+block holds 59,635 cells of 8,266.7 um², which sign-off's placement check
+gives as 49.8% utilization.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -497,22 +600,42 @@ The data macros sit in the north half, flush with the north core edge, as
 two facing pairs. Each macro has all its pins on one long edge, on M4. D0 is
 mirrored so that its pins face east, then comes channel A, then D1 with its
 pins facing west. D2, channel B and D3 repeat this, with D1 and D2 back to
-back. The group is centred on the vertical centre line, which puts the two
-channel mouths at the same distance from the line register. The four macros
-and two channels take 4 x 16.72 + 2 x 20 = 106.9 um of the 154 um width,
-which leaves about 23.6 um on each side (to be fixed at RTL freeze).
+back, 0.216 um apart to keep the M4 spacing between their obstructions. The
+group is centred on the vertical centre line, which puts the two channel
+mouths at the same distance from the line register. The four macros and two
+channels take 4 x 16.72 + 2 x 20 + 0.216 = 107.1 um of the 150.2 um core
+width, which leaves 21.5 um on each side.
 
-Each channel is about 20 um wide. It carries the pins of two macros: 256
-read-data nets leaving south, 256 write-data nets arriving from the fill
+.. list-table:: Macro positions (lower left, um)
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Position
+   * - D0, D1, D2, D3 (``u_data``)
+     - MY, R0, MY, R0
+     - x = 22.572, 59.292, 76.228, 112.948, all at y = 112.560
+   * - Tag ways 0 to 3 (``u_tag``)
+     - R0, pins west
+     - x = 36.504, y = 68.928 to 90.528, 1.2 um apart
+   * - Park (``u_park``)
+     - MY, pins east
+     - 21.060, 21.312
+
+Each channel is 20 um wide. It carries the pins of two macros (about 530):
+256 read-data nets leaving south, 256 write-data nets arriving from the fill
 buffer, and the address and controls, all of them vertical beside the pins.
 In 20 um there are about 555 M3, 416 M5 and 312 M7 tracks, and the data nets
 take about 40% of the vertical tracks and leave room for the M5 straps and
-the hold buffers on the macro inputs.
+the hold buffers on the macro inputs. A soft blockage keeps the placer out
+of each channel, apart from repair buffers.
 
-The tag macros are stacked west of centre (14.63 x 24 um), beside the input
-register and the MSHR CAM, because the request enters on the west edge and
-the tag read and CAM compare are the first two edges of the lookup. The park
-macro sits south-west beside the replay logic.
+The tag macros are stacked west of centre (14.63 x 27.6 um), with the
+east side of the column 25 um west of the centre line, beside the input
+register and the MSHR CAM. The request enters on the west edge, and the tag
+read and CAM compare are the first two edges of the lookup. The park macro
+sits south-west beside the replay logic. Every macro has a 2 um halo free of
+rows.
 
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -524,8 +647,7 @@ as the risks of the block, all of them in the centre.
   bits south, and the line register is placed at the die centre, just south
   of the macro row, where both channels meet. The fill buffer is kept near
   the north edge, where the R channel enters, and drives the macro write
-  pins through the channels. The placer is kept out of the channels, apart
-  from repair buffers, so that the macro pins can be reached.
+  pins through the channels.
 * The 1,024-bit triangle staging loads from the line register, and its first
   beat reads the line register directly. The gather is therefore placed
   centre east, between the line register and the triangle output registers
@@ -545,12 +667,19 @@ Pins
 
 Pins on the east and west edges are on M4 and M6, which run horizontally,
 and pins on the north edge are on M5 and M7, which run vertically. The few
-pins of the south edge, clocks included, need only M5. The pin counts come
-from the port list in "Arnica-NFU interface" at CPC = 3. The track counts
-use the pitches of the technology LEF (M4 and M5 48 nm, M6 and M7 64 nm)
-along the estimated core edges.
+pins of the south edge, clocks included, need only M5. The pins of a group
+alternate between the two layers of their edge and are spread in bit order
+over a set share of it. The track pitches are those of the technology LEF
+(M4 and M5 48 nm, M6 and M7 64 nm).
 
-.. list-table::
+The east edge sets the pitch. A beat of the box port carries 6 x 32 bound
+bits and 8 meta bits for each lane, which is 200 pins for each unit of CPC.
+The fixed part is 47 pins of the box port (child base, ray ID, valid, last,
+err) and 1,183 of the triangle port (1,152 vertex bits, 12 index bits, a
+mask of 4, ray ID, valid, last, err). The east edge therefore holds
+1,230 + 200 x CPC pins, which is 2,030 at CPC = 4.
+
+.. list-table:: Pins at CPC = 4, on the die edges of the floorplan above
    :header-rows: 1
 
    * - Edge
@@ -561,52 +690,124 @@ along the estimated core edges.
      - Share used
    * - East
      - ``box_*``, ``tri_*``
-     - 1,830
-     - 200 um
-     - 4,174 + 3,130
-     - 25%
+     - 2,030
+     - 197.9 um
+     - 4,123 + 3,092
+     - 28%
    * - North
      - ``axi_*``
      - 587
-     - 154 um
-     - 3,210 + 2,408
-     - 10%
+     - 152.3 um
+     - 3,173 + 2,380
+     - 11%
    * - West
      - ``sched_*``
      - 55
-     - 200 um
-     - 4,174 + 3,130
+     - 197.9 um
+     - 4,123 + 3,092
      - under 1%
    * - South
      - ``csr_*``, clocks, resets, scan
      - 114
-     - 154 um
-     - 3,210 (M5 only)
+     - 152.3 um
+     - 3,173 (M5 only)
      - 4%
 
-The east edge holds 1,230 + 200 x CPC pins, which is 2,430 at CPC = 6, or 33%
-of its tracks. The macros block only M1 to M4, so north pins may sit over
-the data macros on M5 and M7. The pin order along each edge is to be fixed at
-RTL freeze.
+The east pins spread over 98% of the edge, 193.9 um, with 1,015 on each
+layer. That is one pin every 191 nm on each layer, or every fourth M4 track
+and every third M6 track. Each pin is moved up to the next free track, so
+neighbouring pins of one layer stand 144 to 192 nm apart on M4 and 128 to
+192 nm on M6 in the final layout, and at least one free track separates any
+two. At CPC = 6 the edge would hold 2,430 pins, 34% of its tracks.
+
+The macros block only M1 to M4, so north pins may sit over the data macros
+on M5 and M7. The pin order along each edge is to be fixed at RTL freeze.
 
 Power grid and IR drop
 ----------------------
 
 The supplies are ``VDD`` and ``VSS``. The grid has M1 and M2 rails along the
-cell rows, M5 and M6 straps, and an M8 and M9 mesh. M5 straps also run over
-every macro to reach its M4 supply pins, and the M6 straps join the M8 mesh
-through M7. The drop run feeds each rail at the bumps, 50 um apart on M9,
-which gives about 12 bumps a rail over the estimated outline and keeps every
-cell within about 35 um of a bump.
+cell rows, straps on M5, M6 and M7, and an M8 and M9 mesh. M7 is needed
+because M6 and M8 both run horizontally and can only be joined through a
+vertical layer. The core M5 straps run on over every macro, and vias drop
+from them onto the macro's M4 supply pins. The strap sizes are set in
+``flow/settings.tcl``.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - row
+     - Rails along the cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 1.08
+     - Straps over the rows and over every macro's M4 pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 2.16
+     - Straps
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - Straps that join M6 to M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - Mesh, no signals
+   * - M9
+     - vertical
+     - 1.6
+     - 5.4
+     - Mesh and bump landing, no signals
+
+The drop run feeds each rail at bumps 50 um apart on M9, 12 bumps a rail
+over this outline, with the two rails on one lattice shifted by one site.
+``make bumps`` writes the feed points into the sign-off configuration from
+the grid, and they must match the bump pads that the top level gives,
+because M9 is thin and a bump feeds the mesh over its width.
 
 The static drop must stay within 2% of the supply on each rail, which is
 12.6 mV at 0.63 V. The run takes the cells' power from the workload at SS
 and adds 4 mW for each data macro and 1 mW for each other macro. The macros
-alone draw 21 mW, or 33 mA. Each data macro draws 6.3 mA through the straps
-over it. When the drop is high, check first that a bump sits over each pair
-of data macros. Because M9 is thin, the width of a bump matters, and the
-feed points in the sign-off configuration must match the bump pads that the
-top level gives.
+alone draw 21 mW, or 33 mA. The drop analysis feeds each macro at its
+middle, so the four tag macros, which stand in one column and draw 1.6 mA
+in all through a small area, set the worst drop.
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - Grid (strap pitch in um)
+     - VDD
+     - VSS
+     - Run
+   * - M5 5.4, M6 5.4, M7 21.6, M8 and M9 10.8
+     - 5.62%
+     - 5.49%
+     - First whole sign-off (failed)
+   * - M5 1.08, M6 2.16, M7 5.4, M8 and M9 5.4
+     - 1.84%
+     - 1.52%
+     - Analysis outside the flow, runs record "Power grid for the drop at
+       the tag memories"
+   * - Same grid, routed layout
+     - 1.61%
+     - 1.19%
+     - Sign-off's drop check in ``build/pd/so_3``, named in the same record
+
+The straps take 29% of the M5 tracks, 31% of M6 and 25% of M7, and the
+layout with this grid routed without violation.
 
 In a hierarchy the drops of the levels add at each cell, and the limit is
 shared out between them. Sign-off allows 5% of the supply at a level. This
@@ -619,79 +820,103 @@ Cells and layers
 ----------------
 
 LVT is the base flavour, and all flops, clock gates and clock buffers are LVT.
-SLVT cells may be used on critical paths, up to 32% of the cells. Signals and
-clocks route on M1 to M7. M8 and M9 carry power only.
+SLVT cells may be used on critical paths, up to 32% of the cells. In the
+final netlist of the first whole sign-off, 6,411 of the 59,635 cells (10.8%)
+are SLVT (``make vt-mix``). Signals route on M2 to M7, and clocks on M4 to
+M7. M1 is left to the cells, and M8 and M9 carry power only.
 
 Sizing parameter
 ----------------
 
 ``CHILDREN_PER_CYCLE`` sets the number of children dequantized a cycle, and
 with it the number of lanes, the width of the box port and most of the area.
-It may be 2 to 6 and is planned at 3. The value is chosen after a trial
-synthesis at each value, as the one whose cell count is nearest 50,000
-placed cells.
+It may be 2 to 6. The value is the one whose placed cell count comes nearest
+50,000, found by a trial synthesis and placement at each value. The trial
+runs are ``build/syn/cpcN`` (synthesis) and ``build/syn/pl_cpcN`` (placement
+through the layout flow). Their figures and log lines are kept in "Tools",
+section "Trial synthesis".
 
 .. list-table::
    :header-rows: 1
 
    * - CPC
      - Node cycles
-     - Children a cycle
      - Lanes
      - East pins
-     - Cells
-     - Flops
-     - Cell area
+     - Cells after synthesis
+     - Registers
+     - Cell area (um²)
+     - Placed cells
    * - 2
      - 3
-     - 2
      - 12
      - 1,630
-     - to be measured
-     - to be measured
-     - to be measured
+     - 38,470
+     - 7,904
+     - 5,415.7
+     - 40,479
    * - 3
      - 2
-     - 3
      - 18
      - 1,830
-     - to be measured
-     - to be measured
-     - to be measured
+     - 43,558
+     - 8,426
+     - 6,003.4
+     - 46,040
    * - 4
      - 2
-     - 3
      - 24
      - 2,030
-     - to be measured
-     - to be measured
-     - to be measured
+     - 48,843
+     - 8,948
+     - 6,636.7
+     - 51,497
    * - 5
      - 2
-     - 3
      - 30
      - 2,230
-     - to be measured
-     - to be measured
-     - to be measured
+     - not run
+     - not run
+     - not run
+     - not run
    * - 6
-     - 1
-     - 6
+     - 2
      - 36
      - 2,430
-     - to be measured
-     - to be measured
-     - to be measured
+     - not run
+     - not run
+     - not run
+     - not run
 
-The measured columns will come from the trial synthesis at each value
-(cells, registers and cell area in its figures report), recorded in the runs
-table. The synthesis count leaves out the buffers that placement, the clock
-tree and repair add, which the placed count of the chosen value will show.
-Note that CPC = 4 and 5 give no
-more throughput than 3, since a node still takes two cycles, and only add
-lanes and pins. CPC = 6 would need a new request every cycle, while
-"Arnica-NFU interface", section "Scheduler request port (west edge)", allows
-one every two cycles.
+The placed count includes the scan flops, repair buffers and ties, without
+taps and memories. CPC = 4 is chosen. It is 1,497 cells over 50,000, against
+3,960 under at CPC = 3. The synthesis count leaves out the buffers that
+placement, the clock tree and repair add. The finished layout of the first
+whole sign-off holds 59,635 cells.
+
+CPC = 5 and 6 were not synthesized. The cell count grows by about 5,000 for
+each step of CPC from 2 to 4, so both would lie further from 50,000 than
+CPC = 4. Note that CPC = 4 gives no more throughput than 3, since a node
+still takes two cycles. It adds lanes and pins, and the second beat of a
+node leaves lanes 2 and 3 undefined. CPC = 6 would need a new request every
+cycle to gain anything, while "Arnica-NFU interface", section "Scheduler
+request port (west edge)", allows one every two cycles.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. Until it is, the floorplan stage sizes the
+outline from each new netlist, and the macro positions, the channels and
+the pins follow from the outline. The following are to be fixed at RTL
+freeze:
+
+* the outline, by setting ``frozen_core`` to its rows and sites in
+  ``flow/settings.tcl`` (723 rows and 2,781 sites today), and by adding it
+  to the locked limits,
+* the macro positions that follow from it,
+* the pin order along each edge.
+
+Coverage joins the checks of CI at RTL freeze.
 
 Verification
 ------------
@@ -699,9 +924,11 @@ Verification
 The specification and a reference model come before the RTL. The reference
 model (``nfu_ref``) computes each bound from an exact integer sum rounded
 once, and each beat of a triangle block. The self-checking top-level
-testbench is written from this specification and "Arnica-NFU interface" by
-another author than the RTL's. It keeps its own L1 model and scoreboard, and
-ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
+testbench (``nfu_tb``) is written from this specification and "Arnica-NFU
+interface" by another author than the RTL's. It keeps its own L1 model and
+scoreboard, compares the bounds with the reference model bit for bit, and
+ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are listed in
+``design.json``.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -720,59 +947,112 @@ ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
      - Uncontended node hits. Prints ``FIGURE hit_latency``.
    * - ``test=hit_under_miss``
      - ``hit_under_16_misses``, ``hit_under_waiting_misses``
-     - A hit with 16 reads outstanding. Prints ``FIGURE
-       hit_under_miss_latency`` and ``FIGURE hit_under_miss_outstanding``.
-   * - ``test=random``
+     - A hit with 16 reads outstanding, and with 4 more misses waiting.
+       Prints ``FIGURE hit_under_miss_latency`` and ``FIGURE
+       hit_under_miss_outstanding``.
+   * - ``test=random``, seeds 1 and 2
      - ``random_traffic``
      - Random mixed traffic with misses, merges, error responses, unknown
        IDs and L1 stalls
    * - ``test=dequant``
-     - ``dequant_specials``, ``dequant_random``, ``poison``
-     - Bounds for the special cases of the arithmetic and for random nodes,
-       triangle blocks of each count, poisoned lines
+     - ``dequant_specials``, ``dequant_cancellation``,
+       ``dequant_random``, ``poison``
+     - Bounds for the special cases of the arithmetic, for origins that
+       nearly cancel the planes and for random nodes, triangle blocks of
+       each count, poisoned lines
    * - ``test=csr``
      - ``csr_id_config``, ``csr_unmapped``, ``csr_invalidate_idle``,
-       ``r8_invalidate_under_traffic``, ``csr_under_traffic``
+       ``r8_invalidate_under_traffic``, ``csr_invalidate_hit_stream``,
+       ``csr_under_traffic``
      - Registers, counters and invalidation, idle and under traffic
    * - ``test=reset``
-     - ``r7_traffic_before_core_reset``, ``r7_core_reset``,
-       ``core_reset_during_access``, ``register_reset``
+     - ``power_up_core_first``, ``r7_traffic_before_core_reset``,
+       ``r7_core_reset``, ``core_reset_during_access``,
+       ``register_reset``, ``register_reset_during_access``,
+       ``core_reset_then_read``, ``core_reset_during_read``
      - Each reset alone, in mid-traffic, with an access in the first cycle
-       after it ends
+       after it ends, and each reset swept across a register access
    * - ``test=review``
      - ``r1_set_conflict``, ``r1_set_conflict_blocks``,
        ``r2_block_both_missing``, ``r3_waiting_for_entries``,
        ``r4_park_full``
      - The failing cases of the design review (see "Arnica-NFU design
        review")
+   * - ``test=cache``
+     - ``plru_recent_kept``, ``plru_recent_kept_timed``,
+       ``plru_fill_after_fill``, ``plru_tree``, ``plru_hit_meets_fill``,
+       ``plru_block_meets_fill``, ``set_contention``
+     - The tree pseudo-LRU victim on every set, and heavy contention for
+       two sets with the park full
+   * - ``test=protocol``
+     - ``cx_unknown_ids``, ``cx_fill_full_set_pinned``,
+       ``cx_one_line_two_requests``, ``cx_cold_triangle_odd_outstanding``,
+       ``cx_park_at_limit``, ``cx_waiting_list_shared_line``,
+       ``cx_invalidate_read_outstanding``,
+       ``cx_core_reset_read_outstanding``, ``cx_request_in_merge_window``,
+       ``protocol_same_line_back_to_back``,
+       ``protocol_block_waiting_for_entry``, ``protocol_poisoned_odd_line``,
+       ``protocol_poison_refetch``
+     - The counterexamples of the protocol models (cases ``cx_*``) and
+       further collisions on one line or entry
 
 The locked limits hold the figures. The node cycles must not exceed
-ceil(6 / CPC), the triangle rate must be at least 4.0 a cycle, both hit
-latencies at most 9, and the misses outstanding at least 16.
+ceil(6 / CPC), the triangle rate must be at least 4.0 a cycle, both hit latencies at most 9, and the misses outstanding
+at least 16. All eleven runs pass sign-off's design and testbench checks on
+the committed testbench, with the figures in the table at the top of this
+document.
 
-The miss, fill and replay protocol is model-checked with Murphi before the
-cache control RTL is written, by a model of the messages and a model of the
-lookup pipeline, and ``make model`` is to run them outside CI. Each
-counterexample that they give becomes a directed test.
+Lines and branches were covered to 99.6% each, and the mutants caught were
+28 of 30 overall and 18 of 20 in control logic. These figures were measured
+on a scratch copy of the testbench before it was committed. They are not
+sign-off figures, and the next whole sign-off measures them on the committed
+testbench.
+
+The miss, fill and replay protocol was model-checked with Murphi before the
+cache control RTL was written, by a model of the messages and a model of
+the lookup pipeline. ``make model`` runs them outside CI. Their sizes, what
+they leave out and their results are given in "Miss, fill and replay
+protocol", section "Model check". Each counterexample became a case of
+``test=protocol``.
 
 Sign-off is the installed ``signoff`` command on the configuration in
 ``signoff/``. It runs the testbench on the RTL and both netlists, coverage
 and mutants, equivalence, clock-domain crossings, timing in ``func`` and
 ``shift`` at SS and FF with extracted parasitics, the clock-tree bars, the
-layout checks, power and static IR drop, DRC and LVS. The project's own
-scripts are to cover what it does not measure:
+layout checks, power and static IR drop, DRC and LVS. ``make signoff``
+rebuilds the layout, runs the command, and then runs the project's own
+checks (``make checks``), which cover what it does not measure.
 
-* a scan shift simulation through every chain, with its length and polarity,
-* a short four-state simulation in which no control output is unknown after
-  reset,
-* insertion delay and skew at every clock pin, with each port register's
-  offset from the mean arrival,
-* the share of SLVT cells,
-* the outline, the utilization and the floorplan and scan targets of the
-  placed design.
+.. list-table:: First results of the project's own checks
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Result
+   * - Scan shift through every chain of the final netlist
+     - ``make scan-sim``
+     - Pass on the first whole sign-off's final netlist. 17 chains, 1,126
+       shift cycles at 10 ns, no bit wrong, lengths and polarity as in
+       `Design for test`_
+   * - Four-state simulation of both resets, no control output unknown
+     - ``make xprop-sim``
+     - Pass on the RTL and on the synthesized netlist at CPC = 4, 3,288
+       checks each
+   * - Insertion delay, skew and port register offsets at SS and FF, and
+       the latency table of the hand-off
+     - ``make clock-report``
+     - Pass on the first whole sign-off's layout, figures in `Clocks`_
+   * - Share of SLVT cells
+     - ``make vt-mix``
+     - Pass on the first whole sign-off's final netlist, 10.8%
+   * - Outline, utilization, macros, pins, layers and chains of the placed
+       design
+     - ``make check-floorplan``
+     - Pass on the placed design of a CI flow run before the first whole
+       sign-off, with the same outline, macros and chains
 
 CI runs sign-off's lock, design and testbench checks, synthesis, the flow
 through global placement, sign-off's early checks on the placed design, the
-floorplan check and an equivalence check of the placed netlist. Mutants are
-added from the first landing whose testbench passes, and coverage from RTL
-freeze on.
+floorplan check and an equivalence check of the placed netlist
+(``make ci``). Mutants are added from the first landing whose testbench
+passes, and coverage from RTL freeze on.
