@@ -22,15 +22,23 @@ Terms
    * - op
      - what occupies one lookup slot: the lookup of one line of a new
        request or of a replay, or a fill
+   * - frame
+     - the slots that a new request or a replay holds, two for a triangle
+       block and ``NODE_SLOTS`` for a node
    * - word
      - the park word of a request (ray ID, line address, node or triangle,
-       and either an MSHR index or the waiting-list mark)
+       and the link to the next word of its list)
    * - list of an entry
-     - the words that carry that entry's index
+     - the words that wait for that entry, kept as a stack
    * - waiting list
-     - the ordered list of words that wait for a free entry
-   * - pin
-     - a flop per way that keeps the way from being chosen as a victim
+     - the first-in, first-out queue of words that wait for a free entry
+   * - pinned way
+     - a way named by an entry in state filling or filled, which is never
+       chosen as a victim
+
+``NODE_SLOTS`` is max(2, ceil(6/CPC)), two for three to six children per
+cycle and three for two, because the dequantizer holds the line register for
+ceil(6/CPC) cycles.
 
 Entries go through the states below. ARID is the entry index and every read
 is one 64-byte beat.
@@ -69,31 +77,36 @@ register.
      - lookup
      - fill
    * - 0
-     - input register loaded
-     - input register loaded, with the victim way, its pin and the
+     - input register loaded (a replay from the word that the park read at
+       an earlier edge)
+     - input register loaded, entry filling, victim way chosen and the
        pseudo-LRU update registered
    * - 1
-     - tag macros, valid and poison read
+     - tag macros, valid and poison read, CAM result registered
      - victim tag, valid and poison written, entry becomes filled
    * - 2
-     - hit, merge, allocate or wait registered, park word written or
-       freed, with the CAM compared in the cycle before this edge
-     - entry freed and way unpinned if its list is empty
+     - hit, merge, allocate or wait registered, park word written or freed
+     - entry freed if its list is empty, otherwise the park reads its first
+       waiter
    * - 3
      - data macros read (a hit leaves with its line)
-     - data macros written
+     - data macros written, fill buffer place released
 
 Because every op runs through the same stages in slot order, a lookup in a
 later slot than a fill reads the new tag and, two edges later, the new data,
 and a lookup in an earlier slot reads the old tag and the old data. No other
 bypass is needed in the tag and data path.
 
-The CAM compare is made from the op's line registered at edge 1, in the
-cycle that ends at edge 2. The entry that the op in the previous slot
-allocated at its edge 2 is then already in the CAM. A compare registered at
-edge 1 would miss it, and two back-to-back misses to one line would allocate
-two entries and later hold the line in two ways. The free-entry check and
-the waiting-list check at edge 2 use the same up-to-date view.
+The CAM compare is made from the line in the input register, in the cycle
+before edge 1, and registered at edge 1. During that cycle the decision
+stage may be allocating an entry that is not yet in the CAM, so the compare
+also checks the allocating line against its own and counts the entry being
+allocated as a hit. The registered result then stands for a compare against
+the entries after edge 1. An entry freed at edge 1 stays in the result, but
+an op whose line had such an entry always hits, because the tag of that line
+was written at an earlier edge and its way was pinned until edge 1. The
+free-entry check and the waiting-list check at edge 2 use the state before
+edge 2.
 
 A triangle block takes two consecutive slots, its even line first and its odd
 line second, for a new request and for a replay alike. Nothing else enters
@@ -102,9 +115,10 @@ between them.
 Slot arbitration
 ----------------
 
-``sched_ready`` is a register, so the slot at an edge is promised to the
-scheduler one cycle ahead. The slot at an edge is given by these rules, in
-order:
+Every new request and every replay opens a frame. While a frame is open no
+other request or replay may take a slot, but a fill may take any slot of a
+node frame after the first. A triangle frame is filled by its own two lines.
+The slot at an edge is given by these rules, in order:
 
 #. The odd line of a triangle whose even line is in the input register.
 #. A new request, when ``sched_ready`` was high in the cycle before the edge
@@ -112,55 +126,61 @@ order:
    ``sched_valid`` is low, the slot stays empty.
 #. The fill at the head of the fill buffer, when its set has at least one
    unpinned way.
-#. A replay.
+#. The replay whose word the park holds, when no frame is open.
 #. Otherwise the slot stays empty.
 
-``sched_ready`` is computed from the state that the edge produces and is
-high for the next cycle only if all of these hold:
+``sched_ready`` is a register. It is computed in the cycle before an edge
+from the registers as they are before that edge and from the grants at it,
+and is high for the next cycle only if all of these hold:
 
-* the input register holds no even line of a triangle,
-* the fill at the head of the fill buffer, if any, has no unpinned way in
-  its set,
-* no replay is ready,
-* no invalidation is pending,
-* the free park words exceed the new requests in flight by at least one.
+* no frame is open after the edge, so ``sched_ready`` is low for at least one
+  cycle after every accepted request,
+* no fill with an unpinned way in its set is left waiting by the edge,
+* the park reads no word at the edge and holds none that the edge does not
+  grant,
+* no invalidation is pending or requested,
+* the free park words exceed the new requests in flight, both counted before
+  the edge.
 
 A new request is in flight from the edge that accepts it until the edge at
 which it writes its park word or, if it hits, until the edge 2 of its last
-line. The count includes the request accepted at the edge that computes
-``sched_ready``, so the request that the next cycle may accept always finds
-a word, and the park cannot overflow. ``sched_ready`` is low for one cycle
-after every accepted triangle, which matches the rate of one block every two
-cycles. A fill or replay that becomes ready while ``sched_ready`` is high
-waits one cycle.
+line. The count before an edge leaves out a request accepted at that edge.
+That edge opens a frame and keeps ``sched_ready`` low, so the request is
+counted before another can be accepted. The request that the next cycle may
+accept therefore always finds a word, and the park cannot overflow. A fill or
+replay that becomes ready while ``sched_ready`` is high waits one cycle.
 
 Fills and pins
 --------------
 
-The victim is chosen in the cycle in which the fill is given the slot, from
-the valid, pin and pseudo-LRU flops. An unpinned invalid way is taken
-first, then the pseudo-LRU way among the unpinned ways. A pinned way is
-never a victim, even while it is still invalid because its fill has not yet
-written the tag. The
-pin and the pseudo-LRU update are registered at the fill's edge 0, so the
-arbitration in the next cycle, and a fill in the next slot, see them. A hit
-updates the pseudo-LRU state at its edge 2. Where a hit and a fill grant
-update one set at the same edge, the fill's update is kept.
+A way is pinned while an entry in state filling or filled names it. The pins
+are derived from the entries' states and ways, and no flop holds them. The
+victim is chosen in the cycle in which the fill is given the slot. An
+unpinned invalid way is taken first, then the pseudo-LRU way among the
+unpinned ways. A pinned way is never a victim, even while it is still
+invalid because its fill has not yet written the tag. The entry becomes
+filling at the fill's edge 0, so the arbitration in the next cycle, and a
+fill in the next slot, see the pin. A hit updates the pseudo-LRU state at
+its edge 2. Where a hit and a fill grant update one set at the same edge,
+the fill's update is kept.
 
 The fill writes tag, valid and poison at edge 1 and the data at edge 3. Its
-entry becomes filled at edge 1, and its first replay can take the slot at
-edge 2 at the earliest. This leaves room for the last merge into the entry,
-which comes from the lookup one slot ahead of the fill (it read the old tag
-at the fill's edge 0 and merges at the fill's edge 1). If the list of the
-entry is empty at the fill's edge 2, the entry is freed and the way unpinned
-at that edge. Otherwise the way stays pinned until the edge at which the last
-word of the list is taken for replay. That edge frees the entry and clears
-the pin. The replay reads the tags one edge later and is not affected by a
-fill that takes the way afterwards.
+entry becomes filled at edge 1. The last merge into the entry comes from the
+lookup one slot ahead of the fill, which read the old tag at the fill's
+edge 0 and merges at the fill's edge 1. If the list of the entry is empty at
+the fill's edge 2, the entry is freed and the way unpinned at that edge.
+Otherwise the park reads the first waiter at edge 2, and that waiter takes
+the slot at edge 3 at the earliest. The way stays pinned until the edge at
+which the last word of the list is granted. That edge frees the entry. The
+replay reads the tags one edge later and is not affected by a fill that takes
+the way afterwards.
 
-The fill buffer is a first-in, first-out queue of two lines. A head that has
-no unpinned way in its set blocks the second line. Replays then take the
-slot and release the pins.
+The fill buffer is a first-in, first-out queue of two lines. A line keeps its
+place from its beat until its fill writes the data at edge 3, and
+``axi_rready`` is high while a place is free. The second line may be given
+the slot while the first is still in the pipeline. A head that has no
+unpinned way in its set blocks the second line. Replays then take the slot
+and release the pins.
 
 Miss handling
 -------------
@@ -174,16 +194,17 @@ At edge 2, the first missing line of a lookup is handled as follows:
    * - condition
      - action
    * - CAM hit (outstanding, returned, filling or filled)
-     - merge: the word joins that entry's list
+     - merge: the word is pushed onto that entry's list
    * - no CAM hit, waiting list empty or the op is the replay of its head,
        a free entry
-     - allocate the entry (outstanding), issue AR, the word joins its list
+     - allocate the entry (outstanding), issue AR, the word is pushed onto
+       its list
    * - otherwise
      - the word joins the tail of the waiting list
 
 A new request writes its word at this edge. A replay keeps its word and
-rewrites its entry index or waiting mark. The second missing line of a
-triangle, in the same pair of slots, writes no word:
+rewrites it with its new link. The second missing line of a triangle, in the
+same pair of slots, writes no word:
 
 .. list-table::
    :header-rows: 1
@@ -209,32 +230,48 @@ line.
 Replays and the waiting list
 ----------------------------
 
-A replay is ready when a filled entry has a non-empty list, or when the
-waiting list is non-empty, a free entry exists and no replay of the waiting
-list's head is in the pipeline. The order among ready replays is free, and
-the pipeline model lets the arbiter pick any of them in every cycle. A word
-of a filled entry leaves the entry's list when it is given the slot. The
-word is read from the park macro at the replay's edge 0, so the macro's
-output serves as the input register of the replay.
+A word is ready to replay when its entry is filled, or when it heads the
+waiting list while a free entry exists and no replay of the head is held by
+the park or in the pipeline. At every edge at which a word is ready and the
+park holds none, the park reads one ready word. The macro output holds the
+word until the replay is given the slot, so the macro output serves as the
+input register of the replay. Words of filled entries are read before the
+head of the waiting list. The order among ready replays is free under these
+rules, and the pipeline model lets the park read any ready word.
 
-While the waiting list is non-empty, only the replay of its head may
-allocate a free entry. Every free entry is therefore held for the head, which
-replays ahead of new requests. The head stays on the waiting list until its
-replay decides at edge 2. It then leaves with a hit, merges into the entry
-that its line has meanwhile got, or allocates the free entry. Any other
-replay that misses again is handled by the miss table like a new request
-and keeps its word.
+The list of an entry is a stack linked through the park words. Each word
+holds the index of the word below it and a bit that says whether there is
+one, and each entry keeps the index of its top word and a flag for a
+non-empty list. A word is pushed at edge 2 when it merges into or allocates
+the entry, and popped at the edge at which its replay is given the slot. The
+entry is freed at that edge when the popped word was the last. A merge never
+joins a filled entry, because the last merge comes at the fill's edge 1, and
+the park reads only words of filled entries. No list is therefore pushed and
+popped in the same cycle, and the word that the park holds stays on top of
+its stack until its grant. An RTL assertion checks that no word is pushed
+onto a filled entry, and the pipeline model checks the same rule.
+
+The waiting list is a first-in, first-out queue of 64 word indices, one place
+for every park word, so it cannot overflow. While it is non-empty, only the
+replay of its head may allocate a free entry. Every free entry is therefore
+held for the head, which replays ahead of new requests. The head stays on
+the waiting list until its replay decides at edge 2. It then leaves with a
+hit, merges into the entry that its line has meanwhile got, or allocates the
+free entry. Any other replay that misses again is handled by the miss table
+like a new request and keeps its word.
 
 Error responses and unknown IDs
 -------------------------------
 
-``axi_rready`` is high while the fill buffer has room, whatever the ID. A
-beat whose ID names an outstanding entry enters the fill buffer and the entry
-becomes returned. Any other beat is accepted, dropped and counted in the
-unknown-ID event counter. A beat that carries the ID of an outstanding read
-cannot be told from its answer, so the L1 must never send a beat for a read
-that it has not received. Resetting the link with the core keeps this true
-across a reset.
+``axi_rready`` is high while the fill buffer has a free place, whatever the
+ID. A beat whose ID names an outstanding entry whose AR has been handshaken
+enters the fill buffer and the entry becomes returned. Any other beat is
+accepted, dropped and counted in the unknown-ID event counter, including a
+beat for an entry whose AR still waits for ``axi_arready``. The L1 cannot
+answer a read before its AR handshake, so no answer is dropped. A beat that
+carries the ID of a handshaken outstanding read cannot be told from its
+answer, so the L1 must never send a beat for a read that it has not
+received. Resetting the link with the core keeps this true across a reset.
 
 A beat with ``rresp`` SLVERR or DECERR is filled like any other, with the
 poison flop of the way set. Its waiters replay, hit and leave with ``err``.
@@ -251,11 +288,16 @@ Invalidation
 An invalidation request from the register port sets a pending flag in the
 core. ``sched_ready`` is low from the next cycle on. Fills, replays and
 outstanding reads complete as usual, and beats with unknown IDs are still
-dropped. At the first edge at which the pipeline, the fill buffer, every MSHR
-entry and the park are empty, the valid and poison flops of every line are
-cleared, and the request is acknowledged. No pin is set at that edge, and the
-pseudo-LRU state is kept. A request accepted afterwards misses and fetches
-the line again.
+dropped. The valid and poison flops of every line are cleared, and the
+request is acknowledged, at the first edge at which all of these hold:
+
+* the pipeline, the fill buffer, every MSHR entry and the park are empty,
+* no new request is in flight,
+* the last line read has left the output registers, ceil(6/CPC) + 6 cycles
+  after the data read of the last hit.
+
+No pin is set at that edge, and the pseudo-LRU state is kept. A request
+accepted afterwards misses and fetches the line again.
 
 Reset
 -----
@@ -276,23 +318,33 @@ settle them as follows, and the models check the result.
 
    * - point
      - decision and reason
+   * - slots of a request
+     - A frame of two slots for a triangle block and ``NODE_SLOTS`` for a
+       node, for new requests and replays alike, so that the dequantizer
+       keeps its line. Fills may use the later slots of a node frame.
+   * - when ``sched_ready`` is computed
+     - From the registers before the edge and the grants at it, so that it
+       can be a register. The frame after every accept covers the request
+       that this count leaves out (see Findings).
    * - when the CAM is compared
-     - In the cycle before edge 2, against the entries after edge 1, so that
-       back-to-back misses to one line find each other (see Findings).
+     - In the cycle before edge 1, registered, with the entry allocated at
+       edge 1 added, so that back-to-back lookups of one line find each
+       other (see Findings).
    * - when the victim is chosen
-     - In the grant cycle, with the pin registered at edge 0, so that the
-       next cycle's fill request already counts the pin.
+     - In the grant cycle, from pins derived from the entries, so that the
+       next cycle's fill request already counts the new pin.
    * - when a fill may ask for the slot
      - Only the head of the fill buffer asks, and only while its set has an
        unpinned way. The buffer is not bypassed.
    * - when replays of a filled entry start
-     - From the fill's edge 2, because the lookup one slot ahead of the fill
-       still merges at the fill's edge 1.
+     - The park reads the first waiter at the fill's edge 2, and the waiter
+       takes the slot at edge 3, after the last merge at edge 1.
    * - when an entry is freed
      - At the fill's edge 2 if its list is empty, otherwise at the grant of
-       its last word. The pin is cleared at the same edge.
+       its last word. The pin goes with it.
    * - order of replays
-     - Free. Waiters of one entry may replay in list order. The model checks
+     - Free. The park reads words of filled entries first, each list in
+       stack order, and the head of the waiting list last. The model checks
        every order.
    * - what a freed entry serves while requests wait
      - Every free entry serves the head of the waiting list. Only the head's
@@ -310,15 +362,59 @@ settle them as follows, and the models check the result.
      - The line is filled poisoned with no waiter. The triangle leaves with
        ``err`` if it finds the line still held when it replays, and fetches
        it again otherwise.
-   * - ``sched_ready`` and triangles
-     - Low for one cycle after a triangle is accepted, so its odd line takes
-       the next slot.
    * - ``axi_rready``
      - Depends only on room in the fill buffer, never on the ID.
+   * - a beat before its AR handshake
+     - Dropped and counted as an unknown ID, so that only a read that the L1
+       has received can be answered.
    * - invalidation with reads outstanding
      - The invalidation waits until every read has returned, been filled and
-       replayed. Nothing is cancelled. Pins are all clear at that point, and
-       the pseudo-LRU state is kept.
+       replayed, and until the last line read has left the outputs. Nothing
+       is cancelled. Pins are all clear at that point, and the pseudo-LRU
+       state is kept.
+
+Changes to the rules
+--------------------
+
+The cache control RTL was written partly alongside the models. Where its
+timing or structure differed from the first issue of these rules, the
+pipeline model (or the message model, for the AR handshake) was changed to
+the RTL's choice and run. Every model passed, so each choice below is now
+the rule, and ``make model`` checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - rule
+     - first issue
+     - now
+   * - slots per request
+     - ``sched_ready`` low for one cycle after each triangle
+     - a frame after every new request and replay, with fills allowed in
+       the later slots of a node frame
+   * - ``sched_ready``
+     - computed from the state that the edge produces
+     - computed from the registers before the edge and the grants at it
+   * - first replay after a fill
+     - at the fill's edge 2
+     - read by the park at edge 2, in the slot at edge 3
+   * - lists
+     - unordered
+     - a stack per entry, and a queue of 64 places for the waiting list
+   * - CAM compare
+     - in the cycle before edge 2
+     - in the cycle before edge 1, registered, with the allocation at
+       edge 1 added
+   * - pins
+     - a flop per way
+     - derived from the entries in state filling or filled
+   * - invalidation
+     - at the first edge at which the unit is empty
+     - also after the last line read has left the outputs
+   * - beats with unknown IDs
+     - a beat for an outstanding entry is taken
+     - a beat for an outstanding entry is taken only after its AR handshake
 
 Model check
 -----------
@@ -336,15 +432,18 @@ order. Its agents are the scheduler, the cache control, the L1 with its AR
 and R channels, the register port and the core reset. A message that arrives
 in a state that does not expect it is an error. It covers out-of-order and
 error responses, a beat with an unknown ID, an invalidation at any time and
-one core reset at any time.
+one core reset at any time. In ``messages_handshake`` every read also waits
+for its AR handshake, and the beat with an unknown ID may come before it.
 
 The pipeline model (``model/pipeline.m``) advances one clock edge per step,
-with the input register and stages 1 and 2, the tag, valid, poison and pin
-flops, the data macros, the MSHR entries, the park words, the waiting list,
-the fill buffer and ``sched_ready``. It has only the stalls and bypasses
-stated above. In every cycle the scheduler may offer any request, the L1 may
-return any outstanding read with OKAY or an error, and a beat for an ID
-without an outstanding read may arrive.
+with the input register and stages 1 and 2, the tag, valid and poison flops,
+the data macros, the MSHR entries, the park words, the word that the park
+holds, the waiting list, the fill buffer, the frame count and
+``sched_ready``. It has only the stalls and bypasses stated above. In every
+cycle the scheduler may offer any request, the L1 may return any outstanding
+read with OKAY or an error, and a beat for an ID without an outstanding read
+may arrive. Where more than one word is ready, the park may read any of
+them.
 
 Both models check these properties after every step:
 
@@ -352,10 +451,9 @@ Both models check these properties after every step:
   lines (a line's data is its address and a version that an invalidation
   advances),
 * no line is held in two ways, and no line has two entries,
-* no park word waits on a free entry, and the waiting list agrees with the
-  park,
-* the pins agree with the filled entries, and the fill buffer with the
-  returned entries,
+* no park word waits on a free entry, no word joins the list of a filled
+  entry, and the waiting list agrees with the park,
+* the fill buffer agrees with the returned entries,
 * the park never overflows (the pipeline model also checks that the free
   words cover the new requests in flight),
 * no read is held by the L1 or on the link for an entry that expects none
@@ -366,10 +464,12 @@ Both models check these properties after every step:
 Every run also has to reach the scenarios listed at the end of its model
 (cover properties), for example a fill that waits for an unpinned way, a
 full park, a request on the waiting list, the lookup one slot ahead of the
-fill of its line, a triangle that parks on its odd line, a poisoned hit, a
-dropped beat with an unknown ID, a reset with a read outstanding and a
-request accepted after an invalidation. A scenario that is not reached fails
-the run.
+fill of its line, a fill in the slot after a node, a replay held while a
+fill takes the slot, two lookups of one missing line in consecutive slots, a
+triangle that parks on its odd line, a poisoned hit, a dropped beat with an
+unknown ID, a beat dropped before its AR handshake, a reset with a read
+outstanding and a request accepted after an invalidation. A scenario that is
+not reached fails the run.
 
 Sizes
 ~~~~~
@@ -378,71 +478,92 @@ Requests collide at these sizes, and the models are kept there:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 14 14
+   :widths: 22 11 11 9 9 9 9 20
 
-   * - item
-     - unit
-     - ``pipeline_collide``
-     - ``pipeline_two_sets``
-     - ``pipeline_invalidate``
-     - ``messages``
-   * - sets x ways
+   * - run
+     - sets x ways
+     - lines (blocks)
+     - entries
+     - words
+     - requests
+     - node slots
+     - also
+   * - the unit
      - 64 x 4
-     - 1 x 2
-     - 2 x 2
-     - 1 x 2
-     - 1 x 2
-   * - line addresses (triangle blocks)
      - any
-     - 4 (2)
-     - 6 (3)
-     - 4 (2)
-     - 4 (2)
-   * - MSHR entries
      - 16
-     - 3
-     - 3
-     - 2
-     - 3
-   * - park words
      - 64
-     - 3
-     - 3
-     - 2
-     - 3
-   * - requests per run
      - any
-     - 4
-     - 3
-     - 3
-     - 3
-   * - fill buffer lines
-     - 2
-     - 2
-     - 2
-     - 2
-     - 2
-   * - error responses, invalidation
+     - 2 or 3
      -
+   * - ``pipeline_collide``
+     - 1 x 2
+     - 4 (2)
+     - 3
+     - 3
+     - 4
+     - 2
      - errors
-     - neither
-     - both
-     - both, and reset
+   * - ``pipeline_two_sets``
+     - 2 x 2
+     - 6 (3)
+     - 3
+     - 3
+     - 3
+     - 2
+     -
+   * - ``pipeline_invalidate``
+     - 1 x 2
+     - 4 (2)
+     - 2
+     - 2
+     - 3
+     - 2
+     - errors, invalidation
+   * - ``pipeline_three_slots``
+     - 1 x 2
+     - 4 (2)
+     - 3
+     - 3
+     - 3
+     - 3
+     - errors
+   * - ``messages``
+     - 1 x 2
+     - 4 (2)
+     - 3
+     - 3
+     - 3
+     -
+     - errors, invalidation, reset
+   * - ``messages_handshake``
+     - 1 x 2
+     - 4 (2)
+     - 3
+     - 3
+     - 3
+     -
+     - errors, reset, AR handshake
 
-Two ways are the fewest in which a line could be held twice. Three entries
-are one more than the ways, the fewest with which a fill can find every way
-of its set pinned (the fill deadlock R1 of "Arnica-NFU design review",
-which needs five misses to one set with four ways). Four line addresses are one more
-than the entries, so a miss can wait for an entry. A park smaller than the
-requests makes the park credit bind. One set makes every line collide with
-every other, and the two-set run keeps the real mapping, in which the two
-lines of a triangle block lie in neighbouring sets.
+Every run has a fill buffer of two lines, as the unit has. Two ways are the
+fewest in which a line could be held twice. Three entries are one more than
+the ways, the fewest with which a fill can find every way of its set pinned
+(the fill deadlock R1 of "Arnica-NFU design review", which needs five misses
+to one set with four ways). Four line addresses are one more than the
+entries, so a miss can wait for an entry. A park smaller than the requests
+makes the park credit bind. One set makes every line collide with every
+other, and the two-set run keeps the real mapping, in which the two lines of
+a triangle block lie in neighbouring sets.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The full sizes above, and the 4-way tree pseudo-LRU. The models take any
   unpinned way as the victim, which covers every pseudo-LRU state.
+* The order in which the park reads ready words, and the links of the
+  stacks. The pipeline model keeps each list as a set, lets the park read
+  any ready word, and checks the rule that keeps the stack sound (no word
+  joins a filled entry).
 * Long runs. Every request is issued once, and the models restart from an
   empty unit when all are answered. A triangle that waits on its odd line
   no longer pins its even line and can miss it again, so its progress under
@@ -451,9 +572,17 @@ What the models leave out
   was tried on an earlier configuration of the pipeline model with 7.3
   million states, and its proof had not finished when the run was stopped
   after ten minutes, so it is not used.
-* The AR handshake. A read can be returned from the cycle after its
-  allocation, and any delay of ``axi_arready`` is covered by the delay of
-  the L1.
+* The AR handshake in the pipeline model, and in the message model outside
+  ``messages_handshake``. A beat before the handshake is dropped and changes
+  nothing in the pipeline, and any delay of ``axi_arready`` is covered by
+  the delay of the L1. ``messages_handshake`` leaves out invalidation to
+  stay within the time limit.
+* The time that the output registers take to drain before an invalidation.
+  The pipeline model lets the clear come at any edge once the unit is empty,
+  which covers every drain time.
+* How long a fill buffer place is kept after the fill is granted. The models
+  free it at the grant. Keeping it to edge 3 only holds ``axi_rready`` low
+  longer, which the delay of the L1 covers.
 * A beat whose ID names an outstanding read but carries another line. The
   unit cannot detect it, and the L1 must not send it.
 * The data path after the data macros, the output order (which is free),
@@ -468,8 +597,8 @@ Results
 ~~~~~~~
 
 Figures are from one ``make model`` run on the shared machine with four
-threads per verifier. The whole target took 14 minutes, including the
-generation and compilation of 17 verifiers.
+threads per verifier. The whole target took 17.5 minutes, including the
+generation and compilation of 21 verifiers.
 
 .. list-table::
    :header-rows: 1
@@ -480,20 +609,28 @@ generation and compilation of 17 verifiers.
      - time (s)
      - result
    * - ``pipeline_collide``
-     - 2,570,933
-     - 146
+     - 3,612,701
+     - 215
      - no error, all scenarios reached
    * - ``pipeline_two_sets``
-     - 1,510,344
-     - 83
+     - 2,032,326
+     - 99
      - no error, all scenarios reached
    * - ``pipeline_invalidate``
-     - 1,066,664
-     - 37
+     - 1,168,990
+     - 43
+     - no error, all scenarios reached
+   * - ``pipeline_three_slots``
+     - 1,443,369
+     - 71
      - no error, all scenarios reached
    * - ``messages``
      - 6,071,944
-     - 121
+     - 102
+     - no error, all scenarios reached
+   * - ``messages_handshake``
+     - 1,780,807
+     - 29
      - no error, all scenarios reached
 
 ``make model`` also runs every model with one rule broken on purpose and
@@ -510,69 +647,91 @@ the failure vary from run to run, because four threads search in parallel.
    * - ``pipeline_fill_without_victim`` (a fill asks for the slot without
        an unpinned way and holds it)
      - deadlock
-     - 69,265
+     - 101,099
    * - ``pipeline_second_park_word`` (the odd line of a triangle writes its
        own word)
      - answered while it holds another word
-     - 3,634
+     - 399
    * - ``pipeline_credit_without_spare`` (``sched_ready`` with free words
        equal to those in flight)
      - park credit
-     - 124
-   * - ``pipeline_cam_at_edge_1`` (CAM result registered at edge 1)
+     - 5,658
+   * - ``pipeline_cam_without_allocation`` (CAM compare without the entry
+       allocated at edge 1)
      - line in two entries
-     - 73
-   * - ``pipeline_replay_at_fill_edge_1`` (entry filled at the fill's
+     - 683
+   * - ``pipeline_filled_at_fill_edge_0`` (entry filled at the fill's
        edge 0)
-     - entry freed twice
-     - 6,469
+     - waiter joins a filled entry
+     - 1,710
    * - ``pipeline_head_without_cam`` (a freed entry handed to the head
        without a lookup)
      - line in two entries
-     - 1,350,388
+     - 2,481,407
    * - ``pipeline_invalidate_early`` (invalidation once the pipeline is
        empty)
      - stale data answered
-     - 25,624
+     - 21,206
    * - ``pipeline_unknown_id_taken`` (a beat for a returned entry is taken)
-     - pin without its entry
-     - 503
+     - fill buffer out of step
+     - 1,613
+   * - ``pipeline_ready_in_frame`` (``sched_ready`` may rise in the second
+       slot of a node)
+     - park credit
+     - 1,003
    * - ``messages_link_not_reset`` (core reset leaves the L1 running)
      - read on the link for an entry that expects none
      - 20
    * - ``messages_unknown_id_taken`` (a beat for a returned entry is taken)
      - fill buffer out of step
-     - 431
+     - 370
    * - ``messages_no_waiting_list`` (a miss without an entry is parked with
        no list)
      - deadlock
-     - 2,511,788
+     - 948,269
    * - ``messages_invalidate_early`` (invalidation at once)
      - data from before the invalidation
-     - 16,834
+     - 26,764
    * - ``messages_second_park_word`` (the odd line of a triangle writes its
        own word)
      - answered while it holds a word
-     - 2,173
+     - 18,523
+   * - ``messages_beat_before_handshake`` (a beat that comes before its AR
+       handshake is taken)
+     - answered with another line
+     - 560
 
 Findings
 --------
 
-Two timing rules follow from the pipeline but are not stated in
-"Arnica-NFU specification".
-Both are part of the rules above, and the pipeline model fails when either
-is broken.
+The timing rules below follow from the pipeline but are not stated in
+"Arnica-NFU specification". All are part of the rules above, and the models
+fail when any of them is broken.
 
 * The MSHR write of one slot at its edge 2 is also the edge 1 of the next
-  slot. A CAM result registered at edge 1 misses it, and two requests for
-  one cold line, accepted in consecutive cycles, allocate two entries. The
-  line then arrives twice and is held in two ways. The CAM is therefore
-  compared in the cycle before edge 2.
+  slot, and the CAM compare of the next slot is made in the cycle before. A
+  compare that does not count the entry being allocated misses it, and two
+  lookups of one cold line in consecutive slots allocate two entries. The
+  line then arrives twice and is held in two ways. Because every request
+  opens a frame, the two lookups are the odd line of a triangle block and
+  the request or replay in the next slot, which the model found with a node
+  request for the odd line.
 * The lookup one slot ahead of a fill reads the old tag, misses, and merges
-  into the fill's entry at the fill's edge 1. If the entry's waiters could
-  replay from the slot right after the fill, a single waiter would free the
-  entry there, and the late merge would be lost or the entry freed twice.
-  Replays of a filled entry therefore start at the fill's edge 2.
+  into the fill's entry at the fill's edge 1. If the entry were filled at
+  edge 0, the park would read a waiter at edge 1 while the late merge pushes
+  another word onto the same stack. The word that the park holds would no
+  longer be on top, and its grant would free the entry under the new
+  waiter. The entry therefore becomes filled at edge 1, the park reads at
+  edge 2 and the first replay takes the slot at edge 3.
+* The park credit is counted from the registers before the edge, so it
+  misses a request accepted at that edge. That is safe only because every
+  accept opens a frame. With ``sched_ready`` allowed to rise in the second
+  slot of a node, four node requests accepted in consecutive cycles leave a
+  park of three words one word short.
+* A beat for an entry whose AR has not been handshaken must be dropped. If it
+  were taken as the answer, the request would be answered with the wrong
+  line, and the read's own beat would later reach an entry that expects
+  none.
 
 The models also confirm the fixes of "Arnica-NFU design review". Without the
 unpinned-way condition, three misses to one set of two ways, returned back
@@ -591,9 +750,13 @@ Known weak points:
   and be parked again, with no bound on the number of rounds. The models,
   with a fixed number of requests, show no deadlock, but they do not bound
   this.
-* A beat with an unknown ID is dropped only while no read with that ID is
-  outstanding. A faulty L1 that sends one during an outstanding read is
-  not detected.
+* A beat with an unknown ID is dropped only while no handshaken read with
+  that ID is outstanding. A faulty L1 that sends one during an outstanding
+  read is not detected.
+* The head of the waiting list is read only after every filled list has
+  drained. At two slots or more per replay, free entries can stay unused
+  for up to two cycles per parked word while misses wait for them. This
+  costs miss throughput but breaks no rule.
 
 Tests from the counterexamples
 ------------------------------
@@ -615,8 +778,10 @@ multiples of 4 KB.
        triangle block whose even line also misses.
      - every request answered once, ``axi_rready`` never stuck low
    * - one line, two requests
-     - Two node requests for one cold line in consecutive cycles. Repeat
-       with a triangle whose odd line is that line.
+     - A triangle block whose odd line is cold, then a node request for that
+       odd line accepted as soon as ``sched_ready`` allows (two cycles after
+       the triangle). Repeat with two node requests for one cold line as
+       close as ``sched_ready`` allows.
      - one AR for the line, both answered with its data
    * - request in the merge window
      - A request for line A accepted in each cycle from three before to
@@ -629,7 +794,7 @@ multiples of 4 KB.
      - answered exactly once
    * - park at its limit
      - Fill the park to one word below full with outstanding misses, then
-       offer misses in consecutive cycles, nodes and triangles mixed.
+       offer misses in every cycle, nodes and triangles mixed.
      - ``sched_ready`` low in time, no word overwritten, all answered
    * - waiting list sharing a line
      - With all 16 entries outstanding and the L1 stalled, a node miss and
@@ -646,6 +811,11 @@ multiples of 4 KB.
      - A second beat for an ID whose line has just returned, and a beat for
        an ID never issued, each while the fill buffer has room.
      - both dropped and counted, no answer changed
+   * - beat before the AR handshake
+     - A miss with ``axi_arready`` held low, a beat with the miss's ARID
+       while its AR waits, then ``axi_arready`` and the read's own beat.
+     - the early beat dropped and counted, the request answered once with
+       its line
    * - core reset with a read outstanding
      - A miss outstanding, then ``rst_n`` for the core with the L1 model
        cleared by the same reset, then a request for another line in the

@@ -10,6 +10,11 @@ const
   BLOCKS : 2;
   BUFFER : 2;
   REQUESTS : LINES + BLOCKS;
+  INVALIDATION : 1;
+
+  -- One makes every read wait for its AR handshake. With zero a read
+  -- reaches the L1 at its allocation, which keeps the state count down.
+  HANDSHAKE : 0;
 
   -- Zero is the protocol as specified. Every other value breaks one rule
   -- on purpose, and model.mk expects the named failure.
@@ -41,17 +46,16 @@ type
     late : boolean;
   end;
 
-  -- tag, valid, poison and pin flops, with the line data as a version
+  -- tag, valid and poison, with the line data as a version
   way_r : record
     valid : boolean;
     line : line_t;
     poison : boolean;
-    pin : boolean;
     data_line : line_t;
     data_version : version_t;
   end;
 
-  entry_state_t : enum { entry_free, entry_outstanding, entry_returned, entry_filled };
+  entry_state_t : enum { entry_free, entry_requested, entry_outstanding, entry_returned, entry_filled };
   entry_r : record
     state : entry_state_t;
     line : line_t;
@@ -104,6 +108,7 @@ var
   memory_version : version_t;
   reset_done : boolean;
   stray_sent : boolean;
+  stray_early : boolean;
 
 -- Address helpers
 
@@ -140,6 +145,14 @@ begin
     end;
   end;
   error "way asked for a line that is not present";
+end;
+
+-- A way is pinned while a filled entry names it
+function Pinned(s : set_t; w : way_t) : boolean;
+begin
+  return exists e : entry_t do
+    entries[e].state = entry_filled & SetOf(entries[e].line) = s & entries[e].way = w
+  end;
 end;
 
 function CamHit(line : line_t) : boolean;
@@ -273,16 +286,19 @@ end;
 
 procedure Allocate(e : entry_t; line : line_t);
 begin
-  entries[e].state := entry_outstanding;
   entries[e].line := line;
   undefine entries[e].way;
-  SendRead(e, line);
+  if HANDSHAKE = 0 then
+    entries[e].state := entry_outstanding;
+    SendRead(e, line);
+  else
+    entries[e].state := entry_requested;
+  end;
 end;
 
 procedure FreeEntry(e : entry_t);
 begin
   assert entries[e].state = entry_filled "entry freed before its fill";
-  ways[SetOf(entries[e].line)][entries[e].way].pin := false;
   undefine entries[e];
   entries[e].state := entry_free;
 end;
@@ -375,7 +391,6 @@ begin
       undefine ways[s][w];
       ways[s][w].valid := false;
       ways[s][w].poison := false;
-      ways[s][w].pin := false;
     end;
   end;
   for e : entry_t do
@@ -399,6 +414,7 @@ begin
   memory_version := 0;
   reset_done := false;
   stray_sent := false;
+  stray_early := false;
 end;
 
 -- Idle rays are alike, so only the first one is offered
@@ -439,6 +455,16 @@ ruleset r : ray_t; request : request_index_t do
   end;
 end;
 
+-- AR handshake
+ruleset e : entry_t do
+  rule "AR"
+    entries[e].state = entry_requested
+  ==>
+    SendRead(e, entries[e].line);
+    entries[e].state := entry_outstanding;
+  end;
+end;
+
 -- L1: any outstanding read returns, in any order, OKAY or an error
 ruleset e : entry_t; poisoned : boolean do
   rule "L1 answers"
@@ -458,7 +484,8 @@ end;
 procedure TakeBeat(e : entry_t; beat : beat_r);
 begin
   if entries[e].state = entry_outstanding
-     | (MUTANT = 2 & entries[e].state != entry_free) then
+     | (MUTANT = 2 & entries[e].state != entry_free)
+     | (MUTANT = 6 & entries[e].state = entry_requested) then
     buffer[buffer_count].entry := e;
     buffer[buffer_count].line := beat.line;
     buffer[buffer_count].version := beat.version;
@@ -478,8 +505,9 @@ ruleset e : entry_t do
   end;
 end;
 
--- L1: one beat whose ID has no outstanding read. Such a beat arriving while
--- its ID is outstanding cannot be told from the answer, so it is not offered.
+-- L1: one beat whose ID has no outstanding read, possibly one whose AR has
+-- not been handshaken yet. Such a beat arriving while its ID is outstanding
+-- cannot be told from the answer, so it is not offered.
 ruleset e : entry_t do
   rule "stray beat"
     !stray_sent & entries[e].state != entry_outstanding & !link[e].valid
@@ -491,6 +519,7 @@ ruleset e : entry_t do
     beat.line := 0;
     beat.version := 0;
     beat.poisoned := false;
+    stray_early := entries[e].state = entry_requested;
     TakeBeat(e, beat);
     stray_sent := true;
   end;
@@ -500,7 +529,7 @@ end;
 ruleset victim : way_t do
   rule "fill"
     buffer_count > 0
-    & !ways[SetOf(entries[buffer[0].entry].line)][victim].pin
+    & !Pinned(SetOf(entries[buffer[0].entry].line), victim)
   ==>
   var e : entry_t;
   var line : line_t;
@@ -514,7 +543,6 @@ ruleset victim : way_t do
     ways[s][victim].valid := true;
     ways[s][victim].line := line;
     ways[s][victim].poison := buffer[0].poisoned;
-    ways[s][victim].pin := true;
     ways[s][victim].data_line := buffer[0].line;
     ways[s][victim].data_version := buffer[0].version;
     entries[e].state := entry_filled;
@@ -557,7 +585,7 @@ end;
 
 -- Register port: invalidation
 rule "invalidate"
-  invalidation = inv_idle & !invalidated
+  INVALIDATION = 1 & invalidation = inv_idle & !invalidated
 ==>
   invalidation := inv_pending;
   memory_version := 1;
@@ -595,7 +623,6 @@ rule "reset"
       undefine ways[x][y];
       ways[x][y].valid := false;
       ways[x][y].poison := false;
-      ways[x][y].pin := false;
     end;
   end;
   for e : entry_t do
@@ -660,13 +687,6 @@ invariant "park word of a request that is not waiting"
     words[w].state = word_free | rays[words[w].ray].state = ray_busy
   end;
 
-invariant "pin without its entry"
-  forall s : set_t do forall w : way_t do
-    ways[s][w].pin = exists e : entry_t do
-      entries[e].state = entry_filled & SetOf(entries[e].line) = s & entries[e].way = w
-    end
-  end end;
-
 invariant "read on the link for an entry that expects none"
   forall e : entry_t do
     (!l1_reads[e].valid & !link[e].valid) | entries[e].state = entry_outstanding
@@ -680,13 +700,16 @@ invariant "fill buffer out of step with the entries"
 -- Scenarios that the run must reach
 
 cover "fill waits for an unpinned way"
-  buffer_count > 0 & forall w : way_t do ways[SetOf(entries[buffer[0].entry].line)][w].pin end;
+  buffer_count > 0 & forall w : way_t do Pinned(SetOf(entries[buffer[0].entry].line), w) end;
 
 cover "request on the waiting list"
   waiting_count > 0;
 
 cover "stray beat dropped"
   stray_sent;
+
+cover "beat dropped before its AR handshake"
+  HANDSHAKE = 0 | stray_early;
 
 cover "poisoned line held"
   exists s : set_t do exists w : way_t do ways[s][w].valid & ways[s][w].poison end end;
@@ -695,4 +718,4 @@ cover "reset with a read outstanding"
   reset_done & exists r : ray_t do rays[r].state = ray_lost end;
 
 cover "request accepted after an invalidation"
-  exists r : ray_t do rays[r].state = ray_busy & rays[r].late end;
+  INVALIDATION = 0 | exists r : ray_t do rays[r].state = ray_busy & rays[r].late end;

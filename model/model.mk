@@ -6,6 +6,8 @@ MODEL_RUN = $(MODEL_DIR)/run_model.sh $(MODEL_BUILD)
 
 PIPELINE_TWO_SETS = RAYS=3 SETS=2 LINES=6 BLOCKS=3 ERROR_RESPONSES=0
 PIPELINE_INVALIDATE = RAYS=3 WORDS=2 ENTRIES=2 INVALIDATION=1
+PIPELINE_THREE_SLOTS = RAYS=3 NODE_SLOTS=3
+MESSAGES_HANDSHAKE = HANDSHAKE=1 INVALIDATION=0
 
 .PHONY: model
 
@@ -17,19 +19,23 @@ model:
 	$(MODEL_RUN) pipeline_collide $(MODEL_DIR)/pipeline.m pass || failed=1; \
 	$(MODEL_RUN) pipeline_two_sets $(MODEL_DIR)/pipeline.m pass $(PIPELINE_TWO_SETS) || failed=1; \
 	$(MODEL_RUN) pipeline_invalidate $(MODEL_DIR)/pipeline.m pass $(PIPELINE_INVALIDATE) || failed=1; \
+	$(MODEL_RUN) pipeline_three_slots $(MODEL_DIR)/pipeline.m pass $(PIPELINE_THREE_SLOTS) || failed=1; \
 	$(MODEL_RUN) messages $(MODEL_DIR)/messages.m pass || failed=1; \
+	$(MODEL_RUN) messages_handshake $(MODEL_DIR)/messages.m pass $(MESSAGES_HANDSHAKE) || failed=1; \
 	$(MODEL_RUN) pipeline_fill_without_victim $(MODEL_DIR)/pipeline.m 'deadlock' MUTANT=1 || failed=1; \
 	$(MODEL_RUN) pipeline_second_park_word $(MODEL_DIR)/pipeline.m 'holds another park word|answered twice' MUTANT=2 || failed=1; \
 	$(MODEL_RUN) pipeline_credit_without_spare $(MODEL_DIR)/pipeline.m 'park credit|park overflow' MUTANT=3 || failed=1; \
-	$(MODEL_RUN) pipeline_cam_at_edge_1 $(MODEL_DIR)/pipeline.m 'line in two (entries|ways)' MUTANT=4 || failed=1; \
-	$(MODEL_RUN) pipeline_replay_at_fill_edge_1 $(MODEL_DIR)/pipeline.m 'freed twice|waiter on a free entry' MUTANT=5 || failed=1; \
+	$(MODEL_RUN) pipeline_cam_without_allocation $(MODEL_DIR)/pipeline.m 'line in two (entries|ways)' MUTANT=4 || failed=1; \
+	$(MODEL_RUN) pipeline_filled_at_fill_edge_0 $(MODEL_DIR)/pipeline.m 'joins a filled entry|freed twice|waiter on a free entry' MUTANT=5 || failed=1; \
 	$(MODEL_RUN) pipeline_head_without_cam $(MODEL_DIR)/pipeline.m 'line in two (entries|ways)' MUTANT=6 || failed=1; \
 	$(MODEL_RUN) pipeline_invalidate_early $(MODEL_DIR)/pipeline.m 'stale data' $(PIPELINE_INVALIDATE) MUTANT=7 || failed=1; \
-	$(MODEL_RUN) pipeline_unknown_id_taken $(MODEL_DIR)/pipeline.m 'pin without|fill buffer out of step|line in two' MUTANT=8 || failed=1; \
+	$(MODEL_RUN) pipeline_unknown_id_taken $(MODEL_DIR)/pipeline.m 'fill buffer out of step|line in two' MUTANT=8 || failed=1; \
+	$(MODEL_RUN) pipeline_ready_in_frame $(MODEL_DIR)/pipeline.m 'park credit|park overflow' MUTANT=9 || failed=1; \
 	$(MODEL_RUN) messages_link_not_reset $(MODEL_DIR)/messages.m 'read on the link|another line' MUTANT=1 || failed=1; \
 	$(MODEL_RUN) messages_unknown_id_taken $(MODEL_DIR)/messages.m 'fill buffer out of step|has not returned' MUTANT=2 || failed=1; \
 	$(MODEL_RUN) messages_no_waiting_list $(MODEL_DIR)/messages.m 'deadlock' MUTANT=3 || failed=1; \
 	$(MODEL_RUN) messages_invalidate_early $(MODEL_DIR)/messages.m 'before the invalidation' MUTANT=4 || failed=1; \
 	$(MODEL_RUN) messages_second_park_word $(MODEL_DIR)/messages.m 'holds a park word|answer for a request' MUTANT=5 || failed=1; \
+	$(MODEL_RUN) messages_beat_before_handshake $(MODEL_DIR)/messages.m 'read on the link|another line' $(MESSAGES_HANDSHAKE) MUTANT=6 || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "model: FAIL"; exit 1; fi; \
 	echo "model: PASS"

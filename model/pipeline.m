@@ -13,6 +13,10 @@ const
   ERROR_RESPONSES : 1;
   INVALIDATION : 0;
 
+  -- Slots taken by a node, two from three to six children per cycle and
+  -- three with two.
+  NODE_SLOTS : 2;
+
   -- Zero is the protocol as specified. Every other value breaks one rule
   -- on purpose, and model.mk expects the named failure.
   MUTANT : 0;
@@ -30,6 +34,7 @@ type
   queue_index_t : 0..WORDS-1;
   buffer_index_t : 0..BUFFER-1;
   buffer_count_t : 0..BUFFER;
+  frame_t : 0..NODE_SLOTS-1;
 
   request_r : record
     triangle : boolean;
@@ -47,7 +52,6 @@ type
     valid : boolean;
     line : line_t;
     poison : boolean;
-    pin : boolean;
   end;
 
   data_r : record
@@ -109,6 +113,11 @@ var
   waiting : array[queue_index_t] of word_t;
   waiting_count : word_count_t;
   head_busy : boolean;
+  replay_pending : boolean;
+  replay_word : word_t;
+  read_chosen : boolean;
+  read_word : word_t;
+  frame_wait : frame_t;
   buffer : array[buffer_index_t] of beat_r;
   buffer_count : buffer_count_t;
   stage0 : op_r;
@@ -121,7 +130,6 @@ var
 
   -- rule inputs, undefined between steps
   in_ray : ray_t;
-  in_word : word_t;
   in_beat_entry : entry_t;
 
 -- Address helpers
@@ -228,9 +236,18 @@ begin
   return count;
 end;
 
+-- A way is pinned while a filling or filled entry names it
+function Pinned(s : set_t; w : way_t) : boolean;
+begin
+  return exists e : entry_t do
+    (entries[e].state = entry_filling | entries[e].state = entry_filled)
+    & SetOf(entries[e].line) = s & entries[e].way = w
+  end;
+end;
+
 function UnpinnedWay(s : set_t) : boolean;
 begin
-  return exists w : way_t do !tags[s][w].pin end;
+  return exists w : way_t do !Pinned(s, w) end;
 end;
 
 function FillWants() : boolean;
@@ -279,7 +296,7 @@ begin
     end;
     return slot_stall;
   end;
-  if ReplayReady() then
+  if replay_pending & frame_wait = 0 then
     return slot_replay;
   end;
   return slot_empty;
@@ -288,24 +305,6 @@ end;
 function LookupsIn01() : word_count_t;
 begin
   return (stage0.kind = op_lookup ? 1 : 0) + (stage1.kind = op_lookup ? 1 : 0);
-end;
-
-function ReadyNext() : boolean;
-var free : word_count_t;
-var needed : word_count_t;
-begin
-  free := FreeWords();
-  needed := InFlight();
-  if OddPending() | FillWants() | ReplayReady() | invalidation = inv_pending then
-    return false;
-  end;
-  if MUTANT = 2 then
-    return free >= LookupsIn01() + 2;
-  end;
-  if MUTANT = 3 then
-    return free >= needed;
-  end;
-  return free > needed;
 end;
 
 -- Answer with a data check
@@ -384,13 +383,8 @@ begin
 end;
 
 procedure FreeEntry(e : entry_t);
-var s : set_t;
 begin
   assert entries[e].state != entry_free "entry freed twice";
-  s := SetOf(entries[e].line);
-  if entries[e].state = entry_filled | entries[e].state = entry_filling then
-    tags[s][entries[e].way].pin := false;
-  end;
   undefine entries[e];
   entries[e].state := entry_free;
 end;
@@ -423,21 +417,17 @@ begin
   end;
 
   -- pick merge, allocate or wait
-  if MUTANT = 4 then
-    merge := op.cam_hit & entries[op.cam_entry].state != entry_free;
-    if merge then
-      e := op.cam_entry;
-    end;
-  elsif MUTANT = 6 & op.head then
+  if MUTANT = 6 & op.head then
     merge := false;
   else
-    merge := CamHit(line);
+    merge := op.cam_hit;
     if merge then
-      e := CamEntry(line);
+      e := op.cam_entry;
     end;
   end;
 
   if merge then
+    assert entries[e].state != entry_filled "waiter joins a filled entry";
     ListOn(w, e);
   elsif (waiting_count = 0 | op.head) & FreeEntryExists() then
     e := AnyFreeEntry();
@@ -456,10 +446,10 @@ begin
 end;
 
 -- Miss decision for the second missing line of a triangle
-procedure PlaceSecond(line : line_t);
+procedure PlaceSecond(op : op_r; line : line_t);
 var e : entry_t;
 begin
-  if !CamHit(line) & waiting_count = 0 & FreeEntryExists() then
+  if !op.cam_hit & waiting_count = 0 & FreeEntryExists() then
     e := AnyFreeEntry();
     Allocate(e, line);
   end;
@@ -497,7 +487,7 @@ begin
   if first_missing then
     Place(op, line);
   else
-    PlaceSecond(line);
+    PlaceSecond(op, line);
   end;
 end;
 
@@ -513,10 +503,42 @@ begin
   end;
 end;
 
+-- Replay choice
+
+function Replayable(w : word_t) : boolean;
+begin
+  return WordReady(w) | (HeadReady() & waiting[0] = w);
+end;
+
+-- The park is read at every edge at which a replay is ready and none is
+-- held. Where more than one word could be read, the word is chosen in a
+-- step of its own before the edge.
+function ReadDue() : boolean;
+begin
+  return !replay_pending & ReplayReady();
+end;
+
+function ReadChoice() : boolean;
+var count : word_count_t;
+begin
+  count := 0;
+  for w : word_t do
+    if Replayable(w) then
+      count := count + 1;
+    end;
+  end;
+  return count > 1;
+end;
+
+function EdgeOk() : boolean;
+begin
+  return read_chosen | !ReadDue() | !ReadChoice();
+end;
+
 -- One clock edge
 procedure Clock(owner : slot_t; accept : boolean; request : request_index_t;
                 victim : way_t; beat : boolean; beat_error : boolean;
-                start_invalidation : boolean);
+                start_invalidation : boolean; hold : boolean);
 var old0 : op_r;
 var old1 : op_r;
 var old2 : op_r;
@@ -526,11 +548,23 @@ var next2 : op_r;
 var line : line_t;
 var s : set_t;
 var e : entry_t;
+var w : word_t;
 var good : boolean;
 var drained : boolean;
 var beat_taken : boolean;
 var early_cam_hit : boolean;
 var early_cam_entry : entry_t;
+var fill_wanted : boolean;
+var pending_before : boolean;
+var invalidation_before : invalidation_t;
+var free_before : word_count_t;
+var flight_before : word_count_t;
+var lookups_before : word_count_t;
+var frame_next : frame_t;
+var frame_triangle : boolean;
+var replay_next : boolean;
+var incoming : request_r;
+var read : boolean;
 begin
   old0 := stage0;
   old1 := stage1;
@@ -539,10 +573,28 @@ begin
   next1 := EmptyOp();
   next2 := EmptyOp();
 
+  -- values before the edge
+  read := read_chosen;
+  if !read_chosen & ReadDue() then
+    read := true;
+    for x : word_t do
+      if Replayable(x) then
+        read_word := x;
+      end;
+    end;
+  end;
+  fill_wanted := FillWants();
+  pending_before := replay_pending;
+  invalidation_before := invalidation;
+  free_before := FreeWords();
+  flight_before := InFlight();
+  lookups_before := LookupsIn01();
+
   beat_taken := beat & (entries[in_beat_entry].state = entry_outstanding
                         | (MUTANT = 8 & entries[in_beat_entry].state != entry_free));
 
-  if MUTANT = 4 & old0.kind = op_lookup then
+  -- CAM compare in the cycle before edge 1
+  if old0.kind = op_lookup then
     early_cam_hit := CamHit(LineOf(old0));
     if early_cam_hit then
       early_cam_entry := CamEntry(LineOf(old0));
@@ -552,6 +604,21 @@ begin
   drained := old0.kind = op_none & old1.kind = op_none & old2.kind = op_none
              & buffer_count = 0 & FreeWords() = WORDS
              & forall x : entry_t do entries[x].state = entry_free end;
+
+  -- frame of the request or replay that takes this slot
+  if (owner = slot_scheduler & accept) | owner = slot_replay then
+    if owner = slot_scheduler then
+      incoming := RequestOf(request);
+      frame_triangle := incoming.triangle;
+    else
+      frame_triangle := rays[words[replay_word].ray].request.triangle;
+    end;
+    frame_next := frame_triangle ? 1 : NODE_SLOTS - 1;
+  elsif frame_wait != 0 then
+    frame_next := frame_wait - 1;
+  else
+    frame_next := 0;
+  end;
 
   -- edge 3: data read or write
   if old2.kind = op_fill then
@@ -583,12 +650,23 @@ begin
     end;
     Decide(old1);
     next2 := old1;
+    undefine next2.cam_hit;
+    undefine next2.cam_entry;
   elsif old1.kind = op_fill then
     e := old1.entry;
     if ListEmpty(e) then
       FreeEntry(e);
     end;
     next2 := old1;
+  end;
+
+  -- The compare also sees the entry that the decision above allocated for
+  -- its line, as if it were made after this edge.
+  if MUTANT != 4 & old0.kind = op_lookup & !early_cam_hit then
+    early_cam_hit := CamHit(LineOf(old0));
+    if early_cam_hit then
+      early_cam_entry := CamEntry(LineOf(old0));
+    end;
   end;
 
   -- edge 1: tag read or write
@@ -600,18 +678,16 @@ begin
     line := LineOf(old0);
     s := SetOf(line);
     next1.hit := false;
-    for w : way_t do
-      if tags[s][w].valid & tags[s][w].line = line then
+    for x : way_t do
+      if tags[s][x].valid & tags[s][x].line = line then
         next1.hit := true;
-        next1.way := w;
-        next1.poison := tags[s][w].poison;
+        next1.way := x;
+        next1.poison := tags[s][x].poison;
       end;
     end;
-    if MUTANT = 4 then
-      next1.cam_hit := early_cam_hit;
-      if early_cam_hit then
-        next1.cam_entry := early_cam_entry;
-      end;
+    next1.cam_hit := early_cam_hit;
+    if early_cam_hit then
+      next1.cam_entry := early_cam_entry;
     end;
   elsif old0.kind = op_fill then
     next1 := old0;
@@ -648,8 +724,7 @@ begin
   case slot_fill:
     e := buffer[0].entry;
     s := SetOf(entries[e].line);
-    assert !tags[s][victim].pin "victim is pinned";
-    tags[s][victim].pin := true;
+    assert !Pinned(s, victim) "victim is pinned";
     if MUTANT = 5 then
       entries[e].state := entry_filled;
     else
@@ -670,25 +745,39 @@ begin
     buffer_count := buffer_count - 1;
     undefine buffer[buffer_count];
   case slot_replay:
+    w := replay_word;
+    replay_pending := false;
+    undefine replay_word;
     next0.kind := op_lookup;
-    next0.ray := words[in_word].ray;
+    next0.ray := words[w].ray;
     next0.odd := false;
     next0.has_word := true;
-    next0.word := in_word;
-    if words[in_word].state = word_waiting then
+    next0.word := w;
+    if words[w].state = word_waiting then
       next0.head := true;
       head_busy := true;
     else
       next0.head := false;
-      e := words[in_word].entry;
-      words[in_word].state := word_replaying;
-      undefine words[in_word].entry;
+      e := words[w].entry;
+      words[w].state := word_replaying;
+      undefine words[w].entry;
       if ListEmpty(e) then
         FreeEntry(e);
       end;
     end;
   case slot_stall:
   case slot_empty:
+  end;
+
+  -- park read one cycle ahead of the replay
+  if read then
+    replay_pending := true;
+    replay_word := read_word;
+    if words[read_word].state = word_waiting then
+      head_busy := true;
+    end;
+    read_chosen := false;
+    undefine read_word;
   end;
 
   -- R channel
@@ -705,14 +794,14 @@ begin
   end;
 
   -- invalidation
-  if invalidation = inv_pending
+  if invalidation = inv_pending & !hold
      & (drained | (MUTANT = 7 & old0.kind = op_none & old1.kind = op_none & old2.kind = op_none)) then
     for x : set_t do
-      for w : way_t do
-        tags[x][w].valid := false;
-        tags[x][w].poison := false;
-        undefine tags[x][w].line;
-        undefine data[x][w];
+      for y : way_t do
+        tags[x][y].valid := false;
+        tags[x][y].poison := false;
+        undefine tags[x][y].line;
+        undefine data[x][y];
       end;
     end;
     invalidation := inv_done;
@@ -725,7 +814,21 @@ begin
   stage0 := next0;
   stage1 := next1;
   stage2 := next2;
-  sched_ready := ReadyNext();
+  frame_wait := frame_next;
+
+  -- sched_ready from the values before the edge and the grants at it
+  replay_next := read | (pending_before & owner != slot_replay);
+  sched_ready := (frame_next = 0 | MUTANT = 9)
+                 & !(fill_wanted & owner != slot_fill) & !replay_next
+                 & invalidation_before != inv_pending & !start_invalidation;
+  if MUTANT = 2 then
+    -- the odd line may take a word too
+    sched_ready := sched_ready & free_before >= lookups_before + 3;
+  elsif MUTANT = 3 then
+    sched_ready := sched_ready & free_before >= flight_before;
+  else
+    sched_ready := sched_ready & free_before > flight_before;
+  end;
   slot_owner := SlotOwner();
 end;
 
@@ -734,7 +837,7 @@ end;
 function VictimOk(owner : slot_t; victim : way_t) : boolean;
 begin
   if owner = slot_fill then
-    return !tags[SetOf(entries[buffer[0].entry].line)][victim].pin;
+    return !Pinned(SetOf(entries[buffer[0].entry].line), victim);
   end;
   return victim = 0;
 end;
@@ -762,6 +865,12 @@ begin
   return !start | (INVALIDATION = 1 & invalidation = inv_unused);
 end;
 
+-- The clear may wait any number of cycles once the unit has drained
+function HoldOk(hold : boolean) : boolean;
+begin
+  return !hold | invalidation = inv_pending;
+end;
+
 procedure Reset();
 begin
   for r : ray_t do
@@ -773,7 +882,6 @@ begin
       undefine tags[s][w];
       tags[s][w].valid := false;
       tags[s][w].poison := false;
-      tags[s][w].pin := false;
       undefine data[s][w];
     end;
   end;
@@ -788,6 +896,9 @@ begin
   undefine waiting;
   waiting_count := 0;
   head_busy := false;
+  replay_pending := false;
+  undefine replay_word;
+  frame_wait := 0;
   undefine buffer;
   buffer_count := 0;
   stage0 := EmptyOp();
@@ -798,7 +909,8 @@ begin
   invalidation := inv_unused;
   memory_version := 0;
   undefine in_ray;
-  undefine in_word;
+  read_chosen := false;
+  undefine read_word;
   undefine in_beat_entry;
 end;
 
@@ -817,35 +929,42 @@ rule "restart"
   Reset();
 end;
 
+-- Word that the park reads at the coming edge
+ruleset w : word_t do
+  rule "choose the word to read"
+    !read_chosen & ReadDue() & ReadChoice() & Replayable(w)
+  ==>
+    read_chosen := true;
+    read_word := w;
+  end;
+end;
+
 -- Steps without an R beat
 ruleset start : boolean do
 
-  ruleset victim : way_t do
+  ruleset victim : way_t; hold : boolean do
     rule "cycle"
-      slot_owner != slot_replay & VictimOk(slot_owner, victim) & InvOk(start)
+      slot_owner != slot_replay & VictimOk(slot_owner, victim) & InvOk(start) & HoldOk(hold)
+      & EdgeOk()
     ==>
-      Clock(slot_owner, false, 0, victim, false, false, start);
+      Clock(slot_owner, false, 0, victim, false, false, start, hold);
     end;
   end;
 
   ruleset r : ray_t; request : request_index_t do
     rule "accept"
-      slot_owner = slot_scheduler & FirstIdle(r) & InvOk(start)
+      slot_owner = slot_scheduler & FirstIdle(r) & InvOk(start) & EdgeOk()
     ==>
       in_ray := r;
-      Clock(slot_scheduler, true, request, 0, false, false, start);
+      Clock(slot_scheduler, true, request, 0, false, false, start, false);
       undefine in_ray;
     end;
   end;
 
-  ruleset w : word_t do
-    rule "replay"
-      slot_owner = slot_replay & (WordReady(w) | (HeadReady() & waiting[0] = w)) & InvOk(start)
-    ==>
-      in_word := w;
-      Clock(slot_replay, false, 0, 0, false, false, start);
-      undefine in_word;
-    end;
+  rule "replay"
+    slot_owner = slot_replay & InvOk(start) & EdgeOk()
+  ==>
+    Clock(slot_replay, false, 0, 0, false, false, start, false);
   end;
 
 end;
@@ -853,12 +972,13 @@ end;
 -- Steps with an R beat
 ruleset start : boolean; beat_entry : entry_t; beat_error : boolean do
 
-  ruleset victim : way_t do
+  ruleset victim : way_t; hold : boolean do
     rule "cycle, beat"
-      slot_owner != slot_replay & VictimOk(slot_owner, victim) & InvOk(start) & BeatOk(beat_entry, beat_error)
+      slot_owner != slot_replay & VictimOk(slot_owner, victim) & InvOk(start) & HoldOk(hold)
+      & BeatOk(beat_entry, beat_error) & EdgeOk()
     ==>
       in_beat_entry := beat_entry;
-      Clock(slot_owner, false, 0, victim, true, beat_error, start);
+      Clock(slot_owner, false, 0, victim, true, beat_error, start, hold);
       undefine in_beat_entry;
     end;
   end;
@@ -866,26 +986,22 @@ ruleset start : boolean; beat_entry : entry_t; beat_error : boolean do
   ruleset r : ray_t; request : request_index_t do
     rule "accept, beat"
       slot_owner = slot_scheduler & FirstIdle(r) & InvOk(start) & BeatOk(beat_entry, beat_error)
+      & EdgeOk()
     ==>
       in_ray := r;
       in_beat_entry := beat_entry;
-      Clock(slot_scheduler, true, request, 0, true, beat_error, start);
+      Clock(slot_scheduler, true, request, 0, true, beat_error, start, false);
       undefine in_ray;
       undefine in_beat_entry;
     end;
   end;
 
-  ruleset w : word_t do
-    rule "replay, beat"
-      slot_owner = slot_replay & (WordReady(w) | (HeadReady() & waiting[0] = w)) & InvOk(start)
-      & BeatOk(beat_entry, beat_error)
-    ==>
-      in_word := w;
-      in_beat_entry := beat_entry;
-      Clock(slot_replay, false, 0, 0, true, beat_error, start);
-      undefine in_word;
-      undefine in_beat_entry;
-    end;
+  rule "replay, beat"
+    slot_owner = slot_replay & InvOk(start) & BeatOk(beat_entry, beat_error) & EdgeOk()
+  ==>
+    in_beat_entry := beat_entry;
+    Clock(slot_replay, false, 0, 0, true, beat_error, start, false);
+    undefine in_beat_entry;
   end;
 
 end;
@@ -907,14 +1023,6 @@ invariant "waiter on a free entry"
   forall w : word_t do
     words[w].state != word_listed | entries[words[w].entry].state != entry_free
   end;
-
-invariant "pin without its entry"
-  forall s : set_t do forall w : way_t do
-    tags[s][w].pin = exists e : entry_t do
-      (entries[e].state = entry_filling | entries[e].state = entry_filled)
-      & SetOf(entries[e].line) = s & entries[e].way = w
-    end
-  end end;
 
 invariant "waiting list out of step with the park"
   forall w : word_t do
@@ -962,3 +1070,12 @@ cover "poisoned hit"
 
 cover "request accepted after an invalidation"
   INVALIDATION = 0 | exists r : ray_t do rays[r].state = ray_busy & rays[r].late end;
+
+cover "fill in the slot after a node"
+  stage0.kind = op_fill & stage1.kind = op_lookup & !IsTriangle(stage1);
+
+cover "replay held while a fill takes the slot"
+  replay_pending & stage0.kind = op_fill;
+
+cover "two lookups of one missing line in consecutive slots"
+  stage2.kind = op_lookup & !stage2.hit & stage1.kind = op_lookup & LineOf(stage1) = LineOf(stage2);
