@@ -7,6 +7,10 @@ came with a failing case worked through the plan, and the plan was fixed
 where a fix was needed. The last column names the test or run of this
 repository that covers the finding, and says so where none exists.
 
+The later change of the miss, fill and replay rules, listed in "Miss, fill
+and replay protocol", section "Changes to the rules", got the same review
+against those rules and the plan. Its findings start at R11 and are open.
+
 Every testbench case named below passes in sign-off's design and testbench
 checks on the committed testbench. The Murphi runs are those of
 ``make model``. Each of them breaks the rule of the fix on purpose and must
@@ -146,3 +150,54 @@ title.
        in the first whole sign-off. Its item on held values finds no reset
        or inserted enable that keeps one value in every mode, and no
        endpoint is unconstrained in either mode.
+   * - R11
+     - A triangle block can go unanswered for ever while every other
+       request is served. Block T has lines X and Y in neighbouring sets.
+       T waits on the entry of Y, whose read is issued at cycle a, and X is
+       not held. The L1 answers in order after 50 cycles. From a+10 the
+       scheduler sends four node requests to each of four new lines of Y's
+       set (4 KB apart), so their reads follow Y's and precede any later
+       read of X. Y returns at about a+50, T is read at the fill's edge 2
+       and replays at edge 3. Y hits, X misses, and T moves to a new entry
+       for X, whose read is issued at about a+56. The grant unpins Y. The
+       four new lines return from about a+62. Fills take the slot ahead of
+       replays, so each of the first three is still pinned by a waiter when
+       the fourth is filled, and the fourth fill takes the only unpinned
+       way, which holds Y unless an earlier fill took it. X returns at about
+       a+106 and T replays. X hits and Y misses, which is the starting state
+       with X and Y exchanged, and nothing bounds the rounds. "Miss, fill
+       and replay protocol", section "Findings", lists this as a known weak
+       point, and its models restart after a fixed number of requests.
+     - moderate
+     - Open. A bound needs the line that a waiting block already holds to
+       stay pinned, or both lines to be fetched in one round.
+     - None yet. Asked for: a directed case with this traffic and an L1 of
+       fixed latency that answers in order, which expects T answered
+       within a stated number of rounds, and a testbench check that every
+       accepted request is answered within a stated time.
+   * - R12
+     - Link reset. ``rst_n`` is also the reset of the AXI link and is
+       asserted asynchronously, while the core sees it through two
+       synchronizer flops and resets its flops synchronously. With an AR
+       waiting for ``axi_arready``, ``rst_n`` falls between edges t-1 and
+       t. The first stage samples it at t, the second at t+1, and the
+       register behind ``axi_arvalid`` clears at t+2, so ``axi_arvalid`` is
+       high for up to three cycles while the link is in reset. The AXI
+       specification requires a master to drive ARVALID low during reset,
+       and a slave in reset may drive ARREADY at any value. No line is lost,
+       because the core drops the read two edges later. The plan also gives
+       no minimum width for ``rst_n``. A pulse that falls between two edges
+       can reset an L1 with asynchronous reset while the core never sees
+       it, and the core then waits for ever on reads that the L1 has
+       dropped.
+     - minor
+     - Partly fixed. "Arnica-NFU interface", section "Clocks and resets",
+       requires each reset to stay asserted for four cycles of its clock,
+       which rules out the short pulse, and its section "Resets" states
+       that the valid outputs fall within three cycles of ``rst_n``
+       falling. The three cycles of ``axi_arvalid`` in reset stay open:
+       gating it with the raw ``rst_n`` would put an asynchronous path on
+       a port.
+     - None yet. Asked for: a case in ``test=reset`` that drops ``rst_n``
+       between two edges while an AR waits, with an assertion that
+       ``axi_arvalid`` is low in every cycle in which ``rst_n`` is low.
