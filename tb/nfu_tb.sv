@@ -7,6 +7,8 @@ module nfu_tb;
 
   localparam int CPC = 4;
   localparam int NODE_BEATS = (6 + CPC - 1) / CPC;
+  localparam int NODE_SLOTS = (NODE_BEATS > 2) ? NODE_BEATS : 2;
+  localparam int BLOCK_SLOTS = 2;
   localparam int NODE_CYCLES = 2;
   localparam int HIT_LATENCY = 8;
   localparam real CSR_PERIOD_NS = 4.0;
@@ -460,6 +462,7 @@ module nfu_tb;
   logic [3:0] fill_id_log [$];
   logic [33:0] ar_log [$];
   logic [3:0] inject_ids [$];
+  bit beat_on_ar;
   int rready_low;
   int rready_low_max;
 
@@ -589,6 +592,12 @@ module nfu_tb;
       end
       invalidation_watch();
       idle_invalidation_watch();
+    end
+
+    // send a beat with the ARID of a read in the first cycle that its AR is offered
+    if (beat_on_ar && !in_reset && axi_arvalid === 1'b1) begin
+      inject_ids.push_back(axi_arid);
+      beat_on_ar = 0;
     end
 
     r_channel(in_reset);
@@ -3048,11 +3057,18 @@ module nfu_tb;
       int flushes_before;
       int accepted;
       int ray;
+      int first;
       int set;
       int waited;
+      int gap;
+      int drops_expected;
       string order_name [2];
+      string early_name [3];
 
       order_name = '{"even line first", "odd line first"};
+      early_name = '{"a beat with the ARID in the first cycle of its AR",
+                     "a beat with the ARID in the cycle before axi_arready",
+                     "a beat for each of the 16 IDs while one AR waits and a second read is queued behind it"};
 
       // unknown IDs, first in the run so that only one ID has been issued
       test_begin();
@@ -3078,6 +3094,85 @@ module nfu_tb;
       check_counters("unknown IDs");
       test_end("cx_unknown_ids", $sformatf("second beat for ID %0d one cycle after its line returned, beat for ID %0d never issued, both dropped and counted",
                                             id, id + 4'd9));
+
+      // beat before the AR handshake
+      for (int round = 0; round < 3; round++) begin
+        test_begin();
+        ar_log.delete();
+        drops_before = cnt_drops;
+        l1_lat_min = 1;
+        l1_lat_max = 3;
+        l1_ar_stall = 1;
+        lines.delete();
+        lines.push_back(node_addr(new_tag(), 5 + 2 * round));
+        if (round == 2)
+          lines.push_back(node_addr(new_tag(), 6 + 2 * round));
+        if (round == 0)
+          beat_on_ar = 1;
+        foreach (lines[i])
+          send(lines[i], 0);
+        wait_until_accepted("misses with axi_arready low");
+
+        // wait for the AR to be offered
+        waited = 0;
+        while (!ar_waiting && !finished) begin
+          @(posedge clk);
+          waited++;
+          if (waited > READY_LIMIT) begin
+            fail("no AR offered for a miss");
+            break;
+          end
+        end
+        cycles(10);
+        if (round == 0 && (beat_on_ar || cnt_drops - drops_before != 1))
+          fail($sformatf("bench sent %0d beats in the first cycle of the AR, expected 1", cnt_drops - drops_before));
+
+        // Let axi_arready rise in the cycle after the beat, so that the beat is the last thing before the handshake.
+        if (round == 1) begin
+          inject_ids.push_back(ar_prev_id);
+          waited = 0;
+          while (cnt_drops == drops_before && !finished) begin
+            @(posedge clk);
+            waited++;
+            if (waited > READY_LIMIT) begin
+              fail($sformatf("early beat not taken with axi_rready %b", axi_rready));
+              break;
+            end
+          end
+          l1_ar_stall = 0;
+          @(posedge clk);
+          if (ar_log.size() != 1)
+            fail($sformatf("%0d ARs handshaken in the cycle after the early beat, expected 1", ar_log.size()));
+        end
+
+        if (round == 2) begin
+          for (int i = 0; i < 16; i++)
+            inject_ids.push_back(4'(i));
+          waited = 0;
+          while (inject_ids.size() > 0 && !finished) begin
+            @(posedge clk);
+            waited++;
+            if (waited > READY_LIMIT) begin
+              fail($sformatf("%0d of 16 beats not taken with axi_rready %b", inject_ids.size(), axi_rready));
+              inject_ids.delete();
+            end
+          end
+          cycles(2);
+        end
+        if (ar_log.size() != 0 && round != 1)
+          fail($sformatf("%0d ARs handshaken while axi_arready was held low", ar_log.size()));
+
+        l1_ar_stall = 0;
+        wait_idle("beat before the AR handshake");
+        drops_expected = (round == 2) ? 16 : 1;
+        if (cnt_drops - drops_before != drops_expected)
+          fail($sformatf("%0d beats dropped by the bench, expected %0d", cnt_drops - drops_before, drops_expected));
+        if (ar_log.size() != lines.size())
+          fail($sformatf("%0d reads for %0d lines", ar_log.size(), lines.size()));
+        check_counters("beat before the AR handshake");
+        test_end("cx_beat_before_handshake", $sformatf("%s, dropped and counted, each miss answered once from its own beat", early_name[round]));
+      end
+      l1_defaults();
 
       // fill with a full set pinned
       for (int round = 0; round < 2; round++) begin
@@ -3121,30 +3216,53 @@ module nfu_tb;
       end
 
       // one line, two requests
+      // Warm the even line of one block first, so that only its odd line misses.
       test_begin();
-      ar_log.delete();
       l1_lat_min = 2;
       l1_lat_max = 6;
-      addr = node_addr(new_tag(), 41);
-      send(addr, 0);
-      send(rebase(addr, 0), 0);
-      block = block_addr(new_tag(), 42);
+      block = block_addr(new_tag(), 40);
+      send({block_even(block), 6'd0}, 0);
+      wait_idle("even line of a block");
+      cycles(FILL_MARGIN + 4);
+      ar_log.delete();
+
+      // block with a cold odd line, then a node on that line
+      for (int round = 0; round < 2; round++) begin
+        if (round == 1)
+          block = block_addr(new_tag(), 42);
+        odd = {block[39:7], 1'b1, 6'(rand32())};
+        send_ray(block, 1, first);
+        send_ray(odd, 0, ray);
+        wait_idle("block then a node on its odd line");
+        gap = int'(flight[ray].accept_time - flight[first].accept_time);
+        if (gap != BLOCK_SLOTS)
+          fail($sformatf("node on the odd line accepted %0d cycles after the block, expected %0d", gap, BLOCK_SLOTS));
+      end
+
+      // two nodes on a cold line
+      addr = node_addr(new_tag(), 44);
+      send_ray(addr, 0, first);
+      send_ray(rebase(addr, 0), 0, ray);
+      wait_idle("two nodes on one line");
+      gap = int'(flight[ray].accept_time - flight[first].accept_time);
+      if (gap != NODE_SLOTS)
+        fail($sformatf("second node on a cold line accepted %0d cycles after the first, expected %0d", gap, NODE_SLOTS));
+
+      // node on a cold odd line, then its block
+      block = block_addr(new_tag(), 46);
       odd = {block[39:7], 1'b1, 6'(rand32())};
       send(odd, 0);
       send(block, 1);
-      wait_idle("one line, two requests");
-      block = block_addr(new_tag(), 44);
-      odd = {block[39:7], 1'b1, 6'(rand32())};
-      send(block, 1);
-      send(odd, 0);
-      wait_idle("one line, two requests");
-      if (ar_log.size() != 5)
-        fail($sformatf("%0d reads for 5 lines, each asked for twice in back-to-back slots", ar_log.size()));
+      wait_idle("node then the block of its line");
+
+      if (ar_log.size() != 6)
+        fail($sformatf("%0d reads for 6 lines", ar_log.size()));
       foreach (ar_log[i])
         if (reads_of(ar_log[i]) != 1)
           fail($sformatf("line %h read %0d times", ar_log[i], reads_of(ar_log[i])));
       check_counters("one line, two requests");
-      test_end("cx_one_line_two_requests", "two nodes on a cold line, a node then a block on its odd line, a block then a node on its odd line, one read each");
+      test_end("cx_one_line_two_requests", $sformatf("block then a node on its odd line %0d cycles later (even line warm, then cold), two nodes on a cold line %0d cycles apart, a node then the block of its line, one read each",
+                                                     BLOCK_SLOTS, NODE_SLOTS));
 
       // cold triangle, with its odd line already outstanding for a node
       for (int round = 0; round < 2; round++) begin
@@ -3726,6 +3844,7 @@ module nfu_tb;
     r_data = '0;
     r_resp = '0;
     ar_waiting = 0;
+    beat_on_ar = 0;
     cfg_now = CONFIG_RESET;
     cfg_alt = CONFIG_RESET;
     cfg_alt_on = 0;
