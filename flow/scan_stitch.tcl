@@ -195,10 +195,18 @@ proc stitch_chains {chains_file} {
           [$flop findITerm QN] connect $net
         }
       }
+      # Drive the scan output through a buffer of its own, placed at the port
       set out [$block findBTerm "scan_out\[$port\]"]
       set old [$out getNet]
       $out disconnect
-      $out connect $net
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "scan_out_buffer_$port"]
+      set out_net [odb::dbNet_create $block "scan_out_net_$port"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out_net
+      $out connect $out_net
+      set pin [lindex [$out getBPins] 0]
+      $buffer setLocation [[$pin getBBox] xMin] [[$block getCoreArea] yMin]
+      $buffer setPlacementStatus PLACED
       remove_unloaded $old
 
       note [format "chain %d %s %d" $port $clock [llength $flops]]
