@@ -27,7 +27,7 @@ STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) NUM_THREADS=$(NUM_THREADS) NETLIST=$(a
   $(if $(FLOW_HOOKS),FLOW_HOOKS=$(abspath $(FLOW_HOOKS)))
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 
-.PHONY: floorplan place early check-floorplan picture bumps ci signoff cts route finish gds FORCE
+.PHONY: floorplan place early check-floorplan picture bumps ci signoff cts groute route eco finish gds FORCE
 
 # Layout stages
 # A stage reruns only when the content of its inputs changes: the hash file beside each output is rewritten, and so
@@ -46,18 +46,23 @@ $(eval $(call stage,2_scan,$(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_CO
 $(eval $(call stage,3_grid,$(BUILD)/2_scan.odb flow/power_grid.tcl $(FLOW_COMMON),power_grid))
 $(eval $(call stage,4_place,$(BUILD)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) $(FLOW_COMMON),place))
 $(eval $(call stage,5_cts,$(BUILD)/4_place.odb flow/cts.tcl $(SDC_FILES) $(FLOW_COMMON),cts))
-$(eval $(call stage,6_route,$(BUILD)/5_cts.odb flow/route.tcl $(SDC_FILES) $(FLOW_COMMON),route))
-$(eval $(call stage,7_finish,$(BUILD)/6_route.odb flow/finish.tcl $(FLOW_COMMON),finish))
+$(eval $(call stage,6_groute,$(BUILD)/5_cts.odb flow/groute.tcl $(SDC_FILES) $(FLOW_COMMON),groute))
+$(eval $(call stage,7_route,$(BUILD)/6_groute.odb flow/route.tcl $(SDC_FILES) $(FLOW_COMMON),route))
+$(eval $(call stage,8_eco,$(BUILD)/7_route.odb flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),eco))
+$(eval $(call stage,9_finish,$(BUILD)/8_eco.odb flow/finish.tcl $(FLOW_COMMON),finish))
 
-$(BUILD)/3_grid.def: $(BUILD)/3_grid.odb
-$(BUILD)/4_place.def $(BUILD)/4_place.v: $(BUILD)/4_place.odb
-$(BUILD)/final.def: $(BUILD)/7_finish.odb
+# The stage writes these too. The empty recipes have make look at them again once the stage has run.
+$(BUILD)/3_grid.def: $(BUILD)/3_grid.odb ;
+$(BUILD)/4_place.def $(BUILD)/4_place.v: $(BUILD)/4_place.odb ;
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/9_finish.odb ;
 
 floorplan: $(BUILD)/3_grid.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
-route: $(BUILD)/6_route.odb
-finish: $(BUILD)/7_finish.odb
+groute: $(BUILD)/6_groute.odb
+route: $(BUILD)/7_route.odb
+eco: $(BUILD)/8_eco.odb
+finish: $(BUILD)/9_finish.odb
 gds: $(BUILD)/final.gds
 
 $(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
@@ -84,7 +89,7 @@ $(BUILD)/power_sources.toml: $(BUILD)/3_grid.def scripts/power_bumps.tcl
 
 # Continuous integration
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early
@@ -92,5 +97,16 @@ ci:
 	$(MAKE) eqcheck
 
 # Whole flow to GDS and sign-off
+# The project's own checks run after the sign-off command even when it fails, and make fails if either did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= $(NUM_THREADS)
+SIGNOFF_FLAGS ?=
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS)
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	if grep -qs '^checks:' $(MAKEFILE_LIST); then $(MAKE) checks || { [ $$status -ne 0 ] || status=1; }; \
+	else echo "signoff: the Makefile has no checks target, so the project's own checks did not run"; fi; \
+	exit $$status
+include scripts/checks.mk
+include model/model.mk
+include scripts/handoff.mk

@@ -8,23 +8,33 @@ set cell_lefs [lmap vt {L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt
 set macro_masters {fakeram_256x128 fakeram7_64x28 fakeregfile_64x64}
 set macro_lefs [lmap name $macro_masters { string cat $platform_dir/lef/$name.lef }]
 
-# Timing is closed at SS, so only the slow views are read. LVT is the base flavour and SLVT serves late paths.
-# Flops and clock gates stay LVT, so the SLVT sequential view is left out.
-set slow_libs [list $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
-foreach vt {LVT SLVT} {
-  lappend slow_libs $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  lappend slow_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  lappend slow_libs $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  lappend slow_libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+# Setup is closed at SS and hold at SS and FF, so each corner reads its own views. LVT is the base flavour
+# and SLVT serves late paths. Flops and clock gates stay LVT, so the SLVT sequential views are left out.
+# The memories have one view, which both corners read.
+set corner_names {slow fast}
+set corner_tags {slow SS fast FF}
+foreach {corner tag} $corner_tags {
+  set libs [list $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib]
+  foreach vt {LVT SLVT} {
+    lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  }
+  foreach name $macro_masters { lappend libs $lib_dir/$name.lib }
+  dict set corner_libs $corner $libs
 }
-foreach name $macro_masters { lappend slow_libs $lib_dir/$name.lib }
+set slow_libs [dict get $corner_libs slow]
 
 set site asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set top_module nfu
 
 # Floorplan
-# The outline follows from the netlist until the RTL is frozen. Then set frozen_core to {rows sites} to fix it.
+# The outline is fixed at RTL freeze to the one that the frozen netlist gave: 723 rows of 2,781 sites, a core of
+# 150.174 by 195.210 um at 46.02% starting utilization. The utilization and aspect below derived it, and the
+# placed-design check holds the layout to them.
+set frozen_core {723 2781}
 set target_utilization 0.46
 set aspect_ratio 1.3
 set core_margin_x 1.08
@@ -73,25 +83,34 @@ set synchronizer_pattern {*sync_stage*}
 
 # Power grid
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4 0.3}
-set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 0.256 21.6 2.0}
-set m8_strap {1.6 1.2 10.8 4.0}
-set m9_strap {1.6 1.2 10.8 4.0}
+# The sign-off drop analysis feeds each macro at its middle, so the straps over the 1 mW tag macros, which
+# stand in one column, set the drop. M8 and M9 carry no signals and are as dense as their pitch rule allows.
+set m5_strap {0.12 0.072 1.08 0.3}
+set m6_strap {0.288 0.096 2.16 0.513}
+set m7_strap {0.544 0.256 5.4 2.0}
+set m8_strap {1.6 1.0 5.4 4.0}
+set m9_strap {1.6 1.0 5.4 4.0}
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
 set bump_pitch 50.0
 
 # Placement
+# A port that meets anything but these cells gets a buffer of its own.
+set port_cell_pattern {^(BUF|INV|TIE)}
+set port_buffer BUFx4_ASAP7_75t_L
 set place_density 0.62
 set clock_wire_layer M5
 set route_adjustment 0.25
 
 # Clock tree
+# The skew bound covers the whole tree, repair included, and leaves room for routing within the 80 ps budget.
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew 60
+set clock_max_skew 50
+
+# Repair
+set setup_margin 10
 set hold_margin 10
 
 # Route
@@ -100,3 +119,11 @@ set fill_cells {}
 foreach vt {L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
+
+# ECO
+# A round runs when the extracted slack falls under a target, and repairs with its margin on top.
+set eco_rounds 2
+set eco_setup_target 5
+set eco_hold_target 5
+set eco_setup_margin 8
+set eco_hold_margin 8
