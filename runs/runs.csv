@@ -1,0 +1,8 @@
+date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization_pct,note
+2026-12-19,working tree,build/pd,route,27.0,0.0,12.7,0,0,,48,layout flow as found: slow corner only; sign-off setup +38.7 ps and hold -19.0 ps at FF on 518 endpoints (run place_to_gds)
+2026-12-20,working tree,build/pd,route,39.1,0.0,7.2,0,0,8266.7,50,hold repaired at SS and FF with the SS and FF libraries loaded; scan enable left free (run place_to_gds)
+2026-12-20,working tree,build/nfu,signoff,46.6,0.0,6.9,0,0,8266.7,49.8,first whole sign-off: FAIL on IR drop (5.62% VDD and 5.49% VSS at the tag memories) and 65 unbuffered ports; structure and crossings listing (run first_signoff)
+2026-12-20,working tree,build/pd,route,30.5,0.0,8.1,0,0,8408.4,50,625 port buffers before placement; sign-off electrical left scan_out[12] and scan_out[13] bare (run first_signoff)
+2026-12-20,working tree,build/pd,route,34.3,0.0,0.5,0,0,8303.9,50,grid densified from M5 to M9; routed clean in 38 s; scan outputs buffered at stitching (run power_grid)
+2026-12-20,working tree,build/pd,eco,34.3,0.0,10.2,0,0,8396.9,50,one ECO round on extracted wires for hold under 5 ps at FF: 1161 hold buffers and 271 resized cells, 2705 nets rerouted clean (run power_grid)
+2026-12-20,working tree,build/nfu,signoff,41.1,0.0,10.3,0,0,8396.9,50.3,second whole sign-off with --record: SIGNOFF PASS (28 passed) and the project's checks PASS; IR 1.61% VDD and 1.19% VSS (run signoff_pass)
