@@ -27,7 +27,7 @@ STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) NUM_THREADS=$(NUM_THREADS) NETLIST=$(a
   $(if $(FLOW_HOOKS),FLOW_HOOKS=$(abspath $(FLOW_HOOKS)))
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 
-.PHONY: floorplan place early check-floorplan picture bumps ci signoff cts groute route eco finish gds FORCE
+.PHONY: floorplan place early check-floorplan picture picture-final bumps ci signoff cts groute route eco finish gds FORCE
 
 # Layout stages
 # A stage reruns only when the content of its inputs changes: the hash file beside each output is rewritten, and so
@@ -80,6 +80,15 @@ picture: $(BUILD)/nfu.png
 
 $(BUILD)/nfu.png: $(BUILD)/4_place.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ \
+	  $(OPENROAD) -no_init -no_splash -no_settings -gui scripts/layout_picture.tcl
+
+# The README's picture of the final layout
+PICTURE_RESOLUTION ?= 0.5
+
+picture-final: $(BUILD)/nfu_final.png
+
+$(BUILD)/nfu_final.png: $(BUILD)/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(OPENROAD) -no_init -no_splash -no_settings -gui scripts/layout_picture.tcl
 
 bumps: $(BUILD)/power_sources.toml

@@ -55,13 +55,18 @@ change.
      - ``make clock-report``
      - Balancing of the top-level tree against the block's registers
    * - LEF
-     - not built yet
-     -
+     - ``build/nfu/handoff/nfu.lef``
+     - ``make handoff``
      - Outline, pins and obstructions for placement and routing
    * - Liberty, SS and FF
-     - not built yet
-     -
+     - ``build/nfu/handoff/nfu_ss.lib``, ``nfu_ff.lib``
+     - ``make handoff``
      - Top-level timing at the slow and fast corners
+   * - Standalone SDC and SPEF
+     - ``build/nfu/handoff/nfu.sdc``, ``nfu.spef``
+     - ``make handoff``
+     - The functional constraints without the sign-off procedures, and the
+       parasitics extracted with the kit's rules
 
 The GDS holds the routed block with the kit's cell layouts. The kit gives
 the nine memories as abstracts only, so they stay empty cells named after
@@ -71,17 +76,18 @@ router's extraction estimates the wire resistance from the wire sizes, so
 the clock report extracts the layout again with the kit's rules in an open
 tool. Use that extraction for flat timing.
 
-The SDC files read the port budget procedures of the sign-off installation,
-and each reads its two neighbours in ``constraints/``, so you need all four
-files and that installation to read them. The LEF and the Liberty views are
-not built by the Makefile yet. Each Liberty view must be written in a
-session with its corner alone, from an SDC without a driving cell on the
-clock port, so that the fast view carries the fast clock-to-output. The
-kit's SRAM models are typical-only, and every timing of a path through the
-macros is an estimate in all views.
+The SDC files in ``constraints/`` read the port budget procedures of the
+sign-off installation, and each reads its two neighbours, so you need all
+four files and that installation to read them. ``make handoff`` also writes
+``nfu.sdc``, which stands alone and gives the mean clock arrival in a
+comment. Each Liberty view is written in a session with its corner alone,
+from an SDC without a driving cell, so that the fast view carries the fast
+clock-to-output. The views include the block's own 5% derate (10% on the
+memories), so do not derate the block again at the top. The kit's SRAM
+models are typical-only, and every timing of a path through the macros is an
+estimate in all views.
 
-The die is 152.334 x 197.910 um in the first whole sign-off's layout. It
-follows the netlist until RTL freeze.
+The die is 152.334 x 197.910 um, fixed since RTL freeze.
 
 Clocks
 ------

@@ -554,7 +554,7 @@ area, measured on the scan-inserted netlist before placement. The floorplan
 stage (``flow/floorplan.tcl``) measures the synthesized netlist, adds the
 area that the scan flops will add, and sizes the core from it. The figures
 below are from its report (``1_floorplan.rpt``) in the first whole
-sign-off's layout. The outline is to be fixed at RTL freeze (see
+sign-off's layout. The outline is fixed since RTL freeze (see
 `RTL freeze`_).
 
 .. list-table:: Outline
@@ -721,7 +721,8 @@ neighbouring pins of one layer stand 144 to 192 nm apart on M4 and 128 to
 two. At CPC = 6 the edge would hold 2,430 pins, 34% of its tracks.
 
 The macros block only M1 to M4, so north pins may sit over the data macros
-on M5 and M7. The pin order along each edge is to be fixed at RTL freeze.
+on M5 and M7. The pin order along each edge follows from the fixed outline
+and the pin scripts, so it no longer moves.
 
 Power grid and IR drop
 ----------------------
@@ -905,18 +906,18 @@ request port (west edge)", allows one every two cycles.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. Until it is, the floorplan stage sizes the
-outline from each new netlist, and the macro positions, the channels and
-the pins follow from the outline. The following are to be fixed at RTL
-freeze:
+The RTL is frozen. Coverage reached the sign-off bars (lines and branches
+above 90%), and the RTL passed the whole sign-off. Before the freeze the
+floorplan stage sized the outline from each new netlist. It is now fixed:
 
-* the outline, by setting ``frozen_core`` to its rows and sites in
-  ``flow/settings.tcl`` (723 rows and 2,781 sites today), and by adding it
-  to the locked limits,
-* the macro positions that follow from it,
+* the outline, by ``frozen_core`` in ``flow/settings.tcl``, at 723 rows of
+  2,781 sites, a core of 150.174 by 195.210 um, 1.300 tall as wide, at
+  46.02% starting utilization,
+* the macro positions and the channels, which follow from the outline,
 * the pin order along each edge.
 
-Coverage joins the checks of CI at RTL freeze.
+Coverage runs in CI from the freeze on. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 Verification
 ------------

@@ -16,5 +16,9 @@ gui::set_display_controls "Blockages/Placement" visible true
 puts "picture: $::env(LAYOUT_PICTURE)"
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / 1000.0} }]
-save_image -area $area -resolution 0.25 $::env(LAYOUT_PICTURE)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -area $area -resolution $resolution $::env(LAYOUT_PICTURE)
 exit
