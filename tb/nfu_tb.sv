@@ -48,10 +48,34 @@ module nfu_tb;
   localparam int READY_LIMIT = 32;
   localparam int RREADY_LOW_LIMIT = 64;
 
+  // Every accepted request must be answered within a limit counted in cycles
+  // in which the L1 model neither holds its answers nor stalls AR. A request
+  // can wait behind every other park word, and under set conflicts a
+  // triangle block may need up to ROUND_TRIPS replays, each after a read,
+  // one after another. A round trip is the L1 latency bound of the test plus
+  // ROUND_TRIP_CYCLES of AR, fill, replay and output, so the limit is
+  // 64 x 5 x (latency + 32), 14,080 cycles at the default latency of 12 and
+  // 16,640 at 20.
+  localparam int PARK_WORDS = 64;
+  localparam int ROUND_TRIPS = 5;
+  localparam int ROUND_TRIP_CYCLES = 32;
+
   // An invalidation of an idle block sets its pending flag at one edge and
   // clears the lines at the next, and sched_ready follows one edge later, so
   // sched_ready is low for exactly two cycles.
   localparam int INVALIDATE_IDLE_LOW = 2;
+
+  // Cycles from the last answer to the flush, which waits for the outputs to drain
+  localparam int FLUSH_LIMIT = 40;
+
+  // Review cases R11 and R13. A round of R11 is one read of a line of block
+  // T. With a pin or a joint fetch T leaves by its second read, and one
+  // more read is allowed.
+  localparam int SET_PAIR_LATENCY = 20;
+  localparam int STREAM_LATENCY = 50;
+  localparam int STREAM_ROUNDS = 40;
+  localparam int STREAM_ROUND_LIMIT = 3;
+  localparam int STREAM_DELAYS [6] = '{10, 2, 6, 14, 18, 22};
   localparam int MAX_ERRORS = 20;
 
   localparam int ORDER_FIFO = 0;
@@ -499,6 +523,15 @@ module nfu_tb;
   longint inval_start_time;
   longint flush_time;
 
+  // Response time in cycles of L1 service
+  longint served_cycles;
+  longint served_at_accept [4096];
+  int response_limit_of [4096];
+  bit late_flag [4096];
+  int response_max;
+  int late_count;
+  bit late_reported;
+
   // Core reset tracking
   int core_reset_age;
   bit core_judged;
@@ -514,6 +547,8 @@ module nfu_tb;
     if (finished)
       return;
     finished = 1;
+    $display("response time: longest %0d cycles of L1 service, %0d requests over their limit",
+             response_max, late_count);
     $display("summary: test=%s errors=%0d requests=%0d answered=%0d reads=%0d error_beats=%0d drops=%0d cycles=%0d",
              test_name, errors, total_requests, answered, total_reads, total_error_beats, total_drops, now);
     if (errors == 0)
@@ -536,6 +571,7 @@ module nfu_tb;
 
   function automatic void test_begin();
     test_errors_at_start = errors;
+    late_reported = 0;
   endfunction
 
   function automatic void test_end(string name, string detail);
@@ -576,6 +612,10 @@ module nfu_tb;
     end
     in_reset = (core_reset_age >= 0);
     reset_held = (core_reset_age >= RESET_EDGES);
+    if (!in_reset && !l1_hold && !l1_ar_stall && !hold_one)
+      served_cycles++;
+    if (now % 32 == 0)
+      response_watch();
 
     if (core_judged) begin
       if (reset_held) begin
@@ -658,7 +698,34 @@ module nfu_tb;
     end
   endfunction
 
+  function automatic int response_limit();
+    return PARK_WORDS * ROUND_TRIPS * (l1_lat_max + ROUND_TRIP_CYCLES);
+  endfunction
+
+  // Flag a request once, at the answer or while it still waits
+  function automatic void response_check(int ray);
+    int served;
+    served = int'(served_cycles - served_at_accept[ray]);
+    if (served > response_max)
+      response_max = served;
+    if (served > response_limit_of[ray] && !late_flag[ray]) begin
+      late_flag[ray] = 1;
+      late_count++;
+      if (!late_reported)
+        fail($sformatf("ray %0d, accepted @%0d, not answered within %0d cycles of L1 service",
+                       ray, flight[ray].accept_time, response_limit_of[ray]));
+      late_reported = 1;
+    end
+  endfunction
+
+  function automatic void response_watch();
+    for (int r = 0; r < 4096; r++)
+      if (in_flight[r])
+        response_check(r);
+  endfunction
+
   function automatic void retire(int ray);
+    response_check(ray);
     in_flight[ray] = 0;
     ray_reserved[ray] = 0;
     inflight_count--;
@@ -1195,6 +1262,9 @@ module nfu_tb;
       f.data_known = 0;
       flight[ray] = f;
       in_flight[ray] = 1;
+      served_at_accept[ray] = served_cycles;
+      response_limit_of[ray] = response_limit();
+      late_flag[ray] = 0;
       inflight_count++;
       cnt_requests++;
       total_requests++;
@@ -2633,6 +2703,127 @@ module nfu_tb;
       check_counters("after the core reset sweep");
       test_end("core_reset_during_read", $sformatf("core reset 0 to 27 ns into a REQUESTS read: %0d zero, %0d old value (reset at most %.2f ns before csr_ack), %0d after csr_ack",
                                                    zeroed, stale, stale_ns, late));
+
+      register_reset_during_crossing();
+    endtask
+
+    // Register reset alone while an INVALIDATE write crosses to a core that
+    // cannot drain, followed at once by a CONFIG write and reads. The cut
+    // write is abandoned, and the specification leaves open whether it takes
+    // effect, so both are taken unless csr_ack rose for it.
+    static task automatic register_reset_during_crossing();
+      logic [31:0] value;
+      logic [6:0] config_new;
+      real phases [3];
+      real req_ns;
+      real fall_ns;
+      bit ok;
+      bit taken;
+      int completed;
+      int acked;
+      int pending;
+      int dropped;
+      int flushes_before;
+      int unsigned reads_before;
+
+      test_begin();
+      l1_defaults();
+      completed = 0;
+      acked = 0;
+      pending = 0;
+      dropped = 0;
+      phases = '{0.3, 1.7, 3.1};
+      for (int offset = 0; offset <= 12; offset++)
+        foreach (phases[p]) begin
+          config_new = {3'(offset % 7 + 1), 4'(15 - offset - p)};
+
+          // hold a read in every entry
+          l1_hold = 1;
+          for (int i = 0; i < 16; i++)
+            send(node_addr(new_tag(), (4 * i + offset + p) % 64), 0);
+          wait_until_accepted("misses before the INVALIDATE");
+          wait_outstanding("misses before the INVALIDATE", 16);
+          cycles(20);
+
+          // INVALIDATE cut by a register reset of five csr_clk cycles
+          invalidate_begin();
+          flushes_before = flushes;
+          fork
+            csr_access(1, REG_CONTROL, 32'd1, value, ok);
+            begin
+              @(posedge csr_req);
+              req_ns = $realtime;
+              #(offset * CSR_PERIOD_NS + phases[p]);
+              csr_rst_n = 1'b0;
+              fall_ns = $realtime;
+              cfg_alt = cfg_now;
+              cfg_alt_on = 1;
+              cfg_now = CONFIG_RESET;
+              while (csr_owner)
+                @(posedge csr_clk);
+
+              // queue the CONFIG write in reset, so that csr_req rises in the first cycle after it
+              csr_owner = 1;
+              csr_cmd_write = 1;
+              csr_cmd_addr = REG_CONFIG;
+              csr_cmd_wdata = 32'hFFFF_FF00 | 32'(config_new);
+              csr_cmd_done = 0;
+              csr_cmd_valid = 1;
+              cfg_alt = CONFIG_RESET;
+              cfg_now = config_new;
+              @(posedge csr_clk);
+              while ($realtime < fall_ns + 4.5 * CSR_PERIOD_NS)
+                @(posedge csr_clk);
+              #1.0;
+              taken = csr_ack_rise_ns > req_ns;
+              csr_rst_n = 1'b1;
+              while (!csr_cmd_done && !finished)
+                @(posedge csr_clk);
+              csr_cmd_valid = 0;
+              csr_owner = 0;
+              if (csr_abandoned)
+                fail($sformatf("offset %0d.%0d: CONFIG write after the register reset was abandoned", offset, p));
+              cfg_alt_on = 0;
+            end
+          join
+          completed += int'(ok);
+          acked += int'(taken);
+          if (ok && !taken)
+            fail($sformatf("offset %0d.%0d: INVALIDATE write completed with no csr_ack seen", offset, p));
+
+          // reads right after the write, with the L1 still holding
+          csr_expect(REG_CONFIG, 32'(config_new), 32'hFFFF_FFFF, $sformatf("offset %0d.%0d: CONFIG after the register reset", offset, p));
+          csr_expect(REG_REQUESTS, cnt_requests, 32'hFFFF_FFFF, $sformatf("offset %0d.%0d: REQUESTS after the register reset", offset, p));
+          csr_read(REG_STATUS, value);
+          if (value[22:16] !== 7'(inflight_count) || value[12:8] !== 5'd16 || (taken && value[0] !== 1'b1))
+            fail($sformatf("offset %0d.%0d: STATUS %h after the register reset, expected %0d park words, 16 entries%s",
+                           offset, p, value, inflight_count, taken ? " and INVALIDATE_BUSY" : ""));
+          if (!taken) begin
+            pending += int'(value[0] === 1'b1);
+            dropped += int'(value[0] === 1'b0);
+          end
+
+          // repeat the INVALIDATE, which adds nothing to one that is pending, then release the L1
+          csr_write_reg(REG_CONTROL, 32'd1);
+          csr_expect(REG_STATUS, 32'd1, 32'd1, $sformatf("offset %0d.%0d: INVALIDATE_BUSY after the INVALIDATE is repeated", offset, p));
+          inval_state = 2;
+          l1_hold = 0;
+          wait_idle($sformatf("offset %0d.%0d: release after the register reset", offset, p));
+          for (int i = 0; i < FLUSH_LIMIT && inval_state != 0; i++)
+            @(posedge clk);
+          if (inval_state != 0 || flushes - flushes_before != 1)
+            fail($sformatf("offset %0d.%0d: %0d flushes after the INVALIDATE, expected 1", offset, p, flushes - flushes_before));
+
+          // a miss after the write carries the new ARCACHE and ARPROT
+          reads_before = cnt_reads;
+          send(node_addr(new_tag(), offset), 0);
+          wait_idle($sformatf("offset %0d.%0d: miss after the CONFIG write", offset, p));
+          if (cnt_reads != reads_before + 1)
+            fail($sformatf("offset %0d.%0d: %0d reads for one miss after the CONFIG write", offset, p, cnt_reads - reads_before));
+          check_counters($sformatf("offset %0d.%0d: after the register reset", offset, p));
+        end
+      test_end("csr_reset_during_crossing", $sformatf("register reset 0 to 12 csr_clk cycles after csr_req of an INVALIDATE, at 3 phases: %0d acknowledged (%0d of them completed), %0d cut and pending, %0d cut and dropped, CONFIG written in the first cycle after",
+                                                      acked, completed, pending, dropped));
     endtask
 
     // Move the tree of every pairing away from a line that was used
@@ -3745,6 +3936,194 @@ module nfu_tb;
       check_counters("R4");
       test_end("r4_park_full", $sformatf("%0d requests parked on 24 lines (one in three a block), six more held off by sched_ready, 150 more while the fills run",
                                          parked));
+
+      for (int round = 0; round < 2; round++)
+        block_set_pair(round == 1);
+      foreach (STREAM_DELAYS[i])
+        block_against_node_stream(STREAM_DELAYS[i]);
+    endtask
+
+    // Every ray of the list answered, within limit cycles
+    static task automatic wait_rays(input int rays [$], input int limit, output int waited, output int left);
+      waited = 0;
+      left = rays.size();
+      while (!finished && left > 0 && waited < limit) begin
+        @(posedge clk);
+        waited++;
+        left = 0;
+        foreach (rays[i])
+          left += int'(ray_reserved[rays[i]]);
+      end
+    endtask
+
+    // Drop whatever is stuck, so that the next case starts from an empty block
+    static task automatic recover_by_core_reset();
+      l1_hold = 0;
+      core_reset_pulse(8);
+      cycles(READY_LIMIT);
+    endtask
+
+    // R11 on one pair of sets: 48 cold blocks 4 KB apart wait for entries
+    // behind 16 held node misses, and the L1 then answers with a fixed latency.
+    static task automatic block_set_pair(input bit random_order);
+      int rays [$];
+      int ray;
+      int set;
+      int waited;
+      int left;
+      int blocks_left;
+      int bound;
+      int unsigned reads_before;
+      int unsigned reads_late;
+      int flushes_before;
+
+      test_begin();
+      l1_defaults();
+      l1_lat_min = SET_PAIR_LATENCY;
+      l1_lat_max = SET_PAIR_LATENCY;
+      l1_order = random_order ? ORDER_RANDOM : ORDER_FIFO;
+      l1_hold = 1;
+      set = random_order ? 52 : 40;
+
+      // fill every entry with a node miss outside the pair
+      for (int i = 0; i < 16; i++) begin
+        send_ray(node_addr(new_tag(), 2 * i + 1), 0, ray);
+        rays.push_back(ray);
+      end
+      wait_until_accepted("R13 node misses");
+      wait_outstanding("R13 node misses", 16);
+
+      // 48 blocks whose even lines share one set and odd lines the next
+      for (int i = 0; i < 48; i++) begin
+        send_ray(block_addr(new_tag(), set), 1, ray);
+        rays.push_back(ray);
+      end
+      wait_until_accepted("R13 blocks");
+      cycles(40);
+      if (outstanding != 16 || inflight_count != 64)
+        fail($sformatf("R13: %0d reads outstanding and %0d requests in flight before the release, expected 16 and 64", outstanding, inflight_count));
+      check_status("R13: STATUS before the release", 16, 64);
+
+      // the response limit, counted from the release
+      bound = response_limit();
+      flushes_before = flushes;
+      reads_before = cnt_reads;
+      l1_hold = 0;
+      if (random_order) begin
+        // invalidate while the blocks still wait
+        cycles(100);
+        invalidate_begin();
+        csr_write_reg(REG_CONTROL, 32'd1);
+        inval_state = 2;
+      end
+      wait_rays(rays, bound, waited, left);
+      blocks_left = 0;
+      foreach (rays[i])
+        if (i >= 16)
+          blocks_left += int'(ray_reserved[rays[i]]);
+      $display("  R13 %s: %0d of 48 blocks and %0d of 16 nodes answered %0d cycles after the release, %0d reads",
+               random_order ? "random order" : "in order", 48 - blocks_left, 16 - (left - blocks_left), waited, cnt_reads - reads_before);
+
+      if (left > 0) begin
+        reads_late = cnt_reads;
+        cycles(1000);
+        reads_late = cnt_reads - reads_late;
+        fail($sformatf("R13: %0d of 64 requests (%0d blocks) not answered within %0d cycles of the release, %0d reads since it, %0d in the last 1000 cycles",
+                       left, blocks_left, bound, cnt_reads - reads_before, reads_late));
+        if (inval_state != 0)
+          fail("R13: the invalidation did not complete");
+        recover_by_core_reset();
+      end else begin
+        wait_idle("R13 release");
+        if (random_order) begin
+          for (int i = 0; i < FLUSH_LIMIT && inval_state != 0; i++)
+            @(posedge clk);
+          if (flushes - flushes_before != 1)
+            fail($sformatf("R13: %0d flushes after an INVALIDATE, expected 1", flushes - flushes_before));
+        end else begin
+          invalidate_idle();
+        end
+        check_counters("R13");
+      end
+      test_end("r13_triangle_set_pair", $sformatf("16 node misses held, 48 blocks on sets %0d and %0d, L1 latency %0d %s, answered within %0d cycles",
+                                                  set, set + 1, SET_PAIR_LATENCY,
+                                                  random_order ? "in random order, INVALIDATE 100 cycles after the release" : "in order, INVALIDATE after",
+                                                  bound));
+    endtask
+
+    // Four node requests to each of four new lines of one set
+    static task automatic node_stream(input int set);
+      logic [39:0] lines [4];
+      foreach (lines[i])
+        lines[i] = node_addr(new_tag(), set);
+      for (int k = 0; k < 4; k++)
+        foreach (lines[i])
+          send(rebase(lines[i], 0), 0);
+    endtask
+
+    // R11: block T waits for one line while node streams keep evicting the other
+    static task automatic block_against_node_stream(input int delay);
+      logic [39:0] block;
+      logic [33:0] even;
+      logic [33:0] odd;
+      logic [33:0] target;
+      int t_ray;
+      int set;
+      int seen;
+      int rounds;
+      int waited;
+      bit found;
+
+      test_begin();
+      l1_defaults();
+      l1_lat_min = STREAM_LATENCY;
+      l1_lat_max = STREAM_LATENCY;
+      l1_order = ORDER_FIFO;
+      set = (20 + delay) % 64;
+      block = block_addr(new_tag(), set);
+      even = block_even(block);
+      odd = even | 34'd1;
+
+      // T hits its even line and waits for its odd line, and a stream
+      // evicts the even line before the odd line returns
+      send({even, 6'(rand32())}, 0);
+      wait_idle("R11 even line");
+      cycles(FILL_MARGIN + 4);
+      node_stream(set);
+      send_ray(block, 1, t_ray);
+      seen = ar_log.size();
+
+      // At each read of a line of T, send a stream to that line's set a few cycles later
+      rounds = 0;
+      while (!finished && ray_reserved[t_ray] && rounds < STREAM_ROUNDS) begin
+        found = 0;
+        waited = 0;
+        while (!finished && !found && ray_reserved[t_ray] && waited < 400) begin
+          @(posedge clk);
+          waited++;
+          for (; seen < ar_log.size(); seen++)
+            if (ar_log[seen] == even || ar_log[seen] == odd) begin
+              found = 1;
+              target = ar_log[seen];
+            end
+        end
+        if (!found)
+          break;
+        rounds++;
+        $display("  R11 round %0d: read of the %s line of T @%0d", rounds, target[0] ? "odd" : "even", now);
+        cycles(delay);
+        node_stream(int'(target[5:0]));
+      end
+
+      if (ray_reserved[t_ray])
+        fail($sformatf("R11: block T not answered after %0d rounds of node streams", rounds));
+      else if (rounds > STREAM_ROUND_LIMIT)
+        fail($sformatf("R11: block T answered after %0d rounds, expected at most %0d", rounds, STREAM_ROUND_LIMIT));
+      wait_answered("R11 block T after the streams stop", t_ray, 4000);
+      wait_idle("R11 streams");
+      check_counters("R11");
+      test_end("r11_triangle_against_node_stream", $sformatf("block on sets %0d and %0d, L1 in order at latency %0d, %0d rounds of 16 nodes on four new lines, %0d cycles after each read of T",
+                                                             set, set + 1, STREAM_LATENCY, rounds, delay));
     endtask
 
   endclass
@@ -3856,6 +4235,15 @@ module nfu_tb;
     ready_before = 1'b0;
     inval_start_time = 0;
     flush_time = 0;
+    served_cycles = 0;
+    response_max = 0;
+    late_count = 0;
+    late_reported = 0;
+    for (int r = 0; r < 4096; r++) begin
+      served_at_accept[r] = 0;
+      response_limit_of[r] = 0;
+      late_flag[r] = 0;
+    end
     core_reset_age = -1;
     core_judged = 0;
     box_open = 0;
