@@ -521,6 +521,12 @@ Where requests meet on one address or resource, the outcome is:
    * - More than four lines of one set are in use
      - Lines are evicted and read again. Every request is still answered
        once, with its own line's data.
+   * - Triangle blocks compete with other traffic for the sets of their
+       lines
+     - Every block is answered once. A block can find one line and miss the
+       other several times, but the parked blocks take turns to keep the
+       line that they have found until the other arrives, so each is
+       answered within a bounded number of its own replays.
    * - An invalidation arrives with requests in flight
      - They are all answered, from the cache as it was, before the
        invalidation takes effect.
@@ -560,7 +566,13 @@ While the register domain is in reset, ``csr_ack`` is 0 and ``CONFIG`` returns
 to its reset value. The core keeps running and reloads its copy of
 ``CONFIG`` when the register reset ends, before the first access is served.
 An access in progress is abandoned, and you must repeat it once the reset has
-ended. An access that needs the core and is running when the core is reset
+ended. An abandoned write of ``CONTROL`` may or may not have started an
+invalidation, and an abandoned write of ``CONFIG`` is lost, since the register
+returns to its reset value. The core answers every request of the crossing
+within a few core cycles, whatever the cache is doing, so a register reset of
+at least four ``csr_clk`` cycles outlasts any handshake in progress, and the
+first access after it is never completed by an answer that belongs to an
+access from before it. An access that needs the core and is running when the core is reset
 completes with zero read data. The register domain learns of a core reset
 through a two-stage synchronizer, so a core reset that begins less than about
 three ``csr_clk`` cycles before ``csr_ack`` rises may leave the value read

@@ -33,8 +33,13 @@ Terms
    * - waiting list
      - the first-in, first-out queue of words that wait for a free entry
    * - pinned way
-     - a way named by an entry in state filling or filled, which is never
-       chosen as a victim
+     - a way named by an entry in state filling or filled, or the held way,
+       which is never chosen as a victim
+   * - turn
+     - the park word whose triangle request may hold a line
+   * - held way
+     - the way of the line that the triangle at the turn has found while
+       its other line misses
 
 ``NODE_SLOTS`` is max(2, ceil(6/CPC)), two for three to six children per
 cycle and three for two, because the dequantizer holds the line register for
@@ -125,7 +130,8 @@ The slot at an edge is given by these rules, in order:
    and ``sched_valid`` is high. When ``sched_ready`` was high and
    ``sched_valid`` is low, the slot stays empty.
 #. The fill at the head of the fill buffer, when its set has at least one
-   unpinned way.
+   unpinned way and is not held off by the triangle at the turn (see
+   "Held line").
 #. The replay whose word the park holds, when no frame is open.
 #. Otherwise the slot stays empty.
 
@@ -153,8 +159,9 @@ replay that becomes ready while ``sched_ready`` is high waits one cycle.
 Fills and pins
 --------------
 
-A way is pinned while an entry in state filling or filled names it. The pins
-are derived from the entries' states and ways, and no flop holds them. The
+A way is pinned while an entry in state filling or filled names it, and
+while it is the held way. The pins of the entries are derived from their
+states and ways, and no flop holds them. The
 victim is chosen in the cycle in which the fill is given the slot. An
 unpinned invalid way is taken first, then the pseudo-LRU way among the
 unpinned ways. A pinned way is never a victim, even while it is still
@@ -260,6 +267,59 @@ hit, merges into the entry that its line has meanwhile got, or allocates the
 free entry. Any other replay that misses again is handled by the miss table
 like a new request and keeps its word.
 
+Held line
+---------
+
+A triangle block leaves only when both of its lines hit in one pair of
+slots, but it waits on one entry at a time. While it waits for one line,
+traffic to the set of the other can evict that line, and the block can then
+miss each line in turn, round after round. One triangle at a time is
+therefore allowed to hold the line that it has found:
+
+#. A turn steps over the 64 park words. It rests on a word while that word
+   holds a parked triangle request, and otherwise moves on by one word each
+   cycle. A word holds a parked triangle request from the edge 2 at which
+   the new request writes it until the edge 2 at which its replay leaves.
+#. Whether a replay is that of the triangle at the turn is decided once,
+   at the grant of its even line, and the replay carries the decision
+   through the pipeline. A turn that reaches the word while the replay is
+   in the pipeline takes effect at the next replay.
+#. When a replay of the triangle at the turn finds one of its lines and
+   misses the other, the way of the line found becomes the held way. The
+   hold is registered at the edge 2 of the odd line, at which the pair is
+   decided, and lasts until the word is freed. At most one way is held, and
+   a later replay of the same triangle always finds the held line, so the
+   hold is never replaced.
+#. From the edge 0 of the even line of that replay to the edge 2 of its odd
+   line, no fill is given the slot if its set is one of the block's two
+   sets, whichever line of the fill buffer it is. A fill granted in that
+   window chooses its victim before the hold is registered and could take
+   the line that the replay has just found. A fill held off in this way is
+   treated like a fill whose set has no unpinned way, so it does not hold
+   ``sched_ready`` low.
+
+The triangle then waits for its other line like any replay that misses. It
+merges, allocates as the head of the waiting list, or joins the tail of the
+waiting list. When that line's entry is filled, the line is pinned until the
+triangle's replay is granted, and the held line is still in its way, so the
+replay finds both lines and leaves. The triangle at the turn is thus
+answered within five of its own replays. With all entries busy these are one
+that misses both lines and joins the waiting list, one as its head that
+allocates the first line, one that finds the first line and joins the
+waiting list for the second, one as its head that allocates the second, and
+one that finds both. Without the waiting list it takes three. The time
+between the replays depends on the L1's latency and on up to 63 words ahead
+on the waiting list. The turn reaches every parked triangle after at most 63
+other triangles have been answered, plus one cycle for each word that it
+passes. An RTL assertion checks that the replay of
+the triangle at the turn finds the held line in the held way.
+
+The hold adds at most one pinned way to one set, and the other pins of that
+set are released by replays that do not wait for any fill. A fill therefore
+always finds an unpinned way once the filled entries of its set have
+replayed, as before. The hold costs no cycle to a hit, and a fill held off
+by rule 3 waits at most two cycles.
+
 Error responses and unknown IDs
 -------------------------------
 
@@ -358,6 +418,11 @@ settle them as follows, and the models check the result.
    * - when a triangle leaves
      - Only when both lines hit in one pair of slots, with ``err`` on both
        beats if either line is poisoned.
+   * - progress of a triangle under set conflicts
+     - One triangle at a time, chosen by a turn over the park words, holds
+       the line that it has found until it leaves (see "Held line"). A hold
+       for every parked triangle could pin all four ways of a set with
+       holds that wait on fills to that set.
    * - error response on the odd line of a triangle parked on its even line
      - The line is filled poisoned with no waiter. The triangle leaves with
        ``err`` if it finds the line still held when it replays, and fetches

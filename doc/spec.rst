@@ -219,6 +219,13 @@ flight by at least one. The park therefore cannot overflow, and hits are
 still accepted with 16 misses outstanding. A line is never held in two ways,
 and an RTL assertion in the tag compare checks it.
 
+A triangle block leaves only when both of its lines hit in one replay, so
+traffic to the set of one line can evict it while the block waits for the
+other. One parked block at a time, chosen by a turn that steps over the park
+words, keeps the line that it has found pinned until it leaves. Each block
+is therefore answered within five of its own replays once the turn reaches
+it, and the turn reaches every parked block after at most 63 others.
+
 The rules cycle by cycle, including slot arbitration, pins, error responses
 and invalidation, are given in "Miss, fill and replay protocol", sections
 "Lookup pipeline" to "Invalidation". The two Murphi models that check them
@@ -400,8 +407,19 @@ accepts a transfer.
 Data crosses between the domains by a four-phase request and acknowledge
 handshake. Only the request and the acknowledge pass two-flop synchronizers
 (``nfu_sync``). The data is held stable from before the request until after
-the acknowledge and needs no synchronizer. Each crossing path, and the path
-from each reset pin to its synchronizer, is bounded to one core period
+the acknowledge and needs no synchronizer. The core acknowledges a request
+two cycles after its synchronizer shows it and drops the acknowledge as soon
+as the synchronized request falls, whatever the cache is doing. An
+invalidation is carried out after its acknowledge, and ``INVALIDATE_BUSY``
+shows it. After a request falls, the core's side of the handshake is
+therefore idle within about five core cycles (under 5 ns). A register-domain
+reset keeps the request low for at least four ``csr_clk`` cycles (16 ns),
+and the register side then raises no request until its synchronized
+acknowledge is low, so no acknowledge from before the reset can complete an
+access after it. The argument needs five core cycles to fit well inside four
+``csr_clk`` cycles, which the specified clocks (889 ps and 4 ns) meet with a
+wide margin. Each crossing path, and the path from each reset pin to its
+synchronizer, is bounded to one core period
 (889 ps) with ``set_max_delay -ignore_clock_latency`` and has no hold check.
 No clock group or full false path is set between the clocks, because that
 would remove the bound that sign-off checks. Synchronizer stages stay

@@ -148,6 +148,11 @@ module nfu #(
   logic        tag_clear;
   logic [33:0] fill_line;
   logic [3:0]  fill_pins;
+  logic [3:0]  hold_pins;
+  logic [3:0]  victim_pins;
+
+  // Pin the ways of filling and filled entries and the held way
+  assign victim_pins = fill_pins | hold_pins;
 
   nfu_tag u_tag (
     .clk           (clk),
@@ -167,7 +172,7 @@ module nfu #(
     .touch_set     (tag_touch_set),
     .touch_way     (tag_touch_way),
     .victim_set    (fill_line[5:0]),
-    .victim_pins   (fill_pins),
+    .victim_pins   (victim_pins),
     .victim_found  (victim_found),
     .victim_way    (victim_way),
     .victim_take   (victim_take),
@@ -260,6 +265,7 @@ module nfu #(
 
   // Park
   logic [5:0]  spare_word;
+  logic [5:0]  turn_word;
   logic        park;
   logic        park_new;
   logic        park_wait;
@@ -287,6 +293,7 @@ module nfu #(
     .rst                 (rst),
     .spare_word          (spare_word),
     .free_words          (free_words),
+    .turn_word           (turn_word),
     .park                (park),
     .park_new            (park_new),
     .park_wait           (park_wait),
@@ -351,6 +358,7 @@ module nfu #(
     .victim_found        (victim_found),
     .victim_way          (victim_way),
     .victim_take         (victim_take),
+    .hold_pins           (hold_pins),
     .tag_clear           (tag_clear),
     .data_access         (data_access),
     .data_write          (data_write),
@@ -380,6 +388,7 @@ module nfu #(
     .mshr_idle           (mshr_idle),
     .spare_word          (spare_word),
     .free_words          (free_words),
+    .turn_word           (turn_word),
     .park                (park),
     .park_new            (park_new),
     .park_wait           (park_wait),

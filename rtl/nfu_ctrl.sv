@@ -32,6 +32,7 @@ module nfu_ctrl #(
   input  logic         victim_found,
   input  logic [1:0]   victim_way,
   output logic         victim_take,
+  output logic [3:0]   hold_pins,
   output logic         tag_clear,
 
   // Data array
@@ -69,6 +70,7 @@ module nfu_ctrl #(
   // Park
   input  logic [5:0]   spare_word,
   input  logic [6:0]   free_words,
+  input  logic [5:0]   turn_word,
   output logic         park,
   output logic         park_new,
   output logic         park_wait,
@@ -110,6 +112,7 @@ module nfu_ctrl #(
   logic        s0_wait;
   logic        s0_tri;
   logic        s0_half;
+  logic        s0_turn;
   logic [11:0] s0_ray;
   logic [33:0] s0_line;
   logic [5:0]  s0_word;
@@ -125,6 +128,7 @@ module nfu_ctrl #(
   logic        s1_wait;
   logic        s1_tri;
   logic        s1_half;
+  logic        s1_turn;
   logic [11:0] s1_ray;
   logic [33:0] s1_line;
   logic [5:0]  s1_word;
@@ -139,6 +143,7 @@ module nfu_ctrl #(
   logic        s2_odd;
   logic        s2_even_hit;
   logic        s2_even_parked;
+  logic [1:0]  s2_even_way;
   logic [7:0]  s2_address;
   logic [11:0] s2_ray;
   logic        s2_err;
@@ -154,6 +159,7 @@ module nfu_ctrl #(
   logic       odd_next;
   logic       accept;
   logic       fill_wanted;
+  logic       fill_held_off;
   logic       fill_go;
   logic       replay_go;
   logic [1:0] frame_wait;
@@ -165,7 +171,9 @@ module nfu_ctrl #(
   always_comb begin
     odd_next = s0_valid & ~s0_fill & s0_tri & ~s0_half;
     accept = sched_valid & sched_ready;
-    fill_wanted = fill_ready & victim_found;
+    fill_held_off = (s0_valid & s0_turn & (fill_line[5:1] == s0_line[5:1]))
+                  | (s1_valid & s1_turn & (fill_line[5:1] == s1_line[5:1]));
+    fill_wanted = fill_ready & victim_found & ~fill_held_off;
     fill_go = fill_wanted & ~odd_next & ~sched_ready;
     replay_go = replay_valid & ~odd_next & ~sched_ready & ~fill_go & (frame_wait == 2'd0);
     frame_start = accept | replay_go;
@@ -232,6 +240,7 @@ module nfu_ctrl #(
       s0_wait <= 1'b0;
       s0_tri <= 1'b0;
       s0_half <= 1'b0;
+      s0_turn <= 1'b0;
     end else if (odd_next) begin
       s0_half <= 1'b1;
     end else if (accept) begin
@@ -241,6 +250,7 @@ module nfu_ctrl #(
       s0_wait <= 1'b0;
       s0_tri <= sched_is_tri;
       s0_half <= 1'b0;
+      s0_turn <= 1'b0;
     end else if (fill_go) begin
       s0_valid <= 1'b1;
       s0_fill <= 1'b1;
@@ -248,6 +258,7 @@ module nfu_ctrl #(
       s0_wait <= 1'b0;
       s0_tri <= 1'b0;
       s0_half <= 1'b0;
+      s0_turn <= 1'b0;
     end else if (replay_go) begin
       s0_valid <= 1'b1;
       s0_fill <= 1'b0;
@@ -255,6 +266,7 @@ module nfu_ctrl #(
       s0_wait <= replay_wait;
       s0_tri <= replay_tri;
       s0_half <= 1'b0;
+      s0_turn <= replay_tri & (replay_word == turn_word);
     end else begin
       s0_valid <= 1'b0;
     end
@@ -312,6 +324,7 @@ module nfu_ctrl #(
     s1_wait <= s0_wait;
     s1_tri <= s0_tri;
     s1_half <= s0_half;
+    s1_turn <= s0_turn;
     s1_ray <= s0_ray;
     s1_line <= s0_lookup_line;
     s1_word <= s0_word;
@@ -393,6 +406,7 @@ module nfu_ctrl #(
 
   always_ff @(posedge clk) begin
     s2_address <= {s1_fill ? s1_way : tag_hit_way, s1_line[5:0]};
+    s2_even_way <= tag_hit_way;
     s2_ray <= s1_ray;
     s2_err <= tag_hit_poison;
   end
@@ -433,6 +447,44 @@ module nfu_ctrl #(
     node_ray_id = s3_ray;
     node_err = s3_err;
     line_load = s3_node | s3_even | s3_odd;
+  end
+
+  // Hold the line that the triangle at the turn found
+  // A triangle replay that finds one line and misses the other keeps the way
+  // of the line it found pinned until it leaves, so that line cannot be
+  // evicted while the other is fetched. Fills to the block's two sets are held
+  // off while the replay is decided, since their victim is chosen before the
+  // hold is registered.
+  logic       hold_valid;
+  logic [5:0] hold_set;
+  logic [1:0] hold_way;
+  logic       hold_even;
+  logic       hold_odd;
+
+  always_comb begin
+    hold_even = lookup & s1_tri & s1_half & s1_turn & s2_even_hit & ~tag_hit;
+    hold_odd = lookup & s1_tri & s1_half & s1_turn & ~s2_even_hit & tag_hit;
+    hold_pins = 4'b0;
+    if (hold_valid && hold_set == fill_line[5:0]) begin
+      hold_pins[hold_way] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+    end else if (word_release && word_release_index == turn_word) begin
+      hold_valid <= 1'b0;
+    end else if (hold_even || hold_odd) begin
+      hold_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_even || hold_odd) begin
+      hold_set <= {s1_line[5:1], hold_odd};
+      hold_way <= hold_odd ? tag_hit_way : s2_even_way;
+    end
   end
 
   // Count down until the last line read has left the output registers
@@ -483,6 +535,16 @@ module nfu_ctrl #(
     end
     if (!rst && first_miss && s1_wait) begin
       assert (cam_any | entry_free_found);
+    end
+  end
+
+  // The held line is still in its way when the triangle at the turn looks it up
+  always_ff @(posedge clk) begin
+    if (!rst && lookup && s1_turn && hold_valid && s1_line[5:0] == hold_set) begin
+      assert (tag_hit && tag_hit_way == hold_way);
+    end
+    if (!rst && tag_clear) begin
+      assert (!hold_valid);
     end
   end
 

@@ -7,6 +7,7 @@ module nfu_park (
   // Free words
   output logic [5:0]  spare_word,
   output logic [6:0]  free_words,
+  output logic [5:0]  turn_word,
 
   // Park a request at its decision
   input  logic        park,
@@ -75,6 +76,28 @@ module nfu_park (
         free_map[word_release_index] <= 1'b1;
       end
       free_words <= free_words - 7'(park && park_new) + 7'(word_release);
+    end
+  end
+
+  // Step the turn over the parked triangle requests
+  // The turn rests on a word while it holds a parked triangle request, so
+  // that every such request in turn gets the line hold of the cache control.
+  logic [63:0] tri_map;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tri_map <= '0;
+      turn_word <= 6'd0;
+    end else begin
+      if (park && park_new && park_tri) begin
+        tri_map[park_word] <= 1'b1;
+      end
+      if (word_release) begin
+        tri_map[word_release_index] <= 1'b0;
+      end
+      if (!tri_map[turn_word]) begin
+        turn_word <= turn_word + 6'd1;
+      end
     end
   end
 
