@@ -9,7 +9,10 @@ repository that covers the finding, and says so where none exists.
 
 The later change of the miss, fill and replay rules, listed in "Miss, fill
 and replay protocol", section "Changes to the rules", got the same review
-against those rules and the plan. Its findings start at R11 and are open.
+against those rules and the plan, which found R11 and R12. A second review
+of the plan after RTL freeze found R13 and R14, and the held line that
+fixes R11 and R13 ("Miss, fill and replay protocol", section "Held line")
+was reviewed in the same way against its rules, which found R15 to R17.
 
 Every testbench case named below passes in sign-off's design and testbench
 checks on the committed testbench. The Murphi runs are those of
@@ -169,12 +172,19 @@ title.
        and replay protocol", section "Findings", lists this as a known weak
        point, and its models restart after a fixed number of requests.
      - moderate
-     - Open. A bound needs the line that a waiting block already holds to
-       stay pinned, or both lines to be fetched in one round.
-     - None yet. Asked for: a directed case with this traffic and an L1 of
-       fixed latency that answers in order, which expects T answered
-       within a stated number of rounds, and a testbench check that every
-       accepted request is answered within a stated time.
+     - Fixed after RTL freeze. One parked triangle at a time, chosen by a
+       turn over the park words, keeps the way of the line that it has
+       found pinned until it leaves, and fills to its two sets are held off
+       while its replay is decided. It is answered within five of its own
+       replays.
+     - ``test=review``, case ``r11_triangle_against_node_stream``, at six
+       stream delays, which allows three reads of T's lines. Before the fix
+       four delays failed with T answered after 5 to 7 rounds. Now T leaves
+       after two reads at every delay. Every run of the testbench checks
+       that each accepted request is answered within 64 x 5 x (L1 latency +
+       32) cycles of L1 service. The RTL assertion on the held line. The
+       Murphi pipeline model's bound on the replays of the triangle at the
+       turn (see "Miss, fill and replay protocol", section "Model check").
    * - R12
      - Link reset. ``rst_n`` is also the reset of the AXI link and is
        asserted asynchronously, while the core sees it through two
@@ -201,3 +211,77 @@ title.
      - None yet. Asked for: a case in ``test=reset`` that drops ``rst_n``
        between two edges while an AR waits, with an assertion that
        ``axi_arvalid`` is low in every cycle in which ``rst_n`` is low.
+   * - R13
+     - Triangle starvation with every entry busy. All 16 entries hold node
+       misses, and 48 triangle blocks for cold lines 4 KB apart join the
+       waiting list, so their even lines share one set and their odd lines
+       the next. Entries free one at a time and each goes to the head of
+       the list. A block replays when its even line is filled, finds it and
+       misses the odd line, which has no entry. It joins the tail, and
+       before it is the head again the other 47 even lines have filled the
+       four-way set and evicted its line. No block is answered, and an
+       invalidation waits for ever.
+     - serious
+     - Fixed by the held line of R11. A block whose replay finds one line
+       keeps it, in turn, until it leaves.
+     - ``test=review``, case ``r13_triangle_set_pair``, in order and in
+       random order, with an invalidation after the release. Before the fix
+       no block was answered within 9,984 cycles of the release and the
+       invalidation did not complete. Now all 64 requests are answered in
+       7,813 cycles in order and 9,084 in random order, with 1,408 and 1,713
+       reads.
+   * - R14
+     - Register-domain reset during a crossing. An invalidation crosses to
+       the core and its acknowledge is delayed until the misses drain.
+       ``csr_rst_n`` alone drops the crossing request for five cycles, the
+       host writes ``CONFIG``, and the request rises again while the core
+       still drains. A receiver that looks for the falling request only
+       after it has acknowledged misses the gap, and its late acknowledge
+       completes the ``CONFIG`` write, which the core never takes.
+     - serious (for the plan)
+     - No change. The core acknowledges every request two cycles after its
+       synchronizer shows it, whatever the cache is doing, and runs the
+       invalidation afterwards. It drops the acknowledge as soon as the
+       request falls. Its side of the handshake is idle about five core
+       cycles after the request falls, well inside the four ``csr_clk``
+       cycles of the shortest register reset, and the register side raises
+       no request until its synchronized acknowledge is low. The
+       specification now states this, and the interface document states
+       what a cut access leaves.
+     - ``test=reset``, case ``csr_reset_during_crossing``: an INVALIDATE
+       write cut by a five-cycle register reset at 13 offsets and 3 phases
+       with 16 misses held, then ``CONFIG`` written at once, read back,
+       counters read, and the next AR checked for the new ``CONFIG``. It
+       passed before and after the fix of R11.
+   * - R15
+     - Held line, second fill. The first issue of the held-line rules held
+       off only the fill at the head of the fill buffer. With the head
+       already granted and still in the pipeline, the second line could be
+       granted in the window, take the way just found, and leave the hold on
+       another line.
+     - moderate
+     - The rule now holds off every fill to the block's two sets in the
+       window. The RTL compares the line of the fill that asks for the slot,
+       which is the first line not yet granted.
+     - The RTL assertion that the triangle at the turn finds the held line
+       in the held way, in every testbench run. ``test=review``, case
+       ``r13_triangle_set_pair``.
+   * - R16
+     - Held line, turn arriving mid-replay. If the turn reached the word
+       between the even and the odd line of a replay, fills were not held
+       off at the even line but the hold was set at the odd line, on a way
+       that a fill may have taken.
+     - moderate
+     - Whether a replay is that of the triangle at the turn is decided once,
+       at the grant of its even line, and carried with the replay for both
+       the hold and the fill rule.
+     - The same RTL assertion. No directed case times the turn's arrival.
+   * - R17
+     - Held line, bound. The first issue gave three replays as the bound,
+       but with the waiting list in use a block needs five: both lines
+       missing, the head's allocation of one line, the find of that line,
+       the head's allocation of the other, and the find of both.
+     - minor
+     - The bound is five replays, and the testbench's response limit uses
+       it.
+     - The response-time check of every testbench run.
