@@ -8,7 +8,8 @@ extract_routes [file join $build_dir 8_eco.spef]
 note_timing 8_eco.before
 
 proc failing {} {
-  expr {[worst_slack -max] < $::eco_setup_target || [worst_slack -min] < $::eco_hold_target}
+  expr {[worst_slack -max] < $::eco_setup_target || [worst_slack -min] < $::eco_hold_target
+    || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}
 }
 
 # Place and size of each cell, to find what the repair touched
@@ -27,6 +28,7 @@ for {set round 1} {$round <= $eco_rounds && [failing]} {incr round} {
   set before [cell_places]
   global_route -start_incremental
   run_hook eco_repair
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

@@ -114,6 +114,8 @@ proc note_timing {stage} {
   }
   with_output_to_variable text { report_tns -digits 1 }
   note [string trim $text]
+  note [format "max_slew_violations %d max_cap_violations %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   set report [file join $::build_dir $stage.timing.rpt]
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $report

@@ -127,3 +127,7 @@ set eco_setup_target 5
 set eco_hold_target 5
 set eco_setup_margin 8
 set eco_hold_margin 8
+
+# A routed net can come out longer than its estimate, so slew and capacitance are repaired on the extracted wires too
+set eco_slew_margin 10
+set eco_cap_margin 10
