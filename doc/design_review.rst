@@ -175,7 +175,7 @@ title.
      - Fixed after RTL freeze. One parked triangle at a time, chosen by a
        turn over the park words, keeps the way of the line that it has
        found pinned until it leaves, and fills to its two sets are held off
-       while its replay is decided. It is answered within five of its own
+       while its replay is decided. It is answered within four of its own
        replays.
      - ``test=review``, case ``r11_triangle_against_node_stream``, at six
        stream delays, which allows three reads of T's lines. Before the fix
@@ -265,7 +265,8 @@ title.
        which is the first line not yet granted.
      - The RTL assertion that the triangle at the turn finds the held line
        in the held way, in every testbench run. ``test=review``, case
-       ``r13_triangle_set_pair``.
+       ``r13_triangle_set_pair``. The Murphi models free a fill buffer place
+       at its grant, so they cannot show this case.
    * - R16
      - Held line, turn arriving mid-replay. If the turn reached the word
        between the even and the odd line of a replay, fills were not held
@@ -275,13 +276,21 @@ title.
      - Whether a replay is that of the triangle at the turn is decided once,
        at the grant of its even line, and carried with the replay for both
        the hold and the fill rule.
-     - The same RTL assertion. No directed case times the turn's arrival.
+     - The same RTL assertion. Murphi run ``pipeline_turn_at_each_edge``,
+       which judges the turn at each edge and fails with the held way
+       holding another line. No directed case times the turn's arrival.
    * - R17
      - Held line, bound. The first issue gave three replays as the bound,
-       but with the waiting list in use a block needs five: both lines
-       missing, the head's allocation of one line, the find of that line,
-       the head's allocation of the other, and the find of both.
+       but with the waiting list in use a block needs more: the head's
+       replay that misses both lines and allocates one, the find of that
+       line, the head's allocation of the other, and the find of both. The
+       review counted five, starting from a replay that misses both lines
+       and joins the waiting list, which no replay can do.
      - minor
-     - The bound is five replays, and the testbench's response limit uses
-       it.
-     - The response-time check of every testbench run.
+     - The bound is four replays, counted from the first replay after the
+       turn reaches the block. The testbench's response limit allows five
+       round trips.
+     - Murphi runs of ``make model``: every run checks the bound of four,
+       ``pipeline_three_replays`` (a bound of three) fails on the sequence
+       above, and ``pipeline_no_hold`` and ``messages_no_hold`` (no hold)
+       fail the bound. The response-time check of every testbench run.

@@ -303,13 +303,15 @@ merges, allocates as the head of the waiting list, or joins the tail of the
 waiting list. When that line's entry is filled, the line is pinned until the
 triangle's replay is granted, and the held line is still in its way, so the
 replay finds both lines and leaves. The triangle at the turn is thus
-answered within five of its own replays. With all entries busy these are one
-that misses both lines and joins the waiting list, one as its head that
-allocates the first line, one that finds the first line and joins the
-waiting list for the second, one as its head that allocates the second, and
-one that finds both. Without the waiting list it takes three. The time
-between the replays depends on the L1's latency and on up to 63 words ahead
-on the waiting list. The turn reaches every parked triangle after at most 63
+answered within four of its own replays, counted from the first replay
+granted after the turn reached it. With all entries busy these are one as
+the head of the waiting list that misses both lines and allocates the
+first, one that finds the first line and joins the waiting list for the
+second, one as its head that allocates the second, and one that finds both.
+A replay of a word on the list of an entry always finds that entry's line,
+so only the head's replay can miss both lines. The time between the
+replays depends on the L1's latency and on up to 63 words ahead on the
+waiting list. The turn reaches every parked triangle after at most 63
 other triangles have been answered, plus one cycle for each word that it
 passes. An RTL assertion checks that the replay of
 the triangle at the turn finds the held line in the held way.
@@ -503,12 +505,23 @@ for its AR handshake, and the beat with an unknown ID may come before it.
 The pipeline model (``model/pipeline.m``) advances one clock edge per step,
 with the input register and stages 1 and 2, the tag, valid and poison flops,
 the data macros, the MSHR entries, the park words, the word that the park
-holds, the waiting list, the fill buffer, the frame count and
-``sched_ready``. It has only the stalls and bypasses stated above. In every
-cycle the scheduler may offer any request, the L1 may return any outstanding
-read with OKAY or an error, and a beat for an ID without an outstanding read
-may arrive. Where more than one word is ready, the park may read any of
-them.
+holds, the waiting list, the fill buffer, the frame count,
+``sched_ready``, the turn and the held way. It has only the stalls and
+bypasses stated above. In every cycle the scheduler may offer any request,
+the L1 may return any outstanding read with OKAY or an error, and a beat for
+an ID without an outstanding read may arrive. Where more than one word is
+ready, the park may read any of them.
+
+The turn is kept as the word that it rests on, or none. Because a replay is
+found to be at the turn at its grant, an arrival between two replays of a
+triangle changes nothing before the second of them. In
+``pipeline_invalidate`` the turn may therefore reach a parked triangle just
+before the grant of any of its replays, which covers every order of the
+words and every time of arrival. To stay within the time limit, the other
+runs move it to the first triangle whose replay is granted while it rests
+on none. The message model does the same in its replay step, where the held
+way is pinned like the way of a filled entry. Its replays are atomic, so the
+fills held off during a replay have no counterpart there.
 
 Both models check these properties after every step:
 
@@ -523,6 +536,9 @@ Both models check these properties after every step:
   words cover the new requests in flight),
 * no read is held by the L1 or on the link for an entry that expects none
   (message model),
+* the held way holds one of the two lines of the triangle at the turn,
+* the triangle at the turn is answered within four of its replays, counted
+  from the first replay granted after the turn reached it,
 * no deadlock: a state in which no input changes anything while a request
   is unanswered or an invalidation is pending fails the run.
 
@@ -533,8 +549,21 @@ fill of its line, a fill in the slot after a node, a replay held while a
 fill takes the slot, two lookups of one missing line in consecutive slots, a
 triangle that parks on its odd line, a poisoned hit, a dropped beat with an
 unknown ID, a beat dropped before its AR handshake, a reset with a read
-outstanding and a request accepted after an invalidation. A scenario that is
-not reached fails the run.
+outstanding, a request accepted after an invalidation, a fill held off by
+the triangle at the turn and a held way. A scenario that is not reached
+fails the run.
+
+The bound of four replays follows from the rules at any size, and the models
+check it at theirs. A replay of a word on the list of an entry always finds
+the line of that entry, because the line is pinned until the grant, and for
+the triangle at the turn no fill to its sets is granted before the hold is
+registered. Only the replay of the head of the waiting list can miss both
+lines, and it always merges or allocates. The longest sequence is therefore
+a replay as the head that misses both lines and takes an entry for one, a
+replay that finds that line and joins the waiting list for the other, a
+replay as the head that takes an entry for the other, and a replay that
+finds both. The check fails at five, and ``pipeline_three_replays``, with
+the rules unchanged and a bound of three, fails on this sequence.
 
 Sizes
 ~~~~~
@@ -584,7 +613,7 @@ Requests collide at these sizes, and the models are kept there:
      - 2
      - 3
      - 2
-     - errors, invalidation
+     - errors, invalidation, turn before any replay
    * - ``pipeline_three_slots``
      - 1 x 2
      - 4 (2)
@@ -618,7 +647,9 @@ to one set with four ways). Four line addresses are one more than the
 entries, so a miss can wait for an entry. A park smaller than the requests
 makes the park credit bind. One set makes every line collide with every
 other, and the two-set run keeps the real mapping, in which the two lines of
-a triangle block lie in neighbouring sets.
+a triangle block lie in neighbouring sets. The rounds of R11 need no more:
+in a set of two ways, without the held line, the fill of either line of a
+triangle can take the way of the other.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,10 +661,13 @@ What the models leave out
   any ready word, and checks the rule that keeps the stack sound (no word
   joins a filled entry).
 * Long runs. Every request is issued once, and the models restart from an
-  empty unit when all are answered. A triangle that waits on its odd line
-  no longer pins its even line and can miss it again, so its progress under
-  unending traffic to that set is not bounded by the models.
-* Livelock in general. Only deadlocks are detected. Rumur's liveness check
+  empty unit when all are answered. Progress is bounded only for the
+  triangle at the turn. The time that a triangle waits for the turn is not
+  checked.
+* The arrival of the turn at a triangle that has already replayed while
+  the turn rested elsewhere, outside ``pipeline_invalidate``.
+* Livelock in general. Only deadlocks, and replays of the triangle at the
+  turn past the bound, are detected. Rumur's liveness check
   was tried on an earlier configuration of the pipeline model with 7.3
   million states, and its proof had not finished when the run was stopped
   after ten minutes, so it is not used.
@@ -661,9 +695,11 @@ What the models leave out
 Results
 ~~~~~~~
 
-Figures are from one ``make model`` run on the shared machine with four
-threads per verifier. The whole target took 17.5 minutes, including the
-generation and compilation of 21 verifiers.
+Figures are from the ``make model`` run made after the held line was added
+to both models, on the shared machine with four threads per verifier while
+other jobs ran on it. The whole target took 23.6 minutes, including the
+generation and compilation of 26 verifiers. ``pipeline_collide`` took 215 s
+of its 300 s, and 250 s in an earlier run under a heavier load.
 
 .. list-table::
    :header-rows: 1
@@ -674,33 +710,34 @@ generation and compilation of 21 verifiers.
      - time (s)
      - result
    * - ``pipeline_collide``
-     - 3,612,701
+     - 4,240,553
      - 215
      - no error, all scenarios reached
    * - ``pipeline_two_sets``
-     - 2,032,326
-     - 99
+     - 2,238,720
+     - 106
      - no error, all scenarios reached
    * - ``pipeline_invalidate``
-     - 1,168,990
-     - 43
+     - 2,324,814
+     - 74
      - no error, all scenarios reached
    * - ``pipeline_three_slots``
-     - 1,443,369
-     - 71
+     - 1,005,129
+     - 42
      - no error, all scenarios reached
    * - ``messages``
-     - 6,071,944
-     - 102
+     - 4,796,328
+     - 72
      - no error, all scenarios reached
    * - ``messages_handshake``
-     - 1,780,807
-     - 29
+     - 2,047,375
+     - 30
      - no error, all scenarios reached
 
 ``make model`` also runs every model with one rule broken on purpose and
 expects it to fail. Every one fails as expected. The states searched before
 the failure vary from run to run, because four threads search in parallel.
+``pipeline_no_hold`` took 187 s to its failure.
 
 .. list-table::
    :header-rows: 1
@@ -712,59 +749,77 @@ the failure vary from run to run, because four threads search in parallel.
    * - ``pipeline_fill_without_victim`` (a fill asks for the slot without
        an unpinned way and holds it)
      - deadlock
-     - 101,099
+     - 131,516
    * - ``pipeline_second_park_word`` (the odd line of a triangle writes its
        own word)
      - answered while it holds another word
-     - 399
+     - 1,622
    * - ``pipeline_credit_without_spare`` (``sched_ready`` with free words
        equal to those in flight)
      - park credit
-     - 5,658
+     - 6,302
    * - ``pipeline_cam_without_allocation`` (CAM compare without the entry
        allocated at edge 1)
      - line in two entries
-     - 683
+     - 680
    * - ``pipeline_filled_at_fill_edge_0`` (entry filled at the fill's
        edge 0)
      - waiter joins a filled entry
-     - 1,710
+     - 1,096
    * - ``pipeline_head_without_cam`` (a freed entry handed to the head
        without a lookup)
      - line in two entries
-     - 2,481,407
+     - 2,508,480
    * - ``pipeline_invalidate_early`` (invalidation once the pipeline is
        empty)
      - stale data answered
-     - 21,206
+     - 26,074
    * - ``pipeline_unknown_id_taken`` (a beat for a returned entry is taken)
      - fill buffer out of step
-     - 1,613
+     - 580
    * - ``pipeline_ready_in_frame`` (``sched_ready`` may rise in the second
        slot of a node)
      - park credit
-     - 1,003
+     - 795
+   * - ``pipeline_no_hold`` (no held way)
+     - more than four replays at the turn
+     - 3,676,837
+   * - ``pipeline_no_fill_condition`` (fills to the block's sets not held
+       off during a replay at the turn)
+     - held way lost its line
+     - 35,398
+   * - ``pipeline_turn_at_each_edge`` (a replay found to be at the turn
+       at each edge, not at its grant)
+     - held way lost its line
+     - 587,281
+   * - ``pipeline_three_replays`` (rules unchanged, bound of three replays)
+     - more than three replays at the turn
+     - 746,808
    * - ``messages_link_not_reset`` (core reset leaves the L1 running)
      - read on the link for an entry that expects none
      - 20
    * - ``messages_unknown_id_taken`` (a beat for a returned entry is taken)
      - fill buffer out of step
-     - 370
+     - 790
    * - ``messages_no_waiting_list`` (a miss without an entry is parked with
        no list)
      - deadlock
-     - 948,269
+     - 945,338
    * - ``messages_invalidate_early`` (invalidation at once)
-     - data from before the invalidation
-     - 26,764
+     - data from before the invalidation, or in some runs a held way that
+       loses its line to the clear
+     - 6,332
    * - ``messages_second_park_word`` (the odd line of a triangle writes its
        own word)
      - answered while it holds a word
-     - 18,523
+     - 20,628
    * - ``messages_beat_before_handshake`` (a beat that comes before its AR
        handshake is taken)
      - answered with another line
-     - 560
+     - 315
+   * - ``messages_no_hold`` (no held way)
+     - more than four replays at the turn
+     - 38,909
 
 Findings
 --------
@@ -773,6 +828,16 @@ The timing rules below follow from the pipeline but are not stated in
 "Arnica-NFU specification". All are part of the rules above, and the models
 fail when any of them is broken.
 
+* Whether a replay is that of the triangle at the turn must be decided at
+  the grant of its even line. If it is judged at each edge, a turn that
+  reaches the word just after the edge 2 of the even line is too late to
+  hold off a fill granted at that edge. The fill can take the way that the
+  even line has just found, and the hold registered one edge later pins a
+  way that holds the fill's line.
+* Fills to the two sets of the block must be held off from the edge 0 of
+  the even line. A fill granted at the edge 2 of the even line chooses its
+  victim before the hold is registered, and can leave the hold on its own
+  line in the way that the even line found.
 * The MSHR write of one slot at its edge 2 is also the edge 1 of the next
   slot, and the CAM compare of the next slot is made in the cycle before. A
   compare that does not count the entry being allocated misses it, and two
@@ -806,15 +871,22 @@ gives a line two entries (R3). A park credit without the spare word
 overflows the park (R4). A core reset that leaves the L1 running keeps a
 read on the link for an entry that no longer expects it (R7). An
 invalidation that does not wait for outstanding reads lets a later request
-hit a line filled with data from before it (R8).
+hit a line filled with data from before it (R8). Without the held line, a
+triangle in a set of two ways misses its two lines in turn, and its replays
+pass any bound (R11). The first timing rule above is the fix of R16.
+
+The models reach four replays of the triangle at the turn and never five.
+A first count of five (R17 of "Arnica-NFU design review") started with a
+replay that misses both lines and joins the waiting list, which no replay
+can do, because a replay of a listed word finds its own line and the head
+of the waiting list always gets an entry. The testbench's response limit
+allows five round trips, one above the reachable bound.
 
 Known weak points:
 
-* A triangle that waits for its odd line no longer holds a pin on its even
-  line. Under continued traffic to the even line's set it can miss again
-  and be parked again, with no bound on the number of rounds. The models,
-  with a fixed number of requests, show no deadlock, but they do not bound
-  this.
+* A triangle waits for the turn until the triangles ahead of it have been
+  answered, through up to 63 of them. The models bound the replays at the
+  turn, not this wait.
 * A beat with an unknown ID is dropped only while no handshaken read with
   that ID is outstanding. A faulty L1 that sends one during an outstanding
   read is not detected.

@@ -223,7 +223,7 @@ A triangle block leaves only when both of its lines hit in one replay, so
 traffic to the set of one line can evict it while the block waits for the
 other. One parked block at a time, chosen by a turn that steps over the park
 words, keeps the line that it has found pinned until it leaves. Each block
-is therefore answered within five of its own replays once the turn reaches
+is therefore answered within four of its own replays once the turn reaches
 it, and the turn reaches every parked block after at most 63 others.
 
 The rules cycle by cycle, including slot arbitration, pins, error responses

@@ -16,6 +16,10 @@ const
   -- reaches the L1 at its allocation, which keeps the state count down.
   HANDSHAKE : 0;
 
+  -- Replays of the triangle at the turn, counted from the turn reaching
+  -- it, above which the run fails.
+  REPLAY_BOUND : 4;
+
   -- Zero is the protocol as specified. Every other value breaks one rule
   -- on purpose, and model.mk expects the named failure.
   MUTANT : 0;
@@ -33,6 +37,7 @@ type
   queue_index_t : 0..WORDS-1;
   buffer_index_t : 0..BUFFER-1;
   buffer_count_t : 0..BUFFER;
+  replay_count_t : 0..REPLAY_BOUND+1;
 
   request_r : record
     triangle : boolean;
@@ -109,6 +114,12 @@ var
   reset_done : boolean;
   stray_sent : boolean;
   stray_early : boolean;
+  turn_valid : boolean;
+  turn : word_t;
+  turn_replays : replay_count_t;
+  held : boolean;
+  held_set : set_t;
+  held_way : way_t;
 
 -- Address helpers
 
@@ -147,12 +158,14 @@ begin
   error "way asked for a line that is not present";
 end;
 
--- A way is pinned while a filled entry names it
+-- A way is pinned while a filled entry names it, and while it is held for
+-- the triangle at the turn
 function Pinned(s : set_t; w : way_t) : boolean;
 begin
-  return exists e : entry_t do
-    entries[e].state = entry_filled & SetOf(entries[e].line) = s & entries[e].way = w
-  end;
+  return (held & held_set = s & held_way = w)
+         | exists e : entry_t do
+             entries[e].state = entry_filled & SetOf(entries[e].line) = s & entries[e].way = w
+           end;
 end;
 
 function CamHit(line : line_t) : boolean;
@@ -364,18 +377,54 @@ begin
   end;
 end;
 
--- Replay of a parked request
+procedure ClearTurn();
+begin
+  turn_valid := false;
+  undefine turn;
+  turn_replays := 0;
+  held := false;
+  undefine held_set;
+  undefine held_way;
+end;
+
+-- Replay of a parked request. The turn reaches a triangle at its first
+-- replay while it rests on none.
 procedure Replay(w : word_t; head : boolean);
 var r : ray_t;
+var line : line_t;
+var at_turn : boolean;
 begin
   r := words[w].ray;
+  if !turn_valid & rays[r].request.triangle then
+    turn_valid := true;
+    turn := w;
+    turn_replays := 0;
+  end;
+  at_turn := turn_valid & turn = w;
+  if at_turn & turn_replays <= REPLAY_BOUND then
+    turn_replays := turn_replays + 1;
+  end;
+
   if AllPresent(r) then
     FreeWord(w);
     if head then
       PopHead();
     end;
     Respond(r);
+    if at_turn then
+      ClearTurn();
+    end;
   else
+    -- hold the line found by the triangle at the turn
+    line := rays[r].request.line;
+    if MUTANT != 7 & at_turn & (Present(line) | Present(line + 1)) then
+      if !Present(line) then
+        line := line + 1;
+      end;
+      held := true;
+      held_set := SetOf(line);
+      held_way := WayOf(line);
+    end;
     Miss(r, w, head, false);
   end;
 end;
@@ -415,6 +464,7 @@ begin
   reset_done := false;
   stray_sent := false;
   stray_early := false;
+  ClearTurn();
 end;
 
 -- Idle rays are alike, so only the first one is offered
@@ -647,6 +697,7 @@ rule "reset"
     invalidation := inv_idle;
     invalidated := true;
   end;
+  ClearTurn();
   reset_done := true;
 end;
 
@@ -692,6 +743,15 @@ invariant "read on the link for an entry that expects none"
     (!l1_reads[e].valid & !link[e].valid) | entries[e].state = entry_outstanding
   end;
 
+invariant "held way lost its line"
+  !held | (turn_valid & words[turn].state != word_free
+           & ways[held_set][held_way].valid
+           & (ways[held_set][held_way].line = rays[words[turn].ray].request.line
+              | ways[held_set][held_way].line = rays[words[turn].ray].request.line + 1));
+
+invariant "triangle at the turn replays without bound"
+  turn_replays <= REPLAY_BOUND;
+
 invariant "fill buffer out of step with the entries"
   forall i : buffer_index_t do
     i >= buffer_count | entries[buffer[i].entry].state = entry_returned
@@ -710,6 +770,9 @@ cover "stray beat dropped"
 
 cover "beat dropped before its AR handshake"
   HANDSHAKE = 0 | stray_early;
+
+cover "way held for the triangle at the turn"
+  held;
 
 cover "poisoned line held"
   exists s : set_t do exists w : way_t do ways[s][w].valid & ways[s][w].poison end end;

@@ -17,6 +17,14 @@ const
   -- three with two.
   NODE_SLOTS : 2;
 
+  -- Replays of the triangle at the turn, counted from the turn reaching
+  -- it, above which the run fails.
+  REPLAY_BOUND : 4;
+
+  -- Arrival of the turn at a parked triangle: 0 at the first replay granted
+  -- while the turn has none, 1 before any replay, 2 after any edge.
+  TURN_ARRIVAL : 0;
+
   -- Zero is the protocol as specified. Every other value breaks one rule
   -- on purpose, and model.mk expects the named failure.
   MUTANT : 0;
@@ -35,6 +43,7 @@ type
   buffer_index_t : 0..BUFFER-1;
   buffer_count_t : 0..BUFFER;
   frame_t : 0..NODE_SLOTS-1;
+  replay_count_t : 0..REPLAY_BOUND+1;
 
   request_r : record
     triangle : boolean;
@@ -85,6 +94,8 @@ type
     kind : op_kind_t;
     ray : ray_t;
     odd : boolean;
+    replay : boolean;
+    at_turn : boolean;
     has_word : boolean;
     word : word_t;
     head : boolean;
@@ -127,6 +138,12 @@ var
   slot_owner : slot_t;
   invalidation : invalidation_t;
   memory_version : version_t;
+  turn_valid : boolean;
+  turn : word_t;
+  turn_replays : replay_count_t;
+  held : boolean;
+  held_set : set_t;
+  held_way : way_t;
 
   -- rule inputs, undefined between steps
   in_ray : ray_t;
@@ -236,13 +253,15 @@ begin
   return count;
 end;
 
--- A way is pinned while a filling or filled entry names it
+-- A way is pinned while a filling or filled entry names it, and while it
+-- is held for the triangle at the turn
 function Pinned(s : set_t; w : way_t) : boolean;
 begin
-  return exists e : entry_t do
-    (entries[e].state = entry_filling | entries[e].state = entry_filled)
-    & SetOf(entries[e].line) = s & entries[e].way = w
-  end;
+  return (held & held_set = s & held_way = w)
+         | exists e : entry_t do
+             (entries[e].state = entry_filling | entries[e].state = entry_filled)
+             & SetOf(entries[e].line) = s & entries[e].way = w
+           end;
 end;
 
 function UnpinnedWay(s : set_t) : boolean;
@@ -250,9 +269,40 @@ begin
   return exists w : way_t do !Pinned(s, w) end;
 end;
 
+-- Turn and hold
+
+function ParkedTriangle(w : word_t) : boolean;
+begin
+  return words[w].state != word_free & rays[words[w].ray].request.triangle;
+end;
+
+-- A replay is at the turn when its word is at the turn at its grant
+function AtTurn(op : op_r) : boolean;
+begin
+  if MUTANT = 12 then
+    return op.kind = op_lookup & op.replay & turn_valid & op.word = turn;
+  end;
+  return op.kind = op_lookup & op.at_turn;
+end;
+
+function InBlock(op : op_r; s : set_t) : boolean;
+begin
+  return SetOf(rays[op.ray].request.line) = s | SetOf(rays[op.ray].request.line + 1) = s;
+end;
+
+-- A replay of the triangle at the turn between its edge 0 and the edge 2 of
+-- its odd line keeps fills to its two sets out of the slot
+function FillHeldBack(s : set_t) : boolean;
+begin
+  return (AtTurn(stage0) & InBlock(stage0, s)) | (AtTurn(stage1) & InBlock(stage1, s));
+end;
+
 function FillWants() : boolean;
 begin
   if buffer_count = 0 then
+    return false;
+  end;
+  if MUTANT != 11 & FillHeldBack(SetOf(entries[buffer[0].entry].line)) then
     return false;
   end;
   if MUTANT = 1 then
@@ -565,6 +615,7 @@ var frame_triangle : boolean;
 var replay_next : boolean;
 var incoming : request_r;
 var read : boolean;
+var turn_stays : boolean;
 begin
   old0 := stage0;
   old1 := stage1;
@@ -589,6 +640,10 @@ begin
   free_before := FreeWords();
   flight_before := InFlight();
   lookups_before := LookupsIn01();
+  turn_stays := !turn_valid | ParkedTriangle(turn);
+  if owner = slot_fill then
+    assert !Pinned(SetOf(entries[buffer[0].entry].line), victim) "victim is pinned";
+  end;
 
   beat_taken := beat & (entries[in_beat_entry].state = entry_outstanding
                         | (MUTANT = 8 & entries[in_beat_entry].state != entry_free));
@@ -646,6 +701,18 @@ begin
       TakeWord(old1, old2);
       if !old2.hit then
         old1.even_good := false;
+      end;
+
+      -- hold the line found by the triangle at the turn
+      if MUTANT != 10 & AtTurn(old1) & old1.hit != old2.hit then
+        held := true;
+        if old1.hit then
+          held_set := SetOf(LineOf(old1));
+          held_way := old1.way;
+        else
+          held_set := SetOf(LineOf(old2));
+          held_way := old2.way;
+        end;
       end;
     end;
     Decide(old1);
@@ -718,13 +785,15 @@ begin
       next0.kind := op_lookup;
       next0.ray := in_ray;
       next0.odd := false;
+      if MUTANT = 12 then
+        next0.replay := false;
+      end;
+      next0.at_turn := false;
       next0.has_word := false;
       next0.head := false;
     end;
   case slot_fill:
     e := buffer[0].entry;
-    s := SetOf(entries[e].line);
-    assert !Pinned(s, victim) "victim is pinned";
     if MUTANT = 5 then
       entries[e].state := entry_filled;
     else
@@ -751,6 +820,18 @@ begin
     next0.kind := op_lookup;
     next0.ray := words[w].ray;
     next0.odd := false;
+    if MUTANT = 12 then
+      next0.replay := true;
+    end;
+    if TURN_ARRIVAL = 0 & !turn_valid & ParkedTriangle(w) then
+      turn_valid := true;
+      turn := w;
+      turn_replays := 0;
+    end;
+    next0.at_turn := turn_valid & w = turn;
+    if next0.at_turn & turn_replays <= REPLAY_BOUND then
+      turn_replays := turn_replays + 1;
+    end;
     next0.has_word := true;
     next0.word := w;
     if words[w].state = word_waiting then
@@ -815,6 +896,19 @@ begin
   stage1 := next1;
   stage2 := next2;
   frame_wait := frame_next;
+
+  -- The turn leaves a word one edge after its triangle has gone, and the
+  -- hold goes with the triangle.
+  if turn_valid & !turn_stays then
+    turn_valid := false;
+    undefine turn;
+    turn_replays := 0;
+  end;
+  if held & !(turn_valid & words[turn].state != word_free) then
+    held := false;
+    undefine held_set;
+    undefine held_way;
+  end;
 
   -- sched_ready from the values before the edge and the grants at it
   replay_next := read | (pending_before & owner != slot_replay);
@@ -912,6 +1006,12 @@ begin
   read_chosen := false;
   undefine read_word;
   undefine in_beat_entry;
+  turn_valid := false;
+  undefine turn;
+  turn_replays := 0;
+  held := false;
+  undefine held_set;
+  undefine held_way;
 end;
 
 startstate
@@ -936,6 +1036,22 @@ ruleset w : word_t do
   ==>
     read_chosen := true;
     read_word := w;
+  end;
+end;
+
+-- The turn moves on by one word a cycle until it reaches a parked triangle.
+-- An arrival between two replays of a triangle changes nothing before the
+-- second of them, so arrivals just before a grant cover every order of the
+-- words.
+ruleset w : word_t do
+  rule "turn reaches a parked triangle"
+    !turn_valid & ParkedTriangle(w)
+    & (TURN_ARRIVAL = 2 | (TURN_ARRIVAL = 1 & slot_owner = slot_replay & replay_word = w))
+  ==>
+    turn_valid := true;
+    turn := w;
+    turn_replays := 0;
+    slot_owner := SlotOwner();
   end;
 end;
 
@@ -1037,6 +1153,17 @@ invariant "park word of an idle ray"
 invariant "park credit"
   FreeWords() >= InFlight();
 
+invariant "held way without a triangle at the turn"
+  !held | (turn_valid & ParkedTriangle(turn));
+
+invariant "held way lost its line"
+  !held | (tags[held_set][held_way].valid
+           & (tags[held_set][held_way].line = rays[words[turn].ray].request.line
+              | tags[held_set][held_way].line = rays[words[turn].ray].request.line + 1));
+
+invariant "triangle at the turn replays without bound"
+  turn_replays <= REPLAY_BOUND;
+
 invariant "fill buffer out of step with the entries"
   forall i : buffer_index_t do
     i >= buffer_count | entries[buffer[i].entry].state = entry_returned
@@ -1076,6 +1203,12 @@ cover "fill in the slot after a node"
 
 cover "replay held while a fill takes the slot"
   replay_pending & stage0.kind = op_fill;
+
+cover "fill held back by the triangle at the turn"
+  buffer_count > 0 & FillHeldBack(SetOf(entries[buffer[0].entry].line));
+
+cover "way held for the triangle at the turn"
+  held;
 
 cover "two lookups of one missing line in consecutive slots"
   stage2.kind = op_lookup & !stage2.hit & stage1.kind = op_lookup & LineOf(stage1) = LineOf(stage2);

@@ -74,7 +74,7 @@ placed netlist against the RTL.
 | `make signoff` | rebuilds the block from the RTL to GDS, ECO included, runs `signoff run signoff/nfu.toml` and the project's own checks |
 | `make checks` | scan shift simulation through all 17 chains, four-state simulation after reset, clock report with the per-pin latency table, Vt mix |
 | `make handoff` | LEF, SS and FF Liberty, SPEF, SDC, routed netlist, GDS and clock latencies in `build/nfu/handoff` |
-| `make model` | the Murphi models of the miss, fill and replay protocol (outside CI, about 17 minutes) |
+| `make model` | the Murphi models of the miss, fill and replay protocol (outside CI, about 24 minutes) |
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed with their
