@@ -78,6 +78,9 @@ module nfu_tb;
   localparam int STREAM_DELAYS [6] = '{10, 2, 6, 14, 18, 22};
   localparam int MAX_ERRORS = 20;
 
+  // Due time of a read that the L1 model keeps back
+  localparam longint L1_DUE_NEVER = 64'h0FFF_FFFF_FFFF_FFFF;
+
   localparam int ORDER_FIFO = 0;
   localparam int ORDER_LIFO = 1;
   localparam int ORDER_RANDOM = 2;
@@ -3773,7 +3776,7 @@ module nfu_tb;
       check_counters("protocol");
     endtask
 
-    // R1 to R4
+    // Design review cases
     static task automatic test_review();
       logic [39:0] lines [$];
       logic [39:0] addr;
@@ -3941,6 +3944,10 @@ module nfu_tb;
         block_set_pair(round == 1);
       foreach (STREAM_DELAYS[i])
         block_against_node_stream(STREAM_DELAYS[i]);
+      held_line_across_waiting_list();
+      held_line_full_set();
+      for (int round = 0; round < 2; round++)
+        held_line_poisoned(round == 1);
     endtask
 
     // Every ray of the list answered, within limit cycles
@@ -4124,6 +4131,449 @@ module nfu_tb;
       check_counters("R11");
       test_end("r11_triangle_against_node_stream", $sformatf("block on sets %0d and %0d, L1 in order at latency %0d, %0d rounds of 16 nodes on four new lines, %0d cycles after each read of T",
                                                              set, set + 1, STREAM_LATENCY, rounds, delay));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Held line
+
+    // Index of the first AR of a line in the AR log, or -1
+    static function automatic int first_read(logic [33:0] line);
+      foreach (ar_log[i])
+        if (ar_log[i] == line)
+          return i;
+      return -1;
+    endfunction
+
+    // Let the held L1 answer exactly one read, in the order that l1_order gives
+    // The clocked loops here end on their condition and not with break, because
+    // one simulator runs the statements after such a break before the loop ends.
+    static task automatic release_one_read(input string what);
+      int fills;
+      int waited;
+      fills = fill_log.size();
+      waited = 0;
+      l1_hold = 0;
+      while (!finished && fill_log.size() == fills && waited <= 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      l1_hold = 1;
+      if (fill_log.size() == fills)
+        fail($sformatf("%s: the L1 was let answer one read, but no beat was taken in 200 cycles", what));
+    endtask
+
+    // Let the held L1 answer the reads of the given lines only, back to back
+    // The other reads are kept by moving their due time out, and are due at
+    // once afterwards.
+    static task automatic release_lines(input logic [33:0] lines [$], input string what);
+      int fills;
+      int taken;
+      int waited;
+      int order;
+      bit listed;
+
+      fills = fill_log.size();
+      order = l1_order;
+      l1_order = ORDER_LIFO;
+      taken = 0;
+      waited = 0;
+      while (!finished && taken < lines.size() && waited <= 400) begin
+        for (int i = 0; i < 16; i++) begin
+          listed = 0;
+          foreach (lines[k])
+            listed |= (reads[i].line == lines[k]);
+          if (reads[i].busy && !listed)
+            reads[i].due = L1_DUE_NEVER;
+        end
+        l1_hold = 0;
+        @(posedge clk);
+        waited++;
+        taken = 0;
+        for (int f = fills; f < fill_log.size(); f++)
+          foreach (lines[k])
+            taken += int'(fill_log[f] == lines[k]);
+      end
+      l1_hold = 1;
+      l1_order = order;
+      for (int i = 0; i < 16; i++)
+        if (reads[i].busy && reads[i].due == L1_DUE_NEVER)
+          reads[i].due = now;
+      if (taken < lines.size())
+        fail($sformatf("%s: %0d of %0d chosen reads answered in 400 cycles", what, taken, lines.size()));
+    endtask
+
+    // Wait for the answer of one ray and count, on the output ports, its beats
+    // and those with err set, until extra cycles after the answer.
+    static task automatic watch_answer(input string what, input int ray, input int limit, input int extra,
+                                       output int beats, output int err_beats);
+      int waited;
+      int after;
+      beats = 0;
+      err_beats = 0;
+      waited = 0;
+      after = 0;
+      while (!finished && after < extra && waited <= limit) begin
+        @(negedge clk);
+        if (tri_valid === 1'b1 && tri_ray_id === 12'(ray)) begin
+          beats++;
+          err_beats += int'(tri_err === 1'b1);
+        end
+        if (box_valid === 1'b1 && box_ray_id === 12'(ray)) begin
+          beats++;
+          err_beats += int'(box_err === 1'b1);
+        end
+        if (ray_reserved[ray] && beats == 0)
+          waited++;
+        else
+          after++;
+      end
+      if (waited > limit)
+        fail($sformatf("%s: ray %0d not answered after %0d cycles", what, ray, limit));
+    endtask
+
+    // Wait for a list of rays, and drop what is stuck
+    static task automatic wait_rays_or_reset(input string what, input int rays [$], input int limit, output bit stuck);
+      int waited;
+      int left;
+      wait_rays(rays, limit, waited, left);
+      stuck = (left > 0);
+      if (stuck) begin
+        fail($sformatf("%s: %0d of %0d requests not answered within %0d cycles, axi_rready %b", what, left, rays.size(), limit, axi_rready));
+        report_stuck();
+        recover_by_core_reset();
+      end
+    endtask
+
+    // The longest sequence of a block at the turn: a replay as the head of the
+    // waiting list that misses both lines and allocates X, one that finds X and
+    // joins the waiting list for Y, one as the head that allocates Y while X's
+    // set fills with new lines, and one that finds both. The turn, the held way
+    // and the count of replays are not seen at the ports, so the case checks
+    // the reads that each step issues and that X is read once.
+    static task automatic held_line_across_waiting_list();
+      logic [39:0] block;
+      logic [39:0] first_node;
+      logic [39:0] second_node;
+      logic [33:0] even;
+      logic [33:0] odd;
+      logic [33:0] set_lines_new [$];
+      logic [33:0] single [$];
+      int set_rays [$];
+      int t_ray;
+      int ray;
+      int beats;
+      int err_beats;
+      int waited;
+      int left;
+      int set;
+
+      test_begin();
+      l1_defaults();
+      l1_lat_min = 4;
+      l1_lat_max = 4;
+      ar_log.delete();
+      set = 56;
+      block = block_addr(new_tag(), set);
+      even = block_even(block);
+      odd = even | 34'd1;
+      first_node = node_addr(new_tag(), 4);
+      second_node = node_addr(new_tag(), 6);
+
+      // fill every entry with a node miss outside the block's sets
+      l1_hold = 1;
+      for (int i = 0; i < 16; i++)
+        send(node_addr(new_tag(), 2 * i + 1), 0);
+      wait_until_accepted("R17 node misses");
+      wait_outstanding("R17 node misses", 16);
+
+      // N1 and then the cold block T join the waiting list
+      send(first_node, 0);
+      send_ray(block, 1, t_ray);
+      wait_until_accepted("R17 waiting list");
+      cycles(100);
+      if (ar_log.size() != 16)
+        fail($sformatf("R17: %0d reads with N1 and T on the waiting list, expected 16", ar_log.size()));
+
+      // free two entries: N1 takes the first and T, now the head, allocates X
+      release_one_read("R17 entry for N1");
+      cycles(40);
+      release_one_read("R17 entry for T");
+      cycles(40);
+      if (reads_of(node_line(first_node)) != 1 || reads_of(even) != 1 || reads_of(odd) != 0)
+        fail($sformatf("R17: after two entries freed, %0d reads of N1, %0d of X and %0d of Y, expected 1, 1 and 0",
+                       reads_of(node_line(first_node)), reads_of(even), reads_of(odd)));
+      else if (first_read(node_line(first_node)) > first_read(even))
+        fail("R17: X was read before N1, which joined the waiting list first");
+
+      // N2 joins the waiting list while X is outstanding
+      send(second_node, 0);
+      wait_until_accepted("R17 N2");
+      cycles(30);
+      if (reads_of(node_line(second_node)) != 0)
+        fail("R17: N2 was read with every entry busy");
+
+      // return X: T finds it and joins the waiting list behind N2 for Y, and
+      // the entry of X, freed at T's grant, goes to N2
+      single.push_back(even);
+      release_lines(single, "R17 return of X");
+      cycles(60);
+      if (reads_of(node_line(second_node)) != 1 || reads_of(odd) != 0)
+        fail($sformatf("R17: after X returned, %0d reads of N2 and %0d of Y, expected 1 and 0",
+                       reads_of(node_line(second_node)), reads_of(odd)));
+      if (!ray_reserved[t_ray])
+        fail("R17: T answered before Y was read");
+
+      // seven new lines of X's set wait behind T
+      for (int i = 0; i < 7; i++) begin
+        set_lines_new.push_back(node_line(node_addr(new_tag(), set)));
+        for (int k = 0; k < 2; k++) begin
+          send_ray({set_lines_new[i], 6'(rand32())}, 0, ray);
+          set_rays.push_back(ray);
+        end
+      end
+      wait_until_accepted("R17 lines of X's set");
+      cycles(30);
+
+      // free one entry: T, the head again, allocates Y
+      release_one_read("R17 entry for Y");
+      cycles(40);
+      if (reads_of(odd) != 1)
+        fail($sformatf("R17: %0d reads of Y after T became the head with a free entry, expected 1", reads_of(odd)));
+      foreach (set_lines_new[i])
+        if (reads_of(set_lines_new[i]) != 0)
+          fail("R17: a line of X's set was read before Y, though it joined the waiting list after T");
+
+      // keep Y and free the other entries one at a time, so that the seven
+      // lines are read and filled into X's set while T waits for Y
+      hold_line = odd;
+      hold_one = 1;
+      l1_order = ORDER_LIFO;
+      waited = 0;
+      left = set_rays.size();
+      while (!finished && left > 0 && waited < 40) begin
+        release_one_read("R17 entries for X's set");
+        cycles(30);
+        waited++;
+        left = 0;
+        foreach (set_rays[i])
+          left += int'(ray_reserved[set_rays[i]]);
+      end
+      if (left > 0)
+        fail($sformatf("R17: %0d of %0d requests to X's set not answered after %0d entries were freed", left, set_rays.size(), waited));
+      if (!ray_reserved[t_ray])
+        fail("R17: T answered before Y returned");
+      $display("  R17: seven lines of set %0d filled with X held out of the victims and Y outstanding, %0d entries freed one at a time",
+               set, waited);
+
+      // return Y and everything else
+      hold_one = 0;
+      l1_hold = 0;
+      watch_answer("R17 block T", t_ray, 2000, 40, beats, err_beats);
+      if (beats != 2 || err_beats != 0)
+        fail($sformatf("R17: T answered with %0d beats, %0d of them with err, expected 2 and 0", beats, err_beats));
+      wait_idle("R17 release");
+      if (reads_of(even) != 1 || reads_of(odd) != 1)
+        fail($sformatf("R17: X read %0d times and Y %0d times, expected once each", reads_of(even), reads_of(odd)));
+      check_counters("R17");
+      test_end("r17_held_line_across_waiting_list", $sformatf("16 entries busy, N1 and block T on sets %0d and %0d waiting, T allocates X as the head, N2 waits, X returns, seven lines of X's set filled before Y, X and Y read once",
+                                                              set, set + 1));
+    endtask
+
+    // T holds X and waits on the outstanding read of Y with every entry busy,
+    // and six lines of X's set, six requests each, return back to back. The
+    // held way and the pins of filled entries can pin all four ways, so the
+    // fill buffer may fill and axi_rready drop until replays release a pin.
+    static task automatic held_line_full_set();
+      logic [39:0] block;
+      logic [39:0] spare;
+      logic [33:0] even;
+      logic [33:0] odd;
+      logic [33:0] set_lines_new [$];
+      logic [33:0] single [$];
+      int set_rays [$];
+      int t_ray;
+      int ray;
+      int beats;
+      int err_beats;
+      int set;
+      bit stuck;
+
+      test_begin();
+      l1_defaults();
+      ar_log.delete();
+      set = 58;
+      block = block_addr(new_tag(), set);
+      even = block_even(block);
+      odd = even | 34'd1;
+
+      // T reads both lines, then six lines of X's set and eight others take the rest of the entries
+      l1_hold = 1;
+      send_ray(block, 1, t_ray);
+      wait_until_accepted("full set: block T");
+      wait_outstanding("full set: block T", 2);
+      for (int i = 0; i < 6; i++) begin
+        set_lines_new.push_back(node_line(node_addr(new_tag(), set)));
+        for (int k = 0; k < 6; k++) begin
+          send_ray({set_lines_new[i], 6'(rand32())}, 0, ray);
+          set_rays.push_back(ray);
+        end
+      end
+      for (int i = 0; i < 8; i++)
+        send(node_addr(new_tag(), 2 * i + 33), 0);
+      wait_until_accepted("full set: misses");
+      wait_outstanding("full set: misses", 16);
+
+      // one more miss waits for an entry
+      spare = node_addr(new_tag(), 8);
+      send(spare, 0);
+      wait_until_accepted("full set: spare miss");
+      cycles(100);
+
+      // return X: T finds it and merges into Y, and its grant frees the entry of X for the spare miss
+      single.push_back(even);
+      release_lines(single, "full set: return of X");
+      for (int i = 0; i < 200 && reads_of(node_line(spare)) == 0; i++)
+        @(posedge clk);
+      if (reads_of(node_line(spare)) != 1)
+        fail("full set: the entry of X was not freed after X returned");
+      cycles(20);
+
+      // six lines of X's set back to back
+      rready_low_max = 0;
+      release_lines(set_lines_new, "full set: six fills");
+      wait_rays_or_reset("full set", set_rays, 4000, stuck);
+      if (stuck)
+        return;
+      if (!ray_reserved[t_ray])
+        fail("full set: T answered before Y returned");
+      if (rready_low_max > RREADY_LOW_LIMIT)
+        fail($sformatf("full set: axi_rready low for %0d cycles in a row", rready_low_max));
+      $display("  full set: six lines of set %0d returned back to back with X held, axi_rready low for at most %0d cycles",
+               set, rready_low_max);
+
+      // return Y and everything else
+      l1_hold = 0;
+      watch_answer("full set: block T", t_ray, 2000, 40, beats, err_beats);
+      if (beats != 2 || err_beats != 0)
+        fail($sformatf("full set: T answered with %0d beats, %0d of them with err, expected 2 and 0", beats, err_beats));
+      wait_idle("full set release");
+      if (reads_of(even) != 1 || reads_of(odd) != 1)
+        fail($sformatf("full set: X read %0d times and Y %0d times, expected once each", reads_of(even), reads_of(odd)));
+      if (rready_low_max > RREADY_LOW_LIMIT)
+        fail($sformatf("full set: axi_rready low for %0d cycles in a row", rready_low_max));
+      check_counters("full set");
+      test_end("held_line_full_set", $sformatf("block T on sets %0d and %0d holds X and waits on Y, 16 entries busy, six lines of X's set with six requests each returned back to back, axi_rready low for at most %0d cycles",
+                                               set, set + 1, rready_low_max));
+    endtask
+
+    // T holds X while a line of the block is poisoned: Y answers with an
+    // error, or X did before T found it. Then the poisoned line is asked for
+    // again until it is evicted or invalidated.
+    static task automatic held_line_poisoned(input bit x_poisoned);
+      logic [39:0] block;
+      logic [33:0] even;
+      logic [33:0] odd;
+      logic [33:0] bad;
+      logic [33:0] set_lines_new [$];
+      logic [33:0] single [$];
+      int set_rays [$];
+      int t_ray;
+      int ray;
+      int beats;
+      int err_beats;
+      int set;
+      bit stuck;
+
+      test_begin();
+      l1_defaults();
+      ar_log.delete();
+      set = x_poisoned ? 62 : 60;
+      block = block_addr(new_tag(), set);
+      even = block_even(block);
+      odd = even | 34'd1;
+      bad = x_poisoned ? even : odd;
+      mem_bad[bad] = 1;
+
+      // T reads both lines and waits for the turn
+      l1_hold = 1;
+      send_ray(block, 1, t_ray);
+      wait_until_accepted("poisoned: block T");
+      wait_outstanding("poisoned: block T", 2);
+      cycles(100);
+
+      // return X: T finds it and merges into Y
+      single.push_back(even);
+      release_lines(single, "poisoned: return of X");
+      cycles(40);
+      if (!ray_reserved[t_ray])
+        fail("poisoned: T answered before Y returned");
+
+      // fill X's set with seven new lines while T waits
+      for (int i = 0; i < 7; i++) begin
+        set_lines_new.push_back(node_line(node_addr(new_tag(), set)));
+        send_ray({set_lines_new[i], 6'(rand32())}, 0, ray);
+        set_rays.push_back(ray);
+      end
+      wait_until_accepted("poisoned: lines of X's set");
+      wait_outstanding("poisoned: lines of X's set", 8);
+      release_lines(set_lines_new, "poisoned: seven fills");
+      wait_rays_or_reset("poisoned", set_rays, 2000, stuck);
+      if (stuck) begin
+        mem_bad.delete(bad);
+        return;
+      end
+
+      // return Y
+      l1_hold = 0;
+      watch_answer("poisoned: block T", t_ray, 2000, 40, beats, err_beats);
+      if (beats != 2 || err_beats != 2)
+        fail($sformatf("poisoned: T answered with %0d beats, %0d of them with err, expected 2 and 2", beats, err_beats));
+      wait_idle("poisoned: block T");
+      if (reads_of(even) != 1 || reads_of(odd) != 1)
+        fail($sformatf("poisoned: X read %0d times and Y %0d times, expected once each", reads_of(even), reads_of(odd)));
+      cycles(FILL_MARGIN + 4);
+
+      // later requests for the poisoned line, as a node and as the block
+      send_ray({bad, 6'(rand32())}, 0, ray);
+      watch_answer("poisoned: node on the poisoned line", ray, 2000, 4, beats, err_beats);
+      if (beats != NODE_BEATS || err_beats != NODE_BEATS)
+        fail($sformatf("poisoned: node on the poisoned line answered with %0d beats, %0d with err, expected %0d and %0d",
+                       beats, err_beats, NODE_BEATS, NODE_BEATS));
+      send_ray(rebase(block, 1), 1, ray);
+      watch_answer("poisoned: block again", ray, 2000, 4, beats, err_beats);
+      if (beats != 2 || err_beats != 2)
+        fail($sformatf("poisoned: block asked again answered with %0d beats, %0d with err, expected 2 and 2", beats, err_beats));
+      wait_idle("poisoned: later requests");
+      if (reads_of(bad) != 1)
+        fail($sformatf("poisoned: the poisoned line read %0d times before it was evicted or invalidated, expected once", reads_of(bad)));
+
+      // evict Y with seven new lines of its set, or invalidate
+      // Up to three ways of the set may be invalid, and four fills in a row
+      // then pass every way of the tree pseudo-LRU, so seven fills evict Y.
+      mem_bad.delete(bad);
+      if (x_poisoned) begin
+        invalidate_idle();
+      end else begin
+        for (int i = 0; i < 7; i++) begin
+          send_ray(node_addr(new_tag(), set + 1), 0, ray);
+          wait_answered("poisoned: evicting Y", ray);
+          cycles(8);
+        end
+      end
+
+      // the line is read again, and answered without err
+      send_ray({bad, 6'(rand32())}, 0, ray);
+      watch_answer("poisoned: node after the poisoned line left", ray, 2000, 4, beats, err_beats);
+      if (beats != NODE_BEATS || err_beats != 0)
+        fail($sformatf("poisoned: node on the line after it left answered with %0d beats, %0d with err, expected %0d and 0",
+                       beats, err_beats, NODE_BEATS));
+      wait_idle("poisoned: line read again");
+      if (reads_of(bad) != 2)
+        fail($sformatf("poisoned: the line read %0d times after it left, expected twice", reads_of(bad)));
+      check_counters("poisoned");
+      test_end("held_line_poisoned", x_poisoned ?
+               $sformatf("block T on sets %0d and %0d, X filled with an error response before T found it, seven lines of X's set filled, err on both beats, err until INVALIDATE", set, set + 1) :
+               $sformatf("block T on sets %0d and %0d holds X, Y answered with an error response after seven lines of X's set filled, err on both beats, err until Y evicted", set, set + 1));
     endtask
 
   endclass
