@@ -13,6 +13,11 @@ against those rules and the plan, which found R11 and R12. A second review
 of the plan after RTL freeze found R13 and R14, and the held line that
 fixes R11 and R13 ("Miss, fill and replay protocol", section "Held line")
 was reviewed in the same way against its rules, which found R15 to R17.
+That review also worked cases that held: a set whose four ways are pinned by
+the held way and filled entries while misses to it return back to back,
+and a held or missing line that returns with an error. They have the
+directed cases ``held_line_full_set`` and ``held_line_poisoned`` of
+``test=review``.
 
 Every testbench case named below passes in sign-off's design and testbench
 checks on the committed testbench. The Murphi runs are those of
@@ -290,7 +295,11 @@ title.
      - The bound is four replays, counted from the first replay after the
        turn reaches the block. The testbench's response limit allows five
        round trips.
-     - Murphi runs of ``make model``: every run checks the bound of four,
+     - ``test=review``, case ``r17_held_line_across_waiting_list``, which
+       drives this sequence while seven new lines of the held line's set
+       wait to fill, and checks from the ARs that each line of the block is
+       read once. The replay count itself is not visible at the ports.
+       Murphi runs of ``make model``: every run checks the bound of four,
        ``pipeline_three_replays`` (a bound of three) fails on the sequence
        above, and ``pipeline_no_hold`` and ``messages_no_hold`` (no hold)
        fail the bound. The response-time check of every testbench run.
