@@ -1471,6 +1471,10 @@ module nfu_tb;
     // ---------------------------------------------------------------------------
     // Test helpers
 
+    // Loops that wait on the clock end on their condition and not with break.
+    // With a break inside, Verilator 5.046 (--timing) can carry a value set just
+    // before the loop past it unchanged, and drop a write made just ahead of it.
+
     static task automatic cycles(int count);
       repeat (count) @(posedge clk);
     endtask
@@ -1553,14 +1557,13 @@ module nfu_tb;
       end
       // once idle the block must take requests and R beats again
       waited = 0;
-      while (!finished && inval_state == 0 && core_reset_age < 0 && (sched_ready !== 1'b1 || axi_rready !== 1'b1)) begin
+      while (!finished && waited <= READY_LIMIT && inval_state == 0 && core_reset_age < 0
+             && (sched_ready !== 1'b1 || axi_rready !== 1'b1)) begin
         @(posedge clk);
         waited++;
-        if (waited > READY_LIMIT) begin
-          fail($sformatf("%s: idle, but sched_ready %b axi_rready %b", what, sched_ready, axi_rready));
-          break;
-        end
       end
+      if (waited > READY_LIMIT)
+        fail($sformatf("%s: idle, but sched_ready %b axi_rready %b", what, sched_ready, axi_rready));
     endtask
 
     static function automatic void report_stuck();
@@ -1673,14 +1676,15 @@ module nfu_tb;
     static task automatic check_quiet_status(input string what);
       logic [31:0] value;
       int unsigned reads_seen;
+      bit settled;
       sched_hold = 1;
       cycles(60);
       // The specification sets no time for the replays to settle, so wait until no read has gone out for 100 cycles
-      for (int tries = 0; tries < 40; tries++) begin
+      settled = 0;
+      for (int tries = 0; tries < 40 && !settled; tries++) begin
         reads_seen = cnt_reads;
         cycles(100);
-        if (cnt_reads == reads_seen)
-          break;
+        settled = (cnt_reads == reads_seen);
       end
       if (!r_active) begin
         csr_read(REG_STATUS, value);
@@ -2516,14 +2520,12 @@ module nfu_tb;
       first = rebase(kept, 0);
       send_ray(first, 0, ray);
       waited = 0;
-      while (sched_active || sched_queue.size() > 0) begin
+      while (waited <= READY_LIMIT && (sched_active || sched_queue.size() > 0)) begin
         @(posedge clk);
         waited++;
-        if (waited > READY_LIMIT) begin
-          fail($sformatf("request presented after the core reset not accepted within %0d cycles", READY_LIMIT));
-          break;
-        end
       end
+      if (waited > READY_LIMIT)
+        fail($sformatf("request presented after the core reset not accepted within %0d cycles", READY_LIMIT));
       wait_idle("request after the core reset");
       send(node_addr(new_tag(), 40), 0);
       wait_idle("second request after the core reset");
@@ -3309,14 +3311,12 @@ module nfu_tb;
 
         // wait for the AR to be offered
         waited = 0;
-        while (!ar_waiting && !finished) begin
+        while (!ar_waiting && !finished && waited <= READY_LIMIT) begin
           @(posedge clk);
           waited++;
-          if (waited > READY_LIMIT) begin
-            fail("no AR offered for a miss");
-            break;
-          end
         end
+        if (waited > READY_LIMIT)
+          fail("no AR offered for a miss");
         cycles(10);
         if (round == 0 && (beat_on_ar || cnt_drops - drops_before != 1))
           fail($sformatf("bench sent %0d beats in the first cycle of the AR, expected 1", cnt_drops - drops_before));
@@ -3325,14 +3325,12 @@ module nfu_tb;
         if (round == 1) begin
           inject_ids.push_back(ar_prev_id);
           waited = 0;
-          while (cnt_drops == drops_before && !finished) begin
+          while (cnt_drops == drops_before && !finished && waited <= READY_LIMIT) begin
             @(posedge clk);
             waited++;
-            if (waited > READY_LIMIT) begin
-              fail($sformatf("early beat not taken with axi_rready %b", axi_rready));
-              break;
-            end
           end
+          if (waited > READY_LIMIT)
+            fail($sformatf("early beat not taken with axi_rready %b", axi_rready));
           l1_ar_stall = 0;
           @(posedge clk);
           if (ar_log.size() != 1)
@@ -3561,14 +3559,12 @@ module nfu_tb;
       hold_one = 0;
       wait_answered("request on the held read", ray);
       waited = 0;
-      while (flushes == flushes_before && !finished) begin
+      while (flushes == flushes_before && !finished && waited <= READY_LIMIT) begin
         @(posedge clk);
         waited++;
-        if (waited > READY_LIMIT) begin
-          fail("sched_ready still low after the held read's waiter left");
-          break;
-        end
       end
+      if (waited > READY_LIMIT)
+        fail("sched_ready still low after the held read's waiter left");
       csr_expect(REG_STATUS, 32'd0, STATUS_FIELDS, "STATUS after the invalidation");
       reads_before = cnt_reads;
       send(rebase(addr, 0), 0);
@@ -4102,7 +4098,8 @@ module nfu_tb;
 
       // At each read of a line of T, send a stream to that line's set a few cycles later
       rounds = 0;
-      while (!finished && ray_reserved[t_ray] && rounds < STREAM_ROUNDS) begin
+      found = 1;
+      while (!finished && found && ray_reserved[t_ray] && rounds < STREAM_ROUNDS) begin
         found = 0;
         waited = 0;
         while (!finished && !found && ray_reserved[t_ray] && waited < 400) begin
@@ -4114,12 +4111,12 @@ module nfu_tb;
               target = ar_log[seen];
             end
         end
-        if (!found)
-          break;
-        rounds++;
-        $display("  R11 round %0d: read of the %s line of T @%0d", rounds, target[0] ? "odd" : "even", now);
-        cycles(delay);
-        node_stream(int'(target[5:0]));
+        if (found) begin
+          rounds++;
+          $display("  R11 round %0d: read of the %s line of T @%0d", rounds, target[0] ? "odd" : "even", now);
+          cycles(delay);
+          node_stream(int'(target[5:0]));
+        end
       end
 
       if (ray_reserved[t_ray])
@@ -4145,8 +4142,6 @@ module nfu_tb;
     endfunction
 
     // Let the held L1 answer exactly one read, in the order that l1_order gives
-    // The clocked loops here end on their condition and not with break, because
-    // one simulator runs the statements after such a break before the loop ends.
     static task automatic release_one_read(input string what);
       int fills;
       int waited;
