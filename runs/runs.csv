@@ -6,3 +6,8 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-20,working tree,build/pd,route,34.3,0.0,0.5,0,0,8303.9,50,grid densified from M5 to M9; routed clean in 38 s; scan outputs buffered at stitching (run power_grid)
 2026-12-20,working tree,build/pd,eco,34.3,0.0,10.2,0,0,8396.9,50,one ECO round on extracted wires for hold under 5 ps at FF: 1161 hold buffers and 271 resized cells, 2705 nets rerouted clean (run power_grid)
 2026-12-20,working tree,build/nfu,signoff,41.1,0.0,10.3,0,0,8396.9,50.3,second whole sign-off with --record: SIGNOFF PASS (28 passed) and the project's checks PASS; IR 1.61% VDD and 1.19% VSS (run signoff_pass)
+2026-12-20,0a44113,build/nfu,eco,25.0,0.0,10.4,0,0,8392.7,50,held line after RTL freeze (design review R11 and R13); 3 slew violations left at SS (run held_line)
+2026-12-20,d83a2b4,clean clone,signoff,32.5,0.0,10.0,0,0,8392.7,50.3,whole make signoff: FAIL on slew at SS (3 pins on one net; 0.344 ns against 0.32); other 27 checks and make checks PASS (run held_line)
+2026-12-20,ed06562,build/nfu,eco,25.0,0.0,10.4,0,0,8392.8,50,ECO stage also repairs slew and capacitance: 1 buffer and 0 violations (run held_line)
+2026-12-20,ed06562,clean clone,signoff,32.5,0.0,10.0,0,0,8392.8,50.3,whole make signoff: SIGNOFF PASS (28 passed) and make checks PASS (run held_line)
+2026-12-20,c6e5160,clean clone,signoff,32.5,0.0,10.0,0,0,8392.8,50.3,third whole make signoff with --record: SIGNOFF PASS (28 passed) and make checks PASS (run held_line)

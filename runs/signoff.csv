@@ -5,17 +5,17 @@ nfu,bench_hit_under_miss_latency,8
 nfu,bench_hit_under_miss_outstanding,16
 nfu,bench_node_cycles,2
 nfu,bench_tri_per_cycle,4
-nfu,cell_area_um2,8396.86
+nfu,cell_area_um2,8392.77
 nfu,core_area_um2,29315.5
 nfu,die_area_um2,30148.4
 nfu,excepted_endpoints,204
 nfu,exceptions,10
-nfu,hold_slack_ns,0.010253
+nfu,hold_slack_ns,0.010036
 nfu,max_delays_ns,0.889
 nfu,node_cycles_over_target,0
 nfu,period_ns,0.889
-nfu,power_mw,71.2841
-nfu,setup_slack_ns,0.0411
-nfu,synth_cells,48843
-nfu,timed_endpoints,41634
-nfu,wire_length_um,502397
+nfu,power_mw,71.1898
+nfu,setup_slack_ns,0.032474
+nfu,synth_cells,49228
+nfu,timed_endpoints,41966
+nfu,wire_length_um,506432
