@@ -117,3 +117,10 @@ max = 9
 [[goal]]
 figure = "bench_hit_under_miss_outstanding"
 min = 16
+
+# Outline fixed at RTL freeze: 46% starting utilization, 1.3 tall as wide
+# (die 152.334 x 197.910 um, core 150.174 x 195.210 um); one row either way
+[[goal]]
+figure = "die_area_um2"
+min = 30100
+max = 30200
