@@ -28,8 +28,8 @@ module nfu_tb;
   localparam logic [7:0] REG_DROPS = 8'h24;
   localparam logic [31:0] STATUS_FIELDS = 32'h007F_1F01;
 
-  // Bench bounds where the specification gives no number. Outputs fall three
-  // edges after a reset falls, as the synchronizer allows. A filled line is
+  // Bench bounds where the specification gives no number. The bench drops
+  // its requests in flight RESET_EDGES cycles into a reset. A filled line is
   // taken as present FILL_MARGIN cycles after its R beat; inside that window
   // a request may hit or miss. The register domain sees a core reset only
   // after CORE_RESET_SEEN cycles of csr_clk.
@@ -77,6 +77,11 @@ module nfu_tb;
   localparam int STREAM_ROUND_LIMIT = 3;
   localparam int STREAM_DELAYS [6] = '{10, 2, 6, 14, 18, 22};
   localparam int MAX_ERRORS = 20;
+
+  // Review case R16. The block under test lies TURN_GAP park words after the
+  // block that holds the turn, and PRESSURE_LINES new lines fill its set.
+  localparam int TURN_GAP = 12;
+  localparam int PRESSURE_LINES = 7;
 
   // Due time of a read that the L1 model keeps back
   localparam longint L1_DUE_NEVER = 64'h0FFF_FFFF_FFFF_FFFF;
@@ -330,6 +335,8 @@ module nfu_tb;
   bit in_flight [4096];
   bit ray_reserved [4096];
   int latency_of [4096];
+  longint answer_time [4096];
+  longint answer_served [4096];
   int next_ray;
   int inflight_count;
   int answered;
@@ -478,6 +485,7 @@ module nfu_tb;
   bit hold_one;
   bit hold_one_kept;
   logic [33:0] hold_line;
+  bit held_lines [logic [33:0]];
   int l1_lat_min;
   int l1_lat_max;
   int l1_order;
@@ -615,7 +623,7 @@ module nfu_tb;
     end
     in_reset = (core_reset_age >= 0);
     reset_held = (core_reset_age >= RESET_EDGES);
-    if (!in_reset && !l1_hold && !l1_ar_stall && !hold_one)
+    if (!in_reset && !l1_hold && !l1_ar_stall && !hold_one && held_lines.size() == 0)
       served_cycles++;
     if (now % 32 == 0)
       response_watch();
@@ -729,6 +737,8 @@ module nfu_tb;
 
   function automatic void retire(int ray);
     response_check(ray);
+    answer_time[ray] = now;
+    answer_served[ray] = served_cycles;
     in_flight[ray] = 0;
     ray_reserved[ray] = 0;
     inflight_count--;
@@ -1028,6 +1038,7 @@ module nfu_tb;
     for (int i = 0; i < 16; i++)
       reads[i].busy = 0;
     read_order.delete();
+    held_lines.delete();
     outstanding = 0;
     r_active = 0;
     ar_waiting = 0;
@@ -1039,7 +1050,8 @@ module nfu_tb;
 
     pick = -1;
     foreach (read_order[i])
-      if (reads[read_order[i]].due <= now && !(hold_one && reads[read_order[i]].line == hold_line))
+      if (reads[read_order[i]].due <= now && !(hold_one && reads[read_order[i]].line == hold_line)
+          && !held_lines.exists(reads[read_order[i]].line))
         due.push_back(read_order[i]);
     if (due.size() == 0)
       return -1;
@@ -1439,6 +1451,154 @@ module nfu_tb;
     csr_wdata = csr_req_driven ? csr_cmd_wdata : rand32();
     csr_ack_prev = csr_ack;
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Handshakes in reset
+
+  // Each reset input passes two synchronizer flops, so the handshakes of its
+  // domain must be low at every edge while the input is low and at the first
+  // two edges after it rises, and may be high from the third. They must also
+  // be low RESET_FALL_NS after the input falls, with no edge in between. The
+  // first edge of the run is not judged, because the time-zero fall of a
+  // reset from its unknown start need not act in every simulator. From the
+  // second edge on, an unknown handshake fails.
+  localparam int SYNC_STAGES = 2;
+  localparam real RESET_FALL_NS = 0.05;
+
+  int core_edges;
+  int core_release;
+  bit core_fault_seen;
+  int core_edges_judged;
+  int core_fall_checks;
+  real rst_n_changed_ns;
+  int csr_edges;
+  int csr_release;
+  bit csr_fault_seen;
+  int csr_edges_judged;
+  int csr_fall_checks;
+  real csr_rst_n_changed_ns;
+
+  always @(posedge rst_n or negedge rst_n)
+    rst_n_changed_ns = $realtime;
+
+  always @(posedge csr_rst_n or negedge csr_rst_n)
+    csr_rst_n_changed_ns = $realtime;
+
+  // Take the handshakes and the reset input as the edge sees them, and look
+  // one step later for a change of the input in the edge's own time step,
+  // whose order against the edge is a race. Such a change counts as made just
+  // before the edge: a fall is not judged at that edge, and a rise makes it
+  // the first edge after the rise.
+  always @(posedge clk) begin
+    logic [4:0] seen;
+    logic level;
+    real edge_ns;
+    bit coincident;
+    bit judge;
+
+    seen = {sched_ready, axi_arvalid, axi_rready, box_valid, tri_valid};
+    level = rst_n;
+    edge_ns = $realtime;
+    #1ps;
+    core_edges++;
+    coincident = (rst_n_changed_ns == edge_ns);
+    if (coincident)
+      level = rst_n;
+    if (level !== 1'b1) begin
+      core_release = 0;
+      judge = !coincident;
+    end else if (coincident) begin
+      core_release = 1;
+      judge = 1;
+    end else if (core_release <= SYNC_STAGES) begin
+      core_release++;
+      judge = (core_release <= SYNC_STAGES);
+    end else begin
+      judge = 0;
+    end
+    if (core_release > SYNC_STAGES)
+      core_fault_seen = 0;
+
+    // report the first bad edge of each reset
+    if (judge && core_edges > 1) begin
+      core_edges_judged++;
+      if (seen !== 5'b0 && !core_fault_seen) begin
+        core_fault_seen = 1;
+        fail($sformatf("%s at the clk edge at %.3f ns: sched_ready %b axi_arvalid %b axi_rready %b box_valid %b tri_valid %b",
+                       core_release == 0 ? "rst_n low" : $sformatf("synchronizer not released, edge %0d after rst_n rose", core_release),
+                       edge_ns, seen[4], seen[3], seen[2], seen[1], seen[0]));
+      end
+    end
+  end
+
+  always @(posedge csr_clk) begin
+    logic seen;
+    logic level;
+    real edge_ns;
+    bit coincident;
+    bit judge;
+
+    seen = csr_ack;
+    level = csr_rst_n;
+    edge_ns = $realtime;
+    #1ps;
+    csr_edges++;
+    coincident = (csr_rst_n_changed_ns == edge_ns);
+    if (coincident)
+      level = csr_rst_n;
+    if (level !== 1'b1) begin
+      csr_release = 0;
+      judge = !coincident;
+    end else if (coincident) begin
+      csr_release = 1;
+      judge = 1;
+    end else if (csr_release <= SYNC_STAGES) begin
+      csr_release++;
+      judge = (csr_release <= SYNC_STAGES);
+    end else begin
+      judge = 0;
+    end
+    if (csr_release > SYNC_STAGES)
+      csr_fault_seen = 0;
+
+    if (judge && csr_edges > 1) begin
+      csr_edges_judged++;
+      if (seen !== 1'b0 && !csr_fault_seen) begin
+        csr_fault_seen = 1;
+        fail($sformatf("%s at the csr_clk edge at %.3f ns: csr_ack %b",
+                       csr_release == 0 ? "csr_rst_n low" : $sformatf("synchronizer not released, edge %0d after csr_rst_n rose", csr_release),
+                       edge_ns, seen));
+      end
+    end
+  end
+
+  // The handshakes fall with the reset input, without waiting for an edge
+  always @(negedge rst_n) begin
+    real fall_ns;
+    fall_ns = $realtime;
+    if (fall_ns > 0.0) begin
+      #(RESET_FALL_NS);
+      if (rst_n === 1'b0) begin
+        core_fall_checks++;
+        if ({sched_ready, axi_arvalid, axi_rready, box_valid, tri_valid} !== 5'b0)
+          fail($sformatf("%.0f ps after rst_n fell at %.3f ns: sched_ready %b axi_arvalid %b axi_rready %b box_valid %b tri_valid %b",
+                         RESET_FALL_NS * 1000.0, fall_ns, sched_ready, axi_arvalid, axi_rready, box_valid, tri_valid));
+      end
+    end
+  end
+
+  always @(negedge csr_rst_n) begin
+    real fall_ns;
+    fall_ns = $realtime;
+    if (fall_ns > 0.0) begin
+      #(RESET_FALL_NS);
+      if (csr_rst_n === 1'b0) begin
+        csr_fall_checks++;
+        if (csr_ack !== 1'b0)
+          fail($sformatf("%.0f ps after csr_rst_n fell at %.3f ns: csr_ack %b", RESET_FALL_NS * 1000.0, fall_ns, csr_ack));
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Test program
@@ -2452,6 +2612,208 @@ module nfu_tb;
       test_end("csr_under_traffic", "counter, STATUS, ID and CONFIG reads during traffic, within the counts around each access");
     endtask
 
+    // Drop rst_n a fraction of the period after an edge, with the handshakes
+    // in `expect_high` high just before, and hold it for six edges
+    static task automatic core_reset_at(input real phase, input logic [4:0] expect_high, input string what);
+      logic [4:0] at_fall;
+      int judged;
+      int checks;
+
+      @(posedge clk);
+      #(phase * period_ns);
+      at_fall = {sched_ready, axi_arvalid, axi_rready, box_valid, tri_valid};
+      if ((at_fall & expect_high) !== expect_high)
+        fail($sformatf("%s: sched_ready %b axi_arvalid %b axi_rready %b box_valid %b tri_valid %b before rst_n fell, the case missed its state",
+                       what, at_fall[4], at_fall[3], at_fall[2], at_fall[1], at_fall[0]));
+      judged = core_edges_judged;
+      checks = core_fall_checks;
+      rst_n = 1'b0;
+      repeat (6) @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+      if (core_fall_checks != checks + 1 || core_edges_judged < judged + 6)
+        fail($sformatf("%s: the reset checks judged %0d falls and %0d edges, expected 1 and 6",
+                       what, core_fall_checks - checks, core_edges_judged - judged));
+    endtask
+
+    // Offer a request in the first cycle in which sched_ready is high after
+    // the core reset, and return the edge after rst_n rose at which it rose
+    static task automatic offer_at_first_ready(input string what, output int edges);
+      int ray;
+      longint first_ready;
+
+      sched_hold = 1;
+      send_ray(node_addr(new_tag(), urange(0, 63)), 0, ray);
+      edges = 0;
+      do begin
+        @(posedge clk);
+        #(period_ns / 8.0);
+        edges++;
+      end while (sched_ready !== 1'b1 && edges <= READY_LIMIT && !finished);
+      first_ready = now;
+      sched_hold = 0;
+      wait_until_accepted(what);
+      if (edges > READY_LIMIT)
+        fail($sformatf("%s: sched_ready still low %0d edges after rst_n rose", what, READY_LIMIT));
+      else if (flight[ray].accept_time != first_ready + 1)
+        fail($sformatf("%s: request offered in the first cycle of sched_ready accepted at cycle %0d, expected %0d",
+                       what, flight[ray].accept_time, first_ready + 1));
+      wait_idle(what);
+    endtask
+
+    // R12: rst_n falls between two edges while each core handshake is high
+    static task automatic r12_core_reset_cases();
+      real phases [4];
+      logic [39:0] kept;
+      int waited;
+      int edges;
+      int edges_max;
+      int settled;
+      string what;
+
+      phases = '{0.1, 0.3, 0.6, 0.9};
+      l1_defaults();
+      sched_defaults();
+
+      // AR waiting for axi_arready
+      test_begin();
+      edges_max = 0;
+      foreach (phases[p]) begin
+        what = $sformatf("r12_reset_during_ar, phase %.2f", phases[p]);
+        l1_ar_stall = 1;
+        send(node_addr(new_tag(), 8 + p), 0);
+        wait_until_accepted(what);
+        waited = 0;
+        while (axi_arvalid !== 1'b1 && waited <= READY_LIMIT) begin
+          @(posedge clk);
+          waited++;
+        end
+        cycles(3);
+        core_reset_at(phases[p], 5'b01100, what);
+        l1_ar_stall = 0;
+        offer_at_first_ready(what, edges);
+        edges_max = (edges > edges_max) ? edges : edges_max;
+      end
+      test_end("r12_reset_during_ar", $sformatf("AR held by axi_arready low, rst_n falls 0.1 to 0.9 of a period after an edge, handshakes low 50 ps after and at each edge to the release, request offered in the first cycle of sched_ready, which rose by edge %0d after the release",
+                                                edges_max));
+
+      // node response streaming
+      test_begin();
+      edges_max = 0;
+      foreach (phases[p]) begin
+        what = $sformatf("r12_reset_during_box, phase %.2f", phases[p]);
+        kept = node_addr(new_tag(), 12 + p);
+        send(kept, 0);
+        wait_idle(what);
+        for (int i = 0; i < 12; i++)
+          send(rebase(kept, 0), 0);
+        settled = answered + 2;
+        waited = 0;
+        while (answered < settled && waited <= READY_LIMIT) begin
+          @(posedge clk);
+          waited++;
+        end
+        core_reset_at(phases[p], 5'b00110, what);
+        offer_at_first_ready(what, edges);
+        edges_max = (edges > edges_max) ? edges : edges_max;
+      end
+      test_end("r12_reset_during_box", $sformatf("node hits streaming on the box port when rst_n falls at 4 phases, request offered in the first cycle of sched_ready, which rose by edge %0d after the release",
+                                                 edges_max));
+
+      // triangle response streaming
+      test_begin();
+      edges_max = 0;
+      foreach (phases[p]) begin
+        what = $sformatf("r12_reset_during_tri, phase %.2f", phases[p]);
+        kept = block_addr(new_tag(), 16 + 2 * p);
+        send(kept, 1);
+        wait_idle(what);
+        for (int i = 0; i < 12; i++)
+          send(rebase(kept, 1), 1);
+        settled = answered + 2;
+        waited = 0;
+        while (answered < settled && waited <= READY_LIMIT) begin
+          @(posedge clk);
+          waited++;
+        end
+        core_reset_at(phases[p], 5'b00101, what);
+        offer_at_first_ready(what, edges);
+        edges_max = (edges > edges_max) ? edges : edges_max;
+      end
+      test_end("r12_reset_during_tri", $sformatf("block hits streaming on the triangle port when rst_n falls at 4 phases, request offered in the first cycle of sched_ready, which rose by edge %0d after the release",
+                                                 edges_max));
+
+      // idle, with sched_ready and axi_rready high
+      test_begin();
+      edges_max = 0;
+      foreach (phases[p]) begin
+        what = $sformatf("r12_reset_sched_ready, phase %.2f", phases[p]);
+        cycles(4);
+        core_reset_at(phases[p], 5'b10100, what);
+        offer_at_first_ready(what, edges);
+        edges_max = (edges > edges_max) ? edges : edges_max;
+      end
+      test_end("r12_reset_sched_ready", $sformatf("idle with sched_ready and axi_rready high when rst_n falls at 4 phases, request offered in the first cycle of sched_ready, which rose by edge %0d after the release",
+                                                  edges_max));
+    endtask
+
+    // R12 on the register port: csr_rst_n falls while csr_ack is high
+    static task automatic r12_register_reset_case();
+      real phases [4];
+      logic [31:0] value;
+      logic at_fall;
+      int judged;
+      int checks;
+
+      phases = '{0.1, 0.3, 0.6, 0.9};
+      test_begin();
+      foreach (phases[p]) begin
+        fork
+          csr_read(REG_STATUS, value);
+          begin
+            @(posedge csr_ack);
+            @(posedge csr_clk);
+            #(phases[p] * CSR_PERIOD_NS);
+            at_fall = csr_ack;
+            judged = csr_edges_judged;
+            checks = csr_fall_checks;
+            csr_rst_n = 1'b0;
+            cfg_alt = cfg_now;
+            cfg_alt_on = 1;
+            cfg_now = CONFIG_RESET;
+          end
+        join
+        if (at_fall !== 1'b1)
+          fail($sformatf("r12_csr_reset_during_ack, phase %.2f: csr_ack %b before csr_rst_n fell, the case missed its state", phases[p], at_fall));
+        if (!csr_abandoned)
+          fail($sformatf("r12_csr_reset_during_ack, phase %.2f: STATUS read cut by the register reset was not abandoned", phases[p]));
+
+        // queue a read in reset, so that csr_req rises in the first cycle after it
+        csr_owner = 1;
+        csr_cmd_write = 0;
+        csr_cmd_addr = REG_CONFIG;
+        csr_cmd_wdata = 32'd0;
+        csr_cmd_done = 0;
+        csr_cmd_valid = 1;
+        repeat (5) @(posedge csr_clk);
+        #1.0;
+        csr_rst_n = 1'b1;
+        while (!csr_cmd_done && !finished)
+          @(posedge csr_clk);
+        csr_cmd_valid = 0;
+        csr_owner = 0;
+        if (csr_abandoned || csr_result !== 32'(CONFIG_RESET))
+          fail($sformatf("r12_csr_reset_during_ack, phase %.2f: first access after the register reset reads CONFIG %h, expected %h",
+                         phases[p], csr_result, CONFIG_RESET));
+        cfg_alt_on = 0;
+        if (csr_fall_checks != checks + 1 || csr_edges_judged < judged + 7)
+          fail($sformatf("r12_csr_reset_during_ack, phase %.2f: the reset checks judged %0d falls and %0d edges, expected 1 and 7",
+                         phases[p], csr_fall_checks - checks, csr_edges_judged - judged));
+      end
+      check_counters("r12_csr_reset_during_ack");
+      test_end("r12_csr_reset_during_ack", "STATUS read with csr_ack high when csr_rst_n falls 0.1 to 0.9 of a csr_clk period after an edge, csr_ack low 50 ps after and at each edge to the release, CONFIG read in the first cycle after");
+    endtask
+
     static task automatic test_reset();
       logic [31:0] value;
       logic [39:0] kept;
@@ -2480,6 +2842,9 @@ module nfu_tb;
       csr_expect(REG_CONFIG, 32'(CONFIG_RESET), 32'hFFFF_FFFF, "CONFIG after the register reset ends");
       check_counters("after the register reset ends");
       test_end("power_up_core_first", "core released while the register domain stays in reset, 8 reads with ARCACHE 2 and ARPROT 0");
+
+      r12_core_reset_cases();
+      r12_register_reset_case();
 
       // R7: core reset alone, in the middle of traffic
       test_begin();
@@ -3944,6 +4309,9 @@ module nfu_tb;
       held_line_full_set();
       for (int round = 0; round < 2; round++)
         held_line_poisoned(round == 1);
+      turn_during_replay_cases();
+      for (int round = 0; round < 2; round++)
+        turn_wait_full_park(round == 1);
     endtask
 
     // Every ray of the list answered, within limit cycles
@@ -4374,6 +4742,250 @@ module nfu_tb;
                                                               set, set + 1));
     endtask
 
+    // Wait for the turn at a full park: 64 cold blocks whose even lines share
+    // one set and odd lines the next are parked while the L1 holds its
+    // answers, so the block that the turn reaches last waits behind 63. The
+    // replays are not visible at the ports, so the reads of the block's lines
+    // stand for its rounds.
+    static task automatic turn_wait_full_park(input bit random_order);
+      int rays [$];
+      int ray;
+      int set;
+      int waited;
+      int left;
+      int bound;
+      int worst_ray;
+      int worst_served;
+      longint worst_cycles;
+      int served;
+      int worst_reads;
+      int last_ray;
+      int unsigned reads_before;
+      string order;
+
+      test_begin();
+      l1_defaults();
+      l1_lat_min = SET_PAIR_LATENCY;
+      l1_lat_max = SET_PAIR_LATENCY;
+      l1_order = random_order ? ORDER_RANDOM : ORDER_FIFO;
+      set = random_order ? 46 : 44;
+      if (random_order)
+        order = "in random order";
+      else
+        order = "in order";
+      l1_hold = 1;
+      for (int i = 0; i < PARK_WORDS; i++) begin
+        send_ray(block_addr(new_tag(), set), 1, ray);
+        rays.push_back(ray);
+      end
+      last_ray = ray;
+      wait_until_accepted("turn wait blocks");
+      cycles(40);
+      if (outstanding != 16 || inflight_count != PARK_WORDS)
+        fail($sformatf("turn wait: %0d reads outstanding and %0d requests in flight before the release, expected 16 and %0d",
+                       outstanding, inflight_count, PARK_WORDS));
+      check_status("turn wait: STATUS before the release", 16, PARK_WORDS);
+
+      // release and wait for every block
+      bound = response_limit();
+      reads_before = cnt_reads;
+      l1_hold = 0;
+      wait_rays(rays, bound, waited, left);
+      if (left > 0) begin
+        fail($sformatf("turn wait: %0d of %0d blocks not answered within %0d cycles of the release", left, PARK_WORDS, bound));
+        recover_by_core_reset();
+      end else begin
+        wait_idle("turn wait release");
+        check_counters("turn wait");
+      end
+
+      // longest wait, from acceptance and in cycles of L1 service
+      worst_ray = rays[0];
+      worst_served = -1;
+      worst_cycles = 0;
+      foreach (rays[i])
+        if (!ray_reserved[rays[i]]) begin
+          served = int'(answer_served[rays[i]] - served_at_accept[rays[i]]);
+          if (served > worst_served) begin
+            worst_served = served;
+            worst_ray = rays[i];
+          end
+          if (answer_time[rays[i]] - flight[rays[i]].accept_time > worst_cycles)
+            worst_cycles = answer_time[rays[i]] - flight[rays[i]].accept_time;
+        end
+      worst_reads = reads_of(flight[worst_ray].line0) + reads_of(flight[worst_ray].line1);
+      $display("turn_wait: worst %0d cycles of L1 service over %0d requests (%0d cycles from acceptance, L1 held %0d of them), %0d reads of that block's lines, limit %0d, L1 %s",
+               worst_served, PARK_WORDS - left, worst_cycles, worst_cycles - worst_served, worst_reads, bound, order);
+      $display("  turn wait: last block accepted answered after %0d cycles of L1 service, %0d reads of its lines, %0d reads in all",
+               int'(answer_served[last_ray] - served_at_accept[last_ray]),
+               reads_of(flight[last_ray].line0) + reads_of(flight[last_ray].line1), cnt_reads - reads_before);
+      if (worst_served > bound)
+        fail($sformatf("turn wait: block waited %0d cycles of L1 service, over the limit of %0d", worst_served, bound));
+      test_end("turn_wait_full_park", $sformatf("%0d cold blocks on sets %0d and %0d parked with the L1 holding, L1 latency %0d %s, worst wait %0d cycles of L1 service within %0d",
+                                                PARK_WORDS, set, set + 1, SET_PAIR_LATENCY, order, worst_served, bound));
+    endtask
+
+    // Where the turn reaches block W's word, in edges after the grant of W's even line
+    static function automatic string arrival_name(int arrival);
+      case (arrival)
+        -1: return "before edge 0 of the even line";
+        0: return "at edge 0 of the even line";
+        1: return "at edge 0 of the odd line";
+        2: return "at edge 2 of the even line";
+        3: return "at edge 2 of the odd line";
+        default: return "after the replay";
+      endcase
+    endfunction
+
+    // R16: the turn reaches block W at a chosen edge of the replay in which W
+    // finds its even line and misses its odd line. Block P holds the turn and
+    // TURN_GAP - 1 parked nodes lie between the two words, so the turn reaches
+    // W TURN_GAP cycles after the word of P is freed, three edges after the
+    // grant of P. A fill with nothing else in flight reaches the replay of its
+    // only waiter in a fixed time, so the turn reaches W `arrival` edges after
+    // the grant of W when the even line of W returns 3 + TURN_GAP - arrival
+    // cycles after that of P. The grants are not visible at the ports, so the
+    // time from the fill of P to its answer, equal in every run, stands as the
+    // sign that the path was free.
+    //
+    // Seven new lines of the even set of W then fill one at a time, before
+    // the odd line of W returns. Each fill and the hit of its waiter touch
+    // only the victim, so the tree pseudo-LRU takes every unpinned way within
+    // four fills once the three other ways are valid. The even line of W is
+    // therefore read again unless that replay held it, which it does only if
+    // the turn reached W before the grant.
+    static task automatic turn_during_replay(input int arrival, input int set, output bit placed, output int gap,
+                                             output int p_latency, output int even_reads);
+      logic [27:0] tag_p;
+      logic [39:0] block_p;
+      logic [39:0] block_w;
+      logic [39:0] node_z;
+      logic [33:0] p_even;
+      logic [33:0] w_even;
+      logic [33:0] w_odd;
+      logic [33:0] z_line;
+      int ray_p;
+      int ray_w;
+      int ray;
+      int rays [$];
+      int distance;
+      int answered_before;
+      string what;
+
+      what = $sformatf("r16_turn_during_replay, turn %s", arrival_name(arrival));
+      tag_p = new_tag();
+      block_p = block_addr(tag_p, set);
+      block_w = block_addr(new_tag(), set + 2);
+      node_z = node_addr(new_tag(), set + 4);
+      p_even = block_even(block_p);
+      w_even = block_even(block_w);
+      w_odd = w_even | 34'd1;
+      z_line = node_line(node_z);
+      answered_before = answered;
+
+      // fetch P's odd line, so that P waits on its even line alone
+      send_ray(node_addr(tag_p, set + 1), 0, ray);
+      rays.push_back(ray);
+      wait_idle(what);
+
+      // park P and let the turn come to rest on it, then the nodes and W
+      held_lines[p_even] = 1;
+      held_lines[w_even] = 1;
+      held_lines[w_odd] = 1;
+      held_lines[z_line] = 1;
+      send_ray(block_p, 1, ray_p);
+      rays.push_back(ray_p);
+      wait_until_accepted(what);
+      cycles(2 * PARK_WORDS);
+      for (int i = 0; i < TURN_GAP - 1; i++) begin
+        send_ray(rebase(node_z, 0), 0, ray);
+        rays.push_back(ray);
+      end
+      send_ray(block_w, 1, ray_w);
+      rays.push_back(ray_w);
+      wait_until_accepted(what);
+      cycles(40);
+      if (outstanding != 4 || inflight_count != TURN_GAP + 1)
+        fail($sformatf("%s: %0d reads outstanding and %0d requests in flight, expected 4 and %0d",
+                       what, outstanding, inflight_count, TURN_GAP + 1));
+
+      // return P's even line, and W's even line a set number of cycles later
+      distance = 3 + TURN_GAP - arrival;
+      @(posedge clk);
+      held_lines.delete(p_even);
+      repeat (distance) @(posedge clk);
+      held_lines.delete(w_even);
+      cycles(40);
+      gap = -1;
+      if (fill_time.exists(p_even) && fill_time.exists(w_even))
+        gap = int'(fill_time[w_even] - fill_time[p_even]);
+      placed = (gap == distance);
+      if (!placed)
+        fail($sformatf("%s: the even line of W returned %0d cycles after that of P, expected %0d", what, gap, distance));
+      p_latency = -1;
+      if (ray_reserved[ray_p])
+        fail($sformatf("%s: P not answered 40 cycles after the even line of W returned", what));
+      else
+        p_latency = int'(answer_time[ray_p] - fill_time[p_even]);
+
+      // fill seven new lines of the even set of W, one after another
+      for (int i = 0; i < PRESSURE_LINES; i++) begin
+        send_ray(node_addr(new_tag(), set + 2), 0, ray);
+        rays.push_back(ray);
+        wait_answered(what, ray);
+      end
+
+      // return W's odd line, then the nodes' line
+      held_lines.delete(w_odd);
+      wait_answered(what, ray_w);
+      held_lines.delete(z_line);
+      wait_idle(what);
+      even_reads = reads_of(w_even);
+      if (answered - answered_before != rays.size())
+        fail($sformatf("%s: %0d answers, %0d requests", what, answered - answered_before, rays.size()));
+      if (even_reads != (arrival < 0 ? 1 : 2))
+        fail($sformatf("%s: %0d reads of the even line of W, expected %0d", what, even_reads, arrival < 0 ? 1 : 2));
+    endtask
+
+    static task automatic turn_during_replay_cases();
+      int arrivals [6];
+      bit placed;
+      int gap;
+      int latency;
+      int reference;
+      int even_reads;
+      int reached;
+
+      test_begin();
+      l1_defaults();
+      l1_order = ORDER_RANDOM;
+      l1_lat_min = 4;
+      l1_lat_max = 4;
+      sched_defaults();
+      arrivals = '{-1, 0, 1, 2, 3, 4};
+      reached = 0;
+      reference = -1;
+      foreach (arrivals[i]) begin
+        turn_during_replay(arrivals[i], 8 * i, placed, gap, latency, even_reads);
+        if (reference < 0)
+          reference = latency;
+        if (latency != reference) begin
+          fail($sformatf("r16_turn_during_replay, turn %s: P answered %0d cycles after its fill, %0d in the first run, so the grant of W is not known",
+                         arrival_name(arrivals[i]), latency, reference));
+          placed = 0;
+        end
+        reached += int'(placed);
+        $display("  R16 turn %s: even line of W back %0d cycles after that of P, P answered %0d cycles after its fill, reads of the even line of W: %0d",
+                 arrival_name(arrivals[i]), gap, latency, even_reads);
+      end
+      $display("  R16: %0d of %0d turn arrivals reached", reached, $size(arrivals));
+      if (reached != $size(arrivals))
+        fail($sformatf("r16_turn_during_replay: %0d of %0d turn arrivals reached", reached, $size(arrivals)));
+      check_counters("R16");
+      test_end("r16_turn_during_replay", $sformatf("turn reaches block W before, at each edge of and after the replay that finds its even line, %0d of %0d arrivals, even line held only when the turn came first",
+                                                   reached, $size(arrivals)));
+    endtask
+
     // T holds X and waits on the outstanding read of Y with every entry busy,
     // and six lines of X's set, six requests each, return back to back. The
     // held way and the pins of filled entries can pin all four ways, so the
@@ -4605,6 +5217,8 @@ module nfu_tb;
       in_flight[r] = 0;
       ray_reserved[r] = 0;
       latency_of[r] = -1;
+      answer_time[r] = 0;
+      answer_served[r] = 0;
     end
     next_ray = 0;
     inflight_count = 0;
@@ -4658,6 +5272,7 @@ module nfu_tb;
     hold_one = 0;
     hold_one_kept = 0;
     hold_line = '0;
+    held_lines.delete();
     rready_low = 0;
     rready_low_max = 0;
     r_active = 0;
@@ -4720,6 +5335,18 @@ module nfu_tb;
     snap_hi_errors = 0;
     mem_version = 0;
     background_csr = 0;
+    core_edges = 0;
+    core_release = 0;
+    core_fault_seen = 0;
+    core_edges_judged = 0;
+    core_fall_checks = 0;
+    rst_n_changed_ns = -1.0;
+    csr_edges = 0;
+    csr_release = 0;
+    csr_fault_seen = 0;
+    csr_edges_judged = 0;
+    csr_fall_checks = 0;
+    csr_rst_n_changed_ns = -1.0;
     test_program::l1_defaults();
     test_program::sched_defaults();
 
