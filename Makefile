@@ -103,7 +103,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 # Whole flow to GDS and sign-off
 # The project's own checks run after the sign-off command even when it fails, and make fails if either did.

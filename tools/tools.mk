@@ -68,7 +68,7 @@ EQ_NETLIST ?= $(SYN_DIR)/synth.v
 EQ_DIR ?= $(dir $(EQ_NETLIST))eqcheck
 EQ_WALL ?= 3600
 
-.PHONY: synth reference eqcheck force-settings
+.PHONY: synth reference equivalence force-settings
 
 # Rebuild when a setting changes, not only a file
 $(SYN_DIR)/settings.txt: force-settings
@@ -94,7 +94,7 @@ $(SYN_DIR)/reference.v: $(RTL_FILES) $(SYN_DIR)/settings.txt
 	  -G CHILDREN_PER_CYCLE=$(CPC) --remove-port scan_out --findings $@.findings -o $@ $(RTL_FILES)
 
 # Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 and up a refused input or a failed run.
-eqcheck: $(SYN_DIR)/reference.v $(SYN_DIR)/synth.v $(EQ_NETLIST)
+equivalence: $(SYN_DIR)/reference.v $(SYN_DIR)/synth.v $(EQ_NETLIST)
 	@$(TCLSH) tools/eqcheck_job.tcl -top $(TOP) -netlist $(EQ_NETLIST) -reference $(SYN_DIR)/reference.v \
 	  -hints $(SYN_DIR)/stages -dir $(EQ_DIR) -libs "$(SS_LIBS)" -wall $(EQ_WALL) -threads $(THREADS)
 	@cd $$(realpath $(EQ_DIR)) || exit 5; status=0; $(EQCHECK) --config job.yaml || status=$$?; \
