@@ -30,13 +30,15 @@ read_lef {*}$option(-lefs)
 
 # Bar cells
 # Every flop must be a DFFHQN, which layout swaps for the SDFH scan flop of the same drive. DFFHQx4 has no
-# scan twin. The xp sizes are barred as in the kit's flow platform.
+# scan twin. The reset synchronizers' stages need an asynchronous clear, which only DFFASRHQNx1 has. The xp
+# sizes are barred as in the kit's flow platform.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
   ICG*
 }
 unset_dont_use ICGx1_ASAP7_75t_L
+unset_dont_use DFFASRHQNx1_ASAP7_75t_L
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 set_port_buffer BUFx2_ASAP7_75t_L
 
