@@ -1,8 +1,9 @@
 # Arnica-NFU resets and clock crossings
 
 # Reset inputs
-# Both resets are asynchronous and enter two-flop synchronizers. Bound the wire to the first stage to one
-# core period and drop its hold check.
+# Both resets are asynchronous and enter two-flop synchronizers, and they clear the port-hold flops at once.
+# Bound the wire to the first stages and to the clears to one core period, and drop the hold and removal checks.
+# The fall of a handshake output through a clear is asynchronous by design and is not timed.
 set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_n csr_rst_n}]
 set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
 

@@ -13,11 +13,20 @@ against those rules and the plan, which found R11 and R12. A second review
 of the plan after RTL freeze found R13 and R14, and the held line that
 fixes R11 and R13 ("Miss, fill and replay protocol", section "Held line")
 was reviewed in the same way against its rules, which found R15 to R17.
-That review also worked cases that held: a set whose four ways are pinned by
-the held way and filled entries while misses to it return back to back,
+That review also worked cases that held: a set whose four ways are pinned
+by the held way and filled entries while misses to it return back to back,
 and a held or missing line that returns with an error. They have the
 directed cases ``held_line_full_set`` and ``held_line_poisoned`` of
 ``test=review``.
+
+The change of the reset scheme that fixes R12 ("Arnica-NFU specification",
+section "Resets and clock crossings") was reviewed in the same way against
+its rules and the requirements, which found R18 to R23 in its first form,
+in which the synchronizer itself cleared asynchronously and every register
+saw the pin's edge. That review also worked cases that held: a read beat
+taken at the edge of the reset, a reset pulse in shift and in capture, a
+register reset at each phase of the handshake, and the release from the
+second stage, which is timed as a register path.
 
 Every testbench case named below passes in sign-off's design and testbench
 checks on the committed testbench. The Murphi runs are those of
@@ -206,16 +215,21 @@ title.
        it, and the core then waits for ever on reads that the L1 has
        dropped.
      - minor
-     - Partly fixed. "Arnica-NFU interface", section "Clocks and resets",
-       requires each reset to stay asserted for four cycles of its clock,
-       which rules out the short pulse, and its section "Resets" states
-       that the valid outputs fall within three cycles of ``rst_n``
-       falling. The three cycles of ``axi_arvalid`` in reset stay open:
-       gating it with the raw ``rst_n`` would put an asynchronous path on
-       a port.
-     - None yet. Asked for: a case in ``test=reset`` that drops ``rst_n``
-       between two edges while an AR waits, with an assertion that
-       ``axi_arvalid`` is low in every cycle in which ``rst_n`` is low.
+     - Fixed. Each reset must stay asserted for four cycles of its clock
+       ("Arnica-NFU interface", section "Clocks and resets"). Each reset
+       synchronizer also holds two port-hold flops, which the pin clears at
+       once and which release through both. The handshake outputs
+       (``sched_ready``, ``axi_arvalid``, ``axi_rready``, ``box_valid``,
+       ``tri_valid``, and ``csr_ack`` with the register reset) are ANDed
+       with them, so they fall with the pin and stay low until the domain
+       has left reset. The port holds are the only flops off the scan
+       chains.
+     - ``test=reset``, cases ``r12_reset_during_ar``,
+       ``r12_reset_during_box``, ``r12_reset_during_tri``,
+       ``r12_reset_sched_ready`` and ``r12_csr_reset_during_ack``, which
+       failed before the fix, and the check of the handshakes in every
+       testbench run. The scan shift simulation, which pulses both resets
+       in the middle of the shift. Sign-off's crossings check.
    * - R13
      - Triangle starvation with every entry busy. All 16 entries hold node
        misses, and 48 triangle blocks for cold lines 4 KB apart join the
@@ -283,7 +297,13 @@ title.
        the hold and the fill rule.
      - The same RTL assertion. Murphi run ``pipeline_turn_at_each_edge``,
        which judges the turn at each edge and fails with the held way
-       holding another line. No directed case times the turn's arrival.
+       holding another line. ``test=review``, case
+       ``r16_turn_during_replay``, which brings the turn to a triangle
+       before its replay, at the even and the odd line's first and third
+       edge, and after it, and checks from the reads that the held line
+       is not evicted. It puts no fill inside the replay's window, so the
+       fill rule is left to the model. ``turn_wait_full_park`` measures the
+       wait for the turn with 63 triangles ahead.
    * - R17
      - Held line, bound. The first issue gave three replays as the bound,
        but with the waiting list in use a block needs more: the head's
@@ -303,3 +323,76 @@ title.
        ``pipeline_three_replays`` (a bound of three) fails on the sequence
        above, and ``pipeline_no_hold`` and ``messages_no_hold`` (no hold)
        fail the bound. The response-time check of every testbench run.
+   * - R18
+     - Reset, neighbours. In the first form of the change the handshake
+       outputs fell with ``rst_n`` through the synchronizer's clear, at any
+       phase of the clock (438 ps from the pin to ``sched_ready`` at SS).
+       A scheduler or tester that keeps running through a core reset can
+       sample that fall inside its setup window and go metastable, and so
+       can a register master through a register reset.
+     - serious
+     - The fall with the pin is what R12 asks for, so it stays. The
+       interface now requires the unit at the far end of each port to be
+       reset with the block: the scheduler, both testers and the L1 with
+       ``rst_n``, and the register-port master with ``csr_rst_n``.
+     - The rule in "Arnica-NFU interface", section "Clocks and resets". A
+       metastable far end cannot be shown in this block's testbench.
+   * - R19
+     - Reset, transfer at the edge of the reset. In the first form the
+       synchronous reset reached ``s0_valid`` 389 ps after the pin and
+       ``sched_ready`` fell 438 ps after it, so a fall about 420 ps before
+       an edge reset the request stage while the scheduler saw the request
+       taken.
+     - moderate
+     - The registers now reset two or three edges after the pin falls, as
+       before the change, and only the port holds clear at once. A request
+       taken at the first edge after the fall is then dropped with every
+       request in flight, and the interface says so.
+     - ``test=reset``, the ``r12`` cases at the phase 0.9 of the period,
+       and ``r7_core_reset``.
+   * - R20
+     - Reset, sampled as data. In the first form ``nfu_csr_core`` sampled
+       the asynchronous core reset in registers that have no reset (the
+       reset count, the last reset and the answer). A read at the edge of
+       a core reset could complete with the old value three to four
+       ``csr_clk`` cycles after the reset began, because the count missed
+       the reset.
+     - moderate
+     - Fixed by the same change: the synchronizer's output is synchronous
+       again, and the port holds feed only the AND gates of the handshake
+       outputs, so no register samples the pin's edge.
+     - ``test=reset``, cases ``core_reset_during_access`` and
+       ``core_reset_during_read``. Sign-off's crossings check, in which
+       ``rst_n`` reaches only the synchronizer's first stage and the port
+       holds.
+   * - R21
+     - Reset, constraints. The constraints claimed a one-period bound on
+       the path from each reset pin through the clears to the synchronous
+       resets and the handshake outputs. The timing tool does not time
+       through a clear by default, and with those arcs on, the bound on
+       ``csr_ack`` cannot be met (889 ps against a 2.0 ns output delay).
+     - moderate
+     - The bound now covers only the wire to the first stage and to the
+       clears. The fall of a handshake output through a clear is
+       asynchronous by design and is not timed, and the constraints and
+       the specification say so.
+     - Sign-off's slack, sdc and exceptions checks.
+   * - R22
+     - Reset, release. The interface gave an exact edge for the release,
+       but the reset pin reaches the clears in 86 ps while the clock
+       reaches them 241 to 278 ps after the clock pin, and a release inside
+       the recovery window can resolve a cycle late.
+     - minor
+     - The interface gives a range: the domain leaves reset two or three
+       edges after the pin rises, counted at its registers, and
+       ``sched_ready`` can first be 1 at the third or fourth.
+     - The check of the handshakes in every testbench run, which allows
+       them from the third edge.
+   * - R23
+     - Reset, documents. The interface still said that every flop is a
+       scan flop and that every output is driven from a flop, and did not
+       say that the tester must hold the resets high in shift.
+     - minor
+     - Corrected in "Arnica-NFU interface", sections on the ports and
+       "Scan", and in the specification's "Design for test".
+     - None. Documents only.

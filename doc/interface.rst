@@ -35,7 +35,11 @@ Clocks and resets
 
 Each reset is synchronized into its own domain by two flops, and all logic
 resets synchronously from the synchronizer. Keep a reset asserted for at
-least four cycles of its clock, with the clock running. At power-up, assert
+least four cycles of its clock, with the clock running. The handshake
+outputs of a domain fall as soon as its reset falls, at any phase of the
+clock, so the unit at the far end of each port must be reset with the
+block: the scheduler, both testers and the L1 with ``rst_n``, and the
+register-port master with ``csr_rst_n``. At power-up, assert
 both resets, and release ``rst_n`` only after ``csr_rst_n`` has been asserted
 for four cycles of ``csr_clk``, so that the register side of the clock
 crossing is in a known state before the core starts. After power-up, each
@@ -58,7 +62,8 @@ Scheduler request port (west edge)
    * - ``sched_ready``
      - 1
      - out
-     - The block accepts a request at this edge. Driven from a flop.
+     - The block accepts a request at this edge. Driven from a flop, through
+       the reset's port hold.
    * - ``sched_ray_id``
      - 12
      - in
@@ -95,7 +100,8 @@ Box output port (east edge)
 ---------------------------
 
 ``CPC`` below is the parameter ``CHILDREN_PER_CYCLE``, the number of child
-boxes in one beat. Every output is driven from a flop. The box tester takes a
+boxes in one beat. Every output is driven from a flop, and ``box_valid``
+also passes the reset's port hold. The box tester takes a
 beat in every cycle where ``box_valid`` is 1, so the port has no ready.
 
 .. list-table::
@@ -236,7 +242,8 @@ issues no writes.
    * - ``axi_rready``
      - 1
      - out
-     - 1 while the fill buffer has room. Driven from a flop.
+     - 1 while the fill buffer has room. Driven from a flop, through the
+       reset's port hold.
    * - ``axi_rid``
      - 4
      - in
@@ -281,7 +288,8 @@ acknowledge handshake.
    * - ``csr_ack``
      - 1
      - out
-     - Access done. Driven from a flop.
+     - Access done. Driven from a flop, through the register reset's port
+       hold.
    * - ``csr_write``
      - 1
      - in
@@ -554,8 +562,15 @@ Resets
 ------
 
 While the core domain is in reset, ``sched_ready``, ``axi_arvalid``,
-``axi_rready``, ``box_valid`` and ``tri_valid`` are 0. They fall within three
-cycles of ``rst_n`` falling, as the reset passes the synchronizer. A core
+``axi_rready``, ``box_valid`` and ``tri_valid`` are 0. They fall as soon as
+``rst_n`` falls, without waiting for a clock edge, and stay 0 until the core
+has left reset. A read that is waiting for ``axi_arready`` is withdrawn, as
+the AMBA AXI protocol specification, section "Reset", requires of a master.
+A transfer can still be taken at the first edge after the fall, if
+``rst_n`` falls less than about half a period before it, and it is then
+dropped like every other request in flight. The core leaves reset two or
+three edges after ``rst_n`` rises, counted at its registers, and
+``sched_ready`` can first be 1 at the third or the fourth. A core
 reset drops every request in flight without a response, forgets every
 outstanding read, and empties the cache, the park and the counters.
 ``CONFIG`` and the core's copy of it keep their values.
@@ -563,7 +578,9 @@ A request that you present in the first cycle after the reset ends is
 accepted as soon as ``sched_ready`` rises.
 
 While the register domain is in reset, ``csr_ack`` is 0 and ``CONFIG`` returns
-to its reset value. The core keeps running and reloads its copy of
+to its reset value. ``csr_ack`` falls as soon as ``csr_rst_n`` falls and stays
+0 until the register domain has left reset, two or three ``csr_clk`` edges
+after ``csr_rst_n`` rises. The core keeps running and reloads its copy of
 ``CONFIG`` when the register reset ends, before the first access is served.
 An access in progress is abandoned, and you must repeat it once the reset has
 ended. An abandoned write of ``CONTROL`` may or may not have started an
@@ -598,8 +615,11 @@ Scan
      - 17
      - Chain outputs
 
-Every flop is a scan flop. In scan shift both clocks run at 10 ns with
-``scan_en`` at 1. A chain holds at most 600 flops. The kit's scan flop has an
+Every flop is a scan flop except the four port-hold flops of the two reset
+synchronizers, which need an asynchronous clear. Hold ``rst_n`` and
+``csr_rst_n`` high through shift and capture, except to apply a reset in a
+capture cycle. A reset pulse in shift leaves the chains unchanged. In scan
+shift both clocks run at 10 ns with ``scan_en`` at 1. A chain holds at most 600 flops. The kit's scan flop has an
 inverting output, so each stage of a chain inverts the data it shifts. The
 layout writes the order of every chain, from which the scan shift simulation
 derives the expected output.

@@ -224,7 +224,12 @@ traffic to the set of one line can evict it while the block waits for the
 other. One parked block at a time, chosen by a turn that steps over the park
 words, keeps the line that it has found pinned until it leaves. Each block
 is therefore answered within four of its own replays once the turn reaches
-it, and the turn reaches every parked block after at most 63 others.
+it, and the turn reaches every parked block after at most 63 others. The
+testbench case ``turn_wait_full_park`` parks 64 blocks on one pair of sets
+with every miss entry busy. The last was answered after 11,269 cycles of L1
+service with the L1 answering in order, and after 12,025 in random order,
+against the testbench's limit of five round trips for each of the 64 blocks
+(16,640 cycles at its longest L1 latency).
 
 The rules cycle by cycle, including slot arbitration, pins, error responses
 and invalidation, are given in "Miss, fill and replay protocol", sections
@@ -401,8 +406,38 @@ reset enters its domain through a two-flop synchronizer (``nfu_reset_sync``)
 and the logic resets synchronously from it, because the ASAP7 scan flops have
 no asynchronous reset. A reset therefore takes effect two to three cycles
 after its pin falls, and it must be held for at least four cycles of its
-clock with the clock running. While a domain is in reset, no port behind it
-accepts a transfer.
+clock with the clock running.
+
+While a domain is in reset, no port behind it offers or accepts a transfer.
+The reset synchronizer also holds two port-hold flops, which the pin clears
+at once and which release through both of them, as the synchronizer does.
+Each handshake output is the AND of its register and the inverted port hold:
+``sched_ready``, ``axi_arvalid``, ``axi_rready``, ``box_valid`` and
+``tri_valid`` with the core's, and ``csr_ack`` with the register domain's.
+They fall as soon as the reset pin falls, two or three edges before the
+synchronous reset reaches the registers behind them, and stay low until the
+domain has left reset. This meets the AMBA AXI protocol specification,
+section "Reset", which has a master drive ARVALID low while the link is in
+reset. An asynchronous clear on the output registers would do the same, but
+the kit has no scan flop with an asynchronous clear, and it would let the
+asynchronous edge of the pin reach the logic that those registers feed. The
+port holds feed only the AND gates, so no register samples that edge.
+
+Between the fall of the pin and the synchronous reset, the registers behind
+the handshakes keep running with their outputs held low. What they take in
+that time (a request, an address handshake or a read beat) is discarded by
+the reset, as is everything in flight. The outputs fall at any phase of the
+clock, so the unit at the far end of each port is reset with the block: the
+scheduler, both testers and the L1 with ``rst_n``, and the register-port
+master with ``csr_rst_n``. The port holds' clears see the raw reset, which
+can rise at any phase of the clock. The first flop may then go metastable at
+the release edge and has a whole cycle to settle. The second samples the
+first flop's old 0 at that edge, so its own release is clean. The path from
+each reset pin to the first synchronizer stage and to the clears is bounded
+to one core period with ``set_max_delay -ignore_clock_latency``, and its hold
+and removal checks are dropped. The fall of a handshake output through a
+clear is asynchronous by design and is not timed. From the second port-hold
+flop on, the release is an ordinary register path of its clock.
 
 Data crosses between the domains by a four-phase request and acknowledge
 handshake. Only the request and the acknowledge pass two-flop synchronizers
@@ -450,6 +485,18 @@ to ``DFFHQN``, which has a scan twin. The layout swaps the flops for
 ``SDFH`` after the floorplan and stitches the chains by location after the
 first placement. Each chain runs up the west half of its area and back down
 the east half, so that both of its ends stay near the south edge.
+
+The four port-hold flops of the two reset synchronizers are the only flops
+off the chains. They need an asynchronous clear, and the kit's only flop
+with one (``DFFASRHQNx1``) has no scan twin. Their data input is a constant
+1, so they hold 1 in shift and capture while ``rst_n`` and ``csr_rst_n`` are
+held high, as the tester must hold them. A reset pulse during shift clears
+them and holds the handshake outputs low, and it also reaches the
+synchronous resets, but it leaves every chain's contents unchanged, since a
+scan flop in shift takes only its scan input and the clock gates are open.
+The scan shift simulation pulses both resets in the middle of the shift to
+show this. Only the AND gates of the handshake outputs lose test coverage,
+on the input from the port hold.
 
 .. list-table:: Scan chains of the first whole sign-off's layout
    :header-rows: 1
@@ -548,7 +595,8 @@ The AXI inputs leave the least. The R channel therefore goes straight into
 the fill buffer near the north edge, with no logic ahead of it but the write
 enable, and ``axi_rready`` is driven from a flop. All outputs of the block
 are driven from flops, and the output budgets hold only the register's
-clock-to-output, the wire to the pin and a buffer. Every port that meets
+clock-to-output, the wire to the pin and a buffer, and for the six handshake
+outputs the AND gate of the port hold. Every port that meets
 anything but a buffer, an inverter or a tie gets a buffer of its own during
 placement, because sign-off counts a port as buffered only then.
 
@@ -988,13 +1036,21 @@ ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are listed in
      - ``power_up_core_first``, ``r7_traffic_before_core_reset``,
        ``r7_core_reset``, ``core_reset_during_access``,
        ``register_reset``, ``register_reset_during_access``,
-       ``core_reset_then_read``, ``core_reset_during_read``
+       ``core_reset_then_read``, ``core_reset_during_read``,
+       ``r12_reset_during_ar``, ``r12_reset_during_box``,
+       ``r12_reset_during_tri``, ``r12_reset_sched_ready``,
+       ``r12_csr_reset_during_ack``
      - Each reset alone, in mid-traffic, with an access in the first cycle
-       after it ends, and each reset swept across a register access
+       after it ends, and each reset swept across a register access. The
+       ``r12`` cases drop a reset at four phases of the period while each
+       handshake is high. Every run checks that the handshakes are low at
+       each edge while a reset is low and for two edges after it rises, and
+       50 ps after it falls
    * - ``test=review``
      - ``r1_set_conflict``, ``r1_set_conflict_blocks``,
        ``r2_block_both_missing``, ``r3_waiting_for_entries``,
-       ``r4_park_full``
+       ``r4_park_full``, ``r16_turn_during_replay``,
+       ``turn_wait_full_park``
      - The failing cases of the design review (see "Arnica-NFU design
        review")
    * - ``test=cache``

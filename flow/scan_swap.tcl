@@ -42,4 +42,12 @@ set left [lmap inst [$block getInsts] {
 }]
 if {[llength $left]} { error "flops without scan: [lrange $left 0 9]" }
 
+# Fail on any other flop off the chains
+set off_chain [lmap inst [$block getInsts] {
+  if {![string match DFF* [[$inst getMaster] getName]]} continue
+  $inst getName
+}]
+if {![off_chain_expected $off_chain]} { error "flops off the chains: $off_chain, expected $off_chain_flops" }
+note "flops_off_chains [llength $off_chain]"
+
 finish_stage 2_scan

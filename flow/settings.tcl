@@ -80,6 +80,17 @@ set scan_chains {
 }
 set scan_chain_limit 600
 set synchronizer_pattern {*sync_stage*}
+# The port holds of the reset synchronizers clear asynchronously, and the kit has no scan flop that does. They are
+# the only flops left off the chains, and they hold 1 in shift while rst_n and csr_rst_n are held high.
+set off_chain_flops {u_reset_sync.hold_stage1* u_reset_sync.hold_stage2* u_csr.u_csr_reset_sync.hold_stage1*
+  u_csr.u_csr_reset_sync.hold_stage2*}
+proc off_chain_expected {names} {
+  if {[llength $names] != [llength $::off_chain_flops]} { return 0 }
+  foreach pattern $::off_chain_flops {
+    if {[llength [lsearch -all $names $pattern]] != 1} { return 0 }
+  }
+  return 1
+}
 
 # Power grid
 set rail_width 0.018

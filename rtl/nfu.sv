@@ -77,12 +77,29 @@ module nfu #(
 
   // Core reset
   logic rst;
+  logic port_hold;
 
   nfu_reset_sync u_reset_sync (
-    .clk      (clk),
-    .rst_n_in (rst_n),
-    .rst      (rst)
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst       (rst),
+    .port_hold (port_hold)
   );
+
+  // Hold the handshakes low in reset
+  // The hold rises as soon as rst_n falls, before the synchronous reset
+  // reaches the registers behind the handshakes.
+  logic sched_ready_q;
+  logic axi_arvalid_q;
+  logic axi_rready_q;
+  logic box_valid_q;
+  logic tri_valid_q;
+
+  assign sched_ready = sched_ready_q & ~port_hold;
+  assign axi_arvalid = axi_arvalid_q & ~port_hold;
+  assign axi_rready = axi_rready_q & ~port_hold;
+  assign box_valid = box_valid_q & ~port_hold;
+  assign tri_valid = tri_valid_q & ~port_hold;
 
   // Control and status
   logic       invalidate;
@@ -250,14 +267,14 @@ module nfu #(
     .read_issued          (read_issued),
     .error_beat           (error_beat),
     .dropped_beat         (dropped_beat),
-    .axi_arvalid          (axi_arvalid),
+    .axi_arvalid          (axi_arvalid_q),
     .axi_arready          (axi_arready),
     .axi_arid             (axi_arid),
     .axi_araddr           (axi_araddr),
     .axi_arcache          (axi_arcache),
     .axi_arprot           (axi_arprot),
     .axi_rvalid           (axi_rvalid),
-    .axi_rready           (axi_rready),
+    .axi_rready           (axi_rready_q),
     .axi_rid              (axi_rid),
     .axi_rdata            (axi_rdata),
     .axi_rresp            (axi_rresp)
@@ -337,7 +354,7 @@ module nfu #(
     .rst                 (rst),
     .scan_en             (scan_en),
     .sched_valid         (sched_valid),
-    .sched_ready         (sched_ready),
+    .sched_ready         (sched_ready_q),
     .sched_ray_id        (sched_ray_id),
     .sched_addr          (sched_addr),
     .sched_is_tri        (sched_is_tri),
@@ -429,7 +446,7 @@ module nfu #(
     .line_q         (line_q),
     .node_ray_id    (node_ray_id),
     .node_err       (node_err),
-    .box_valid      (box_valid),
+    .box_valid      (box_valid_q),
     .box_ray_id     (box_ray_id),
     .box_last       (box_last),
     .box_err        (box_err),
@@ -453,7 +470,7 @@ module nfu #(
     .line1_valid (tri_line1_valid),
     .ray_id      (tri_line_ray_id),
     .err         (tri_line_err),
-    .tri_valid   (tri_valid),
+    .tri_valid   (tri_valid_q),
     .tri_ray_id  (tri_ray_id),
     .tri_last    (tri_last),
     .tri_err     (tri_err),

@@ -42,18 +42,25 @@ module nfu_csr (
   logic [1:0]  reset_count;
 
   // Synchronize the register reset
+  logic csr_port_hold;
+
   nfu_reset_sync u_csr_reset_sync (
-    .clk      (csr_clk),
-    .rst_n_in (csr_rst_n),
-    .rst      (csr_rst)
+    .clk       (csr_clk),
+    .rst_n_in  (csr_rst_n),
+    .rst       (csr_rst),
+    .port_hold (csr_port_hold)
   );
 
   // Register domain
+  logic csr_ack_q;
+
+  assign csr_ack = csr_ack_q & ~csr_port_hold;
+
   nfu_csr_regs u_regs (
     .csr_clk      (csr_clk),
     .csr_rst      (csr_rst),
     .csr_req      (csr_req),
-    .csr_ack      (csr_ack),
+    .csr_ack      (csr_ack_q),
     .csr_write    (csr_write),
     .csr_addr     (csr_addr),
     .csr_wdata    (csr_wdata),

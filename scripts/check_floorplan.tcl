@@ -328,5 +328,14 @@ check {$chains == [dict size $chain_ports]} "$chains complete chains of [dict si
 set stray [lmap flop $flops { if {[dict exists $on_chain [$flop getName]]} continue; $flop getName }]
 check {[llength $stray] == 0} "every scan flop on a chain ([llength $stray] off: [lrange $stray 0 4])"
 
+# Flops off the chains, only the reset synchronizers' stages
+set off_chain [lmap inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(DFF|DHL|DLL)} $master]} continue
+  $inst getName
+}]
+check {[off_chain_expected $off_chain]} \
+  "[llength $off_chain] flops off the chains, the reset synchronizers' port holds ([lrange $off_chain 0 4])"
+
 puts "[expr {$checks - $failures}] passed, $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -287,6 +287,8 @@ def prepare(arguments):
             failures += 1
         table.append((chain, clock, len(flops), buffers, inverters, invert))
     flop_count = sum(1 for cell, _, _ in instances if SCAN_FLOP.match(cell))
+    off_chain = [name for cell, name, _ in instances if cell.startswith("DFF")]
+    print(f"off the chains: {len(off_chain)} flops without a scan twin ({', '.join(off_chain) or 'none'})")
     chained = sum(row[2] for row in table)
     if chained == flop_count:
         print(f"pass: the chains hold all {flop_count} scan flops")

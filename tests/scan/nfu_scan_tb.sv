@@ -90,6 +90,9 @@ module nfu_scan_tb;
 
   int seed;
   int cycles;
+  int pulse_start;
+  int pulse_end;
+  int handshakes_high;
   int bits_out [CHAINS];
   int wrong [CHAINS];
   int longest;
@@ -107,6 +110,14 @@ module nfu_scan_tb;
     // Shift the longest chain full and then out again
     cycles = 2 * longest + 16;
     $display("scan shift: %0d cycles at %0.1f ns, scan_en 1, %0d chains, seed %0d", cycles, PERIOD_NS, CHAINS, seed);
+
+    // Pulse both resets in the middle of the shift
+    // The reset synchronizers' stages are the only flops off the chains. A pulse clears them, and the
+    // chains must shift on unchanged, with every handshake output held low while the resets are low.
+    pulse_start = longest;
+    pulse_end = longest + 4;
+    handshakes_high = 0;
+    $display("scan shift: rst_n and csr_rst_n low from cycle %0d to %0d", pulse_start, pulse_end);
 
     // Hold the functional inputs still and the resets inactive
     scan_en = 1'b1;
@@ -132,6 +143,14 @@ module nfu_scan_tb;
     for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = pattern(chain, 0, seed);
     for (int edge_count = 1; edge_count <= cycles; edge_count++) begin
       @(negedge clk);
+      rst_n = !(edge_count >= pulse_start && edge_count < pulse_end);
+      csr_rst_n = rst_n;
+      #1;
+      if (!rst_n && (sched_ready !== 1'b0 || axi_arvalid !== 1'b0 || axi_rready !== 1'b0 || box_valid !== 1'b0 ||
+                     tri_valid !== 1'b0 || csr_ack !== 1'b0)) begin
+        handshakes_high++;
+        $display("cycle %0d: a handshake output is not 0 with the resets low", edge_count);
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (edge_count >= LENGTH[chain]) begin
           expected = pattern(chain, edge_count - LENGTH[chain], seed) ^ INVERT[chain];
@@ -153,10 +172,12 @@ module nfu_scan_tb;
       $display("chain %0d: %0d bits out, %0d wrong, %0d flops, %s", chain, bits_out[chain], wrong[chain],
                LENGTH[chain], INVERT[chain] ? "inverting" : "non-inverting");
     end
-    if (wrong.sum() == 0) begin
+    $display("scan shift: %0d cycles with a handshake output not 0 during the reset pulse", handshakes_high);
+    if (wrong.sum() == 0 && handshakes_high == 0) begin
       $display("scan shift: PASS");
     end else begin
-      $error("scan shift: FAIL, %0d bits wrong", wrong.sum());
+      $error("scan shift: FAIL, %0d bits wrong, %0d cycles with a handshake output high in reset", wrong.sum(),
+             handshakes_high);
     end
     $finish;
   end
