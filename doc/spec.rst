@@ -839,6 +839,14 @@ from them onto the macro's M4 supply pins. The strap sizes are set in
      - 5.4
      - Mesh and bump landing, no signals
 
+The flow platform's technology setup gives M8 and M9 no resistance, which
+stops the flow's own drop analysis. The flow therefore sets them to 8.4 and
+8.9 ohm/um (8.4e-3 and 8.9e-3 in the kit's kohm), the resistance per micron
+that the extraction rules shipped with the platform for OpenROAD's extractor
+give Metal 8 and Metal 9 at their 0.04 um minimum width. Sign-off
+extracts the grid with its own rules, so these figures steer only the drop
+estimates inside the flow.
+
 The drop run feeds each rail at bumps 50 um apart on M9, 12 bumps a rail
 over this outline, with the two rails on one lattice shifted by one site.
 ``make bumps`` writes the feed points into the sign-off configuration from

@@ -103,6 +103,9 @@ set m8_strap {1.6 1.0 5.4 4.0}
 set m9_strap {1.6 1.0 5.4 4.0}
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
+# The platform's technology setup gives M8 and M9 no resistance, which stops the drop analysis. These are the
+# per-micron resistances of the extraction rules that the platform ships for the router's extractor, whose
+# Metal 8 and Metal 9 tables give 0.00844656 and 0.00889465 at the 0.04 um minimum width.
 set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
 set bump_pitch 50.0
 
