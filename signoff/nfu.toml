@@ -209,3 +209,66 @@ reason = "the writable registers hold bits 6 to 0 at most (CONFIG's ARCACHE and 
 module = "nfu_csr_regs"
 text = ["default: begin"]
 reason = "port_state holds one of its five named states from reset on, so no input reaches the three unused codes of its encoding"
+
+# Faults of the project's checks
+[[fault]]
+name = "scan_chain_link"
+build = "python3 tests/faults/break_scan_link.py build/nfu/final.v build/nfu/4_place.chains"
+command = "make scan-sim"
+says = "first difference at stage"
+needs = ["build/nfu/final.v", "build/nfu/4_place.chains"]
+
+[[fault]]
+name = "invalidate_without_reset"
+patch = "tests/faults/invalidate_without_reset.patch"
+command = "make xprop-sim"
+says = "sched_ready is unknown"
+needs = ["build/nfu/synth.v"]
+
+# The parasitics are extracted before they are damaged, so the clock report does not extract them again.
+[[fault]]
+name = "slow_clock_net"
+build = "make build/checks/clock/nfu.spef && python3 tests/faults/slow_clock_net.py build/checks/clock/nfu.spef"
+command = "make clock-report"
+says = "clock report SS: FAIL"
+needs = ["build/nfu/final.def"]
+
+[[fault]]
+name = "slvt_netlist"
+build = "python3 tests/faults/swap_to_slvt.py build/nfu/final.v"
+command = "make vt-mix"
+says = "FAIL: SLVT"
+needs = ["build/nfu/final.v"]
+
+# With -o, make takes the placed views as they are and runs no layout stage, whatever the file times in the copy.
+[[fault]]
+name = "turned_data_macro"
+build = "python3 tests/faults/turn_macro.py build/nfu/4_place.def"
+command = "make check-floorplan -o build/nfu/3_grid.def -o build/nfu/4_place.def"
+says = "FAIL: data macros from west to east face as"
+needs = ["build/nfu/3_grid.def", "build/nfu/4_place.def"]
+
+# The abstract is written and cut first, and make handoff then builds the other views and reads them all back.
+[[fault]]
+name = "abstract_pin_missing"
+build = "make build/nfu/handoff/nfu.lef && python3 tests/faults/drop_abstract_pin.py build/nfu/handoff/nfu.lef"
+command = "make handoff"
+says = "FAIL: the abstract has the netlist's"
+needs = ["build/nfu/9_finish.odb", "build/nfu/final.def", "build/nfu/final.v", "build/nfu/final.gds"]
+
+# Held line (R11, R13) and waiting list (R3) of the design review
+[[fault]]
+patch = "tests/faults/held_line_never_held.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+patch = "tests/faults/held_line_fills_let_in.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+patch = "tests/faults/waiting_list_never_replayed.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+patch = "tests/faults/waiting_list_head_passed.patch"
+fails = "bench:run/test=review"
