@@ -27,7 +27,7 @@ STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) NUM_THREADS=$(NUM_THREADS) NETLIST=$(a
   $(if $(FLOW_HOOKS),FLOW_HOOKS=$(abspath $(FLOW_HOOKS)))
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 
-.PHONY: floorplan place early check-floorplan picture picture-final bumps ci signoff cts groute route eco finish gds FORCE
+.PHONY: floorplan place early check-floorplan picture picture-final cell-kinds bumps ci signoff cts groute route eco finish gds FORCE
 
 # Layout stages
 # A stage reruns only when the content of its inputs changes: the hash file beside each output is rewritten, and so
@@ -78,18 +78,29 @@ check-floorplan: $(BUILD)/3_grid.def $(BUILD)/4_place.def
 
 picture: $(BUILD)/nfu.png
 
+# The GUI exits with status 0 even when the script fails, so each recipe checks that the picture was written.
 $(BUILD)/nfu.png: $(BUILD)/4_place.def scripts/layout_picture.tcl
+	rm -f $@
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ \
 	  $(OPENROAD) -no_init -no_splash -no_settings -gui scripts/layout_picture.tcl
+	test -s $@
 
-# The README's picture of the final layout
-PICTURE_RESOLUTION ?= 0.5
+# The README's picture of the final layout, 761 pixels wide
+PICTURE_RESOLUTION ?= 0.2
 
 picture-final: $(BUILD)/nfu_final.png
 
 $(BUILD)/nfu_final.png: $(BUILD)/final.def scripts/layout_picture.tcl
+	rm -f $@
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(OPENROAD) -no_init -no_splash -no_settings -gui scripts/layout_picture.tcl
+	test -s $@
+
+# Placed cells by kind, before the clock tree and at the end
+cell-kinds: $(BUILD)/4_place.def $(BUILD)/final.def scripts/cell_kinds.tcl
+	for def in $(BUILD)/4_place.def $(BUILD)/final.def; do \
+	  CELL_DEF=$$def $(OPENROAD) -exit -no_init -no_splash scripts/cell_kinds.tcl; \
+	done
 
 bumps: $(BUILD)/power_sources.toml
 
