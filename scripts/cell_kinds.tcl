@@ -18,7 +18,7 @@ set rules {
   {clock tree}                        {^clkbuf_}                                       {^(BUF|INV|CKINV)}
   {hold buffers}                      {^hold[0-9]+$}                                   {^BUF}
   {port buffers}                      {^(port_buffer[0-9]*|scan_out_buffer_[0-9]+)$}  {^BUF}
-  {timing and design repair buffers}  {^(rebuffer|load_slew)[0-9]+$}                   {^(BUF|INV|CKINV)}
+  {timing and design repair buffers}  {^(rebuffer|load_slew|wire)[0-9]+$}              {^(BUF|INV|CKINV)}
   {logic rebuilt by timing repair}    {^remap[0-9]+$}                                  {}
   {tie cells}                         {}                                               {^TIE(HI|LO)}
   logic                               {^(_[0-9]+_|u_[a-z_]+\..+)$}                     {}
