@@ -83,6 +83,13 @@ module nfu_tb;
   localparam int TURN_GAP = 12;
   localparam int PRESSURE_LINES = 7;
 
+  // Review cases R3 and R15. HEAD_ROUNDS entries are freed one at a time
+  // while new misses arrive, and each line that pins a way of the held
+  // line's set keeps PIN_WAITERS requests, enough to outlast the return of X.
+  localparam int HEAD_ROUNDS = 6;
+  localparam int HEAD_STREAM = 6;
+  localparam int PIN_WAITERS = 12;
+
   // Due time of a read that the L1 model keeps back
   localparam longint L1_DUE_NEVER = 64'h0FFF_FFFF_FFFF_FFFF;
 
@@ -4252,6 +4259,7 @@ module nfu_tb;
         fail($sformatf("R3: %0d reads for 25 distinct lines", cnt_reads - reads_before));
       check_counters("R3");
       test_end("r3_waiting_for_entries", "25 missing lines (20 requests, 5 blocks) with the L1 stalled, then released");
+      head_keeps_freed_entry();
 
       // R4: park filled to 64 with nodes and blocks
       test_begin();
@@ -4307,6 +4315,7 @@ module nfu_tb;
         block_against_node_stream(STREAM_DELAYS[i]);
       held_line_across_waiting_list();
       held_line_full_set();
+      fill_during_turn_replay();
       for (int round = 0; round < 2; round++)
         held_line_poisoned(round == 1);
       turn_during_replay_cases();
@@ -4332,6 +4341,77 @@ module nfu_tb;
       l1_hold = 0;
       core_reset_pulse(8);
       cycles(READY_LIMIT);
+    endtask
+
+    // R3 with new misses arriving: eight cold blocks take every entry, the odd
+    // line of each with an empty list, and misses wait for an entry. Each round
+    // offers HEAD_STREAM new misses and returns one odd line, whose entry is
+    // freed at its fill while the new misses are decided. The entry belongs to
+    // the head of the waiting list, so the one read that follows must be that
+    // of the head's line, and the lines are read in the order they joined.
+    static task automatic head_keeps_freed_entry();
+      logic [39:0] blocks [$];
+      logic [39:0] addr;
+      logic [33:0] waiting [$];
+      logic [33:0] single [$];
+      int reads_before;
+      int seen;
+
+      test_begin();
+      l1_defaults();
+      ar_log.delete();
+      reads_before = cnt_reads;
+
+      // fill every entry with the two lines of eight cold blocks
+      l1_hold = 1;
+      for (int i = 0; i < 8; i++) begin
+        blocks.push_back(block_addr(new_tag(), 2 * i + 16));
+        send(blocks[i], 1);
+      end
+      wait_until_accepted("R3 head: blocks");
+      wait_outstanding("R3 head: blocks", 16);
+
+      // queue four misses on the waiting list
+      for (int i = 0; i < 4; i++) begin
+        addr = node_addr(new_tag(), 2 * i + 1);
+        waiting.push_back(node_line(addr));
+        send(addr, 0);
+      end
+      wait_until_accepted("R3 head: waiting misses");
+      cycles(30);
+      if (ar_log.size() != 16)
+        fail($sformatf("R3 head: %0d reads with four misses waiting, expected 16", ar_log.size()));
+
+      // free one entry per round while new misses are offered
+      for (int round = 0; round < HEAD_ROUNDS; round++) begin
+        seen = ar_log.size();
+        for (int i = 0; i < HEAD_STREAM; i++) begin
+          addr = node_addr(new_tag(), (2 * (HEAD_STREAM * round + i) + 9) % 64);
+          waiting.push_back(node_line(addr));
+          send(addr, 0);
+        end
+        cycles(4);
+        single.delete();
+        single.push_back(block_even(blocks[round]) | 34'd1);
+        release_lines(single, "R3 head: odd line");
+        wait_until_accepted("R3 head: new misses");
+        cycles(40);
+        if (ar_log.size() != seen + 1)
+          fail($sformatf("R3 head, round %0d: %0d reads after the entry of line %h was freed, expected 1",
+                         round, ar_log.size() - seen, single[0]));
+        else if (ar_log[seen] != waiting[round])
+          fail($sformatf("R3 head, round %0d: the entry freed by line %h went to line %h, the head of the waiting list is %h",
+                         round, single[0], ar_log[seen], waiting[round]));
+      end
+
+      // release the rest
+      l1_hold = 0;
+      wait_idle("R3 head release");
+      if (cnt_reads - reads_before != 16 + waiting.size())
+        fail($sformatf("R3 head: %0d reads for %0d distinct lines", cnt_reads - reads_before, 16 + waiting.size()));
+      check_counters("R3 head");
+      test_end("r3_head_keeps_freed_entry", $sformatf("16 entries busy, 4 misses waiting, %0d rounds that each free one entry while %0d new misses arrive, the head read each time",
+                                                      HEAD_ROUNDS, HEAD_STREAM));
     endtask
 
     // R11 on one pair of sets: 48 cold blocks 4 KB apart wait for entries
@@ -5071,6 +5151,83 @@ module nfu_tb;
       check_counters("full set");
       test_end("held_line_full_set", $sformatf("block T on sets %0d and %0d holds X and waits on Y, 16 entries busy, six lines of X's set with six requests each returned back to back, axi_rready low for at most %0d cycles",
                                                set, set + 1, rready_low_max));
+    endtask
+
+    // R15: block W at the turn finds X and misses Y while the three other ways
+    // of X's set are pinned by filled lines with waiters, and the fill of a
+    // fifth line Z of that set waits for a way. X has entry 0, so the park
+    // reads W ahead of those waiters, and the grant of W unpins the way of X
+    // inside the window in which fills to W's sets are held off. A fill let in
+    // there takes that way before the hold is registered, and X is read again.
+    static task automatic fill_during_turn_replay();
+      logic [39:0] block;
+      logic [33:0] even;
+      logic [33:0] odd;
+      logic [33:0] late;
+      logic [33:0] pinned [$];
+      logic [33:0] single [$];
+      int rays [$];
+      int w_ray;
+      int ray;
+      int beats;
+      int err_beats;
+      int set;
+      bit stuck;
+
+      test_begin();
+      l1_defaults();
+      ar_log.delete();
+      set = 48;
+      block = block_addr(new_tag(), set);
+      even = block_even(block);
+      odd = even | 34'd1;
+
+      // give W entries 0 and 1, then three lines of X's set and Z the next
+      l1_hold = 1;
+      send_ray(block, 1, w_ray);
+      wait_until_accepted("R15 block W");
+      wait_outstanding("R15 block W", 2);
+      for (int i = 0; i < 3; i++) begin
+        pinned.push_back(node_line(node_addr(new_tag(), set)));
+        for (int k = 0; k < PIN_WAITERS; k++) begin
+          send_ray({pinned[i], 6'(rand32())}, 0, ray);
+          rays.push_back(ray);
+        end
+      end
+      late = node_line(node_addr(new_tag(), set));
+      send_ray({late, 6'(rand32())}, 0, ray);
+      rays.push_back(ray);
+      wait_until_accepted("R15 lines of X's set");
+      wait_outstanding("R15 lines of X's set", 6);
+      cycles(2 * PARK_WORDS);
+      for (int i = 0; i < 16; i++)
+        if (reads[i].busy && (reads[i].line == even) != (i == 0))
+          fail($sformatf("R15: line %h has ID %0d, and X must have ID 0", reads[i].line, i));
+
+      // fill the three lines, then X and Z back to back into an empty fill buffer
+      release_lines(pinned, "R15 three lines of X's set");
+      cycles(8);
+      single.push_back(even);
+      release_lines(single, "R15 return of X");
+      single[0] = late;
+      release_lines(single, "R15 return of Z");
+      wait_rays_or_reset("R15", rays, 2000, stuck);
+      if (stuck)
+        return;
+      if (!ray_reserved[w_ray])
+        fail("R15: W answered before Y returned");
+
+      // return Y
+      l1_hold = 0;
+      watch_answer("R15 block W", w_ray, 2000, 40, beats, err_beats);
+      if (beats != 2 || err_beats != 0)
+        fail($sformatf("R15: W answered with %0d beats, %0d of them with err, expected 2 and 0", beats, err_beats));
+      wait_idle("R15 release");
+      if (reads_of(even) != 1 || reads_of(odd) != 1)
+        fail($sformatf("R15: X read %0d times and Y %0d times, expected once each", reads_of(even), reads_of(odd)));
+      check_counters("R15");
+      test_end("r15_fill_during_turn_replay", $sformatf("block W on sets %0d and %0d finds X and misses Y at the turn, three ways of X's set pinned, Z of that set waiting to fill, X and Y read once",
+                                                        set, set + 1));
     endtask
 
     // T holds X while a line of the block is poisoned: Y answers with an
