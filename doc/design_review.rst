@@ -32,9 +32,10 @@ Every testbench case named below passes in sign-off's design and testbench
 checks on the committed testbench. The Murphi runs are those of
 ``make model``. Each of them breaks the rule of the fix on purpose and must
 fail, and their results are given in "Miss, fill and replay protocol",
-section "Model check". The clock and timing figures come from the layout of
-the first whole sign-off, which is kept as a record in ``runs/`` under that
-title.
+section "Model check". The testbench, clock and timing figures of the last
+column come from the fourth whole sign-off, which is kept as the runs
+record "Handshakes held in reset", except where they are given for the
+design before a fix.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +81,10 @@ title.
      - An ordered list of requests waiting for an entry. A freed entry is
        held for the head of the list, which replays ahead of new requests
        and merges if its line has meanwhile got an entry.
-     - ``test=review``, case ``r3_waiting_for_entries`` (25 missing lines
-       with the L1 stalled). ``test=protocol``, cases
+     - ``test=review``, cases ``r3_waiting_for_entries`` (25 missing lines
+       with the L1 stalled) and ``r3_head_keeps_freed_entry``, which checks
+       from the reads that each freed entry goes to the head of the list
+       while new misses arrive. ``test=protocol``, cases
        ``cx_waiting_list_shared_line`` and
        ``protocol_block_waiting_for_entry``. The RTL assertion on the tag
        compare fails if a line matches in two ways. Murphi runs
@@ -119,7 +122,7 @@ title.
      - ``test=latency`` and ``test=hit_under_miss``, which print ``FIGURE
        hit_latency 8``. The locked limits hold it to at most 9. No report of
        the data-read path alone exists. Sign-off's setup check covers it
-       with every other path, +46.6 ps at SS in the first whole sign-off,
+       with every other path, +27.2 ps at SS in the fourth whole sign-off,
        an estimate because the memories have typical views only.
    * - R7
      - Core reset alone with reads outstanding. The L1 keeps running, so an
@@ -152,10 +155,10 @@ title.
      - serious
      - Port registers within 35 ps of the mean arrival at SS and FF, and
        clock slew under 60 ps at TT.
-     - ``make clock-report``, which passes with the worst of 3,359 port
-       registers 10.6 ps from the mean at SS and 7.9 ps at FF. Sign-off's
-       clocks check, which passes with 11.6 ps at SS, 9.8 ps at TT and
-       8.5 ps at FF, and a clock slew of 27.6 ps at TT. The clock report
+     - ``make clock-report``, which passes with the worst of 3,360 port
+       registers 12.3 ps from the mean at SS and 8.2 ps at FF. Sign-off's
+       clocks check, which passes with 13.5 ps at SS, 10.2 ps at TT and
+       8.7 ps at FF, and a clock slew of 29.3 ps at TT. The clock report
        does not measure slew.
    * - R10
      - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift`` was thought to
@@ -164,7 +167,7 @@ title.
      - No change. The rule flags a value held in every mode, and ``scan_en``
        takes a different value in each of the two modes.
      - Sign-off's constrained check in ``func`` and ``shift``, which passes
-       in the first whole sign-off. Its item on held values finds no reset
+       in the fourth whole sign-off. Its item on held values finds no reset
        or inserted enable that keeps one value in every mode, and no
        endpoint is unconstrained in either mode.
    * - R11
@@ -283,9 +286,13 @@ title.
        window. The RTL compares the line of the fill that asks for the slot,
        which is the first line not yet granted.
      - The RTL assertion that the triangle at the turn finds the held line
-       in the held way, in every testbench run. ``test=review``, case
-       ``r13_triangle_set_pair``. The Murphi models free a fill buffer place
-       at its grant, so they cannot show this case.
+       in the held way, in every testbench run. ``test=review``, cases
+       ``r13_triangle_set_pair`` and ``r15_fill_during_turn_replay``, which
+       brings a second fill to the set inside the window and checks from the
+       reads that the found line is read once. The case relies on the park
+       reading the lowest filled entry first, an order that the protocol
+       leaves free. The Murphi models free a fill buffer place at its grant,
+       so they cannot show this case.
    * - R16
      - Held line, turn arriving mid-replay. If the turn reached the word
        between the even and the odd line of a replay, fills were not held
@@ -301,8 +308,8 @@ title.
        ``r16_turn_during_replay``, which brings the turn to a triangle
        before its replay, at the even and the odd line's first and third
        edge, and after it, and checks from the reads that the held line
-       is not evicted. It puts no fill inside the replay's window, so the
-       fill rule is left to the model. ``turn_wait_full_park`` measures the
+       is not evicted. It puts no fill inside the replay's window, which
+       ``r15_fill_during_turn_replay`` does. ``turn_wait_full_park`` measures the
        wait for the turn with 63 triangles ahead.
    * - R17
      - Held line, bound. The first issue gave three replays as the bound,

@@ -9,10 +9,9 @@ structure and margins in "Arnica-NFU specification". These notes list what
 you get from the block's build and what you must do at the top level to use
 it.
 
-The block is not signed off yet. Unless they name another run, the figures
-below come from the layout of the first whole sign-off, which is kept as a
-record in ``runs/`` under that title. The outline is to be fixed at RTL
-freeze.
+Unless they name another run, the figures below come from the layout of the
+fourth whole sign-off, which is kept as the runs record "Handshakes held in
+reset". The outline and the pin order have been fixed since RTL freeze.
 
 Hand-off views
 --------------
@@ -103,8 +102,8 @@ table of the hand-off. The table has one row for each clock pin of a flop or
 memory (columns ``pin``, ``clock``, ``ss_latency_ps`` and ``ff_latency_ps``).
 Its latency is the midpoint of the early and the late arrival from the
 clock port, which takes the derates out, as the port budgets do. The late
-arrival is up to 284.0 ps at SS. On the first whole sign-off's layout the
-table holds 8,957 pins:
+arrival is up to 302.5 ps at SS. On the fourth whole sign-off's layout the
+table holds 9,044 pins:
 
 .. list-table:: Clock latency, midpoint (ps)
    :header-rows: 1
@@ -116,32 +115,32 @@ table holds 8,957 pins:
      - FF, least to most
      - FF, mean
    * - ``clk``, flops and memories
-     - 8,889
-     - 223.7 to 265.2
-     - 254.2
-     - 129.3 to 153.0
-     - 145.1
+     - 8,974
+     - 234.6 to 283.3
+     - 271.2
+     - 132.2 to 161.8
+     - 154.2
    * - ``clk``, memory clock pins only
      - 9
-     - 223.7 to 238.4
+     - 234.6 to 256.7
      -
-     - 129.3 to 138.3
+     - 132.2 to 148.1
      -
    * - ``clk``, registers on port paths
-     - 3,359
-     - 244.1 to 264.8
-     - 253.9
-     - 139.7 to 153.0
-     - 145.8
+     - 3,360
+     - 259.0 to 283.3
+     - 272.6
+     - 146.0 to 161.8
+     - 155.8
    * - ``csr_clk``
-     - 68
-     - 81.5 to 82.2
-     - 81.8
-     - 46.4 to 47.3
-     - 46.8
+     - 70
+     - 77.4 to 78.0
+     - 77.8
+     - 44.2 to 45.1
+     - 44.8
 
 The port budgets count from the mean clock arrival at the block's port
-registers, which are held within 35 ps of that mean (at most 10.6 ps on this
+registers, which are held within 35 ps of that mean (at most 12.3 ps on this
 layout). Balance the registers on the other side of each interface to the
 same mean.
 
@@ -191,7 +190,8 @@ register, setup included, for outputs. Every minimum delay is 0.
 The constraints assume a ``BUFx4`` driver on every input and a load of
 10 fF on every output. Placement gives every port that meets other logic a
 buffer of its own. The layout of the first whole sign-off predates this
-rule and still had 65 ports without one.
+rule and still had 65 ports without one. In the fourth whole sign-off,
+sign-off's electrical check finds no port without one.
 
 Resets
 ------
@@ -209,6 +209,15 @@ If the L1 kept running through a core reset, an R beat of a read issued
 before the reset could arrive after it with an ID that now belongs to a new
 miss entry, and fill that entry with another line's data without an error
 (see "Arnica-NFU design review", finding R7).
+
+The handshake outputs (``sched_ready``, ``axi_arvalid``, ``axi_rready``,
+``box_valid``, ``tri_valid``, and ``csr_ack`` with ``csr_rst_n``) fall as soon
+as their reset falls, at any phase of the clock, and stay low until the
+block's domain has left reset, two or three edges after the reset rises.
+Reset the scheduler, both testers and the L1 with ``rst_n``, and the
+register-port master with ``csr_rst_n``, so that no running unit samples that
+fall (design review R18). The fall is not timed, and the top level needs no
+constraint for it beyond the reset's own.
 
 Scheduler
 ---------
@@ -248,8 +257,8 @@ Scan
      - Polarity
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 16 chains on ``clk``
-     - 555 each
-     - inverting
+     - 561 on chains 0, 5 and 10, 560 on the others
+     - inverting on chains 0, 5 and 10, non-inverting on the others
    * - ``scan_in[16]``, ``scan_out[16]``
      - 1 chain on ``csr_clk``
      - 68
@@ -259,7 +268,7 @@ Scan
      -
      -
 
-The lengths and polarities are those of the first whole sign-off's final
+The lengths and polarities are those of the fourth whole sign-off's final
 netlist. Each chain holds at most 600 flops. In shift, run both clocks at
 10 ns (100 MHz) and hold ``scan_en`` at 1. The scan flops have an inverting
 output, so a chain may invert what it shifts. ``make place`` writes the
@@ -284,9 +293,9 @@ of the other five macros. The drops of the two levels add at each cell in
 the block. Of sign-off's 5% for a level, the block takes 2% from its bumps
 down to the cell rails, and the top level has 3% for the package and the
 bumps. The first whole sign-off measured 5.62% on ``VDD`` with an earlier,
-sparser grid. With the present grid, sign-off's drop check on a routed
-layout reads 1.61% on ``VDD`` and 1.19% on ``VSS`` (see "Arnica-NFU
-specification", section "Power grid and IR drop").
+sparser grid. With the present grid, sign-off's drop check in the fourth
+whole sign-off reads 1.60% on ``VDD`` and 1.18% on ``VSS`` (see
+"Arnica-NFU specification", section "Power grid and IR drop").
 
 Pins and layers
 ---------------
@@ -317,5 +326,4 @@ Pins and layers
      - 114
 
 The block routes signals on M2 to M7 and uses M8 and M9 for its power mesh.
-Route no top-level signal over it. The pin order along each edge is to be
-fixed at RTL freeze.
+Route no top-level signal over it. The pin order along each edge is fixed.

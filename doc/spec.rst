@@ -32,8 +32,8 @@ synthesis (see `Sizing parameter`_).
    * - Setup slack at SS, 889 ps
      - at least 0
      -
-     - +46.6 ps
-     - First whole sign-off
+     - +27.2 ps
+     - Fourth whole sign-off
    * - Node hit latency, request accepted to first child boxes taken
      - at most 9 cycles
      - 8 cycles
@@ -60,10 +60,10 @@ synthesis (see `Sizing parameter`_).
      - 64
      - ``test=review``, case ``r4_park_full``
 
-The testbench figures come from sign-off's design and testbench checks
-(``signoff run signoff/nfu.toml --only design,bench``) on the committed
-testbench, in which all eleven runs pass. The slack comes from the first
-whole sign-off, which is kept as a record in ``runs/`` under that title.
+Every measured figure in the table comes from the fourth whole sign-off,
+kept as the runs record "Handshakes held in reset". The testbench figures
+are those of its testbench check, in which all eleven runs pass on the
+committed testbench, and the slack is that of its timing check.
 
 Units and pipeline
 ------------------
@@ -136,7 +136,7 @@ line register, three stages are left for the binary32 adds.
 
 The node stage has no edge of its own. It is computed from the data macro
 outputs in the data-read cycle and registered at edge 4 together with the
-line. The routed block of the first whole sign-off meets setup at SS with
+line. The routed block of the fourth whole sign-off meets setup at SS with
 the node stage in that cycle, by an estimate, because the data macros have
 a typical view only. Should it ever not fit, it becomes a registered stage
 at edge 5. The latency is then 9, with no stage to spare, and the node rate
@@ -226,8 +226,9 @@ words, keeps the line that it has found pinned until it leaves. Each block
 is therefore answered within four of its own replays once the turn reaches
 it, and the turn reaches every parked block after at most 63 others. The
 testbench case ``turn_wait_full_park`` parks 64 blocks on one pair of sets
-with every miss entry busy. The last was answered after 11,269 cycles of L1
-service with the L1 answering in order, and after 12,025 in random order,
+with every miss entry busy. In the fourth whole sign-off the last was
+answered after 11,269 cycles of L1 service with the L1 answering in order,
+and after 12,025 in random order,
 against the testbench's limit of five round trips for each of the 64 blocks
 (16,640 cycles at its longest L1 latency).
 
@@ -284,11 +285,15 @@ the normalization and rounding.
        direction, handle overflow, select the special result, load the box
        output register
 
-The broadcast sets the worst paths of the block. In the routed layout of
-the first whole sign-off, the flow's own timing report at SS
-(``7_route.timing.rpt``) puts the worst setup path from a node-stage
-register of axis 0 (``exponent_limit``) through its buffer tree to a lane's
-bound register, with 39.1 ps of slack.
+The broadcast sets the worst paths between registers. In the final layout
+of the fourth whole sign-off, the flow's own timing report at SS
+(``8_eco.timing.rpt``) puts the worst of them from a node-stage register of
+axis 0 (``exponent_limit``) through its buffer tree to a lane's bound
+register, with 26.2 ps of slack. Only two paths from the AXI R channel
+inputs into the fill buffer, which carry the largest input budget, come
+later (24.2 and 25.1 ps). Sign-off's own timing also puts its worst setup
+path at SS on these inputs (``axi_rid[2]`` to ``u_mshr.occupied[0]``,
+27.2 ps).
 
 Subnormal origins and results are kept. The reference model (``nfu_ref``)
 computes each bound from an exact integer sum rounded once, and the
@@ -362,9 +367,10 @@ buffers (``BUFx4`` to ``BUFx12``), to a skew bound of 50 ps that leaves room
 for routing. Each clock gate's output net is part of the tree build, which
 gives the gated branches their buffers and keeps them within the slew bar.
 
-The tree of the first whole sign-off's layout was measured twice, by the
-project's clock report (``make clock-report``, on parasitics extracted with
-the kit's rules) and by sign-off's clocks check. Both pass every target.
+The tree of the fourth whole sign-off's layout (runs record "Handshakes held
+in reset") was measured twice, by the project's clock report
+(``make clock-report``, on parasitics extracted with the kit's rules) and by
+sign-off's clocks check. Both pass every target.
 
 .. list-table:: Measured clock tree
    :header-rows: 1
@@ -374,25 +380,25 @@ the kit's rules) and by sign-off's clocks check. Both pass every target.
      - Clock report, FF
      - Sign-off clocks check
    * - ``clk`` latest arrival
-     - 284.0 ps
-     - 163.1 ps
-     - mean 260 ps at SS, 151 ps at FF
+     - 302.5 ps
+     - 172.4 ps
+     - mean 277 ps at SS, 160 ps at FF
    * - ``clk`` skew over flops and macros
-     - 41.5 ps
-     - 23.7 ps
-     - 22 ps
-   * - Worst of the 3,359 ``clk`` port registers from the mean
-     - +10.6 ps
-     - +7.9 ps
-     - 11.6 ps at SS, 8.5 ps at FF
+     - 48.6 ps
+     - 29.6 ps
+     - 25.6 ps
+   * - Worst of the 3,360 ``clk`` port registers from the mean
+     - -12.3 ps
+     - -8.2 ps
+     - 13.5 ps at SS, 8.7 ps at FF
    * - ``csr_clk`` latest arrival and skew
-     - 88.0 ps, 0.7 ps
-     - 50.4 ps, 0.9 ps
+     - 83.6 ps, 0.6 ps
+     - 48.1 ps, 0.9 ps
      -
    * - Clock slew at TT
      - not measured
      - not measured
-     - 27.6 ps
+     - 29.3 ps
 
 The clock report takes the midpoint of early and late arrival for skew and
 offsets, which removes the derates as the port budgets do, and the late
@@ -498,7 +504,7 @@ The scan shift simulation pulses both resets in the middle of the shift to
 show this. Only the AND gates of the handshake outputs lose test coverage,
 on the input from the port hold.
 
-.. list-table:: Scan chains of the first whole sign-off's layout
+.. list-table:: Scan chains of the fourth whole sign-off's layout
    :header-rows: 1
 
    * - Chains
@@ -506,11 +512,16 @@ on the input from the port hold.
      - Clock
      - Flops each
      - Polarity
-   * - 0 to 15
-     - ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - 0, 5 and 10
+     - ``scan_in`` and ``scan_out`` of the same index
      - ``clk``
-     - 555
+     - 561
      - inverting
+   * - the other 13 of 0 to 15
+     - ``scan_in`` and ``scan_out`` of the same index
+     - ``clk``
+     - 560
+     - non-inverting
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``csr_clk``
@@ -519,19 +530,21 @@ on the input from the port hold.
 
 The lengths come from the placement report (``4_place.rpt``) and the
 polarity from the scan shift simulation of the final netlist
-(``make scan-sim``). The 8,948 flops are those of the synthesized netlist,
-and the chains hold all of them, with the seven synchronizers kept whole. A
-chain may hold at most 600 flops, so the 8,880 flops on ``clk`` leave room
-for 720 more before a seventeenth ``clk`` chain, and a wider scan port, is
+(``make scan-sim``), both in the fourth whole sign-off (runs record
+"Handshakes held in reset"). Its synthesized netlist has 9,035 flops. The
+chains hold the 9,031 scan flops among them, with the seven synchronizers
+kept whole, and the four port-hold flops stay off the chains. A chain may
+hold at most 600 flops, so the 8,963 scan flops on ``clk`` leave room for
+637 more before a seventeenth ``clk`` chain, and a wider scan port, is
 needed.
 
 In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` held at 1.
 The 37 clock gates are ``ICGx1`` cells behind ``nfu_icg``, with the test
 enable (``SE``) tied to ``scan_en``. The shift paths are direct connections
 from one flop to the next and need hold buffers where neighbours in a chain
-sit on different branches of the tree. In the final netlist the chains carry
-2 to 317 buffers each. ``scan_en`` reaches every flop and clock gate and gets
-a buffer tree of its own.
+sit on different branches of the tree. In the final netlist of the fourth
+whole sign-off the chains carry 3 to 296 buffers each. ``scan_en`` reaches
+every flop and clock gate and gets a buffer tree of its own.
 
 Port timing budgets
 -------------------
@@ -608,8 +621,9 @@ stage. With an input delay of 0 at FF, each input path needs at least the
 flop's hold time plus 8 ps plus its register's lateness against the mean
 arrival, which hold buffers near the port registers provide.
 
-The first whole sign-off met setup with +46.6 ps at SS and hold with +6.9 ps
-at FF in the functional mode, with every path through a macro an estimate.
+The fourth whole sign-off (runs record "Handshakes held in reset") met
+setup with +27.2 ps at SS and hold with +6.5 ps at FF in the functional
+mode, with every path through a macro an estimate.
 
 Floorplan
 ---------
@@ -618,12 +632,12 @@ The outline is a rectangle 1.3 times as tall as wide, at 46% starting
 utilization. Utilization is standard-cell area plus macro area over core
 area, measured on the scan-inserted netlist before placement. The floorplan
 stage (``flow/floorplan.tcl``) measures the synthesized netlist, adds the
-area that the scan flops will add, and sizes the core from it. The figures
-below are from its report (``1_floorplan.rpt``) in the first whole
-sign-off's layout. The outline is fixed since RTL freeze (see
-`RTL freeze`_).
+area that the scan flops will add, and sizes the core from it. The table
+below gives the sizing as its report (``1_floorplan.rpt``) showed it in the
+layout of the first whole sign-off (runs record "First whole sign-off"), and
+the outline has kept that size since RTL freeze (see `RTL freeze`_).
 
-.. list-table:: Outline
+.. list-table:: Outline, sized in the first whole sign-off
    :header-rows: 1
 
    * - Quantity
@@ -655,9 +669,14 @@ sign-off's layout. The outline is fixed since RTL freeze (see
 
 The row count is the one nearest the ideal that puts the top of the core on
 the 48 nm M4 track grid, because the data macros sit flush with it and their
-pins are on M4. After placement, the clock tree, repair and routing the
-block holds 59,635 cells of 8,266.7 um², which sign-off's placement check
-gives as 49.8% utilization.
+pins are on M4.
+
+On the fixed outline, the floorplan report of the fourth whole sign-off
+(runs record "Handshakes held in reset") gives 7,358.4 um² of scan-inserted
+cell area, which is 6,700.0 um² synthesized plus 658.4 um² for the swap of
+9,031 flops, and 46.26% starting utilization. After placement, the clock
+tree, repair and routing, its layout holds 59,386 cells of 8,331.5 um²,
+which sign-off's placement check gives as 50.1% utilization.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -783,8 +802,9 @@ The east pins spread over 98% of the edge, 193.9 um, with 1,015 on each
 layer. That is one pin every 191 nm on each layer, or every fourth M4 track
 and every third M6 track. Each pin is moved up to the next free track, so
 neighbouring pins of one layer stand 144 to 192 nm apart on M4 and 128 to
-192 nm on M6 in the final layout, and at least one free track separates any
-two. At CPC = 6 the edge would hold 2,430 pins, 34% of its tracks.
+192 nm on M6 in the final layout of the fourth whole sign-off, and at least
+one free track separates any two. At CPC = 6 the edge would hold 2,430 pins,
+34% of its tracks.
 
 The macros block only M1 to M4, so north pins may sit over the data macros
 on M5 and M7. The pin order along each edge follows from the fixed outline
@@ -876,13 +896,15 @@ in all through a small area, set the worst drop.
      - 1.52%
      - Analysis outside the flow, runs record "Power grid for the drop at
        the tag memories"
-   * - Same grid, routed layout
-     - 1.61%
-     - 1.19%
-     - Sign-off's drop check in ``build/pd/so_3``, named in the same record
+   * - Same grid, final layout
+     - 1.60%
+     - 1.18%
+     - Sign-off's drop check in the fourth whole sign-off, runs record
+       "Handshakes held in reset"
 
-The straps take 29% of the M5 tracks, 31% of M6 and 25% of M7, and the
-layout with this grid routed without violation.
+The straps take 29% of the M5 tracks, 31% of M6 and 25% of M7. The layout
+of the fourth whole sign-off routed with this grid without violation, and
+its worst drop on each rail lies at a tag macro.
 
 In a hierarchy the drops of the levels add at each cell, and the limit is
 shared out between them. Sign-off allows 5% of the supply at a level. This
@@ -896,9 +918,10 @@ Cells and layers
 
 LVT is the base flavour, and all flops, clock gates and clock buffers are LVT.
 SLVT cells may be used on critical paths, up to 32% of the cells. In the
-final netlist of the first whole sign-off, 6,411 of the 59,635 cells (10.8%)
-are SLVT (``make vt-mix``). Signals route on M2 to M7, and clocks on M4 to
-M7. M1 is left to the cells, and M8 and M9 carry power only.
+final netlist of the fourth whole sign-off (runs record "Handshakes held in
+reset"), 6,545 of the 59,386 cells (11.0%) are SLVT (``make vt-mix``).
+Signals route on M2 to M7, and clocks on M4 to M7. M1 is left to the cells,
+and M8 and M9 carry power only.
 
 Sizing parameter
 ----------------
@@ -966,8 +989,47 @@ section "Trial synthesis".
 The placed count includes the scan flops, repair buffers and ties, without
 taps and memories. CPC = 4 is chosen. It is 1,497 cells over 50,000, against
 3,960 under at CPC = 3. The synthesis count leaves out the buffers that
-placement, the clock tree and repair add. The finished layout of the first
-whole sign-off holds 59,635 cells.
+placement, the clock tree and repair add. The table below shows how the
+count grows in the layout of the fourth whole sign-off (runs record
+"Handshakes held in reset"), by ``make cell-kinds`` on the placed design
+(``4_place.def``) and on the final layout (``final.def``).
+
+.. list-table:: Cells by kind, fourth whole sign-off
+   :header-rows: 1
+
+   * - Kind
+     - Placed, before the clock tree
+     - Final layout
+   * - Logic of the synthesized netlist
+     - 48,149
+     - 47,978
+   * - Of them scan flops
+     - 9,031
+     - 9,031
+   * - Clock tree buffers
+     - 0
+     - 491
+   * - Hold buffers
+     - 39
+     - 6,588
+   * - Timing and design repair buffers
+     - 2,966
+     - 3,004
+   * - Logic rebuilt by timing repair
+     - 402
+     - 578
+   * - Port buffers
+     - 643
+     - 643
+   * - Tie cells
+     - 104
+     - 104
+   * - Total
+     - 52,303
+     - 59,386
+
+The counts leave out the nine macros and the 4,828 taps and end caps, and
+in the final layout the 30,595 fillers and 54,302 decaps.
 
 CPC = 5 and 6 were not synthesized. The cell count grows by about 5,000 for
 each step of CPC from 2 to 4, so both would lie further from 50,000 than
@@ -985,8 +1047,8 @@ above 90%), and the RTL passed the whole sign-off. Before the freeze the
 floorplan stage sized the outline from each new netlist. It is now fixed:
 
 * the outline, by ``frozen_core`` in ``flow/settings.tcl``, at 723 rows of
-  2,781 sites, a core of 150.174 by 195.210 um, 1.300 tall as wide, at
-  46.02% starting utilization,
+  2,781 sites, a core of 150.174 by 195.210 um, 1.300 tall as wide, sized
+  at 46.02% starting utilization,
 * the macro positions and the channels, which follow from the outline,
 * the pin order along each edge.
 
@@ -1057,8 +1119,11 @@ ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are listed in
    * - ``test=review``
      - ``r1_set_conflict``, ``r1_set_conflict_blocks``,
        ``r2_block_both_missing``, ``r3_waiting_for_entries``,
-       ``r4_park_full``, ``r16_turn_during_replay``,
-       ``turn_wait_full_park``
+       ``r3_head_keeps_freed_entry``, ``r4_park_full``,
+       ``r13_triangle_set_pair``, ``r11_triangle_against_node_stream``,
+       ``r17_held_line_across_waiting_list``, ``held_line_full_set``,
+       ``r15_fill_during_turn_replay``, ``held_line_poisoned``,
+       ``r16_turn_during_replay``, ``turn_wait_full_park``
      - The failing cases of the design review (see "Arnica-NFU design
        review")
    * - ``test=cache``
@@ -1081,15 +1146,29 @@ ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are listed in
 
 The locked limits hold the figures. The node cycles must not exceed
 ceil(6 / CPC), the triangle rate must be at least 4.0 a cycle, both hit latencies at most 9, and the misses outstanding
-at least 16. All eleven runs pass sign-off's design and testbench checks on
-the committed testbench, with the figures in the table at the top of this
+at least 16. In the fourth whole sign-off (runs record "Handshakes held in
+reset") all eleven runs pass sign-off's design and testbench checks on the
+committed testbench, with the figures in the table at the top of this
 document.
 
-Lines and branches were covered to 99.6% each, and the mutants caught were
-28 of 30 overall and 18 of 20 in control logic. These figures were measured
-on a scratch copy of the testbench before it was committed. They are not
-sign-off figures, and the next whole sign-off measures them on the committed
-testbench.
+In the same run the committed testbench covered all 894 lines and all 306
+branches, with one of 454 points left out (the three unused codes of
+``port_state`` in ``nfu_csr_regs``, which no input reaches). It caught 28
+of 30 mutants overall (93.3%) and 18 of 20 in control logic (90%).
+
+Three of the four surviving mutants are equivalent at the ports. An
+inverted scan enable on the box output's clock gate leaves the gate open,
+so the data registers behind it also load in cycles without a beat, where
+the box port's data is not specified. A fill marked as a replay in the
+first pipeline stage changes nothing, because every use of the replay flag
+is qualified by a lookup, which a fill is not. Dropping ``~s0_fill`` from
+the odd-line condition changes nothing, because a fill never has the
+triangle flag. The fourth is a weakness of the testbench. It drops the
+pseudo-LRU update of a victim choice that meets a hit in the same cycle in
+set 46, and no case makes the two meet in an even set and then shows the
+next victim at the ports. A node hit never meets a fill in the same cycle
+(a fill waits for ``sched_ready`` to fall), so such a case needs a block hit
+with its fill's beat timed to the edge that accepts it.
 
 The miss, fill and replay protocol was model-checked with Murphi before the
 cache control RTL was written, by a model of the messages and a model of
@@ -1106,7 +1185,7 @@ layout checks, power and static IR drop, DRC and LVS. ``make signoff``
 rebuilds the layout, runs the command, and then runs the project's own
 checks (``make checks``), which cover what it does not measure.
 
-.. list-table:: First results of the project's own checks
+.. list-table:: Results of the project's own checks in the fourth whole sign-off
    :header-rows: 1
 
    * - Check
@@ -1114,9 +1193,9 @@ checks (``make checks``), which cover what it does not measure.
      - Result
    * - Scan shift through every chain of the final netlist
      - ``make scan-sim``
-     - Pass on the first whole sign-off's final netlist. 17 chains, 1,126
-       shift cycles at 10 ns, no bit wrong, lengths and polarity as in
-       `Design for test`_
+     - Pass. 17 chains, 1,138 shift cycles at 10 ns, no bit wrong, lengths
+       and polarity as in `Design for test`_, and no handshake output other
+       than 0 during the reset pulse
    * - Four-state simulation of both resets, no control output unknown
      - ``make xprop-sim``
      - Pass on the RTL and on the synthesized netlist at CPC = 4, 3,288
@@ -1124,15 +1203,28 @@ checks (``make checks``), which cover what it does not measure.
    * - Insertion delay, skew and port register offsets at SS and FF, and
        the latency table of the hand-off
      - ``make clock-report``
-     - Pass on the first whole sign-off's layout, figures in `Clocks`_
+     - Pass, figures in `Clocks`_
    * - Share of SLVT cells
      - ``make vt-mix``
-     - Pass on the first whole sign-off's final netlist, 10.8%
+     - Pass, 11.0%
    * - Outline, utilization, macros, pins, layers and chains of the placed
        design
      - ``make check-floorplan``
-     - Pass on the placed design of a CI flow run before the first whole
-       sign-off, with the same outline, macros and chains
+     - Pass on the placed design of the same layout, 100 items, with the
+       four port-hold flops as the only flops off the chains. The check is
+       not part of ``make signoff`` and was run on that build.
+
+The run is kept as the runs record "Handshakes held in reset".
+
+Each of these checks, and the hand-off view check of ``make handoff``, is
+seen to fail on a bad input in every sign-off run. Sign-off's faults check
+plants each input in a copy of the project and its build, from the
+``[[fault]]`` entries of ``signoff/nfu.toml`` and the scripts and patches in
+``tests/faults``: a cut chain link, a control register without reset, a
+clock net with a thousand times its resistance, the logic swapped to SLVT,
+a mirrored data macro and a pin missing from the abstract. Four more patches
+break the held line (design review R11, R13 and R15) and the waiting list
+(R3), and the testbench must catch each.
 
 CI runs sign-off's lock, design and testbench checks, synthesis, the flow
 through global placement, sign-off's early checks on the placed design, the
