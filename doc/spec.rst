@@ -1128,7 +1128,8 @@ ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are listed in
        review")
    * - ``test=cache``
      - ``plru_recent_kept``, ``plru_recent_kept_timed``,
-       ``plru_fill_after_fill``, ``plru_tree``, ``plru_hit_meets_fill``,
+       ``plru_fill_after_fill``, ``plru_tree``,
+       ``plru_block_meets_two_fills``, ``plru_hit_meets_fill``,
        ``plru_block_meets_fill``, ``set_contention``
      - The tree pseudo-LRU victim on every set, and heavy contention for
        two sets with the park full
@@ -1163,12 +1164,14 @@ the box port's data is not specified. A fill marked as a replay in the
 first pipeline stage changes nothing, because every use of the replay flag
 is qualified by a lookup, which a fill is not. Dropping ``~s0_fill`` from
 the odd-line condition changes nothing, because a fill never has the
-triangle flag. The fourth is a weakness of the testbench. It drops the
+triangle flag. The fourth dropped the
 pseudo-LRU update of a victim choice that meets a hit in the same cycle in
-set 46, and no case makes the two meet in an even set and then shows the
-next victim at the ports. A node hit never meets a fill in the same cycle
-(a fill waits for ``sched_ready`` to fall), so such a case needs a block hit
-with its fill's beat timed to the edge that accepts it.
+set 46, which no case showed at the ports. A node hit never meets a fill in
+the same cycle, because a fill waits for ``sched_ready`` to fall, so the
+case ``plru_block_meets_two_fills`` of ``test=cache`` times a fill's beat to
+the edge that accepts a block hit in each even set, sends a second fill
+right behind it, and checks that the lines that the tree keeps still hit.
+It fails on that mutant.
 
 The miss, fill and replay protocol was model-checked with Murphi before the
 cache control RTL was written, by a model of the messages and a model of

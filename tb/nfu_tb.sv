@@ -1625,6 +1625,10 @@ module nfu_tb;
     bit alive [3];
   } plru_view_t;
 
+  // Lines and trees of every set, as the tree pseudo-LRU case leaves them
+  logic [39:0] plru_pool [64][6];
+  plru_view_t plru_view [64];
+
   // Origin and exponent of one axis, with the q planes of the fixed child table
   typedef struct {
     logic [31:0] origin;
@@ -3236,12 +3240,54 @@ module nfu_tb;
       return plru_touch(view, line);
     endfunction
 
+    // Lines of one pairing in order of eviction: the pair that the root names first
+    static function automatic void plru_order(plru_view_t view, int h, output int order [4]);
+      int pair;
+      for (int n = 0; n < 2; n++) begin
+        pair = n == 0 ? int'(view.root[h]) : int'(!view.root[h]);
+        order[2 * n] = view.resident[h][2 * pair + int'(view.side[h][pair])];
+        order[2 * n + 1] = view.resident[h][2 * pair + int'(!view.side[h][pair])];
+      end
+    endfunction
+
+    // One when every live pairing gives the same tree, more otherwise
+    static function automatic int plru_pairings(plru_view_t view);
+      int count;
+      int first;
+      int order [4];
+      int kept_order [4];
+      count = 0;
+      first = -1;
+      for (int h = 0; h < 3; h++)
+        if (view.alive[h]) begin
+          plru_order(view, h, order);
+          if (first < 0) begin
+            first = h;
+            kept_order = order;
+            count = 1;
+          end else if (order != kept_order) begin
+            count++;
+          end
+        end
+      return count;
+    endfunction
+
+    // Use one line of a set and follow the use in the set's tree
+    static task automatic plru_step(input int set, input int line, input logic [39:0] addr, output bit missed);
+      fill_log.delete();
+      send(addr, 0);
+      wait_idle("one use of a set");
+      missed = 0;
+      foreach (fill_log[i])
+        if (fill_log[i] == node_line(addr))
+          missed = 1;
+      plru_view[set] = plru_use(plru_view[set], line, missed);
+    endtask
+
     // Six lines in every set, four filled into the empty set one at a time
     // and then used at random, one use per set at a time. Each set is checked
     // against the three ways of pairing its first four lines.
     static task automatic plru_all_sets(input int steps, output int explained);
-      logic [39:0] pool [64][6];
-      plru_view_t view [64];
       bit broken [64];
       int pick [64];
       bit missed;
@@ -3249,22 +3295,22 @@ module nfu_tb;
       invalidate_idle();
       for (int set = 0; set < 64; set++) begin
         for (int i = 0; i < 6; i++)
-          pool[set][i] = node_addr(new_tag(), set);
+          plru_pool[set][i] = node_addr(new_tag(), set);
         // pairings {01,23}, {02,13}, {03,12}
-        view[set].resident = '{'{0, 1, 2, 3}, '{0, 2, 1, 3}, '{0, 3, 1, 2}};
-        view[set].alive = '{1, 1, 1};
-        view[set].root = '{0, 0, 0};
-        view[set].side = '{'{0, 0}, '{0, 0}, '{0, 0}};
+        plru_view[set].resident = '{'{0, 1, 2, 3}, '{0, 2, 1, 3}, '{0, 3, 1, 2}};
+        plru_view[set].alive = '{1, 1, 1};
+        plru_view[set].root = '{0, 0, 0};
+        plru_view[set].side = '{'{0, 0}, '{0, 0}, '{0, 0}};
         broken[set] = 0;
       end
 
       // fill four lines of every set, one line of each set at a time
       for (int i = 0; i < 4; i++) begin
         for (int set = 0; set < 64; set++)
-          send(pool[set][i], 0);
+          send(plru_pool[set][i], 0);
         wait_idle("filling every set");
         for (int set = 0; set < 64; set++)
-          view[set] = plru_touch(view[set], i);
+          plru_view[set] = plru_touch(plru_view[set], i);
       end
       cycles(FILL_MARGIN + 4);
 
@@ -3272,7 +3318,7 @@ module nfu_tb;
         fill_log.delete();
         for (int set = 0; set < 64; set++) begin
           pick[set] = urange(0, 5);
-          send(rebase(pool[set][pick[set]], 0), 0);
+          send(rebase(plru_pool[set][pick[set]], 0), 0);
         end
         wait_idle("one use in every set");
         for (int set = 0; set < 64; set++) begin
@@ -3280,10 +3326,10 @@ module nfu_tb;
             continue;
           missed = 0;
           foreach (fill_log[i])
-            if (fill_log[i] == node_line(pool[set][pick[set]]))
+            if (fill_log[i] == node_line(plru_pool[set][pick[set]]))
               missed = 1;
-          view[set] = plru_use(view[set], pick[set], missed);
-          if (!view[set].alive[0] && !view[set].alive[1] && !view[set].alive[2]) begin
+          plru_view[set] = plru_use(plru_view[set], pick[set], missed);
+          if (!plru_view[set].alive[0] && !plru_view[set].alive[1] && !plru_view[set].alive[2]) begin
             fail($sformatf("set %0d: use %0d of line %0d %s, which no tree pseudo-LRU pairing of the set explains",
                            set, step, pick[set], missed ? "missed" : "hit"));
             broken[set] = 1;
@@ -3308,6 +3354,14 @@ module nfu_tb;
       int kept;
       int other;
       int ray;
+      int pairing;
+      int hit;
+      int member;
+      int lost;
+      int saved_order;
+      int saved_lat_min;
+      int saved_lat_max;
+      bit missed;
       logic [39:0] others [$];
       string release_name [2];
 
@@ -3476,6 +3530,92 @@ module nfu_tb;
       plru_all_sets(200, kept);
       check_counters("tree pseudo-LRU");
       test_end("plru_tree", $sformatf("%0d of 64 sets replaced as a tree pseudo-LRU under 200 random uses of six lines, every set at once", kept));
+
+      // A block hit meets the victim choice of a fill in the set of its even
+      // line, and a second fill of that set follows before the first fill's
+      // waiter replays. Both updates of the meeting count, so the second fill
+      // takes the hit line's partner and keeps the first victim's partner.
+      // Which lines share a pair is not seen at the ports, so each set is
+      // first narrowed to one pairing by random uses, and its tree predicts
+      // the lines kept.
+      test_begin();
+      kept = 0;
+      saved_order = l1_order;
+      saved_lat_min = l1_lat_min;
+      saved_lat_max = l1_lat_max;
+      l1_order = ORDER_FIFO;
+      l1_lat_min = 0;
+      l1_lat_max = 0;
+      for (int round = 0; round < 32; round++) begin
+        set = 2 * round;
+
+        // narrow the set to one tree
+        for (int step = 0; step < 200 && plru_pairings(plru_view[set]) > 1; step++) begin
+          hit = urange(0, 5);
+          plru_step(set, hit, rebase(plru_pool[set][hit], 0), missed);
+        end
+        pairing = -1;
+        for (int h = 2; h >= 0; h--)
+          if (plru_view[set].alive[h])
+            pairing = h;
+        if (plru_pairings(plru_view[set]) != 1) begin
+          fail($sformatf("set %0d: the live pairings give different trees after the random uses (%0d), expected one tree",
+                         set, plru_pairings(plru_view[set])));
+        end else begin
+          // bring in the odd line of the hit line's block, then use the hit line last
+          hit = plru_view[set].resident[pairing][urange(0, 3)];
+          addr = plru_pool[set][hit];
+          send({addr[39:7], 1'b1, 6'(rand32())}, 0);
+          wait_idle("odd line of the block");
+          plru_step(set, hit, rebase(addr, 0), missed);
+          if (missed)
+            fail($sformatf("set %0d: line %0d missed, but the tree of the set holds it", set, hit));
+
+          // two new lines of the set, held in the L1
+          lines.delete();
+          for (int n = 0; n < 2; n++)
+            lines.push_back(node_addr(new_tag(), set));
+          fill_log.delete();
+          l1_hold = 1;
+          send(lines[0], 0);
+          send(lines[1], 0);
+          wait_outstanding("two new lines", 2);
+          cycles(4);
+
+          // block hit, with the first beat on the edge that accepts it
+          release_delay = -1;
+          send_ray(rebase(addr, 1), 1, release_ray);
+          wait_idle("block hit with two fills");
+          release_ray = -1;
+          cycles(FILL_MARGIN + 4);
+
+          // follow the block hit and the fills in the order of their beats
+          plru_view[set] = plru_use(plru_view[set], hit, 0);
+          foreach (fill_log[i])
+            for (int n = 0; n < 2; n++)
+              if (fill_log[i] == node_line(lines[n]))
+                plru_view[set] = plru_use(plru_view[set], 6 + n, 1);
+
+          // every line that the tree keeps must hit
+          lost = -1;
+          for (int k = 0; k < 4; k++) begin
+            member = plru_view[set].resident[pairing][k];
+            plru_step(set, member, rebase(member < 6 ? plru_pool[set][member] : lines[member - 6], 0), missed);
+            if (missed && lost < 0)
+              lost = member;
+          end
+          if (lost >= 0)
+            fail($sformatf("set %0d: a fill right behind one that met a block hit on line %0d evicted line %0d, which the tree keeps",
+                           set, hit, lost));
+          else
+            kept++;
+        end
+      end
+      l1_order = saved_order;
+      l1_lat_min = saved_lat_min;
+      l1_lat_max = saved_lat_max;
+      check_counters("block hit meeting two fills");
+      test_end("plru_block_meets_two_fills", $sformatf("%0d of 32 even sets (R beat on the edge that accepts a block hit, a second fill right behind) kept the lines that the tree keeps", kept));
 
       // A hit and a fill of one set that meet in the pipeline are both uses,
       // so the next fill keeps the hit line and the filled line. The hit line
