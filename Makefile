@@ -27,7 +27,7 @@ STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) NUM_THREADS=$(NUM_THREADS) NETLIST=$(a
   $(if $(FLOW_HOOKS),FLOW_HOOKS=$(abspath $(FLOW_HOOKS)))
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 
-.PHONY: floorplan place early check-floorplan picture picture-final cell-kinds bumps ci signoff cts groute route eco finish gds FORCE
+.PHONY: floorplan place early check-floorplan picture picture-final readme-picture cell-kinds bumps ci signoff cts groute route eco finish gds FORCE
 
 # Layout stages
 # A stage reruns only when the content of its inputs changes: the hash file beside each output is rewritten, and so
@@ -95,6 +95,10 @@ $(BUILD)/nfu_final.png: $(BUILD)/final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(OPENROAD) -no_init -no_splash -no_settings -gui scripts/layout_picture.tcl
 	test -s $@
+
+# The README's copy, 600 pixels wide in 64 colours
+readme-picture: $(BUILD)/nfu_final.png
+	convert $< -resize 600x -colors 64 -set comment "made by make readme-picture from $(BUILD)/final.def" PNG8:doc/layout.png
 
 # Placed cells by kind, before the clock tree and at the end
 cell-kinds: $(BUILD)/4_place.def $(BUILD)/final.def scripts/cell_kinds.tcl

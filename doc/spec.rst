@@ -443,7 +443,11 @@ each reset pin to the first synchronizer stage and to the clears is bounded
 to one core period with ``set_max_delay -ignore_clock_latency``, and its hold
 and removal checks are dropped. The fall of a handshake output through a
 clear is asynchronous by design and is not timed. From the second port-hold
-flop on, the release is an ordinary register path of its clock.
+flop on, the release is an ordinary register path of its clock. In the
+fourth whole sign-off (runs record "Handshakes held in reset") recovery at
+the port holds had +759 ps of slack at SS and +818 ps at FF, and the worst
+path from a port hold through its AND gate to a pin had +105 ps
+(``axi_arvalid`` at SS).
 
 Data crosses between the domains by a four-phase request and acknowledge
 handshake. Only the request and the acknowledge pass two-flop synchronizers
