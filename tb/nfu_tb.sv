@@ -29,11 +29,16 @@ module nfu_tb;
   localparam logic [31:0] STATUS_FIELDS = 32'h007F_1F01;
 
   // Bench bounds where the specification gives no number. The bench drops
-  // its requests in flight RESET_EDGES cycles into a reset. A filled line is
+  // its requests in flight RESET_EDGES cycles into a reset, or at once when
+  // the reset input is high again before then. Every fall of a reset input
+  // starts a reset of at least RESET_EDGES + 1 cycles in the bench, even a
+  // pulse that meets no edge, because the block must reset its whole domain
+  // for any pulse and the units at the far end are reset with it. A filled line is
   // taken as present FILL_MARGIN cycles after its R beat; inside that window
   // a request may hit or miss. The register domain sees a core reset only
   // after CORE_RESET_SEEN cycles of csr_clk.
   localparam int RESET_EDGES = 3;
+  localparam real SHORT_PULSE = 0.35;
   localparam int FILL_MARGIN = 32;
   localparam int CORE_RESET_SEEN = 4;
   localparam int COUNT_LAG = 16;
@@ -553,6 +558,8 @@ module nfu_tb;
   // Core reset tracking
   int core_reset_age;
   bit core_judged;
+  bit core_fell;
+  bit core_cleared;
   bit box_open;
   int box_open_ray;
   bit tri_open;
@@ -613,7 +620,7 @@ module nfu_tb;
     bit in_reset;
     bit reset_held;
 
-    if (rst_n === 1'b0) begin
+    if (rst_n === 1'b0 || core_fell || (core_reset_age >= 0 && core_reset_age < RESET_EDGES)) begin
       if (core_reset_age < 0) begin
         core_reset_age = 0;
         l1_clear();
@@ -621,15 +628,20 @@ module nfu_tb;
       end else begin
         core_reset_age++;
       end
-      if (core_reset_age == RESET_EDGES) begin
+
+      // drop the requests at once when the input is already high again
+      if (!core_cleared && (core_reset_age == RESET_EDGES || rst_n === 1'b1)) begin
         scoreboard_clear();
         core_judged = 1;
+        core_cleared = 1;
       end
+      core_fell = 0;
     end else begin
       core_reset_age = -1;
+      core_cleared = 0;
     end
     in_reset = (core_reset_age >= 0);
-    reset_held = (core_reset_age >= RESET_EDGES);
+    reset_held = (core_reset_age >= RESET_EDGES && rst_n === 1'b0);
     if (!in_reset && !l1_hold && !l1_ar_stall && !hold_one && held_lines.size() == 0)
       served_cycles++;
     if (now % 32 == 0)
@@ -1330,6 +1342,7 @@ module nfu_tb;
   logic csr_ack_prev;
   int csr_reset_age;
   bit csr_judged;
+  bit csr_fell;
   int unsigned snap_lo_requests;
   int unsigned snap_lo_reads;
   int unsigned snap_lo_drops;
@@ -1363,22 +1376,27 @@ module nfu_tb;
   function automatic void csr_cycle();
     bit in_reset;
 
-    if (csr_rst_n === 1'b0) begin
+    if (csr_rst_n === 1'b0 || csr_fell || (csr_reset_age >= 0 && csr_reset_age < RESET_EDGES)) begin
       if (csr_reset_age < 0)
         csr_reset_age = 0;
       else
         csr_reset_age++;
       if (csr_reset_age == RESET_EDGES)
         csr_judged = 1;
+      csr_fell = 0;
     end else begin
       csr_reset_age = -1;
     end
     in_reset = (csr_reset_age >= 0);
 
     // four-phase rules
+    // After a short pulse csr_req stays low for the rest of the reset, so an
+    // acknowledge then can only belong to the access that the reset cut.
     if (csr_judged) begin
-      if (csr_reset_age >= RESET_EDGES && csr_ack !== 1'b0)
+      if (csr_reset_age >= RESET_EDGES && csr_rst_n === 1'b0 && csr_ack !== 1'b0)
         fail($sformatf("csr_ack %b while the register reset is held", csr_ack));
+      if (in_reset && csr_rst_n === 1'b1 && csr_ack !== 1'b0)
+        fail($sformatf("csr_ack %b after a register reset pulse, with csr_req low since", csr_ack));
       if (!in_reset && $isunknown(csr_ack))
         fail("csr_ack unknown");
       if (!in_reset && csr_ack_prev === 1'b0 && csr_ack === 1'b1 && !csr_req_driven)
@@ -1478,12 +1496,14 @@ module nfu_tb;
   int core_edges_judged;
   int core_fall_checks;
   real rst_n_changed_ns;
+  bit core_fell_edge;
   int csr_edges;
   int csr_release;
   bit csr_fault_seen;
   int csr_edges_judged;
   int csr_fall_checks;
   real csr_rst_n_changed_ns;
+  bit csr_fell_edge;
 
   always @(posedge rst_n or negedge rst_n)
     rst_n_changed_ns = $realtime;
@@ -1511,6 +1531,11 @@ module nfu_tb;
     coincident = (rst_n_changed_ns == edge_ns);
     if (coincident)
       level = rst_n;
+
+    // a pulse between two edges counts as a release just before this one
+    if (core_fell_edge && level === 1'b1 && !coincident)
+      core_release = 0;
+    core_fell_edge = 0;
     if (level !== 1'b1) begin
       core_release = 0;
       judge = !coincident;
@@ -1553,6 +1578,9 @@ module nfu_tb;
     coincident = (csr_rst_n_changed_ns == edge_ns);
     if (coincident)
       level = csr_rst_n;
+    if (csr_fell_edge && level === 1'b1 && !coincident)
+      csr_release = 0;
+    csr_fell_edge = 0;
     if (level !== 1'b1) begin
       csr_release = 0;
       judge = !coincident;
@@ -1584,6 +1612,8 @@ module nfu_tb;
     real fall_ns;
     fall_ns = $realtime;
     if (fall_ns > 0.0) begin
+      core_fell = 1;
+      core_fell_edge = 1;
       #(RESET_FALL_NS);
       if (rst_n === 1'b0) begin
         core_fall_checks++;
@@ -1598,6 +1628,8 @@ module nfu_tb;
     real fall_ns;
     fall_ns = $realtime;
     if (fall_ns > 0.0) begin
+      csr_fell = 1;
+      csr_fell_edge = 1;
       #(RESET_FALL_NS);
       if (csr_rst_n === 1'b0) begin
         csr_fall_checks++;
@@ -2825,6 +2857,178 @@ module nfu_tb;
       test_end("r12_csr_reset_during_ack", "STATUS read with csr_ack high when csr_rst_n falls 0.1 to 0.9 of a csr_clk period after an edge, csr_ack low 50 ps after and at each edge to the release, CONFIG read in the first cycle after");
     endtask
 
+    // Pulse rst_n low for SHORT_PULSE of a period, `phase` of a period after
+    // an edge, with the handshakes in `expect_high` high just before
+    static task automatic short_core_pulse(input real phase, input logic [4:0] expect_high, input string what);
+      logic [4:0] at_fall;
+      int checks;
+
+      #(phase * period_ns);
+      at_fall = {sched_ready, axi_arvalid, axi_rready, box_valid, tri_valid};
+      if ((at_fall & expect_high) !== expect_high)
+        fail($sformatf("%s: sched_ready %b axi_arvalid %b axi_rready %b box_valid %b tri_valid %b before rst_n fell, the case missed its state",
+                       what, at_fall[4], at_fall[3], at_fall[2], at_fall[1], at_fall[0]));
+      checks = core_fall_checks;
+      rst_n = 1'b0;
+      #(SHORT_PULSE * period_ns);
+      rst_n = 1'b1;
+      if (core_fall_checks != checks + 1)
+        fail($sformatf("%s: the reset checks judged %0d falls, expected 1", what, core_fall_checks - checks));
+    endtask
+
+    // Check the block as after a full core reset: nothing in flight, the
+    // counters cleared and STATUS idle, then a new miss answered
+    static task automatic after_short_core_pulse(input string what);
+      int edges;
+
+      sched_hold = 1;
+      cycles(2 * READY_LIMIT);
+      if (inflight_count != 0 || outstanding != 0)
+        fail($sformatf("%s: %0d requests in flight and %0d reads outstanding in the bench after the pulse",
+                       what, inflight_count, outstanding));
+      check_counters({what, ", before a new request"});
+      offer_at_first_ready(what, edges);
+      send(node_addr(new_tag(), urange(0, 63)), 0);
+      wait_idle(what);
+      check_counters({what, ", after new requests"});
+    endtask
+
+    // R24: rst_n low for less than a period between two edges, which must
+    // reset the core as fully as a long reset
+    static task automatic r24_short_reset_pulse();
+      real late_phases [3];
+      real phases [3];
+      logic [39:0] kept;
+      int waited;
+      int settled;
+      string what;
+
+      late_phases = '{0.52, 0.58, 0.63};
+      phases = '{0.05, 0.3, 0.6};
+      l1_defaults();
+      sched_defaults();
+      test_begin();
+
+      // AR waiting, with axi_arready raised at the edge that the pulse precedes
+      foreach (late_phases[p]) begin
+        what = $sformatf("r24_short_reset_pulse, AR, phase %.2f", late_phases[p]);
+        $display("%s", what);
+        l1_ar_stall = 1;
+        send(node_addr(new_tag(), 24 + p), 0);
+        wait_until_accepted(what);
+        waited = 0;
+        while (axi_arvalid !== 1'b1 && waited <= READY_LIMIT) begin
+          @(posedge clk);
+          waited++;
+        end
+        cycles(3);
+        @(posedge clk);
+        l1_ar_stall = 0;
+        short_core_pulse(late_phases[p], 5'b01100, what);
+        if (axi_arready !== 1'b1)
+          fail($sformatf("%s: axi_arready %b at the end of the pulse, the case missed its state", what, axi_arready));
+        after_short_core_pulse(what);
+      end
+
+      // scheduler requests taken at every edge
+      foreach (phases[p]) begin
+        what = $sformatf("r24_short_reset_pulse, scheduler, phase %.2f", phases[p]);
+        $display("%s", what);
+        kept = node_addr(new_tag(), 28 + p);
+        send(kept, 0);
+        wait_idle(what);
+        for (int i = 0; i < 24; i++)
+          send(rebase(kept, 0), 0);
+        settled = cnt_requests + 4;
+        waited = 0;
+        while (cnt_requests < settled && waited <= READY_LIMIT) begin
+          @(posedge clk);
+          waited++;
+        end
+        @(posedge clk);
+        short_core_pulse(phases[p], 5'b10000, what);
+        after_short_core_pulse(what);
+      end
+
+      // node and block hits streaming
+      for (int tri_port = 0; tri_port < 2; tri_port++)
+        foreach (phases[p]) begin
+          what = $sformatf("r24_short_reset_pulse, %0s port, phase %.2f", tri_port ? "triangle" : "box", phases[p]);
+          $display("%s", what);
+          kept = tri_port ? block_addr(new_tag(), 32 + 2 * p) : node_addr(new_tag(), 40 + p);
+          send(kept, tri_port);
+          wait_idle(what);
+          for (int i = 0; i < 12; i++)
+            send(rebase(kept, tri_port), tri_port);
+          settled = answered + 2;
+          waited = 0;
+          while (answered < settled && waited <= READY_LIMIT) begin
+            @(posedge clk);
+            waited++;
+          end
+          @(posedge clk);
+          short_core_pulse(phases[p], tri_port ? 5'b00101 : 5'b00110, what);
+          after_short_core_pulse(what);
+        end
+      test_end("r24_short_reset_pulse", "rst_n low for 0.35 of a period between two edges, with an AR taken at the next edge, with requests taken at each edge and with box and triangle beats streaming, at 3 phases each; nothing in flight answered, counters zero, STATUS idle, then a request in the first cycle of sched_ready and a miss answered");
+    endtask
+
+    // R24 on the register port: csr_rst_n low for less than a csr_clk period
+    // while a READS read waits for or holds csr_ack
+    static task automatic r24_short_register_pulse();
+      real phases [3];
+      logic [31:0] value;
+      logic at_fall;
+      int checks;
+      string what;
+
+      phases = '{0.05, 0.3, 0.6};
+      test_begin();
+      config_write(32'h3E);
+      foreach (phases[p])
+        for (int point = 0; point < 3; point++) begin
+          what = $sformatf("r24_short_register_pulse, phase %.2f, %s", phases[p],
+                           point == 2 ? "csr_ack high" : $sformatf("%0d csr_clk cycles after csr_req", point));
+          $display("%s", what);
+          fork
+            csr_read(REG_READS, value);
+            begin
+              @(posedge csr_clk);
+              while (csr_state != 1)
+                @(posedge csr_clk);
+              if (point == 2)
+                @(posedge csr_ack);
+              else
+                repeat (point) @(posedge csr_clk);
+              @(posedge csr_clk);
+              #(phases[p] * CSR_PERIOD_NS);
+              at_fall = csr_ack;
+              checks = csr_fall_checks;
+              csr_rst_n = 1'b0;
+              cfg_alt = cfg_now;
+              cfg_alt_on = 1;
+              cfg_now = CONFIG_RESET;
+              #(SHORT_PULSE * CSR_PERIOD_NS);
+              csr_rst_n = 1'b1;
+            end
+          join
+          if (at_fall !== (point == 2))
+            fail($sformatf("%s: csr_ack %b before csr_rst_n fell, the case missed its state", what, at_fall));
+          if (csr_fall_checks != checks + 1)
+            fail($sformatf("%s: the reset checks judged %0d falls, expected 1", what, csr_fall_checks - checks));
+          if (!csr_abandoned)
+            fail($sformatf("%s: READS read cut by the register reset pulse completed with %h", what, value));
+          csr_expect(REG_CONFIG, 32'(CONFIG_RESET), 32'hFFFF_FFFF, {what, ": CONFIG after the pulse"});
+          csr_expect(REG_READS, cnt_reads, 32'hFFFF_FFFF, {what, ": READS after the pulse"});
+          cfg_alt_on = 0;
+          send(node_addr(new_tag(), 44 + point), 0);
+          wait_idle(what);
+          config_write(32'h3E);
+        end
+      check_counters("r24_short_register_pulse");
+      test_end("r24_short_register_pulse", "csr_rst_n low for 0.35 of a csr_clk period between two edges, 0 and 1 cycles after csr_req and with csr_ack high, at 3 phases; access abandoned, csr_ack low until the next access, CONFIG back to 0x02, READS kept, a read with the reset CONFIG");
+    endtask
+
     static task automatic test_reset();
       logic [31:0] value;
       logic [39:0] kept;
@@ -2856,6 +3060,8 @@ module nfu_tb;
 
       r12_core_reset_cases();
       r12_register_reset_case();
+      r24_short_reset_pulse();
+      r24_short_register_pulse();
 
       // R7: core reset alone, in the middle of traffic
       test_begin();
@@ -5603,6 +5809,8 @@ module nfu_tb;
     end
     core_reset_age = -1;
     core_judged = 0;
+    core_fell = 0;
+    core_cleared = 0;
     box_open = 0;
     box_open_ray = 0;
     tri_open = 0;
@@ -5623,6 +5831,7 @@ module nfu_tb;
     csr_ack_prev = 1'b0;
     csr_reset_age = -1;
     csr_judged = 0;
+    csr_fell = 0;
     snap_lo_requests = 0;
     snap_lo_reads = 0;
     snap_lo_drops = 0;
@@ -5638,12 +5847,14 @@ module nfu_tb;
     core_edges_judged = 0;
     core_fall_checks = 0;
     rst_n_changed_ns = -1.0;
+    core_fell_edge = 0;
     csr_edges = 0;
     csr_release = 0;
     csr_fault_seen = 0;
     csr_edges_judged = 0;
     csr_fall_checks = 0;
     csr_rst_n_changed_ns = -1.0;
+    csr_fell_edge = 0;
     test_program::l1_defaults();
     test_program::sched_defaults();
 
