@@ -1,9 +1,9 @@
 # Arnica-NFU resets and clock crossings
 
 # Reset inputs
-# Both resets are asynchronous and enter two-flop synchronizers, and they clear the port-hold flops at once.
-# Bound the wire to the first stages and to the clears to one core period, and drop the hold and removal checks.
-# The fall of a handshake output through a clear is asynchronous by design and is not timed.
+# Both resets are asynchronous and reach only the port-hold flops, which they clear at once. Bound the wire to the
+# clears to one core period, and drop the hold and removal checks. The fall of a handshake output through a clear
+# is asynchronous by design and is not timed.
 set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_n csr_rst_n}]
 set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
 
@@ -14,9 +14,10 @@ set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks c
 set_max_delay -ignore_clock_latency 889 -from [get_clocks csr_clk] -to [get_clocks clk]
 
 # Synchronizer inputs
-# A first stage samples the other clock's signal at any phase, so no hold relation exists.
-set_false_path -hold -from [get_clocks csr_clk] -to [get_pins *.sync_stage1*/D]
-set_false_path -hold -from [get_clocks clk] -to [get_pins *.sync_stage1*/D]
+# A first stage samples the other clock's signal at any phase, so no hold relation exists. The reset
+# synchronizers sample their own clock's port hold, so their hold checks stay.
+set_false_path -hold -from [get_clocks csr_clk] -to [get_pins u_csr.u_core.*sync_stage1*/D]
+set_false_path -hold -from [get_clocks clk] -to [get_pins u_csr.u_regs.*sync_stage1*/D]
 
 # Held data of the handshake
 # The command stays still from before the request rises until the acknowledge is seen, and the answer

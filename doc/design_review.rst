@@ -28,6 +28,11 @@ taken at the edge of the reset, a reset pulse in shift and in capture, a
 register reset at each phase of the handshake, and the release from the
 second stage, which is timed as a register path.
 
+The fixed form was reviewed again in the same way, which found R24 to R27.
+That review worked the reset mid-AR, mid-fill and mid-crossing, the release
+at every phase, a reset pulse in shift and the timing of the port holds, and
+found them to hold.
+
 Every testbench case named below passes in sign-off's design and testbench
 checks on the committed testbench. The Murphi runs are those of
 ``make model``. Each of them breaks the rule of the fix on purpose and must
@@ -402,4 +407,48 @@ design before a fix.
      - minor
      - Corrected in "Arnica-NFU interface", sections on the ports and
        "Scan", and in the specification's "Design for test".
+     - None. Documents only.
+   * - R24
+     - Reset, short pulse. In the form that fixed R18 to R23, the port holds
+       cleared at once but the core's synchronizer sampled the pin. A pulse
+       on ``rst_n`` from 0.2 to 0.55 of a period after an edge met no edge,
+       so the outputs fell for two cycles and the core was never reset. An
+       AR that the L1 saw withdrawn was counted as issued and waited for
+       ever, and a request taken inside while ``sched_ready`` was held low
+       was taken again and answered twice.
+     - moderate
+     - The synchronizer now samples the second port hold instead of the
+       pin, so a pulse that holds the ports always resets the domain, and
+       the ports stay held until the synchronous reset has ended. The
+       domain leaves reset four or five edges after the pin rises.
+     - ``test=reset``, cases ``r24_short_reset_pulse`` and
+       ``r24_short_register_pulse``, which failed before the fix.
+   * - R25
+     - Reset, late transfer. The interface said a transfer could be taken
+       at the first edge after the fall only if the fall came less than
+       about half a period before it. Through the port hold and the AND
+       gate the fall takes about 340 to 360 ps to reach a pin, so with the
+       output budgets a fall up to about 0.95 of a period before the edge
+       can still be seen as a transfer.
+     - minor
+     - The interface now says that a transfer can be taken at the first
+       edge after the fall whatever its phase, and is dropped with every
+       request in flight.
+     - None. Documents only.
+   * - R26
+     - Reset in shift. The specification said that a reset pulse in shift
+       reaches the synchronous resets. The synchronizer's first stage is a
+       scan flop and takes its scan input in shift, so it does not.
+     - minor
+     - Corrected in the specification's "Design for test".
+     - The scan shift simulation, which pulses both resets in mid-shift.
+   * - R27
+     - Reset, test coverage. The specification said that only the AND gates
+       of the handshake outputs lose test coverage. The four port-hold flops,
+       their clear nets, the inverter between them and the gates that drive
+       the outputs from them are not tested either while the resets are held
+       high.
+     - minor
+     - Corrected in the specification's "Design for test": they are tested
+       only by a reset applied in a capture cycle.
      - None. Documents only.

@@ -213,7 +213,8 @@ miss entry, and fill that entry with another line's data without an error
 The handshake outputs (``sched_ready``, ``axi_arvalid``, ``axi_rready``,
 ``box_valid``, ``tri_valid``, and ``csr_ack`` with ``csr_rst_n``) fall as soon
 as their reset falls, at any phase of the clock, and stay low until the
-block's domain has left reset, two or three edges after the reset rises.
+block's domain has left reset, four or five edges after the reset rises. A
+pulse of any length resets the whole domain.
 Reset the scheduler, both testers and the L1 with ``rst_n``, and the
 register-port master with ``csr_rst_n``, so that no running unit samples that
 fall (design review R18). The fall is not timed, and the top level needs no

@@ -33,9 +33,11 @@ Clocks and resets
      - in
      - Register-port reset, asynchronous, active low.
 
-Each reset is synchronized into its own domain by two flops, and all logic
-resets synchronously from the synchronizer. Keep a reset asserted for at
-least four cycles of its clock, with the clock running. The handshake
+Each reset clears two port-hold flops of its own domain at once, and a
+two-flop synchronizer turns the second of them into the synchronous reset of
+the logic, so a pulse of any length resets the whole domain. Keep a reset
+asserted for at least four cycles of its clock, with the clock running, so
+that the units at the far ends see it too. The handshake
 outputs of a domain fall as soon as its reset falls, at any phase of the
 clock, so the unit at the far end of each port must be reset with the
 block: the scheduler, both testers and the L1 with ``rst_n``, and the
@@ -570,11 +572,12 @@ While the core domain is in reset, ``sched_ready``, ``axi_arvalid``,
 ``rst_n`` falls, without waiting for a clock edge, and stay 0 until the core
 has left reset. A read that is waiting for ``axi_arready`` is withdrawn, as
 the AMBA AXI protocol specification, section "Reset", requires of a master.
-A transfer can still be taken at the first edge after the fall, if
-``rst_n`` falls less than about half a period before it, and it is then
-dropped like every other request in flight. The core leaves reset two or
-three edges after ``rst_n`` rises, counted at its registers, and
-``sched_ready`` can first be 1 at the third or the fourth. A core
+The fall reaches a pin through the port hold and an AND gate, so a transfer
+can still be taken at the first edge after the fall, whatever its phase, and
+it is then dropped like every other request in flight. A pulse too short to
+meet a clock edge still resets the core. The core leaves reset four or five
+edges after ``rst_n`` rises, counted at its registers, and ``sched_ready``
+can first be 1 at the fifth or the sixth. A core
 reset drops every request in flight without a response, forgets every
 outstanding read, and empties the cache, the park and the counters.
 ``CONFIG`` and the core's copy of it keep their values.
@@ -583,8 +586,9 @@ accepted as soon as ``sched_ready`` rises.
 
 While the register domain is in reset, ``csr_ack`` is 0 and ``CONFIG`` returns
 to its reset value. ``csr_ack`` falls as soon as ``csr_rst_n`` falls and stays
-0 until the register domain has left reset, two or three ``csr_clk`` edges
-after ``csr_rst_n`` rises. The core keeps running and reloads its copy of
+0 until the register domain has left reset, four or five ``csr_clk`` edges
+after ``csr_rst_n`` rises. A pulse too short to meet a ``csr_clk`` edge still
+resets the register domain. The core keeps running and reloads its copy of
 ``CONFIG`` when the register reset ends, before the first access is served.
 An access in progress is abandoned, and you must repeat it once the reset has
 ended. An abandoned write of ``CONTROL`` may or may not have started an

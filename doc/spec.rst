@@ -408,16 +408,20 @@ Resets and clock crossings
 --------------------------
 
 ``rst_n`` resets the core domain and ``csr_rst_n`` the register domain. Each
-reset enters its domain through a two-flop synchronizer (``nfu_reset_sync``)
-and the logic resets synchronously from it, because the ASAP7 scan flops have
-no asynchronous reset. A reset therefore takes effect two to three cycles
-after its pin falls, and it must be held for at least four cycles of its
-clock with the clock running.
+reset clears two port-hold flops in its reset synchronizer
+(``nfu_reset_sync``) at once, and they release through both of them. A
+two-flop synchronizer samples the second port hold, and the logic resets
+synchronously from its output, because the ASAP7 scan flops have no
+asynchronous reset. A reset therefore takes effect two to three cycles after
+its pin falls, and the domain leaves reset four or five edges after the pin
+rises. Because the synchronizer samples the port hold and not the pin, a
+pulse too short to meet a clock edge still resets the whole domain once it
+has held the ports. A reset must be held for at least four cycles of its
+clock with the clock running, for the units at the far ends.
 
 While a domain is in reset, no port behind it offers or accepts a transfer.
-The reset synchronizer also holds two port-hold flops, which the pin clears
-at once and which release through both of them, as the synchronizer does.
-Each handshake output is the AND of its register and the inverted port hold:
+Each handshake output is the AND of its register and the inverted port hold,
+which covers the cleared port-hold flop and the synchronous reset:
 ``sched_ready``, ``axi_arvalid``, ``axi_rready``, ``box_valid`` and
 ``tri_valid`` with the core's, and ``csr_ack`` with the register domain's.
 They fall as soon as the reset pin falls, two or three edges before the
@@ -427,7 +431,8 @@ section "Reset", which has a master drive ARVALID low while the link is in
 reset. An asynchronous clear on the output registers would do the same, but
 the kit has no scan flop with an asynchronous clear, and it would let the
 asynchronous edge of the pin reach the logic that those registers feed. The
-port holds feed only the AND gates, so no register samples that edge.
+port holds feed only the AND gates and the reset synchronizer, so no other
+register samples that edge.
 
 Between the fall of the pin and the synchronous reset, the registers behind
 the handshakes keep running with their outputs held low. What they take in
@@ -439,15 +444,19 @@ master with ``csr_rst_n``. The port holds' clears see the raw reset, which
 can rise at any phase of the clock. The first flop may then go metastable at
 the release edge and has a whole cycle to settle. The second samples the
 first flop's old 0 at that edge, so its own release is clean. The path from
-each reset pin to the first synchronizer stage and to the clears is bounded
-to one core period with ``set_max_delay -ignore_clock_latency``, and its hold
-and removal checks are dropped. The fall of a handshake output through a
+each reset pin to the clears is bounded to one core period with
+``set_max_delay -ignore_clock_latency``, and its hold and removal checks are
+dropped. The synchronizer's first stage samples the second port hold, whose
+fall is asynchronous and whose rise is a register path of the same clock, so
+that path keeps its hold check. The fall of a handshake output through a
 clear is asynchronous by design and is not timed. From the second port-hold
 flop on, the release is an ordinary register path of its clock. In the
 fourth whole sign-off (runs record "Handshakes held in reset") recovery at
 the port holds had +759 ps of slack at SS and +818 ps at FF, and the worst
 path from a port hold through its AND gate to a pin had +105 ps
-(``axi_arvalid`` at SS).
+(``axi_arvalid`` at SS). Those figures are from the layout before the
+synchronizer was moved behind the port holds (design review R24); the runs
+record gives the figures after it.
 
 Data crosses between the domains by a four-phase request and acknowledge
 handshake. Only the request and the acknowledge pass two-flop synchronizers
@@ -501,12 +510,13 @@ off the chains. They need an asynchronous clear, and the kit's only flop
 with one (``DFFASRHQNx1``) has no scan twin. Their data input is a constant
 1, so they hold 1 in shift and capture while ``rst_n`` and ``csr_rst_n`` are
 held high, as the tester must hold them. A reset pulse during shift clears
-them and holds the handshake outputs low, and it also reaches the
-synchronous resets, but it leaves every chain's contents unchanged, since a
-scan flop in shift takes only its scan input and the clock gates are open.
-The scan shift simulation pulses both resets in the middle of the shift to
-show this. Only the AND gates of the handshake outputs lose test coverage,
-on the input from the port hold.
+them and holds the handshake outputs low. The synchronizer's first stage is
+a scan flop and takes its scan input in shift, so the pulse reaches nothing
+else, and every chain's contents stay unchanged, since the clock gates are
+open. The scan shift simulation pulses both resets in the middle of the
+shift to show this. The four port-hold flops, their clear nets, the inverter
+between each pair and the gates from the port hold to the handshake outputs
+are tested only by a reset applied in a capture cycle.
 
 .. list-table:: Scan chains of the fourth whole sign-off's layout
    :header-rows: 1
@@ -1113,13 +1123,15 @@ ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are listed in
        ``core_reset_then_read``, ``core_reset_during_read``,
        ``r12_reset_during_ar``, ``r12_reset_during_box``,
        ``r12_reset_during_tri``, ``r12_reset_sched_ready``,
-       ``r12_csr_reset_during_ack``
+       ``r12_csr_reset_during_ack``, ``r24_short_reset_pulse``,
+       ``r24_short_register_pulse``
      - Each reset alone, in mid-traffic, with an access in the first cycle
        after it ends, and each reset swept across a register access. The
        ``r12`` cases drop a reset at four phases of the period while each
-       handshake is high. Every run checks that the handshakes are low at
-       each edge while a reset is low and for two edges after it rises, and
-       50 ps after it falls
+       handshake is high, and the ``r24`` cases pulse a reset for 0.35 of a
+       period between two edges. Every run checks that the handshakes are
+       low at each edge while a reset is low and for two edges after it
+       rises, and 50 ps after it falls
    * - ``test=review``
      - ``r1_set_conflict``, ``r1_set_conflict_blocks``,
        ``r2_block_both_missing``, ``r3_waiting_for_entries``,

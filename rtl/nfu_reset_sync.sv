@@ -7,28 +7,14 @@ module nfu_reset_sync (
   output logic port_hold
 );
 
-  logic rst_n_sync;
   logic hold_stage1;
   logic hold_stage2;
-
-  // Synchronize both edges of the reset
-  // The scan flops have no asynchronous reset, so assertion also waits for
-  // the clock and reaches the domain two to three cycles after the input.
-  nfu_sync #(
-    .WIDTH (1)
-  ) u_sync (
-    .clk (clk),
-    .d   (rst_n_in),
-    .q   (rst_n_sync)
-  );
-
-  assign rst = ~rst_n_sync;
+  logic rst_n_sync;
 
   // Hold the ports from the fall of the input
-  // Only these two flops clear asynchronously, and they feed nothing but the
-  // AND gates of the handshake outputs, so no register samples the
-  // asynchronous edge. The kit has no scan flop with an asynchronous clear,
-  // so they stay off the scan chains and hold 1 while the input is high.
+  // Only these two flops clear asynchronously. The kit has no scan flop with
+  // an asynchronous clear, so they stay off the scan chains and hold 1 while
+  // the input is high.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       hold_stage1 <= 1'b0;
@@ -39,6 +25,22 @@ module nfu_reset_sync (
     end
   end
 
-  assign port_hold = ~hold_stage2;
+  // Synchronize the hold into the reset of the logic
+  // The synchronizer samples the hold rather than the input, so a pulse too
+  // short to meet a clock edge still resets the domain once it has held the
+  // ports. The scan flops have no asynchronous reset, so the reset reaches
+  // the logic two to three cycles after the input falls.
+  nfu_sync #(
+    .WIDTH (1)
+  ) u_sync (
+    .clk (clk),
+    .d   (hold_stage2),
+    .q   (rst_n_sync)
+  );
+
+  assign rst = ~rst_n_sync;
+
+  // Keep the ports held until the logic has left reset
+  assign port_hold = ~hold_stage2 | rst;
 
 endmodule

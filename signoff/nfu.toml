@@ -128,16 +128,16 @@ reason = "the layout flow swaps every flop for a scan flop and stitches the chai
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.u_sync.sync_stage1", "u_reset_sync.hold_stage1", "u_reset_sync.hold_stage2"]
+to = ["u_reset_sync.hold_stage1", "u_reset_sync.hold_stage2"]
 modes = ["func"]
-reason = "the core reset may change at any time and reaches only its two-flop synchronizer, whose output is the core's synchronous reset, and the asynchronous clears of the two port-hold flops, which feed only the AND gates of the handshake outputs"
+reason = "the core reset may change at any time and reaches only the asynchronous clears of the two port-hold flops, which release through both; the second feeds the AND gates of the handshake outputs and the two-flop synchronizer whose output is the core's synchronous reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["csr_rst_n"]
-to = ["u_csr.u_csr_reset_sync.u_sync.sync_stage1", "u_csr.u_csr_reset_sync.hold_stage1", "u_csr.u_csr_reset_sync.hold_stage2"]
+to = ["u_csr.u_csr_reset_sync.hold_stage1", "u_csr.u_csr_reset_sync.hold_stage2"]
 modes = ["func"]
-reason = "the register-port reset may change at any time and reaches only its two-flop synchronizer in the csr_clk domain and the asynchronous clears of the two port-hold flops, which feed only the AND gate of csr_ack"
+reason = "the register-port reset may change at any time and reaches only the asynchronous clears of the two port-hold flops in the csr_clk domain, which release through both; the second feeds the AND gate of csr_ack and the two-flop synchronizer whose output is the register domain's synchronous reset"
 
 [[crossing]]
 scheme = "reset"
