@@ -61,3 +61,37 @@ foreach kind $kinds {
 puts [format "  %-36s %8d" total $total]
 puts [format "  %-36s %8d" "without macros, taps, fill and decaps" [expr {$total - $physical}]]
 foreach line $others { puts "  other: $line" }
+
+# Sort the hold buffers by the pins that their chains end on
+# A buffer whose chain ends on pins of several kinds is counted under each.
+proc hold_sinks {inst} {
+  set sinks {}
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^hold[0-9]+$} [$load getName]]} {
+      lappend sinks {*}[hold_sinks $load]
+    } elseif {[[$load getMaster] isBlock]} {
+      lappend sinks {memory pins}
+    } elseif {$pin eq "SI"} {
+      lappend sinks {scan inputs}
+    } elseif {[string match SDFH* [[$load getMaster] getName]] && $pin eq "D"} {
+      lappend sinks {flop data inputs}
+    } else {
+      lappend sinks {other pins}
+    }
+  }
+  if {[llength [$net getBTerms]]} { lappend sinks {other pins} }
+  return $sinks
+}
+
+set sink_count {}
+foreach kind {{scan inputs} {flop data inputs} {memory pins} {other pins}} { dict set sink_count $kind 0 }
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  foreach kind [lsort -unique [hold_sinks $inst]] { dict incr sink_count $kind }
+}
+puts "hold buffers by the pins that their chains end on"
+dict for {kind number} $sink_count { puts [format "  %-36s %8d" $kind $number] }
