@@ -38,7 +38,7 @@ checks on the committed testbench. The Murphi runs are those of
 ``make model``. Each of them breaks the rule of the fix on purpose and must
 fail, and their results are given in "Miss, fill and replay protocol",
 section "Model check". The testbench, clock and timing figures of the last
-column come from the fourth whole sign-off, which is kept as the runs
+column come from the fifth whole sign-off, which is kept as the runs
 record "Handshakes held in reset", except where they are given for the
 design before a fix.
 
@@ -127,7 +127,7 @@ design before a fix.
      - ``test=latency`` and ``test=hit_under_miss``, which print ``FIGURE
        hit_latency 8``. The locked limits hold it to at most 9. No report of
        the data-read path alone exists. Sign-off's setup check covers it
-       with every other path, +27.2 ps at SS in the fourth whole sign-off,
+       with every other path, +27.3 ps at SS in the fifth whole sign-off,
        an estimate because the memories have typical views only.
    * - R7
      - Core reset alone with reads outstanding. The L1 keeps running, so an
@@ -161,9 +161,9 @@ design before a fix.
      - Port registers within 35 ps of the mean arrival at SS and FF, and
        clock slew under 60 ps at TT.
      - ``make clock-report``, which passes with the worst of 3,360 port
-       registers 12.3 ps from the mean at SS and 8.2 ps at FF. Sign-off's
-       clocks check, which passes with 13.5 ps at SS, 10.2 ps at TT and
-       8.7 ps at FF, and a clock slew of 29.3 ps at TT. The clock report
+       registers 10.4 ps from the mean at SS and 6.7 ps at FF. Sign-off's
+       clocks check, which passes with 11.7 ps at SS, 8.8 ps at TT and
+       7.7 ps at FF, and a clock slew of 30.2 ps at TT. The clock report
        does not measure slew.
    * - R10
      - ``scan_en`` held at 0 in ``func`` and at 1 in ``shift`` was thought to
@@ -172,7 +172,7 @@ design before a fix.
      - No change. The rule flags a value held in every mode, and ``scan_en``
        takes a different value in each of the two modes.
      - Sign-off's constrained check in ``func`` and ``shift``, which passes
-       in the fourth whole sign-off. Its item on held values finds no reset
+       in the fifth whole sign-off. Its item on held values finds no reset
        or inserted enable that keeps one value in every mode, and no
        endpoint is unconstrained in either mode.
    * - R11
@@ -255,7 +255,7 @@ design before a fix.
        random order, with an invalidation after the release. Before the fix
        no block was answered within 9,984 cycles of the release and the
        invalidation did not complete. Now all 64 requests are answered in
-       7,813 cycles in order and 9,084 in random order, with 1,408 and 1,713
+       7,812 cycles in order and 9,089 in random order, with 1,408 and 1,713
        reads.
    * - R14
      - Register-domain reset during a crossing. An invalidation crosses to
@@ -397,7 +397,8 @@ design before a fix.
      - minor
      - The interface gives a range: the domain leaves reset two or three
        edges after the pin rises, counted at its registers, and
-       ``sched_ready`` can first be 1 at the third or fourth.
+       ``sched_ready`` can first be 1 at the third or fourth. Since the fix
+       of R24 these are four or five edges, and the fifth or sixth.
      - The check of the handshakes in every testbench run, which allows
        them from the third edge.
    * - R23

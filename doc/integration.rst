@@ -10,7 +10,7 @@ you get from the block's build and what you must do at the top level to use
 it.
 
 Unless they name another run, the figures below come from the layout of the
-fourth whole sign-off, which is kept as the runs record "Handshakes held in
+fifth whole sign-off, which is kept as the runs record "Handshakes held in
 reset". The outline and the pin order have been fixed since RTL freeze.
 
 Hand-off views
@@ -102,7 +102,7 @@ table of the hand-off. The table has one row for each clock pin of a flop or
 memory (columns ``pin``, ``clock``, ``ss_latency_ps`` and ``ff_latency_ps``).
 Its latency is the midpoint of the early and the late arrival from the
 clock port, which takes the derates out, as the port budgets do. The late
-arrival is up to 302.5 ps at SS. On the fourth whole sign-off's layout the
+arrival is up to 302.3 ps at SS. On the fifth whole sign-off's layout the
 table holds 9,044 pins:
 
 .. list-table:: Clock latency, midpoint (ps)
@@ -116,31 +116,31 @@ table holds 9,044 pins:
      - FF, mean
    * - ``clk``, flops and memories
      - 8,974
-     - 234.6 to 283.3
-     - 271.2
-     - 132.2 to 161.8
-     - 154.2
+     - 245.6 to 281.6
+     - 270.8
+     - 138.5 to 160.3
+     - 153.6
    * - ``clk``, memory clock pins only
      - 9
-     - 234.6 to 256.7
+     - 245.6 to 263.1
      -
-     - 132.2 to 148.1
+     - 138.5 to 155.2
      -
    * - ``clk``, registers on port paths
      - 3,360
-     - 259.0 to 283.3
-     - 272.6
-     - 146.0 to 161.8
-     - 155.8
+     - 260.5 to 279.9
+     - 271.9
+     - 147.3 to 160.3
+     - 155.4
    * - ``csr_clk``
      - 70
-     - 77.4 to 78.0
-     - 77.8
-     - 44.2 to 45.1
-     - 44.8
+     - 75.4 to 76.2
+     - 75.8
+     - 43.6 to 44.4
+     - 44.0
 
 The port budgets count from the mean clock arrival at the block's port
-registers, which are held within 35 ps of that mean (at most 12.3 ps on this
+registers, which are held within 35 ps of that mean (at most 10.4 ps on this
 layout). Balance the registers on the other side of each interface to the
 same mean.
 
@@ -190,7 +190,7 @@ register, setup included, for outputs. Every minimum delay is 0.
 The constraints assume a ``BUFx4`` driver on every input and a load of
 10 fF on every output. Placement gives every port that meets other logic a
 buffer of its own. The layout of the first whole sign-off predates this
-rule and still had 65 ports without one. In the fourth whole sign-off,
+rule and still had 65 ports without one. In the fifth whole sign-off,
 sign-off's electrical check finds no port without one.
 
 Resets
@@ -269,7 +269,7 @@ Scan
      -
      -
 
-The lengths and polarities are those of the fourth whole sign-off's final
+The lengths and polarities are those of the fifth whole sign-off's final
 netlist. Each chain holds at most 600 flops. In shift, run both clocks at
 10 ns (100 MHz) and hold ``scan_en`` at 1. The scan flops have an inverting
 output, so a chain may invert what it shifts. ``make place`` writes the
@@ -294,8 +294,8 @@ of the other five macros. The drops of the two levels add at each cell in
 the block. Of sign-off's 5% for a level, the block takes 2% from its bumps
 down to the cell rails, and the top level has 3% for the package and the
 bumps. The first whole sign-off measured 5.62% on ``VDD`` with an earlier,
-sparser grid. With the present grid, sign-off's drop check in the fourth
-whole sign-off reads 1.60% on ``VDD`` and 1.18% on ``VSS`` (see
+sparser grid. With the present grid, sign-off's drop check in the fifth
+whole sign-off reads 1.61% on ``VDD`` and 1.18% on ``VSS`` (see
 "Arnica-NFU specification", section "Power grid and IR drop").
 
 Pins and layers

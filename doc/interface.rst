@@ -560,7 +560,7 @@ Performance
    * - Hit latency with 16 reads outstanding
      - Unchanged, 8 cycles
 
-In the fourth whole sign-off (runs record "Handshakes held in reset") the
+In the fifth whole sign-off (runs record "Handshakes held in reset") the
 testbench measured a hit latency of 8 cycles, alone and with 16 reads
 outstanding, one node every 2.00 cycles and 4.00 triangles a cycle.
 

@@ -888,7 +888,8 @@ Known weak points:
   answered, through up to 63 of them. The models bound the replays at the
   turn, not this wait. The testbench case ``turn_wait_full_park`` measures
   it with 63 triangles ahead on one pair of sets: 11,269 cycles of L1
-  service with the L1 in order and 12,025 in random order.
+  service with the L1 in order and 11,903 in random order, in the fifth
+  whole sign-off (runs record "Handshakes held in reset").
 * A beat with an unknown ID is dropped only while no handshaken read with
   that ID is outstanding. A faulty L1 that sends one during an outstanding
   read is not detected.

@@ -32,8 +32,8 @@ synthesis (see `Sizing parameter`_).
    * - Setup slack at SS, 889 ps
      - at least 0
      -
-     - +27.2 ps
-     - Fourth whole sign-off
+     - +27.3 ps
+     - Fifth whole sign-off
    * - Node hit latency, request accepted to first child boxes taken
      - at most 9 cycles
      - 8 cycles
@@ -60,7 +60,7 @@ synthesis (see `Sizing parameter`_).
      - 64
      - ``test=review``, case ``r4_park_full``
 
-Every measured figure in the table comes from the fourth whole sign-off,
+Every measured figure in the table comes from the fifth whole sign-off,
 kept as the runs record "Handshakes held in reset". The testbench figures
 are those of its testbench check, in which all eleven runs pass on the
 committed testbench, and the slack is that of its timing check.
@@ -136,7 +136,7 @@ line register, three stages are left for the binary32 adds.
 
 The node stage has no edge of its own. It is computed from the data macro
 outputs in the data-read cycle and registered at edge 4 together with the
-line. The routed block of the fourth whole sign-off meets setup at SS with
+line. The routed block of the fifth whole sign-off meets setup at SS with
 the node stage in that cycle, by an estimate, because the data macros have
 a typical view only. Should it ever not fit, it becomes a registered stage
 at edge 5. The latency is then 9, with no stage to spare, and the node rate
@@ -226,9 +226,9 @@ words, keeps the line that it has found pinned until it leaves. Each block
 is therefore answered within four of its own replays once the turn reaches
 it, and the turn reaches every parked block after at most 63 others. The
 testbench case ``turn_wait_full_park`` parks 64 blocks on one pair of sets
-with every miss entry busy. In the fourth whole sign-off the last was
+with every miss entry busy. In the fifth whole sign-off the last was
 answered after 11,269 cycles of L1 service with the L1 answering in order,
-and after 12,025 in random order,
+and after 11,903 in random order,
 against the testbench's limit of five round trips for each of the 64 blocks
 (16,640 cycles at its longest L1 latency).
 
@@ -286,14 +286,14 @@ the normalization and rounding.
        output register
 
 The broadcast sets the worst paths between registers. In the final layout
-of the fourth whole sign-off, the flow's own timing report at SS
+of the fifth whole sign-off, the flow's own timing report at SS
 (``8_eco.timing.rpt``) puts the worst of them from a node-stage register of
-axis 0 (``exponent_limit``) through its buffer tree to a lane's bound
-register, with 26.2 ps of slack. Only two paths from the AXI R channel
-inputs into the fill buffer, which carry the largest input budget, come
-later (24.2 and 25.1 ps). Sign-off's own timing also puts its worst setup
-path at SS on these inputs (``axi_rid[2]`` to ``u_mshr.occupied[0]``,
-27.2 ps).
+axis 2 (``addend_shift``) through its buffer tree to a lane register
+(``magnitude_lead``), with 24.8 ps of slack. Only one path from the AXI R
+channel inputs into the fill buffer, which carry the largest input budget,
+comes later (22.8 ps). Sign-off's own timing also puts its worst setup
+path at SS on these inputs (``axi_rid[2]`` to
+``u_mshr.g_slot[0].line_q[14]``, 27.3 ps).
 
 Subnormal origins and results are kept. The reference model (``nfu_ref``)
 computes each bound from an exact integer sum rounded once, and the
@@ -367,7 +367,7 @@ buffers (``BUFx4`` to ``BUFx12``), to a skew bound of 50 ps that leaves room
 for routing. Each clock gate's output net is part of the tree build, which
 gives the gated branches their buffers and keeps them within the slew bar.
 
-The tree of the fourth whole sign-off's layout (runs record "Handshakes held
+The tree of the fifth whole sign-off's layout (runs record "Handshakes held
 in reset") was measured twice, by the project's clock report
 (``make clock-report``, on parasitics extracted with the kit's rules) and by
 sign-off's clocks check. Both pass every target.
@@ -380,25 +380,25 @@ sign-off's clocks check. Both pass every target.
      - Clock report, FF
      - Sign-off clocks check
    * - ``clk`` latest arrival
-     - 302.5 ps
-     - 172.4 ps
-     - mean 277 ps at SS, 160 ps at FF
+     - 302.3 ps
+     - 171.2 ps
+     - mean 277 ps at SS, 159 ps at FF
    * - ``clk`` skew over flops and macros
-     - 48.6 ps
-     - 29.6 ps
-     - 25.6 ps
+     - 36.1 ps
+     - 21.9 ps
+     - 21.6 ps
    * - Worst of the 3,360 ``clk`` port registers from the mean
-     - -12.3 ps
-     - -8.2 ps
-     - 13.5 ps at SS, 8.7 ps at FF
+     - -10.4 ps
+     - +6.7 ps
+     - 11.7 ps at SS, 7.7 ps at FF
    * - ``csr_clk`` latest arrival and skew
-     - 83.6 ps, 0.6 ps
-     - 48.1 ps, 0.9 ps
+     - 81.7 ps, 0.7 ps
+     - 47.5 ps, 0.8 ps
      -
    * - Clock slew at TT
      - not measured
      - not measured
-     - 29.3 ps
+     - 30.2 ps
 
 The clock report takes the midpoint of early and late arrival for skew and
 offsets, which removes the derates as the port budgets do, and the late
@@ -451,12 +451,11 @@ fall is asynchronous and whose rise is a register path of the same clock, so
 that path keeps its hold check. The fall of a handshake output through a
 clear is asynchronous by design and is not timed. From the second port-hold
 flop on, the release is an ordinary register path of its clock. In the
-fourth whole sign-off (runs record "Handshakes held in reset") recovery at
-the port holds had +759 ps of slack at SS and +818 ps at FF, and the worst
-path from a port hold through its AND gate to a pin had +105 ps
-(``axi_arvalid`` at SS). Those figures are from the layout before the
-synchronizer was moved behind the port holds (design review R24); the runs
-record gives the figures after it.
+fifth whole sign-off (runs record "Handshakes held in reset") recovery at
+the port holds had +876 ps of slack at SS and +881 ps at FF, the worst path
+from a port hold through its AND gate to a pin had +129 ps (``axi_rready``
+at SS), and the path from the second port hold to the synchronizer had
++53 ps of hold slack at FF.
 
 Data crosses between the domains by a four-phase request and acknowledge
 handshake. Only the request and the acknowledge pass two-flop synchronizers
@@ -518,7 +517,7 @@ shift to show this. The four port-hold flops, their clear nets, the inverter
 between each pair and the gates from the port hold to the handshake outputs
 are tested only by a reset applied in a capture cycle.
 
-.. list-table:: Scan chains of the fourth whole sign-off's layout
+.. list-table:: Scan chains of the fifth whole sign-off's layout
    :header-rows: 1
 
    * - Chains
@@ -544,7 +543,7 @@ are tested only by a reset applied in a capture cycle.
 
 The lengths come from the placement report (``4_place.rpt``) and the
 polarity from the scan shift simulation of the final netlist
-(``make scan-sim``), both in the fourth whole sign-off (runs record
+(``make scan-sim``), both in the fifth whole sign-off (runs record
 "Handshakes held in reset"). Its synthesized netlist has 9,035 flops. The
 chains hold the 9,031 scan flops among them, with the seven synchronizers
 kept whole, and the four port-hold flops stay off the chains. A chain may
@@ -556,8 +555,8 @@ In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` held at 1.
 The 37 clock gates are ``ICGx1`` cells behind ``nfu_icg``, with the test
 enable (``SE``) tied to ``scan_en``. The shift paths are direct connections
 from one flop to the next and need hold buffers where neighbours in a chain
-sit on different branches of the tree. In the final netlist of the fourth
-whole sign-off the chains carry 3 to 296 buffers each. ``scan_en`` reaches
+sit on different branches of the tree. In the final netlist of the fifth
+whole sign-off the chains carry 4 to 474 buffers each. ``scan_en`` reaches
 every flop and clock gate and gets a buffer tree of its own.
 
 Port timing budgets
@@ -635,8 +634,8 @@ stage. With an input delay of 0 at FF, each input path needs at least the
 flop's hold time plus 8 ps plus its register's lateness against the mean
 arrival, which hold buffers near the port registers provide.
 
-The fourth whole sign-off (runs record "Handshakes held in reset") met
-setup with +27.2 ps at SS and hold with +6.5 ps at FF in the functional
+The fifth whole sign-off (runs record "Handshakes held in reset") met
+setup with +27.3 ps at SS and hold with +9.8 ps at FF in the functional
 mode, with every path through a macro an estimate.
 
 Floorplan
@@ -685,12 +684,12 @@ The row count is the one nearest the ideal that puts the top of the core on
 the 48 nm M4 track grid, because the data macros sit flush with it and their
 pins are on M4.
 
-On the fixed outline, the floorplan report of the fourth whole sign-off
-(runs record "Handshakes held in reset") gives 7,358.4 um² of scan-inserted
-cell area, which is 6,700.0 um² synthesized plus 658.4 um² for the swap of
-9,031 flops, and 46.26% starting utilization. After placement, the clock
-tree, repair and routing, its layout holds 59,386 cells of 8,331.5 um²,
-which sign-off's placement check gives as 50.1% utilization.
+On the fixed outline, the floorplan report of the fifth whole sign-off
+(runs record "Handshakes held in reset") gives 7,367.0 um² of scan-inserted
+cell area, which is 6,708.6 um² synthesized plus 658.4 um² for the swap of
+9,031 flops, and 46.29% starting utilization. After placement, the clock
+tree, repair and routing, its layout holds 62,208 cells of 8,536.4 um²,
+which sign-off's placement check gives as 50.8% utilization.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -816,7 +815,7 @@ The east pins spread over 98% of the edge, 193.9 um, with 1,015 on each
 layer. That is one pin every 191 nm on each layer, or every fourth M4 track
 and every third M6 track. Each pin is moved up to the next free track, so
 neighbouring pins of one layer stand 144 to 192 nm apart on M4 and 128 to
-192 nm on M6 in the final layout of the fourth whole sign-off, and at least
+192 nm on M6 in the final layout of the fifth whole sign-off, and at least
 one free track separates any two. At CPC = 6 the edge would hold 2,430 pins,
 34% of its tracks.
 
@@ -911,13 +910,13 @@ in all through a small area, set the worst drop.
      - Analysis outside the flow, runs record "Power grid for the drop at
        the tag memories"
    * - Same grid, final layout
-     - 1.60%
+     - 1.61%
      - 1.18%
-     - Sign-off's drop check in the fourth whole sign-off, runs record
+     - Sign-off's drop check in the fifth whole sign-off, runs record
        "Handshakes held in reset"
 
 The straps take 29% of the M5 tracks, 31% of M6 and 25% of M7. The layout
-of the fourth whole sign-off routed with this grid without violation, and
+of the fifth whole sign-off routed with this grid without violation, and
 its worst drop on each rail lies at a tag macro.
 
 In a hierarchy the drops of the levels add at each cell, and the limit is
@@ -932,8 +931,8 @@ Cells and layers
 
 LVT is the base flavour, and all flops, clock gates and clock buffers are LVT.
 SLVT cells may be used on critical paths, up to 32% of the cells. In the
-final netlist of the fourth whole sign-off (runs record "Handshakes held in
-reset"), 6,545 of the 59,386 cells (11.0%) are SLVT (``make vt-mix``).
+final netlist of the fifth whole sign-off (runs record "Handshakes held in
+reset"), 7,742 of the 62,208 cells (12.4%) are SLVT (``make vt-mix``).
 Signals route on M2 to M7, and clocks on M4 to M7. M1 is left to the cells,
 and M8 and M9 carry power only.
 
@@ -1004,46 +1003,46 @@ The placed count includes the scan flops, repair buffers and ties, without
 taps and memories. CPC = 4 is chosen. It is 1,497 cells over 50,000, against
 3,960 under at CPC = 3. The synthesis count leaves out the buffers that
 placement, the clock tree and repair add. The table below shows how the
-count grows in the layout of the fourth whole sign-off (runs record
+count grows in the layout of the fifth whole sign-off (runs record
 "Handshakes held in reset"), by ``make cell-kinds`` on the placed design
 (``4_place.def``) and on the final layout (``final.def``).
 
-.. list-table:: Cells by kind, fourth whole sign-off
+.. list-table:: Cells by kind, fifth whole sign-off
    :header-rows: 1
 
    * - Kind
      - Placed, before the clock tree
      - Final layout
    * - Logic of the synthesized netlist
-     - 48,149
-     - 47,978
+     - 48,271
+     - 48,010
    * - Of them scan flops
      - 9,031
      - 9,031
    * - Clock tree buffers
      - 0
-     - 491
+     - 521
    * - Hold buffers
-     - 39
-     - 6,588
+     - 19
+     - 9,425
    * - Timing and design repair buffers
-     - 2,966
-     - 3,004
+     - 2,852
+     - 2,731
    * - Logic rebuilt by timing repair
-     - 402
-     - 578
+     - 582
+     - 775
    * - Port buffers
-     - 643
-     - 643
+     - 642
+     - 642
    * - Tie cells
      - 104
      - 104
    * - Total
-     - 52,303
-     - 59,386
+     - 52,470
+     - 62,208
 
 The counts leave out the nine macros and the 4,828 taps and end caps, and
-in the final layout the 30,595 fillers and 54,302 decaps.
+in the final layout the 30,123 fillers and 52,629 decaps.
 
 CPC = 5 and 6 were not synthesized. The cell count grows by about 5,000 for
 each step of CPC from 2 to 4, so both would lie further from 50,000 than
@@ -1163,7 +1162,7 @@ ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are listed in
 
 The locked limits hold the figures. The node cycles must not exceed
 ceil(6 / CPC), the triangle rate must be at least 4.0 a cycle, both hit latencies at most 9, and the misses outstanding
-at least 16. In the fourth whole sign-off (runs record "Handshakes held in
+at least 16. In the fifth whole sign-off (runs record "Handshakes held in
 reset") all eleven runs pass sign-off's design and testbench checks on the
 committed testbench, with the figures in the table at the top of this
 document.
@@ -1171,23 +1170,24 @@ document.
 In the same run the committed testbench covered all 894 lines and all 306
 branches, with one of 454 points left out (the three unused codes of
 ``port_state`` in ``nfu_csr_regs``, which no input reaches). It caught 28
-of 30 mutants overall (93.3%) and 18 of 20 in control logic (90%).
+of 30 mutants overall (93.3%) and 19 of 20 in control logic (95%).
 
-Three of the four surviving mutants are equivalent at the ports. An
-inverted scan enable on the box output's clock gate leaves the gate open,
+The three surviving mutants are equivalent at the ports. An inverted scan
+enable on the box output's clock gate leaves the gate open,
 so the data registers behind it also load in cycles without a beat, where
 the box port's data is not specified. A fill marked as a replay in the
 first pipeline stage changes nothing, because every use of the replay flag
 is qualified by a lookup, which a fill is not. Dropping ``~s0_fill`` from
 the odd-line condition changes nothing, because a fill never has the
-triangle flag. The fourth dropped the
-pseudo-LRU update of a victim choice that meets a hit in the same cycle in
-set 46, which no case showed at the ports. A node hit never meets a fill in
-the same cycle, because a fill waits for ``sched_ready`` to fall, so the
-case ``plru_block_meets_two_fills`` of ``test=cache`` times a fill's beat to
-the edge that accepts a block hit in each even set, sends a second fill
-right behind it, and checks that the lines that the tree keeps still hit.
-It fails on that mutant.
+triangle flag. A fourth mutant, which survived the fourth whole sign-off,
+dropped the pseudo-LRU update of a victim choice that meets a hit in the
+same cycle in set 46, which no case then showed at the ports. A node hit
+never meets a fill in the same cycle, because a fill waits for
+``sched_ready`` to fall, so the case ``plru_block_meets_two_fills`` of
+``test=cache`` times a fill's beat to the edge that accepts a block hit in
+each even set, sends a second fill right behind it, and checks that the
+lines that the tree keeps still hit. It fails on that mutant, which the
+fifth whole sign-off catches with ``test=cache``.
 
 The miss, fill and replay protocol was model-checked with Murphi before the
 cache control RTL was written, by a model of the messages and a model of
@@ -1204,7 +1204,7 @@ layout checks, power and static IR drop, DRC and LVS. ``make signoff``
 rebuilds the layout, runs the command, and then runs the project's own
 checks (``make checks``), which cover what it does not measure.
 
-.. list-table:: Results of the project's own checks in the fourth whole sign-off
+.. list-table:: Results of the project's own checks in the fifth whole sign-off
    :header-rows: 1
 
    * - Check
@@ -1225,7 +1225,7 @@ checks (``make checks``), which cover what it does not measure.
      - Pass, figures in `Clocks`_
    * - Share of SLVT cells
      - ``make vt-mix``
-     - Pass, 11.0%
+     - Pass, 12.4%
    * - Outline, utilization, macros, pins, layers and chains of the placed
        design
      - ``make check-floorplan``

@@ -11,3 +11,8 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-20,ed06562,build/nfu,eco,25.0,0.0,10.4,0,0,8392.8,50,ECO stage also repairs slew and capacitance: 1 buffer and 0 violations (run held_line)
 2026-12-20,ed06562,clean clone,signoff,32.5,0.0,10.0,0,0,8392.8,50.3,whole make signoff: SIGNOFF PASS (28 passed) and make checks PASS (run held_line)
 2026-12-20,c6e5160,clean clone,signoff,32.5,0.0,10.0,0,0,8392.8,50.3,third whole make signoff with --record: SIGNOFF PASS (28 passed) and make checks PASS (run held_line)
+2026-12-20,working tree,build/r12,route,24.2,0.0,10.5,0,,,,"first form of the R12 fix, synchronizer cleared asynchronously: flow to GDS, sign-off crossings and structure passed; withdrawn after review findings R18 to R23 (run reset_ports)"
+2026-12-20,674d5f9,build/r12,signoff,27.2,0.0,6.5,0,0,8331.5,50.1,"preview whole make signoff of the R12 change: 28 passed, record failed (excepted endpoints 220 against 204); make checks PASS (run reset_ports)"
+2026-12-20,491c7f1,clean clone,signoff,27.2,0.0,6.5,0,0,8331.5,50.1,"fourth whole make signoff with --record: SIGNOFF PASS (29 passed, outline goal and 10 faults judged) and make checks PASS (run reset_ports)"
+2026-12-20,6036295,clean clone,signoff,,,,,,,,"whole make signoff stopped in its layout checks when review finding R24 was found (run reset_ports)"
+2026-12-20,bd02183,clean clone,signoff,27.3,0.0,9.8,0,0,8536.4,50.8,"fifth whole make signoff with --record: SIGNOFF PASS (29 passed, outline goal and 10 faults judged) and make checks PASS (run reset_ports)"

@@ -5,17 +5,17 @@ nfu,bench_hit_under_miss_latency,8
 nfu,bench_hit_under_miss_outstanding,16
 nfu,bench_node_cycles,2
 nfu,bench_tri_per_cycle,4
-nfu,cell_area_um2,8392.77
+nfu,cell_area_um2,8536.43
 nfu,core_area_um2,29315.5
 nfu,die_area_um2,30148.4
-nfu,excepted_endpoints,204
+nfu,excepted_endpoints,212
 nfu,exceptions,10
-nfu,hold_slack_ns,0.010036
+nfu,hold_slack_ns,0.009835
 nfu,max_delays_ns,0.889
 nfu,node_cycles_over_target,0
 nfu,period_ns,0.889
-nfu,power_mw,71.1898
-nfu,setup_slack_ns,0.032474
-nfu,synth_cells,49228
-nfu,timed_endpoints,41966
-nfu,wire_length_um,506432
+nfu,power_mw,71.4758
+nfu,setup_slack_ns,0.027274
+nfu,synth_cells,49345
+nfu,timed_endpoints,41978
+nfu,wire_length_um,503977

@@ -7,63 +7,98 @@ dequantized binary32 child boxes for the box tester or gathered triangles for
 the triangle tester. It is one flat ASAP7 hard macro with nine SRAM macros,
 closed at 1.125 GHz (889 ps) at SS, 0.63 V and 100 C with 5% OCV.
 
-The RTL was frozen and then changed once, for a triangle block that could go
-unanswered under set conflicts (design review R11 and R13). The block is
-signed off: a whole `make signoff` on a clean clone of commit c6e5160 ended
-in `SIGNOFF PASS nfu: 28 passed`, and the project's own checks passed after
-it.
+The RTL was frozen and then changed twice: for a triangle block that could go
+unanswered under set conflicts (design review R11 and R13), and to hold the
+handshake outputs low from the moment a reset falls (R12, and R18 to R27
+from the reviews of that change). The block is
+signed off: a whole `make signoff` on a clean clone of commit bd02183 ended
+in `SIGNOFF PASS nfu: 29 passed`, with the locked outline goal and the
+project's faults judged, and the project's own checks passed after it.
 
-<img src="doc/layout.png" alt="Routed layout: four data memories along the north edge, tag memories west of center, park memory south-west" width="300">
+<img src="doc/layout.png" alt="Final layout with the wiring hidden: data memories along the north edge, the tag memories west of centre, the park memory south-west, cells coloured by unit" width="300">
+
+The final layout with its wires hidden. Scheduler requests enter on the west
+edge, lines come from the four data memories along the north edge to the
+centre, and box and triangle results leave on the east edge. Cells and pins
+are coloured by unit: dequantizer green, triangle gather yellow, control
+cyan, data magenta (its memories dark purple), miss entries red, park dark
+green, register port purple and tag blue (its memories dark blue). Clock-tree,
+hold and port buffers, taps and end caps are grey. The unit of a cell without
+a unit in its name is that of the register or memory it feeds.
 
 ## Targets and results
 
-Every figure below comes from that run, recorded in `runs/held_line.rst`,
-except the bench figures, which come from the `signoff` testbench check of
-the same run, and the clock report's insertion delay and skew, which come
-from the project's checks after it.
+Every figure below comes from that run, recorded in `runs/reset_ports.rst`
+and `runs/signoff.csv`, except the bench figures, which come from the
+`signoff` testbench check of the same run, and the clock report's insertion
+delay and skew, which come from the project's checks after it.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup at SS | 889 ps | +32.5 ps slack (func), +706.6 ps (shift) |
-| Hold at SS, TT and FF, both modes | 0 ps or more | +27.8, +16.6, +10.0 ps |
+| Core clock, setup at SS | 889 ps | +27.3 ps slack (func), +689.6 ps (shift) |
+| Hold at SS, TT and FF, both modes | 0 ps or more | +28.8, +16.7, +9.8 ps |
 | Register-port clock | 4.0 ns | met (sign-off slack, every mode and corner) |
-| Clock insertion delay, every flop and memory pin | at most 350 ps | 207 to 288 ps at SS, 117 to 166 ps at FF |
-| Clock skew | within 80 ps | 48.0 ps at SS, 30.9 ps at FF |
-| Port registers from the mean clock arrival | within 35 ps | 14.0 ps at SS, 13.0 ps at FF |
-| Clock slew at the registers, TT | under 60 ps | 25.0 ps |
+| Clock insertion delay, every flop and memory pin | at most 350 ps | 231 to 302 ps at SS, 130 to 171 ps at FF |
+| Clock skew | within 80 ps | 36.1 ps at SS, 21.9 ps at FF |
+| Port registers from the mean clock arrival | within 35 ps | 11.7 ps at SS, 7.7 ps at FF |
+| Clock slew at the registers, TT | under 60 ps | 30.2 ps |
 | Port budgets (scheduler 400, box 320, triangle 355, AXI 480 ps, register port 2.0 ns) | as specified | met (sign-off sdc and slack) |
+| Handshakes in reset | low while the logic behind them is in reset | low from the fall of each reset until the domain has left it, for a pulse of any length (bench check in every run) |
 | Node hit latency | at most 9 cycles | 8 |
 | Hit latency with 16 reads outstanding | at most 9 cycles | 8, with 16 outstanding |
 | Node rate on hits | one every 2 cycles | one every 2 cycles |
 | Triangles a cycle on hits | at least 4 | 4.0 |
 | Children dequantized a cycle | 2 to 6 | 4 |
-| SLVT share of cells | at most 32% | 9.4% |
-| Outline | 1.3 tall as wide, 46% starting utilization | 150.174 x 195.210 um core (1.300), 46.02% at RTL freeze, 46.27% with the held line |
+| Full scan and clock gating | every flop on a chain | 9,031 scan flops on 17 chains; the 4 reset port-hold flops off them (no scan flop in the kit has an asynchronous clear) |
+| SLVT share of cells | at most 32% | 12.4% |
+| Outline | 1.3 tall as wide, 46% starting utilization, die 30,100 to 30,200 um² | 150.174 x 195.210 um core (1.300), die 30,148 um², 46.02% at RTL freeze, 46.29% now |
 | Layers | signal M1 to M7, power M8 and M9 | met (sign-off routing) |
-| Static IR drop | within 2% per rail | 1.60% VDD, 1.18% VSS |
+| Static IR drop | within 2% per rail | 1.61% VDD, 1.18% VSS |
 | DRC, LVS | clean | clean |
-| Size | about 50,000 placed cells | 52,236 placed before the clock tree, 59,845 at the end |
+| Size | about 50,000 placed cells | 52,470 placed before the clock tree, 62,208 at the end (table below) |
 
-The run took 48.7 minutes on 8 threads. Its layout and figures equal those of
-the run before it, on a clean clone of ed06562, which differed only in the
-testbench, the Murphi models and the documents. `make ci` passed on a clean clone of c6e5160 with an empty HOME
-(15 minutes 38 seconds, beside the sign-off run).
+| Placed cells by kind (`make cell-kinds`) | before the tree | at the end |
+|---|---|---|
+| logic, of them 9,031 scan flops | 48,271 | 48,010 |
+| logic rebuilt by timing repair | 582 | 775 |
+| timing and design repair buffers | 2,852 | 2,731 |
+| hold buffers | 19 | 9,425 |
+| clock tree | 0 | 521 |
+| port buffers | 642 | 642 |
+| tie cells | 104 | 104 |
+| total, without macros, taps, fill and decaps | 52,470 | 62,208 |
+
+The hold buffers are most of the growth. Counted by the pins that each
+buffer's chain ends on (a buffer that feeds several kinds counts under each),
+4,350 lead to scan inputs, where a chain links neighbouring flops, 2,295 to
+flop data inputs, 1,899 to memory pins and 1,051 to other pins. The 4,828
+taps and end caps, the 9 macros and, at the end, 30,123 fillers and 52,629
+decaps are not counted.
+
+The run took 43.0 minutes on 8 threads. `make ci` passed on a clean clone
+of bd02183 with an empty HOME (12 minutes 46 seconds, beside the sign-off
+run).
 
 ## Open items
 
-- A parked triangle block waits for the turn of the held line behind up to
-  63 others. The replays at the turn are bounded (four) and model-checked,
-  but that wait is bounded only by reasoning, and no directed case times the
-  turn's arrival within a replay (design review R16).
-- `axi_arvalid` can stay high for up to three cycles after `rst_n` falls,
-  while the link is in reset (design review R12).
+- The handshake outputs fall asynchronously when a reset falls, so the
+  scheduler, both testers, the L1 and the register-port master must be reset
+  with the block (design review R18). Removal at the four port-hold flops is
+  not checked, since the reset pins are asynchronous.
+- `r15_fill_during_turn_replay` relies on the park reading the lowest filled
+  entry first, an order that the protocol leaves free.
+- Three mutants survive the testbench. They are equivalent at the ports, as
+  "Arnica-NFU specification", section "Verification", shows.
 - The memories have typical timing views only, so paths through them are
   estimates with a 10% derate.
 - The DRC deck judged 64 of the die's 320 windows, as sign-off samples them.
+- Sign-off does not judge the hand-off views. `make handoff` builds and reads
+  them back, and the faults check shows that read-back failing on a cut
+  abstract.
 - The sign-off bench's simulator build (Verilator 5.046 with timing) drops
   writes made inside a loop that waits on the clock and holds a `break`. The
-  testbench no longer uses that pattern, and no earlier result was wrong, but
-  a new case written with it would not test what it says.
+  testbench does not use that pattern, but a new case written with it would
+  not test what it says.
 
 ## Using the repository
 
@@ -82,11 +117,14 @@ placed netlist against the RTL.
 | `make checks` | scan shift simulation through all 17 chains, four-state simulation after reset, clock report with the per-pin latency table, Vt mix |
 | `make handoff` | LEF, SS and FF Liberty, SPEF, SDC, routed netlist, GDS and clock latencies in `build/nfu/handoff` |
 | `make model` | the Murphi models of the miss, fill and replay protocol (outside CI, about 24 minutes) |
+| `make check-floorplan` | the placed-design check of CI: outline, utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
+| `make cell-kinds` | the placed cells by kind, before the clock tree and at the end |
+| `make picture-final`, `make readme-picture` | the layout picture, and the README's reduced copy of it in `doc/layout.png` |
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed with their
-versions and steps in `tools/README.rst`, with OpenROAD, KLayout, Verilator
-and rumur. Make `build/` a link to a folder outside the checkout before a long
+versions and steps in `tools/README.rst`, with OpenROAD, KLayout, Verilator,
+ImageMagick and rumur. Make `build/` a link to a folder outside the checkout before a long
 run.
 
 ## Documents
