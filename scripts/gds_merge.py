@@ -21,10 +21,33 @@ def main():
     layout.read(def_file, options)
     top = layout.top_cell()
 
+    # Draw the metal of unrouted pins
+    # The DEF reader writes a pin only as a pin mark and a label, so a port that no wire reaches (an unread input)
+    # would have no metal under its pin. Each such pin shape is drawn on its metal layer.
+    drawn = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype != 251:
+            continue
+        metal = layout.find_layer(info.layer, 0)
+        pins = db.Region(top.shapes(index))
+        if metal is None or pins.is_empty():
+            continue
+        bare = pins.not_interacting(db.Region(top.begin_shapes_rec(metal)))
+        top.shapes(metal).insert(bare)
+        drawn += bare.count()
+    print(f"gds: drew the metal of {drawn} pins that no wire reaches")
+
     # Replace each cell's abstract with its drawn layout
     for path in cell_gds:
         print(f"gds: merging {path}")
         layout.read(path)
+
+    # Drop the library cells that the layout does not use, which the merge leaves as other top cells
+    unused = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+    for index in unused:
+        layout.prune_cell(index, -1)
+    print(f"gds: dropped {len(unused)} unused library cells")
 
     # The memories of the kit come as abstracts only, so they stay empty.
     empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name != top.name]
