@@ -10,6 +10,9 @@ TCLSH ?= tclsh
 PYTHON ?= python3
 THREADS ?= 4
 
+# Settings of the tools for the timing models of the hand-off
+MODEL_HOOKS ?= tools/hooks
+
 # Design
 TOP ?= nfu
 CPC ?= 4
