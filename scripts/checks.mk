@@ -16,7 +16,7 @@ LATENCY_TABLE ?= $(CHECKS)/nfu_clock_latency.csv
 # Every check runs, and the target fails if any of them failed
 checks:
 	@status=0; \
-	for check in scan-sim xprop-sim clock-report vt-mix; do \
+	for check in scan-sim xprop-sim clock-report vt-mix handoff; do \
 	  $(MAKE) --no-print-directory $$check || { echo "checks: $$check failed"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "checks: PASS"; else echo "checks: FAIL"; fi; \
@@ -42,14 +42,15 @@ xprop-sim:
 	$(PYTHON) scripts/xprop_sim.py check --out $(CHECKS)/xprop/netlist --log $(CHECKS)/xprop/netlist/sim.log
 
 # Clock arrival at every flop and macro, one corner a session, and the latency table of the hand-off
-# The parasitics are extracted again when the layout's content changes, unless CLOCK_SPEF names a file.
+# The parasitics are extracted again when the layout's content changes, unless CLOCK_SPEF names a file. The
+# extraction is that of the hand-off, with the platform's cut resistance, so that both give the same latencies.
 $(CHECKS)/clock/layout.hash: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(FINAL_DEF) | cmp -s - $@ || sha256sum $(FINAL_DEF) > $@
 
-$(CHECKS)/clock/nfu.spef: $(CHECKS)/clock/layout.hash
-	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$@ EXTRACT_ONLY=1 \
-	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS) scripts/clock_report.tcl 2>&1 | tee $(@D)/extract.log
+$(CHECKS)/clock/nfu.spef: $(CHECKS)/clock/layout.hash flow/parasitics.tcl
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$@ \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS) flow/parasitics.tcl 2>&1 | tee $(@D)/extract.log
 
 clock-report: $(or $(CLOCK_SPEF),$(CHECKS)/clock/nfu.spef)
 	@rm -f $(CHECKS)/clock/clock_latency_*.csv $(LATENCY_TABLE)

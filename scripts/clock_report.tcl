@@ -30,24 +30,6 @@ set layout $::env(LAYOUT_DEF)
 set spef $::env(LAYOUT_SPEF)
 if {![file exists $layout]} { stop "no layout $layout" }
 
-# Extract the parasitics alone, if asked
-# The router's own extraction guesses the wire resistance from the wire sizes and leaves the nets without
-# parasitics until its SPEF is read back, so the kit's rules are applied by the open tool in a session of
-# their own.
-if {[info exists ::env(EXTRACT_ONLY)]} {
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-  puts "clock report: extracting $layout with [file tail $platform_dir/rcx_patterns.rules]"
-  read_def $layout
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  file mkdir [file dirname $spef]
-  file delete -force $spef
-  write_spef $spef
-  if {![file exists $spef]} { stop "no parasitics extracted from $layout" }
-  puts "clock report: wrote $spef"
-  exit 0
-}
-
 foreach name {CLOCK_CORNER SDC CHECKS_DIR} {
   if {![info exists ::env($name)]} { stop "$name is not set" }
 }
