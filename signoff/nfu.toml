@@ -272,3 +272,43 @@ fails = "bench:run/test=review"
 [[fault]]
 patch = "tests/faults/waiting_list_head_passed.patch"
 fails = "bench:run/test=review"
+
+# The views are built before the sign-off command runs, so these two faults damage them in place.
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/move_abstract_pin.py build/nfu/handoff/nfu.lef"
+command = "make check-abstract"
+says = "FAIL: each signal pin has the DEF pin's layer"
+needs = ["build/nfu/final.def", "build/nfu/handoff/nfu.lef", "build/nfu/handoff/nfu.gds"]
+
+# A model whose arcs at one output are 10% too fast, against the flat netlist
+[[fault]]
+name = "model_arc_too_fast"
+build = "python3 tests/faults/speed_up_model_pin.py build/nfu/handoff/nfu_ss.lib box_valid"
+command = "make check-models MODEL_CORNERS=ss"
+says = "FAIL: ss box_out late differs"
+needs = [
+  "build/nfu/handoff/nfu.v", "build/nfu/handoff/nfu.spef", "build/nfu/handoff/nfu.lef", "build/nfu/handoff/nfu_ss.lib",
+  "build/nfu/handoff/timing/nfu_model.sdc",
+]
+
+# Hand-off views kept in the repository
+[[rebuilt]]
+committed = "views/nfu.lef"
+built = "$build/handoff/nfu.lef"
+
+[[rebuilt]]
+committed = "views/nfu_ss.lib"
+built = "$build/handoff/nfu_ss.lib"
+
+[[rebuilt]]
+committed = "views/nfu_ff.lib"
+built = "$build/handoff/nfu_ff.lib"
+
+[[rebuilt]]
+committed = "views/nfu.sdc"
+built = "$build/handoff/nfu.sdc"
+
+[[rebuilt]]
+committed = "views/nfu_clock_latency.csv"
+built = "$build/handoff/nfu_clock_latency.csv"
