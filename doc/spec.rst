@@ -1226,6 +1226,13 @@ checks (``make checks``), which cover what it does not measure.
    * - Share of SLVT cells
      - ``make vt-mix``
      - Pass, 12.4%
+   * - Views of the hand-off read back: abstract against the netlist, the
+       DEF and the GDS, standalone SDC and SPEF against the routed netlist,
+       and each timing model against the flat netlist at SS and FF
+     - ``make handoff``
+     - Not part of that run. On the same layout, after it: pass, with the
+       models within 2.1 ps of flat timing at every port (see
+       "Arnica-NFU integration notes", section "Timing models")
    * - Outline, utilization, macros, pins, layers and chains of the placed
        design
      - ``make check-floorplan``
@@ -1235,13 +1242,14 @@ checks (``make checks``), which cover what it does not measure.
 
 The run is kept as the runs record "Handshakes held in reset".
 
-Each of these checks, and the hand-off view check of ``make handoff``, is
-seen to fail on a bad input in every sign-off run. Sign-off's faults check
-plants each input in a copy of the project and its build, from the
-``[[fault]]`` entries of ``signoff/nfu.toml`` and the scripts and patches in
+Each of these checks, and the hand-off checks of ``make handoff``, is seen
+to fail on a bad input in every sign-off run. Sign-off's faults check plants
+each input in a copy of the project and its build, from the ``[[fault]]``
+entries of ``signoff/nfu.toml`` and the scripts and patches in
 ``tests/faults``: a cut chain link, a control register without reset, a
 clock net with a thousand times its resistance, the logic swapped to SLVT,
-a mirrored data macro and a pin missing from the abstract. Four more patches
+a mirrored data macro, a pin missing from the abstract, a pin moved in the
+abstract, and a timing model 10% too fast at one output. Four more patches
 break the held line (design review R11, R13 and R15) and the waiting list
 (R3), and the testbench must catch each.
 

@@ -7,13 +7,16 @@ dequantized binary32 child boxes for the box tester or gathered triangles for
 the triangle tester. It is one flat ASAP7 hard macro with nine SRAM macros,
 closed at 1.125 GHz (889 ps) at SS, 0.63 V and 100 C with 5% OCV.
 
-The RTL was frozen and then changed twice: for a triangle block that could go
-unanswered under set conflicts (design review R11 and R13), and to hold the
-handshake outputs low from the moment a reset falls (R12, and R18 to R27
-from the reviews of that change). The block is
-signed off: a whole `make signoff` on a clean clone of commit bd02183 ended
-in `SIGNOFF PASS nfu: 29 passed`, with the locked outline goal and the
-project's faults judged, and the project's own checks passed after it.
+This is release 1.0 of the block, as it is handed to chip integration: the
+RTL, its testbench, the constraints, the layout flow, the sign-off
+configuration, and the hand-off views in `views/`. The layout is that of the
+fifth whole sign-off, a `make signoff` on a clean clone of commit bd02183,
+which ended in `SIGNOFF PASS nfu: 29 passed` with the locked outline goal and
+the project's faults judged, and the project's own checks passed after it.
+Since then only the GDS merge (the metal of the 35 unread inputs' pins), the
+hand-off views, their checks, the clock report's extraction and the
+documents have changed. The release run is a whole `make signoff
+SIGNOFF_FLAGS="--record --release"` on a clean clone of the release commit.
 
 <img src="doc/layout.png" alt="Final layout with the wiring hidden: data memories along the north edge, the tag memories west of centre, the park memory south-west, cells coloured by unit" width="300">
 
@@ -30,16 +33,17 @@ a unit in its name is that of the register or memory it feeds.
 
 Every figure below comes from that run, recorded in `runs/reset_ports.rst`
 and `runs/signoff.csv`, except the bench figures, which come from the
-`signoff` testbench check of the same run, and the clock report's insertion
-delay and skew, which come from the project's checks after it.
+`signoff` testbench check of the same run, and the clock insertion delay and
+skew, which come from the clock report of `make handoff` on the same layout,
+with the extraction of the hand-off SPEF.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Core clock, setup at SS | 889 ps | +27.3 ps slack (func), +689.6 ps (shift) |
 | Hold at SS, TT and FF, both modes | 0 ps or more | +28.8, +16.7, +9.8 ps |
 | Register-port clock | 4.0 ns | met (sign-off slack, every mode and corner) |
-| Clock insertion delay, every flop and memory pin | at most 350 ps | 231 to 302 ps at SS, 130 to 171 ps at FF |
-| Clock skew | within 80 ps | 36.1 ps at SS, 21.9 ps at FF |
+| Clock insertion delay, every flop and memory pin | at most 350 ps | 235.9 to 307.6 ps at SS, 135.4 to 178.7 ps at FF |
+| Clock skew | within 80 ps | 35.7 ps at SS, 22.9 ps at FF |
 | Port registers from the mean clock arrival | within 35 ps | 11.7 ps at SS, 7.7 ps at FF |
 | Clock slew at the registers, TT | under 60 ps | 30.2 ps |
 | Port budgets (scheduler 400, box 320, triangle 355, AXI 480 ps, register port 2.0 ns) | as specified | met (sign-off sdc and slack) |
@@ -90,15 +94,41 @@ run).
 - Three mutants survive the testbench. They are equivalent at the ports, as
   "Arnica-NFU specification", section "Verification", shows.
 - The memories have typical timing views only, so paths through them are
-  estimates with a 10% derate.
+  estimates with a 10% derate. The kit has no layout of them, so the GDS
+  holds them as empty cells.
 - The DRC deck judged 64 of the die's 320 windows, as sign-off samples them.
-- Sign-off does not judge the hand-off views. `make handoff` builds and reads
-  them back, and the faults check shows that read-back failing on a cut
-  abstract.
+  The kit has no LVS deck and no antenna rules: sign-off traces the GDS's
+  metal to the cells' pins.
+- The timing models carry the port-hold flops' recovery and removal arcs on
+  the two resets, which the block's constraints replace by a maximum delay
+  and no removal check. The integration notes give the top level the same
+  exceptions. The model check does not compare these arcs.
 - The sign-off bench's simulator build (Verilator 5.046 with timing) drops
   writes made inside a loop that waits on the clock and holds a `break`. The
   testbench does not use that pattern, but a new case written with it would
   not test what it says.
+
+## Hand-off views
+
+`make handoff` builds the views from the routed layout into
+`build/nfu/handoff` and reads them back, and `make views` copies the small
+ones into `views/`. Sign-off's rebuilt check holds each copy to the view
+that its run rebuilds. "Arnica-NFU integration notes" (`doc/integration.rst`)
+tells you how to use them.
+
+| View | File | In `views/` |
+|---|---|---|
+| GDS, the routed block with the kit's cell layouts | `nfu.gds` | no (103 MB) |
+| LEF abstract | `nfu.lef` | yes |
+| Liberty timing models at SS and FF | `nfu_ss.lib`, `nfu_ff.lib` | yes |
+| Routed netlist | `nfu.v` | no (11 MB) |
+| SPEF, extracted with the kit's rules | `nfu.spef` | no (110 MB) |
+| Standalone SDC of the functional mode | `nfu.sdc` | yes |
+| Clock latency of every flop and memory pin | `nfu_clock_latency.csv` | yes |
+
+The read-back checks the abstract against the netlist, the DEF and the GDS,
+the SDC and SPEF against the routed netlist, and each timing model against
+flat timing of the routed netlist at every port, at SS and FF.
 
 ## Using the repository
 
@@ -114,8 +144,9 @@ placed netlist against the RTL.
 | Command | What it does |
 |---|---|
 | `make signoff` | rebuilds the block from the RTL to GDS, ECO included, runs `signoff run signoff/nfu.toml` and the project's own checks |
-| `make checks` | scan shift simulation through all 17 chains, four-state simulation after reset, clock report with the per-pin latency table, Vt mix |
-| `make handoff` | LEF, SS and FF Liberty, SPEF, SDC, routed netlist, GDS and clock latencies in `build/nfu/handoff` |
+| `make checks` | scan shift simulation through all 17 chains, four-state simulation after reset, clock report with the per-pin latency table, Vt mix, and `make handoff` |
+| `make handoff` | the hand-off views in `build/nfu/handoff`, and their read-back |
+| `make views` | `make handoff`, then the copy of the kept views into `views/` |
 | `make model` | the Murphi models of the miss, fill and replay protocol (outside CI, about 24 minutes) |
 | `make check-floorplan` | the placed-design check of CI: outline, utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `make cell-kinds` | the placed cells by kind, before the clock tree and at the end |
