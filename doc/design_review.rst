@@ -161,7 +161,7 @@ design before a fix.
      - Port registers within 35 ps of the mean arrival at SS and FF, and
        clock slew under 60 ps at TT.
      - ``make clock-report``, which passes with the worst of 3,360 port
-       registers 10.4 ps from the mean at SS and 6.7 ps at FF. Sign-off's
+       registers 11.7 ps from the mean at SS and 7.7 ps at FF. Sign-off's
        clocks check, which passes with 11.7 ps at SS, 8.8 ps at TT and
        7.7 ps at FF, and a clock slew of 30.2 ps at TT. The clock report
        does not measure slew.

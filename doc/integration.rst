@@ -8,10 +8,11 @@ Its ports and registers are specified in "Arnica-NFU interface", and its
 structure and margins in "Arnica-NFU specification". These notes tell you
 how to place, connect, time and power the block at the top level.
 
-The figures below come from the layout of the fifth whole sign-off, which is
-kept as the runs record "Handshakes held in reset". The timing slacks, drop
-and power are that run's, and the clock latencies and the model comparison
-come from ``make handoff`` on the same layout. The outline and the pin order
+These notes go with release 1.0 (runs record "Release 1.0"). Its layout is
+that of the fifth whole sign-off (runs record "Handshakes held in reset"),
+rebuilt bit for bit, and the release run gave the same timing slacks, drop
+and power. The clock latencies and the model comparison come from
+``make handoff`` on that layout, in the release run and before it. The outline and the pin order
 have been fixed since RTL freeze.
 
 Instantiating the block
@@ -226,7 +227,8 @@ the mean clock arrival to the pin for inputs, and from the pin to the
 capturing register, setup included, for outputs. Every minimum delay is 0.
 The slacks are the worst of the interface in the sign-off timing of the
 functional mode, with a ``BUFx4`` driver on every input and 10 fF on every
-output, read from its timing reports.
+output, read from the timing reports of the release run (the same as those
+of the fifth whole sign-off).
 
 .. list-table::
    :header-rows: 1

@@ -367,10 +367,11 @@ buffers (``BUFx4`` to ``BUFx12``), to a skew bound of 50 ps that leaves room
 for routing. Each clock gate's output net is part of the tree build, which
 gives the gated branches their buffers and keeps them within the slew bar.
 
-The tree of the fifth whole sign-off's layout (runs record "Handshakes held
-in reset") was measured twice, by the project's clock report
-(``make clock-report``, on parasitics extracted with the kit's rules) and by
-sign-off's clocks check. Both pass every target.
+The tree of the release layout (runs record "Release 1.0", the same layout as
+the fifth whole sign-off's) was measured twice, by the project's clock report
+(``make clock-report``, on the parasitics of the hand-off, extracted with the
+kit's rules and the platform's cut resistance) and by sign-off's clocks
+check. Both pass every target.
 
 .. list-table:: Measured clock tree
    :header-rows: 1
@@ -380,20 +381,20 @@ sign-off's clocks check. Both pass every target.
      - Clock report, FF
      - Sign-off clocks check
    * - ``clk`` latest arrival
-     - 302.3 ps
-     - 171.2 ps
+     - 307.6 ps
+     - 178.7 ps
      - mean 277 ps at SS, 159 ps at FF
    * - ``clk`` skew over flops and macros
-     - 36.1 ps
-     - 21.9 ps
+     - 35.7 ps
+     - 22.9 ps
      - 21.6 ps
    * - Worst of the 3,360 ``clk`` port registers from the mean
-     - -10.4 ps
-     - +6.7 ps
+     - -11.7 ps
+     - +7.7 ps
      - 11.7 ps at SS, 7.7 ps at FF
    * - ``csr_clk`` latest arrival and skew
-     - 81.7 ps, 0.7 ps
-     - 47.5 ps, 0.8 ps
+     - 83.0 ps, 0.9 ps
+     - 48.8 ps, 1.0 ps
      -
    * - Clock slew at TT
      - not measured
@@ -1240,7 +1241,10 @@ checks (``make checks``), which cover what it does not measure.
        four port-hold flops as the only flops off the chains. The check is
        not part of ``make signoff`` and was run on that build.
 
-The run is kept as the runs record "Handshakes held in reset".
+The run is kept as the runs record "Handshakes held in reset". The release
+run (runs record "Release 1.0") rebuilt the same layout bit for bit, signed it
+off with ``--release`` and the same figures, and passed every check of this
+table, the hand-off read-back included.
 
 Each of these checks, and the hand-off checks of ``make handoff``, is seen
 to fail on a bad input in every sign-off run. Sign-off's faults check plants

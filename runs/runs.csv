@@ -17,3 +17,4 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-20,6036295,clean clone,signoff,,,,,,,,"whole make signoff stopped in its layout checks when review finding R24 was found (run reset_ports)"
 2026-12-20,bd02183,clean clone,signoff,27.3,0.0,9.8,0,0,8536.4,50.8,"fifth whole make signoff with --record: SIGNOFF PASS (29 passed, outline goal and 10 faults judged) and make checks PASS (run reset_ports)"
 2026-12-20,d5fe566,build/nfu (fifth sign-off layout),handoff,,,,,,,,"make handoff with the abstract and timing model checks: 35 unread input pins without metal in the GDS, models up to 10.7 ps from flat timing; after the GDS merge fix, the model hook and the check boundary, every view check passes (run handoff_views)"
+2026-12-20,81aa92c,clean clone,signoff,27.3,0.0,9.8,0,0,8536.4,50.8,"release 1.0: make signoff with --release (--record --release refused by the sign-off command): SIGNOFF PASS (31 passed, rebuilt views and 12 faults judged), make checks and make handoff PASS (run release_1_0)"

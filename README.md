@@ -7,16 +7,15 @@ dequantized binary32 child boxes for the box tester or gathered triangles for
 the triangle tester. It is one flat ASAP7 hard macro with nine SRAM macros,
 closed at 1.125 GHz (889 ps) at SS, 0.63 V and 100 C with 5% OCV.
 
-This is release 1.0 of the block, as it is handed to chip integration: the
-RTL, its testbench, the constraints, the layout flow, the sign-off
-configuration, and the hand-off views in `views/`. The layout is that of the
-fifth whole sign-off, a `make signoff` on a clean clone of commit bd02183,
-which ended in `SIGNOFF PASS nfu: 29 passed` with the locked outline goal and
-the project's faults judged, and the project's own checks passed after it.
-Since then only the GDS merge (the metal of the 35 unread inputs' pins), the
-hand-off views, their checks, the clock report's extraction and the
-documents have changed. The release run is a whole `make signoff
-SIGNOFF_FLAGS="--record --release"` on a clean clone of the release commit.
+Release 1.0 is commit 81aa92c, tagged `v1.0`: the RTL, its testbench, the
+constraints, the layout flow, the sign-off configuration, and the hand-off
+views in `views/`. A whole `make signoff SIGNOFF_FLAGS=--release` on a clean
+clone of that commit ended in `SIGNOFF PASS nfu: 31 passed` with nothing
+pending, the committed views equal to the rebuilt ones and the project's
+faults judged, and `make checks` and `make handoff` passed after it
+(`runs/release_1_0.rst`, which also holds the checksums of every view). The
+layout is that of the fifth whole sign-off, rebuilt bit for bit, and its
+figures are the same.
 
 <img src="doc/layout.png" alt="Final layout with the wiring hidden: data memories along the north edge, the tag memories west of centre, the park memory south-west, cells coloured by unit" width="300">
 
@@ -31,11 +30,10 @@ a unit in its name is that of the register or memory it feeds.
 
 ## Targets and results
 
-Every figure below comes from that run, recorded in `runs/reset_ports.rst`
-and `runs/signoff.csv`, except the bench figures, which come from the
-`signoff` testbench check of the same run, and the clock insertion delay and
-skew, which come from the clock report of `make handoff` on the same layout,
-with the extraction of the hand-off SPEF.
+Every figure below comes from the release run, recorded in
+`runs/release_1_0.rst` and `runs/signoff.csv`. The bench figures come from
+its `signoff` testbench check, and the clock insertion delay and skew from
+the clock report of `make checks` after it.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -60,6 +58,7 @@ with the extraction of the hand-off SPEF.
 | Static IR drop | within 2% per rail | 1.61% VDD, 1.18% VSS |
 | DRC, LVS | clean | clean |
 | Size | about 50,000 placed cells | 52,470 placed before the clock tree, 62,208 at the end (table below) |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, clock latencies | built and read back; the models within 2.1 ps of flat timing at every port |
 
 | Placed cells by kind (`make cell-kinds`) | before the tree | at the end |
 |---|---|---|
@@ -79,9 +78,10 @@ flop data inputs, 1,899 to memory pins and 1,051 to other pins. The 4,828
 taps and end caps, the 9 macros and, at the end, 30,123 fillers and 52,629
 decaps are not counted.
 
-The run took 43.0 minutes on 8 threads. `make ci` passed on a clean clone
-of bd02183 with an empty HOME (12 minutes 46 seconds, beside the sign-off
-run).
+The sign-off command took 44 minutes on 8 threads, and the whole flow from
+the RTL to GDS and the views about 6 minutes. `make ci` passed on a clean
+clone of 81aa92c with an empty HOME (13 minutes 7 seconds, beside the
+release run).
 
 ## Open items
 
