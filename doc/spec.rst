@@ -927,6 +927,35 @@ GPU top level for the package and bumps. The top level gets the larger share
 because it carries the current of all 96 blocks and the rest of the GPU,
 while this block's grid is short.
 
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is judged at SS on the testbench's sustained workload, with the
+activity that sign-off simulates on the final netlist. Sign-off's figure
+(``power_mw``) adds two parts: the power of every cell and of the memories'
+Liberty models, and the 21 mW that this specification states for the
+memories (``power.macro_mw``). The memory models already draw their own power
+(31.9 mW in release 1.0), so the memories are counted twice in that figure.
+It is kept as the tool gives it, and the documents give the standard cells'
+own power beside it.
+
+.. list-table:: Power of release 1.0 at SS on the sustained workload
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Standard cells
+     - 18.6 mW
+   * - Memory models
+     - 31.9 mW
+   * - Memories as stated here
+     - 21.0 mW
+   * - Sign-off ``power_mw`` (all three)
+     - 71.5 mW
+
+The breakdown by part, by kind and by clock gate is in runs record "Power of
+release 1.0" (``make power-breakdown`` on the release run's power check).
+
 Cells and layers
 ----------------
 

@@ -33,6 +33,26 @@ if {!$cuts} { error "parasitics: no cut resistance in $platform_dir/setRC.tcl" }
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 file mkdir [file dirname $spef]
 file delete -force $spef
-write_spef $spef
-if {![file exists $spef]} { error "parasitics: nothing written to $spef" }
+write_spef $spef.tmp
+if {![file exists $spef.tmp]} { error "parasitics: nothing written to $spef" }
+
+# Fix the write time
+# The writer stamps the date line with the time of the run. It is replaced by a fixed date, so that a rebuild of
+# the same layout gives the same file and checksum.
+set in [open $spef.tmp]
+set out [open $spef w]
+set dated 0
+while {[gets $in line] >= 0} {
+  if {[string match {\*DATE *} $line]} {
+    puts $out "*DATE \"$write_date\""
+    set dated 1
+    break
+  }
+  puts $out $line
+}
+fcopy $in $out
+close $in
+close $out
+file delete $spef.tmp
+if {!$dated} { error "parasitics: no date line in the written SPEF" }
 puts "parasitics: wrote $spef"

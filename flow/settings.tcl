@@ -145,3 +145,7 @@ set eco_hold_margin 8
 # A routed net can come out longer than its estimate, so slew and capacitance are repaired on the extracted wires too
 set eco_slew_margin 10
 set eco_cap_margin 10
+
+# Hand-off
+# The extracted SPEF carries this date in place of the time of the run, and the GDS is written without time stamps.
+set write_date "00:00:00 Thursday January 1, 1970"

@@ -10,8 +10,11 @@ XPROP_SEED ?= 1
 CLOCK_SPEF ?=
 CLOCK_CORNERS = SS FF
 LATENCY_TABLE ?= $(CHECKS)/nfu_clock_latency.csv
+POWER_DIR ?= build/signoff/nfu/power
+POWER_NETLIST ?= $(BUILD)/final.v
+POWER_ACTIVITY ?= $(POWER_DIR)/../activity/activity.tcl
 
-.PHONY: checks scan-sim xprop-sim clock-report vt-mix
+.PHONY: checks scan-sim xprop-sim clock-report vt-mix power-breakdown
 
 # Every check runs, and the target fails if any of them failed
 checks:
@@ -66,3 +69,7 @@ clock-report: $(or $(CLOCK_SPEF),$(CHECKS)/clock/nfu.spef)
 # Share of SLVT cells in the final netlist
 vt-mix:
 	$(PYTHON) scripts/vt_mix.py $(FINAL_NETLIST)
+
+# Power of a sign-off run by part, clock gate and Vt flavour
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_DIR) $(POWER_NETLIST) --activity $(POWER_ACTIVITY)

@@ -55,7 +55,10 @@ def main():
     if missing:
         sys.exit(f"gds: cells without layout: {' '.join(sorted(missing)[:10])}")
 
-    layout.write(gds_out)
+    # Write without time stamps, so that a rebuild of the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(gds_out, options)
     print(f"gds: wrote {gds_out}, {len(empty)} empty memory cells")
 
 

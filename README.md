@@ -56,6 +56,7 @@ the clock report of `make checks` after it.
 | Outline | 1.3 tall as wide, 46% starting utilization, die 30,100 to 30,200 um² | 150.174 x 195.210 um core (1.300), die 30,148 um², 46.02% at RTL freeze, 46.29% now |
 | Layers | signal M1 to M7, power M8 and M9 | met (sign-off routing) |
 | Static IR drop | within 2% per rail | 1.61% VDD, 1.18% VSS |
+| Power at SS on the sustained workload | no limit | 71.5 mW by sign-off: 18.6 mW in the standard cells, 31.9 mW in the memory models and the 21 mW that the specification states for the memories, so the memories count twice (`runs/power_1_0.rst`) |
 | DRC, LVS | clean | clean |
 | Size | about 50,000 placed cells | 52,470 placed before the clock tree, 62,208 at the end (table below) |
 | Hand-off views | GDS, LEF, SS and FF Liberty, netlist, clock latencies | built and read back; the models within 2.1 ps of flat timing at every port |
