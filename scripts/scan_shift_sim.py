@@ -249,6 +249,54 @@ def trace_chains(instances, aliases, cells):
     return traced
 
 
+def check_clock_gates(instances, aliases, cells):
+    """Each clock gate's SE must come from scan_en, and its CLK from a clock port, through buffers alone."""
+    drivers = {}
+    for cell, name, pins in instances:
+        outputs = {pin for direction, pin in cells.get(rvt_name(cell), []) if direction == "output"}
+        for pin, net in pins.items():
+            if pin in outputs and isinstance(net, str):
+                drivers[net] = (cell, name, pin, pins)
+
+    def source(net):
+        """Follow a net back through buffers to a port or the first other cell."""
+        seen = set()
+        while True:
+            while net in aliases and net not in seen:
+                seen.add(net)
+                net = aliases[net]
+            if net not in drivers:
+                return ("port", net)
+            cell, name, pin, pins = drivers[net]
+            if not BUFFER.match(cell):
+                return (cell, name)
+            if net in seen:
+                return ("loop", net)
+            seen.add(net)
+            net = pins.get("A")
+
+    gates = [(name, pins) for cell, name, pins in instances if cell.startswith("ICG")]
+    wrong_enable = [name for name, pins in gates if source(pins.get("SE")) != ("port", "scan_en")]
+    wrong_clock = [name for name, pins in gates if source(pins.get("CLK")) not in (("port", "clk"), ("port", "csr_clk"))]
+    failures = 0
+    if wrong_enable:
+        print(f"FAIL: {len(wrong_enable)} of {len(gates)} clock gates have a test enable that is not scan_en: "
+              f"{', '.join(wrong_enable[:5])}")
+        failures += 1
+    else:
+        print(f"pass: the test enable of all {len(gates)} clock gates comes from scan_en through buffers")
+    if wrong_clock:
+        print(f"FAIL: {len(wrong_clock)} clock gates are not clocked from a clock port through buffers alone: "
+              f"{', '.join(wrong_clock[:5])}")
+        failures += 1
+    else:
+        print(f"pass: every clock gate is clocked from clk or csr_clk through buffers alone, so none is behind another")
+    if not gates:
+        print("FAIL: the netlist has no clock gate")
+        failures += 1
+    return failures
+
+
 def prepare(arguments):
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -295,6 +343,11 @@ def prepare(arguments):
     else:
         print(f"FAIL: the chains hold {chained} of {flop_count} scan flops")
         failures += 1
+
+    # Check the clock gates' test enables and depth
+    # Equivalence holds scan_en at 0 and cannot see a gate's SE, and shift clocks a gated flop only while SE is 1.
+    gate_failures = check_clock_gates(instances, aliases, cells)
+    failures += gate_failures
 
     # Write the chain table and the testbench's view of it
     with open(os.path.join(arguments.out, "chains.csv"), "w") as out:

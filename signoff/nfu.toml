@@ -115,6 +115,23 @@ model = ["models/fakeram7_64x28.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Recovery goals of release 1.1
+# The memory models draw the same power in every layout, and sign-off adds the memories' stated power on top, so
+# the standard cells' own share is power_mw less macro_power_mw. The placed cells exclude macros, taps, fill and
+# decaps. The hold buffer goal (at most 4,700 at the end) has no sign-off figure, so make cell-kinds counts it.
+[[goal]]
+figure = "power_mw"
+max = 68.5
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.6
+
+[[goal]]
+figure = "placed_cells"
+max = 57500
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -216,6 +233,14 @@ name = "scan_chain_link"
 build = "python3 tests/faults/break_scan_link.py build/nfu/final.v build/nfu/4_place.chains"
 command = "make scan-sim"
 says = "first difference at stage"
+needs = ["build/nfu/final.v", "build/nfu/4_place.chains"]
+
+# A clock gate whose test enable is tied low would stop its flops in shift, and equivalence holds scan_en at 0
+[[fault]]
+name = "clock_gate_test_enable"
+build = "python3 tests/faults/tie_gate_test_enable.py build/nfu/final.v"
+command = "make scan-sim"
+says = "clock gates have a test enable that is not scan_en"
 needs = ["build/nfu/final.v", "build/nfu/4_place.chains"]
 
 [[fault]]
