@@ -12,6 +12,7 @@ array set option {
   -threads 4
   -effort medium
   -clock_gating 0
+  -clock_gate_bits 2
   -libs {}
   -lefs {}
   -leak_price {}
@@ -59,8 +60,9 @@ set_reset_inputs {rst_n csr_rst_n}
 set_dont_touch [get_cells *.u_icg]
 
 # Gate clocks
+# Registers behind a gate of the RTL get no second one, so that no branch of the tree passes two gates.
 if {$option(-clock_gating)} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
+  set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits $option(-clock_gate_bits) -not_behind_gates
 } else {
   set_clock_gating -off
 }
@@ -77,6 +79,7 @@ read_sdc -read_dir /opt/signoff $option(-sdc)
 puts "synthesis: building at effort $option(-effort)"
 file delete -force $out/stages
 synthesize -effort $option(-effort) -stages $out/stages
+if {$option(-clock_gating)} { write_hints $out/stages }
 report_results > $out/reports/results.txt
 report_estimate > $out/reports/estimate.txt
 report_cell_usage > $out/reports/cells.txt

@@ -49,10 +49,11 @@ SYN_LEFS ?= $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_
 # Synthesis
 SYN_DIR ?= build/syn
 SYN_EFFORT ?= medium
-SYN_CLOCK_GATING ?= 0
+SYN_CLOCK_GATING ?= 1
+SYN_CLOCK_GATE_BITS ?= 2
 SYN_LEAK_PRICE ?=
 SYN_MODES ?= constraints/nfu_func.sdc constraints/nfu_shift.sdc
-SYN_SETTINGS = $(TOP) CHILDREN_PER_CYCLE=$(CPC) $(SYN_EFFORT) gating=$(SYN_CLOCK_GATING) leak=$(SYN_LEAK_PRICE) $(RTL_FILES) $(RTL_INCLUDE)
+SYN_SETTINGS = $(TOP) CHILDREN_PER_CYCLE=$(CPC) $(SYN_EFFORT) gating=$(SYN_CLOCK_GATING):$(SYN_CLOCK_GATE_BITS) leak=$(SYN_LEAK_PRICE) $(RTL_FILES) $(RTL_INCLUDE)
 SYN_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(SYN_DIR)/settings.txt
 
 # Simulation of the project's own checks
@@ -86,8 +87,8 @@ $(SYN_DIR)/synth.v: $(SYN_INPUTS)
 	@echo "synthesis: $(TOP) with CHILDREN_PER_CYCLE=$(CPC) into $(SYN_DIR), log in $(SYN_DIR)/synth.log"
 	@$(GATESYN) tools/synth.tcl -out $(SYN_DIR) -top $(TOP) -files "$(RTL_FILES)" -include "$(RTL_INCLUDE)" \
 	  -parameters "CHILDREN_PER_CYCLE=$(CPC)" -libs "$(SS_LIBS)" -lefs "$(SYN_LEFS)" -modes "$(SYN_MODES)" \
-	  -effort $(SYN_EFFORT) -clock_gating $(SYN_CLOCK_GATING) -leak_price "$(SYN_LEAK_PRICE)" -threads $(THREADS) \
-	  2>&1 | tee $(SYN_DIR)/synth.log
+	  -effort $(SYN_EFFORT) -clock_gating $(SYN_CLOCK_GATING) -clock_gate_bits $(SYN_CLOCK_GATE_BITS) \
+	  -leak_price "$(SYN_LEAK_PRICE)" -threads $(THREADS) 2>&1 | tee $(SYN_DIR)/synth.log
 
 reference: $(SYN_DIR)/reference.v
 
