@@ -405,6 +405,83 @@ The clock report takes the midpoint of early and late arrival for skew and
 offsets, which removes the derates as the port budgets do, and the late
 arrival for the insertion delay.
 
+Clock gates
+~~~~~~~~~~~
+
+Every gate is an ``ICGx1`` of the kit, which holds its enable in a latch
+while the clock is high, so the gated clock does not glitch. The RTL
+instantiates 37 of them in ``nfu_icg`` for its wide registers. Synthesis
+gates the other register enables itself, on every set of at least two bits
+that shares an enable, unless the registers already sit behind a gate of
+the RTL. No branch of the tree therefore passes two gates. The memories'
+clock pins are never gated.
+
+The minimum set size comes from the clock energy per cycle at SS. A clocked
+``SDFHx1`` with steady data spends 1.00 fJ inside the cell, and its clock pin
+and wire (0.86 fF) take 0.34 fJ more. An ``ICGx1`` spends 0.38 fJ in a cycle
+in which it stays closed and 1.21 fJ in one in which it opens, and its clock
+pin and wire (2.5 fF) take 1.0 fJ in every cycle. The cell energies come
+from the kit's SS Liberty, and the wire shares from the sign-off power table
+of release 1.0. A gate over N flops whose enable is high in a share d of the
+cycles saves energy when 1.34 x N x (1 - d) fJ exceeds 1.38 + 0.83 x d fJ.
+
+.. list-table:: Break-even set size
+   :header-rows: 1
+
+   * - Enable duty d
+     - 0
+     - 0.1
+     - 0.3
+     - 0.5
+     - 0.7
+     - 0.9
+   * - Break-even N
+     - 1.03
+     - 1.21
+     - 1.74
+     - 2.68
+     - 4.88
+     - 15.9
+
+In the testbench's sustained workload, the one that the power check runs,
+almost every enable that the RTL leaves ungated is high in under 5% of the
+cycles. A set of two bits then pays and a single bit does not, so the
+minimum is two bits. Two sets stay open most of the time and lose 2.3 uW
+together (``u_ctrl.drain`` and ``u_csr.u_regs.count_at_start``).
+
+.. list-table:: Gated flops
+   :header-rows: 1
+
+   * - Gates
+     - Release 1.0
+     - Inferred gating
+   * - Gates of the RTL
+     - 37 over 7,268 flops
+     - 37 over 7,268 flops
+   * - Gates of synthesis
+     - none
+     - 386 over 1,166 flops
+   * - Free-running flops
+     - 1,767
+     - 601
+   * - Share of the 9,035 flops behind a gate
+     - 80.4%
+     - 93.3%
+
+The largest inferred sets are the tag valid bits (256 gates of two bits),
+the park's wait slots (64 gates of six bits) and heads (16 of six), and the
+miss entries' states and ways. The flops that stay free-running have no
+enable, or form a set of one bit, or are the synchronizers and the four
+port-hold flops. The figures are those of the runs record "Clock gating
+inferred by synthesis".
+
+A gate's clock arrives one gate delay before its flops' clock, so an
+enable has that much less of the cycle than a data path to the same flops.
+Each gate's enable is timed by the gate's setup and hold checks at every
+corner, and the tree is balanced over the flops behind the gates. A
+register with a synchronous reset is gated by its enable or the reset, so
+its gate is open while the domain is in reset.
+
 Resets and clock crossings
 --------------------------
 
@@ -553,8 +630,11 @@ hold at most 600 flops, so the 8,963 scan flops on ``clk`` leave room for
 needed.
 
 In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` held at 1.
-The 37 clock gates are ``ICGx1`` cells behind ``nfu_icg``, with the test
-enable (``SE``) tied to ``scan_en``. The shift paths are direct connections
+Every clock gate has its test enable (``SE``) on ``scan_en``, so that shift
+clocks every flop on a chain whatever the functional enables hold. The 37
+gates of ``nfu_icg`` take it from the RTL. Synthesis ties the test enable of
+its own gates low, so the layout's scan stage moves it to ``scan_en`` and
+fails if any gate is left without it. The shift paths are direct connections
 from one flop to the next and need hold buffers where neighbours in a chain
 sit on different branches of the tree. In the final netlist of the fifth
 whole sign-off the chains carry 4 to 474 buffers each. ``scan_en`` reaches

@@ -35,6 +35,47 @@ foreach inst [$block getInsts] {
 }
 note "scan_flops_swapped $swapped"
 
+# Open every clock gate in shift
+# Synthesis ties the test enable of the gates that it adds low, so their flops would shift only while the
+# functional enable is high. Each gate's SE moves to the scan enable, and a tie cell left with no load goes.
+set gates 0
+set moved 0
+set emptied {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_enable} continue
+  if {$old_net ne "NULL"} {
+    $test_enable disconnect
+    dict set emptied [$old_net getName] $old_net
+  }
+  $test_enable connect $scan_enable
+  incr moved
+}
+set ties_removed 0
+dict for {name net} $emptied {
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  if {[llength $loads] || [llength [$net getBTerms]]} continue
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![string match TIE* [[$driver getMaster] getName]]} { error "clock gate test enable $name was driven by [$driver getName]" }
+    odb::dbInst_destroy $driver
+    incr ties_removed
+  }
+  odb::dbNet_destroy $net
+}
+note "clock_gate_test_enables_moved $moved ties_removed $ties_removed"
+
+# Fail on a clock gate that shift does not open
+set closed [lmap inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm SE] getNet] eq $scan_enable} continue
+  $inst getName
+}]
+if {[llength $closed]} { error "clock gates without the scan enable: [lrange $closed 0 9]" }
+note "clock_gates_on_scan_enable $gates"
+
 # Fail on a flop left without scan
 set left [lmap inst [$block getInsts] {
   if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} continue

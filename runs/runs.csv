@@ -18,3 +18,4 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-20,bd02183,clean clone,signoff,27.3,0.0,9.8,0,0,8536.4,50.8,"fifth whole make signoff with --record: SIGNOFF PASS (29 passed, outline goal and 10 faults judged) and make checks PASS (run reset_ports)"
 2026-12-20,d5fe566,build/nfu (fifth sign-off layout),handoff,,,,,,,,"make handoff with the abstract and timing model checks: 35 unread input pins without metal in the GDS, models up to 10.7 ps from flat timing; after the GDS merge fix, the model hook and the check boundary, every view check passes (run handoff_views)"
 2026-12-20,81aa92c,clean clone,signoff,27.3,0.0,9.8,0,0,8536.4,50.8,"release 1.0: make signoff with --release (--record --release refused by the sign-off command): SIGNOFF PASS (31 passed, rebuilt views and 12 faults judged), make checks and make handoff PASS (run release_1_0)"
+2026-12-20,working tree,build/nfu,signoff,22.6,0.0,9.8,0,0,8380.6,50.2,"synthesis infers clock gates on sets of 2 bits or more, none behind RTL gates: 386 gates over 1,166 flops; sign-off slack, clocks, electrical, placement and power PASS (SIGNOFF PARTIAL), power 70.4 mW against 71.5 (run clock_gating)"

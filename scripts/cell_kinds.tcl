@@ -21,6 +21,7 @@ set rules {
   {timing and design repair buffers}  {^(rebuffer|load_slew|wire)[0-9]+$}              {^(BUF|INV|CKINV)}
   {logic rebuilt by timing repair}    {^remap[0-9]+$}                                  {}
   {tie cells}                         {}                                               {^TIE(HI|LO)}
+  {clock gates}                       {}                                               {^ICG}
   logic                               {^(_[0-9]+_|u_[a-z_]+\..+)$}                     {}
 }
 set kinds {macros}
