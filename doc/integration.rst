@@ -469,10 +469,10 @@ Scan
 
 In shift, run both clocks at 10 ns (100 MHz) and hold ``scan_en`` at 1. The
 four port-hold flops are the only flops off the chains, because the kit has
-no scan flop with an asynchronous clear. ``make place`` writes the order of
-every chain to ``build/nfu/4_place.chains``, and ``make scan-sim`` shifts a
-pattern through each chain of the final netlist and reports its length and
-polarity.
+no scan flop with an asynchronous clear. ``make cts`` writes the order of
+every chain in the final netlist to ``build/nfu/5_cts.chains``, and
+``make scan-sim`` shifts a pattern through each chain of the final netlist
+and reports its length and polarity.
 
 Register port
 -------------

@@ -193,8 +193,9 @@ macro.
 The kit gives the macros a typical view only. Their 218 ps clock-to-output
 and 50 ps setup and hold therefore carry a 10% derate in timing (240 ps and
 55 ps), and every timing figure of a path through a macro is an estimate.
-The macros need their hold time at all corners, and their inputs get hold
-buffers in the channel beside the pins.
+The macros need their hold time at all corners. Their clock branch reaches
+them ahead of the flops that launch into them (see `Clocks`_), and the inputs
+that still miss get hold buffers in the channel beside the pins.
 
 Misses, fills and replays
 -------------------------
@@ -323,14 +324,14 @@ Clocks
      - Tree
    * - ``clk``
      - 889 ps (1.125 GHz)
-     - One balanced tree to every flop, clock gate and macro clock pin
+     - One balanced tree to every flop and clock gate, and a branch of its
+       own to the macro clock pins
    * - ``csr_clk``
      - 4.0 ns (250 MHz), asynchronous to ``clk``
      - One balanced tree for the register file and its side of the crossing
 
-Both clocks enter at the centre of the south edge. The macro clock pins are on
-the same tree as the flops, not on a separate macro tree, and the insertion
-delay and skew bounds cover them too.
+Both clocks enter at the centre of the south edge. The insertion delay and
+skew bounds cover the macro clock pins as well as the flops.
 
 .. list-table:: Clock tree targets
    :header-rows: 1
@@ -366,6 +367,29 @@ tree is therefore estimated with M5 wires and built on M4 to M7 with LVT
 buffers (``BUFx4`` to ``BUFx12``), to a skew bound of 50 ps that leaves room
 for routing. Each clock gate's output net is part of the tree build, which
 gives the gated branches their buffers and keeps them within the slew bar.
+
+The macro clock pins are taken off the clock net before the tree is built.
+After it, they are hung on a branch of their own, which the tree builder
+builds for them alone from the output of the root buffer. A memory needs
+50 ps of hold at every corner, while a flop that launches into it gives
+about 35 ps of clock-to-output at FF and a short wire. With the memories
+balanced against the flops, as in release 1.0, two thirds of the memory
+inputs were short of hold before repair, and 1,899 hold buffers ended at
+memory pins. Each picosecond that the memories are clocked early is taken
+from the setup of the paths into them and given to the paths out of them.
+
+The advance is bounded by the skew target, which counts the memories. Hold
+checks the memory's late arrival against the launch flop's early arrival,
+and the derates differ by 10% over the part of the tree that the two do not
+share, which is nearly all of it. By the hold slack of the memory inputs
+before repair, an advance of some 55 ps at SS would leave none of them
+short, and it would bring the skew near 80 ps. The tap behind the root
+buffer gives about 30 ps, and the whole tree then stays within its own bound
+of 50 ps at the clock tree stage. In the run of the runs record
+"Scan chains and memory clocks by clock branch" the clock report put the
+memory clock pins 29 to 33 ps ahead of the mean flop arrival at SS and 14 to
+18 ps at FF, and 1,171 hold buffers were left at memory pins. Built without
+the memories, the flop tree also came out about 25 ps earlier.
 
 The tree of the release layout (runs record "Release 1.0", the same layout as
 the fifth whole sign-off's) was measured twice, by the project's clock report
@@ -579,8 +603,28 @@ drive) on a chain of one clock domain. This cell has only an inverting
 output, so a chain may invert the data it shifts. Synthesis maps all flops
 to ``DFFHQN``, which has a scan twin. The layout swaps the flops for
 ``SDFH`` after the floorplan and stitches the chains by location after the
-first placement. Each chain runs up the west half of its area and back down
-the east half, so that both of its ends stay near the south edge.
+first placement, so that the placed netlist has whole chains. Each chain
+runs up the west half of its area and back down the east half, so that both
+of its ends stay near the south edge.
+
+Once the clock tree is built, and before timing repair, the clock tree stage
+orders the chains again by clock branch, which is the leaf buffer or clock
+gate that drives a flop's clock pin. Two neighbours on one branch share their
+clock up to the leaf, so their link needs no hold buffer. Only the step from
+one branch to the next can need one. The branches of each clock are taken
+from west to east by their centres and cut into columns of equal flop count,
+one column a chain, so a branch is split only where a column ends. A chain
+runs up the branches of the west half of its column and back down those of
+the east half. Within a branch it steps to the nearest flop not yet taken.
+A synchronizer moves as one unit, its stages in order. The clock of each
+chain, its length, its ports and its scan output buffer stay as placement
+left them.
+
+The clock tree stage writes the final order to ``5_cts.chains`` in the build
+folder, one line a chain with its index, clock, length and flops from
+``scan_in`` to ``scan_out``. ``make scan-sim`` checks the final netlist
+against this file. ``4_place.chains`` keeps the order that placement
+stitched, which the placed netlist has.
 
 The four port-hold flops of the two reset synchronizers are the only flops
 off the chains. They need an asynchronous clear, and the kit's only flop
@@ -595,7 +639,7 @@ shift to show this. The four port-hold flops, their clear nets, the inverter
 between each pair and the gates from the port hold to the handshake outputs
 are tested only by a reset applied in a capture cycle.
 
-.. list-table:: Scan chains of the fifth whole sign-off's layout
+.. list-table:: Scan chains of the layout ordered by clock branch
    :header-rows: 1
 
    * - Chains
@@ -619,10 +663,11 @@ are tested only by a reset applied in a capture cycle.
      - 68
      - non-inverting
 
-The lengths come from the placement report (``4_place.rpt``) and the
+The lengths come from the clock tree stage's report (``5_cts.rpt``) and the
 polarity from the scan shift simulation of the final netlist
-(``make scan-sim``), both in the fifth whole sign-off (runs record
-"Handshakes held in reset"). Its synthesized netlist has 9,035 flops. The
+(``make scan-sim``), both in the run of the runs record "Scan chains and
+memory clocks by clock branch". The lengths and polarity are the same as in
+release 1.0. The synthesized netlist has 9,035 flops. The
 chains hold the 9,031 scan flops among them, with the seven synchronizers
 kept whole, and the four port-hold flops stay off the chains. A chain may
 hold at most 600 flops, so the 8,963 scan flops on ``clk`` leave room for
@@ -636,9 +681,11 @@ gates of ``nfu_icg`` take it from the RTL. Synthesis ties the test enable of
 its own gates low, so the layout's scan stage moves it to ``scan_en`` and
 fails if any gate is left without it. The shift paths are direct connections
 from one flop to the next and need hold buffers where neighbours in a chain
-sit on different branches of the tree. In the final netlist of the fifth
-whole sign-off the chains carry 4 to 474 buffers each. ``scan_en`` reaches
-every flop and clock gate and gets a buffer tree of its own.
+sit on different branches of the tree. In the final netlist of the run above
+the chains carry 4 to 59 buffers each, and 469 hold buffers end at scan
+inputs, against 4 to 474 buffers a chain and 4,350 hold buffers in
+release 1.0. ``scan_en`` reaches every flop and clock gate and gets a buffer
+tree of its own.
 
 Port timing budgets
 -------------------

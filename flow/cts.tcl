@@ -1,17 +1,59 @@
 # Clock tree
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 open_stage [file join $build_dir 4_place.odb]
 read_constraints
 
+# Take the memory clock pins off the clock nets
+# Before the tree, each clock port's net reaches its clock pins directly.
+set block [ord::get_db_block]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    foreach term [$net getBTerms] {
+      if {[$term getName] in $clock_pins} { dict lappend macro_pins [$term getName] $iterm }
+    }
+  }
+}
+dict for {clock iterms} $macro_pins {
+  foreach iterm $iterms { $iterm disconnect }
+  note "macro_clock_pins $clock [llength $iterms]"
+}
+
 # Build one balanced tree for each clock
-# The macro clock pins stay on the nets, so they are sinks of the same tree as the flops. The skew bound holds
-# the whole tree, so that the port registers stay near the mean arrival.
+# The skew bound holds the whole tree, so that the port registers stay near the mean arrival.
 run_hook cts_setup
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# Give the memories a branch of their own, tapped behind the root buffer
+# The memories need 50 ps of hold at every corner, more than a flop that launches into them gives. From this tap
+# the branch reaches them about 30 ps ahead of the mean flop arrival at SS. An earlier tap would break the skew
+# bound, which counts the memories.
+set macro_nets {}
+dict for {clock iterms} $macro_pins {
+  set root [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_macro_$clock]
+  set net [odb::dbNet_create $block clknet_macro_$clock]
+  [$buffer findITerm A] connect [[$root findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [[$root getBBox] xMin] [[$root getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $iterms { $iterm connect $net }
+  lappend macro_nets [$net getName]
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -clk_nets $macro_nets
 estimate_parasitics -placement
 note_clock_tree
+
+# Order the chains by clock branch
+# Neighbours on one branch need no hold buffer on their link, so each chain takes the flops of a branch in a row.
+order_chains [file join $build_dir 5_cts.chains]
 
 # Time behind the tree, with port budgets at the mean arrival
 read_constraints 1

@@ -19,3 +19,7 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-20,d5fe566,build/nfu (fifth sign-off layout),handoff,,,,,,,,"make handoff with the abstract and timing model checks: 35 unread input pins without metal in the GDS, models up to 10.7 ps from flat timing; after the GDS merge fix, the model hook and the check boundary, every view check passes (run handoff_views)"
 2026-12-20,81aa92c,clean clone,signoff,27.3,0.0,9.8,0,0,8536.4,50.8,"release 1.0: make signoff with --release (--record --release refused by the sign-off command): SIGNOFF PASS (31 passed, rebuilt views and 12 faults judged), make checks and make handoff PASS (run release_1_0)"
 2026-12-20,working tree,build/nfu,signoff,22.6,0.0,9.8,0,0,8380.6,50.2,"synthesis infers clock gates on sets of 2 bits or more, none behind RTL gates: 386 gates over 1,166 flops; sign-off slack, clocks, electrical, placement and power PASS (SIGNOFF PARTIAL), power 70.4 mW against 71.5 (run clock_gating)"
+2026-12-20,working tree,build/v_chain,groute,20.2,0.0,10.3,0,,8215.7,50,"chains ordered by clock branch after the tree, memories balanced with the flops as in release 1.0: 5,384 hold buffers at global route, 266 of them at scan inputs (8,344 and 3,590 in release 1.0) (run scan_order)"
+2026-12-20,working tree,build/v_macro,groute,19.8,0.0,7.0,0,,8384.2,50,"memories on a clock branch of their own behind the root buffer, chains as placed: 6,892 hold buffers at global route, 1,074 of them at memory pins (1,898 in release 1.0); clk skew 63.7 ps at SS by the global route estimate (run scan_order)"
+2026-12-20,working tree,build/v_both,route,29.0,0.0,0.9,0,0,8167.4,50,"both changes, first form ordering each branch by its rows: 4,509 hold buffers at global route, 28.5 mm of chain links against 19.0 mm in release 1.0; hold left to the ECO stage (run scan_order)"
+2026-12-20,working tree,build/nfu,eco,24.4,0.0,11.4,0,0,8234.8,50,"both changes, nearest-flop order in each branch, clock tree stage to GDS: 5,329 hold buffers and 58,148 placed cells at the end (9,425 and 62,208 in release 1.0); signoff --only slack,clocks,electrical,placement PASS with setup +29.7 ps at SS and hold +12.3 ps at FF; make scan-sim and make clock-report PASS (run scan_order)"

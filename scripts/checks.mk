@@ -1,7 +1,7 @@
 # Project checks beyond sign-off
 
 CHECKS ?= build/checks
-CHAIN_LIST ?= $(BUILD)/4_place.chains
+CHAIN_LIST ?= $(BUILD)/5_cts.chains
 FINAL_NETLIST ?= $(BUILD)/final.v
 FINAL_DEF ?= $(BUILD)/final.def
 XPROP_NETLIST ?= $(SYN_DIR)/synth.v

@@ -137,7 +137,7 @@ max = 57500
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps every flop for a scan flop and stitches the chains by location"
+reason = "the layout flow swaps every flop for a scan flop, stitches the chains by location after placement and orders them again by clock branch after the clock tree"
 
 # Clock-domain crossings
 # The reset entries cover the functional mode. The shift mode only moves the chains, so the crossings check does
@@ -230,10 +230,10 @@ reason = "port_state holds one of its five named states from reset on, so no inp
 # Faults of the project's checks
 [[fault]]
 name = "scan_chain_link"
-build = "python3 tests/faults/break_scan_link.py build/nfu/final.v build/nfu/4_place.chains"
+build = "python3 tests/faults/break_scan_link.py build/nfu/final.v build/nfu/5_cts.chains"
 command = "make scan-sim"
 says = "first difference at stage"
-needs = ["build/nfu/final.v", "build/nfu/4_place.chains"]
+needs = ["build/nfu/final.v", "build/nfu/5_cts.chains"]
 
 # A clock gate whose test enable is tied low would stop its flops in shift, and equivalence holds scan_en at 0
 [[fault]]
@@ -241,7 +241,7 @@ name = "clock_gate_test_enable"
 build = "python3 tests/faults/tie_gate_test_enable.py build/nfu/final.v"
 command = "make scan-sim"
 says = "clock gates have a test enable that is not scan_en"
-needs = ["build/nfu/final.v", "build/nfu/4_place.chains"]
+needs = ["build/nfu/final.v", "build/nfu/5_cts.chains"]
 
 [[fault]]
 name = "invalidate_without_reset"
