@@ -27,8 +27,30 @@ foreach {corner tag} $corner_tags {
 set slow_libs [dict get $corner_libs slow]
 
 set site asap7sc7p5t
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set top_module nfu
+
+# Cells kept out of the layout steps, in every flavour
+# The xp sizes of logic and the x1p5 gates are also barred in synthesis, so repair keeps to the cells that the
+# netlist was mapped to. The xp cells drive under x1, and the kit's flow bars them against crowded pins.
+set dont_use_cells {}
+foreach name {
+  A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5 AOI222xp33 AOI22xp33 AOI22xp5 AOI311xp33
+  AOI31xp33 AOI31xp67 AOI321xp33 AOI322xp5 AOI32xp33 AOI331xp33 AOI332xp33 AOI333xp33 AOI33xp33 HAxp5 INVxp33
+  INVxp67 MAJIxp5 NAND2x1p5 NAND2xp33 NAND2xp5 NAND2xp67 NAND3xp33 NAND4xp25 NAND4xp75 NAND5xp2 NOR2x1p5
+  NOR2xp33 NOR2xp67 NOR3xp33 NOR4xp25 NOR4xp75 NOR5xp2 O2A1O1Ixp33 O2A1O1Ixp5 OAI211xp5 OAI21xp33 OAI21xp5
+  OAI221xp5 OAI222xp33 OAI22xp33 OAI22xp5 OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 OAI322xp33 OAI32xp33
+  OAI331xp33 OAI332xp33 OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
+} { lappend dont_use_cells ${name}_ASAP7_75t_* }
+
+# Flops and clock gates come from synthesis and the scan swap alone. DFFHQx4 has no scan twin.
+foreach name {
+  SDFHx1 SDFHx2 SDFHx3 SDFHx4 SDFLx1 SDFLx2 SDFLx3 SDFLx4 DFFHQx4
+  ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC
+} { lappend dont_use_cells ${name}_ASAP7_75t_* }
+
+# Hold repair pads with the LVT delay cells HB1xp67 to HB4xp67. The SLVT ones delay 13% less at FF and leak
+# 12 times as much, so they are kept out.
+foreach name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} { lappend dont_use_cells ${name}_ASAP7_75t_SL }
 
 # Floorplan
 # The outline is fixed at RTL freeze to the one that the frozen netlist gave: 723 rows of 2,781 sites, a core of
@@ -124,8 +146,14 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 50
 
 # Repair
+# The hold margins and the setup slack that hold repair leaves on a path are derived in "Arnica-NFU
+# specification", section "Hold repair". The layout tool's hook may add options that hold repair needs to keep
+# to its margin.
 set setup_margin 10
-set hold_margin 10
+set cts_hold_margin 0
+set hold_margin 7
+set hold_setup_margin 80
+set hold_options {}
 
 # Route
 # Each flavour has its own implant, so rows are filled with cells of both.
@@ -138,9 +166,9 @@ foreach vt {L SL} {
 # A round runs when the extracted slack falls under a target, and repairs with its margin on top.
 set eco_rounds 2
 set eco_setup_target 5
-set eco_hold_target 5
+set eco_hold_target 7
 set eco_setup_margin 8
-set eco_hold_margin 8
+set eco_hold_margin 7
 
 # A routed net can come out longer than its estimate, so slew and capacitance are repaired on the extracted wires too
 set eco_slew_margin 10

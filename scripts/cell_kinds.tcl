@@ -10,15 +10,16 @@ read_def $::env(CELL_DEF)
 
 # Kinds by instance name and master, first match wins
 # Synthesis names its cells _<n>_ or by their hierarchy (u_unit...), and every layout step names what it adds. Tie
-# cells are matched by master, since design repair copies them under the name of the pin that they drive.
+# cells are matched by master, since design repair copies them under the name of the pin that they drive. Repair
+# may buffer with the kit's delay cells (HB) as well as with buffers.
 set rules {
   {taps and end caps}                 {^(TAP|PHY_EDGE)_}                               {^TAPCELL_}
   fillers                             {^FILLER_}                                       {^FILLER}
   decaps                              {^FILLER_}                                       {^DECAP}
   {clock tree}                        {^clkbuf_}                                       {^(BUF|INV|CKINV)}
-  {hold buffers}                      {^hold[0-9]+$}                                   {^BUF}
+  {hold buffers}                      {^hold[0-9]+$}                                   {^(BUF|HB)}
   {port buffers}                      {^(port_buffer[0-9]*|scan_out_buffer_[0-9]+)$}  {^BUF}
-  {timing and design repair buffers}  {^(rebuffer|load_slew|wire)[0-9]+$}              {^(BUF|INV|CKINV)}
+  {timing and design repair buffers}  {^(rebuffer|load_slew|wire)[0-9]+$}              {^(BUF|INV|CKINV|HB)}
   {logic rebuilt by timing repair}    {^remap[0-9]+$}                                  {}
   {tie cells}                         {}                                               {^TIE(HI|LO)}
   {clock gates}                       {}                                               {^ICG}

@@ -10,7 +10,8 @@ TCLSH ?= tclsh
 PYTHON ?= python3
 THREADS ?= 4
 
-# Settings of the tools for the timing models of the hand-off
+# Settings of the tools for the layout stages and for the timing models of the hand-off
+FLOW_HOOKS ?= tools/hooks
 MODEL_HOOKS ?= tools/hooks
 
 # Design
