@@ -631,3 +631,12 @@ shift both clocks run at 10 ns with ``scan_en`` at 1. A chain holds at most 600 
 inverting output, so each stage of a chain inverts the data it shifts. The
 layout writes the order of every chain, from which the scan shift simulation
 derives the expected output.
+
+Most flops are clocked through a clock gate. With ``scan_en`` at 1 every gate
+is open, so shift clocks every chained flop. In a capture cycle, with
+``scan_en`` at 0, a gated flop takes a new value only where its functional
+enable is 1, and otherwise keeps the value it was shifted. Pattern
+generation must model the gates. ``scan_en`` reaches the gates and flops
+through a buffer tree that is not timed in either mode, since both hold it
+constant. Change it at least one shift period (10 ns) before the capture
+edge and at least one after it.

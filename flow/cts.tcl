@@ -49,6 +49,31 @@ dict for {clock iterms} $macro_pins {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -clk_nets $macro_nets
 estimate_parasitics -placement
+
+# Pad the memory branch to its planned lead
+# The flop tree's depth follows the placement and the clock gates, while the memory branch is short. A buffer at
+# the branch's root is added at a time until the memories lead the mean flop arrival at SS by no more than
+# macro_clock_lead, which keeps the skew over flops and memories within its budget.
+foreach clock [dict keys $macro_pins] {
+  for {set pads 0} {1} {incr pads} {
+    set flop_times {}
+    set macro_times {}
+    dict for {pin time} [dict get [clock_arrivals [get_clocks $clock]] slow] {
+      if {[[[$block findInst [file dirname $pin]] getMaster] isBlock]} {
+        lappend macro_times $time
+      } else {
+        lappend flop_times $time
+      }
+    }
+    set lead [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]
+      - [tcl::mathop::+ {*}$macro_times] / [llength $macro_times]}]
+    note [format "macro_clock_lead %s pads %d lead %.1f" $clock $pads $lead]
+    if {$lead <= $macro_clock_lead || $pads >= $macro_clock_pads} break
+    insert_buffer -buffer_cell $macro_pad_buffer -net [get_nets clknet_macro_$clock] -buffer_name clkbuf_macro_pad \
+      -net_name clknet_macro_$clock
+    estimate_parasitics -placement
+  }
+}
 note_clock_tree
 
 # Order the chains by clock branch

@@ -145,6 +145,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 50
 
+# The memories need 50 ps of hold, so their branch leads the mean flop arrival at SS by up to this much
+set macro_clock_lead 32
+set macro_clock_pads 6
+set macro_pad_buffer BUFx4_ASAP7_75t_L
+
 # Repair
 # The hold margins and the setup slack that hold repair leaves on a path are derived in "Arnica-NFU
 # specification", section "Hold repair". The layout tool's hook may add options that hold repair needs to keep
