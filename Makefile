@@ -18,16 +18,17 @@ SIGNOFF_CONFIG ?= signoff/nfu.toml
 OPENROAD ?= openroad
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+CELL_FLAVOURS = L SL R
+CELL_LEFS = $(foreach vt,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+CELL_GDS = $(foreach vt,$(CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PNR = $(LAYPNR) $(LAYPNR_FLAGS)
 STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) NUM_THREADS=$(NUM_THREADS) NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC)) \
   $(if $(FLOW_HOOKS),FLOW_HOOKS=$(abspath $(FLOW_HOOKS)))
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 
-.PHONY: floorplan place early check-floorplan picture picture-final readme-picture cell-kinds bumps ci signoff cts groute route eco finish gds FORCE
+.PHONY: floorplan place early check-floorplan picture picture-final readme-picture cell-kinds bumps ci signoff cts groute route eco recover finish gds FORCE
 
 # Layout stages
 # A stage reruns only when the content of its inputs changes: the hash file beside each output is rewritten, and so
@@ -49,7 +50,8 @@ $(eval $(call stage,5_cts,$(BUILD)/4_place.odb flow/cts.tcl flow/scan_order.tcl 
 $(eval $(call stage,6_groute,$(BUILD)/5_cts.odb flow/groute.tcl $(SDC_FILES) $(FLOW_COMMON),groute))
 $(eval $(call stage,7_route,$(BUILD)/6_groute.odb flow/route.tcl $(SDC_FILES) $(FLOW_COMMON),route))
 $(eval $(call stage,8_eco,$(BUILD)/7_route.odb flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),eco))
-$(eval $(call stage,9_finish,$(BUILD)/8_eco.odb flow/finish.tcl $(FLOW_COMMON),finish))
+$(eval $(call stage,8_1_recover,$(BUILD)/8_eco.odb flow/recover.tcl $(SDC_FILES) $(FLOW_COMMON),recover))
+$(eval $(call stage,9_finish,$(BUILD)/8_1_recover.odb flow/finish.tcl $(FLOW_COMMON),finish))
 
 # The stage writes these too. The empty recipes have make look at them again once the stage has run.
 $(BUILD)/3_grid.def: $(BUILD)/3_grid.odb ;
@@ -63,6 +65,7 @@ cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/8_eco.odb
+recover: $(BUILD)/8_1_recover.odb
 finish: $(BUILD)/9_finish.odb
 gds: $(BUILD)/final.gds
 

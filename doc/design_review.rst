@@ -453,3 +453,99 @@ design before a fix.
      - Corrected in the specification's "Design for test": they are tested
        only by a reset applied in a capture cycle.
      - None. Documents only.
+
+Clock gating of release 1.1
+---------------------------
+
+Release 1.1 has synthesis add clock gates of its own ("Arnica-NFU
+specification", section "Clock gates"). The gating plan was reviewed before
+the first whole run by a reviewer who had no part in it, against the plan,
+the specification and the requirements, with the gated layout of runs record
+"Clock gating inferred by synthesis" as evidence. The review worked the
+enable timing, scan shift through gated flops, the test enable, the reset of
+gated registers, the memories' clock pins and the insertion bound. It found
+that no gate sits behind another, that no gate reaches a memory clock pin,
+that every gate over a synchronously reset register has that domain's reset
+in its enable, and that no gate takes its enable from the other clock
+domain. Its findings are R28 to R34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R28
+     - Enable timing. A gate's clock arrives 50 to 70 ps ahead of its flops'
+       at SS, because the tree reaches a gate before it fans out to the
+       flops, and the gate's setup time is larger than a flop's. An enable
+       therefore has about 75 to 95 ps less than a data path to the same
+       flops, twice what the plan assumed.
+     - minor
+     - The specification gives the right figure. The checks are timed in
+       every stage like flop endpoints, and the worst enable paths are
+       listed in the runs records.
+     - Sign-off's slack check at SS, TT and FF in both modes, which times
+       every gate's enable (runs record "Release 1.1").
+   * - R29
+     - New critical path. The gates' enable checks become the worst paths
+       of the design: in the gated layout, setup at SS fell from +27.3 to
+       +22.6 ps at the enable of an RTL gate fed from ``axi_rvalid``, and
+       repair at global route moved cells to SLVT (12.4% to 18.9%).
+     - minor
+     - Accepted: the slack and the SLVT share stay within their limits, and
+       the leakage recovery after routing takes the SLVT cells back where
+       slack allows.
+     - Sign-off's slack check and ``make vt-mix`` (runs record "Release
+       1.1").
+   * - R30
+     - Test enable. Synthesis ties the new gates' SE low, and the scan stage
+       moves it to ``scan_en``. Only that stage checks the move, the
+       equivalence check holds ``scan_en`` at 0 and cannot see SE, and the
+       scan shift simulation could pass a gate left on the tie whose
+       functional enable stays at 1 during shift.
+     - moderate
+     - The scan shift check traces every gate's SE back through buffers to
+       ``scan_en`` and fails otherwise.
+     - ``make scan-sim``, and the fault ``clock_gate_test_enable``, which
+       moves one gate's SE onto a tie net and must fail it.
+   * - R31
+     - Gate depth and glitches. A gate behind another gate would add a level
+       to the tree and to the enable timing. ``-not_behind_gates`` works per
+       module of the source, so a later RTL change could let one through.
+     - note
+     - The scan shift check also traces every gate's clock back through
+       buffers to a clock port and fails on a gate behind another.
+     - ``make scan-sim``.
+   * - R32
+     - Checks not run on the gated layout: sign-off's equivalence, gate
+       simulation, bench, crossings and faults, and the project's scan,
+       reset and clock checks, had not run when the plan was reviewed.
+     - moderate
+     - The release runs the whole sign-off and ``make checks`` on the layout
+       with every change of release 1.1.
+     - The whole ``make signoff`` with ``--record`` and the release run
+       (runs record "Release 1.1"), and ``make equivalence`` on the placed
+       netlist in CI.
+   * - R33
+     - Hand-off views. Gating changes the netlist, the per-pin latencies and
+       the timing models, which now carry gate enable checks at the AXI ID
+       and valid inputs and at the register port's inputs.
+     - moderate
+     - The views are built again from the release 1.1 layout, kept in
+       ``views/``, and the integration notes give the new latencies.
+     - ``make handoff`` with its model and abstract checks, and sign-off's
+       rebuilt check.
+   * - R34
+     - Gates open most of the time. Two sets, ``u_ctrl.drain`` (4 bits,
+       open 90% of cycles) and ``u_csr.u_regs.count_at_start`` (2 bits,
+       94%), cost about 2.3 uW more gated than free.
+     - note
+     - Kept: the loss is small against the 1.08 mW that gating saves, and
+       a rule of its own per register would tie synthesis to one
+       workload.
+     - The power check of sign-off (runs record "Clock gating inferred by
+       synthesis").

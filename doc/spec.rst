@@ -1086,10 +1086,48 @@ release 1.0" (``make power-breakdown`` on the release run's power check).
 Cells and layers
 ----------------
 
-LVT is the base flavour, and all flops, clock gates and clock buffers are LVT.
-SLVT cells may be used on critical paths, up to 32% of the cells. In the
-final netlist of the fifth whole sign-off (runs record "Handshakes held in
-reset"), 7,742 of the 62,208 cells (12.4%) are SLVT (``make vt-mix``).
+LVT is the base flavour, and all flops, clock gates and clock buffers are
+LVT up to the timing ECO. SLVT cells may be used on critical paths, up to 32%
+of the cells. Synthesis and every layout stage up to the ECO use these two
+flavours only. In the final netlist of the fifth whole sign-off (runs record
+"Handshakes held in reset"), 7,742 of the 62,208 cells (12.4%) are SLVT
+(``make vt-mix``).
+
+RVT is the recovery flavour. At SS and 100 C an LVT cell leaks about 6.8
+times as much as its RVT twin, and an SLVT cell 6.4 times as much as its LVT
+twin, while RVT is 24 to 30% slower than LVT. After the ECO, the recovery
+stage (``make recover``) moves each cell that has setup slack at SS one
+flavour down, SLVT to LVT and then LVT to RVT. It works on the routed
+database and its extracted wires, in rounds of falling slack, and takes back
+every swap of a round on or beside a path that then misses. It ends with at
+least 10 ps of setup slack at SS and 8 ps of hold slack at SS and FF by the
+flow's own extraction, or no less than the ECO left where that was less, no
+new slew above 90% of the 320 ps limit and no new load over its limit, and
+stops with an error otherwise. The margins are those of the flow against sign-off. On the
+1.0 layout, timed endpoint by endpoint on both extractions, the flow read at
+most 8.2 ps more setup slack at SS than sign-off and at most 7.1 ps more hold
+slack at FF, and less at nearly every endpoint under 200 ps of slack. Note
+that the recovery leaves many paths with little more than the margin, so a
+later change of the layout belongs in a stage before it.
+
+Flops move too, where the paths that they launch and capture have the slack.
+Clock gates and clock-tree buffers stay LVT, because their RVT twins would
+take the insertion delay, up to 308 ps at SS, close to its 350 ps limit. The
+four port-hold flops of the resets stay LVT as well. The twins of each cell
+have the same size, pins and metal, and differ only in the threshold
+implant, so a swap needs no new routing.
+
+Every gap in the rows is filled with filler and decap cells (FILLER,
+FILLERxp5 and DECAPx1 to DECAPx10) of the flavour of the cell beside it, so
+each threshold layer runs on across the gap. The recovery removes the fill
+and places it again after its swaps. The kit's design rule manual, section
+3.7, gives the LVT and SLVT layers the minimum width of NSELECT, 108 nm or
+two sites, which the KLayout deck does not check, so ``make vt-mix`` checks
+every run of one flavour along each row. RVT cells draw no threshold layer.
+
+In the layout of the runs record "Leakage recovery with RVT", 15,482 of the
+62,208 cells (24.9%) are LVT, 2,091 (3.4%) SLVT and 44,635 (71.8%) RVT.
+
 Signals route on M2 to M7, and clocks on M4 to M7. M1 is left to the cells,
 and M8 and M9 carry power only.
 

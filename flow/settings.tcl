@@ -4,7 +4,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set cell_lefs [lmap vt {L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set cell_lefs [lmap vt {L SL R} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set macro_masters {fakeram_256x128 fakeram7_64x28 fakeregfile_64x64}
 set macro_lefs [lmap name $macro_masters { string cat $platform_dir/lef/$name.lef }]
 
@@ -161,9 +161,10 @@ set hold_setup_margin 80
 set hold_options {}
 
 # Route
-# Each flavour has its own implant, so rows are filled with cells of both.
+# Each flavour has its own implant, and a gap is filled with the flavour of the cell beside it, so the fill list
+# holds all three.
 set fill_cells {}
-foreach vt {L SL} {
+foreach vt {L SL R} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
 
@@ -178,6 +179,36 @@ set eco_hold_margin 7
 # A routed net can come out longer than its estimate, so slew and capacitance are repaired on the extracted wires too
 set eco_slew_margin 10
 set eco_cap_margin 10
+
+# Leakage recovery
+# After the ECO, cells with setup slack at SS move one flavour down (SLVT to LVT, LVT to RVT), which leaks about
+# a seventh as much. The margins cover the most that the flow's extraction read above sign-off's on the 1.0
+# layout: 8.2 ps of setup at SS and 7.1 ps of hold at FF.
+set recover_flavours {SL L R}
+set recover_setup_margin 10
+set recover_hold_margin 8
+set recover_slew_margin $eco_slew_margin
+# A round swaps every cell with this much slack above the margin, and takes back swaps on paths that then miss
+set recover_steps {240 160 110 80 60 45 35 25 18 12 7 3 0}
+# Clock gates and the clock tree stay LVT. Their RVT twins are about a quarter slower at SS, which would take the
+# tree's insertion delay of up to 308 ps close to its 350 ps limit. The four port-hold flops of the resets, whose
+# release is timed by a maximum delay, keep theirs too.
+set recover_fixed_masters {^(DFFASRHQN|DHL|DLL|ICG|TAPCELL|FILLER|DECAP)}
+set recover_fixed_names {^clkbuf_}
+
+# RVT timing views
+# Only the recovery and the readers of the final layout load them (layout_libs), so no earlier step can pick
+# RVT. Loaded from the floorplan on, they changed the placement even with every RVT cell barred.
+set recover_libs {}
+foreach {corner tag} $corner_tags {
+  set libs [list $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib]
+  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend libs $lib_dir/asap7sc7p5t_${family}_RVT_${tag}_nldm_${date}.lib.gz
+  }
+  dict set recover_libs $corner $libs
+  dict set layout_libs $corner [concat [dict get $corner_libs $corner] $libs]
+}
+set layout_slow_libs [dict get $layout_libs slow]
 
 # Hand-off
 # The extracted SPEF carries this date in place of the time of the run, and the GDS is written without time stamps.

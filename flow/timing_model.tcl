@@ -15,7 +15,7 @@ foreach path [list $database $spef $sdc] {
 # With both corners loaded, the fast model takes the slow clock-to-output, which hides hold misses at the top.
 set tag [dict get $corner_tags $corner]
 puts "timing model: corner $corner ($tag)"
-foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+foreach lib [dict get $layout_libs $corner] { read_liberty $lib }
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_db $database

@@ -23,3 +23,8 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-20,working tree,build/v_macro,groute,19.8,0.0,7.0,0,,8384.2,50,"memories on a clock branch of their own behind the root buffer, chains as placed: 6,892 hold buffers at global route, 1,074 of them at memory pins (1,898 in release 1.0); clk skew 63.7 ps at SS by the global route estimate (run scan_order)"
 2026-12-20,working tree,build/v_both,route,29.0,0.0,0.9,0,0,8167.4,50,"both changes, first form ordering each branch by its rows: 4,509 hold buffers at global route, 28.5 mm of chain links against 19.0 mm in release 1.0; hold left to the ECO stage (run scan_order)"
 2026-12-20,working tree,build/nfu,eco,24.4,0.0,11.4,0,0,8234.8,50,"both changes, nearest-flop order in each branch, clock tree stage to GDS: 5,329 hold buffers and 58,148 placed cells at the end (9,425 and 62,208 in release 1.0); signoff --only slack,clocks,electrical,placement PASS with setup +29.7 ps at SS and hold +12.3 ps at FF; make scan-sim and make clock-report PASS (run scan_order)"
+2026-12-20,working tree,build/nfu,eco,9.6,0.0,5.6,0,0,8309.1,50,"RVT timing libraries read from the floorplan on, every RVT cell barred: placement changed (59320 cells, 8.5% SLVT); withdrawn (run leakage_recovery)"
+2026-12-20,working tree,build/nfu,eco,22.8,0.0,10.2,0,0,8536.4,51,"RVT LEF and RVT fill in the lists, RVT libraries read only after the ECO: 8_eco.def, 8_eco.v and 8_eco.spef identical to 1.0 (run leakage_recovery)"
+2026-12-20,working tree,build/nfu,recover,10.1,0.0,10.1,,,8536.4,51,"leakage recovery with flops held LVT: 44087 swaps, flow leakage of the cells 1.034 to 0.529 mW; 61.8% RVT, 3.4% SLVT (run leakage_recovery)"
+2026-12-20,working tree,build/nfu,recover,10.0,0.0,10.3,,,8536.4,51,"leakage recovery with flops free: 50286 swaps, flow leakage of the cells 1.034 to 0.384 mW; 71.8% RVT, 3.4% SLVT, 6485 flops RVT; refilled (run leakage_recovery)"
+2026-12-20,working tree,build/nfu,signoff,12.5,0.0,10.0,,0,8536.4,50.8,"sign-off --only slack,clocks,electrical,placement,power and --only drc,lvs on the recovered layout: 7 passed; power 69.56 mW (1.0: 71.48), cells 16.65 mW, leakage of the cells 0.398 mW (1.0: 1.104) (run leakage_recovery)"

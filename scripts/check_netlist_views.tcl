@@ -35,7 +35,7 @@ foreach path [list $netlist $spef $sdc] {
 }
 
 # Link the routed netlist at SS
-foreach lib $slow_libs { read_liberty $lib }
+foreach lib $layout_slow_libs { read_liberty $lib }
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 puts "netlist check: reading $netlist"

@@ -79,7 +79,7 @@ if {$view eq "model"} {
 # Read the design of the view
 set lib_corner [dict get $corner_names_by_tag $corner]
 if {$view eq "flat"} {
-  foreach lib [dict get $corner_libs $lib_corner] { read_liberty $lib }
+  foreach lib [dict get $layout_libs $lib_corner] { read_liberty $lib }
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
   puts "model timing check: reading $netlist"

@@ -66,9 +66,9 @@ clock-report: $(or $(CLOCK_SPEF),$(CHECKS)/clock/nfu.spef)
 	done; \
 	exit $$status
 
-# Share of SLVT cells in the final netlist
+# Share of SLVT cells in the final netlist, and the width of the threshold layers along the rows of the layout
 vt-mix:
-	$(PYTHON) scripts/vt_mix.py $(FINAL_NETLIST)
+	$(PYTHON) scripts/vt_mix.py $(FINAL_NETLIST) --rows $(FINAL_DEF) --lef $(LAYOUT_LEFS)
 
 # Power of a sign-off run by part, clock gate and Vt flavour
 power-breakdown:

@@ -40,7 +40,7 @@ file mkdir $out_dir
 # Read the corner's views
 # The memories have one view, which every corner reads.
 puts "clock report: corner $corner"
-foreach lib $slow_libs {
+foreach lib $layout_slow_libs {
   set path [string map [list _SS_ _${corner}_] $lib]
   if {![file exists $path]} { stop "no view $path" }
   read_liberty $path

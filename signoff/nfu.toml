@@ -263,7 +263,7 @@ name = "slvt_netlist"
 build = "python3 tests/faults/swap_to_slvt.py build/nfu/final.v"
 command = "make vt-mix"
 says = "FAIL: SLVT"
-needs = ["build/nfu/final.v"]
+needs = ["build/nfu/final.v", "build/nfu/final.def"]
 
 # With -o, make takes the placed views as they are and runs no layout stage, whatever the file times in the copy.
 [[fault]]

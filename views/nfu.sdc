@@ -57,8 +57,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins u_csr.u_regs.csr_rdata
 # Port budgets against the mean clock arrival
 # Every delay below counts from the block's mean clock arrival at its registers, which is the mean of the
 # clock's pins in nfu_clock_latency.csv. Add that latency where you time from the clock port.
-# clk: 276.5 ps at SS, 159.4 ps at FF
-# csr_clk: 76.8 ps at SS, 45.1 ps at FF
+# clk: 286.0 ps at SS, 165.3 ps at FF
+# csr_clk: 106.3 ps at SS, 61.4 ps at FF
 set core {-clock clk}
 set register_port {-clock csr_clk}
 

@@ -5,13 +5,13 @@ import sys
 
 # Flops, latches, clock gates and physical cells keep their flavour
 KEEP = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|FILLER|TAPCELL|DECAP)")
-CELL = re.compile(r"^(\s*)(\w+)_ASAP7_75t_L(\s)", re.M)
+CELL = re.compile(r"^(\s*)(\w+)_ASAP7_75t_(?:L|R)(\s)", re.M)
 
 path = sys.argv[1]
 with open(path) as handle:
     text = handle.read()
 
-# Rename every other LVT cell to its SLVT twin
+# Rename every LVT and RVT logic cell to its SLVT twin
 swapped = []
 parts = []
 position = 0
@@ -23,8 +23,8 @@ for match in CELL.finditer(text):
     swapped.append(match.group(2))
 parts.append(text[position:])
 if not swapped:
-    sys.exit(f"swap to SLVT: no LVT logic cell in {path}")
+    sys.exit(f"swap to SLVT: no LVT or RVT logic cell in {path}")
 
 with open(path, "w") as handle:
     handle.write("".join(parts))
-print(f"swap to SLVT: {len(swapped)} LVT logic cells of {path} now SLVT")
+print(f"swap to SLVT: {len(swapped)} LVT and RVT logic cells of {path} now SLVT")
