@@ -8,12 +8,16 @@ Its ports and registers are specified in "Arnica-NFU interface", and its
 structure and margins in "Arnica-NFU specification". These notes tell you
 how to place, connect, time and power the block at the top level.
 
-These notes go with release 1.0 (runs record "Release 1.0"). Its layout is
-that of the fifth whole sign-off (runs record "Handshakes held in reset"),
-rebuilt bit for bit, and the release run gave the same timing slacks, drop
-and power. The clock latencies and the model comparison come from
-``make handoff`` on that layout, in the release run and before it. The outline and the pin order
-have been fixed since RTL freeze.
+These notes go with release 1.1 (runs record "Release 1.1"). Release 1.1
+is built from the frozen RTL of release 1.0, in the same outline and with the
+same pins, and spends less power in fewer cells. Synthesis gates the clocks of
+most registers that the RTL leaves free-running, the clock tree stage orders
+the scan chains by clock branch, and a recovery stage after the timing ECO
+moves cells with setup slack to RVT, a slower flavour that leaks less. The
+clock latencies, the model comparison and the views come from ``make
+handoff`` on the release 1.1 layout, and the timing slacks and the power
+from sign-off on the same layout. The outline and the pin order have been
+fixed since RTL freeze.
 
 Instantiating the block
 -----------------------
@@ -56,7 +60,7 @@ The first line of each kept view names the target that generated it.
      - Kept in ``views/``
      - Use
    * - GDS
-     - ``nfu.gds`` (103 MB)
+     - ``nfu.gds`` (99 MB)
      - no
      - Merge into the top-level layout
    * - LEF abstract
@@ -64,7 +68,7 @@ The first line of each kept view names the target that generated it.
      - yes
      - Outline, pins and obstructions for placement and routing
    * - Liberty, SS and FF
-     - ``nfu_ss.lib``, ``nfu_ff.lib`` (7.5 MB each)
+     - ``nfu_ss.lib``, ``nfu_ff.lib`` (7.4 MB each)
      - yes
      - Top-level timing at the slow and fast corners
    * - Routed netlist
@@ -72,7 +76,7 @@ The first line of each kept view names the target that generated it.
      - no
      - Top-level simulation, equivalence and flat timing
    * - SPEF
-     - ``nfu.spef`` (110 MB)
+     - ``nfu.spef`` (104 MB)
      - no
      - Parasitics of the routed block for flat timing
    * - Standalone SDC
@@ -86,9 +90,11 @@ The first line of each kept view names the target that generated it.
      - The latency of every flop and memory clock pin at SS and FF
 
 The GDS, the netlist and the SPEF are never committed, because they are
-large and are rebuilt exactly from a checkout. ``build/nfu/handoff/nfu.sha256``
-holds the checksum of each view as built, and the release record in
-``runs/`` lists the checksums of the release.
+large and are rebuilt exactly from a checkout. The netlist holds cells of
+the kit's LVT, SLVT and RVT libraries, so flat timing and simulation need all
+three. ``build/nfu/handoff/nfu.sha256`` holds the checksum of each view as
+built, and the release record in ``runs/`` lists the checksums of the
+release.
 
 The GDS holds the routed block with the kit's cell layouts, and the top cell
 ``nfu`` is its only top cell. The kit gives the nine memories
@@ -127,12 +133,22 @@ the top level as to every other cell (``set_timing_derate -early 0.95`` and
 ``-late 1.05``), and the clock-to-output arcs then agree with the block's
 own timing. No port path passes through a memory.
 
+The block has 423 clock gates, 37 of the RTL and 386 that synthesis adds.
+A gate's clock arrives one gate delay ahead of its flops' clock, so an input
+that reaches a gate's enable has less of the cycle than one that reaches a
+flop. The clock report of ``make handoff`` counts 22 gates on port paths,
+among them gates whose enable comes from ``axi_rid``, ``axi_rvalid``,
+``axi_arready``, ``sched_valid``, ``csr_req`` and ``csr_addr``. The models
+carry these enable checks in the setup and hold arcs of the inputs. At FF the
+setup of ``axi_rvalid`` is set by one of them
+(``u_mshr.g_slot[1].u_slot_gate``).
+
 The setup and hold arcs of the inputs hold for every output load up to the
 model's ``max_capacitance``, because they are written with every output at
 that load. The register port's read data flops read their own output nets,
 so at the 10 fF of the block's constraints the setup of ``csr_req``,
-``csr_write`` and ``csr_addr`` is up to 6.3 ps shorter at SS than the model
-gives.
+``csr_write`` and ``csr_addr`` is up to 1.9 ps shorter at SS than at the
+model's loads.
 
 ``make check-models`` times the flat netlist with the SPEF, and each model in
 an instance of the block, at SS and at FF, under the model's boundary: no
@@ -142,21 +158,21 @@ model's ``max_capacitance`` for the input checks. It compares the setup and
 hold time of every input and the early and late clock-to-output of every
 output, by interface, and a port passes when the two views agree within 2 ps
 or 2% of the flat figure, whichever is larger. On this layout every port
-passes, and the largest difference is 2.1 ps (the early clock-to-output of
-``axi_arid[3]`` at SS, against a tolerance of 6.8 ps).
+passes, and the largest difference is 2.0 ps (the early clock-to-output of
+``axi_arid[3]`` at SS, against a tolerance of 7.9 ps).
 
 The models carry a recovery and a removal arc on ``rst_n`` (against ``clk``)
 and on ``csr_rst_n`` (against ``csr_clk``), from the asynchronous clears of
 the two port-hold flops. The block's own constraints replace both arcs. A
 reset is released through two flops, so its removal is not checked, and its
 recovery is bounded by a maximum delay of one core period from the pin to the
-clears, of which the block uses 13.5 ps at SS. Give the reset nets at the top
-level the same two exceptions (``set_false_path -hold`` to the reset pins,
-and a maximum delay of 875 ps from the reset's source to each pin), in place
-of the models' arcs. The
-model check does not compare these arcs. The scan enable has no arc, because
-it is held at 0 in the functional mode, and the models have no shift mode.
-Time shift with the flat netlist and ``constraints/nfu_shift.sdc``.
+clears, of which the block uses 110.2 ps at SS. Give the reset nets at the
+top level the same two exceptions (``set_false_path -hold`` to the reset
+pins, and a maximum delay of 775 ps from the reset's source to each pin), in
+place of the models' arcs. The model check does not compare these arcs. The
+scan enable has no arc, because it is held at 0 in the functional mode, and
+the models have no shift mode. Time shift with the flat netlist and
+``constraints/nfu_shift.sdc``.
 
 Clocks
 ------
@@ -171,9 +187,9 @@ checks these bounds, and writes the latency table (``nfu_clock_latency.csv``,
 columns ``pin``, ``clock``, ``ss_latency_ps`` and ``ff_latency_ps``, after
 one comment line). Its latency is the midpoint of the early and the late
 arrival from the clock port, which takes the derates out, as the port budgets
-do. The arrivals with the derates run from 235.9 ps (early) to 307.6 ps
-(late) at SS and from 135.4 to 178.7 ps at FF, and the skew over every flop
-and memory is 35.7 ps at SS and 22.9 ps at FF. The table holds 9,044 pins:
+do. The arrivals with the derates run from 239.8 ps (early) to 318.0 ps
+(late) at SS and from 138.2 to 184.3 ps at FF, and the skew over every flop
+and memory is 42.3 ps at SS and 25.8 ps at FF. The table holds 9,044 pins:
 
 .. list-table:: Clock latency, midpoint (ps)
    :header-rows: 1
@@ -186,31 +202,37 @@ and memory is 35.7 ps at SS and 22.9 ps at FF. The table holds 9,044 pins:
      - FF, mean
    * - ``clk``, flops
      - 8,965
-     - 264.8 to 286.5
-     - 276.5
-     - 152.0 to 167.1
-     - 159.4
+     - 276.1 to 297.1
+     - 286.0
+     - 157.3 to 172.5
+     - 165.3
    * - ``clk``, memory clock pins
      - 9
-     - 250.8 to 267.0
-     - 259.3
-     - 144.2 to 159.4
-     - 151.3
+     - 254.8 to 259.6
+     - 257.2
+     - 146.7 to 151.8
+     - 149.2
    * - ``csr_clk``, flops
      - 70
-     - 76.4 to 77.3
-     - 76.8
-     - 44.6 to 45.6
-     - 45.1
+     - 102.3 to 108.3
+     - 106.3
+     - 58.0 to 63.4
+     - 61.4
+
+The memory clock pins are clocked ahead of the flops on purpose, to give the
+memories' inputs their hold time ("Arnica-NFU specification", section
+"Clocks").
 
 The port budgets count from the mean arrival at the block's flops of each
-clock, which is 276.5 ps at SS and 159.4 ps at FF for ``clk``, and 76.8 ps
-and 45.1 ps for ``csr_clk``. The standalone SDC gives its delays against the
-clock alone and these means in a comment, so add the mean where you time the
-block from its clock port. Balance your spine so that the registers on the
-other side of each interface see the same mean. The block holds its own port
-registers within 35 ps of the mean, and the worst is 11.7 ps from it at SS and
-7.7 ps at FF.
+clock, which is 286.0 ps at SS and 165.3 ps at FF for ``clk``, and 106.3 ps
+and 61.4 ps for ``csr_clk``. These means are taken over the flops of the
+latency table, and the clock report of ``make handoff`` and the comment in
+the standalone SDC give the same. The standalone SDC gives its delays against
+the clock alone, so add the mean where you time the block from its clock
+port. Balance your spine so that the registers on the other side of each
+interface see the same mean. The block holds its own port registers within
+35 ps of the mean, and the worst ``clk`` port register is 9.1 ps from it at
+SS and 7.1 ps at FF.
 
 ``csr_clk`` runs at 250 MHz and is asynchronous to ``clk``. Every path
 between the two clocks inside the block ends at a synchronizer or at data
@@ -227,8 +249,7 @@ the mean clock arrival to the pin for inputs, and from the pin to the
 capturing register, setup included, for outputs. Every minimum delay is 0.
 The slacks are the worst of the interface in the sign-off timing of the
 functional mode, with a ``BUFx4`` driver on every input and 10 fF on every
-output, read from the timing reports of the release run (the same as those
-of the fifth whole sign-off).
+output, read from sign-off's timing reports of runs record "Release 1.1".
 
 .. list-table::
    :header-rows: 1
@@ -243,67 +264,67 @@ of the fifth whole sign-off).
      - west
      - ``clk``
      - 400 ps
-     - 60.7 / 233.6
-     - 49.9 / 21.9
+     - 76.1 / 254.5
+     - 41.1 / 11.4
    * - ``sched_ready``
      - west
      - ``clk``
      - 400 ps
-     - 166.6 / 306.4
-     - 198.6 / 107.4
+     - 152.4 / 296.1
+     - 194.5 / 100.9
    * - ``box_*``
      - east
      - ``clk``
      - 320 ps
-     - 167.0 / 323.5
-     - 93.9 / 45.7
+     - 136.7 / 327.7
+     - 110.5 / 52.3
    * - ``tri_*``
      - east
      - ``clk``
      - 355 ps
-     - 172.2 / 318.3
-     - 101.3 / 51.7
+     - 112.2 / 290.4
+     - 112.6 / 53.8
    * - ``axi_*`` inputs
      - north
      - ``clk``
      - 480 ps
-     - 27.3 / 177.1
-     - 38.2 / 15.5
+     - 14.8 / 171.7
+     - 25.3 / 13.1
    * - ``axi_*`` outputs
      - north
      - ``clk``
      - 480 ps
-     - 128.6 / 237.6
-     - 100.3 / 48.2
+     - 117.5 / 228.6
+     - 119.8 / 53.9
    * - ``csr_*`` inputs
      - south
      - ``csr_clk``
      - 2.0 ns
-     - 1,534.4 / 1,730.8
-     - 33.4 / 10.5
+     - 1,211.8 / 1,610.6
+     - 44.9 / 16.8
    * - ``csr_ack``, ``csr_rdata``
      - south
      - ``csr_clk``
      - 2.0 ns
-     - 1,771.2 / 1,871.8
-     - 97.5 / 47.3
+     - 1,699.1 / 1,847.1
+     - 131.8 / 58.9
    * - ``scan_in`` in ``func``
      - south
      - ``clk``, ``csr_clk`` (chain 16)
      - 400 ps
-     - 273.5 / 360.1
-     - 35.4 / 16.5
+     - 237.8 / 355.4
+     - 39.1 / 13.0
    * - ``scan_out`` in ``func``
      - south
      - ``clk``, ``csr_clk`` (chain 16)
      - 400 ps
-     - 250.0 / 344.1
-     - 96.3 / 46.5
+     - 161.2 / 320.3
+     - 109.2 / 51.3
    * - ``rst_n``, ``csr_rst_n`` (recovery)
      - south
      - ``clk``, ``csr_clk``
      - 889 ps to the port holds
-     - 875.5 / 881.2
+     - 778.8 / 839.0
      - not checked
 
 Removal at the port-hold flops is not checked, because the resets are
@@ -348,12 +369,18 @@ closest pins stand 144 nm apart on M4 and 128 nm on M6 on the east edge. The
 block routes signals on M2 to M7, and its grid uses every layer from the M1
 rails to the M9 mesh, so the abstract obstructs the whole outline on M1 to
 M9. Route no top-level signal over the block, and run no top-level M8 or M9
-grid across it. The block's M2 and M3 reach within 36 nm of the outline, so
-leave a placement halo of at least 1 um around it. The 35 inputs that the
-block does not read (``sched_addr[5:0]``, ``axi_rlast``, ``axi_rresp[0]``,
-``csr_addr[1:0]`` and ``csr_wdata[31:7]``) have a pin with metal but no wire
-inside, so you may tie them or leave them open. The abstract carries no
-antenna data, because the kit has no antenna rules.
+grid across it. The block's M2 and M3 reach within 31 nm and 36 nm of the
+outline, so leave a placement halo of at least 1 um around it. The 35 inputs
+that the block does not read (``sched_addr[5:0]``, ``axi_rlast``,
+``axi_rresp[0]``, ``csr_addr[1:0]`` and ``csr_wdata[31:7]``) have a pin
+with metal but no wire inside, so you may tie them or leave them open. The
+abstract carries no antenna data, because the kit has no antenna rules.
+
+The block holds cells of three threshold flavours, LVT, SLVT and RVT, and
+the abstract also obstructs the whole outline on the implant layers of all
+three (``LVTN``, ``LVTP``, ``SLVTN``, ``SLVTP``, ``RVTN`` and ``RVTP``). In
+the GDS the LVT and SLVT cells draw their threshold layers, and the RVT
+cells draw none, as in the kit's own cell layouts.
 
 Supplies and bumps
 ------------------
@@ -394,13 +421,17 @@ gets, because M9 is thin and a bump feeds the mesh over its width.
 The static drop of the block is held within 2% of the supply on each rail
 (12.6 mV), with 4 mW added to each of the four data macros and 1 mW to each
 of the other five macros on top of their own models' power. The drops of the
-two levels add at each cell in the block. Sign-off's drop check reads 1.61%
-on ``VDD`` and 1.18% on ``VSS``, so the block leaves 0.39% and 0.82% of its
+two levels add at each cell in the block. Sign-off's drop check reads 1.59%
+on ``VDD`` and 1.17% on ``VSS``, so the block leaves 0.41% and 0.83% of its
 own 2% unused. Of sign-off's 5% for the supply, the top level has the other
-3% (18.9 mV), from the package down to the block's M9 pins. The block draws
-71.5 mW at SS on the sustained workload of the testbench (about 113 mA), with
-activity from a zero-delay simulation, so without glitch power, and with the
-memories' power from their models.
+3% (18.9 mV), from the package down to the block's M9 pins.
+
+Sign-off gives the block 68.1 mW at SS on the sustained workload of the
+testbench (about 108 mA). That figure counts the memories twice, because
+their Liberty models draw 31.9 mW and sign-off adds the 21 mW that the
+specification states for them. The standard cells draw 15.2 mW, and the
+cells and memory models together 47.1 mW (about 75 mA). The activity comes
+from a zero-delay simulation, so glitch power is left out.
 
 Resets
 ------
@@ -469,10 +500,13 @@ Scan
 
 In shift, run both clocks at 10 ns (100 MHz) and hold ``scan_en`` at 1. The
 four port-hold flops are the only flops off the chains, because the kit has
-no scan flop with an asynchronous clear. ``make cts`` writes the order of
-every chain in the final netlist to ``build/nfu/5_cts.chains``, and
-``make scan-sim`` shifts a pattern through each chain of the final netlist
-and reports its length and polarity.
+no scan flop with an asynchronous clear. ``scan_en`` opens every clock gate
+in shift. In capture a gated flop loads only where its functional enable is
+1, so pattern generation must model the gates ("Arnica-NFU interface",
+section "Scan"). ``make cts`` writes the order of every chain in the final
+netlist to ``build/nfu/5_cts.chains``, and ``make scan-sim`` shifts a
+pattern through each chain of the final netlist and reports its length and
+polarity.
 
 Register port
 -------------
@@ -497,10 +531,11 @@ child.
 Checks not run or only sampled
 ------------------------------
 
-* DRC: sign-off's deck judged 64 of 320 windows of the layout, the sample
-  that sign-off takes. The deck's markers in the rule classes that a stock
-  block of the kit also shows (153,654) are accepted, as for every ASAP7
-  block.
+* DRC: sign-off's deck judges 64 of 320 windows of the layout, the sample
+  that sign-off takes. The deck's markers in the 13 rules that a stock block
+  of the kit also breaks (151,888) are accepted, as for every ASAP7 block. The
+  deck does not check the minimum width of the threshold layers, which
+  ``make vt-mix`` checks along the rows of the layout.
 * Antennas: the kit has no antenna rules, and the abstract has no antenna
   data.
 * Memory timing: the memories have typical-only views, so every path through

@@ -32,8 +32,8 @@ synthesis (see `Sizing parameter`_).
    * - Setup slack at SS, 889 ps
      - at least 0
      -
-     - +27.3 ps
-     - Fifth whole sign-off
+     - +14.8 ps
+     - Release 1.1
    * - Node hit latency, request accepted to first child boxes taken
      - at most 9 cycles
      - 8 cycles
@@ -60,10 +60,12 @@ synthesis (see `Sizing parameter`_).
      - 64
      - ``test=review``, case ``r4_park_full``
 
-Every measured figure in the table comes from the fifth whole sign-off,
-kept as the runs record "Handshakes held in reset". The testbench figures
-are those of its testbench check, in which all eleven runs pass on the
-committed testbench, and the slack is that of its timing check.
+Every measured figure in the table comes from the whole sign-off of release
+1.1, kept as the runs record "Release 1.1". The testbench figures are those
+of its testbench check, in which all eleven runs pass on the committed
+testbench, and the slack is that of its timing check. The fifth whole
+sign-off (runs record "Handshakes held in reset") gave the same testbench
+figures.
 
 Units and pipeline
 ------------------
@@ -294,7 +296,10 @@ axis 2 (``addend_shift``) through its buffer tree to a lane register
 channel inputs into the fill buffer, which carry the largest input budget,
 comes later (22.8 ps). Sign-off's own timing also puts its worst setup
 path at SS on these inputs (``axi_rid[2]`` to
-``u_mshr.g_slot[0].line_q[14]``, 27.3 ps).
+``u_mshr.g_slot[0].line_q[14]``, 27.3 ps). In release 1.1 the leakage
+recovery leaves many paths near its 10 ps margin, and sign-off's worst setup
+path at SS is again on these inputs (``axi_rid[1]`` to
+``u_mshr.g_slot[0].line_q[12]``, 14.8 ps).
 
 Subnormal origins and results are kept. The reference model (``nfu_ref``)
 computes each bound from an exact integer sum rounded once, and the
@@ -391,51 +396,67 @@ memory clock pins 29 to 33 ps ahead of the mean flop arrival at SS and 14 to
 18 ps at FF, and 1,171 hold buffers were left at memory pins. Built without
 the memories, the flop tree also came out about 25 ps earlier.
 
-The tree of the release layout (runs record "Release 1.0", the same layout as
-the fifth whole sign-off's) was measured twice, by the project's clock report
-(``make clock-report``, on the parasitics of the hand-off, extracted with the
-kit's rules and the platform's cut resistance) and by sign-off's clocks
-check. Both pass every target.
+With the clock gates of synthesis the flop tree comes out later, while the
+memory branch stays short. At the clock tree stage of release 1.1 the bare
+tap led the mean flop arrival at SS by 61.9 ps, which would take the skew
+over flops and memories past its target. The stage therefore pads the branch
+at its root, one ``BUFx4`` at a time and at most six, until the memories lead
+the mean flop arrival at SS by no more than 32 ps. One pad brought the lead
+to 26.3 ps (``5_cts.rpt``).
 
-.. list-table:: Measured clock tree
+The tree of release 1.1 (runs record "Release 1.1") was measured by the
+project's clock report (``make clock-report``, here run by ``make handoff``
+on the parasitics of the hand-off, extracted with the kit's rules and the
+platform's cut resistance) and by sign-off's clocks check. Both pass every
+target.
+
+.. list-table:: Measured clock tree, release 1.1
    :header-rows: 1
 
    * - Quantity
      - Clock report, SS
      - Clock report, FF
      - Sign-off clocks check
-   * - ``clk`` latest arrival
-     - 307.6 ps
-     - 178.7 ps
-     - mean 277 ps at SS, 159 ps at FF
+   * - ``clk`` earliest and latest arrival
+     - 239.8 to 318.0 ps
+     - 138.2 to 184.3 ps
+     -
+   * - ``clk`` mean flop arrival
+     - 286.0 ps
+     - 165.3 ps
+     - 286.1 ps at SS, 165.3 ps at FF
+   * - Memory clock pins ahead of the mean flop arrival
+     - 26.4 to 31.2 ps
+     - 13.5 to 18.6 ps
+     -
    * - ``clk`` skew over flops and macros
-     - 35.7 ps
-     - 22.9 ps
-     - 21.6 ps
-   * - Worst of the 3,360 ``clk`` port registers from the mean
-     - -11.7 ps
-     - +7.7 ps
-     - 11.7 ps at SS, 7.7 ps at FF
+     - 42.3 ps
+     - 25.8 ps
+     - 20.9 ps
+   * - Worst of the 3,361 ``clk`` port registers from the mean
+     - -9.1 ps
+     - +7.1 ps
+     - 9.1 ps at SS, 7.1 ps at FF
    * - ``csr_clk`` latest arrival and skew
-     - 83.0 ps, 0.9 ps
-     - 48.8 ps, 1.0 ps
+     - 116.4 ps, 6.0 ps
+     - 67.9 ps, 5.3 ps
      -
    * - Clock slew at TT
      - not measured
      - not measured
-     - 30.2 ps
+     - 24.0 ps
 
 The clock report takes the midpoint of early and late arrival for skew and
-offsets, which removes the derates as the port budgets do, and the late
-arrival for the insertion delay.
+offsets, which removes the derates as the port budgets do, and the early
+and late arrivals for the insertion delay.
 
 Clock gates
 ~~~~~~~~~~~
 
 Every gate is an ``ICGx1`` of the kit, which holds its enable in a latch
-while the clock is high, so the gated clock does not glitch. The RTL
-instantiates 37 of them in ``nfu_icg`` for its wide registers. Synthesis
-gates the other register enables itself, on every set of at least two bits
+while the clock is high, so the gated clock does not glitch. The block has
+423 of them. The RTL instantiates 37 in ``nfu_icg`` for its wide registers.
+Synthesis adds the other 386, one on every set of at least two register bits
 that shares an enable, unless the registers already sit behind a gate of
 the RTL. No branch of the tree therefore passes two gates. The memories'
 clock pins are never gated.
@@ -478,7 +499,7 @@ together (``u_ctrl.drain`` and ``u_csr.u_regs.count_at_start``).
 
    * - Gates
      - Release 1.0
-     - Inferred gating
+     - Release 1.1
    * - Gates of the RTL
      - 37 over 7,268 flops
      - 37 over 7,268 flops
@@ -496,8 +517,9 @@ The largest inferred sets are the tag valid bits (256 gates of two bits),
 the park's wait slots (64 gates of six bits) and heads (16 of six), and the
 miss entries' states and ways. The flops that stay free-running have no
 enable, or form a set of one bit, or are the synchronizers and the four
-port-hold flops. The figures are those of the runs record "Clock gating
-inferred by synthesis".
+port-hold flops. The figures of release 1.1 are those of the runs record
+"Clock gating inferred by synthesis", and ``make power-breakdown`` counts
+the same gates and flops in the final netlist of runs record "Release 1.1".
 
 A gate's clock arrives one gate delay before its flops' clock, so an
 enable has that much less of the cycle than a data path to the same flops.
@@ -557,7 +579,10 @@ fifth whole sign-off (runs record "Handshakes held in reset") recovery at
 the port holds had +876 ps of slack at SS and +881 ps at FF, the worst path
 from a port hold through its AND gate to a pin had +129 ps (``axi_rready``
 at SS), and the path from the second port hold to the synchronizer had
-+53 ps of hold slack at FF.
++53 ps of hold slack at FF. In release 1.1 (runs record "Release 1.1") these
+were +779 ps, +839 ps, +117 ps and +30 ps. There the core reset's port
+buffer drives the clears through a delay cell (``HB1xp67``) that design
+repair placed as a slew buffer, and the recovery stage moved both to RVT.
 
 Data crosses between the domains by a four-phase request and acknowledge
 handshake. Only the request and the acknowledge pass two-flop synchronizers
@@ -666,9 +691,9 @@ are tested only by a reset applied in a capture cycle.
 The lengths come from the clock tree stage's report (``5_cts.rpt``) and the
 polarity from the scan shift simulation of the final netlist
 (``make scan-sim``), both in the run of the runs record "Scan chains and
-memory clocks by clock branch". The lengths and polarity are the same as in
-release 1.0. The synthesized netlist has 9,035 flops. The
-chains hold the 9,031 scan flops among them, with the seven synchronizers
+memory clocks by clock branch". The lengths and polarity are the same in
+releases 1.0 and 1.1. The synthesized netlist has 9,035 flops. The chains
+hold the 9,031 scan flops among them, with the seven synchronizers
 kept whole, and the four port-hold flops stay off the chains. A chain may
 hold at most 600 flops, so the 8,963 scan flops on ``clk`` leave room for
 637 more before a seventeenth ``clk`` chain, and a wider scan port, is
@@ -678,14 +703,14 @@ In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` held at 1.
 Every clock gate has its test enable (``SE``) on ``scan_en``, so that shift
 clocks every flop on a chain whatever the functional enables hold. The 37
 gates of ``nfu_icg`` take it from the RTL. Synthesis ties the test enable of
-its own gates low, so the layout's scan stage moves it to ``scan_en`` and
-fails if any gate is left without it. The shift paths are direct connections
-from one flop to the next and need hold buffers where neighbours in a chain
-sit on different branches of the tree. In the final netlist of the run above
-the chains carry 4 to 59 buffers each, and 469 hold buffers end at scan
-inputs, against 4 to 474 buffers a chain and 4,350 hold buffers in
-release 1.0. ``scan_en`` reaches every flop and clock gate and gets a buffer
-tree of its own.
+its own 386 gates low, so the layout's scan stage moves it to ``scan_en``
+and fails if any gate is left without it. The shift paths are direct
+connections from one flop to the next and need hold buffers where neighbours
+in a chain sit on different branches of the tree. In the final netlist of
+release 1.1 (runs record "Release 1.1") the chains carry 5 to 29 buffers
+each, and 225 hold buffers end at scan inputs, against 4 to 474 buffers a
+chain and 4,350 hold buffers in release 1.0. ``scan_en`` reaches every flop
+and clock gate and gets a buffer tree of its own.
 
 Port timing budgets
 -------------------
@@ -762,9 +787,115 @@ stage. With an input delay of 0 at FF, each input path needs at least the
 flop's hold time plus 8 ps plus its register's lateness against the mean
 arrival, which hold buffers near the port registers provide.
 
-The fifth whole sign-off (runs record "Handshakes held in reset") met
-setup with +27.3 ps at SS and hold with +9.8 ps at FF in the functional
-mode, with every path through a macro an estimate.
+Release 1.1 (runs record "Release 1.1") meets setup with +14.8 ps at SS and
+hold with +7.1 ps at FF in the functional mode, with every path through a
+macro an estimate.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at SS and FF three times: after the clock tree on the
+placement estimate, at global routing on the global routes, and in the
+timing ECO on the extracted wires. Each repair pads only the endpoints that
+are under its margin, and only on paths that keep at least 80 ps of setup
+slack at SS. Where the late path to an endpoint is short of that, the cell
+goes on the short branch instead of at the endpoint. The repairs use the LVT
+delay cells ``HB1xp67`` to ``HB4xp67`` (17 to 40 ps at FF, with a light
+load) as well as buffers. These margins come on top of the 8 ps hold
+uncertainty and the 5% derate of the constraints.
+
+.. list-table:: Hold repair margins
+   :header-rows: 1
+
+   * - Repair
+     - Wires
+     - Hold margin
+     - Reason
+   * - After the clock tree
+     - placement estimate
+     - 0 ps
+     - The repair at global routing follows on better wires
+   * - Global routing
+     - global routes
+     - 7 ps
+     - 99th percentile of the estimate's error, 6.7 ps
+   * - Timing ECO
+     - extracted
+     - 7 ps, and a round runs under 7 ps
+     - Largest difference from sign-off's extraction, 6.4 ps
+   * - Setup slack kept on a padded path
+     - as the repair
+     - 80 ps at SS
+     - Clear of the 100 worst setup paths (at most 41.6 ps) by more than the
+       estimate's setup error (at most 15.7 ps)
+
+The errors were measured on the release 1.0 layout (runs record "Release
+1.0") with ``scripts/slack_estimate_error.tcl``. For each hold endpoint it
+takes the hold slack at FF on the database after global routing, once with
+each estimate and once with the extraction of the same netlist after
+detailed routing. The error is the estimated slack minus the extracted one,
+so a positive error is an estimate that was too hopeful. The last row
+compares the flow's extraction of the final netlist with sign-off's own
+parasitics at FF from the release run. Only endpoints that either side puts
+under 30 ps are counted, since the repairs work there.
+
+.. list-table:: Error of the hold slack at FF, release 1.0 (ps)
+   :header-rows: 1
+
+   * - Estimate, against
+     - Endpoints
+     - Median
+     - 90%
+     - 99%
+     - 99.9%
+     - Largest
+     - Least
+   * - Placement, against extraction
+     - 10,623
+     - -0.3
+     - 1.4
+     - 11.9
+     - 17.5
+     - 40.0
+     - -48.4
+   * - Global routes, against extraction
+     - 10,927
+     - -0.3
+     - 1.6
+     - 6.7
+     - 9.3
+     - 12.4
+     - -30.1
+   * - Flow's extraction, against sign-off's
+     - 10,425
+     - 0.5
+     - 1.3
+     - 3.4
+     - 4.4
+     - 5.1
+     - -3.5
+
+The margin at global routing covers the 99th percentile, so about one in a
+hundred of the endpoints that it repairs misses hold after routing. The ECO
+repairs those, with the others under its target, on the extracted wires. A
+higher quantile would pad thousands of endpoints for the few that the ECO
+repairs in any case. After the clock tree only misses are repaired, because
+a cell added for the placement estimate's pessimism stays, and that estimate
+is about twice as wide as the global routes'. Sign-off fails on a single
+endpoint, so the ECO's target and margin cover the largest difference from
+sign-off's extraction rather than a quantile. That was 5.1 ps on the release
+layout and 6.4 ps on the first layout with these margins (runs record "Hold
+repair with delay cells"), so both are 7 ps. On the layout of that record,
+3 endpoints missed hold after routing and 143 were under 6 ps, and the ECO
+rerouted 450 nets.
+
+A hold cell costs up to 75 ps at SS (``HB4xp67``). In release 1.0 the 100
+worst setup paths at SS had 22.8 to 41.6 ps of slack, and the global-route
+estimate of setup slack at SS was up to 15.7 ps too hopeful at the
+endpoints under 100 ps. With 80 ps kept on every padded path, no hold cell
+lies on the 100 worst setup paths. On the trial layouts of the runs record
+"Hold repair with delay cells", keeping 40 or 80 ps cost the same number of
+cells.
 
 Floorplan
 ---------
@@ -817,7 +948,11 @@ On the fixed outline, the floorplan report of the fifth whole sign-off
 cell area, which is 6,708.6 um² synthesized plus 658.4 um² for the swap of
 9,031 flops, and 46.29% starting utilization. After placement, the clock
 tree, repair and routing, its layout holds 62,208 cells of 8,536.4 um²,
-which sign-off's placement check gives as 50.8% utilization.
+which sign-off's placement check gives as 50.8% utilization. In release 1.1
+(runs record "Release 1.1") the floorplan report gives 7,255.1 um² of
+scan-inserted cell area, 6,596.7 um² synthesized plus the same 658.4 um²,
+and 45.91% starting utilization, and the layout holds 52,787 cells of
+7,836.2 um², 48.4% utilization by sign-off's measure.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -1042,10 +1177,14 @@ in all through a small area, set the worst drop.
      - 1.18%
      - Sign-off's drop check in the fifth whole sign-off, runs record
        "Handshakes held in reset"
+   * - Same grid, final layout of release 1.1
+     - 1.59%
+     - 1.17%
+     - Sign-off's drop check, runs record "Release 1.1"
 
-The straps take 29% of the M5 tracks, 31% of M6 and 25% of M7. The layout
-of the fifth whole sign-off routed with this grid without violation, and
-its worst drop on each rail lies at a tag macro.
+The straps take 29% of the M5 tracks, 31% of M6 and 25% of M7. The layouts
+of the fifth whole sign-off and of release 1.1 routed with this grid without
+violation, and in both the worst drop on each rail lies at a tag macro.
 
 In a hierarchy the drops of the levels add at each cell, and the limit is
 shared out between them. Sign-off allows 5% of the supply at a level. This
@@ -1062,26 +1201,52 @@ activity that sign-off simulates on the final netlist. Sign-off's figure
 (``power_mw``) adds two parts: the power of every cell and of the memories'
 Liberty models, and the 21 mW that this specification states for the
 memories (``power.macro_mw``). The memory models already draw their own power
-(31.9 mW in release 1.0), so the memories are counted twice in that figure.
+(31.9 mW in both releases), so the memories are counted twice in that figure.
 It is kept as the tool gives it, and the documents give the standard cells'
 own power beside it.
 
-.. list-table:: Power of release 1.0 at SS on the sustained workload
+.. list-table:: Power at SS on the sustained workload (mW)
    :header-rows: 1
 
    * - Part
-     - Power
+     - Release 1.0
+     - Release 1.1
    * - Standard cells
-     - 18.6 mW
+     - 18.56
+     - 15.20
+   * - of them flops
+     - 6.93
+     - 5.23
+   * - of them clock-tree buffers
+     - 2.43
+     - 2.76
+   * - of them clock gates
+     - 0.03
+     - 0.21
+   * - of them hold buffers
+     - 1.42
+     - 0.15
+   * - of them other logic
+     - 7.75
+     - 6.84
+   * - of them leakage
+     - 1.10
+     - 0.50
    * - Memory models
-     - 31.9 mW
+     - 31.92
+     - 31.93
    * - Memories as stated here
-     - 21.0 mW
-   * - Sign-off ``power_mw`` (all three)
-     - 71.5 mW
+     - 21.00
+     - 21.00
+   * - Sign-off ``power_mw`` (standard cells, memory models and memories as
+       stated)
+     - 71.48
+     - 68.12
 
-The breakdown by part, by kind and by clock gate is in runs record "Power of
-release 1.0" (``make power-breakdown`` on the release run's power check).
+The figures of release 1.0 come from its release run (runs record "Release
+1.0"), sorted by part in runs record "Power of release 1.0". Those of release
+1.1 come from sign-off's power check of runs record "Release 1.1", sorted by
+``make power-breakdown`` in the same way.
 
 Cells and layers
 ----------------
@@ -1112,10 +1277,10 @@ later change of the layout belongs in a stage before it.
 
 Flops move too, where the paths that they launch and capture have the slack.
 Clock gates and clock-tree buffers stay LVT, because their RVT twins would
-take the insertion delay, up to 308 ps at SS, close to its 350 ps limit. The
-four port-hold flops of the resets stay LVT as well. The twins of each cell
-have the same size, pins and metal, and differ only in the threshold
-implant, so a swap needs no new routing.
+take the insertion delay, up to 318 ps at SS in release 1.1, close to its
+350 ps limit. The four port-hold flops of the resets stay LVT as well. The
+twins of each cell have the same size, pins and metal, and differ only in
+the threshold implant, so a swap needs no new routing.
 
 Every gap in the rows is filled with filler and decap cells (FILLER,
 FILLERxp5 and DECAPx1 to DECAPx10) of the flavour of the cell beside it, so
@@ -1126,7 +1291,11 @@ two sites, which the KLayout deck does not check, so ``make vt-mix`` checks
 every run of one flavour along each row. RVT cells draw no threshold layer.
 
 In the layout of the runs record "Leakage recovery with RVT", 15,482 of the
-62,208 cells (24.9%) are LVT, 2,091 (3.4%) SLVT and 44,635 (71.8%) RVT.
+62,208 cells (24.9%) are LVT, 2,091 (3.4%) SLVT and 44,635 (71.8%) RVT. In
+the final netlist of release 1.1 (runs record "Release 1.1", ``make
+vt-mix``), 28,175 of the 52,787 cells (53.4%) are LVT, 1,998 (3.8%) SLVT and
+22,614 (42.8%) RVT. Before the recovery, after the ECO, 9,909 (18.8%) were
+SLVT and the rest LVT.
 
 Signals route on M2 to M7, and clocks on M4 to M7. M1 is left to the cells,
 and M8 and M9 carry power only.
@@ -1199,45 +1368,74 @@ taps and memories. CPC = 4 is chosen. It is 1,497 cells over 50,000, against
 3,960 under at CPC = 3. The synthesis count leaves out the buffers that
 placement, the clock tree and repair add. The table below shows how the
 count grows in the layout of the fifth whole sign-off (runs record
-"Handshakes held in reset"), by ``make cell-kinds`` on the placed design
+"Handshakes held in reset", release 1.0) and in that of release 1.1 (runs
+record "Release 1.1"), by ``make cell-kinds`` on the placed design
 (``4_place.def``) and on the final layout (``final.def``).
 
-.. list-table:: Cells by kind, fifth whole sign-off
+.. list-table:: Cells by kind
    :header-rows: 1
 
    * - Kind
-     - Placed, before the clock tree
-     - Final layout
+     - 1.0, placed
+     - 1.0, final
+     - 1.1, placed
+     - 1.1, final
    * - Logic of the synthesized netlist
      - 48,271
      - 48,010
+     - 46,152
+     - 45,903
    * - Of them scan flops
      - 9,031
      - 9,031
+     - 9,031
+     - 9,031
+   * - Clock gates
+     - counted as logic (37)
+     - counted as logic (37)
+     - 423
+     - 423
    * - Clock tree buffers
      - 0
      - 521
+     - 0
+     - 759
    * - Hold buffers
      - 19
      - 9,425
+     - 14
+     - 1,575
    * - Timing and design repair buffers
      - 2,852
      - 2,731
+     - 3,003
+     - 2,927
    * - Logic rebuilt by timing repair
      - 582
      - 775
+     - 204
+     - 453
    * - Port buffers
+     - 642
+     - 642
      - 642
      - 642
    * - Tie cells
      - 104
      - 104
+     - 105
+     - 105
    * - Total
      - 52,470
      - 62,208
+     - 50,543
+     - 52,787
 
 The counts leave out the nine macros and the 4,828 taps and end caps, and
-in the final layout the 30,123 fillers and 52,629 decaps.
+in the final layouts the fillers and decaps (30,123 and 52,629 in 1.0,
+28,998 and 55,592 in 1.1). Of the 1,575 hold buffers of release 1.1, 225 end
+at scan inputs, 664 at flop data inputs, 367 at memory pins and 319 at other
+pins.
 
 CPC = 5 and 6 were not synthesized. The cell count grows by about 5,000 for
 each step of CPC from 2 to 4, so both would lie further from 50,000 than

@@ -4,7 +4,7 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-20,working tree,build/nfu,signoff,46.6,0.0,6.9,0,0,8266.7,49.8,first whole sign-off: FAIL on IR drop (5.62% VDD and 5.49% VSS at the tag memories) and 65 unbuffered ports; structure and crossings listing (run first_signoff)
 2026-12-20,working tree,build/pd,route,30.5,0.0,8.1,0,0,8408.4,50,625 port buffers before placement; sign-off electrical left scan_out[12] and scan_out[13] bare (run first_signoff)
 2026-12-20,working tree,build/pd,route,34.3,0.0,0.5,0,0,8303.9,50,grid densified from M5 to M9; routed clean in 38 s; scan outputs buffered at stitching (run power_grid)
-2026-12-20,working tree,build/pd,eco,34.3,0.0,10.2,0,0,8396.9,50,one ECO round on extracted wires for hold under 5 ps at FF: 1161 hold buffers and 271 resized cells, 2705 nets rerouted clean (run power_grid)
+2026-12-20,working tree,build/pd,eco,34.3,0.0,10.2,0,0,8396.9,50,"one ECO round on extracted wires for hold under 5 ps at FF: 1161 hold buffers and 271 resized cells, 2705 nets rerouted clean (run power_grid)"
 2026-12-20,working tree,build/nfu,signoff,41.1,0.0,10.3,0,0,8396.9,50.3,second whole sign-off with --record: SIGNOFF PASS (28 passed) and the project's checks PASS; IR 1.61% VDD and 1.19% VSS (run signoff_pass)
 2026-12-20,0a44113,build/nfu,eco,25.0,0.0,10.4,0,0,8392.7,50,held line after RTL freeze (design review R11 and R13); 3 slew violations left at SS (run held_line)
 2026-12-20,d83a2b4,clean clone,signoff,32.5,0.0,10.0,0,0,8392.7,50.3,whole make signoff: FAIL on slew at SS (3 pins on one net; 0.344 ns against 0.32); other 27 checks and make checks PASS (run held_line)
@@ -28,3 +28,16 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-20,working tree,build/nfu,recover,10.1,0.0,10.1,,,8536.4,51,"leakage recovery with flops held LVT: 44087 swaps, flow leakage of the cells 1.034 to 0.529 mW; 61.8% RVT, 3.4% SLVT (run leakage_recovery)"
 2026-12-20,working tree,build/nfu,recover,10.0,0.0,10.3,,,8536.4,51,"leakage recovery with flops free: 50286 swaps, flow leakage of the cells 1.034 to 0.384 mW; 71.8% RVT, 3.4% SLVT, 6485 flops RVT; refilled (run leakage_recovery)"
 2026-12-20,working tree,build/nfu,signoff,12.5,0.0,10.0,,0,8536.4,50.8,"sign-off --only slack,clocks,electrical,placement,power and --only drc,lvs on the recovered layout: 7 passed; power 69.56 mW (1.0: 71.48), cells 16.65 mW, leakage of the cells 0.398 mW (1.0: 1.104) (run leakage_recovery)"
+2026-12-20,working tree,build/exp/e0,groute,22.1,0.0,10.0,,,8448.0,50,"hold trial from the release placement with the release settings: 8344 hold buffers at global routing, the release's figures again (run hold_repair)"
+2026-12-20,working tree,build/exp/e1,groute,24.7,0.0,10.0,,,8212.5,50,"hold trial: LVT delay cells HB1xp67 to HB4xp67 freed: 6544 hold cells, 54 of them on 51 of the 100 worst setup paths (run hold_repair)"
+2026-12-20,working tree,build/exp/e2,groute,25.3,0.0,6.9,,,8144.3,49,"hold trial: delay cells, hold margins 0 ps after the tree and 7 ps at global routing: 5060 hold cells (run hold_repair)"
+2026-12-20,working tree,build/exp/e3,groute,11.0,0.0,7.0,,,8057.7,49,"hold trial: as e2, only ends under the margin padded: 3501 hold cells, 3 on the 100 worst setup paths (run hold_repair)"
+2026-12-20,working tree,build/exp/e4,groute,25.3,0.0,7.0,,,8057.9,49,"hold trial: as e3, 40 ps of setup kept on padded paths: 3505 hold cells, none on the 100 worst setup paths (run hold_repair)"
+2026-12-20,working tree,build/exp/e5,groute,23.2,0.0,6.3,,,8079.4,49,"hold trial: as e4 with a 7 ps hold margin after the tree too: 4076 hold cells (run hold_repair)"
+2026-12-20,working tree,build/exp/e6,groute,25.3,0.0,7.0,,,8058.1,49,"hold trial: as e4 with 80 ps of setup kept: 3507 hold cells (run hold_repair)"
+2026-12-20,working tree,build/exp/e4,eco,31.2,0.0,6.1,0,0,8071.9,49,"hold trial e4 through routing and an ECO at 6 ps: 3745 hold cells, 56845 placed cells (run hold_repair)"
+2026-12-20,working tree,build/exp/e6,eco,32.0,0.0,6.1,0,0,8070.6,49,"hold trial e6 through routing and an ECO at 6 ps: 3721 hold cells, 56821 placed cells (run hold_repair)"
+2026-12-20,working tree,build/h2,eco,23.3,0.0,6.1,0,0,8024.4,49,"whole flow with the delay cells reserved for hold repair by a trial hook: 56127 placed cells, 19.7% SLVT; not kept (run hold_repair)"
+2026-12-20,working tree,build/nfu_h1,signoff,27.4,0.0,4.6,0,0,8044.5,49.1,"first whole flow with the delay cells and the measured margins, ECO at 6 ps: sign-off slack, clocks, electrical and placement PASS; 3368 hold buffers, 57015 placed cells, 70.2 mW; flow's extraction up to 6.4 ps above sign-off's (run hold_repair)"
+2026-12-20,working tree,build/nfu,signoff,27.4,0.0,5.7,0,0,8048.6,49.1,"whole flow with the ECO at 7 ps: sign-off slack, clocks, electrical, placement, power and ir PASS; 3438 hold buffers, 57085 placed cells, none on the 100 worst setup paths, 70.2 mW (run hold_repair)"
+2026-12-20,fe36d7c (working tree),build/nfu,signoff,14.8,0.0,7.1,0,0,7836.2,48.4,"release 1.1 layout (clock gates of synthesis, chains by clock branch, memory branch padded to a 32 ps lead, hold repair with delay cells, leakage recovery with RVT): whole make signoff with --record: SIGNOFF PASS (30 passed, 12 goals and 13 faults judged), power 68.12 mW, 52,787 placed cells, 1,575 hold buffers; make checks PASS (run release_1_1)"

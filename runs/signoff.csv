@@ -5,17 +5,18 @@ nfu,bench_hit_under_miss_latency,8
 nfu,bench_hit_under_miss_outstanding,16
 nfu,bench_node_cycles,2
 nfu,bench_tri_per_cycle,4
-nfu,cell_area_um2,8536.43
+nfu,cell_area_um2,7836.2
 nfu,core_area_um2,29315.5
 nfu,die_area_um2,30148.4
 nfu,excepted_endpoints,212
 nfu,exceptions,10
-nfu,hold_slack_ns,0.009835
+nfu,hold_slack_ns,0.007077
 nfu,max_delays_ns,0.889
 nfu,node_cycles_over_target,0
 nfu,period_ns,0.889
-nfu,power_mw,71.4758
-nfu,setup_slack_ns,0.027274
-nfu,synth_cells,49345
-nfu,timed_endpoints,41978
-nfu,wire_length_um,503977
+nfu,power_mw,68.121
+nfu,setup_slack_ns,0.014846
+nfu,standard_cell_power_mw,15.1958
+nfu,synth_cells,47110
+nfu,timed_endpoints,42750
+nfu,wire_length_um,498900

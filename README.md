@@ -7,15 +7,19 @@ dequantized binary32 child boxes for the box tester or gathered triangles for
 the triangle tester. It is one flat ASAP7 hard macro with nine SRAM macros,
 closed at 1.125 GHz (889 ps) at SS, 0.63 V and 100 C with 5% OCV.
 
-Release 1.0 is commit 81aa92c, tagged `v1.0`: the RTL, its testbench, the
-constraints, the layout flow, the sign-off configuration, and the hand-off
-views in `views/`. A whole `make signoff SIGNOFF_FLAGS=--release` on a clean
-clone of that commit ended in `SIGNOFF PASS nfu: 31 passed` with nothing
-pending, the committed views equal to the rebuilt ones and the project's
-faults judged, and `make checks` and `make handoff` passed after it
-(`runs/release_1_0.rst`, which also holds the checksums of every view). The
-layout is that of the fifth whole sign-off, rebuilt bit for bit, and its
-figures are the same.
+Release 1.1, tagged `v1.1`, is the first recovery pass of the block: less
+power and fewer cells in the same outline, at every limit of release 1.0,
+from the frozen RTL and testbench. Synthesis adds clock gates of two bits and
+more, the clock tree stage gives the memories a branch of their own and
+orders the scan chains by clock branch, hold repair uses the kit's delay
+cells and keeps setup slack in hand, and a stage after the ECO moves cells
+with slack to RVT. A whole `make signoff SIGNOFF_FLAGS=--record` of the
+working tree ended in `SIGNOFF PASS nfu: 30 passed` with the three recovery
+goals met, and `make checks` passed after it (`runs/release_1_1.rst`).
+
+Release 1.0 is commit 81aa92c, tagged `v1.0`, signed off with
+`SIGNOFF PASS nfu: 31 passed` on a clean clone (`runs/release_1_0.rst`). Its
+figures stand beside those of release 1.1 below.
 
 <img src="doc/layout.png" alt="Final layout with the wiring hidden: data memories along the north edge, the tag memories west of centre, the park memory south-west, cells coloured by unit" width="300">
 
@@ -30,59 +34,71 @@ a unit in its name is that of the register or memory it feeds.
 
 ## Targets and results
 
-Every figure below comes from the release run, recorded in
-`runs/release_1_0.rst` and `runs/signoff.csv`. The bench figures come from
-its `signoff` testbench check, and the clock insertion delay and skew from
-the clock report of `make checks` after it.
+The release 1.1 figures come from the whole sign-off with `--record`
+(`runs/signoff.csv`, `runs/release_1_1.rst`), its `make checks` and
+`make cell-kinds`, and the release 1.0 figures from the 1.0 release run. The
+bench figures come from the sign-off testbench check, and the clock
+insertion delay and skew from the clock report of `make checks`.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock, setup at SS | 889 ps | +27.3 ps slack (func), +689.6 ps (shift) |
-| Hold at SS, TT and FF, both modes | 0 ps or more | +28.8, +16.7, +9.8 ps |
-| Register-port clock | 4.0 ns | met (sign-off slack, every mode and corner) |
-| Clock insertion delay, every flop and memory pin | at most 350 ps | 235.9 to 307.6 ps at SS, 135.4 to 178.7 ps at FF |
-| Clock skew | within 80 ps | 35.7 ps at SS, 22.9 ps at FF |
-| Port registers from the mean clock arrival | within 35 ps | 11.7 ps at SS, 7.7 ps at FF |
-| Clock slew at the registers, TT | under 60 ps | 30.2 ps |
-| Port budgets (scheduler 400, box 320, triangle 355, AXI 480 ps, register port 2.0 ns) | as specified | met (sign-off sdc and slack) |
-| Handshakes in reset | low while the logic behind them is in reset | low from the fall of each reset until the domain has left it, for a pulse of any length (bench check in every run) |
-| Node hit latency | at most 9 cycles | 8 |
-| Hit latency with 16 reads outstanding | at most 9 cycles | 8, with 16 outstanding |
-| Node rate on hits | one every 2 cycles | one every 2 cycles |
-| Triangles a cycle on hits | at least 4 | 4.0 |
-| Children dequantized a cycle | 2 to 6 | 4 |
-| Full scan and clock gating | every flop on a chain | 9,031 scan flops on 17 chains; the 4 reset port-hold flops off them (no scan flop in the kit has an asynchronous clear) |
-| SLVT share of cells | at most 32% | 12.4% |
-| Outline | 1.3 tall as wide, 46% starting utilization, die 30,100 to 30,200 um² | 150.174 x 195.210 um core (1.300), die 30,148 um², 46.02% at RTL freeze, 46.29% now |
-| Layers | signal M1 to M7, power M8 and M9 | met (sign-off routing) |
-| Static IR drop | within 2% per rail | 1.61% VDD, 1.18% VSS |
-| Power at SS on the sustained workload | no limit | 71.5 mW by sign-off: 18.6 mW in the standard cells, 31.9 mW in the memory models and the 21 mW that the specification states for the memories, so the memories count twice (`runs/power_1_0.rst`) |
-| DRC, LVS | clean | clean |
-| Size | about 50,000 placed cells | 52,470 placed before the clock tree, 62,208 at the end (table below) |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, clock latencies | built and read back; the models within 2.1 ps of flat timing at every port |
+| Target | Limit | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Core clock, setup at SS | 889 ps | +14.8 ps slack (func), +557.8 ps (shift) | +27.3 ps (func), +689.6 ps (shift) |
+| Hold at SS, TT and FF, both modes | 0 ps or more | +24.4, +13.5, +7.1 ps | +28.8, +16.7, +9.8 ps |
+| Register-port clock | 4.0 ns | met (sign-off slack, every mode and corner) | met |
+| Clock insertion delay, every flop and memory pin | at most 350 ps | 239.8 to 318.0 ps at SS, 138.2 to 184.3 ps at FF | 235.9 to 307.6 ps at SS, 135.4 to 178.7 ps at FF |
+| Clock skew | within 80 ps | 42.3 ps at SS, 25.8 ps at FF | 35.7 ps at SS, 22.9 ps at FF |
+| Port registers from the mean clock arrival | within 35 ps | 9.1 ps at SS, 7.1 ps at FF | 11.7 ps at SS, 7.7 ps at FF |
+| Clock slew at the registers, TT | under 60 ps | 24.0 ps | 30.2 ps |
+| Port budgets (scheduler 400, box 320, triangle 355, AXI 480 ps, register port 2.0 ns) | as specified | met (sign-off sdc and slack) | met |
+| Handshakes in reset | low while the logic behind them is in reset | low from the fall of each reset until the domain has left it (bench check in every run) | same |
+| Node hit latency | at most 9 cycles | 8 | 8 |
+| Hit latency with 16 reads outstanding | at most 9 cycles | 8, with 16 outstanding | 8 |
+| Node rate on hits | one every 2 cycles | one every 2 cycles | same |
+| Triangles a cycle on hits | at least 4 | 4.0 | 4.0 |
+| Children dequantized a cycle | 2 to 6 | 4 | 4 |
+| Full scan and clock gating | every flop on a chain | 9,031 scan flops on 17 chains; the 4 reset port-hold flops off them; 423 clock gates, every test enable on `scan_en` | 9,031 scan flops; 37 clock gates |
+| SLVT share of cells | at most 32% | 3.8% (LVT 53.4%, RVT 42.8%) | 12.4% (LVT 87.6%) |
+| Outline | 1.3 tall as wide, 46% starting utilization, die 30,100 to 30,200 um² | 150.174 x 195.210 um core (1.300), die 30,148 um², 45.91% starting, 48.37% at the end | same outline, 46.02% starting, 50.76% at the end |
+| Layers | signal M1 to M7, power M8 and M9 | met (sign-off routing) | met |
+| Static IR drop | within 2% per rail | 1.59% VDD, 1.17% VSS | 1.61% VDD, 1.18% VSS |
+| DRC, LVS | clean | clean | clean |
+| Size | about 50,000 placed cells | 50,543 placed before the clock tree, 52,787 at the end | 52,470 and 62,208 |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, clock latencies | built and read back; the models within 2.0 ps of flat timing at every port | within 2.1 ps |
 
-| Placed cells by kind (`make cell-kinds`) | before the tree | at the end |
-|---|---|---|
-| logic, of them 9,031 scan flops | 48,271 | 48,010 |
-| logic rebuilt by timing repair | 582 | 775 |
-| timing and design repair buffers | 2,852 | 2,731 |
-| hold buffers | 19 | 9,425 |
-| clock tree | 0 | 521 |
-| port buffers | 642 | 642 |
-| tie cells | 104 | 104 |
-| total, without macros, taps, fill and decaps | 52,470 | 62,208 |
+The recovery goals of release 1.1 are in the sign-off configuration as
+goals, beside the limits. Sign-off's `power_mw` adds the power of the cells,
+that of the memories' Liberty models and the 21 mW that the specification
+states for the memories, so the memories count twice in it. The standard
+cells' own power is `power_mw` less sign-off's macro power
+(`runs/power_1_0.rst`).
 
-The hold buffers are most of the growth. Counted by the pins that each
-buffer's chain ends on (a buffer that feeds several kinds counts under each),
-4,350 lead to scan inputs, where a chain links neighbouring flops, 2,295 to
-flop data inputs, 1,899 to memory pins and 1,051 to other pins. The 4,828
-taps and end caps, the 9 macros and, at the end, 30,123 fillers and 52,629
-decaps are not counted.
+| Goal of release 1.1, at SS on the sustained workload | Goal | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| `power_mw` (sign-off) | at most 68.5 mW | 68.12 mW | 71.48 mW |
+| of it in the standard cells | at most 15.6 mW | 15.20 mW | 18.56 mW |
+| of it in the memory models, and as the specification states | | 31.93 and 21 mW | 31.92 and 21 mW |
+| Hold buffers at the end (`make cell-kinds`) | at most 4,700 | 1,575 | 9,425 |
+| Placed cells at the end, without macros, taps, fill and decaps | at most 57,500 | 52,787 | 62,208 |
 
-The sign-off command took 44 minutes on 8 threads, and the whole flow from
-the RTL to GDS and the views about 6 minutes. `make ci` passed on a clean
-clone of 81aa92c with an empty HOME (13 minutes 7 seconds, beside the
-release run).
+| Placed cells by kind (`make cell-kinds`) | 1.1 before the tree | 1.1 at the end | 1.0 at the end |
+|---|---|---|---|
+| logic, of them 9,031 scan flops | 46,152 | 45,903 | 48,010 (with the 37 clock gates) |
+| clock gates | 423 | 423 | 37 |
+| logic rebuilt by timing repair | 204 | 453 | 775 |
+| timing and design repair buffers | 3,003 | 2,927 | 2,731 |
+| hold buffers | 14 | 1,575 | 9,425 |
+| clock tree | 0 | 759 | 521 |
+| port buffers | 642 | 642 | 642 |
+| tie cells | 105 | 105 | 104 |
+| total, without macros, taps, fill and decaps | 50,543 | 52,787 | 62,208 |
+
+Counted by the pins that each hold buffer's chain ends on, 225 lead to scan
+inputs, 664 to flop data inputs, 367 to memory pins and 319 to other pins
+(4,350, 2,295, 1,899 and 1,051 in release 1.0). The 4,828 taps and end
+caps, the 9 macros, 28,998 fillers and 55,592 decaps are not counted.
+
+The sign-off command took about 44 minutes on 8 threads, and the whole flow
+from the RTL to GDS and the views about 15 minutes.
 
 ## Open items
 
@@ -104,6 +120,19 @@ release run).
   the two resets, which the block's constraints replace by a maximum delay
   and no removal check. The integration notes give the top level the same
   exceptions. The model check does not compare these arcs.
+- Release 1.1 spends setup slack for power: +14.8 ps at SS against +27.3 ps
+  in release 1.0. The worst paths are the AXI inputs into the miss slots'
+  clock gates and line registers, whose gates the tree reaches about 200 ps
+  before the flops. The leakage recovery took back every LVT to RVT round
+  below 110 ps of slack, so RVT stands at 42.8% of the cells.
+- The reset recovery slack at SS fell from 875.5 to 778.8 ps, because repair
+  put a delay cell on `rst_n` as a slew buffer and the recovery moved it to
+  RVT. The integration notes give the top level 775 ps for the reset.
+- Clock gating rests on the sustained workload: the two-bit minimum pays
+  where an enable is high in under about half of the cycles. Two small sets
+  open most of the time cost 2.3 uW (design review R34).
+- The pattern generation for capture must model the clock gates, and the
+  `scan_en` tree is not timed in either mode (interface, section "Scan").
 - The sign-off bench's simulator build (Verilator 5.046 with timing) drops
   writes made inside a loop that waits on the clock and holds a `break`. The
   testbench does not use that pattern, but a new case written with it would
@@ -151,6 +180,7 @@ placed netlist against the RTL.
 | `make model` | the Murphi models of the miss, fill and replay protocol (outside CI, about 24 minutes) |
 | `make check-floorplan` | the placed-design check of CI: outline, utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `make cell-kinds` | the placed cells by kind, before the clock tree and at the end |
+| `make power-breakdown` | the power of a sign-off run by part, clock gate and Vt flavour |
 | `make picture-final`, `make readme-picture` | the layout picture, and the README's reduced copy of it in `doc/layout.png` |
 
 The project needs the installed `signoff` command, which is its sign-off,
