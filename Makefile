@@ -26,7 +26,8 @@ CELL_GDS = $(foreach vt,$(CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt
 PNR = $(LAYPNR) $(LAYPNR_FLAGS)
 STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) NUM_THREADS=$(NUM_THREADS) NETLIST=$(abspath $(NETLIST)) SDC=$(abspath $(SDC)) \
   $(if $(FLOW_HOOKS),FLOW_HOOKS=$(abspath $(FLOW_HOOKS)))
-FLOW_COMMON = flow/settings.tcl flow/load.tcl
+# The hooks of the layout tool change what a stage does, so a stage reruns when one of them changes
+FLOW_COMMON = flow/settings.tcl flow/load.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 .PHONY: floorplan place early check-floorplan picture picture-final readme-picture cell-kinds bumps ci signoff cts groute route eco recover finish gds FORCE
 

@@ -340,5 +340,6 @@ Not checked
   ECO repaired.
 - The SLVT share moved with the placement, between 13.0% and 19.7%, and
   its cause in the repairs at global routing was not found.
-- A stage's hash does not cover the layout tool's hooks, so a change to
-  ``tools/hooks/constraints.tcl`` alone does not rerun the stages.
+- A stage's hash did not cover the layout tool's hooks, so a change to
+  ``tools/hooks/constraints.tcl`` alone did not rerun the stages. The stages
+  now hash the hooks.

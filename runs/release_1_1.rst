@@ -1,7 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is the first recovery pass of the block. It keeps the RTL, the
+Release 1.1 is commit 255487e, tagged ``v1.1``. It is the first recovery
+pass of the block. It keeps the RTL, the
 testbench, the outline and every limit of release 1.0, and takes power and
 cells out of the same function. Each change was first judged alone against
 release 1.0, in the runs records named below, and the four were then put
@@ -174,11 +175,39 @@ the memories to the power of their Liberty models, so the memories count
 twice in it. The standard cells' own power is ``power_mw`` less sign-off's
 macro power.
 
+Release run
+-----------
+
+A clean clone of 255487e, with ``build/`` a link to an empty folder, was
+built and signed off on 8 threads:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release NUM_THREADS=8 SIGNOFF_JOBS=8
+
+The run ended in ``SIGNOFF PASS nfu: 31 passed; not applicable: frozen,
+antenna, levels``, with nothing pending, and ``make checks`` passed after
+it. The rebuilt check found the five views in ``views/`` equal to the ones
+that the run built, the 13 faults and the 12 goals were judged, and the
+record check found all 23 figures within 2% of ``runs/signoff.csv``. The
+layout is the record run's: ``final.def`` is identical, and so is the
+checksum of every hand-off view, the GDS and the SPEF included. The whole
+call took 51 minutes 48 seconds, and ``make ci`` on a clean clone of the
+same commit with an empty HOME passed in 12 minutes 55 seconds.
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 18 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 400 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS nfu: 31 passed; not applicable: frozen, antenna, levels
+
 Checksums
 ---------
 
-The sha256 of every hand-off view of this layout, as
-``build/nfu/handoff/nfu.sha256`` holds them. The GDS is written without
+The sha256 of every hand-off view of the record run and of the release
+run, as ``build/nfu/handoff/nfu.sha256`` holds them. The GDS is written without
 time stamps and the SPEF with a fixed date line, so a rebuild of the same
 layout gives the same checksums.
 

@@ -41,3 +41,4 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-20,working tree,build/nfu_h1,signoff,27.4,0.0,4.6,0,0,8044.5,49.1,"first whole flow with the delay cells and the measured margins, ECO at 6 ps: sign-off slack, clocks, electrical and placement PASS; 3368 hold buffers, 57015 placed cells, 70.2 mW; flow's extraction up to 6.4 ps above sign-off's (run hold_repair)"
 2026-12-20,working tree,build/nfu,signoff,27.4,0.0,5.7,0,0,8048.6,49.1,"whole flow with the ECO at 7 ps: sign-off slack, clocks, electrical, placement, power and ir PASS; 3438 hold buffers, 57085 placed cells, none on the 100 worst setup paths, 70.2 mW (run hold_repair)"
 2026-12-20,fe36d7c (working tree),build/nfu,signoff,14.8,0.0,7.1,0,0,7836.2,48.4,"release 1.1 layout (clock gates of synthesis, chains by clock branch, memory branch padded to a 32 ps lead, hold repair with delay cells, leakage recovery with RVT): whole make signoff with --record: SIGNOFF PASS (30 passed, 12 goals and 13 faults judged), power 68.12 mW, 52,787 placed cells, 1,575 hold buffers; make checks PASS (run release_1_1)"
+2026-12-20,255487e,clean clone,signoff,14.8,0.0,7.1,0,0,7836.2,48.4,"release 1.1: make signoff with --release: SIGNOFF PASS (31 passed, rebuilt views, 13 faults, 12 goals and 23 record figures judged), same layout and view checksums as the record run, make checks PASS; make ci PASS on a clean clone with an empty HOME in 12 min 55 s (run release_1_1)"

@@ -7,7 +7,7 @@ dequantized binary32 child boxes for the box tester or gathered triangles for
 the triangle tester. It is one flat ASAP7 hard macro with nine SRAM macros,
 closed at 1.125 GHz (889 ps) at SS, 0.63 V and 100 C with 5% OCV.
 
-Release 1.1, tagged `v1.1`, is the first recovery pass of the block: less
+Release 1.1 is commit 255487e, tagged `v1.1`. It is the first recovery pass of the block: less
 power and fewer cells in the same outline, at every limit of release 1.0,
 from the frozen RTL and testbench. Synthesis adds clock gates of two bits and
 more, the clock tree stage gives the memories a branch of their own and
@@ -15,7 +15,11 @@ orders the scan chains by clock branch, hold repair uses the kit's delay
 cells and keeps setup slack in hand, and a stage after the ECO moves cells
 with slack to RVT. A whole `make signoff SIGNOFF_FLAGS=--record` of the
 working tree ended in `SIGNOFF PASS nfu: 30 passed` with the three recovery
-goals met, and `make checks` passed after it (`runs/release_1_1.rst`).
+goals met, and `make checks` passed after it. A whole
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of 255487e then
+ended in `SIGNOFF PASS nfu: 31 passed` with nothing pending, the same layout
+and the same checksums of every view, and `make checks` passed
+(`runs/release_1_1.rst`).
 
 Release 1.0 is commit 81aa92c, tagged `v1.0`, signed off with
 `SIGNOFF PASS nfu: 31 passed` on a clean clone (`runs/release_1_0.rst`). Its
@@ -97,8 +101,9 @@ inputs, 664 to flop data inputs, 367 to memory pins and 319 to other pins
 (4,350, 2,295, 1,899 and 1,051 in release 1.0). The 4,828 taps and end
 caps, the 9 macros, 28,998 fillers and 55,592 decaps are not counted.
 
-The sign-off command took about 44 minutes on 8 threads, and the whole flow
-from the RTL to GDS and the views about 15 minutes.
+The release call of `make signoff` took 52 minutes on 8 threads, the
+sign-off command about 44 of them. `make ci` passed on a clean clone of
+255487e with an empty HOME in 12 minutes 55 seconds.
 
 ## Open items
 
@@ -148,11 +153,11 @@ tells you how to use them.
 
 | View | File | In `views/` |
 |---|---|---|
-| GDS, the routed block with the kit's cell layouts | `nfu.gds` | no (103 MB) |
+| GDS, the routed block with the kit's cell layouts | `nfu.gds` | no (99 MB) |
 | LEF abstract | `nfu.lef` | yes |
 | Liberty timing models at SS and FF | `nfu_ss.lib`, `nfu_ff.lib` | yes |
 | Routed netlist | `nfu.v` | no (11 MB) |
-| SPEF, extracted with the kit's rules | `nfu.spef` | no (110 MB) |
+| SPEF, extracted with the kit's rules | `nfu.spef` | no (104 MB) |
 | Standalone SDC of the functional mode | `nfu.sdc` | yes |
 | Clock latency of every flop and memory pin | `nfu_clock_latency.csv` | yes |
 
