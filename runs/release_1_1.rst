@@ -222,6 +222,13 @@ layout gives the same checksums.
    25e81af3a0e68df33f072bb52041f7104b50d4275b5ed0d1cd5c829f75de4939  nfu.sdc
    2cfcce0f57e3b83f33b9350b628e56f8c869c39d4f333e3e0b4d389a3a47043c  nfu_clock_latency.csv
 
+Release 1.0 still builds as it did: ``make gds NUM_THREADS=8`` on a clean
+clone of the tag ``v1.0`` gave a ``final.def`` with the checksum of the 1.0
+release record's (``9accaf92...``). Its GDS carries the time of the run,
+since the fixed write time came with release 1.1. ``make ci`` passed on a
+clean clone of d8c5416, the commit that records this release, with an empty
+HOME in 10 minutes 27 seconds.
+
 Not run or open
 ---------------
 
