@@ -488,11 +488,18 @@ cycles saves energy when 1.34 x N x (1 - d) fJ exceeds 1.38 + 0.83 x d fJ.
      - 4.88
      - 15.9
 
-In the testbench's sustained workload, the one that the power check runs,
-almost every enable that the RTL leaves ungated is high in under 5% of the
-cycles. A set of two bits then pays and a single bit does not, so the
-minimum is two bits. Two sets stay open most of the time and lose 2.3 uW
-together (``u_ctrl.drain`` and ``u_csr.u_regs.count_at_start``).
+The duties are those of the testbench's sustained workload, the one that
+the power check runs on the final netlist. You can list them with ``make
+enable-duty``, which reads the activity of a sign-off run and prints every
+gate with its bits, the share of time its enable is high, its break-even
+size and what it saves at its clock's frequency. In the 1.1 sign-off run's
+activity, 383 of the 386 gates of synthesis have an enable that is high
+less than 5% of the time. A set of two bits then pays and a single bit does
+not, so the minimum is two bits. Two sets stay open most of the time and
+lose 2.3 uW together (``u_ctrl.drain``, 4 bits on ``clk`` open 90% of the
+time, and ``u_csr.u_regs.count_at_start``, 2 bits on ``csr_clk`` open 94%).
+The bits that synthesis leaves in sets of one have no gate and so no enable
+pin to read, and their duties are not measured.
 
 .. list-table:: Gated flops
    :header-rows: 1

@@ -20,15 +20,23 @@ Synthesis now gates every set of at least two register bits that shares an
 enable, with ``ICGx1``, and puts no gate behind a gate of the RTL
 (``SYN_CLOCK_GATING=1`` and ``SYN_CLOCK_GATE_BITS=2`` by default). Two bits is
 the break-even size that "Arnica-NFU specification", section "Clock gates",
-derives from the Liberty energies and the enable duties. The duties were
-measured by running the testbench's ``workload`` test, the one that the
-power check runs, on gated synthesized netlists (a trial gated down to one
-bit, and the default build), with a probe that counted the cycles in which
-each gate's enable was high at its clock's rising edge. The probe is not
-part of the repository. Of the 386 gates that the default build infers, 384
-save power on this workload, and two (``u_ctrl.drain``, 4 bits open in 90%
-of the cycles, and ``u_csr.u_regs.count_at_start``, 2 bits open in 94%)
-lose 2.3 uW together.
+derives from the Liberty energies and the enable duties. The duties come
+from ``make enable-duty`` on the 1.1 sign-off run's activity, which is the
+testbench's ``workload`` test, the one that the power check runs, on the
+final netlist. Of the 386 gates that synthesis infers, 383 have an enable
+that is high less than 5% of the time, and 384 save power on this workload.
+Two lose 2.3 uW together:
+
+.. code-block:: text
+
+   summary: loses clockgate$_384 (synthesis, u_csr.u_regs.count_at_start[]), 2 bits on csr_clk, ENA high 94.0%, N(d) 26.92, loss 0.50 uW
+   summary: loses clockgate$_20 (synthesis, u_ctrl.drain[]), 4 bits on clk, ENA high 90.1%, N(d) 16.03, loss 1.80 uW
+   summary: 2 sets lose, 2 of them inferred, 2.30 uW together
+
+The target reads the share of time that each enable pin is high. It differs
+from the share of cycles in which the gate let the clock through by at most
+0.78 points. The 11 bits that synthesis leaves in sets of one have no gate
+and so no enable pin, and their duties are not measured.
 
 The layout's scan stage moves the test enable of every gate that synthesis
 tied low to ``scan_en``, and fails if any gate is left without it. The
@@ -163,6 +171,9 @@ output) and ``make vt-mix``. Each new check was seen to fail on a bad input:
   and 16.
 - The equivalence job, with the enable of one inferred gate moved to the
   enable net of another, ended ``NOT-EQUIVALENT`` (exit 1).
+- ``make enable-duty`` on the activity with the line of
+  ``clockgate$_20.ENA`` taken out stopped with ``the annotation has no
+  activity on clockgate$_20.ENA (net _011020_)`` (exit 2 from make).
 
 The scan stage also removes a tie cell that the move leaves without loads.
 That does not happen in this netlist, where the tie also drives ten
@@ -184,6 +195,12 @@ Open points
   synthesis names them ``clockgate$_N``.
 - The duties, and so the choice of two bits, rest on the one sustained
   workload. A workload that holds the gated enables high would save less.
+- The duties of the 11 bits in sets of one are not measured, because they
+  have no gate. The final netlist has no multiplexer cells, since synthesis
+  merges each hold multiplexer into the AO and OA cells in front of the
+  flop's data pin, so there is no select net to read. The names do not
+  single out the 11 bits either, because 458 free-running flops carry an
+  enable in their register kind.
 - Not run on this layout: the whole sign-off with its IR drop, DRC, LVS,
   routing, gate-level bench, coverage and mutant checks, ``make handoff`` and
   ``make views``. The views in ``views/`` are those of release 1.0 and would

@@ -14,7 +14,7 @@ POWER_DIR ?= build/signoff/nfu/power
 POWER_NETLIST ?= $(BUILD)/final.v
 POWER_ACTIVITY ?= $(POWER_DIR)/../activity/activity.tcl
 
-.PHONY: checks scan-sim xprop-sim clock-report vt-mix power-breakdown
+.PHONY: checks scan-sim xprop-sim clock-report vt-mix power-breakdown enable-duty
 
 # Every check runs, and the target fails if any of them failed
 checks:
@@ -73,3 +73,7 @@ vt-mix:
 # Power of a sign-off run by part, clock gate and Vt flavour
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_DIR) $(POWER_NETLIST) --activity $(POWER_ACTIVITY)
+
+# Enable duty of every clock gate in the sign-off activity, against the break-even set size
+enable-duty:
+	$(PYTHON) scripts/enable_duty.py $(POWER_NETLIST) $(POWER_ACTIVITY)

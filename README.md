@@ -186,6 +186,7 @@ placed netlist against the RTL.
 | `make check-floorplan` | the placed-design check of CI: outline, utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `make cell-kinds` | the placed cells by kind, before the clock tree and at the end |
 | `make power-breakdown` | the power of a sign-off run by part, clock gate and Vt flavour |
+| `make enable-duty` | the enable duty of every clock gate in a sign-off run's activity, with its break-even set size and the sets that lose |
 | `make picture-final`, `make readme-picture` | the layout picture, and the README's reduced copy of it in `doc/layout.png` |
 
 The project needs the installed `signoff` command, which is its sign-off,
