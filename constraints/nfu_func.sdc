@@ -1,7 +1,9 @@
 # Arnica-NFU functional mode
 
 # Core clock
-create_clock -name clk -period 889 [get_ports clk]
+# The 1.2 GHz speed grade. The crossing and reset bounds in nfu_crossings.sdc are one period of this clock.
+set core_period 833
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -1,6 +1,8 @@
 # Arnica-NFU scan shift mode
 
 # Clocks
+# The crossing and reset bounds keep the functional core period in shift too.
+set core_period 833
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name csr_clk -period 10000 [get_ports csr_clk]
 set_clock_uncertainty -setup 27 [get_clocks {clk csr_clk}]

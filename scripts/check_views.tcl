@@ -193,7 +193,7 @@ endmodule"
 close $channel
 read_verilog $wrapper
 link_design ${top_module}_check
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk [get_ports sched_valid]
 set_output_delay 0 -clock clk [get_ports box_valid]

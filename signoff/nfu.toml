@@ -115,18 +115,18 @@ model = ["models/fakeram7_64x28.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
-# Recovery goals of release 1.1
+# Goals of release 1.2, the 1.2 GHz speed grade
 # The memory models draw the same power in every layout, and sign-off adds the memories' stated power on top, so
 # the standard cells' own share is power_mw less macro_power_mw. The placed cells exclude macros, taps, fill and
 # decaps. The hold buffer goal (at most 4,700 at the end) has no sign-off figure, so make cell-kinds counts it.
 [[goal]]
-figure = "power_mw"
-max = 68.5
+figure = "period_ns"
+max = 0.833
 
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 15.6
+max = 17.5
 
 [[goal]]
 figure = "placed_cells"
