@@ -47,7 +47,7 @@ $(eval $(call stage,1_floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON),flo
 $(eval $(call stage,2_scan,$(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON),scan_swap))
 $(eval $(call stage,3_grid,$(BUILD)/2_scan.odb flow/power_grid.tcl $(FLOW_COMMON),power_grid))
 $(eval $(call stage,4_place,$(BUILD)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) $(FLOW_COMMON),place))
-$(eval $(call stage,5_cts,$(BUILD)/4_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_stitch.tcl $(SDC_FILES) $(FLOW_COMMON),cts))
+$(eval $(call stage,5_cts,$(BUILD)/4_place.odb flow/cts.tcl flow/clock_gates.tcl flow/scan_order.tcl flow/scan_stitch.tcl $(SDC_FILES) $(FLOW_COMMON),cts))
 $(eval $(call stage,6_groute,$(BUILD)/5_cts.odb flow/groute.tcl $(SDC_FILES) $(FLOW_COMMON),groute))
 $(eval $(call stage,7_route,$(BUILD)/6_groute.odb flow/route.tcl $(SDC_FILES) $(FLOW_COMMON),route))
 $(eval $(call stage,8_eco,$(BUILD)/7_route.odb flow/eco.tcl $(SDC_FILES) $(FLOW_COMMON),eco))

@@ -2,9 +2,14 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 open_stage [file join $build_dir 4_place.odb]
 read_constraints
+
+# Clone the wide clock gates by their flops
+clone_clock_gates $clock_gate_sinks
+detailed_placement
 
 # Take the memory clock pins off the clock nets
 # Before the tree, each clock port's net reaches its clock pins directly.

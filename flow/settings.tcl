@@ -145,6 +145,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 50
 
+# A clock gate over more flops is cloned, each clone over the flops of one area. The tree then needs at most one
+# level of buffers below a gate, so it reaches the gate about as late as the flops' own leaf buffers.
+set clock_gate_sinks 32
+
 # The memories need 50 ps of hold, so their branch leads the mean flop arrival at SS by up to this much
 set macro_clock_lead 32
 set macro_clock_pads 6
