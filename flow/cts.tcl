@@ -92,7 +92,7 @@ repair_clock_nets
 estimate_parasitics -placement
 run_hook cts_repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin {*}$hold_options
+repair_hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 

@@ -30,7 +30,7 @@ for {set round 1} {$round <= $eco_rounds && [failing]} {incr round} {
   run_hook eco_repair
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin {*}$hold_options
+  repair_hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin {*}$hold_options
   detailed_placement
 
   # Unroute every net on a new, resized or moved cell

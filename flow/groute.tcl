@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 repair_design
 run_hook groute_repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_options
+repair_hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -29,7 +29,7 @@ proc open_stage {database} {
 proc read_constraints {{tree_built 0}} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
-  set_dont_use $::dont_use_cells
+  set_dont_use [concat $::dont_use_cells $::delay_cells]
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set ::clock_tree_built 0
   read_sdc $::env(SDC)
@@ -42,6 +42,13 @@ proc read_constraints {{tree_built 0}} {
   }
   unset_case_analysis [get_ports $::scan_enable_port]
   run_hook constraints
+}
+
+# Repair hold with the delay cells, which every other repair leaves alone
+proc repair_hold {args} {
+  unset_dont_use $::delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::delay_cells
 }
 
 proc run_hook {name} {

@@ -164,6 +164,10 @@ set hold_margin 7
 set hold_setup_margin 80
 set hold_options {}
 
+# Delay cells pad hold alone. Design and setup repair, the ECO's included, may not use them, since a delay cell
+# put in as a buffer slows the path that it drives.
+set delay_cells [lmap name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} { string cat ${name}_ASAP7_75t_L }]
+
 # Route
 # Each flavour has its own implant, and a gap is filled with the flavour of the cell beside it, so the fill list
 # holds all three.
