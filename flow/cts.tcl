@@ -91,7 +91,7 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 run_hook cts_repair
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_hold -hold_margin $cts_hold_margin -setup_margin $hold_setup_margin {*}$hold_options
 detailed_placement
 check_placement -verbose

@@ -155,10 +155,11 @@ set macro_clock_pads 6
 set macro_pad_buffer BUFx4_ASAP7_75t_L
 
 # Repair
-# The hold margins and the setup slack that hold repair leaves on a path are derived in "Arnica-NFU
-# specification", section "Hold repair". The layout tool's hook may add options that hold repair needs to keep
-# to its margin.
-set setup_margin 10
+# The setup and hold margins and the setup slack that hold repair leaves on a path are derived in "Arnica-NFU
+# specification", sections "Setup repair" and "Hold repair". The layout tool's hook may add options that hold
+# repair needs to keep to its margin.
+set cts_setup_margin 10
+set setup_margin 13
 set cts_hold_margin 0
 set hold_margin 7
 set hold_setup_margin 80

@@ -18,7 +18,7 @@ puts "slack_estimate_error: $check at $corner on $database, wires by [join $sour
 
 # Load one corner, as sign-off times one corner a session
 set corner_names [list $corner]
-set corner_libs [dict create $corner [dict get $corner_libs $corner]]
+set corner_libs [dict create $corner [dict get $layout_libs $corner]]
 open_stage $database
 read_constraints 1
 if {$check eq "setup"} { set_case_analysis 0 [get_ports $scan_enable_port] }
