@@ -52,13 +52,28 @@ proc swap {cell master} {
   if {$kept} { $inst setDoNotTouch 1 }
 }
 
+# Keep the flops beside the port delays' reference registers
+# Port delays count from a register near the mean clock arrival. A flop of another flavour on that register's clock
+# net moves its arrival, and with it every port path, far from the swap.
+set reference_loads {}
+foreach words [list $::core $::register_port] {
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} continue
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [lindex $words $at+1]]] \
+    -filter "direction == input"] {
+    dict set reference_loads [get_full_name [get_cells -of_objects $load]] 1
+  }
+}
+note "recover_kept_beside_references [dict size $reference_loads]"
+
 # Find the cells that may change flavour, with the pins that carry their slack
 # A cell that drives a clock stays. A flop's slack is the worst of the paths that it launches and captures.
 set movable {}
 foreach inst [get_cells *] {
   set name [get_full_name $inst]
   set master [get_property $inst ref_name]
-  if {[regexp $recover_fixed_masters $master] || [regexp $recover_fixed_names $name] || [flavour_of $master] eq ""} continue
+  if {[regexp $recover_fixed_masters $master] || [regexp $recover_fixed_names $name] || [flavour_of $master] eq ""
+    || [dict exists $reference_loads $name]} continue
   set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
   if {![llength $outputs] || 1 in [lmap pin $outputs { sta::is_clock $pin }]} continue
   set timed [lmap pin [get_pins -quiet -of_objects $inst] { if {[sta::is_clock $pin]} continue; set pin }]
@@ -75,12 +90,18 @@ proc cell_slack {pins} {
   return $worst
 }
 
-# Pins of the worst path to each end that misses a margin
+# Pins of the worst path to each end that misses its floor
+# The floor is a little under the margin, and for an end that was under the margin before the swaps, a little
+# under its slack then.
 proc missing_paths {} {
   set pins {}
-  foreach {side corner floor} $::floors {
+  foreach {side corner margin} $::margins {
+    set held [dict get $::held "$side $corner"]
+    set floor [expr {$margin - $::recover_tolerance}]
     foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $floor -group_path_count 100000 \
       -endpoint_path_count 1] {
+      set end [get_full_name [$path pin]]
+      if {[dict exists $held $end] && [$path slack] * 1e12 >= [dict get $held $end]} continue
       foreach pin [[$path path] pins] { lappend pins [get_full_name $pin] }
     }
   }
@@ -103,7 +124,16 @@ proc round_cells {pins swapped depth} {
   set cells {}
   foreach pin $pins {
     set object [get_pins -quiet $pin]
-    if {![llength $object]} continue
+
+    # A port that misses its slew takes back the swap of the cell that drives it
+    if {![llength $object]} {
+      set port [get_ports -quiet $pin]
+      if {![llength $port]} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"] {
+        dict set cells [get_full_name [get_cells -of_objects $driver]] 1
+      }
+      continue
+    }
     dict set cells [get_full_name [get_cells -of_objects $object]] 1
     if {[get_property $object direction] eq "input"} {
       foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $object] -filter "direction == output"] {
@@ -144,15 +174,21 @@ proc round_cells {pins swapped depth} {
 }
 
 # Note where the layout stands before
-# Slew and load misses that were there before are left to the ECO, so only new ones take a swap back. A margin
-# that the ECO already missed is held just under where it was, so that the paths that missed it take nothing back.
+# Slew and load misses that were there before are left to the ECO, so only new ones take a swap back. An end that
+# the ECO left under a margin may not fall more than a little under its slack, and no other end under the margin.
 set electrical_before [electrical_misses]
-set floors {}
-foreach {side corner margin} [list max slow $recover_setup_margin min fast $recover_hold_margin \
-  min slow $recover_hold_margin] {
-  lappend floors $side $corner [expr {min($margin, [worst_slack -$side -corner $corner] - 0.05)}]
+set margins [list max slow $recover_setup_margin min fast $recover_hold_margin min slow $recover_hold_margin]
+set held {}
+foreach {side corner margin} $margins {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $margin -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    dict set ends [get_full_name [$path pin]] [expr {[$path slack] * 1e12 - $recover_tolerance}]
+  }
+  dict set held "$side $corner" $ends
+  note [format "recover_held %s %s under %s ps: %d ends, worst %.2f ps" $side $corner $margin [dict size $ends] \
+    [worst_slack -$side -corner $corner]]
 }
-note "recover_floors $floors"
 note "recover_leakage_before_mw [format %.4f [leakage_mw]]"
 note "recover_electrical_misses_before [llength $electrical_before]"
 
@@ -217,10 +253,9 @@ note_timing 8_1_recover
 note "recover_leakage_after_mw [format %.4f [leakage_mw]]"
 set electrical_new [lmap pin [electrical_misses] { if {$pin in $electrical_before} continue; set pin }]
 note "recover_electrical_misses_new [llength $electrical_new]"
-foreach {side corner floor} $floors {
-  if {[worst_slack -$side -corner $corner] < $floor} {
-    error "recover: [dict get {max setup min hold} $side] slack at $corner is under [format %.2f $floor] ps after the swaps"
-  }
+set missing [missing_paths]
+if {[llength $missing]} {
+  error "recover: the swaps left an end under its floor, on a path through [lindex $missing end]"
 }
 if {[llength $electrical_new]} { error "recover: the swaps broke a slew or load limit at [lindex $electrical_new 0]" }
 finish_stage 8_1_recover {odb def v}

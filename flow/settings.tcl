@@ -199,6 +199,11 @@ set recover_hold_margin 8
 set recover_slew_margin $eco_slew_margin
 # A round swaps every cell with this much slack above the margin, and takes back swaps on paths that then miss
 set recover_steps {240 160 110 80 60 45 35 25 18 12 7 3 0}
+
+# No end may fall more than this under the margin, or under its own slack where the ECO left it under the margin.
+# A swapped flop loads its clock net differently, which moves paths far from the swap by a few tenths of a ps.
+set recover_tolerance 0.5
+
 # Clock gates and the clock tree stay LVT. Their RVT twins are about a quarter slower at SS, which would take the
 # tree's insertion delay of up to 308 ps close to its 350 ps limit. The four port-hold flops of the resets, whose
 # release is timed by a maximum delay, keep theirs too.
