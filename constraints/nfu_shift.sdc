@@ -8,10 +8,6 @@ create_clock -name csr_clk -period 10000 [get_ports csr_clk]
 set_clock_uncertainty -setup 27 [get_clocks {clk csr_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk csr_clk}]
 
-# Scan enable
-# The chains shift with the scan enable held high.
-set_case_analysis 1 [get_ports scan_en]
-
 # Derates, drivers, loads and exceptions
 source [file join [file dirname [info script]] nfu_boundary.sdc]
 source [file join [file dirname [info script]] nfu_crossings.sdc]
@@ -42,3 +38,15 @@ set_input_delay {*}$register_port -max 3000 $register_in
 set_input_delay {*}$register_port -min 0 $register_in
 set_output_delay {*}$register_port -max 3000 $register_out
 set_output_delay {*}$register_port -min 0 $register_out
+
+# Scan enable
+# Time the scan enable here instead of holding it high, so that its tree to every scan flop and clock gate is
+# checked. The functional paths and the gates' own enables are then timed at the shift period too. The tester
+# at 100 MHz changes it between a shift clock edge and 3 ns after it.
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# Scan enable to the register port
+# The tester drives both clocks from one edge, so the scan enable is timed against the core clock alone. To the
+# csr_clk flops it is bounded to one shift period in place of the crossing's bound, and keeps its hold check.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks csr_clk]

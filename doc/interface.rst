@@ -637,6 +637,11 @@ is open, so shift clocks every chained flop. In a capture cycle, with
 ``scan_en`` at 0, a gated flop takes a new value only where its functional
 enable is 1, and otherwise keeps the value it was shifted. Pattern
 generation must model the gates. ``scan_en`` reaches the gates and flops
-through a buffer tree that is not timed in either mode, since both hold it
-constant. Change it at least one shift period (10 ns) before the capture
-edge and at least one after it.
+through a buffer tree of its own. The functional mode holds it at 0. The
+shift mode times it against ``clk`` at 10 ns, to the scan input select of
+every flop and the test enable of every gate, the ``csr_clk`` ones included.
+It has the budget of the other ports in shift, so it may change from a shift
+clock edge up to 3 ns after it. Drive both clocks from the same tester edge
+in shift, because the ``csr_clk`` flops are timed against ``clk``. Change
+``scan_en`` at least one shift period (10 ns) before the capture edge and at
+least one after it.

@@ -136,8 +136,11 @@ sign-off command about 44 of them. `make ci` passed on a clean clone of
 - Clock gating rests on the sustained workload: the two-bit minimum pays
   where an enable is high in under about half of the cycles. Two small sets
   open most of the time cost 2.3 uW (design review R34).
-- The pattern generation for capture must model the clock gates, and the
-  `scan_en` tree is not timed in either mode (interface, section "Scan").
+- The pattern generation for capture must model the clock gates (interface,
+  section "Scan"). The `scan_en` tree is timed in the shift mode only, to
+  every scan flop and clock gate. The layout flow reads the functional
+  constraints, in which `scan_en` has no input delay, so hold repair does not
+  see the tree.
 - The sign-off bench's simulator build (Verilator 5.046 with timing) drops
   writes made inside a loop that waits on the clock and holds a `break`. The
   testbench does not use that pattern, but a new case written with it would
