@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage [file join $build_dir 7_route.odb]
 read_constraints 1
 extract_routes [file join $build_dir 8_eco.spef]
+reread_constraints
 note_timing 8_eco.before
 
 proc failing {} {

@@ -13,6 +13,7 @@ note_overflow $congestion_file
 
 # Repair on the global routes
 estimate_parasitics -global_routing
+reread_constraints
 repair_design
 run_hook groute_repair
 repair_timing -setup -setup_margin $setup_margin

@@ -44,6 +44,17 @@ proc read_constraints {{tree_built 0}} {
   run_hook constraints
 }
 
+# Read the constraints again on the wires now loaded
+# The port delays take the register nearest the mean clock arrival when they are read, so they are read again
+# whenever the clock nets get better wires, as sign-off reads them after its extraction.
+proc reread_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports $::scan_enable_port]
+  run_hook constraints
+}
+
 # Repair hold with the delay cells, which every other repair leaves alone
 proc repair_hold {args} {
   unset_dont_use $::delay_cells

@@ -8,6 +8,7 @@ dict for {corner libs} $recover_libs {
 }
 read_constraints 1
 foreach corner $corner_names { read_spef -corner $corner [file join $build_dir 8_eco.spef] }
+reread_constraints
 note_timing 8_1_recover.before
 
 # Let scan flops change flavour

@@ -34,6 +34,7 @@ finish_stage 7_route {odb def v}
 
 # Report on extracted wires
 extract_routes [file join $build_dir 7_route.spef]
+reread_constraints
 note_timing 7_route
 note_clock_tree
 note_cells

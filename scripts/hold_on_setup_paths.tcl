@@ -23,6 +23,8 @@ switch -- $wires {
     foreach name $corner_names { read_spef -corner $name $wires }
   }
 }
+reread_constraints
+set_case_analysis 0 [get_ports $scan_enable_port]
 puts "hold_on_setup_paths: wires $wires"
 
 # Walk the worst path to each of the worst endpoints

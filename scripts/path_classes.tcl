@@ -38,6 +38,8 @@ if {$wires eq "global_routing"} {
 } else {
   error "path_classes: no SPEF $wires"
 }
+reread_constraints
+set_case_analysis 0 [get_ports $scan_enable_port]
 puts [format "path_classes: %s on %s, clk period %s, endpoints under %s ps" $database $wires \
   [get_property [get_clocks clk] period] $slack_limit]
 

@@ -38,6 +38,8 @@ foreach source $sources {
       read_spef -corner $corner $source
     }
   }
+  reread_constraints
+  if {$check eq "setup"} { set_case_analysis 0 [get_ports $scan_enable_port] }
   set values {}
   set timed 0
   set missing 0
