@@ -40,8 +40,15 @@ proc read_constraints {{tree_built 0}} {
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
   }
-  unset_case_analysis [get_ports $::scan_enable_port]
+  free_scan_enable
   run_hook constraints
+}
+
+# Free the scan enable, and give its tree hold repair
+# The shift mode times its setup, and a hold bound at the mean arrival lets the repairs see its tree.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set_input_delay {*}$::core -min 0 [get_ports $::scan_enable_port]
 }
 
 # Read the constraints again on the wires now loaded
@@ -51,7 +58,7 @@ proc reread_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports $::scan_enable_port]
+  free_scan_enable
   run_hook constraints
 }
 
