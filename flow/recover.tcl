@@ -56,16 +56,28 @@ proc swap {cell master} {
 # Keep the flops beside the port delays' reference registers
 # Port delays count from a register near the mean clock arrival. A flop of another flavour on that register's clock
 # net moves its arrival, and with it every port path, far from the swap.
-set reference_loads {}
+set kept_cells {}
 foreach words [list $::core $::register_port] {
   set at [lsearch -exact $words -reference_pin]
   if {$at < 0} continue
   foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [lindex $words $at+1]]] \
     -filter "direction == input"] {
-    dict set reference_loads [get_full_name [get_cells -of_objects $load]] 1
+    dict set kept_cells [get_full_name [get_cells -of_objects $load]] 1
   }
 }
-note "recover_kept_beside_references [dict size $reference_loads]"
+note "recover_kept_beside_references [dict size $kept_cells]"
+
+# Keep the buffers between the reset ports and the port-hold flops
+# The reset's bound is a maximum delay of a period, which leaves so much slack that every buffer on it would go to
+# RVT, and the top level counts on the block's own share of that bound.
+set clears {}
+foreach cell [get_cells -quiet -filter "ref_name =~ DFFASRHQN*" *] {
+  lappend clears {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == RESETN || lib_pin_name == SETN"]
+}
+foreach cell [get_cells -quiet [get_fanin -to $clears -only_cells]] {
+  dict set kept_cells [get_full_name $cell] 1
+}
+note "recover_kept_on_resets_and_references [dict size $kept_cells]"
 
 # Find the cells that may change flavour, with the pins that carry their slack
 # A cell that drives a clock stays. A flop's slack is the worst of the paths that it launches and captures.
@@ -74,7 +86,7 @@ foreach inst [get_cells *] {
   set name [get_full_name $inst]
   set master [get_property $inst ref_name]
   if {[regexp $recover_fixed_masters $master] || [regexp $recover_fixed_names $name] || [flavour_of $master] eq ""
-    || [dict exists $reference_loads $name]} continue
+    || [dict exists $kept_cells $name]} continue
   set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
   if {![llength $outputs] || 1 in [lmap pin $outputs { sta::is_clock $pin }]} continue
   set timed [lmap pin [get_pins -quiet -of_objects $inst] { if {[sta::is_clock $pin]} continue; set pin }]

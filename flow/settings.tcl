@@ -206,7 +206,7 @@ set recover_tolerance 0.5
 
 # Clock gates and the clock tree stay LVT. Their RVT twins are about a quarter slower at SS, which would take the
 # tree's insertion delay of up to 308 ps close to its 350 ps limit. The four port-hold flops of the resets, whose
-# release is timed by a maximum delay, keep theirs too.
+# release is timed by a maximum delay, keep theirs too, and so do the buffers from the reset ports to them.
 set recover_fixed_masters {^(DFFASRHQN|DHL|DLL|ICG|TAPCELL|FILLER|DECAP)}
 set recover_fixed_names {^clkbuf_}
 
