@@ -19,7 +19,8 @@ foreach term [[ord::get_db_block] getBTerms] {
     set iterm
   }]
   if {![llength $logic]} continue
-  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer \
+  set cell [expr {[$term getIoType] eq "INPUT" ? $input_port_buffer : $port_buffer}]
+  set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name port_buffer \
     -net_name port_net]
   set_dont_touch $buffer
   incr port_buffers

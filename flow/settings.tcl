@@ -132,9 +132,12 @@ set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
 set bump_pitch 50.0
 
 # Placement
-# A port that meets anything but these cells gets a buffer of its own.
+# A port that meets anything but these cells gets a buffer of its own. An input's buffer is SLVT, because timing
+# repair may not touch a port buffer and the AXI inputs have the least time left. The leakage recovery moves the
+# ones with slack to a slower flavour.
 set port_cell_pattern {^(BUF|INV|TIE)}
 set port_buffer BUFx4_ASAP7_75t_L
+set input_port_buffer BUFx4_ASAP7_75t_SL
 set place_density 0.62
 set clock_wire_layer M5
 set route_adjustment 0.25
