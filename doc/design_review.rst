@@ -549,3 +549,83 @@ domain. Its findings are R28 to R34.
        workload.
      - The power check of sign-off (runs record "Clock gating inferred by
        synthesis").
+
+Release 1.2 closes the block at 833 ps ("Arnica-NFU specification", section
+"Speed grade of 1.2 GHz"). Its plan was reviewed before the first whole run
+by a reviewer who had no part in it, against the plan, the specification
+and the requirements, with the trial layout of runs record "Clock gate
+clones" as evidence. The review worked hold at FF with more SLVT, the clock
+gates' enable timing, the exceptions and crossing bounds that follow the
+period, the port budgets at 833 ps, the insertion bound and the timing
+models. It found these sound on the trial: SLVT at 15.6% before the
+recovery, hold at +7.1 ps at FF, every clone's test enable on ``scan_en``
+and its enable met by at least 7.0 ps, ``core_period`` set in both modes
+before the crossing bounds read it, the port registers within 18.6 ps of the
+mean arrival, the latest clock arrival at 294.9 ps at SS, and every
+clock-path cell LVT. Its findings are R35 to R40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R35
+     - Leakage recovery kept nothing. On the trial every LVT to RVT round
+       was taken back whole (47,584 swaps tried), which left 0 RVT cells and
+       0.825 mW of leakage against 0.484 mW in release 1.1, and put the
+       17.5 mW goal at risk. A port's slew miss could not be traced to the
+       swap that caused it, and swaps beside the register that the port
+       delays count from moved every port path.
+     - high
+     - A port that misses its slew takes back the swap of its driver, and
+       the flops on the reference register's clock net keep their flavour.
+     - The recovery's report lines in the release runs, and the power goal
+       of the sign-off configuration (runs record "Leakage recovery at
+       833 ps").
+   * - R36
+     - The recovery's setup floor was the ECO's worst slack, 3.7 ps, for
+       every end. Recovery then took 189 ends under 10 ps where 15 had been,
+       134 of them in the dequantizer broadcast, against a recovery margin
+       of 10 ps derived from an 8.3 ps error.
+     - high
+     - Each end has its own floor, the margin, or its own slack where the
+       ECO left it under the margin, less 0.5 ps.
+     - ``recover_held`` lines of the stage report, and sign-off's slack
+       check (runs record "Leakage recovery at 833 ps").
+   * - R37
+     - Memory clock lead. The clones make the flop tree about 30 ps faster,
+       so the memory branch led by 35.5 ps, over its 32 ps bound, and one
+       pad of about 39 ps left it 3.5 ps late. Hold buffers at the memory
+       pins rose from 367 to 1,753.
+     - moderate
+     - Kept. A lead of about 30 ps would put the park's write data 16 to
+       26 ps short of setup at 833 ps, while the hold buffers stay within
+       the goal of 4,700. The specification states the memory input budget.
+     - ``make cell-kinds`` and the clock report of the release run.
+   * - R38
+     - Hand-off figures at 889 ps. The integration notes give the top level
+       775 ps for the reset, derived from 889 ps, and the interface,
+       README and the port-register reasoning still name 889 ps and 44 ps.
+     - low
+     - Derived again from the release layout at 833 ps.
+     - ``make handoff`` and the integration notes against the release run's
+       recovery slack.
+   * - R39
+     - The recovery's tolerance under the ECO's slack had no derivation.
+     - low
+     - 0.5 ps, the drift that a swapped flop causes on far paths through
+       its clock net, stated in the settings. The hold margin of 8 ps less
+       0.5 ps still covers the flow's largest hold error against sign-off,
+       6.4 ps.
+     - The ``recover_held`` lines and sign-off's hold check at FF.
+   * - R40
+     - ``scripts/path_classes.tcl`` passed its slack limit in seconds to a
+       timer working in picoseconds, so a limit of 60 ps found nothing.
+     - low
+     - The limit goes in picoseconds.
+     - The script with ``PATH_SLACK=60`` on the trial finds the 1,617
+       endpoints under 60 ps.

@@ -328,7 +328,7 @@ Clocks
      - Period
      - Tree
    * - ``clk``
-     - 889 ps (1.125 GHz)
+     - 833 ps (1.2 GHz). Release 1.1 and earlier: 889 ps (1.125 GHz)
      - One balanced tree to every flop and clock gate, and a branch of its
        own to the macro clock pins
    * - ``csr_clk``
@@ -349,11 +349,11 @@ skew bounds cover the macro clock pins as well as the flops.
      - Matches the neighbouring blocks on the GPU's shared clock spine
    * - Skew
      - at most 80 ps
-     - Skew comes off the cycle of paths between branches. 80 ps is 9% of
-       the period.
+     - Skew comes off the cycle of paths between branches. 80 ps is 9.6%
+       of the period.
    * - Port registers
      - within 35 ps of the clock's mean arrival, at SS and FF
-     - Sign-off allows 5% of the period (44 ps). The 9 ps left cover the
+     - Sign-off allows 5% of the period (41 ps). The 6 ps left cover the
        change from the tree as built to the extracted layout at each corner.
    * - Clock slew at every clock pin
      - under 60 ps at TT
@@ -454,12 +454,16 @@ Clock gates
 ~~~~~~~~~~~
 
 Every gate is an ``ICGx1`` of the kit, which holds its enable in a latch
-while the clock is high, so the gated clock does not glitch. The block has
-423 of them. The RTL instantiates 37 in ``nfu_icg`` for its wide registers.
-Synthesis adds the other 386, one on every set of at least two register bits
-that shares an enable, unless the registers already sit behind a gate of
-the RTL. No branch of the tree therefore passes two gates. The memories'
-clock pins are never gated.
+while the clock is high, so the gated clock does not glitch. The netlist
+has 423 of them. The RTL instantiates 37 in ``nfu_icg`` for its wide
+registers. Synthesis adds the other 386, one on every set of at least two
+register bits that shares an enable, unless the registers already sit
+behind a gate of the RTL. No branch of the tree therefore passes two gates.
+The memories' clock pins are never gated. Before the tree is built, every
+gate over more than 32 flops is split into clones by location, each placed
+among its flops with the gate's clock, enable and test enable (see `Speed
+grade of 1.2 GHz`_). The 31 such gates, all of them the RTL's, get
+212 clones, so the layout has 635 gates.
 
 The minimum set size comes from the clock energy per cycle at SS. A clocked
 ``SDFHx1`` with steady data spends 1.00 fJ inside the cell, and its clock pin
@@ -604,10 +608,10 @@ reset keeps the request low for at least four ``csr_clk`` cycles (16 ns),
 and the register side then raises no request until its synchronized
 acknowledge is low, so no acknowledge from before the reset can complete an
 access after it. The argument needs five core cycles to fit well inside four
-``csr_clk`` cycles, which the specified clocks (889 ps and 4 ns) meet with a
+``csr_clk`` cycles, which the specified clocks (833 ps and 4 ns) meet with a
 wide margin. Each crossing path, and the path from each reset pin to its
 synchronizer, is bounded to one core period
-(889 ps) with ``set_max_delay -ignore_clock_latency`` and has no hold check.
+(833 ps) with ``set_max_delay -ignore_clock_latency`` and has no hold check.
 No clock group or full false path is set between the clocks, because that
 would remove the bound that sign-off checks. Synchronizer stages stay
 adjacent in a scan chain, and no chain ends on a first stage.
@@ -738,33 +742,33 @@ minimum delay of 0. The setup uncertainty is 27 ps and the hold uncertainty
    * - ``sched_*`` inputs
      - west
      - 400 ps
-     - 462 ps
+     - 406 ps
      - Input buffer and wire to the input register
    * - ``sched_ready``
      - west
      - 400 ps
-     - 462 ps
+     - 406 ps
      - Clock-to-output of its flop and the output buffer
    * - ``box_*``
      - east
      - 320 ps
-     - 542 ps
+     - 486 ps
      - Clock-to-output of the box output register and the output buffer
    * - ``tri_*``
      - east
      - 355 ps
-     - 507 ps
+     - 451 ps
      - Clock-to-output of the triangle output register and the output buffer
    * - ``axi_*`` inputs
      - north
      - 480 ps
-     - 382 ps
+     - 326 ps
      - ``axi_rdata`` and its sidebands into the fill buffer, ``axi_arready``
        into the AR holding register
    * - ``axi_*`` outputs
      - north
      - 480 ps
-     - 382 ps
+     - 326 ps
      - Clock-to-output of the AR and ``axi_rready`` flops and the buffer
    * - ``csr_*``
      - south
@@ -787,8 +791,8 @@ anything but a buffer, an inverter or a tie gets a buffer of its own during
 placement, because sign-off counts a port as buffered only then.
 
 The derates take a further share. Cells and nets are derated by 5% early and
-late, which takes about 43 ps from a path that fills an 889 ps cycle, and
-the nine macros by 10%. A data-macro read has 889 - 27 - 240 = 622 ps for the
+late, which takes about 40 ps from a path that fills an 833 ps cycle, and
+the nine macros by 10%. A data-macro read has 833 - 27 - 240 = 566 ps for the
 wire south out of the channels, the line register's setup and the node
 stage. With an input delay of 0 at FF, each input path needs at least the
 flop's hold time plus 8 ps plus its register's lateness against the mean
@@ -903,6 +907,170 @@ endpoints under 100 ps. With 80 ps kept on every padded path, no hold cell
 lies on the 100 worst setup paths. On the trial layouts of the runs record
 "Hold repair with delay cells", keeping 40 or 80 ps cost the same number of
 cells.
+
+Setup repair
+~~~~~~~~~~~~
+
+Setup is repaired at SS three times, like hold: after the clock tree on the
+placement estimate, at global routing on the global routes, and in the
+timing ECO on the extracted wires. The margins come from the error of each
+estimate, measured with ``scripts/slack_estimate_error.tcl`` and
+``SLACK_CHECK=setup``, as for hold. The error is the estimated setup slack
+at SS minus the extracted one on the same netlist, counted at the endpoints
+that either side puts under 100 ps.
+
+.. list-table:: Error of the setup slack at SS (ps)
+   :header-rows: 1
+
+   * - Estimate, against, layout
+     - Endpoints
+     - Median
+     - 90%
+     - 99%
+     - 99.9%
+     - Largest
+   * - Placement, against extraction, 1.1 at 889 ps
+     - 1,083
+     - 3.5
+     - 10.3
+     - 35.4
+     - 50.2
+     - 51.1
+   * - Placement, against extraction, first 833 ps layout
+     - 1,763
+     - 2.8
+     - 9.6
+     - 17.9
+     - 63.2
+     - 87.3
+   * - Global routes, against extraction, 1.1 at 889 ps
+     - 1,115
+     - -2.4
+     - 0.7
+     - 12.4
+     - 16.9
+     - 20.2
+   * - Global routes, against extraction, first 833 ps layout
+     - 1,751
+     - -1.9
+     - 1.9
+     - 10.9
+     - 28.7
+     - 33.3
+   * - Flow's extraction, against sign-off's, 1.1 final netlist at 833 ps
+     - 3,680
+     - -9.0
+     - -3.3
+     - 0.6
+     - 2.0
+     - 2.7
+
+.. list-table:: Setup repair margins
+   :header-rows: 1
+
+   * - Repair
+     - Wires
+     - Setup margin
+     - Reason
+   * - After the clock tree
+     - placement estimate
+     - 10 ps
+     - 90th percentile of the estimate's error, 10.3 and 9.6 ps. The repair
+       at global routing takes the rest, on wires whose error is a third as
+       wide at the 99th percentile
+   * - Global routing
+     - global routes
+     - 13 ps
+     - 99th percentile of the estimate's error, 12.4 and 10.9 ps
+   * - Timing ECO
+     - extracted
+     - 8 ps, and a round runs under 5 ps
+     - Largest difference from sign-off's extraction, 2.7 ps
+   * - Leakage recovery
+     - extracted
+     - 10 ps
+     - Largest difference from sign-off's extraction over every endpoint,
+       8.3 ps
+
+The layouts are release 1.1 (runs record "Release 1.1") and the first
+layout of the 1.2 GHz flow (runs record "Clock gate clones"). Before release
+1.2 both the clock tree and global routing repaired to 10 ps, a figure set
+without a measurement. A margin taken from the placement estimate's tail
+would upsize and swap to SLVT hundreds of paths whose slack the global
+routes then show to be there, and a cell that repair has upsized stays so.
+With no margin after the clock tree, a trial left the port paths 4 ps worse
+at global routing (runs record "Setup margins"), since repair there has less
+room than after the clock tree.
+
+Speed grade of 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 closes the same block, outline and RTL at 833 ps (1.2 GHz) at
+SS for the GPU's faster part. Every other limit stays: the uncertainties,
+the insertion delay, skew and port-register bounds, the port budgets in
+picoseconds, the register clock, the shift mode and the Vt, layer and IR
+limits. The figures below are worked out again at 833 ps.
+
+.. list-table:: Budgets at 833 ps
+   :header-rows: 1
+
+   * - Figure
+     - 889 ps
+     - 833 ps
+   * - Left inside at ``sched_*`` (period - 400 - 27)
+     - 462 ps
+     - 406 ps
+   * - Left inside at ``box_*`` and ``tri_*``
+     - 542 and 507 ps
+     - 486 and 451 ps
+   * - Left inside at ``axi_*``, each way
+     - 382 ps
+     - 326 ps
+   * - Data-macro read to the line register (period - 27 - 240)
+     - 622 ps
+     - 566 ps
+   * - Port registers from the mean arrival, sign-off bar (5%)
+     - 44 ps
+     - 41 ps
+   * - Skew bound as a share of the period
+     - 9.0%
+     - 9.6%
+   * - Bound of the reset inputs and of every crossing
+     - 889 ps
+     - 833 ps
+
+The reset and crossing bounds are one core period, and the constraints set
+them from the clock's period (``core_period``), so they follow the grade.
+The hand-off SDC, the timing models and the clock latency table are
+written again from the routed layout at 833 ps.
+
+The layout changes in four places.
+
+* Clock gates over more than 32 flops are cloned after global placement,
+  each clone over the flops of one area and placed among them. A gate over
+  500 flops sits above three levels of the tree and is reached about 200 ps
+  before its flops, which takes that time from its enable. At the AXI
+  inputs, whose enables come straight from the port, only 326 ps are left in
+  any case. A clone over 32 flops has at most one buffer level below it.
+* Setup repair works to margins measured like the hold margins (see `Setup
+  repair`_).
+* SLVT serves the paths that need it, up to the 32% limit, and the leakage
+  recovery after the ECO moves every cell with slack to LVT or RVT, as in
+  release 1.1.
+* Delay cells pad hold alone. Design and setup repair, the ECO's included,
+  may not use them.
+
+The memory branch keeps its rule: the tree stage pads it until it leads
+the mean flop arrival at SS by no more than 32 ps. The clones make the flop
+tree faster, so the lead can fall close to 0 ps after a pad of about 39 ps.
+That costs hold buffers at the memory pins, within the goal of 4,700, and
+keeps setup at the memory inputs, which a lead of 30 ps would take from the
+park's write data (16 to 26 ps short on a trial at 833 ps, design review
+R37).
+
+The RTL changes only where a timing report shows a logic depth or fan-out
+that placement and sizing can't fix, and the hit latency of 8 cycles
+leaves no stage to add. The ports stay the same cycle for cycle.
 
 Floorplan
 ---------
