@@ -2,7 +2,9 @@
 # Written by flow/handoff_sdc.tcl from constraints/nfu_func.sdc and the files that it sources.
 
 # Core clock
-create_clock -name clk -period 889 [get_ports clk]
+# The 1.2 GHz speed grade. The crossing and reset bounds in nfu_crossings.sdc are one period of this clock.
+set core_period 833
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -33,14 +35,14 @@ set_load 10 [all_outputs]
 # Both resets are asynchronous and reach only the port-hold flops, which they clear at once. Bound the wire to the
 # clears to one core period, and drop the hold and removal checks. The fall of a handshake output through a clear
 # is asynchronous by design and is not timed.
-set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_n csr_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n csr_rst_n}]
 set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
 
 # Paths between the clocks
 # The clocks are asynchronous. Every path between them ends at a synchronizer or at data held by the
 # handshake, so it is bounded to one core period in place of a setup check.
-set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks csr_clk]
-set_max_delay -ignore_clock_latency 889 -from [get_clocks csr_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks csr_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks csr_clk] -to [get_clocks clk]
 
 # Synchronizer inputs
 # A first stage samples the other clock's signal at any phase, so no hold relation exists. The reset
@@ -57,8 +59,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins u_csr.u_regs.csr_rdata
 # Port budgets against the mean clock arrival
 # Every delay below counts from the block's mean clock arrival at its registers, which is the mean of the
 # clock's pins in nfu_clock_latency.csv. Add that latency where you time from the clock port.
-# clk: 286.0 ps at SS, 165.3 ps at FF
-# csr_clk: 106.3 ps at SS, 61.4 ps at FF
+# clk: 250.6 ps at SS, 143.5 ps at FF
+# csr_clk: 112.5 ps at SS, 64.8 ps at FF
 set core {-clock clk}
 set register_port {-clock csr_clk}
 
