@@ -604,7 +604,11 @@ clock-path cell LVT. Its findings are R35 to R40.
      - moderate
      - Kept. A lead of about 30 ps would put the park's write data 16 to
        26 ps short of setup at 833 ps, while the hold buffers stay within
-       the goal of 4,700. The specification states the memory input budget.
+       the goal of 4,700. The specification states the trade. In the
+       release layout, with the clones made at the clock tree stage, the
+       bare tap led by 17.2 ps and needed no pad, the memories lead the mean
+       flop arrival by 16.0 to 20.6 ps at SS, and 1,031 hold buffers stand
+       at memory pins.
      - ``make cell-kinds`` and the clock report of the release run.
    * - R38
      - Hand-off figures at 889 ps. The integration notes give the top level

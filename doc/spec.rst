@@ -12,10 +12,11 @@ eight triangles with their vertices gathered for the triangle tester. The GPU
 carries 96 copies.
 
 The block is one flat ASAP7 hard macro of about 50,000 placed cells and nine
-SRAM macros, closed at 1.125 GHz (889 ps) at SS, 0.63 V and 100 C with 5%
-OCV. What you see at the ports and registers is specified in "Arnica-NFU
-interface". This document gives the structure behind it and derives the
-sizes and margins of the implementation.
+SRAM macros, closed at 1.2 GHz (833 ps) at SS, 0.63 V and 100 C with 5%
+OCV, the speed grade of release 1.2. Releases 1.0 and 1.1 are closed at
+1.125 GHz (889 ps). What you see at the ports and registers is specified in
+"Arnica-NFU interface". This document gives the structure behind it and
+derives the sizes and margins of the implementation.
 
 CPC below stands for the parameter ``CHILDREN_PER_CYCLE``, the number of
 children that the dequantizer expands in one cycle. It is 4, chosen by trial
@@ -29,11 +30,11 @@ synthesis (see `Sizing parameter`_).
      - Planned
      - Measured
      - Run
-   * - Setup slack at SS, 889 ps
+   * - Setup slack at SS, 833 ps
      - at least 0
      -
-     - +14.8 ps
-     - Release 1.1
+     - +1.3 ps
+     - Release 1.2
    * - Node hit latency, request accepted to first child boxes taken
      - at most 9 cycles
      - 8 cycles
@@ -61,7 +62,7 @@ synthesis (see `Sizing parameter`_).
      - ``test=review``, case ``r4_park_full``
 
 Every measured figure in the table comes from the whole sign-off of release
-1.1, kept as the runs record "Release 1.1". The testbench figures are those
+1.2, kept as the runs record "Release 1.2". The testbench figures are those
 of its testbench check, in which all eleven runs pass on the committed
 testbench, and the slack is that of its timing check. The fifth whole
 sign-off (runs record "Handshakes held in reset") gave the same testbench
@@ -798,9 +799,9 @@ stage. With an input delay of 0 at FF, each input path needs at least the
 flop's hold time plus 8 ps plus its register's lateness against the mean
 arrival, which hold buffers near the port registers provide.
 
-Release 1.1 (runs record "Release 1.1") meets setup with +14.8 ps at SS and
-hold with +7.1 ps at FF in the functional mode, with every path through a
-macro an estimate.
+Release 1.2 (runs record "Release 1.2") meets setup at 833 ps with +1.3 ps
+at SS and hold with +7.6 ps at FF in the functional mode, with every path
+through a macro an estimate. Release 1.1 met setup at 889 ps with +14.8 ps.
 
 Hold repair
 ~~~~~~~~~~~
@@ -1376,52 +1377,71 @@ activity that sign-off simulates on the final netlist. Sign-off's figure
 (``power_mw``) adds two parts: the power of every cell and of the memories'
 Liberty models, and the 21 mW that this specification states for the
 memories (``power.macro_mw``). The memory models already draw their own power
-(31.9 mW in both releases), so the memories are counted twice in that figure.
-It is kept as the tool gives it, and the documents give the standard cells'
-own power beside it.
+(31.9 mW at 1.125 GHz, 34.0 mW at 1.2 GHz), so the memories are counted twice
+in that figure. It is kept as the tool gives it, and the documents give the
+standard cells' own power beside it.
+
+The goal of release 1.2 for the standard cells, 17.5 mW at 1.2 GHz, comes
+from the energy per cycle of release 1.1: its 15.20 mW at 1.125 GHz give
+16.2 mW at 1.2 GHz, and 1.3 mW are left for the leakage of the faster cells.
 
 .. list-table:: Power at SS on the sustained workload (mW)
    :header-rows: 1
 
    * - Part
-     - Release 1.0
-     - Release 1.1
+     - Release 1.0, 1.125 GHz
+     - Release 1.1, 1.125 GHz
+     - Release 1.2, 1.2 GHz
    * - Standard cells
      - 18.56
      - 15.20
+     - 16.85
    * - of them flops
      - 6.93
      - 5.23
+     - 5.49
    * - of them clock-tree buffers
      - 2.43
      - 2.76
+     - 3.30
    * - of them clock gates
      - 0.03
      - 0.21
+     - 0.46
    * - of them hold buffers
      - 1.42
      - 0.15
+     - 0.42
    * - of them other logic
      - 7.75
      - 6.84
+     - 7.17
    * - of them leakage
      - 1.10
      - 0.50
+     - 0.52
    * - Memory models
      - 31.92
      - 31.93
+     - 33.99
    * - Memories as stated here
+     - 21.00
      - 21.00
      - 21.00
    * - Sign-off ``power_mw`` (standard cells, memory models and memories as
        stated)
      - 71.48
      - 68.12
+     - 71.83
 
 The figures of release 1.0 come from its release run (runs record "Release
-1.0"), sorted by part in runs record "Power of release 1.0". Those of release
-1.1 come from sign-off's power check of runs record "Release 1.1", sorted by
-``make power-breakdown`` in the same way.
+1.0"), sorted by part in runs record "Power of release 1.0". Those of
+releases 1.1 and 1.2 come from sign-off's power check of runs records
+"Release 1.1" and "Release 1.2", sorted by ``make power-breakdown`` in the
+same way. Against release 1.1 scaled to 1.2 GHz, the clock gates with their
+212 clones and the clock tree draw 0.6 mW more (0.46 and 3.30 mW against
+0.22 and 2.94 mW), and the hold buffers, more of them at the memory pins,
+0.26 mW more (0.42 against 0.16 mW).
 
 Cells and layers
 ----------------
@@ -1439,11 +1459,14 @@ twin, while RVT is 24 to 30% slower than LVT. After the ECO, the recovery
 stage (``make recover``) moves each cell that has setup slack at SS one
 flavour down, SLVT to LVT and then LVT to RVT. It works on the routed
 database and its extracted wires, in rounds of falling slack, and takes back
-every swap of a round on or beside a path that then misses. It ends with at
-least 10 ps of setup slack at SS and 8 ps of hold slack at SS and FF by the
-flow's own extraction, or no less than the ECO left where that was less, no
-new slew above 90% of the 320 ps limit and no new load over its limit, and
-stops with an error otherwise. The margins are those of the flow against sign-off. On the
+every swap of a round on or beside a path that then misses. Each end keeps
+at least 10 ps of setup slack at SS and 8 ps of hold slack at SS and FF by
+the flow's own extraction, or, where the ECO left it under that, no more
+than 0.5 ps less than the ECO left. The 0.5 ps cover the drift that a
+swapped flop causes through its clock net on paths far from it. The stage
+also allows no new slew above 90% of the 320 ps limit and no new load over
+its limit, and stops with an error otherwise. A port over its slew limit
+takes back the swap of its driver. The margins are those of the flow against sign-off. On the
 1.0 layout, timed endpoint by endpoint on both extractions, the flow read at
 most 8.2 ps more setup slack at SS than sign-off and at most 7.1 ps more hold
 slack at FF, and less at nearly every endpoint under 200 ps of slack. Note
@@ -1453,7 +1476,11 @@ later change of the layout belongs in a stage before it.
 Flops move too, where the paths that they launch and capture have the slack.
 Clock gates and clock-tree buffers stay LVT, because their RVT twins would
 take the insertion delay, up to 318 ps at SS in release 1.1, close to its
-350 ps limit. The four port-hold flops of the resets stay LVT as well. The
+350 ps limit. The four port-hold flops of the resets stay LVT as well, with
+the buffers from the reset ports to them, so that the block's share of the
+reset's bound stays small. So do the flops on the clock net of each register
+that the port delays count from, because a flop of another flavour there
+moves that register's clock and with it every port path. The
 twins of each cell have the same size, pins and metal, and differ only in
 the threshold implant, so a swap needs no new routing.
 
@@ -1471,6 +1498,37 @@ the final netlist of release 1.1 (runs record "Release 1.1", ``make
 vt-mix``), 28,175 of the 52,787 cells (53.4%) are LVT, 1,998 (3.8%) SLVT and
 22,614 (42.8%) RVT. Before the recovery, after the ECO, 9,909 (18.8%) were
 SLVT and the rest LVT.
+
+At 833 ps the ECO leaves 13,067 of the 53,739 cells (24.3%) SLVT, and the
+recovery takes the final netlist of release 1.2 to 17,319 LVT (32.2%),
+3,484 SLVT (6.5%) and 32,936 RVT (61.3%). Their leakage at SS, from ``make
+power-breakdown`` on the release run:
+
+.. list-table:: Leakage of the standard cells by flavour, release 1.2
+   :header-rows: 1
+
+   * - Flavour
+     - Cells
+     - Leakage
+     - Share of the leakage
+     - A cell
+   * - LVT
+     - 17,319
+     - 0.241 mW
+     - 46.7%
+     - 13.9 nW
+   * - SLVT
+     - 3,484
+     - 0.218 mW
+     - 42.2%
+     - 62.4 nW
+   * - RVT
+     - 32,936
+     - 0.058 mW
+     - 11.1%
+     - 1.75 nW
+
+The SLVT cells, one in sixteen, draw as much leakage as all the LVT ones.
 
 Signals route on M2 to M7, and clocks on M4 to M7. M1 is left to the cells,
 and M8 and M9 carry power only.

@@ -6,20 +6,18 @@ Before any change for the 1.2 GHz grade, the routed layout of release 1.1
 833 ps at SS on the parasitics of its own sign-off run, with one corner
 loaded as sign-off times it. The constraints were those of release 1.1 with
 the period and the one-period bounds of the crossings and resets set to
-833 ps in a scratch copy. ``scripts/path_classes.tcl`` sorts every endpoint
+833 ps in a scratch copy. ``scripts/path_classes.tcl`` (``make
+path-classes``, with ``SDC`` naming the scratch copy) sorts every endpoint
 under 0 ps into a class by its start and end, and splits the worst path of
 each class into the launch clock's arrival, the input delay of a port, the
 cells, the wires and the capture clock's arrival:
 
 .. code-block:: text
 
-   STAGE_DB=build/nfu/9_finish.odb STAGE_WIRES=build/signoff/nfu/parasitics/SS.spef \
-     SDC=SCRATCH/nfu_func.sdc PATH_TABLE=at833.csv laypnr ... scripts/path_classes.tcl
-
-   path_classes: 1071 endpoints under 0.0 ps
+   path_classes: 1071 endpoints under 0 ps
    class                             endpoints worst_ps launch  input  cells wires capture levels dominant
-   port into a clock gate's enable          17    -38.7  286.0  509.7   88.0  15.3   107.7      5 clocks
-   port into a register                     74    -43.1  286.0  509.2  274.4  17.3   263.1     11 cells
+   port into a clock gate's enable          17    -38.3  286.0  509.2   88.0  15.3   107.7      5 clocks
+   port into a register                     74    -42.6  286.0  508.8  274.4  17.3   263.1     11 cells
    memory pins                               9    -21.6  400.2    0.0  618.8   9.6   243.0     17 cells
    dequantizer origin and exponent broadcast 786  -40.3  370.2    0.0  726.9   6.5   264.2     25 cells
    triangle gather                           7    -20.5  381.2    0.0  657.8  33.5   267.2      9 cells
@@ -41,7 +39,7 @@ a broadcast path, whatever register it ends at.
      - Fix
    * - Port into a clock gate's enable
      - 17
-     - -38.7
+     - -38.3
      - Clocks. The miss slot's gate is clocked at 107.7 ps, 178 ps before
        the mean arrival that the AXI input delay counts from, while its
        enable logic takes 103 ps.
@@ -49,7 +47,7 @@ a broadcast path, whatever register it ends at.
        their flops, so that the tree reaches them later.
    * - Port into a register
      - 74
-     - -43.1
+     - -42.6
      - Cells. ``axi_rid`` selects the line address of one of 16 entries
        into the slot (274 ps in 11 levels, 6 of 10 cells SLVT).
      - Repair at the new period. If that is not enough, this is the class

@@ -42,3 +42,11 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-20,working tree,build/nfu,signoff,27.4,0.0,5.7,0,0,8048.6,49.1,"whole flow with the ECO at 7 ps: sign-off slack, clocks, electrical, placement, power and ir PASS; 3438 hold buffers, 57085 placed cells, none on the 100 worst setup paths, 70.2 mW (run hold_repair)"
 2026-12-20,fe36d7c (working tree),build/nfu,signoff,14.8,0.0,7.1,0,0,7836.2,48.4,"release 1.1 layout (clock gates of synthesis, chains by clock branch, memory branch padded to a 32 ps lead, hold repair with delay cells, leakage recovery with RVT): whole make signoff with --record: SIGNOFF PASS (30 passed, 12 goals and 13 faults judged), power 68.12 mW, 52,787 placed cells, 1,575 hold buffers; make checks PASS (run release_1_1)"
 2026-12-20,255487e,clean clone,signoff,14.8,0.0,7.1,0,0,7836.2,48.4,"release 1.1: make signoff with --release: SIGNOFF PASS (31 passed, rebuilt views, 13 faults, 12 goals and 23 record figures judged), same layout and view checksums as the record run, make checks PASS; make ci PASS on a clean clone with an empty HOME in 12 min 55 s (run release_1_1)"
+2026-12-20,21f9dc7 (release 1.1 layout),build/nfu,signoff,-42.6,,,,,7836.2,48.4,"release 1.1 routed layout timed at 833 ps on its sign-off parasitics: 1071 endpoints under 0, gate enables -38.3 ps limited by their early clock, the other classes by cells (run paths_at_833)"
+2026-12-20,working tree,build/g_a,groute,0.7,0.0,3.4,0,,7963.6,,"trial A at 833 ps without gate clones: sign-off-style classes at global routing, ports into gate enables -6.8 ps, ports into registers -9.6 ps; SLVT 23.8% (run gate_clones)"
+2026-12-20,working tree,build/g_b,route,3.7,0.0,7.1,0,0,8068.5,49,"trial B, clones after global placement: ports into gate enables +2.5 ps at global routing; sign-off slack, electrical and clocks PASS, setup +4.9 ps, hold +5.0 ps at FF; recovery kept no RVT swap, 3231 hold buffers (runs gate_clones, leakage_833)"
+2026-12-20,working tree,build/g_c,groute,-2.1,-5.6,5.4,0,,8052.3,,"trial C, setup margins 0 ps after the tree and 13 ps at global routing: ports into registers -2.9 ps at global routing against +1.3 ps in B; margin after the tree kept at 10 ps (run setup_margins)"
+2026-12-20,working tree,build/g_d,route,0.7,0.0,7.3,0,0,8066.4,49,"trial D, recovery with ports, reference neighbours and floors per end: leakage 1.058 to 0.516 mW, RVT 60.7%; sign-off slack and electrical PASS, setup +3.8 ps; equiv and rtl PASS on the cloned netlist (run leakage_833)"
+2026-12-20,working tree,build/g_e,route,-0.7,-1.4,7.0,0,0,8030.6,49,"trial E, clones moved to the clock tree stage and margins 10 and 13 ps: sign-off slack, electrical and power PASS, setup +3.4 ps, standard cells 17.01 mW (run leakage_833)"
+2026-12-20,working tree,build/g_g,route,-5.9,-26.7,7.5,0,0,8017.7,49,"trial G, constraints read again on each stage's wires, scan_en hold bound, reset buffers kept: axi_rid[3] into u_mshr.occupied[1] -5.8 ps in the flow with 39.9 ps in its LVT port buffer; not kept"
+2026-12-20,working tree,build/g_h,route,2.1,0.0,7.9,0,0,7996.5,49,"trial H, SLVT input port buffers: sign-off slack, electrical and power PASS, setup +1.3 ps at SS, hold +7.6 ps at FF, standard cells 16.85 mW, 2645 hold buffers, 53739 placed cells; the layout of release 1.2"

@@ -13,8 +13,11 @@ LATENCY_TABLE ?= $(CHECKS)/nfu_clock_latency.csv
 POWER_DIR ?= build/signoff/nfu/power
 POWER_NETLIST ?= $(BUILD)/final.v
 POWER_ACTIVITY ?= $(POWER_DIR)/../activity/activity.tcl
+PATH_DB ?= $(BUILD)/9_finish.odb
+PATH_WIRES ?= build/signoff/nfu/parasitics/SS.spef
+PATH_SLACK ?= 0
 
-.PHONY: checks scan-sim xprop-sim clock-report vt-mix power-breakdown enable-duty
+.PHONY: checks scan-sim xprop-sim clock-report vt-mix power-breakdown enable-duty path-classes
 
 # Every check runs, and the target fails if any of them failed
 checks:
@@ -77,3 +80,9 @@ power-breakdown:
 # Enable duty of every clock gate in the sign-off activity, against the break-even set size
 enable-duty:
 	$(PYTHON) scripts/enable_duty.py $(POWER_NETLIST) $(POWER_ACTIVITY)
+
+# Setup endpoints at SS under a slack, by class, on a routed stage and its wires (global_routing for the estimate)
+path-classes:
+	@mkdir -p $(CHECKS)/paths
+	$(STAGE_ENV) STAGE_DB=$(PATH_DB) STAGE_WIRES=$(PATH_WIRES) PATH_TABLE=$(CHECKS)/paths/classes.csv \
+	  PATH_SLACK=$(PATH_SLACK) $(PNR) scripts/path_classes.tcl 2>&1 | tee $(CHECKS)/paths/classes.log
