@@ -140,27 +140,27 @@ stage = "layout"
 reason = "the layout flow swaps every flop for a scan flop, stitches the chains by location after placement and orders them again by clock branch after the clock tree"
 
 # Clock-domain crossings
-# The reset entries cover the functional mode. The shift mode only moves the chains, so the crossings check does
-# not search it, and an entry for it would match nothing.
+# The reset entries cover both modes. The shift mode leaves scan_en free so that it is timed, and the crossings
+# check then searches it too, where the resets reach the same port-hold flops and synchronizer.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.hold_stage1", "u_reset_sync.hold_stage2"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the core reset may change at any time and reaches only the asynchronous clears of the two port-hold flops, which release through both; the second feeds the AND gates of the handshake outputs and the two-flop synchronizer whose output is the core's synchronous reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["csr_rst_n"]
 to = ["u_csr.u_csr_reset_sync.hold_stage1", "u_csr.u_csr_reset_sync.hold_stage2"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the register-port reset may change at any time and reaches only the asynchronous clears of the two port-hold flops in the csr_clk domain, which release through both; the second feeds the AND gate of csr_ack and the two-flop synchronizer whose output is the register domain's synchronous reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_csr.u_csr_reset_sync.u_sync.sync_stage2"]
 to = ["u_csr.u_core.u_csr_rst_sync.sync_stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the synchronized register-port reset is synchronized again into the core clock, so that the core sees when the register port was reset"
 
 [[crossing]]
