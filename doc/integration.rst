@@ -1,23 +1,29 @@
 Arnica-NFU integration notes
 ============================
 
-Arnica-NFU is delivered as one flat ASAP7 hard macro, closed at 889 ps at SS,
-0.63 V and 100 C. The GPU places 96 copies, each between the traversal
-scheduler (west), the box and triangle testers (east) and the L1 (north).
-Its ports and registers are specified in "Arnica-NFU interface", and its
-structure and margins in "Arnica-NFU specification". These notes tell you
-how to place, connect, time and power the block at the top level.
+Arnica-NFU is delivered as one flat ASAP7 hard macro, closed at 833 ps (1.2
+GHz) at SS, 0.63 V and 100 C. The GPU places 96 copies, each between the
+traversal scheduler (west), the box and triangle testers (east) and the L1
+(north). Its ports and registers are specified in "Arnica-NFU interface",
+and its structure and margins in "Arnica-NFU specification". These notes
+tell you how to place, connect, time and power the block at the top level.
 
-These notes go with release 1.1 (runs record "Release 1.1"). Release 1.1
-is built from the frozen RTL of release 1.0, in the same outline and with the
-same pins, and spends less power in fewer cells. Synthesis gates the clocks of
-most registers that the RTL leaves free-running, the clock tree stage orders
-the scan chains by clock branch, and a recovery stage after the timing ECO
-moves cells with setup slack to RVT, a slower flavour that leaks less. The
-clock latencies, the model comparison and the views come from ``make
-handoff`` on the release 1.1 layout, and the timing slacks and the power
-from sign-off on the same layout. The outline and the pin order have been
-fixed since RTL freeze.
+These notes go with release 1.2 (runs record "Release 1.2"), the 1.2 GHz
+grade of the block. Release 1.1 closed the same block at 889 ps (1.125 GHz).
+Release 1.2 is built from the same frozen RTL, in the same outline and with
+the same pins, and keeps every other limit of release 1.1, the port budgets
+in picoseconds included. Each interface on ``clk`` therefore leaves the
+block 56 ps less of the cycle than before. To reach 833 ps, the clock tree
+stage clones every clock gate over 32 flops among its flops, setup repair
+keeps margins measured against the extracted wires, the input ports get SLVT
+buffers, and delay cells pad hold alone. The clock tree is faster than in
+release 1.1, so the mean clock arrival, the latency table, the timing models
+and the standalone SDC all change, and the top level must take every view of
+release 1.2 together. The reset bound is one core period, so its figure at
+the top level changes as well (see "Timing models"). The clock latencies,
+the model comparison and the views come from ``make handoff`` on the release
+1.2 layout, and the timing slacks and the power from sign-off on the same
+layout. The outline and the pin order have been fixed since RTL freeze.
 
 Instantiating the block
 -----------------------
@@ -68,7 +74,7 @@ The first line of each kept view names the target that generated it.
      - yes
      - Outline, pins and obstructions for placement and routing
    * - Liberty, SS and FF
-     - ``nfu_ss.lib``, ``nfu_ff.lib`` (7.4 MB each)
+     - ``nfu_ss.lib``, ``nfu_ff.lib`` (7.3 and 7.7 MB)
      - yes
      - Top-level timing at the slow and fast corners
    * - Routed netlist
@@ -76,7 +82,7 @@ The first line of each kept view names the target that generated it.
      - no
      - Top-level simulation, equivalence and flat timing
    * - SPEF
-     - ``nfu.spef`` (104 MB)
+     - ``nfu.spef`` (105 MB)
      - no
      - Parasitics of the routed block for flat timing
    * - Standalone SDC
@@ -133,22 +139,33 @@ the top level as to every other cell (``set_timing_derate -early 0.95`` and
 ``-late 1.05``), and the clock-to-output arcs then agree with the block's
 own timing. No port path passes through a memory.
 
-The block has 423 clock gates, 37 of the RTL and 386 that synthesis adds.
-A gate's clock arrives one gate delay ahead of its flops' clock, so an input
-that reaches a gate's enable has less of the cycle than one that reaches a
-flop. The clock report of ``make handoff`` counts 22 gates on port paths,
-among them gates whose enable comes from ``axi_rid``, ``axi_rvalid``,
-``axi_arready``, ``sched_valid``, ``csr_req`` and ``csr_addr``. The models
-carry these enable checks in the setup and hold arcs of the inputs. At FF the
-setup of ``axi_rvalid`` is set by one of them
-(``u_mshr.g_slot[1].u_slot_gate``).
+The netlist has 423 clock gates, 37 of the RTL and 386 that synthesis adds.
+Before the tree is built, each of the 31 RTL gates over more than 32 flops
+is split into clones placed among its flops, 212 clones in all, so the
+layout has 635 gates. A gate is clocked ahead of its flops, by its own delay
+and the buffers below it, and an input that reaches a gate's enable loses
+that lead from its share of the cycle. The clock report of ``make handoff``
+counts 58 gates on port paths, with enables from ``axi_rid``,
+``axi_rvalid``, ``axi_arready``, ``sched_valid``, ``csr_req``, ``csr_write``
+and ``csr_addr``. Timed at SS on sign-off's extraction of the release
+layout, the 56 of them on ``clk`` are clocked 15.0 to 97.2 ps ahead of the
+mean flop arrival: the gates of synthesis on ``axi_rid`` and ``axi_rvalid``
+by 15.0 to 25.5 ps, the clones of the miss slots' gates on ``axi_rvalid`` by
+44.7 to 96.7 ps, and the gates on ``sched_valid`` and ``axi_arready`` by
+91.3 to 97.2 ps. An AXI input into the enable of a miss slot's gate thus has
+about 326 - 97 = 229 ps inside the block at worst, against 326 ps into a
+flop. The models carry these enable checks in the setup and hold arcs of the
+inputs. At FF the setup of ``axi_rvalid`` is set by one of them, a clone of
+the gate of miss slot 0 (``u_mshr.g_slot[0].u_slot_gate.u_icg_clone12``,
+145.7 ps of slack in sign-off's timing at FF).
 
 The setup and hold arcs of the inputs hold for every output load up to the
 model's ``max_capacitance``, because they are written with every output at
 that load. The register port's read data flops read their own output nets,
 so at the 10 fF of the block's constraints the setup of ``csr_req``,
-``csr_write`` and ``csr_addr`` is up to 1.9 ps shorter at SS than at the
-model's loads.
+``csr_write`` and ``csr_addr`` is up to 2.9 ps shorter at SS than at the
+model's loads (flat timing of the hand-off netlist and SPEF under the
+model's boundary, at both loads).
 
 ``make check-models`` times the flat netlist with the SPEF, and each model in
 an instance of the block, at SS and at FF, under the model's boundary: no
@@ -158,21 +175,25 @@ model's ``max_capacitance`` for the input checks. It compares the setup and
 hold time of every input and the early and late clock-to-output of every
 output, by interface, and a port passes when the two views agree within 2 ps
 or 2% of the flat figure, whichever is larger. On this layout every port
-passes, and the largest difference is 2.0 ps (the early clock-to-output of
-``axi_arid[3]`` at SS, against a tolerance of 7.9 ps).
+passes, and the largest difference is 1.7 ps (the setup of ``csr_addr[6]``
+at SS, against a tolerance of 9.9 ps).
 
 The models carry a recovery and a removal arc on ``rst_n`` (against ``clk``)
 and on ``csr_rst_n`` (against ``csr_clk``), from the asynchronous clears of
 the two port-hold flops. The block's own constraints replace both arcs. A
 reset is released through two flops, so its removal is not checked, and its
-recovery is bounded by a maximum delay of one core period from the pin to the
-clears, of which the block uses 110.2 ps at SS. Give the reset nets at the
-top level the same two exceptions (``set_false_path -hold`` to the reset
-pins, and a maximum delay of 775 ps from the reset's source to each pin), in
-place of the models' arcs. The model check does not compare these arcs. The
-scan enable has no arc, because it is held at 0 in the functional mode, and
-the models have no shift mode. Time shift with the flat netlist and
-``constraints/nfu_shift.sdc``.
+recovery is bounded by a maximum delay of one core period (833 ps) from the
+pin to the clears. The block's own share of that bound is the period less
+the worst recovery slack of the four clears at SS, in sign-off's timing
+reports and in a timing report of both resets on sign-off's SS extraction:
+833 - 783.2 = 49.8 ps, on ``rst_n`` (``csr_rst_n`` leaves 825.6 ps of
+slack). The top level gets the rest, rounded down to 5 ps, which is 780 ps.
+Give the reset nets at the top level the same two exceptions
+(``set_false_path -hold`` to the reset pins, and a maximum delay of 780 ps
+from the reset's source to each pin), in place of the models' arcs. The
+model check does not compare these arcs. The scan enable has no arc, because
+it is held at 0 in the functional mode, and the models have no shift mode.
+Time shift with the flat netlist and ``constraints/nfu_shift.sdc``.
 
 Clocks
 ------
@@ -187,9 +208,9 @@ checks these bounds, and writes the latency table (``nfu_clock_latency.csv``,
 columns ``pin``, ``clock``, ``ss_latency_ps`` and ``ff_latency_ps``, after
 one comment line). Its latency is the midpoint of the early and the late
 arrival from the clock port, which takes the derates out, as the port budgets
-do. The arrivals with the derates run from 239.8 ps (early) to 318.0 ps
-(late) at SS and from 138.2 to 184.3 ps at FF, and the skew over every flop
-and memory is 42.3 ps at SS and 25.8 ps at FF. The table holds 9,044 pins:
+do. The arrivals with the derates run from 216.5 ps (early) to 285.5 ps
+(late) at SS and from 124.3 to 165.8 ps at FF, and the skew over every flop
+and memory is 35.4 ps at SS and 22.6 ps at FF. The table holds 9,044 pins:
 
 .. list-table:: Clock latency, midpoint (ps)
    :header-rows: 1
@@ -202,37 +223,39 @@ and memory is 42.3 ps at SS and 25.8 ps at FF. The table holds 9,044 pins:
      - FF, mean
    * - ``clk``, flops
      - 8,965
-     - 276.1 to 297.1
-     - 286.0
-     - 157.3 to 172.5
-     - 165.3
+     - 236.8 to 265.5
+     - 250.7
+     - 133.4 to 154.6
+     - 143.5
    * - ``clk``, memory clock pins
      - 9
-     - 254.8 to 259.6
-     - 257.2
-     - 146.7 to 151.8
-     - 149.2
+     - 230.1 to 234.7
+     - 232.6
+     - 132.0 to 136.7
+     - 134.3
    * - ``csr_clk``, flops
      - 70
-     - 102.3 to 108.3
-     - 106.3
-     - 58.0 to 63.4
-     - 61.4
+     - 107.5 to 121.8
+     - 112.5
+     - 61.5 to 70.2
+     - 64.8
 
 The memory clock pins are clocked ahead of the flops on purpose, to give the
 memories' inputs their hold time ("Arnica-NFU specification", section
-"Clocks").
+"Clocks"). Their mean leads the mean flop arrival by 18.1 ps at SS and
+9.2 ps at FF.
 
 The port budgets count from the mean arrival at the block's flops of each
-clock, which is 286.0 ps at SS and 165.3 ps at FF for ``clk``, and 106.3 ps
-and 61.4 ps for ``csr_clk``. These means are taken over the flops of the
-latency table, and the clock report of ``make handoff`` and the comment in
-the standalone SDC give the same. The standalone SDC gives its delays against
-the clock alone, so add the mean where you time the block from its clock
-port. Balance your spine so that the registers on the other side of each
-interface see the same mean. The block holds its own port registers within
-35 ps of the mean, and the worst ``clk`` port register is 9.1 ps from it at
-SS and 7.1 ps at FF.
+clock, which is 250.7 ps at SS and 143.5 ps at FF for ``clk``, and 112.5 ps
+and 64.8 ps for ``csr_clk``. These means are taken over the flops of the
+latency table, as the clock report of ``make handoff`` gives them. The
+comment in the standalone SDC averages the memory clock pins in too, which
+makes the ``clk`` figure at SS 250.6 ps, and leaves the other three the
+same. The standalone SDC gives its delays against the clock alone, so add
+the mean where you time the block from its clock port. Balance your spine so
+that the registers on the other side of each interface see the same mean.
+The block holds its own port registers within 35 ps of the mean, and the
+worst ``clk`` port register is 13.2 ps from it at SS and 11.1 ps at FF.
 
 ``csr_clk`` runs at 250 MHz and is asynchronous to ``clk``. Every path
 between the two clocks inside the block ends at a synchronizer or at data
@@ -248,8 +271,13 @@ Each budget is the delay that the top level may use outside the block, from
 the mean clock arrival to the pin for inputs, and from the pin to the
 capturing register, setup included, for outputs. Every minimum delay is 0.
 The slacks are the worst of the interface in the sign-off timing of the
-functional mode, with a ``BUFx4`` driver on every input and 10 fF on every
-output, read from sign-off's timing reports of runs record "Release 1.1".
+functional mode at SS, TT and FF, with a ``BUFx4`` driver on every input and
+10 fF on every output, read from sign-off's timing reports of runs record
+"Release 1.2". The budgets are those of release 1.1 in picoseconds. Each
+leaves the block its clock's period less the budget and the 27 ps of setup
+uncertainty, so every ``clk`` interface has 56 ps less inside than at
+889 ps. The AXI inputs leave the least inside and hold the worst setup slack
+of the block.
 
 .. list-table::
    :header-rows: 1
@@ -258,73 +286,85 @@ output, read from sign-off's timing reports of runs record "Release 1.1".
      - Edge
      - Clock
      - Budget
-     - Setup slack, SS / FF (ps)
-     - Hold slack, SS / FF (ps)
+     - Left inside
+     - Setup slack, SS / TT / FF (ps)
+     - Hold slack, SS / TT / FF (ps)
    * - ``sched_*`` inputs
      - west
      - ``clk``
      - 400 ps
-     - 76.1 / 254.5
-     - 41.1 / 11.4
+     - 406 ps
+     - 15.6 / 139.1 / 193.9
+     - 55.7 / 31.2 / 20.3
    * - ``sched_ready``
      - west
      - ``clk``
      - 400 ps
-     - 152.4 / 296.1
-     - 194.5 / 100.9
+     - 406 ps
+     - 76.4 / 177.5 / 234.9
+     - 200.4 / 136.2 / 98.9
    * - ``box_*``
      - east
      - ``clk``
      - 320 ps
-     - 136.7 / 327.7
-     - 110.5 / 52.3
+     - 486 ps
+     - 68.8 / 191.3 / 259.0
+     - 114.9 / 75.2 / 51.5
    * - ``tri_*``
      - east
      - ``clk``
      - 355 ps
-     - 112.2 / 290.4
-     - 112.6 / 53.8
+     - 451 ps
+     - 47.3 / 180.6 / 248.0
+     - 113.2 / 75.1 / 52.4
    * - ``axi_*`` inputs
      - north
      - ``clk``
      - 480 ps
-     - 14.8 / 171.7
-     - 25.3 / 13.1
+     - 326 ps
+     - 1.3 / 90.3 / 135.6
+     - 33.6 / 22.3 / 15.3
    * - ``axi_*`` outputs
      - north
      - ``clk``
      - 480 ps
-     - 117.5 / 228.6
-     - 119.8 / 53.9
+     - 326 ps
+     - 48.6 / 134.0 / 179.6
+     - 109.2 / 74.5 / 54.0
    * - ``csr_*`` inputs
      - south
      - ``csr_clk``
      - 2.0 ns
-     - 1,211.8 / 1,610.6
-     - 44.9 / 16.8
+     - 1,973 ps
+     - 1,367.3 / 1,569.9 / 1,679.8
+     - 59.1 / 32.4 / 20.8
    * - ``csr_ack``, ``csr_rdata``
      - south
      - ``csr_clk``
      - 2.0 ns
-     - 1,699.1 / 1,847.1
-     - 131.8 / 58.9
+     - 1,973 ps
+     - 1,709.7 / 1,801.8 / 1,853.3
+     - 110.8 / 72.8 / 50.9
    * - ``scan_in`` in ``func``
      - south
      - ``clk``, ``csr_clk`` (chain 16)
      - 400 ps
-     - 237.8 / 355.4
-     - 39.1 / 13.0
+     - 406 ps (chain 16: 3,573 ps)
+     - 203.9 / 271.4 / 307.6
+     - 28.4 / 19.6 / 10.4
    * - ``scan_out`` in ``func``
      - south
      - ``clk``, ``csr_clk`` (chain 16)
      - 400 ps
-     - 161.2 / 320.3
-     - 109.2 / 51.3
+     - 406 ps (chain 16: 3,573 ps)
+     - 97.4 / 203.0 / 263.2
+     - 126.3 / 82.9 / 56.8
    * - ``rst_n``, ``csr_rst_n`` (recovery)
      - south
      - ``clk``, ``csr_clk``
-     - 889 ps to the port holds
-     - 778.8 / 839.0
+     - 833 ps to the port holds
+     - 49.8 ps used at SS
+     - 783.2 / 797.2 / 804.6
      - not checked
 
 Removal at the port-hold flops is not checked, because the resets are
@@ -369,7 +409,7 @@ closest pins stand 144 nm apart on M4 and 128 nm on M6 on the east edge. The
 block routes signals on M2 to M7, and its grid uses every layer from the M1
 rails to the M9 mesh, so the abstract obstructs the whole outline on M1 to
 M9. Route no top-level signal over the block, and run no top-level M8 or M9
-grid across it. The block's M2 and M3 reach within 31 nm and 36 nm of the
+grid across it. The block's M2 and M3 both reach within 31 nm of the
 outline, so leave a placement halo of at least 1 um around it. The 35 inputs
 that the block does not read (``sched_addr[5:0]``, ``axi_rlast``,
 ``axi_rresp[0]``, ``csr_addr[1:0]`` and ``csr_wdata[31:7]``) have a pin
@@ -421,16 +461,16 @@ gets, because M9 is thin and a bump feeds the mesh over its width.
 The static drop of the block is held within 2% of the supply on each rail
 (12.6 mV), with 4 mW added to each of the four data macros and 1 mW to each
 of the other five macros on top of their own models' power. The drops of the
-two levels add at each cell in the block. Sign-off's drop check reads 1.59%
-on ``VDD`` and 1.17% on ``VSS``, so the block leaves 0.41% and 0.83% of its
+two levels add at each cell in the block. Sign-off's drop check reads 1.68%
+on ``VDD`` and 1.23% on ``VSS``, so the block leaves 0.32% and 0.77% of its
 own 2% unused. Of sign-off's 5% for the supply, the top level has the other
 3% (18.9 mV), from the package down to the block's M9 pins.
 
-Sign-off gives the block 68.1 mW at SS on the sustained workload of the
-testbench (about 108 mA). That figure counts the memories twice, because
-their Liberty models draw 31.9 mW and sign-off adds the 21 mW that the
-specification states for them. The standard cells draw 15.2 mW, and the
-cells and memory models together 47.1 mW (about 75 mA). The activity comes
+Sign-off gives the block 71.8 mW at SS on the sustained workload of the
+testbench at 833 ps (about 114 mA). That figure counts the memories twice,
+because their Liberty models draw 34.0 mW and sign-off adds the 21 mW that
+the specification states for them. The standard cells draw 16.8 mW, and the
+cells and memory models together 50.8 mW (about 81 mA). The activity comes
 from a zero-delay simulation, so glitch power is left out.
 
 Resets
@@ -532,8 +572,8 @@ Checks not run or only sampled
 ------------------------------
 
 * DRC: sign-off's deck judges 64 of 320 windows of the layout, the sample
-  that sign-off takes. The deck's markers in the 13 rules that a stock block
-  of the kit also breaks (151,888) are accepted, as for every ASAP7 block. The
+  that sign-off takes. The deck's markers in the 14 rules that a stock block
+  of the kit also breaks (152,921) are accepted, as for every ASAP7 block. The
   deck does not check the minimum width of the threshold layers, which
   ``make vt-mix`` checks along the rows of the layout.
 * Antennas: the kit has no antenna rules, and the abstract has no antenna
