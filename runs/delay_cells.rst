@@ -43,8 +43,21 @@ parasitics:
    slack (MET)                                757.2
 
 The recovery now also keeps the cells between the reset ports and the
-port-hold flops in their flavour, as it keeps the port-hold flops. The
-delay and slack of the release layout are in runs record "Release 1.2".
+port-hold flops in their flavour, as it keeps the port-hold flops. On the
+release layout (runs record "Release 1.2"), timed the same way:
+
+.. code-block:: text
+
+   rst_n (in)                                   4.8    4.8 ^
+   load_slew4457/Y (BUFx2_ASAP7_75t_L)         32.0   36.8 ^
+   port_buffer571/Y (BUFx4_ASAP7_75t_SL)       33.0   69.8 ^
+   u_reset_sync.hold_stage1$_DFF_PN0_/RESETN    2.1   71.8 ^
+   library recovery time                       22.0
+   slack (MET)                                783.2
+
+The block's share of the reset's bound fell from 110.2 ps in release 1.1
+to 71.8 ps. The slew buffer stays, because the port sits on the south edge
+and the port-hold flops 69 um north of it.
 
 On that trial layout no delay cell stood anywhere but in a hold buffer:
 

@@ -5,25 +5,26 @@ requests from the traversal scheduler, looks them up in a four-way 16 KB cache,
 reads misses from the L1 over a 512-bit AXI4 read port, and answers with
 dequantized binary32 child boxes for the box tester or gathered triangles for
 the triangle tester. It is one flat ASAP7 hard macro with nine SRAM macros,
-closed at 1.125 GHz (889 ps) at SS, 0.63 V and 100 C with 5% OCV.
+closed at 1.2 GHz (833 ps) at SS, 0.63 V and 100 C with 5% OCV.
 
-Release 1.1 is commit 255487e, tagged `v1.1`. It is the first recovery pass of the block: less
-power and fewer cells in the same outline, at every limit of release 1.0,
-from the frozen RTL and testbench. Synthesis adds clock gates of two bits and
-more, the clock tree stage gives the memories a branch of their own and
-orders the scan chains by clock branch, hold repair uses the kit's delay
-cells and keeps setup slack in hand, and a stage after the ECO moves cells
-with slack to RVT. A whole `make signoff SIGNOFF_FLAGS=--record` of the
-working tree ended in `SIGNOFF PASS nfu: 30 passed` with the three recovery
-goals met, and `make checks` passed after it. A whole
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of 255487e then
-ended in `SIGNOFF PASS nfu: 31 passed` with nothing pending, the same layout
-and the same checksums of every view, and `make checks` passed
-(`runs/release_1_1.rst`).
+Release 1.2 is the 1.2 GHz speed grade of the block, in the same outline,
+from the same frozen RTL and testbench, at every other limit of release 1.1.
+The clock tree stage clones the wide clock gates among their flops, setup
+repair works to margins measured like the hold margins, the input ports get
+SLVT buffers, the delay cells serve hold repair alone, the leakage recovery
+holds each path to its own floor, and the scan enable is timed in the shift
+mode. A whole `make signoff SIGNOFF_FLAGS=--record` ended in
+`SIGNOFF PASS nfu: 30 passed` with the goals of the release met, and
+`make checks` passed after it (`runs/release_1_2.rst`).
 
-Release 1.0 is commit 81aa92c, tagged `v1.0`, signed off with
-`SIGNOFF PASS nfu: 31 passed` on a clean clone (`runs/release_1_0.rst`). Its
-figures stand beside those of release 1.1 below.
+Release 1.1 is commit 255487e, at 1.125 GHz (889 ps), signed off with
+`SIGNOFF PASS nfu: 31 passed` on a clean clone (`runs/release_1_1.rst`).
+Release 1.0 is commit 81aa92c, at the same clock, signed off the same way
+(`runs/release_1_0.rst`). Each release builds from its own commit. The
+repository carries no tags; to mark the releases in a clone, run
+
+    git tag -a v1.0 81aa92c -m "Arnica-NFU release 1.0, 1.125 GHz"
+    git tag -a v1.1 255487e -m "Arnica-NFU release 1.1, 1.125 GHz"
 
 <img src="doc/layout.png" alt="Final layout with the wiring hidden: data memories along the north edge, the tag memories west of centre, the park memory south-west, cells coloured by unit" width="300">
 
@@ -38,72 +39,79 @@ a unit in its name is that of the register or memory it feeds.
 
 ## Targets and results
 
-The release 1.1 figures come from the whole sign-off with `--record`
-(`runs/signoff.csv`, `runs/release_1_1.rst`), its `make checks` and
-`make cell-kinds`, and the release 1.0 figures from the 1.0 release run. The
-bench figures come from the sign-off testbench check, and the clock
-insertion delay and skew from the clock report of `make checks`.
+The release 1.2 figures come from the whole sign-off with `--record`
+(`runs/signoff.csv`, `runs/release_1_2.rst`), its `make checks` and
+`make cell-kinds`, and those of releases 1.1 and 1.0 from their release
+runs. The bench figures come from the sign-off testbench check, and the
+clock insertion delay and skew from the clock report of `make checks`.
 
-| Target | Limit | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +14.8 ps slack (func), +557.8 ps (shift) | +27.3 ps (func), +689.6 ps (shift) |
-| Hold at SS, TT and FF, both modes | 0 ps or more | +24.4, +13.5, +7.1 ps | +28.8, +16.7, +9.8 ps |
-| Register-port clock | 4.0 ns | met (sign-off slack, every mode and corner) | met |
-| Clock insertion delay, every flop and memory pin | at most 350 ps | 239.8 to 318.0 ps at SS, 138.2 to 184.3 ps at FF | 235.9 to 307.6 ps at SS, 135.4 to 178.7 ps at FF |
-| Clock skew | within 80 ps | 42.3 ps at SS, 25.8 ps at FF | 35.7 ps at SS, 22.9 ps at FF |
-| Port registers from the mean clock arrival | within 35 ps | 9.1 ps at SS, 7.1 ps at FF | 11.7 ps at SS, 7.7 ps at FF |
-| Clock slew at the registers, TT | under 60 ps | 24.0 ps | 30.2 ps |
-| Port budgets (scheduler 400, box 320, triangle 355, AXI 480 ps, register port 2.0 ns) | as specified | met (sign-off sdc and slack) | met |
-| Handshakes in reset | low while the logic behind them is in reset | low from the fall of each reset until the domain has left it (bench check in every run) | same |
-| Node hit latency | at most 9 cycles | 8 | 8 |
-| Hit latency with 16 reads outstanding | at most 9 cycles | 8, with 16 outstanding | 8 |
-| Node rate on hits | one every 2 cycles | one every 2 cycles | same |
-| Triangles a cycle on hits | at least 4 | 4.0 | 4.0 |
-| Children dequantized a cycle | 2 to 6 | 4 | 4 |
-| Full scan and clock gating | every flop on a chain | 9,031 scan flops on 17 chains; the 4 reset port-hold flops off them; 423 clock gates, every test enable on `scan_en` | 9,031 scan flops; 37 clock gates |
-| SLVT share of cells | at most 32% | 3.8% (LVT 53.4%, RVT 42.8%) | 12.4% (LVT 87.6%) |
-| Outline | 1.3 tall as wide, 46% starting utilization, die 30,100 to 30,200 um² | 150.174 x 195.210 um core (1.300), die 30,148 um², 45.91% starting, 48.37% at the end | same outline, 46.02% starting, 50.76% at the end |
-| Layers | signal M1 to M7, power M8 and M9 | met (sign-off routing) | met |
-| Static IR drop | within 2% per rail | 1.59% VDD, 1.17% VSS | 1.61% VDD, 1.18% VSS |
-| DRC, LVS | clean | clean | clean |
-| Size | about 50,000 placed cells | 50,543 placed before the clock tree, 52,787 at the end | 52,470 and 62,208 |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, clock latencies | built and read back; the models within 2.0 ps of flat timing at every port | within 2.1 ps |
+| Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|
+| Core clock, setup at SS | 833 ps (1.2); 889 ps (1.1, 1.0) | +1.3 ps (func), +538.9 ps (shift) | +14.8 ps (func), +557.8 ps (shift) | +27.3 ps (func), +689.6 ps (shift) |
+| Hold at SS, TT and FF, both modes | 0 ps or more | +21.0, +12.8, +7.6 ps | +24.4, +13.5, +7.1 ps | +28.8, +16.7, +9.8 ps |
+| Register-port clock | 4.0 ns | met (sign-off slack, every mode and corner) | met | met |
+| Clock insertion delay, every flop and memory pin | at most 350 ps | 216.5 to 285.5 ps at SS, 124.3 to 165.8 ps at FF | 239.8 to 318.0 ps at SS, 138.2 to 184.3 ps at FF | 235.9 to 307.6 ps at SS, 135.4 to 178.7 ps at FF |
+| Clock skew | within 80 ps | 35.4 ps at SS, 22.6 ps at FF | 42.3 ps at SS, 25.8 ps at FF | 35.7 ps at SS, 22.9 ps at FF |
+| Port registers from the mean clock arrival | within 35 ps | 13.2 ps at SS, 11.1 ps at FF | 9.1 ps at SS, 7.1 ps at FF | 11.7 ps at SS, 7.7 ps at FF |
+| Clock slew at the registers, TT | under 60 ps | 24.8 ps | 24.0 ps | 30.2 ps |
+| Port budgets (scheduler 400, box 320, triangle 355, AXI 480 ps, register port 2.0 ns) | as specified | met (sign-off sdc and slack) | met | met |
+| Handshakes in reset | low while the logic behind them is in reset | low from the fall of each reset until the domain has left it (bench check in every run) | same | same |
+| Node hit latency | at most 9 cycles | 8 | 8 | 8 |
+| Hit latency with 16 reads outstanding | at most 9 cycles | 8, with 16 outstanding | 8 | 8 |
+| Node rate on hits | one every 2 cycles | one every 2 cycles | same | same |
+| Triangles a cycle on hits | at least 4 | 4.0 | 4.0 | 4.0 |
+| Children dequantized a cycle | 2 to 6 | 4 | 4 | 4 |
+| Full scan and clock gating | every flop on a chain | 9,031 scan flops on 17 chains; the 4 reset port-hold flops off them; 635 clock gates (423 of the netlist and 212 clones), every test enable on `scan_en`, which the shift mode times | 9,031 scan flops; 423 clock gates | 9,031 scan flops; 37 clock gates |
+| SLVT share of cells | at most 32% | 6.5% (LVT 32.2%, RVT 61.3%) | 3.8% (LVT 53.4%, RVT 42.8%) | 12.4% (LVT 87.6%) |
+| Outline | 1.3 tall as wide, 46% starting utilization, die 30,100 to 30,200 um² | 150.174 x 195.210 um core (1.300), die 30,148 um², 45.94% starting, 48.92% at the end | same outline, 45.91% starting, 48.37% at the end | same outline, 46.02% starting, 50.76% at the end |
+| Layers | signal M1 to M7, power M8 and M9 | met (sign-off routing) | met | met |
+| Static IR drop | within 2% per rail | 1.68% VDD, 1.23% VSS | 1.59% VDD, 1.17% VSS | 1.61% VDD, 1.18% VSS |
+| DRC, LVS | clean | clean | clean | clean |
+| Size | about 50,000 placed cells | 50,097 placed before the clock tree, 53,739 at the end | 50,543 and 52,787 | 52,470 and 62,208 |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, clock latencies | built and read back; the models within 1.7 ps of flat timing at every port | within 2.0 ps | within 2.1 ps |
 
-The recovery goals of release 1.1 are in the sign-off configuration as
-goals, beside the limits. Sign-off's `power_mw` adds the power of the cells,
-that of the memories' Liberty models and the 21 mW that the specification
-states for the memories, so the memories count twice in it. The standard
-cells' own power is `power_mw` less sign-off's macro power
-(`runs/power_1_0.rst`).
+The goals of each release are in the sign-off configuration as goals,
+beside the limits. Sign-off's `power_mw` adds the power of the cells, that
+of the memories' Liberty models and the 21 mW that the specification states
+for the memories, so the memories count twice in it. The standard cells' own
+power is `power_mw` less sign-off's macro power (`runs/power_1_0.rst`).
 
-| Goal of release 1.1, at SS on the sustained workload | Goal | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| `power_mw` (sign-off) | at most 68.5 mW | 68.12 mW | 71.48 mW |
-| of it in the standard cells | at most 15.6 mW | 15.20 mW | 18.56 mW |
-| of it in the memory models, and as the specification states | | 31.93 and 21 mW | 31.92 and 21 mW |
-| Hold buffers at the end (`make cell-kinds`) | at most 4,700 | 1,575 | 9,425 |
-| Placed cells at the end, without macros, taps, fill and decaps | at most 57,500 | 52,787 | 62,208 |
+| Goal, at SS on the sustained workload | Release 1.2 goal | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|
+| Period of `clk` with setup met at SS (`period_ns`) | at most 0.833 ns | 0.833 ns | 0.889 ns | 0.889 ns |
+| Standard-cell power (`power_mw` less `macro_power_mw`) | at most 17.5 mW at 1.2 GHz | 16.85 mW | 15.20 mW at 1.125 GHz | 18.56 mW |
+| `power_mw` (sign-off), recorded | | 71.83 mW | 68.12 mW | 71.48 mW |
+| of it in the memory models, and as the specification states | | 33.99 and 21 mW | 31.93 and 21 mW | 31.92 and 21 mW |
+| Hold buffers at the end (`make cell-kinds`) | at most 4,700 | 2,645 | 1,575 | 9,425 |
+| Placed cells at the end, without macros, taps, fill and decaps | at most 57,500 | 53,739 | 52,787 | 62,208 |
 
-| Placed cells by kind (`make cell-kinds`) | 1.1 before the tree | 1.1 at the end | 1.0 at the end |
-|---|---|---|---|
-| logic, of them 9,031 scan flops | 46,152 | 45,903 | 48,010 (with the 37 clock gates) |
-| clock gates | 423 | 423 | 37 |
-| logic rebuilt by timing repair | 204 | 453 | 775 |
-| timing and design repair buffers | 3,003 | 2,927 | 2,731 |
-| hold buffers | 14 | 1,575 | 9,425 |
-| clock tree | 0 | 759 | 521 |
-| port buffers | 642 | 642 | 642 |
-| tie cells | 105 | 105 | 104 |
-| total, without macros, taps, fill and decaps | 50,543 | 52,787 | 62,208 |
+The leakage of the standard cells at SS by Vt flavour, from `make
+power-breakdown` on the record run:
 
-Counted by the pins that each hold buffer's chain ends on, 225 lead to scan
-inputs, 664 to flop data inputs, 367 to memory pins and 319 to other pins
-(4,350, 2,295, 1,899 and 1,051 in release 1.0). The 4,828 taps and end
-caps, the 9 macros, 28,998 fillers and 55,592 decaps are not counted.
+| Flavour | Cells | Leakage | Share of the leakage | A cell |
+|---|---|---|---|---|
+| LVT | 17,319 | 0.241 mW | 46.7% | 13.9 nW |
+| SLVT | 3,484 | 0.218 mW | 42.2% | 62.4 nW |
+| RVT | 32,936 | 0.058 mW | 11.1% | 1.75 nW |
 
-The release call of `make signoff` took 52 minutes on 8 threads, the
-sign-off command about 44 of them. `make ci` passed on a clean clone of
-255487e with an empty HOME in 12 minutes 55 seconds.
+| Placed cells by kind (`make cell-kinds`) | 1.2 before the tree | 1.2 at the end | 1.1 at the end | 1.0 at the end |
+|---|---|---|---|---|
+| logic, of them 9,031 scan flops | 45,704 | 45,512 | 45,903 | 48,010 (with the 37 clock gates) |
+| clock gates | 423 | 635 | 423 | 37 |
+| logic rebuilt by timing repair | 196 | 367 | 453 | 775 |
+| timing and design repair buffers | 3,004 | 2,989 | 2,927 | 2,731 |
+| hold buffers | 27 | 2,645 | 1,575 | 9,425 |
+| clock tree | 0 | 848 | 759 | 521 |
+| port buffers | 638 | 638 | 642 | 642 |
+| tie cells | 105 | 105 | 105 | 104 |
+| total, without macros, taps, fill and decaps | 50,097 | 53,739 | 52,787 | 62,208 |
+
+Counted by the pins that each hold buffer's chain ends on, 238 lead to scan
+inputs, 632 to flop data inputs, 1,031 to memory pins and 746 to other pins
+(225, 664, 367 and 319 in release 1.1). The 4,828 taps and end caps, the 9
+macros, 28,462 fillers and 54,258 decaps are not counted. No delay cell
+stands anywhere but in a hold buffer, where release 1.1 had 862 of them on
+paths as setup or slew buffers (`runs/delay_cells.rst`).
 
 ## Open items
 
@@ -125,22 +133,30 @@ sign-off command about 44 of them. `make ci` passed on a clean clone of
   the two resets, which the block's constraints replace by a maximum delay
   and no removal check. The integration notes give the top level the same
   exceptions. The model check does not compare these arcs.
-- Release 1.1 spends setup slack for power: +14.8 ps at SS against +27.3 ps
-  in release 1.0. The worst paths are the AXI inputs into the miss slots'
-  clock gates and line registers, whose gates the tree reaches about 200 ps
-  before the flops. The leakage recovery took back every LVT to RVT round
-  below 110 ps of slack, so RVT stands at 42.8% of the cells.
-- The reset recovery slack at SS fell from 875.5 to 778.8 ps, because repair
-  put a delay cell on `rst_n` as a slew buffer and the recovery moved it to
-  RVT. The integration notes give the top level 775 ps for the reset.
+- Release 1.2 meets setup at 833 ps with +1.3 ps at SS. The worst
+  paths are the AXI ID inputs into the miss slots' occupancy, ready and line
+  registers: 11 levels after an SLVT port buffer, all but the flop SLVT
+  (runs record "Release 1.1 timed at 833 ps" names the classes). The clock
+  gates' enables are no longer the critical class.
+- With the clones the flop tree is faster, so the memory branch leads the
+  mean flop arrival at SS by 16.0 to 20.6 ps instead of about 30 ps, and
+  1,031 of the hold buffers stand at memory pins (367 in release 1.1, design
+  review R37).
+- CI's equivalence job proves the placed netlist, before the clock tree
+  stage clones the gates. The clones are proven by sign-off's `equiv` and
+  `rtl` checks on the final netlist (runs record "Clock gate clones").
+- The reset's recovery slack at SS is 783.2 ps against the bound of one
+  period, 833 ps: the block takes 71.8 ps from `rst_n` to the port-hold flops
+  through a slew buffer and the port buffer, which now keep their flavour,
+  against 110.2 ps in release 1.1, where a delay cell stood on the path
+  (`runs/delay_cells.rst`).
 - Clock gating rests on the sustained workload: the two-bit minimum pays
   where an enable is high in under about half of the cycles. Two small sets
   open most of the time cost 2.3 uW (design review R34).
 - The pattern generation for capture must model the clock gates (interface,
-  section "Scan"). The `scan_en` tree is timed in the shift mode only, to
-  every scan flop and clock gate. The layout flow reads the functional
-  constraints, in which `scan_en` has no input delay, so hold repair does not
-  see the tree.
+  section "Scan"). The `scan_en` tree is timed in the shift mode, and the
+  layout flow gives it a hold bound only, so its setup is seen first at
+  sign-off.
 - The sign-off bench's simulator build (Verilator 5.046 with timing) drops
   writes made inside a loop that waits on the clock and holds a `break`. The
   testbench does not use that pattern, but a new case written with it would
@@ -189,6 +205,7 @@ placed netlist against the RTL.
 | `make check-floorplan` | the placed-design check of CI: outline, utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `make cell-kinds` | the placed cells by kind, before the clock tree and at the end |
 | `make power-breakdown` | the power of a sign-off run by part, clock gate and Vt flavour |
+| `make path-classes` | the setup endpoints at SS under a slack by class, with what makes up each class's worst path |
 | `make enable-duty` | the enable duty of every clock gate in a sign-off run's activity, with its break-even set size and the sets that lose |
 | `make picture-final`, `make readme-picture` | the layout picture, and the README's reduced copy of it in `doc/layout.png` |
 
