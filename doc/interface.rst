@@ -20,8 +20,9 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 889 ps (1.125 GHz). Every port except the register port is
-       sampled and driven on its rising edge.
+     - Core clock, 833 ps (1.2 GHz) from release 1.2, 889 ps (1.125 GHz)
+       before. Every port except the register port is sampled and driven on
+       its rising edge.
    * - ``rst_n``
      - in
      - Core reset, asynchronous, active low. It is also the reset of the AXI

@@ -3,8 +3,9 @@ Release 1.2
 
 Release 1.2 is the 1.2 GHz speed grade of the block: 833 ps at SS, 0.63 V
 and 100 C with OCV, in the outline of release 1.1, from the same frozen RTL
-and testbench, with every other limit unchanged. The release is the commit that adds this record, and the release run below
-was made on a clean clone of it.
+and testbench, with every other limit unchanged. Release 1.2 is commit 807f38e, which added this record. The release run
+below was made on a clean clone of it, and ``git tag -a v1.2 807f38e -m
+"Arnica-NFU release 1.2, 1.2 GHz"`` marks it in a clone.
 
 Steps
 -----
@@ -221,8 +222,45 @@ gave the table of the README. ``make ci`` passed on a clean clone of commit
 Release run
 -----------
 
-The release run follows on a clean clone of the release commit, with
-``make signoff SIGNOFF_FLAGS=--release`` and ``make checks``.
+On a clean clone of 807f38e with ``build/`` a link to an empty folder,
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release NUM_THREADS=8 SIGNOFF_JOBS=8
+
+rebuilt the block from the RTL and ended in ``SIGNOFF PASS nfu: 31 passed;
+not applicable: frozen, antenna, levels``, with nothing pending, and
+``make checks`` passed after it. The whole call took 65 minutes 30 seconds,
+with ``make ci`` and a rebuild of release 1.1 running beside it for part of
+the time:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 13 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 555 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS nfu: 31 passed; not applicable: frozen, antenna, levels
+   checks: PASS
+
+Its ``final.def`` is that of the record run (sha256 3b4cdedd...), and so is
+the checksum of every hand-off view, the GDS and the SPEF included:
+
+.. code-block:: text
+
+   474d67aa3f33f704a281237edca2bad6232881fb17ce1d6e26b6d2379ff27630  nfu.gds
+   ebe97105df598832e272ca6fd679ced09d914d54bf39b9537270a7aba303986f  nfu.lef
+   46bba8d29c85c7b3366ca16dbc3f6f8ff4946c8065f1b77371dce739005e5701  nfu_ss.lib
+   4b20e170c0f0e1f1c1faf680b89b98552852adc7f22248d919050ca1b37d445c  nfu_ff.lib
+   e46ce756fbd5a08945ae8e68e822a1218dcfd903d46860f3e7ad0789a6a62248  nfu.v
+   e4c155e700e75beb60410e3ab8363c091fdd94a6eec3e27077ab807e42747559  nfu.spef
+   15bd566d2e94dcb0bee416c7f564ff143b1b4b13e1d7a4f0ffd860605cd73815  nfu.sdc
+   958b5167c28014d3e9ecad14784aca50e599f59293a9a93482eaaf860788afad  nfu_clock_latency.csv
+
+``make ci`` passed on a clean clone of 807f38e with an empty HOME in 10
+minutes 53 seconds. Release 1.1 still builds as it did: ``make gds
+NUM_THREADS=8`` on a clean clone of 255487e gave the ``final.def``
+(d795f5ba...) and GDS (3e9b661b...) of the release 1.1 record.
 
 Not run or open
 ---------------

@@ -51,3 +51,4 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-20,working tree,build/g_g,route,-5.9,-26.7,7.5,0,0,8017.7,49,"trial G, constraints read again on each stage's wires, scan_en hold bound, reset buffers kept: axi_rid[3] into u_mshr.occupied[1] -5.8 ps in the flow with 39.9 ps in its LVT port buffer; not kept"
 2026-12-20,working tree,build/g_h,route,2.1,0.0,7.9,0,0,7996.5,49,"trial H, SLVT input port buffers: sign-off slack, electrical and power PASS, setup +1.3 ps at SS, hold +7.6 ps at FF, standard cells 16.85 mW, 2645 hold buffers, 53739 placed cells; the layout of release 1.2"
 2026-12-21,be1e575,clean clone,signoff,1.3,0.0,7.6,0,0,7996.5,48.9,"release 1.2 layout at 833 ps: whole make signoff with --record: SIGNOFF PASS (30 passed, 12 goals and 13 faults judged), standard cells 16.85 mW, power 71.83 mW, 53,739 placed cells, 2,645 hold buffers, SLVT 6.5%; make checks PASS; the first call failed crossings in the shift mode (run release_1_2)"
+2026-12-21,807f38e,clean clone,signoff,1.3,0.0,7.6,0,0,7996.5,48.9,"release 1.2: make signoff with --release: SIGNOFF PASS (31 passed, rebuilt views, 13 faults, 12 goals and 23 record figures judged), same layout and view checksums as the record run, make checks PASS; make ci PASS on a clean clone with an empty HOME in 10 min 53 s (run release_1_2)"

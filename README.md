@@ -13,9 +13,13 @@ The clock tree stage clones the wide clock gates among their flops, setup
 repair works to margins measured like the hold margins, the input ports get
 SLVT buffers, the delay cells serve hold repair alone, the leakage recovery
 holds each path to its own floor, and the scan enable is timed in the shift
-mode. A whole `make signoff SIGNOFF_FLAGS=--record` ended in
-`SIGNOFF PASS nfu: 30 passed` with the goals of the release met, and
-`make checks` passed after it (`runs/release_1_2.rst`).
+mode. Release 1.2 is commit 807f38e. A whole
+`make signoff SIGNOFF_FLAGS=--record` ended in `SIGNOFF PASS nfu: 30 passed`
+with the goals of the release met, and `make checks` passed after it. A
+whole `make signoff SIGNOFF_FLAGS=--release` on a clean clone of 807f38e
+then ended in `SIGNOFF PASS nfu: 31 passed` with nothing pending, the same
+layout and the same checksums of every view, and `make checks` passed
+(`runs/release_1_2.rst`).
 
 Release 1.1 is commit 255487e, at 1.125 GHz (889 ps), signed off with
 `SIGNOFF PASS nfu: 31 passed` on a clean clone (`runs/release_1_1.rst`).
@@ -25,6 +29,7 @@ repository carries no tags; to mark the releases in a clone, run
 
     git tag -a v1.0 81aa92c -m "Arnica-NFU release 1.0, 1.125 GHz"
     git tag -a v1.1 255487e -m "Arnica-NFU release 1.1, 1.125 GHz"
+    git tag -a v1.2 807f38e -m "Arnica-NFU release 1.2, 1.2 GHz"
 
 <img src="doc/layout.png" alt="Final layout with the wiring hidden: data memories along the north edge, the tag memories west of centre, the park memory south-west, cells coloured by unit" width="300">
 
