@@ -633,3 +633,109 @@ clock-path cell LVT. Its findings are R35 to R40.
      - The limit goes in picoseconds.
      - The script with ``PATH_SLACK=60`` on the trial finds the 1,617
        endpoints under 60 ps.
+
+Release 1.3 adds ``CONFIG.SERIAL_MISS`` as a functional ECO ("Arnica-NFU
+specification", sections "Serial misses" and "Functional ECO of release
+1.3"). Its plan, the interface's subsection "Serial misses" with the
+specification's sections, was reviewed before the RTL patch was final by a
+reviewer who had no part in it, against the requirements and the change
+request. The review worked ordinary operation with the bit at 1, the bit set
+and cleared under traffic, with 16 misses outstanding and 64 requests
+parked, the bit with ``INVALIDATE``, across each reset and both, and the
+ports with the bit at 0. It found no fault in the rate and latency of hits
+between misses, in ``INVALIDATE`` before, during and after a hold, or in a
+core reset with a write during it. Its findings are R41 to R48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R41
+     - Requests accepted before the miss is known are served under it. A
+       node that misses at edge *t* is decided at edge *t* + 2, and a
+       request accepted at that edge can still hit or merge into the miss.
+       A triangle block whose second line alone misses is decided at
+       *t* + 3, so requests at *t* + 2 and *t* + 4 follow it, and three to
+       five reads can be outstanding with the bit at 1.
+     - high
+     - Not fixed in release 1.3. The block term holds ``sched_ready`` while
+       a new request's first lookup decides and while a miss is served, so
+       nothing is accepted from *t* + 3 after a first-line miss. The
+       followers at
+       *t* + 2, and *t* + 4 after a second-line miss, stay: ``sched_ready``
+       is a register, the tag answer comes at *t* + 2, and holding the
+       offer until every lookup has decided would halve the rate of hits
+       that the change request keeps. Parking the followers for a replay
+       after the drain would close the window, but it changes the miss
+       rules and their models, which an ECO on the routed layout does not
+       take. The interface states the followers.
+     - ``test=serial``, case ``serial_hit_under_miss`` and the port
+       checker of every run. Listed as open in the README.
+   * - R42
+     - The core's copy of the bit is unknown until the register reset ends
+       if ``rst_n`` is released while ``csr_rst_n`` is still low, and
+       after scan it holds shifted data, which reaches ``sched_ready``.
+     - high
+     - No fault at power-up: the copy takes its reset value while both
+       domains are in reset, and the interface already asks for both
+       resets together at power-up for four ``csr_clk`` cycles. After scan
+       the interface now asks for both resets as at power-up.
+     - ``make xprop-sim`` on the patched RTL and the ECO's synthesis, and
+       ``test=reset``, case ``power_up_core_first``.
+   * - R43
+     - The timing of a write was stated from the copy's change, which the
+       ports do not show, and one edge early against the equations.
+     - high
+     - The interface gives the edges from the copy's change (a request can
+       still be accepted at *w* + 1 after a write of 1, and from *w* + 3
+       after a write of 0) and the rule at the ports: every request
+       accepted after ``csr_ack`` rises follows the new value.
+     - ``test=serial``, case ``serial_set_and_clear``.
+   * - R44
+     - A write of 1 while requests wait in the park for an entry, with
+       every entry free, started no hold, and a new request could merge into
+       the entry that the head of the waiting list then takes.
+     - medium
+     - A miss is served while an entry or slot is in use or the park holds
+       a request, and the hold and the block both take that term.
+     - ``test=serial``, cases ``serial_16_outstanding`` and
+       ``serial_64_parked``.
+   * - R45
+     - The changed expected values of ``CONFIG`` were not listed, a case
+       that writes all ones leaves the bit at 1, and the claim that the bit
+       at 0 gives release 1.2 named no run.
+     - medium
+     - The release record lists every changed line of the testbench with
+       its reason. ``csr_id_config`` writes 0x2A after all ones, which
+       clears the bit before its traffic. Every release 1.2 case runs on
+       the patched RTL and on the ECO's netlist in sign-off's bench and gate
+       simulation, and sign-off's ``equiv`` and ``rtl`` prove the netlist.
+     - Runs record "Release 1.3".
+   * - R46
+     - An abandoned write of ``CONFIG`` was called lost, but it may
+       already be in the core's copy for the whole register reset.
+     - medium
+     - The interface's "Resets" says so.
+     - ``test=serial``, case ``serial_register_reset``.
+   * - R47
+     - The new rules counted cycles without saying which edge they meant.
+     - medium
+     - The rules are given in edges of ``clk`` at which a request is
+       accepted.
+     - The port checker of the testbench.
+   * - R48
+     - Wording: "returns to 0 at once", "unless a miss follows the
+       invalidation" and "the park words in flight".
+     - low
+     - Reworded.
+     - None needed.
+
+The reviewer also noted that the protocol models computed ``sched_ready``
+by rule and so never held it at 0 while every release 1.2 term was 1. The
+pipeline model now has a free hold at each edge ("Miss, fill and replay
+protocol", section "Model check").

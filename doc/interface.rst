@@ -351,7 +351,8 @@ Registers
      - RW
      - 0x00000002
      - write only
-     - Bits 3:0 ``ARCACHE``, bits 6:4 ``ARPROT``, other bits read 0
+     - Bits 3:0 ``ARCACHE``, bits 6:4 ``ARPROT``, bit 7 ``SERIAL_MISS``,
+       other bits read 0
    * - 0x08
      - ``CONTROL``
      - WO
@@ -419,6 +420,74 @@ poison bits of every line in one cycle, and clears ``INVALIDATE_BUSY``.
 Requests accepted after that miss. A second ``INVALIDATE`` while one is
 pending has no further effect. The cache is not coherent with the L1: after
 changing node or triangle memory, you invalidate.
+
+Serial misses
+~~~~~~~~~~~~~
+
+``CONFIG.SERIAL_MISS`` takes hit-under-miss and miss merging out of service.
+With the bit at 1 the block serves one miss at a time: once a lookup has
+missed, no new request is accepted until the miss and everything accepted
+with it have been answered. Misses then cost their full L1 round trip each,
+and the timing of each miss can be observed alone. With the bit at 0 the
+block behaves as described in the rest of this document.
+
+The bit acts through the core's copy of ``CONFIG``. While the copy holds 1,
+the following rules add to those of ``sched_ready`` above. Edges are rising
+edges of ``clk``, and a request is accepted at an edge as described in
+"Scheduler request port". Let a request be accepted at edge *t*.
+
+- No request is accepted at edge *t* + 3, while the request's first lookup
+  decides. Requests still arrive at one node or one triangle block every
+  two edges.
+- If the request misses on its first line, no request is accepted from edge
+  *t* + 3 until the block has drained. Only a request accepted at edge
+  *t* + 2 can follow it, and it is served as usual.
+- If the request is a triangle block that hits on its first line and misses
+  on its second, no request is accepted from edge *t* + 5 until the block
+  has drained. Requests accepted at edges *t* + 2 and *t* + 4 are served as
+  usual.
+- A miss is being served while a read issued on AR has not had its R beat
+  accepted or a request waits in the park. A miss of a replay holds new
+  requests in the same way.
+
+The requests that follow a missing one at *t* + 2, and at *t* + 4 for a
+triangle block, are taken before the miss is known, since ``sched_ready``
+is a register and the lookup decides two edges after acceptance. They can
+hit while the miss is served, or merge into it. A request that arrives
+later waits for the drain.
+
+The block has drained when
+
+- every accepted request has been answered, with the last beat of its box or
+  triangle result,
+- every read issued on AR has had its R beat accepted,
+- and no fill or replay is left in the block.
+
+Let the last of these beats be taken at edge *L*. A request can then be
+accepted again at edge *L* + 7 at the latest, and at *L* + 5 after a node,
+unless another rule holds ``sched_ready`` at 0 (an ``INVALIDATE`` pending,
+too few free park words, or a reset). Hits accepted between misses are
+served at the usual rate of one node every two cycles and four triangles a
+cycle, with the usual latency.
+
+A write of the bit takes effect when the core's copy changes, which happens
+after ``csr_req`` rises and at least two ``csr_clk`` cycles before
+``csr_ack`` rises. Every request accepted after ``csr_ack`` rises follows
+the new value, and requests accepted earlier follow the old or the new one.
+In core edges, let the copy change at edge *w*. After a write of 1 while a
+miss is served, a request can still be accepted at edge *w* + 1 and none
+from edge *w* + 2 until the block has drained. After a write of 0, a
+request can be accepted from edge *w* + 3. Requests accepted before the
+write are served as they were.
+
+- A pending ``INVALIDATE`` and a hold each keep ``sched_ready`` at 0, and
+  both wait for the same drain, so ``sched_ready`` rises when both are done.
+- A core reset ends a hold and keeps the copy, as for the other fields. The
+  copy takes writes during a core reset.
+- A register reset returns ``CONFIG`` to 0x00000002, so the register's bit
+  7 reads 0. The core keeps its copy, and with it any hold, until the
+  register reset ends and the copy is sent again, which clears the bit in
+  the core.
 
 Data formats
 ------------
@@ -581,7 +650,11 @@ edges after ``rst_n`` rises, counted at its registers, and ``sched_ready``
 can first be 1 at the fifth or the sixth. A core
 reset drops every request in flight without a response, forgets every
 outstanding read, and empties the cache, the park and the counters.
-``CONFIG`` and the core's copy of it keep their values.
+``CONFIG`` and the core's copy of it keep their values. While both domains
+are in reset at once, the core's copy takes the reset value of ``CONFIG``,
+so a core that leaves reset before the register domain issues its reads
+with the reset values of ``ARCACHE`` and ``ARPROT`` and with
+``SERIAL_MISS`` at 0.
 A request that you present in the first cycle after the reset ends is
 accepted as soon as ``sched_ready`` rises.
 
@@ -593,8 +666,10 @@ resets the register domain. The core keeps running and reloads its copy of
 ``CONFIG`` when the register reset ends, before the first access is served.
 An access in progress is abandoned, and you must repeat it once the reset has
 ended. An abandoned write of ``CONTROL`` may or may not have started an
-invalidation, and an abandoned write of ``CONFIG`` is lost, since the register
-returns to its reset value. The core answers every request of the crossing
+invalidation, and an abandoned write of ``CONFIG`` is lost in the register,
+which returns to its reset value. It may already have reached the core's
+copy, which then keeps it until the register reset ends and the copy is sent
+again. The core answers every request of the crossing
 within a few core cycles, whatever the cache is doing, so a register reset of
 at least four ``csr_clk`` cycles outlasts any handshake in progress, and the
 first access after it is never completed by an answer that belongs to an
@@ -646,3 +721,7 @@ clock edge up to 3 ns after it. Drive both clocks from the same tester edge
 in shift, because the ``csr_clk`` flops are timed against ``clk``. Change
 ``scan_en`` at least one shift period (10 ns) before the capture edge and at
 least one after it.
+
+After scan, reset both domains as at power-up before functional operation.
+The core's copy of ``CONFIG`` then takes its reset value, which it
+otherwise keeps from the shifted data until the register domain is reset.

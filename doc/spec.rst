@@ -241,6 +241,64 @@ and invalidation, are given in "Miss, fill and replay protocol", sections
 "Lookup pipeline" to "Invalidation". The two Murphi models that check them
 are described there too.
 
+Serial misses
+~~~~~~~~~~~~~
+
+``CONFIG.SERIAL_MISS`` (bit 7) is a fallback that takes hit-under-miss and
+miss merging out of service in the field, and a debug mode in which each
+miss is timed alone. The rule at the ports is in "Arnica-NFU interface",
+section "Serial misses".
+
+The bit is stored like the other ``CONFIG`` fields. The register domain
+holds it in ``config_value[7]``, the crossing carries it in
+``xfer_data[7]`` and ``command_data[7]``, and the core's copy is
+``cfg_serial_miss``, which keeps its value through a core reset and takes
+writes during one. The cache control adds one register, ``serial_hold``,
+and two terms to ``sched_ready``:
+
+.. code-block:: none
+
+   serial_block = cfg_serial_miss & (serial_busy | serial_lookup)
+   serial_hold' = !rst & cfg_serial_miss & (serial_busy | serial_hold & !drained)
+   ready_next   = (release 1.2 terms) & !serial_block & !serial_hold
+
+``serial_lookup`` is 1 while a new request's first lookup is in the decision
+stage. ``serial_busy`` is 1 while a miss is served: a miss entry or a
+returned line's slot is in use, or a request waits in the park, for its line
+or for an entry. ``drained`` is 1 when no entry or slot is in use, the lookup pipeline
+and the fill slot are empty, the park is empty, no accepted request is in
+flight and the output drain count is 0. Every term is a register of release
+1.2, so the tag compare, which decides a miss, does not reach the ready
+flop.
+
+A request accepted at edge 0 is looked up at edge 2, where a miss allocates
+its entry and parks the request. ``serial_lookup`` holds ``sched_ready`` at
+0 after edge 2, and ``serial_busy`` from edge 3 on, so no request that arrives after the miss is
+decided is accepted. The request accepted at edge 2 itself is taken before
+the miss can be seen, since ``sched_ready`` is a register, and hits at one
+node every two cycles leave no room for a wait. ``serial_lookup`` leaves
+out the second lookup of a triangle block, which would halve the rate of
+triangle blocks. A block whose second line alone misses is therefore seen
+from edge 4, and the request accepted at edge 4 still follows it.
+``serial_hold`` keeps ``sched_ready`` at 0 once the park is empty until the
+replays have left the pipeline and the outputs have drained.
+
+``drained`` uses the same counts as the invalidation's ``idle``, which
+waits for the same state. It leaves out ``replay_valid``, since a pending
+replay always holds a park word, and ``sched_ready`` itself. A pending
+``INVALIDATE`` and the SERIAL_MISS terms each clear ``ready_next``, so
+neither hides the other. The output drain count outlasts a triangle block's
+last beat by 2 cycles more than a node's, so ``sched_ready`` rises 5 cycles
+after a node's last beat and 7 after a block's. With the bit at 0 the new
+terms stay 0 and every port is the same cycle for cycle as in release 1.2,
+which the release 1.2 testbench cases show.
+
+The miss and replay rules of "Miss, fill and replay protocol" are
+unchanged. The hold only withholds new requests, which the models already
+leave free to arrive or not, and it ends once the block has drained, which
+needs no new request. The models are therefore not run again for this
+change.
+
 Dequantizer
 -----------
 
@@ -1072,6 +1130,95 @@ R37).
 The RTL changes only where a timing report shows a logic depth or fan-out
 that placement and sizing can't fix, and the hit latency of 8 cycles
 leaves no stage to add. The ports stay the same cycle for cycle.
+
+Functional ECO of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``CONFIG.SERIAL_MISS`` (see `Serial misses`_) to the
+routed layout of release 1.2 as a functional ECO. The RTL, testbench and
+flow of release 1.2 stay as they are, and make builds that layout from them
+first. The change to the RTL and to the testbench is kept as two patches in
+``eco/``, which make applies to a copy in ``build/eco``. The copy is
+synthesized only as the reference of the equivalence checks. The layout
+takes the change as a scripted stage on the routed database of release 1.2,
+``eco/eco.tcl`` with the netlist change ``eco/serial_miss.tcl``, and writes
+the ECO's layout into ``build/nfu_eco``.
+
+No tool computes the patch from the RTL, so the netlist change is written
+by hand on the netlist of release 1.2, whose instance names it keeps. Bit 7
+of ``CONFIG`` copies bit 6's gate in front of each of its four registers,
+with bit 6's registers exchanged for bit 7's. Bit 7 of every other local
+read is 0, so the read-back ORs the read of ``CONFIG`` into
+``csr_rdata[7]``. The hold and the block are new logic on registers of the
+start. The change adds 33 cells:
+
+.. list-table:: Cells of the netlist change
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Registers ``config_value[7]``, ``xfer_data[7]``, ``command_data[7]``,
+       ``cfg_serial_miss``, ``serial_hold``
+     - 5 scan flops, each the master of the register beside it
+   * - Write data bit 7
+     - 1 port buffer, the master of bit 6's
+   * - Copies of bit 6's data gates
+     - 1 AND2, 3 AO32
+   * - Values of the new registers, ``free_words[6]`` and ``s1_valid`` from
+       their QN
+     - 6 inverters
+   * - Read-back of bit 7
+     - 1 AO31
+   * - ``drained`` and ``serial_busy`` from the registers' QN
+     - 1 AND5, 2 AND4, 5 AND3
+   * - Next state of ``serial_hold``
+     - 1 OR2, 1 NAND4, 1 AND3
+   * - ``serial_lookup`` and ``serial_block``
+     - 1 AND4, 1 NAND3, 1 OR2, 1 NAND2
+   * - Hold and block terms of ``sched_ready``
+     - 1 AND3
+
+The plan allows one cell for repair, 34 in all, and the ECO may add twice
+that. The terms of ``sched_ready`` go on the input of the ready register's
+last gate that ``sched_valid`` does not reach. That input has over 100 ps of
+slack at SS, while the other, which carries the accepted request into the
+next offer, has 15 ps, which a gate in series would take.
+
+The stage works as follows.
+
+#. Remove the fill and lock every cell of the start.
+#. Make the netlist change. Each new flop takes the clock net and scan
+   enable of the register beside it, so it is clocked by the same clock
+   gate or leaf buffer of the existing tree, and no clock cell is added. It
+   joins that register's scan chain just ahead of it.
+#. Place each new cell at the mean place of the cells on its nets, and
+   legalize the new cells alone into the free sites.
+#. Route the nets whose pins changed, by an incremental global route and a
+   detailed route on the routed database.
+#. Extract and time. Repair only the paths through the nets that the change
+   made or joined, by a cell of the same footprint in place or a new buffer,
+   with the release 1.2 ECO's targets and margins (see `Setup repair`_ and
+   `Hold repair`_). Route and extract again after a repair.
+#. Lay the fill again, and write the layout and the chain list.
+
+There is no new global placement, clock tree or full route. The layout tool
+has no scan commands, so the database edits of the stage stitch the new
+flops, as the flow of release 1.2 does.
+
+With a register stage on the R channel, the AXI inputs would no longer bind
+a later speed grade. Today ``axi_rid`` has 833 - 480 - 27 = 326 ps inside
+the block to reach the miss slots' occupancy, ready and line registers over
+11 levels, and it closes release 1.2 with 1.3 ps. A stage at the port would
+give that logic a whole cycle, about 780 ps. It would cost about 520 flops
+(the 512-bit data, the ID, the response and the valid), about 1% more cells,
+and one cycle on every miss, since the line reaches the fill buffer a cycle
+later. The hit latency of 8 cycles does not change, because a hit never
+waits on the R channel. ``axi_rready`` would then have to count the staged
+beat against the two slots of the fill buffer, or a third slot of 512 flops
+would keep one beat a cycle. The next bounds would be those of the other
+classes in the runs record "Release 1.1 timed at 833 ps": the broadcast to
+the dequantizer lanes and the gather, which missed 833 ps by about 40 ps
+before sizing and have no such stage to take.
 
 Floorplan
 ---------
