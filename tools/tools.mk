@@ -13,6 +13,7 @@ THREADS ?= 4
 # Settings of the tools for the layout stages and for the timing models of the hand-off
 FLOW_HOOKS ?= tools/hooks
 MODEL_HOOKS ?= tools/hooks
+ECO_HOOK ?= tools/eco_hook.tcl
 
 # Design
 TOP ?= nfu
