@@ -5,6 +5,7 @@ CHAIN_LIST ?= $(BUILD)/5_cts.chains
 FINAL_NETLIST ?= $(BUILD)/final.v
 FINAL_DEF ?= $(BUILD)/final.def
 XPROP_NETLIST ?= $(SYN_DIR)/synth.v
+XPROP_DESIGN ?= design.json
 SCAN_SEED ?= 1
 XPROP_SEED ?= 1
 CLOCK_SPEF ?=
@@ -39,7 +40,7 @@ scan-sim:
 # Outputs after both resets, on the RTL and on the synthesized netlist
 xprop-sim:
 	@mkdir -p $(CHECKS)/xprop/rtl $(CHECKS)/xprop/netlist
-	$(PYTHON) scripts/xprop_sim.py prepare --cpc $(CPC) --out $(CHECKS)/xprop/rtl
+	$(PYTHON) scripts/xprop_sim.py prepare --cpc $(CPC) --design $(XPROP_DESIGN) --out $(CHECKS)/xprop/rtl
 	$(call simulate,$(CHECKS)/xprop/rtl/files.f,nfu_xprop_tb,$(XPROP_SEED)) 2>&1 | tee $(CHECKS)/xprop/rtl/sim.log
 	$(PYTHON) scripts/xprop_sim.py check --out $(CHECKS)/xprop/rtl --log $(CHECKS)/xprop/rtl/sim.log
 	$(PYTHON) scripts/xprop_sim.py prepare --netlist $(XPROP_NETLIST) --out $(CHECKS)/xprop/netlist

@@ -1,10 +1,13 @@
-# Arnica-NFU sign-off configuration for the level nfu
+# Arnica-NFU sign-off configuration for the level nfu, release 1.3
+# Release 1.3 is the functional ECO of CONFIG.SERIAL_MISS on the routed layout of release 1.2, which make
+# rebuilds in build/nfu from the unchanged RTL and flow. The changed RTL and testbench are patched copies in
+# build/eco, which eco/design.json names.
 include = "signoff/nfu.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 
-# Build folder; an experiment's own is given by -D build=build/NAME
+# Build folder of the ECO; an experiment's own is given by -D build=build/NAME
 [vars]
-build = "build/nfu"
+build = "build/nfu_eco"
 
 [files]
 synth = "$build/synth.v"
@@ -115,7 +118,28 @@ model = ["models/fakeram7_64x28.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
-# Goals of release 1.2, the 1.2 GHz speed grade
+# The ECO against its start
+# Every cell of the start keeps its place and master or takes a twin of the same footprint. The ECO lays the
+# rows' fill again around the new cells, and the fill of the start comes back in the same places.
+[frozen]
+start = "build/nfu/final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO adds the cells of CONFIG.SERIAL_MISS on the routed layout of release 1.2 and moves none of its cells"
+
+# Goals of the ECO
+# The plan adds 34 cells (specification, section "Functional ECO of release 1.3"), and the ECO may add twice that.
+[[goal]]
+figure = "cells_added"
+max = 68
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# Goals kept from release 1.2, the 1.2 GHz speed grade
 # The memory models draw the same power in every layout, and sign-off adds the memories' stated power on top, so
 # the standard cells' own share is power_mw less macro_power_mw. The placed cells exclude macros, taps, fill and
 # decaps. The hold buffer goal (at most 4,700 at the end) has no sign-off figure, so make cell-kinds counts it.
@@ -215,11 +239,11 @@ reason = "the registers are 32-bit words, so the interface specification ignores
 [[allow]]
 what = "unread_input"
 names = [
-  "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]",
+  "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]",
   "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]",
   "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]",
 ]
-reason = "the writable registers hold bits 6 to 0 at most (CONFIG's ARCACHE and ARPROT, CONTROL's INVALIDATE), so higher write data bits are ignored"
+reason = "the writable registers hold bits 7 to 0 at most (CONFIG's ARCACHE, ARPROT and SERIAL_MISS, CONTROL's INVALIDATE), so higher write data bits are ignored"
 
 # Coverage
 [[coverage.exclude]]
@@ -228,42 +252,45 @@ text = ["default: begin"]
 reason = "port_state holds one of its five named states from reset on, so no input reaches the three unused codes of its encoding"
 
 # Faults of the project's checks
+# The checks of the layout run on the ECO's build, and faults in the RTL reach the patched copy through make
+# eco-sources. The floorplan check stays on the placement of release 1.2, which the ECO keeps.
 [[fault]]
 name = "scan_chain_link"
-build = "python3 tests/faults/break_scan_link.py build/nfu/final.v build/nfu/5_cts.chains"
-command = "make scan-sim"
+build = "python3 tests/faults/break_scan_link.py build/nfu_eco/final.v build/nfu_eco/5_cts.chains"
+command = "make scan-sim BUILD=build/nfu_eco SYN_DIR=build/nfu_eco"
 says = "first difference at stage"
-needs = ["build/nfu/final.v", "build/nfu/5_cts.chains"]
+needs = ["build/nfu_eco/final.v", "build/nfu_eco/5_cts.chains"]
 
 # A clock gate whose test enable is tied low would stop its flops in shift, and equivalence holds scan_en at 0
 [[fault]]
 name = "clock_gate_test_enable"
-build = "python3 tests/faults/tie_gate_test_enable.py build/nfu/final.v"
-command = "make scan-sim"
+build = "python3 tests/faults/tie_gate_test_enable.py build/nfu_eco/final.v"
+command = "make scan-sim BUILD=build/nfu_eco SYN_DIR=build/nfu_eco"
 says = "clock gates have a test enable that is not scan_en"
-needs = ["build/nfu/final.v", "build/nfu/5_cts.chains"]
+needs = ["build/nfu_eco/final.v", "build/nfu_eco/5_cts.chains"]
 
 [[fault]]
 name = "invalidate_without_reset"
 patch = "tests/faults/invalidate_without_reset.patch"
-command = "make xprop-sim"
+build = "make eco-sources"
+command = "make xprop-sim BUILD=build/nfu_eco SYN_DIR=build/nfu_eco XPROP_DESIGN=eco/design.json"
 says = "sched_ready is unknown"
-needs = ["build/nfu/synth.v"]
+needs = ["build/nfu_eco/synth.v"]
 
 # The parasitics are extracted before they are damaged, so the clock report does not extract them again.
 [[fault]]
 name = "slow_clock_net"
-build = "make build/checks/clock/nfu.spef && python3 tests/faults/slow_clock_net.py build/checks/clock/nfu.spef"
-command = "make clock-report"
+build = "make build/checks/clock/nfu.spef BUILD=build/nfu_eco SYN_DIR=build/nfu_eco && python3 tests/faults/slow_clock_net.py build/checks/clock/nfu.spef"
+command = "make clock-report BUILD=build/nfu_eco SYN_DIR=build/nfu_eco"
 says = "clock report SS: FAIL"
-needs = ["build/nfu/final.def"]
+needs = ["build/nfu_eco/final.def"]
 
 [[fault]]
 name = "slvt_netlist"
-build = "python3 tests/faults/swap_to_slvt.py build/nfu/final.v"
-command = "make vt-mix"
+build = "python3 tests/faults/swap_to_slvt.py build/nfu_eco/final.v"
+command = "make vt-mix BUILD=build/nfu_eco SYN_DIR=build/nfu_eco"
 says = "FAIL: SLVT"
-needs = ["build/nfu/final.v", "build/nfu/final.def"]
+needs = ["build/nfu_eco/final.v", "build/nfu_eco/final.def"]
 
 # With -o, make takes the placed views as they are and runs no layout stage, whatever the file times in the copy.
 [[fault]]
@@ -276,45 +303,49 @@ needs = ["build/nfu/3_grid.def", "build/nfu/4_place.def"]
 # The abstract is written and cut first, and make handoff then builds the other views and reads them all back.
 [[fault]]
 name = "abstract_pin_missing"
-build = "make build/nfu/handoff/nfu.lef && python3 tests/faults/drop_abstract_pin.py build/nfu/handoff/nfu.lef"
-command = "make handoff"
+build = "make build/nfu_eco/handoff/nfu.lef BUILD=build/nfu_eco SYN_DIR=build/nfu_eco && python3 tests/faults/drop_abstract_pin.py build/nfu_eco/handoff/nfu.lef"
+command = "make handoff BUILD=build/nfu_eco SYN_DIR=build/nfu_eco"
 says = "FAIL: the abstract has the netlist's"
-needs = ["build/nfu/9_finish.odb", "build/nfu/final.def", "build/nfu/final.v", "build/nfu/final.gds"]
+needs = ["build/nfu_eco/9_finish.odb", "build/nfu_eco/final.def", "build/nfu_eco/final.v", "build/nfu_eco/final.gds"]
 
 # Held line (R11, R13) and waiting list (R3) of the design review
 [[fault]]
 patch = "tests/faults/held_line_never_held.patch"
+build = "make eco-sources"
 fails = "bench:run/test=review"
 
 [[fault]]
 patch = "tests/faults/held_line_fills_let_in.patch"
+build = "make eco-sources"
 fails = "bench:run/test=review"
 
 [[fault]]
 patch = "tests/faults/waiting_list_never_replayed.patch"
+build = "make eco-sources"
 fails = "bench:run/test=review"
 
 [[fault]]
 patch = "tests/faults/waiting_list_head_passed.patch"
+build = "make eco-sources"
 fails = "bench:run/test=review"
 
 # The views are built before the sign-off command runs, so these two faults damage them in place.
 [[fault]]
 name = "abstract_pin_moved"
-build = "python3 tests/faults/move_abstract_pin.py build/nfu/handoff/nfu.lef"
-command = "make check-abstract"
+build = "python3 tests/faults/move_abstract_pin.py build/nfu_eco/handoff/nfu.lef"
+command = "make check-abstract BUILD=build/nfu_eco SYN_DIR=build/nfu_eco"
 says = "FAIL: each signal pin has the DEF pin's layer"
-needs = ["build/nfu/final.def", "build/nfu/handoff/nfu.lef", "build/nfu/handoff/nfu.gds"]
+needs = ["build/nfu_eco/final.def", "build/nfu_eco/handoff/nfu.lef", "build/nfu_eco/handoff/nfu.gds"]
 
 # A model whose arcs at one output are 10% too fast, against the flat netlist
 [[fault]]
 name = "model_arc_too_fast"
-build = "python3 tests/faults/speed_up_model_pin.py build/nfu/handoff/nfu_ss.lib box_valid"
-command = "make check-models MODEL_CORNERS=ss"
+build = "python3 tests/faults/speed_up_model_pin.py build/nfu_eco/handoff/nfu_ss.lib box_valid"
+command = "make check-models MODEL_CORNERS=ss BUILD=build/nfu_eco SYN_DIR=build/nfu_eco"
 says = "FAIL: ss box_out late differs"
 needs = [
-  "build/nfu/handoff/nfu.v", "build/nfu/handoff/nfu.spef", "build/nfu/handoff/nfu.lef", "build/nfu/handoff/nfu_ss.lib",
-  "build/nfu/handoff/timing/nfu_model.sdc",
+  "build/nfu_eco/handoff/nfu.v", "build/nfu_eco/handoff/nfu.spef", "build/nfu_eco/handoff/nfu.lef", "build/nfu_eco/handoff/nfu_ss.lib",
+  "build/nfu_eco/handoff/timing/nfu_model.sdc",
 ]
 
 # Hand-off views kept in the repository
