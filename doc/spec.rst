@@ -1889,7 +1889,8 @@ ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are listed in
        ``csr_under_traffic``
      - Registers, counters and invalidation, idle and under traffic
    * - ``test=reset``
-     - ``power_up_core_first``, ``r7_traffic_before_core_reset``,
+     - ``power_up_core_first``, ``both_resets_core_first``,
+       ``r7_traffic_before_core_reset``,
        ``r7_core_reset``, ``core_reset_during_access``,
        ``register_reset``, ``register_reset_during_access``,
        ``core_reset_then_read``, ``core_reset_during_read``,
@@ -1932,6 +1933,16 @@ ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are listed in
        ``protocol_poison_refetch``
      - The counterexamples of the protocol models (cases ``cx_*``) and
        further collisions on one line or entry
+   * - ``test=serial``
+     - ``serial_config_read_back``, ``serial_hit_under_miss``,
+       ``serial_hit_rate``, ``serial_16_outstanding``, ``serial_64_parked``,
+       ``serial_set_and_clear``, ``serial_invalidate``,
+       ``serial_core_reset``, ``serial_register_reset``,
+       ``serial_random_traffic``
+     - ``CONFIG.SERIAL_MISS`` of release 1.3: read-back, misses of each
+       kind with the followers and the drain, the rate of hits between
+       misses, the bit written with 16 misses outstanding, with the park
+       full and under traffic, with ``INVALIDATE`` and across both resets
 
 The locked limits hold the figures. The node cycles must not exceed
 ceil(6 / CPC), the triangle rate must be at least 4.0 a cycle, both hit latencies at most 9, and the misses outstanding
