@@ -15,7 +15,7 @@ ECO_STAGE_INPUTS = $(BUILD)/9_finish.odb $(BUILD)/5_cts.chains eco/eco.tcl eco/n
   $(SDC_FILES) $(FLOW_COMMON) $(ECO_HOOK)
 ECO_VARS = BUILD=$(ECO_BUILD) SYN_DIR=$(ECO_BUILD) XPROP_DESIGN=eco/design.json
 
-.PHONY: eco-sources eco-synth eco eco-gds eco-handoff-views eco-views eco-checks eco-picture
+.PHONY: eco-sources eco-synth eco eco-gds eco-handoff-views eco-views eco-checks eco-picture eco-record-picture
 
 # Patch a copy of the RTL and testbench
 # The copy also takes the memory models, the design file of release 1.2 for its file names, and the ECO's mutants,
@@ -77,3 +77,8 @@ eco-picture: $(ECO_BUILD)/10_eco.odb scripts/eco_picture.tcl
 	  ECO_PICTURE=$(ECO_BUILD)/eco.png ECO_PICTURE_NEAR=$(ECO_BUILD)/eco_near.png \
 	  $(OPENROAD) -no_init -no_splash -no_settings -gui scripts/eco_picture.tcl
 	test -s $(ECO_BUILD)/eco.png && test -s $(ECO_BUILD)/eco_near.png
+
+# The runs record's copy: the whole die and the cells' area side by side, 700 pixels high in 64 colours
+eco-record-picture: eco-picture
+	convert \( $(ECO_BUILD)/eco.png -resize x700 \) \( $(ECO_BUILD)/eco_near.png -resize x700 \) +append -colors 64 \
+	  -set comment "made by make eco-record-picture from $(ECO_BUILD)/final.def" PNG8:runs/eco_serial_miss.png
