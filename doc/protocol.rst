@@ -512,6 +512,13 @@ the L1 may return any outstanding read with OKAY or an error, and a beat for
 an ID without an outstanding read may arrive. Where more than one word is
 ready, the park may read any of them.
 
+In the runs whose names end in ``_free_hold``, ``sched_ready`` may also be
+held low in any cycle, as if the scheduler were held back at any edge. The
+holds that ``CONFIG.SERIAL_MISS`` adds at the ports ("Arnica-NFU interface",
+subsection "Serial misses") are among these patterns, so these runs check
+the protocol in that mode. The logic that computes those holds is not
+modelled.
+
 The turn is kept as the word that it rests on, or none. Because a replay is
 found to be at the turn at its grant, an arrival between two replays of a
 triangle changes nothing before the second of them. In
@@ -622,6 +629,30 @@ Requests collide at these sizes, and the models are kept there:
      - 3
      - 3
      - errors
+   * - ``pipeline_collide_free_hold``
+     - 1 x 2
+     - 4 (2)
+     - 3
+     - 3
+     - 4
+     - 2
+     - free hold
+   * - ``pipeline_two_sets_free_hold``
+     - 2 x 2
+     - 6 (3)
+     - 3
+     - 3
+     - 3
+     - 2
+     - free hold
+   * - ``pipeline_invalidate_free_hold``
+     - 1 x 2
+     - 4 (2)
+     - 2
+     - 2
+     - 3
+     - 2
+     - errors, invalidation, turn before any replay, free hold
    * - ``messages``
      - 1 x 2
      - 4 (2)
@@ -650,6 +681,12 @@ other, and the two-set run keeps the real mapping, in which the two lines of
 a triangle block lie in neighbouring sets. The rounds of R11 need no more:
 in a set of two ways, without the held line, the fill of either line of a
 triangle can take the way of the other.
+
+``pipeline_collide_free_hold`` keeps the four requests of
+``pipeline_collide``, so the park credit still binds, but leaves out error
+responses to stay within the time limit. With error responses it passed in
+278 s of its 300 s with 4,687,478 states, in a single trial run made when
+the free hold was added, which is too close to the limit to keep.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -687,6 +724,10 @@ What the models leave out
 * The data path after the data macros, the output order (which is free),
   the register port and its crossing. An invalidation request is an event
   at any edge, and at most one is made per run.
+* A deadlock in which ``sched_ready`` is high, in the ``_free_hold`` runs.
+  There the hold can always lower ``sched_ready``, so such a state is never
+  left unchanged by every step and is not reported. The runs without the
+  hold report it where it is reached without a hold.
 * Core reset in the pipeline model, which the message model checks, and a
   reset of the register domain alone.
 * The park credit count in the message model, which accepts a request only
@@ -695,11 +736,13 @@ What the models leave out
 Results
 ~~~~~~~
 
-Figures are from the ``make model`` run made after the held line was added
-to both models, on the shared machine with four threads per verifier while
-other jobs ran on it. The whole target took 23.6 minutes, including the
-generation and compilation of 26 verifiers. ``pipeline_collide`` took 215 s
-of its 300 s, and 250 s in an earlier run under a heavier load.
+Figures are from the ``make model`` run made after the free hold was added
+to the pipeline model, on the shared machine with four threads per verifier
+while other jobs ran on it. The whole target took 35.7 minutes, including
+the generation and compilation of 30 verifiers. ``pipeline_collide`` took
+246 s of its 300 s, and 254 s in an earlier run under a heavier load. The
+runs without the hold explored exactly the states that they explored
+before the hold was added.
 
 .. list-table::
    :header-rows: 1
@@ -711,33 +754,45 @@ of its 300 s, and 250 s in an earlier run under a heavier load.
      - result
    * - ``pipeline_collide``
      - 4,240,553
-     - 215
+     - 246
      - no error, all scenarios reached
    * - ``pipeline_two_sets``
      - 2,238,720
-     - 106
+     - 118
      - no error, all scenarios reached
    * - ``pipeline_invalidate``
      - 2,324,814
-     - 74
+     - 90
      - no error, all scenarios reached
    * - ``pipeline_three_slots``
      - 1,005,129
-     - 42
+     - 49
+     - no error, all scenarios reached
+   * - ``pipeline_collide_free_hold``
+     - 772,595
+     - 44
+     - no error, all scenarios reached
+   * - ``pipeline_two_sets_free_hold``
+     - 2,789,764
+     - 148
+     - no error, all scenarios reached
+   * - ``pipeline_invalidate_free_hold``
+     - 2,362,847
+     - 92
      - no error, all scenarios reached
    * - ``messages``
      - 4,796,328
-     - 72
+     - 74
      - no error, all scenarios reached
    * - ``messages_handshake``
      - 2,047,375
-     - 30
+     - 32
      - no error, all scenarios reached
 
 ``make model`` also runs every model with one rule broken on purpose and
 expects it to fail. Every one fails as expected. The states searched before
 the failure vary from run to run, because four threads search in parallel.
-``pipeline_no_hold`` took 187 s to its failure.
+``pipeline_no_hold`` took 176 s to its failure.
 
 .. list-table::
    :header-rows: 1
@@ -749,77 +804,81 @@ the failure vary from run to run, because four threads search in parallel.
    * - ``pipeline_fill_without_victim`` (a fill asks for the slot without
        an unpinned way and holds it)
      - deadlock
-     - 131,516
+     - 134,814
+   * - ``pipeline_fill_without_victim_free_hold`` (the same, in the
+       configuration of ``pipeline_collide_free_hold``)
+     - deadlock
+     - 27,379
    * - ``pipeline_second_park_word`` (the odd line of a triangle writes its
        own word)
      - answered while it holds another word
-     - 1,622
+     - 380
    * - ``pipeline_credit_without_spare`` (``sched_ready`` with free words
        equal to those in flight)
      - park credit
-     - 6,302
+     - 6,691
    * - ``pipeline_cam_without_allocation`` (CAM compare without the entry
        allocated at edge 1)
      - line in two entries
-     - 680
+     - 735
    * - ``pipeline_filled_at_fill_edge_0`` (entry filled at the fill's
        edge 0)
      - waiter joins a filled entry
-     - 1,096
+     - 1,448
    * - ``pipeline_head_without_cam`` (a freed entry handed to the head
        without a lookup)
      - line in two entries
-     - 2,508,480
+     - 2,402,241
    * - ``pipeline_invalidate_early`` (invalidation once the pipeline is
        empty)
      - stale data answered
-     - 26,074
+     - 195,825
    * - ``pipeline_unknown_id_taken`` (a beat for a returned entry is taken)
      - fill buffer out of step
-     - 580
+     - 1,181
    * - ``pipeline_ready_in_frame`` (``sched_ready`` may rise in the second
        slot of a node)
      - park credit
-     - 795
+     - 166
    * - ``pipeline_no_hold`` (no held way)
      - more than four replays at the turn
-     - 3,676,837
+     - 3,615,045
    * - ``pipeline_no_fill_condition`` (fills to the block's sets not held
        off during a replay at the turn)
      - held way lost its line
-     - 35,398
+     - 226,762
    * - ``pipeline_turn_at_each_edge`` (a replay found to be at the turn
        at each edge, not at its grant)
      - held way lost its line
-     - 587,281
+     - 925,964
    * - ``pipeline_three_replays`` (rules unchanged, bound of three replays)
      - more than three replays at the turn
-     - 746,808
+     - 922,429
    * - ``messages_link_not_reset`` (core reset leaves the L1 running)
      - read on the link for an entry that expects none
      - 20
    * - ``messages_unknown_id_taken`` (a beat for a returned entry is taken)
      - fill buffer out of step
-     - 790
+     - 3,774
    * - ``messages_no_waiting_list`` (a miss without an entry is parked with
        no list)
      - deadlock
-     - 945,338
+     - 278,871
    * - ``messages_invalidate_early`` (invalidation at once)
      - data from before the invalidation, or in some runs a held way that
        loses its line to the clear
-     - 6,332
+     - 13,714
    * - ``messages_second_park_word`` (the odd line of a triangle writes its
        own word)
      - answered while it holds a word
-     - 20,628
+     - 1,646
    * - ``messages_beat_before_handshake`` (a beat that comes before its AR
        handshake is taken)
      - answered with another line
-     - 315
+     - 584
    * - ``messages_no_hold`` (no held way)
      - more than four replays at the turn
-     - 38,909
+     - 6,606,436
 
 Findings
 --------

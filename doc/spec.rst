@@ -294,10 +294,11 @@ terms stay 0 and every port is the same cycle for cycle as in release 1.2,
 which the release 1.2 testbench cases show.
 
 The miss and replay rules of "Miss, fill and replay protocol" are
-unchanged. The hold only withholds new requests, which the models already
-leave free to arrive or not, and it ends once the block has drained, which
-needs no new request. The models are therefore not run again for this
-change.
+unchanged. The hold only withholds new requests, and it ends once the block
+has drained, which needs no new request. The pipeline model now also runs
+with ``sched_ready`` held low at will in any cycle (the runs ending in
+``_free_hold``), which covers every pattern of these holds, and passes
+("Miss, fill and replay protocol", section "Model check").
 
 Dequantizer
 -----------

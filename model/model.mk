@@ -8,6 +8,7 @@ PIPELINE_TWO_SETS = RAYS=3 SETS=2 LINES=6 BLOCKS=3 ERROR_RESPONSES=0
 PIPELINE_INVALIDATE = RAYS=3 WORDS=2 ENTRIES=2 INVALIDATION=1 TURN_ARRIVAL=1
 PIPELINE_THREE_SLOTS = RAYS=3 NODE_SLOTS=3
 MESSAGES_HANDSHAKE = HANDSHAKE=1 INVALIDATION=0
+PIPELINE_COLLIDE_FREE_HOLD = ERROR_RESPONSES=0 FREE_HOLD=1
 
 .PHONY: model
 
@@ -20,9 +21,13 @@ model:
 	$(MODEL_RUN) pipeline_two_sets $(MODEL_DIR)/pipeline.m pass $(PIPELINE_TWO_SETS) || failed=1; \
 	$(MODEL_RUN) pipeline_invalidate $(MODEL_DIR)/pipeline.m pass $(PIPELINE_INVALIDATE) || failed=1; \
 	$(MODEL_RUN) pipeline_three_slots $(MODEL_DIR)/pipeline.m pass $(PIPELINE_THREE_SLOTS) || failed=1; \
+	$(MODEL_RUN) pipeline_collide_free_hold $(MODEL_DIR)/pipeline.m pass $(PIPELINE_COLLIDE_FREE_HOLD) || failed=1; \
+	$(MODEL_RUN) pipeline_two_sets_free_hold $(MODEL_DIR)/pipeline.m pass $(PIPELINE_TWO_SETS) FREE_HOLD=1 || failed=1; \
+	$(MODEL_RUN) pipeline_invalidate_free_hold $(MODEL_DIR)/pipeline.m pass $(PIPELINE_INVALIDATE) FREE_HOLD=1 || failed=1; \
 	$(MODEL_RUN) messages $(MODEL_DIR)/messages.m pass || failed=1; \
 	$(MODEL_RUN) messages_handshake $(MODEL_DIR)/messages.m pass $(MESSAGES_HANDSHAKE) || failed=1; \
 	$(MODEL_RUN) pipeline_fill_without_victim $(MODEL_DIR)/pipeline.m 'deadlock' MUTANT=1 || failed=1; \
+	$(MODEL_RUN) pipeline_fill_without_victim_free_hold $(MODEL_DIR)/pipeline.m 'deadlock' $(PIPELINE_COLLIDE_FREE_HOLD) MUTANT=1 || failed=1; \
 	$(MODEL_RUN) pipeline_second_park_word $(MODEL_DIR)/pipeline.m 'holds another park word|answered twice' MUTANT=2 || failed=1; \
 	$(MODEL_RUN) pipeline_credit_without_spare $(MODEL_DIR)/pipeline.m 'park credit|park overflow' MUTANT=3 || failed=1; \
 	$(MODEL_RUN) pipeline_cam_without_allocation $(MODEL_DIR)/pipeline.m 'line in two (entries|ways)' MUTANT=4 || failed=1; \

@@ -25,6 +25,10 @@ const
   -- while the turn has none, 1 before any replay, 2 after any edge.
   TURN_ARRIVAL : 0;
 
+  -- At 1 sched_ready may be held low in any cycle, which includes every
+  -- hold that CONFIG.SERIAL_MISS makes.
+  FREE_HOLD : 0;
+
   -- Zero is the protocol as specified. Every other value breaks one rule
   -- on purpose, and model.mk expects the named failure.
   MUTANT : 0;
@@ -1053,6 +1057,15 @@ ruleset w : word_t do
     turn_replays := 0;
     slot_owner := SlotOwner();
   end;
+end;
+
+-- The scheduler may be held back in any cycle. Lowering the register
+-- between edges stands for a hold made at the edge before.
+rule "sched_ready held low"
+  FREE_HOLD = 1 & sched_ready
+==>
+  sched_ready := false;
+  slot_owner := SlotOwner();
 end;
 
 -- Steps without an R beat
