@@ -118,16 +118,21 @@ $(BUILD)/power_sources.toml: $(BUILD)/3_grid.def scripts/power_bumps.tcl
 
 # Continuous integration
 # The bench and the mutants read the patched copy of the ECO, and the ECO's own mutants run on it too. The layout
-# checks are those of the frozen layout of release 1.2 through placement.
+# checks are those of the frozen layout of release 1.2 through placement. The layout then runs on through the ECO,
+# at the release's thread count so that it is the release's, and sign-off proves the ECO's netlist.
+CI_THREADS ?= 8
+
 ci:
 	$(MAKE) eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
 	$(MAKE) -f scripts/eco_mutants.mk eco-mutants MUTANT_SOURCE=$(ECO_SOURCES)
-	$(MAKE) synth
-	$(MAKE) place
+	$(MAKE) synth NUM_THREADS=$(CI_THREADS)
+	$(MAKE) place NUM_THREADS=$(CI_THREADS)
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
+	$(MAKE) eco-synth eco NUM_THREADS=$(CI_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only equiv -j $(NUM_THREADS) --out build/signoff/eco_equiv
 
 # Whole flow to GDS, the ECO and sign-off
 # The layout of release 1.2 is built first, and the ECO of release 1.3 changes it in $(ECO_BUILD). The hand-off

@@ -15,7 +15,7 @@ ECO_STAGE_INPUTS = $(BUILD)/9_finish.odb $(BUILD)/5_cts.chains eco/eco.tcl eco/n
   $(SDC_FILES) $(FLOW_COMMON) $(ECO_HOOK)
 ECO_VARS = BUILD=$(ECO_BUILD) SYN_DIR=$(ECO_BUILD) XPROP_DESIGN=eco/design.json
 
-.PHONY: eco-sources eco-synth eco eco-gds eco-handoff-views eco-views eco-checks eco-picture eco-record-picture
+.PHONY: eco-sources eco-synth eco eco-gds eco-handoff-views eco-views eco-checks eco-picture eco-record-picture eco-cell-kinds
 
 # Patch a copy of the RTL and testbench
 # The copy also takes the memory models, the design file of release 1.2 for its file names, and the ECO's mutants,
@@ -82,3 +82,9 @@ eco-picture: $(ECO_BUILD)/10_eco.odb scripts/eco_picture.tcl
 eco-record-picture: eco-picture
 	convert \( $(ECO_BUILD)/eco.png -resize x700 \) \( $(ECO_BUILD)/eco_near.png -resize x700 \) +append -colors 64 \
 	  -set comment "made by make eco-record-picture from $(ECO_BUILD)/final.def" PNG8:runs/eco_serial_miss.png
+
+# Placed cells by kind, before the clock tree of release 1.2 and at the end of the ECO
+eco-cell-kinds: $(BUILD)/4_place.def $(ECO_BUILD)/final.def scripts/cell_kinds.tcl
+	for def in $(BUILD)/4_place.def $(ECO_BUILD)/final.def; do \
+	  CELL_DEF=$$def $(OPENROAD) -exit -no_init -no_splash scripts/cell_kinds.tcl; \
+	done

@@ -9,9 +9,10 @@ foreach name {fakeram_256x128 fakeram7_64x28 fakeregfile_64x64} { read_lef $plat
 read_def $::env(CELL_DEF)
 
 # Kinds by instance name and master, first match wins
-# Synthesis names its cells _<n>_ or by their hierarchy (u_unit...), and every layout step names what it adds. Tie
-# cells are matched by master, since design repair copies them under the name of the pin that they drive. Repair
-# may buffer with the kit's delay cells (HB) as well as with buffers.
+# Synthesis names its cells _<n>_ or by their hierarchy (u_unit...), and every layout step names what it adds. The
+# functional ECO names its cells eco_..., and its flops take register names. Tie cells are matched by master,
+# since design repair copies them under the name of the pin that they drive. Repair may buffer with the kit's
+# delay cells (HB) as well as with buffers.
 set rules {
   {taps and end caps}                 {^(TAP|PHY_EDGE)_}                               {^TAPCELL_}
   fillers                             {^FILLER_}                                       {^FILLER}
@@ -23,6 +24,7 @@ set rules {
   {logic rebuilt by timing repair}    {^remap[0-9]+$}                                  {}
   {tie cells}                         {}                                               {^TIE(HI|LO)}
   {clock gates}                       {}                                               {^ICG}
+  {cells of the functional ECO}       {^eco_}                                          {}
   logic                               {^(_[0-9]+_|u_[a-z_]+\..+)$}                     {}
 }
 set kinds {macros}
