@@ -8,22 +8,26 @@ traversal scheduler (west), the box and triangle testers (east) and the L1
 and its structure and margins in "Arnica-NFU specification". These notes
 tell you how to place, connect, time and power the block at the top level.
 
-These notes go with release 1.2 (runs record "Release 1.2"), the 1.2 GHz
-grade of the block. Release 1.1 closed the same block at 889 ps (1.125 GHz).
-Release 1.2 is built from the same frozen RTL, in the same outline and with
-the same pins, and keeps every other limit of release 1.1, the port budgets
-in picoseconds included. Each interface on ``clk`` therefore leaves the
-block 56 ps less of the cycle than before. To reach 833 ps, the clock tree
-stage clones every clock gate over 32 flops among its flops, setup repair
-keeps margins measured against the extracted wires, the input ports get SLVT
-buffers, and delay cells pad hold alone. The clock tree is faster than in
-release 1.1, so the mean clock arrival, the latency table, the timing models
-and the standalone SDC all change, and the top level must take every view of
-release 1.2 together. The reset bound is one core period, so its figure at
-the top level changes as well (see "Timing models"). The clock latencies,
-the model comparison and the views come from ``make handoff`` on the release
-1.2 layout, and the timing slacks and the power from sign-off on the same
-layout. The outline and the pin order have been fixed since RTL freeze.
+These notes go with release 1.3 (runs record "Release 1.3"). It is release
+1.2, the 1.2 GHz grade of the block, with one functional change made as an
+ECO on its routed layout: ``CONFIG`` bit 7, ``SERIAL_MISS``, which takes
+hit-under-miss and miss merging out of service (see `Serial misses`_). Every
+cell of release 1.2 keeps its place, the outline, pins and pin order are
+the same, and the ports behave cycle for cycle as in release 1.2 while the
+bit is 0. The ECO adds 34 cells, rewires and reroutes the nets that they
+meet, and lengthens three scan chains (see `Scan`_). The clock latency
+table, the timing models and the standalone SDC are written again from the
+ECO's layout, and the top level must take every view of release 1.3
+together. The port slacks move by a few picoseconds (see `Port budgets`_).
+
+Release 1.2 closed the block at 833 ps from the frozen RTL of release 1.1
+(889 ps, 1.125 GHz), in the same outline and with the same pins, and each
+interface on ``clk`` therefore leaves the block 56 ps less of the cycle
+than release 1.1. The reset bound is one core period (see "Timing models").
+The clock latencies, the model comparison and the views come from ``make
+handoff`` on the release layout, and the timing slacks and the power from
+sign-off on the same layout. The outline and the pin order have been fixed
+since RTL freeze.
 
 Instantiating the block
 -----------------------
@@ -147,8 +151,9 @@ and the buffers below it, and an input that reaches a gate's enable loses
 that lead from its share of the cycle. The clock report of ``make handoff``
 counts 58 gates on port paths, with enables from ``axi_rid``,
 ``axi_rvalid``, ``axi_arready``, ``sched_valid``, ``csr_req``, ``csr_write``
-and ``csr_addr``. Timed at SS on sign-off's extraction of the release
-layout, the 56 of them on ``clk`` are clocked 15.0 to 97.2 ps ahead of the
+and ``csr_addr``. Timed at SS on sign-off's extraction of the release 1.2
+layout, whose clock gates and the tree above them the ECO left as they
+were, the 56 of them on ``clk`` are clocked 15.0 to 97.2 ps ahead of the
 mean flop arrival: the gates of synthesis on ``axi_rid`` and ``axi_rvalid``
 by 15.0 to 25.5 ps, the clones of the miss slots' gates on ``axi_rvalid`` by
 44.7 to 96.7 ps, and the gates on ``sched_valid`` and ``axi_arready`` by
@@ -175,8 +180,8 @@ model's ``max_capacitance`` for the input checks. It compares the setup and
 hold time of every input and the early and late clock-to-output of every
 output, by interface, and a port passes when the two views agree within 2 ps
 or 2% of the flat figure, whichever is larger. On this layout every port
-passes, and the largest difference is 1.7 ps (the setup of ``csr_addr[6]``
-at SS, against a tolerance of 9.9 ps).
+passes, and the largest difference is 1.7 ps (the setup of ``csr_addr[2]``
+at SS, against a tolerance of 10.8 ps).
 
 The models carry a recovery and a removal arc on ``rst_n`` (against ``clk``)
 and on ``csr_rst_n`` (against ``csr_clk``), from the asynchronous clears of
@@ -210,7 +215,8 @@ one comment line). Its latency is the midpoint of the early and the late
 arrival from the clock port, which takes the derates out, as the port budgets
 do. The arrivals with the derates run from 216.5 ps (early) to 285.5 ps
 (late) at SS and from 124.3 to 165.8 ps at FF, and the skew over every flop
-and memory is 35.4 ps at SS and 22.6 ps at FF. The table holds 9,044 pins:
+and memory is 35.4 ps at SS and 22.6 ps at FF, as in release 1.2. The table
+holds 9,049 pins:
 
 .. list-table:: Clock latency, midpoint (ps)
    :header-rows: 1
@@ -222,7 +228,7 @@ and memory is 35.4 ps at SS and 22.6 ps at FF. The table holds 9,044 pins:
      - FF, least to most
      - FF, mean
    * - ``clk``, flops
-     - 8,965
+     - 8,968
      - 236.8 to 265.5
      - 250.7
      - 133.4 to 154.6
@@ -234,11 +240,11 @@ and memory is 35.4 ps at SS and 22.6 ps at FF. The table holds 9,044 pins:
      - 132.0 to 136.7
      - 134.3
    * - ``csr_clk``, flops
-     - 70
-     - 107.5 to 121.8
-     - 112.5
-     - 61.5 to 70.2
-     - 64.8
+     - 72
+     - 107.4 to 122.0
+     - 112.8
+     - 61.5 to 70.3
+     - 64.9
 
 The memory clock pins are clocked ahead of the flops on purpose, to give the
 memories' inputs their hold time ("Arnica-NFU specification", section
@@ -246,8 +252,8 @@ memories' inputs their hold time ("Arnica-NFU specification", section
 9.2 ps at FF.
 
 The port budgets count from the mean arrival at the block's flops of each
-clock, which is 250.7 ps at SS and 143.5 ps at FF for ``clk``, and 112.5 ps
-and 64.8 ps for ``csr_clk``. These means are taken over the flops of the
+clock, which is 250.7 ps at SS and 143.5 ps at FF for ``clk``, and 112.8 ps
+and 64.9 ps for ``csr_clk``. These means are taken over the flops of the
 latency table, as the clock report of ``make handoff`` gives them. The
 comment in the standalone SDC averages the memory clock pins in too, which
 makes the ``clk`` figure at SS 250.6 ps, and leaves the other three the
@@ -273,11 +279,15 @@ capturing register, setup included, for outputs. Every minimum delay is 0.
 The slacks are the worst of the interface in the sign-off timing of the
 functional mode at SS, TT and FF, with a ``BUFx4`` driver on every input and
 10 fF on every output, read from sign-off's timing reports of runs record
-"Release 1.2". The budgets are those of release 1.1 in picoseconds. Each
+"Release 1.3". The budgets are those of release 1.1 in picoseconds. Each
 leaves the block its clock's period less the budget and the 27 ps of setup
 uncertainty, so every ``clk`` interface has 56 ps less inside than at
 889 ps. The AXI inputs leave the least inside and hold the worst setup slack
-of the block.
+of the block. Against release 1.2 the inputs on ``clk`` gained about 1.7 ps
+and the outputs lost as much, because the ECO moved the mean clock arrival
+that the budgets count from. The register port's inputs lost 32 ps of setup
+slack through the read-back of ``CONFIG`` bit 7, and 20 ps of hold slack at
+SS on the new path from ``csr_wdata[7]``.
 
 .. list-table::
    :header-rows: 1
@@ -294,71 +304,71 @@ of the block.
      - ``clk``
      - 400 ps
      - 406 ps
-     - 15.6 / 139.1 / 193.9
-     - 55.7 / 31.2 / 20.3
+     - 17.4 / 140.8 / 193.9
+     - 57.2 / 32.5 / 20.1
    * - ``sched_ready``
      - west
      - ``clk``
      - 400 ps
      - 406 ps
-     - 76.4 / 177.5 / 234.9
-     - 200.4 / 136.2 / 98.9
+     - 74.6 / 176.1 / 235.1
+     - 198.7 / 134.8 / 99.1
    * - ``box_*``
      - east
      - ``clk``
      - 320 ps
      - 486 ps
-     - 68.8 / 191.3 / 259.0
-     - 114.9 / 75.2 / 51.5
+     - 67.1 / 189.9 / 259.1
+     - 113.2 / 73.9 / 51.7
    * - ``tri_*``
      - east
      - ``clk``
      - 355 ps
      - 451 ps
-     - 47.3 / 180.6 / 248.0
-     - 113.2 / 75.1 / 52.4
+     - 45.6 / 179.2 / 248.1
+     - 111.5 / 73.7 / 52.5
    * - ``axi_*`` inputs
      - north
      - ``clk``
      - 480 ps
      - 326 ps
-     - 1.3 / 90.3 / 135.6
-     - 33.6 / 22.3 / 15.3
+     - 3.0 / 91.6 / 135.5
+     - 35.3 / 23.6 / 15.1
    * - ``axi_*`` outputs
      - north
      - ``clk``
      - 480 ps
      - 326 ps
-     - 48.6 / 134.0 / 179.6
-     - 109.2 / 74.5 / 54.0
+     - 47.0 / 132.7 / 179.8
+     - 107.6 / 73.2 / 54.2
    * - ``csr_*`` inputs
      - south
      - ``csr_clk``
      - 2.0 ns
      - 1,973 ps
-     - 1,367.3 / 1,569.9 / 1,679.8
-     - 59.1 / 32.4 / 20.8
+     - 1,335.1 / 1,547.8 / 1,665.2
+     - 38.7 / 19.7 / 12.4
    * - ``csr_ack``, ``csr_rdata``
      - south
      - ``csr_clk``
      - 2.0 ns
      - 1,973 ps
-     - 1,709.7 / 1,801.8 / 1,853.3
-     - 110.8 / 72.8 / 50.9
+     - 1,709.7 / 1,801.8 / 1,853.2
+     - 110.8 / 72.8 / 51.0
    * - ``scan_in`` in ``func``
      - south
      - ``clk``, ``csr_clk`` (chain 16)
      - 400 ps
      - 406 ps (chain 16: 3,573 ps)
-     - 203.9 / 271.4 / 307.6
-     - 28.4 / 19.6 / 10.4
+     - 205.6 / 272.8 / 307.4
+     - 30.0 / 20.9 / 10.2
    * - ``scan_out`` in ``func``
      - south
      - ``clk``, ``csr_clk`` (chain 16)
      - 400 ps
      - 406 ps (chain 16: 3,573 ps)
-     - 97.4 / 203.0 / 263.2
-     - 126.3 / 82.9 / 56.8
+     - 95.6 / 201.6 / 263.3
+     - 124.7 / 81.5 / 56.9
    * - ``rst_n``, ``csr_rst_n`` (recovery)
      - south
      - ``clk``, ``csr_clk``
@@ -527,11 +537,11 @@ Scan
      - Polarity
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 16 chains on ``clk``
-     - 561 on chains 0, 5 and 10, 560 on the others
-     - inverting on chains 0, 5 and 10, non-inverting on the others
+     - 563 on chain 0, 561 on chains 3, 5 and 10, 560 on the others
+     - inverting on chains 0, 3, 5 and 10, non-inverting on the others
    * - ``scan_in[16]``, ``scan_out[16]``
      - 1 chain on ``csr_clk``
-     - 68
+     - 70
      - non-inverting
    * - ``scan_en``
      - 1 to shift, 0 in functional operation
@@ -543,10 +553,15 @@ four port-hold flops are the only flops off the chains, because the kit has
 no scan flop with an asynchronous clear. ``scan_en`` opens every clock gate
 in shift. In capture a gated flop loads only where its functional enable is
 1, so pattern generation must model the gates ("Arnica-NFU interface",
-section "Scan"). ``make cts`` writes the order of every chain in the final
-netlist to ``build/nfu/5_cts.chains``, and ``make scan-sim`` shifts a
-pattern through each chain of the final netlist and reports its length and
-polarity.
+section "Scan"). The ECO of release 1.3 put each of its five flops into the
+chain of the register beside it, just ahead of that register: two on chain
+0 (``command_data[7]``, ``cfg_serial_miss``), one on chain 3
+(``serial_hold``) and two on chain 16 (``config_value[7]``,
+``xfer_data[7]``), which makes chain 3 inverting. ``make eco`` writes the
+order of every chain of the final netlist to ``build/nfu_eco/5_cts.chains``,
+and ``make scan-sim BUILD=build/nfu_eco`` shifts a pattern through each
+chain of the final netlist and reports its length and polarity. After scan,
+reset both domains as at power-up.
 
 Register port
 -------------
@@ -557,6 +572,24 @@ acknowledge handshake. Hold ``csr_req`` with its address and data until
 interface", sections "Register port (south edge)" and "Registers". After you
 change node or triangle memory, write ``INVALIDATE``, because the cache is
 not coherent with the L1.
+
+Serial misses
+~~~~~~~~~~~~~
+
+Set ``CONFIG.SERIAL_MISS`` (bit 7) to take hit-under-miss and miss merging
+out of service, should a fault be found in them, or to time each miss
+alone. Keep ``ARCACHE`` and ``ARPROT`` in bits 6 to 0 of the same write, so
+0x82 sets the bit with the reset values of the others. Every request
+accepted after the write's ``csr_ack`` rises follows the new value. With the
+bit at 1, misses cost their whole L1 round trip each, and ``sched_ready``
+stays 0 from the first lookup that misses until the block has drained, so
+the scheduler must not count on a request being taken while a miss is
+served. Hits between misses keep their rate and latency. One request that
+arrives two cycles after a missing one, or two after a triangle block whose
+second line misses, is taken before the miss is known and can still hit or
+merge under it ("Arnica-NFU interface", section "Serial misses"). A core
+reset keeps the bit. A register reset clears it in the register at once and
+in the core when the reset ends. Write 0x02 to return to normal operation.
 
 Scheduler and testers
 ---------------------

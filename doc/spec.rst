@@ -256,7 +256,7 @@ holds it in ``config_value[7]``, the crossing carries it in
 writes during one. The cache control adds one register, ``serial_hold``,
 and two terms to ``sched_ready``:
 
-.. code-block:: none
+.. code-block:: text
 
    serial_block = cfg_serial_miss & (serial_busy | serial_lookup)
    serial_hold' = !rst & cfg_serial_miss & (serial_busy | serial_hold & !drained)
@@ -1973,6 +1973,17 @@ never meets a fill in the same cycle, because a fill waits for
 each even set, sends a second fill right behind it, and checks that the
 lines that the tree keeps still hit. It fails on that mutant, which the
 fifth whole sign-off catches with ``test=cache``.
+
+Release 1.3 runs the testbench patched for ``CONFIG.SERIAL_MISS``, in
+twelve runs. In its record run (runs record "Release 1.3") they all pass
+with the same figures, cover all 908 lines and 308 branches of the patched
+RTL, and catch 28 of 30 mutants overall and 19 of 20 in control logic, with
+the same three survivors. The fifteen mutants of the new logic in
+``tests/eco_mutants``, which CI runs, are all caught but
+``busy_ignores_park``. It drops the park from the terms that serve a miss,
+and differs from the design only when the core's copy of ``CONFIG`` changes
+at the edge that takes the last replay, which the ports do not show, so its
+patch lists it as equivalent at the ports.
 
 The miss, fill and replay protocol was model-checked with Murphi before the
 cache control RTL was written, by a model of the messages and a model of

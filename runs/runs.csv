@@ -52,3 +52,7 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-20,working tree,build/g_h,route,2.1,0.0,7.9,0,0,7996.5,49,"trial H, SLVT input port buffers: sign-off slack, electrical and power PASS, setup +1.3 ps at SS, hold +7.6 ps at FF, standard cells 16.85 mW, 2645 hold buffers, 53739 placed cells; the layout of release 1.2"
 2026-12-21,be1e575,clean clone,signoff,1.3,0.0,7.6,0,0,7996.5,48.9,"release 1.2 layout at 833 ps: whole make signoff with --record: SIGNOFF PASS (30 passed, 12 goals and 13 faults judged), standard cells 16.85 mW, power 71.83 mW, 53,739 placed cells, 2,645 hold buffers, SLVT 6.5%; make checks PASS; the first call failed crossings in the shift mode (run release_1_2)"
 2026-12-21,807f38e,clean clone,signoff,1.3,0.0,7.6,0,0,7996.5,48.9,"release 1.2: make signoff with --release: SIGNOFF PASS (31 passed, rebuilt views, 13 faults, 12 goals and 23 record figures judged), same layout and view checksums as the record run, make checks PASS; make ci PASS on a clean clone with an empty HOME in 10 min 53 s (run release_1_2)"
+2026-12-21,working tree,build/nfu_eco,eco,-16.5,-16.5,7.9,0,0,,48.9,"ECO of CONFIG.SERIAL_MISS, trial 1: the hold term in series at sched_ready's data pin; sched_valid to sched_ready -16.5 ps at SS on the stage's extraction (run eco_serial_miss)"
+2026-12-21,working tree,build/nfu_eco,eco,0.8,0.0,7.9,0,0,,48.9,"ECO trial 2: the term on the last gate's input that sched_valid does not reach; the new load on s0_valid's QN left 0.8 ps until a repair buffer, first an RVT delay cell, which the stage then barred (run eco_serial_miss)"
+2026-12-21,working tree,build/nfu_eco,eco,2.0,0.0,7.9,0,0,8000.9,48.9,"ECO trial 3, the layout of release 1.3: 34 cells added, none moved or resized, 89 nets routed, no router violation (run eco_serial_miss)"
+2026-12-21,f74c36f,clean clone,signoff,3.0,0.0,7.6,0,0,8000.9,48.9,"release 1.3: whole make signoff with --record: SIGNOFF PASS (31 passed, frozen, 14 goals and 13 faults judged), cells added 34, moved 0, nets rerouted 98, standard cells 16.86 mW, make eco-checks PASS (run release_1_3)"

@@ -5,18 +5,18 @@ nfu,bench_hit_under_miss_latency,8
 nfu,bench_hit_under_miss_outstanding,16
 nfu,bench_node_cycles,2
 nfu,bench_tri_per_cycle,4
-nfu,cell_area_um2,7996.47
+nfu,cell_area_um2,8000.86
 nfu,core_area_um2,29315.5
 nfu,die_area_um2,30148.4
-nfu,excepted_endpoints,358
+nfu,excepted_endpoints,366
 nfu,exceptions,10
-nfu,hold_slack_ns,0.007584
+nfu,hold_slack_ns,0.00757
 nfu,max_delays_ns,10.833
 nfu,node_cycles_over_target,0
 nfu,period_ns,0.833
-nfu,power_mw,71.8323
-nfu,setup_slack_ns,0.001326
-nfu,standard_cell_power_mw,16.8472
-nfu,synth_cells,46942
-nfu,timed_endpoints,52840
-nfu,wire_length_um,498684
+nfu,power_mw,71.841
+nfu,setup_slack_ns,0.002955
+nfu,standard_cell_power_mw,16.8559
+nfu,synth_cells,47197
+nfu,timed_endpoints,52865
+nfu,wire_length_um,499161

@@ -1,0 +1,140 @@
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with ``CONFIG.SERIAL_MISS``, added as a
+functional ECO on its routed layout (runs record "Functional ECO of
+CONFIG.SERIAL_MISS"). Every cell of release 1.2 keeps its place, the
+outline, pins and limits are the same, and the clock stays at 833 ps.
+Release 1.3 is the commit that added this record.
+
+Steps
+-----
+
+#. The plan: the interface's subsection "Serial misses", and the
+   specification's sections "Serial misses" and "Functional ECO of release
+   1.3", reviewed before the RTL was final (design review R41 to R48).
+#. The RTL change and the testbench as patches in ``eco/``, which make
+   applies to a copy of the frozen RTL and testbench in ``build/eco``.
+#. The ECO stage on the routed database of release 1.2, which make rebuilds
+   from the frozen RTL and flow first.
+#. The free hold of ``sched_ready`` in the pipeline model, checked by
+   ``make model`` ("Miss, fill and replay protocol", section "Model
+   check").
+#. The views of the ECO's layout, the record run and the release run below.
+
+Changes to the testbench
+------------------------
+
+``eco/serial_miss_tb.patch`` is the whole change of ``tb/`` against
+release 1.2 (807f38e). It adds the run ``test=serial``, the case
+``both_resets_core_first`` of ``test=reset``, and a port checker of the
+rule in every run. The reference model, ``tb/nfu_ref.sv``, does not change.
+These lines of the release 1.2 bench change, all for bit 7 of ``CONFIG``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line of ``tb/nfu_tb.sv`` in 807f38e
+     - Release 1.2
+     - Release 1.3
+     - Reason
+   * - 17
+     - ``logic [6:0] CONFIG_RESET = 7'h02``
+     - ``logic [7:0] CONFIG_RESET = 8'h02``, with the field mask and the
+       bit of ``SERIAL_MISS`` beside it
+     - ``CONFIG`` has 8 bits
+   * - 532
+     - comment ``{ARPROT, ARCACHE}``
+     - ``{SERIAL_MISS, ARPROT, ARCACHE}``
+     - the same
+   * - 533, 534
+     - ``logic [6:0] cfg_now``, ``cfg_alt``
+     - ``logic [7:0]``
+     - the same
+   * - 1222
+     - the AR attributes compared with ``cfg_now`` and ``cfg_alt``
+     - compared with ``cfg_now[6:0]`` and ``cfg_alt[6:0]``
+     - AR carries bits 6 to 0 alone
+   * - 1729
+     - ``cfg_now = value[6:0]``
+     - ``cfg_now = value[7:0]``
+     - the bench keeps bit 7
+   * - 2511
+     - ``CONFIG`` expected 0x7F after the write of all ones
+     - 0xFF
+     - bit 7 reads back
+   * - 2513
+     - label "read with CONFIG 0x7F"
+     - "read with CONFIG 0xFF"
+     - the label names the value
+
+Every other line of the patch is added. ``design.json`` of release 1.2
+keeps its eleven runs, and ``eco/design.json`` lists the twelve of the
+patched copy.
+
+Record run
+----------
+
+``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8 SIGNOFF_JOBS=8`` ran on
+a clean clone of f74c36f, with ``build/`` linked to an empty folder, in
+66 minutes. It rebuilt the layout of release 1.2 with the same
+``final.def`` (3b4cdedd...), ran the ECO to ``build/nfu_eco/final.def``
+(8c5c9bf5...), whose views equal the committed ones, and ended in:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 434 s
+   PASS  goals        14 of 14 items passed, 0 s
+           note: nets_rerouted = 98, with no bound
+   PASS  faults       13 of 13 items passed, 600 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nfu: 31 passed; not applicable: antenna, levels, record
+   checks: PASS
+
+.. list-table:: Figures of the record run against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup at SS, ``func`` and ``shift``
+     - +1.3 ps, +538.9 ps
+     - +3.0 ps, +538.1 ps
+   * - Hold at SS, TT and FF
+     - +21.0, +12.8, +7.6 ps
+     - +21.0, +12.8, +7.6 ps
+   * - Recovery of the resets at SS
+     - 783.2 ps
+     - 783.2 ps
+   * - Clock insertion at SS and FF, skew, port registers
+     - 216.5 to 285.5 and 124.3 to 165.8 ps, 35.4 and 22.6 ps, 13.2 and
+       11.1 ps
+     - the same
+   * - Clock slew at TT
+     - 24.8 ps
+     - 24.8 ps
+   * - Static IR drop
+     - 1.68% VDD, 1.23% VSS
+     - 1.68% VDD, 1.23% VSS
+   * - ``power_mw``, standard cells
+     - 71.83, 16.85 mW
+     - 71.84, 16.86 mW
+   * - Placed cells, SLVT share
+     - 53,739, 6.5%
+     - 53,773, 6.5%
+   * - Scan flops, chains
+     - 9,031 on 17 chains
+     - 9,036 on 17 chains (chain 0 563, chain 3 561, chain 16 70 flops)
+   * - Testbench, coverage, mutants
+     - 11 runs; 894 lines and 306 branches; 28 of 30, 19 of 20
+     - 12 runs; 908 lines and 308 branches, all; 28 of 30, 19 of 20
+   * - Bench figures
+     - node cycles 2, 4 triangles a cycle, hit latency 8, 8 with 16 outstanding
+     - the same
+
+The setup slack rose by 1.7 ps without a faster path (runs record
+"Functional ECO of CONFIG.SERIAL_MISS", section "Path classes").
+``make eco-checks`` passed: every chain shifts, with chain 3 now inverting,
+no control output is unknown after reset on the patched RTL and its
+synthesis, the clock report and the Vt mix pass, and the views read back
+with the models within 1.7 ps of flat timing.
