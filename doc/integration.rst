@@ -54,12 +54,14 @@ with 4, which the views hold. Do not override it on the instance.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed layout in
-``build/nfu`` (set by ``BUILD``) into ``build/nfu/handoff`` (set by
-``HANDOFF_DIR``), and then reads them back. ``make signoff`` builds the
-layout from a checkout first. The views that are small enough are kept in
-``views/`` in the repository, and sign-off holds each of them to the one that
-it rebuilds. ``make views`` copies them there after a change to the layout.
+``make handoff`` builds every view from the routed layout in ``BUILD`` into
+its ``handoff`` folder (set by ``HANDOFF_DIR``), and then reads them back.
+The views of release 1.3 come from the ECO's layout: ``make
+eco-handoff-views`` builds them into ``build/nfu_eco/handoff``, and ``make
+signoff`` builds the layout of release 1.2 and the ECO from a checkout
+first. The views that are small enough are kept in ``views/`` in the
+repository, and sign-off holds each of them to the one that it rebuilds.
+``make eco-views`` copies them there after a change to the layout.
 The first line of each kept view names the target that generated it.
 
 .. list-table::
@@ -102,7 +104,7 @@ The first line of each kept view names the target that generated it.
 The GDS, the netlist and the SPEF are never committed, because they are
 large and are rebuilt exactly from a checkout. The netlist holds cells of
 the kit's LVT, SLVT and RVT libraries, so flat timing and simulation need all
-three. ``build/nfu/handoff/nfu.sha256`` holds the checksum of each view as
+three. ``build/nfu_eco/handoff/nfu.sha256`` holds the checksum of each view as
 built, and the release record in ``runs/`` lists the checksums of the
 release.
 

@@ -425,11 +425,12 @@ Serial misses
 ~~~~~~~~~~~~~
 
 ``CONFIG.SERIAL_MISS`` takes hit-under-miss and miss merging out of service.
-With the bit at 1 the block serves one miss at a time: once a lookup has
-missed, no new request is accepted until the miss and everything accepted
-with it have been answered. Misses then cost their full L1 round trip each,
-and the timing of each miss can be observed alone. With the bit at 0 the
-block behaves as described in the rest of this document.
+With the bit at 1, once a lookup has missed, no new request is accepted
+until the miss and everything accepted with it have been answered. Misses
+then cost their full L1 round trip each, and the timing of each miss can be
+observed alone. Only a request taken before the miss is known, at most the
+two that the rules below name, can still be served under it. With the bit
+at 0 the block behaves as described in the rest of this document.
 
 The bit acts through the core's copy of ``CONFIG``. While the copy holds 1,
 the following rules add to those of ``sched_ready`` above. Edges are rising

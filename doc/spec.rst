@@ -13,7 +13,8 @@ carries 96 copies.
 
 The block is one flat ASAP7 hard macro of about 50,000 placed cells and nine
 SRAM macros, closed at 1.2 GHz (833 ps) at SS, 0.63 V and 100 C with 5%
-OCV, the speed grade of release 1.2. Releases 1.0 and 1.1 are closed at
+OCV, the speed grade of release 1.2. Release 1.3 adds ``CONFIG.SERIAL_MISS``
+to that layout as a functional ECO. Releases 1.0 and 1.1 are closed at
 1.125 GHz (889 ps). What you see at the ports and registers is specified in
 "Arnica-NFU interface". This document gives the structure behind it and
 derives the sizes and margins of the implementation.
@@ -33,8 +34,8 @@ synthesis (see `Sizing parameter`_).
    * - Setup slack at SS, 833 ps
      - at least 0
      -
-     - +1.3 ps
-     - Release 1.2
+     - +3.0 ps
+     - Release 1.3
    * - Node hit latency, request accepted to first child boxes taken
      - at most 9 cycles
      - 8 cycles
@@ -62,9 +63,10 @@ synthesis (see `Sizing parameter`_).
      - ``test=review``, case ``r4_park_full``
 
 Every measured figure in the table comes from the whole sign-off of release
-1.2, kept as the runs record "Release 1.2". The testbench figures are those
-of its testbench check, in which all eleven runs pass on the committed
-testbench, and the slack is that of its timing check. The fifth whole
+1.3, kept as the runs record "Release 1.3". The testbench figures are those
+of its testbench check, in which all twelve runs pass on the patched
+testbench, and the slack is that of its timing check. Release 1.2 gave the
+same testbench figures with its eleven runs, and +1.3 ps. The fifth whole
 sign-off (runs record "Handshakes held in reset") gave the same testbench
 figures.
 
@@ -1209,17 +1211,18 @@ flops, as the flow of release 1.2 does.
 With a register stage on the R channel, the AXI inputs would no longer bind
 a later speed grade. Today ``axi_rid`` has 833 - 480 - 27 = 326 ps inside
 the block to reach the miss slots' occupancy, ready and line registers over
-11 levels, and it closes release 1.2 with 1.3 ps. A stage at the port would
+11 levels, and it closes release 1.2 with 1.3 ps and release 1.3 with
+3.0 ps. A stage at the port would
 give that logic a whole cycle, about 780 ps. It would cost about 520 flops
 (the 512-bit data, the ID, the response and the valid), about 1% more cells,
 and one cycle on every miss, since the line reaches the fill buffer a cycle
 later. The hit latency of 8 cycles does not change, because a hit never
 waits on the R channel. ``axi_rready`` would then have to count the staged
 beat against the two slots of the fill buffer, or a third slot of 512 flops
-would keep one beat a cycle. The next bounds would be those of the other
-classes in the runs record "Release 1.1 timed at 833 ps": the broadcast to
-the dequantizer lanes and the gather, which missed 833 ps by about 40 ps
-before sizing and have no such stage to take.
+would keep one beat a cycle. The next bounds would be the broadcast to the
+dequantizer lanes and the triangle gather, which keep 13.4 and 22.0 ps at
+SS in release 1.3 (runs record "Functional ECO of CONFIG.SERIAL_MISS",
+section "Path classes") and have no port stage to take.
 
 Floorplan
 ---------

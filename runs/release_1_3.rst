@@ -5,7 +5,10 @@ Release 1.3 is release 1.2 with ``CONFIG.SERIAL_MISS``, added as a
 functional ECO on its routed layout (runs record "Functional ECO of
 CONFIG.SERIAL_MISS"). Every cell of release 1.2 keeps its place, the
 outline, pins and limits are the same, and the clock stays at 833 ps.
-Release 1.3 is the commit that added this record.
+Release 1.3 is commit beec76b, which added this record. The release run
+below was made on a clean clone of it, and ``git tag -a v1.3 beec76b -m
+"Arnica-NFU release 1.3, 1.2 GHz with CONFIG.SERIAL_MISS"`` marks it in a
+clone.
 
 Steps
 -----
@@ -138,3 +141,37 @@ The setup slack rose by 1.7 ps without a faster path (runs record
 no control output is unknown after reset on the patched RTL and its
 synthesis, the clock report and the Vt mix pass, and the views read back
 with the models within 1.7 ps of flat timing.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release NUM_THREADS=8 SIGNOFF_JOBS=8`` ran on
+a clean clone of beec76b, with ``build/`` linked to an empty folder, in 68
+minutes, with nothing pending:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 17 s
+   PASS  frozen       5 of 5 items passed, 532 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 496 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS nfu: 32 passed; not applicable: antenna, levels
+   checks: PASS
+
+The layout of release 1.2 came out with the same ``final.def``
+(3b4cdedd...), the ECO's with the same ``final.def`` (8c5c9bf5...) as the
+record run, and all eight views with the same checksums (GDS d70c84c6...,
+netlist 920e944f..., SPEF 3ce79537...).
+
+A clean clone of 807f38e, release 1.2, still rebuilds its ``final.def``
+bit for bit with ``make finish NUM_THREADS=8`` (3b4cdedd..., 6 minutes 25
+seconds).
+
+``make ci`` ran on clean clones of beec76b with an empty ``HOME``. It
+rebuilt the ECO's ``final.def`` (8c5c9bf5...) and passed sign-off's
+``equiv`` on it (66 s). Alone on the machine it took 20 minutes 52 seconds,
+against CI's aim of 20 minutes and 10 minutes 53 seconds for release 1.2,
+whose CI stopped at placement. Beside the release run it took 27 minutes
+36 seconds.

@@ -56,3 +56,6 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-21,working tree,build/nfu_eco,eco,0.8,0.0,7.9,0,0,,48.9,"ECO trial 2: the term on the last gate's input that sched_valid does not reach; the new load on s0_valid's QN left 0.8 ps until a repair buffer, first an RVT delay cell, which the stage then barred (run eco_serial_miss)"
 2026-12-21,working tree,build/nfu_eco,eco,2.0,0.0,7.9,0,0,8000.9,48.9,"ECO trial 3, the layout of release 1.3: 34 cells added, none moved or resized, 89 nets routed, no router violation (run eco_serial_miss)"
 2026-12-21,f74c36f,clean clone,signoff,3.0,0.0,7.6,0,0,8000.9,48.9,"release 1.3: whole make signoff with --record: SIGNOFF PASS (31 passed, frozen, 14 goals and 13 faults judged), cells added 34, moved 0, nets rerouted 98, standard cells 16.86 mW, make eco-checks PASS (run release_1_3)"
+2026-12-21,beec76b,clean clone,signoff,3.0,0.0,7.6,0,0,8000.9,48.9,"release 1.3: make signoff with --release: SIGNOFF PASS (32 passed, lock, rebuilt views, frozen, 14 goals, 13 faults and 23 record figures judged), same layouts and view checksums as the record run, make eco-checks PASS (run release_1_3)"
+2026-12-21,beec76b,clean clone,ci,,,,,,,,"make ci with an empty HOME: PASS in 20 min 52 s alone (27 min 36 s beside the release run); the layout runs on through the ECO at 8 threads to the release's final.def and sign-off's equiv proves it in 66 s (run release_1_3)"
+2026-12-21,807f38e,clean clone,finish,,,,,,,,"release 1.2 rebuilt from its own commit after release 1.3: make finish NUM_THREADS=8 gives final.def 3b4cdedd... bit for bit in 6 min 25 s (run release_1_3)"

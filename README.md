@@ -13,11 +13,14 @@ routed layout of release 1.2. The RTL and flow of release 1.2 stay frozen
 and rebuild its layout bit for bit. The RTL and testbench change are
 patches in `eco/` that make applies to a copy, and a scripted stage adds
 34 cells to the routed database, moves none of its cells, and routes and
-repairs only what it touched. Release 1.3 is the
-commit that added its record, `runs/release_1_3.rst`. A whole
+repairs only what it touched. Release 1.3 is commit beec76b. A whole
 `make signoff SIGNOFF_FLAGS=--record` on a clean clone ended in
 `SIGNOFF PASS nfu: 31 passed`, with the goals of release 1.2 and of the ECO
-met, and `make eco-checks` passed after it.
+met, and `make eco-checks` passed after it. A whole
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of beec76b then
+ended in `SIGNOFF PASS nfu: 32 passed` with nothing pending, the same
+layouts and the same checksums of every view, and `make eco-checks` passed
+(`runs/release_1_3.rst`).
 
 Release 1.2 is the 1.2 GHz speed grade of the block, in the same outline,
 from the same frozen RTL and testbench, at every other limit of release 1.1.
@@ -42,6 +45,7 @@ repository carries no tags; to mark the releases in a clone, run
     git tag -a v1.0 81aa92c -m "Arnica-NFU release 1.0, 1.125 GHz"
     git tag -a v1.1 255487e -m "Arnica-NFU release 1.1, 1.125 GHz"
     git tag -a v1.2 807f38e -m "Arnica-NFU release 1.2, 1.2 GHz"
+    git tag -a v1.3 beec76b -m "Arnica-NFU release 1.3, 1.2 GHz with CONFIG.SERIAL_MISS"
 
 <img src="doc/layout.png" alt="Final layout with the wiring hidden: data memories along the north edge, the tag memories west of centre, the park memory south-west, cells coloured by unit" width="300">
 
@@ -155,7 +159,8 @@ buffers (`runs/delay_cells.rst`).
   The bench sees parked requests only until their line is filled.
 - CI proves the ECO's netlist with sign-off's `equiv` check alone; the
   `rtl` check of the same netlist against the patched RTL (222 s) runs in
-  `make signoff`.
+  `make signoff`. With the layout run on through the ECO, `make ci` takes
+  about 21 minutes, against its aim of 20.
 - The handshake outputs fall asynchronously when a reset falls, so the
   scheduler, both testers, the L1 and the register-port master must be reset
   with the block (design review R18). Removal at the four port-hold flops is
@@ -209,9 +214,10 @@ buffers (`runs/delay_cells.rst`).
 
 ## Hand-off views
 
-`make handoff` builds the views from the routed layout into
-`build/nfu/handoff` and reads them back, and `make views` copies the small
-ones into `views/`. Sign-off's rebuilt check holds each copy to the view
+`make eco-handoff-views` builds the views of release 1.3 from the ECO's
+layout into `build/nfu_eco/handoff`, `make eco-checks` reads them back with
+the other checks, and `make eco-views` copies the small ones into `views/`
+(`make handoff` and `make views` do the same for the layout in `BUILD`). Sign-off's rebuilt check holds each copy to the view
 that its run rebuilds. "Arnica-NFU integration notes" (`doc/integration.rst`)
 tells you how to use them.
 
