@@ -49,7 +49,8 @@
       "+test=reset",
       "+test=review",
       "+test=cache",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=serial"
     ]
   },
   "spec": "doc/spec.rst",

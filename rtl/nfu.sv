@@ -106,6 +106,7 @@ module nfu #(
   logic       invalidate_busy;
   logic [3:0] cfg_arcache;
   logic [2:0] cfg_arprot;
+  logic       cfg_serial_miss;
   logic       request_accepted;
   logic       request_hit;
   logic       request_miss;
@@ -141,7 +142,8 @@ module nfu #(
     .invalidate_busy (invalidate_busy),
     .invalidate      (invalidate),
     .cfg_arcache     (cfg_arcache),
-    .cfg_arprot      (cfg_arprot)
+    .cfg_arprot      (cfg_arprot),
+    .cfg_serial_miss (cfg_serial_miss)
   );
 
   // Tag array
@@ -429,6 +431,7 @@ module nfu #(
     .replay_take         (replay_take),
     .invalidate          (invalidate),
     .invalidate_busy     (invalidate_busy),
+    .serial_miss         (cfg_serial_miss),
     .request_accepted    (request_accepted),
     .request_hit         (request_hit),
     .request_miss        (request_miss)

@@ -29,14 +29,15 @@ module nfu_csr (
   // commands and configuration to the cache control
   output logic        invalidate,
   output logic [3:0]  cfg_arcache,
-  output logic [2:0]  cfg_arprot
+  output logic [2:0]  cfg_arprot,
+  output logic        cfg_serial_miss
 );
 
   logic        csr_rst;
   logic        xfer_req;
   logic        xfer_write;
   logic [3:0]  xfer_word;
-  logic [6:0]  xfer_data;
+  logic [7:0]  xfer_data;
   logic        xfer_ack;
   logic [31:0] xfer_rdata;
   logic [1:0]  reset_count;
@@ -98,7 +99,8 @@ module nfu_csr (
     .invalidate_busy (invalidate_busy),
     .invalidate      (invalidate),
     .cfg_arcache     (cfg_arcache),
-    .cfg_arprot      (cfg_arprot)
+    .cfg_arprot      (cfg_arprot),
+    .cfg_serial_miss (cfg_serial_miss)
   );
 
 endmodule

@@ -10,7 +10,7 @@ module nfu_csr_core (
   input  logic        xfer_req,
   input  logic        xfer_write,
   input  logic [3:0]  xfer_word,
-  input  logic [6:0]  xfer_data,
+  input  logic [7:0]  xfer_data,
   output logic        xfer_ack,
   output logic [31:0] xfer_rdata,
   output logic [1:0]  reset_count,
@@ -29,7 +29,8 @@ module nfu_csr_core (
   // commands and configuration to the cache control
   output logic        invalidate,
   output logic [3:0]  cfg_arcache,
-  output logic [2:0]  cfg_arprot
+  output logic [2:0]  cfg_arprot,
+  output logic        cfg_serial_miss
 );
 
   localparam logic [3:0] WORD_CONFIG   = 4'd1;
@@ -44,6 +45,7 @@ module nfu_csr_core (
 
   localparam logic [3:0] ARCACHE_RESET = 4'h2;
   localparam logic [2:0] ARPROT_RESET  = 3'h0;
+  localparam logic       SERIAL_RESET  = 1'b0;
 
   logic        req_synced;
   logic        req_seen;
@@ -51,7 +53,7 @@ module nfu_csr_core (
   logic        execute;
   logic        command_write;
   logic [3:0]  command_word;
-  logic [6:0]  command_data;
+  logic [7:0]  command_data;
   logic        is_config;
   logic        is_control;
   logic        csr_rst_synced;
@@ -133,11 +135,13 @@ module nfu_csr_core (
   // reset the copy takes the reset value, which keeps it known from power-up.
   always_ff @(posedge clk) begin
     if (execute && is_config) begin
-      cfg_arcache <= command_data[3:0];
-      cfg_arprot  <= command_data[6:4];
+      cfg_arcache     <= command_data[3:0];
+      cfg_arprot      <= command_data[6:4];
+      cfg_serial_miss <= command_data[7];
     end else if (rst && csr_rst_synced) begin
-      cfg_arcache <= ARCACHE_RESET;
-      cfg_arprot  <= ARPROT_RESET;
+      cfg_arcache     <= ARCACHE_RESET;
+      cfg_arprot      <= ARPROT_RESET;
+      cfg_serial_miss <= SERIAL_RESET;
     end
   end
 

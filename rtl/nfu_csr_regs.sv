@@ -19,7 +19,7 @@ module nfu_csr_regs (
   output logic        xfer_req,
   output logic        xfer_write,
   output logic [3:0]  xfer_word,
-  output logic [6:0]  xfer_data,
+  output logic [7:0]  xfer_data,
   input  logic        xfer_ack,
   input  logic [31:0] xfer_rdata,
   input  logic [1:0]  reset_count
@@ -32,7 +32,7 @@ module nfu_csr_regs (
   localparam logic [5:0]  WORD_DROPS   = 6'd9;
 
   localparam logic [31:0] ID_VALUE     = 32'h4E46_5531;
-  localparam logic [6:0]  CONFIG_RESET = 7'h02;
+  localparam logic [7:0]  CONFIG_RESET = 8'h02;
 
   typedef enum logic [2:0] {
     PORT_IDLE,
@@ -50,7 +50,7 @@ module nfu_csr_regs (
   logic        is_config_write;
   logic        needs_core;
   logic [31:0] local_value;
-  logic [6:0]  config_value;
+  logic [7:0]  config_value;
   logic        ack_synced;
   logic [1:0]  count_synced;
   logic [1:0]  count_at_start;
@@ -90,7 +90,7 @@ module nfu_csr_regs (
     if (!csr_write) begin
       case (word)
         WORD_ID:     local_value = ID_VALUE;
-        WORD_CONFIG: local_value = {25'd0, config_value};
+        WORD_CONFIG: local_value = {24'd0, config_value};
         default:     local_value = '0;
       endcase
     end
@@ -101,7 +101,7 @@ module nfu_csr_regs (
     if (csr_rst) begin
       config_value <= CONFIG_RESET;
     end else if (port_state == PORT_IDLE && csr_req && is_config_write) begin
-      config_value <= csr_wdata[6:0];
+      config_value <= csr_wdata[7:0];
     end
   end
 
@@ -135,7 +135,7 @@ module nfu_csr_regs (
     if (issue_port) begin
       xfer_write <= csr_write;
       xfer_word  <= csr_addr[5:2];
-      xfer_data  <= is_config_write ? config_value : csr_wdata[6:0];
+      xfer_data  <= is_config_write ? config_value : csr_wdata[7:0];
     end else if (issue_reload) begin
       xfer_write <= 1'b1;
       xfer_word  <= WORD_CONFIG[3:0];

@@ -96,6 +96,7 @@ module nfu_ctrl #(
   // Register port
   input  logic         invalidate,
   output logic         invalidate_busy,
+  input  logic         serial_miss,
   output logic         request_accepted,
   output logic         request_hit,
   output logic         request_miss
@@ -196,7 +197,20 @@ module nfu_ctrl #(
   logic       new_settled;
   logic       inval_pending;
   logic       idle;
+  logic       serial_busy;
+  logic       serial_lookup;
+  logic       serial_block;
+  logic       serial_hold;
   logic       ready_next;
+
+  // Hold requests for SERIAL_MISS
+  // A miss is served while an entry or a returned line's slot is in use or a
+  // request is parked, and a new request's first lookup may still find one.
+  always_comb begin
+    serial_busy = ~mshr_idle | (free_words != 7'd64);
+    serial_lookup = s1_valid & ~s1_fill & ~s1_replay & ~s1_half;
+    serial_block = serial_miss & (serial_busy | serial_lookup);
+  end
 
   // Offer the next slot only when no fill or replay wants it and a park word is sure
   always_comb begin
@@ -205,6 +219,8 @@ module nfu_ctrl #(
                & ~replay_next
                & ~inval_pending
                & ~invalidate
+               & ~serial_block
+               & ~serial_hold
                & (free_words > 7'(in_flight));
   end
 
@@ -525,6 +541,32 @@ module nfu_ctrl #(
       inval_pending <= 1'b1;
     end else if (tag_clear) begin
       inval_pending <= 1'b0;
+    end
+  end
+
+  // Serve one miss at a time with SERIAL_MISS
+  // The hold is set while a miss is served and cleared once the entries, the
+  // pipeline, the park and the outputs are empty. It and the block above are
+  // built from registers alone, so that the lookup's tag compare does not
+  // reach the ready flop.
+  logic drained;
+
+  always_comb begin
+    drained = mshr_idle
+            & ~s0_valid
+            & ~s1_valid
+            & ~s2_read
+            & ~s2_write
+            & (free_words == 7'd64)
+            & (in_flight == 2'd0)
+            & (drain == 4'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      serial_hold <= 1'b0;
+    end else begin
+      serial_hold <= serial_miss & (serial_busy | (serial_hold & ~drained));
     end
   end
 
