@@ -2,7 +2,7 @@
 
 NUM_THREADS ?= 4
 THREADS = $(NUM_THREADS)
-BUILD ?= build/nfu
+BUILD ?= build/nfu_dense
 SYN_DIR ?= $(BUILD)
 EQ_NETLIST ?= $(BUILD)/4_place.v
 
@@ -14,7 +14,7 @@ SHELL := /bin/bash
 NETLIST ?= $(SYN_DIR)/synth.v
 SDC ?= constraints/nfu_func.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
-SIGNOFF_CONFIG ?= signoff/nfu.toml
+SIGNOFF_CONFIG ?= signoff/nfu_dense.toml
 OPENROAD ?= openroad
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

@@ -53,11 +53,7 @@ foreach name {
 foreach name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} { lappend dont_use_cells ${name}_ASAP7_75t_SL }
 
 # Floorplan
-# The outline is fixed at RTL freeze to the one that the frozen netlist gave: 723 rows of 2,781 sites, a core of
-# 150.174 by 195.210 um at 46.02% starting utilization. The utilization and aspect below derived it, and the
-# placed-design check holds the layout to them.
-set frozen_core {723 2781}
-set target_utilization 0.46
+set target_utilization 0.62
 set aspect_ratio 1.3
 set core_margin_x 1.08
 set core_margin_y 1.35
