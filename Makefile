@@ -117,35 +117,28 @@ $(BUILD)/power_sources.toml: $(BUILD)/3_grid.def scripts/power_bumps.tcl
 	GRID_DEF=$< BUMP_FILE=$@ $(OPENROAD) -exit -no_init -no_splash scripts/power_bumps.tcl
 
 # Continuous integration
-# The bench and the mutants read the patched copy of the ECO, and the ECO's own mutants run on it too. The layout
-# checks are those of the frozen layout of release 1.2 through placement. The layout then runs on through the ECO,
-# at the release's thread count so that it is the release's, and sign-off proves the ECO's netlist.
-CI_THREADS ?= 8
-
+# The sign-off command's checks of the sources, the hand-written mutants, then the layout through placement with
+# the early sign-off, the placed-design check and the equivalence of the placed netlist with the RTL.
 ci:
-	$(MAKE) eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
-	$(MAKE) -f scripts/eco_mutants.mk eco-mutants MUTANT_SOURCE=$(ECO_SOURCES)
-	$(MAKE) synth NUM_THREADS=$(CI_THREADS)
-	$(MAKE) place NUM_THREADS=$(CI_THREADS)
+	$(MAKE) -f scripts/mutants.mk hand-mutants
+	$(MAKE) synth
+	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
-	$(MAKE) eco-synth eco NUM_THREADS=$(CI_THREADS)
-	signoff run $(SIGNOFF_CONFIG) --only equiv -j $(NUM_THREADS) --out build/signoff/eco_equiv
 
-# Whole flow to GDS, the ECO and sign-off
-# The layout of release 1.2 is built first, and the ECO of release 1.3 changes it in $(ECO_BUILD). The hand-off
-# views of the ECO's layout are built before the sign-off command, because it compares the copies in views/ with
-# them. The project's own checks, the views' included, run on the ECO's layout after the sign-off command even
-# when it fails, and make fails if either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole flow to GDS and sign-off
+# The hand-off views are built first, because sign-off compares the copies in views/ with them. The project's
+# own checks, the views' included, run after the sign-off command even when it fails, and make fails if either
+# did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_FLAGS ?=
 
-signoff: eco-handoff-views
+signoff: gds handoff-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	if grep -qs '^eco-checks:' $(MAKEFILE_LIST); then $(MAKE) eco-checks || { [ $$status -ne 0 ] || status=1; }; \
-	else echo "signoff: the Makefile has no eco-checks target, so the project's own checks did not run"; fi; \
+	if grep -qs '^checks:' $(MAKEFILE_LIST); then $(MAKE) checks || { [ $$status -ne 0 ] || status=1; }; \
+	else echo "signoff: the Makefile has no checks target, so the project's own checks did not run"; fi; \
 	exit $$status
 include scripts/checks.mk
 include model/model.mk

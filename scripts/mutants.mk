@@ -5,18 +5,18 @@ include tools/tools.mk
 endif
 
 MUTANT_SOURCE ?= .
-MUTANT_COPY ?= build/eco_mutants/copy
+MUTANT_COPY ?= build/mutants/copy
 MUTANT_RUN ?= serial
 MUTANT_SEED ?= 1
 MUTANT_PERIOD_NS ?= $(shell $(PYTHON) -c 'import json; print(json.load(open("$(MUTANT_SOURCE)/design.json"))["clocks"][0]["period_ns"])')
 MUTANT_LOG ?= $(MUTANT_COPY)/run.log
-MUTANT_SCRATCH ?= build/eco_mutants
+MUTANT_SCRATCH ?= build/mutants
 
-.PHONY: mutant-bench eco-mutants
+.PHONY: mutant-bench hand-mutants
 
-# Every patch in $(MUTANT_SOURCE)/tests/eco_mutants against that folder's RTL and bench, copies in $(MUTANT_SCRATCH)
-eco-mutants:
-	@MAKE="$(MAKE)" scripts/eco_mutants.sh $(MUTANT_SOURCE) $(MUTANT_SCRATCH)
+# Every patch in $(MUTANT_SOURCE)/tests/mutants against that folder's RTL and bench, copies in $(MUTANT_SCRATCH)
+hand-mutants:
+	@MAKE="$(MAKE)" scripts/mutants.sh $(MUTANT_SOURCE) $(MUTANT_SCRATCH)
 
 # A run takes about a second, so a mutant that hangs the bench is cut short
 mutant-bench: SIM_TIMEOUT_S = 300

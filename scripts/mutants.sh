@@ -1,13 +1,13 @@
 #!/bin/bash
-# Mutants of the SERIAL_MISS logic
+# Hand-written mutants of the control logic
 set -uo pipefail
 
 project=$(cd "$(dirname "$0")/.." && pwd)
-source_dir=$(realpath "${1:?usage: scripts/eco_mutants.sh SOURCE [SCRATCH]}")
-scratch=$(realpath -m "${2:-$project/build/eco_mutants}")
-patches=("$source_dir"/tests/eco_mutants/*.patch)
+source_dir=$(realpath "${1:?usage: scripts/mutants.sh SOURCE [SCRATCH]}")
+scratch=$(realpath -m "${2:-$project/build/mutants}")
+patches=("$source_dir"/tests/mutants/*.patch)
 if [ ! -e "${patches[0]}" ]; then
-  echo "eco mutants: no patches in $source_dir/tests/eco_mutants"
+  echo "mutants: no patches in $source_dir/tests/mutants"
   exit 1
 fi
 
@@ -25,7 +25,7 @@ prepare() {
 # Run the bench and print the exit status of the simulation
 bench() {
   local copy=$1 run=$2
-  ${MAKE:-make} -s -C "$project" -f scripts/eco_mutants.mk mutant-bench MUTANT_SOURCE="$source_dir" MUTANT_COPY="$copy" \
+  ${MAKE:-make} -s -C "$project" -f scripts/mutants.mk mutant-bench MUTANT_SOURCE="$source_dir" MUTANT_COPY="$copy" \
     MUTANT_RUN="$run" MUTANT_LOG="$copy/$run.log" >/dev/null 2>&1 || { echo "make"; return; }
   cat "$copy/$run.log.status" 2>/dev/null || echo "none"
 }
@@ -50,7 +50,7 @@ declare -A base_errors
 runs=$(for patch in "${patches[@]}"; do runs_of "$patch"; done | tr ' ' '\n' | sort -u)
 for run in $runs; do
   copy="$scratch/baseline"
-  prepare "$copy" || { echo "eco mutants: cannot copy $source_dir"; exit 1; }
+  prepare "$copy" || { echo "mutants: cannot copy $source_dir"; exit 1; }
   sim_status=$(bench "$copy" "$run")
   log="$copy/$run.log"
   if grep -q '^BENCH PASS' "$log" 2>/dev/null && [ "$sim_status" = 0 ]; then
@@ -108,14 +108,14 @@ for patch in "${patches[@]}"; do
   esac
 done
 
-echo "eco mutants: ${#patches[@]} mutants, $killed killed, $survived survived, $listed listed as equivalent," \
+echo "mutants: ${#patches[@]} mutants, $killed killed, $survived survived, $listed listed as equivalent," \
   "$broken errors, $((SECONDS - start)) s"
 if [ $baseline_failed -ne 0 ] || [ $survived -ne 0 ] || [ $broken -ne 0 ]; then
   reasons=""
   [ $baseline_failed -eq 0 ] || reasons="$reasons, the unpatched source fails"
   [ $survived -eq 0 ] || reasons="$reasons, $survived survived"
   [ $broken -eq 0 ] || reasons="$reasons, $broken could not be judged"
-  echo "eco mutants: FAIL (${reasons#, })"
+  echo "mutants: FAIL (${reasons#, })"
   exit 1
 fi
-echo "eco mutants: PASS"
+echo "mutants: PASS"
