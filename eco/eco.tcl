@@ -1,4 +1,4 @@
-# Functional ECO on the routed layout of release 1.2
+# Functional ECO on a routed layout
 
 source [file join [file dirname [info script]] .. flow load.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
