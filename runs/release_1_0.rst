@@ -81,6 +81,61 @@ Figures
      - scan shift through 17 chains, four-state simulation (3,288 checks on
        the RTL and the netlist), clock report, Vt mix 12.4% SLVT, hand-off
        read-back: all pass
+   * - Clock slew at the registers, TT
+     - 30.2 ps
+   * - Register-port clock, port budgets, layers
+     - met (sign-off)
+   * - Hit latency alone and with 16 reads outstanding
+     - 8 and 8 cycles
+   * - Node rate, triangles and children a cycle on hits
+     - one node every 2 cycles, 4.0, 4
+   * - Handshakes in reset
+     - low from the fall of each reset until the domain has left it (bench
+       check in every run)
+   * - Scan flops, clock gates
+     - 9,031, 37
+   * - Vt shares
+     - LVT 87.6%, SLVT 12.4%
+   * - Utilization, at the start and at the end
+     - 46.02%, 50.76%
+   * - Placed cells before the clock tree, at the end
+     - 52,470, 62,208
+   * - Standard cells and memory models in ``power_mw`` (71.48 mW)
+     - 18.56 mW, 31.92 mW, and the 21 mW that the specification states
+   * - Hold buffers at the end
+     - 9,425
+
+The standard cells' power is ``power_mw`` less sign-off's macro power
+(runs record "Power of release 1.0").
+
+Placed cells by kind
+--------------------
+
+``make cell-kinds`` on the release layout counts these cells at the end,
+without macros, taps, fill and decaps. The clock gates are counted with the
+logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - logic, of them 9,031 scan flops and 37 clock gates
+     - 48,010
+   * - logic rebuilt by timing repair
+     - 775
+   * - timing and design repair buffers
+     - 2,731
+   * - hold buffers
+     - 9,425
+   * - clock tree
+     - 521
+   * - port buffers
+     - 642
+   * - tie cells
+     - 104
+   * - total
+     - 62,208
 
 Time of each step
 -----------------

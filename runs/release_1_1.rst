@@ -169,11 +169,63 @@ judged. ``make checks`` passed after it. The record is ``runs/signoff.csv``.
    * - Timing models against flat timing (``make handoff``)
      - every port within tolerance, largest difference 2.0 ps
      - 2.1 ps
+   * - Clock slew at the registers, TT
+     - 24.0 ps
+     - 30.2 ps
+   * - Utilization, at the start and at the end
+     - 45.91%, 48.37%
+     - 46.02%, 50.76%
+   * - Placed cells before the clock tree
+     - 50,543
+     - 52,470
+   * - Scan flops
+     - 9,031
+     - 9,031
+   * - Hit latency alone and with 16 reads outstanding, node rate,
+       triangles and children a cycle on hits
+     - 8 and 8 cycles, one node every 2 cycles, 4.0, 4
+     - the same
+   * - Register-port clock, port budgets, layers, handshakes in reset, DRC
+       and LVS
+     - met, clean
+     - met, clean
 
 Sign-off's ``power_mw`` adds the 21 mW that the specification states for
 the memories to the power of their Liberty models, so the memories count
 twice in it. The standard cells' own power is ``power_mw`` less sign-off's
 macro power.
+
+``make cell-kinds`` counts these cells at the end, without macros, taps,
+fill and decaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - logic, of them 9,031 scan flops
+     - 45,903
+   * - clock gates
+     - 423
+   * - logic rebuilt by timing repair
+     - 453
+   * - timing and design repair buffers
+     - 2,927
+   * - hold buffers
+     - 1,575
+   * - clock tree
+     - 759
+   * - port buffers
+     - 642
+   * - tie cells
+     - 105
+   * - total
+     - 52,787
+
+Counted by the pins that each hold buffer's chain ends on, 225 lead to scan
+inputs, 664 to flop data inputs, 367 to memory pins and 319 to other pins.
+Besides the hold buffers, 862 delay cells stand on paths as setup or slew
+buffers (runs record "Delay cells for hold repair alone").
 
 Release run
 -----------
@@ -221,6 +273,9 @@ layout gives the same checksums.
    b7fa0f78dc4179c30cd0b0559d494b547545314c9ab6bf207a60ee24d0c2726a  nfu.spef
    25e81af3a0e68df33f072bb52041f7104b50d4275b5ed0d1cd5c829f75de4939  nfu.sdc
    2cfcce0f57e3b83f33b9350b628e56f8c869c39d4f333e3e0b4d389a3a47043c  nfu_clock_latency.csv
+
+The GDS (99 MB), the netlist (11 MB) and the SPEF (104 MB) are not copied
+into ``views/``.
 
 Release 1.0 still builds as it did: ``make gds NUM_THREADS=8`` on a clean
 clone of the tag ``v1.0`` gave a ``final.def`` with the checksum of the 1.0

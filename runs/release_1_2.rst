@@ -7,6 +7,12 @@ and testbench, with every other limit unchanged. Release 1.2 is commit 807f38e, 
 below was made on a clean clone of it, and ``git tag -a v1.2 807f38e -m
 "Arnica-NFU release 1.2, 1.2 GHz"`` marks it in a clone.
 
+The clock tree stage clones the wide clock gates among their flops, setup
+repair works to margins measured like the hold margins, the input ports get
+SLVT buffers, the delay cells serve hold repair alone, the leakage recovery
+holds each path to its own floor, and the scan enable is timed in the shift
+mode.
+
 Steps
 -----
 
@@ -211,13 +217,80 @@ stage rebuilt. It ended in 54 minutes, ``make checks`` included:
      - 778.8 ps against 889 ps
      - 783.2 ps against 833 ps
      -
+   * - Utilization, at the start and at the end
+     - 45.91%, 48.37%
+     - 45.94%, 48.92%
+     - 46% at the start
+   * - Placed cells before the clock tree
+     - 50,543
+     - 50,097
+     - about 50,000
+   * - Scan flops, clock gates
+     - 9,031, 423
+     - 9,031 on 17 chains, 635 (423 of the netlist and 212 clones)
+     - every flop on a chain
+   * - Bench: hit latency alone and with 16 reads outstanding, node rate,
+       triangles and children a cycle
+     - 8 and 8 cycles, one node every 2 cycles, 4.0, 4
+     - the same
+     - at most 9 cycles, one node every 2 cycles, at least 4, 2 to 6
+   * - Register-port clock, port budgets, layers, handshakes in reset, DRC
+       and LVS
+     - met, clean
+     - met, clean
+     - as specified
 
 ``make checks`` passed the scan shift through all 17 chains, the four-state
 simulation, the clock report at SS and FF, the Vt mix (LVT 17,319, SLVT
 3,484, RVT 32,936 cells) and the hand-off read-back, in which the timing
 models came within 1.7 ps of flat timing at every port. ``make cell-kinds``
-gave the table of the README. ``make ci`` passed on a clean clone of commit
+gave the table below. ``make ci`` passed on a clean clone of commit
 4c50d55, with an empty HOME, in 11 minutes 40 seconds.
+
+The core is 150.174 x 195.210 um (1.300 tall as wide) and the die
+30,148 um². The 4 reset port-hold flops stay off the chains, and every
+clock gate's test enable is on ``scan_en``, which the shift mode times.
+The memory models draw 33.99 mW of ``power_mw``, and sign-off adds the
+21 mW that the specification states for the memories.
+
+.. list-table:: Placed cells by kind, without macros, taps, fill and decaps
+   :header-rows: 1
+
+   * - Kind
+     - Before the clock tree
+     - At the end
+   * - logic, of them 9,031 scan flops
+     - 45,704
+     - 45,512
+   * - clock gates
+     - 423
+     - 635
+   * - logic rebuilt by timing repair
+     - 196
+     - 367
+   * - timing and design repair buffers
+     - 3,004
+     - 2,989
+   * - hold buffers
+     - 27
+     - 2,645
+   * - clock tree
+     - 0
+     - 848
+   * - port buffers
+     - 638
+     - 638
+   * - tie cells
+     - 105
+     - 105
+   * - total
+     - 50,097
+     - 53,739
+
+Counted by the pins that each hold buffer's chain ends on, 238 lead to scan
+inputs, 632 to flop data inputs, 1,031 to memory pins and 746 to other
+pins. No delay cell stands anywhere but in a hold buffer. The 4,828 taps and
+end caps, the 9 macros, 28,462 fillers and 54,258 decaps are not counted.
 
 Release run
 -----------

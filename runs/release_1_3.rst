@@ -142,6 +142,118 @@ no control output is unknown after reset on the patched RTL and its
 synthesis, the clock report and the Vt mix pass, and the views read back
 with the models within 1.7 ps of flat timing.
 
+Goals and targets
+-----------------
+
+Sign-off's goals check judged these goals in the record run (14 of 14),
+and ``make eco-cell-kinds`` counted the hold buffers, which have no sign-off
+figure.
+
+.. list-table:: Goals of the record run, power at SS on the sustained workload
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Release 1.3
+   * - Period of ``clk`` with setup met (``period_ns``)
+     - at most 0.833 ns
+     - 0.833 ns
+   * - Standard-cell power (``power_mw`` less ``macro_power_mw``)
+     - at most 17.5 mW
+     - 16.86 mW
+   * - ``power_mw``, of it in the memory models
+     - recorded
+     - 71.84 mW, 33.99 mW, with the 21 mW that the specification states
+       added on top
+   * - Hold buffers at the end
+     - at most 4,700
+     - 2,645
+   * - Placed cells at the end, without macros, taps, fill and decaps
+     - at most 57,500
+     - 53,773
+   * - Cells added by the ECO (``cells_added``)
+     - at most 68, twice the plan
+     - 34
+   * - Cells of the start moved (``cells_moved``), removed or resized
+     - none
+     - none
+   * - Nets rerouted by the ECO (``nets_rerouted``)
+     - recorded
+     - 98
+
+The record run also met the other targets of the specification: the
+register-port clock, the port budgets, the layers (signal on M1 to M7,
+power on M8 and M9), DRC and LVS, and the handshakes, which stay low from
+the fall of each reset until the domain has left it in every bench run.
+The Vt shares are LVT 32.2%, SLVT 6.5% and RVT 61.3%. The 4 reset port-hold
+flops stay off the chains, and the 635 clock gates have their test enable
+on ``scan_en``. The ECO keeps the outline and cells of release 1.2, at
+48.93% utilization at the end.
+
+Placed cells and leakage
+------------------------
+
+``make eco-cell-kinds`` counts the placed cells by kind at the end of the
+ECO. The ECO's five flops and one repair buffer count as logic and a repair
+buffer, and its other 28 cells as cells of the functional ECO.
+
+.. list-table:: Placed cells by kind at the end, without macros, taps, fill and decaps
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - logic, of them 9,036 scan flops
+     - 45,517
+   * - cells of the functional ECO
+     - 28
+   * - clock gates
+     - 635
+   * - logic rebuilt by timing repair
+     - 367
+   * - timing and design repair buffers
+     - 2,990
+   * - hold buffers
+     - 2,645
+   * - clock tree
+     - 848
+   * - port buffers
+     - 638
+   * - tie cells
+     - 105
+   * - total
+     - 53,773
+
+The hold buffers' chains end on the same pins as in release 1.2. The 4,828
+taps and end caps, the 9 macros, 28,464 fillers and 54,250 decaps are not
+counted.
+
+``make power-breakdown`` on the record run gives the leakage of the
+standard cells at SS by Vt flavour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - Cells
+     - Leakage
+     - Share of the leakage
+     - A cell
+   * - LVT
+     - 17,319
+     - 0.241 mW
+     - 46.7%
+     - 13.9 nW
+   * - SLVT
+     - 3,485
+     - 0.218 mW
+     - 42.2%
+     - 62.4 nW
+   * - RVT
+     - 32,969
+     - 0.058 mW
+     - 11.2%
+     - 1.75 nW
+
 Release run
 -----------
 
