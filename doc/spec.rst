@@ -1224,17 +1224,438 @@ dequantizer lanes and the triangle gather, which keep 13.4 and 22.0 ps at
 SS in release 1.3 (runs record "Functional ECO of CONFIG.SERIAL_MISS",
 section "Path classes") and have no port stage to take.
 
+Derivative in a denser outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GPU carries 96 of these blocks, so the next chip takes a denser
+derivative. It is built as the level ``nfu_dense``, with the configuration
+``signoff/nfu_dense.toml`` and the limits ``signoff/nfu_dense.limits.toml``,
+which are those of ``nfu`` without the outline. The top module stays
+``nfu``. The derivative keeps the function of release 1.3, with
+``CONFIG.SERIAL_MISS`` now part of the RTL and the testbench, every limit of
+``nfu`` and the 1.2 GHz grade (833 ps at SS).
+
+Two things change. The outline is sized again by the rule of `Floorplan`_,
+at 62% starting utilization in place of 46%, with the spare cells counted in
+the cell area. The base layout also carries spare cells, so that a later fix
+can be made in metal alone.
+
+A figure named after a floorplan trial comes from the runs record
+"Derivative in a denser outline". All other figures of this section are
+derived here from the rules of this specification. No layout of the
+derivative has been signed off yet.
+
+Outline of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Outline of ``nfu_dense``
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Cells, scan-inserted, and macros
+     - 7,278.0 and 6,203.1 um²
+     - 6,619.3 um² synthesized, plus 658.7 um² for the swap of 9,036 flops,
+       and the same nine macros
+   * - Spare cells of the plan
+     - 88.8 um²
+     - 30 groups of 2.96 um² (see `Spare cells`_)
+   * - Core area wanted
+     - 21,886.9 um²
+     - (7,278.0 + 88.8 + 6,203.1) / 0.62
+   * - Core height
+     - 169.290 um
+     - sqrt(21,886.9 x 1.3) = 168.68 um or 624.7 rows, taken to 627 rows
+   * - Core width
+     - 130.248 um
+     - 169.290 / 1.3 = 130.223 um, rounded to 2,412 sites
+   * - Die
+     - 132.408 x 171.990 um, 22,772.9 um²
+     - Core plus the margins of 1.08 um east and west and 1.35 um north and
+       south
+   * - Starting utilization
+     - 61.54%
+     - (7,278.0 + 88.8 + 6,203.1) / 22,049.7, and 61.14% without the spare
+       cells
+
+The top of the core must lie on the 48 nm M4 grid, as before. Rows of
+0.27 um meet that grid every 2,160 nm, the least common multiple of 270 and
+48 nm, which is every eight rows. The two counts beside the ideal are 619
+and 627. The floorplan stage tries the counts round the ideal in the order
++1, -1, +2 and so on, and takes 627, two rows above it. Without the spare
+cells the ideal is 622.7 rows, four from either count, and the same order
+again gives 627, so the spare cells do not move the outline. Rounding up to
+the grid makes the core 0.7% larger than wanted, so the die is 22,773 um²
+and not the 22,607 um² of the unrounded rule. That is 24.5% less than the
+30,148 um² (152.334 x 197.910 um) of releases 1.0 to 1.3.
+
+Macro arrangement
+^^^^^^^^^^^^^^^^^
+
+The data macros keep their orientations and their place flush with the north
+core edge, as two facing pairs with 0.216 um between D1 and D2. The
+centred group of release 1.2 does not fit the new core. Its four macros and
+two 20 um channels take 4 x 16.72 + 2 x 20 + 0.216 = 107.1 um of the
+130.2 um core, which leaves 11.6 um on each side. In floorplan trial 1, with
+that group and the east pins over 98% of the edge, global routing failed
+with 4,081 overflowing gcell edges after placement. By the router's count,
+1,479 nets had to cross into the strip east of D3 (x from 119.1 um to the
+die edge, y from 87.2 to 172.0 um), over 1,049 tracks. The pins on the north
+half of the east edge, beside D3, served logic below the macros and reached
+it through that strip. A wire that crossed D3 westward had only M6, because
+the macros block M1 to M4 and M5 and M7 run vertically.
+
+The group now sits flush with the west core edge, and each channel is 16 um
+wide. The group takes 4 x 16.72 + 2 x 16 + 0.216 = 99.1 um and leaves a
+strip of 31.2 um on the east side (29.2 um of rows after the halo) for the
+box and triangle output logic. Floorplan trials 2 to 5 used this arrangement.
+
+.. list-table:: Macro positions of ``nfu_dense`` (lower left, um)
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Position
+   * - D0, D1, D2, D3 (``u_data``)
+     - MY, R0, MY, R0
+     - x = 1.080, 33.800, 50.736, 83.456, all at y = 86.640
+   * - Tag ways 0 to 3 (``u_tag``)
+     - R0, pins west
+     - x = 26.568, y = 54.624 to 76.224, 1.2 um apart
+   * - Park (``u_park``)
+     - MY, pins east
+     - 21.060, 21.312
+
+The layout follows the data flow of the block. Each macro has its read data
+on the lower 37 um of its pin edge, its write data above it and its address
+and controls at the top. The R channel enters over the channels, and the top
+24 um of each channel is left open for the fill buffer, under the
+``axi_rdata`` pins of its two macros and beside their write data. A soft
+blockage covers the rest of each channel, from the macros' bottom up to
+24 um under the core top, and repair buffers may still go there. Floorplan
+trial 3a, with no blockage at all, overflowed on 1,468 gcell edges after
+placement, against 1,088 with the blockage. The read data leaves through the
+channel mouths to the line register south of the macro row. The mouths'
+centres are 49.7 um apart, against 53.7 um in release 1.2.
+
+In 16 um there are about 444 M3, 333 M5 and 250 M7 tracks. The 530 or so
+nets of a channel's two macros take about 52% of them, against about 40% in
+the 20 um channels of release 1.2.
+
+The tag column keeps its east side 25 um west of the core centre, and its
+top stands 4.4 um under the data macros. Halos and taps are as before.
+
+Pins on the denser edges
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The edges keep their layers. Pin placement takes, for each pin, the layer
+whose next free track lies nearest past the pin's target, and leaves a free
+track beside every pin. A layer thus gets pins in proportion to its tracks,
+and each pin takes two tracks of its layer. On the east and west edges that
+is one pin every 96 nm on M4 and every 128 nm on M6, at most 18.2 pins per
+um of edge, and M5 and M7 give the same on the north edge.
+
+.. list-table:: Pins of ``nfu_dense`` at CPC = 4
+   :header-rows: 1
+
+   * - Edge
+     - Group and its span
+     - Pins
+     - Pins per um
+     - Share of 18.2 per um
+   * - East
+     - ``tri_*``, 0.01 to 0.45 of the edge (75.7 um)
+     - 1,183
+     - 15.6
+     - 86%
+   * - East
+     - ``box_*``, 0.45 to 0.77 (55.0 um)
+     - 847
+     - 15.4
+     - 84%
+   * - North
+     - AR and R controls and ``axi_rdata[255:0]``, over channel A and 9 um
+       on each side of it (34 um)
+     - 331
+     - 9.7
+     - 53%
+   * - North
+     - ``axi_rdata[511:256]``, over channel B (16 um)
+     - 256
+     - 16.0
+     - 88%
+   * - West
+     - ``sched_*``, 0.10 to 0.45 (60.2 um)
+     - 55
+     - 0.9
+     - 5%
+   * - South
+     - ``csr_*`` from 0.04 to 0.46, resets and scan from 0.54 to 0.96, and
+       the clocks at the middle, 2 um apart, all on M5
+     - 114
+     - 1.4 at most
+     - 13% of the 10.4 per um of M5
+
+The east edge is 171.990 um long. Its 2,030 pins need 2,030 / 18.2 =
+111.4 um, and their span from 0.01 to 0.77 of the edge is 130.7 um.
+
+.. list-table:: Tracks of the east edge
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks on the edge
+     - Tracks in the span
+     - Pins by the rule
+     - Pins in floorplan trial 5a
+     - Span's tracks taken, pin and free track
+   * - M4
+     - 48 nm
+     - 3,583
+     - 2,723
+     - 1,160
+     - 1,117
+     - 82%
+   * - M6
+     - 64 nm
+     - 2,687
+     - 2,042
+     - 870
+     - 913
+     - 89%
+
+By the rule each layer would take 85% of the span's tracks. The pins alone
+use 31% of the edge's M4 tracks and 34% of its M6 tracks, 32% of the two
+together, against 28% in release 1.2. On the north edge, trial 5a put 375
+pins on M5 and 212 on M7, 12% of the edge's 2,758 and 2,068 tracks.
+
+The east groups are ordered by the logic behind them. The gather sits below
+the macros, so ``tri_*`` takes the south part of the edge and ``box_*`` the
+part above it. The top 23% of the edge, the upper half of D3's side, holds
+no pin. In floorplan trial 2 the triangle pins lay above the box pins, and
+the gather spread into the strip beside D3 and overflowed there vertically.
+Swapping the groups and keeping them under 0.77 brought floorplan trial 4 to
+25 overflowing gcell edges after placement, and trial 5a reached global
+routing with 15.
+
+The AR and R control pins sit with the low half of the read data over
+channel A. Release 1.2 put them at the north-west corner, which is now over
+D0 and about 85 um of wire from their logic. Floorplan trial 4, with them
+there, reached -6.4 ps of worst setup slack at global routing on the flow's
+estimate, and trial 5a, with them over channel A, +2.0 ps at 4 threads. The
+``sched_*`` pins span 0.10 to 0.45 of the west edge, below the macros and
+next to the input register and the tags.
+
+Power grid and bumps
+^^^^^^^^^^^^^^^^^^^^
+
+The grid is that of `Power grid and IR drop`_, with the same layers, widths
+and pitches, and its straps run on over the macros. The bumps keep their
+lattice of 25 um centred on the die, with ``VDD`` where both indices are
+even and ``VSS`` where both are odd, so the bumps of one rail stand 50 um
+apart. A 16 um pad must lie on the die, which leaves 6 bumps a rail on
+132.4 x 172.0 um, against 12 on the outline of release 1.2. ``make bumps``
+writes 90 feed points a rail, 15 under each pad. The ``VDD`` bumps stand at
+x = 28.704 and 78.704 um and y = 23.495, 73.495 and 123.495 um from the
+block's origin, and the ``VSS`` bumps at x = 53.704 and 103.704 um and
+y = 48.495, 98.495 and 148.495 um.
+
+The drop run draws the standard cells' power on the workload at SS and
+21 mW for the macros. With the 16.85 mW of the standard cells of release 1.2
+that is 37.9 mW, or 60.1 mA on each rail at 0.63 V, so each bump carries
+about 10.0 mA, twice the 5.0 mA of release 1.2. The same power in 24.5% less
+area raises the current per area 1.32 times.
+
+The bumps keep their pitch, so the drop across the mesh between them should
+rise with the current per area. The worst drop of release 1.2 (1.68% on
+``VDD``, 1.23% on ``VSS``) lay at the tag column, whose centre stood 29 um
+from the nearest ``VDD`` bump and 6 um from the nearest ``VSS`` bump. The
+derivative's column stands 7 um from a ``VDD`` bump and 28 um from a ``VSS``
+bump, so you should expect the worst drop on ``VSS`` now, near 1.7% and
+raised by the denser cells. If the whole drop scaled with the current per
+area it would reach 2.2%, over the 2% limit, so the margin is not known
+before the analysis. Sign-off's drop check on the derivative's layout
+measures it. No figure exists yet.
+
+Clock tree of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The structure is that of `Clocks`_. Both clocks enter at the centre of the
+south edge, each has one balanced tree, and the memory clock pins hang on a
+branch of their own from the root buffer, padded until they lead the mean
+flop arrival at SS by no more than 32 ps. Every gate over more than 32 flops
+is cloned by location before the tree is built. The 31 such gates of the RTL
+get 212 clones, the same as in release 1.2.
+
+The shorter die shortens the trunk. The longest branch, from the south
+centre to a north corner, has about 66 + 172 = 238 um of Manhattan wire,
+against 76 + 198 = 274 um.
+
+.. list-table:: ``clk`` tree, release 1.2 and floorplan trial 4
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Release 1.2, final layout
+     - Trial 4, after the tree
+   * - Insertion delay and skew at SS
+     - at most 350 and 80 ps
+     - 216.5 to 285.5 ps, 35.4 ps
+     - 238.2 to 262.9 ps, 24.7 ps
+   * - Insertion delay and skew at FF
+     - at most 350 and 80 ps
+     - 124.3 to 165.8 ps, 22.6 ps
+     - 136.9 to 155.5 ps, 18.6 ps
+   * - Port registers from the mean arrival
+     - within 35 ps
+     - 13.2 ps at SS
+     - 12.6 ps at SS
+
+In the trial the memory branch led the mean flop arrival by 24.5 ps without
+a pad. The figures of the trial come from the tree stage on placed wires,
+and those of release 1.2 from its clock report on the extracted layout.
+
+Spare cells
+^^^^^^^^^^^
+
+Groups of spare cells stand on a regular grid over the standard-cell area,
+so that every cell has a group within about 20 um. A square grid of pitch p
+leaves no point farther than p / sqrt(2) from the group at the centre of
+its square, so the pitch must not exceed 28.3 um. Over the core of
+130.248 x 169.290 um that gives 5 columns and 6 rows, squares of
+26.05 x 28.21 um and a reach of 19.2 um. Each group takes the free place
+nearest the centre of its square, over three rows, and keeps 5 um clear of
+the macros' halos and the channel blockages, where the macro pins and the
+channel mouths take the wires.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - Inverters and buffers
+     - 3 ``INVx1``, 1 ``INVx4``, 2 ``BUFx2``, 1 ``BUFx4``
+   * - NAND2, NOR2, AOI and OAI
+     - 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+       ``OAI22x1``
+   * - XOR2, XNOR2 and MUX2
+     - ``XOR2x2``, ``XNOR2x2``, and ``AO22x1`` for the MUX2, which the kit
+       lacks (synthesis builds its muxes from AO cells)
+   * - Scan flops and clock gate
+     - 2 ``SDFHx1``, the kind of 9,016 of the 9,036 scan flops in floorplan
+       trial 5a, and 1 ``ICGx1``
+   * - Tie cells
+     - 4 ``TIELOx1``, each for at most 12 inputs
+
+A group thus holds 25 LVT cells of 2.96 um². The floorplan stage sizes the
+core with a group in each of the 30 squares, 750 cells of 88.8 um², as an
+upper bound. Only a square with room takes its group. In the chosen
+arrangement the 12 squares of the west four columns in the north three rows
+lie under the data macros and their channels, so 18 groups are expected, 450
+cells of 53.3 um², about 0.9% of the 50,000 placed cells. The counts and the
+worst reach of the layout are to be taken from the floorplan report
+(``spare_groups``, ``spare_cells`` and ``spare_reach_um``), and none has
+been recorded for this arrangement yet.
+
+Note that the open top of each channel, where the fill buffer sits, is
+12 um wide between the halos and leaves 2 um between the 5 um clearances,
+too little for a group of about 3.7 um. By the grid the nearest group lies
+at least about 37 um from the top of channel B and 75 um from that of
+channel A, beyond the 20 um of the rule, and the repair buffers in the
+blocked part of a channel are as far. This is an open point of the plan.
+
+The spare cells follow these rules.
+
+* They are named ``spare_`` with their group and kind, tie cells included.
+* Every input, the clock inputs included, is tied low through the group's
+  tie cells, and every output is left open.
+* They are fixed and marked not to be touched, with their tie nets, so
+  timing, design and hold repair, leakage recovery and fill keep them in
+  place and size. Gate cloning and the scan stage pass over the spare gates.
+* ``make cell-kinds`` counts them as a kind of their own, and they count in
+  the placed-cell goal.
+* They stay off the scan chains. Their clocks are tied low, so a spare flop
+  on a chain would hold its bit and break the shift, and a fix that uses
+  one would first have to cut it out of its chain.
+
+Path classes
+^^^^^^^^^^^^
+
+The classes are those of the runs record "Release 1.1 timed at 833 ps".
+Most of them are limited by cells, so the shorter wires should gain little,
+while the higher density leaves repair less room. This holds for the port
+into a register, the memory pins, the dequantizer broadcast (whose wire took
+6.5 ps at 1.1), the register into a gate's enable and the remaining register
+paths, most of them in the lanes. The port into a gate's enable depends on
+the clocks as well. The shorter trunk should bring the clones' clock nearer
+the mean arrival, and the AXI control pins must sit near the miss slots. The
+output ports should keep a wide margin, since their registers sit next to
+their pins. The line converges from closer channel mouths over the same nets,
+and none of its endpoints was under 30 ps in release 1.3. The triangle
+selects should get shorter, with the triangle pins beside the gather on a
+narrower die, and release 1.3 kept +22.0 ps there.
+
+``make path-classes`` with ``PATH_WIRES=global_routing`` and
+``PATH_SLACK=30`` timed floorplan trial 4 at global routing. Release 1.2's
+trial B of the runs record "Clock gate clones" was timed the same way, but
+it was built with the setup margins of release 1.1.
+
+.. list-table:: Setup endpoints under 30 ps at SS at global routing, and the
+   worst slack
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2, trial B
+     - Floorplan trial 4
+   * - Port into a clock gate's enable
+     - 52, +2.5 ps
+     - 54, -6.7 ps
+   * - Port into a register
+     - 90, +1.3 ps
+     - 115, -8.5 ps
+   * - Register into an output port
+     - none listed
+     - 2, +25.3 ps
+   * - Memory pins
+     - 1, +21.9 ps
+     - 1, +23.8 ps
+   * - Line convergence, triangle gather, register into a gate's enable
+     - none listed
+     - none listed
+   * - Dequantizer broadcast
+     - 218, +5.7 ps
+     - 113, +2.4 ps
+   * - Remaining register to register
+     - 47, +4.8 ps
+     - 182, +1.2 ps
+
+The port classes lost 9 to 10 ps against trial B, and the broadcast and
+remaining classes 3 to 4 ps. The worst port path runs from ``axi_rid[2]`` to
+``u_mshr.g_slot[1].line_q[9]`` through an SLVT port buffer and 12 SLVT
+levels, with 239.5 ps of cells and 23.7 ps of wire, and its register is
+clocked 20.8 ps before the mean arrival that the input delay counts from.
+It is limited by cells, as expected above. Trial 4 still had the AXI
+control pins at the north-west corner. Between runs at different thread
+counts the slack after the tree varies by about 15 ps, so a difference of a
+few ps between trials says little. The grade holds only when sign-off's
+timing check passes on the derivative's routed layout.
+
 Floorplan
 ---------
 
-The outline is a rectangle 1.3 times as tall as wide, at 46% starting
-utilization. Utilization is standard-cell area plus macro area over core
-area, measured on the scan-inserted netlist before placement. The floorplan
-stage (``flow/floorplan.tcl``) measures the synthesized netlist, adds the
-area that the scan flops will add, and sizes the core from it. The table
-below gives the sizing as its report (``1_floorplan.rpt``) showed it in the
-layout of the first whole sign-off (runs record "First whole sign-off"), and
-the outline has kept that size since RTL freeze (see `RTL freeze`_).
+The outline of the level ``nfu``, which releases 1.0 to 1.3 share, is a
+rectangle 1.3 times as tall as wide, at 46% starting utilization.
+Utilization is standard-cell area plus macro area over core area, measured
+on the scan-inserted netlist before placement. The floorplan stage
+(``flow/floorplan.tcl``) measures the synthesized netlist, adds the area
+that the scan flops will add, and sizes the core from it. The table below
+gives the sizing as its report (``1_floorplan.rpt``) showed it in the layout
+of the first whole sign-off (runs record "First whole sign-off"), and
+releases 1.0 to 1.3 keep that size from RTL freeze on (see `RTL freeze`_).
+This section and its subsections give the floorplan of those releases. The
+derivative ``nfu_dense`` sizes its own outline by the same rule at 62%, and
+its floorplan is given in `Derivative in a denser outline`_.
 
 .. list-table:: Outline, sized in the first whole sign-off
    :header-rows: 1
@@ -1834,13 +2255,19 @@ RTL freeze
 
 The RTL is frozen. Coverage reached the sign-off bars (lines and branches
 above 90%), and the RTL passed the whole sign-off. Before the freeze the
-floorplan stage sized the outline from each new netlist. It is now fixed:
+floorplan stage sized the outline from each new netlist. For releases 1.0
+to 1.3 it is fixed:
 
-* the outline, by ``frozen_core`` in ``flow/settings.tcl``, at 723 rows of
-  2,781 sites, a core of 150.174 by 195.210 um, 1.300 tall as wide, sized
-  at 46.02% starting utilization,
+* the outline, by ``frozen_core`` in the flow settings of those releases, at
+  723 rows of 2,781 sites, a core of 150.174 by 195.210 um, 1.300 tall as
+  wide, sized at 46.02% starting utilization,
 * the macro positions and the channels, which follow from the outline,
 * the pin order along each edge.
+
+The derivative ``nfu_dense`` takes the RTL with the change of release 1.3
+folded in. Its floorplan stage sizes the outline from the netlist again, and
+its macro positions and pin order follow from that outline (see `Derivative
+in a denser outline`_).
 
 Coverage runs in CI from the freeze on. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
