@@ -35,16 +35,17 @@ dict for {clock iterms} $macro_pins {
 run_hook cts_setup
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# Give the memories a branch of their own, tapped behind the root buffer
-# The memories need 50 ps of hold at every corner, more than a flop that launches into them gives. From this tap
-# the branch reaches them about 30 ps ahead of the mean flop arrival at SS. An earlier tap would break the skew
-# bound, which counts the memories.
+# Give the memories a branch of their own, tapped at the clock port ahead of the root buffer
+# The memories need 50 ps of hold at every corner, more than a flop that launches into them gives, so they are
+# clocked ahead of the mean flop arrival. Tapped behind the root buffer, the branch reached them 16.6 ps after the
+# mean in the denser outline, whose flop tree is shorter. The pads below take back a lead over the skew budget.
 set macro_nets {}
 dict for {clock iterms} $macro_pins {
-  set root [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+  set port_net [[$block findBTerm $clock] getNet]
+  set root [[lindex [$port_net getITerms] 0] getInst]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_macro_$clock]
   set net [odb::dbNet_create $block clknet_macro_$clock]
-  [$buffer findITerm A] connect [[$root findITerm Y] getNet]
+  [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $net
   $buffer setLocation [[$root getBBox] xMin] [[$root getBBox] yMin]
   $buffer setPlacementStatus PLACED

@@ -104,7 +104,7 @@ set channel [to_dbu $data_channel]
 set back_gap [to_dbu $data_back_gap]
 set group_width [expr {4 * $data_width + 2 * $channel + $back_gap}]
 set data_y [expr {$core_ury - $data_height}]
-set x [snap [expr {$core_llx + ($core_urx - $core_llx - $group_width) / 2}] $site_width]
+set x [snap [expr {$core_llx + [to_dbu $data_west_offset]}] $site_width]
 foreach inst $data orient {MY R0 MY R0} gap [list $channel $back_gap $channel 0] {
   put_macro $inst $x $data_y $orient
   set x [expr {$x + $data_width + $gap}]
@@ -118,7 +118,7 @@ set tag_height [[[lindex $tags 0] getMaster] getHeight]
 set center_x [expr {($core_llx + $core_urx) / 2}]
 set tag_x [snap [expr {$center_x - [to_dbu $tag_offset_west] - $tag_width}] $site_width]
 set gap [to_dbu $tag_gap]
-set tag_y [snap [expr {$core_lly + round($tag_center_y * ($core_ury - $core_lly)) - 2 * $tag_height - 2 * $gap}] $pin_grid]
+set tag_y [snap [expr {$data_y - [to_dbu $tag_below_data] - 4 * $tag_height - 3 * $gap}] $pin_grid]
 foreach inst $tags {
   put_macro $inst $tag_x $tag_y R0
   incr tag_y [expr {$tag_height + $gap}]
@@ -137,15 +137,19 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # Keep the placer out of the data channels
 # The channels carry about 530 macro pins each, so cells there would choke their mouths. Repair buffers may still go in.
+# The top of each channel is left open for the fill buffer, under the read data pins of its two macros.
 set halo [to_dbu $macro_halo]
+set channel_spans {}
 foreach {west east} $data {
   set west_box [$west getBBox]
   set east_box [$east getBBox]
+  set blockage_top [expr {$core_ury - [to_dbu $fill_buffer_depth]}]
   set blockage [odb::dbBlockage_create $block [expr {[$west_box xMax] + $halo}] [$west_box yMin] \
-    [expr {[$east_box xMin] - $halo}] $core_ury]
+    [expr {[$east_box xMin] - $halo}] $blockage_top]
   $blockage setSoft
   note [format "channel_blockage %.3f %.3f %.3f %.3f" [expr {([$west_box xMax] + $halo) / 1000.0}] \
-    [expr {[$west_box yMin] / 1000.0}] [expr {([$east_box xMin] - $halo) / 1000.0}] [expr {$core_ury / 1000.0}]]
+    [expr {[$west_box yMin] / 1000.0}] [expr {([$east_box xMin] - $halo) / 1000.0}] [expr {$blockage_top / 1000.0}]]
+  lappend channel_spans [list [$west_box xMax] [$east_box xMin]]
 }
 
 # Spread each pin group over its part of an edge, in bit order, on the edge's layers
@@ -165,21 +169,37 @@ proc spread_pins {ports edge layers share} {
     set low [$die xMin]
     set high [$die xMax]
   }
-  lassign $share from to
-  set start [expr {$low + $from * ($high - $low)}]
-  set span [expr {($to - $from) * ($high - $low)}]
+  if {[lindex $share 0] eq "channel"} {
+    lassign [lindex $::channel_spans [lindex $share 1]] start end
+    set reach [to_dbu [expr {[llength $share] > 2 ? [lindex $share 2] : 0.0}]]
+    set start [expr {$start - $reach}]
+    set span [expr {$end - $start + $reach}]
+  } else {
+    lassign $share from to
+    set start [expr {$low + $from * ($high - $low)}]
+    set span [expr {($to - $from) * ($high - $low)}]
+  }
   set count [llength $ports]
-  foreach layer $layers { dict set tracks $layer [edge_tracks $layer $edge] }
-  foreach layer $layers { dict set next $layer 0 }
+  foreach layer $layers {
+    dict set tracks $layer [edge_tracks $layer $edge]
+    if {![dict exists $::pin_next "$edge $layer"]} { dict set ::pin_next "$edge $layer" 0 }
+  }
+
+  # Take the layer whose next free track lies nearest past the target, and leave a free track beside each pin
   set index 0
   foreach port $ports {
-    set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set target [expr {$start + ($index + 0.5) * $span / $count}]
-    set list [dict get $tracks $layer]
-    set at [dict get $next $layer]
-    while {$at < [llength $list] - 1 && [lindex $list $at] < $target} { incr at }
-    dict set next $layer [expr {$at + 1}]
-    set position [lindex $list $at]
+    set best {}
+    foreach layer $layers {
+      set list [dict get $tracks $layer]
+      set at [dict get $::pin_next "$edge $layer"]
+      while {$at < [llength $list] && [lindex $list $at] < $target} { incr at }
+      if {$at >= [llength $list]} continue
+      if {$best eq {} || [lindex $list $at] < [lindex $best 2]} { set best [list $layer $at [lindex $list $at]] }
+    }
+    if {$best eq {}} { error "no free track on $layers for $port on the $edge edge" }
+    lassign $best layer at position
+    dict set ::pin_next "$edge $layer" [expr {$at + 2}]
     switch $edge {
       west  { set location [list [expr {[$die xMin] / 1000.0}] [expr {$position / 1000.0}]] }
       east  { set location [list [expr {[$die xMax] / 1000.0}] [expr {$position / 1000.0}]] }
@@ -192,6 +212,7 @@ proc spread_pins {ports edge layers share} {
 }
 
 set placed {}
+set pin_next {}
 foreach {edge patterns layers share} $pin_groups {
   set ports {}
   foreach pattern $patterns {
@@ -204,6 +225,7 @@ foreach {edge patterns layers share} $pin_groups {
   }
   set ports [lsort -dictionary -unique $ports]
   spread_pins $ports $edge $layers $share
+  if {[llength $patterns] > 4} { set patterns [list [lindex $patterns 0] ... [lindex $patterns end]] }
   note [format "pins %s %s %d" $edge [join $patterns ,] [llength $ports]]
 }
 

@@ -60,25 +60,35 @@ set core_margin_y 1.35
 # Macro pins sit on M4, so a macro's origin must fall on the M4 track grid to line them up with tracks.
 set macro_grid_y 0.048
 set macro_halo 2.0
-set data_channel 20.0
+# The data macros stand flush with the west core edge, which leaves a strip of about 30 um east of them for the
+# output pins beside them. Each channel is blocked below its top 40 um, where the fill buffer sits.
+set data_channel 16.0
+set data_west_offset 0.0
+set fill_buffer_depth 40.0
 # Macro obstructions closer than the M4 spacing rule break it, so abutting macros keep a small gap.
 set data_back_gap 0.216
 set tag_gap 1.2
 set tag_offset_west 25.0
-set tag_center_y 0.42
-set park_origin {20.0 20.0}
+set tag_below_data 16.0
+set park_origin {20.0 2.0}
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# Pins, by edge, with the share of the edge that each group spreads over
-set pin_groups {
-  west  {sched_*}                       {M4 M6} {0.30 0.70}
-  east  {tri_* box_*}                   {M4 M6} {0.01 0.99}
-  north {axi_ar* axi_rvalid axi_rready axi_rid* axi_rresp* axi_rlast} {M5 M7} {0.01 0.13}
-  north {axi_rdata*}                    {M5 M7} {0.14 0.87}
-  south {csr_req csr_ack csr_write csr_addr* csr_wdata* csr_rdata* csr_rst_n} {M5} {0.04 0.46}
-  south {rst_n scan_en scan_in* scan_out*} {M5} {0.54 0.96}
-}
+# Pins, by edge, with the share of the edge that each group spreads over, or the channel that it stands over and
+# how far it reaches past the channel's sides. The read data of the two macros beside a channel comes in over
+# that channel, where the fill buffer sits, and the triangle outputs take the south part of the east edge, next
+# to the gather.
+set channel_data {{} {}}
+for {set bit 0} {$bit < 512} {incr bit} { lset channel_data [expr {$bit / 256}] end+1 "axi_rdata\\\[$bit\\\]" }
+set pin_groups [list \
+  west  {sched_*}                       {M4 M6} {0.10 0.45} \
+  east  {tri_*}                        {M4 M6} {0.01 0.45} \
+  east  {box_*}                        {M4 M6} {0.45 0.77} \
+  north [concat {axi_ar* axi_rvalid axi_rready axi_rid* axi_rresp* axi_rlast} [lindex $channel_data 0]] {M5 M7} {channel 0 9.0} \
+  north [lindex $channel_data 1]        {M5 M7} {channel 1 9.0} \
+  south {csr_req csr_ack csr_write csr_addr* csr_wdata* csr_rdata* csr_rst_n} {M5} {0.04 0.46} \
+  south {rst_n scan_en scan_in* scan_out*} {M5} {0.54 0.96} \
+]
 set clock_pins {clk csr_clk}
 set clock_pin_layer M5
 set clock_pin_spacing 2.0
@@ -151,7 +161,7 @@ set clock_gate_sinks 32
 # The memories need 50 ps of hold, so their branch leads the mean flop arrival at SS by up to this much
 set macro_clock_lead 32
 set macro_clock_pads 6
-set macro_pad_buffer BUFx4_ASAP7_75t_L
+set macro_pad_buffer BUFx12_ASAP7_75t_L
 
 # Repair
 # The setup and hold margins and the setup slack that hold repair leaves on a path are derived in "Arnica-NFU

@@ -149,9 +149,10 @@ if {[llength $data] == 4} {
     set covered 0
     foreach box $soft {
       if {[$box xMin] >= [[$west getBBox] xMax] && [$box xMax] <= [[$east getBBox] xMin] &&
-          [$box yMax] >= [[$west getBBox] yMax] && [$box yMin] <= [[$west getBBox] yMin]} { set covered 1 }
+          [$box yMax] >= [[$west getBBox] yMax] - round($fill_buffer_depth * 1000) &&
+          [$box yMin] <= [[$west getBBox] yMin]} { set covered 1 }
     }
-    check {$covered} "soft blockage over the channel east of [$west getName]"
+    check {$covered} "soft blockage over the channel east of [$west getName], up to $fill_buffer_depth um under its top"
   }
 }
 
