@@ -23,14 +23,14 @@ foreach net {VDD VSS} {
 
 # Place the bumps of the two rails on one lattice of half the pitch, VDD where both indices are even and VSS
 # where both are odd, so that each rail has its bumps one pitch apart and the rails alternate
-# Each bump is taken as a pad of 16 um, fed at points along every strap of its net under it. The lattice has
-# an even count of columns and rows, so both rails get as many bumps, and it is centred on the die.
+# Each bump is taken as a pad of 16 um, fed at points along every strap of its net under it. The lattice takes
+# as many columns and rows as the die holds and is centred on it, so with an odd count VDD gets the outer ones.
 set pitch [expr {round($bump_pitch * 1000)}]
 set step [expr {$pitch / 2}]
 set half_pad 8000
 set feed_step 4000
 proc lattice {low high step margin} {
-  set count [expr {(($high - $low - 2 * $margin) / $step + 1) / 2 * 2}]
+  set count [expr {($high - $low - 2 * $margin) / $step + 1}]
   set first [expr {$low + ($high - $low - ($count - 1) * $step) / 2}]
   list $first $count
 }
@@ -63,18 +63,19 @@ proc feed_points {net parity x_first y_first columns rows step} {
   list $bumps $points
 }
 
-# Shift the lattice east or west by the least amount that feeds both rails at as many points
+# Shift the lattice east or west by the least amount that feeds every bump of both rails at as many points
 # Straps of one net are 10.8 um apart, so a pad covers one or two of them depending on where it falls.
 set site 54
 set shift 0
 for {set tries 0} {$tries <= 200} {incr tries} {
   set shift [expr {($tries % 2 ? 1 : -1) * (($tries + 1) / 2) * $site}]
   set counts [lmap net {VDD VSS} parity {0 1} {
-    llength [lindex [feed_points $net $parity [expr {$x_first + $shift}] $y_first $columns $rows $step] 1]
+    lassign [feed_points $net $parity [expr {$x_first + $shift}] $y_first $columns $rows $step] bumps points
+    expr {double([llength $points]) / $bumps}
   }]
   if {[lindex $counts 0] == [lindex $counts 1]} break
 }
-if {[lindex $counts 0] != [lindex $counts 1]} { error "no shift of the bumps feeds both rails alike: $counts" }
+if {[lindex $counts 0] != [lindex $counts 1]} { error "no shift of the bumps feeds each bump alike: $counts" }
 set x_first [expr {$x_first + $shift}]
 
 set output [open $::env(BUMP_FILE) w]
