@@ -43,7 +43,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).hash
 	$(STAGE_ENV) $(PNR) flow/$(3).tcl 2>&1 | tee $(BUILD)/$(1).log
 endef
 
-$(eval $(call stage,1_floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON),floorplan))
+$(eval $(call stage,1_floorplan,$(NETLIST) flow/floorplan.tcl flow/spare_cells.tcl $(FLOW_COMMON),floorplan))
 $(eval $(call stage,2_scan,$(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON),scan_swap))
 $(eval $(call stage,3_grid,$(BUILD)/2_scan.odb flow/power_grid.tcl $(FLOW_COMMON),power_grid))
 $(eval $(call stage,4_place,$(BUILD)/3_grid.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) $(FLOW_COMMON),place))

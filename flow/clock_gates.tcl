@@ -36,7 +36,7 @@ proc clone_clock_gates {limit} {
   set clones 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match ICG* [$master getName]]} continue
+    if {![string match ICG* [$master getName]] || [string match $::spare_names [$inst getName]]} continue
     set output [$inst findITerm GCLK]
     set net [$output getNet]
     set sinks [lmap iterm [$net getITerms] { if {$iterm eq $output} continue; set iterm }]

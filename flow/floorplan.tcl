@@ -1,6 +1,7 @@
 # Floorplan
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 read_libraries
 read_verilog $::env(NETLIST)
@@ -37,6 +38,7 @@ note [format "scan_flops %d" $flop_count]
 note [format "cell_area_um2 %.1f" $cell_area]
 note [format "scan_growth_um2 %.1f" $scan_growth]
 note [format "macro_area_um2 %.1f" $macro_area]
+set cell_area [expr {$cell_area + [spare_plan_area $cell_area $macro_area]}]
 
 # Size the core
 # The top of the core must fall on the macro pin grid, because the data macros sit flush with it.
@@ -151,6 +153,8 @@ foreach {west east} $data {
     [expr {[$west_box yMin] / 1000.0}] [expr {([$east_box xMin] - $halo) / 1000.0}] [expr {$blockage_top / 1000.0}]]
   lappend channel_spans [list [$west_box xMax] [$east_box xMin]]
 }
+
+insert_spare_cells
 
 # Spread each pin group over its part of an edge, in bit order, on the edge's layers
 proc edge_tracks {layer_name edge} {

@@ -1,6 +1,13 @@
 # Scan chain stitching by location
 
-proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
+# Spare flops are left off the chains
+proc is_scan_flop {inst} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} { return 0 }
+  foreach pattern $::spare_off_chain_flops {
+    if {[string match $pattern [$inst getName]]} { return 0 }
+  }
+  return 1
+}
 
 proc signal_inputs {inst} {
   lmap iterm [$inst getITerms] {

@@ -37,12 +37,13 @@ note "scan_flops_swapped $swapped"
 
 # Open every clock gate in shift
 # Synthesis ties the test enable of the gates that it adds low, so their flops would shift only while the
-# functional enable is high. Each gate's SE moves to the scan enable, and a tie cell left with no load goes.
+# functional enable is high. Each gate's SE moves to the scan enable, and a tie cell left with no load goes. The
+# spare gates keep their tied inputs.
 set gates 0
 set moved 0
 set emptied {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match $spare_names [$inst getName]]} continue
   incr gates
   set test_enable [$inst findITerm SE]
   set old_net [$test_enable getNet]
@@ -70,7 +71,8 @@ note "clock_gate_test_enables_moved $moved ties_removed $ties_removed"
 
 # Fail on a clock gate that shift does not open
 set closed [lmap inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm SE] getNet] eq $scan_enable} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match $spare_names [$inst getName]]
+    || [[$inst findITerm SE] getNet] eq $scan_enable} continue
   $inst getName
 }]
 if {[llength $closed]} { error "clock gates without the scan enable: [lrange $closed 0 9]" }

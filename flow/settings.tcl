@@ -108,8 +108,9 @@ set scan_chains {
 }
 set scan_chain_limit 600
 set synchronizer_pattern {*sync_stage*}
-# The port holds of the reset synchronizers clear asynchronously, and the kit has no scan flop that does. They are
-# the only flops left off the chains, and they hold 1 in shift while rst_n and csr_rst_n are held high.
+# The port holds of the reset synchronizers clear asynchronously, and the kit has no scan flop that does. Beside
+# the spare flops, they are the only flops left off the chains, and they hold 1 in shift while rst_n and csr_rst_n
+# are held high.
 set off_chain_flops {u_reset_sync.hold_stage1* u_reset_sync.hold_stage2* u_csr.u_csr_reset_sync.hold_stage1*
   u_csr.u_csr_reset_sync.hold_stage2*}
 proc off_chain_expected {names} {
@@ -119,6 +120,46 @@ proc off_chain_expected {names} {
   }
   return 1
 }
+# The spare flops stay off the chains too. Their clock and data are tied, and they have no function until a fix
+# uses them.
+set spare_off_chain_flops {spare_*_flop_*}
+
+# Spare cells
+# Groups stand on a square grid over the standard-cell area. A grid of pitch p reaches p/sqrt(2) at its worst
+# point, so the pitch is spare_reach times sqrt(2), 28.3 um. A group takes spare_rows rows.
+set spare_names spare_*
+set spare_reach 20.0
+set spare_rows 3
+# Groups keep clear of the macros' pins and the mouths of the data channels, whose wires pass there.
+set spare_keepout 5.0
+set spare_search_sites 2
+set spare_sample 1.0
+
+# One group, by kind, master and count, from the logic that synthesis maps the design to. The kit has no MUX2, and
+# synthesis builds its muxes from AO cells, so AO22x1 stands in for one.
+set spare_mix {
+  inv   INVx1_ASAP7_75t_L    3
+  inv   INVx4_ASAP7_75t_L    1
+  buf   BUFx2_ASAP7_75t_L    2
+  buf   BUFx4_ASAP7_75t_L    1
+  nand2 NAND2x1_ASAP7_75t_L  2
+  nor2  NOR2x1_ASAP7_75t_L   2
+  aoi21 AOI21x1_ASAP7_75t_L  1
+  oai21 OAI21x1_ASAP7_75t_L  1
+  aoi22 AOI22x1_ASAP7_75t_L  1
+  oai22 OAI22x1_ASAP7_75t_L  1
+  xor2  XOR2x2_ASAP7_75t_L   1
+  xnor2 XNOR2x2_ASAP7_75t_L  1
+  mux2  AO22x1_ASAP7_75t_L   1
+  flop  SDFHx1_ASAP7_75t_L   2
+  gate  ICGx1_ASAP7_75t_L    1
+}
+
+# Every input, clocks included, is tied low. Neither Liberty nor the specification limits a tie cell's fanout, and
+# 12 pins keep each tie net inside its group.
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_tie_pin L
+set spare_tie_fanout 12
 
 # Power grid
 set rail_width 0.018
@@ -215,9 +256,10 @@ set recover_tolerance 0.5
 
 # Clock gates and the clock tree stay LVT. Their RVT twins are about a quarter slower at SS, which would take the
 # tree's insertion delay of up to 308 ps close to its 350 ps limit. The four port-hold flops of the resets, whose
-# release is timed by a maximum delay, keep theirs too, and so do the buffers from the reset ports to them.
+# release is timed by a maximum delay, keep theirs too, and so do the buffers from the reset ports to them. The
+# spare cells keep the masters of the floorplan.
 set recover_fixed_masters {^(DFFASRHQN|DHL|DLL|ICG|TAPCELL|FILLER|DECAP)}
-set recover_fixed_names {^clkbuf_}
+set recover_fixed_names {^(clkbuf_|spare_)}
 
 # RVT timing views
 # Only the recovery and the readers of the final layout load them (layout_libs), so no earlier step can pick
