@@ -12,9 +12,11 @@ read_def $::env(CELL_DEF)
 # Synthesis names its cells _<n>_ or by their hierarchy (u_unit...), and every layout step names what it adds. The
 # functional ECO names its cells eco_..., and its flops take register names. Tie cells are matched by master,
 # since design repair copies them under the name of the pin that they drive. Repair may buffer with the kit's
-# delay cells (HB) as well as with buffers.
+# delay cells (HB) as well as with buffers. The spare cells of the floorplan, their tie cells among them, are a
+# kind of their own.
 set rules {
   {taps and end caps}                 {^(TAP|PHY_EDGE)_}                               {^TAPCELL_}
+  {spare cells}                       {^spare_}                                        {}
   fillers                             {^FILLER_}                                       {^FILLER}
   decaps                              {^FILLER_}                                       {^DECAP}
   {clock tree}                        {^clkbuf_}                                       {^(BUF|INV|CKINV)}
