@@ -30,9 +30,14 @@ checks:
 	exit $$status
 
 # Scan shift through every chain of the final netlist
+# The spare cells and the flops that the layout leaves off the chains are read from its settings.
+layout_setting = $(shell echo 'source flow/settings.tcl; puts $$$(1)' | FLOW_HOME=$(FLOW_HOME) $(TCLSH))
+
 scan-sim:
 	@mkdir -p $(CHECKS)/scan
-	$(PYTHON) scripts/scan_shift_sim.py prepare --netlist $(FINAL_NETLIST) --chains $(CHAIN_LIST) --out $(CHECKS)/scan
+	$(PYTHON) scripts/scan_shift_sim.py prepare --netlist $(FINAL_NETLIST) --chains $(CHAIN_LIST) --out $(CHECKS)/scan \
+	  $(foreach pattern,$(call layout_setting,spare_off_chain_flops),--off-chain '$(pattern)') \
+	  $(foreach pattern,$(call layout_setting,spare_names),--spare '$(pattern)')
 	$(call simulate_netlist,$(CHECKS)/scan/files.f,nfu_scan_tb,$(SCAN_SEED)) +seed=$(SCAN_SEED) 2>&1 \
 	  | tee $(CHECKS)/scan/sim.log
 	$(PYTHON) scripts/scan_shift_sim.py check --out $(CHECKS)/scan --log $(CHECKS)/scan/sim.log

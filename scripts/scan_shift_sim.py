@@ -1,6 +1,7 @@
 """Scan shift simulation"""
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -249,7 +250,81 @@ def trace_chains(instances, aliases, cells):
     return traced
 
 
-def check_clock_gates(instances, aliases, cells):
+def check_off_chain(instances, aliases, cells, traced, patterns):
+    """Every scan flop is on a chain, but the listed ones, whose scan and clock inputs are tied."""
+    if not patterns:
+        raise CheckError("no pattern of flops that stay off the chains was given (--off-chain)")
+    is_tied = tie_nets(instances, aliases)
+    chained = {flop for flops, _, _ in traced.values() for flop in flops}
+    listed = []
+    unchained = []
+    on_chain = []
+    untied = []
+    for cell, name, pins in instances:
+        if not SCAN_FLOP.match(cell):
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            listed.append(name)
+            if name in chained:
+                on_chain.append(name)
+            if not all(is_tied(pins.get(pin)) for pin in ("CLK", "D", "SI", "SE")):
+                untied.append(name)
+        elif name not in chained:
+            unchained.append(name)
+    failures = 0
+    if unchained:
+        print(f"FAIL: {len(unchained)} scan flops are on no chain and not listed off it: {', '.join(unchained[:5])}")
+        failures += 1
+    if on_chain:
+        print(f"FAIL: {len(on_chain)} flops listed off the chains are on one: {', '.join(on_chain[:5])}")
+        failures += 1
+    if untied:
+        print(f"FAIL: {len(untied)} flops listed off the chains have a clock, data, scan or enable input that is not "
+              f"tied: {', '.join(untied[:5])}")
+        failures += 1
+    if not failures:
+        print(f"pass: {len(listed)} scan flops stay off the chains as listed ({' '.join(patterns)}), each with its "
+              f"clock, data, scan and enable inputs tied, and every other scan flop is on a chain")
+    return failures, len(listed)
+
+
+def tie_nets(instances, aliases):
+    """Return a test of whether a net is driven by a tie cell."""
+    tied = set()
+    for cell, name, pins in instances:
+        if cell.startswith("TIE"):
+            tied.update(net for pin, net in pins.items() if isinstance(net, str))
+
+    def is_tied(net):
+        seen = set()
+        while net in aliases and net not in seen:
+            seen.add(net)
+            net = aliases[net]
+        return net in tied
+
+    return is_tied
+
+
+def spare_gates(instances, aliases, patterns):
+    """Split the spare clock gates off, and fail on one whose inputs are not all tied."""
+    if not patterns:
+        raise CheckError("no pattern of spare cells was given (--spare)")
+    is_tied = tie_nets(instances, aliases)
+    spares = []
+    untied = []
+    for cell, name, pins in instances:
+        if cell.startswith("ICG") and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            spares.append(name)
+            if not all(is_tied(pins.get(pin)) for pin in ("CLK", "ENA", "SE")):
+                untied.append(name)
+    if untied:
+        print(f"FAIL: {len(untied)} spare clock gates have a clock or enable that is not tied: {', '.join(untied[:5])}")
+    else:
+        print(f"pass: the {len(spares)} spare clock gates have their clock and enables tied, and are left out below")
+    return set(spares), 1 if untied else 0
+
+
+def check_clock_gates(instances, aliases, cells, spares):
     """Each clock gate's SE must come from scan_en, and its CLK from a clock port, through buffers alone."""
     drivers = {}
     for cell, name, pins in instances:
@@ -275,7 +350,7 @@ def check_clock_gates(instances, aliases, cells):
             seen.add(net)
             net = pins.get("A")
 
-    gates = [(name, pins) for cell, name, pins in instances if cell.startswith("ICG")]
+    gates = [(name, pins) for cell, name, pins in instances if cell.startswith("ICG") and name not in spares]
     wrong_enable = [name for name, pins in gates if source(pins.get("SE")) != ("port", "scan_en")]
     wrong_clock = [name for name, pins in gates if source(pins.get("CLK")) not in (("port", "clk"), ("port", "csr_clk"))]
     failures = 0
@@ -337,17 +412,19 @@ def prepare(arguments):
     flop_count = sum(1 for cell, _, _ in instances if SCAN_FLOP.match(cell))
     off_chain = [name for cell, name, _ in instances if cell.startswith("DFF")]
     print(f"off the chains: {len(off_chain)} flops without a scan twin ({', '.join(off_chain) or 'none'})")
+    listed_failures, listed = check_off_chain(instances, aliases, cells, traced, arguments.off_chain)
+    failures += listed_failures
     chained = sum(row[2] for row in table)
-    if chained == flop_count:
-        print(f"pass: the chains hold all {flop_count} scan flops")
+    if chained == flop_count - listed:
+        print(f"pass: the chains hold all {chained} scan flops that are not listed off them")
     else:
-        print(f"FAIL: the chains hold {chained} of {flop_count} scan flops")
+        print(f"FAIL: the chains hold {chained} of {flop_count - listed} scan flops that are not listed off them")
         failures += 1
 
     # Check the clock gates' test enables and depth
     # Equivalence holds scan_en at 0 and cannot see a gate's SE, and shift clocks a gated flop only while SE is 1.
-    gate_failures = check_clock_gates(instances, aliases, cells)
-    failures += gate_failures
+    spares, spare_failures = spare_gates(instances, aliases, arguments.spare)
+    failures += spare_failures + check_clock_gates(instances, aliases, cells, spares)
 
     # Write the chain table and the testbench's view of it
     with open(os.path.join(arguments.out, "chains.csv"), "w") as out:
@@ -422,6 +499,9 @@ def main():
     parser.add_argument("--macro-models", default="models")
     parser.add_argument("--testbench", default="tests/scan/nfu_scan_tb.sv")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--off-chain", action="append", default=[],
+                        help="name pattern of scan flops that stay off the chains")
+    parser.add_argument("--spare", action="append", default=[], help="name pattern of spare cells")
     parser.add_argument("--log")
     arguments = parser.parse_args()
     try:

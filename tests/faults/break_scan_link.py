@@ -32,11 +32,13 @@ def main():
     parser.add_argument("chains")
     parser.add_argument("--chain", type=int, default=0)
     parser.add_argument("--stage", type=int, default=1, help="flop that drops off the chain, counted from scan_in")
+    parser.add_argument("--unlisted", action="store_true", help="take the flop out of the chain list too")
     arguments = parser.parse_args()
 
     # Find the flop to skip and the one after it
     with open(arguments.chains) as handle:
-        for line in handle:
+        lines = handle.readlines()
+        for line in lines:
             words = [braced or bare for braced, bare in re.findall(r"\{([^}]*)\}|(\S+)", line)]
             if len(words) > 4 and words[0] == "chain" and int(words[1]) == arguments.chain:
                 flops = [unescape(word) for word in words[4:]]
@@ -57,6 +59,17 @@ def main():
     print(f"break scan link: {follower} SI from {target.group(1)} to {source}, so {skipped} leaves chain {arguments.chain}")
     with open(arguments.netlist, "w") as handle:
         handle.write(text[:start] + source + text[end:])
+
+    # Drop the flop from its line of the chain list, so that the list matches the netlist's chain
+    if arguments.unlisted:
+        with open(arguments.chains, "w") as handle:
+            for line in lines:
+                words = [braced or bare for braced, bare in re.findall(r"\{([^}]*)\}|(\S+)", line)]
+                if len(words) > 4 and words[0] == "chain" and int(words[1]) == arguments.chain:
+                    kept = ["{" + word + "}" for word in words[4:] if unescape(word) != skipped]
+                    line = " ".join(words[:3] + [str(len(kept))] + kept) + "\n"
+                handle.write(line)
+        print(f"break scan link: {skipped} taken out of chain {arguments.chain} in {arguments.chains}")
 
 
 if __name__ == "__main__":
