@@ -18,7 +18,7 @@ PATH_DB ?= $(BUILD)/9_finish.odb
 PATH_WIRES ?= build/signoff/nfu/parasitics/SS.spef
 PATH_SLACK ?= 0
 
-.PHONY: checks scan-sim xprop-sim clock-report vt-mix power-breakdown enable-duty path-classes
+.PHONY: checks scan-sim xprop-sim clock-report vt-mix power-breakdown enable-duty path-classes spare-list
 
 # Every check runs, and the target fails if any of them failed
 checks:
@@ -74,6 +74,13 @@ clock-report: $(or $(CLOCK_SPEF),$(CHECKS)/clock/nfu.spef)
 	    | tee $(CHECKS)/clock/report_$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# Spare cells of the final layout, each with its group, kind, master and place, against the floorplan's list
+SPARE_LIST ?= $(BUILD)/spare_cells.csv
+
+spare-list: $(FINAL_DEF) scripts/spare_list.tcl
+	SPARE_DEF=$(FINAL_DEF) SPARE_PLAN=$(BUILD)/1_floorplan.spares.csv SPARE_LIST=$(SPARE_LIST) \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/spare_list.tcl
 
 # Share of SLVT cells in the final netlist, and the width of the threshold layers along the rows of the layout
 vt-mix:
