@@ -131,8 +131,9 @@ set spare_names spare_*
 set spare_reach 20.0
 set spare_rows 3
 # Groups keep clear of the macros' pins and the mouths of the data channels, whose wires pass there.
-set spare_keepout 5.0
+set spare_keepout 3.0
 set spare_search_sites 2
+set spare_search_beyond 0.5
 set spare_sample 1.0
 
 # One group, by kind, master and count, from the logic that synthesis maps the design to. The kit has no MUX2, and

@@ -151,6 +151,7 @@ proc insert_spare_cells {} {
   set spans [spare_blocked_spans $::spare_keepout]
 
   lassign [spare_grid [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]] columns rows
+  set pitch [expr {$::spare_reach * sqrt(2.0)}]
   set cell_width [expr {[$core dx] / double($columns)}]
   set cell_height [expr {[$core dy] / double($rows)}]
   note [format "spare_grid %d by %d cell_um %.2f %.2f reach_um %.2f" $columns $rows [expr {$cell_width / $dbu}] \
@@ -166,14 +167,16 @@ proc insert_spare_cells {} {
       set cells [spare_group_cells $group]
       lassign [spare_rows_of $cells] group_rows width
       set height [expr {$::spare_rows * $row_height}]
-      set x_low [expr {[$core xMin] + round($column * $cell_width)}]
-      set x_high [expr {[$core xMin] + round(($column + 1) * $cell_width)}]
-      set y_low [expr {[$core yMin] + round($row * $cell_height)}]
-      set y_high [expr {[$core yMin] + round(($row + 1) * $cell_height)}]
-      set centre_x [expr {($x_low + $x_high) / 2.0}]
-      set centre_y [expr {($y_low + $y_high) / 2.0}]
+      set centre_x [expr {[$core xMin] + ($column + 0.5) * $cell_width}]
+      set centre_y [expr {[$core yMin] + ($row + 0.5) * $cell_height}]
+      set x_low [expr {round($centre_x - (0.5 + $::spare_search_beyond) * $cell_width)}]
+      set x_high [expr {round($centre_x + (0.5 + $::spare_search_beyond) * $cell_width)}]
+      set y_low [expr {round($centre_y - (0.5 + $::spare_search_beyond) * $cell_height)}]
+      set y_high [expr {round($centre_y + (0.5 + $::spare_search_beyond) * $cell_height)}]
 
-      # Try the places whose middle lies in the grid cell, nearest its centre first
+      # Try the places nearest the grid cell's centre first
+      # Where macros fill the cell, the group may stand up to spare_search_beyond of a cell outside it. A place
+      # within half a pitch of another group adds little reach, so it is passed over.
       set candidates {}
       foreach y [dict keys $segments] {
         if {$y + $height / 2.0 < $y_low || $y + $height / 2.0 >= $y_high} continue
@@ -187,7 +190,12 @@ proc insert_spare_cells {} {
       set found {}
       foreach candidate [lsort -real -index 0 $candidates] {
         lassign $candidate distance x y
+        set middle_x [expr {($x + $width / 2.0) / $dbu}]
+        set middle_y [expr {($y + $height / 2.0) / $dbu}]
         set free 1
+        foreach other $placed {
+          if {hypot([lindex $other 1] - $middle_x, [lindex $other 2] - $middle_y) < $pitch / 2} { set free 0; break }
+        }
         for {set line 0} {$line < $::spare_rows && $free} {incr line} {
           set free [spare_span_free $segments $spans [expr {$y + $line * $row_height}] $x [expr {$x + $width}]]
         }
