@@ -53,6 +53,10 @@ foreach name {
 foreach name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} { lappend dont_use_cells ${name}_ASAP7_75t_SL }
 
 # Floorplan
+# The outline is fixed to the one that the derivative's netlist and spare cells gave: 627 rows of 2,412 sites, a
+# core of 130.248 by 169.290 um at 61.54% starting utilization. The utilization and aspect below derived it, and
+# the placed-design check holds the layout to them.
+set frozen_core {627 2412}
 set target_utilization 0.62
 set aspect_ratio 1.3
 set core_margin_x 1.08

@@ -225,6 +225,14 @@ command = "make scan-sim"
 says = "first difference at stage"
 needs = ["build/nfu_dense/final.v", "build/nfu_dense/5_cts.chains"]
 
+# A design flop that drops off its chain and out of the chain list, which only the spare flops may be
+[[fault]]
+name = "unchained_scan_flop"
+build = "python3 tests/faults/break_scan_link.py build/nfu_dense/final.v build/nfu_dense/5_cts.chains --unlisted"
+command = "make scan-sim"
+says = "scan flops are on no chain and not listed off it"
+needs = ["build/nfu_dense/final.v", "build/nfu_dense/5_cts.chains"]
+
 # A clock gate whose test enable is tied low would stop its flops in shift, and equivalence holds scan_en at 0
 [[fault]]
 name = "clock_gate_test_enable"
