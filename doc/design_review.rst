@@ -739,3 +739,119 @@ The reviewer also noted that the protocol models computed ``sched_ready``
 by rule and so never held it at 0 while every release 1.2 term was 1. The
 pipeline model now has a free hold at each edge ("Miss, fill and replay
 protocol", section "Model check").
+
+The derivative ``nfu_dense`` ("Arnica-NFU specification", section
+"Derivative in a denser outline") was reviewed before its layout was signed
+off by a reviewer who had no part in it, against the requirements, the
+specification and the plan of the derivative. The review worked macro fit
+and channels, pin pitch, routing near the line convergence and the triangle
+gather, IR drop, hold-buffer room and spare-cell reach through the plan as
+it then stood (floorplan trial 5a). It found the outline arithmetic, the
+macro positions, the east pin counts, the bump currents, the clock figures
+and the cross-section of the channels sound. Its findings are R49 to R59.
+The runs named are in the runs record "Derivative in a denser outline".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R49
+     - The plan expected the worst drop near 1.7% at the tag column. With
+       6 bumps a rail, the strips beside the die's edges are 54 um from a
+       bump of one rail, and a strip fed from one side drops with the
+       square of its width, so 2% was not a bound.
+     - serious
+     - The bump lattice takes as many rows and columns as the die holds:
+       12 VDD and 6 VSS bumps. The park moved to the south edge, nearer
+       both rails.
+     - Sign-off's IR check: trial 7 failed VSS at 2.47% at the park with 6
+       bumps a rail, and read 1.52% VDD and 1.81% VSS with the new lattice.
+       The record run gives the final figure.
+   * - R50
+     - The open channel tops (12 x 24 um) held 288 um² of rows, too little
+       for the 512 fill-buffer flops of a channel with their selects, so
+       flops spilled 60 um away on the AXI input paths.
+     - serious
+     - The tops are open over 40 um.
+     - Trial 6 had 655 of the 1,024 fill-buffer flops in the tops and 206
+       east of D3. Trial 7 has all 1,024 in the tops, counted on its
+       placed DEF.
+   * - R51
+     - Spare groups did not reach into the channels: the nearest group was
+       37 to 99 um from a channel top, where the fill buffer and the hold
+       buffers at memory pins stand.
+     - serious
+     - A group may stand up to half a grid cell outside its own cell where
+       macros fill the cell, and keeps 3 um from halos and blockages. The
+       channel tops now hold five groups.
+     - ``make spare-list`` on the final layout gives the farthest cell
+       from a group, inside and outside the channel blockages.
+   * - R52
+     - The 256 read data pins over channel B's 16 um needed more free
+       tracks than the straps leave.
+     - moderate
+     - They spread over the channel and 9 um on each side, as channel A's.
+     - Trial 7 and later: no overflow at the north edge over channel B,
+       and no violation after detailed routing.
+   * - R53
+     - The east pins' limit of 18.2 per um ignores the M6 straps. Counted
+       with them, the limit is 15.8 per um, and over 400 pins stand on
+       strap tracks.
+     - moderate
+     - None. The pins sit in the 1.08 um margin, and their wires step to a
+       free track there.
+     - Detailed routing of trials 6 to 10 reported no violation, and
+       sign-off's routing and DRC checks pass in the record run.
+   * - R54
+     - The tag column stood 4.4 um under the data macros, and with the park
+       under it closed channel A's mouth to 4.4 um of rows.
+     - moderate
+     - The tag column stands 16 um under the data macros, and the park at
+       the south edge under it.
+     - Trial 7 onwards: no overflow at channel A's mouth at global routing.
+   * - R55
+     - The channel's track share of 52% counted the strap tracks. Without
+       them it is 61%, and up to 70% in channel A with the AXI controls.
+     - minor
+     - The specification counts by cross-section, about 280 nets at any
+       height on 868 free tracks.
+     - Global routing overflow map of each trial.
+   * - R56
+     - The spare reach was a straight-line distance, and 450 spare cells
+       were 0.78% of the placed cells.
+     - minor
+     - ``make spare-list`` gives the farthest cell by straight line. With
+       groups allowed beside the macros (R51) there are 29 groups of 25
+       cells, 725 in all, 1.4% of the placed cells.
+     - ``make spare-list`` on the final layout.
+   * - R57
+     - The plan gave two rounding rules for the row count, which differ when
+       the ideal lies halfway between two rows on the grid.
+     - minor
+     - The floorplan stage takes the nearest row count on the grid, the
+       higher on a tie. The outline is now fixed at 627 rows of 2,412
+       sites.
+     - ``make check-floorplan``: utilization within one point of 62% and
+       the aspect within 1%.
+   * - R58
+     - The spare flops and gates have their clocks tied low, which CI's
+       constraint checks, the clock report and the scan check would meet.
+     - minor
+     - Sign-off's checks need no exception for them (the timer sees no
+       register on a clock). The scan check lists the spare flops off the
+       chains and fails on any other flop off them.
+     - Fault ``unchained_scan_flop`` of the sign-off configuration, and
+       ``signoff run --early`` in CI.
+   * - R59
+     - The trials differed by less than the run-to-run spread that the
+       plan stated.
+     - minor
+     - The spread was a misreading of a stale report: global routing gave
+       the same figures at 4 and 8 threads (trials 5a and 6), so the trials
+       differ by what they changed.
+     - Trials 5a and 6.
