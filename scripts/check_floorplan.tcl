@@ -326,8 +326,25 @@ dict for {port clock} $chain_ports {
   check {[llength $broken] == 0} "chain $port keeps synchronizer stages adjacent ([lrange $broken 0 3])"
 }
 check {$chains == [dict size $chain_ports]} "$chains complete chains of [dict size $chain_ports]"
-set stray [lmap flop $flops { if {[dict exists $on_chain [$flop getName]]} continue; $flop getName }]
-check {[llength $stray] == 0} "every scan flop on a chain ([llength $stray] off: [lrange $stray 0 4])"
+# Spare flops stay off the chains, each with its clock tied, so a spare flop on a clock counts as a stray
+set stray {}
+set spares_off 0
+foreach flop $flops {
+  if {[dict exists $on_chain [$flop getName]]} continue
+  set clock_net [[$flop findITerm CLK] getNet]
+  set tied 0
+  if {$clock_net ne "NULL"} {
+    lassign [driver_of $clock_net] kind driver
+    set tied [expr {$kind eq "pin" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+  }
+  if {[string match $spare_off_chain_flops [$flop getName]] && $tied} {
+    incr spares_off
+    continue
+  }
+  lappend stray [$flop getName]
+}
+check {[llength $stray] == 0} \
+  "every scan flop on a chain but the $spares_off spare flops with tied clocks ([llength $stray] off: [lrange $stray 0 4])"
 
 # Flops off the chains, only the reset synchronizers' stages
 set off_chain [lmap inst [$block getInsts] {

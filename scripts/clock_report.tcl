@@ -66,11 +66,18 @@ foreach line [lrange [split [string trim $text] \n] 1 end] {
 puts "clock report: [dict size $unannotated] drivers without parasitics"
 
 # Clock pins of every flop and macro
+# The spare flops and gates have their clock pins tied until a fix uses them, so a spare cell that no clock
+# reaches is counted apart. One that a clock reaches is judged like any other register.
 set sinks {}
 set clock_names {}
+set idle_spares 0
 foreach pin [get_pins -hierarchical * -filter "is_register_clock"] {
   set name [get_full_name $pin]
   set clocks [get_property $pin clocks]
+  if {![llength $clocks] && [string match $spare_names [get_full_name [get_cells -of_objects $pin]]]} {
+    incr idle_spares
+    continue
+  }
   if {[llength $clocks] != 1} { stop "$name is reached by [llength $clocks] clocks" }
   set clock [get_name [lindex $clocks 0]]
   set source [get_property [lindex $clocks 0] sources]
@@ -85,6 +92,7 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock"] {
   if {$clock ni $clock_names} { lappend clock_names $clock }
 }
 if {![dict size $sinks]} { stop "no register clock pins found" }
+puts "clock report: $idle_spares clock pins of spare cells reached by no clock"
 
 # Registers on port paths
 # The resets enter synchronizers under a bound that ignores clock latency, and the scan enable is held by
