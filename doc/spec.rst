@@ -464,7 +464,8 @@ tap led the mean flop arrival at SS by 61.9 ps, which would take the skew
 over flops and memories past its target. The stage therefore pads the branch
 at its root, one ``BUFx4`` at a time and at most six, until the memories lead
 the mean flop arrival at SS by no more than 32 ps. One pad brought the lead
-to 26.3 ps (``5_cts.rpt``).
+to 26.3 ps (``5_cts.rpt``). The derivative taps the branch at the clock port
+instead and pads it with ``BUFx12`` (see `Clock tree of the derivative`_).
 
 The tree of release 1.1 (runs record "Release 1.1") was measured by the
 project's clock report (``make clock-report``, here run by ``make handoff``
@@ -770,7 +771,10 @@ hold the 9,031 scan flops among them, with the seven synchronizers
 kept whole, and the four port-hold flops stay off the chains. A chain may
 hold at most 600 flops, so the 8,963 scan flops on ``clk`` leave room for
 637 more before a seventeenth ``clk`` chain, and a wider scan port, is
-needed.
+needed. The derivative, with the five flops of ``CONFIG.SERIAL_MISS``, has
+9,036 scan flops. Its chain 16 holds 70 and each ``clk`` chain 560 or 561
+(``5_cts.rpt`` of floorplan trial 10), and its 58 spare flops stay off the
+chains as well (see `Spare cells`_).
 
 In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` held at 1.
 Every clock gate has its test enable (``SE``) on ``scan_en``, so that shift
@@ -1147,6 +1151,12 @@ takes the change as a scripted stage on the routed database of release 1.2,
 ``eco/eco.tcl`` with the netlist change ``eco/serial_miss.tcl``, and writes
 the ECO's layout into ``build/nfu_eco``.
 
+The patches, the netlist change and their design file now exist only at the
+release commit of release 1.3 (``beec76b``), which rebuilds that release.
+At the head the change is part of ``rtl/`` and ``tb/``, and ``eco/`` keeps
+the stage alone for a metal-only fix of the derivative (``make eco-stage
+ECO_CHANGE=FILE``).
+
 No tool computes the patch from the RTL, so the netlist change is written
 by hand on the netlist of release 1.2, whose instance names it keeps. Bit 7
 of ``CONFIG`` copies bit 6's gate in front of each of its four registers,
@@ -1235,15 +1245,14 @@ which are those of ``nfu`` without the outline. The top module stays
 ``CONFIG.SERIAL_MISS`` now part of the RTL and the testbench, every limit of
 ``nfu`` and the 1.2 GHz grade (833 ps at SS).
 
-Two things change. The outline is sized again by the rule of `Floorplan`_,
+Two things change. The outline was sized again by the rule of `Floorplan`_,
 at 62% starting utilization in place of 46%, with the spare cells counted in
-the cell area. The base layout also carries spare cells, so that a later fix
-can be made in metal alone.
+the cell area, and it is now fixed. The base layout also carries spare
+cells, so that a later fix can be made in metal alone.
 
-A figure named after a floorplan trial comes from the runs record
-"Derivative in a denser outline". All other figures of this section are
-derived here from the rules of this specification. No layout of the
-derivative has been signed off yet.
+No layout of the derivative has been signed off yet. The figures of the
+layout are those of the floorplan trials of the runs record "Derivative in
+a denser outline", in which trial 10 is the layout that the head builds.
 
 Outline of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1260,7 +1269,8 @@ Outline of the derivative
        and the same nine macros
    * - Spare cells of the plan
      - 88.8 um²
-     - 30 groups of 2.96 um² (see `Spare cells`_)
+     - A group of 2.96 um² in each of the 30 cells of the spare grid (see
+       `Spare cells`_)
    * - Core area wanted
      - 21,886.9 um²
      - (7,278.0 + 88.8 + 6,203.1) / 0.62
@@ -1272,44 +1282,41 @@ Outline of the derivative
      - 169.290 / 1.3 = 130.223 um, rounded to 2,412 sites
    * - Die
      - 132.408 x 171.990 um, 22,772.9 um²
-     - Core plus the margins of 1.08 um east and west and 1.35 um north and
-       south
+     - Core plus margins of 1.08 um east and west and 1.35 um north and south
    * - Starting utilization
      - 61.54%
-     - (7,278.0 + 88.8 + 6,203.1) / 22,049.7, and 61.14% without the spare
-       cells
+     - (7,278.0 + 88.8 + 6,203.1) / 22,049.7 in the floorplan report. It is
+       61.53% with the 85.8 um² of spare cells placed, 61.14% without them.
 
 The top of the core must lie on the 48 nm M4 grid, as before. Rows of
-0.27 um meet that grid every 2,160 nm, the least common multiple of 270 and
-48 nm, which is every eight rows. The two counts beside the ideal are 619
-and 627. The floorplan stage tries the counts round the ideal in the order
-+1, -1, +2 and so on, and takes 627, two rows above it. Without the spare
-cells the ideal is 622.7 rows, four from either count, and the same order
-again gives 627, so the spare cells do not move the outline. Rounding up to
-the grid makes the core 0.7% larger than wanted, so the die is 22,773 um²
-and not the 22,607 um² of the unrounded rule. That is 24.5% less than the
-30,148 um² (152.334 x 197.910 um) of releases 1.0 to 1.3.
+0.27 um meet that grid every 2,160 nm (the least common multiple of 270 and
+48 nm), which is every eight rows, so the counts beside the ideal are 619
+and 627. The floorplan stage rounds the ideal to a whole row and takes the
+nearest count on the grid, the higher on a tie, which gives 627 from 625.
+Without the spare cells the ideal is 622.7 rows, and 623 lies four rows from
+either count, so the tie gives 627 again and the spare cells do not move the
+outline. The flow settings now fix the outline at 627 rows of 2,412 sites
+(``frozen_core``), and the placed-design check still holds the layout to
+62% and an aspect of 1.3. Rounding up to the grid makes the core 0.7% larger
+than wanted, so the die is 22,773 um² and not the 22,607 um² of the
+unrounded rule. That is 24.5% less than the 30,148 um² (152.334 x
+197.910 um) of releases 1.0 to 1.3.
 
 Macro arrangement
 ^^^^^^^^^^^^^^^^^
 
 The data macros keep their orientations and their place flush with the north
-core edge, as two facing pairs with 0.216 um between D1 and D2. The
-centred group of release 1.2 does not fit the new core. Its four macros and
-two 20 um channels take 4 x 16.72 + 2 x 20 + 0.216 = 107.1 um of the
-130.2 um core, which leaves 11.6 um on each side. In floorplan trial 1, with
-that group and the east pins over 98% of the edge, global routing failed
-with 4,081 overflowing gcell edges after placement. By the router's count,
-1,479 nets had to cross into the strip east of D3 (x from 119.1 um to the
-die edge, y from 87.2 to 172.0 um), over 1,049 tracks. The pins on the north
-half of the east edge, beside D3, served logic below the macros and reached
-it through that strip. A wire that crossed D3 westward had only M6, because
-the macros block M1 to M4 and M5 and M7 run vertically.
+core edge, as two facing pairs with 0.216 um between D1 and D2. Centred as
+in release 1.2, with 20 um channels, they take 107.1 um of the 130.2 um core
+and leave 11.6 um on each side. Global routing then failed (trial 1),
+because 1,479 nets from the pins beside D3 to the logic below the macros had
+to cross that strip over 1,049 tracks, or cross D3 on M6 alone.
 
 The group now sits flush with the west core edge, and each channel is 16 um
 wide. The group takes 4 x 16.72 + 2 x 16 + 0.216 = 99.1 um and leaves a
 strip of 31.2 um on the east side (29.2 um of rows after the halo) for the
-box and triangle output logic. Floorplan trials 2 to 5 used this arrangement.
+box and triangle output logic. Floorplan trials 2 to 10 use this
+arrangement.
 
 .. list-table:: Macro positions of ``nfu_dense`` (lower left, um)
    :header-rows: 1
@@ -1322,29 +1329,47 @@ box and triangle output logic. Floorplan trials 2 to 5 used this arrangement.
      - x = 1.080, 33.800, 50.736, 83.456, all at y = 86.640
    * - Tag ways 0 to 3 (``u_tag``)
      - R0, pins west
-     - x = 26.568, y = 54.624 to 76.224, 1.2 um apart
+     - x = 26.568, y = 43.008 to 64.608, 1.2 um apart
    * - Park (``u_park``)
      - MY, pins east
-     - 21.060, 21.312
+     - 21.060, 3.312
 
-The layout follows the data flow of the block. Each macro has its read data
-on the lower 37 um of its pin edge, its write data above it and its address
-and controls at the top. The R channel enters over the channels, and the top
-24 um of each channel is left open for the fill buffer, under the
-``axi_rdata`` pins of its two macros and beside their write data. A soft
-blockage covers the rest of each channel, from the macros' bottom up to
-24 um under the core top, and repair buffers may still go there. Floorplan
-trial 3a, with no blockage at all, overflowed on 1,468 gcell edges after
-placement, against 1,088 with the blockage. The read data leaves through the
-channel mouths to the line register south of the macro row. The mouths'
-centres are 49.7 um apart, against 53.7 um in release 1.2.
+The layout follows the data flow of the block. Each data macro has its read
+data on the lower 37 um of its pin edge, its write data above it and its
+address and controls at the top. The R channel enters over the channels,
+and the top 40 um of each channel is left open for the fill buffer, under
+the ``axi_rdata`` pins of its two macros. A soft blockage covers the rest of
+each channel, from the macros' bottom at y = 86.640 um up to 130.640 um, and
+repair buffers may still go there. The read data leaves through the channel
+mouths to the line register south of the macro row. The mouths' centres are
+49.7 um apart, against 53.7 um in release 1.2.
 
-In 16 um there are about 444 M3, 333 M5 and 250 M7 tracks. The 530 or so
-nets of a channel's two macros take about 52% of them, against about 40% in
-the 20 um channels of release 1.2.
+The open tops are sized by the fill buffer (design review R50). Each
+channel's top holds 512 of the fill buffer's 1,024 flops, and at 0.36 um²
+for an ``SDFHx1`` these take 187 um² before their selects. The 12 x 24 um
+tops of trials 4 to 6 gave 288 um² of rows, 65% for the flops alone against
+a placement density of 62%, and trial 6 placed only 655 of the flops there
+and 206 east of D3. Tops of 12 x 40 um give 480 um², and from trial 7 on all
+1,024 flops stand in them. The blockage itself is needed, because trial 3a,
+without it, overflowed on 1,238 gcell edges after placement against 945 in
+trial 2.
+
+A channel carries the pins of its two macros, about 530 nets. The read data
+leaves south from the lower part of the pin edge, and the write data comes
+down from the fill buffer to the part above it, so no height of the channel
+carries both. A cross-section holds the 256 nets of one kind with the
+address and controls, about 280 nets. Across 16 um there are about 444 M3,
+333 M5 and 250 M7 tracks, of which the straps leave 71% of M5 and 75% of M7
+(see `Power grid and IR drop`_). The 280 nets thus take about a third of the
+868 free tracks (design review R55).
 
 The tag column keeps its east side 25 um west of the core centre, and its
-top stands 4.4 um under the data macros. Halos and taps are as before.
+top stands 16 um under the data macros, which leaves 12 um of rows between
+the halos. At 4.4 um under the macros, as planned at trial 5a, the column
+and the park under it closed channel A's mouth (design review R54), and
+from trial 7 on global routing shows no overflow there. The park stands at
+the south edge under the tag column, nearer the bumps of both rails than at
+the west edge of trial 7 (see `Power grid and bumps`_).
 
 Pins on the denser edges
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1354,7 +1379,9 @@ whose next free track lies nearest past the pin's target, and leaves a free
 track beside every pin. A layer thus gets pins in proportion to its tracks,
 and each pin takes two tracks of its layer. On the east and west edges that
 is one pin every 96 nm on M4 and every 128 nm on M6, at most 18.2 pins per
-um of edge, and M5 and M7 give the same on the north edge.
+um of edge, and M5 and M7 give the same on the north edge. Counted with the
+M6 straps, which cover part of the M6 tracks, the east edge holds at most
+15.8 pins per um.
 
 .. list-table:: Pins of ``nfu_dense`` at CPC = 4
    :header-rows: 1
@@ -1373,7 +1400,7 @@ um of edge, and M5 and M7 give the same on the north edge.
      - ``box_*``, 0.45 to 0.77 (55.0 um)
      - 847
      - 15.4
-     - 84%
+     - 85%
    * - North
      - AR and R controls and ``axi_rdata[255:0]``, over channel A and 9 um
        on each side of it (34 um)
@@ -1381,195 +1408,195 @@ um of edge, and M5 and M7 give the same on the north edge.
      - 9.7
      - 53%
    * - North
-     - ``axi_rdata[511:256]``, over channel B (16 um)
+     - ``axi_rdata[511:256]``, over channel B and 9 um on each side of it
+       (34 um)
      - 256
-     - 16.0
-     - 88%
-   * - West
-     - ``sched_*``, 0.10 to 0.45 (60.2 um)
-     - 55
-     - 0.9
-     - 5%
-   * - South
-     - ``csr_*`` from 0.04 to 0.46, resets and scan from 0.54 to 0.96, and
-       the clocks at the middle, 2 um apart, all on M5
-     - 114
-     - 1.4 at most
-     - 13% of the 10.4 per um of M5
+     - 7.5
+     - 41%
 
-The east edge is 171.990 um long. Its 2,030 pins need 2,030 / 18.2 =
-111.4 um, and their span from 0.01 to 0.77 of the edge is 130.7 um.
+The east edge is 171.990 um long, with 3,583 M4 and 2,687 M6 tracks. Its
+2,030 pins need 2,030 / 18.2 = 111.4 um of the 130.7 um span from 0.01 to
+0.77 of the edge. Trial 10 puts 1,117 of them on M4 and 913 on M6, which
+with their free tracks take 82% and 89% of the span's tracks. Against the
+15.8 pins per um that the straps leave, the two east groups fill 99% and 97%
+of their spans, and over 400 pins stand on the tracks of an M6 strap. Their
+wires step aside to a free track in the 1.08 um margin between the die edge
+and the core. This is accepted without a fix (design review R53), and
+detailed routing of trials 6 to 10 reported no violation. The north edge
+holds 403 pins on M5 and 184 on M7, 12% of its tracks.
 
-.. list-table:: Tracks of the east edge
-   :header-rows: 1
-
-   * - Layer
-     - Pitch
-     - Tracks on the edge
-     - Tracks in the span
-     - Pins by the rule
-     - Pins in floorplan trial 5a
-     - Span's tracks taken, pin and free track
-   * - M4
-     - 48 nm
-     - 3,583
-     - 2,723
-     - 1,160
-     - 1,117
-     - 82%
-   * - M6
-     - 64 nm
-     - 2,687
-     - 2,042
-     - 870
-     - 913
-     - 89%
-
-By the rule each layer would take 85% of the span's tracks. The pins alone
-use 31% of the edge's M4 tracks and 34% of its M6 tracks, 32% of the two
-together, against 28% in release 1.2. On the north edge, trial 5a put 375
-pins on M5 and 212 on M7, 12% of the edge's 2,758 and 2,068 tracks.
-
-The east groups are ordered by the logic behind them. The gather sits below
-the macros, so ``tri_*`` takes the south part of the edge and ``box_*`` the
-part above it. The top 23% of the edge, the upper half of D3's side, holds
-no pin. In floorplan trial 2 the triangle pins lay above the box pins, and
-the gather spread into the strip beside D3 and overflowed there vertically.
-Swapping the groups and keeping them under 0.77 brought floorplan trial 4 to
-25 overflowing gcell edges after placement, and trial 5a reached global
-routing with 15.
+The gather sits below the macros, so ``tri_*`` takes the south part of the
+east edge and ``box_*`` the part above it, and the upper half of D3's side
+holds no pin. With the triangle pins above the box pins (trial 2) the gather
+spread into the strip beside D3 and overflowed there, and the swap brought
+trial 4 to 25 overflowing gcell edges after placement.
 
 The AR and R control pins sit with the low half of the read data over
-channel A. Release 1.2 put them at the north-west corner, which is now over
-D0 and about 85 um of wire from their logic. Floorplan trial 4, with them
-there, reached -6.4 ps of worst setup slack at global routing on the flow's
-estimate, and trial 5a, with them over channel A, +2.0 ps at 4 threads. The
-``sched_*`` pins span 0.10 to 0.45 of the west edge, below the macros and
-next to the input register and the tags.
+channel A. At the north-west corner of release 1.2, now over D0 and about
+85 um of wire from their logic, trial 4 reached -6.4 ps of worst setup
+slack at global routing, and trial 5a, with them over channel A, +2.0 ps.
+The high half of the read data spreads over channel B and 9 um on each
+side in the same way, because over the channel alone it needed more free
+tracks than the straps leave (design review R52). From trial 7 on global
+routing shows no overflow at the north edge. The 55 ``sched_*`` pins span
+0.10 to 0.45 of the west edge, below the macros and next to the input
+register and the tags. The 114 pins of the south edge, all on M5, keep
+their shares of the edge from release 1.2, at most 1.4 pins per um.
 
 Power grid and bumps
 ^^^^^^^^^^^^^^^^^^^^
 
 The grid is that of `Power grid and IR drop`_, with the same layers, widths
-and pitches, and its straps run on over the macros. The bumps keep their
-lattice of 25 um centred on the die, with ``VDD`` where both indices are
-even and ``VSS`` where both are odd, so the bumps of one rail stand 50 um
-apart. A 16 um pad must lie on the die, which leaves 6 bumps a rail on
-132.4 x 172.0 um, against 12 on the outline of release 1.2. ``make bumps``
-writes 90 feed points a rail, 15 under each pad. The ``VDD`` bumps stand at
-x = 28.704 and 78.704 um and y = 23.495, 73.495 and 123.495 um from the
-block's origin, and the ``VSS`` bumps at x = 53.704 and 103.704 um and
-y = 48.495, 98.495 and 148.495 um.
+and pitches, and its straps run on over the macros. The bumps stand on a
+lattice of 25 um, with ``VDD`` where both indices are even and ``VSS``
+where both are odd, so the bumps of one rail stand 50 um apart. The lattice
+takes as many columns and rows as the die holds with a 16 um pad on it, and
+it is centred on the die. On 132.4 x 172.0 um that is 5 columns and 7 rows,
+so ``VDD`` takes the outer positions with 12 bumps and ``VSS`` has 6. The
+``VDD`` bumps stand at x = 16.204, 66.204 and 116.204 um and y = 10.995,
+60.995, 110.995 and 160.995 um from the block's origin, and the ``VSS``
+bumps at x = 41.204 and 91.204 um and y = 35.995, 85.995 and 135.995 um.
+``make bumps`` writes 15 feed points under each pad.
 
 The drop run draws the standard cells' power on the workload at SS and
 21 mW for the macros. With the 16.85 mW of the standard cells of release 1.2
-that is 37.9 mW, or 60.1 mA on each rail at 0.63 V, so each bump carries
-about 10.0 mA, twice the 5.0 mA of release 1.2. The same power in 24.5% less
-area raises the current per area 1.32 times.
+that is 37.9 mW, or 60.1 mA on each rail at 0.63 V. Each ``VDD`` bump then
+carries about 5.0 mA, as in release 1.2, and each ``VSS`` bump about
+10.0 mA. The same power in 24.5% less area raises the current per area 1.32
+times.
 
-The bumps keep their pitch, so the drop across the mesh between them should
-rise with the current per area. The worst drop of release 1.2 (1.68% on
-``VDD``, 1.23% on ``VSS``) lay at the tag column, whose centre stood 29 um
-from the nearest ``VDD`` bump and 6 um from the nearest ``VSS`` bump. The
-derivative's column stands 7 um from a ``VDD`` bump and 28 um from a ``VSS``
-bump, so you should expect the worst drop on ``VSS`` now, near 1.7% and
-raised by the denser cells. If the whole drop scaled with the current per
-area it would reach 2.2%, over the 2% limit, so the margin is not known
-before the analysis. Sign-off's drop check on the derivative's layout
-measures it. No figure exists yet.
+The even lattice of releases 1.0 to 1.3 gives this die only 6 bumps a rail,
+and the strips along its edges then stand 54 um from a bump of one rail. A
+strip fed from one side drops with the square of its width, so the plan's
+estimate of about 1.7% at the tag column was no bound (design review R49).
+
+.. list-table:: Static drop of floorplan trial 7, sign-off's power and IR checks
+   :header-rows: 1
+
+   * - Bumps
+     - ``VDD``
+     - ``VSS``
+     - Worst place
+   * - Even lattice, 6 a rail
+     - within 2%
+     - 2.47%, failed
+     - The park, then at the west edge, 44 um from the nearest ``VSS`` bumps
+   * - Lattice as above
+     - 1.52%
+     - 1.81%
+     - The tag column, on both rails
+
+Trial 9 then moved the park to the south edge, where its centre stands
+about 11 um from a ``VDD`` bump and 25 um from a ``VSS`` bump. No drop of
+trials 8 to 10 is recorded. ``VSS``, with half the bumps, keeps the smaller
+margin, and the record run gives the final figure.
 
 Clock tree of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The structure is that of `Clocks`_. Both clocks enter at the centre of the
-south edge, each has one balanced tree, and the memory clock pins hang on a
-branch of their own from the root buffer, padded until they lead the mean
-flop arrival at SS by no more than 32 ps. Every gate over more than 32 flops
-is cloned by location before the tree is built. The 31 such gates of the RTL
-get 212 clones, the same as in release 1.2.
+The structure is that of `Clocks`_, with one balanced tree for each clock
+from the centre of the south edge. The 31 gates of the RTL over more than
+32 flops get 212 clones, the same as in release 1.2.
 
 The shorter die shortens the trunk. The longest branch, from the south
 centre to a north corner, has about 66 + 172 = 238 um of Manhattan wire,
-against 76 + 198 = 274 um.
+against 76 + 198 = 274 um. A memory branch tapped behind the root buffer
+therefore no longer leads the faster flop tree. In trial 7 it reached the
+memories 16.6 ps after the mean flop arrival at SS, and 1,116 hold buffers
+ended at memory pins.
 
-.. list-table:: ``clk`` tree, release 1.2 and floorplan trial 4
+The memory branch is now tapped at the clock port, ahead of the root buffer,
+through a ``BUFx12`` of its own. The tree stage then pads it at its root,
+one ``BUFx12`` at a time and at most six, until the memories lead the mean
+flop arrival at SS by no more than 32 ps.
+
+.. list-table:: Memory clock branch by floorplan trial
+   :header-rows: 1
+
+   * - Trial and tap
+     - Lead of the memories at SS
+     - Hold buffers at memory pins
+   * - 7, behind the root buffer
+     - -16.6 ps
+     - 1,116
+   * - 8, at the port
+     - +11.8 ps
+     - 678
+   * - 9, at the port, two pads
+     - +23.7 ps
+     - 659 of 1,945
+   * - 10, at the port, two pads
+     - +31.4 ps (75.9 ps bare, 53.6 ps after one pad)
+     - 554 of 1,762
+
+The leads are those of the tree stage's report (``5_cts.rpt``), and the
+hold buffers of trial 10 those of ``make cell-kinds`` on its final layout.
+
+.. list-table:: ``clk`` tree against the targets of `Clocks`_
    :header-rows: 1
 
    * - Quantity
-     - Target
-     - Release 1.2, final layout
-     - Trial 4, after the tree
-   * - Insertion delay and skew at SS
-     - at most 350 and 80 ps
+     - Release 1.2, clock report of the final layout
+     - Trial 10, tree stage on placed wires
+   * - Insertion delay and skew, SS
      - 216.5 to 285.5 ps, 35.4 ps
-     - 238.2 to 262.9 ps, 24.7 ps
-   * - Insertion delay and skew at FF
-     - at most 350 and 80 ps
+     - 231.6 to 276.4 ps, 44.8 ps
+   * - Insertion delay and skew, FF
      - 124.3 to 165.8 ps, 22.6 ps
-     - 136.9 to 155.5 ps, 18.6 ps
+     - 137.6 to 162.4 ps, 24.9 ps
    * - Port registers from the mean arrival
-     - within 35 ps
      - 13.2 ps at SS
-     - 12.6 ps at SS
-
-In the trial the memory branch led the mean flop arrival by 24.5 ps without
-a pad. The figures of the trial come from the tree stage on placed wires,
-and those of release 1.2 from its clock report on the extracted layout.
+     - 11.3 ps at SS, 9.1 ps at FF
 
 Spare cells
 ^^^^^^^^^^^
 
 Groups of spare cells stand on a regular grid over the standard-cell area,
-so that every cell has a group within about 20 um. A square grid of pitch p
+so that a cell has a group within about 20 um. A square grid of pitch p
 leaves no point farther than p / sqrt(2) from the group at the centre of
 its square, so the pitch must not exceed 28.3 um. Over the core of
-130.248 x 169.290 um that gives 5 columns and 6 rows, squares of
-26.05 x 28.21 um and a reach of 19.2 um. Each group takes the free place
-nearest the centre of its square, over three rows, and keeps 5 um clear of
-the macros' halos and the channel blockages, where the macro pins and the
-channel mouths take the wires.
+130.248 x 169.290 um that gives 5 columns and 6 rows, grid cells of
+26.05 x 28.21 um and a reach of 19.2 um.
 
-.. list-table:: Cells of one spare group
+Each group takes the free place nearest the centre of its grid cell, over
+three rows, and keeps 3 um clear of the macros' halos and the channel
+blockages, where the macro pins and the channel mouths take the wires.
+Where macros fill a grid cell, its group may stand up to half a cell
+outside it (design review R51). A place within half a pitch (14.1 um) of
+another group is passed over, since it would add little reach.
+
+A group holds 21 spare cells of the kinds that synthesis maps the design
+to, all LVT: 3 ``INVx1``, 1 ``INVx4``, 2 ``BUFx2``, 1 ``BUFx4``, 2
+``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+``OAI22x1``, ``XOR2x2``, ``XNOR2x2``, ``AO22x1`` in place of the MUX2 that
+the kit lacks, 2 ``SDFHx1`` (the kind of 9,016 of the 9,036 scan flops) and
+1 ``ICGx1``. Four ``TIELOx1`` tie their inputs, at most 12 each, so a group
+has 25 cells of 2.96 um². The floorplan stage sizes the core with a group
+in each of the 30 grid cells, 750 cells of 88.8 um², as an upper bound.
+
+.. list-table:: Spare cells of floorplan trial 10
    :header-rows: 1
 
-   * - Kind
-     - Cells
-   * - Inverters and buffers
-     - 3 ``INVx1``, 1 ``INVx4``, 2 ``BUFx2``, 1 ``BUFx4``
-   * - NAND2, NOR2, AOI and OAI
-     - 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
-       ``OAI22x1``
-   * - XOR2, XNOR2 and MUX2
-     - ``XOR2x2``, ``XNOR2x2``, and ``AO22x1`` for the MUX2, which the kit
-       lacks (synthesis builds its muxes from AO cells)
-   * - Scan flops and clock gate
-     - 2 ``SDFHx1``, the kind of 9,016 of the 9,036 scan flops in floorplan
-       trial 5a, and 1 ``ICGx1``
-   * - Tie cells
-     - 4 ``TIELOx1``, each for at most 12 inputs
+   * - Quantity
+     - Value
+   * - Groups, from the floorplan report
+     - 29 of 30. G5_1, over the data macros, has none. Channel A's open top
+       holds 3 groups and channel B's 2.
+   * - Cells, from ``make spare-list``
+     - 725 of 85.8 um², 1.36% of the 53,271 placed cells
+   * - Farthest placed cell from a group outside and inside the channel
+       blockages, from ``make spare-list``
+     - 21.33 and 29.53 um, with 79 and 69 cells beyond 20 um. The
+       floorplan report gives 21.33 um for the farthest free row site.
 
-A group thus holds 25 LVT cells of 2.96 um². The floorplan stage sizes the
-core with a group in each of the 30 squares, 750 cells of 88.8 um², as an
-upper bound. Only a square with room takes its group. In the chosen
-arrangement the 12 squares of the west four columns in the north three rows
-lie under the data macros and their channels, so 18 groups are expected, 450
-cells of 53.3 um², about 0.9% of the 50,000 placed cells. The counts and the
-worst reach of the layout are to be taken from the floorplan report
-(``spare_groups``, ``spare_cells`` and ``spare_reach_um``), and none has
-been recorded for this arrangement yet.
-
-Note that the open top of each channel, where the fill buffer sits, is
-12 um wide between the halos and leaves 2 um between the 5 um clearances,
-too little for a group of about 3.7 um. By the grid the nearest group lies
-at least about 37 um from the top of channel B and 75 um from that of
-channel A, beyond the 20 um of the rule, and the repair buffers in the
-blocked part of a channel are as far. This is an open point of the plan.
+The reach of about 20 um thus holds for all but 148 placed cells. The 69 of
+them inside the channel blockages are repair and hold buffers, where no
+group may stand.
 
 The spare cells follow these rules.
 
 * They are named ``spare_`` with their group and kind, tie cells included.
-* Every input, the clock inputs included, is tied low through the group's
-  tie cells, and every output is left open.
+* Every input, clocks included, is tied low, and every output is open.
 * They are fixed and marked not to be touched, with their tie nets, so
   timing, design and hold repair, leakage recovery and fill keep them in
   place and size. Gate cloning and the scan stage pass over the spare gates.
@@ -1579,27 +1606,35 @@ The spare cells follow these rules.
   on a chain would hold its bit and break the shift, and a fix that uses
   one would first have to cut it out of its chain.
 
+Sign-off's checks need no exception for them, because the timer sees no
+register on a clock that is tied low (design review R58). The scan shift
+simulation (``make scan-sim``) lists the spare flops and clock gates off the
+chains, each only with its inputs tied, and fails on any other flop off a
+chain, which the fault ``unchained_scan_flop`` shows. The placed-design
+check (``make check-floorplan``) does not yet tell the spare flops apart. On
+the placed design of trial 10 it passes 99 items and fails one, with the 58
+spare flops counted as scan flops off the chains.
+
 Path classes
 ^^^^^^^^^^^^
 
 The classes are those of the runs record "Release 1.1 timed at 833 ps".
-Most of them are limited by cells, so the shorter wires should gain little,
-while the higher density leaves repair less room. This holds for the port
-into a register, the memory pins, the dequantizer broadcast (whose wire took
-6.5 ps at 1.1), the register into a gate's enable and the remaining register
-paths, most of them in the lanes. The port into a gate's enable depends on
-the clocks as well. The shorter trunk should bring the clones' clock nearer
-the mean arrival, and the AXI control pins must sit near the miss slots. The
-output ports should keep a wide margin, since their registers sit next to
-their pins. The line converges from closer channel mouths over the same nets,
-and none of its endpoints was under 30 ps in release 1.3. The triangle
-selects should get shorter, with the triangle pins beside the gather on a
-narrower die, and release 1.3 kept +22.0 ps there.
+The port into a register, the memory pins, the dequantizer broadcast (whose
+wire took 6.5 ps at 1.1), the register into a gate's enable and the
+remaining register paths are limited by cells. They should gain little from
+the shorter wires, while the higher density leaves repair less room. The
+port into a gate's enable should also gain from the shorter trunk, which
+brings the clones' clock nearer the mean arrival. The AXI inputs need their
+control pins near the miss slots and the fill buffer under their data pins.
+The output ports, whose registers sit next to their pins, should keep a wide
+margin. The line converges from closer channel mouths, and none of its
+endpoints was under 30 ps in release 1.3. The triangle selects get shorter
+with the triangle pins beside the gather, and release 1.3 kept +22.0 ps
+there.
 
-``make path-classes`` with ``PATH_WIRES=global_routing`` and
-``PATH_SLACK=30`` timed floorplan trial 4 at global routing. Release 1.2's
-trial B of the runs record "Clock gate clones" was timed the same way, but
-it was built with the setup margins of release 1.1.
+``make path-classes`` (``PATH_WIRES=global_routing``, ``PATH_SLACK=30``)
+timed trial 4 at global routing, and release 1.2's trial B of the runs
+record "Clock gate clones", built with the margins of release 1.1, alike.
 
 .. list-table:: Setup endpoints under 30 ps at SS at global routing, and the
    worst slack
@@ -1614,15 +1649,6 @@ it was built with the setup margins of release 1.1.
    * - Port into a register
      - 90, +1.3 ps
      - 115, -8.5 ps
-   * - Register into an output port
-     - none listed
-     - 2, +25.3 ps
-   * - Memory pins
-     - 1, +21.9 ps
-     - 1, +23.8 ps
-   * - Line convergence, triangle gather, register into a gate's enable
-     - none listed
-     - none listed
    * - Dequantizer broadcast
      - 218, +5.7 ps
      - 113, +2.4 ps
@@ -1630,16 +1656,25 @@ it was built with the setup margins of release 1.1.
      - 47, +4.8 ps
      - 182, +1.2 ps
 
-The port classes lost 9 to 10 ps against trial B, and the broadcast and
-remaining classes 3 to 4 ps. The worst port path runs from ``axi_rid[2]`` to
-``u_mshr.g_slot[1].line_q[9]`` through an SLVT port buffer and 12 SLVT
-levels, with 239.5 ps of cells and 23.7 ps of wire, and its register is
-clocked 20.8 ps before the mean arrival that the input delay counts from.
-It is limited by cells, as expected above. Trial 4 still had the AXI
-control pins at the north-west corner. Between runs at different thread
-counts the slack after the tree varies by about 15 ps, so a difference of a
-few ps between trials says little. The grade holds only when sign-off's
-timing check passes on the derivative's routed layout.
+In trial 4 the output ports had 2 endpoints under 30 ps (+25.3 ps), the
+memory pins 1 (+23.8 ps), and the line convergence, the triangle gather and
+the register into a gate's enable none. The port classes lost 9 to 10 ps
+against trial B, and the broadcast and remaining classes 3 to 4 ps. The
+worst port path (``axi_rid[2]`` to ``u_mshr.g_slot[1].line_q[9]``) had
+239.5 ps of cells and 23.7 ps of wire, with its register clocked 20.8 ps
+before the mean arrival that the input delay counts from. With the AXI
+control pins moved to channel A, the two port classes came to -1.5 and
+-1.3 ps at global routing (trial 5a), and with the whole fill buffer in the
+channel tops to +2.4 and +1.1 ps (trial 7).
+
+Global routing gave the same figures at 4 and at 8 threads (trials 5a and
+6), so a difference between trials comes from what they changed (design
+review R59). Sign-off's timing on the routed layout of trial 7 passed with
++10.1 ps of setup at SS and +6.4 ps of hold at FF. On trial 10 the flow's
+estimate gives +13.7 ps of setup at SS at global routing, and +9.5 ps of
+setup at SS and +8.3 ps of hold at FF at the end of the flow. The grade
+holds only when sign-off's timing check passes on the derivative's routed
+layout.
 
 Floorplan
 ---------
@@ -1654,8 +1689,9 @@ gives the sizing as its report (``1_floorplan.rpt``) showed it in the layout
 of the first whole sign-off (runs record "First whole sign-off"), and
 releases 1.0 to 1.3 keep that size from RTL freeze on (see `RTL freeze`_).
 This section and its subsections give the floorplan of those releases. The
-derivative ``nfu_dense`` sizes its own outline by the same rule at 62%, and
-its floorplan is given in `Derivative in a denser outline`_.
+derivative ``nfu_dense`` was sized by the same rule at 62%, and its outline
+is now fixed too. Its floorplan is given in `Derivative in a denser
+outline`_.
 
 .. list-table:: Outline, sized in the first whole sign-off
    :header-rows: 1
@@ -2265,9 +2301,10 @@ to 1.3 it is fixed:
 * the pin order along each edge.
 
 The derivative ``nfu_dense`` takes the RTL with the change of release 1.3
-folded in. Its floorplan stage sizes the outline from the netlist again, and
-its macro positions and pin order follow from that outline (see `Derivative
-in a denser outline`_).
+folded in. Its floorplan stage sized the outline from the netlist again, and
+the outline is now fixed by ``frozen_core`` at 627 rows of 2,412 sites. Its
+macro positions and pin order follow from that outline (see `Derivative in
+a denser outline`_).
 
 Coverage runs in CI from the freeze on. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
@@ -2408,12 +2445,14 @@ Release 1.3 runs the testbench patched for ``CONFIG.SERIAL_MISS``, in
 twelve runs. In its record run (runs record "Release 1.3") they all pass
 with the same figures, cover all 908 lines and 308 branches of the patched
 RTL, and catch 28 of 30 mutants overall and 19 of 20 in control logic, with
-the same three survivors. The fifteen mutants of the new logic in
-``tests/eco_mutants``, which CI runs, are all caught but
-``busy_ignores_park``. It drops the park from the terms that serve a miss,
-and differs from the design only when the core's copy of ``CONFIG`` changes
-at the edge that takes the last replay, which the ports do not show, so its
-patch lists it as equivalent at the ports.
+the same three survivors. The fifteen mutants of the new logic, then in
+``tests/eco_mutants``, are all caught but ``busy_ignores_park``. It drops
+the park from the terms that serve a miss, and differs from the design only
+when the core's copy of ``CONFIG`` changes at the edge that takes the last
+replay, which the ports do not show, so its patch lists it as equivalent at
+the ports. At the head these mutants are in ``tests/mutants`` and run on
+``rtl/`` and ``tb/`` themselves (``make -f scripts/mutants.mk
+hand-mutants``).
 
 The miss, fill and replay protocol was model-checked with Murphi before the
 cache control RTL was written, by a model of the messages and a model of
@@ -2474,16 +2513,20 @@ table, the hand-off read-back included.
 Each of these checks, and the hand-off checks of ``make handoff``, is seen
 to fail on a bad input in every sign-off run. Sign-off's faults check plants
 each input in a copy of the project and its build, from the ``[[fault]]``
-entries of ``signoff/nfu.toml`` and the scripts and patches in
-``tests/faults``: a cut chain link, a control register without reset, a
-clock net with a thousand times its resistance, the logic swapped to SLVT,
-a mirrored data macro, a pin missing from the abstract, a pin moved in the
-abstract, and a timing model 10% too fast at one output. Four more patches
-break the held line (design review R11, R13 and R15) and the waiting list
-(R3), and the testbench must catch each.
+entries of the sign-off configuration (``signoff/nfu.toml`` in releases 1.0
+to 1.3, ``signoff/nfu_dense.toml`` at the head) and the scripts and patches
+in ``tests/faults``: a cut chain link, a clock gate whose test enable is
+not on ``scan_en``, a control register without reset, a clock net with a
+thousand times its resistance, the logic swapped to SLVT, a mirrored data
+macro, a pin missing from the abstract, a pin moved in the abstract, and a
+timing model 10% too fast at one output. The head adds a design flop
+dropped from its chain and from the chain list (``unchained_scan_flop``).
+Four more patches break the held line (design review R11, R13 and R15) and
+the waiting list (R3), and the testbench must catch each.
 
-CI runs sign-off's lock, design and testbench checks, synthesis, the flow
-through global placement, sign-off's early checks on the placed design, the
-floorplan check and an equivalence check of the placed netlist
-(``make ci``). Mutants are added from the first landing whose testbench
-passes, and coverage from RTL freeze on.
+CI (``make ci``) runs sign-off's lock, design, testbench, coverage and
+mutant checks, the hand-written mutants of ``tests/mutants``, synthesis,
+the flow through placement, sign-off's early checks on the placed design,
+the floorplan check and an equivalence check of the placed netlist.
+Mutants joined CI from the first landing whose testbench passed, and
+coverage from RTL freeze on.
