@@ -39,7 +39,7 @@ proc spare_group_area {} {
 }
 
 # Columns and rows of the grid over a core
-# Each grid cell is at most a pitch square, so its group reaches every point of it within spare_reach.
+# Each grid cell is at most a pitch square, so a group at its centre reaches every point of it within spare_reach.
 proc spare_grid {width height} {
   set pitch [expr {$::spare_reach * sqrt(2.0)}]
   list [expr {int(ceil($width / $pitch))}] [expr {int(ceil($height / $pitch))}]
@@ -132,7 +132,7 @@ proc spare_rows_of {cells} {
   list $rows [tcl::mathfunc::max {*}$used]
 }
 
-# Insert the groups, one in each grid cell that has room for it
+# Insert the groups, one near each grid cell that has room for it
 proc insert_spare_cells {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
