@@ -129,13 +129,14 @@ ci:
 	$(MAKE) equivalence
 
 # Whole flow to GDS and sign-off
-# The hand-off views are built first, because sign-off compares the copies in views/ with them. The project's
+# The hand-off views and the spare-cell list are built first, because sign-off compares the copies in views/ with
+# them. The project's
 # own checks, the views' included, run after the sign-off command even when it fails, and make fails if either
 # did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_FLAGS ?=
 
-signoff: gds handoff-views
+signoff: gds handoff-views spare-list
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	if grep -qs '^checks:' $(MAKEFILE_LIST); then $(MAKE) checks || { [ $$status -ne 0 ] || status=1; }; \
 	else echo "signoff: the Makefile has no checks target, so the project's own checks did not run"; fi; \

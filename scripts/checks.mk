@@ -23,7 +23,7 @@ PATH_SLACK ?= 0
 # Every check runs, and the target fails if any of them failed
 checks:
 	@status=0; \
-	for check in scan-sim xprop-sim clock-report vt-mix handoff; do \
+	for check in scan-sim xprop-sim clock-report vt-mix spare-list handoff; do \
 	  $(MAKE) --no-print-directory $$check || { echo "checks: $$check failed"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "checks: PASS"; else echo "checks: FAIL"; fi; \

@@ -82,9 +82,10 @@ handoff: handoff-views
 
 # Copy the views that the repository keeps
 # Sign-off holds the copies in views/ to the ones that it rebuilds.
-views: handoff
+views: handoff spare-list
 	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
-	@echo "views: copied $(COMMITTED_VIEWS) to views/"
+	cp $(SPARE_LIST) views/$(TOP)_spare_cells.csv
+	@echo "views: copied $(COMMITTED_VIEWS) and the spare-cell list to views/"
 
 # Hold the abstract to the DEF and the GDS
 check-abstract:

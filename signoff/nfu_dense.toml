@@ -335,3 +335,8 @@ built = "$build/handoff/nfu.sdc"
 [[rebuilt]]
 committed = "views/nfu_clock_latency.csv"
 built = "$build/handoff/nfu_clock_latency.csv"
+
+# The list of spare cells with their places, for a later fix in metal alone
+[[rebuilt]]
+committed = "views/nfu_spare_cells.csv"
+built = "$build/spare_cells.csv"
