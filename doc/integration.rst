@@ -8,33 +8,64 @@ traversal scheduler (west), the box and triangle testers (east) and the L1
 and its structure and margins in "Arnica-NFU specification". These notes
 tell you how to place, connect, time and power the block at the top level.
 
-These notes go with release 1.3 (runs record "Release 1.3"). It is release
-1.2, the 1.2 GHz grade of the block, with one functional change made as an
-ECO on its routed layout: ``CONFIG`` bit 7, ``SERIAL_MISS``, which takes
-hit-under-miss and miss merging out of service (see `Serial misses`_). Every
-cell of release 1.2 keeps its place, the outline, pins and pin order are
-the same, and the ports behave cycle for cycle as in release 1.2 while the
-bit is 0. The ECO adds 34 cells, rewires and reroutes the nets that they
-meet, and lengthens three scan chains (see `Scan`_). The clock latency
-table, the timing models and the standalone SDC are written again from the
-ECO's layout, and the top level must take every view of release 1.3
-together. The port slacks move by a few picoseconds (see `Port budgets`_).
+The block as delivered now is ``nfu_dense``, the derivative in a denser
+outline, which becomes release 2.0 when its sign-off passes. It has the
+function of release 1.3, with ``CONFIG.SERIAL_MISS`` now part of the RTL, and
+the same ports, clocks, modes, memories and limits, at 833 ps at SS. Its
+outline was sized at 62% starting utilization in place of 46%, and its base
+layout carries spare cells for later fixes in metal alone ("Arnica-NFU
+specification", section "Derivative in a denser outline"). Release 1.3
+(commit beec76b) keeps the outline of releases 1.0 to 1.3 for chips that
+have already placed it, and its own notes are those of that commit.
 
-Release 1.2 closed the block at 833 ps from the frozen RTL of release 1.1
-(889 ps, 1.125 GHz), in the same outline and with the same pins, and each
-interface on ``clk`` therefore leaves the block 56 ps less of the cycle
-than release 1.1. The reset bound is one core period (see "Timing models").
-The clock latencies, the model comparison and the views come from ``make
-handoff`` on the release layout, and the timing slacks and the power from
-sign-off on the same layout. The outline and the pin order have been fixed
-since RTL freeze.
+For you at the top level, four things change. The outline is smaller, every
+edge has its pins in new places, the bumps stand on a new lattice, and the
+block holds spare cells that your tools must leave alone.
+
+.. list-table:: What changes against release 1.3
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - ``nfu_dense``
+   * - Outline
+     - 152.334 x 197.910 um (30,148.4 um²)
+     - 132.408 x 171.990 um (22,772.9 um²)
+   * - East pins
+     - ``box_*`` on the south part, ``tri_*`` above them
+     - ``tri_*`` on the south part, ``box_*`` above them, none on the top
+       39.5 um
+   * - North pins
+     - One run from the north-west corner
+     - Two groups, over the two channels between the data macros
+   * - West pins
+     - 0.30 to 0.70 of the edge
+     - 0.10 to 0.45 of the edge
+   * - Bumps
+     - 12 a rail, on an even lattice, which would give this die 6
+     - 12 ``VDD`` and 6 ``VSS``, as many rows and columns as the die holds
+   * - Supply pins on M9
+     - 27 ``VDD``, 28 ``VSS``
+     - 23 ``VDD``, 24 ``VSS``
+   * - ``clk`` pin capacitance, SS
+     - 9.6 fF
+     - 11.2 fF, with the memory clock branch tapped at the port
+   * - Spare cells
+     - none
+     - 725 in 29 groups (see `Spare cells`_)
+
+The figures of these notes come from ``make handoff`` on the head's layout
+in ``build/nfu_dense``, from the flow's reports and ``make spare-list`` and
+``make bumps`` on the same layout, and from the views in ``views/``. The
+slacks, the drop and the power are sign-off's own. For them see runs record
+"Derivative in a denser outline".
 
 Instantiating the block
 -----------------------
 
 The cell is ``nfu`` in every view, with the port names of the RTL and buses
-as vectors (``sched_addr[39:0]``). The outline is 152.334 x 197.910 um
-(30,148.4 um2), with the origin at the lower left corner. Place it in R0,
+as vectors (``sched_addr[39:0]``). The outline is 132.408 x 171.990 um
+(22,772.9 um²), with the origin at the lower left corner. Place it in R0,
 because every other orientation moves an interface to another edge, and the
 abstract gives no symmetry. The abstract is class ``BLOCK``. The memories
 inside are placed by the block and need nothing from you except their
@@ -54,15 +85,13 @@ with 4, which the views hold. Do not override it on the instance.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed layout in ``BUILD`` into
-its ``handoff`` folder (set by ``HANDOFF_DIR``), and then reads them back.
-The views of release 1.3 come from the ECO's layout: ``make
-eco-handoff-views`` builds them into ``build/nfu_eco/handoff``, and ``make
-signoff`` builds the layout of release 1.2 and the ECO from a checkout
-first. The views that are small enough are kept in ``views/`` in the
-repository, and sign-off holds each of them to the one that it rebuilds.
-``make eco-views`` copies them there after a change to the layout.
-The first line of each kept view names the target that generated it.
+``make handoff`` builds every view from the routed layout in ``BUILD``
+(``build/nfu_dense`` by default) into its ``handoff`` folder (set by
+``HANDOFF_DIR``), and then reads them back. ``make views`` runs it with
+``make spare-list`` and copies the views that are small enough, and the
+spare-cell list, to ``views/`` in the repository. Sign-off holds each copy
+to the one that it rebuilds. The first line of each kept file names the
+target that generated it.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +101,7 @@ The first line of each kept view names the target that generated it.
      - Kept in ``views/``
      - Use
    * - GDS
-     - ``nfu.gds`` (99 MB)
+     - ``nfu.gds`` (91 MB)
      - no
      - Merge into the top-level layout
    * - LEF abstract
@@ -84,29 +113,34 @@ The first line of each kept view names the target that generated it.
      - yes
      - Top-level timing at the slow and fast corners
    * - Routed netlist
-     - ``nfu.v`` (11 MB)
+     - ``nfu.v`` (9.6 MB)
      - no
      - Top-level simulation, equivalence and flat timing
    * - SPEF
-     - ``nfu.spef`` (105 MB)
+     - ``nfu.spef`` (104 MB)
      - no
      - Parasitics of the routed block for flat timing
    * - Standalone SDC
      - ``nfu.sdc``
      - yes
      - The functional constraints of the block, without the sign-off
-       procedures, with the mean clock arrival in a comment
+       procedures, with the mean clock arrivals in a comment
    * - Clock latency table
      - ``nfu_clock_latency.csv``
      - yes
      - The latency of every flop and memory clock pin at SS and FF
+   * - Spare-cell list
+     - ``nfu_spare_cells.csv``
+     - yes
+     - Every spare cell with its group, kind, master and place (see
+       `Spare cells`_)
 
 The GDS, the netlist and the SPEF are never committed, because they are
 large and are rebuilt exactly from a checkout. The netlist holds cells of
 the kit's LVT, SLVT and RVT libraries, so flat timing and simulation need all
-three. ``build/nfu_eco/handoff/nfu.sha256`` holds the checksum of each view as
-built, and the release record in ``runs/`` lists the checksums of the
-release.
+three. ``build/nfu_dense/handoff/nfu.sha256`` holds the checksum of each view
+as built, and the runs record of the release lists the checksums of its
+record run.
 
 The GDS holds the routed block with the kit's cell layouts, and the top cell
 ``nfu`` is its only top cell. The kit gives the nine memories
@@ -114,22 +148,24 @@ The GDS holds the routed block with the kit's cell layouts, and the top cell
 abstracts only, so they stay empty cells named after their masters, and you
 must place their layouts at the top level. The kit holds no layout of these
 memories, so the merged GDS stands for a layout with them and cannot go to
-mask as it is. The SPEF is extracted with the
-kit's rules in an open tool, because the router's own extraction estimates
-the wire resistance from the wire sizes.
+mask as it is. The SPEF is extracted with the kit's rules in an open tool,
+because the router's own extraction does not match sign-off's.
 
 ``make handoff`` checks the views against each other and against the layout:
 
-* The abstract has the netlist's ports as pins, on the outline, on layers
-  that cross their edges, and obstructions over the outline on every layer.
+* The abstract has the netlist's 2,786 ports as pins, on the outline, on
+  layers that cross their edges, and obstructions over the outline on every
+  layer.
 * The abstract equals the DEF and the GDS in its outline and in the layer
   and rectangle of every pin, the GDS has metal and a label under every pin,
   and every shape of the GDS on M1 to M9 lies under an obstruction or a pin of
   the abstract (``scripts/check_abstract.py``).
 * The standalone SDC reads on the routed netlist without a warning, and the
-  SPEF annotates every loaded net.
+  SPEF annotates every driver with a load.
 * Each Liberty model is timed against the flat netlist with the SPEF (see
-  "Timing models" below).
+  `Timing models`_).
+
+On the head's layout every one of these checks passes.
 
 Timing models
 -------------
@@ -145,34 +181,25 @@ the top level as to every other cell (``set_timing_derate -early 0.95`` and
 ``-late 1.05``), and the clock-to-output arcs then agree with the block's
 own timing. No port path passes through a memory.
 
-The netlist has 423 clock gates, 37 of the RTL and 386 that synthesis adds.
-Before the tree is built, each of the 31 RTL gates over more than 32 flops
-is split into clones placed among its flops, 212 clones in all, so the
-layout has 635 gates. A gate is clocked ahead of its flops, by its own delay
-and the buffers below it, and an input that reaches a gate's enable loses
-that lead from its share of the cycle. The clock report of ``make handoff``
-counts 58 gates on port paths, with enables from ``axi_rid``,
-``axi_rvalid``, ``axi_arready``, ``sched_valid``, ``csr_req``, ``csr_write``
-and ``csr_addr``. Timed at SS on sign-off's extraction of the release 1.2
-layout, whose clock gates and the tree above them the ECO left as they
-were, the 56 of them on ``clk`` are clocked 15.0 to 97.2 ps ahead of the
-mean flop arrival: the gates of synthesis on ``axi_rid`` and ``axi_rvalid``
-by 15.0 to 25.5 ps, the clones of the miss slots' gates on ``axi_rvalid`` by
-44.7 to 96.7 ps, and the gates on ``sched_valid`` and ``axi_arready`` by
-91.3 to 97.2 ps. An AXI input into the enable of a miss slot's gate thus has
-about 326 - 97 = 229 ps inside the block at worst, against 326 ps into a
-flop. The models carry these enable checks in the setup and hold arcs of the
-inputs. At FF the setup of ``axi_rvalid`` is set by one of them, a clone of
-the gate of miss slot 0 (``u_mshr.g_slot[0].u_slot_gate.u_icg_clone12``,
-145.7 ps of slack in sign-off's timing at FF).
+The hand-off netlist has 425 clock gates, 37 of the RTL and 388 that
+synthesis adds. Before the tree is built, each of the 31 RTL gates over more
+than 32 flops is split into clones placed among its flops, 212 clones in
+all, so the layout has 637 working gates and the 29 spare gates of
+`Spare cells`_. A gate is clocked ahead of its flops, by its own delay and
+the buffers below it, and an input that reaches a gate's enable loses that
+lead from its share of the cycle. The clock report of ``make handoff``
+counts 59 gates on port paths. The models carry these enable checks in the
+setup and hold arcs of the inputs. The hand-off checks do not give the lead
+of each gate. Sign-off's timing checks each enable with the rest of its port
+path (see runs record "Derivative in a denser outline").
 
 The setup and hold arcs of the inputs hold for every output load up to the
 model's ``max_capacitance``, because they are written with every output at
 that load. The register port's read data flops read their own output nets,
 so at the 10 fF of the block's constraints the setup of ``csr_req``,
-``csr_write`` and ``csr_addr`` is up to 2.9 ps shorter at SS than at the
-model's loads (flat timing of the hand-off netlist and SPEF under the
-model's boundary, at both loads).
+``csr_write`` and ``csr_addr`` is a little shorter than at the model's
+loads. On the layout of release 1.3 the difference was up to 2.9 ps at SS.
+It was not measured on this layout.
 
 ``make check-models`` times the flat netlist with the SPEF, and each model in
 an instance of the block, at SS and at FF, under the model's boundary: no
@@ -181,9 +208,75 @@ no uncertainty, with the outputs at 10 fF for the clock-to-output and at the
 model's ``max_capacitance`` for the input checks. It compares the setup and
 hold time of every input and the early and late clock-to-output of every
 output, by interface, and a port passes when the two views agree within 2 ps
-or 2% of the flat figure, whichever is larger. On this layout every port
-passes, and the largest difference is 1.7 ps (the setup of ``csr_addr[2]``
-at SS, against a tolerance of 10.8 ps).
+or 2% of the flat figure, whichever is larger. Each figure counts from the
+edge at the block's clock pin. The table gives the flat figure of the worst
+port of each group, which is the largest, except for an early
+clock-to-output, where it is the least.
+
+.. list-table:: Model check of ``make handoff``, flat figures in ps, SS / FF
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Setup time, or late clock-to-output
+     - Hold time, or early clock-to-output
+     - Largest difference, model to flat
+   * - ``sched_*`` inputs
+     - 48
+     - 103.4 / 36.3
+     - 178.6 / 112.2
+     - 0.1 / 0.1
+   * - ``sched_ready``
+     - 1
+     - 561.2 / 307.1
+     - 449.3 / 248.3
+     - 0.5 / 0.4
+   * - ``box_*``
+     - 847
+     - 687.7 / 364.4
+     - 330.6 / 189.3
+     - 1.2 / 0.8
+   * - ``tri_*``
+     - 1,183
+     - 645.7 / 349.4
+     - 333.1 / 188.5
+     - 0.9 / 0.8
+   * - ``axi_*`` inputs
+     - 519
+     - 42.5 / 26.3
+     - 187.5 / 109.2
+     - 0.1 / 0.1
+   * - ``axi_*`` outputs
+     - 53
+     - 534.2 / 287.8
+     - 350.8 / 204.9
+     - 0.9 / 0.4
+   * - ``csr_*`` inputs
+     - 16
+     - 497.0 / 223.7
+     - 41.9 / 32.6
+     - 0.6 / 0.3
+   * - ``csr_ack``, ``csr_rdata``
+     - 33
+     - 401.1 / 199.9
+     - 235.0 / 124.5
+     - 0.7 / 0.3
+   * - ``scan_in`` in ``func``
+     - 17
+     - -3.6 / -10.0
+     - 173.5 / 111.3
+     - 0.1 / 0.0
+   * - ``scan_out`` in ``func``
+     - 17
+     - 561.3 / 298.3
+     - 311.9 / 160.2
+     - 0.5 / 0.5
+
+Every port passes at both corners. The largest difference is 1.2 ps, on the
+late clock-to-output of ``box_meta[12]`` at SS, against a tolerance of
+12.1 ps. The 47 ports without an arc are left out of the counts: the 13
+constant AXI outputs and the 34 inputs that the block does not read (see
+`Pins, layers and blockages`_).
 
 The models carry a recovery and a removal arc on ``rst_n`` (against ``clk``)
 and on ``csr_rst_n`` (against ``csr_clk``), from the asynchronous clears of
@@ -191,36 +284,66 @@ the two port-hold flops. The block's own constraints replace both arcs. A
 reset is released through two flops, so its removal is not checked, and its
 recovery is bounded by a maximum delay of one core period (833 ps) from the
 pin to the clears. The block's own share of that bound is the period less
-the worst recovery slack of the four clears at SS, in sign-off's timing
-reports and in a timing report of both resets on sign-off's SS extraction:
-833 - 783.2 = 49.8 ps, on ``rst_n`` (``csr_rst_n`` leaves 825.6 ps of
-slack). The top level gets the rest, rounded down to 5 ps, which is 780 ps.
-Give the reset nets at the top level the same two exceptions
-(``set_false_path -hold`` to the reset pins, and a maximum delay of 780 ps
-from the reset's source to each pin), in place of the models' arcs. The
-model check does not compare these arcs. The scan enable has no arc, because
-it is held at 0 in the functional mode, and the models have no shift mode.
-Time shift with the flat netlist and ``constraints/nfu_shift.sdc``.
+the worst recovery slack of the four clears at SS in sign-off's timing, and
+the top level gets the rest, rounded down to 5 ps. For both figures see
+runs record "Derivative in a denser outline". Release 1.3 used 49.8 ps and
+left the top level 780 ps. Give the reset nets at the top level the same two
+exceptions (``set_false_path -hold`` to the reset pins, and the top level's
+maximum delay from the reset's source to each pin), in place of the models'
+arcs. The model check does not compare these arcs. The scan enable has no
+arc, because it is held at 0 in the functional mode, and the models have no
+shift mode. Time shift with the flat netlist and
+``constraints/nfu_shift.sdc``.
 
 Clocks
 ------
 
-``clk`` and ``csr_clk`` enter at the centre of the south edge on M5.
-``clk`` joins the GPU's shared clock spine. The block's tree has an
-insertion delay of at most 350 ps to every flop and macro clock pin, which
-matches its neighbours on the spine, with at most 80 ps of skew.
+``clk`` and ``csr_clk`` enter at the centre of the south edge on M5, at
+x = 65.196 and 67.212 um. ``clk`` joins the GPU's shared clock spine. The
+block's tree has an insertion delay of at most 350 ps to every flop and
+macro clock pin, which matches its neighbours on the spine, with at most
+80 ps of skew.
+
+The memory clock branch is tapped at the ``clk`` port, ahead of the root
+buffer, through a ``BUFx12`` of its own, and the tree stage pads it with two
+more (``5_cts.rpt``). The port thus drives two buffers, and its capacitance
+in the models is 11.2 fF at SS and 11.7 fF at FF. Size the spine's
+driver for that load.
 
 ``make handoff`` times the routed layout at SS and FF on the hand-off SPEF,
 checks these bounds, and writes the latency table (``nfu_clock_latency.csv``,
 columns ``pin``, ``clock``, ``ss_latency_ps`` and ``ff_latency_ps``, after
 one comment line). Its latency is the midpoint of the early and the late
 arrival from the clock port, which takes the derates out, as the port budgets
-do. The arrivals with the derates run from 216.5 ps (early) to 285.5 ps
-(late) at SS and from 124.3 to 165.8 ps at FF, and the skew over every flop
-and memory is 35.4 ps at SS and 22.6 ps at FF, as in release 1.2. The table
-holds 9,049 pins:
+do. The table holds 9,049 pins. The 58 clock pins of the spare flops are
+tied low, reached by no clock, and not in the table.
 
-.. list-table:: Clock latency, midpoint (ps)
+.. list-table:: Clock report of ``make handoff``
+   :header-rows: 1
+
+   * - Quantity
+     - SS
+     - FF
+   * - ``clk`` arrival with the derates, earliest to latest
+     - 213.3 to 292.6 ps
+     - 126.0 to 168.5 ps
+   * - ``clk`` skew over every flop and memory, midpoints
+     - 46.2 ps
+     - 23.7 ps
+   * - ``clk`` port registers (3,365), worst from the mean
+     - +13.8 ps
+     - +7.8 ps
+   * - ``csr_clk`` arrival with the derates, earliest to latest
+     - 103.1 to 122.9 ps
+     - 59.7 to 72.3 ps
+   * - ``csr_clk`` skew, midpoints
+     - 3.3 ps
+     - 3.4 ps
+   * - ``csr_clk`` port registers (58), worst from the mean
+     - -2.2 ps
+     - -2.1 ps
+
+.. list-table:: Clock latency, midpoint (ps), from ``views/nfu_clock_latency.csv``
    :header-rows: 1
 
    * - Pins
@@ -231,39 +354,36 @@ holds 9,049 pins:
      - FF, mean
    * - ``clk``, flops
      - 8,968
-     - 236.8 to 265.5
-     - 250.7
-     - 133.4 to 154.6
-     - 143.5
+     - 247.9 to 273.3
+     - 259.5
+     - 143.0 to 157.6
+     - 149.8
    * - ``clk``, memory clock pins
      - 9
-     - 230.1 to 234.7
-     - 232.6
-     - 132.0 to 136.7
-     - 134.3
+     - 227.1 to 233.8
+     - 229.5
+     - 134.0 to 140.1
+     - 136.1
    * - ``csr_clk``, flops
      - 72
-     - 107.4 to 122.0
-     - 112.8
-     - 61.5 to 70.3
-     - 64.9
+     - 112.0 to 115.3
+     - 114.2
+     - 64.4 to 67.8
+     - 66.5
 
 The memory clock pins are clocked ahead of the flops on purpose, to give the
 memories' inputs their hold time ("Arnica-NFU specification", section
-"Clocks"). Their mean leads the mean flop arrival by 18.1 ps at SS and
-9.2 ps at FF.
+"Clocks"). Their mean leads the mean flop arrival by 30.0 ps at SS and
+13.7 ps at FF.
 
 The port budgets count from the mean arrival at the block's flops of each
-clock, which is 250.7 ps at SS and 143.5 ps at FF for ``clk``, and 112.8 ps
-and 64.9 ps for ``csr_clk``. These means are taken over the flops of the
-latency table, as the clock report of ``make handoff`` gives them. The
-comment in the standalone SDC averages the memory clock pins in too, which
-makes the ``clk`` figure at SS 250.6 ps, and leaves the other three the
-same. The standalone SDC gives its delays against the clock alone, so add
-the mean where you time the block from its clock port. Balance your spine so
-that the registers on the other side of each interface see the same mean.
-The block holds its own port registers within 35 ps of the mean, and the
-worst ``clk`` port register is 13.2 ps from it at SS and 11.1 ps at FF.
+clock, which is 259.5 ps at SS and 149.8 ps at FF for ``clk``, and 114.2 ps
+and 66.5 ps for ``csr_clk``. The comment in the standalone SDC averages the
+memory clock pins in too, and gives the same four figures. The standalone
+SDC gives its delays against the clock alone, so add the mean where you time
+the block from its clock port. Balance your spine so that the registers on
+the other side of each interface see the same mean. The block holds its own
+port registers within 35 ps of the mean.
 
 ``csr_clk`` runs at 250 MHz and is asynchronous to ``clk``. Every path
 between the two clocks inside the block ends at a synchronizer or at data
@@ -278,18 +398,12 @@ Port budgets
 Each budget is the delay that the top level may use outside the block, from
 the mean clock arrival to the pin for inputs, and from the pin to the
 capturing register, setup included, for outputs. Every minimum delay is 0.
-The slacks are the worst of the interface in the sign-off timing of the
-functional mode at SS, TT and FF, with a ``BUFx4`` driver on every input and
-10 fF on every output, read from sign-off's timing reports of runs record
-"Release 1.3". The budgets are those of release 1.1 in picoseconds. Each
-leaves the block its clock's period less the budget and the 27 ps of setup
-uncertainty, so every ``clk`` interface has 56 ps less inside than at
-889 ps. The AXI inputs leave the least inside and hold the worst setup slack
-of the block. Against release 1.2 the inputs on ``clk`` gained about 1.7 ps
-and the outputs lost as much, because the ECO moved the mean clock arrival
-that the budgets count from. The register port's inputs lost 32 ps of setup
-slack through the read-back of ``CONFIG`` bit 7, and 20 ps of hold slack at
-SS on the new path from ``csr_wdata[7]``.
+The budgets are those of releases 1.1 to 1.3, in picoseconds. Each leaves
+the block its clock's period less the budget and the 27 ps of setup
+uncertainty. The AXI inputs leave the least inside. Sign-off times every
+interface in the functional mode at SS, TT and FF, with a ``BUFx4`` driver
+on every input and 10 fF on every output. For its setup and hold slacks see
+runs record "Derivative in a denser outline".
 
 .. list-table::
    :header-rows: 1
@@ -299,85 +413,41 @@ SS on the new path from ``csr_wdata[7]``.
      - Clock
      - Budget
      - Left inside
-     - Setup slack, SS / TT / FF (ps)
-     - Hold slack, SS / TT / FF (ps)
-   * - ``sched_*`` inputs
+   * - ``sched_*`` inputs, ``sched_ready``
      - west
      - ``clk``
      - 400 ps
      - 406 ps
-     - 17.4 / 140.8 / 193.9
-     - 57.2 / 32.5 / 20.1
-   * - ``sched_ready``
-     - west
-     - ``clk``
-     - 400 ps
-     - 406 ps
-     - 74.6 / 176.1 / 235.1
-     - 198.7 / 134.8 / 99.1
    * - ``box_*``
      - east
      - ``clk``
      - 320 ps
      - 486 ps
-     - 67.1 / 189.9 / 259.1
-     - 113.2 / 73.9 / 51.7
    * - ``tri_*``
      - east
      - ``clk``
      - 355 ps
      - 451 ps
-     - 45.6 / 179.2 / 248.1
-     - 111.5 / 73.7 / 52.5
-   * - ``axi_*`` inputs
+   * - ``axi_*`` inputs and outputs
      - north
      - ``clk``
      - 480 ps
      - 326 ps
-     - 3.0 / 91.6 / 135.5
-     - 35.3 / 23.6 / 15.1
-   * - ``axi_*`` outputs
-     - north
-     - ``clk``
-     - 480 ps
-     - 326 ps
-     - 47.0 / 132.7 / 179.8
-     - 107.6 / 73.2 / 54.2
-   * - ``csr_*`` inputs
+   * - ``csr_*`` inputs, ``csr_ack``, ``csr_rdata``
      - south
      - ``csr_clk``
      - 2.0 ns
      - 1,973 ps
-     - 1,335.1 / 1,547.8 / 1,665.2
-     - 38.7 / 19.7 / 12.4
-   * - ``csr_ack``, ``csr_rdata``
-     - south
-     - ``csr_clk``
-     - 2.0 ns
-     - 1,973 ps
-     - 1,709.7 / 1,801.8 / 1,853.2
-     - 110.8 / 72.8 / 51.0
-   * - ``scan_in`` in ``func``
+   * - ``scan_in``, ``scan_out`` in ``func``
      - south
      - ``clk``, ``csr_clk`` (chain 16)
      - 400 ps
      - 406 ps (chain 16: 3,573 ps)
-     - 205.6 / 272.8 / 307.4
-     - 30.0 / 20.9 / 10.2
-   * - ``scan_out`` in ``func``
-     - south
-     - ``clk``, ``csr_clk`` (chain 16)
-     - 400 ps
-     - 406 ps (chain 16: 3,573 ps)
-     - 95.6 / 201.6 / 263.3
-     - 124.7 / 81.5 / 56.9
    * - ``rst_n``, ``csr_rst_n`` (recovery)
      - south
      - ``clk``, ``csr_clk``
-     - 833 ps to the port holds
-     - 49.8 ps used at SS
-     - 783.2 / 797.2 / 804.6
-     - not checked
+     - 833 ps to the port holds, shared with the block
+     - the block's share (see `Timing models`_)
 
 Removal at the port-hold flops is not checked, because the resets are
 asynchronous and their hold check is dropped. In the shift mode both clocks
@@ -390,43 +460,74 @@ logic a buffer of its own. The 13 bits of ``axi_arlen``, ``axi_arsize`` and
 Pins, layers and blockages
 --------------------------
 
+Each edge keeps the layers of release 1.3, and the pins of each interface
+stand where its logic is. The spans below are the pin rectangles' extents
+along each edge, in um from the block's origin, read from ``views/nfu.lef``.
+The abstract check of ``make handoff`` holds them equal to the DEF and the
+GDS.
+
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
-     - Layers
-     - Pins
+     - Span along the edge (um)
+     - Layers and pins
    * - West
      - ``sched_*``
-     - M4, M6
-     - 55
+     - y = 17.760 to 76.872 (0.10 to 0.45 of the edge)
+     - M4 40, M6 15
    * - East
-     - ``box_*``, ``tri_*``
-     - M4, M6
-     - 2,030
+     - ``tri_*``
+     - y = 1.776 to 77.400 (0.01 to 0.45)
+     - M4 635, M6 548
+   * - East
+     - ``box_*``
+     - y = 77.440 to 132.448 (0.45 to 0.77)
+     - M4 482, M6 365
    * - North
-     - ``axi_*``
-     - M5, M7
-     - 587
+     - ``axi_ar*`` (66), then ``axi_rdata[255:0]``, then ``axi_rid``,
+       ``axi_rlast``, ``axi_rready``, ``axi_rresp`` and ``axi_rvalid`` (9)
+     - x = 8.880 to 42.784, over channel A (17.800 to 33.800) and 9 um
+       on each side of it
+     - M5 227, M7 104
+   * - North
+     - ``axi_rdata[511:256]``
+     - x = 58.512 to 92.424, over channel B (67.456 to 83.456) and 9 um
+       on each side of it
+     - M5 176, M7 80
    * - South
-     - ``csr_*``, ``clk``, ``csr_clk``, ``rst_n``, ``csr_rst_n``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - M5
-     - 114
+     - ``csr_*`` and ``csr_rst_n``, then ``clk``, ``csr_clk``, ``rst_n``,
+       ``scan_en``, ``scan_in`` and ``scan_out``
+     - x = 5.664 to 60.600, then 65.196, 67.212 and 72.300, then 73.824 to
+       126.360
+     - M5 114
 
-The pin order along each edge is fixed. Each pin is a rectangle at the
-outline, 24 by 84 nm on M4 and M5 and 32 by 70 nm on M6 and M7, and the
-closest pins stand 144 nm apart on M4 and 128 nm on M6 on the east edge. The
-block routes signals on M2 to M7, and its grid uses every layer from the M1
-rails to the M9 mesh, so the abstract obstructs the whole outline on M1 to
-M9. Route no top-level signal over the block, and run no top-level M8 or M9
-grid across it. The block's M2 and M3 both reach within 31 nm of the
-outline, so leave a placement halo of at least 1 um around it. The 35 inputs
-that the block does not read (``sched_addr[5:0]``, ``axi_rlast``,
-``axi_rresp[0]``, ``csr_addr[1:0]`` and ``csr_wdata[31:7]``) have a pin
-with metal but no wire inside, so you may tie them or leave them open. The
-abstract carries no antenna data, because the kit has no antenna rules.
+The top 39.5 um of the east edge, beside the data macro D3, holds no pin,
+and neither does the north edge east of x = 92.424 um, over D3 and the strip
+beside it. The channels are the 16 um gaps between the data macros, which
+stand against the north edge.
+
+The east and west edges are 25.9 um shorter than in release 1.3, and the
+north and south edges 19.9 um. The testers' pin rows must line up with the
+east spans, now with the triangle pins below the box pins, over 130.7 um
+that hold 15.4 to 15.6 pins per um. The L1's pin rows must line up with the
+two north groups, with the AR controls at the west end of the first and the
+R controls at its east end. At this density a row that is offset from the
+block's pins needs a routing channel of its own between the two.
+
+Each pin is a rectangle at the outline, 24 by 84 nm on M4 and M5 and 32 by
+70 nm on M6 and M7. The closest pins stand 96 nm apart on M4 and M5 and 128
+nm on M6 and M7, on the east and north edges. The block routes signals on M2
+to M7, and its grid uses every layer from the M1 rails to the M9 mesh, so
+the abstract obstructs the whole outline on M1 to M9. Route no top-level
+signal over the block, and run no top-level M8 or M9 grid across it. The
+block's M2 and M3 reach within 31 and 36 nm of the outline, so leave a
+placement halo of at least 1 um around it. The 34 inputs that the block does
+not read (``sched_addr[5:0]``, ``axi_rlast``, ``axi_rresp[0]``,
+``csr_addr[1:0]`` and ``csr_wdata[31:8]``) have a pin with metal but no wire
+inside, so you may tie them or leave them open. The abstract carries no
+antenna data, because the kit has no antenna rules.
 
 The block holds cells of three threshold flavours, LVT, SLVT and RVT, and
 the abstract also obstructs the whole outline on the implant layers of all
@@ -439,51 +540,62 @@ Supplies and bumps
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its
 grid runs from M1 and M2 rails through M5, M6 and M7 straps to an M8 and M9
-mesh. The abstract gives the M9 straps as the supply pins (27 of ``VDD`` and
-28 of ``VSS``), and the top level connects its bumps or its own grid to
-them.
+mesh. The abstract gives the M9 straps, 1.6 um wide, as the supply pins (23
+of ``VDD`` and 24 of ``VSS``), and the top level connects its bumps or its
+own grid to them.
 
-The block's drop analysis assumed bumps of 16 um on M9, 50 um apart on each
-rail, with the two rails interleaved, 12 a rail. Their centres, in um from
-the block's origin:
+The block's drop analysis assumes bumps of 16 um on M9, 50 um apart on each
+rail, with the two rails interleaved on a lattice of 25 um. ``VDD`` takes
+the lattice points where both indices are even and ``VSS`` those where both
+are odd. The lattice takes as many columns and rows as the die holds with a
+full pad on it, and it is centred on the die. On this die that is 5 columns
+and 7 rows, so ``VDD`` has the outer points with 12 bumps and ``VSS`` has 6.
+Their centres, in um from the block's origin, are these:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
+     - Bumps
      - x
      - y
    * - ``VDD``
-     - 13.667, 63.667, 113.667
-     - 11.455, 61.455, 111.455, 161.455
+     - 12
+     - 16.204, 66.204, 116.204
+     - 10.995, 60.995, 110.995, 160.995
    * - ``VSS``
-     - 38.667, 88.667, 138.667
-     - 36.455, 86.455, 136.455, 186.455
+     - 6
+     - 41.204, 91.204
+     - 35.995, 85.995, 135.995
 
-The bumps stand on a lattice of 25 um centred on the die, ``VDD`` where both
-indices are even and ``VSS`` where both are odd. ``make bumps`` writes the
-feed points of these bumps, points along every M9 strap of the rail under each
-16 um pad, to ``build/nfu/power_sources.toml``, and the sign-off
-configuration holds a copy of them. The drop run takes the bumps as ideal
-sources. The block's pitch of 152.334 um is not a multiple of 50 um, so
-copies in an array do not all see this bump pattern. Give each copy bumps at
-these positions, or rerun the block's drop analysis with the bumps that it
-gets, because M9 is thin and a bump feeds the mesh over its width.
+``make bumps`` writes the feed points of these bumps to
+``build/nfu_dense/power_sources.toml``, 15 points under each pad along the
+three M9 straps of its rail there, 180 on ``VDD`` and 90 on ``VSS``. The
+sign-off configuration holds a copy of them, and the drop run takes the
+bumps as ideal sources.
+
+Your chip's bump grid must put its bumps at these places. Each rail's
+pattern repeats every 50 um in x and y, so place the block with its origin
+16.204 um west and 10.995 um south of a ``VDD`` bump of the chip, give or
+take whole multiples of 50 um, and with ``VSS`` bumps on the odd points
+between them. The block's width and height are not multiples of 50 um, so
+copies at the block's own pitch do not all see this phase. Give each copy
+bumps at these positions, or rerun the block's drop analysis with the bumps
+that it gets, because M9 is thin and a bump feeds the mesh over its width.
+The die is 24.5% smaller than in release 1.3, so the current per area is
+higher and a missing bump costs more than it did there.
 
 The static drop of the block is held within 2% of the supply on each rail
 (12.6 mV), with 4 mW added to each of the four data macros and 1 mW to each
 of the other five macros on top of their own models' power. The drops of the
-two levels add at each cell in the block. Sign-off's drop check reads 1.68%
-on ``VDD`` and 1.23% on ``VSS``, so the block leaves 0.32% and 0.77% of its
-own 2% unused. Of sign-off's 5% for the supply, the top level has the other
-3% (18.9 mV), from the package down to the block's M9 pins.
-
-Sign-off gives the block 71.8 mW at SS on the sustained workload of the
-testbench at 833 ps (about 114 mA). That figure counts the memories twice,
-because their Liberty models draw 34.0 mW and sign-off adds the 21 mW that
-the specification states for them. The standard cells draw 16.8 mW, and the
-cells and memory models together 50.8 mW (about 81 mA). The activity comes
-from a zero-delay simulation, so glitch power is left out.
+two levels add at each cell in the block. Of sign-off's 5% for the supply,
+the top level has the other 3% (18.9 mV), from the package down to the
+block's M9 pins. For sign-off's drop on each rail and the block's power on
+the sustained workload of the testbench see runs record "Derivative in a
+denser outline". Sign-off's power counts the memories twice, because their
+Liberty models draw power and sign-off adds the 21 mW that the
+specification states for them. The activity comes from a zero-delay
+simulation, so glitch power is left out.
 
 Resets
 ------
@@ -539,8 +651,8 @@ Scan
      - Polarity
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 16 chains on ``clk``
-     - 563 on chain 0, 561 on chains 3, 5 and 10, 560 on the others
-     - inverting on chains 0, 3, 5 and 10, non-inverting on the others
+     - 561 on chains 0, 2, 5, 8, 10 and 13, 560 on the others
+     - inverting on the chains of 561, non-inverting on the others
    * - ``scan_in[16]``, ``scan_out[16]``
      - 1 chain on ``csr_clk``
      - 70
@@ -550,20 +662,113 @@ Scan
      -
      -
 
-In shift, run both clocks at 10 ns (100 MHz) and hold ``scan_en`` at 1. The
-four port-hold flops are the only flops off the chains, because the kit has
-no scan flop with an asynchronous clear. ``scan_en`` opens every clock gate
-in shift. In capture a gated flop loads only where its functional enable is
-1, so pattern generation must model the gates ("Arnica-NFU interface",
-section "Scan"). The ECO of release 1.3 put each of its five flops into the
-chain of the register beside it, just ahead of that register: two on chain
-0 (``command_data[7]``, ``cfg_serial_miss``), one on chain 3
-(``serial_hold``) and two on chain 16 (``config_value[7]``,
-``xfer_data[7]``), which makes chain 3 inverting. ``make eco`` writes the
-order of every chain of the final netlist to ``build/nfu_eco/5_cts.chains``,
-and ``make scan-sim BUILD=build/nfu_eco`` shifts a pattern through each
-chain of the final netlist and reports its length and polarity. After scan,
-reset both domains as at power-up.
+The chains hold all 9,036 scan flops. The flow writes their order to
+``build/nfu_dense/5_cts.chains``, and the placed-design check (``make
+check-floorplan``) counts the same lengths on the placed design. Each scan
+flop shifts through its inverted output, so a chain with an odd count
+inverts. The polarities above were traced through the hand-off netlist along
+that order. ``make scan-sim`` shifts a pattern through each chain of the
+final netlist and reports its length and polarity.
+
+In shift, run both clocks at 10 ns (100 MHz) and hold ``scan_en`` at 1.
+``scan_en`` opens every working clock gate in shift. In capture a gated flop
+loads only where its functional enable is 1, so pattern generation must
+model the gates ("Arnica-NFU interface", section "Scan"). After scan, reset
+both domains as at power-up.
+
+Two kinds of flop stay off the chains. The four port-hold flops of the reset
+synchronizers are off them, because the kit has no scan flop with an
+asynchronous clear. The 58 spare flops are off them too, because their clocks
+are tied low and a spare flop on a chain would hold its bit and break the
+shift. Pattern generation must take the spare flops as flops that never
+load, and your scan insertion must not stitch them.
+
+Spare cells
+-----------
+
+Spare cells let the block be fixed later in metal alone, with every cell of
+the base layout kept in place. They stand in 29 groups on a grid of 5
+columns and 6 rows over the core, in grid cells of 26.05 x 28.21 um. The
+grid cell over the data macros (G5_1) has no group, and the open tops of
+the channels hold five. Each group stands over three rows near the centre of
+its grid cell and keeps 3 um clear of the macros' halos and the channel
+blockages ("Arnica-NFU specification", section "Derivative in a denser
+outline").
+
+.. list-table:: Cells of one group, all LVT
+   :header-rows: 1
+
+   * - Kind
+     - Masters
+     - Per group
+     - In all
+   * - Inverters
+     - ``INVx1``, ``INVx4``
+     - 3, 1
+     - 87, 29
+   * - Buffers
+     - ``BUFx2``, ``BUFx4``
+     - 2, 1
+     - 58, 29
+   * - Two-input gates
+     - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - 58, 58
+   * - Complex gates
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 29 each
+   * - Exclusive gates
+     - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - 29 each
+   * - Multiplexer
+     - ``AO22x1``, since the kit has no MUX2
+     - 1
+     - 29
+   * - Flops
+     - ``SDFHx1``
+     - 2
+     - 58
+   * - Clock gates
+     - ``ICGx1``
+     - 1
+     - 29
+   * - Tie cells
+     - ``TIELOx1``
+     - 4
+     - 116
+
+A group thus holds 21 spare cells and 4 tie cells, and the layout holds 725
+cells of 85.8 um² in all. Each tie cell holds at most 12 inputs low. Every
+input of a spare cell, clocks included, is tied low, and every output is
+open. The cells are named ``spare_`` with their group, kind and index
+(``spare_G0_0_aoi21_0``), and their tie nets ``spare_`` with the tie cell's
+name and ``_net``. They are fixed and marked not to be touched, so the
+block's own repair, leakage recovery and fill keep them in place and size.
+
+``views/nfu_spare_cells.csv`` lists every spare cell, tie cells included,
+with its group, kind, master, place (``x_um`` and ``y_um`` from the block's
+origin) and orientation. ``make spare-list`` generates it from the final
+layout and checks it against the floorplan's list, and sign-off holds the
+copy in ``views/`` to the one that it rebuilds. A fix in metal alone rewires
+cells from this list on the block's own layout, and comes to you as a new
+set of views with the same outline, pins and supply pins. Take every view of
+such a fix together, because the timing models, the latency table and the
+SPEF change with it.
+
+Your top-level flow must leave the spare cells alone:
+
+* Keep every ``spare_*`` instance and tie net in the block's netlist. Their
+  outputs drive nothing, so a top-level sweep of unloaded logic would remove
+  them, and the netlist would no longer match the GDS.
+* The spare cells stand under the block's obstructions, so a fix of your
+  own at the top level cannot use them. Use spare cells of your own level
+  for that.
+* The spare flops and clock gates have no RTL counterpart and drive
+  nothing. Leave them out of the compared points when you check the top
+  level's equivalence with its RTL.
+* Leave the spare flops off your scan (see `Scan`_).
 
 Register port
 -------------
@@ -606,11 +811,15 @@ child.
 Checks not run or only sampled
 ------------------------------
 
-* DRC: sign-off's deck judges 64 of 320 windows of the layout, the sample
+* Sign-off: the figures that only sign-off gives (slacks, drop, power, DRC
+  and LVS) are not in these notes. They are in runs record "Derivative in a
+  denser outline", and the block is release 2.0 only when that sign-off
+  passes.
+* DRC: sign-off's deck judges a sample of the layout's windows, the sample
   that sign-off takes. The deck's markers in the 14 rules that a stock block
-  of the kit also breaks (152,921) are accepted, as for every ASAP7 block. The
-  deck does not check the minimum width of the threshold layers, which
-  ``make vt-mix`` checks along the rows of the layout.
+  of the kit also breaks are accepted, as for every ASAP7 block. The deck
+  does not check the minimum width of the threshold layers, which ``make
+  vt-mix`` checks along the rows of the layout.
 * Antennas: the kit has no antenna rules, and the abstract has no antenna
   data.
 * Memory timing: the memories have typical-only views, so every path through
@@ -621,7 +830,14 @@ Checks not run or only sampled
   does not compare the models' reset arcs.
 * The timing models exist at SS and FF only, and for the functional mode
   only.
+* The effect of the register port's output load on its input setup was not
+  measured on this layout (see `Timing models`_).
+* The chain polarities in `Scan`_ were traced through the hand-off netlist.
+  The scan shift simulation was not run for these notes.
 * The drop analysis takes the bumps as ideal sources, and the power is that
   of SS on the testbench's workload.
+* The spare cells carry no function until a fix uses them, and no test
+  exercises them. The scan shift simulation checks only that their inputs
+  are tied.
 * The block was not timed flat inside a top level, because no top level is
   part of this repository.
