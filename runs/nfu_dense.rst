@@ -106,6 +106,12 @@ Floorplan trials
      - -6.5
      - +2.3, 14
      - routed clean, +8.5 at the end, kept
+   * - 10
+     - Trial 9 with the spare cells, the outline then fixed
+     - +2.1, 8
+     - -1.5
+     - +13.7, 10
+     - routed clean, +9.5 at the end, the head
 
 Trial 1 failed global routing. The router reported::
 
@@ -167,3 +173,57 @@ Trial 9 moved the park from the west edge to the south edge under the tag
 column, nearer the bumps of both rails. Its branch needed two pads for a
 lead of 23.7 ps, and it ended with 1,945 hold buffers, 659 of them at
 memory pins.
+
+Spare cells
+-----------
+
+Trial 10 added the spare cells to trial 9. The floorplan stage puts a group
+of 21 cells and 4 tie cells near the centre of each cell of a 5 by 6 grid
+of 26.05 x 28.21 um, 3 um clear of macro halos and channel blockages, and
+counts the planned groups in the cell area that sizes the core. The core
+stayed at 627 rows (ideal 624.7 with the spare cells, 622.7 without), and
+the outline is now fixed there. One grid cell, over the data macros, has
+no room, so 29 groups stand, 5 of them in the channels' open tops:
+
+.. code-block:: text
+
+   spare_plan groups 30 (5 by 6) cells 750 area_um2 88.8
+   utilization_pct 61.54
+   spare_grid 5 by 6 cell_um 26.05 28.21 reach_um 19.20
+   spare_groups 29 of 30 skipped G5_1
+   spare_cells 725
+   spare_area_um2 85.8
+   spare_reach_um 21.33 at 49.20 56.97
+
+``make spare-list`` on the final layout found every spare cell with the
+master, place and orientation of the floorplan, 725 cells or 1.36% of the
+53,271 placed cells, the farthest placed cell 21.33 um from a group outside
+the channel blockages (79 cells beyond 20 um) and 29.53 um inside them (69
+cells, repair and hold buffers at the memory pins), and at most 12 pins on
+a tie cell. Sign-off's structure, equiv, rtl, crossings and electrical
+checks passed on the layout with no entry for the spare cells. The clock
+report and the placed-design check first stopped on the spare flops, which
+no clock reaches, and now count them apart.
+
+.. list-table:: Trial 9 against trial 10, flow figures
+   :header-rows: 1
+
+   * - Figure
+     - Trial 9
+     - Trial 10
+   * - Setup at SS at global routing, overflowing edges
+     - +2.3 ps, 14
+     - +13.7 ps, 10
+   * - Setup at SS and hold at FF at the end
+     - +8.5, +7.6 ps
+     - +9.5, +8.3 ps
+   * - Memory branch lead after the pads
+     - 23.7 ps (two pads)
+     - 31.4 ps (two pads)
+   * - Hold buffers, at memory pins
+     - 1,945, 659
+     - 1,762, 554
+   * - Placed cells at the end
+     - 52,968
+     - 53,271 (725 spare)
+

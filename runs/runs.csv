@@ -59,3 +59,16 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-21,beec76b,clean clone,signoff,3.0,0.0,7.6,0,0,8000.9,48.9,"release 1.3: make signoff with --release: SIGNOFF PASS (32 passed, lock, rebuilt views, frozen, 14 goals, 13 faults and 23 record figures judged), same layouts and view checksums as the record run, make eco-checks PASS (run release_1_3)"
 2026-12-21,beec76b,clean clone,ci,,,,,,,,"make ci with an empty HOME: PASS in 20 min 52 s alone (27 min 36 s beside the release run); the layout runs on through the ECO at 8 threads to the release's final.def and sign-off's equiv proves it in 66 s (run release_1_3)"
 2026-12-21,807f38e,clean clone,finish,,,,,,,,"release 1.2 rebuilt from its own commit after release 1.3: make finish NUM_THREADS=8 gives final.def 3b4cdedd... bit for bit in 6 min 25 s (run release_1_3)"
+2026-12-21,beec76b,clean clone,eco,,,,,,,,"release 1.3 rebuilt from its own commit after the fold: make eco NUM_THREADS=8 gives the ECO's final.def 8c5c9bf5... bit for bit in 9 min 50 s beside other runs (run nfu_dense)"
+2026-12-21,working tree,build/nfu_dense,groute,,,,4081,,7616.6,61.1,"floorplan trial 1 of nfu_dense: the 1.2 arrangement in the 62% core; placement +19.6 ps, 4,081 overflowing edges; global routing failed (GRT-0116, 1,479 nets across the 11.5 um strip east of D3) (run nfu_dense)"
+2026-12-21,working tree,build/nfu_dense,groute,6.5,,7.6,1201,,,61.1,"trial 2: data group flush west, channel tops open 14 um, read data over the channels; overflow stays east of D3 (run nfu_dense)"
+2026-12-21,working tree,trial build,groute,7.4,0.0,7.0,1292,,,61.1,"trial 3a: trial 2 without channel blockages: 1,238 overflowing edges after placement (run nfu_dense)"
+2026-12-21,working tree,trial build,place,,,,,,,61.1,"trial 3b: partial blockage of 35% over each channel: detailed placement failed (DPL-0033, taps under a hard blockage) (run nfu_dense)"
+2026-12-21,working tree,build/nfu_dense,groute,-6.4,-39.4,7.0,17,,,61.1,"trial 4: 16 um channels open 24 um, triangle pins south of the box pins, pins by free track (run nfu_dense)"
+2026-12-21,working tree,trial build,groute,2.0,0.0,7.1,15,,,61.1,"trial 5a: AXI controls over channel A; same figures at 4 threads as trial 6 at 8 (run nfu_dense)"
+2026-12-21,working tree,trial build,groute,-1.7,-1.7,7.0,24,,,61.1,"trial 5b: data macros 8 um under the north edge (run nfu_dense)"
+2026-12-21,working tree,build/nfu_dense,finish,3.7,0.0,7.0,15,0,,61.1,"trial 6: trial 5a to the end; sign-off placement, electrical, parasitics and slack PASS (run nfu_dense)"
+2026-12-21,working tree,build/nfu_dense,finish,9.1,0.0,7.7,11,0,,61.1,"trial 7: channel tops 40 um, tags 16 um under the data macros, park west; sign-off setup +10.1 ps SS, hold +6.4 ps FF; IR failed VSS 2.47% with 6 bumps a rail, 1.52/1.81% with 12 VDD and 6 VSS bumps; 1,116 hold buffers at memory pins (run nfu_dense)"
+2026-12-21,working tree,build/t8,finish,9.5,0.0,7.2,8,0,,61.1,"trial 8: memory clock branch tapped at the port, padded with BUFx12: lead +11.8 ps, 678 hold buffers at memory pins (run nfu_dense)"
+2026-12-21,working tree,build/t9,finish,8.5,0.0,7.6,14,0,,61.1,"trial 9: park at the south edge under the tags: lead +23.7 ps, 1,945 hold buffers, 659 at memory pins (run nfu_dense)"
+2026-12-21,dafcbe1,trial build,finish,9.5,0.0,8.3,10,0,7997.6,61.5,"trial 10: trial 9 with 725 spare cells in 29 groups; 1,762 hold buffers, 554 at memory pins; the head rebuilds the same final.def with the outline fixed (run nfu_dense)"
