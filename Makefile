@@ -29,7 +29,7 @@ STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) NUM_THREADS=$(NUM_THREADS) NETLIST=$(a
 # The hooks of the layout tool change what a stage does, so a stage reruns when one of them changes
 FLOW_COMMON = flow/settings.tcl flow/load.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: floorplan place early check-floorplan picture picture-final readme-picture cell-kinds bumps ci signoff cts groute route eco recover finish gds FORCE
+.PHONY: floorplan place early check-floorplan picture picture-final readme-picture record-picture cell-kinds bumps ci signoff cts groute route eco recover finish gds FORCE
 
 # Layout stages
 # A stage reruns only when the content of its inputs changes: the hash file beside each output is rewritten, and so
@@ -104,6 +104,13 @@ $(BUILD)/nfu_final.png: $(BUILD)/final.def scripts/layout_picture.tcl
 # The README's copy, 600 pixels wide in 64 colours
 readme-picture: $(BUILD)/nfu_final.png
 	convert $< -resize 600x -colors 64 -set comment "made by make readme-picture from $(BUILD)/final.def" PNG8:doc/layout.png
+
+# The runs record's picture of the derivative beside the layout of release 1.3, both at 600 pixels for 152.3 um
+RECORD_PICTURE_BASE ?= beec76b
+record-picture: doc/layout.png
+	git show $(RECORD_PICTURE_BASE):doc/layout.png > $(BUILD)/base_layout.png
+	convert \( $(BUILD)/base_layout.png \) \( doc/layout.png -resize 522x \) -gravity south -background white +append +repage -colors 64 \
+	  -set comment "made by make record-picture from doc/layout.png and that of $(RECORD_PICTURE_BASE)" PNG8:runs/nfu_dense.png
 
 # Placed cells by kind, before the clock tree and at the end
 cell-kinds: $(BUILD)/4_place.def $(BUILD)/final.def scripts/cell_kinds.tcl
