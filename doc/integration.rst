@@ -9,7 +9,8 @@ and its structure and margins in "Arnica-NFU specification". These notes
 tell you how to place, connect, time and power the block at the top level.
 
 The block as delivered now is ``nfu_dense``, the derivative in a denser
-outline, which becomes release 2.0 when its sign-off passes. It has the
+outline, release 2.0, signed off by its record run (runs record
+"Derivative in a denser outline"). It has the
 function of release 1.3, with ``CONFIG.SERIAL_MISS`` now part of the RTL, and
 the same ports, clocks, modes, memories and limits, at 833 ps at SS. Its
 outline was sized at 62% starting utilization in place of 46%, and its base
@@ -285,9 +286,10 @@ reset is released through two flops, so its removal is not checked, and its
 recovery is bounded by a maximum delay of one core period (833 ps) from the
 pin to the clears. The block's own share of that bound is the period less
 the worst recovery slack of the four clears at SS in sign-off's timing, and
-the top level gets the rest, rounded down to 5 ps. For both figures see
-runs record "Derivative in a denser outline". Release 1.3 used 49.8 ps and
-left the top level 780 ps. Give the reset nets at the top level the same two
+the top level gets the rest, rounded down to 5 ps. In the record run of
+``nfu_dense`` the block takes 61.0 ps on ``rst_n`` and 5.4 ps on
+``csr_rst_n``, which leaves the top level 770 ps (runs record "Derivative in
+a denser outline"). Release 1.3 used 49.8 ps and left the top level 780 ps. Give the reset nets at the top level the same two
 exceptions (``set_false_path -hold`` to the reset pins, and the top level's
 maximum delay from the reset's source to each pin), in place of the models'
 arcs. The model check does not compare these arcs. The scan enable has no

@@ -1250,9 +1250,10 @@ at 62% starting utilization in place of 46%, with the spare cells counted in
 the cell area, and it is now fixed. The base layout also carries spare
 cells, so that a later fix can be made in metal alone.
 
-No layout of the derivative has been signed off yet. The figures of the
-layout are those of the floorplan trials of the runs record "Derivative in
-a denser outline", in which trial 10 is the layout that the head builds.
+The figures of the layout are those of the floorplan trials of the runs
+record "Derivative in a denser outline", in which trial 10 is the layout
+that the head builds. Its record run, in the same runs record, signed it
+off.
 
 Outline of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1611,9 +1612,8 @@ register on a clock that is tied low (design review R58). The scan shift
 simulation (``make scan-sim``) lists the spare flops and clock gates off the
 chains, each only with its inputs tied, and fails on any other flop off a
 chain, which the fault ``unchained_scan_flop`` shows. The placed-design
-check (``make check-floorplan``) does not yet tell the spare flops apart. On
-the placed design of trial 10 it passes 99 items and fails one, with the 58
-spare flops counted as scan flops off the chains.
+check (``make check-floorplan``) and the clock report count the spare flops
+apart while their clocks are tied and no clock reaches them.
 
 Path classes
 ^^^^^^^^^^^^

@@ -227,3 +227,241 @@ no clock reaches, and now count them apart.
      - 52,968
      - 53,271 (725 spare)
 
+
+Record run
+----------
+
+``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8 SIGNOFF_JOBS=12`` on a
+clean clone of 38df341, with ``build/`` linked to an empty folder, rebuilt
+the layout (final.def c4edb039..., the same as the head's build), its views
+and the spare-cell list, and ended in 55 min 34 s:
+
+.. code-block:: text
+
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  faults       14 of 14 items passed, 488 s
+   SIGNOFF PASS nfu_dense: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   checks: PASS
+
+The clone stood outside the folder that holds the locked limits, so the lock
+check had nothing to compare; ``signoff lock`` passes at the head, and the
+release run compares the lock itself. ``make path-classes`` then timed the
+layout on the sign-off extraction at SS with one corner loaded, and the
+project's checks gave the clock and Vt figures.
+
+.. list-table:: Release 1.3 and the derivative, sign-off figures of their record runs
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - ``nfu_dense``
+   * - Die, core
+     - 30,148.4 um², 29,315.5 um²
+     - 22,772.9 um², 22,049.7 um² (24.5% and 24.8% less)
+   * - Cell area, utilization by sign-off's measure
+     - 8,000.9 um², 48.9%
+     - 7,997.6 um², 64.9%
+   * - Placed cells (goal at most 57,500)
+     - 53,773
+     - 53,271, 725 of them spare
+   * - Setup at SS, ``func`` and ``shift``
+     - +3.0 ps, +538.1 ps
+     - +7.5 ps, +581.3 ps
+   * - Hold at SS, TT, FF
+     - +21.0, +12.8, +7.6 ps
+     - +26.1, +15.6, +7.6 ps
+   * - Power, of it standard cells (goal at most 17.5 mW)
+     - 71.84 mW, 16.86 mW
+     - 71.47 mW, 16.38 mW
+   * - Leakage, clock tree, switching power
+     - 1.68, 3.77, 7.92 mW
+     - 1.65, 3.79, 7.86 mW
+   * - Wire length, vias, wire capacitance at SS
+     - 499,161 um, 620,622, 86.9 pF
+     - 441,271 um, 614,005, 77.5 pF
+   * - Static drop, worst rail (limit 2%)
+     - 1.68% (VDD)
+     - 1.74% (VSS), 1.49% VDD
+   * - Clock insertion at SS and FF (project's report, limit 350 ps)
+     - 216.5 to 285.5, 124.3 to 165.8 ps
+     - 213.3 to 292.6, 126.0 to 168.5 ps
+   * - Skew over flops and memories at SS and FF (limit 80 ps)
+     - 35.4, 22.6 ps
+     - 46.2, 23.7 ps
+   * - Port registers from the mean at SS and FF (limit 35 ps)
+     - 13.2, 11.1 ps
+     - 13.8, 7.8 ps
+   * - SLVT share of cells (limit 32%)
+     - 6.5%
+     - 5.9%
+   * - Mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+
+The skew at SS is larger because the memory branch now leads the mean flop
+arrival by 30 ps (trial 10), where release 1.3's led by 16 to 21 ps. The
+skew that sign-off's clocks check measures over the registers alone is
+25.5 ps (28.7 ps in release 1.3).
+
+.. list-table:: Placed cells by kind at the end (make cell-kinds)
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.3
+     - ``nfu_dense``
+   * - Logic, of it scan flops
+     - 45,517, 9,036
+     - 45,769, 9,036
+   * - Clock tree, clock gates
+     - 848, 635
+     - 710, 637
+   * - Hold buffers, of them at memory pins (goal at most 4,700)
+     - 2,645, 1,031
+     - 1,762, 554
+   * - Timing and design repair buffers, rebuilt logic
+     - 2,990, 367
+     - 2,145, 779
+   * - Port buffers, tie cells
+     - 638, 105
+     - 638, 106
+   * - Cells of release 1.3's ECO, spare cells
+     - 28, none
+     - none, 725
+   * - Taps and end caps, fillers, decaps
+     - 4,828, 28,464, 54,250
+     - 3,709, 27,634, 31,868
+
+.. list-table:: Setup endpoints under 30 ps at SS on the sign-off extraction (make path-classes), worst slack in ps
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3, endpoints
+     - Release 1.3, worst
+     - ``nfu_dense``, endpoints
+     - ``nfu_dense``, worst
+   * - port into a clock gate's enable
+     - 35
+     - 11.2
+     - 34
+     - 14.2
+   * - port into a register
+     - 102
+     - 3.9
+     - 112
+     - 9.0
+   * - register into an output port
+     - 2
+     - 15.7
+     - 3
+     - 16.7
+   * - memory pins
+     - 10
+     - 19.9
+     - 8
+     - 21.7
+   * - dequantizer origin and exponent broadcast
+     - 596
+     - 13.4
+     - 603
+     - 13.9
+   * - triangle gather
+     - 13
+     - 22.0
+     - 14
+     - 24.6
+   * - register into a clock gate's enable
+     - 9
+     - 21.2
+     - 0
+     -
+   * - remaining register-to-register paths
+     - 167
+     - 10.0
+     - 153
+     - 12.4
+
+Sign-off's worst setup path is ``axi_arready`` into ``u_mshr.axi_arvalid``
+at +7.5 ps, a port path that the classes count 1.5 ps better. Every class
+gained or held its slack, although the cells are packed a third closer.
+The wires are 12% shorter, and the port classes gained most because the
+AXI controls now enter over channel A, beside their logic. The dequantizer
+broadcast and the gather, the densest logic, kept their margins.
+
+.. image:: nfu_dense.png
+   :alt: The layout of release 1.3 on the left and that of nfu_dense on the right, at the same scale, wires hidden, cells coloured by unit
+
+Release 1.3 on the left and ``nfu_dense`` on the right, at the same scale
+(``make record-picture``).
+
+Interfaces, resets and views
+----------------------------
+
+The worst slack of each interface in the functional mode, read from the
+per-endpoint slacks of sign-off's timing at each corner in the record run
+(``timing/func/CORNER/sta.tsv``):
+
+.. list-table:: Interface slacks of the record run, ps
+   :header-rows: 1
+
+   * - Interface
+     - Setup, SS / TT / FF
+     - Hold, SS / TT / FF
+   * - ``sched_*`` inputs
+     - 32.9 / 152.3 / 212.7
+     - 34.4 / 19.7 / 12.4
+   * - ``sched_ready``
+     - 98.7 / 195.8 / 248.9
+     - 227.1 / 157.0 / 111.3
+   * - ``box_*``
+     - 52.2 / 190.6 / 271.7
+     - 108.5 / 72.3 / 52.4
+   * - ``tri_*``
+     - 59.2 / 181.6 / 251.7
+     - 111.0 / 73.8 / 51.6
+   * - ``axi_*`` inputs
+     - 7.5 / 95.7 / 139.9
+     - 31.4 / 23.4 / 16.6
+   * - ``axi_*`` outputs
+     - 45.7 / 136.0 / 188.3
+     - 128.6 / 90.1 / 68.0
+   * - ``csr_*`` inputs
+     - 1,367.0 / 1,570.7 / 1,682.7
+     - 43.2 / 24.6 / 16.7
+   * - ``csr_ack``, ``csr_rdata``
+     - 1,676.0 / 1,779.3 / 1,836.4
+     - 136.2 / 88.1 / 60.6
+
+The recovery slack of the port-hold flops at SS is 772.0 ps on ``rst_n``
+and 827.6 ps on ``csr_rst_n``, against the bound of one core period
+(833 ps). The block therefore takes 61.0 ps of the bound on ``rst_n``
+(49.8 ps in release 1.3), and the top level gets 770 ps.
+
+The views of the record run (``build/nfu_dense/handoff/nfu.sha256``), which
+the release run must rebuild to the same checksums:
+
+.. code-block:: text
+
+   0fd2753952fa0935147c04137a82fe6327c9c66aef809cf61be99a7b3c916747  nfu.gds
+   c6e3f4a9a0dfd64b70d7b16556618a26af8c8fc624fd815550b0eb331b9a6630  nfu.lef
+   43dcd7ef8d1bcf81aae2680fbfac23e4c263bdd7ded50461f4abb2c9a8d6732c  nfu_ss.lib
+   0b0ac1e2d54bc74672763ec736b1b79c051ad13740d5ea5e466ea1b0677ba5fd  nfu_ff.lib
+   4fe694b03cd94f223d2142858a04b903475ee4d02f641271c448ab5c000c0318  nfu.v
+   bff227ea735fd36faeb86e7f01236201d5fdb3e5029bda4d82dee8ef9a905657  nfu.spef
+   8b3fa64cbf44d08aa50702e238f02d9ad770533fcee9975a51cc0cab9f74c5a2  nfu.sdc
+   fa01f651bfb23a3bcce8e13c2a52320d31cd293f235cd2ae0fbd1ca8661d2096  nfu_clock_latency.csv
+
+Not checked or open
+-------------------
+
+* The farthest placed cell is 21.3 um from a spare group outside the
+  channel blockages (79 cells beyond 20 um) and 29.5 um inside them (69
+  repair and hold buffers at the memory pins).
+* The spare cells are 1.36% of the placed cells, against the plan's "about
+  1%", because every group keeps the whole mix.
+* No metal-only fix has been made with the spare cells: the ECO stage adds
+  new cells and does not yet connect spares.
+* The DRC deck ran on 51 of the die's 252 windows, as sign-off samples
+  them (64 of 320 in releases 1.0 to 1.3).

@@ -7,54 +7,58 @@ with dequantized binary32 child boxes for the box tester or gathered
 triangles for the triangle tester. It is one flat ASAP7 hard macro with nine
 SRAM macros, built for 1.2 GHz (833 ps) at SS, 0.63 V and 100 C with 5% OCV.
 
-The head builds release 2.0, the level `nfu_dense`. It has the function of
-release 1.3 (`CONFIG.SERIAL_MISS` included) in a denser outline, 62% starting
-utilization instead of 46%, and groups of spare cells for later metal-only
-fixes. Release 2.0 is not yet signed off. The current signed-off release is
-1.3, commit beec76b.
+The head builds release 2.0, the level `nfu_dense`: the block with the
+function of release 1.3 (`CONFIG.SERIAL_MISS` included) in an outline a
+quarter smaller, sized at 62% starting utilization instead of 46%, with 725
+spare cells in 29 groups for later fixes in metal alone. A whole
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of 38df341 ended in
+`SIGNOFF PASS nfu_dense: 29 passed`, and `make checks` passed after it
+(runs record "Derivative in a denser outline"). The release run on a clean
+clone follows; until it passes, release 1.3 (commit beec76b) is the
+released block.
 
-<img src="doc/layout.png" alt="Final layout with the wiring hidden: data memories along the north edge, the tag memories west of centre, the park memory south-west, cells coloured by unit" width="300">
+<img src="doc/layout.png" alt="Final layout of nfu_dense with the wiring hidden: data memories along the north edge flush west, the tag and park memories south-west, cells coloured by unit" width="300">
 
-The layout of release 1.3, wires hidden. Requests enter on the west edge
-and results leave on the east edge. Cells are coloured by unit: dequantizer
-green, triangle gather yellow, control cyan, data magenta, miss entries red,
-park dark green, register port purple, tag blue, buffers and taps grey. A
-cell without a unit in its name takes the unit of the register or memory
-that it feeds.
+The layout of `nfu_dense`, wires hidden. Requests enter on the west edge,
+the L1's lines over the two channels between the data memories, where the
+fill buffer sits, and results leave on the east edge, triangles below boxes.
+Cells are coloured by unit: dequantizer green, triangle gather yellow,
+control cyan, data magenta, miss entries red, park dark green, register
+port purple, tag blue, buffers, taps and spare cells grey. A cell without a
+unit in its name takes the unit of the register or memory that it feeds.
 
 ## Targets and results
 
 The limits are the specification's and the goals those of the sign-off
-configuration. The release 1.3 figures come from its record run (runs record
-"Release 1.3", section "Record run"), with the clock figures from the clock
-report of `make eco-checks` after it. Power is that of the standard cells,
-sign-off's `power_mw` less its macro power, because `power_mw` counts the
-memories twice.
+configuration. Both columns come from the record runs (runs records
+"Derivative in a denser outline" and "Release 1.3"), with the clock figures
+from the project's clock report after them. Power is that of the standard
+cells, sign-off's `power_mw` less its macro power, because `power_mw` counts
+the memories twice.
 
-| Target | Limit or goal | Release 2.0 | Release 1.3 |
+| Target | Limit or goal | `nfu_dense` (2.0) | Release 1.3 |
 |---|---|---|---|
-| Setup at SS, `func` and `shift` | 0 ps or more at 833 ps | not yet measured | +3.0 ps, +538.1 ps |
-| Hold at SS, TT and FF, both modes | 0 ps or more | not yet measured | +21.0, +12.8, +7.6 ps |
-| Register-port clock, port budgets | 4.0 ns, as specified | not yet measured | met |
-| Clock insertion delay at SS and FF | at most 350 ps | not yet measured | 216.5 to 285.5 ps, 124.3 to 165.8 ps |
-| Clock skew at SS and FF | within 80 ps | not yet measured | 35.4 ps, 22.6 ps |
-| Port registers from the mean clock arrival, SS and FF | within 35 ps | not yet measured | 13.2 ps, 11.1 ps |
-| Clock slew at the registers, TT | under 60 ps | not yet measured | 24.8 ps |
-| Handshakes in reset | low while the logic behind them is in reset | not yet measured | met |
-| Hit latency alone and with 16 reads outstanding, node rate, triangles and children a cycle on hits | at most 9 cycles, one node in 2 cycles, at least 4, 2 to 6 | not yet measured | 8, 8, met, 4.0, 4 |
-| Full scan | every flop on a chain | not yet measured | 9,036 scan flops on 17 chains (not the 4 reset port-hold flops), 635 clock gates |
-| SLVT share of cells | at most 32% | not yet measured | 6.5% |
-| Outline | 1.3 tall as wide, 62% starting utilization, die about 132.4 x 172.0 um (22,770 um²) | not yet measured | 46% starting, die 152.334 x 197.910 um (30,148 um²) |
-| Layers | signal M1 to M7, power M8 and M9 | not yet measured | met |
-| Static IR drop | within 2% per rail | not yet measured | 1.68% VDD, 1.23% VSS |
-| DRC, LVS | clean | not yet measured | clean |
-| Standard-cell power at SS, sustained workload (goal) | at most 17.5 mW | not yet measured | 16.86 mW |
-| Placed cells, hold buffers at the end (goals) | at most 57,500 and 4,700 | not yet measured | 53,773, 2,645 |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, clock latencies | not yet measured | read back, models within 1.7 ps of flat timing |
+| Setup at SS, `func` and `shift` | 0 ps or more at 833 ps | +7.5 ps, +581.3 ps | +3.0 ps, +538.1 ps |
+| Hold at SS, TT and FF, both modes | 0 ps or more | +26.1, +15.6, +7.6 ps | +21.0, +12.8, +7.6 ps |
+| Register-port clock, port budgets | 4.0 ns, as specified | met | met |
+| Clock insertion delay at SS and FF | at most 350 ps | 213.3 to 292.6 ps, 126.0 to 168.5 ps | 216.5 to 285.5 ps, 124.3 to 165.8 ps |
+| Clock skew over flops and memories at SS and FF | within 80 ps | 46.2 ps, 23.7 ps | 35.4 ps, 22.6 ps |
+| Port registers from the mean clock arrival, SS and FF | within 35 ps | 13.8 ps, 7.8 ps | 13.2 ps, 11.1 ps |
+| Hit latency alone and with 16 reads outstanding, node rate, triangles and children a cycle on hits | at most 9 cycles, one node in 2 cycles, at least 4, 2 to 6 | 8, 8, met, 4.0, 4 | 8, 8, met, 4.0, 4 |
+| Full scan | every flop on a chain | 9,036 scan flops on 17 chains (not the 4 reset port holds and 58 spare flops) | 9,036 on 17 chains |
+| SLVT share of cells | at most 32% | 5.9% | 6.5% |
+| Outline | 1.3 tall as wide; 62% (2.0) or 46% (1.3) starting utilization | die 132.408 x 171.990 um (22,772.9 um²), 61.54% | die 152.334 x 197.910 um (30,148.4 um²), 46.02% |
+| Layers | signal M1 to M7, power M8 and M9 | met | met |
+| Static IR drop | within 2% per rail | 1.49% VDD, 1.74% VSS | 1.68% VDD, 1.23% VSS |
+| DRC, LVS | clean | clean | clean |
+| Standard-cell power at SS, sustained workload (goal) | at most 17.5 mW | 16.38 mW | 16.86 mW |
+| Placed cells, hold buffers at the end (goals) | at most 57,500 and 4,700 | 53,271 (725 spare), 1,762 | 53,773, 2,645 |
+| Spare cells | about 1% of placed cells, a group within about 20 um | 725 (1.36%), farthest cell 21.3 um (29.5 um inside the channel blockages) | none |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, clock latencies | read back, models within 1.2 ps of flat timing | read back, within 1.7 ps |
 
 ## Earlier releases
 
-Every earlier release is the level `nfu` in the same outline. The figures
+Every earlier release is the level `nfu` in the outline of release 1.0. The figures
 come from each release's record or release run, and the runs record of the
 release holds the rest.
 
@@ -93,9 +97,12 @@ repository carries no tags, so you mark the releases in a clone with
 - No bench case cuts a write of `CONFIG` with a register reset, after which
   the core's copy may hold the written value until the reset ends. The bench
   sees parked requests only until their line is filled.
-- CI no longer runs the ECO stage, so it does not cover `make eco-stage`.
-  With the ECO, `make ci` of release 1.3 took about 21 minutes against its
-  aim of 20.
+- CI does not run the ECO stage (`make eco-stage`), and no fix has yet
+  used the spare cells: the stage adds new cells and does not yet connect
+  spares.
+- The spare cells are 1.36% of the placed cells, and 79 placed cells lie
+  more than 20 um from a group outside the channel blockages (farthest
+  21.3 um), 69 inside them (29.5 um, buffers at the memory pins).
 - The handshake outputs fall asynchronously with a reset, so the scheduler,
   both testers, the L1 and the register-port master must be reset with the
   block (design review R18). Removal at the four port-hold flops is not
@@ -108,23 +115,22 @@ repository carries no tags, so you mark the releases in a clone with
   estimates with a 10% derate. The kit has no layout of them, so the GDS
   holds them as empty cells.
 - The kit has no LVS deck and no antenna rules, so sign-off traces the GDS's
-  metal to the cells' pins. In releases 1.0 to 1.3 the DRC deck judged 64 of
-  the die's 320 windows, as sign-off samples them.
+  metal to the cells' pins. The DRC deck judged 51 of the die's 252 windows,
+  as sign-off samples them (64 of 320 in releases 1.0 to 1.3).
 - The timing models carry the port-hold flops' recovery and removal arcs,
   which the constraints replace by a maximum delay and no removal check, as
   the integration notes do. The model check does not compare these arcs.
-- In release 1.3 the worst setup paths are the AXI ID inputs into the miss
-  slots' occupancy, ready and line registers, 11 levels after an SLVT port
-  buffer, all but the flop SLVT. The specification, section "Functional ECO
-  of release 1.3", gives what a register stage on the R channel would cost.
-- In release 1.3 the memory branch leads the mean flop arrival at SS by 16.0
-  to 20.6 ps, and 1,031 hold buffers stand at memory pins (design review
+- The worst setup path is the AXI input `axi_arready` into the miss unit's
+  `axi_arvalid` register, +7.5 ps at SS. The port classes gained 5 ps on
+  release 1.3 in the denser outline (runs record "Derivative in a denser
+  outline").
+- The memory clock branch leads the mean flop arrival at SS by 30 ps, which
+  takes the skew over flops and memories to 46.2 ps (limit 80), and 554 hold
+  buffers stand at memory pins, against 1,031 in release 1.3 (design review
   R37).
 - CI proves the placed netlist, before the clock gates are cloned. Only
   sign-off's `equiv` and `rtl` checks prove the clones (runs record "Clock
   gate clones").
-- In release 1.3 the resets' recovery slack at SS is 783.2 ps against a
-  bound of one period (runs record "Delay cells for hold repair alone").
 - Clock gating rests on the sustained workload. The two-bit minimum pays
   where an enable is high in under about half of the cycles, and two small
   sets that are open most of the time cost 2.3 uW (design review R34).
@@ -139,8 +145,8 @@ repository carries no tags, so you mark the releases in a clone with
 ## Hand-off views
 
 `make handoff` builds the views into `build/nfu_dense/handoff` and reads
-them back, and `make views` copies the small ones into `views/`, which holds
-those of release 1.3 until release 2.0 is signed off. Sign-off's rebuilt
+them back, and `make views` copies the small ones and the spare-cell list
+into `views/`. Sign-off's rebuilt
 check holds each copy to the view that its run rebuilds. "Arnica-NFU
 integration notes" tells you how to use the views.
 
@@ -153,6 +159,7 @@ integration notes" tells you how to use the views.
 | SPEF, extracted with the kit's rules | `nfu.spef` | no |
 | Standalone SDC of the functional mode | `nfu.sdc` | yes |
 | Clock latency of every flop and memory pin | `nfu_clock_latency.csv` | yes |
+| Spare cells with group, kind, master and place (`make spare-list`) | `nfu_spare_cells.csv` | yes |
 
 The read-back checks the abstract against the netlist, DEF and GDS, the SDC
 and SPEF against the netlist, and each timing model against flat timing at
@@ -175,8 +182,9 @@ checks, the hand-written mutants, synthesis, the layout through placement,
 | `make -f scripts/mutants.mk hand-mutants` | the hand-written mutants in `tests/mutants`, each on the bench runs that it names |
 | `make eco-stage ECO_CHANGE=FILE`, `make eco-gds` | the ECO stage with the netlist change FILE on the finished layout, and its GDS |
 | `make eco-checks` | `make checks` on the ECO's layout |
-| `make spare-list` | writes the list of spare cells with kind and place |
-| `make checks` | scan shift through every chain, four-state simulation after reset, clock report with per-pin latencies, Vt mix and `make handoff`, on `BUILD` |
+| `make record-picture` | the runs record's picture of the layout beside that of release 1.3 |
+| `make spare-list` | the list of spare cells with kind and place, checked against the floorplan's |
+| `make checks` | scan shift through every chain, four-state simulation after reset, clock report with per-pin latencies, Vt mix, `make spare-list` and `make handoff`, on `BUILD` |
 | `make handoff`, `make views` | the hand-off views and their read-back, and the copy of the small ones into `views/` |
 | `make model` | the Murphi models of the miss, fill and replay protocol (outside CI, about 36 minutes) |
 | `make check-floorplan` | outline, utilization, keep-outs, pin sides, macro orientation, chains and layers of the placed design |
