@@ -16,6 +16,15 @@ flow's own at SS on its estimate after each stage. Global routing gave the
 same figures at 4 and at 8 threads (trials 5a and 6), so a difference
 between trials comes from what they changed.
 
+Release 1.3 from its own commit
+-------------------------------
+
+The change of release 1.3 is now part of ``rtl/`` and ``tb/``, and the
+head no longer holds its patches or its netlist change. A clean clone of
+beec76b rebuilt release 1.3 there with ``make eco NUM_THREADS=8`` (the
+layout of release 1.2, then the ECO) in 9 min 50 s beside other runs, and
+its final.def came out as that of the release, 8c5c9bf5..., bit for bit.
+
 Floorplan trials
 ----------------
 

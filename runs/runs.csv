@@ -72,3 +72,5 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-21,working tree,build/t8,finish,9.5,0.0,7.2,8,0,,61.1,"trial 8: memory clock branch tapped at the port, padded with BUFx12: lead +11.8 ps, 678 hold buffers at memory pins (run nfu_dense)"
 2026-12-21,working tree,build/t9,finish,8.5,0.0,7.6,14,0,,61.1,"trial 9: park at the south edge under the tags: lead +23.7 ps, 1,945 hold buffers, 659 at memory pins (run nfu_dense)"
 2026-12-21,dafcbe1,trial build,finish,9.5,0.0,8.3,10,0,7997.6,61.5,"trial 10: trial 9 with 725 spare cells in 29 groups; 1,762 hold buffers, 554 at memory pins; the head rebuilds the same final.def with the outline fixed (run nfu_dense)"
+2026-12-21,38df341,clean clone,signoff,7.5,0.0,7.6,10,0,7997.6,61.5,"nfu_dense: whole make signoff with --record: SIGNOFF PASS (29 passed; lock not applicable outside the folder of the locked limits), standard cells 16.38 mW, IR 1.49/1.74%, wire 441,271 um, make checks PASS, 55 min 34 s (run nfu_dense)"
+2026-12-21,4fafec6,clean clone,ci,,,,,,,,"make ci with an empty HOME: PASS in 12 min 38 s; lock, design, bench, coverage and mutants, the hand-written mutants (14 killed, 1 listed), the layout through placement, the early sign-off, the placed-design check and eqcheck (run nfu_dense)"

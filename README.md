@@ -73,7 +73,10 @@ The head no longer builds these releases. Each one builds from its own
 commit, on the 8 threads that its layout was made with. To rebuild release
 1.3, for example, check out beec76b and run `make signoff NUM_THREADS=8`
 there, which rebuilds the layout of release 1.2 and then runs the ECO.
-Releases 1.2, 1.1 and 1.0 rebuild the same way from their commits. The
+After the change of release 1.3 was folded into the sources, a clean clone
+of beec76b still rebuilt the ECO's final.def (8c5c9bf5...) bit for bit with
+`make eco NUM_THREADS=8`. Releases 1.2, 1.1 and 1.0 rebuild the same way
+from their commits. The
 repository carries no tags, so you mark the releases in a clone with
 
     git tag -a v1.0 81aa92c -m "Arnica-NFU release 1.0, 1.125 GHz"
