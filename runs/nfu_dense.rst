@@ -151,6 +151,13 @@ them among the low read data over channel A, and the port classes came to
 -1.5 and -1.3 ps at global routing. A band of 8 um above the data macros
 (trial 5b) made the tree and global routing worse.
 
+Trial 6 was the first routed layout. Sign-off's timing on it (placement,
+electrical, parasitics and slack checks alone) passed, and its worst setup
+path was the class that limited release 1.3, the AXI ID into the miss
+slots: ``axi_rid[1]`` into ``u_mshr.axi_rready`` at +4.2 ps at SS, with
+``u_mshr.occupied[1]`` at +5.4 ps and ``u_mshr.g_slot[1].line_q[33]`` at
++5.7 ps behind it (release 1.3: +3.0 ps on the same class).
+
 A review of the plan (design review, R49 to R59) then found that the open
 channel tops were too small for the fill buffer (in trial 6 they held 655
 of its 1,024 flops, and 206 more stood east of D3), that the tag
