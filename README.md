@@ -58,9 +58,9 @@ the memories twice.
 
 ## Earlier releases
 
-Every earlier release is the level `nfu` in the outline of release 1.0. The figures
-come from each release's record or release run, and the runs record of the
-release holds the rest.
+Every earlier release is the level `nfu` in the outline of release 1.0.
+The figures come from each release's record or release run, and the runs
+record of the release holds the rest.
 
 | Release | Commit | Clock | Setup at SS | Standard-cell power | Placed cells | Die | Runs record |
 |---|---|---|---|---|---|---|---|
@@ -76,8 +76,8 @@ there, which rebuilds the layout of release 1.2 and then runs the ECO.
 After the change of release 1.3 was folded into the sources, a clean clone
 of beec76b still rebuilt the ECO's final.def (8c5c9bf5...) bit for bit with
 `make eco NUM_THREADS=8`. Releases 1.2, 1.1 and 1.0 rebuild the same way
-from their commits. The
-repository carries no tags, so you mark the releases in a clone with
+from their commits. The repository carries no tags, so you mark the
+releases in a clone with
 
     git tag -a v1.0 81aa92c -m "Arnica-NFU release 1.0, 1.125 GHz"
     git tag -a v1.1 255487e -m "Arnica-NFU release 1.1, 1.125 GHz"
@@ -124,9 +124,8 @@ repository carries no tags, so you mark the releases in a clone with
   which the constraints replace by a maximum delay and no removal check, as
   the integration notes do. The model check does not compare these arcs.
 - The worst setup path is the AXI input `axi_arready` into the miss unit's
-  `axi_arvalid` register, +7.5 ps at SS. The port classes gained 5 ps on
-  release 1.3 in the denser outline (runs record "Derivative in a denser
-  outline").
+  `axi_arvalid` register, +7.5 ps at SS, 4.5 ps more than in release 1.3
+  (runs record "Derivative in a denser outline").
 - The memory clock branch leads the mean flop arrival at SS by 30 ps, which
   takes the skew over flops and memories to 46.2 ps (limit 80), and 554 hold
   buffers stand at memory pins, against 1,031 in release 1.3 (design review
@@ -166,7 +165,9 @@ integration notes" tells you how to use the views.
 
 The read-back checks the abstract against the netlist, DEF and GDS, the SDC
 and SPEF against the netlist, and each timing model against flat timing at
-every port, at SS and FF.
+every port, at SS and FF. The GDS, netlist and SPEF are too large to keep
+and are rebuilt exactly from a checkout: the runs record of the release
+gives their checksums.
 
 ## Using the repository
 
