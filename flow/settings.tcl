@@ -130,41 +130,44 @@ set spare_off_chain_flops {spare_*_flop_*}
 
 # Spare cells
 # Groups stand on a square grid over the standard-cell area. A grid of pitch p reaches p/sqrt(2) at its worst
-# point, so the pitch is spare_reach times sqrt(2), 28.3 um. A group takes spare_rows rows.
+# point. Every placed cell must have a group within spare_reach; the grid is laid for spare_grid_reach, a pitch
+# of 25.5 um, because groups that macros and keep-outs push off their cells' centres reach further. A group takes
+# spare_rows rows.
 set spare_names spare_*
 set spare_reach 20.0
+set spare_grid_reach 18.0
 set spare_rows 3
 # Groups keep clear of the macros' pins and the mouths of the data channels, whose wires pass there.
 set spare_keepout 3.0
 set spare_search_sites 2
 set spare_search_beyond 0.5
 set spare_sample 1.0
+# Each data channel is 44 um deep below its open top, so two groups at a quarter and three quarters of that depth
+# reach its buffers within about 13 um.
+set spare_channel_groups 2
 
-# One group, by kind, master and count, from the logic that synthesis maps the design to. The kit has no MUX2, and
-# synthesis builds its muxes from AO cells, so AO22x1 stands in for one.
+# One group, by kind, master and count, from the logic that synthesis maps the design to, one cell of each kind
+# and a second small inverter. The kit has no MUX2, and synthesis builds its muxes from AO cells, so AO22x1
+# stands in for one. Together the groups come to about 1% of the placed cells.
 set spare_mix {
-  inv   INVx1_ASAP7_75t_L    3
+  inv   INVx1_ASAP7_75t_L    2
   inv   INVx4_ASAP7_75t_L    1
-  buf   BUFx2_ASAP7_75t_L    2
-  buf   BUFx4_ASAP7_75t_L    1
-  nand2 NAND2x1_ASAP7_75t_L  2
-  nor2  NOR2x1_ASAP7_75t_L   2
+  buf   BUFx2_ASAP7_75t_L    1
+  nand2 NAND2x1_ASAP7_75t_L  1
+  nor2  NOR2x1_ASAP7_75t_L   1
   aoi21 AOI21x1_ASAP7_75t_L  1
   oai21 OAI21x1_ASAP7_75t_L  1
-  aoi22 AOI22x1_ASAP7_75t_L  1
-  oai22 OAI22x1_ASAP7_75t_L  1
   xor2  XOR2x2_ASAP7_75t_L   1
-  xnor2 XNOR2x2_ASAP7_75t_L  1
   mux2  AO22x1_ASAP7_75t_L   1
-  flop  SDFHx1_ASAP7_75t_L   2
+  flop  SDFHx1_ASAP7_75t_L   1
   gate  ICGx1_ASAP7_75t_L    1
 }
 
 # Every input, clocks included, is tied low. Neither Liberty nor the specification limits a tie cell's fanout, and
-# 12 pins keep each tie net inside its group.
+# 14 pins keep each tie net inside its group: the 27 inputs of a group take two tie cells.
 set spare_tie_master TIELOx1_ASAP7_75t_L
 set spare_tie_pin L
-set spare_tie_fanout 12
+set spare_tie_fanout 14
 
 # Power grid
 set rail_width 0.018

@@ -16,8 +16,8 @@ set statuses {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match $spare_names $name]} continue
-  if {![regexp {^spare_(G[0-9]+_[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> group kind]} {
-    error "spare cell $name does not follow spare_G<row>_<column>_<kind>_<n>"
+  if {![regexp {^spare_([GC][0-9]+_[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> group kind]} {
+    error "spare cell $name does not follow spare_G<row>_<column>_<kind>_<n> or spare_C<channel>_<step>_<kind>_<n>"
   }
   lassign [$inst getLocation] x y
   lappend lines [format "%s,%s,%s,%s,%.3f,%.3f,%s" $name $group $kind [[$inst getMaster] getName] \
