@@ -26,18 +26,18 @@ nfu_dense,bench_hit_under_miss_latency,8
 nfu_dense,bench_hit_under_miss_outstanding,16
 nfu_dense,bench_node_cycles,2
 nfu_dense,bench_tri_per_cycle,4
-nfu_dense,cell_area_um2,7997.63
+nfu_dense,cell_area_um2,7993.09
 nfu_dense,core_area_um2,22049.7
 nfu_dense,die_area_um2,22772.9
 nfu_dense,excepted_endpoints,368
 nfu_dense,exceptions,10
-nfu_dense,hold_slack_ns,0.007646
+nfu_dense,hold_slack_ns,0.005192
 nfu_dense,max_delays_ns,10.833
 nfu_dense,node_cycles_over_target,0
 nfu_dense,period_ns,0.833
-nfu_dense,power_mw,71.4738
-nfu_dense,setup_slack_ns,0.007544
-nfu_dense,standard_cell_power_mw,16.3834
+nfu_dense,power_mw,71.2611
+nfu_dense,setup_slack_ns,0.004904
+nfu_dense,standard_cell_power_mw,16.1798
 nfu_dense,synth_cells,47197
 nfu_dense,timed_endpoints,52871
-nfu_dense,wire_length_um,441271
+nfu_dense,wire_length_um,440719
