@@ -788,9 +788,12 @@ The runs named are in the runs record "Derivative in a denser outline".
      - serious
      - A group may stand up to half a grid cell outside its own cell where
        macros fill the cell, and keeps 3 um from halos and blockages. The
-       channel tops now hold five groups.
+       channel tops held five groups in trial 10, which left buffers deep
+       in the channels 29.5 um from a group; from trial 11 each channel
+       also holds two groups on its centre line.
      - ``make spare-list`` on the final layout gives the farthest cell
-       from a group, inside and outside the channel blockages.
+       from a group, inside and outside the channel blockages: 21.3 and
+       29.5 um in trial 10, 16.3 and 12.5 um in trial 11.
    * - R52
      - The 256 read data pins over channel B's 16 um needed more free
        tracks than the straps leave.
@@ -805,7 +808,7 @@ The runs named are in the runs record "Derivative in a denser outline".
      - moderate
      - None. The pins sit in the 1.08 um margin, and their wires step to a
        free track there.
-     - Detailed routing of trials 6 to 10 reported no violation, and
+     - Detailed routing of trials 6 to 11 reported no violation, and
        sign-off's routing and DRC checks pass in the record run.
    * - R54
      - The tag column stood 4.4 um under the data macros, and with the park
@@ -826,8 +829,9 @@ The runs named are in the runs record "Derivative in a denser outline".
        were 0.78% of the placed cells.
      - minor
      - ``make spare-list`` gives the farthest cell by straight line. With
-       groups allowed beside the macros (R51) there are 29 groups of 25
-       cells, 725 in all, 1.4% of the placed cells.
+       groups allowed beside the macros (R51), trial 10 had 29 groups of 25
+       cells, 725 in all, 1.36% of the placed cells. Trial 11 lays the grid
+       for 18 um with 14 cells a group: 40 groups, 560 cells, 1.05%.
      - ``make spare-list`` on the final layout.
    * - R57
      - The plan gave two rounding rules for the row count, which differ when

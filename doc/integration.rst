@@ -50,10 +50,10 @@ block holds spare cells that your tools must leave alone.
      - 23 ``VDD``, 24 ``VSS``
    * - ``clk`` pin capacitance, SS
      - 9.6 fF
-     - 11.2 fF, with the memory clock branch tapped at the port
+     - 15.7 fF, with the memory clock branch tapped at the port
    * - Spare cells
      - none
-     - 725 in 29 groups (see `Spare cells`_)
+     - 560 in 40 groups (see `Spare cells`_)
 
 The figures of these notes come from ``make handoff`` on the head's layout
 in ``build/nfu_dense``, from the flow's reports and ``make spare-list`` and
@@ -185,7 +185,7 @@ own timing. No port path passes through a memory.
 The hand-off netlist has 425 clock gates, 37 of the RTL and 388 that
 synthesis adds. Before the tree is built, each of the 31 RTL gates over more
 than 32 flops is split into clones placed among its flops, 212 clones in
-all, so the layout has 637 working gates and the 29 spare gates of
+all, so the layout has 637 working gates and the 40 spare gates of
 `Spare cells`_. A gate is clocked ahead of its flops, by its own delay and
 the buffers below it, and an input that reaches a gate's enable loses that
 lead from its share of the cycle. The clock report of ``make handoff``
@@ -224,58 +224,58 @@ clock-to-output, where it is the least.
      - Largest difference, model to flat
    * - ``sched_*`` inputs
      - 48
-     - 103.4 / 36.3
-     - 178.6 / 112.2
+     - 110.9 / 38.0
+     - 172.0 / 114.2
      - 0.1 / 0.1
    * - ``sched_ready``
      - 1
-     - 561.2 / 307.1
-     - 449.3 / 248.3
-     - 0.5 / 0.4
+     - 602.6 / 320.3
+     - 461.8 / 257.0
+     - 0.8 / 0.4
    * - ``box_*``
      - 847
-     - 687.7 / 364.4
-     - 330.6 / 189.3
-     - 1.2 / 0.8
+     - 671.7 / 363.8
+     - 336.9 / 197.0
+     - 1.0 / 0.9
    * - ``tri_*``
      - 1,183
-     - 645.7 / 349.4
-     - 333.1 / 188.5
-     - 0.9 / 0.8
+     - 606.0 / 327.0
+     - 335.9 / 194.1
+     - 1.0 / 0.8
    * - ``axi_*`` inputs
      - 519
-     - 42.5 / 26.3
-     - 187.5 / 109.2
+     - 45.7 / 29.6
+     - 187.2 / 112.8
      - 0.1 / 0.1
    * - ``axi_*`` outputs
      - 53
-     - 534.2 / 287.8
-     - 350.8 / 204.9
-     - 0.9 / 0.4
+     - 530.3 / 302.2
+     - 352.2 / 206.0
+     - 0.9 / 0.6
    * - ``csr_*`` inputs
      - 16
-     - 497.0 / 223.7
-     - 41.9 / 32.6
-     - 0.6 / 0.3
+     - 494.8 / 223.5
+     - 40.9 / 32.9
+     - 0.6 / 0.2
    * - ``csr_ack``, ``csr_rdata``
      - 33
-     - 401.1 / 199.9
-     - 235.0 / 124.5
+     - 485.0 / 231.7
+     - 219.7 / 120.5
      - 0.7 / 0.3
    * - ``scan_in`` in ``func``
      - 17
-     - -3.6 / -10.0
-     - 173.5 / 111.3
-     - 0.1 / 0.0
+     - 1.1 / -5.2
+     - 192.0 / 121.2
+     - 0.0 / 0.0
    * - ``scan_out`` in ``func``
      - 17
-     - 561.3 / 298.3
-     - 311.9 / 160.2
-     - 0.5 / 0.5
+     - 519.2 / 282.9
+     - 351.7 / 182.6
+     - 0.8 / 0.3
 
-Every port passes at both corners. The largest difference is 1.2 ps, on the
-late clock-to-output of ``box_meta[12]`` at SS, against a tolerance of
-12.1 ps. The 47 ports without an arc are left out of the counts: the 13
+Every port passes at both corners. The largest difference is 1.0 ps, on the
+early clock-to-output of ``box_meta[7]`` and ``tri_vertex[910]`` at SS,
+against a tolerance of 6.7 ps. The 47 ports without an arc are left out of the counts: the 13
 constant AXI outputs and the 34 inputs that the block does not read (see
 `Pins, layers and blockages`_).
 
@@ -287,9 +287,10 @@ recovery is bounded by a maximum delay of one core period (833 ps) from the
 pin to the clears. The block's own share of that bound is the period less
 the worst recovery slack of the four clears at SS in sign-off's timing, and
 the top level gets the rest, rounded down to 5 ps. In the record run of
-``nfu_dense`` the block takes 61.0 ps on ``rst_n`` and 5.4 ps on
-``csr_rst_n``, which leaves the top level 770 ps (runs record "Derivative in
-a denser outline"). Release 1.3 used 49.8 ps and left the top level 780 ps. Give the reset nets at the top level the same two
+``nfu_dense`` the block takes 4.3 ps on ``rst_n`` and 3.9 ps on
+``csr_rst_n``, which leaves the top level 825 ps (runs record "Derivative in
+a denser outline"). Release 1.3 used 49.8 ps and left the top level 780 ps.
+Give the reset nets at the top level the same two
 exceptions (``set_false_path -hold`` to the reset pins, and the top level's
 maximum delay from the reset's source to each pin), in place of the models'
 arcs. The model check does not compare these arcs. The scan enable has no
@@ -307,9 +308,9 @@ macro clock pin, which matches its neighbours on the spine, with at most
 80 ps of skew.
 
 The memory clock branch is tapped at the ``clk`` port, ahead of the root
-buffer, through a ``BUFx12`` of its own, and the tree stage pads it with two
-more (``5_cts.rpt``). The port thus drives two buffers, and its capacitance
-in the models is 11.2 fF at SS and 11.7 fF at FF. Size the spine's
+buffer, through a ``BUFx12`` of its own, and the tree stage pads it with
+three more (``5_cts.rpt``). The port thus drives two buffers, and its
+capacitance in the models is 15.7 fF at SS and 16.2 fF at FF. Size the spine's
 driver for that load.
 
 ``make handoff`` times the routed layout at SS and FF on the hand-off SPEF,
@@ -317,7 +318,7 @@ checks these bounds, and writes the latency table (``nfu_clock_latency.csv``,
 columns ``pin``, ``clock``, ``ss_latency_ps`` and ``ff_latency_ps``, after
 one comment line). Its latency is the midpoint of the early and the late
 arrival from the clock port, which takes the derates out, as the port budgets
-do. The table holds 9,049 pins. The 58 clock pins of the spare flops are
+do. The table holds 9,049 pins. The 40 clock pins of the spare flops are
 tied low, reached by no clock, and not in the table.
 
 .. list-table:: Clock report of ``make handoff``
@@ -327,23 +328,23 @@ tied low, reached by no clock, and not in the table.
      - SS
      - FF
    * - ``clk`` arrival with the derates, earliest to latest
-     - 213.3 to 292.6 ps
-     - 126.0 to 168.5 ps
+     - 230.7 to 300.4 ps
+     - 132.7 to 174.6 ps
    * - ``clk`` skew over every flop and memory, midpoints
-     - 46.2 ps
-     - 23.7 ps
+     - 31.9 ps
+     - 19.0 ps
    * - ``clk`` port registers (3,365), worst from the mean
-     - +13.8 ps
-     - +7.8 ps
+     - -16.6 ps
+     - -11.6 ps
    * - ``csr_clk`` arrival with the derates, earliest to latest
-     - 103.1 to 122.9 ps
-     - 59.7 to 72.3 ps
+     - 100.8 to 124.1 ps
+     - 58.5 to 72.8 ps
    * - ``csr_clk`` skew, midpoints
-     - 3.3 ps
-     - 3.4 ps
+     - 6.8 ps
+     - 5.4 ps
    * - ``csr_clk`` port registers (58), worst from the mean
-     - -2.2 ps
-     - -2.1 ps
+     - -4.7 ps
+     - -3.4 ps
 
 .. list-table:: Clock latency, midpoint (ps), from ``views/nfu_clock_latency.csv``
    :header-rows: 1
@@ -356,30 +357,30 @@ tied low, reached by no clock, and not in the table.
      - FF, mean
    * - ``clk``, flops
      - 8,968
-     - 247.9 to 273.3
-     - 259.5
-     - 143.0 to 157.6
-     - 149.8
+     - 251.4 to 279.5
+     - 268.5
+     - 143.7 to 162.7
+     - 156.2
    * - ``clk``, memory clock pins
      - 9
-     - 227.1 to 233.8
-     - 229.5
-     - 134.0 to 140.1
-     - 136.1
+     - 247.6 to 261.9
+     - 253.9
+     - 144.7 to 157.5
+     - 150.5
    * - ``csr_clk``, flops
      - 72
-     - 112.0 to 115.3
-     - 114.2
-     - 64.4 to 67.8
+     - 109.3 to 116.1
+     - 113.9
+     - 63.1 to 68.5
      - 66.5
 
 The memory clock pins are clocked ahead of the flops on purpose, to give the
 memories' inputs their hold time ("Arnica-NFU specification", section
-"Clocks"). Their mean leads the mean flop arrival by 30.0 ps at SS and
-13.7 ps at FF.
+"Clocks"). Their mean leads the mean flop arrival by 14.6 ps at SS and
+5.7 ps at FF.
 
 The port budgets count from the mean arrival at the block's flops of each
-clock, which is 259.5 ps at SS and 149.8 ps at FF for ``clk``, and 114.2 ps
+clock, which is 268.5 ps at SS and 156.2 ps at FF for ``clk``, and 113.9 ps
 and 66.5 ps for ``csr_clk``. The comment in the standalone SDC averages the
 memory clock pins in too, and gives the same four figures. The standalone
 SDC gives its delays against the clock alone, so add the mean where you time
@@ -680,7 +681,7 @@ both domains as at power-up.
 
 Two kinds of flop stay off the chains. The four port-hold flops of the reset
 synchronizers are off them, because the kit has no scan flop with an
-asynchronous clear. The 58 spare flops are off them too, because their clocks
+asynchronous clear. The 40 spare flops are off them too, because their clocks
 are tied low and a spare flop on a chain would hold its bit and break the
 shift. Pattern generation must take the spare flops as flops that never
 load, and your scan insertion must not stitch them.
@@ -689,13 +690,16 @@ Spare cells
 -----------
 
 Spare cells let the block be fixed later in metal alone, with every cell of
-the base layout kept in place. They stand in 29 groups on a grid of 5
-columns and 6 rows over the core, in grid cells of 26.05 x 28.21 um. The
-grid cell over the data macros (G5_1) has no group, and the open tops of
-the channels hold five. Each group stands over three rows near the centre of
-its grid cell and keeps 3 um clear of the macros' halos and the channel
-blockages ("Arnica-NFU specification", section "Derivative in a denser
-outline").
+the base layout kept in place. They stand in 40 groups. Thirty-six stand on
+a grid of 6 columns and 7 rows over the core, in grid cells of
+21.71 x 24.18 um; the six grid cells over the data macros (G4_1, G4_3, G5_1,
+G5_3, G6_1 and G6_3) have none. Each of these groups stands over three rows
+near the centre of its grid cell and keeps 3 um clear of the macros' halos
+and the channel blockages. The other four stand in the two data channels,
+two in each on the channel's centre line (C0_0 and C0_1 in channel A, C1_0
+and C1_1 in channel B), among the buffers at the memory pins ("Arnica-NFU
+specification", section "Derivative in a denser outline"). Every placed
+cell has a group within 16.4 um.
 
 .. list-table:: Cells of one group, all LVT
    :header-rows: 1
@@ -706,48 +710,49 @@ outline").
      - In all
    * - Inverters
      - ``INVx1``, ``INVx4``
-     - 3, 1
-     - 87, 29
-   * - Buffers
-     - ``BUFx2``, ``BUFx4``
      - 2, 1
-     - 58, 29
+     - 80, 40
+   * - Buffers
+     - ``BUFx2``
+     - 1
+     - 40
    * - Two-input gates
      - ``NAND2x1``, ``NOR2x1``
-     - 2, 2
-     - 58, 58
+     - 1 each
+     - 40 each
    * - Complex gates
-     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - ``AOI21x1``, ``OAI21x1``
      - 1 each
-     - 29 each
+     - 40 each
    * - Exclusive gates
-     - ``XOR2x2``, ``XNOR2x2``
-     - 1 each
-     - 29 each
+     - ``XOR2x2``
+     - 1
+     - 40
    * - Multiplexer
      - ``AO22x1``, since the kit has no MUX2
      - 1
-     - 29
+     - 40
    * - Flops
      - ``SDFHx1``
-     - 2
-     - 58
+     - 1
+     - 40
    * - Clock gates
      - ``ICGx1``
      - 1
-     - 29
+     - 40
    * - Tie cells
      - ``TIELOx1``
-     - 4
-     - 116
+     - 2
+     - 80
 
-A group thus holds 21 spare cells and 4 tie cells, and the layout holds 725
-cells of 85.8 um² in all. Each tie cell holds at most 12 inputs low. Every
+A group thus holds 12 spare cells and 2 tie cells, and the layout holds 560
+cells of 66.5 um² in all. Each tie cell holds at most 14 inputs low. Every
 input of a spare cell, clocks included, is tied low, and every output is
 open. The cells are named ``spare_`` with their group, kind and index
-(``spare_G0_0_aoi21_0``), and their tie nets ``spare_`` with the tie cell's
-name and ``_net``. They are fixed and marked not to be touched, so the
-block's own repair, leakage recovery and fill keep them in place and size.
+(``spare_G0_0_aoi21_0``, ``spare_C0_1_flop_0``), and their tie nets
+``spare_`` with the tie cell's name and ``_net``. They are fixed and marked
+not to be touched, so the block's own repair, leakage recovery and fill keep
+them in place and size.
 
 ``views/nfu_spare_cells.csv`` lists every spare cell, tie cells included,
 with its group, kind, master, place (``x_um`` and ``y_um`` from the block's

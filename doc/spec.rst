@@ -773,8 +773,8 @@ hold at most 600 flops, so the 8,963 scan flops on ``clk`` leave room for
 637 more before a seventeenth ``clk`` chain, and a wider scan port, is
 needed. The derivative, with the five flops of ``CONFIG.SERIAL_MISS``, has
 9,036 scan flops. Its chain 16 holds 70 and each ``clk`` chain 560 or 561
-(``5_cts.rpt`` of floorplan trial 10), and its 58 spare flops stay off the
-chains as well (see `Spare cells`_).
+(``5_cts.rpt`` of floorplan trials 10 and 11), and its 40 spare flops stay
+off the chains as well (see `Spare cells`_).
 
 In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` held at 1.
 Every clock gate has its test enable (``SE``) on ``scan_en``, so that shift
@@ -1251,9 +1251,9 @@ the cell area, and it is now fixed. The base layout also carries spare
 cells, so that a later fix can be made in metal alone.
 
 The figures of the layout are those of the floorplan trials of the runs
-record "Derivative in a denser outline", in which trial 10 is the layout
-that the head builds. Its record run, in the same runs record, signed it
-off.
+record "Derivative in a denser outline", in which trial 11 is the layout
+that the head builds: trial 10 with the spare cells on a finer grid. Its
+record run, in the same runs record, signed it off.
 
 Outline of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1269,15 +1269,15 @@ Outline of the derivative
      - 6,619.3 um² synthesized, plus 658.7 um² for the swap of 9,036 flops,
        and the same nine macros
    * - Spare cells of the plan
-     - 88.8 um²
-     - A group of 2.96 um² in each of the 30 cells of the spare grid (see
-       `Spare cells`_)
+     - 76.5 um²
+     - A group of 1.66 um² in each of the 42 cells of the spare grid and
+       two in each data channel (see `Spare cells`_)
    * - Core area wanted
-     - 21,886.9 um²
-     - (7,278.0 + 88.8 + 6,203.1) / 0.62
+     - 21,867.1 um²
+     - (7,278.0 + 76.5 + 6,203.1) / 0.62
    * - Core height
      - 169.290 um
-     - sqrt(21,886.9 x 1.3) = 168.68 um or 624.7 rows, taken to 627 rows
+     - sqrt(21,867.1 x 1.3) = 168.60 um or 624.5 rows, taken to 627 rows
    * - Core width
      - 130.248 um
      - 169.290 / 1.3 = 130.223 um, rounded to 2,412 sites
@@ -1285,15 +1285,18 @@ Outline of the derivative
      - 132.408 x 171.990 um, 22,772.9 um²
      - Core plus margins of 1.08 um east and west and 1.35 um north and south
    * - Starting utilization
-     - 61.54%
-     - (7,278.0 + 88.8 + 6,203.1) / 22,049.7 in the floorplan report. It is
-       61.53% with the 85.8 um² of spare cells placed, 61.14% without them.
+     - 61.49%
+     - (7,278.0 + 76.5 + 6,203.1) / 22,049.7 in the floorplan report. It is
+       61.44% with the 66.5 um² of spare cells placed, 61.14% without them.
 
 The top of the core must lie on the 48 nm M4 grid, as before. Rows of
 0.27 um meet that grid every 2,160 nm (the least common multiple of 270 and
 48 nm), which is every eight rows, so the counts beside the ideal are 619
 and 627. The floorplan stage rounds the ideal to a whole row and takes the
 nearest count on the grid, the higher on a tie, which gives 627 from 625.
+The outline was derived with the spare plan of trial 10, 88.8 um² over a
+grid of 5 by 6, whose ideal was 624.7 rows; the plan of trial 11 gives 624.5
+and the same 627.
 Without the spare cells the ideal is 622.7 rows, and 623 lies four rows from
 either count, so the tie gives 627 again and the spare cells do not move the
 outline. The flow settings now fix the outline at 627 rows of 2,412 sites
@@ -1417,13 +1420,13 @@ M6 straps, which cover part of the M6 tracks, the east edge holds at most
 
 The east edge is 171.990 um long, with 3,583 M4 and 2,687 M6 tracks. Its
 2,030 pins need 2,030 / 18.2 = 111.4 um of the 130.7 um span from 0.01 to
-0.77 of the edge. Trial 10 puts 1,117 of them on M4 and 913 on M6, which
-with their free tracks take 82% and 89% of the span's tracks. Against the
+0.77 of the edge. Trials 10 and 11 put 1,117 of them on M4 and 913 on M6,
+which with their free tracks take 82% and 89% of the span's tracks. Against the
 15.8 pins per um that the straps leave, the two east groups fill 99% and 97%
 of their spans, and over 400 pins stand on the tracks of an M6 strap. Their
 wires step aside to a free track in the 1.08 um margin between the die edge
 and the core. This is accepted without a fix (design review R53), and
-detailed routing of trials 6 to 10 reported no violation. The north edge
+detailed routing of trials 6 to 11 reported no violation. The north edge
 holds 403 pins on M5 and 184 on M7, 12% of its tracks.
 
 The gather sits below the macros, so ``tri_*`` takes the south part of the
@@ -1529,9 +1532,15 @@ flop arrival at SS by no more than 32 ps.
    * - 10, at the port, two pads
      - +31.4 ps (75.9 ps bare, 53.6 ps after one pad)
      - 554 of 1,762
+   * - 11, at the port, three pads
+     - +18.5 ps (85.2 ps bare, 62.9 and 40.7 ps after one and two pads)
+     - 986 of 2,051
 
 The leads are those of the tree stage's report (``5_cts.rpt``), and the
-hold buffers of trial 10 those of ``make cell-kinds`` on its final layout.
+hold buffers of trials 10 and 11 those of ``make cell-kinds`` on their final
+layouts. A pad moves the lead by about 22 ps, so the lead lands between 10
+and 32 ps; trial 11's two pads left 40.7 ps, over the 32 ps, and the third
+took it to 18.5 ps.
 
 .. list-table:: ``clk`` tree against the targets of `Clocks`_
    :header-rows: 1
@@ -1539,15 +1548,19 @@ hold buffers of trial 10 those of ``make cell-kinds`` on its final layout.
    * - Quantity
      - Release 1.2, clock report of the final layout
      - Trial 10, tree stage on placed wires
+     - Trial 11, tree stage on placed wires
    * - Insertion delay and skew, SS
      - 216.5 to 285.5 ps, 35.4 ps
      - 231.6 to 276.4 ps, 44.8 ps
+     - 250.3 to 286.4 ps, 36.1 ps
    * - Insertion delay and skew, FF
      - 124.3 to 165.8 ps, 22.6 ps
      - 137.6 to 162.4 ps, 24.9 ps
+     - 147.5 to 167.6 ps, 20.2 ps
    * - Port registers from the mean arrival
      - 13.2 ps at SS
      - 11.3 ps at SS, 9.1 ps at FF
+     - 14.9 ps at SS, 10.6 ps at FF
 
 Spare cells
 ^^^^^^^^^^^
@@ -1555,44 +1568,61 @@ Spare cells
 Groups of spare cells stand on a regular grid over the standard-cell area,
 so that a cell has a group within about 20 um. A square grid of pitch p
 leaves no point farther than p / sqrt(2) from the group at the centre of
-its square, so the pitch must not exceed 28.3 um. Over the core of
-130.248 x 169.290 um that gives 5 columns and 6 rows, grid cells of
-26.05 x 28.21 um and a reach of 19.2 um.
+its square. Laid for exactly 20 um, at a pitch of 28.3 um, the grid of
+trial 10 had 5 columns and 6 rows, and its groups, pushed off their cells'
+centres by the macros, reached 21.3 um (see the table below). The grid is
+therefore laid for 18 um, a pitch of at most 25.5 um: over the core of
+130.248 x 169.290 um that gives 6 columns and 7 rows, grid cells of
+21.71 x 24.18 um and a reach of 16.25 um from their centres.
 
 Each group takes the free place nearest the centre of its grid cell, over
 three rows, and keeps 3 um clear of the macros' halos and the channel
 blockages, where the macro pins and the channel mouths take the wires.
 Where macros fill a grid cell, its group may stand up to half a cell
-outside it (design review R51). A place within half a pitch (14.1 um) of
+outside it (design review R51). A place within half a pitch (12.7 um) of
 another group is passed over, since it would add little reach.
 
-A group holds 21 spare cells of the kinds that synthesis maps the design
-to, all LVT: 3 ``INVx1``, 1 ``INVx4``, 2 ``BUFx2``, 1 ``BUFx4``, 2
-``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
-``OAI22x1``, ``XOR2x2``, ``XNOR2x2``, ``AO22x1`` in place of the MUX2 that
-the kit lacks, 2 ``SDFHx1`` (the kind of 9,016 of the 9,036 scan flops) and
-1 ``ICGx1``. Four ``TIELOx1`` tie their inputs, at most 12 each, so a group
-has 25 cells of 2.96 um². The floorplan stage sizes the core with a group
-in each of the 30 grid cells, 750 cells of 88.8 um², as an upper bound.
+The data channels are blocked to the placer over their lower 44 um, but
+repair and hold buffers at the memory pins stand in them, and in trial 10
+these were up to 29.5 um from a group. Each channel therefore also holds
+two groups on its centre line, at a quarter and three quarters of its
+blocked depth, 3 um clear of the macro halos. A group there is 2.1 um wide
+and 0.81 um tall, and its only wires are its tie nets on the lowest layers,
+so it takes none of the channel's routing tracks above M2. From the middle
+of a 12 um wide and 44 um deep channel, two such groups reach every point
+of it within sqrt(6² + 11²) = 12.5 um.
 
-.. list-table:: Spare cells of floorplan trial 10
+A group holds 12 spare cells, one of each kind that synthesis maps the
+design to and a second small inverter, all LVT: 2 ``INVx1``, 1 ``INVx4``, 1
+``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x2``,
+``AO22x1`` in place of the MUX2 that the kit lacks, 1 ``SDFHx1`` (the kind
+of 9,016 of the 9,036 scan flops) and 1 ``ICGx1``. Two ``TIELOx1`` tie
+their 27 inputs, at most 14 each, so a group has 14 cells of 1.66 um². At
+40 groups that is 560 cells, about 1% of 53,000 placed cells; the group of
+trial 10 (21 cells and 4 tie cells) came to 1.36%. The floorplan stage
+sizes the core with a group in each of the 42 grid cells and the four
+channel places, 644 cells of 76.5 um², as an upper bound.
+
+.. list-table:: Spare cells of floorplan trials 10 and 11
    :header-rows: 1
 
    * - Quantity
-     - Value
-   * - Groups, from the floorplan report
-     - 29 of 30. G5_1, over the data macros, has none. Channel A's open top
-       holds 3 groups and channel B's 2.
+     - Trial 10
+     - Trial 11
+   * - Grid, groups, from the floorplan report
+     - 5 by 6, 29 of 30. G5_1, over the data macros, has none.
+     - 6 by 7 and 4 in the channels, 40 of 46. G4_1, G4_3, G5_1, G5_3,
+       G6_1 and G6_3, over the data macros, have none.
    * - Cells, from ``make spare-list``
      - 725 of 85.8 um², 1.36% of the 53,271 placed cells
+     - 560 of 66.5 um², 1.05% of the 53,437 placed cells
    * - Farthest placed cell from a group outside and inside the channel
        blockages, from ``make spare-list``
-     - 21.33 and 29.53 um, with 79 and 69 cells beyond 20 um. The
-       floorplan report gives 21.33 um for the farthest free row site.
-
-The reach of about 20 um thus holds for all but 148 placed cells. The 69 of
-them inside the channel blockages are repair and hold buffers, where no
-group may stand.
+     - 21.33 and 29.53 um, with 79 and 69 cells beyond 20 um
+     - 16.31 and 12.46 um, none beyond 20 um
+   * - Farthest free row site, from the floorplan report
+     - 21.33 um
+     - 16.36 um outside the blockages, 12.04 um inside
 
 The spare cells follow these rules.
 
@@ -1672,7 +1702,9 @@ Global routing gave the same figures at 4 and at 8 threads (trials 5a and
 review R59). Sign-off's timing on the routed layout of trial 7 passed with
 +10.1 ps of setup at SS and +6.4 ps of hold at FF. On trial 10 the flow's
 estimate gives +13.7 ps of setup at SS at global routing, and +9.5 ps of
-setup at SS and +8.3 ps of hold at FF at the end of the flow. The grade
+setup at SS and +8.3 ps of hold at FF at the end of the flow; on trial 11,
+the layout that the head builds, -2.6 ps at global routing and +3.2 ps and
++7.3 ps at the end. The grade
 holds only when sign-off's timing check passes on the derivative's routed
 layout.
 

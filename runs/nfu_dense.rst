@@ -120,7 +120,14 @@ Floorplan trials
      - +2.1, 8
      - -1.5
      - +13.7, 10
-     - routed clean, +9.5 at the end, the head
+     - routed clean, +9.5 at the end, signed off and then replaced
+   * - 11
+     - Trial 10 with the spare grid laid for 18 um, two groups in each
+       data channel and 14 cells a group
+     - +13.2, 11
+     - -11.3
+     - -2.6, 16
+     - routed clean, +3.2 at the end, the head
 
 Trial 1 failed global routing. The router reported::
 
@@ -221,106 +228,178 @@ checks passed on the layout with no entry for the spare cells. The clock
 report and the placed-design check first stopped on the spare flops, which
 no clock reaches, and now count them apart.
 
-.. list-table:: Trial 9 against trial 10, flow figures
+.. list-table:: Trials 9, 10 and 11, flow figures
    :header-rows: 1
 
    * - Figure
      - Trial 9
      - Trial 10
+     - Trial 11
    * - Setup at SS at global routing, overflowing edges
      - +2.3 ps, 14
      - +13.7 ps, 10
+     - -2.6 ps, 16
    * - Setup at SS and hold at FF at the end
      - +8.5, +7.6 ps
      - +9.5, +8.3 ps
+     - +3.2, +7.3 ps
    * - Memory branch lead after the pads
      - 23.7 ps (two pads)
      - 31.4 ps (two pads)
+     - 18.5 ps (three pads)
    * - Hold buffers, at memory pins
      - 1,945, 659
      - 1,762, 554
+     - 2,051, 986
    * - Placed cells at the end
      - 52,968
      - 53,271 (725 spare)
+     - 53,437 (560 spare)
+
+Trial 10 thus missed the plan in two ways: 148 placed cells had no group
+within 20 um, and the spare cells were a third more than the 1% asked for,
+because every group kept two of several kinds. Trial 11 changes only the
+spare cells. The grid is laid for 18 um, 2 um inside the reach that every
+cell must meet, because the groups that the macros push off their cells'
+centres reach further than the grid's own figure. Each data channel holds
+two groups on its centre line, at a quarter and three quarters of its
+blocked depth, 3 um clear of the macro halos: a group is 2.1 x 0.81 um and
+wires only its tie nets on the lowest layers. A group keeps one cell of
+each kind and a second small inverter, 12 cells with 2 tie cells of at most
+14 inputs each. The floorplan report:
+
+.. code-block:: text
+
+   spare_plan groups 46 (6 by 7 and 4 in the channels) cells 644 area_um2 76.5
+   utilization_pct 61.49
+   spare_grid 6 by 7 cell_um 21.71 24.18 reach_um 16.25
+   spare_groups 40 of 46 skipped G4_1,G4_3,G5_1,G5_3,G6_1,G6_3
+   spare_cells 560
+   spare_area_um2 66.5
+   spare_reach_um outside 16.36 at 24.08 50.76
+   spare_reach_um inside 12.04 at 80.50 108.54
+
+``make spare-list`` on the routed layout found all 560 cells with the
+master, place and orientation of the floorplan, 1.05% of the 53,437 placed
+cells, the farthest placed cell 16.31 um from a group outside the channel
+blockages and 12.46 um inside them, none beyond 20 um, and at most 14 pins
+on a tie cell. ``make check-floorplan`` passed (100 checks), with the 40
+spare flops off the chains and 61.44% utilization. Sign-off's timing on the
+routed layout (``--only parasitics,slack,corners``) gave +4.9 ps of setup
+and +5.2 ps of hold, and the record run below signed it off.
 
 
 Record run
 ----------
 
+The first record run signed off trial 10:
 ``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8 SIGNOFF_JOBS=12`` on a
-clean clone of 38df341, with ``build/`` linked to an empty folder, rebuilt
-the layout (final.def c4edb039..., the same as the head's build), its views
-and the spare-cell list, and ended in 55 min 34 s:
+clean clone of 38df341 ended in ``SIGNOFF PASS nfu_dense: 29 passed`` (the
+clone stood outside the folder of the locked limits, so the lock check was
+not applicable), with setup +7.5 ps at SS and hold +7.6 ps, in 55 min 34 s.
+The release run that followed, ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of 4cccaf2 under the folder of the locked limits, ended in
+``SIGNOFF PASS nfu_dense: 31 passed`` with the lock and record checks
+included, ``make checks`` passed, and it rebuilt the same final.def
+(c4edb039...) and views, in 49 min 38 s. Its spare cells still missed the
+plan's reach and size (see `Spare cells`_), so trial 11 replaced it before
+the release.
+
+``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8 SIGNOFF_JOBS=12`` on a
+clean clone of a7f18f2 (trial 11) under the folder of the locked limits,
+with ``build/`` linked to an empty folder, rebuilt the layout (final.def
+758cf3fa..., the same as the trial build), its views and the spare-cell
+list, and ended in 61 min 5 s, beside other runs:
 
 .. code-block:: text
 
-   PASS  goals        12 of 12 items passed, 0 s
-   PASS  faults       14 of 14 items passed, 488 s
-   SIGNOFF PASS nfu_dense: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  slack        42 of 42 items passed, 390 s
+   PASS  ir           2 of 2 items passed, 1193 s
+   SIGNOFF PASS nfu_dense: 30 passed; not applicable: frozen, antenna, levels, record
    checks: PASS
 
-The clone stood outside the folder that holds the locked limits, so the lock
-check had nothing to compare; ``signoff lock`` passes at the head, and the
-release run compares the lock itself. ``make path-classes`` then timed the
-layout on the sign-off extraction at SS with one corner loaded, and the
-project's checks gave the clock and Vt figures.
+``make path-classes`` then timed the layout on the sign-off extraction at
+SS with one corner loaded, ``make power-breakdown`` split sign-off's power,
+and the project's checks gave the clock and Vt figures.
 
 .. list-table:: Release 1.3 and the derivative, sign-off figures of their record runs
    :header-rows: 1
 
    * - Figure
      - Release 1.3
-     - ``nfu_dense``
+     - Trial 10 (38df341)
+     - ``nfu_dense`` (trial 11, a7f18f2)
    * - Die, core
      - 30,148.4 um², 29,315.5 um²
-     - 22,772.9 um², 22,049.7 um² (24.5% and 24.8% less)
+     - 22,772.9 um², 22,049.7 um²
+     - 22,772.9 um², 22,049.7 um² (24.5% and 24.8% less than release 1.3)
    * - Cell area, utilization by sign-off's measure
      - 8,000.9 um², 48.9%
      - 7,997.6 um², 64.9%
+     - 7,993.1 um², 64.9%
    * - Placed cells (goal at most 57,500)
      - 53,773
      - 53,271, 725 of them spare
+     - 53,437, 560 of them spare
    * - Setup at SS, ``func`` and ``shift``
      - +3.0 ps, +538.1 ps
      - +7.5 ps, +581.3 ps
+     - +4.9 ps, +580.5 ps
    * - Hold at SS, TT, FF
      - +21.0, +12.8, +7.6 ps
      - +26.1, +15.6, +7.6 ps
+     - +24.7, +15.1, +5.2 ps
    * - Power, of it standard cells (goal at most 17.5 mW)
      - 71.84 mW, 16.86 mW
      - 71.47 mW, 16.38 mW
+     - 71.26 mW, 16.18 mW
    * - Leakage, clock tree, switching power
      - 1.68, 3.77, 7.92 mW
      - 1.65, 3.79, 7.86 mW
+     - 1.67, 3.58, 7.81 mW
    * - Wire length, vias, wire capacitance at SS
      - 499,161 um, 620,622, 86.9 pF
      - 441,271 um, 614,005, 77.5 pF
+     - 440,719 um, 610,719, 77.3 pF
    * - Static drop, worst rail (limit 2%)
      - 1.68% (VDD)
+     - 1.74% (VSS), 1.49% VDD
      - 1.74% (VSS), 1.49% VDD
    * - Clock insertion at SS and FF (project's report, limit 350 ps)
      - 216.5 to 285.5, 124.3 to 165.8 ps
      - 213.3 to 292.6, 126.0 to 168.5 ps
+     - 230.7 to 300.4, 132.7 to 174.6 ps
    * - Skew over flops and memories at SS and FF (limit 80 ps)
      - 35.4, 22.6 ps
      - 46.2, 23.7 ps
+     - 31.9, 19.0 ps
    * - Port registers from the mean at SS and FF (limit 35 ps)
      - 13.2, 11.1 ps
      - 13.8, 7.8 ps
+     - 16.6, 11.6 ps
    * - SLVT share of cells (limit 32%)
      - 6.5%
      - 5.9%
+     - 6.5%
    * - Mutants caught, all and control
+     - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
    * - Coverage, lines and branches
      - 100%, 100%
      - 100%, 100%
+     - 100%, 100%
 
-The skew at SS is larger because the memory branch now leads the mean flop
-arrival by 30 ps (trial 10), where release 1.3's led by 16 to 21 ps. The
-skew that sign-off's clocks check measures over the registers alone is
-25.5 ps (28.7 ps in release 1.3).
+In trial 11 the memory branch took three pads, since two left it 40.7 ps
+ahead of the mean flop arrival, over the 32 ps of the plan, and three
+brought it to 18.5 ps (``5_cts.rpt``). A pad moves the lead by about 22 ps,
+so the lead lands anywhere between 10 and 32 ps; at 18.5 ps the memories
+lead the flops by 14.6 ps at SS on the final layout, the skew over flops
+and memories fell from 46.2 to 31.9 ps, and 986 hold buffers stand at the
+memory pins against 554. The skew that sign-off's clocks check
+measures over the registers alone is 28.1 ps (25.5 ps in trial 10, 28.7 ps
+in release 1.3).
 
 .. list-table:: Placed cells by kind at the end (make cell-kinds)
    :header-rows: 1
@@ -330,25 +409,25 @@ skew that sign-off's clocks check measures over the registers alone is
      - ``nfu_dense``
    * - Logic, of it scan flops
      - 45,517, 9,036
-     - 45,769, 9,036
+     - 45,845, 9,036
    * - Clock tree, clock gates
      - 848, 635
-     - 710, 637
+     - 657, 637
    * - Hold buffers, of them at memory pins (goal at most 4,700)
      - 2,645, 1,031
-     - 1,762, 554
+     - 2,051, 986
    * - Timing and design repair buffers, rebuilt logic
      - 2,990, 367
-     - 2,145, 779
+     - 2,349, 595
    * - Port buffers, tie cells
      - 638, 105
-     - 638, 106
+     - 638, 105
    * - Cells of release 1.3's ECO, spare cells
      - 28, none
-     - none, 725
+     - none, 560
    * - Taps and end caps, fillers, decaps
      - 4,828, 28,464, 54,250
-     - 3,709, 27,634, 31,868
+     - 3,709, 26,900, 31,351
 
 .. list-table:: Setup endpoints under 30 ps at SS on the sign-off extraction (make path-classes), worst slack in ps
    :header-rows: 1
@@ -361,50 +440,60 @@ skew that sign-off's clocks check measures over the registers alone is
    * - port into a clock gate's enable
      - 35
      - 11.2
-     - 34
-     - 14.2
+     - 46
+     - 6.5
    * - port into a register
      - 102
      - 3.9
-     - 112
-     - 9.0
+     - 128
+     - 5.9
    * - register into an output port
      - 2
      - 15.7
-     - 3
-     - 16.7
+     - 2
+     - 23.8
    * - memory pins
      - 10
      - 19.9
-     - 8
-     - 21.7
+     - 14
+     - 20.3
    * - dequantizer origin and exponent broadcast
      - 596
      - 13.4
-     - 603
-     - 13.9
+     - 610
+     - 12.6
    * - triangle gather
      - 13
      - 22.0
-     - 14
-     - 24.6
+     - 4
+     - 27.5
    * - register into a clock gate's enable
      - 9
      - 21.2
-     - 0
-     -
+     - 1
+     - 28.4
    * - remaining register-to-register paths
      - 167
      - 10.0
-     - 153
-     - 12.4
+     - 147
+     - 11.3
 
-Sign-off's worst setup path is ``axi_arready`` into ``u_mshr.axi_arvalid``
-at +7.5 ps, a port path that the classes count 1.5 ps better. Every class
-gained or held its slack, although the cells are packed a third closer.
-The wires are 12% shorter, and the port classes gained most because the
-AXI controls now enter over channel A, beside their logic. The dequantizer
-broadcast and the gather, the densest logic, kept their margins.
+Sign-off's worst setup path is ``axi_rid[1]`` into the enable of
+``clockgate$_9`` at +4.9 ps, a port path that the classes count 1.6 ps
+better. The port classes, the class that limited release 1.3, are still
+the nearest. Against trial 10 their worst paths run through more cells
+(``make path-classes``: into a register 233.2 ps in 12 levels against
+195.2 ps in 8, into a gate's enable 187.9 ps in 11 against 131.1 ps in 6),
+which later capture clocks (253.5 against 229.2 ps, 215.8 against
+160.2 ps) only partly make up: +5.9 and +6.5 ps against +9.0 and +14.2 ps.
+The worst path's cells stand at channel A's top, at its mouth and at the
+miss slots, and its wire passes over channel A's spare groups on the upper
+layers, which the groups leave free. The placement differs from trial 10
+from the floorplan on, and which change of it lengthened these paths was not
+traced. The other classes gained or held their slack against release 1.3,
+although the cells are packed a third closer, and the wires are 12%
+shorter. The dequantizer broadcast and the gather, the densest logic, kept
+their margins.
 
 .. image:: nfu_dense.png
    :alt: The layout of release 1.3 on the left and that of nfu_dense on the right, at the same scale, wires hidden, cells coloured by unit
@@ -426,57 +515,60 @@ per-endpoint slacks of sign-off's timing at each corner in the record run
      - Setup, SS / TT / FF
      - Hold, SS / TT / FF
    * - ``sched_*`` inputs
-     - 32.9 / 152.3 / 212.7
-     - 34.4 / 19.7 / 12.4
+     - 30.5 / 146.8 / 209.0
+     - 48.9 / 28.5 / 16.4
    * - ``sched_ready``
-     - 98.7 / 195.8 / 248.9
-     - 227.1 / 157.0 / 111.3
+     - 59.6 / 175.5 / 241.1
+     - 235.2 / 158.1 / 115.7
    * - ``box_*``
-     - 52.2 / 190.6 / 271.7
-     - 108.5 / 72.3 / 52.4
+     - 70.6 / 206.1 / 277.7
+     - 110.3 / 74.9 / 55.6
    * - ``tri_*``
-     - 59.2 / 181.6 / 251.7
-     - 111.0 / 73.8 / 51.6
+     - 101.3 / 220.9 / 279.4
+     - 109.4 / 73.1 / 52.7
    * - ``axi_*`` inputs
-     - 7.5 / 95.7 / 139.9
-     - 31.4 / 23.4 / 16.6
+     - 4.9 / 90.1 / 132.2
+     - 36.3 / 30.3 / 18.5
    * - ``axi_*`` outputs
-     - 45.7 / 136.0 / 188.3
-     - 128.6 / 90.1 / 68.0
+     - 52.0 / 132.7 / 179.2
+     - 125.6 / 86.1 / 64.6
    * - ``csr_*`` inputs
-     - 1,367.0 / 1,570.7 / 1,682.7
-     - 43.2 / 24.6 / 16.7
+     - 1,366.0 / 1,572.6 / 1,683.1
+     - 43.7 / 25.0 / 16.4
    * - ``csr_ack``, ``csr_rdata``
-     - 1,676.0 / 1,779.3 / 1,836.4
-     - 136.2 / 88.1 / 60.6
+     - 1,593.8 / 1,728.0 / 1,804.7
+     - 121.7 / 79.4 / 56.4
 
-The recovery slack of the port-hold flops at SS is 772.0 ps on ``rst_n``
-and 827.6 ps on ``csr_rst_n``, against the bound of one core period
-(833 ps). The block therefore takes 61.0 ps of the bound on ``rst_n``
-(49.8 ps in release 1.3), and the top level gets 770 ps.
+The recovery slack of the port-hold flops at SS is 828.7 ps on ``rst_n``
+and 829.1 ps on ``csr_rst_n``, against the bound of one core period
+(833 ps). The block therefore takes 4.3 ps of the bound on ``rst_n`` (61.0 ps
+in trial 10, 49.8 ps in release 1.3), and the top level gets 825 ps. The
+placer put the two port-hold flops of ``rst_n`` 6 to 7 um from the south
+edge, where the pin is, and trial 10 had put them 36 and 64 um up.
 
 The views of the record run (``build/nfu_dense/handoff/nfu.sha256``), which
 the release run must rebuild to the same checksums:
 
 .. code-block:: text
 
-   0fd2753952fa0935147c04137a82fe6327c9c66aef809cf61be99a7b3c916747  nfu.gds
+   fa90e47edea146376e0beaf46961470ec0edae086c5cdf546e5f11dd435da6d8  nfu.gds
    c6e3f4a9a0dfd64b70d7b16556618a26af8c8fc624fd815550b0eb331b9a6630  nfu.lef
-   43dcd7ef8d1bcf81aae2680fbfac23e4c263bdd7ded50461f4abb2c9a8d6732c  nfu_ss.lib
-   0b0ac1e2d54bc74672763ec736b1b79c051ad13740d5ea5e466ea1b0677ba5fd  nfu_ff.lib
-   4fe694b03cd94f223d2142858a04b903475ee4d02f641271c448ab5c000c0318  nfu.v
-   bff227ea735fd36faeb86e7f01236201d5fdb3e5029bda4d82dee8ef9a905657  nfu.spef
-   8b3fa64cbf44d08aa50702e238f02d9ad770533fcee9975a51cc0cab9f74c5a2  nfu.sdc
-   fa01f651bfb23a3bcce8e13c2a52320d31cd293f235cd2ae0fbd1ca8661d2096  nfu_clock_latency.csv
+   4a0216006496caacb460880bfce96fe3c85e0d2ab585c90076e96dabc797011c  nfu_ss.lib
+   8c1b791cbcbb45409f9bc9884d488f72206080cf9eeb9485b11b042eaa5973ed  nfu_ff.lib
+   966d17abee92391607089f19305fb132c14b184be0d2c9cd37ec9666552cfc96  nfu.v
+   27811f1487229f99c2a73907ac38dc4c27bd675fe142bfd59fa20fd794893071  nfu.spef
+   c23d5a3eb5f6eacee5ef20480c268f2234283d9d01a91c2179ed9f68a753bbcd  nfu.sdc
+   ef58c7d94f86f03ae6f68840390431ca99b8bc495b271fa5363c816a9ffef1da  nfu_clock_latency.csv
 
 Not checked or open
 -------------------
 
-* The farthest placed cell is 21.3 um from a spare group outside the
-  channel blockages (79 cells beyond 20 um) and 29.5 um inside them (69
-  repair and hold buffers at the memory pins).
-* The spare cells are 1.36% of the placed cells, against the plan's "about
-  1%", because every group keeps the whole mix.
+* The memory clock branch is padded in steps of about 22 ps, one BUFx12 a
+  step, so its lead over the mean flop arrival lands between 10 and 32 ps.
+  Trial 11's 18.5 ps came with 986 hold buffers at the memory pins,
+  against 554 at trial 10's 31.4 ps, and its worst hold slack, +5.2 ps at FF, is at the park memory's
+  write data. A slower last pad would put the lead nearer 32 ps; it was not
+  tried.
 * No metal-only fix has been made with the spare cells: the ECO stage adds
   new cells and does not yet connect spares.
 * The DRC deck ran on 51 of the die's 252 windows, as sign-off samples

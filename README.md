@@ -9,10 +9,10 @@ SRAM macros, built for 1.2 GHz (833 ps) at SS, 0.63 V and 100 C with 5% OCV.
 
 The head builds release 2.0, the level `nfu_dense`: the block with the
 function of release 1.3 (`CONFIG.SERIAL_MISS` included) in an outline a
-quarter smaller, sized at 62% starting utilization instead of 46%, with 725
-spare cells in 29 groups for later fixes in metal alone. A whole
-`make signoff SIGNOFF_FLAGS=--record` on a clean clone of 38df341 ended in
-`SIGNOFF PASS nfu_dense: 29 passed`, and `make checks` passed after it
+quarter smaller, sized at 62% starting utilization instead of 46%, with 560
+spare cells in 40 groups for later fixes in metal alone. A whole
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of a7f18f2 ended in
+`SIGNOFF PASS nfu_dense: 30 passed`, and `make checks` passed after it
 (runs record "Derivative in a denser outline"). The release run on a clean
 clone follows; until it passes, release 1.3 (commit beec76b) is the
 released block.
@@ -38,23 +38,23 @@ the memories twice.
 
 | Target | Limit or goal | `nfu_dense` (2.0) | Release 1.3 |
 |---|---|---|---|
-| Setup at SS, `func` and `shift` | 0 ps or more at 833 ps | +7.5 ps, +581.3 ps | +3.0 ps, +538.1 ps |
-| Hold at SS, TT and FF, both modes | 0 ps or more | +26.1, +15.6, +7.6 ps | +21.0, +12.8, +7.6 ps |
+| Setup at SS, `func` and `shift` | 0 ps or more at 833 ps | +4.9 ps, +580.5 ps | +3.0 ps, +538.1 ps |
+| Hold at SS, TT and FF, both modes | 0 ps or more | +24.7, +15.1, +5.2 ps | +21.0, +12.8, +7.6 ps |
 | Register-port clock, port budgets | 4.0 ns, as specified | met | met |
-| Clock insertion delay at SS and FF | at most 350 ps | 213.3 to 292.6 ps, 126.0 to 168.5 ps | 216.5 to 285.5 ps, 124.3 to 165.8 ps |
-| Clock skew over flops and memories at SS and FF | within 80 ps | 46.2 ps, 23.7 ps | 35.4 ps, 22.6 ps |
-| Port registers from the mean clock arrival, SS and FF | within 35 ps | 13.8 ps, 7.8 ps | 13.2 ps, 11.1 ps |
+| Clock insertion delay at SS and FF | at most 350 ps | 230.7 to 300.4 ps, 132.7 to 174.6 ps | 216.5 to 285.5 ps, 124.3 to 165.8 ps |
+| Clock skew over flops and memories at SS and FF | within 80 ps | 31.9 ps, 19.0 ps | 35.4 ps, 22.6 ps |
+| Port registers from the mean clock arrival, SS and FF | within 35 ps | 16.6 ps, 11.6 ps | 13.2 ps, 11.1 ps |
 | Hit latency alone and with 16 reads outstanding, node rate, triangles and children a cycle on hits | at most 9 cycles, one node in 2 cycles, at least 4, 2 to 6 | 8, 8, met, 4.0, 4 | 8, 8, met, 4.0, 4 |
-| Full scan | every flop on a chain | 9,036 scan flops on 17 chains (not the 4 reset port holds and 58 spare flops) | 9,036 on 17 chains |
-| SLVT share of cells | at most 32% | 5.9% | 6.5% |
-| Outline | 1.3 tall as wide; 62% (2.0) or 46% (1.3) starting utilization | die 132.408 x 171.990 um (22,772.9 um²), 61.54% | die 152.334 x 197.910 um (30,148.4 um²), 46.02% |
+| Full scan | every flop on a chain | 9,036 scan flops on 17 chains (not the 4 reset port holds and 40 spare flops) | 9,036 on 17 chains |
+| SLVT share of cells | at most 32% | 6.5% | 6.5% |
+| Outline | 1.3 tall as wide; 62% (2.0) or 46% (1.3) starting utilization | die 132.408 x 171.990 um (22,772.9 um²), 61.49% | die 152.334 x 197.910 um (30,148.4 um²), 46.02% |
 | Layers | signal M1 to M7, power M8 and M9 | met | met |
 | Static IR drop | within 2% per rail | 1.49% VDD, 1.74% VSS | 1.68% VDD, 1.23% VSS |
 | DRC, LVS | clean | clean | clean |
-| Standard-cell power at SS, sustained workload (goal) | at most 17.5 mW | 16.38 mW | 16.86 mW |
-| Placed cells, hold buffers at the end (goals) | at most 57,500 and 4,700 | 53,271 (725 spare), 1,762 | 53,773, 2,645 |
-| Spare cells | about 1% of placed cells, a group within about 20 um | 725 (1.36%), farthest cell 21.3 um (29.5 um inside the channel blockages) | none |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, clock latencies | read back, models within 1.2 ps of flat timing | read back, within 1.7 ps |
+| Standard-cell power at SS, sustained workload (goal) | at most 17.5 mW | 16.18 mW | 16.86 mW |
+| Placed cells, hold buffers at the end (goals) | at most 57,500 and 4,700 | 53,437 (560 spare), 2,051 | 53,773, 2,645 |
+| Spare cells | about 1% of placed cells, a group within about 20 um | 560 (1.05%), farthest cell 16.3 um (12.5 um inside the channel blockages) | none |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, clock latencies | read back, models within 1.0 ps of flat timing | read back, within 1.7 ps |
 
 ## Earlier releases
 
@@ -103,9 +103,6 @@ releases in a clone with
 - CI does not run the ECO stage (`make eco-stage`), and no fix has yet
   used the spare cells: the stage adds new cells and does not yet connect
   spares.
-- The spare cells are 1.36% of the placed cells, and 79 placed cells lie
-  more than 20 um from a group outside the channel blockages (farthest
-  21.3 um), 69 inside them (29.5 um, buffers at the memory pins).
 - The handshake outputs fall asynchronously with a reset, so the scheduler,
   both testers, the L1 and the register-port master must be reset with the
   block (design review R18). Removal at the four port-hold flops is not
@@ -123,13 +120,16 @@ releases in a clone with
 - The timing models carry the port-hold flops' recovery and removal arcs,
   which the constraints replace by a maximum delay and no removal check, as
   the integration notes do. The model check does not compare these arcs.
-- The worst setup path is the AXI input `axi_arready` into the miss unit's
-  `axi_arvalid` register, +7.5 ps at SS, 4.5 ps more than in release 1.3
-  (runs record "Derivative in a denser outline").
-- The memory clock branch leads the mean flop arrival at SS by 30 ps, which
-  takes the skew over flops and memories to 46.2 ps (limit 80), and 554 hold
-  buffers stand at memory pins, against 1,031 in release 1.3 (design review
-  R37).
+- The worst setup path is the AXI input `axi_rid[1]` into the enable of a
+  miss-slot clock gate, +4.9 ps at SS, 1.9 ps more than in release 1.3 and
+  2.6 ps less than the first layout of the derivative, whose spare cells
+  missed their reach (runs record "Derivative in a denser outline").
+- The memory clock branch is padded in steps of about 22 ps, so its lead
+  over the mean flop arrival lands between 10 and 32 ps. At the 18.5 ps of
+  the tree stage (14.6 ps on the final layout), 986 hold buffers stand at
+  memory pins, against 554 at 31.4 ps in the first layout and 1,031 in
+  release 1.3 (design review R37), and the worst hold slack, +5.2 ps at FF,
+  is at the park memory. A slower last pad was not tried.
 - CI proves the placed netlist, before the clock gates are cloned. Only
   sign-off's `equiv` and `rtl` checks prove the clones (runs record "Clock
   gate clones").
