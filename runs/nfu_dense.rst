@@ -501,6 +501,29 @@ their margins.
 Release 1.3 on the left and ``nfu_dense`` on the right, at the same scale
 (``make record-picture``).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release NUM_THREADS=8 SIGNOFF_JOBS=12`` on a
+clean clone of efff314 under the folder of the locked limits, with
+``build/`` linked to an empty folder and no pending row, rebuilt the layout
+and ended in 64 min 44 s, with ``make checks`` inside it:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 15 s
+   PASS  faults       14 of 14 items passed, 566 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS nfu_dense: 31 passed; not applicable: frozen, antenna, levels
+   checks: PASS
+
+Its final.def (758cf3fa...) and the checksums of its views
+(``handoff/nfu.sha256``) are those of the record run above, and the record
+check passed its 23 figures against the record in ``runs/signoff.csv``. A
+second ``make checks`` on the same build afterwards passed too, in 5 min
+20 s.
+
 Interfaces, resets and views
 ----------------------------
 

@@ -13,9 +13,11 @@ quarter smaller, sized at 62% starting utilization instead of 46%, with 560
 spare cells in 40 groups for later fixes in metal alone. A whole
 `make signoff SIGNOFF_FLAGS=--record` on a clean clone of a7f18f2 ended in
 `SIGNOFF PASS nfu_dense: 30 passed`, and `make checks` passed after it
-(runs record "Derivative in a denser outline"). The release run on a clean
-clone follows; until it passes, release 1.3 (commit beec76b) is the
-released block.
+(runs record "Derivative in a denser outline"). Release 2.0 is commit
+efff314: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with
+`build/` linked to an empty folder and nothing pending, ended in
+`SIGNOFF PASS nfu_dense: 31 passed` and rebuilt the record run's layout and
+views bit for bit, and `make checks` passed after it.
 
 <img src="doc/layout.png" alt="Final layout of nfu_dense with the wiring hidden: data memories along the north edge flush west, the tag and park memories south-west, cells coloured by unit" width="300">
 
@@ -83,6 +85,7 @@ releases in a clone with
     git tag -a v1.1 255487e -m "Arnica-NFU release 1.1, 1.125 GHz"
     git tag -a v1.2 807f38e -m "Arnica-NFU release 1.2, 1.2 GHz"
     git tag -a v1.3 beec76b -m "Arnica-NFU release 1.3, 1.2 GHz with CONFIG.SERIAL_MISS"
+    git tag -a v2.0 efff314 -m "Arnica-NFU release 2.0, nfu_dense with spare cells"
 
 ## Open items
 
