@@ -30,6 +30,8 @@ endif
 # LVT is the base flavour and SLVT serves the late paths. The SLVT sequential library is left out, so that every
 # flop and clock gate is LVT. The memories come last, since the first file sets the units.
 FLOW_HOME ?= /opt/orfs/flow
+# The layout stages find the kit through the environment, which a clean shell may not set
+export FLOW_HOME
 ASAP7_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SS_LIBS ?= \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
