@@ -78,3 +78,4 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-21,a7f18f2,trial build,finish,3.2,0.0,7.0,16,0,7993.1,61.4,"trial 11: spare grid laid for 18 um (6 by 7), two groups in each data channel, 14 cells a group: 560 spare cells (1.05%), farthest cell 16.3 um; memory branch three pads, lead 18.5 ps; 2,051 hold buffers, 986 at memory pins (run nfu_dense)"
 2026-12-21,a7f18f2,clean clone,signoff,4.9,0.0,5.2,16,0,7993.1,61.4,"nfu_dense trial 11: whole make signoff with --record: SIGNOFF PASS (30 passed, lock included; record not applicable), standard cells 16.18 mW, IR 1.49/1.74%, wire 440,719 um, make checks PASS, 61 min 5 s beside other runs (run nfu_dense)"
 2026-12-21,efff314,clean clone,signoff,4.9,0.0,5.2,16,0,7993.1,61.4,"nfu_dense release 2.0: whole make signoff with --release: SIGNOFF PASS (31 passed, lock, rebuilt and record included), make checks PASS inside it and again after it, 64 min 44 s; final.def 758cf3fa... and views as in the record run of a7f18f2 (run nfu_dense)"
+2026-12-21,7d9f8fa,clean clone,ci,,,,,,,,"make ci with an empty HOME: PASS in 16 min 9 s, side by side with a clone run with PATH alone in its environment: PASS in 16 min 19 s (run nfu_dense)"
