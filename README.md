@@ -17,7 +17,9 @@ spare cells in 40 groups for later fixes in metal alone. A whole
 efff314: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with
 `build/` linked to an empty folder and nothing pending, ended in
 `SIGNOFF PASS nfu_dense: 31 passed` and rebuilt the record run's layout and
-views bit for bit, and `make checks` passed after it.
+views bit for bit, and `make checks` passed after it. At efff314 the layout
+stages need `FLOW_HOME` in the environment, and 7d9f8fa passes the make
+default on to them.
 
 <img src="doc/layout.png" alt="Final layout of nfu_dense with the wiring hidden: data memories along the north edge flush west, the tag and park memories south-west, cells coloured by unit" width="300">
 
