@@ -21,21 +21,118 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Free the rows, and hold every cell of the start where it stands
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Check and write the changed layout
+# The chain list of the start takes each new flop just ahead of its sibling, and the cells and nets of the change
+# are listed for the picture and for timing the changed cone.
+proc eco_finish {cells} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name]} continue
+    lassign [dict get $::start_cells $name] master x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved }
   }
+  note "eco_start_cells_moved $moved"
+  note "eco_cells_added [llength $::eco_cells]"
+  note "antenna_violations [check_antennas]"
+
+  set chains_in [open $::env(ECO_CHAINS)]
+  set chains_out [open [file join $::build_dir 5_cts.chains] w]
+  foreach line [split [string trimright [read $chains_in] \n] \n] {
+    set words [regexp -all -inline {\{[^\}]*\}|\S+} $line]
+    set flops [lrange $words 4 end]
+    foreach pair $::eco_flops {
+      lassign $pair flop sibling
+      set at [lsearch -exact $flops "{[$sibling getName]}"]
+      if {$at >= 0} {
+        set flops [linsert $flops $at "{[$flop getName]}"]
+        note "eco_chain [lindex $words 1] [$flop getName] ahead of [$sibling getName]"
+      }
+    }
+    puts $chains_out [join [concat [lrange $words 0 2] [llength $flops] $flops]]
+  }
+  close $chains_in
+  close $chains_out
+
+  set cell_list [open [file join $::build_dir 10_eco.cells] w]
+  foreach inst $cells { puts $cell_list [$inst getName] }
+  close $cell_list
+  set nets {}
+  foreach net [concat $::eco_rewired $::eco_nets] {
+    if {![$net isSpecial]} { dict set nets [$net getName] 1 }
+  }
+  set net_list [open [file join $::build_dir 10_eco.nets] w]
+  foreach name [lsort [dict keys $nets]] { puts $net_list $name }
+  close $net_list
+
+  write_db [file join $::build_dir 9_finish.odb]
+  write_def [file join $::build_dir final.def]
+  write_verilog [file join $::build_dir final.v]
+  write_verilog -include_pwr_gnd [file join $::build_dir final.pwr.v]
+  note_timing 10_eco
+  note_clock_tree
+  note_cells
+  finish_stage 10_eco
 }
+
+# Route the nets whose pins changed
+proc eco_route {name nets} {
+  set touched {}
+  foreach net $nets {
+    if {![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+  dict for {net_name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  note "eco_nets_routed [dict size $touched]"
+  global_route -end_incremental
+  set drc_file [file join $::build_dir $name.drc.rpt]
+  detailed_route -output_drc $drc_file -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::signal_layers -] 1]
+  note_drc $drc_file
+}
+
+# Guide the change's nets onto the lower layers
+if {[info exists ::env(ECO_LAYERS)]} { set_routing_layers -signal $::env(ECO_LAYERS) }
 
 # Make the change
 global_route -start_incremental
 source $::env(ECO_CHANGE)
 note "eco_cells_added [llength $eco_cells]"
 note "eco_flops_added [llength $eco_flops]"
+note "eco_spares_used [llength $eco_spares]"
+if {[llength $eco_cells] && [llength $eco_spares]} { error "eco: a change either adds cells or uses spares" }
+
+# Route a metal-only change and write it
+# Every cell, its place and the fill stay as they are, and only the nets of the change are routed again.
+if {[llength $eco_spares]} {
+  foreach pair $eco_spares {
+    lassign $pair inst name
+    lassign [dict get $eco_spare_targets $name] x y distance
+    lassign [$inst getLocation] cx cy
+    note [format "eco_spare %s %s %s at %.2f %.2f for %s, %.2f um from the mean of its pins at %.2f %.2f" [$inst getName] \
+      [[$inst getMaster] getName] [lindex [dict get [eco_spare_list] [$inst getName]] 1] [expr {double($cx) / $dbu}] \
+      [expr {double($cy) / $dbu}] $name [expr {double($distance) / $dbu}] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  eco_route 10_eco [concat $eco_rewired $eco_nets]
+  extract_routes [file join $build_dir 10_eco.spef]
+  reread_constraints
+  note_timing 10_eco.routed
+  eco_finish [lmap pair $eco_spares { lindex $pair 0 }]
+  exit
+}
+
+# Remove the fill, and hold every cell of the start where it stands
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $eco_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 
 # Put each new cell at the mean place of the pins that it meets
 # The start's cells stay where they are, and the new cells take the mean of the start's cells and of each other,
@@ -94,22 +191,6 @@ foreach inst $eco_cells {
 }
 
 # Route the nets whose pins changed
-proc eco_route {name nets} {
-  set touched {}
-  foreach net $nets {
-    if {![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-  dict for {net_name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  note "eco_nets_routed [dict size $touched]"
-  global_route -end_incremental
-  set drc_file [file join $::build_dir $name.drc.rpt]
-  detailed_route -output_drc $drc_file -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
-    -top_routing_layer [lindex [split $::signal_layers -] 1]
-  note_drc $drc_file
-}
 eco_route 10_eco [concat $eco_rewired $eco_nets]
 
 extract_routes [file join $build_dir 10_eco.spef]
@@ -211,48 +292,4 @@ global_connect
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Count what moved
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_cells $name]} continue
-  lassign [dict get $start_cells $name] master x y orient
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved }
-}
-note "eco_start_cells_moved $moved"
-note "eco_cells_added [llength $eco_cells]"
-note "antenna_violations [check_antennas]"
-
-# Chains of the start with the new flops, each just ahead of its sibling
-set chains_in [open $::env(ECO_CHAINS)]
-set chains_out [open [file join $build_dir 5_cts.chains] w]
-foreach line [split [string trimright [read $chains_in] \n] \n] {
-  set words [regexp -all -inline {\{[^\}]*\}|\S+} $line]
-  set flops [lrange $words 4 end]
-  foreach pair $eco_flops {
-    lassign $pair flop sibling
-    set at [lsearch -exact $flops "{[$sibling getName]}"]
-    if {$at >= 0} {
-      set flops [linsert $flops $at "{[$flop getName]}"]
-      note "eco_chain [lindex $words 1] [$flop getName] ahead of [$sibling getName]"
-    }
-  }
-  puts $chains_out [join [concat [lrange $words 0 2] [llength $flops] $flops]]
-}
-close $chains_in
-close $chains_out
-
-# List the new cells, for the picture of the ECO
-set cell_list [open [file join $build_dir 10_eco.cells] w]
-foreach inst $eco_cells { puts $cell_list [$inst getName] }
-close $cell_list
-
-# Write the layout under the names of a finished flow build, for the views and checks
-write_db [file join $build_dir 9_finish.odb]
-write_def [file join $build_dir final.def]
-write_verilog [file join $build_dir final.v]
-write_verilog -include_pwr_gnd [file join $build_dir final.pwr.v]
-note_timing 10_eco
-note_clock_tree
-note_cells
-finish_stage 10_eco
+eco_finish $eco_cells

@@ -224,3 +224,119 @@ proc eco_nearest_polarity {register inverted x y} {
   if {$best eq ""} { error "eco: no net of that polarity behind [$register getName]" }
   return $best
 }
+
+# Gates of a metal-only change on the spare cells of the start
+# A gate names its spare kind, its inputs (a pin to a net or to another gate's name) and the pins that it drives.
+# eco_bind_spares then gives each gate the free spare of its kind nearest the mean of its pins, in a few passes
+# so that gates on each other's nets follow one another, and makes the connections. The spare's unused inputs stay
+# on its tie net.
+set eco_spare_gates {}
+set eco_spares {}
+
+proc eco_spare {name kind inputs loads} {
+  dict set ::eco_spare_gates $name [list $kind $inputs $loads]
+}
+
+proc eco_spare_list {} {
+  if {[info exists ::eco_spare_places]} { return $::eco_spare_places }
+  if {![info exists ::env(ECO_SPARES)] || ![file exists $::env(ECO_SPARES)]} { error "eco: no spare list (ECO_SPARES)" }
+  set channel [open $::env(ECO_SPARES)]
+  set ::eco_spare_places {}
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[string match #* $line] || [string match name,* $line]} continue
+    lassign [split $line ,] name group kind master x y
+    set inst [[eco_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} { error "eco: spare $name is not a $master in the start" }
+    dict set ::eco_spare_places $name [list $kind $group $inst]
+  }
+  close $channel
+  return $::eco_spare_places
+}
+
+proc eco_pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc eco_spare_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "eco: [$inst getName] has no output"
+}
+
+proc eco_bind_spares {} {
+  set spares [eco_spare_list]
+  set chosen {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set taken {}
+    dict for {name gate} $::eco_spare_gates {
+      lassign $gate kind inputs loads
+      set places {}
+      dict for {pin source} $inputs {
+        if {[dict exists $::eco_spare_gates $source]} {
+          if {[dict exists $chosen $source]} { lappend places [eco_pin_place [eco_spare_output [dict get $chosen $source]]] }
+        } else {
+          set driver [eco_driver $source]
+          if {$driver eq "NULL"} { error "eco: net [$source getName] has no driver" }
+          lappend places [eco_pin_place $driver]
+        }
+      }
+      foreach {inst pin} $loads { lappend places [eco_pin_place [$inst findITerm $pin]] }
+      dict for {other other_gate} $::eco_spare_gates {
+        dict for {pin source} [lindex $other_gate 1] {
+          if {$source eq $name && [dict exists $chosen $other]} {
+            lappend places [eco_pin_place [[dict get $chosen $other] findITerm $pin]]
+          }
+        }
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double([llength $places])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $places])}]
+      set best NULL
+      set best_distance Inf
+      dict for {spare entry} $spares {
+        lassign $entry spare_kind group inst
+        if {$spare_kind ne $kind || [dict exists $taken $spare]} continue
+        lassign [eco_pin_place [eco_spare_output $inst]] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      if {$best eq "NULL"} { error "eco: no free spare $kind for $name" }
+      dict set taken [$best getName] 1
+      dict set chosen $name $best
+      dict set ::eco_spare_targets $name [list $x $y $best_distance]
+    }
+  }
+
+  # Connect each gate's inputs and its output net
+  dict for {name gate} $::eco_spare_gates {
+    set inst [dict get $chosen $name]
+    $inst setDoNotTouch 0
+    set net [eco_new_net eco_$name]
+    set output [eco_spare_output $inst]
+    $output connect $net
+    dict set ::eco_spare_nets $name $net
+    lappend ::eco_spares [list $inst $name]
+  }
+  dict for {name gate} $::eco_spare_gates {
+    lassign $gate kind inputs loads
+    set inst [dict get $chosen $name]
+    dict for {pin source} $inputs {
+      if {[dict exists $::eco_spare_gates $source]} { set source [dict get $::eco_spare_nets $source] }
+      set tie [[$inst findITerm $pin] getNet]
+      if {$tie ne "NULL"} { $tie setDoNotTouch 0 }
+      eco_connect $inst $pin $source
+      if {$tie ne "NULL"} { $tie setDoNotTouch 1 }
+    }
+    foreach {load pin} $loads { eco_connect $load $pin [dict get $::eco_spare_nets $name] }
+  }
+  foreach pair $::eco_spares { [lindex $pair 0] setDoNotTouch 1 }
+}

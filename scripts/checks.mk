@@ -75,11 +75,13 @@ clock-report: $(or $(CLOCK_SPEF),$(CHECKS)/clock/nfu.spef)
 	done; \
 	exit $$status
 
-# Spare cells of the final layout, each with its group, kind, master and place, against the floorplan's list
+# Spare cells of the final layout, each with its group, kind, master, place and the net that it drives if used,
+# against the floorplan's list
 SPARE_LIST ?= $(BUILD)/spare_cells.csv
+SPARE_PLAN ?= $(BUILD)/1_floorplan.spares.csv
 
 spare-list: $(FINAL_DEF) scripts/spare_list.tcl
-	SPARE_DEF=$(FINAL_DEF) SPARE_PLAN=$(BUILD)/1_floorplan.spares.csv SPARE_LIST=$(SPARE_LIST) \
+	SPARE_DEF=$(FINAL_DEF) SPARE_PLAN=$(SPARE_PLAN) SPARE_LIST=$(SPARE_LIST) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/spare_list.tcl
 
 # Share of SLVT cells in the final netlist, and the width of the threshold layers along the rows of the layout
