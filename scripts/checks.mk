@@ -77,10 +77,12 @@ clock-report: $(or $(CLOCK_SPEF),$(CHECKS)/clock/nfu.spef)
 
 # Spare cells of the final layout, each with its group, kind, master, place and the net that it drives if used,
 # against the floorplan's list
+# The list is made from the layout as it stands, so that it never reruns a stage of the flow in a fix's build.
 SPARE_LIST ?= $(BUILD)/spare_cells.csv
 SPARE_PLAN ?= $(BUILD)/1_floorplan.spares.csv
 
-spare-list: $(FINAL_DEF) scripts/spare_list.tcl
+spare-list:
+	@[ -f $(FINAL_DEF) ] || { echo "spare-list: no $(FINAL_DEF), so build the layout first"; exit 1; }
 	SPARE_DEF=$(FINAL_DEF) SPARE_PLAN=$(SPARE_PLAN) SPARE_LIST=$(SPARE_LIST) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/spare_list.tcl
 

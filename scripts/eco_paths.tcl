@@ -5,9 +5,10 @@ source [file join [file dirname [info script]] .. flow load.tcl]
 foreach name {ECO_DB ECO_SPEF ECO_NETS ECO_CORNER SDC} {
   if {![info exists ::env($name)]} { error "eco_paths: $name is not set" }
 }
-foreach file [list $::env(ECO_DB) $::env(ECO_SPEF) $::env(ECO_NETS) $::env(SDC)] {
+foreach file [list $::env(ECO_DB) $::env(ECO_NETS) $::env(SDC)] {
   if {![file exists $file]} { error "eco_paths: no file $file" }
 }
+if {$::env(ECO_SPEF) ne "extract" && ![file exists $::env(ECO_SPEF)]} { error "eco_paths: no file $::env(ECO_SPEF)" }
 
 # Load one corner, the final flavours included, as sign-off does
 set corner $::env(ECO_CORNER)
@@ -15,7 +16,13 @@ set corner_names [list $corner]
 set corner_libs [dict create $corner [dict get $layout_libs $corner]]
 open_stage $::env(ECO_DB)
 read_constraints 1
-read_spef -corner $corner $::env(ECO_SPEF)
+
+# Extract the layout afresh for a start that has no extraction of the stage's kind
+if {$::env(ECO_SPEF) eq "extract"} {
+  extract_routes [file join $build_dir eco_paths_$corner.spef]
+} else {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 reread_constraints
 set_case_analysis 0 [get_ports $scan_enable_port]
 
@@ -25,9 +32,9 @@ set names [lsearch -all -inline -not [split [string trim [read $channel]] \n] {}
 close $channel
 set nets [get_nets $names]
 if {[llength $nets] != [llength $names]} { error "eco_paths: [llength $names] nets listed, [llength $nets] found" }
-puts "eco_paths: $::env(ECO_DB) at $corner on $::env(ECO_SPEF), [llength $names] nets of the change"
+puts "eco_paths: $::env(ECO_DB) at $corner on $::env(ECO_SPEF), [llength $names] nets"
 
-# Report the worst path through each net of the change
+# Report the worst path through each net
 set worst {max Inf min Inf}
 foreach name $names {
   foreach side {max min} {

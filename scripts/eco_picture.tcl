@@ -28,6 +28,33 @@ if {[catch {
   }
   puts "picture: [llength $names] cells marked"
 
+  # Mark the other spare cells, and the nets of a change with the cells on them
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getName] ni $names} {
+      gui::highlight_inst [$inst getName] 3
+      incr spares
+    }
+  }
+  puts "picture: $spares other spare cells marked"
+  if {[info exists ::env(ECO_NETS)] && [file exists $::env(ECO_NETS)]} {
+    set channel [open $::env(ECO_NETS)]
+    set nets [split [string trim [read $channel]] \n]
+    close $channel
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "no net $name in the layout" }
+      if {[string match spare_* $name]} continue
+      gui::highlight_net $name 1
+      foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+    puts "picture: [llength $nets] nets of the change marked"
+  }
+
   # Show cells and macro outlines without wires and fill
   foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground Nets/Reset "Nets/Tie off" Nets/Scan Nets/Analog
       Misc/Instances/Names Misc/Instances/Pins Misc/Instances/Blockages Blockages/Placement

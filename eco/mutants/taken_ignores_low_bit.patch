@@ -1,4 +1,4 @@
-deliberate test bug: replaces the mutant of the second-half lookup, which the fix of release 2.1 covers with serial_taken: the new term ignores bit 0 of in_flight, so one request not yet settled no longer blocks sched_ready
+deliberate test bug: the term for requests not yet settled ignores bit 0 of in_flight, so one request not yet settled no longer blocks sched_ready
 
 --- a/rtl/nfu_ctrl.sv
 +++ b/rtl/nfu_ctrl.sv
