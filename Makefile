@@ -124,29 +124,31 @@ $(BUILD)/power_sources.toml: $(BUILD)/3_grid.def scripts/power_bumps.tcl
 	GRID_DEF=$< BUMP_FILE=$@ $(OPENROAD) -exit -no_init -no_splash scripts/power_bumps.tcl
 
 # Continuous integration
-# The sign-off command's checks of the sources, the hand-written mutants, then the layout through placement with
-# the early sign-off, the placed-design check and the equivalence of the placed netlist with the RTL.
+# The sign-off command's checks of the patched sources, the hand-written mutants against them, then the layout of
+# release 2.0 through placement with the early sign-off, the placed-design check and the equivalence of the placed
+# netlist with its RTL.
 ci:
+	$(MAKE) eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
-	$(MAKE) -f scripts/mutants.mk hand-mutants
+	$(MAKE) eco-mutants
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
 
-# Whole flow to GDS and sign-off
-# The hand-off views and the spare-cell list are built first, because sign-off compares the copies in views/ with
-# them. The project's
-# own checks, the views' included, run after the sign-off command even when it fails, and make fails if either
+# Whole flow to GDS, the fix of release 2.1 and sign-off
+# make builds the layout of release 2.0, then the fix in metal alone on it. The fix's hand-off views and spare-cell
+# list are built first, because sign-off compares the copies in views/ with them. The project's own checks on the
+# fix's layout, the views' included, run after the sign-off command even when it fails, and make fails if either
 # did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_FLAGS ?=
 
-signoff: gds handoff-views spare-list
+signoff: eco-handoff-views eco-spare-list
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	if grep -qs '^checks:' $(MAKEFILE_LIST); then $(MAKE) checks || { [ $$status -ne 0 ] || status=1; }; \
-	else echo "signoff: the Makefile has no checks target, so the project's own checks did not run"; fi; \
+	if grep -qs '^eco-checks:' $(MAKEFILE_LIST); then $(MAKE) eco-checks || { [ $$status -ne 0 ] || status=1; }; \
+	else echo "signoff: the Makefile has no eco-checks target, so the project's own checks did not run"; fi; \
 	exit $$status
 include scripts/checks.mk
 include model/model.mk

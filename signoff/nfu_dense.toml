@@ -1,9 +1,13 @@
-# Arnica-NFU sign-off configuration for the level nfu_dense, the derivative in a denser outline (release 2.0)
+# Arnica-NFU sign-off configuration for the level nfu_dense, release 2.1
+# Release 2.1 is a fix in metal alone on the routed layout of release 2.0, which make rebuilds in build/nfu_dense
+# from the unchanged RTL and flow. The changed RTL and testbench are patched copies in build/eco, which
+# eco/design.json names.
 include = "signoff/nfu_dense.limits.toml"
+design = "eco/design.json"
 
 # Build folder; an experiment's own is given by -D build=build/NAME
 [vars]
-build = "build/nfu_dense"
+build = "build/nfu_dense_eco"
 
 [files]
 synth = "$build/synth.v"
@@ -104,6 +108,36 @@ model = ["models/fakeregfile_64x64.sv"]
 figure = "die_area_um2"
 min = 22737
 max = 22809
+
+# The fix in metal alone
+# Release 2.1 connects three spare cells of release 2.0 and routes only the nets whose pins change, which changes
+# the masks of M2 to M5 and V1 to V4 (specification, section "Metal-only fix of release 2.1"). V0 and the layers
+# from V5 up are held here. M1 keeps its shapes in the GDS (make eco-diff), but this check counts the new V1 vias
+# on the spares' pins as changes of M1, so it is left out.
+[frozen]
+start = "build/nfu_dense/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a fix in metal alone on the routed layout of release 2.0: every cell, its place and the fill stay, and only wires, vias and the connections of three spare cells change"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
 
 # The 1.2 GHz speed grade
 # The memory models draw the same power in every layout, and sign-off adds the memories' stated power on top, so
@@ -220,48 +254,49 @@ reason = "port_state holds one of its five named states from reset on, so no inp
 # Faults of the project's checks
 [[fault]]
 name = "scan_chain_link"
-build = "python3 tests/faults/break_scan_link.py build/nfu_dense/final.v build/nfu_dense/5_cts.chains"
-command = "make scan-sim"
+build = "python3 tests/faults/break_scan_link.py build/nfu_dense_eco/final.v build/nfu_dense_eco/5_cts.chains"
+command = "make scan-sim BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
 says = "first difference at stage"
-needs = ["build/nfu_dense/final.v", "build/nfu_dense/5_cts.chains"]
+needs = ["build/nfu_dense_eco/final.v", "build/nfu_dense_eco/5_cts.chains"]
 
 # A design flop that drops off its chain and out of the chain list, which only the spare flops may be
 [[fault]]
 name = "unchained_scan_flop"
-build = "python3 tests/faults/break_scan_link.py build/nfu_dense/final.v build/nfu_dense/5_cts.chains --unlisted"
-command = "make scan-sim"
+build = "python3 tests/faults/break_scan_link.py build/nfu_dense_eco/final.v build/nfu_dense_eco/5_cts.chains --unlisted"
+command = "make scan-sim BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
 says = "scan flops are on no chain and not listed off it"
-needs = ["build/nfu_dense/final.v", "build/nfu_dense/5_cts.chains"]
+needs = ["build/nfu_dense_eco/final.v", "build/nfu_dense_eco/5_cts.chains"]
 
 # A clock gate whose test enable is tied low would stop its flops in shift, and equivalence holds scan_en at 0
 [[fault]]
 name = "clock_gate_test_enable"
-build = "python3 tests/faults/tie_gate_test_enable.py build/nfu_dense/final.v"
-command = "make scan-sim"
+build = "python3 tests/faults/tie_gate_test_enable.py build/nfu_dense_eco/final.v"
+command = "make scan-sim BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
 says = "clock gates have a test enable that is not scan_en"
-needs = ["build/nfu_dense/final.v", "build/nfu_dense/5_cts.chains"]
+needs = ["build/nfu_dense_eco/final.v", "build/nfu_dense_eco/5_cts.chains"]
 
 [[fault]]
 name = "invalidate_without_reset"
 patch = "tests/faults/invalidate_without_reset.patch"
-command = "make xprop-sim"
+build = "make eco-sources"
+command = "make xprop-sim BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco XPROP_DESIGN=eco/design.json"
 says = "sched_ready is unknown"
-needs = ["build/nfu_dense/synth.v"]
+needs = ["build/nfu_dense_eco/synth.v"]
 
 # The parasitics are extracted before they are damaged, so the clock report does not extract them again.
 [[fault]]
 name = "slow_clock_net"
-build = "make build/checks/clock/nfu.spef && python3 tests/faults/slow_clock_net.py build/checks/clock/nfu.spef"
-command = "make clock-report"
+build = "make build/checks/clock/nfu.spef BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco && python3 tests/faults/slow_clock_net.py build/checks/clock/nfu.spef"
+command = "make clock-report BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
 says = "clock report SS: FAIL"
-needs = ["build/nfu_dense/final.def"]
+needs = ["build/nfu_dense_eco/final.def"]
 
 [[fault]]
 name = "slvt_netlist"
-build = "python3 tests/faults/swap_to_slvt.py build/nfu_dense/final.v"
-command = "make vt-mix"
+build = "python3 tests/faults/swap_to_slvt.py build/nfu_dense_eco/final.v"
+command = "make vt-mix BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
 says = "FAIL: SLVT"
-needs = ["build/nfu_dense/final.v", "build/nfu_dense/final.def"]
+needs = ["build/nfu_dense_eco/final.v", "build/nfu_dense_eco/final.def"]
 
 # With -o, make takes the placed views as they are and runs no layout stage, whatever the file times in the copy.
 [[fault]]
@@ -274,45 +309,49 @@ needs = ["build/nfu_dense/3_grid.def", "build/nfu_dense/4_place.def"]
 # The abstract is written and cut first, and make handoff then builds the other views and reads them all back.
 [[fault]]
 name = "abstract_pin_missing"
-build = "make build/nfu_dense/handoff/nfu.lef && python3 tests/faults/drop_abstract_pin.py build/nfu_dense/handoff/nfu.lef"
-command = "make handoff"
+build = "make build/nfu_dense_eco/handoff/nfu.lef BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco && python3 tests/faults/drop_abstract_pin.py build/nfu_dense_eco/handoff/nfu.lef"
+command = "make handoff BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
 says = "FAIL: the abstract has the netlist's"
-needs = ["build/nfu_dense/9_finish.odb", "build/nfu_dense/final.def", "build/nfu_dense/final.v", "build/nfu_dense/final.gds"]
+needs = ["build/nfu_dense_eco/9_finish.odb", "build/nfu_dense_eco/final.def", "build/nfu_dense_eco/final.v", "build/nfu_dense_eco/final.gds"]
 
 # Held line (R11, R13) and waiting list (R3) of the design review
 [[fault]]
 patch = "tests/faults/held_line_never_held.patch"
+build = "make eco-sources"
 fails = "bench:run/test=review"
 
 [[fault]]
 patch = "tests/faults/held_line_fills_let_in.patch"
+build = "make eco-sources"
 fails = "bench:run/test=review"
 
 [[fault]]
 patch = "tests/faults/waiting_list_never_replayed.patch"
+build = "make eco-sources"
 fails = "bench:run/test=review"
 
 [[fault]]
 patch = "tests/faults/waiting_list_head_passed.patch"
+build = "make eco-sources"
 fails = "bench:run/test=review"
 
 # The views are built before the sign-off command runs, so these two faults damage them in place.
 [[fault]]
 name = "abstract_pin_moved"
-build = "python3 tests/faults/move_abstract_pin.py build/nfu_dense/handoff/nfu.lef"
-command = "make check-abstract"
+build = "python3 tests/faults/move_abstract_pin.py build/nfu_dense_eco/handoff/nfu.lef"
+command = "make check-abstract BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
 says = "FAIL: each signal pin has the DEF pin's layer"
-needs = ["build/nfu_dense/final.def", "build/nfu_dense/handoff/nfu.lef", "build/nfu_dense/handoff/nfu.gds"]
+needs = ["build/nfu_dense_eco/final.def", "build/nfu_dense_eco/handoff/nfu.lef", "build/nfu_dense_eco/handoff/nfu.gds"]
 
 # A model whose arcs at one output are 10% too fast, against the flat netlist
 [[fault]]
 name = "model_arc_too_fast"
-build = "python3 tests/faults/speed_up_model_pin.py build/nfu_dense/handoff/nfu_ss.lib box_valid"
-command = "make check-models MODEL_CORNERS=ss"
+build = "python3 tests/faults/speed_up_model_pin.py build/nfu_dense_eco/handoff/nfu_ss.lib box_valid"
+command = "make check-models MODEL_CORNERS=ss BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
 says = "FAIL: ss box_out late differs"
 needs = [
-  "build/nfu_dense/handoff/nfu.v", "build/nfu_dense/handoff/nfu.spef", "build/nfu_dense/handoff/nfu.lef", "build/nfu_dense/handoff/nfu_ss.lib",
-  "build/nfu_dense/handoff/timing/nfu_model.sdc",
+  "build/nfu_dense_eco/handoff/nfu.v", "build/nfu_dense_eco/handoff/nfu.spef", "build/nfu_dense_eco/handoff/nfu.lef", "build/nfu_dense_eco/handoff/nfu_ss.lib",
+  "build/nfu_dense_eco/handoff/timing/nfu_model.sdc",
 ]
 
 # Hand-off views kept in the repository
@@ -336,7 +375,7 @@ built = "$build/handoff/nfu.sdc"
 committed = "views/nfu_clock_latency.csv"
 built = "$build/handoff/nfu_clock_latency.csv"
 
-# The list of spare cells with their places, for a later fix in metal alone
+# The list of spare cells with their places and the nets that the used ones drive, for a later fix in metal alone
 [[rebuilt]]
 committed = "views/nfu_spare_cells.csv"
 built = "$build/spare_cells.csv"
