@@ -663,19 +663,20 @@ core reset with a write during it. Its findings are R41 to R48.
        *t* + 3, so requests at *t* + 2 and *t* + 4 follow it, and three to
        five reads can be outstanding with the bit at 1.
      - high
-     - Not fixed in release 1.3. The block term holds ``sched_ready`` while
-       a new request's first lookup decides and while a miss is served, so
-       nothing is accepted from *t* + 3 after a first-line miss. The
-       followers at
-       *t* + 2, and *t* + 4 after a second-line miss, stay: ``sched_ready``
-       is a register, the tag answer comes at *t* + 2, and holding the
-       offer until every lookup has decided would halve the rate of hits
-       that the change request keeps. Parking the followers for a replay
-       after the drain would close the window, but it changes the miss
-       rules and their models, which an ECO on the routed layout does not
-       take. The interface states the followers.
-     - ``test=serial``, case ``serial_hit_under_miss`` and the port
-       checker of every run. Listed as open in the README.
+     - Not fixed in release 1.3, where the followers stayed because
+       ``sched_ready`` is a register and the tag answer comes at *t* + 2.
+       Fixed in release 2.1 in metal alone: ``serial_taken`` holds the
+       offer while ``in_flight``, the count of accepted and unsettled
+       requests, is not 0, so each request is decided before the next is
+       taken. Hits with the bit at 1 then come every 4 edges after a node
+       and every 5 after a triangle block ("Arnica-NFU specification",
+       section "Metal-only fix of release 2.1").
+     - ``test=serial`` of the patched bench, cases
+       ``serial_node_follower``, ``serial_block_followers``,
+       ``serial_read_count``, ``serial_hit_spacing`` and
+       ``serial_bit_under_hits``, and the port checker of every run, which
+       fail on release 2.0's RTL and pass on release 2.1's (runs record
+       "Metal-only fix of release 2.1").
    * - R42
      - The core's copy of the bit is unknown until the register reset ends
        if ``rst_n`` is released while ``csr_rst_n`` is still low, and
@@ -859,3 +860,88 @@ The runs named are in the runs record "Derivative in a denser outline".
        the same figures at 4 and 8 threads (trials 5a and 6), so the trials
        differ by what they changed.
      - Trials 5a and 6.
+
+Release 2.1 fixes R41 in metal alone on the routed layout of release 2.0
+("Arnica-NFU specification", section "Metal-only fix of release 2.1"). Its
+plan, with the interface's section "Serial misses", was reviewed against
+the requirements and the change request by a reviewer who had no part in
+it, with the trial of the stage's layout and timing at hand, before the
+netlist change was committed. The review worked a node and a triangle
+block missing with the bit at 1, a block whose second line alone misses
+with followers at *t* + 2 and *t* + 4, the bit written under traffic, with
+``INVALIDATE`` and across each reset, 16 misses and 64 parked requests with
+the bit at 0, and the spares' reach and timing. It found the edges, the
+rates, the gate mapping (checked on 20,000 random values of the ready
+term's inputs) and the timing of the changed cone sound. Its findings are
+R60 to R65.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R60
+     - The plan said the fix changes M1 to M4 and V1 to V3, but the trial
+       layout changed M5 and V4 too: the global route was held to M2 to M4,
+       and the detailed route, given the flow's range, took M5 for four
+       nets.
+     - high
+     - A detailed route with M4 as its top layer finds no access to the
+       block's pins on M5 and above (DRT-0073), so the range stays. The
+       specification, the integration notes and the configuration now
+       state the eight masks that change, M2 to M5 and V1 to V4, and
+       sign-off's ``frozen`` check holds V0 and V5 and up.
+     - ``make eco-diff`` on the GDS, and ``frozen`` in the record run.
+   * - R61
+     - ``net1952``, which is not a net of the change, was rerouted, and
+       neither the stage's net list nor the cone's timing covered it.
+     - medium
+     - ``make eco-diff`` lists every net whose wires differ from the start,
+       and ``make eco-paths`` times all of them. The router moved
+       ``net1952`` to clear a V4 cut spacing marker of its first pass, and
+       its slack is unchanged.
+     - ``make eco-diff`` and ``make eco-paths``; ``nets_rerouted`` in the
+       record run.
+   * - R62
+     - A make target of the fix's views ran the flow's stages in the fix's
+       build folder from the unpatched RTL, and overwrote the fix's layout
+       with release 2.0's.
+     - medium
+     - ``spare-list`` no longer depends on the layout as a make target, the
+       fix's sub-makes get the patched RTL, and ``eco-guard`` fails the
+       fix's views and checks if a stage of the flow ran in its folder or
+       its layout is the start's.
+     - Every ``make signoff`` from release 2.1 on.
+   * - R63
+     - After a write of 1 at edge *w* with a missed request already
+       answered, a request can be accepted at *w* + 2 before the block has
+       drained, which the interface's text forbade.
+     - low
+     - The text now asks for the drain only if a miss is being served at
+       *w* or a request accepted before *w* + 2 misses.
+     - ``serial_bit_under_hits`` and ``serial_set_and_clear``.
+   * - R64
+     - After a write of 0 with no hold set, a request can be accepted at
+       *w* + 2, while the interface said from *w* + 3.
+     - low
+     - The interface now gives *w* + 3 as the latest and *w* + 2 without a
+       hold.
+     - ``serial_set_and_clear``.
+   * - R65
+     - Wording: the rates of the scheduler port and of the performance
+       table held only with the bit at 0, the integration notes' bound of
+       two reads held only after the drain that follows a write, the
+       mutant ``lookup_takes_second_half`` now changed another term, and two
+       whole-block setup figures of the trial came from different timing
+       sessions.
+     - low
+     - Reworded. The mutant is renamed ``taken_ignores_low_bit``, and the
+       old one is dropped from the patched copy since it is equivalent at
+       the ports. Documents quote sign-off's figures and name the source
+       of any other.
+     - None needed.
+

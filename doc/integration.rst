@@ -8,18 +8,47 @@ traversal scheduler (west), the box and triangle testers (east) and the L1
 and its structure and margins in "Arnica-NFU specification". These notes
 tell you how to place, connect, time and power the block at the top level.
 
-The block as delivered now is ``nfu_dense``, the derivative in a denser
-outline, release 2.0, signed off by its record run (runs record
-"Derivative in a denser outline"). It has the
-function of release 1.3, with ``CONFIG.SERIAL_MISS`` now part of the RTL, and
-the same ports, clocks, modes, memories and limits, at 833 ps at SS. Its
-outline was sized at 62% starting utilization in place of 46%, and its base
-layout carries spare cells for later fixes in metal alone ("Arnica-NFU
-specification", section "Derivative in a denser outline"). Release 1.3
-(commit beec76b) keeps the outline of releases 1.0 to 1.3 for chips that
-have already placed it, and its own notes are those of that commit.
+The block as delivered now is ``nfu_dense``, release 2.1: release 2.0, the
+derivative in a denser outline, with a fix in metal alone that closes design
+review R41 (runs record "Metal-only fix of release 2.1"). With
+``CONFIG.SERIAL_MISS`` at 1 no request is now served under a miss (see
+`Serial misses`_). Every cell, its place, the outline, the pins, the supply
+pins and the bumps are those of release 2.0, and so are the clocks, modes,
+memories and limits, at 833 ps at SS. Release 2.0 (commit efff314) was
+signed off by its own record and release runs (runs record "Derivative in a
+denser outline"). It has the function of release 1.3, with
+``CONFIG.SERIAL_MISS`` part of the RTL, in an outline sized at 62% starting
+utilization in place of 46%, and its base layout carries the spare cells
+that the fix of release 2.1 used ("Arnica-NFU specification", section
+"Derivative in a denser outline"). Release 1.3 (commit beec76b) keeps the
+outline of releases 1.0 to 1.3 for chips that have already placed it, and
+its own notes are those of that commit.
 
-For you at the top level, four things change. The outline is smaller, every
+.. list-table:: What changes in release 2.1 against release 2.0
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+   * - Function at the ports
+     - With ``CONFIG.SERIAL_MISS`` at 1, no request is accepted while an
+       earlier one is undecided, so no request is served under a miss and
+       hits come one node every 4 cycles or one triangle block every 5.
+       With the bit at 0, every port behaves as in release 2.0.
+   * - Masks
+     - M2, M3, M4 and M5, and the vias V1, V2, V3 and V4. The base layers,
+       V0 and M1, and every layer from V5 up, M8 and M9 of the power grid
+       among them, are those of release 2.0.
+   * - Spare cells
+     - Three used, an ``AOI21x1``, an ``INVx1`` and a ``NOR2x1`` of group
+       ``G0_1``; 557 left for a later fix (see `Spare cells`_)
+   * - Views
+     - The SS and FF timing models and the clock latency table are written
+       again from the new layout, and differ from release 2.0's by rounding
+       (the latency table by at most 0.1 ps at 144 of its 9,049 pins). The
+       abstract, the SDC, the outline and the pins are unchanged. The spare
+       list marks the three used cells.
+
+Against release 1.3, four things change for you at the top level. The outline is smaller, every
 edge has its pins in new places, the bumps stand on a new lattice, and the
 block holds spare cells that your tools must leave alone.
 
@@ -756,7 +785,8 @@ them in place and size.
 
 ``views/nfu_spare_cells.csv`` lists every spare cell, tie cells included,
 with its group, kind, master, place (``x_um`` and ``y_um`` from the block's
-origin) and orientation. ``make spare-list`` generates it from the final
+origin), orientation and, for a used spare, the net that it drives
+(``drives``). ``make spare-list`` generates it from the final
 layout and checks it against the floorplan's list, and sign-off holds the
 copy in ``views/`` to the one that it rebuilds. A fix in metal alone rewires
 cells from this list on the block's own layout, and comes to you as a new
@@ -764,11 +794,34 @@ set of views with the same outline, pins and supply pins. Take every view of
 such a fix together, because the timing models, the latency table and the
 SPEF change with it.
 
+The fix of release 2.1 uses three of them, all in group ``G0_1`` near the
+cache control's request registers:
+
+.. list-table:: Spare cells used by release 2.1
+   :header-rows: 1
+
+   * - Cell
+     - Drives
+     - Function
+   * - ``spare_G0_1_aoi21_0``
+     - ``eco_serial_taken``
+     - ``SERIAL_MISS`` and a request accepted and undecided
+   * - ``spare_G0_1_inv_1``
+     - ``eco_serial_other_n``
+     - the other terms of ``sched_ready``, inverted
+   * - ``spare_G0_1_nor2_0``
+     - ``eco_serial_ready_term``
+     - the terms of ``sched_ready`` with the new hold
+
+The other 557 stay tied and open as in release 2.0: 119 inverters, 40
+buffers, 40 NAND2, 39 NOR2, 39 AOI21, 40 OAI21, 40 XOR2, 40 AO22, 40 flops
+and 40 clock gates, with the 80 tie cells.
+
 Your top-level flow must leave the spare cells alone:
 
-* Keep every ``spare_*`` instance and tie net in the block's netlist. Their
-  outputs drive nothing, so a top-level sweep of unloaded logic would remove
-  them, and the netlist would no longer match the GDS.
+* Keep every ``spare_*`` instance and tie net in the block's netlist. The
+  outputs of the unused ones drive nothing, so a top-level sweep of unloaded
+  logic would remove them, and the netlist would no longer match the GDS.
 * The spare cells stand under the block's obstructions, so a fix of your
   own at the top level cannot use them. Use spare cells of your own level
   for that.
@@ -795,15 +848,24 @@ out of service, should a fault be found in them, or to time each miss
 alone. Keep ``ARCACHE`` and ``ARPROT`` in bits 6 to 0 of the same write, so
 0x82 sets the bit with the reset values of the others. Every request
 accepted after the write's ``csr_ack`` rises follows the new value. With the
-bit at 1, misses cost their whole L1 round trip each, and ``sched_ready``
-stays 0 from the first lookup that misses until the block has drained, so
-the scheduler must not count on a request being taken while a miss is
-served. Hits between misses keep their rate and latency. One request that
-arrives two cycles after a missing one, or two after a triangle block whose
-second line misses, is taken before the miss is known and can still hit or
-merge under it ("Arnica-NFU interface", section "Serial misses"). A core
-reset keeps the bit. A register reset clears it in the register at once and
-in the core when the reset ends. Write 0x02 to return to normal operation.
+bit at 1, each request is decided before the next is accepted, misses cost
+their whole L1 round trip each, and ``sched_ready`` stays 0 from the first
+lookup that misses until the block has drained, so the scheduler must not
+count on a request being taken while a miss is served. No request is served
+under a miss, and once the requests accepted before the write have drained,
+at most two reads, the lines of one triangle block, are outstanding. Hits keep their latency, and come at one node every four
+cycles or one triangle block every five. A core reset keeps the bit. A
+register reset clears it in the register at once and in the core when the
+reset ends. Write 0x02 to return to normal operation.
+
+Release 2.0 behaved the same except that one request offered two cycles
+after a missing one, or two and four cycles after a triangle block whose
+second line alone missed, was taken before the miss was known and could hit
+or merge under it. ``ID`` reads 0x4E465531 in both releases, because it
+names the block. To tell them apart, set the bit with the block idle and
+offer two node requests to lines that hit, back to back: release 2.1
+accepts the second four cycles after the first, and release 2.0 two cycles
+after it. With the bit at 0 the two releases behave alike at every port.
 
 Scheduler and testers
 ---------------------

@@ -96,8 +96,9 @@ pending, and whenever accepting a request could overflow the park of waiting
 requests. A triangle block takes two lookup slots, and a node holds the
 dequantizer for ``ceil(6/CPC)`` cycles, so the block accepts at most one
 request every two cycles, and one node every ``ceil(6/CPC)`` cycles. With every
-request hitting and ``sched_valid`` held at 1, it accepts one triangle block
-every two cycles and one node every ``max(2, ceil(6/CPC))`` cycles.
+request hitting, ``sched_valid`` held at 1 and ``CONFIG.SERIAL_MISS`` at 0, it
+accepts one triangle block every two cycles and one node every
+``max(2, ceil(6/CPC))`` cycles (see `Serial misses`_ for the bit at 1).
 
 Box output port (east edge)
 ---------------------------
@@ -425,11 +426,12 @@ Serial misses
 ~~~~~~~~~~~~~
 
 ``CONFIG.SERIAL_MISS`` takes hit-under-miss and miss merging out of service.
-With the bit at 1, once a lookup has missed, no new request is accepted
-until the miss and everything accepted with it have been answered. Misses
-then cost their full L1 round trip each, and the timing of each miss can be
-observed alone. Only a request taken before the miss is known, at most the
-two that the rules below name, can still be served under it. With the bit
+With the bit at 1, each request is decided before the next one is accepted,
+and once a lookup has missed, no new request is accepted until the miss and
+everything accepted with it have been answered. No request is served under
+a miss, and at most the lines of one request are read at a time: one read
+for a node, two for a triangle block. Misses then cost their full L1 round
+trip each, and the timing of each miss can be observed alone. With the bit
 at 0 the block behaves as described in the rest of this document.
 
 The bit acts through the core's copy of ``CONFIG``. While the copy holds 1,
@@ -437,25 +439,22 @@ the following rules add to those of ``sched_ready`` above. Edges are rising
 edges of ``clk``, and a request is accepted at an edge as described in
 "Scheduler request port". Let a request be accepted at edge *t*.
 
-- No request is accepted at edge *t* + 3, while the request's first lookup
-  decides. Requests still arrive at one node or one triangle block every
-  two edges.
-- If the request misses on its first line, no request is accepted from edge
-  *t* + 3 until the block has drained. Only a request accepted at edge
-  *t* + 2 can follow it, and it is served as usual.
-- If the request is a triangle block that hits on its first line and misses
-  on its second, no request is accepted from edge *t* + 5 until the block
-  has drained. Requests accepted at edges *t* + 2 and *t* + 4 are served as
-  usual.
+- A node is decided at edge *t* + 2. No request is accepted at edges
+  *t* + 2 and *t* + 3, so hits follow a node at *t* + 4 at the earliest.
+- A triangle block is decided at edge *t* + 2 if its first line misses and
+  at *t* + 3 otherwise. No request is accepted at edges *t* + 2 to *t* + 4,
+  so hits follow a triangle block at *t* + 5 at the earliest.
+- If the request misses on either line, no request is accepted after it
+  until the block has drained.
 - A miss is being served while a read issued on AR has not had its R beat
   accepted or a request waits in the park. A miss of a replay holds new
   requests in the same way.
 
-The requests that follow a missing one at *t* + 2, and at *t* + 4 for a
-triangle block, are taken before the miss is known, since ``sched_ready``
-is a register and the lookup decides two edges after acceptance. They can
-hit while the miss is served, or merge into it. A request that arrives
-later waits for the drain.
+Release 2.0 accepted a request at *t* + 2, and at *t* + 4 after a triangle
+block that found its first line, before the miss was known, and such a
+request could hit or merge under the miss. Release 2.1 does not. Software
+that needs to know which release it runs on can read the spacing of hits
+with the bit at 1, as the integration notes describe.
 
 The block has drained when
 
@@ -468,18 +467,21 @@ Let the last of these beats be taken at edge *L*. A request can then be
 accepted again at edge *L* + 7 at the latest, and at *L* + 5 after a node,
 unless another rule holds ``sched_ready`` at 0 (an ``INVALIDATE`` pending,
 too few free park words, or a reset). Hits accepted between misses are
-served at the usual rate of one node every two cycles and four triangles a
-cycle, with the usual latency.
+served at the usual latency, at one node every four cycles and eight
+triangles every five cycles.
 
 A write of the bit takes effect when the core's copy changes, which happens
 after ``csr_req`` rises and at least two ``csr_clk`` cycles before
 ``csr_ack`` rises. Every request accepted after ``csr_ack`` rises follows
 the new value, and requests accepted earlier follow the old or the new one.
-In core edges, let the copy change at edge *w*. After a write of 1 while a
-miss is served, a request can still be accepted at edge *w* + 1 and none
-from edge *w* + 2 until the block has drained. After a write of 0, a
-request can be accepted from edge *w* + 3. Requests accepted before the
-write are served as they were.
+In core edges, let the copy change at edge *w*. After a write of 1, a
+request can still be accepted at edge *w* + 1. Everything accepted until
+then is served by the rules under which it was accepted, with up to 16
+reads outstanding and 64 requests parked, and with hits and merges under
+those misses. From edge *w* + 2 no request is accepted until every accepted
+request has been decided and, if a miss is being served at *w* or one of
+them misses, the block has drained. After a write of 0, a request can be
+accepted at edge *w* + 3 at the latest, and at *w* + 2 if no hold was set.
 
 - A pending ``INVALIDATE`` and a hold each keep ``sched_ready`` at 0, and
   both wait for the same drain, so ``sched_ready`` rises when both are done.
@@ -630,6 +632,11 @@ Performance
      - One block every 2 cycles, four triangles a cycle
    * - Hit latency with 16 reads outstanding
      - Unchanged, 8 cycles
+   * - Throughput on hits with ``CONFIG.SERIAL_MISS`` at 1 (release 2.1)
+     - One node every 4 cycles, one triangle block every 5 cycles (1.6
+       triangles a cycle), at the same latency
+
+The throughputs on hits hold with ``CONFIG.SERIAL_MISS`` at 0.
 
 In the fifth whole sign-off (runs record "Handshakes held in reset") the
 testbench measured a hit latency of 8 cycles, alone and with 16 reads

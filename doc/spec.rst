@@ -260,12 +260,13 @@ and two terms to ``sched_ready``:
 
 .. code-block:: text
 
-   serial_block = cfg_serial_miss & (serial_busy | serial_lookup)
+   serial_block = cfg_serial_miss & (serial_busy | serial_lookup | serial_taken)
    serial_hold' = !rst & cfg_serial_miss & (serial_busy | serial_hold & !drained)
    ready_next   = (release 1.2 terms) & !serial_block & !serial_hold
 
 ``serial_lookup`` is 1 while a new request's first lookup is in the decision
-stage. ``serial_busy`` is 1 while a miss is served: a miss entry or a
+stage, and ``serial_taken`` (release 2.1) while ``in_flight``, the count of
+accepted requests that have not settled, is not 0. ``serial_busy`` is 1 while a miss is served: a miss entry or a
 returned line's slot is in use, or a request waits in the park, for its line
 or for an entry. ``drained`` is 1 when no entry or slot is in use, the lookup pipeline
 and the fill slot are empty, the park is empty, no accepted request is in
@@ -274,14 +275,18 @@ flight and the output drain count is 0. Every term is a register of release
 flop.
 
 A request accepted at edge 0 is looked up at edge 2, where a miss allocates
-its entry and parks the request. ``serial_lookup`` holds ``sched_ready`` at
-0 after edge 2, and ``serial_busy`` from edge 3 on, so no request that arrives after the miss is
-decided is accepted. The request accepted at edge 2 itself is taken before
-the miss can be seen, since ``sched_ready`` is a register, and hits at one
-node every two cycles leave no room for a wait. ``serial_lookup`` leaves
-out the second lookup of a triangle block, which would halve the rate of
-triangle blocks. A block whose second line alone misses is therefore seen
-from edge 4, and the request accepted at edge 4 still follows it.
+its entry and parks the request. In release 2.0, ``serial_lookup`` held
+``sched_ready`` at 0 after edge 2 and ``serial_busy`` from edge 3 on, but the
+request accepted at edge 2 was taken before the miss could be seen, since
+``sched_ready`` is a register, and so was the one at edge 4 after a triangle
+block whose second line alone missed. Those followers could hit or merge
+under the miss (design review R41). Release 2.1 adds ``serial_taken``, which
+holds the offer while an accepted request is unsettled, so that each
+request is decided before the next is taken and none is served under a
+miss (see `Metal-only fix of release 2.1`_). With the bit at 1, hits then
+follow one another every 4 edges after a node and every 5 after a triangle
+block.
+
 ``serial_hold`` keeps ``sched_ready`` at 0 once the park is empty until the
 replays have left the pipeline and the outputs have drained.
 
@@ -291,7 +296,7 @@ replay always holds a park word, and ``sched_ready`` itself. A pending
 ``INVALIDATE`` and the SERIAL_MISS terms each clear ``ready_next``, so
 neither hides the other. The output drain count outlasts a triangle block's
 last beat by 2 cycles more than a node's, so ``sched_ready`` rises 5 cycles
-after a node's last beat and 7 after a block's. With the bit at 0 the new
+after a node's last beat and 7 after a block's. With the bit at 0 the
 terms stay 0 and every port is the same cycle for cycle as in release 1.2,
 which the release 1.2 testbench cases show.
 
@@ -1153,9 +1158,9 @@ the ECO's layout into ``build/nfu_eco``.
 
 The patches, the netlist change and their design file now exist only at the
 release commit of release 1.3 (``beec76b``), which rebuilds that release.
-At the head the change is part of ``rtl/`` and ``tb/``, and ``eco/`` keeps
-the stage alone for a metal-only fix of the derivative (``make eco-stage
-ECO_CHANGE=FILE``).
+Since release 2.0 the change is part of ``rtl/`` and ``tb/``, and ``eco/``
+holds the stage and the patches of the metal-only fix of release 2.1 (see
+`Metal-only fix of release 2.1`_).
 
 No tool computes the patch from the RTL, so the netlist change is written
 by hand on the netlist of release 1.2, whose instance names it keeps. Bit 7
@@ -1707,6 +1712,215 @@ the layout that the head builds, -2.6 ps at global routing and +3.2 ps and
 +7.3 ps at the end. The grade
 holds only when sign-off's timing check passes on the derivative's routed
 layout.
+
+Metal-only fix of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 closes design review R41 with a fix in metal alone on the
+routed layout of release 2.0. The base layers of 2.0 (every cell, its place
+and the fill) are taken as taped out, so the fix adds, removes, moves and
+resizes no cell. It connects three of the spare cells that 2.0 placed and
+routes only the nets whose pins change. The RTL, testbench and flow of
+release 2.0 stay as they are, and make builds its layout from them first,
+as it did for release 1.3 (see `Functional ECO of release 1.3`_). The
+change to the RTL and to the testbench, and the mutants that it needs, are
+patches in ``eco/`` that make applies to a copy in ``build/eco``. The copy
+is synthesized only as the reference of the equivalence checks, and the
+fix's layout goes into ``build/nfu_dense_eco``.
+
+Rule
+^^^^
+
+With ``CONFIG.SERIAL_MISS`` at 1, no request is accepted while an earlier
+accepted request is unsettled. A new request settles at its first miss, or
+once the last line that it needs has been looked up: a node at edge *t* + 2
+after its acceptance at edge *t*, and a triangle block at *t* + 2 if its
+first line misses and at *t* + 3 otherwise. The block keeps a count of
+accepted and unsettled requests, ``in_flight``, for the park-word check of
+``sched_ready``, and the new term holds the offer while it is not 0:
+
+.. code-block:: text
+
+   serial_taken = (in_flight != 0)
+   serial_block = cfg_serial_miss & (serial_busy | serial_lookup | serial_taken)
+
+``sched_ready`` is a register, so a term that is 1 in the cycle after edge
+*e* keeps the offer low at edge *e* + 2. A request accepted at *t* therefore
+holds the offer at *t* + 2 and *t* + 3, and a triangle block that finds its
+first line also at *t* + 4. Each request is decided before the next is
+taken. If it missed, ``serial_busy`` is 1 from the cycle after its decision
+and the hold of release 2.0 follows, so no request is ever served under a
+miss. At most the lines of one request are then read at a time: one read
+for a node, and two for a triangle block whose two lines both miss.
+
+``serial_lookup`` of release 2.0, a new request's first line in the
+decision stage, is always covered by ``serial_taken``, because the request
+is counted in ``in_flight`` until the end of that cycle. It stays in the
+RTL because the fix leaves its gates in place (see `Gates of the change`_),
+and the mutant that drops it alone is equivalent at the ports.
+
+The hold, the drain and their rules are those of release 2.0, and so are
+the rules for a change of the bit, the resets, ``INVALIDATE`` and scan. A
+write of 1 under traffic takes effect at the edge *w* at which the core's
+copy changes. A request can still be accepted at *w* + 1. Everything
+accepted until then is served by the rules under which it was accepted, up
+to 16 reads outstanding and 64 parked requests, and hits and merges under
+those misses included. From *w* + 2 no request is accepted until every
+accepted request has settled and, if a miss is being served at *w* or one
+of them misses, the block has drained. After a write of 0 a request can be
+accepted at *w* + 3 at the latest, and at *w* + 2 if no hold was set, as in
+release 2.0. With the bit at 0 the new term is 0 and every port behaves
+cycle for cycle as in release 2.0.
+
+Rate of hits with the bit at 1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Hits at the isolated latency follow one another at these spacings in edges
+of ``clk``, from the acceptance of one request to that of the next, with
+``sched_valid`` held high:
+
+.. list-table:: Spacing of hits
+   :header-rows: 1
+
+   * - Request taken first
+     - Bit at 0
+     - Bit at 1
+   * - Node
+     - 2
+     - 4 (settles at *t* + 2, offer high from *t* + 4)
+   * - Triangle block
+     - 2
+     - 5 (settles at *t* + 3, offer high from *t* + 5)
+
+Back-to-back node hits then come at one node every 4 cycles (six children
+in 4 cycles, 1.5 a cycle, against one node every 2 cycles), and triangle
+blocks at eight triangles in 5 cycles (1.6 a cycle, against 4). The hit
+latency is unchanged at 8 cycles. The lower rate with the bit at 1 is the
+cost of a fallback mode, and the bit at 0 keeps the rates of release 2.0.
+
+Gates of the change
+^^^^^^^^^^^^^^^^^^^
+
+No tool computes the change from the RTL, so it is written by hand on the
+routed netlist of release 2.0, whose instance names it keeps
+(``eco/serial_followers.tcl``). In that netlist the D input of
+``u_ctrl.sched_ready`` is an AND5 whose input E is an OA331 with the terms
+of ``sched_ready`` that ``sched_valid`` does not reach:
+
+.. code-block:: text
+
+   E = (A1 | A2 | A3) & (B1 | B2 | B3) & C1
+     = (~serial_miss | ~serial_busy) & (~serial_miss | ~serial_lookup) & C1
+
+C1 carries the park-word check, ``serial_hold``, ``INVALIDATE`` and the
+pending invalidation, and its net has no other load. The fix puts
+``~(cfg_serial_miss & serial_taken)`` on C1 with three spare cells:
+
+.. list-table:: Spare cells of the change
+   :header-rows: 1
+
+   * - Gate
+     - Spare kind
+     - Inputs
+     - Drives
+   * - ``serial_taken``
+     - AOI21
+     - A1 and A2 on the QN of ``in_flight[0]`` and ``in_flight[1]``, B on
+       the QN of ``cfg_serial_miss``
+     - ``eco_serial_taken`` = ``cfg_serial_miss & (in_flight != 0)``
+   * - ``serial_other_n``
+     - INV
+     - the old C1 net
+     - ``eco_serial_other_n``
+   * - ``serial_ready_term``
+     - NOR2
+     - the two nets above
+     - ``eco_serial_ready_term``, the OA331's C1
+
+The scan flops have only QN, so the AOI21 takes the count's zero test and
+the bit in one gate. The other terms of the OA331 were left alone: A2 and A3
+carry ``~serial_busy``, which two more gates read, and taking B3 off its net
+would route again a net that runs on M6. No flop or clock gate is used, so
+the clock tree, the chains and the clock report do not change.
+
+Each gate takes the free spare of its kind nearest the mean of its pins, in
+four passes so that gates on each other's nets follow one another, from the
+spare list of release 2.0 (``make spare-list``). The used spares take their
+inputs off their tie net, their unused inputs stay tied, and every other
+spare stays as it was. The trial of the stage took all three from group
+``G0_1`` (35.5 to 36.3 um, 13.2 to 13.5 um), 9.3, 5.9 and 4.4 um from the
+mean of their pins. The next free spares of the same kinds stood 16.8 to
+21.7 um away. The 557 spares left cover the rest of the die as in release
+2.0, and ``G0_1`` keeps its NAND2, OAI21, XOR2, AO22, BUF, flop, clock gate
+and two of its inverters.
+
+Routing and masks
+^^^^^^^^^^^^^^^^^
+
+The stage routes again only the nets whose pins change: the three new
+nets, the QN nets of ``in_flight[0]``, ``in_flight[1]`` and
+``cfg_serial_miss``, the old C1 net and the tie net of the group. It
+destroys their wires and routes them by an incremental global route on M2
+to M4 and a detailed route, and keeps every other wire. The detailed route
+keeps the flow's range of M2 to M7, because with M4 as its top layer it
+finds no access to the pins of the block's edges on M5 and above
+(DRT-0073), and it may leave the guides by a layer. ``make eco-diff``
+compares the fix's layout with release 2.0's, the routing of every net in
+the DEF and each layer of the GDS.
+
+The trial of the stage changed the masks of M2 to M5 and of the vias V1 to
+V4: the router took M5 for three of the change's nets and for ``net1952``,
+a net of 29 loads beside the new route, which it moved to clear a V4 cut
+spacing marker of its first pass. M1 and V0 keep the shapes of release 2.0
+in the GDS, because the new V1 vias land within the pins that the cells
+already draw, and every layer from V5 up (M6 and M7, and M8 and M9 of the
+power grid) stays as it is. Sign-off's ``frozen`` check holds V0 and the
+layers from V5 up. It counts a new V1 via as a change of M1, so M1 is held
+by ``make eco-diff`` alone. A fix of this kind therefore takes eight
+masks.
+
+Timing of the changed cone
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The new path from ``in_flight`` to ``sched_ready`` has two gates and the
+C1 path one more inverter and gate, so both stay far from the period. The
+loads that the QN nets take cost their other paths, into a clock gate's
+enable, about 25 ps. ``make eco-paths`` times every path through each net
+whose wires changed, at SS and at FF, one corner a session, on the stage's
+own extraction, and the start the same way (``ECO_PATHS_SPEF=extract``).
+The trial of the stage gave:
+
+.. list-table:: Worst paths through the changed nets, trial of the stage
+   :header-rows: 1
+
+   * - Net
+     - Setup at SS, 2.0 and 2.1
+     - Hold at FF, 2.0 and 2.1
+   * - QN of ``in_flight[0]``
+     - +87.7, +64.1 ps
+     - +31.4, +39.2 ps
+   * - QN of ``in_flight[1]``
+     - +87.1, +58.2 ps
+     - +35.6, +45.9 ps
+   * - QN of ``cfg_serial_miss``
+     - +509.3, +447.8 ps
+     - +29.0, +36.5 ps
+   * - Old C1 net, and the new inverter and NOR2
+     - +191.0, +138.3 ps
+     - +84.4, +106.1 ps
+   * - ``eco_serial_taken``
+     - none, +427.3 ps
+     - none, +88.0 ps
+   * - ``net1952``
+     - +47.7, +47.1 ps
+     - +149.2, +149.4 ps
+
+The whole block read +3.3 ps of setup at SS and +7.3 ps of hold at FF
+before the fix and +2.4 ps and +7.3 ps after it, on this extraction. The
+stage adds no cell, so it repairs nothing: setup and hold must hold with
+the spares' own drive and the route. Sign-off's timing check on the fix's
+layout decides, and the runs record "Metal-only fix of release 2.1" gives
+its figures.
 
 Floorplan
 ---------
@@ -2438,11 +2652,17 @@ ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are listed in
        ``serial_hit_rate``, ``serial_16_outstanding``, ``serial_64_parked``,
        ``serial_set_and_clear``, ``serial_invalidate``,
        ``serial_core_reset``, ``serial_register_reset``,
-       ``serial_random_traffic``
-     - ``CONFIG.SERIAL_MISS`` of release 1.3: read-back, misses of each
-       kind with the followers and the drain, the rate of hits between
-       misses, the bit written with 16 misses outstanding, with the park
-       full and under traffic, with ``INVALIDATE`` and across both resets
+       ``serial_random_traffic``, and from release 2.1
+       ``serial_node_follower``, ``serial_block_followers``,
+       ``serial_read_count``, ``serial_hit_spacing``,
+       ``serial_bit_under_hits``
+     - ``CONFIG.SERIAL_MISS``: read-back, misses of each kind with the
+       drain, the rate and spacing of hits, the bit written with 16 misses
+       outstanding, with the park full and under traffic, with
+       ``INVALIDATE`` and across both resets. From release 2.1 (patched
+       bench) also followers offered at *t* + 2 and *t* + 4, which must wait
+       for the drain, and the reads in flight, at most the lines of one
+       request
 
 The locked limits hold the figures. The node cycles must not exceed
 ceil(6 / CPC), the triangle rate must be at least 4.0 a cycle, both hit latencies at most 9, and the misses outstanding
