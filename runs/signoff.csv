@@ -31,13 +31,13 @@ nfu_dense,core_area_um2,22049.7
 nfu_dense,die_area_um2,22772.9
 nfu_dense,excepted_endpoints,368
 nfu_dense,exceptions,10
-nfu_dense,hold_slack_ns,0.005192
+nfu_dense,hold_slack_ns,0.005193
 nfu_dense,max_delays_ns,10.833
 nfu_dense,node_cycles_over_target,0
 nfu_dense,period_ns,0.833
-nfu_dense,power_mw,71.2611
-nfu_dense,setup_slack_ns,0.004904
-nfu_dense,standard_cell_power_mw,16.1798
-nfu_dense,synth_cells,47197
+nfu_dense,power_mw,71.2617
+nfu_dense,setup_slack_ns,0.004905
+nfu_dense,standard_cell_power_mw,16.1804
+nfu_dense,synth_cells,47285
 nfu_dense,timed_endpoints,52871
-nfu_dense,wire_length_um,440719
+nfu_dense,wire_length_um,440774
