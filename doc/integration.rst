@@ -84,11 +84,13 @@ block holds spare cells that your tools must leave alone.
      - none
      - 560 in 40 groups (see `Spare cells`_)
 
-The figures of these notes come from ``make handoff`` on the head's layout
-in ``build/nfu_dense``, from the flow's reports and ``make spare-list`` and
-``make bumps`` on the same layout, and from the views in ``views/``. The
-slacks, the drop and the power are sign-off's own. For them see runs record
-"Derivative in a denser outline".
+The figures of these notes come from ``make handoff`` on the layout of
+release 2.0 in ``build/nfu_dense`` and on the fix's layout in
+``build/nfu_dense_eco``, which agree except where the table above says so,
+from the flow's reports and ``make spare-list`` and ``make bumps`` on the
+same layouts, and from the views in ``views/``. The slacks, the drop and
+the power are sign-off's own. For them see runs records "Metal-only fix of
+release 2.1" and "Derivative in a denser outline".
 
 Instantiating the block
 -----------------------
@@ -881,9 +883,9 @@ Checks not run or only sampled
 ------------------------------
 
 * Sign-off: the figures that only sign-off gives (slacks, drop, power, DRC
-  and LVS) are not in these notes. They are in runs record "Derivative in a
-  denser outline", and the block is release 2.0 only when that sign-off
-  passes.
+  and LVS) are not in these notes. They are in runs records "Metal-only fix
+  of release 2.1" and "Derivative in a denser outline", and the block is
+  release 2.1 only when the release run of that record passes.
 * DRC: sign-off's deck judges a sample of the layout's windows, the sample
   that sign-off takes. The deck's markers in the 14 rules that a stock block
   of the kit also breaks are accepted, as for every ASAP7 block. The deck

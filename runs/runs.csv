@@ -79,3 +79,9 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-21,a7f18f2,clean clone,signoff,4.9,0.0,5.2,16,0,7993.1,61.4,"nfu_dense trial 11: whole make signoff with --record: SIGNOFF PASS (30 passed, lock included; record not applicable), standard cells 16.18 mW, IR 1.49/1.74%, wire 440,719 um, make checks PASS, 61 min 5 s beside other runs (run nfu_dense)"
 2026-12-21,efff314,clean clone,signoff,4.9,0.0,5.2,16,0,7993.1,61.4,"nfu_dense release 2.0: whole make signoff with --release: SIGNOFF PASS (31 passed, lock, rebuilt and record included), make checks PASS inside it and again after it, 64 min 44 s; final.def 758cf3fa... and views as in the record run of a7f18f2 (run nfu_dense)"
 2026-12-21,7d9f8fa,clean clone,ci,,,,,,,,"make ci with an empty HOME: PASS in 16 min 9 s, side by side with a clone run with PATH alone in its environment: PASS in 16 min 19 s (run nfu_dense)"
+2026-12-21,dad1044,trial build,eco,3.8,0.0,7.3,,0,7993.1,61.4,"metal-only fix, detailed route held to M2 to M4 as well: stopped with DRT-0073, no access to 747 pins of the block's edges on M5 and above (run metal_fix)"
+2026-12-21,dad1044,trial build,eco,3.8,0.0,7.3,,0,7993.1,61.4,"metal-only fix, global route held to M2 and M3: eco_serial_ready_term routed up to M6 and M7; not kept (run metal_fix)"
+2026-12-21,dad1044,trial build,eco,3.8,0.0,7.3,,0,7993.1,61.4,"metal-only fix, global route held to M2 to M4: 3 spares of G0_1 (AOI21, INV, NOR2), 0 cells added or moved, 9 nets rerouted (net1952 beyond the change), masks M2 to M5 and V1 to V4, final.def 1b62063f... (run metal_fix)"
+2026-12-21,cafd1d6,working tree,signoff,4.9,0.0,5.2,,0,7993.1,61.4,"release 2.1 trial: whole make signoff: SIGNOFF PASS (32 passed), frozen 15 of 15, nets_rerouted 9, standard cells 16.18 mW, make eco-checks PASS (run metal_fix)"
+2026-12-21,69810c9,clean clone,ci,,,,,,,,"make ci with PATH alone and an empty HOME: PASS in 14 min 41 s, the patched copy of release 2.1 and its mutants included (run metal_fix)"
+2026-12-21,f3abf71,clean clone,signoff,4.9,0.0,5.2,,0,7993.1,61.4,"release 2.1: whole make signoff with --record: release 2.0's layout rebuilt (758cf3fa...), the fix (1b62063f...), SIGNOFF PASS (31 passed; record not applicable), frozen 16 of 16, nets_rerouted 9, standard cells 16.1804 mW, make eco-checks PASS, 91 min 26 s (run metal_fix)"

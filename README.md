@@ -7,19 +7,17 @@ with dequantized binary32 child boxes for the box tester or gathered
 triangles for the triangle tester. It is one flat ASAP7 hard macro with nine
 SRAM macros, built for 1.2 GHz (833 ps) at SS, 0.63 V and 100 C with 5% OCV.
 
-The head builds release 2.0, the level `nfu_dense`: the block with the
-function of release 1.3 (`CONFIG.SERIAL_MISS` included) in an outline a
-quarter smaller, sized at 62% starting utilization instead of 46%, with 560
-spare cells in 40 groups for later fixes in metal alone. A whole
-`make signoff SIGNOFF_FLAGS=--record` on a clean clone of a7f18f2 ended in
-`SIGNOFF PASS nfu_dense: 30 passed`, and `make checks` passed after it
-(runs record "Derivative in a denser outline"). Release 2.0 is commit
-efff314: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with
-`build/` linked to an empty folder and nothing pending, ended in
-`SIGNOFF PASS nfu_dense: 31 passed` and rebuilt the record run's layout and
-views bit for bit, and `make checks` passed after it. At efff314 the layout
-stages need `FLOW_HOME` in the environment, and 7d9f8fa passes the make
-default on to them.
+The head builds release 2.1 of the level `nfu_dense`: the layout of
+release 2.0, the block of release 1.3 in an outline a quarter smaller with
+560 spare cells, and on it a fix in metal alone that closes design review
+R41. With `CONFIG.SERIAL_MISS` at 1, no request is now accepted while an
+earlier one is undecided, so none is served under a miss. The fix connects
+three spare cells and routes nine nets again, and every cell, its place and
+the fill stay those of release 2.0 (runs record "Metal-only fix of release
+2.1"). A whole `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+f3abf71 ended in `SIGNOFF PASS nfu_dense: 31 passed`, and `make
+eco-checks` passed after it. The release run on a clean clone follows;
+until it passes, release 2.0 (commit efff314) is the released block.
 
 <img src="doc/layout.png" alt="Final layout of nfu_dense with the wiring hidden: data memories along the north edge flush west, the tag and park memories south-west, cells coloured by unit" width="300">
 
@@ -30,51 +28,59 @@ Cells are coloured by unit: dequantizer green, triangle gather yellow,
 control cyan, data magenta, miss entries red, park dark green, register
 port purple, tag blue, buffers, taps and spare cells grey. A cell without a
 unit in its name takes the unit of the register or memory that it feeds.
+The fix of release 2.1 changes no cell, so the picture is that of both
+releases; `runs/metal_fix.png` marks the three spares that it used.
 
 ## Targets and results
 
 The limits are the specification's and the goals those of the sign-off
 configuration. Both columns come from the record runs (runs records
-"Derivative in a denser outline" and "Release 1.3"), with the clock figures
-from the project's clock report after them. Power is that of the standard
-cells, sign-off's `power_mw` less its macro power, because `power_mw` counts
-the memories twice.
+"Metal-only fix of release 2.1" and "Derivative in a denser outline"), with
+the clock figures from the project's clock report after them. Power is
+that of the standard cells, sign-off's `power_mw` less its macro power,
+because `power_mw` counts the memories twice.
 
-| Target | Limit or goal | `nfu_dense` (2.0) | Release 1.3 |
+| Target | Limit or goal | Release 2.1 | Release 2.0 |
 |---|---|---|---|
-| Setup at SS, `func` and `shift` | 0 ps or more at 833 ps | +4.9 ps, +580.5 ps | +3.0 ps, +538.1 ps |
-| Hold at SS, TT and FF, both modes | 0 ps or more | +24.7, +15.1, +5.2 ps | +21.0, +12.8, +7.6 ps |
+| Setup at SS, `func` and `shift` | 0 ps or more at 833 ps | +4.9 ps, +580.5 ps | +4.9 ps, +580.5 ps |
+| Hold at SS, TT and FF, both modes | 0 ps or more | +24.7, +15.1, +5.2 ps | +24.7, +15.1, +5.2 ps |
 | Register-port clock, port budgets | 4.0 ns, as specified | met | met |
-| Clock insertion delay at SS and FF | at most 350 ps | 230.7 to 300.4 ps, 132.7 to 174.6 ps | 216.5 to 285.5 ps, 124.3 to 165.8 ps |
-| Clock skew over flops and memories at SS and FF | within 80 ps | 31.9 ps, 19.0 ps | 35.4 ps, 22.6 ps |
-| Port registers from the mean clock arrival, SS and FF | within 35 ps | 16.6 ps, 11.6 ps | 13.2 ps, 11.1 ps |
+| Clock insertion delay at SS and FF | at most 350 ps | 230.7 to 300.4 ps, 132.7 to 174.6 ps | 230.7 to 300.4 ps, 132.7 to 174.6 ps |
+| Clock skew over flops and memories at SS and FF | within 80 ps | 31.9 ps, 19.0 ps | 31.9 ps, 19.0 ps |
+| Port registers from the mean clock arrival, SS and FF | within 35 ps | 16.6 ps, 11.6 ps | 16.6 ps, 11.6 ps |
 | Hit latency alone and with 16 reads outstanding, node rate, triangles and children a cycle on hits | at most 9 cycles, one node in 2 cycles, at least 4, 2 to 6 | 8, 8, met, 4.0, 4 | 8, 8, met, 4.0, 4 |
-| Full scan | every flop on a chain | 9,036 scan flops on 17 chains (not the 4 reset port holds and 40 spare flops) | 9,036 on 17 chains |
+| Hits with `SERIAL_MISS` at 1 | none served under a miss | every 4 cycles a node, every 5 a triangle block, none under a miss | every 2 cycles, a follower at *t* + 2 (and *t* + 4) served under a miss |
+| Full scan | every flop on a chain | 9,036 scan flops on 17 chains (not the 4 reset port holds and 40 spare flops) | the same |
 | SLVT share of cells | at most 32% | 6.5% | 6.5% |
-| Outline | 1.3 tall as wide; 62% (2.0) or 46% (1.3) starting utilization | die 132.408 x 171.990 um (22,772.9 um²), 61.49% | die 152.334 x 197.910 um (30,148.4 um²), 46.02% |
-| Layers | signal M1 to M7, power M8 and M9 | met | met |
-| Static IR drop | within 2% per rail | 1.49% VDD, 1.74% VSS | 1.68% VDD, 1.23% VSS |
+| Outline | 1.3 tall as wide, 62% starting utilization | die 132.408 x 171.990 um (22,772.9 um²), 61.49% | the same |
+| Layers | signal M1 to M7, power M8 and M9 | met; the fix changes M2 to M5 and V1 to V4 | met |
+| Static IR drop | within 2% per rail | 1.49% VDD, 1.74% VSS | 1.49% VDD, 1.74% VSS |
 | DRC, LVS | clean | clean | clean |
-| Standard-cell power at SS, sustained workload (goal) | at most 17.5 mW | 16.18 mW | 16.86 mW |
-| Placed cells, hold buffers at the end (goals) | at most 57,500 and 4,700 | 53,437 (560 spare), 2,051 | 53,773, 2,645 |
-| Spare cells | about 1% of placed cells, a group within about 20 um | 560 (1.05%), farthest cell 16.3 um (12.5 um inside the channel blockages) | none |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, clock latencies | read back, models within 1.0 ps of flat timing | read back, within 1.7 ps |
+| Standard-cell power at SS, sustained workload (goal) | at most 17.5 mW | 16.18 mW | 16.18 mW |
+| Placed cells, hold buffers at the end (goals) | at most 57,500 and 4,700 | 53,437 (560 spare, 3 of them used), 2,051 | 53,437 (560 spare), 2,051 |
+| Cells added, removed, moved, resized; nets rerouted (goals of the fix) | 0 each; recorded | 0, 0, 0, 0; 9 | not applicable |
+| Spare cells | about 1% of placed cells, a group within about 20 um | 557 left of 560, farthest cell 16.3 um from a group | 560 (1.05%), farthest cell 16.3 um (12.5 um inside the channel blockages) |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist, clock latencies | read back, models within 1.0 ps of flat timing | read back, models within 1.0 ps of flat timing |
 
 ## Earlier releases
 
-Every earlier release is the level `nfu` in the outline of release 1.0.
-The figures come from each release's record or release run, and the runs
-record of the release holds the rest.
+Release 2.0 is the level `nfu_dense`, and every earlier release the level
+`nfu` in the outline of release 1.0. The figures come from each release's
+record or release run, and the runs record of the release holds the rest.
 
 | Release | Commit | Clock | Setup at SS | Standard-cell power | Placed cells | Die | Runs record |
 |---|---|---|---|---|---|---|---|
+| 2.0, `nfu_dense` with spare cells | efff314 | 833 ps | +4.9 ps | 16.18 mW | 53,437 | 22,773 um² | "Derivative in a denser outline" |
 | 1.3, `CONFIG.SERIAL_MISS` as an ECO | beec76b | 833 ps | +3.0 ps | 16.86 mW | 53,773 | 30,148 um² | "Release 1.3" |
 | 1.2, the 1.2 GHz grade | 807f38e | 833 ps | +1.3 ps | 16.85 mW | 53,739 | 30,148 um² | "Release 1.2" |
 | 1.1, power and cell recovery | 255487e | 889 ps | +14.8 ps | 15.20 mW | 52,787 | 30,148 um² | "Release 1.1" |
 | 1.0 | 81aa92c | 889 ps | +27.3 ps | 18.56 mW | 62,208 | 30,148 um² | "Release 1.0" |
 
-The head no longer builds these releases. Each one builds from its own
-commit, on the 8 threads that its layout was made with. To rebuild release
+The head builds the layout of release 2.0 as the start of the fix, and
+release 2.0 as a whole builds from efff314 with `make signoff` on its 4
+threads, with `FLOW_HOME` set in the environment. The head no longer builds
+releases 1.0 to 1.3. Each one builds from its own commit, on the 8 threads
+that its layout was made with. To rebuild release
 1.3, for example, check out beec76b and run `make signoff NUM_THREADS=8`
 there, which rebuilds the layout of release 1.2 and then runs the ECO.
 After the change of release 1.3 was folded into the sources, a clean clone
@@ -91,23 +97,27 @@ releases in a clone with
 
 ## Open items
 
-- With `SERIAL_MISS` at 1, the request accepted two cycles after a missing
-  one (two after a triangle block whose second line alone misses) is taken
-  before the miss is known and can still hit or merge under it (design
-  review R41). Closing it means parking those requests for a replay after
-  the drain, a change of the miss rules and their models that release 1.3's
-  ECO did not take.
 - The mutant `busy_ignores_park` survives the testbench. It differs only
   when the core's copy of `CONFIG` changes at the edge that takes the last
   replay, which the ports do not show, so its patch lists it as equivalent
-  at the ports and the mutant run reports it without failing. That
-  equivalence rests on reasoning, not on a proof.
+  at the ports and the mutant run reports it without failing. The mutant
+  `taken_ignores_high_bit` of release 2.1 survives in the same way: two
+  requests are unsettled at once only with the bit at 0, so it differs only
+  in the edges after the core's copy turns to 1 under such traffic, which
+  the interface leaves open until `csr_ack`. Both equivalences rest on
+  reasoning, not on a proof.
 - No bench case cuts a write of `CONFIG` with a register reset, after which
   the core's copy may hold the written value until the reset ends. The bench
   sees parked requests only until their line is filled.
-- CI does not run the ECO stage (`make eco-stage`), and no fix has yet
-  used the spare cells: the stage adds new cells and does not yet connect
-  spares.
+- CI does not run the metal-only stage (`make eco-stage`), which only
+  `make signoff` runs, after the whole layout of release 2.0.
+- The fix of release 2.1 changes eight masks, M2 to M5 and V1 to V4. Its
+  global route was held to M2 to M4, but the detailed route needs the whole
+  range to reach the block's pins, and it took M5 for four nets, one of
+  them `net1952`, which is not a net of the change (design review R60 and
+  R61). Sign-off's `frozen` check holds V0 and V5 to M9. It counts the new
+  V1 vias as changes of M1, so M1, unchanged in the GDS, is held by `make
+  eco-diff` alone.
 - The handshake outputs fall asynchronously with a reset, so the scheduler,
   both testers, the L1 and the register-port master must be reset with the
   block (design review R18). Removal at the four port-hold flops is not
@@ -126,9 +136,10 @@ releases in a clone with
   which the constraints replace by a maximum delay and no removal check, as
   the integration notes do. The model check does not compare these arcs.
 - The worst setup path is the AXI input `axi_rid[1]` into the enable of a
-  miss-slot clock gate, +4.9 ps at SS, 1.9 ps more than in release 1.3 and
-  2.6 ps less than the first layout of the derivative, whose spare cells
-  missed their reach (runs record "Derivative in a denser outline").
+  miss-slot clock gate, +4.9 ps at SS in releases 2.0 and 2.1, 1.9 ps more
+  than in release 1.3 and 2.6 ps less than the first layout of the
+  derivative, whose spare cells missed their reach (runs record
+  "Derivative in a denser outline").
 - The memory clock branch is padded in steps of about 22 ps, so its lead
   over the mean flop arrival lands between 10 and 32 ps. At the 18.5 ps of
   the tree stage (14.6 ps on the final layout), 986 hold buffers stand at
@@ -151,9 +162,10 @@ releases in a clone with
 
 ## Hand-off views
 
-`make handoff` builds the views into `build/nfu_dense/handoff` and reads
-them back, and `make views` copies the small ones and the spare-cell list
-into `views/`. Sign-off's rebuilt
+`make eco-handoff-views` builds the views of the fix's layout into
+`build/nfu_dense_eco/handoff`, `make eco-checks` reads them back among the
+other checks, and `make eco-views` copies the small ones and the spare-cell
+list into `views/`. Sign-off's rebuilt
 check holds each copy to the view that its run rebuilds. "Arnica-NFU
 integration notes" tells you how to use the views.
 
@@ -166,7 +178,7 @@ integration notes" tells you how to use the views.
 | SPEF, extracted with the kit's rules | `nfu.spef` | no |
 | Standalone SDC of the functional mode | `nfu.sdc` | yes |
 | Clock latency of every flop and memory pin | `nfu_clock_latency.csv` | yes |
-| Spare cells with group, kind, master and place (`make spare-list`) | `nfu_spare_cells.csv` | yes |
+| Spare cells with group, kind, master, place and, if used, the net driven (`make spare-list`) | `nfu_spare_cells.csv` | yes |
 
 The read-back checks the abstract against the netlist, DEF and GDS, the SDC
 and SPEF against the netlist, and each timing model against flat timing at
@@ -180,17 +192,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants
-checks, the hand-written mutants, synthesis, the layout through placement,
-`make early` (sign-off on the placed design), `make check-floorplan` and
-`make equivalence` (the placed netlist against the RTL).
+It patches a copy of the RTL, testbench and mutants for release 2.1
+(`make eco-sources`), runs the sign-off command's lock, design, bench,
+coverage and mutants checks on it, and the hand-written mutants against it
+(`make eco-mutants`), then synthesis of release 2.0's RTL, its layout
+through placement, `make early` (sign-off on the placed design), `make
+check-floorplan` and `make equivalence` (the placed netlist against the
+RTL).
 
 | Command | What it does |
 |---|---|
-| `make signoff` | builds `nfu_dense` and its views, runs `signoff run signoff/nfu_dense.toml`, then `make checks` |
-| `make -f scripts/mutants.mk hand-mutants` | the hand-written mutants in `tests/mutants`, each on the bench runs that it names |
-| `make eco-stage ECO_CHANGE=FILE`, `make eco-gds` | the ECO stage with the netlist change FILE on the finished layout, and its GDS |
-| `make eco-checks` | `make checks` on the ECO's layout |
+| `make signoff` | builds the layout of release 2.0, the fix, its views and spare list, runs `signoff run signoff/nfu_dense.toml`, then `make eco-checks` |
+| `make -f scripts/mutants.mk hand-mutants` | the hand-written mutants in `tests/mutants` against release 2.0's RTL, each on the bench runs that it names |
+| `make eco-sources`, `make eco-mutants`, `make eco-synth` | the patched copy in `build/eco`, its hand-written mutants, and its synthesis, the reference of the fix's equivalence |
+| `make eco-stage`, `make eco-gds` | the metal-only stage with `eco/serial_followers.tcl` (or `ECO_CHANGE=FILE`) on release 2.0's layout, and its GDS |
+| `make eco-diff`, `make eco-paths` | the nets and GDS layers that the fix changed, and the timing of every changed net at SS and FF |
+| `make eco-checks`, `make eco-views`, `make eco-record-picture` | `make checks` on the fix's layout, the copy of its views, and the runs record's picture |
 | `make record-picture` | the runs record's picture of the layout beside that of release 1.3 |
 | `make spare-list` | the list of spare cells with kind and place, checked against the floorplan's |
 | `make checks` | scan shift through every chain, four-state simulation after reset, clock report with per-pin latencies, Vt mix, `make spare-list` and `make handoff`, on `BUILD` |
@@ -218,5 +235,5 @@ the checkout before a long run.
 | `doc/protocol.rst` | the model-checked miss, fill and replay rules |
 | `doc/integration.rst` | notes for the top level |
 | `doc/design_review.rst` | the review findings and the tests that cover them |
-| `eco/` | the ECO stage and its netlist edits, for metal-only fixes on the routed layout |
+| `eco/` | the metal-only stage, its netlist edits and the change of release 2.1, with the RTL and bench patches and mutants of that release |
 | `runs/` | the table of runs, a record of each run that decided something, and one record for each release |
