@@ -403,7 +403,18 @@ Not run or open
 Release run
 -----------
 
-The release run on a clean clone of the release commit, with ``build/``
-linked to an empty folder, nothing pending, an empty ``HOME`` and ``PATH``
-alone in its environment, follows. Until it passes, release 2.0 (commit
-efff314) is the released block.
+Release 2.1 is commit d8a6838, which added this record and the README's
+figures. ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of it,
+with ``build/`` linked to an empty folder, nothing pending, an empty
+``HOME`` and ``PATH`` alone in its environment (``env -i``), ended in
+``SIGNOFF PASS nfu_dense: 32 passed`` (``lock``, ``rebuilt`` and
+``record`` included) in 89 min 10 s, the layout of release 2.0 and
+``make eco-checks`` included. It rebuilt release 2.0's ``final.def``
+(758cf3fa...) and the fix's (1b62063f...), and the GDS, netlist, SPEF and
+the views with the checksums above, bit for bit. ``make eco-checks``, run
+again after it in the same environment, passed. ``git tag -a v2.1 d8a6838
+-m "Arnica-NFU release 2.1, the metal-only fix of SERIAL_MISS"`` marks it in
+a clone.
+
+``.ci/run`` on a clean clone of d8a6838 with ``PATH`` alone and an empty
+``HOME``, beside the release run, passed in 16 min 11 s.

@@ -85,3 +85,5 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-21,cafd1d6,working tree,signoff,4.9,0.0,5.2,,0,7993.1,61.4,"release 2.1 trial: whole make signoff: SIGNOFF PASS (32 passed), frozen 15 of 15, nets_rerouted 9, standard cells 16.18 mW, make eco-checks PASS (run metal_fix)"
 2026-12-21,69810c9,clean clone,ci,,,,,,,,"make ci with PATH alone and an empty HOME: PASS in 14 min 41 s, the patched copy of release 2.1 and its mutants included (run metal_fix)"
 2026-12-21,f3abf71,clean clone,signoff,4.9,0.0,5.2,,0,7993.1,61.4,"release 2.1: whole make signoff with --record: release 2.0's layout rebuilt (758cf3fa...), the fix (1b62063f...), SIGNOFF PASS (31 passed; record not applicable), frozen 16 of 16, nets_rerouted 9, standard cells 16.1804 mW, make eco-checks PASS, 91 min 26 s (run metal_fix)"
+2026-12-21,d8a6838,clean clone,signoff,4.9,0.0,5.2,,0,7993.1,61.4,"release 2.1: whole make signoff with --release under env -i (PATH alone, empty HOME): SIGNOFF PASS (32 passed, lock, rebuilt and record included), release 2.0's layout and the fix rebuilt bit for bit (758cf3fa..., 1b62063f...) with the record run's views, make eco-checks PASS inside it and again after it, 89 min 10 s (run metal_fix)"
+2026-12-21,d8a6838,clean clone,ci,,,,,,,,"make ci with PATH alone and an empty HOME, beside the release run: PASS in 16 min 11 s (run metal_fix)"

@@ -16,8 +16,12 @@ three spare cells and routes nine nets again, and every cell, its place and
 the fill stay those of release 2.0 (runs record "Metal-only fix of release
 2.1"). A whole `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
 f3abf71 ended in `SIGNOFF PASS nfu_dense: 31 passed`, and `make
-eco-checks` passed after it. The release run on a clean clone follows;
-until it passes, release 2.0 (commit efff314) is the released block.
+eco-checks` passed after it. Release 2.1 is commit d8a6838: `make
+signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with `build/`
+linked to an empty folder, nothing pending, an empty `HOME` and `PATH`
+alone in its environment, ended in `SIGNOFF PASS nfu_dense: 32 passed`
+and rebuilt the record run's layout and views bit for bit, and `make
+eco-checks` passed after it.
 
 <img src="doc/layout.png" alt="Final layout of nfu_dense with the wiring hidden: data memories along the north edge flush west, the tag and park memories south-west, cells coloured by unit" width="300">
 
@@ -94,6 +98,7 @@ releases in a clone with
     git tag -a v1.2 807f38e -m "Arnica-NFU release 1.2, 1.2 GHz"
     git tag -a v1.3 beec76b -m "Arnica-NFU release 1.3, 1.2 GHz with CONFIG.SERIAL_MISS"
     git tag -a v2.0 efff314 -m "Arnica-NFU release 2.0, nfu_dense with spare cells"
+    git tag -a v2.1 d8a6838 -m "Arnica-NFU release 2.1, the metal-only fix of SERIAL_MISS"
 
 ## Open items
 
