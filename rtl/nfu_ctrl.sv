@@ -198,18 +198,19 @@ module nfu_ctrl #(
   logic       inval_pending;
   logic       idle;
   logic       serial_busy;
-  logic       serial_lookup;
+  logic       serial_taken;
   logic       serial_block;
   logic       serial_hold;
   logic       ready_next;
 
   // Hold requests for SERIAL_MISS
   // A miss is served while an entry or a returned line's slot is in use or a
-  // request is parked, and a new request's first lookup may still find one.
+  // request is parked, and an accepted request may still find one until it
+  // settles, at its first miss or once its last line has been looked up.
   always_comb begin
     serial_busy = ~mshr_idle | (free_words != 7'd64);
-    serial_lookup = s1_valid & ~s1_fill & ~s1_replay & ~s1_half;
-    serial_block = serial_miss & (serial_busy | serial_lookup);
+    serial_taken = in_flight != 2'd0;
+    serial_block = serial_miss & (serial_busy | serial_taken);
   end
 
   // Offer the next slot only when no fill or replay wants it and a park word is sure
