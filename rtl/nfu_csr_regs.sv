@@ -59,6 +59,7 @@ module nfu_csr_regs (
   logic        crossing_idle;
   logic        issue_port;
   logic        issue_reload;
+  logic        local_ready;
 
   // Synchronize the acknowledge and the core reset count
   // The count is Gray coded, so one reset moves one bit.
@@ -162,6 +163,11 @@ module nfu_csr_regs (
     end
   end
 
+  // Hold a local answer until the reload has crossed
+  // Requests accepted after csr_ack must see the core's copy of CONFIG, and
+  // after a register reset the core loads it only when the reload arrives.
+  assign local_ready = crossing_idle && !reload_pending;
+
   // Step the port
   always_ff @(posedge csr_clk) begin
     if (csr_rst) begin
@@ -173,7 +179,7 @@ module nfu_csr_regs (
         PORT_IDLE: begin
           if (csr_req && needs_core) begin
             port_state <= PORT_QUEUE;
-          end else if (csr_req) begin
+          end else if (csr_req && local_ready) begin
             port_state <= PORT_ACK;
             csr_ack    <= 1'b1;
             csr_rdata  <= local_value;

@@ -44,9 +44,15 @@ module nfu_tb;
   localparam int FILL_MARGIN = 32;
   localparam int CORE_RESET_SEEN = 4;
   localparam int COUNT_LAG = 16;
-  localparam int CSR_LOCAL_LIMIT = 8;
-  localparam int CSR_CORE_LIMIT = 32;
   localparam int CSR_RELEASE_LIMIT = 8;
+
+  // Register access times in csr_clk cycles, from the rise of csr_req. The
+  // first access after a register reset waits for the reload of CONFIG, so it
+  // may take until CSR_FIRST_LIMIT cycles after the rise of csr_rst_n if that
+  // is later.
+  localparam int CSR_LOCAL_LIMIT = 2;
+  localparam int CSR_CORE_LIMIT = 8;
+  localparam int CSR_FIRST_LIMIT = 20;
 
   // A core reset that begins less than about three csr_clk cycles before
   // csr_ack rises may leave the value read before it. The bench takes half a
@@ -105,6 +111,12 @@ module nfu_tb;
   localparam int SERIAL_CHECK_UNDECIDED = 5;
   localparam int SERIAL_CHECK_READS = 6;
   localparam int SERIAL_CHECKS = 7;
+
+  // The register reset cases judge the spacing of acceptances for
+  // RELOAD_WINDOW cycles after csr_ack rises, and want a miss accepted in
+  // every trial within RELOAD_EARLY cycles of it.
+  localparam real RELOAD_WINDOW = 24.0;
+  localparam real RELOAD_EARLY = 8.0;
 
   // Cycles from the last answer to the flush, which waits for the outputs to drain
   localparam int FLUSH_LIMIT = 40;
@@ -369,6 +381,7 @@ module nfu_tb;
     logic [33:0] line0;
     logic [33:0] line1;
     longint accept_time;
+    real accept_ns;
     int beats;
     int outstanding_at_accept;
     bit after_write;
@@ -544,6 +557,7 @@ module nfu_tb;
   logic [33:0] fill_log [$];
   logic [3:0] fill_id_log [$];
   logic [33:0] ar_log [$];
+  logic [6:0] ar_config_of [logic [33:0]];
   logic [3:0] inject_ids [$];
   bit beat_on_ar;
   int rready_low;
@@ -660,6 +674,9 @@ module nfu_tb;
     finished = 1;
     $display("response time: longest %0d cycles of L1 service, %0d requests over their limit",
              response_max, late_count);
+    $display("register access time: answered locally %0d, longest %.1f csr_clk cycles (bound %0d); through the core %0d, longest %.1f (bound %0d); first after a register reset %0d, longest %.1f from the rise of csr_rst_n (bound %0d) and %.1f from csr_req",
+             csr_local_count, csr_local_worst, CSR_LOCAL_LIMIT, csr_core_count, csr_core_worst, CSR_CORE_LIMIT,
+             csr_first_count, csr_first_worst, CSR_FIRST_LIMIT, csr_first_req_worst);
     $display("summary: test=%s errors=%0d requests=%0d answered=%0d reads=%0d error_beats=%0d drops=%0d cycles=%0d",
              test_name, errors, total_requests, answered, total_reads, total_error_beats, total_drops, now);
     if (errors == 0)
@@ -1587,6 +1604,7 @@ module nfu_tb;
       cnt_reads++;
       total_reads++;
       ar_log.push_back(line);
+      ar_config_of[line] = cfg_seen;
     end
 
     ar_waiting = !in_reset && axi_arvalid === 1'b1 && !ready;
@@ -1641,6 +1659,8 @@ module nfu_tb;
       f.line0 = f.is_tri ? block_even(f.addr) : node_line(f.addr);
       f.line1 = f.line0 | 34'd1;
       f.accept_time = now;
+      // the accepting edge is the next rising edge
+      f.accept_ns = $realtime + real'(period_ps - high_ps) / 1000.0;
       f.beats = 0;
       f.outstanding_at_accept = outstanding;
       f.after_write = (inval_state != 0);
@@ -1693,6 +1713,18 @@ module nfu_tb;
   int csr_limit;
   bit csr_req_driven;
   logic csr_ack_prev;
+  real csr_req_rise_ns;
+  real csr_deadline_ns;
+  bit csr_first_open;
+  bit csr_first_access;
+  real csr_rst_rise_ns;
+  real csr_local_worst;
+  real csr_core_worst;
+  real csr_first_worst;
+  real csr_first_req_worst;
+  int csr_local_count;
+  int csr_core_count;
+  int csr_first_count;
   int csr_reset_age;
   bit csr_judged;
   bit csr_fell;
@@ -1709,6 +1741,12 @@ module nfu_tb;
   always @(posedge csr_ack)
     csr_ack_rise_ns = $realtime;
 
+  // An access that starts soon after a register reset has the bound of the first access
+  always @(posedge csr_rst_n) begin
+    csr_rst_rise_ns = $realtime;
+    csr_first_open = 1;
+  end
+
   always @(negedge csr_clk) begin
     if (!finished) begin
       csr_now = csr_now + 1;
@@ -1716,8 +1754,32 @@ module nfu_tb;
     end
   end
 
+  // Only reads of STATUS to DROPS and writes of CONFIG and CONTROL need the core
   function automatic bit csr_local(logic [7:0] addr, bit write);
-    return (addr[7:2] == REG_ID[7:2]) || (addr[7:2] == REG_CONFIG[7:2] && !write);
+    if (write)
+      return addr[7:2] != REG_CONFIG[7:2] && addr[7:2] != REG_CONTROL[7:2];
+    return addr[7:2] < REG_STATUS[7:2] || addr[7:2] > REG_DROPS[7:2];
+  endfunction
+
+  // Record the access time of each kind, in csr_clk cycles
+  function automatic void csr_timed();
+    real taken;
+    taken = (csr_ack_rise_ns - csr_req_rise_ns) / CSR_PERIOD_NS;
+    if (csr_first_access) begin
+      csr_first_count++;
+      if ((csr_ack_rise_ns - csr_rst_rise_ns) / CSR_PERIOD_NS > csr_first_worst)
+        csr_first_worst = (csr_ack_rise_ns - csr_rst_rise_ns) / CSR_PERIOD_NS;
+      if (taken > csr_first_req_worst)
+        csr_first_req_worst = taken;
+    end else if (csr_local(csr_cmd_addr, csr_cmd_write)) begin
+      csr_local_count++;
+      if (taken > csr_local_worst)
+        csr_local_worst = taken;
+    end else begin
+      csr_core_count++;
+      if (taken > csr_core_worst)
+        csr_core_worst = taken;
+    end
   endfunction
 
   function automatic void csr_abandon();
@@ -1766,8 +1828,12 @@ module nfu_tb;
         0: begin
           if (csr_cmd_valid && !csr_cmd_done && csr_ack === 1'b0) begin
             csr_state = 1;
-            csr_wait = 0;
             csr_limit = csr_local(csr_cmd_addr, csr_cmd_write) ? CSR_LOCAL_LIMIT : CSR_CORE_LIMIT;
+            csr_req_rise_ns = $realtime;
+            csr_deadline_ns = csr_req_rise_ns + csr_limit * CSR_PERIOD_NS;
+            csr_first_access = csr_first_open && csr_rst_rise_ns + CSR_FIRST_LIMIT * CSR_PERIOD_NS > csr_deadline_ns;
+            if (csr_first_access)
+              csr_deadline_ns = csr_rst_rise_ns + CSR_FIRST_LIMIT * CSR_PERIOD_NS;
             snap_lo_requests = hist_requests[6'(now - COUNT_LAG)];
             snap_lo_reads = hist_reads[6'(now - COUNT_LAG)];
             snap_lo_drops = hist_drops[6'(now - COUNT_LAG)];
@@ -1775,6 +1841,11 @@ module nfu_tb;
         end
         1: begin
           if (csr_ack === 1'b1) begin
+            csr_timed();
+            if (csr_ack_rise_ns > csr_deadline_ns + 0.001)
+              fail($sformatf("register access to %h (write %0d) acknowledged %.1f csr_clk cycles after csr_req, later than its bound",
+                             csr_cmd_addr, csr_cmd_write, (csr_ack_rise_ns - csr_req_rise_ns) / CSR_PERIOD_NS));
+            csr_first_open = 0;
             csr_result = csr_rdata;
             snap_hi_requests = cnt_requests;
             snap_hi_reads = cnt_reads;
@@ -1783,10 +1854,14 @@ module nfu_tb;
             csr_hold = urange(0, 2);
             csr_state = 2;
           end else begin
-            csr_wait++;
-            if (csr_wait > csr_limit) begin
-              fail($sformatf("register access to %h (write %0d) not acknowledged within %0d csr_clk cycles",
-                             csr_cmd_addr, csr_cmd_write, csr_limit));
+            // csr_ack rises at a rising edge, half a cycle from now at the earliest
+            if ($realtime + CSR_PERIOD_NS / 2.0 > csr_deadline_ns + 0.001) begin
+              if (csr_first_access)
+                fail($sformatf("first register access after a register reset, to %h (write %0d), not acknowledged within %0d csr_clk cycles of csr_req or %0d of the rise of csr_rst_n",
+                               csr_cmd_addr, csr_cmd_write, csr_limit, CSR_FIRST_LIMIT));
+              else
+                fail($sformatf("register access to %h (write %0d) not acknowledged within %0d csr_clk cycles",
+                               csr_cmd_addr, csr_cmd_write, csr_limit));
               csr_abandon();
             end
           end
@@ -1999,6 +2074,14 @@ module nfu_tb;
   logic [39:0] pool_node [$];
   logic [39:0] pool_block [$];
   bit background_csr;
+
+  // Request stream of the register reset cases
+  bit reload_feeding;
+  bit reload_misses;
+  bit reload_all_misses;
+  int reload_rays [$];
+  bit reload_fresh [int];
+  logic [39:0] reload_hot [4];
 
   // Tree pseudo-LRU state of one set under each way of pairing its lines:
   // slot s of pair p holds line resident[h][2p+s], root names the pair that
@@ -3710,6 +3793,7 @@ module nfu_tb;
                                                    zeroed, stale, stale_ns, late));
 
       register_reset_during_crossing();
+      register_reset_reload();
     endtask
 
     // Register reset alone while an INVALIDATE write crosses to a core that
@@ -3829,6 +3913,223 @@ module nfu_tb;
         end
       test_end("csr_reset_during_crossing", $sformatf("register reset 0 to 12 csr_clk cycles after csr_req of an INVALIDATE, at 3 phases: %0d acknowledged (%0d of them completed), %0d cut and pending, %0d cut and dropped, CONFIG written in the first cycle after",
                                                       acked, completed, pending, dropped));
+    endtask
+
+    // Keep node requests offered while a register reset case runs: hits on
+    // warm lines, and once misses are on, every other one or every one a miss
+    // on a new line
+    static task automatic reload_feed();
+      int ray;
+      bit fresh;
+      int turn;
+      turn = 0;
+      while (reload_feeding && !finished) begin
+        if (sched_queue.size() < 3) begin
+          fresh = reload_misses && (reload_all_misses || turn % 2 == 0);
+          if (fresh)
+            send_ray(node_addr(new_tag(), urange(0, 55)), 0, ray);
+          else
+            send_ray(rebase(reload_hot[urange(0, 3)], 0), 0, ray);
+          reload_rays.push_back(ray);
+          reload_fresh[ray] = fresh;
+          turn++;
+        end
+        @(posedge clk);
+      end
+    endtask
+
+    // One register reset of five csr_clk cycles under a request stream with
+    // CONFIG at `value`, ending `offset` ns after a csr_clk edge with a local
+    // access waiting. With `held` a miss holds sched_ready under SERIAL_MISS.
+    static task automatic reload_trial(input logic [7:0] value, input bit held, input bit write, input logic [7:0] addr,
+                                       input logic [31:0] expected, input real offset, inout int judged, inout int early,
+                                       inout int stale, inout string first_stale, inout int gaps, inout int wrong_gaps,
+                                       inout string first_gap, inout real phase_low, inout real phase_high);
+      string what;
+      int ray;
+      int previous;
+      int gap;
+      int early_reads;
+      real cycle_ns;
+      real ack_ns;
+      real after;
+      real phase;
+      longint rise_ps;
+      logic [33:0] line;
+
+      what = $sformatf("CONFIG %h%s, %s of %h, csr_rst_n up %.1f ns after a csr_clk edge", value, held ? " with a miss held" : "",
+                       write ? "write" : "read", addr, offset);
+      cycle_ns = real'(period_ps) / 1000.0;
+
+      // set CONFIG and the L1, then start the stream
+      // With SERIAL_MISS clear, misses stream from the start and the L1
+      // answers them within 8 cycles, so their fills are over before csr_ack
+      // rises.
+      // With it set, the stream is hits behind an optional held miss, since
+      // every miss would hold sched_ready until the drain.
+      config_write(32'(value));
+      l1_lat_min = value[SERIAL_MISS_BIT] ? 300 : 4;
+      l1_lat_max = value[SERIAL_MISS_BIT] ? 320 : 8;
+      ar_config_of.delete();
+      reload_rays.delete();
+      reload_fresh.delete();
+      reload_misses = !value[SERIAL_MISS_BIT];
+      reload_all_misses = 0;
+      if (held) begin
+        send_ray(node_addr(new_tag(), urange(0, 55)), 0, ray);
+        reload_rays.push_back(ray);
+        reload_fresh[ray] = 1;
+        wait_outstanding(what, 1);
+      end
+      reload_feeding = 1;
+      fork
+        reload_feed();
+      join_none
+      cycles(urange(10, 20));
+
+      // hold csr_rst_n low, with the access queued so that csr_req rises in the first cycle after
+      @(posedge csr_clk);
+      #1.0;
+      csr_rst_n = 1'b0;
+      cfg_alt = cfg_now;
+      cfg_alt_on = 1;
+      cfg_now = CONFIG_RESET;
+      csr_owner = 1;
+      csr_cmd_write = write;
+      csr_cmd_addr = addr;
+      csr_cmd_wdata = 32'hFFFF_FFFF;
+      csr_cmd_done = 0;
+      csr_cmd_valid = 1;
+      repeat (5) @(posedge csr_clk);
+      #(offset);
+      csr_rst_n = 1'b1;
+
+      // Let misses in from the release on. The L1 keeps them for 300 cycles,
+      // so no fill takes a lookup slot while the spacing is judged.
+      reload_misses = 1;
+      if (!value[SERIAL_MISS_BIT]) begin
+        reload_all_misses = 1;
+        l1_lat_min = 300;
+        l1_lat_max = 320;
+      end
+      rise_ps = longint'($realtime * 1000.0);
+      phase = real'((rise_ps - longint'(period_ps - high_ps)) % longint'(period_ps)) / real'(period_ps);
+      phase_low = (phase < phase_low) ? phase : phase_low;
+      phase_high = (phase > phase_high) ? phase : phase_high;
+      while (!csr_cmd_done && !finished)
+        @(posedge csr_clk);
+      csr_cmd_valid = 0;
+      csr_owner = 0;
+      ack_ns = csr_ack_rise_ns;
+      if (csr_abandoned)
+        fail($sformatf("%s: access abandoned", what));
+      else if (!write && csr_result !== expected)
+        fail($sformatf("%s: reads %h, expected %h", what, csr_result, expected));
+
+      // keep offering requests for a while, then drain
+      cycles(40);
+      reload_feeding = 0;
+      wait_idle(what);
+      cfg_alt_on = 0;
+
+      // check the reads of requests accepted after csr_ack rose, and the spacing under SERIAL_MISS
+      early_reads = 0;
+      foreach (reload_rays[i]) begin
+        ray = reload_rays[i];
+        after = (flight[ray].accept_ns - ack_ns) / cycle_ns;
+        line = flight[ray].line0;
+        if (after > 0.0 && reload_fresh[ray]) begin
+          judged++;
+          early_reads += int'(after < RELOAD_EARLY);
+          if (!ar_config_of.exists(line))
+            serial_note(stale, first_stale, $sformatf("%s: no read of line %h for ray %0d, accepted %.1f cycles after csr_ack rose",
+                                                      what, line, ray, after));
+          else if (ar_config_of[line] !== CONFIG_RESET[6:0])
+            serial_note(stale, first_stale, $sformatf("%s: ray %0d accepted %.1f cycles after csr_ack rose, its read has arprot %h arcache %h, expected 0 and 2",
+                                                      what, ray, after, ar_config_of[line][6:4], ar_config_of[line][3:0]));
+        end
+        if (value[SERIAL_MISS_BIT] && i > 0 && after > 0.0 && after < RELOAD_WINDOW) begin
+          previous = reload_rays[i - 1];
+          gap = int'(flight[ray].accept_time - flight[previous].accept_time);
+          gaps++;
+          if (gap != NODE_SLOTS)
+            serial_note(wrong_gaps, first_gap, $sformatf("%s: ray %0d accepted %.1f cycles after csr_ack rose and %0d after ray %0d, expected %0d",
+                                                         what, ray, after, gap, previous, NODE_SLOTS));
+        end
+      end
+      early += int'(early_reads > 0);
+    endtask
+
+    // Register reset alone under miss traffic, with a local access waiting at
+    // its end: every request accepted after csr_ack follows CONFIG's reset value
+    static task automatic register_reset_reload();
+      logic [7:0] addrs [6];
+      bit writes [6];
+      logic [31:0] values [6];
+      real offsets [7];
+      int trial;
+      int judged;
+      int early;
+      int stale;
+      int gaps;
+      int wrong_gaps;
+      int trials;
+      string first_stale;
+      string first_gap;
+      string summary;
+      real phase_low;
+      real phase_high;
+
+      addrs = '{REG_ID, REG_CONFIG, REG_CONTROL, 8'h40, REG_STATUS, 8'h40};
+      writes = '{0, 0, 0, 0, 1, 1};
+      values = '{ID_VALUE, 32'(CONFIG_RESET), 32'd0, 32'd0, 32'd0, 32'd0};
+      offsets = '{0.3, 0.8, 1.4, 1.9, 2.5, 3.1, 3.6};
+      l1_defaults();
+      sched_defaults();
+      for (int i = 0; i < 4; i++) begin
+        reload_hot[i] = node_addr(new_tag(), 60 + i);
+        send(reload_hot[i], 0);
+      end
+      wait_idle("lines for the register reset stream");
+      cycles(FILL_MARGIN + 4);
+
+      // CONFIG 0x36, then 0xB6 with SERIAL_MISS set
+      trial = 0;
+      for (int kind = 0; kind < 2; kind++) begin
+        test_begin();
+        judged = 0;
+        early = 0;
+        stale = 0;
+        gaps = 0;
+        wrong_gaps = 0;
+        trials = 0;
+        phase_low = 1.0;
+        phase_high = 0.0;
+        for (int round = 0; round < 2; round++)
+          for (int held = 0; held <= kind; held++)
+            foreach (addrs[a]) begin
+              reload_trial(kind ? 8'hB6 : 8'h36, held, writes[a], addrs[a], values[a], offsets[trial % 7], judged, early,
+                           stale, first_stale, gaps, wrong_gaps, first_gap, phase_low, phase_high);
+              trial++;
+              trials++;
+            end
+        summary = "";
+        serial_tally(summary, "reads of requests accepted after csr_ack with the old ARCACHE and ARPROT", stale, judged, first_stale);
+        serial_tally(summary, "gaps after csr_ack not as with SERIAL_MISS clear", wrong_gaps, gaps, first_gap);
+        if (summary != "")
+          fail({"register reset under misses: ", summary});
+        if (early < trials)
+          fail($sformatf("register reset under misses: a miss accepted within %.0f cycles after csr_ack in only %0d of %0d trials, expected in every trial",
+                         RELOAD_EARLY, early, trials));
+        l1_defaults();
+        check_counters("register resets under misses");
+        if (kind == 0)
+          test_end("register_reset_reload_config", $sformatf("CONFIG 0x36, misses streaming, register reset of 5 csr_clk cycles ended with a local access waiting (reads of ID, CONFIG, CONTROL and 0x40, writes of STATUS and 0x40), csr_rst_n rising 0.3 to 3.6 ns after a csr_clk edge and at clk phases %.2f to %.2f, %0d trials: %0d reads of requests accepted after csr_ack, all with ARCACHE 2 and ARPROT 0, a miss within %.0f cycles of csr_ack in %0d trials",
+                                                             phase_low, phase_high, trials, judged, RELOAD_EARLY, early));
+        else
+          test_end("register_reset_reload_serial", $sformatf("CONFIG 0xB6 with hits streaming or a miss held, misses from the release on, the same resets and accesses at clk phases %.2f to %.2f, %0d trials: %0d gaps within %.0f cycles after csr_ack, each %0d as with SERIAL_MISS clear, %0d reads of requests accepted after csr_ack, all with ARCACHE 2 and ARPROT 0",
+                                                             phase_low, phase_high, trials, gaps, RELOAD_WINDOW, NODE_SLOTS, judged));
+      end
     endtask
 
     // Move the tree of every pairing away from a line that was used
@@ -7351,6 +7652,18 @@ module nfu_tb;
     csr_limit = CSR_CORE_LIMIT;
     csr_req_driven = 0;
     csr_ack_prev = 1'b0;
+    csr_req_rise_ns = 0.0;
+    csr_deadline_ns = 0.0;
+    csr_first_open = 0;
+    csr_first_access = 0;
+    csr_rst_rise_ns = 0.0;
+    csr_local_worst = 0.0;
+    csr_core_worst = 0.0;
+    csr_first_worst = 0.0;
+    csr_first_req_worst = 0.0;
+    csr_local_count = 0;
+    csr_core_count = 0;
+    csr_first_count = 0;
     csr_reset_age = -1;
     csr_judged = 0;
     csr_fell = 0;
@@ -7363,6 +7676,9 @@ module nfu_tb;
     snap_hi_errors = 0;
     mem_version = 0;
     background_csr = 0;
+    reload_feeding = 0;
+    reload_misses = 0;
+    reload_all_misses = 0;
     core_edges = 0;
     core_release = 0;
     core_fault_seen = 0;
