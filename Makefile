@@ -105,12 +105,12 @@ $(BUILD)/nfu_final.png: $(BUILD)/final.def scripts/layout_picture.tcl
 readme-picture: $(BUILD)/nfu_final.png
 	convert $< -resize 600x -colors 64 -set comment "made by make readme-picture from $(BUILD)/final.def" PNG8:doc/layout.png
 
-# The runs record's picture of the derivative beside the layout of release 1.3, both at 600 pixels for 152.3 um
-RECORD_PICTURE_BASE ?= beec76b
+# The runs record's picture of this layout beside that of release 2.1, both at 600 pixels for 152.3 um
+RECORD_PICTURE_BASE ?= d8a6838
 record-picture: doc/layout.png
 	git show $(RECORD_PICTURE_BASE):doc/layout.png > $(BUILD)/base_layout.png
-	convert \( $(BUILD)/base_layout.png \) \( doc/layout.png -resize 522x \) -gravity south -background white +append +repage -colors 64 \
-	  -set comment "made by make record-picture from doc/layout.png and that of $(RECORD_PICTURE_BASE)" PNG8:runs/nfu_dense.png
+	convert \( doc/layout.png \) \( $(BUILD)/base_layout.png -resize 522x \) -gravity south -background white +append +repage -colors 64 \
+	  -set comment "made by make record-picture from doc/layout.png and that of $(RECORD_PICTURE_BASE)" PNG8:runs/outline_restored.png
 
 # Placed cells by kind, before the clock tree and at the end
 cell-kinds: $(BUILD)/4_place.def $(BUILD)/final.def scripts/cell_kinds.tcl
@@ -124,33 +124,29 @@ $(BUILD)/power_sources.toml: $(BUILD)/3_grid.def scripts/power_bumps.tcl
 	GRID_DEF=$< BUMP_FILE=$@ $(OPENROAD) -exit -no_init -no_splash scripts/power_bumps.tcl
 
 # Continuous integration
-# The sign-off command's checks of the patched sources, the hand-written mutants against them, then the layout of
-# release 2.0 through placement with the early sign-off, the placed-design check and the equivalence of the placed
-# netlist with its RTL.
+# The sign-off command's checks of the sources, the hand-written mutants, then the layout through placement with
+# the early sign-off, the placed-design check and the equivalence of the placed netlist with the RTL.
 ci:
-	$(MAKE) eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS)
-	$(MAKE) eco-mutants
+	$(MAKE) -f scripts/mutants.mk hand-mutants
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
 
-# Whole flow to GDS, the fix of release 2.1 and sign-off
-# make builds the layout of release 2.0, then the fix in metal alone on it. The fix's hand-off views and spare-cell
-# list are built first, because sign-off compares the copies in views/ with them. The project's own checks on the
-# fix's layout, the views' included, run after the sign-off command even when it fails, and make fails if either
-# did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole flow to GDS and sign-off
+# The hand-off views and the spare-cell list are built first, because sign-off compares the copies in views/ with
+# them. The project's own checks, the views' included, run after the sign-off command even when it fails, and make
+# fails if either did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_FLAGS ?=
 
-signoff: eco-handoff-views eco-spare-list
+signoff: gds handoff-views spare-list
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	if grep -qs '^eco-checks:' $(MAKEFILE_LIST); then $(MAKE) eco-checks || { [ $$status -ne 0 ] || status=1; }; \
-	else echo "signoff: the Makefile has no eco-checks target, so the project's own checks did not run"; fi; \
+	if grep -qs '^checks:' $(MAKEFILE_LIST); then $(MAKE) checks || { [ $$status -ne 0 ] || status=1; }; \
+	else echo "signoff: the Makefile has no checks target, so the project's own checks did not run"; fi; \
 	exit $$status
 include scripts/checks.mk
 include model/model.mk
 include scripts/handoff.mk
-include eco/eco.mk

@@ -53,42 +53,45 @@ foreach name {
 foreach name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} { lappend dont_use_cells ${name}_ASAP7_75t_SL }
 
 # Floorplan
-# The outline is fixed to the one that the derivative's netlist and spare cells gave: 627 rows of 2,412 sites, a
-# core of 130.248 by 169.290 um at 61.54% starting utilization. The utilization and aspect below derived it, and
-# the placed-design check holds the layout to them.
-set frozen_core {627 2412}
-set target_utilization 0.62
+# The outline is fixed at RTL freeze: 723 rows of 2,781 sites, a core of 150.174 by 195.210 um, 46% starting
+# utilization and 1.3 times as tall as wide. The utilization and aspect below derived it, and the placed-design
+# check holds the layout to them.
+set frozen_core {723 2781}
+set target_utilization 0.46
 set aspect_ratio 1.3
 set core_margin_x 1.08
 set core_margin_y 1.35
 # Macro pins sit on M4, so a macro's origin must fall on the M4 track grid to line them up with tracks.
 set macro_grid_y 0.048
 set macro_halo 2.0
-# The data macros stand flush with the west core edge, which leaves a strip of about 30 um east of them for the
-# output pins beside them. Each channel is blocked below its top 40 um, where the fill buffer sits.
-set data_channel 16.0
-set data_west_offset 0.0
+# The data group stands in the middle of the core, with a strip of 21.5 um on each side. The AXI controls come
+# down the west strip to the miss entries, and the output pins take the east one. Each channel is blocked below
+# its top 40 um, where the fill buffer sits.
+set data_channel 20.0
+set data_west_offset 21.539
 set fill_buffer_depth 40.0
 # Macro obstructions closer than the M4 spacing rule break it, so abutting macros keep a small gap.
 set data_back_gap 0.216
 set tag_gap 1.2
 set tag_offset_west 25.0
 set tag_below_data 16.0
-set park_origin {20.0 2.0}
+set park_origin {20.0 20.0}
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Pins, by edge, with the share of the edge that each group spreads over, or the channel that it stands over and
-# how far it reaches past the channel's sides. The read data of the two macros beside a channel comes in over
+# how far it reaches past the channel's sides. The AXI controls stand over the west strip at the north-west
+# corner. The read data of the two macros beside a channel comes in over
 # that channel, where the fill buffer sits, and the triangle outputs take the south part of the east edge, next
 # to the gather.
 set channel_data {{} {}}
 for {set bit 0} {$bit < 512} {incr bit} { lset channel_data [expr {$bit / 256}] end+1 "axi_rdata\\\[$bit\\\]" }
 set pin_groups [list \
-  west  {sched_*}                       {M4 M6} {0.10 0.45} \
+  west  {sched_*}                       {M4 M6} {0.30 0.70} \
   east  {tri_*}                        {M4 M6} {0.01 0.45} \
   east  {box_*}                        {M4 M6} {0.45 0.77} \
-  north [concat {axi_ar* axi_rvalid axi_rready axi_rid* axi_rresp* axi_rlast} [lindex $channel_data 0]] {M5 M7} {channel 0 9.0} \
+  north {axi_ar* axi_rvalid axi_rready axi_rid* axi_rresp* axi_rlast} {M5 M7} {0.01 0.13} \
+  north [lindex $channel_data 0]        {M5 M7} {channel 0 9.0} \
   north [lindex $channel_data 1]        {M5 M7} {channel 1 9.0} \
   south {csr_req csr_ack csr_write csr_addr* csr_wdata* csr_rdata* csr_rst_n} {M5} {0.04 0.46} \
   south {rst_n scan_en scan_in* scan_out*} {M5} {0.54 0.96} \

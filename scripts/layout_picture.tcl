@@ -115,6 +115,8 @@ if {[catch {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set label_size [expr {round(7 / $resolution)}]
+  set label_height [expr {1.2 * $label_size * $resolution * $dbu}]
+  set placed_labels {}
   foreach {prefix group label colour} $units {
     set xs [lsort -integer [dict get $unit_x $group]]
     set ys [lsort -integer [dict get $unit_y $group]]
@@ -122,7 +124,22 @@ if {[catch {
     set middle [expr {[llength $xs] / 2}]
     set half_width [expr {0.4 * [string length $label] * $label_size * $resolution * $dbu}]
     set x [expr {min(max([lindex $xs $middle], [$die xMin] + $half_width), [$die xMax] - $half_width)}]
-    add_label -position [list [expr {$x / $dbu}] [expr {[lindex $ys $middle] / double($dbu)}]] -anchor center \
+    set y [lindex $ys $middle]
+
+    # Move a label down until it clears the labels already placed
+    set clear 0
+    while {!$clear} {
+      set clear 1
+      foreach other $placed_labels {
+        lassign $other other_x other_y other_half
+        if {abs($x - $other_x) < $half_width + $other_half && abs($y - $other_y) < $label_height} {
+          set y [expr {$other_y - $label_height}]
+          set clear 0
+        }
+      }
+    }
+    lappend placed_labels [list $x $y $half_width]
+    add_label -position [list [expr {$x / $dbu}] [expr {$y / double($dbu)}]] -anchor center \
       -color $colour -size $label_size $label
   }
 

@@ -1,5 +1,5 @@
 # Arnica-NFU: limits of the specification for the level nfu_dense, the derivative of nfu in a denser outline.
-# The limits are those of nfu. The outline is the derivative's own target, set in its configuration.
+# The limits are those of nfu, the outline of the requirements included.
 kind = "block"
 kit = "asap7"
 cells = 100000                   # ceiling: twice the planned 50,000 placed cells
@@ -118,3 +118,10 @@ max = 9
 [[goal]]
 figure = "bench_hit_under_miss_outstanding"
 min = 16
+
+# Outline fixed at RTL freeze: 46% starting utilization, 1.3 tall as wide
+# (die 152.334 x 197.910 um, core 150.174 x 195.210 um); one row either way
+[[goal]]
+figure = "die_area_um2"
+min = 30100
+max = 30200

@@ -1,13 +1,9 @@
-# Arnica-NFU sign-off configuration for the level nfu_dense, release 2.1
-# Release 2.1 is a fix in metal alone on the routed layout of release 2.0, which make rebuilds in build/nfu_dense
-# from the unchanged RTL and flow. The changed RTL and testbench are patched copies in build/eco, which
-# eco/design.json names.
+# Arnica-NFU sign-off configuration for the level nfu_dense
 include = "signoff/nfu_dense.limits.toml"
-design = "eco/design.json"
 
 # Build folder; an experiment's own is given by -D build=build/NAME
 [vars]
-build = "build/nfu_dense_eco"
+build = "build/nfu_dense"
 
 [files]
 synth = "$build/synth.v"
@@ -29,62 +25,80 @@ sdc = ["constraints/nfu_shift.sdc"]
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 23.880, 2.995], ["M9", 23.880, 6.995], ["M9", 23.880, 10.995], ["M9", 23.880, 14.995], ["M9", 23.880, 18.995],
-  ["M9", 18.480, 2.995], ["M9", 18.480, 6.995], ["M9", 18.480, 10.995], ["M9", 18.480, 14.995], ["M9", 18.480, 18.995],
-  ["M9", 13.080, 2.995], ["M9", 13.080, 6.995], ["M9", 13.080, 10.995], ["M9", 13.080, 14.995], ["M9", 13.080, 18.995],
-  ["M9", 23.880, 52.995], ["M9", 23.880, 56.995], ["M9", 23.880, 60.995], ["M9", 23.880, 64.995], ["M9", 23.880, 68.995],
-  ["M9", 18.480, 52.995], ["M9", 18.480, 56.995], ["M9", 18.480, 60.995], ["M9", 18.480, 64.995], ["M9", 18.480, 68.995],
-  ["M9", 13.080, 52.995], ["M9", 13.080, 56.995], ["M9", 13.080, 60.995], ["M9", 13.080, 64.995], ["M9", 13.080, 68.995],
-  ["M9", 23.880, 102.995], ["M9", 23.880, 106.995], ["M9", 23.880, 110.995], ["M9", 23.880, 114.995], ["M9", 23.880, 118.995],
-  ["M9", 18.480, 102.995], ["M9", 18.480, 106.995], ["M9", 18.480, 110.995], ["M9", 18.480, 114.995], ["M9", 18.480, 118.995],
-  ["M9", 13.080, 102.995], ["M9", 13.080, 106.995], ["M9", 13.080, 110.995], ["M9", 13.080, 114.995], ["M9", 13.080, 118.995],
-  ["M9", 23.880, 152.995], ["M9", 23.880, 156.995], ["M9", 23.880, 160.995], ["M9", 23.880, 164.995], ["M9", 23.880, 168.995],
-  ["M9", 18.480, 152.995], ["M9", 18.480, 156.995], ["M9", 18.480, 160.995], ["M9", 18.480, 164.995], ["M9", 18.480, 168.995],
-  ["M9", 13.080, 152.995], ["M9", 13.080, 156.995], ["M9", 13.080, 160.995], ["M9", 13.080, 164.995], ["M9", 13.080, 168.995],
-  ["M9", 72.480, 2.995], ["M9", 72.480, 6.995], ["M9", 72.480, 10.995], ["M9", 72.480, 14.995], ["M9", 72.480, 18.995],
-  ["M9", 67.080, 2.995], ["M9", 67.080, 6.995], ["M9", 67.080, 10.995], ["M9", 67.080, 14.995], ["M9", 67.080, 18.995],
-  ["M9", 61.680, 2.995], ["M9", 61.680, 6.995], ["M9", 61.680, 10.995], ["M9", 61.680, 14.995], ["M9", 61.680, 18.995],
-  ["M9", 72.480, 52.995], ["M9", 72.480, 56.995], ["M9", 72.480, 60.995], ["M9", 72.480, 64.995], ["M9", 72.480, 68.995],
-  ["M9", 67.080, 52.995], ["M9", 67.080, 56.995], ["M9", 67.080, 60.995], ["M9", 67.080, 64.995], ["M9", 67.080, 68.995],
-  ["M9", 61.680, 52.995], ["M9", 61.680, 56.995], ["M9", 61.680, 60.995], ["M9", 61.680, 64.995], ["M9", 61.680, 68.995],
-  ["M9", 72.480, 102.995], ["M9", 72.480, 106.995], ["M9", 72.480, 110.995], ["M9", 72.480, 114.995], ["M9", 72.480, 118.995],
-  ["M9", 67.080, 102.995], ["M9", 67.080, 106.995], ["M9", 67.080, 110.995], ["M9", 67.080, 114.995], ["M9", 67.080, 118.995],
-  ["M9", 61.680, 102.995], ["M9", 61.680, 106.995], ["M9", 61.680, 110.995], ["M9", 61.680, 114.995], ["M9", 61.680, 118.995],
-  ["M9", 72.480, 152.995], ["M9", 72.480, 156.995], ["M9", 72.480, 160.995], ["M9", 72.480, 164.995], ["M9", 72.480, 168.995],
-  ["M9", 67.080, 152.995], ["M9", 67.080, 156.995], ["M9", 67.080, 160.995], ["M9", 67.080, 164.995], ["M9", 67.080, 168.995],
-  ["M9", 61.680, 152.995], ["M9", 61.680, 156.995], ["M9", 61.680, 160.995], ["M9", 61.680, 164.995], ["M9", 61.680, 168.995],
-  ["M9", 121.080, 2.995], ["M9", 121.080, 6.995], ["M9", 121.080, 10.995], ["M9", 121.080, 14.995], ["M9", 121.080, 18.995],
-  ["M9", 115.680, 2.995], ["M9", 115.680, 6.995], ["M9", 115.680, 10.995], ["M9", 115.680, 14.995], ["M9", 115.680, 18.995],
-  ["M9", 110.280, 2.995], ["M9", 110.280, 6.995], ["M9", 110.280, 10.995], ["M9", 110.280, 14.995], ["M9", 110.280, 18.995],
-  ["M9", 121.080, 52.995], ["M9", 121.080, 56.995], ["M9", 121.080, 60.995], ["M9", 121.080, 64.995], ["M9", 121.080, 68.995],
-  ["M9", 115.680, 52.995], ["M9", 115.680, 56.995], ["M9", 115.680, 60.995], ["M9", 115.680, 64.995], ["M9", 115.680, 68.995],
-  ["M9", 110.280, 52.995], ["M9", 110.280, 56.995], ["M9", 110.280, 60.995], ["M9", 110.280, 64.995], ["M9", 110.280, 68.995],
-  ["M9", 121.080, 102.995], ["M9", 121.080, 106.995], ["M9", 121.080, 110.995], ["M9", 121.080, 114.995], ["M9", 121.080, 118.995],
-  ["M9", 115.680, 102.995], ["M9", 115.680, 106.995], ["M9", 115.680, 110.995], ["M9", 115.680, 114.995], ["M9", 115.680, 118.995],
-  ["M9", 110.280, 102.995], ["M9", 110.280, 106.995], ["M9", 110.280, 110.995], ["M9", 110.280, 114.995], ["M9", 110.280, 118.995],
-  ["M9", 121.080, 152.995], ["M9", 121.080, 156.995], ["M9", 121.080, 160.995], ["M9", 121.080, 164.995], ["M9", 121.080, 168.995],
-  ["M9", 115.680, 152.995], ["M9", 115.680, 156.995], ["M9", 115.680, 160.995], ["M9", 115.680, 164.995], ["M9", 115.680, 168.995],
-  ["M9", 110.280, 152.995], ["M9", 110.280, 156.995], ["M9", 110.280, 160.995], ["M9", 110.280, 164.995], ["M9", 110.280, 168.995],
+  ["M9", 18.480, 3.455], ["M9", 18.480, 7.455], ["M9", 18.480, 11.455], ["M9", 18.480, 15.455], ["M9", 18.480, 19.455],
+  ["M9", 13.080, 3.455], ["M9", 13.080, 7.455], ["M9", 13.080, 11.455], ["M9", 13.080, 15.455], ["M9", 13.080, 19.455],
+  ["M9", 7.680, 3.455], ["M9", 7.680, 7.455], ["M9", 7.680, 11.455], ["M9", 7.680, 15.455], ["M9", 7.680, 19.455],
+  ["M9", 18.480, 53.455], ["M9", 18.480, 57.455], ["M9", 18.480, 61.455], ["M9", 18.480, 65.455], ["M9", 18.480, 69.455],
+  ["M9", 13.080, 53.455], ["M9", 13.080, 57.455], ["M9", 13.080, 61.455], ["M9", 13.080, 65.455], ["M9", 13.080, 69.455],
+  ["M9", 7.680, 53.455], ["M9", 7.680, 57.455], ["M9", 7.680, 61.455], ["M9", 7.680, 65.455], ["M9", 7.680, 69.455],
+  ["M9", 18.480, 103.455], ["M9", 18.480, 107.455], ["M9", 18.480, 111.455], ["M9", 18.480, 115.455], ["M9", 18.480, 119.455],
+  ["M9", 13.080, 103.455], ["M9", 13.080, 107.455], ["M9", 13.080, 111.455], ["M9", 13.080, 115.455], ["M9", 13.080, 119.455],
+  ["M9", 7.680, 103.455], ["M9", 7.680, 107.455], ["M9", 7.680, 111.455], ["M9", 7.680, 115.455], ["M9", 7.680, 119.455],
+  ["M9", 18.480, 153.455], ["M9", 18.480, 157.455], ["M9", 18.480, 161.455], ["M9", 18.480, 165.455], ["M9", 18.480, 169.455],
+  ["M9", 13.080, 153.455], ["M9", 13.080, 157.455], ["M9", 13.080, 161.455], ["M9", 13.080, 165.455], ["M9", 13.080, 169.455],
+  ["M9", 7.680, 153.455], ["M9", 7.680, 157.455], ["M9", 7.680, 161.455], ["M9", 7.680, 165.455], ["M9", 7.680, 169.455],
+  ["M9", 67.080, 3.455], ["M9", 67.080, 7.455], ["M9", 67.080, 11.455], ["M9", 67.080, 15.455], ["M9", 67.080, 19.455],
+  ["M9", 61.680, 3.455], ["M9", 61.680, 7.455], ["M9", 61.680, 11.455], ["M9", 61.680, 15.455], ["M9", 61.680, 19.455],
+  ["M9", 56.280, 3.455], ["M9", 56.280, 7.455], ["M9", 56.280, 11.455], ["M9", 56.280, 15.455], ["M9", 56.280, 19.455],
+  ["M9", 67.080, 53.455], ["M9", 67.080, 57.455], ["M9", 67.080, 61.455], ["M9", 67.080, 65.455], ["M9", 67.080, 69.455],
+  ["M9", 61.680, 53.455], ["M9", 61.680, 57.455], ["M9", 61.680, 61.455], ["M9", 61.680, 65.455], ["M9", 61.680, 69.455],
+  ["M9", 56.280, 53.455], ["M9", 56.280, 57.455], ["M9", 56.280, 61.455], ["M9", 56.280, 65.455], ["M9", 56.280, 69.455],
+  ["M9", 67.080, 103.455], ["M9", 67.080, 107.455], ["M9", 67.080, 111.455], ["M9", 67.080, 115.455], ["M9", 67.080, 119.455],
+  ["M9", 61.680, 103.455], ["M9", 61.680, 107.455], ["M9", 61.680, 111.455], ["M9", 61.680, 115.455], ["M9", 61.680, 119.455],
+  ["M9", 56.280, 103.455], ["M9", 56.280, 107.455], ["M9", 56.280, 111.455], ["M9", 56.280, 115.455], ["M9", 56.280, 119.455],
+  ["M9", 67.080, 153.455], ["M9", 67.080, 157.455], ["M9", 67.080, 161.455], ["M9", 67.080, 165.455], ["M9", 67.080, 169.455],
+  ["M9", 61.680, 153.455], ["M9", 61.680, 157.455], ["M9", 61.680, 161.455], ["M9", 61.680, 165.455], ["M9", 61.680, 169.455],
+  ["M9", 56.280, 153.455], ["M9", 56.280, 157.455], ["M9", 56.280, 161.455], ["M9", 56.280, 165.455], ["M9", 56.280, 169.455],
+  ["M9", 121.080, 3.455], ["M9", 121.080, 7.455], ["M9", 121.080, 11.455], ["M9", 121.080, 15.455], ["M9", 121.080, 19.455],
+  ["M9", 115.680, 3.455], ["M9", 115.680, 7.455], ["M9", 115.680, 11.455], ["M9", 115.680, 15.455], ["M9", 115.680, 19.455],
+  ["M9", 110.280, 3.455], ["M9", 110.280, 7.455], ["M9", 110.280, 11.455], ["M9", 110.280, 15.455], ["M9", 110.280, 19.455],
+  ["M9", 121.080, 53.455], ["M9", 121.080, 57.455], ["M9", 121.080, 61.455], ["M9", 121.080, 65.455], ["M9", 121.080, 69.455],
+  ["M9", 115.680, 53.455], ["M9", 115.680, 57.455], ["M9", 115.680, 61.455], ["M9", 115.680, 65.455], ["M9", 115.680, 69.455],
+  ["M9", 110.280, 53.455], ["M9", 110.280, 57.455], ["M9", 110.280, 61.455], ["M9", 110.280, 65.455], ["M9", 110.280, 69.455],
+  ["M9", 121.080, 103.455], ["M9", 121.080, 107.455], ["M9", 121.080, 111.455], ["M9", 121.080, 115.455], ["M9", 121.080, 119.455],
+  ["M9", 115.680, 103.455], ["M9", 115.680, 107.455], ["M9", 115.680, 111.455], ["M9", 115.680, 115.455], ["M9", 115.680, 119.455],
+  ["M9", 110.280, 103.455], ["M9", 110.280, 107.455], ["M9", 110.280, 111.455], ["M9", 110.280, 115.455], ["M9", 110.280, 119.455],
+  ["M9", 121.080, 153.455], ["M9", 121.080, 157.455], ["M9", 121.080, 161.455], ["M9", 121.080, 165.455], ["M9", 121.080, 169.455],
+  ["M9", 115.680, 153.455], ["M9", 115.680, 157.455], ["M9", 115.680, 161.455], ["M9", 115.680, 165.455], ["M9", 115.680, 169.455],
+  ["M9", 110.280, 153.455], ["M9", 110.280, 157.455], ["M9", 110.280, 161.455], ["M9", 110.280, 165.455], ["M9", 110.280, 169.455],
 ]
 sources.VSS = [
-  ["M9", 48.280, 27.995], ["M9", 48.280, 31.995], ["M9", 48.280, 35.995], ["M9", 48.280, 39.995], ["M9", 48.280, 43.995],
-  ["M9", 42.880, 27.995], ["M9", 42.880, 31.995], ["M9", 42.880, 35.995], ["M9", 42.880, 39.995], ["M9", 42.880, 43.995],
-  ["M9", 37.480, 27.995], ["M9", 37.480, 31.995], ["M9", 37.480, 35.995], ["M9", 37.480, 39.995], ["M9", 37.480, 43.995],
-  ["M9", 48.280, 77.995], ["M9", 48.280, 81.995], ["M9", 48.280, 85.995], ["M9", 48.280, 89.995], ["M9", 48.280, 93.995],
-  ["M9", 42.880, 77.995], ["M9", 42.880, 81.995], ["M9", 42.880, 85.995], ["M9", 42.880, 89.995], ["M9", 42.880, 93.995],
-  ["M9", 37.480, 77.995], ["M9", 37.480, 81.995], ["M9", 37.480, 85.995], ["M9", 37.480, 89.995], ["M9", 37.480, 93.995],
-  ["M9", 48.280, 127.995], ["M9", 48.280, 131.995], ["M9", 48.280, 135.995], ["M9", 48.280, 139.995], ["M9", 48.280, 143.995],
-  ["M9", 42.880, 127.995], ["M9", 42.880, 131.995], ["M9", 42.880, 135.995], ["M9", 42.880, 139.995], ["M9", 42.880, 143.995],
-  ["M9", 37.480, 127.995], ["M9", 37.480, 131.995], ["M9", 37.480, 135.995], ["M9", 37.480, 139.995], ["M9", 37.480, 143.995],
-  ["M9", 96.880, 27.995], ["M9", 96.880, 31.995], ["M9", 96.880, 35.995], ["M9", 96.880, 39.995], ["M9", 96.880, 43.995],
-  ["M9", 91.480, 27.995], ["M9", 91.480, 31.995], ["M9", 91.480, 35.995], ["M9", 91.480, 39.995], ["M9", 91.480, 43.995],
-  ["M9", 86.080, 27.995], ["M9", 86.080, 31.995], ["M9", 86.080, 35.995], ["M9", 86.080, 39.995], ["M9", 86.080, 43.995],
-  ["M9", 96.880, 77.995], ["M9", 96.880, 81.995], ["M9", 96.880, 85.995], ["M9", 96.880, 89.995], ["M9", 96.880, 93.995],
-  ["M9", 91.480, 77.995], ["M9", 91.480, 81.995], ["M9", 91.480, 85.995], ["M9", 91.480, 89.995], ["M9", 91.480, 93.995],
-  ["M9", 86.080, 77.995], ["M9", 86.080, 81.995], ["M9", 86.080, 85.995], ["M9", 86.080, 89.995], ["M9", 86.080, 93.995],
-  ["M9", 96.880, 127.995], ["M9", 96.880, 131.995], ["M9", 96.880, 135.995], ["M9", 96.880, 139.995], ["M9", 96.880, 143.995],
-  ["M9", 91.480, 127.995], ["M9", 91.480, 131.995], ["M9", 91.480, 135.995], ["M9", 91.480, 139.995], ["M9", 91.480, 143.995],
-  ["M9", 86.080, 127.995], ["M9", 86.080, 131.995], ["M9", 86.080, 135.995], ["M9", 86.080, 139.995], ["M9", 86.080, 143.995],
+  ["M9", 42.880, 28.455], ["M9", 42.880, 32.455], ["M9", 42.880, 36.455], ["M9", 42.880, 40.455], ["M9", 42.880, 44.455],
+  ["M9", 37.480, 28.455], ["M9", 37.480, 32.455], ["M9", 37.480, 36.455], ["M9", 37.480, 40.455], ["M9", 37.480, 44.455],
+  ["M9", 32.080, 28.455], ["M9", 32.080, 32.455], ["M9", 32.080, 36.455], ["M9", 32.080, 40.455], ["M9", 32.080, 44.455],
+  ["M9", 42.880, 78.455], ["M9", 42.880, 82.455], ["M9", 42.880, 86.455], ["M9", 42.880, 90.455], ["M9", 42.880, 94.455],
+  ["M9", 37.480, 78.455], ["M9", 37.480, 82.455], ["M9", 37.480, 86.455], ["M9", 37.480, 90.455], ["M9", 37.480, 94.455],
+  ["M9", 32.080, 78.455], ["M9", 32.080, 82.455], ["M9", 32.080, 86.455], ["M9", 32.080, 90.455], ["M9", 32.080, 94.455],
+  ["M9", 42.880, 128.455], ["M9", 42.880, 132.455], ["M9", 42.880, 136.455], ["M9", 42.880, 140.455], ["M9", 42.880, 144.455],
+  ["M9", 37.480, 128.455], ["M9", 37.480, 132.455], ["M9", 37.480, 136.455], ["M9", 37.480, 140.455], ["M9", 37.480, 144.455],
+  ["M9", 32.080, 128.455], ["M9", 32.080, 132.455], ["M9", 32.080, 136.455], ["M9", 32.080, 140.455], ["M9", 32.080, 144.455],
+  ["M9", 42.880, 178.455], ["M9", 42.880, 182.455], ["M9", 42.880, 186.455], ["M9", 42.880, 190.455], ["M9", 42.880, 194.455],
+  ["M9", 37.480, 178.455], ["M9", 37.480, 182.455], ["M9", 37.480, 186.455], ["M9", 37.480, 190.455], ["M9", 37.480, 194.455],
+  ["M9", 32.080, 178.455], ["M9", 32.080, 182.455], ["M9", 32.080, 186.455], ["M9", 32.080, 190.455], ["M9", 32.080, 194.455],
+  ["M9", 91.480, 28.455], ["M9", 91.480, 32.455], ["M9", 91.480, 36.455], ["M9", 91.480, 40.455], ["M9", 91.480, 44.455],
+  ["M9", 86.080, 28.455], ["M9", 86.080, 32.455], ["M9", 86.080, 36.455], ["M9", 86.080, 40.455], ["M9", 86.080, 44.455],
+  ["M9", 80.680, 28.455], ["M9", 80.680, 32.455], ["M9", 80.680, 36.455], ["M9", 80.680, 40.455], ["M9", 80.680, 44.455],
+  ["M9", 91.480, 78.455], ["M9", 91.480, 82.455], ["M9", 91.480, 86.455], ["M9", 91.480, 90.455], ["M9", 91.480, 94.455],
+  ["M9", 86.080, 78.455], ["M9", 86.080, 82.455], ["M9", 86.080, 86.455], ["M9", 86.080, 90.455], ["M9", 86.080, 94.455],
+  ["M9", 80.680, 78.455], ["M9", 80.680, 82.455], ["M9", 80.680, 86.455], ["M9", 80.680, 90.455], ["M9", 80.680, 94.455],
+  ["M9", 91.480, 128.455], ["M9", 91.480, 132.455], ["M9", 91.480, 136.455], ["M9", 91.480, 140.455], ["M9", 91.480, 144.455],
+  ["M9", 86.080, 128.455], ["M9", 86.080, 132.455], ["M9", 86.080, 136.455], ["M9", 86.080, 140.455], ["M9", 86.080, 144.455],
+  ["M9", 80.680, 128.455], ["M9", 80.680, 132.455], ["M9", 80.680, 136.455], ["M9", 80.680, 140.455], ["M9", 80.680, 144.455],
+  ["M9", 91.480, 178.455], ["M9", 91.480, 182.455], ["M9", 91.480, 186.455], ["M9", 91.480, 190.455], ["M9", 91.480, 194.455],
+  ["M9", 86.080, 178.455], ["M9", 86.080, 182.455], ["M9", 86.080, 186.455], ["M9", 86.080, 190.455], ["M9", 86.080, 194.455],
+  ["M9", 80.680, 178.455], ["M9", 80.680, 182.455], ["M9", 80.680, 186.455], ["M9", 80.680, 190.455], ["M9", 80.680, 194.455],
+  ["M9", 145.480, 28.455], ["M9", 145.480, 32.455], ["M9", 145.480, 36.455], ["M9", 145.480, 40.455], ["M9", 145.480, 44.455],
+  ["M9", 140.080, 28.455], ["M9", 140.080, 32.455], ["M9", 140.080, 36.455], ["M9", 140.080, 40.455], ["M9", 140.080, 44.455],
+  ["M9", 134.680, 28.455], ["M9", 134.680, 32.455], ["M9", 134.680, 36.455], ["M9", 134.680, 40.455], ["M9", 134.680, 44.455],
+  ["M9", 145.480, 78.455], ["M9", 145.480, 82.455], ["M9", 145.480, 86.455], ["M9", 145.480, 90.455], ["M9", 145.480, 94.455],
+  ["M9", 140.080, 78.455], ["M9", 140.080, 82.455], ["M9", 140.080, 86.455], ["M9", 140.080, 90.455], ["M9", 140.080, 94.455],
+  ["M9", 134.680, 78.455], ["M9", 134.680, 82.455], ["M9", 134.680, 86.455], ["M9", 134.680, 90.455], ["M9", 134.680, 94.455],
+  ["M9", 145.480, 128.455], ["M9", 145.480, 132.455], ["M9", 145.480, 136.455], ["M9", 145.480, 140.455], ["M9", 145.480, 144.455],
+  ["M9", 140.080, 128.455], ["M9", 140.080, 132.455], ["M9", 140.080, 136.455], ["M9", 140.080, 140.455], ["M9", 140.080, 144.455],
+  ["M9", 134.680, 128.455], ["M9", 134.680, 132.455], ["M9", 134.680, 136.455], ["M9", 134.680, 140.455], ["M9", 134.680, 144.455],
+  ["M9", 145.480, 178.455], ["M9", 145.480, 182.455], ["M9", 145.480, 186.455], ["M9", 145.480, 190.455], ["M9", 145.480, 194.455],
+  ["M9", 140.080, 178.455], ["M9", 140.080, 182.455], ["M9", 140.080, 186.455], ["M9", 140.080, 190.455], ["M9", 140.080, 194.455],
+  ["M9", 134.680, 178.455], ["M9", 134.680, 182.455], ["M9", 134.680, 186.455], ["M9", 134.680, 190.455], ["M9", 134.680, 194.455],
 ]
 
 # Memories, with the project's own models
@@ -99,45 +113,6 @@ model = ["models/fakeram7_64x28.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
-
-# Goals of the derivative
-# The outline is fixed at 62% starting utilization, 1.3 times as tall as wide (specification, section "Derivative
-# in a denser outline"): die 132.408 x 171.990 um = 22,772.9 um2, and one row (0.27 um of the die's width,
-# 35.7 um2) either way.
-[[goal]]
-figure = "die_area_um2"
-min = 22737
-max = 22809
-
-# The fix in metal alone
-# Release 2.1 connects three spare cells of release 2.0 and routes only the nets whose pins change, which changes
-# the masks of M2 to M5 and V1 to V4 (specification, section "Metal-only fix of release 2.1"). V0 and the layers
-# from V5 up are held here. M1 keeps its shapes in the GDS (make eco-diff), but this check counts the new V1 vias
-# on the spares' pins as changes of M1, so it is left out.
-[frozen]
-start = "build/nfu_dense/final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a fix in metal alone on the routed layout of release 2.0: every cell, its place and the fill stay, and only wires, vias and the connections of three spare cells change"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
 
 # The 1.2 GHz speed grade
 # The memory models draw the same power in every layout, and sign-off adds the memories' stated power on top, so
@@ -254,49 +229,48 @@ reason = "port_state holds one of its five named states from reset on, so no inp
 # Faults of the project's checks
 [[fault]]
 name = "scan_chain_link"
-build = "python3 tests/faults/break_scan_link.py build/nfu_dense_eco/final.v build/nfu_dense_eco/5_cts.chains"
-command = "make scan-sim BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
+build = "python3 tests/faults/break_scan_link.py build/nfu_dense/final.v build/nfu_dense/5_cts.chains"
+command = "make scan-sim"
 says = "first difference at stage"
-needs = ["build/nfu_dense_eco/final.v", "build/nfu_dense_eco/5_cts.chains"]
+needs = ["build/nfu_dense/final.v", "build/nfu_dense/5_cts.chains"]
 
 # A design flop that drops off its chain and out of the chain list, which only the spare flops may be
 [[fault]]
 name = "unchained_scan_flop"
-build = "python3 tests/faults/break_scan_link.py build/nfu_dense_eco/final.v build/nfu_dense_eco/5_cts.chains --unlisted"
-command = "make scan-sim BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
+build = "python3 tests/faults/break_scan_link.py build/nfu_dense/final.v build/nfu_dense/5_cts.chains --unlisted"
+command = "make scan-sim"
 says = "scan flops are on no chain and not listed off it"
-needs = ["build/nfu_dense_eco/final.v", "build/nfu_dense_eco/5_cts.chains"]
+needs = ["build/nfu_dense/final.v", "build/nfu_dense/5_cts.chains"]
 
 # A clock gate whose test enable is tied low would stop its flops in shift, and equivalence holds scan_en at 0
 [[fault]]
 name = "clock_gate_test_enable"
-build = "python3 tests/faults/tie_gate_test_enable.py build/nfu_dense_eco/final.v"
-command = "make scan-sim BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
+build = "python3 tests/faults/tie_gate_test_enable.py build/nfu_dense/final.v"
+command = "make scan-sim"
 says = "clock gates have a test enable that is not scan_en"
-needs = ["build/nfu_dense_eco/final.v", "build/nfu_dense_eco/5_cts.chains"]
+needs = ["build/nfu_dense/final.v", "build/nfu_dense/5_cts.chains"]
 
 [[fault]]
 name = "invalidate_without_reset"
 patch = "tests/faults/invalidate_without_reset.patch"
-build = "make eco-sources"
-command = "make xprop-sim BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco XPROP_DESIGN=eco/design.json"
+command = "make xprop-sim"
 says = "sched_ready is unknown"
-needs = ["build/nfu_dense_eco/synth.v"]
+needs = ["build/nfu_dense/synth.v"]
 
 # The parasitics are extracted before they are damaged, so the clock report does not extract them again.
 [[fault]]
 name = "slow_clock_net"
-build = "make build/checks/clock/nfu.spef BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco && python3 tests/faults/slow_clock_net.py build/checks/clock/nfu.spef"
-command = "make clock-report BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
+build = "make build/checks/clock/nfu.spef && python3 tests/faults/slow_clock_net.py build/checks/clock/nfu.spef"
+command = "make clock-report"
 says = "clock report SS: FAIL"
-needs = ["build/nfu_dense_eco/final.def"]
+needs = ["build/nfu_dense/final.def"]
 
 [[fault]]
 name = "slvt_netlist"
-build = "python3 tests/faults/swap_to_slvt.py build/nfu_dense_eco/final.v"
-command = "make vt-mix BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
+build = "python3 tests/faults/swap_to_slvt.py build/nfu_dense/final.v"
+command = "make vt-mix"
 says = "FAIL: SLVT"
-needs = ["build/nfu_dense_eco/final.v", "build/nfu_dense_eco/final.def"]
+needs = ["build/nfu_dense/final.v", "build/nfu_dense/final.def"]
 
 # With -o, make takes the placed views as they are and runs no layout stage, whatever the file times in the copy.
 [[fault]]
@@ -309,49 +283,45 @@ needs = ["build/nfu_dense/3_grid.def", "build/nfu_dense/4_place.def"]
 # The abstract is written and cut first, and make handoff then builds the other views and reads them all back.
 [[fault]]
 name = "abstract_pin_missing"
-build = "make build/nfu_dense_eco/handoff/nfu.lef BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco && python3 tests/faults/drop_abstract_pin.py build/nfu_dense_eco/handoff/nfu.lef"
-command = "make handoff BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
+build = "make build/nfu_dense/handoff/nfu.lef && python3 tests/faults/drop_abstract_pin.py build/nfu_dense/handoff/nfu.lef"
+command = "make handoff"
 says = "FAIL: the abstract has the netlist's"
-needs = ["build/nfu_dense_eco/9_finish.odb", "build/nfu_dense_eco/final.def", "build/nfu_dense_eco/final.v", "build/nfu_dense_eco/final.gds"]
+needs = ["build/nfu_dense/9_finish.odb", "build/nfu_dense/final.def", "build/nfu_dense/final.v", "build/nfu_dense/final.gds"]
 
 # Held line (R11, R13) and waiting list (R3) of the design review
 [[fault]]
 patch = "tests/faults/held_line_never_held.patch"
-build = "make eco-sources"
 fails = "bench:run/test=review"
 
 [[fault]]
 patch = "tests/faults/held_line_fills_let_in.patch"
-build = "make eco-sources"
 fails = "bench:run/test=review"
 
 [[fault]]
 patch = "tests/faults/waiting_list_never_replayed.patch"
-build = "make eco-sources"
 fails = "bench:run/test=review"
 
 [[fault]]
 patch = "tests/faults/waiting_list_head_passed.patch"
-build = "make eco-sources"
 fails = "bench:run/test=review"
 
 # The views are built before the sign-off command runs, so these two faults damage them in place.
 [[fault]]
 name = "abstract_pin_moved"
-build = "python3 tests/faults/move_abstract_pin.py build/nfu_dense_eco/handoff/nfu.lef"
-command = "make check-abstract BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
+build = "python3 tests/faults/move_abstract_pin.py build/nfu_dense/handoff/nfu.lef"
+command = "make check-abstract"
 says = "FAIL: each signal pin has the DEF pin's layer"
-needs = ["build/nfu_dense_eco/final.def", "build/nfu_dense_eco/handoff/nfu.lef", "build/nfu_dense_eco/handoff/nfu.gds"]
+needs = ["build/nfu_dense/final.def", "build/nfu_dense/handoff/nfu.lef", "build/nfu_dense/handoff/nfu.gds"]
 
 # A model whose arcs at one output are 10% too fast, against the flat netlist
 [[fault]]
 name = "model_arc_too_fast"
-build = "python3 tests/faults/speed_up_model_pin.py build/nfu_dense_eco/handoff/nfu_ss.lib box_valid"
-command = "make check-models MODEL_CORNERS=ss BUILD=build/nfu_dense_eco SYN_DIR=build/nfu_dense_eco"
+build = "python3 tests/faults/speed_up_model_pin.py build/nfu_dense/handoff/nfu_ss.lib box_valid"
+command = "make check-models MODEL_CORNERS=ss"
 says = "FAIL: ss box_out late differs"
 needs = [
-  "build/nfu_dense_eco/handoff/nfu.v", "build/nfu_dense_eco/handoff/nfu.spef", "build/nfu_dense_eco/handoff/nfu.lef", "build/nfu_dense_eco/handoff/nfu_ss.lib",
-  "build/nfu_dense_eco/handoff/timing/nfu_model.sdc",
+  "build/nfu_dense/handoff/nfu.v", "build/nfu_dense/handoff/nfu.spef", "build/nfu_dense/handoff/nfu.lef", "build/nfu_dense/handoff/nfu_ss.lib",
+  "build/nfu_dense/handoff/timing/nfu_model.sdc",
 ]
 
 # Hand-off views kept in the repository
@@ -375,7 +345,7 @@ built = "$build/handoff/nfu.sdc"
 committed = "views/nfu_clock_latency.csv"
 built = "$build/handoff/nfu_clock_latency.csv"
 
-# The list of spare cells with their places and the nets that the used ones drive, for a later fix in metal alone
+# The list of spare cells with their places, for a later fix in metal alone
 [[rebuilt]]
 committed = "views/nfu_spare_cells.csv"
 built = "$build/spare_cells.csv"

@@ -59,8 +59,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins u_csr.u_regs.csr_rdata
 # Port budgets against the mean clock arrival
 # Every delay below counts from the block's mean clock arrival at its registers, which is the mean of the
 # clock's pins in nfu_clock_latency.csv. Add that latency where you time from the clock port.
-# clk: 268.5 ps at SS, 156.2 ps at FF
-# csr_clk: 113.9 ps at SS, 66.5 ps at FF
+# clk: 260.7 ps at SS, 150.7 ps at FF
+# csr_clk: 101.4 ps at SS, 58.8 ps at FF
 set core {-clock clk}
 set register_port {-clock csr_clk}
 
