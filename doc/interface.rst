@@ -22,14 +22,17 @@ Clocks and resets
      - in
      - Core clock, 833 ps (1.2 GHz) from release 1.2, 889 ps (1.125 GHz)
        before. Every port except the register port is sampled and driven on
-       its rising edge.
+       its rising edge. It must run while the register port is in use,
+       because an access that needs the core, and every access after a
+       register reset, waits for it.
    * - ``rst_n``
      - in
      - Core reset, asynchronous, active low. It is also the reset of the AXI
        link, so the L1 end of the link must be reset with it.
    * - ``csr_clk``
      - in
-     - Register-port clock, 4.0 ns, asynchronous to ``clk``.
+     - Register-port clock, 4.0 ns, asynchronous to ``clk``. It must run
+       continuously.
    * - ``csr_rst_n``
      - in
      - Register-port reset, asynchronous, active low.
@@ -125,7 +128,7 @@ beat in every cycle where ``box_valid`` is 1, so the port has no ready.
      - Last beat of the node
    * - ``box_err``
      - 1
-     - The node's line is poisoned. Bounds and meta are undefined.
+     - The node's line is poisoned. Bounds, meta and child base are undefined.
    * - ``box_lo_x``, ``box_lo_y``, ``box_lo_z``
      - 32 x CPC
      - Lower bounds, binary32, lane ``l`` at bits ``[32l+31:32l]``
@@ -234,11 +237,13 @@ issues no writes.
    * - ``axi_arcache``
      - 4
      - out
-     - ``CONFIG.ARCACHE``
+     - ``CONFIG.ARCACHE`` of the core's copy at the edge that first presents
+       the read
    * - ``axi_arprot``
      - 3
      - out
-     - ``CONFIG.ARPROT``
+     - ``CONFIG.ARPROT`` of the core's copy at the edge that first presents
+       the read
    * - ``axi_rvalid``
      - 1
      - in
@@ -309,7 +314,8 @@ acknowledge handshake.
    * - ``csr_rdata``
      - 32
      - out
-     - Read data, valid while ``csr_ack`` is 1. Driven from a flop.
+     - Read data, valid while ``csr_ack`` is 1 after a read, and undefined
+       after a write. Driven from a flop.
 
 An access goes through four phases:
 
@@ -321,13 +327,18 @@ An access goes through four phases:
 #. The block lowers ``csr_ack``. You may start the next access once
    ``csr_ack`` is 0.
 
-An access to ``ID`` or a read of ``CONFIG`` completes within a few cycles of
-``csr_clk``. An access that needs the core completes after a round trip
-through the clock crossing, a few cycles of each clock. While the core is in
-reset such an access completes with zero read data and no effect, except a
-write of ``CONFIG``, which still reaches the core's copy. A read of an unmapped
-address or of ``CONTROL`` returns 0, and a write to an unmapped or read-only
-register is ignored.
+An access that the register domain answers alone is acknowledged within 2
+``csr_clk`` cycles of the rise of ``csr_req``, and an access that needs the
+core within 8, at the specified clocks. The first access after a register
+reset is acknowledged by the later of its own bound and 20 ``csr_clk``
+cycles after the rise of ``csr_rst_n``, because the reload of ``CONFIG``
+goes first. That reload needs ``clk``, so no access completes after a
+register reset until ``clk`` runs. While the core is in reset an
+access that needs the core completes with zero read data and no effect,
+except a write of ``CONFIG``, which still reaches the core's copy. An access
+that reaches the core as its reset ends completes either way. A read of an
+unmapped address or of ``CONTROL`` returns 0, and a write to an unmapped or
+read-only register is ignored. Neither needs the core.
 
 Registers
 ---------
@@ -366,7 +377,7 @@ Registers
      - 0
      - yes
      - Bit 0 ``INVALIDATE_BUSY``, bits 12:8 miss entries in use (0 to 16),
-       bits 22:16 park words in use (0 to 64)
+       bits 22:16 park words in use (0 to 64), other bits read 0
    * - 0x10
      - ``REQUESTS``
      - RO
@@ -412,7 +423,11 @@ of ``CONFIG`` completes once the core holds the new value.
 
 The counters are 32 bits wide, wrap, and are cleared by the core reset. Once
 the block is idle, ``REQUESTS`` equals ``HITS`` plus ``MISSES``. A counter
-read returns its value in some cycle of the access.
+read returns the count at one edge of ``clk`` between the rise of
+``csr_req`` and that of ``csr_ack``. ``REQUESTS``, ``READS``, ``ERRORS`` and
+``DROPS`` count an event one edge after its handshake, and ``HITS`` and
+``MISSES`` count a request at the edge that decides its first lookup, two or
+three edges after its acceptance.
 
 Writing ``INVALIDATE`` completes as soon as the core has taken the command.
 The core then holds ``sched_ready`` at 0 until every request in flight has
@@ -464,7 +479,8 @@ The block has drained when
 - and no fill or replay is left in the block.
 
 Let the last of these beats be taken at edge *L*. A request can then be
-accepted again at edge *L* + 7 at the latest, and at *L* + 5 after a node,
+accepted again at edge *L* + 7 at the latest (*L* + 8 with CPC = 2), and at
+*L* + 5 after a node,
 unless another rule holds ``sched_ready`` at 0 (an ``INVALIDATE`` pending,
 too few free park words, or a reset). Hits accepted between misses are
 served at the usual latency, at one node every four cycles and eight
@@ -600,7 +616,8 @@ Where requests meet on one address or resource, the outcome is:
      - Further missing lines wait in order of arrival. Hits are still
        served, with the same latency.
    * - The park is full
-     - ``sched_ready`` stays at 0 until a parked request is answered.
+     - ``sched_ready`` stays at 0 until the replay of a parked request hits,
+       which frees its word before its first beat leaves.
    * - More than four lines of one set are in use
      - Lines are evicted and read again. Every request is still answered
        once, with its own line's data.
@@ -625,6 +642,9 @@ Performance
    * - Node hit latency, no contention
      - 8 cycles from the accepting edge to the edge at which the box tester
        takes the first beat (the bound is 9)
+   * - Triangle block hit latency, no contention
+     - 7 cycles from the accepting edge to the edge at which the triangle
+       tester takes the first beat
    * - Node throughput on hits
      - One node every ``max(2, ceil(6/CPC))`` cycles. With CPC = 4 that is
        one node every 2 cycles, three children a cycle on average.
