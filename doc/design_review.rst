@@ -635,8 +635,8 @@ clock-path cell LVT. Its findings are R35 to R40.
        endpoints under 60 ps.
 
 Release 1.3 adds ``CONFIG.SERIAL_MISS`` as a functional ECO ("Arnica-NFU
-specification", sections "Serial misses" and "Functional ECO of release
-1.3"). Its plan, the interface's subsection "Serial misses" with the
+specification", section "Serial misses", and at beec76b its section
+"Functional ECO of release 1.3"). Its plan, the interface's subsection "Serial misses" with the
 specification's sections, was reviewed before the RTL patch was final by a
 reviewer who had no part in it, against the requirements and the change
 request. The review worked ordinary operation with the bit at 1, the bit set
@@ -665,17 +665,16 @@ core reset with a write during it. Its findings are R41 to R48.
      - high
      - Not fixed in release 1.3, where the followers stayed because
        ``sched_ready`` is a register and the tag answer comes at *t* + 2.
-       Fixed in release 2.1 in metal alone: ``serial_taken`` holds the
-       offer while ``in_flight``, the count of accepted and unsettled
-       requests, is not 0, so each request is decided before the next is
-       taken. Hits with the bit at 1 then come every 4 edges after a node
-       and every 5 after a triangle block ("Arnica-NFU specification",
-       section "Metal-only fix of release 2.1").
-     - ``test=serial`` of the patched bench, cases
-       ``serial_node_follower``, ``serial_block_followers``,
-       ``serial_read_count``, ``serial_hit_spacing`` and
-       ``serial_bit_under_hits``, and the port checker of every run, which
-       fail on release 2.0's RTL and pass on release 2.1's (runs record
+       Fixed in release 2.1 in metal alone, and in the RTL from release
+       2.2: ``serial_taken`` holds the offer while ``in_flight``, the count
+       of accepted and unsettled requests, is not 0, so each request is
+       decided before the next is taken. Hits with the bit at 1 then come
+       every 4 edges after a node and every 5 after a triangle block
+       ("Arnica-NFU specification", section "Serial misses").
+     - ``test=serial``, cases ``serial_node_follower``,
+       ``serial_block_followers``, ``serial_read_count``,
+       ``serial_hit_spacing`` and ``serial_bit_under_hits``, and the port
+       checker of every run, which fail on release 2.0's RTL (runs record
        "Metal-only fix of release 2.1").
    * - R42
      - The core's copy of the bit is unknown until the register reset ends
@@ -741,8 +740,9 @@ by rule and so never held it at 0 while every release 1.2 term was 1. The
 pipeline model now has a free hold at each edge ("Miss, fill and replay
 protocol", section "Model check").
 
-The derivative ``nfu_dense`` ("Arnica-NFU specification", section
-"Derivative in a denser outline") was reviewed before its layout was signed
+The derivative ``nfu_dense`` of release 2.0 (runs record "Derivative in a
+denser outline", and at efff314 the specification's section of that name)
+was reviewed before its layout was signed
 off by a reviewer who had no part in it, against the requirements, the
 specification and the plan of the derivative. The review worked macro fit
 and channels, pin pitch, routing near the line convergence and the triangle
@@ -862,8 +862,8 @@ The runs named are in the runs record "Derivative in a denser outline".
      - Trials 5a and 6.
 
 Release 2.1 fixes R41 in metal alone on the routed layout of release 2.0
-("Arnica-NFU specification", section "Metal-only fix of release 2.1"). Its
-plan, with the interface's section "Serial misses", was reviewed against
+(runs record "Metal-only fix of release 2.1", and at d8a6838 the
+specification's section of that name). Its plan, with the interface's section "Serial misses", was reviewed against
 the requirements and the change request by a reviewer who had no part in
 it, with the trial of the stage's layout and timing at hand, before the
 netlist change was committed. The review worked a node and a triangle
@@ -873,7 +873,8 @@ with followers at *t* + 2 and *t* + 4, the bit written under traffic, with
 the bit at 0, and the spares' reach and timing. It found the edges, the
 rates, the gate mapping (checked on 20,000 random values of the ready
 term's inputs) and the timing of the changed cone sound. Its findings are
-R60 to R65.
+R60 to R65. The stages that R60 to R62 name run at d8a6838, since the head
+lays the block out again from its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -895,7 +896,8 @@ R60 to R65.
        specification, the integration notes and the configuration now
        state the eight masks that change, M2 to M5 and V1 to V4, and
        sign-off's ``frozen`` check holds V0 and V5 and up.
-     - ``make eco-diff`` on the GDS, and ``frozen`` in the record run.
+     - ``make eco-diff`` on the GDS, and ``frozen`` in the record run of
+       release 2.1.
    * - R61
      - ``net1952``, which is not a net of the change, was rerouted, and
        neither the stage's net list nor the cone's timing covered it.
@@ -905,7 +907,7 @@ R60 to R65.
        ``net1952`` to clear a V4 cut spacing marker of its first pass, and
        its slack is unchanged.
      - ``make eco-diff`` and ``make eco-paths``; ``nets_rerouted`` in the
-       record run.
+       record run of release 2.1.
    * - R62
      - A make target of the fix's views ran the flow's stages in the fix's
        build folder from the unpatched RTL, and overwrote the fix's layout
@@ -915,7 +917,7 @@ R60 to R65.
        fix's sub-makes get the patched RTL, and ``eco-guard`` fails the
        fix's views and checks if a stage of the flow ran in its folder or
        its layout is the start's.
-     - Every ``make signoff`` from release 2.1 on.
+     - Every ``make signoff`` of release 2.1 (d8a6838).
    * - R63
      - After a write of 1 at edge *w* with a missed request already
        answered, a request can be accepted at *w* + 2 before the block has
@@ -945,3 +947,109 @@ R60 to R65.
        of any other.
      - None needed.
 
+Release 2.2 folds the rule of release 2.1 into the RTL, mends the register
+port after a register reset (R66), and lays the block out again in the
+outline of the requirements ("Arnica-NFU specification", section
+"Floorplan"). The change was reviewed against the requirements, the plan
+and the interface by a reviewer who had no part in it, with the layout of
+the head at hand. The review worked every kind of local access as the first
+access after a register reset at random phases, register resets of 0.2 to
+40 ns during accesses, core resets during the reload, back-to-back accesses
+and a CONFIG write as the first access, in a directed test of the register
+port alone (about 160,000 accesses at 833 and 889 ps), and found the port's
+bounds and the core's copy sound at the specified clocks. On the layout it
+recomputed the pin density of each edge, the tracks of the channels, the
+fill buffer's room in the channel tops, the reach of the spare cells, the
+bumps and the clock targets, and found them sound. Its findings are R67 to
+R72.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 33
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R66
+     - After a register reset, a read of ``ID``, ``CONFIG``, ``CONTROL`` or
+       an unmapped address presented in the first cycle after the reset
+       was acknowledged at once, while the reload of ``CONFIG`` was still
+       in the crossing. Requests accepted just after ``csr_ack`` issued
+       reads with the old ``ARCACHE`` and ``ARPROT`` and were taken under
+       the old ``SERIAL_MISS``.
+     - high
+     - An access that the register domain answers alone waits until the
+       reload has been sent and its handshake has ended, as the accesses
+       that need the core already did.
+     - ``test=reset``, cases ``register_reset_reload_config`` and
+       ``register_reset_reload_serial``, which fail on the register port
+       of release 2.1 (runs record "Outline of the requirements
+       restored"). Hand-written mutant ``local_ack_before_reload``.
+   * - R67
+     - With ``clk`` stopped, a register reset followed by a read of ``ID``
+       never completes: the reload waits for the core, and the read waits
+       for the reload. Release 2.1 answered in 4.8 cycles. The interface
+       said only that ``csr_clk`` must run.
+     - medium
+     - The wait is what keeps the core's copy right, so it stays. The
+       interface now states that ``clk`` must run while the register port
+       is in use, and that no access completes after a register reset
+       until it runs.
+     - None in the testbench, whose ``clk`` always runs. The review's
+       directed test showed the hang.
+   * - R68
+     - The interface gave 20 ``csr_clk`` cycles from the rise of
+       ``csr_rst_n`` for the first access after a register reset, but an
+       access that needs the core and is raised 18 cycles after the rise
+       completes at about 23.5 cycles, within its own bound.
+     - low
+     - The interface now gives the later of the access's own bound and the
+       20 cycles.
+     - Every run of the testbench, whose register master checks each
+       access against that later bound.
+   * - R69
+     - The east pins keep the spans of the denser outline, 0.01 to 0.45 of
+       the edge for the triangle port and 0.45 to 0.77 for the box port, at
+       13.6 and 13.4 pins a micron, and 45 of the 53 gcell edges that
+       overflow after global routing lie within 15 um of the east edge in
+       the triangle span.
+     - low
+     - Spreading the triangle pins over 0.01 to 0.58 and the box pins over
+       0.58 to 0.99 (trial I) brought the overflow to 11 edges but moved
+       the miss-entry logic, and the AXI ID paths then missed by 14.2 ps.
+       The spans stay. The detailed route of the head has no violation.
+     - Trial I and the record run of release 2.2 (runs record "Outline of
+       the requirements restored").
+   * - R70
+     - The outline is that of releases 1.0 to 1.3, but the pins are not:
+       the read data stand over the two channels, the triangle pins below
+       the box pins, and each pin takes the layer whose next free track is
+       nearest. A top level that reuses its placement of release 1.3 sees
+       every east and read-data pin move.
+     - medium
+     - The pins stay, since the read data over the channels feed the fill
+       buffer in the channel tops. The integration notes give the pin plan
+       against release 1.3 and say that the abstract is not pin-compatible
+       with it.
+     - The abstract check of ``make handoff`` and the committed
+       ``views/nfu.lef``.
+   * - R71
+     - The plan put the whole fill buffer in the channel tops, but the
+       layout has 947 of its 1,024 flops there. 56 flops of D3's quarter
+       stand east of D3, and the rest in the west strip and the blocked
+       parts.
+     - low
+     - The plan now gives the count. The tops are 41% and 35% full after
+       placement, so room is not the cause, and the paths meet timing.
+     - The record run of release 2.2.
+   * - R72
+     - Text of the plan outside the rewritten sections was false for the
+       new layout: the level's own outline at 62%, the frozen core of 627
+       rows, channels blocked over their whole height, pins over 98% of
+       the east edge, 40 spare flops, the memory branch tapped behind the
+       root buffer.
+     - low
+     - Rewritten.
+     - None needed.

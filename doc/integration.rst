@@ -8,96 +8,128 @@ traversal scheduler (west), the box and triangle testers (east) and the L1
 and its structure and margins in "Arnica-NFU specification". These notes
 tell you how to place, connect, time and power the block at the top level.
 
-The block as delivered now is ``nfu_dense``, release 2.1: release 2.0, the
-derivative in a denser outline, with a fix in metal alone that closes design
-review R41 (runs record "Metal-only fix of release 2.1"). With
-``CONFIG.SERIAL_MISS`` at 1 no request is now served under a miss (see
-`Serial misses`_). Every cell, its place, the outline, the pins, the supply
-pins and the bumps are those of release 2.0, and so are the clocks, modes,
-memories and limits, at 833 ps at SS. Release 2.0 (commit efff314) was
-signed off by its own record and release runs (runs record "Derivative in a
-denser outline"). It has the function of release 1.3, with
-``CONFIG.SERIAL_MISS`` part of the RTL, in an outline sized at 62% starting
-utilization in place of 46%, and its base layout carries the spare cells
-that the fix of release 2.1 used ("Arnica-NFU specification", section
-"Derivative in a denser outline"). Release 1.3 (commit beec76b) keeps the
-outline of releases 1.0 to 1.3 for chips that have already placed it, and
-its own notes are those of that commit.
+The block as delivered now is release 2.2, built as the level
+``nfu_dense``, in the outline of releases 1.0 to 1.3 (152.334 x 197.910 um).
+It has the function of release 2.1, in which ``CONFIG.SERIAL_MISS`` at 1
+accepts no request while an earlier one is undecided, with one fix in the
+register port: after a register reset, an access that the register domain
+answers alone is acknowledged only once the reload of ``CONFIG`` has
+reached the core (see `Register port`_). The layout is built again from
+synthesis (runs record "Outline of the requirements restored"). The denser
+outline of releases 2.0 and 2.1 (commits efff314 and d8a6838) is no longer
+built. Release 1.3 (commit beec76b) has its own notes at that commit.
 
-.. list-table:: What changes in release 2.1 against release 2.0
+.. list-table:: What changes for you in release 2.2 against release 2.1
    :header-rows: 1
 
    * - Item
      - Release 2.1
-   * - Function at the ports
-     - With ``CONFIG.SERIAL_MISS`` at 1, no request is accepted while an
-       earlier one is undecided, so no request is served under a miss and
-       hits come one node every 4 cycles or one triangle block every 5.
-       With the bit at 0, every port behaves as in release 2.0.
-   * - Masks
-     - M2, M3, M4 and M5, and the vias V1, V2, V3 and V4. The base layers,
-       V0 and M1, and every layer from V5 up, M8 and M9 of the power grid
-       among them, are those of release 2.0.
+     - Release 2.2
+   * - Outline
+     - 132.408 x 171.990 um (22,772.9 um²)
+     - 152.334 x 197.910 um (30,148.4 um²)
+   * - East pins
+     - ``tri_*`` over 0.01 to 0.45 and ``box_*`` over 0.45 to 0.77 of a
+       172.0 um edge
+     - The same shares of a 197.9 um edge
+   * - North pins
+     - AXI controls with ``axi_rdata[255:0]`` over channel A,
+       ``axi_rdata[511:256]`` over channel B
+     - AXI controls at the north-west corner (0.01 to 0.13 of the edge),
+       each half of ``axi_rdata`` over its channel and 9 um beyond each side
+   * - West and south pins
+     - ``sched_*`` over 0.10 to 0.45 of the west edge
+     - ``sched_*`` over 0.30 to 0.70, and the south pins at the same shares
+       of a longer edge
+   * - Bumps
+     - 12 ``VDD``, 6 ``VSS``
+     - 12 ``VDD``, 12 ``VSS`` (see `Supplies and bumps`_)
+   * - Supply pins on M9
+     - 23 ``VDD``, 24 ``VSS``
+     - 27 ``VDD``, 28 ``VSS``
+   * - ``clk`` pin capacitance, SS and FF
+     - 15.7 and 16.2 fF
+     - 11.1 and 11.5 fF
    * - Spare cells
-     - Three used, an ``AOI21x1``, an ``INVx1`` and a ``NOR2x1`` of group
-       ``G0_1``; 557 left for a later fix (see `Spare cells`_)
+     - 560 in 40 groups, 3 of them used by the fix of release 2.1
+     - 700 in 50 groups, none used (see `Spare cells`_)
+   * - First access after a register reset
+     - An access that the register domain answers alone is acknowledged
+       within 2 ``csr_clk`` cycles, while the reload of ``CONFIG`` may
+       still be crossing to the core
+     - The same access is acknowledged only once the reload has reached
+       the core, up to 20 ``csr_clk`` cycles after ``csr_rst_n`` rises
+   * - Top level's share of the reset bound (see `Timing models`_)
+     - 825 ps
+     - 755 ps
    * - Views
-     - The SS and FF timing models and the clock latency table are written
-       again from the new layout, and differ from release 2.0's by rounding
-       (the latency table by at most 0.1 ps at 144 of its 9,049 pins). The
-       abstract, the SDC, the outline and the pins are unchanged. The spare
-       list marks the three used cells.
+     - Those of release 2.1
+     - Every view is new
 
-Against release 1.3, four things change for you at the top level. The outline is smaller, every
-edge has its pins in new places, the bumps stand on a new lattice, and the
-block holds spare cells that your tools must leave alone.
+With ``CONFIG.SERIAL_MISS`` at 1 the two releases behave alike, and the
+clocks, modes, memories and port budgets are the same.
 
 .. list-table:: What changes against release 1.3
    :header-rows: 1
 
    * - Item
      - Release 1.3
-     - ``nfu_dense``
-   * - Outline
-     - 152.334 x 197.910 um (30,148.4 um²)
-     - 132.408 x 171.990 um (22,772.9 um²)
+     - Release 2.2
+   * - Outline, bumps, supply pins, south pins
+     - 152.334 x 197.910 um, 12 bumps a rail, 27 ``VDD`` and 28 ``VSS``
+       pins
+     - The same, in the same places
+   * - West pins and AXI control pins
+     - ``sched_*`` over 0.30 to 0.70 of the west edge, the AXI controls
+       over 0.01 to 0.13 of the north edge
+     - The same spans, but 12 of the 55 ``sched_*`` pins and 37 of the 75
+       control pins stand on other tracks or layers
    * - East pins
-     - ``box_*`` on the south part, ``tri_*`` above them
-     - ``tri_*`` on the south part, ``box_*`` above them, none on the top
-       39.5 um
+     - ``box_*`` over 0.01 to 0.42 of the edge, ``tri_*`` over 0.42 to
+       0.99
+     - ``tri_*`` over 0.01 to 0.45, ``box_*`` over 0.45 to 0.77, none on
+       the top 45.5 um
    * - North pins
-     - One run from the north-west corner
-     - Two groups, over the two channels between the data macros
-   * - West pins
-     - 0.30 to 0.70 of the edge
-     - 0.10 to 0.45 of the edge
-   * - Bumps
-     - 12 a rail, on an even lattice, which would give this die 6
-     - 12 ``VDD`` and 6 ``VSS``, as many rows and columns as the die holds
-   * - Supply pins on M9
-     - 27 ``VDD``, 28 ``VSS``
-     - 23 ``VDD``, 24 ``VSS``
+     - ``axi_rdata`` in one run over 0.14 to 0.87 of the edge
+     - Each half of ``axi_rdata`` over its channel and 9 um beyond each
+       side
    * - ``clk`` pin capacitance, SS
      - 9.6 fF
-     - 15.7 fF, with the memory clock branch tapped at the port
+     - 11.1 fF, with the memory clock branch tapped at the port
    * - Spare cells
      - none
-     - 560 in 40 groups (see `Spare cells`_)
+     - 700 in 50 groups
+   * - ``CONFIG.SERIAL_MISS`` at 1
+     - A request offered two cycles after a missing one, or two and four
+       cycles after a triangle block whose second line alone missed, can be
+       taken before the miss is known and hit or merge under it
+     - Each request is decided before the next is accepted, so no request
+       is served under a miss
+   * - First access after a register reset
+     - As in release 2.1
+     - As above
+   * - Top level's share of the reset bound
+     - 780 ps
+     - 755 ps
+
+The abstract is therefore not pin-compatible with that of release 1.3, and
+a top level that placed release 1.3 must connect the east, north and west
+pins again (design review R70). The clocks, modes, memories and port
+budgets are those of release 1.3.
 
 The figures of these notes come from ``make handoff`` on the layout of
-release 2.0 in ``build/nfu_dense`` and on the fix's layout in
-``build/nfu_dense_eco``, which agree except where the table above says so,
-from the flow's reports and ``make spare-list`` and ``make bumps`` on the
-same layouts, and from the views in ``views/``. The slacks, the drop and
-the power are sign-off's own. For them see runs records "Metal-only fix of
-release 2.1" and "Derivative in a denser outline".
+release 2.2 in ``build/nfu_dense``, from the flow's reports and from
+``make spare-list`` and ``make bumps`` on the same layout, and from the
+views in ``views/``. The slacks, the drop and the power are sign-off's own,
+from the record run of release 2.2 (runs record "Outline of the requirements
+restored").
 
 Instantiating the block
 -----------------------
 
 The cell is ``nfu`` in every view, with the port names of the RTL and buses
-as vectors (``sched_addr[39:0]``). The outline is 132.408 x 171.990 um
-(22,772.9 um²), with the origin at the lower left corner. Place it in R0,
+as vectors (``sched_addr[39:0]``). The outline is 152.334 x 197.910 um
+(30,148.4 um²), with the origin at the lower left corner. Place it in R0,
 because every other orientation moves an interface to another edge, and the
 abstract gives no symmetry. The abstract is class ``BLOCK``. The memories
 inside are placed by the block and need nothing from you except their
@@ -133,7 +165,7 @@ target that generated it.
      - Kept in ``views/``
      - Use
    * - GDS
-     - ``nfu.gds`` (91 MB)
+     - ``nfu.gds`` (99 MB)
      - no
      - Merge into the top-level layout
    * - LEF abstract
@@ -141,11 +173,11 @@ target that generated it.
      - yes
      - Outline, pins and obstructions for placement and routing
    * - Liberty, SS and FF
-     - ``nfu_ss.lib``, ``nfu_ff.lib`` (7.3 and 7.7 MB)
+     - ``nfu_ss.lib``, ``nfu_ff.lib`` (7.2 and 7.6 MB)
      - yes
      - Top-level timing at the slow and fast corners
    * - Routed netlist
-     - ``nfu.v`` (9.6 MB)
+     - ``nfu.v`` (10.7 MB)
      - no
      - Top-level simulation, equivalence and flat timing
    * - SPEF
@@ -197,7 +229,7 @@ because the router's own extraction does not match sign-off's.
 * Each Liberty model is timed against the flat netlist with the SPEF (see
   `Timing models`_).
 
-On the head's layout every one of these checks passes.
+On the layout of release 2.2 every one of these checks passes.
 
 Timing models
 -------------
@@ -216,14 +248,14 @@ own timing. No port path passes through a memory.
 The hand-off netlist has 425 clock gates, 37 of the RTL and 388 that
 synthesis adds. Before the tree is built, each of the 31 RTL gates over more
 than 32 flops is split into clones placed among its flops, 212 clones in
-all, so the layout has 637 working gates and the 40 spare gates of
+all, so the layout has 637 working gates and the 50 spare gates of
 `Spare cells`_. A gate is clocked ahead of its flops, by its own delay and
 the buffers below it, and an input that reaches a gate's enable loses that
 lead from its share of the cycle. The clock report of ``make handoff``
 counts 59 gates on port paths. The models carry these enable checks in the
 setup and hold arcs of the inputs. The hand-off checks do not give the lead
 of each gate. Sign-off's timing checks each enable with the rest of its port
-path (see runs record "Derivative in a denser outline").
+path.
 
 The setup and hold arcs of the inputs hold for every output load up to the
 model's ``max_capacitance``, because they are written with every output at
@@ -255,58 +287,58 @@ clock-to-output, where it is the least.
      - Largest difference, model to flat
    * - ``sched_*`` inputs
      - 48
-     - 110.9 / 38.0
-     - 172.0 / 114.2
-     - 0.1 / 0.1
+     - 115.5 / 62.2
+     - 178.4 / 108.9
+     - 0.2 / 0.1
    * - ``sched_ready``
      - 1
-     - 602.6 / 320.3
-     - 461.8 / 257.0
-     - 0.8 / 0.4
+     - 536.8 / 294.2
+     - 424.2 / 233.3
+     - 0.4 / 0.2
    * - ``box_*``
      - 847
-     - 671.7 / 363.8
-     - 336.9 / 197.0
-     - 1.0 / 0.9
+     - 652.6 / 359.4
+     - 333.6 / 191.4
+     - 1.1 / 0.7
    * - ``tri_*``
      - 1,183
-     - 606.0 / 327.0
-     - 335.9 / 194.1
-     - 1.0 / 0.8
+     - 632.9 / 338.8
+     - 334.2 / 191.3
+     - 1.3 / 0.8
    * - ``axi_*`` inputs
      - 519
-     - 45.7 / 29.6
-     - 187.2 / 112.8
-     - 0.1 / 0.1
+     - 48.6 / 34.2
+     - 169.8 / 106.5
+     - 0.1 / 0.6
    * - ``axi_*`` outputs
      - 53
-     - 530.3 / 302.2
-     - 352.2 / 206.0
-     - 0.9 / 0.6
+     - 522.6 / 285.9
+     - 356.1 / 199.0
+     - 1.2 / 0.9
    * - ``csr_*`` inputs
      - 16
-     - 494.8 / 223.5
-     - 40.9 / 32.9
-     - 0.6 / 0.2
+     - 579.2 / 268.0
+     - 24.9 / 23.1
+     - 0.5 / 0.2
    * - ``csr_ack``, ``csr_rdata``
      - 33
-     - 485.0 / 231.7
-     - 219.7 / 120.5
-     - 0.7 / 0.3
+     - 365.1 / 182.0
+     - 198.0 / 107.3
+     - 0.5 / 0.2
    * - ``scan_in`` in ``func``
      - 17
-     - 1.1 / -5.2
-     - 192.0 / 121.2
-     - 0.0 / 0.0
+     - 17.9 / 3.8
+     - 190.6 / 117.8
+     - 0.1 / 0.1
    * - ``scan_out`` in ``func``
      - 17
-     - 519.2 / 282.9
-     - 351.7 / 182.6
-     - 0.8 / 0.3
+     - 570.9 / 320.0
+     - 308.5 / 159.0
+     - 0.6 / 0.7
 
-Every port passes at both corners. The largest difference is 1.0 ps, on the
-early clock-to-output of ``box_meta[7]`` and ``tri_vertex[910]`` at SS,
-against a tolerance of 6.7 ps. The 47 ports without an arc are left out of the counts: the 13
+Every port passes at both corners. The largest difference is 1.3 ps, on the
+late clock-to-output of ``tri_vertex[1081]`` at SS, against a tolerance of
+12.7 ps. The 47 ports without an arc are left out of the counts: the 13
 constant AXI outputs and the 34 inputs that the block does not read (see
 `Pins, layers and blockages`_).
 
@@ -318,39 +350,37 @@ recovery is bounded by a maximum delay of one core period (833 ps) from the
 pin to the clears. The block's own share of that bound is the period less
 the worst recovery slack of the four clears at SS in sign-off's timing, and
 the top level gets the rest, rounded down to 5 ps. In the record run of
-``nfu_dense`` the block takes 4.3 ps on ``rst_n`` and 3.9 ps on
-``csr_rst_n``, which leaves the top level 825 ps (runs record "Derivative in
-a denser outline"). Release 1.3 used 49.8 ps and left the top level 780 ps.
-Give the reset nets at the top level the same two
-exceptions (``set_false_path -hold`` to the reset pins, and the top level's
-maximum delay from the reset's source to each pin), in place of the models'
-arcs. The model check does not compare these arcs. The scan enable has no
-arc, because it is held at 0 in the functional mode, and the models have no
-shift mode. Time shift with the flat netlist and
-``constraints/nfu_shift.sdc``.
+release 2.2 the block takes 73.8 ps on ``rst_n`` and 5.2 ps on
+``csr_rst_n``, which leaves the top level 755 ps. Give the reset nets at the
+top level the same two exceptions (``set_false_path -hold`` to the reset
+pins, and the top level's maximum delay from the reset's source to each
+pin), in place of the models' arcs. The model check does not compare these
+arcs. The scan enable has no arc, because it is held at 0 in the functional
+mode, and the models have no shift mode. Time shift with the flat netlist
+and ``constraints/nfu_shift.sdc``.
 
 Clocks
 ------
 
 ``clk`` and ``csr_clk`` enter at the centre of the south edge on M5, at
-x = 65.196 and 67.212 um. ``clk`` joins the GPU's shared clock spine. The
+x = 75.180 and 77.148 um. ``clk`` joins the GPU's shared clock spine. The
 block's tree has an insertion delay of at most 350 ps to every flop and
 macro clock pin, which matches its neighbours on the spine, with at most
 80 ps of skew.
 
 The memory clock branch is tapped at the ``clk`` port, ahead of the root
 buffer, through a ``BUFx12`` of its own, and the tree stage pads it with
-three more (``5_cts.rpt``). The port thus drives two buffers, and its
-capacitance in the models is 15.7 fF at SS and 16.2 fF at FF. Size the spine's
-driver for that load.
+two more (``5_cts.rpt``). The port thus drives two buffers, and its
+capacitance in the models is 11.1 fF at SS and 11.5 fF at FF. Size the
+spine's driver for that load.
 
 ``make handoff`` times the routed layout at SS and FF on the hand-off SPEF,
 checks these bounds, and writes the latency table (``nfu_clock_latency.csv``,
 columns ``pin``, ``clock``, ``ss_latency_ps`` and ``ff_latency_ps``, after
 one comment line). Its latency is the midpoint of the early and the late
 arrival from the clock port, which takes the derates out, as the port budgets
-do. The table holds 9,049 pins. The 40 clock pins of the spare flops are
-tied low, reached by no clock, and not in the table.
+do. The table holds 9,049 pins. The clock pins of the 50 spare flops and 50
+spare clock gates are tied low, reached by no clock, and not in the table.
 
 .. list-table:: Clock report of ``make handoff``
    :header-rows: 1
@@ -359,23 +389,23 @@ tied low, reached by no clock, and not in the table.
      - SS
      - FF
    * - ``clk`` arrival with the derates, earliest to latest
-     - 230.7 to 300.4 ps
-     - 132.7 to 174.6 ps
+     - 216.2 to 296.3 ps
+     - 127.9 to 169.7 ps
    * - ``clk`` skew over every flop and memory, midpoints
-     - 31.9 ps
-     - 19.0 ps
-   * - ``clk`` port registers (3,365), worst from the mean
-     - -16.6 ps
-     - -11.6 ps
+     - 43.9 ps
+     - 22.8 ps
+   * - ``clk`` port registers (3,358), worst from the mean
+     - +13.3 ps
+     - +8.1 ps
    * - ``csr_clk`` arrival with the derates, earliest to latest
-     - 100.8 to 124.1 ps
-     - 58.5 to 72.8 ps
+     - 88.9 to 111.1 ps
+     - 51.4 to 65.7 ps
    * - ``csr_clk`` skew, midpoints
-     - 6.8 ps
+     - 6.3 ps
      - 5.4 ps
    * - ``csr_clk`` port registers (58), worst from the mean
-     - -4.7 ps
-     - -3.4 ps
+     - -4.3 ps
+     - -3.0 ps
 
 .. list-table:: Clock latency, midpoint (ps), from ``views/nfu_clock_latency.csv``
    :header-rows: 1
@@ -388,31 +418,31 @@ tied low, reached by no clock, and not in the table.
      - FF, mean
    * - ``clk``, flops
      - 8,968
-     - 251.4 to 279.5
-     - 268.5
-     - 143.7 to 162.7
-     - 156.2
+     - 249.0 to 274.1
+     - 260.7
+     - 141.8 to 158.8
+     - 150.7
    * - ``clk``, memory clock pins
      - 9
-     - 247.6 to 261.9
-     - 253.9
-     - 144.7 to 157.5
-     - 150.5
+     - 230.1 to 236.4
+     - 232.3
+     - 136.0 to 141.8
+     - 138.0
    * - ``csr_clk``, flops
      - 72
-     - 109.3 to 116.1
-     - 113.9
-     - 63.1 to 68.5
-     - 66.5
+     - 97.0 to 103.3
+     - 101.4
+     - 55.8 to 61.2
+     - 58.8
 
 The memory clock pins are clocked ahead of the flops on purpose, to give the
 memories' inputs their hold time ("Arnica-NFU specification", section
-"Clocks"). Their mean leads the mean flop arrival by 14.6 ps at SS and
-5.7 ps at FF.
+"Clocks"). Their mean leads the mean flop arrival by 28.4 ps at SS and
+12.7 ps at FF.
 
 The port budgets count from the mean arrival at the block's flops of each
-clock, which is 268.5 ps at SS and 156.2 ps at FF for ``clk``, and 113.9 ps
-and 66.5 ps for ``csr_clk``. The comment in the standalone SDC averages the
+clock, which is 260.7 ps at SS and 150.7 ps at FF for ``clk``, and 101.4 ps
+and 58.8 ps for ``csr_clk``. The comment in the standalone SDC averages the
 memory clock pins in too, and gives the same four figures. The standalone
 SDC gives its delays against the clock alone, so add the mean where you time
 the block from its clock port. Balance your spine so that the registers on
@@ -432,12 +462,13 @@ Port budgets
 Each budget is the delay that the top level may use outside the block, from
 the mean clock arrival to the pin for inputs, and from the pin to the
 capturing register, setup included, for outputs. Every minimum delay is 0.
-The budgets are those of releases 1.1 to 1.3, in picoseconds. Each leaves
-the block its clock's period less the budget and the 27 ps of setup
+The budgets are those of every release since 1.1, in picoseconds. Each
+leaves the block its clock's period less the budget and the 27 ps of setup
 uncertainty. The AXI inputs leave the least inside. Sign-off times every
 interface in the functional mode at SS, TT and FF, with a ``BUFx4`` driver
-on every input and 10 fF on every output. For its setup and hold slacks see
-runs record "Derivative in a denser outline".
+on every input and 10 fF on every output. The second table below gives the
+worst slack of each interface in the record run of release 2.2, read from
+sign-off's timing of every endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +514,47 @@ runs record "Derivative in a denser outline".
      - 833 ps to the port holds, shared with the block
      - the block's share (see `Timing models`_)
 
+.. list-table:: Worst slack of each interface, record run of release 2.2 (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Setup at SS
+     - Hold at FF
+   * - ``sched_*`` inputs
+     - +28.6
+     - +14.9
+   * - ``sched_ready``
+     - +122.4
+     - +95.4
+   * - ``box_*``
+     - +86.6
+     - +53.4
+   * - ``tri_*``
+     - +71.3
+     - +53.3
+   * - ``axi_*`` inputs
+     - +8.3
+     - +20.3
+   * - ``axi_*`` outputs
+     - +56.5
+     - +61.0
+   * - ``csr_*`` inputs
+     - +1,298.4
+     - +17.5
+   * - ``csr_ack``, ``csr_rdata``
+     - +1,698.7
+     - +51.8
+   * - ``scan_in`` in ``func``
+     - +185.6
+     - +13.2
+   * - ``scan_out`` in ``func``
+     - +88.3
+     - +61.9
+
+The whole block has +8.3 ps of setup at SS, on ``axi_rvalid`` into a miss
+entry, and +3.8 ps of hold at FF, on a path inside it into the park
+memory's write data.
+
 Removal at the port-hold flops is not checked, because the resets are
 asynchronous and their hold check is dropped. In the shift mode both clocks
 run at 10 ns, and every port has a budget of 3.0 ns against its own clock:
@@ -509,56 +581,58 @@ GDS.
      - Layers and pins
    * - West
      - ``sched_*``
-     - y = 17.760 to 76.872 (0.10 to 0.45 of the edge)
+     - y = 60.096 to 137.832 (0.30 to 0.70 of the edge)
      - M4 40, M6 15
    * - East
      - ``tri_*``
-     - y = 1.776 to 77.400 (0.01 to 0.45)
-     - M4 635, M6 548
+     - y = 2.016 to 89.064 (0.01 to 0.45)
+     - M4 687, M6 496
    * - East
      - ``box_*``
-     - y = 77.440 to 132.448 (0.45 to 0.77)
-     - M4 482, M6 365
+     - y = 89.088 to 152.416 (0.45 to 0.77)
+     - M4 501, M6 346
    * - North
-     - ``axi_ar*`` (66), then ``axi_rdata[255:0]``, then ``axi_rid``,
-       ``axi_rlast``, ``axi_rready``, ``axi_rresp`` and ``axi_rvalid`` (9)
-     - x = 8.880 to 42.784, over channel A (17.800 to 33.800) and 9 um
+     - ``axi_ar*`` (66), ``axi_rid``, ``axi_rlast``, ``axi_rready``,
+       ``axi_rresp`` and ``axi_rvalid`` (9)
+     - x = 1.664 to 19.704 (0.01 to 0.13)
+     - M5 51, M7 24
+   * - North
+     - ``axi_rdata[255:0]``
+     - x = 30.384 to 68.232, over channel A (39.292 to 59.292) and 9 um
        on each side of it
-     - M5 227, M7 104
+     - M5 178, M7 78
    * - North
      - ``axi_rdata[511:256]``
-     - x = 58.512 to 92.424, over channel B (67.456 to 83.456) and 9 um
+     - x = 84.032 to 121.896, over channel B (92.948 to 112.948) and 9 um
        on each side of it
      - M5 176, M7 80
    * - South
      - ``csr_*`` and ``csr_rst_n``, then ``clk``, ``csr_clk``, ``rst_n``,
        ``scan_en``, ``scan_in`` and ``scan_out``
-     - x = 5.664 to 60.600, then 65.196, 67.212 and 72.300, then 73.824 to
-       126.360
+     - x = 6.528 to 69.672, then 75.180, 77.148 and 83.196, then 84.960 to
+       145.368
      - M5 114
 
-The top 39.5 um of the east edge, beside the data macro D3, holds no pin,
-and neither does the north edge east of x = 92.424 um, over D3 and the strip
-beside it. The channels are the 16 um gaps between the data macros, which
-stand against the north edge.
-
-The east and west edges are 25.9 um shorter than in release 1.3, and the
-north and south edges 19.9 um. The testers' pin rows must line up with the
-east spans, now with the triangle pins below the box pins, over 130.7 um
-that hold 15.4 to 15.6 pins per um. The L1's pin rows must line up with the
-two north groups, with the AR controls at the west end of the first and the
-R controls at its east end. At this density a row that is offset from the
-block's pins needs a routing channel of its own between the two.
+The top 45.5 um of the east edge, beside the data macro D3, holds no pin,
+and neither does the north edge east of x = 121.896 um, over D3 and the
+strip beside it. The channels are the 20 um gaps between the data macros,
+which stand against the north edge. The testers' pin rows must line up with
+the east spans, with the triangle pins below the box pins, over 150.4 um
+that hold 13.4 to 13.6 pins per um. The L1's pin rows must line up with the
+three north groups: the AR and R controls at the north-west corner and each
+half of the read data over its channel. At this density a row that is
+offset from the block's pins needs a routing channel of its own between the
+two.
 
 Each pin is a rectangle at the outline, 24 by 84 nm on M4 and M5 and 32 by
-70 nm on M6 and M7. The closest pins stand 96 nm apart on M4 and M5 and 128
-nm on M6 and M7, on the east and north edges. The block routes signals on M2
-to M7, and its grid uses every layer from the M1 rails to the M9 mesh, so
-the abstract obstructs the whole outline on M1 to M9. Route no top-level
-signal over the block, and run no top-level M8 or M9 grid across it. The
-block's M2 and M3 reach within 31 and 36 nm of the outline, so leave a
-placement halo of at least 1 um around it. The 34 inputs that the block does
-not read (``sched_addr[5:0]``, ``axi_rlast``, ``axi_rresp[0]``,
+70 nm on M6 and M7. The closest pins stand 96 nm apart on M4, 144 nm on M5
+and 128 nm on M6 and M7, on the east and north edges. The block routes
+signals on M2 to M7, and its grid uses every layer from the M1 rails to the
+M9 mesh, so the abstract obstructs the whole outline on M1 to M9. Route no
+top-level signal over the block, and run no top-level M8 or M9 grid across
+it. The block's M2 and M3 reach within 31 and 36 nm of the outline, so leave
+a placement halo of at least 1 um around it. The 34 inputs that the block
+does not read (``sched_addr[5:0]``, ``axi_rlast``, ``axi_rresp[0]``,
 ``csr_addr[1:0]`` and ``csr_wdata[31:8]``) have a pin with metal but no wire
 inside, so you may tie them or leave them open. The abstract carries no
 antenna data, because the kit has no antenna rules.
@@ -574,17 +648,17 @@ Supplies and bumps
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. Its
 grid runs from M1 and M2 rails through M5, M6 and M7 straps to an M8 and M9
-mesh. The abstract gives the M9 straps, 1.6 um wide, as the supply pins (23
-of ``VDD`` and 24 of ``VSS``), and the top level connects its bumps or its
+mesh. The abstract gives the M9 straps, 1.6 um wide, as the supply pins (27
+of ``VDD`` and 28 of ``VSS``), and the top level connects its bumps or its
 own grid to them.
 
 The block's drop analysis assumes bumps of 16 um on M9, 50 um apart on each
 rail, with the two rails interleaved on a lattice of 25 um. ``VDD`` takes
 the lattice points where both indices are even and ``VSS`` those where both
 are odd. The lattice takes as many columns and rows as the die holds with a
-full pad on it, and it is centred on the die. On this die that is 5 columns
-and 7 rows, so ``VDD`` has the outer points with 12 bumps and ``VSS`` has 6.
-Their centres, in um from the block's origin, are these:
+full pad on it, and it is centred on the die. On this die that is 6 columns
+and 8 rows, so each rail has 12 bumps. They stand where those of release
+1.3 stand. Their centres, in um from the block's origin, are these:
 
 .. list-table::
    :header-rows: 1
@@ -595,41 +669,40 @@ Their centres, in um from the block's origin, are these:
      - y
    * - ``VDD``
      - 12
-     - 16.204, 66.204, 116.204
-     - 10.995, 60.995, 110.995, 160.995
+     - 13.667, 63.667, 113.667
+     - 11.455, 61.455, 111.455, 161.455
    * - ``VSS``
-     - 6
-     - 41.204, 91.204
-     - 35.995, 85.995, 135.995
+     - 12
+     - 38.667, 88.667, 138.667
+     - 36.455, 86.455, 136.455, 186.455
 
 ``make bumps`` writes the feed points of these bumps to
 ``build/nfu_dense/power_sources.toml``, 15 points under each pad along the
-three M9 straps of its rail there, 180 on ``VDD`` and 90 on ``VSS``. The
-sign-off configuration holds a copy of them, and the drop run takes the
-bumps as ideal sources.
+three M9 straps of its rail there, 180 on each rail. The sign-off
+configuration holds a copy of them, and the drop run takes the bumps as
+ideal sources.
 
 Your chip's bump grid must put its bumps at these places. Each rail's
 pattern repeats every 50 um in x and y, so place the block with its origin
-16.204 um west and 10.995 um south of a ``VDD`` bump of the chip, give or
+13.667 um west and 11.455 um south of a ``VDD`` bump of the chip, give or
 take whole multiples of 50 um, and with ``VSS`` bumps on the odd points
 between them. The block's width and height are not multiples of 50 um, so
 copies at the block's own pitch do not all see this phase. Give each copy
 bumps at these positions, or rerun the block's drop analysis with the bumps
 that it gets, because M9 is thin and a bump feeds the mesh over its width.
-The die is 24.5% smaller than in release 1.3, so the current per area is
-higher and a missing bump costs more than it did there.
 
 The static drop of the block is held within 2% of the supply on each rail
 (12.6 mV), with 4 mW added to each of the four data macros and 1 mW to each
 of the other five macros on top of their own models' power. The drops of the
 two levels add at each cell in the block. Of sign-off's 5% for the supply,
 the top level has the other 3% (18.9 mV), from the package down to the
-block's M9 pins. For sign-off's drop on each rail and the block's power on
-the sustained workload of the testbench see runs record "Derivative in a
-denser outline". Sign-off's power counts the memories twice, because their
-Liberty models draw power and sign-off adds the 21 mW that the
-specification states for them. The activity comes from a zero-delay
-simulation, so glitch power is left out.
+block's M9 pins. In the record run of release 2.2 sign-off's drop check
+reads 1.67% (10.5 mV) on ``VDD`` and 1.22% (7.7 mV) on ``VSS``, both at a
+tag macro, and its power check reads 71.46 mW on the sustained workload of
+the testbench at SS, 16.30 mW of it in the standard cells. Sign-off's power
+counts the memories twice, because their Liberty models draw power and
+sign-off adds the 21 mW that the specification states for them. The activity
+comes from a zero-delay simulation, so glitch power is left out.
 
 Resets
 ------
@@ -700,9 +773,9 @@ The chains hold all 9,036 scan flops. The flow writes their order to
 ``build/nfu_dense/5_cts.chains``, and the placed-design check (``make
 check-floorplan``) counts the same lengths on the placed design. Each scan
 flop shifts through its inverted output, so a chain with an odd count
-inverts. The polarities above were traced through the hand-off netlist along
-that order. ``make scan-sim`` shifts a pattern through each chain of the
-final netlist and reports its length and polarity.
+inverts. In the record run of release 2.2, ``make
+scan-sim`` shifted a pattern through each chain of the final netlist with
+no bit wrong and found the lengths and polarities above.
 
 In shift, run both clocks at 10 ns (100 MHz) and hold ``scan_en`` at 1.
 ``scan_en`` opens every working clock gate in shift. In capture a gated flop
@@ -712,25 +785,25 @@ both domains as at power-up.
 
 Two kinds of flop stay off the chains. The four port-hold flops of the reset
 synchronizers are off them, because the kit has no scan flop with an
-asynchronous clear. The 40 spare flops are off them too, because their clocks
-are tied low and a spare flop on a chain would hold its bit and break the
-shift. Pattern generation must take the spare flops as flops that never
+asynchronous clear. The 50 spare flops are off them too, because their
+clocks are tied low and a spare flop on a chain would hold its bit and break
+the shift. Pattern generation must take the spare flops as flops that never
 load, and your scan insertion must not stitch them.
 
 Spare cells
 -----------
 
 Spare cells let the block be fixed later in metal alone, with every cell of
-the base layout kept in place. They stand in 40 groups. Thirty-six stand on
-a grid of 6 columns and 7 rows over the core, in grid cells of
-21.71 x 24.18 um; the six grid cells over the data macros (G4_1, G4_3, G5_1,
-G5_3, G6_1 and G6_3) have none. Each of these groups stands over three rows
-near the centre of its grid cell and keeps 3 um clear of the macros' halos
-and the channel blockages. The other four stand in the two data channels,
-two in each on the channel's centre line (C0_0 and C0_1 in channel A, C1_0
-and C1_1 in channel B), among the buffers at the memory pins ("Arnica-NFU
-specification", section "Derivative in a denser outline"). Every placed
-cell has a group within 16.4 um.
+the base layout kept in place. They stand in 50 groups. Forty-six stand on a
+grid of 6 columns and 8 rows over the core, in grid cells of
+25.03 x 24.40 um; the two grid cells over the data macros D1 and D2 (G5_2
+and G5_3) have none. Each of these groups stands over three rows near the
+centre of its grid cell and keeps 3 um clear of the macros' halos and the
+channel blockages. The other four stand in the blocked parts of the two data
+channels, two in each on the channel's centre line (C0_0 and C0_1 in channel
+A, C1_0 and C1_1 in channel B), among the buffers at the memory pins
+("Arnica-NFU specification", section "Spare cells"). Every placed cell has a
+group within 17.5 um.
 
 .. list-table:: Cells of one group, all LVT
    :header-rows: 1
@@ -742,82 +815,60 @@ cell has a group within 16.4 um.
    * - Inverters
      - ``INVx1``, ``INVx4``
      - 2, 1
-     - 80, 40
+     - 100, 50
    * - Buffers
      - ``BUFx2``
      - 1
-     - 40
+     - 50
    * - Two-input gates
      - ``NAND2x1``, ``NOR2x1``
      - 1 each
-     - 40 each
+     - 50 each
    * - Complex gates
      - ``AOI21x1``, ``OAI21x1``
      - 1 each
-     - 40 each
+     - 50 each
    * - Exclusive gates
      - ``XOR2x2``
      - 1
-     - 40
+     - 50
    * - Multiplexer
      - ``AO22x1``, since the kit has no MUX2
      - 1
-     - 40
+     - 50
    * - Flops
      - ``SDFHx1``
      - 1
-     - 40
+     - 50
    * - Clock gates
      - ``ICGx1``
      - 1
-     - 40
+     - 50
    * - Tie cells
      - ``TIELOx1``
      - 2
-     - 80
+     - 100
 
-A group thus holds 12 spare cells and 2 tie cells, and the layout holds 560
-cells of 66.5 um² in all. Each tie cell holds at most 14 inputs low. Every
-input of a spare cell, clocks included, is tied low, and every output is
-open. The cells are named ``spare_`` with their group, kind and index
-(``spare_G0_0_aoi21_0``, ``spare_C0_1_flop_0``), and their tie nets
-``spare_`` with the tie cell's name and ``_net``. They are fixed and marked
-not to be touched, so the block's own repair, leakage recovery and fill keep
-them in place and size.
+A group thus holds 12 spare cells and 2 tie cells, and the layout holds 700
+cells of 83.1 um² in all, 1.32% of its 53,188 placed cells. Each tie cell
+holds at most 14 inputs low. Every input of a spare cell, clocks included,
+is tied low, and every output is open. The cells are named ``spare_`` with
+their group, kind and index (``spare_G0_0_aoi21_0``, ``spare_C0_1_flop_0``),
+and their tie nets ``spare_`` with the tie cell's name and ``_net``. They are
+fixed and marked not to be touched, so the block's own repair, leakage
+recovery and fill keep them in place and size. No spare cell is used in
+release 2.2.
 
 ``views/nfu_spare_cells.csv`` lists every spare cell, tie cells included,
 with its group, kind, master, place (``x_um`` and ``y_um`` from the block's
 origin), orientation and, for a used spare, the net that it drives
-(``drives``). ``make spare-list`` generates it from the final
-layout and checks it against the floorplan's list, and sign-off holds the
-copy in ``views/`` to the one that it rebuilds. A fix in metal alone rewires
-cells from this list on the block's own layout, and comes to you as a new
-set of views with the same outline, pins and supply pins. Take every view of
-such a fix together, because the timing models, the latency table and the
-SPEF change with it.
-
-The fix of release 2.1 uses three of them, all in group ``G0_1`` near the
-cache control's request registers:
-
-.. list-table:: Spare cells used by release 2.1
-   :header-rows: 1
-
-   * - Cell
-     - Drives
-     - Function
-   * - ``spare_G0_1_aoi21_0``
-     - ``eco_serial_taken``
-     - ``SERIAL_MISS`` and a request accepted and undecided
-   * - ``spare_G0_1_inv_1``
-     - ``eco_serial_other_n``
-     - the other terms of ``sched_ready``, inverted
-   * - ``spare_G0_1_nor2_0``
-     - ``eco_serial_ready_term``
-     - the terms of ``sched_ready`` with the new hold
-
-The other 557 stay tied and open as in release 2.0: 119 inverters, 40
-buffers, 40 NAND2, 39 NOR2, 39 AOI21, 40 OAI21, 40 XOR2, 40 AO22, 40 flops
-and 40 clock gates, with the 80 tie cells.
+(``drives``). ``make spare-list`` generates it from the final layout and
+checks it against the floorplan's list, and sign-off holds the copy in
+``views/`` to the one that it rebuilds. A fix in metal alone rewires cells
+from this list on the block's own layout, and comes to you as a new set of
+views with the same outline, pins and supply pins. Take every view of such
+a fix together, because the timing models, the latency table and the SPEF
+change with it.
 
 Your top-level flow must leave the spare cells alone:
 
@@ -842,6 +893,15 @@ interface", sections "Register port (south edge)" and "Registers". After you
 change node or triangle memory, write ``INVALIDATE``, because the cache is
 not coherent with the L1.
 
+After a register reset, ``CONFIG`` returns to its reset value, and the
+register domain sends it to the core's copy before it serves any access.
+Every access, including a read of ``ID`` or ``CONFIG`` that the register
+domain answers alone, is acknowledged only once that reload has reached the
+core, up to 20 ``csr_clk`` cycles after ``csr_rst_n`` rises. Every request
+accepted after that ``csr_ack`` therefore follows the reset value of
+``CONFIG``, ``ARCACHE``, ``ARPROT`` and ``SERIAL_MISS`` included. You can
+use the first access after a register reset to wait for this.
+
 Serial misses
 ~~~~~~~~~~~~~
 
@@ -855,19 +915,29 @@ their whole L1 round trip each, and ``sched_ready`` stays 0 from the first
 lookup that misses until the block has drained, so the scheduler must not
 count on a request being taken while a miss is served. No request is served
 under a miss, and once the requests accepted before the write have drained,
-at most two reads, the lines of one triangle block, are outstanding. Hits keep their latency, and come at one node every four
-cycles or one triangle block every five. A core reset keeps the bit. A
-register reset clears it in the register at once and in the core when the
-reset ends. Write 0x02 to return to normal operation.
+at most two reads, the lines of one triangle block, are outstanding. Hits
+keep their latency, and come at one node every four cycles or one triangle
+block every five. A core reset keeps the bit. A register reset clears it in
+the register at once and in the core when the reset ends. Write 0x02 to
+return to normal operation.
 
-Release 2.0 behaved the same except that one request offered two cycles
-after a missing one, or two and four cycles after a triangle block whose
-second line alone missed, was taken before the miss was known and could hit
-or merge under it. ``ID`` reads 0x4E465531 in both releases, because it
-names the block. To tell them apart, set the bit with the block idle and
-offer two node requests to lines that hit, back to back: release 2.1
-accepts the second four cycles after the first, and release 2.0 two cycles
-after it. With the bit at 0 the two releases behave alike at every port.
+``ID`` reads 0x4E465531 in every release, because it names the block. You
+can tell the releases of ``nfu_dense`` apart by their behaviour:
+
+* Set the bit with the block idle and offer two node requests to lines that
+  hit, back to back. Releases 2.1 and 2.2 accept the second four cycles
+  after the first, and release 2.0 two cycles after it, because release 2.0
+  takes a request offered two cycles after another before it knows whether
+  the first missed.
+* Set the bit, reset the register domain alone, read ``ID`` as soon as
+  ``csr_rst_n`` rises, and offer node requests that hit, back to back, from
+  the rise of ``csr_ack``. Release 2.2 accepts them two cycles apart.
+  Release 2.1 acknowledges the read before the reload of ``CONFIG`` has
+  reached the core, so for about seven core cycles after ``csr_ack`` it can
+  still space them four cycles apart.
+
+With the bit at 0 and no register reset, the three releases behave alike at
+every port.
 
 Scheduler and testers
 ---------------------
@@ -882,10 +952,10 @@ child.
 Checks not run or only sampled
 ------------------------------
 
-* Sign-off: the figures that only sign-off gives (slacks, drop, power, DRC
-  and LVS) are not in these notes. They are in runs records "Metal-only fix
-  of release 2.1" and "Derivative in a denser outline", and the block is
-  release 2.1 only when the release run of that record passes.
+* Sign-off: the figures of these notes that only sign-off gives (slacks,
+  drop and power) are those of the record run of release 2.2 (runs record
+  "Outline of the requirements restored"), and the block is release 2.2
+  only when the release run of that record passes.
 * DRC: sign-off's deck judges a sample of the layout's windows, the sample
   that sign-off takes. The deck's markers in the 14 rules that a stock block
   of the kit also breaks are accepted, as for every ASAP7 block. The deck
@@ -903,8 +973,8 @@ Checks not run or only sampled
   only.
 * The effect of the register port's output load on its input setup was not
   measured on this layout (see `Timing models`_).
-* The chain polarities in `Scan`_ were traced through the hand-off netlist.
-  The scan shift simulation was not run for these notes.
+* The scan shift simulation shifts one pattern through each chain and
+  checks the shift alone. Capture is not simulated.
 * The drop analysis takes the bumps as ideal sources, and the power is that
   of SS on the testbench's workload.
 * The spare cells carry no function until a fix uses them, and no test

@@ -11,13 +11,16 @@ dequantized to binary32 bounds for the box tester. A triangle block leaves as
 eight triangles with their vertices gathered for the triangle tester. The GPU
 carries 96 copies.
 
-The block is one flat ASAP7 hard macro of about 50,000 placed cells and nine
+The block is one flat ASAP7 hard macro of about 53,000 placed cells and nine
 SRAM macros, closed at 1.2 GHz (833 ps) at SS, 0.63 V and 100 C with 5%
-OCV, the speed grade of release 1.2. Release 1.3 adds ``CONFIG.SERIAL_MISS``
-to that layout as a functional ECO. Releases 1.0 and 1.1 are closed at
-1.125 GHz (889 ps). What you see at the ports and registers is specified in
-"Arnica-NFU interface". This document gives the structure behind it and
-derives the sizes and margins of the implementation.
+OCV. This document describes release 2.2, which is built as the level
+``nfu_dense`` with the top module ``nfu``. Its outline is that of the
+requirements, a rectangle 1.3 times as tall as wide at 46% starting
+utilization (152.334 x 197.910 um), which releases 1.0 to 1.3 also have
+(see `Floorplan`_). Releases 1.0 and 1.1 are closed at 1.125 GHz (889 ps).
+What you see at the ports and registers is specified in "Arnica-NFU
+interface". This document gives the structure behind it and derives the
+sizes and margins of the implementation.
 
 CPC below stands for the parameter ``CHILDREN_PER_CYCLE``, the number of
 children that the dequantizer expands in one cycle. It is 4, chosen by trial
@@ -34,8 +37,8 @@ synthesis (see `Sizing parameter`_).
    * - Setup slack at SS, 833 ps
      - at least 0
      -
-     - +3.0 ps
-     - Release 1.3
+     - +8.3 ps
+     - Timing check
    * - Node hit latency, request accepted to first child boxes taken
      - at most 9 cycles
      - 8 cycles
@@ -62,13 +65,10 @@ synthesis (see `Sizing parameter`_).
      - 64
      - ``test=review``, case ``r4_park_full``
 
-Every measured figure in the table comes from the whole sign-off of release
-1.3, kept as the runs record "Release 1.3". The testbench figures are those
-of its testbench check, in which all twelve runs pass on the patched
-testbench, and the slack is that of its timing check. Release 1.2 gave the
-same testbench figures with its eleven runs, and +1.3 ps. The fifth whole
-sign-off (runs record "Handshakes held in reset") gave the same testbench
-figures.
+Every measured figure in the table comes from the record run of release
+2.2, kept in the runs record "Outline of the requirements restored". The
+testbench figures are those of its testbench check, in which all twelve
+runs pass, and the slack is that of its timing check.
 
 Units and pipeline
 ------------------
@@ -150,7 +150,7 @@ is unchanged.
 The line register and the node stage hold a node for ceil(6 / CPC) cycles
 while the lanes take CPC children a cycle. At CPC = 4 that is two cycles, so
 the next node's line is loaded at edge 6, which gives one node every two
-cycles (562.5 million nodes a second). This is the same rate as at CPC = 3,
+cycles (600 million nodes a second). This is the same rate as at CPC = 3,
 because the scheduler port accepts at most one request every two cycles.
 
 A triangle block takes two lookup slots in a row, even line first, and two
@@ -158,7 +158,7 @@ data reads. Its first beat takes the even line from the staging and the odd
 line straight from the line register. The staging then holds the block for
 the second beat, while the next block's lookups proceed. A block of eight
 triangles therefore leaves every two cycles, which gives four triangles a
-cycle (4.5 billion a second).
+cycle (4.8 billion a second).
 
 Memories
 --------
@@ -232,11 +232,11 @@ words, keeps the line that it has found pinned until it leaves. Each block
 is therefore answered within four of its own replays once the turn reaches
 it, and the turn reaches every parked block after at most 63 others. The
 testbench case ``turn_wait_full_park`` parks 64 blocks on one pair of sets
-with every miss entry busy. In the fifth whole sign-off the last was
+with every miss entry busy. In the record run of release 2.2 the last was
 answered after 11,269 cycles of L1 service with the L1 answering in order,
-and after 11,903 in random order,
-against the testbench's limit of five round trips for each of the 64 blocks
-(16,640 cycles at its longest L1 latency).
+and after 12,219 in random order, against the testbench's limit of five
+round trips for each of the 64 blocks (16,640 cycles at its longest L1
+latency).
 
 The rules cycle by cycle, including slot arbitration, pins, error responses
 and invalidation, are given in "Miss, fill and replay protocol", sections
@@ -251,6 +251,16 @@ miss merging out of service in the field, and a debug mode in which each
 miss is timed alone. The rule at the ports is in "Arnica-NFU interface",
 section "Serial misses".
 
+With the bit at 1, no request is accepted while an earlier accepted request
+is unsettled. A new request settles at its first miss, or once the last line
+that it needs has been looked up: a node at edge *t* + 2 after its
+acceptance at edge *t*, and a triangle block at *t* + 2 if its first line
+misses and at *t* + 3 otherwise. If it missed, no request is accepted until
+the miss has been served and the block has drained. No request is therefore
+served under a miss, and at most the lines of one request are read at a
+time: one read for a node, and two for a triangle block whose two lines both
+miss.
+
 The bit is stored like the other ``CONFIG`` fields. The register domain
 holds it in ``config_value[7]``, the crossing carries it in
 ``xfer_data[7]`` and ``command_data[7]``, and the core's copy is
@@ -260,35 +270,51 @@ and two terms to ``sched_ready``:
 
 .. code-block:: text
 
-   serial_block = cfg_serial_miss & (serial_busy | serial_lookup | serial_taken)
+   serial_taken = (in_flight != 0)
+   serial_block = cfg_serial_miss & (serial_busy | serial_taken)
    serial_hold' = !rst & cfg_serial_miss & (serial_busy | serial_hold & !drained)
    ready_next   = (release 1.2 terms) & !serial_block & !serial_hold
 
-``serial_lookup`` is 1 while a new request's first lookup is in the decision
-stage, and ``serial_taken`` (release 2.1) while ``in_flight``, the count of
-accepted requests that have not settled, is not 0. ``serial_busy`` is 1 while a miss is served: a miss entry or a
-returned line's slot is in use, or a request waits in the park, for its line
-or for an entry. ``drained`` is 1 when no entry or slot is in use, the lookup pipeline
-and the fill slot are empty, the park is empty, no accepted request is in
-flight and the output drain count is 0. Every term is a register of release
-1.2, so the tag compare, which decides a miss, does not reach the ready
-flop.
+``in_flight`` counts the accepted requests that have not settled, for the
+park-word check of ``sched_ready``. ``serial_busy`` is 1 while a miss is
+served: a miss entry or a returned line's slot is in use, or a request waits
+in the park, for its line or for an entry. ``drained`` is 1 when no entry or
+slot is in use, the lookup pipeline and the fill slot are empty, the park is
+empty, no accepted request is in flight and the output drain count is 0.
+Every term comes from registers, so the tag compare, which decides a miss,
+does not reach the ready flop.
 
-A request accepted at edge 0 is looked up at edge 2, where a miss allocates
-its entry and parks the request. In release 2.0, ``serial_lookup`` held
-``sched_ready`` at 0 after edge 2 and ``serial_busy`` from edge 3 on, but the
-request accepted at edge 2 was taken before the miss could be seen, since
-``sched_ready`` is a register, and so was the one at edge 4 after a triangle
-block whose second line alone missed. Those followers could hit or merge
-under the miss (design review R41). Release 2.1 adds ``serial_taken``, which
-holds the offer while an accepted request is unsettled, so that each
-request is decided before the next is taken and none is served under a
-miss (see `Metal-only fix of release 2.1`_). With the bit at 1, hits then
-follow one another every 4 edges after a node and every 5 after a triangle
-block.
+``sched_ready`` is a register, so a term that is 1 in the cycle after edge
+*e* keeps the offer low at edge *e* + 2. A request accepted at *t*
+therefore holds the offer at *t* + 2 and *t* + 3, and a triangle block that
+finds its first line also at *t* + 4. If the request missed, ``serial_busy``
+is 1 from the cycle after its decision, and ``serial_hold`` keeps
+``sched_ready`` at 0 once the park is empty until the replays have left the
+pipeline and the outputs have drained. ``serial_taken`` closes design review
+R41 (runs record "Metal-only fix of release 2.1").
 
-``serial_hold`` keeps ``sched_ready`` at 0 once the park is empty until the
-replays have left the pipeline and the outputs have drained.
+Hits at the isolated latency then follow one another at these spacings in
+edges of ``clk``, from the acceptance of one request to that of the next,
+with ``sched_valid`` held high:
+
+.. list-table:: Spacing of hits
+   :header-rows: 1
+
+   * - Request taken first
+     - Bit at 0
+     - Bit at 1
+   * - Node
+     - 2
+     - 4 (settles at *t* + 2, offer high from *t* + 4)
+   * - Triangle block
+     - 2
+     - 5 (settles at *t* + 3, offer high from *t* + 5)
+
+Back-to-back node hits come at one node every 4 cycles with the bit at 1
+(six children in 4 cycles, 1.5 a cycle, against one node every 2 cycles),
+and triangle blocks at eight triangles in 5 cycles (1.6 a cycle, against 4).
+The hit latency stays at 8 cycles. The lower rate is the cost of a fallback
+mode.
 
 ``drained`` uses the same counts as the invalidation's ``idle``, which
 waits for the same state. It leaves out ``replay_valid``, since a pending
@@ -296,13 +322,22 @@ replay always holds a park word, and ``sched_ready`` itself. A pending
 ``INVALIDATE`` and the SERIAL_MISS terms each clear ``ready_next``, so
 neither hides the other. The output drain count outlasts a triangle block's
 last beat by 2 cycles more than a node's, so ``sched_ready`` rises 5 cycles
-after a node's last beat and 7 after a block's. With the bit at 0 the
-terms stay 0 and every port is the same cycle for cycle as in release 1.2,
-which the release 1.2 testbench cases show.
+after a node's last beat and 7 after a block's (8 with CPC = 2). With the
+bit at 0 the terms stay 0 and every port is the same cycle for cycle as in
+release 1.2, which the release 1.2 testbench cases show.
 
-The miss and replay rules of "Miss, fill and replay protocol" are
-unchanged. The hold only withholds new requests, and it ends once the block
-has drained, which needs no new request. The pipeline model now also runs
+A write of 1 under traffic takes effect at the edge *w* at which the core's
+copy changes. A request can still be accepted at *w* + 1. Everything
+accepted until then is served by the rules under which it was accepted, up
+to 16 reads outstanding and 64 parked requests, and hits and merges under
+those misses included. From *w* + 2 no request is accepted until every
+accepted request has settled and, if a miss is being served at *w* or one
+of them misses, the block has drained. After a write of 0 a request can be
+accepted at *w* + 3 at the latest, and at *w* + 2 if no hold was set.
+
+The miss and replay rules of "Miss, fill and replay protocol" still hold
+with the bit at 1. The hold only withholds new requests, and it ends once the block
+has drained, which needs no new request. The pipeline model also runs
 with ``sched_ready`` held low at will in any cycle (the runs ending in
 ``_free_hold``), which covers every pattern of these holds, and passes
 ("Miss, fill and replay protocol", section "Model check").
@@ -442,43 +477,38 @@ gives the gated branches their buffers and keeps them within the slew bar.
 
 The macro clock pins are taken off the clock net before the tree is built.
 After it, they are hung on a branch of their own, which the tree builder
-builds for them alone from the output of the root buffer. A memory needs
-50 ps of hold at every corner, while a flop that launches into it gives
-about 35 ps of clock-to-output at FF and a short wire. With the memories
-balanced against the flops, as in release 1.0, two thirds of the memory
-inputs were short of hold before repair, and 1,899 hold buffers ended at
-memory pins. Each picosecond that the memories are clocked early is taken
-from the setup of the paths into them and given to the paths out of them.
+builds for them alone. The branch is tapped at the clock port, ahead of the
+root buffer, through a ``BUFx12`` of its own. A memory needs 50 ps of hold
+at every corner, while a flop that launches into it gives about 35 ps of
+clock-to-output at FF and a short wire. With the memories balanced against
+the flops, as in release 1.0, two thirds of the memory inputs were short of
+hold before repair, and 1,899 hold buffers ended at memory pins. Each
+picosecond that the memories are clocked early is taken from the setup of
+the paths into them and given to the paths out of them.
 
 The advance is bounded by the skew target, which counts the memories. Hold
 checks the memory's late arrival against the launch flop's early arrival,
 and the derates differ by 10% over the part of the tree that the two do not
 share, which is nearly all of it. By the hold slack of the memory inputs
 before repair, an advance of some 55 ps at SS would leave none of them
-short, and it would bring the skew near 80 ps. The tap behind the root
-buffer gives about 30 ps, and the whole tree then stays within its own bound
-of 50 ps at the clock tree stage. In the run of the runs record
-"Scan chains and memory clocks by clock branch" the clock report put the
-memory clock pins 29 to 33 ps ahead of the mean flop arrival at SS and 14 to
-18 ps at FF, and 1,171 hold buffers were left at memory pins. Built without
-the memories, the flop tree also came out about 25 ps earlier.
+short, and it would bring the skew near 80 ps. The tree stage therefore pads
+the branch at its root, one ``BUFx12`` at a time and at most six, until the
+memories lead the mean flop arrival at SS by no more than 32 ps. A pad moves
+the lead by about 22 ps. In release 2.2 the bare tap led by 73.9 ps, and two
+pads brought the lead to 51.6 and then 29.3 ps, with a skew of 45.4 ps at SS
+over flops and memories on the placed wires (``5_cts.rpt``). A tap behind
+the root buffer follows the speed of the flop tree, which the clock gates
+and the outline change. It led the flops by 61.9 ps in release 1.1 and
+trailed them by 16.6 ps in a denser outline (runs records "Release 1.1" and
+"Derivative in a denser outline").
 
-With the clock gates of synthesis the flop tree comes out later, while the
-memory branch stays short. At the clock tree stage of release 1.1 the bare
-tap led the mean flop arrival at SS by 61.9 ps, which would take the skew
-over flops and memories past its target. The stage therefore pads the branch
-at its root, one ``BUFx4`` at a time and at most six, until the memories lead
-the mean flop arrival at SS by no more than 32 ps. One pad brought the lead
-to 26.3 ps (``5_cts.rpt``). The derivative taps the branch at the clock port
-instead and pads it with ``BUFx12`` (see `Clock tree of the derivative`_).
+The tree of release 2.2 was measured by the project's clock report (``make
+clock-report``, here run by ``make handoff`` on the parasitics of the
+hand-off, extracted with the kit's rules and the platform's cut resistance)
+and by sign-off's clocks check in the record run of release 2.2 (runs record
+"Outline of the requirements restored"). Both pass every target.
 
-The tree of release 1.1 (runs record "Release 1.1") was measured by the
-project's clock report (``make clock-report``, here run by ``make handoff``
-on the parasitics of the hand-off, extracted with the kit's rules and the
-platform's cut resistance) and by sign-off's clocks check. Both pass every
-target.
-
-.. list-table:: Measured clock tree, release 1.1
+.. list-table:: Measured clock tree, release 2.2
    :header-rows: 1
 
    * - Quantity
@@ -486,33 +516,33 @@ target.
      - Clock report, FF
      - Sign-off clocks check
    * - ``clk`` earliest and latest arrival
-     - 239.8 to 318.0 ps
-     - 138.2 to 184.3 ps
+     - 216.2 to 296.3 ps
+     - 127.9 to 169.7 ps
      -
    * - ``clk`` mean flop arrival
-     - 286.0 ps
-     - 165.3 ps
-     - 286.1 ps at SS, 165.3 ps at FF
+     - 260.7 ps
+     - 150.7 ps
+     - 260.8 ps at SS, 150.7 ps at FF
    * - Memory clock pins ahead of the mean flop arrival
-     - 26.4 to 31.2 ps
-     - 13.5 to 18.6 ps
+     - 24.3 to 30.6 ps
+     - 8.9 to 14.7 ps
      -
    * - ``clk`` skew over flops and macros
-     - 42.3 ps
-     - 25.8 ps
-     - 20.9 ps
-   * - Worst of the 3,361 ``clk`` port registers from the mean
-     - -9.1 ps
-     - +7.1 ps
-     - 9.1 ps at SS, 7.1 ps at FF
+     - 43.9 ps
+     - 22.8 ps
+     - 25.1 ps, over the registers alone
+   * - Worst of the 3,358 ``clk`` port registers from the mean
+     - +13.3 ps
+     - +8.1 ps
+     - 13.3 ps at SS, 8.1 ps at FF
    * - ``csr_clk`` latest arrival and skew
-     - 116.4 ps, 6.0 ps
-     - 67.9 ps, 5.3 ps
+     - 111.1 ps, 6.3 ps
+     - 65.7 ps, 5.4 ps
      -
    * - Clock slew at TT
      - not measured
      - not measured
-     - 24.0 ps
+     - 28.7 ps
 
 The clock report takes the midpoint of early and late arrival for skew and
 offsets, which removes the derates as the port budgets do, and the early
@@ -522,16 +552,17 @@ Clock gates
 ~~~~~~~~~~~
 
 Every gate is an ``ICGx1`` of the kit, which holds its enable in a latch
-while the clock is high, so the gated clock does not glitch. The netlist
-has 423 of them. The RTL instantiates 37 in ``nfu_icg`` for its wide
-registers. Synthesis adds the other 386, one on every set of at least two
-register bits that shares an enable, unless the registers already sit
-behind a gate of the RTL. No branch of the tree therefore passes two gates.
-The memories' clock pins are never gated. Before the tree is built, every
-gate over more than 32 flops is split into clones by location, each placed
-among its flops with the gate's clock, enable and test enable (see `Speed
-grade of 1.2 GHz`_). The 31 such gates, all of them the RTL's, get
-212 clones, so the layout has 635 gates.
+while the clock is high, so the gated clock does not glitch. The netlist of
+release 2.2 has 425 of them (``reports/figures.txt`` of its synthesis). The
+RTL instantiates 37 in ``nfu_icg`` for its wide registers. Synthesis adds
+the other 388, one on every set of at least two register bits that shares
+an enable, unless the registers already sit behind a gate of the RTL. No
+branch of the tree therefore passes two gates. The memories' clock pins are
+never gated. Before the tree is built, every gate over more than 32 flops
+is split into clones by location, each placed among its flops with the
+gate's clock, enable and test enable (see `Speed grade of 1.2 GHz`_). The
+31 such gates, all of them the RTL's, get 212 clones (``5_cts.rpt``), so
+the layout has 637 working gates beside the 50 spare ones.
 
 The minimum set size comes from the clock energy per cycle at SS. A clocked
 ``SDFHx1`` with steady data spends 1.00 fJ inside the cell, and its clock pin
@@ -743,7 +774,7 @@ shift to show this. The four port-hold flops, their clear nets, the inverter
 between each pair and the gates from the port hold to the handshake outputs
 are tested only by a reset applied in a capture cycle.
 
-.. list-table:: Scan chains of the layout ordered by clock branch
+.. list-table:: Scan chains of release 2.2
    :header-rows: 1
 
    * - Chains
@@ -751,12 +782,12 @@ are tested only by a reset applied in a capture cycle.
      - Clock
      - Flops each
      - Polarity
-   * - 0, 5 and 10
+   * - 0, 2, 5, 8, 10 and 13
      - ``scan_in`` and ``scan_out`` of the same index
      - ``clk``
      - 561
      - inverting
-   * - the other 13 of 0 to 15
+   * - the other 10 of 0 to 15
      - ``scan_in`` and ``scan_out`` of the same index
      - ``clk``
      - 560
@@ -764,22 +795,20 @@ are tested only by a reset applied in a capture cycle.
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``csr_clk``
-     - 68
+     - 70
      - non-inverting
 
 The lengths come from the clock tree stage's report (``5_cts.rpt``) and the
-polarity from the scan shift simulation of the final netlist
-(``make scan-sim``), both in the run of the runs record "Scan chains and
-memory clocks by clock branch". The lengths and polarity are the same in
-releases 1.0 and 1.1. The synthesized netlist has 9,035 flops. The chains
-hold the 9,031 scan flops among them, with the seven synchronizers
-kept whole, and the four port-hold flops stay off the chains. A chain may
-hold at most 600 flops, so the 8,963 scan flops on ``clk`` leave room for
-637 more before a seventeenth ``clk`` chain, and a wider scan port, is
-needed. The derivative, with the five flops of ``CONFIG.SERIAL_MISS``, has
-9,036 scan flops. Its chain 16 holds 70 and each ``clk`` chain 560 or 561
-(``5_cts.rpt`` of floorplan trials 10 and 11), and its 40 spare flops stay
-off the chains as well (see `Spare cells`_).
+polarity from the scan shift simulation of the final netlist (``make
+scan-sim``) in the record run of release 2.2 (runs record "Outline of the
+requirements restored"). The synthesized netlist has 9,040 flops. The
+chains hold the 9,036 scan flops among them, with the seven synchronizers
+kept whole, and the four port-hold flops and the 50 spare flops stay off
+the chains (see `Spare cells`_). A chain may hold at most 600 flops, so the
+8,966 scan flops on ``clk`` leave room for 634 more before a seventeenth
+``clk`` chain, and a wider scan port, is needed. Releases 1.0 and 1.1, with
+9,031 scan flops, had 561 flops on chains 0, 5 and 10 and 68 on chain 16
+(runs record "Scan chains and memory clocks by clock branch").
 
 In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` held at 1.
 Every clock gate has its test enable (``SE``) on ``scan_en``, so that shift
@@ -1132,812 +1161,71 @@ The layout changes in four places.
   may not use them.
 
 The memory branch keeps its rule: the tree stage pads it until it leads
-the mean flop arrival at SS by no more than 32 ps. The clones make the flop
-tree faster, so the lead can fall close to 0 ps after a pad of about 39 ps.
-That costs hold buffers at the memory pins, within the goal of 4,700, and
-keeps setup at the memory inputs, which a lead of 30 ps would take from the
-park's write data (16 to 26 ps short on a trial at 833 ps, design review
-R37).
+the mean flop arrival at SS by no more than 32 ps. In release 1.2, with the
+branch tapped behind the root buffer, the clones made the flop tree faster,
+and one ``BUFx4`` pad of about 39 ps left the lead close to 0 ps. That cost
+hold buffers at the memory pins, within the goal of 4,700, and kept setup
+at the memory inputs, which a lead of 30 ps took from the park's write data
+on a trial at 833 ps (16 to 26 ps short, design review R37).
 
 The RTL changes only where a timing report shows a logic depth or fan-out
 that placement and sizing can't fix, and the hit latency of 8 cycles
 leaves no stage to add. The ports stay the same cycle for cycle.
 
-Functional ECO of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Path classes
+~~~~~~~~~~~~
 
-Release 1.3 adds ``CONFIG.SERIAL_MISS`` (see `Serial misses`_) to the
-routed layout of release 1.2 as a functional ECO. The RTL, testbench and
-flow of release 1.2 stay as they are, and make builds that layout from them
-first. The change to the RTL and to the testbench is kept as two patches in
-``eco/``, which make applies to a copy in ``build/eco``. The copy is
-synthesized only as the reference of the equivalence checks. The layout
-takes the change as a scripted stage on the routed database of release 1.2,
-``eco/eco.tcl`` with the netlist change ``eco/serial_miss.tcl``, and writes
-the ECO's layout into ``build/nfu_eco``.
+The setup paths fall into the classes of the runs record "Release 1.1 timed
+at 833 ps": a port into a clock gate's enable, a port into a register, the
+memory pins, the dequantizer broadcast, the triangle gather, a register into
+a gate's enable and the remaining register paths. All but the first are
+limited by cells. A port into a gate's enable is limited by the clock,
+because the gate is clocked ahead of the mean arrival that the input delay
+counts from, and the clones of `Speed grade of 1.2 GHz`_ bring it later.
+The line's convergence from the data macros and the output ports, whose
+registers sit next to their pins, keep a wide margin.
 
-The patches, the netlist change and their design file now exist only at the
-release commit of release 1.3 (``beec76b``), which rebuilds that release.
-Since release 2.0 the change is part of ``rtl/`` and ``tb/``, and ``eco/``
-holds the stage and the patches of the metal-only fix of release 2.1 (see
-`Metal-only fix of release 2.1`_).
+The AXI R inputs bind the grade. ``axi_rid`` has 833 - 480 - 27 = 326 ps
+inside the block to reach the miss entries' occupancy, ready and line
+registers and the enables of the slot clock gates, over about 11 levels.
+These paths need the AXI control pins near the miss entries and the fill
+buffer under the read data pins, which sets the floorplan (see `Macro
+placement`_ and `Pins`_). The floorplan trials that chose it are kept in the
+runs record "Outline of the requirements restored".
 
-No tool computes the patch from the RTL, so the netlist change is written
-by hand on the netlist of release 1.2, whose instance names it keeps. Bit 7
-of ``CONFIG`` copies bit 6's gate in front of each of its four registers,
-with bit 6's registers exchanged for bit 7's. Bit 7 of every other local
-read is 0, so the read-back ORs the read of ``CONFIG`` into
-``csr_rdata[7]``. The hold and the block are new logic on registers of the
-start. The change adds 33 cells:
-
-.. list-table:: Cells of the netlist change
-   :header-rows: 1
-
-   * - Part
-     - Cells
-   * - Registers ``config_value[7]``, ``xfer_data[7]``, ``command_data[7]``,
-       ``cfg_serial_miss``, ``serial_hold``
-     - 5 scan flops, each the master of the register beside it
-   * - Write data bit 7
-     - 1 port buffer, the master of bit 6's
-   * - Copies of bit 6's data gates
-     - 1 AND2, 3 AO32
-   * - Values of the new registers, ``free_words[6]`` and ``s1_valid`` from
-       their QN
-     - 6 inverters
-   * - Read-back of bit 7
-     - 1 AO31
-   * - ``drained`` and ``serial_busy`` from the registers' QN
-     - 1 AND5, 2 AND4, 5 AND3
-   * - Next state of ``serial_hold``
-     - 1 OR2, 1 NAND4, 1 AND3
-   * - ``serial_lookup`` and ``serial_block``
-     - 1 AND4, 1 NAND3, 1 OR2, 1 NAND2
-   * - Hold and block terms of ``sched_ready``
-     - 1 AND3
-
-The plan allows one cell for repair, 34 in all, and the ECO may add twice
-that. The terms of ``sched_ready`` go on the input of the ready register's
-last gate that ``sched_valid`` does not reach. That input has over 100 ps of
-slack at SS, while the other, which carries the accepted request into the
-next offer, has 15 ps, which a gate in series would take.
-
-The stage works as follows.
-
-#. Remove the fill and lock every cell of the start.
-#. Make the netlist change. Each new flop takes the clock net and scan
-   enable of the register beside it, so it is clocked by the same clock
-   gate or leaf buffer of the existing tree, and no clock cell is added. It
-   joins that register's scan chain just ahead of it.
-#. Place each new cell at the mean place of the cells on its nets, and
-   legalize the new cells alone into the free sites.
-#. Route the nets whose pins changed, by an incremental global route and a
-   detailed route on the routed database.
-#. Extract and time. Repair only the paths through the nets that the change
-   made or joined, by a cell of the same footprint in place or a new buffer,
-   with the release 1.2 ECO's targets and margins (see `Setup repair`_ and
-   `Hold repair`_). Route and extract again after a repair.
-#. Lay the fill again, and write the layout and the chain list.
-
-There is no new global placement, clock tree or full route. The layout tool
-has no scan commands, so the database edits of the stage stitch the new
-flops, as the flow of release 1.2 does.
+In release 2.2 the flow's own timing at SS at the end of the flow
+(``8_1_recover.timing.rpt``) puts the worst setup path from ``axi_rid[0]``
+to ``u_mshr.occupied[1]``, with 7.9 ps of slack. The dequantizer broadcast
+(``addend_shift`` of axis 1 to a lane's ``magnitude_lead``, 9.5 ps) and the
+triangle gather (``second_beat`` to ``tri_vertex[74]``, 9.6 ps) follow,
+because the leakage recovery leaves many paths near its 10 ps margin.
+In the record run of release 2.2 (runs record "Outline of the requirements
+restored"), sign-off's own timing puts its worst setup path at SS on the
+same inputs (``axi_rvalid`` to ``u_mshr.occupied[1]``, +8.3 ps).
 
 With a register stage on the R channel, the AXI inputs would no longer bind
-a later speed grade. Today ``axi_rid`` has 833 - 480 - 27 = 326 ps inside
-the block to reach the miss slots' occupancy, ready and line registers over
-11 levels, and it closes release 1.2 with 1.3 ps and release 1.3 with
-3.0 ps. A stage at the port would
-give that logic a whole cycle, about 780 ps. It would cost about 520 flops
-(the 512-bit data, the ID, the response and the valid), about 1% more cells,
-and one cycle on every miss, since the line reaches the fill buffer a cycle
-later. The hit latency of 8 cycles does not change, because a hit never
-waits on the R channel. ``axi_rready`` would then have to count the staged
-beat against the two slots of the fill buffer, or a third slot of 512 flops
-would keep one beat a cycle. The next bounds would be the broadcast to the
-dequantizer lanes and the triangle gather, which keep 13.4 and 22.0 ps at
-SS in release 1.3 (runs record "Functional ECO of CONFIG.SERIAL_MISS",
-section "Path classes") and have no port stage to take.
-
-Derivative in a denser outline
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The GPU carries 96 of these blocks, so the next chip takes a denser
-derivative. It is built as the level ``nfu_dense``, with the configuration
-``signoff/nfu_dense.toml`` and the limits ``signoff/nfu_dense.limits.toml``,
-which are those of ``nfu`` without the outline. The top module stays
-``nfu``. The derivative keeps the function of release 1.3, with
-``CONFIG.SERIAL_MISS`` now part of the RTL and the testbench, every limit of
-``nfu`` and the 1.2 GHz grade (833 ps at SS).
-
-Two things change. The outline was sized again by the rule of `Floorplan`_,
-at 62% starting utilization in place of 46%, with the spare cells counted in
-the cell area, and it is now fixed. The base layout also carries spare
-cells, so that a later fix can be made in metal alone.
-
-The figures of the layout are those of the floorplan trials of the runs
-record "Derivative in a denser outline", in which trial 11 is the layout
-that the head builds: trial 10 with the spare cells on a finer grid. Its
-record run, in the same runs record, signed it off.
-
-Outline of the derivative
-^^^^^^^^^^^^^^^^^^^^^^^^^
-
-.. list-table:: Outline of ``nfu_dense``
-   :header-rows: 1
-
-   * - Quantity
-     - Value
-     - Derivation
-   * - Cells, scan-inserted, and macros
-     - 7,278.0 and 6,203.1 um²
-     - 6,619.3 um² synthesized, plus 658.7 um² for the swap of 9,036 flops,
-       and the same nine macros
-   * - Spare cells of the plan
-     - 76.5 um²
-     - A group of 1.66 um² in each of the 42 cells of the spare grid and
-       two in each data channel (see `Spare cells`_)
-   * - Core area wanted
-     - 21,867.1 um²
-     - (7,278.0 + 76.5 + 6,203.1) / 0.62
-   * - Core height
-     - 169.290 um
-     - sqrt(21,867.1 x 1.3) = 168.60 um or 624.5 rows, taken to 627 rows
-   * - Core width
-     - 130.248 um
-     - 169.290 / 1.3 = 130.223 um, rounded to 2,412 sites
-   * - Die
-     - 132.408 x 171.990 um, 22,772.9 um²
-     - Core plus margins of 1.08 um east and west and 1.35 um north and south
-   * - Starting utilization
-     - 61.49%
-     - (7,278.0 + 76.5 + 6,203.1) / 22,049.7 in the floorplan report. It is
-       61.44% with the 66.5 um² of spare cells placed, 61.14% without them.
-
-The top of the core must lie on the 48 nm M4 grid, as before. Rows of
-0.27 um meet that grid every 2,160 nm (the least common multiple of 270 and
-48 nm), which is every eight rows, so the counts beside the ideal are 619
-and 627. The floorplan stage rounds the ideal to a whole row and takes the
-nearest count on the grid, the higher on a tie, which gives 627 from 625.
-The outline was derived with the spare plan of trial 10, 88.8 um² over a
-grid of 5 by 6, whose ideal was 624.7 rows; the plan of trial 11 gives 624.5
-and the same 627.
-Without the spare cells the ideal is 622.7 rows, and 623 lies four rows from
-either count, so the tie gives 627 again and the spare cells do not move the
-outline. The flow settings now fix the outline at 627 rows of 2,412 sites
-(``frozen_core``), and the placed-design check still holds the layout to
-62% and an aspect of 1.3. Rounding up to the grid makes the core 0.7% larger
-than wanted, so the die is 22,773 um² and not the 22,607 um² of the
-unrounded rule. That is 24.5% less than the 30,148 um² (152.334 x
-197.910 um) of releases 1.0 to 1.3.
-
-Macro arrangement
-^^^^^^^^^^^^^^^^^
-
-The data macros keep their orientations and their place flush with the north
-core edge, as two facing pairs with 0.216 um between D1 and D2. Centred as
-in release 1.2, with 20 um channels, they take 107.1 um of the 130.2 um core
-and leave 11.6 um on each side. Global routing then failed (trial 1),
-because 1,479 nets from the pins beside D3 to the logic below the macros had
-to cross that strip over 1,049 tracks, or cross D3 on M6 alone.
-
-The group now sits flush with the west core edge, and each channel is 16 um
-wide. The group takes 4 x 16.72 + 2 x 16 + 0.216 = 99.1 um and leaves a
-strip of 31.2 um on the east side (29.2 um of rows after the halo) for the
-box and triangle output logic. Floorplan trials 2 to 10 use this
-arrangement.
-
-.. list-table:: Macro positions of ``nfu_dense`` (lower left, um)
-   :header-rows: 1
-
-   * - Macros
-     - Orientation
-     - Position
-   * - D0, D1, D2, D3 (``u_data``)
-     - MY, R0, MY, R0
-     - x = 1.080, 33.800, 50.736, 83.456, all at y = 86.640
-   * - Tag ways 0 to 3 (``u_tag``)
-     - R0, pins west
-     - x = 26.568, y = 43.008 to 64.608, 1.2 um apart
-   * - Park (``u_park``)
-     - MY, pins east
-     - 21.060, 3.312
-
-The layout follows the data flow of the block. Each data macro has its read
-data on the lower 37 um of its pin edge, its write data above it and its
-address and controls at the top. The R channel enters over the channels,
-and the top 40 um of each channel is left open for the fill buffer, under
-the ``axi_rdata`` pins of its two macros. A soft blockage covers the rest of
-each channel, from the macros' bottom at y = 86.640 um up to 130.640 um, and
-repair buffers may still go there. The read data leaves through the channel
-mouths to the line register south of the macro row. The mouths' centres are
-49.7 um apart, against 53.7 um in release 1.2.
-
-The open tops are sized by the fill buffer (design review R50). Each
-channel's top holds 512 of the fill buffer's 1,024 flops, and at 0.36 um²
-for an ``SDFHx1`` these take 187 um² before their selects. The 12 x 24 um
-tops of trials 4 to 6 gave 288 um² of rows, 65% for the flops alone against
-a placement density of 62%, and trial 6 placed only 655 of the flops there
-and 206 east of D3. Tops of 12 x 40 um give 480 um², and from trial 7 on all
-1,024 flops stand in them. The blockage itself is needed, because trial 3a,
-without it, overflowed on 1,238 gcell edges after placement against 945 in
-trial 2.
-
-A channel carries the pins of its two macros, about 530 nets. The read data
-leaves south from the lower part of the pin edge, and the write data comes
-down from the fill buffer to the part above it, so no height of the channel
-carries both. A cross-section holds the 256 nets of one kind with the
-address and controls, about 280 nets. Across 16 um there are about 444 M3,
-333 M5 and 250 M7 tracks, of which the straps leave 71% of M5 and 75% of M7
-(see `Power grid and IR drop`_). The 280 nets thus take about a third of the
-868 free tracks (design review R55).
-
-The tag column keeps its east side 25 um west of the core centre, and its
-top stands 16 um under the data macros, which leaves 12 um of rows between
-the halos. At 4.4 um under the macros, as planned at trial 5a, the column
-and the park under it closed channel A's mouth (design review R54), and
-from trial 7 on global routing shows no overflow there. The park stands at
-the south edge under the tag column, nearer the bumps of both rails than at
-the west edge of trial 7 (see `Power grid and bumps`_).
-
-Pins on the denser edges
-^^^^^^^^^^^^^^^^^^^^^^^^
-
-The edges keep their layers. Pin placement takes, for each pin, the layer
-whose next free track lies nearest past the pin's target, and leaves a free
-track beside every pin. A layer thus gets pins in proportion to its tracks,
-and each pin takes two tracks of its layer. On the east and west edges that
-is one pin every 96 nm on M4 and every 128 nm on M6, at most 18.2 pins per
-um of edge, and M5 and M7 give the same on the north edge. Counted with the
-M6 straps, which cover part of the M6 tracks, the east edge holds at most
-15.8 pins per um.
-
-.. list-table:: Pins of ``nfu_dense`` at CPC = 4
-   :header-rows: 1
-
-   * - Edge
-     - Group and its span
-     - Pins
-     - Pins per um
-     - Share of 18.2 per um
-   * - East
-     - ``tri_*``, 0.01 to 0.45 of the edge (75.7 um)
-     - 1,183
-     - 15.6
-     - 86%
-   * - East
-     - ``box_*``, 0.45 to 0.77 (55.0 um)
-     - 847
-     - 15.4
-     - 85%
-   * - North
-     - AR and R controls and ``axi_rdata[255:0]``, over channel A and 9 um
-       on each side of it (34 um)
-     - 331
-     - 9.7
-     - 53%
-   * - North
-     - ``axi_rdata[511:256]``, over channel B and 9 um on each side of it
-       (34 um)
-     - 256
-     - 7.5
-     - 41%
-
-The east edge is 171.990 um long, with 3,583 M4 and 2,687 M6 tracks. Its
-2,030 pins need 2,030 / 18.2 = 111.4 um of the 130.7 um span from 0.01 to
-0.77 of the edge. Trials 10 and 11 put 1,117 of them on M4 and 913 on M6,
-which with their free tracks take 82% and 89% of the span's tracks. Against the
-15.8 pins per um that the straps leave, the two east groups fill 99% and 97%
-of their spans, and over 400 pins stand on the tracks of an M6 strap. Their
-wires step aside to a free track in the 1.08 um margin between the die edge
-and the core. This is accepted without a fix (design review R53), and
-detailed routing of trials 6 to 11 reported no violation. The north edge
-holds 403 pins on M5 and 184 on M7, 12% of its tracks.
-
-The gather sits below the macros, so ``tri_*`` takes the south part of the
-east edge and ``box_*`` the part above it, and the upper half of D3's side
-holds no pin. With the triangle pins above the box pins (trial 2) the gather
-spread into the strip beside D3 and overflowed there, and the swap brought
-trial 4 to 25 overflowing gcell edges after placement.
-
-The AR and R control pins sit with the low half of the read data over
-channel A. At the north-west corner of release 1.2, now over D0 and about
-85 um of wire from their logic, trial 4 reached -6.4 ps of worst setup
-slack at global routing, and trial 5a, with them over channel A, +2.0 ps.
-The high half of the read data spreads over channel B and 9 um on each
-side in the same way, because over the channel alone it needed more free
-tracks than the straps leave (design review R52). From trial 7 on global
-routing shows no overflow at the north edge. The 55 ``sched_*`` pins span
-0.10 to 0.45 of the west edge, below the macros and next to the input
-register and the tags. The 114 pins of the south edge, all on M5, keep
-their shares of the edge from release 1.2, at most 1.4 pins per um.
-
-Power grid and bumps
-^^^^^^^^^^^^^^^^^^^^
-
-The grid is that of `Power grid and IR drop`_, with the same layers, widths
-and pitches, and its straps run on over the macros. The bumps stand on a
-lattice of 25 um, with ``VDD`` where both indices are even and ``VSS``
-where both are odd, so the bumps of one rail stand 50 um apart. The lattice
-takes as many columns and rows as the die holds with a 16 um pad on it, and
-it is centred on the die. On 132.4 x 172.0 um that is 5 columns and 7 rows,
-so ``VDD`` takes the outer positions with 12 bumps and ``VSS`` has 6. The
-``VDD`` bumps stand at x = 16.204, 66.204 and 116.204 um and y = 10.995,
-60.995, 110.995 and 160.995 um from the block's origin, and the ``VSS``
-bumps at x = 41.204 and 91.204 um and y = 35.995, 85.995 and 135.995 um.
-``make bumps`` writes 15 feed points under each pad.
-
-The drop run draws the standard cells' power on the workload at SS and
-21 mW for the macros. With the 16.85 mW of the standard cells of release 1.2
-that is 37.9 mW, or 60.1 mA on each rail at 0.63 V. Each ``VDD`` bump then
-carries about 5.0 mA, as in release 1.2, and each ``VSS`` bump about
-10.0 mA. The same power in 24.5% less area raises the current per area 1.32
-times.
-
-The even lattice of releases 1.0 to 1.3 gives this die only 6 bumps a rail,
-and the strips along its edges then stand 54 um from a bump of one rail. A
-strip fed from one side drops with the square of its width, so the plan's
-estimate of about 1.7% at the tag column was no bound (design review R49).
-
-.. list-table:: Static drop of floorplan trial 7, sign-off's power and IR checks
-   :header-rows: 1
-
-   * - Bumps
-     - ``VDD``
-     - ``VSS``
-     - Worst place
-   * - Even lattice, 6 a rail
-     - within 2%
-     - 2.47%, failed
-     - The park, then at the west edge, 44 um from the nearest ``VSS`` bumps
-   * - Lattice as above
-     - 1.52%
-     - 1.81%
-     - The tag column, on both rails
-
-Trial 9 then moved the park to the south edge, where its centre stands
-about 11 um from a ``VDD`` bump and 25 um from a ``VSS`` bump. No drop of
-trials 8 to 10 is recorded. ``VSS``, with half the bumps, keeps the smaller
-margin, and the record run gives the final figure.
-
-Clock tree of the derivative
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The structure is that of `Clocks`_, with one balanced tree for each clock
-from the centre of the south edge. The 31 gates of the RTL over more than
-32 flops get 212 clones, the same as in release 1.2.
-
-The shorter die shortens the trunk. The longest branch, from the south
-centre to a north corner, has about 66 + 172 = 238 um of Manhattan wire,
-against 76 + 198 = 274 um. A memory branch tapped behind the root buffer
-therefore no longer leads the faster flop tree. In trial 7 it reached the
-memories 16.6 ps after the mean flop arrival at SS, and 1,116 hold buffers
-ended at memory pins.
-
-The memory branch is now tapped at the clock port, ahead of the root buffer,
-through a ``BUFx12`` of its own. The tree stage then pads it at its root,
-one ``BUFx12`` at a time and at most six, until the memories lead the mean
-flop arrival at SS by no more than 32 ps.
-
-.. list-table:: Memory clock branch by floorplan trial
-   :header-rows: 1
-
-   * - Trial and tap
-     - Lead of the memories at SS
-     - Hold buffers at memory pins
-   * - 7, behind the root buffer
-     - -16.6 ps
-     - 1,116
-   * - 8, at the port
-     - +11.8 ps
-     - 678
-   * - 9, at the port, two pads
-     - +23.7 ps
-     - 659 of 1,945
-   * - 10, at the port, two pads
-     - +31.4 ps (75.9 ps bare, 53.6 ps after one pad)
-     - 554 of 1,762
-   * - 11, at the port, three pads
-     - +18.5 ps (85.2 ps bare, 62.9 and 40.7 ps after one and two pads)
-     - 986 of 2,051
-
-The leads are those of the tree stage's report (``5_cts.rpt``), and the
-hold buffers of trials 10 and 11 those of ``make cell-kinds`` on their final
-layouts. A pad moves the lead by about 22 ps, so the lead lands between 10
-and 32 ps; trial 11's two pads left 40.7 ps, over the 32 ps, and the third
-took it to 18.5 ps.
-
-.. list-table:: ``clk`` tree against the targets of `Clocks`_
-   :header-rows: 1
-
-   * - Quantity
-     - Release 1.2, clock report of the final layout
-     - Trial 10, tree stage on placed wires
-     - Trial 11, tree stage on placed wires
-   * - Insertion delay and skew, SS
-     - 216.5 to 285.5 ps, 35.4 ps
-     - 231.6 to 276.4 ps, 44.8 ps
-     - 250.3 to 286.4 ps, 36.1 ps
-   * - Insertion delay and skew, FF
-     - 124.3 to 165.8 ps, 22.6 ps
-     - 137.6 to 162.4 ps, 24.9 ps
-     - 147.5 to 167.6 ps, 20.2 ps
-   * - Port registers from the mean arrival
-     - 13.2 ps at SS
-     - 11.3 ps at SS, 9.1 ps at FF
-     - 14.9 ps at SS, 10.6 ps at FF
-
-Spare cells
-^^^^^^^^^^^
-
-Groups of spare cells stand on a regular grid over the standard-cell area,
-so that a cell has a group within about 20 um. A square grid of pitch p
-leaves no point farther than p / sqrt(2) from the group at the centre of
-its square. Laid for exactly 20 um, at a pitch of 28.3 um, the grid of
-trial 10 had 5 columns and 6 rows, and its groups, pushed off their cells'
-centres by the macros, reached 21.3 um (see the table below). The grid is
-therefore laid for 18 um, a pitch of at most 25.5 um: over the core of
-130.248 x 169.290 um that gives 6 columns and 7 rows, grid cells of
-21.71 x 24.18 um and a reach of 16.25 um from their centres.
-
-Each group takes the free place nearest the centre of its grid cell, over
-three rows, and keeps 3 um clear of the macros' halos and the channel
-blockages, where the macro pins and the channel mouths take the wires.
-Where macros fill a grid cell, its group may stand up to half a cell
-outside it (design review R51). A place within half a pitch (12.7 um) of
-another group is passed over, since it would add little reach.
-
-The data channels are blocked to the placer over their lower 44 um, but
-repair and hold buffers at the memory pins stand in them, and in trial 10
-these were up to 29.5 um from a group. Each channel therefore also holds
-two groups on its centre line, at a quarter and three quarters of its
-blocked depth, 3 um clear of the macro halos. A group there is 2.1 um wide
-and 0.81 um tall, and its only wires are its tie nets on the lowest layers,
-so it takes none of the channel's routing tracks above M2. From the middle
-of a 12 um wide and 44 um deep channel, two such groups reach every point
-of it within sqrt(6² + 11²) = 12.5 um.
-
-A group holds 12 spare cells, one of each kind that synthesis maps the
-design to and a second small inverter, all LVT: 2 ``INVx1``, 1 ``INVx4``, 1
-``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x2``,
-``AO22x1`` in place of the MUX2 that the kit lacks, 1 ``SDFHx1`` (the kind
-of 9,016 of the 9,036 scan flops) and 1 ``ICGx1``. Two ``TIELOx1`` tie
-their 27 inputs, at most 14 each, so a group has 14 cells of 1.66 um². At
-40 groups that is 560 cells, about 1% of 53,000 placed cells; the group of
-trial 10 (21 cells and 4 tie cells) came to 1.36%. The floorplan stage
-sizes the core with a group in each of the 42 grid cells and the four
-channel places, 644 cells of 76.5 um², as an upper bound.
-
-.. list-table:: Spare cells of floorplan trials 10 and 11
-   :header-rows: 1
-
-   * - Quantity
-     - Trial 10
-     - Trial 11
-   * - Grid, groups, from the floorplan report
-     - 5 by 6, 29 of 30. G5_1, over the data macros, has none.
-     - 6 by 7 and 4 in the channels, 40 of 46. G4_1, G4_3, G5_1, G5_3,
-       G6_1 and G6_3, over the data macros, have none.
-   * - Cells, from ``make spare-list``
-     - 725 of 85.8 um², 1.36% of the 53,271 placed cells
-     - 560 of 66.5 um², 1.05% of the 53,437 placed cells
-   * - Farthest placed cell from a group outside and inside the channel
-       blockages, from ``make spare-list``
-     - 21.33 and 29.53 um, with 79 and 69 cells beyond 20 um
-     - 16.31 and 12.46 um, none beyond 20 um
-   * - Farthest free row site, from the floorplan report
-     - 21.33 um
-     - 16.36 um outside the blockages, 12.04 um inside
-
-The spare cells follow these rules.
-
-* They are named ``spare_`` with their group and kind, tie cells included.
-* Every input, clocks included, is tied low, and every output is open.
-* They are fixed and marked not to be touched, with their tie nets, so
-  timing, design and hold repair, leakage recovery and fill keep them in
-  place and size. Gate cloning and the scan stage pass over the spare gates.
-* ``make cell-kinds`` counts them as a kind of their own, and they count in
-  the placed-cell goal.
-* They stay off the scan chains. Their clocks are tied low, so a spare flop
-  on a chain would hold its bit and break the shift, and a fix that uses
-  one would first have to cut it out of its chain.
-
-Sign-off's checks need no exception for them, because the timer sees no
-register on a clock that is tied low (design review R58). The scan shift
-simulation (``make scan-sim``) lists the spare flops and clock gates off the
-chains, each only with its inputs tied, and fails on any other flop off a
-chain, which the fault ``unchained_scan_flop`` shows. The placed-design
-check (``make check-floorplan``) and the clock report count the spare flops
-apart while their clocks are tied and no clock reaches them.
-
-Path classes
-^^^^^^^^^^^^
-
-The classes are those of the runs record "Release 1.1 timed at 833 ps".
-The port into a register, the memory pins, the dequantizer broadcast (whose
-wire took 6.5 ps at 1.1), the register into a gate's enable and the
-remaining register paths are limited by cells. They should gain little from
-the shorter wires, while the higher density leaves repair less room. The
-port into a gate's enable should also gain from the shorter trunk, which
-brings the clones' clock nearer the mean arrival. The AXI inputs need their
-control pins near the miss slots and the fill buffer under their data pins.
-The output ports, whose registers sit next to their pins, should keep a wide
-margin. The line converges from closer channel mouths, and none of its
-endpoints was under 30 ps in release 1.3. The triangle selects get shorter
-with the triangle pins beside the gather, and release 1.3 kept +22.0 ps
-there.
-
-``make path-classes`` (``PATH_WIRES=global_routing``, ``PATH_SLACK=30``)
-timed trial 4 at global routing, and release 1.2's trial B of the runs
-record "Clock gate clones", built with the margins of release 1.1, alike.
-
-.. list-table:: Setup endpoints under 30 ps at SS at global routing, and the
-   worst slack
-   :header-rows: 1
-
-   * - Class
-     - Release 1.2, trial B
-     - Floorplan trial 4
-   * - Port into a clock gate's enable
-     - 52, +2.5 ps
-     - 54, -6.7 ps
-   * - Port into a register
-     - 90, +1.3 ps
-     - 115, -8.5 ps
-   * - Dequantizer broadcast
-     - 218, +5.7 ps
-     - 113, +2.4 ps
-   * - Remaining register to register
-     - 47, +4.8 ps
-     - 182, +1.2 ps
-
-In trial 4 the output ports had 2 endpoints under 30 ps (+25.3 ps), the
-memory pins 1 (+23.8 ps), and the line convergence, the triangle gather and
-the register into a gate's enable none. The port classes lost 9 to 10 ps
-against trial B, and the broadcast and remaining classes 3 to 4 ps. The
-worst port path (``axi_rid[2]`` to ``u_mshr.g_slot[1].line_q[9]``) had
-239.5 ps of cells and 23.7 ps of wire, with its register clocked 20.8 ps
-before the mean arrival that the input delay counts from. With the AXI
-control pins moved to channel A, the two port classes came to -1.5 and
--1.3 ps at global routing (trial 5a), and with the whole fill buffer in the
-channel tops to +2.4 and +1.1 ps (trial 7).
-
-Global routing gave the same figures at 4 and at 8 threads (trials 5a and
-6), so a difference between trials comes from what they changed (design
-review R59). Sign-off's timing on the routed layout of trial 7 passed with
-+10.1 ps of setup at SS and +6.4 ps of hold at FF. On trial 10 the flow's
-estimate gives +13.7 ps of setup at SS at global routing, and +9.5 ps of
-setup at SS and +8.3 ps of hold at FF at the end of the flow; on trial 11,
-the layout that the head builds, -2.6 ps at global routing and +3.2 ps and
-+7.3 ps at the end. The grade
-holds only when sign-off's timing check passes on the derivative's routed
-layout.
-
-Metal-only fix of release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 2.1 closes design review R41 with a fix in metal alone on the
-routed layout of release 2.0. The base layers of 2.0 (every cell, its place
-and the fill) are taken as taped out, so the fix adds, removes, moves and
-resizes no cell. It connects three of the spare cells that 2.0 placed and
-routes only the nets whose pins change. The RTL, testbench and flow of
-release 2.0 stay as they are, and make builds its layout from them first,
-as it did for release 1.3 (see `Functional ECO of release 1.3`_). The
-change to the RTL and to the testbench, and the mutants that it needs, are
-patches in ``eco/`` that make applies to a copy in ``build/eco``. The copy
-is synthesized only as the reference of the equivalence checks, and the
-fix's layout goes into ``build/nfu_dense_eco``.
-
-Rule
-^^^^
-
-With ``CONFIG.SERIAL_MISS`` at 1, no request is accepted while an earlier
-accepted request is unsettled. A new request settles at its first miss, or
-once the last line that it needs has been looked up: a node at edge *t* + 2
-after its acceptance at edge *t*, and a triangle block at *t* + 2 if its
-first line misses and at *t* + 3 otherwise. The block keeps a count of
-accepted and unsettled requests, ``in_flight``, for the park-word check of
-``sched_ready``, and the new term holds the offer while it is not 0:
-
-.. code-block:: text
-
-   serial_taken = (in_flight != 0)
-   serial_block = cfg_serial_miss & (serial_busy | serial_lookup | serial_taken)
-
-``sched_ready`` is a register, so a term that is 1 in the cycle after edge
-*e* keeps the offer low at edge *e* + 2. A request accepted at *t* therefore
-holds the offer at *t* + 2 and *t* + 3, and a triangle block that finds its
-first line also at *t* + 4. Each request is decided before the next is
-taken. If it missed, ``serial_busy`` is 1 from the cycle after its decision
-and the hold of release 2.0 follows, so no request is ever served under a
-miss. At most the lines of one request are then read at a time: one read
-for a node, and two for a triangle block whose two lines both miss.
-
-``serial_lookup`` of release 2.0, a new request's first line in the
-decision stage, is always covered by ``serial_taken``, because the request
-is counted in ``in_flight`` until the end of that cycle. It stays in the
-RTL because the fix leaves its gates in place (see `Gates of the change`_),
-and the mutant that drops it alone is equivalent at the ports.
-
-The hold, the drain and their rules are those of release 2.0, and so are
-the rules for a change of the bit, the resets, ``INVALIDATE`` and scan. A
-write of 1 under traffic takes effect at the edge *w* at which the core's
-copy changes. A request can still be accepted at *w* + 1. Everything
-accepted until then is served by the rules under which it was accepted, up
-to 16 reads outstanding and 64 parked requests, and hits and merges under
-those misses included. From *w* + 2 no request is accepted until every
-accepted request has settled and, if a miss is being served at *w* or one
-of them misses, the block has drained. After a write of 0 a request can be
-accepted at *w* + 3 at the latest, and at *w* + 2 if no hold was set, as in
-release 2.0. With the bit at 0 the new term is 0 and every port behaves
-cycle for cycle as in release 2.0.
-
-Rate of hits with the bit at 1
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-Hits at the isolated latency follow one another at these spacings in edges
-of ``clk``, from the acceptance of one request to that of the next, with
-``sched_valid`` held high:
-
-.. list-table:: Spacing of hits
-   :header-rows: 1
-
-   * - Request taken first
-     - Bit at 0
-     - Bit at 1
-   * - Node
-     - 2
-     - 4 (settles at *t* + 2, offer high from *t* + 4)
-   * - Triangle block
-     - 2
-     - 5 (settles at *t* + 3, offer high from *t* + 5)
-
-Back-to-back node hits then come at one node every 4 cycles (six children
-in 4 cycles, 1.5 a cycle, against one node every 2 cycles), and triangle
-blocks at eight triangles in 5 cycles (1.6 a cycle, against 4). The hit
-latency is unchanged at 8 cycles. The lower rate with the bit at 1 is the
-cost of a fallback mode, and the bit at 0 keeps the rates of release 2.0.
-
-Gates of the change
-^^^^^^^^^^^^^^^^^^^
-
-No tool computes the change from the RTL, so it is written by hand on the
-routed netlist of release 2.0, whose instance names it keeps
-(``eco/serial_followers.tcl``). In that netlist the D input of
-``u_ctrl.sched_ready`` is an AND5 whose input E is an OA331 with the terms
-of ``sched_ready`` that ``sched_valid`` does not reach:
-
-.. code-block:: text
-
-   E = (A1 | A2 | A3) & (B1 | B2 | B3) & C1
-     = (~serial_miss | ~serial_busy) & (~serial_miss | ~serial_lookup) & C1
-
-C1 carries the park-word check, ``serial_hold``, ``INVALIDATE`` and the
-pending invalidation, and its net has no other load. The fix puts
-``~(cfg_serial_miss & serial_taken)`` on C1 with three spare cells:
-
-.. list-table:: Spare cells of the change
-   :header-rows: 1
-
-   * - Gate
-     - Spare kind
-     - Inputs
-     - Drives
-   * - ``serial_taken``
-     - AOI21
-     - A1 and A2 on the QN of ``in_flight[0]`` and ``in_flight[1]``, B on
-       the QN of ``cfg_serial_miss``
-     - ``eco_serial_taken`` = ``cfg_serial_miss & (in_flight != 0)``
-   * - ``serial_other_n``
-     - INV
-     - the old C1 net
-     - ``eco_serial_other_n``
-   * - ``serial_ready_term``
-     - NOR2
-     - the two nets above
-     - ``eco_serial_ready_term``, the OA331's C1
-
-The scan flops have only QN, so the AOI21 takes the count's zero test and
-the bit in one gate. The other terms of the OA331 were left alone: A2 and A3
-carry ``~serial_busy``, which two more gates read, and taking B3 off its net
-would route again a net that runs on M6. No flop or clock gate is used, so
-the clock tree, the chains and the clock report do not change.
-
-Each gate takes the free spare of its kind nearest the mean of its pins, in
-four passes so that gates on each other's nets follow one another, from the
-spare list of release 2.0 (``make spare-list``). The used spares take their
-inputs off their tie net, their unused inputs stay tied, and every other
-spare stays as it was. The trial of the stage took all three from group
-``G0_1`` (35.5 to 36.3 um, 13.2 to 13.5 um), 9.3, 5.9 and 4.4 um from the
-mean of their pins. The next free spares of the same kinds stood 16.8 to
-21.7 um away. The 557 spares left cover the rest of the die as in release
-2.0, and ``G0_1`` keeps its NAND2, OAI21, XOR2, AO22, BUF, flop, clock gate
-and two of its inverters.
-
-Routing and masks
-^^^^^^^^^^^^^^^^^
-
-The stage routes again only the nets whose pins change: the three new
-nets, the QN nets of ``in_flight[0]``, ``in_flight[1]`` and
-``cfg_serial_miss``, the old C1 net and the tie net of the group. It
-destroys their wires and routes them by an incremental global route on M2
-to M4 and a detailed route, and keeps every other wire. The detailed route
-keeps the flow's range of M2 to M7, because with M4 as its top layer it
-finds no access to the pins of the block's edges on M5 and above
-(DRT-0073), and it may leave the guides by a layer. ``make eco-diff``
-compares the fix's layout with release 2.0's, the routing of every net in
-the DEF and each layer of the GDS.
-
-The trial of the stage changed the masks of M2 to M5 and of the vias V1 to
-V4: the router took M5 for three of the change's nets and for ``net1952``,
-a net of 29 loads beside the new route, which it moved to clear a V4 cut
-spacing marker of its first pass. M1 and V0 keep the shapes of release 2.0
-in the GDS, because the new V1 vias land within the pins that the cells
-already draw, and every layer from V5 up (M6 and M7, and M8 and M9 of the
-power grid) stays as it is. Sign-off's ``frozen`` check holds V0 and the
-layers from V5 up. It counts a new V1 via as a change of M1, so M1 is held
-by ``make eco-diff`` alone. A fix of this kind therefore takes eight
-masks.
-
-Timing of the changed cone
-^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The new path from ``in_flight`` to ``sched_ready`` has two gates and the
-C1 path one more inverter and gate, so both stay far from the period. The
-loads that the QN nets take cost their other paths, into a clock gate's
-enable, about 25 ps. ``make eco-paths`` times every path through each net
-whose wires changed, at SS and at FF, one corner a session, on the stage's
-own extraction, and the start the same way (``ECO_PATHS_SPEF=extract``).
-The trial of the stage gave:
-
-.. list-table:: Worst paths through the changed nets, trial of the stage
-   :header-rows: 1
-
-   * - Net
-     - Setup at SS, 2.0 and 2.1
-     - Hold at FF, 2.0 and 2.1
-   * - QN of ``in_flight[0]``
-     - +87.7, +64.1 ps
-     - +31.4, +39.2 ps
-   * - QN of ``in_flight[1]``
-     - +87.1, +58.2 ps
-     - +35.6, +45.9 ps
-   * - QN of ``cfg_serial_miss``
-     - +509.3, +447.8 ps
-     - +29.0, +36.5 ps
-   * - Old C1 net, and the new inverter and NOR2
-     - +191.0, +138.3 ps
-     - +84.4, +106.1 ps
-   * - ``eco_serial_taken``
-     - none, +427.3 ps
-     - none, +88.0 ps
-   * - ``net1952``
-     - +47.7, +47.1 ps
-     - +149.2, +149.4 ps
-
-The whole block read +3.3 ps of setup at SS and +7.3 ps of hold at FF
-before the fix and +2.4 ps and +7.3 ps after it, on this extraction. The
-stage adds no cell, so it repairs nothing: setup and hold must hold with
-the spares' own drive and the route. Sign-off's timing check on the fix's
-layout decides, and the runs record "Metal-only fix of release 2.1" gives
-its figures.
+a later speed grade. A stage at the port would give the logic behind it a
+whole cycle, about 780 ps. It would cost about 520 flops (the 512-bit data,
+the ID, the response and the valid), about 1% more cells, and one cycle on
+every miss, since the line reaches the fill buffer a cycle later. The hit
+latency of 8 cycles does not change, because a hit never waits on the R
+channel. ``axi_rready`` would then have to count the staged beat against the
+two slots of the fill buffer, or a third slot of 512 flops would keep one
+beat a cycle. The next bounds would be the dequantizer broadcast and the
+triangle gather, which have no port stage to take.
 
 Floorplan
 ---------
 
-The outline of the level ``nfu``, which releases 1.0 to 1.3 share, is a
-rectangle 1.3 times as tall as wide, at 46% starting utilization.
-Utilization is standard-cell area plus macro area over core area, measured
-on the scan-inserted netlist before placement. The floorplan stage
-(``flow/floorplan.tcl``) measures the synthesized netlist, adds the area
-that the scan flops will add, and sizes the core from it. The table below
-gives the sizing as its report (``1_floorplan.rpt``) showed it in the layout
-of the first whole sign-off (runs record "First whole sign-off"), and
-releases 1.0 to 1.3 keep that size from RTL freeze on (see `RTL freeze`_).
-This section and its subsections give the floorplan of those releases. The
-derivative ``nfu_dense`` was sized by the same rule at 62%, and its outline
-is now fixed too. Its floorplan is given in `Derivative in a denser
-outline`_.
+The outline is a rectangle 1.3 times as tall as wide, at 46% starting
+utilization, as the requirements set it. Utilization is standard-cell area
+plus macro area over core area, measured on the scan-inserted netlist before
+placement. Before RTL freeze the floorplan stage (``flow/floorplan.tcl``)
+measured the synthesized netlist, added the area that the scan flops would
+add, and sized the core from it. The table below gives that sizing as its
+report (``1_floorplan.rpt``) showed it in the layout of the first whole
+sign-off (runs record "First whole sign-off"). The outline has kept this
+size since RTL freeze (see `RTL freeze`_), and release 2.2 is built in it.
 
 .. list-table:: Outline, sized in the first whole sign-off
    :header-rows: 1
@@ -1971,31 +1259,47 @@ outline`_.
 
 The row count is the one nearest the ideal that puts the top of the core on
 the 48 nm M4 track grid, because the data macros sit flush with it and their
-pins are on M4.
+pins are on M4. The flow settings fix the outline at 723 rows of 2,781 sites
+(``frozen_core``), and the placed-design check holds the layout to 46% and
+an aspect of 1.3. The locked limits hold the die area between 30,100 and
+30,200 um², one row either way.
 
-On the fixed outline, the floorplan report of the fifth whole sign-off
-(runs record "Handshakes held in reset") gives 7,367.0 um² of scan-inserted
-cell area, which is 6,708.6 um² synthesized plus 658.4 um² for the swap of
-9,031 flops, and 46.29% starting utilization. After placement, the clock
-tree, repair and routing, its layout holds 62,208 cells of 8,536.4 um²,
-which sign-off's placement check gives as 50.8% utilization. In release 1.1
-(runs record "Release 1.1") the floorplan report gives 7,255.1 um² of
-scan-inserted cell area, 6,596.7 um² synthesized plus the same 658.4 um²,
-and 45.91% starting utilization, and the layout holds 52,787 cells of
-7,836.2 um², 48.4% utilization by sign-off's measure.
+.. list-table:: Floorplan report of release 2.2
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cell area, scan-inserted
+     - 7,298.8 um², which is 6,640.1 um² synthesized plus 658.7 um² for the
+       swap of 9,036 flops
+   * - Spare cells of the plan
+     - 86.4 um² (see `Spare cells`_)
+   * - Starting utilization
+     - 46.35%, (7,298.8 + 86.4 + 6,203.1) / 29,315.5, and 46.06% without
+       the spare cells
+   * - Cells after routing
+     - 53,188 of 8,006.9 um² (``8_eco.rpt``), 700 of them spare (``make
+       spare-list``)
+
+Sign-off's placement check gives the routed layout of the record run of
+release 2.2 (runs record "Outline of the requirements restored") 49.0%
+utilization.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The data macros sit in the north half, flush with the north core edge, as
-two facing pairs. Each macro has all its pins on one long edge, on M4. D0 is
-mirrored so that its pins face east, then comes channel A, then D1 with its
-pins facing west. D2, channel B and D3 repeat this, with D1 and D2 back to
-back, 0.216 um apart to keep the M4 spacing between their obstructions. The
-group is centred on the vertical centre line, which puts the two channel
-mouths at the same distance from the line register. The four macros and two
-channels take 4 x 16.72 + 2 x 20 + 0.216 = 107.1 um of the 150.2 um core
-width, which leaves 21.5 um on each side.
+two facing pairs. Each macro has all its pins on one long edge, on M4, with
+its read data on the lower 37 um of that edge, its write data above it and
+its address and controls at the top. D0 is mirrored so that its pins face
+east, then comes channel A, then D1 with its pins facing west. D2, channel B
+and D3 repeat this, with D1 and D2 back to back, 0.216 um apart to keep the
+M4 spacing between their obstructions. The group is centred on the vertical
+centre line, which puts the two channel mouths at the same distance from the
+line register. The four macros and two channels take 4 x 16.72 + 2 x 20 +
+0.216 = 107.1 um of the 150.2 um core width, which leaves 21.5 um on each
+side. The wires of the AXI controls come down the west strip to the miss
+entries, and the output pins take the east strip.
 
 .. list-table:: Macro positions (lower left, um)
    :header-rows: 1
@@ -2016,17 +1320,34 @@ width, which leaves 21.5 um on each side.
 Each channel is 20 um wide. It carries the pins of two macros (about 530):
 256 read-data nets leaving south, 256 write-data nets arriving from the fill
 buffer, and the address and controls, all of them vertical beside the pins.
+The read data leaves from the lower part of the pin edge and the write data
+comes down to the part above it, so no height of the channel carries both.
 In 20 um there are about 555 M3, 416 M5 and 312 M7 tracks, and the data nets
 take about 40% of the vertical tracks and leave room for the M5 straps and
-the hold buffers on the macro inputs. A soft blockage keeps the placer out
-of each channel, apart from repair buffers.
+the hold buffers on the macro inputs.
+
+The top 40 um of each channel is open to the placer for the fill buffer,
+which stands there under the ``axi_rdata`` pins of its two macros. A soft
+blockage covers the rest of each channel between the macro halos, at
+x = 41.292 to 57.292 um and 94.948 to 110.948 um, from the macros' bottom
+at y = 112.560 um up to 156.560 um, and repair and hold buffers may still go
+there. Each open top is meant for the 512 flops of its half of the fill
+buffer, which take about 187 um² before their selects, at 0.36 um² for an
+``SDFHx1``. Between the halos the top has 16 x 40 um, 640 um² of rows. In
+the record run of release 2.2, 947 of the 1,024 flops stand in the tops,
+508 in channel A's and 439 in channel B's. 56 flops of D3's quarter stand
+just east of D3, 11 in the blocked parts and 10 in the west strip, and the
+paths through them meet timing (design review R71). Over its whole height a
+blockage would push the fill buffer out of the channels, and over none of it
+the channels fill with logic and choke their mouths (runs records "Outline
+of the requirements restored" and "Derivative in a denser outline").
 
 The tag macros are stacked west of centre (14.63 x 27.6 um), with the
-east side of the column 25 um west of the centre line, beside the input
-register and the MSHR CAM. The request enters on the west edge, and the tag
-read and CAM compare are the first two edges of the lookup. The park macro
-sits south-west beside the replay logic. Every macro has a 2 um halo free of
-rows.
+east side of the column 25 um west of the centre line and its top 16 um
+under the data macros, beside the input register and the MSHR CAM. The
+request enters on the west edge, and the tag read and CAM compare are the
+first two edges of the lookup. The park macro sits south-west beside the
+replay logic. Every macro has a 2 um halo free of rows.
 
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2036,9 +1357,9 @@ as the risks of the block, all of them in the centre.
 
 * The 512-bit line converges from four data macros. Each channel brings 256
   bits south, and the line register is placed at the die centre, just south
-  of the macro row, where both channels meet. The fill buffer is kept near
-  the north edge, where the R channel enters, and drives the macro write
-  pins through the channels.
+  of the macro row, where both channels meet. The fill buffer stands in the
+  open tops of the channels, where the R channel enters, and drives the
+  macro write pins from there.
 * The 1,024-bit triangle staging loads from the line register, and its first
   beat reads the line register directly. The gather is therefore placed
   centre east, between the line register and the triangle output registers
@@ -2058,10 +1379,13 @@ Pins
 
 Pins on the east and west edges are on M4 and M6, which run horizontally,
 and pins on the north edge are on M5 and M7, which run vertically. The few
-pins of the south edge, clocks included, need only M5. The pins of a group
-alternate between the two layers of their edge and are spread in bit order
-over a set share of it. The track pitches are those of the technology LEF
-(M4 and M5 48 nm, M6 and M7 64 nm).
+pins of the south edge, clocks included, need only M5. The track pitches
+are those of the technology LEF (M4 and M5 48 nm, M6 and M7 64 nm). Each
+group is spread in bit order over a set share of its edge, or over a data
+channel and 9 um beyond each side of it. Pin placement takes, for each pin,
+the layer whose next free track lies nearest past the pin's target, and
+leaves a free track beside every pin, so a layer gets pins in proportion to
+its tracks.
 
 The east edge sets the pitch. A beat of the box port carries 6 x 32 bound
 bits and 8 meta bits for each lane, which is 200 pins for each unit of CPC.
@@ -2070,51 +1394,138 @@ err) and 1,183 of the triangle port (1,152 vertex bits, 12 index bits, a
 mask of 4, ray ID, valid, last, err). The east edge therefore holds
 1,230 + 200 x CPC pins, which is 2,030 at CPC = 4.
 
-.. list-table:: Pins at CPC = 4, on the die edges of the floorplan above
+.. list-table:: Pins at CPC = 4
    :header-rows: 1
 
    * - Edge
-     - Ports
+     - Group and its span
      - Pins
-     - Edge length
-     - Tracks on the two layers
-     - Share used
+     - Pins per um
    * - East
-     - ``box_*``, ``tri_*``
-     - 2,030
-     - 197.9 um
-     - 4,123 + 3,092
-     - 28%
+     - ``tri_*``, 0.01 to 0.45 of the edge (87.1 um)
+     - 1,183
+     - 13.6
+   * - East
+     - ``box_*``, 0.45 to 0.77 (63.3 um)
+     - 847
+     - 13.4
    * - North
-     - ``axi_*``
-     - 587
-     - 152.3 um
-     - 3,173 + 2,380
-     - 11%
+     - AR and R controls, 0.01 to 0.13 (18.3 um)
+     - 75
+     - 4.1
+   * - North
+     - ``axi_rdata[255:0]``, over channel A and 9 um on each side (38 um)
+     - 256
+     - 6.7
+   * - North
+     - ``axi_rdata[511:256]``, over channel B and 9 um on each side (38 um)
+     - 256
+     - 6.7
    * - West
-     - ``sched_*``
+     - ``sched_*``, 0.30 to 0.70 (79.2 um)
      - 55
-     - 197.9 um
-     - 4,123 + 3,092
-     - under 1%
+     - 0.7
    * - South
-     - ``csr_*``, clocks, resets, scan
+     - ``csr_*`` and ``csr_rst_n`` over 0.04 to 0.46, the clocks at the
+       centre, 2 um apart, then ``rst_n`` and the scan ports over 0.54 to
+       0.96
      - 114
-     - 152.3 um
-     - 3,173 (M5 only)
-     - 4%
+     - under 1.4
 
-The east pins spread over 98% of the edge, 193.9 um, with 1,015 on each
-layer. That is one pin every 191 nm on each layer, or every fourth M4 track
-and every third M6 track. Each pin is moved up to the next free track, so
-neighbouring pins of one layer stand 144 to 192 nm apart on M4 and 128 to
-192 nm on M6 in the final layout of the fifth whole sign-off, and at least
-one free track separates any two. At CPC = 6 the edge would hold 2,430 pins,
-34% of its tracks.
+A pin takes two tracks of its layer. On the east edge that is one pin every
+96 nm on M4 and every 128 nm on M6, at most 18.2 pins per um of edge, or
+15.8 counted with the M6 straps, which cover part of the M6 tracks. The two
+east groups fill 86% and 85% of what the straps leave. Where a pin stands on
+the tracks of an M6 strap, its wire steps aside to a free track in the
+1.08 um margin between the die edge and the core. The edge holds 2,030 pins
+on its 4,123 M4 and 3,092 M6 tracks, 28% of them, and the north edge 587
+pins on its 3,173 M5 and 2,380 M7 tracks, 11%. At CPC = 6 the east edge
+would hold 2,430 pins.
 
-The macros block only M1 to M4, so north pins may sit over the data macros
-on M5 and M7. The pin order along each edge follows from the fixed outline
-and the pin scripts, so it no longer moves.
+The triangle pins take the south part of the east edge, next to the gather
+below the macros, and the box pins the part above, so the top 45.5 um of the
+east edge, beside D3, holds no pin. Each half of the read data stands over
+the channel whose open top holds its half of the fill buffer. The AR and R
+control pins stand over the west strip at the north-west corner, and their
+wires come down the strip to the miss entries. The macros block only M1
+to M4, so north pins may sit over the data macros on M5 and M7. The pin
+order along each edge follows from the fixed outline and the pin groups of
+the flow settings, so it does not move between builds.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells stand on a regular grid over the standard-cell area,
+so that a later fix can be made in metal alone with a spare cell within
+20 um of any placed cell. A square grid of pitch p leaves no point farther
+than p / sqrt(2) from the group at the centre of its square. Groups that
+the macros and keep-outs push off their cells' centres reach further, so
+the grid is laid for 18 um, a pitch of at most 25.5 um. Over the core of
+150.174 x 195.210 um that gives 6 columns and 8 rows, grid cells of
+25.03 x 24.40 um and a reach of 17.48 um from their centres.
+
+Each group takes the free place nearest the centre of its grid cell, over
+three rows, and keeps 3 um clear of the macros' halos and the channel
+blockages, where the macro pins and the channel mouths take the wires.
+Where macros fill a grid cell, its group may stand up to half a cell
+outside it (design review R51). A place within half a pitch (12.7 um) of
+another group is passed over, since it would add little reach.
+
+The blocked part of each channel holds repair and hold buffers at the
+memory pins, so each channel also holds two groups on its centre line, at a
+quarter and three quarters of its blocked depth of 44 um, 3 um clear of the
+macro halos. A group there is 2.1 um wide and 0.81 um tall, and its only
+wires are its tie nets on the lowest layers, so it takes none of the
+channel's routing tracks above M2. From the middle of the 16 um wide
+blocked area, two such groups reach every point of it within
+sqrt(8² + 11²) = 13.6 um.
+
+A group holds 12 spare cells, one of each kind that synthesis maps the
+design to and a second small inverter, all LVT: 2 ``INVx1``, 1 ``INVx4``, 1
+``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x2``,
+``AO22x1`` in place of the MUX2 that the kit lacks, 1 ``SDFHx1`` (the kind
+of 9,011 of the 9,036 scan flops in the final netlist of release 2.2) and 1
+``ICGx1``. Two ``TIELOx1`` tie their 27 inputs, at most 14 each, so a group
+has 14 cells of 1.66 um². The floorplan stage plans a group in each of the
+48 grid cells and the four channel places, 728 cells of 86.4 um², and counts
+them in the starting utilization.
+
+.. list-table:: Spare cells of release 2.2
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Groups, from the floorplan report
+     - 50 of 52: 46 on the grid of 6 by 8 and 4 in the channels. G5_2 and
+       G5_3, over the data macros D1 and D2, have none.
+   * - Cells, from ``make spare-list``
+     - 700 of 83.1 um², 1.32% of the 53,188 placed cells
+   * - Farthest placed cell from a group outside and inside the channel
+       blockages, from ``make spare-list``
+     - 17.45 and 12.46 um, none beyond 20 um
+   * - Farthest free row site, from the floorplan report
+     - 17.52 um outside the blockages, 13.03 um inside
+
+The spare cells follow these rules.
+
+* They are named ``spare_`` with their group and kind, tie cells included.
+* Every input, clocks included, is tied low, and every output is open.
+* They are fixed and marked not to be touched, with their tie nets, so
+  timing, design and hold repair, leakage recovery and fill keep them in
+  place and size. Gate cloning and the scan stage pass over the spare gates.
+* ``make cell-kinds`` counts them as a kind of their own, and they count in
+  the placed-cell goal.
+* They stay off the scan chains. Their clocks are tied low, so a spare flop
+  on a chain would hold its bit and break the shift, and a fix that uses
+  one would first have to cut it out of its chain.
+
+Sign-off's checks need no exception for them, because the timer sees no
+register on a clock that is tied low (design review R58). The scan shift
+simulation (``make scan-sim``) lists the spare flops and clock gates off the
+chains, each only with its inputs tied, and fails on any other flop off a
+chain, which the fault ``unchained_scan_flop`` shows. The placed-design
+check (``make check-floorplan``) and the clock report count the spare flops
+apart while their clocks are tied and no clock reaches them.
 
 Power grid and IR drop
 ----------------------
@@ -2173,11 +1584,30 @@ give Metal 8 and Metal 9 at their 0.04 um minimum width. Sign-off
 extracts the grid with its own rules, so these figures steer only the drop
 estimates inside the flow.
 
-The drop run feeds each rail at bumps 50 um apart on M9, 12 bumps a rail
-over this outline, with the two rails on one lattice shifted by one site.
-``make bumps`` writes the feed points into the sign-off configuration from
-the grid, and they must match the bump pads that the top level gives,
-because M9 is thin and a bump feeds the mesh over its width.
+The drop run feeds each rail at bumps of 16 um on M9, 50 um apart. The
+bumps stand on a lattice of 25 um, with ``VDD`` where both indices are even
+and ``VSS`` where both are odd, so the two rails alternate. The lattice
+takes as many columns and rows as the die holds with a pad on it, and it is
+centred on the die (``scripts/power_bumps.tcl``). On this die that is 6
+columns and 8 rows, which gives each rail 12 bumps.
+
+.. list-table:: Bump centres (um from the block's origin)
+   :header-rows: 1
+
+   * - Rail
+     - x
+     - y
+   * - ``VDD``
+     - 13.667, 63.667, 113.667
+     - 11.455, 61.455, 111.455, 161.455
+   * - ``VSS``
+     - 38.667, 88.667, 138.667
+     - 36.455, 86.455, 136.455, 186.455
+
+``make bumps`` writes 15 feed points under each pad, along the three M9
+straps of its rail there, into the sign-off configuration, 180 on each rail.
+They must match the bump pads that the top level gives, because M9 is thin
+and a bump feeds the mesh over its width.
 
 The static drop must stay within 2% of the supply on each rail, which is
 12.6 mV at 0.63 V. The run takes the cells' power from the workload at SS
@@ -2211,10 +1641,16 @@ in all through a small area, set the worst drop.
      - 1.59%
      - 1.17%
      - Sign-off's drop check, runs record "Release 1.1"
+   * - Same grid, final layout of release 2.2
+     - 1.67%
+     - 1.22%
+     - Sign-off's drop check in the record run of release 2.2, runs record
+       "Outline of the requirements restored"
 
 The straps take 29% of the M5 tracks, 31% of M6 and 25% of M7. The layouts
-of the fifth whole sign-off and of release 1.1 routed with this grid without
-violation, and in both the worst drop on each rail lies at a tag macro.
+of the fifth whole sign-off and of releases 1.1 and 2.2 routed with this
+grid without violation, and in each the worst drop on each rail lies at a
+tag macro.
 
 In a hierarchy the drops of the levels add at each cell, and the limit is
 shared out between them. Sign-off allows 5% of the supply at a level. This
@@ -2296,6 +1732,11 @@ same way. Against release 1.1 scaled to 1.2 GHz, the clock gates with their
 212 clones and the clock tree draw 0.6 mW more (0.46 and 3.30 mW against
 0.22 and 2.94 mW), and the hold buffers, more of them at the memory pins,
 0.26 mW more (0.42 against 0.16 mW).
+
+In the record run of release 2.2 (runs record "Outline of the requirements
+restored") sign-off's power check reads 71.46 mW, of which 16.30 mW are the
+standard cells' own, against the goal of 17.5 mW. That run's power was not
+sorted by part.
 
 Cells and layers
 ----------------
@@ -2383,6 +1824,10 @@ power-breakdown`` on the release run:
      - 1.75 nW
 
 The SLVT cells, one in sixteen, draw as much leakage as all the LVT ones.
+
+In the final netlist of release 2.2 (``make vt-mix`` in its record run),
+16,721 of the 53,188 cells (31.4%) are LVT, 3,425 (6.4%) SLVT and 33,042
+(62.1%) RVT. The 700 spare cells are among the LVT ones.
 
 Signals route on M2 to M7, and clocks on M4 to M7. M1 is left to the cells,
 and M8 and M9 carry power only.
@@ -2532,25 +1977,73 @@ node leaves lanes 2 and 3 undefined. CPC = 6 would need a new request every
 cycle to gain anything, while "Arnica-NFU interface", section "Scheduler
 request port (west edge)", allows one every two cycles.
 
+Releases
+--------
+
+Each release is a commit of this repository, and its runs record holds its
+record and release runs. Only release 2.2 is built from this commit. The
+stage of the metal-only fix of release 2.1 stays in ``eco/``, outside the
+build and CI, and runs at that release's commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Content
+     - Runs record
+   * - 1.0
+     - 81aa92c
+     - The block at 1.125 GHz, level ``nfu``, in the outline of `Floorplan`_
+     - "Release 1.0"
+   * - 1.1
+     - 255487e
+     - Release 1.0 with less power and fewer cells, same RTL and outline
+     - "Release 1.1"
+   * - 1.2
+     - 807f38e
+     - The 1.2 GHz grade, same RTL and outline
+     - "Release 1.2"
+   * - 1.3
+     - beec76b
+     - ``CONFIG.SERIAL_MISS`` added to the routed layout of 1.2 as a
+       functional ECO
+     - "Release 1.3"
+   * - 2.0
+     - efff314
+     - Level ``nfu_dense``, the function of 1.3 in a denser outline with
+       spare cells
+     - "Derivative in a denser outline"
+   * - 2.1
+     - d8a6838
+     - Release 2.0 with ``serial_taken``, fixed in metal alone on three of
+       its spare cells
+     - "Metal-only fix of release 2.1"
+   * - 2.2
+     - this commit
+     - The RTL of 2.1 with the register port's fix, laid out from synthesis
+       in the outline of `Floorplan`_
+     - "Outline of the requirements restored"
+
 RTL freeze
 ----------
 
 The RTL is frozen. Coverage reached the sign-off bars (lines and branches
 above 90%), and the RTL passed the whole sign-off. Before the freeze the
-floorplan stage sized the outline from each new netlist. For releases 1.0
-to 1.3 it is fixed:
+floorplan stage sized the outline from each new netlist. The outline is
+now fixed by ``frozen_core`` in the flow settings at the size that it had
+at the freeze: 723 rows of 2,781 sites, a core of 150.174 by 195.210 um,
+1.300 tall as wide, sized at 46.02% starting utilization. The macro
+positions and the channels follow from the outline, and the pin order along
+each edge from the pin groups of the flow settings.
 
-* the outline, by ``frozen_core`` in the flow settings of those releases, at
-  723 rows of 2,781 sites, a core of 150.174 by 195.210 um, 1.300 tall as
-  wide, sized at 46.02% starting utilization,
-* the macro positions and the channels, which follow from the outline,
-* the pin order along each edge.
-
-The derivative ``nfu_dense`` takes the RTL with the change of release 1.3
-folded in. Its floorplan stage sized the outline from the netlist again, and
-the outline is now fixed by ``frozen_core`` at 627 rows of 2,412 sites. Its
-macro positions and pin order follow from that outline (see `Derivative in
-a denser outline`_).
+Release 2.2 takes the frozen RTL with two changes. ``CONFIG.SERIAL_MISS``
+follows the rule of `Serial misses`_. The register port acknowledges an
+access that the register domain answers alone only once the reload of
+``CONFIG`` after a register reset has crossed to the core (``local_ready`` in
+``nfu_csr_regs``), so every request accepted after that ``csr_ack`` follows
+the reloaded ``CONFIG`` ("Arnica-NFU interface", section "Register port
+(south edge)").
 
 Coverage runs in CI from the freeze on. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
@@ -2611,14 +2104,18 @@ ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are listed in
        ``r12_reset_during_ar``, ``r12_reset_during_box``,
        ``r12_reset_during_tri``, ``r12_reset_sched_ready``,
        ``r12_csr_reset_during_ack``, ``r24_short_reset_pulse``,
-       ``r24_short_register_pulse``
+       ``r24_short_register_pulse``, ``register_reset_reload_config``,
+       ``register_reset_reload_serial``
      - Each reset alone, in mid-traffic, with an access in the first cycle
        after it ends, and each reset swept across a register access. The
        ``r12`` cases drop a reset at four phases of the period while each
        handshake is high, and the ``r24`` cases pulse a reset for 0.35 of a
        period between two edges. Every run checks that the handshakes are
        low at each edge while a reset is low and for two edges after it
-       rises, and 50 ps after it falls
+       rises, and 50 ps after it falls. The ``register_reset_reload`` cases
+       reset the register domain alone under misses and check that every
+       request accepted after the first ``csr_ack`` follows the reloaded
+       ``CONFIG``
    * - ``test=review``
      - ``r1_set_conflict``, ``r1_set_conflict_blocks``,
        ``r2_block_both_missing``, ``r3_waiting_for_entries``,
@@ -2652,29 +2149,31 @@ ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Its runs are listed in
        ``serial_hit_rate``, ``serial_16_outstanding``, ``serial_64_parked``,
        ``serial_set_and_clear``, ``serial_invalidate``,
        ``serial_core_reset``, ``serial_register_reset``,
-       ``serial_random_traffic``, and from release 2.1
-       ``serial_node_follower``, ``serial_block_followers``,
-       ``serial_read_count``, ``serial_hit_spacing``,
-       ``serial_bit_under_hits``
+       ``serial_random_traffic``, ``serial_node_follower``,
+       ``serial_block_followers``, ``serial_read_count``,
+       ``serial_hit_spacing``, ``serial_bit_under_hits``
      - ``CONFIG.SERIAL_MISS``: read-back, misses of each kind with the
        drain, the rate and spacing of hits, the bit written with 16 misses
        outstanding, with the park full and under traffic, with
-       ``INVALIDATE`` and across both resets. From release 2.1 (patched
-       bench) also followers offered at *t* + 2 and *t* + 4, which must wait
-       for the drain, and the reads in flight, at most the lines of one
-       request
+       ``INVALIDATE`` and across both resets, followers offered at *t* + 2
+       and *t* + 4, which must wait for the drain, and the reads in flight,
+       at most the lines of one request
 
 The locked limits hold the figures. The node cycles must not exceed
 ceil(6 / CPC), the triangle rate must be at least 4.0 a cycle, both hit latencies at most 9, and the misses outstanding
-at least 16. In the fifth whole sign-off (runs record "Handshakes held in
-reset") all eleven runs pass sign-off's design and testbench checks on the
-committed testbench, with the figures in the table at the top of this
-document.
+at least 16. In the record run of release 2.2 (runs record "Outline of the
+requirements restored") all twelve runs pass sign-off's design and
+testbench checks, with the figures in the table at the top of this
+document. The testbench covered all 908 lines and all 308 branches, with
+one of 459 points left out (the three unused codes of ``port_state`` in
+``nfu_csr_regs``, which no input reaches), and caught 28 of 30 mutants
+overall and 19 of 20 in control logic, with the three survivors described
+below.
 
-In the same run the committed testbench covered all 894 lines and all 306
-branches, with one of 454 points left out (the three unused codes of
-``port_state`` in ``nfu_csr_regs``, which no input reaches). It caught 28
-of 30 mutants overall (93.3%) and 19 of 20 in control logic (95%).
+In the fifth whole sign-off (runs record "Handshakes held in reset") the
+eleven runs of that time passed, covered all 894 lines and all 306 branches
+of that RTL, and caught 28 of 30 mutants overall and 19 of 20 in control
+logic.
 
 The three surviving mutants are equivalent at the ports. An inverted scan
 enable on the box output's clock gate leaves the gate open,
@@ -2693,18 +2192,17 @@ each even set, sends a second fill right behind it, and checks that the
 lines that the tree keeps still hit. It fails on that mutant, which the
 fifth whole sign-off catches with ``test=cache``.
 
-Release 1.3 runs the testbench patched for ``CONFIG.SERIAL_MISS``, in
-twelve runs. In its record run (runs record "Release 1.3") they all pass
-with the same figures, cover all 908 lines and 308 branches of the patched
-RTL, and catch 28 of 30 mutants overall and 19 of 20 in control logic, with
-the same three survivors. The fifteen mutants of the new logic, then in
-``tests/eco_mutants``, are all caught but ``busy_ignores_park``. It drops
-the park from the terms that serve a miss, and differs from the design only
-when the core's copy of ``CONFIG`` changes at the edge that takes the last
-replay, which the ports do not show, so its patch lists it as equivalent at
-the ports. At the head these mutants are in ``tests/mutants`` and run on
-``rtl/`` and ``tb/`` themselves (``make -f scripts/mutants.mk
-hand-mutants``).
+The hand-written mutants of ``tests/mutants`` target the
+``CONFIG.SERIAL_MISS`` logic and the register port's wait for the reload,
+and run on ``rtl/`` and ``tb/`` (``make -f scripts/mutants.mk
+hand-mutants``). On the RTL of release 2.2, 17 of the 19 are caught. The
+other two are listed as equivalent at the ports in their patches.
+``busy_ignores_park`` drops the park from the terms that serve a miss, and
+differs from the design only when the core's copy of ``CONFIG`` changes at
+the edge that takes the last replay. ``taken_ignores_high_bit`` ignores
+bit 1 of ``in_flight``, which holds 1 with the bit set only in the few
+edges after the core's copy turns to 1 under traffic. Its equivalence rests
+on that reasoning and on a probe of the runs, and no proof covers it.
 
 The miss, fill and replay protocol was model-checked with Murphi before the
 cache control RTL was written, by a model of the messages and a model of
@@ -2721,7 +2219,7 @@ layout checks, power and static IR drop, DRC and LVS. ``make signoff``
 rebuilds the layout, runs the command, and then runs the project's own
 checks (``make checks``), which cover what it does not measure.
 
-.. list-table:: Results of the project's own checks in the fifth whole sign-off
+.. list-table:: Results of the project's own checks in the record run of release 2.2
    :header-rows: 1
 
    * - Check
@@ -2730,8 +2228,9 @@ checks (``make checks``), which cover what it does not measure.
    * - Scan shift through every chain of the final netlist
      - ``make scan-sim``
      - Pass. 17 chains, 1,138 shift cycles at 10 ns, no bit wrong, lengths
-       and polarity as in `Design for test`_, and no handshake output other
-       than 0 during the reset pulse
+       and polarity as in `Design for test`_, the 50 spare flops off the
+       chains with their inputs tied, and no handshake output other than 0
+       during the reset pulse
    * - Four-state simulation of both resets, no control output unknown
      - ``make xprop-sim``
      - Pass on the RTL and on the synthesized netlist at CPC = 4, 3,288
@@ -2740,27 +2239,24 @@ checks (``make checks``), which cover what it does not measure.
        the latency table of the hand-off
      - ``make clock-report``
      - Pass, figures in `Clocks`_
-   * - Share of SLVT cells
+   * - Share of SLVT cells, and the width of each run of one flavour along
+       the rows
      - ``make vt-mix``
-     - Pass, 12.4%
+     - Pass, 6.4%, narrowest LVT run 0.108 um
    * - Views of the hand-off read back: abstract against the netlist, the
        DEF and the GDS, standalone SDC and SPEF against the routed netlist,
        and each timing model against the flat netlist at SS and FF
      - ``make handoff``
-     - Not part of that run. On the same layout, after it: pass, with the
-       models within 2.1 ps of flat timing at every port (see
-       "Arnica-NFU integration notes", section "Timing models")
+     - Pass, with the models within 1.3 ps of flat timing at every port
+       (see "Arnica-NFU integration notes", section "Timing models")
    * - Outline, utilization, macros, pins, layers and chains of the placed
        design
      - ``make check-floorplan``
-     - Pass on the placed design of the same layout, 100 items, with the
-       four port-hold flops as the only flops off the chains. The check is
-       not part of ``make signoff`` and was run on that build.
+     - Not part of ``make signoff``. CI runs it on the placed design of its
+       own build.
 
-The run is kept as the runs record "Handshakes held in reset". The release
-run (runs record "Release 1.0") rebuilt the same layout bit for bit, signed it
-off with ``--release`` and the same figures, and passed every check of this
-table, the hand-off read-back included.
+The run is kept in the runs record "Outline of the requirements restored".
+Sign-off passed with 30 checks, and the project's checks passed after it.
 
 Each of these checks, and the hand-off checks of ``make handoff``, is seen
 to fail on a bad input in every sign-off run. Sign-off's faults check plants

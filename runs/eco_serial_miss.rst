@@ -2,8 +2,8 @@ Functional ECO of CONFIG.SERIAL_MISS
 ====================================
 
 Release 1.3 adds ``CONFIG.SERIAL_MISS`` to the routed layout of release 1.2
-as a functional ECO, by the plan in "Arnica-NFU specification", section
-"Functional ECO of release 1.3". The start is the layout that make builds
+as a functional ECO, by the plan in "Arnica-NFU specification" at beec76b,
+section "Functional ECO of release 1.3". The start is the layout that make builds
 from the frozen RTL and flow, ``build/nfu/9_finish.odb``, whose DEF is the
 ``final.def`` of release 1.2 (sha256 3b4cdedd...). The stage is
 ``eco/eco.tcl`` with the netlist change ``eco/serial_miss.tcl``, and it

@@ -7,7 +7,7 @@ testbench and the flow of release 2.0 (its ``final.def`` is 758cf3fa...,
 as the stage checks). With ``CONFIG.SERIAL_MISS`` at 1, no request is now
 accepted while an accepted request is undecided, so none is served under a
 miss. The rule, the gates, the spares and the timing are in "Arnica-NFU
-specification", section "Metal-only fix of release 2.1". The fix connects
+specification" at d8a6838, section "Metal-only fix of release 2.1". The fix connects
 three spare cells and adds, removes, moves and resizes no cell.
 
 .. image:: metal_fix.png

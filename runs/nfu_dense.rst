@@ -4,8 +4,8 @@ Derivative in a denser outline
 The level ``nfu_dense`` is the block of release 1.3, with
 ``CONFIG.SERIAL_MISS`` folded into the RTL and the testbench, in an outline
 sized at 62% starting utilization instead of 46%, at 833 ps. The plan and
-the derived figures are in "Arnica-NFU specification", section "Derivative
-in a denser outline". This record gives the floorplan trials that decided
+the derived figures are in "Arnica-NFU specification" at efff314, section
+"Derivative in a denser outline". This record gives the floorplan trials that decided
 the arrangement and sets the figures of the derivative against release 1.3.
 
 Every trial ran the flow of the head at the time on the folded RTL
