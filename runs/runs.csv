@@ -87,3 +87,15 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-21,f3abf71,clean clone,signoff,4.9,0.0,5.2,,0,7993.1,61.4,"release 2.1: whole make signoff with --record: release 2.0's layout rebuilt (758cf3fa...), the fix (1b62063f...), SIGNOFF PASS (31 passed; record not applicable), frozen 16 of 16, nets_rerouted 9, standard cells 16.1804 mW, make eco-checks PASS, 91 min 26 s (run metal_fix)"
 2026-12-21,d8a6838,clean clone,signoff,4.9,0.0,5.2,,0,7993.1,61.4,"release 2.1: whole make signoff with --release under env -i (PATH alone, empty HOME): SIGNOFF PASS (32 passed, lock, rebuilt and record included), release 2.0's layout and the fix rebuilt bit for bit (758cf3fa..., 1b62063f...) with the record run's views, make eco-checks PASS inside it and again after it, 89 min 10 s (run metal_fix)"
 2026-12-21,d8a6838,clean clone,ci,,,,,,,,"make ci with PATH alone and an empty HOME, beside the release run: PASS in 16 min 11 s (run metal_fix)"
+2026-12-22,4387fb1,trial build,groute,-8.8,-128.4,7.0,11,,7992.3,46.28,"outline of the requirements, trial A: the arrangement of release 2.0 in the 46% core; the AXI ID paths into the miss entries miss (run outline_restored)"
+2026-12-22,4387fb1,trial build,recover,-10.2,-79.0,7.8,11,0,7995.4,46.28,"trial A to the end: 6 miss-entry endpoints from axi_rid at -8 to -10 ps; rejected (run outline_restored)"
+2026-12-22,4387fb1,trial build,groute,-12.0,-383.1,7.0,34,,,46.28,"trial B: trial A with the data group 19.9 um east and the AXI controls at the north-west corner; rejected (run outline_restored)"
+2026-12-22,4387fb1,trial build,recover,-33.5,-1723.7,7.3,7,0,8004.9,46.28,"trial C: trial A with the tag column 10 um west; slot clock-gate enables run from the miss logic to the channel tops and back; rejected (run outline_restored)"
+2026-12-22,4387fb1,trial build,recover,-1.5,-4.5,6.9,435,0,8141.4,46.28,"trial E: the floorplan of release 1.3 in the head's flow; 435 edges at global routing along the north edge; rejected (run outline_restored)"
+2026-12-22,4387fb1,trial build,recover,9.5,0.0,7.3,1221,0,8120.4,46.28,"trial F: trial E with each half of the read data over its channel; 1,221 edges at global routing; rejected (run outline_restored)"
+2026-12-22,4387fb1,trial build,recover,2.7,0.0,7.8,295,0,8095.6,46.28,"trial G: trial F with the triangle pins below the box pins; sign-off timing +3.7 ps setup, +7.2 ps hold; 295 edges; rejected (run outline_restored)"
+2026-12-22,4387fb1,trial build,recover,5.0,0.0,6.8,15,0,8048.3,46.28,"trial H: trial G with the channels open over their top 40 um for the fill buffer; kept (run outline_restored)"
+2026-12-22,cda0bce,working tree,recover,7.9,0.0,7.0,53,0,8006.9,46.35,"release 2.2 RTL in the arrangement of trial H: global routing +3.0 ps, 53 edges (run outline_restored)"
+2026-12-22,cda0bce,trial build,recover,-14.2,-74.3,7.6,11,0,8051.4,46.35,"trial I: the head with the triangle pins over 0.01 to 0.58 and the box pins over 0.58 to 0.99 of the east edge (design review R69): 11 edges, but axi_rid into the miss entries at -14.2 ps; rejected (run outline_restored)"
+2026-12-22,d0b52d3,working tree,signoff,8.3,0.0,3.8,,0,8006.9,46.35,"release 2.2 trial: whole make signoff: SIGNOFF PASS (30 passed), standard cells 16.30 mW, IR 1.67% VDD and 1.22% VSS, make checks PASS, 42 min 12 s (run outline_restored)"
+2026-12-22,d0b52d3,clean clone,ci,,,,,,,,"make ci with PATH alone and an empty HOME: PASS in 8 min 19 s (run outline_restored)"
