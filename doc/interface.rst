@@ -467,9 +467,9 @@ edges of ``clk``, and a request is accepted at an edge as described in
 
 Release 2.0 accepted a request at *t* + 2, and at *t* + 4 after a triangle
 block that found its first line, before the miss was known, and such a
-request could hit or merge under the miss. Release 2.1 does not. Software
-that needs to know which release it runs on can read the spacing of hits
-with the bit at 1, as the integration notes describe.
+request could hit or merge under the miss. Releases 2.1 and 2.2 do not.
+Software that needs to know which release it runs on can read the spacing
+of hits with the bit at 1, as the integration notes describe.
 
 The block has drained when
 
@@ -652,15 +652,15 @@ Performance
      - One block every 2 cycles, four triangles a cycle
    * - Hit latency with 16 reads outstanding
      - Unchanged, 8 cycles
-   * - Throughput on hits with ``CONFIG.SERIAL_MISS`` at 1 (release 2.1)
+   * - Throughput on hits with ``CONFIG.SERIAL_MISS`` at 1 (from release 2.1)
      - One node every 4 cycles, one triangle block every 5 cycles (1.6
        triangles a cycle), at the same latency
 
 The throughputs on hits hold with ``CONFIG.SERIAL_MISS`` at 0.
 
-In the fifth whole sign-off (runs record "Handshakes held in reset") the
-testbench measured a hit latency of 8 cycles, alone and with 16 reads
-outstanding, one node every 2.00 cycles and 4.00 triangles a cycle.
+In the record run of release 2.2 (runs record "Outline of the requirements
+restored") the testbench measured a hit latency of 8 cycles, alone and with
+16 reads outstanding, one node every 2.00 cycles and 4.00 triangles a cycle.
 
 Resets
 ------
