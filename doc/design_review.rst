@@ -839,10 +839,11 @@ The runs named are in the runs record "Derivative in a denser outline".
        the ideal lies halfway between two rows on the grid.
      - minor
      - The floorplan stage takes the nearest row count on the grid, the
-       higher on a tie. The outline is now fixed at 627 rows of 2,412
-       sites.
-     - ``make check-floorplan``: utilization within one point of 62% and
-       the aspect within 1%.
+       higher on a tie. The outline of release 2.0 was then fixed at 627
+       rows of 2,412 sites, and that of release 2.2 is fixed at 723 rows of
+       2,781.
+     - ``make check-floorplan``: utilization within one point of the
+       target (46% from release 2.2) and the aspect within 1%.
    * - R58
      - The spare flops and gates have their clocks tied low, which CI's
        constraint checks, the clock report and the scan check would meet.
