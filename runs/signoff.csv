@@ -26,18 +26,18 @@ nfu_dense,bench_hit_under_miss_latency,8
 nfu_dense,bench_hit_under_miss_outstanding,16
 nfu_dense,bench_node_cycles,2
 nfu_dense,bench_tri_per_cycle,4
-nfu_dense,cell_area_um2,7993.09
-nfu_dense,core_area_um2,22049.7
-nfu_dense,die_area_um2,22772.9
+nfu_dense,cell_area_um2,8006.94
+nfu_dense,core_area_um2,29315.5
+nfu_dense,die_area_um2,30148.4
 nfu_dense,excepted_endpoints,368
 nfu_dense,exceptions,10
-nfu_dense,hold_slack_ns,0.005193
+nfu_dense,hold_slack_ns,0.003785
 nfu_dense,max_delays_ns,10.833
 nfu_dense,node_cycles_over_target,0
 nfu_dense,period_ns,0.833
-nfu_dense,power_mw,71.2617
-nfu_dense,setup_slack_ns,0.004905
-nfu_dense,standard_cell_power_mw,16.1804
-nfu_dense,synth_cells,47285
+nfu_dense,power_mw,71.456
+nfu_dense,setup_slack_ns,0.008296
+nfu_dense,standard_cell_power_mw,16.2959
+nfu_dense,synth_cells,47343
 nfu_dense,timed_endpoints,52871
-nfu_dense,wire_length_um,440774
+nfu_dense,wire_length_um,462865
