@@ -186,12 +186,29 @@ blocked parts (design review R71).
 Record run
 ----------
 
-The whole ``make signoff`` on the working tree of d0b52d3 ended in::
+The whole ``make signoff`` on the working tree of d0b52d3 ended in
+``SIGNOFF PASS nfu_dense: 30 passed`` and ``make checks`` passed after it,
+in 42 min 12 s on four threads. The record run, ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of be3f401 with ``build/``
+linked to an empty folder and only ``PATH`` and ``HOME`` in its
+environment (``HOME`` a scratch folder that held only the history file that
+the synthesis shell of the CI run before it had left), ended in::
 
    SIGNOFF PASS nfu_dense: 30 passed; not applicable: frozen, antenna, levels, record
 
-and ``make checks`` passed after it, in 42 min 12 s on four threads. The
-sign-off figures below come from that run. The slack check's lines:
+and ``make checks`` passed after it, in 48 min 11 s. It rebuilt the same
+``final.def`` (bcd41bab...) and the same views, and wrote the same figures
+to ``runs/signoff.csv`` (95bc1b2). The sign-off figures below come from it.
+The views of the hand-off, which the repository does not keep, have these
+checksums:
+
+.. code-block:: text
+
+   95d3ca55535e56c337d9f071231523ec69ac7e3c308e634802a887a61a9850ca  nfu.gds
+   52e8262fb50785c731f659bfa84083b7e549bde66e9ebb045b51513b5810987d  nfu.v
+   4b60f5228f9d89d9aa129d43e11bc6a6d4211856b30b9811e11582931777c18b  nfu.spef
+
+The slack and IR checks' lines:
 
 .. code-block:: text
 

@@ -99,4 +99,4 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-22,cda0bce,trial build,recover,-14.2,-74.3,7.6,11,0,8051.4,46.35,"trial I: the head with the triangle pins over 0.01 to 0.58 and the box pins over 0.58 to 0.99 of the east edge (design review R69): 11 edges, but axi_rid into the miss entries at -14.2 ps; rejected (run outline_restored)"
 2026-12-22,d0b52d3,working tree,signoff,8.3,0.0,3.8,,0,8006.9,46.35,"release 2.2 trial: whole make signoff: SIGNOFF PASS (30 passed), standard cells 16.30 mW, IR 1.67% VDD and 1.22% VSS, make checks PASS, 42 min 12 s (run outline_restored)"
 2026-12-22,d0b52d3,clean clone,ci,,,,,,,,"make ci with PATH alone and an empty HOME: PASS in 8 min 19 s (run outline_restored)"
-2026-12-22,be3f401,clean clone,signoff,8.3,0.0,3.8,,0,8006.9,46.35,"release 2.2: whole make signoff with --record under env -i (PATH alone, empty HOME): SIGNOFF PASS (30 passed; record not applicable), final.def bcd41bab... and every view as in the working-tree run, make checks PASS, 48 min 11 s (run outline_restored)"
+2026-12-22,be3f401,clean clone,signoff,8.3,0.0,3.8,,0,8006.9,46.35,"release 2.2: whole make signoff with --record under env -i (PATH and a scratch HOME): SIGNOFF PASS (30 passed; record not applicable), final.def bcd41bab... and every view as in the working-tree run, make checks PASS, 48 min 11 s (run outline_restored)"

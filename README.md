@@ -13,9 +13,11 @@ die of 152.334 x 197.910 um that releases 1.0 to 1.3 had. It is laid out
 from its RTL, which holds the serial-miss rule of release 2.1 and a fix of
 the register port after a register reset (design review R66), and it
 carries 700 spare cells for a later fix in metal alone (runs record
-"Outline of the requirements restored"). A whole `make signoff` on the
-working tree of d0b52d3 ended in `SIGNOFF PASS nfu_dense: 30 passed`, and
-`make checks` passed after it. The figures below come from that run.
+"Outline of the requirements restored"). The record run, `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of be3f401 with `build/` linked to
+an empty folder and only `PATH` and `HOME` in its environment,
+ended in `SIGNOFF PASS nfu_dense: 30 passed`, and `make checks` passed
+after it. The figures below come from that run.
 
 <img src="doc/layout.png" alt="Final layout of nfu_dense with the wiring hidden: data memories along the north edge in the middle, the tag column west of centre below them, the park memory at the south-west, cells coloured by unit" width="300">
 
@@ -31,8 +33,8 @@ the register or memory that it feeds.
 ## Targets and results
 
 The limits are the specification's and the goals those of the sign-off
-configuration. The release 2.2 column comes from the whole sign-off of
-d0b52d3 and the clock report of `make checks` after it, and the release 2.1
+configuration. The release 2.2 column comes from the record run of be3f401
+and the clock report of `make checks` after it, and the release 2.1
 column from its record run (runs records "Outline of the requirements
 restored" and "Metal-only fix of release 2.1"). Power is that of the
 standard cells, sign-off's `power_mw` less its macro power, because
