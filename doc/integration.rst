@@ -58,7 +58,8 @@ built. Release 1.3 (commit beec76b) has its own notes at that commit.
        within 2 ``csr_clk`` cycles, while the reload of ``CONFIG`` may
        still be crossing to the core
      - The same access is acknowledged only once the reload has reached
-       the core, up to 20 ``csr_clk`` cycles after ``csr_rst_n`` rises
+       the core, by the later of its own bound and 20 ``csr_clk`` cycles
+       after ``csr_rst_n`` rises, and only while ``clk`` runs
    * - Top level's share of the reset bound (see `Timing models`_)
      - 825 ps
      - 755 ps
@@ -897,7 +898,9 @@ After a register reset, ``CONFIG`` returns to its reset value, and the
 register domain sends it to the core's copy before it serves any access.
 Every access, including a read of ``ID`` or ``CONFIG`` that the register
 domain answers alone, is acknowledged only once that reload has reached the
-core, up to 20 ``csr_clk`` cycles after ``csr_rst_n`` rises. Every request
+core, by the later of its own bound and 20 ``csr_clk`` cycles after
+``csr_rst_n`` rises. The reload needs ``clk``, so keep ``clk`` running
+while you use the register port (design review R67). Every request
 accepted after that ``csr_ack`` therefore follows the reset value of
 ``CONFIG``, ``ARCACHE``, ``ARPROT`` and ``SERIAL_MISS`` included. You can
 use the first access after a register reset to wait for this.
