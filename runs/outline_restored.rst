@@ -278,6 +278,21 @@ mutants are those that "Arnica-NFU specification", section
 scripts/mutants.mk hand-mutants``) give 19 mutants, 17 killed and 2 listed
 as equivalent.
 
+Release run
+-----------
+
+Release 2.2 is commit 937283b. ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean clone of it, with ``build/`` linked to an empty folder, nothing
+pending, an empty ``HOME`` and only ``PATH`` in its environment, ended in::
+
+   SIGNOFF PASS nfu_dense: 31 passed; not applicable: frozen, antenna, levels
+
+with ``lock``, ``rebuilt`` (6 views) and ``record`` (23 figures) judged, and
+``make checks`` passed after it, in 47 min 49 s. It rebuilt ``final.def``
+(bcd41bab...) and every hand-off view with the checksums of the record run.
+``.ci/run`` on a clean clone of the same commit, with an empty ``HOME`` and
+only ``PATH``, passed in 7 min 42 s beside it.
+
 Not checked
 -----------
 

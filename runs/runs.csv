@@ -100,3 +100,5 @@ date,commit,build,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,uti
 2026-12-22,d0b52d3,working tree,signoff,8.3,0.0,3.8,,0,8006.9,46.35,"release 2.2 trial: whole make signoff: SIGNOFF PASS (30 passed), standard cells 16.30 mW, IR 1.67% VDD and 1.22% VSS, make checks PASS, 42 min 12 s (run outline_restored)"
 2026-12-22,d0b52d3,clean clone,ci,,,,,,,,"make ci with PATH alone and an empty HOME: PASS in 8 min 19 s (run outline_restored)"
 2026-12-22,be3f401,clean clone,signoff,8.3,0.0,3.8,,0,8006.9,46.35,"release 2.2: whole make signoff with --record under env -i (PATH and a scratch HOME): SIGNOFF PASS (30 passed; record not applicable), final.def bcd41bab... and every view as in the working-tree run, make checks PASS, 48 min 11 s (run outline_restored)"
+2026-12-22,937283b,clean clone,signoff,8.3,0.0,3.8,,0,8006.9,46.35,"release 2.2: whole make signoff with --release under env -i (PATH alone, empty HOME): SIGNOFF PASS (31 passed, lock, rebuilt and record included), final.def bcd41bab... and every view as in the record run, make checks PASS, 47 min 49 s (run outline_restored)"
+2026-12-22,937283b,clean clone,ci,,,,,,,,"make ci with PATH alone and an empty HOME, beside the release run: PASS in 7 min 42 s (run outline_restored)"

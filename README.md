@@ -17,7 +17,12 @@ carries 700 spare cells for a later fix in metal alone (runs record
 SIGNOFF_FLAGS=--record` on a clean clone of be3f401 with `build/` linked to
 an empty folder and only `PATH` and `HOME` in its environment,
 ended in `SIGNOFF PASS nfu_dense: 30 passed`, and `make checks` passed
-after it. The figures below come from that run.
+after it. The figures below come from that run. Release 2.2 is commit
+937283b: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it,
+with `build/` linked to an empty folder, nothing pending, an empty `HOME`
+and `PATH` alone in its environment, ended in `SIGNOFF PASS nfu_dense: 31
+passed`. It rebuilt the record run's layout and views bit for bit, and `make
+checks` passed after it.
 
 <img src="doc/layout.png" alt="Final layout of nfu_dense with the wiring hidden: data memories along the north edge in the middle, the tag column west of centre below them, the park memory at the south-west, cells coloured by unit" width="300">
 
@@ -96,6 +101,7 @@ clone with
     git tag -a v1.3 beec76b -m "Arnica-NFU release 1.3, 1.2 GHz with CONFIG.SERIAL_MISS"
     git tag -a v2.0 efff314 -m "Arnica-NFU release 2.0, nfu_dense with spare cells"
     git tag -a v2.1 d8a6838 -m "Arnica-NFU release 2.1, the metal-only fix of SERIAL_MISS"
+    git tag -a v2.2 937283b -m "Arnica-NFU release 2.2, nfu_dense in the outline of the requirements"
 
 ## Open items
 
